@@ -1,0 +1,216 @@
+Fornacite-HBP integration notes
+===============================
+
+The Fornacite-HBP slice packs packet segments into 256-byte bundles for HBM
+and unpacks them again on return. You place sixteen of them on the chip, each
+with the queue manager abutting its west edge and four HBM3E pseudo-channel
+controllers by the PHY on its east edge. These notes list what the chip must
+provide around a slice. What the slice does at its pins is specified in
+*Fornacite-HBP interfaces*, and the floorplan, clocking and budgets are
+derived in *Fornacite-HBP plan*.
+
+Outline and pins
+----------------
+
+The slice is a rectangle about 1.4 times as tall as wide, about 334 um by
+468 um at the current estimate. The outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - West
+     - ``w_inN_`` and ``w_outN_`` beside lane N, ``w_rdN_``, ``w_free_``
+       and ``w_wdone_`` in the middle
+     - 1,326
+     - M4
+   * - East
+     - ``e_pc0_`` in the north to ``e_pc3_`` in the south
+     - 2,212
+     - M4
+   * - North
+     - ``s_axi_``, ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``,
+       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, all over the
+       crossbar column at the east side
+     - 162
+     - M5
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Function
+     - Scan shift
+   * - ``clk``
+     - 850 MHz (1,176 ps)
+     - 200 MHz (5,000 ps)
+   * - ``axi_clk``
+     - ``clk`` divided by two, 425 MHz, rising edges aligned with ``clk``
+     - 200 MHz (5,000 ps)
+
+The chip's clock generator must divide ``axi_clk`` from ``clk`` and deliver
+it on its own pin. The slice times the two clocks as synchronous, with
+aligned rising edges at its pins, and balances them to each other inside. Any
+skew between the two pins at the chip level adds to the slice's paths between
+the clocks, so your chip timing must include it. Both clocks enter on the
+north edge over the crossbar column.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are asynchronous and active low. Each is
+synchronized inside the slice. Hold each low for at least eight cycles of its
+own clock. The slice's budget from each reset pin to its synchronizer is one
+``clk`` period.
+
+* The queue manager's slice-side logic and each controller's slice-side logic
+  must be reset by the same ``rst_n`` as the slice. A reset of the slice alone
+  would leave a burst, return, credit or completion alive on one side only,
+  which the slice would misread after the reset.
+* The AXI4-Lite master must be reset by the same ``axi_rst_n``, because a
+  transaction in progress ends without a response.
+* ``test_mode`` is low in functional operation. In scan test it is high, and
+  the reset pins then drive the internal resets directly, so hold them
+  inactive while the chains shift.
+
+Port budgets
+------------
+
+Each budget is the time that the outside of the slice takes, counted from the
+mean clock arrival at the slice's port registers. For an input, your data
+must reach the pin within the budget after the clock edge. For an output, the
+slice's data reaches the pin one period less the budget after the edge, which
+leaves you the budget. The slice repairs hold against an earliest arrival of
+0 ps, so your data must not change before the clock edge at the port
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget (ps)
+     - Reason
+   * - ``w_*``
+     - ``clk``
+     - 470
+     - The queue manager abuts the west edge.
+   * - ``e_*``
+     - ``clk``
+     - 590
+     - The controllers sit by the PHY.
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 1,060
+     -
+   * - ``scan_in``, ``scan_out``
+     - ``clk``, and ``axi_clk`` for chain 24
+     - 2,000 in shift
+     - The chip's test access takes this much.
+
+The slice is timed with a BUFx2_ASAP7_75t_R driving each input and a 4 fF
+load on each output. Every ``e_*`` and ``s_axi_*`` port is registered inside
+the slice, and every ``w_*`` port is registered in the lane or scheduler
+behind it, a few microns from the edge.
+
+Supplies and layers
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Supply nets
+     - ``VDD`` and ``VSS``, one domain
+   * - Signal layers
+     - M2 to M7
+   * - Straps
+     - M7, M8 and M9 over the whole slice
+   * - Feed
+     - M9, at the bump positions that the slice's static drop analysis
+       assumes
+   * - Static drop inside the slice
+     - 2% per rail, 1.0% in the partitions and 1.0% in the top
+   * - SRAM power assumed
+     - 87.6 mW in all for the 34 macros
+
+Place the chip's bumps, or your own feed to the M9 straps, at the assumed
+positions, or rerun the slice's static drop analysis with yours. Drop in the
+chip's grid above M9 is not part of the slice's 2%. The LEF blocks every
+layer that the slice occupies, so route nothing across it.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both steppings from a clean checkout.
+A1 differs from A0 only in the metal above M1, and it keeps the same pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File under ``build/handoff/a0/`` and ``build/handoff/a1/``
+   * - GDS
+     - ``hbp_slice.gds``, the partitions merged in
+   * - LEF abstract
+     - ``hbp_slice.lef``
+   * - Liberty
+     - ``hbp_slice_slow.lib`` (SS, 0.63 V, 100 C), ``hbp_slice_typical.lib``
+       (TT, 0.70 V, 25 C) and ``hbp_slice_fast.lib`` (FF, 0.77 V, 0 C)
+   * - Netlist
+     - ``hbp_slice.v``, with ``hbp_lane.v`` and ``hbp_sched.v``
+   * - Parasitics
+     - ``hbp_slice_CORNER.spef``, ``hbp_lane_CORNER.spef`` and
+       ``hbp_sched_CORNER.spef`` for each of the three corners
+   * - Constraints
+     - ``hbp_slice_func.sdc`` and ``hbp_slice_shift.sdc``, one for each
+       mode, with every value written out
+
+The SRAMs have one typical timing view, derated by 10% each way, so every
+timing figure that rests on them is an estimate. For flat timing, read each
+partition's netlist and its parasitics under each of its instances.
+
+Scan
+----
+
+Full mux-D scan covers every flop in 25 chains. ``scan_en`` is high while the
+chains shift and low in functional operation. Each chain runs on one clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Flops of
+     - Clock
+   * - 0 to 3
+     - lane 0
+     - ``clk``
+   * - 4 to 7
+     - lane 1
+     - ``clk``
+   * - 8 to 11
+     - lane 2
+     - ``clk``
+   * - 12 to 15
+     - lane 3
+     - ``clk``
+   * - 16 to 19
+     - scheduler
+     - ``clk``
+   * - 20 to 23
+     - top
+     - ``clk``
+   * - 24
+     - top, the AXI4-Lite slave
+     - ``axi_clk``
+
+The scan flops have an inverted output only, so data is inverted at every
+stage of a chain. Take each chain's length and polarity from the netlist of
+the stepping that you use. The spare flops are in the chains too.

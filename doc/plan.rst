@@ -1,0 +1,1297 @@
+Fornacite-HBP plan
+==================
+
+Fornacite-HBP is the HBM bundle packer slice of a deep-buffer router traffic
+manager, built in ASAP7 for 850 MHz. The chip carries sixteen slices, each
+between the queue manager on its west side and four HBM3E pseudo-channel
+controllers on its east side. Four identical lanes pack 16-byte packet
+segments of 64 queues into 256-byte bundles. A scheduler writes full bundles
+to the pseudo-channels and reads bundles back on request, and the lanes
+unpack returned bundles into segments again. The top holds a 4x4 crossbar,
+256 bits each way, and the AXI4-Lite registers.
+
+This document is the block's specification as you receive it for chip
+integration. It gives the levels, clocks, memories and pipelines, the ports
+between the partitions, and the floorplan with the arithmetic behind its
+sizes and margins. What you see at the slice's pins and registers is
+specified in the document *Fornacite-HBP interfaces*, and the integration
+rules are collected in *Fornacite-HBP integration notes*.
+
+Levels
+------
+
+The slice is built in three levels. The lane is hardened once and placed
+four times, the scheduler is hardened once, and the top places both and adds
+its own logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Contents
+     - Cell estimate
+     - Cell limit
+     - SRAM macros
+     - Signal layers
+     - Utilization
+   * - ``hbp_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - ingress and packer, queue table, slot manager, staging, drain,
+       return buffer, unpacker
+     - 20,000
+     - 40,000
+     - 8
+     - M2 to M6
+     - 52%
+   * - ``hbp_sched``
+     - ``u_sched``
+     - free address cache, write queues, read lists, bank timers, pick
+     - 18,000
+     - 36,000
+     - 2
+     - M2 to M6
+     - 54%
+   * - ``hbp_slice``
+     - top
+     - crossbar ``hbp_xbar``, registers ``hbp_regs``, reset synchronizers,
+       configuration retiming, spares
+     - 16,000 of its own
+     - 32,000
+     - none
+     - M2 to M7
+     - set by routing
+
+The placed total is 114,000 cells and 34 SRAM macros. Utilization is
+standard-cell area, taps included, plus macro area over core area, as
+OpenROAD reports it. The cell limit is a ceiling against synthesis settings,
+not a size target. Each synthesis records its count against the estimate,
+and the outlines below follow the measured area. SLVT cells are held to 32%
+of the cells at every level.
+
+The lane takes ``BUNDLE_SLOTS`` (32 to 64, planned 64) as its default value,
+with no override at the top. It is set after the first synthesis to bring
+the lane nearest its estimate, but never below the value at which the
+throughput run with all 64 queues in round robin still passes.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Function mode ``func``
+     - Shift mode ``shift``
+     - Registers
+   * - ``clk``
+     - ``clk``
+     - 1,176 ps (850 MHz)
+     - 5,000 ps
+     - everything except the AXI4-Lite slave
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 2,352 ps, rising edges aligned with ``clk``
+     - 5,000 ps
+     - the AXI4-Lite slave in ``hbp_regs`` and its reset synchronizer
+
+The chip's clock generator divides ``axi_clk`` from ``clk`` and delivers it
+on its own pin, so the AXI4-Lite ports get their clock at the boundary. The
+constraints declare it with ``create_clock`` at twice the period and with the
+same first edge, and the two clocks are timed as synchronous. Only the top
+sees ``axi_clk``. Register values reach the partitions through ``clk``
+registers in the top.
+
+.. list-table:: Timing conditions
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Setup uncertainty
+     - 35 ps, both modes
+   * - Hold uncertainty
+     - 8 ps, both modes
+   * - On-chip variation
+     - 5% on cell and net delay (derates 0.95 and 1.05)
+   * - SRAM derate
+     - 10% on the macros' delays and checks, since each has one typical view
+   * - Corners
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), setup and
+       hold at each, power and static drop at TT
+
+Every figure that rests on the SRAMs' typical view is an estimate.
+
+Resets and modes
+----------------
+
+``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` resets the ``axi_clk``
+domain. Both are asynchronous at the pins and active low. Each passes a
+two-flop synchronizer (``reset_sync``) in the top, placed beside
+``hbp_regs``. The synchronized ``clk`` reset then enters each partition, the
+crossbar and the register block, and each registers it once and fans it out
+from that flop. Every flop uses a synchronous reset, because no ASAP7 scan
+flop has an asynchronous one. Datapath flops that need no reset have none,
+and SRAM contents are never cleared.
+
+Each reset alone does the following, as *Fornacite-HBP interfaces* states in
+its section *Clocks and resets*.
+
+* ``rst_n`` alone clears all ``clk`` state: open bundles, residues, bundles
+  waiting for their write, queued reads, return buffers, the free address
+  cache, credits, register values and counters. Traffic in flight is lost.
+  The AXI4-Lite slave stays up and holds its three ready outputs low while
+  the ``clk`` domain is in reset. A transaction accepted before the reset
+  took hold still gets its response.
+* ``axi_rst_n`` alone clears only the AXI4-Lite protocol state. A
+  transaction in progress ends without a response. Register values,
+  counters and traffic are unaffected.
+
+The slice-side logic of the queue manager and of the four controllers
+belongs to the ``clk`` reset domain and must be reset with ``rst_n``, so
+that no burst, return, credit or completion survives on one side only. While
+any logic behind a port is in reset, its ready and valid outputs are low.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Resets
+     - Period
+   * - ``func``
+     - 0
+     - 0
+     - through the synchronizers
+     - 1,176 ps and 2,352 ps
+   * - ``shift``
+     - 1
+     - 1
+     - held inactive at the pins, which drive the internal resets directly
+     - 5,000 ps on both clocks
+
+Memories
+--------
+
+Every SRAM is reached through a wrapper. Read data is valid in the cycle
+after the read. The single-port macros do a read or a write in a cycle. A
+read and a write of one address in the same cycle on the residue file return
+the old data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Size (um)
+     - Per lane
+     - Total
+     - Wrapper
+     - Organization
+     - Power (mW)
+   * - residue
+     - ``fakeregfile_64x64`` (1R1W)
+     - 8.36 x 28.0
+     - 2
+     - 8
+     - ``sram_residue``
+     - 64 queues, one 64-bit half each
+     - 1.2
+   * - staging
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 4
+     - 16
+     - ``sram_staging``
+     - 64 slots of 16 rows over 4 banks
+     - 3.0
+   * - return buffer
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 2
+     - 8
+     - ``sram_return``
+     - 16 bundles of 8 beats, even and odd beats apart
+     - 3.5
+   * - free address cache
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     -
+     - 1
+     - ``sram_sched``
+     - 16 lists of 16, one per pseudo-channel and bank group
+     - 1.0
+   * - read lists
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     -
+     - 1
+     - ``sram_sched``
+     - 4 lists of 64, one per lane
+     - 1.0
+
+The sizes come from the macros' LEF files in the ASAP7 platform, and the
+powers are the assumptions of the static drop analysis. ``fakeram7_64x256``
+and ``fakeregfile_64x64`` use the project's own simulation models.
+
+Pipelines
+---------
+
+All cycles below are ``clk`` cycles. A register loaded at the end of cycle
+*n* drives its output in cycle *n* + 1.
+
+Ingress and packer
+~~~~~~~~~~~~~~~~~~
+
+A lane takes one segment per cycle. The stages are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - West input
+     - The pins are sampled into the input register.
+   * - Skid
+     - An accepted segment is stored in one of five entries under its own
+       clock gate. ``w_inN_ready`` is registered, and it is raised only with
+       room for every segment that can still arrive.
+   * - Issue
+     - The oldest unissued entry, or a close request, is chosen and the queue
+       table (flops) is read, with the commit in flight forwarded.
+   * - Table
+     - The open and close decision is made, with the state of the operation
+       just before taken from forwarding registers when it was on the same
+       queue. The bank and row are chosen, the segment is rotated by 0 to 3
+       bytes, and the residue read is issued.
+   * - Merge
+     - The segment is rotated by 0, 4, 8 or 12 bytes, and each byte lane
+       takes the residue or the segment. The new residue is written back and
+       also kept in a bypass register.
+   * - Row
+     - A full row goes to its staging bank, or to that bank's write buffer.
+
+The rotate amount comes from flops, so only the final byte select waits for
+the residue SRAM. A segment of the same queue in the next cycle takes the
+residue from the bypass register, since its read was issued before the write
+of the one ahead. When a slot, a write buffer entry or a header entry is
+missing, the table stage squashes the operation, the skid rewinds to it and
+it is issued again.
+
+Staging and notices
+~~~~~~~~~~~~~~~~~~~
+
+Row *r* of slot *s* lives in bank (*r* + *s*) mod 4 at address 4\ *s* +
+*r*/4, so a beat reads two different banks, and queues whose bundles fill in
+phase still write different banks. Each bank serves one access a cycle, in
+this order of priority: a drain read, the header read for a notice, a ready
+header, the oldest row in the write buffer, the new row. Each bank has a
+write buffer of four rows.
+
+A closing bundle's header waits in a queue of four until every row ahead of
+it in every bank is written. The slot manager then reads the header row back
+for its queue and sequence, and sends the notice in the next cycle if it
+holds one of its four notice credits. A notice therefore leaves only after
+the header and all payload rows are in the staging SRAMs.
+
+Drain and write
+~~~~~~~~~~~~~~~
+
+A drain never waits. It has priority over packer writes on the staging
+banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - *g*
+     - The scheduler's grant is at the lane's input, with ``cmd_valid``
+       leaving the scheduler in the same cycle
+   * - *g* + 1
+     - grant register
+   * - *g* + 2 to *g* + 9
+     - reads of rows 2\ *k* and 2\ *k* + 1 from two banks each cycle
+   * - *g* + 3 to *g* + 10
+     - bank data through the bank mux into the mux register, next to the
+       banks
+   * - *g* + 4 to *g* + 11
+     - mux register to the edge register at the lane's east side
+   * - *g* + 5 to *g* + 12
+     - beat at the lane's east pins from the edge register
+   * - *g* + 6 to *g* + 13
+     - column register in the top
+   * - *g* + 7 to *g* + 14
+     - beat at the east pin from the port register, ``wlast`` in *g* + 14
+
+The command reaches the east pin in *g* + 2, so each burst starts 5 cycles
+after its command. The slot returns to the free list after its last read, in
+*g* + 10. The write completion may leave no earlier than *g* + 15. A read
+command of the same pseudo-channel is granted at least 18 cycles after a
+write grant there, so that the read reaches the pin 6 cycles after ``wlast``.
+
+Scheduler pick
+~~~~~~~~~~~~~~
+
+Lanes send a notice for each closed bundle into a four-entry queue per lane.
+For each notice the scheduler picks a pseudo-channel and bank group, pops a
+free address from the cache and appends the write to that pseudo-channel's
+write queue. Read requests wait in one list of 64 per lane, so a lane's
+reads are issued in request order and a lane without return credit holds
+back only its own list.
+
+The pick has 8 candidates: the head read of each lane and the head write of
+each pseudo-channel. A candidate is eligible when its bank timer, tRRD, tFAW,
+the write-to-read turnaround, a command credit, the lane's drain or return
+credit and the port's data slot all allow it. Eligibility is computed one
+cycle ahead into flops, so the loop is eligibility flops, an 8-way pick and
+the state update. Those flops do not yet know the previous grant, so every
+candidate that shares a pseudo-channel, bank group or lane with it is masked
+for one cycle, and every timer counts at least two cycles. At most one
+command is granted in a cycle, and its ``cmd_valid`` and drain or read grant
+leave the scheduler in the same cycle.
+
+Per-pseudo-channel write queue counts are kept in flops. Since the command
+latency is the same for all commands, the HBM rules that *Fornacite-HBP
+interfaces* gives at the pins also hold between grants.
+
+Crossbar
+~~~~~~~~
+
+Every east port is registered at the die edge, and one more register sits on
+the lane side of the column. A drain beat at a lane's output in cycle *t*
+reaches the column register in *t* + 1 and the port pin in *t* + 2. A
+command from the scheduler in cycle *g* is at the pin in *g* + 2, and a
+``cmd_credit`` pulse at the pin reaches the scheduler two cycles later.
+
+A return beat goes to the lane in its tag. A lane takes one bundle at a
+time, so two ports returning to one lane are served in turn. ``e_pcN_rready``
+is registered and takes two cycles to stop a port, so each return port has
+a second entry beside its port register. The crossbar counts each lane's
+return buffer credits (16 after reset, one taken at a bundle's first beat,
+one given back with each ``return_release``). In A0 a bundle that arrives for
+a lane without credit is dropped.
+
+Return path
+~~~~~~~~~~~
+
+Return beats alternate between the lane's two 64x256 macros. The buffer
+index is the lane's read count modulo 16, assigned at the read grant and
+carried in the tag. The unpacker takes buffers strictly in that order, so a
+lane's bundles leave in request order even when pseudo-channels return them
+out of order. The first beat of the head bundle bypasses the SRAM into the
+unpacker. The first segment of a bundle is row 1, so it needs the header's
+length but no rotation.
+
+The read return must give the first segment at the west pin at most 9 cycles
+after the first beat at the east pin, without contention. The stages, for the
+head bundle with egress not stopped, are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+     - Register loaded at the end of the cycle
+   * - 0
+     - first beat at the east pin
+     - return entry beside the port register
+   * - 1
+     - lane select from the tag, credit check
+     - lane-side column register
+   * - 2
+     - wire into the lane, beat at the lane's input
+     - lane east input register
+   * - 3
+     - first-beat bypass, header decode
+     - beat window and bundle position
+   * - 4
+     - segment cut, rotate in 4-byte steps
+     - segment register
+   * - 5
+     - rotate in byte steps
+     - aligned register
+   * - 6
+     - output or skid select
+     - west output register
+   * - 7
+     - first segment valid at the west pin
+     -
+
+The crossbar takes the beat from the east pin to the lane's input in two
+cycles, and the lane takes five more from its input to ``out_valid``. The
+path takes 7 of the 9 cycles, counted from the cycle in which the first beat
+is at the east pin. The two left are kept for a repeater register on the wire from the
+column into a lane, or across the lane, should either miss one cycle at SS.
+
+Registers
+~~~~~~~~~
+
+``hbp_regs`` is an AXI4-Lite slave with a 12-bit address. Its protocol flops
+are on ``axi_clk``, and all register storage, counters and status bits are on
+``clk``. A write is accepted in one ``axi_clk`` cycle and applied in the
+next, which spans two ``clk`` cycles. A ``clk`` flop and an edge detect
+shorten it to a pulse of exactly one ``clk`` cycle, so a write-one-to-clear
+acts for one ``clk`` cycle and an event in that cycle wins. A read fetches
+the selected ``clk`` register into the ``axi_clk`` read data register.
+Events from the partitions are registered once and then counted or set.
+Configuration outputs are retimed on ``clk`` before they fan out, and each
+partition registers them again at its input.
+
+Partition interfaces
+--------------------
+
+Every partition output is driven straight from a flop, and every partition
+input is registered before use. Clock and scan ports aside, the one
+exception is the lane's ``out_ready``, which the lane's output stage uses
+directly to load its output and skid registers, as a valid/ready output
+stage must. Between partitions there is no ready. Flows use valid pulses and
+credits. Buses for four lanes or ports are flat, with element *n* at bits
+[*W*\ *n* +: *W*].
+
+Lane ports
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - ``rst_n`` is the top's synchronized reset, registered once on entry
+   * - ``scan_en``
+     - in
+     - 1
+     - test enable of the clock gates and scan enable of the chains
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - four chains, stitched after placement, ``scan_out`` tied low in RTL
+   * - ``in_*``
+     - in, ``in_ready`` out
+     - 142
+     - the top pins ``w_inN_*``, ``in_ready`` registered
+   * - ``out_*``
+     - out, ``out_ready`` in
+     - 142
+     - the top pins ``w_outN_*``, registered
+   * - ``cfg_enable``, ``cfg_flush``, ``cfg_idle_cycles``
+     - in
+     - 1, 1, 16
+     - lane enable, one-cycle flush pulse, idle timeout (0 is off)
+   * - ``event_in_segment``, ``event_out_segment``, ``event_forced_close``
+     - out
+     - 1 each
+     - one pulse per event
+   * - ``notice_valid``, ``notice_slot``, ``notice_queue``, ``notice_seq``
+     - out
+     - 1, 6, 6, 8
+     - one pulse per closed bundle whose rows are all written
+   * - ``notice_credit``
+     - in
+     - 1
+     - one notice entry freed in the scheduler, four credits after reset
+   * - ``drain_grant_valid``, ``drain_grant_slot``, ``drain_grant_pc``
+     - in
+     - 1, 6, 2
+     - drain this slot to this pseudo-channel
+   * - ``drain_valid``, ``drain_data``, ``drain_last``, ``drain_pc``
+     - out
+     - 1, 256, 1, 2
+     - 8 consecutive beats, the first exactly 5 cycles after the grant is at
+       the input, beat *k* = {row 2\ *k* + 1, row 2\ *k*}
+   * - ``read_grant_valid``, ``read_grant_queue``
+     - in
+     - 1, 6
+     - a read for this lane was issued into buffer (grant count mod 16)
+   * - ``return_valid``, ``return_data``, ``return_last``, ``return_buffer``
+     - in
+     - 1, 256, 1, 4
+     - return beats with the buffer index from the tag
+   * - ``return_release``
+     - out
+     - 1
+     - a return buffer was unpacked and is free again
+
+A bundle whose first beat is at the lane's return input in cycle *c*, and
+which is the head buffer with egress not stopped, gives its first segment on
+``out_valid`` in cycle *c* + 5.
+
+Scheduler ports
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     -
+     - 1, 1, 1, 4, 4
+     - as for the lane
+   * - ``rd_valid``, ``rd_ready``, ``rd_addr``, ``rd_queue``
+     - in, out, in, in
+     - 4, 4, 92, 24
+     - the top pins ``w_rdN_*``, ``rd_ready`` registered
+   * - ``free_valid``, ``free_ready``, ``free_addr``
+     - in, out, in
+     - 1, 1, 23
+     - the top pins ``w_free_*``
+   * - ``wdone_valid``, ``wdone_ready``, ``wdone_addr``, ``wdone_lane``,
+       ``wdone_queue``, ``wdone_seq``
+     - out, in, out, out, out, out
+     - 1, 1, 23, 2, 6, 8
+     - the top pins ``w_wdone_*``
+   * - ``notice_valid``, ``notice_slot``, ``notice_queue``, ``notice_seq``
+     - in
+     - 4, 24, 24, 32
+     - from the lanes
+   * - ``notice_credit``
+     - out
+     - 4
+     - pulses to the lanes, one four-entry notice queue per lane
+   * - ``drain_grant_valid``, ``drain_grant_slot``, ``drain_grant_pc``
+     - out
+     - 4, 24, 8
+     - to the lanes
+   * - ``read_grant_valid``, ``read_grant_queue``
+     - out
+     - 4, 24
+     - to the lanes
+   * - ``return_release``
+     - in
+     - 4
+     - return credit back, 16 per lane after reset
+   * - ``cmd_valid``, ``cmd_write``, ``cmd_addr``, ``cmd_tag``
+     - out
+     - 4, 4, 84, 24
+     - one command per pseudo-channel, to the crossbar's port registers
+   * - ``cmd_credit``
+     - in
+     - 4
+     - from the crossbar, four credits per pseudo-channel after reset
+   * - ``cfg_enable``
+     - in
+     - 1
+     - ``sched_enable``
+   * - ``event_write_done``, ``event_read_command``, ``event_free_empty``
+     - out
+     - 1 each
+     - one pulse per event
+
+Top units
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - ``hbp_xbar``
+     - east port registers at the die edge, a second entry beside each
+       return port register, one register on the lane side of the column,
+       command and credit registers, return credit counters, and the kept
+       no-credit detect per lane
+   * - ``hbp_regs``
+     - AXI4-Lite slave on ``axi_clk`` reset by the synchronized
+       ``axi_rst_n``, register storage on ``clk`` reset by the synchronized
+       ``rst_n``, the one-cycle write pulse, the kept clear pulse of the four
+       reserved status bits, and the configuration retiming
+   * - ``reset_sync``
+     - two flops per clock, and with ``test_mode`` high the output follows
+       the pin
+
+.. list-table:: Timing between the units
+   :header-rows: 1
+
+   * - Event
+     - Follows
+   * - Grant in cycle *g* (``cmd_valid`` with ``drain_grant_valid`` or
+       ``read_grant_valid``)
+     - command at the east pin in *g* + 2, write beats there in *g* + 7 to
+       *g* + 14, completion no earlier than *g* + 15
+   * - ``rvalid`` sampled at the east pin in cycle 0
+     - ``return_valid`` at the lane's input in cycle 2
+   * - Drain beat at the lane's output in cycle *t*
+     - ``wvalid`` at the east pin in *t* + 2
+   * - ``cmd_credit`` at the east pin
+     - at the scheduler 2 cycles later
+
+Floorplan
+---------
+
+The slice is a rectangle about 1.4 times as tall as wide. The four lanes are
+stacked along the west edge with the scheduler in the middle row, and the
+crossbar column runs down the east side.
+
+::
+
+                  north: s_axi_, clocks, resets, scan (over the column)
+     +--------------------------------------+------------+
+     | u_lane0           258.8 x 97.2       |            |  e_pc0_
+     +--------------------------------------+            |
+     | u_lane1                              |  hbp_xbar  |  e_pc1_
+     +-------------------+------------------+  column    |
+     | u_sched           | hbp_regs, resets,|  70.0 wide |
+     | 158.0 x 46.7      | config retiming  |            |  e_pc2_
+     +-------------------+------------------+            |
+     | u_lane2                              |            |
+     +--------------------------------------+            |  e_pc3_
+     | u_lane3                              |            |
+     +--------------------------------------+------------+
+   west: w_inN_ and w_outN_ beside lane N, w_rdN_, w_free_, w_wdone_ beside u_sched
+
+     die 334.2 x 467.9 um, channels 5.4 um, west, north and south margins 5.4 um
+
+All partitions are placed R0. Lane and scheduler pins face west, towards
+the queue manager, and east, towards the column, so all the top's wiring
+runs in the column, the channels and on M7 over the partitions.
+
+Outlines
+~~~~~~~~
+
+Each outline follows from its utilization target. Until synthesis gives the
+real figures, the standard-cell area rests on the cell estimates, with
+0.15 um\ :sup:`2` a cell on average and one cell in four a flop. The scan
+swap adds 0.073 um\ :sup:`2` to each flop (SDFHx1 for DFFHQNx1), spares take
+2.5% of the cell area, and taps stand every 25 um along each row and at both
+ends of each row and macro. The flow's outline script repeats this
+arithmetic on the synthesized netlist, so the outlines move with the measured
+area.
+
+The lane's height is fixed by its tallest column, the two return buffers
+stacked to 93.6 um. With a row of 0.27 um and room for a row and a halo
+above and below, the core is 356 rows, or 96.12 um.
+
+.. list-table:: Lane outline
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Area (um\ :sup:`2`)
+   * - Standard cells
+     - 20,000 x 0.15
+     - 3,000
+   * - Scan growth
+     - 5,000 flops x 0.073
+     - 365
+   * - Spares
+     - 2.5% of 3,365
+     - 84
+   * - Taps
+     - 356 rows and 8 macros
+     - 233
+   * - Macros
+     - 4 x 16.72 x 84.0 + 2 x 8.36 x 28.0 + 2 x 33.25 x 46.8
+     - 9,198
+   * - Core at 52%
+     - 12,880 / 0.52, rounded to whole sites
+     - 24,774
+   * - Core width
+     - 24,774 / 96.12
+     - 257.7 um
+   * - Die
+     - core plus 0.54 um on each side
+     - 258.8 x 97.2 um
+
+The scheduler takes its height from the middle row (below) and its width
+from its utilization target.
+
+.. list-table:: Scheduler outline
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Area (um\ :sup:`2`)
+   * - Standard cells
+     - 18,000 x 0.15
+     - 2,700
+   * - Scan growth
+     - 4,500 flops x 0.073
+     - 328
+   * - Spares
+     - 2.5% of 3,028
+     - 76
+   * - Taps
+     - 169 rows and 2 macros
+     - 59
+   * - Macros
+     - 2 x 8.36 x 42.0
+     - 702
+   * - Core at 54%
+     - 3,865 / 0.54
+     - 7,158
+   * - Core
+     - 169 rows, 45.63 um high
+     - 156.9 x 45.6 um
+   * - Die
+     - core plus 0.54 um on each side
+     - 158.0 x 46.7 um
+
+The die's width is the west margin, a lane and the column, and its height is
+1.4 times that. The height left after four lanes, four channels and the north
+and south margins is the middle row.
+
+.. list-table:: Die
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Size (um)
+   * - Width
+     - 5.4 + 258.8 + 70.0
+     - 334.2
+   * - Height
+     - 1.4 x 334.2
+     - 467.9
+   * - Middle row
+     - 467.9 - 4 x 97.2 - 4 x 5.4 - 2 x 5.4
+     - 46.7
+   * - Register region
+     - 258.8 - 158.0, beside the scheduler
+     - 100.9 x 46.7
+
+Channels are 5.4 um, within the 12 um that the requirements allow. No signal
+crosses between partitions outside the column, so the channels carry only the
+top's rails, spare clusters and the partitions' spacing. If the measured
+areas make the middle row taller than the scheduler's pins need, the
+channels widen first, up to 12 um. The west margin holds the top's port
+buffers for the west pins.
+
+.. list-table:: Estimated and measured sizes
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Measured
+   * - Lane cells
+     - 20,000
+     - not yet measured
+   * - Lane standard-cell area, scan and spares included
+     - 3,449 um\ :sup:`2`
+     - not yet measured
+   * - Lane die
+     - 258.8 x 97.2 um
+     - not yet measured
+   * - Scheduler cells
+     - 18,000
+     - not yet measured
+   * - Scheduler standard-cell area, scan and spares included
+     - 3,104 um\ :sup:`2`
+     - not yet measured
+   * - Scheduler die
+     - 158.0 x 46.7 um
+     - not yet measured
+   * - Top cells of its own
+     - 16,000
+     - not yet measured
+   * - Slice die
+     - 334.2 x 467.9 um
+     - not yet measured
+
+The measured column is filled in from each level's synthesis summary, and
+the outline is fixed from it at RTL freeze.
+
+Lane floorplan
+~~~~~~~~~~~~~~
+
+Inside a lane, data flows west to east for writes and east to west for
+returns. Every macro has its pins on one edge (M4), which faces the logic
+that uses it. The macros stand in columns, centred on the core's height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column, west to east
+     - Width (um)
+     - Orientation
+     - Contents
+   * - West strip
+     - 20 and 5/11 of the slack
+     - 
+     - input register, skid, queue table, packer
+   * - Residue files, stacked
+     - 8.36
+     - R0, pins west
+     - two 64x64 halves
+   * - Gap
+     - 4
+     -
+     - backs of two columns
+   * - Staging bank 0
+     - 16.72
+     - MY, pins east
+     -
+   * - Channel
+     - 10 and 1/11 of the slack
+     -
+     - write buffers and bank mux of banks 0 and 1
+   * - Staging bank 1
+     - 16.72
+     - R0, pins west
+     -
+   * - Gap
+     - 4
+     -
+     -
+   * - Staging bank 2
+     - 16.72
+     - MY, pins east
+     -
+   * - Channel
+     - 10 and 1/11 of the slack
+     -
+     - write buffers and bank mux of banks 2 and 3
+   * - Staging bank 3
+     - 16.72
+     - R0, pins west
+     -
+   * - Gap
+     - 4
+     -
+     -
+   * - Return buffers, stacked
+     - 33.25
+     - MY, pins east
+     - even and odd beats
+   * - East strip
+     - 20 and 4/11 of the slack
+     -
+     - drain registers, return input register, unpacker
+
+The macro columns and fixed gaps need 180.5 um, which leaves 77.2 um of slack
+in a 257.7 um core. At the estimate, the west strip is 55.1 um, each staging
+channel 17.0 um and the east strip 48.1 um. The staging banks stand in
+mirrored pairs around a shared channel, so the data pins of all four banks
+lie in two channels about 55 um apart. The bank mux and its register sit
+between them, which keeps the staging read, one of the lane's critical
+paths, short.
+
+Scheduler floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The two 256x32 macros stand side by side about a third of the way in from the
+west edge, pins facing east (MY) towards the list heads and the pick. The
+west strip holds the input registers of ``w_rdN_``, ``w_free_`` and
+``w_wdone_``. The pick, its timers and the grant registers sit east of the
+macros, close to the east pins that the grants leave by. One 42.0 um macro
+fits the 45.63 um core with 1.8 um to spare above and below.
+
+Crossbar column
+~~~~~~~~~~~~~~~
+
+The column is sized by its vertical tracks. Lanes 0 and 1 and ports 0 and 1
+lie above the die's middle, and lanes 2 and 3 and ports 2 and 3 below it, so in
+the worst case every lane's drain and return data cross the middle of the
+column. That is 1,024 bits of write data and 1,024 bits of read data, about
+400 control bits beside them (grants, notices, commands, credits,
+configuration, events, resets and scan), about 2,450 wires in all.
+
+The top's cells in the column are sparse, about 2,400 um\ :sup:`2` of
+cells in 32,800 um\ :sup:`2`, so most of M3 stays free for routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch (um)
+     - Tracks per um
+     - Share for through wires
+     - Usable tracks per um
+   * - M3
+     - 0.036
+     - 27.8
+     - 80%, the rest for pin access
+     - 22.2
+   * - M5
+     - 0.048
+     - 20.8
+     - 90%, the rest for straps
+     - 18.8
+   * - M7
+     - 0.064
+     - 15.6
+     - 90%, the rest for straps
+     - 14.1
+   * - Total
+     -
+     -
+     -
+     - 55.0
+
+At a fill of 70%, 2,450 wires need 2,450 / (0.70 x 55.0) = 63.6 um. The
+column is 70.0 um, which fills it to 64% at its middle. M7 over the eastern
+part of the lanes is free to the top as well. Congestion is judged at global
+routing before the width is changed, as *How to Close Timing at 7nm: 5
+Lessons Every Physical Design Team Should Know*, Lesson 4, advises.
+
+Pins
+~~~~
+
+Pins stand on every other track of one layer, a horizontal layer on the west
+and east edges and a vertical one on the north edge. The pitches come from the
+ASAP7 technology LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span (um)
+     - Layer, pitch
+     - Slots
+     - Use
+   * - Slice west, beside each lane
+     - 284
+     - 97.2
+     - M4, 0.048
+     - 1,012
+     - 28%
+   * - Slice west, beside the scheduler
+     - 190
+     - 46.7
+     - M4, 0.048
+     - 486
+     - 39%
+   * - Slice east, each port
+     - 553
+     - 114.3
+     - M4, 0.048
+     - 1,190
+     - 46%
+   * - Slice north, over the column
+     - 162
+     - 70.0
+     - M5, 0.048
+     - 729
+     - 22%
+   * - Lane west
+     - 284
+     - 96.1
+     - M4, 0.048
+     - 1,001
+     - 28%
+   * - Lane east
+     - 593
+     - 96.1
+     - M4, 0.048
+     - 1,001
+     - 59%
+   * - Scheduler west
+     - 190
+     - 45.6
+     - M4, 0.048
+     - 475
+     - 40%
+   * - Scheduler east
+     - 291
+     - 45.6
+     - M4, 0.048
+     - 475
+     - 61%
+
+The slice has 1,326 west pins, 2,212 east pins and 162 north pins. The east
+edge is split into four spans, ``e_pc0_`` in the north to ``e_pc3_`` in the
+south. On the lane, the segment outputs fill the lower half of the west edge
+and the segment inputs the upper half. The lane's east edge carries the
+clock, reset, scan and configuration pins in its middle, where the column's
+clock spine passes. The scheduler's east pins are the tightest. At two
+tracks each they need 28 um of edge, so the middle row must stay above about
+32 um.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the port registers.
+Drivers are BUFx2_ASAP7_75t_R and loads are 4 fF. Earliest arrivals are taken
+as 0, so each level repairs hold at its own pins.
+
+.. list-table:: Top ports
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - External delay (ps)
+     - Left inside the slice (ps)
+   * - ``w_*``
+     - ``clk``
+     - 470
+     - 706, less 35 of uncertainty
+   * - ``e_*``
+     - ``clk``
+     - 590
+     - 586, less 35 of uncertainty
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 1,060
+     - 1,292, less 35 of uncertainty
+   * - ``scan_in``, ``scan_out``
+     - ``clk``, and ``axi_clk`` for chain 24
+     - 470 in ``func``, 2,000 in ``shift``
+     -
+   * - ``rst_n``, ``axi_rst_n``
+     - none
+     - at most 1,176 to the synchronizer's first stage, no hold check
+     -
+
+The east and AXI4-Lite ports end at registers in the top, so no partition
+port carries their budgets. The west pins go straight to lane and scheduler
+pins a few microns inside the die.
+
+Every port between partitions and the top is registered on both sides. The
+period is then shared three ways. Each side keeps 412 ps (35%) from its
+register to the pin, or from the pin to its register, and the top's wire
+between them gets the remaining 352 ps. The constraints give each partition
+port an external delay of 1,176 - 412 = 764 ps. The longest such wire, from
+the scheduler's east edge to the far corner of lane 0 or lane 3, is about
+330 um in this floorplan. The constraints allow for 500 um, which costs about
+200 ps at SS when repeated on M6 and M7. Each side's check also subtracts the
+35 ps uncertainty, so flat timing has that much in hand.
+
+.. list-table:: Partition ports
+   :header-rows: 1
+
+   * - Ports
+     - Other end
+     - External delay (ps)
+     - Left inside the partition (ps)
+   * - Lane ``in_*``, ``out_*``, scheduler ``rd_*``, ``free_*``, ``wdone_*``
+     - the slice's west pins
+     - 500, the top's 470 plus 30 for its port buffer and wire
+     - 676, less 35 of uncertainty
+   * - Every other port, ``rst_n`` included
+     - the other partitions, the column and the register block
+     - 764
+     - 412, less 35 of uncertainty
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - the slice's north pins, down the column
+     - 764
+     - 412
+   * - ``scan_in``, ``scan_out`` in ``shift``
+     - the slice's north pins, down the column
+     - 2,500, the top's 2,000 plus 500 for its wire
+     - 2,500 of the 5,000 ps period
+
+The top's own paths are longer. From a lane-side column register through the
+port mux to the farthest port register is about 420 um, in a full cycle.
+
+Clock trees
+-----------
+
+Both clocks enter on the north edge over the column, and ``clk`` runs down
+the column as a spine. Each partition builds its own tree from its ``clk``
+pin in the middle of its east edge. Its timing view carries the insertion
+delay to its port registers, and the top balances its own leaves against
+those delays, so that both ends of each partition port see the same mean
+arrival. The ``axi_clk`` tree feeds only the AXI4-Lite slave and its
+synchronizer, and it is balanced to the ``clk`` leaves of ``hbp_regs``,
+because paths cross between the two clocks there in both directions.
+
+Power grid and static drop
+--------------------------
+
+Partitions have M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and
+their supply pins on M6. The SRAMs' M4 supply pins are reached from the M5
+straps that cross them. The top adds M7, M8 and M9 straps over the whole die
+and joins the partitions from M7. The top is fed at assumed bump positions on
+M9, not along whole straps.
+
+The static drop is at most 2% per rail, and the levels' drops add, so the
+limit is shared out between them. The drop analysis runs at TT (0.70 V), where
+1% is 7 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Fed at
+     - Load
+     - Limit
+   * - ``hbp_lane``
+     - its M6 supply pins
+     - its own cells and 8 macros, 21.4 mW of macros
+     - 1.0%
+   * - ``hbp_sched``
+     - its M6 supply pins
+     - its own cells and 2 macros, 2.0 mW of macros
+     - 1.0%
+   * - ``hbp_slice``
+     - bump positions on M9
+     - its own cells plus each partition's full power at its M6 pins
+     - 1.0%
+   * - Any path from bump to cell
+     -
+     -
+     - 2.0%
+
+The top's run loads every partition with that partition's full power from
+its own sign-off run, and fails if a value is missing. The slice's macros
+alone draw 4 x 21.4 + 2.0 = 87.6 mW.
+
+Scan
+----
+
+Every flop is a mux-D scan flop. Synthesis maps every flop to a plain
+DFFHQN, the flow swaps each for its scan twin (SDFH) after the floorplan,
+and stitches the chains by location after the first global placement. Chains
+never mix clocks, and none ends on a synchronizer's first stage or on a flop
+that drives a port. SDFHx1 has only an inverted output, so the data is
+inverted at every stage of a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains (``scan_in`` and ``scan_out`` bits)
+     - Level
+     - Clock
+   * - 0 to 3
+     - ``u_lane0``
+     - ``clk``
+   * - 4 to 7
+     - ``u_lane1``
+     - ``clk``
+   * - 8 to 11
+     - ``u_lane2``
+     - ``clk``
+   * - 12 to 15
+     - ``u_lane3``
+     - ``clk``
+   * - 16 to 19
+     - ``u_sched``
+     - ``clk``
+   * - 20 to 23
+     - top
+     - ``clk``
+   * - 24
+     - top
+     - ``axi_clk``
+
+Within a level, the flops of each clock are cut into bands of equal count by
+height, one chain a band. The lanes share one layout, so all four carry the
+same chains.
+
+Clock gating
+------------
+
+Clock gates use the ``clock_gate`` wrapper around ICGx1, with ``scan_en`` on
+its test enable, so every gate is open in shift. Only the RTL instantiates
+gates, and synthesis adds none. They stand on wide registers that load
+rarely: the skid entries, the staging write buffer and header entries, the
+queue table's per-queue state and end lists, and the unpacker's window,
+segment, aligned, output and skid registers. Spare flops and the
+scheduler's preference flops are never gated.
+
+In shift mode the layout flow's timer sees no clock edge through a gate
+whose test enable is held high, so it leaves the gated registers untimed
+there. Sign-off times them.
+
+Spare cells
+-----------
+
+Spares take at least 2% of the standard-cell area at every level, flops
+included, and every cell lies within 25 um of a spare flop and of each spare
+gate type. A cluster holds one scan flop on the nearest ``clk`` leaf,
+stitched into a chain, and one each of TIELO, INV, NAND2, NOR2, AOI22,
+OAI22, AO22 and XOR2, with their inputs tied low through M2 or above. The kit
+has no mux cell, so AO22 stands for one. A cluster is 4.54 um wide and
+1.22 um\ :sup:`2` in area.
+
+Clusters stand on a square grid of at most 22 um. A point inside a grid
+square is at most 22 / 1.414 = 15.6 um from the nearest cluster centre, and a
+cluster's members lie within 2.3 um of its centre, so no cell is farther than
+17.8 um from any spare type. The 7 um left to the 25 um limit covers grid
+points that move off a macro to the nearest free row. Further clusters follow
+the free edges of macros. The placing script tightens the grid below 22 um
+until the spares reach 2.5% of the cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters at the estimate
+     - Grid
+     - Set by
+   * - ``hbp_lane``
+     - 69
+     - about 19 um
+     - area share
+   * - ``hbp_sched``
+     - 62
+     - about 11 um
+     - area share
+   * - ``hbp_slice``
+     - about 100
+     - 22 um
+     - coverage of 48,400 um\ :sup:`2` outside the partitions
+
+A script measures every placed cell's distance to the nearest spare flop and
+to each gate type on every level.
+
+Provisions for the A1 stepping
+------------------------------
+
+A1 uses only spare cells placed in A0. No cell is added, moved or resized,
+and every layer through M1 stays as in A0, so the changes are made in metal,
+the kind of ECO that *Physical Aware Timing ECO for Faster Timing
+Convergence: 16nm FinFET*, Section III, describes. A0 carries these
+provisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Provision
+     - In A0
+     - Used in A1
+   * - Preference flop of each pseudo-channel
+     - Read by the pick and loaded outside the loop, with the opposite of the
+       kind just granted on its pseudo-channel. While the preference is read
+       and a waiting read is held back only by the write-to-read
+       turnaround, writes of that pseudo-channel are blocked.
+     - Only its D input is rewired to a compare of the write queue count
+       against three, built from spare gates within 10 um. The pick loop gains
+       no gate, and the rule follows the count with one cycle of lag.
+   * - Write queue count flops
+     - beside the preference flop, and the preference D path keeps at least
+       250 ps of setup slack at SS
+     - inputs of the compare
+   * - Clock leaves
+     - Spare flops and the four preference flops sit on ungated ``clk``
+       leaves and are excluded from clock-gate insertion.
+     - one-cycle ``clk`` events reach them
+   * - Status clear pulse
+     - The write-one-to-clear is shortened to one ``clk`` cycle, and that
+       pulse is kept for the four reserved bits of ``STATUS``.
+     - clears the sticky bits, with a set winning
+   * - No-credit detect
+     - kept as a net in the crossbar, one per lane
+     - sets the sticky bits
+   * - Spare flops near ``hbp_regs``
+     - on ``clk``, stitched into chains
+     - the four sticky bits
+   * - ``STATUS`` read select
+     - kept as a net in ``hbp_regs``, high while ``STATUS`` is the read
+       address
+     - gates the sticky bits into bits 3:0 of the read data
+
+The A0 sign-off reports the preference D path's slack, and the A1 sign-off
+shows the pick loop unchanged.
+
+Protocol models
+---------------
+
+The protocol models run with ``make model``. Their sizes, what they
+leave out, the decisions they forced and the tests made from their
+counterexamples are recorded here once their runs are complete.
+
+RTL freeze
+----------
+
+The RTL freeze is not declared yet. At freeze, the outline joins the locked
+sign-off limits and coverage joins the checks on every landing.
