@@ -1,0 +1,373 @@
+// Bundle slot manager
+
+module hbp_slots #(
+  parameter int BUNDLE_SLOTS = 64
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // Allocation
+  output logic         slot_ready,
+  output logic [5:0]   slot_number,
+  output logic         slots_exhausted,
+  input  logic         slot_take,
+  input  logic         close_commit,
+  input  logic         forced_commit,
+  input  logic         self_close_valid,
+  input  logic [5:0]   self_close_queue,
+  input  logic         forced_need,
+
+  // Release after the drain
+  input  logic         free_valid,
+  input  logic [5:0]   free_slot,
+
+  // Queue flags
+  input  logic [63:0]  open_flags,
+  input  logic [63:0]  must_flags,
+  input  logic [63:0]  full_flags,
+  input  logic [511:0] lengths,
+
+  // Close requests
+  output logic         request_valid,
+  output logic [5:0]   request_queue,
+  output logic         request_check_flags,
+  output logic         request_when_idle,
+  output logic         request_check_length,
+  output logic         request_forced,
+  input  logic         request_take,
+
+  // Notices, with queue and sequence read back from the header row
+  input  logic         header_written,
+  input  logic [5:0]   header_written_slot,
+  output logic         notice_read,
+  output logic [5:0]   notice_read_slot,
+  input  logic         notice_read_grant,
+  input  logic [13:0]  header_fields [4],
+  input  logic         notice_credit,
+  output logic         notice_valid,
+  output logic [5:0]   notice_slot,
+  output logic [5:0]   notice_queue,
+  output logic [7:0]   notice_seq,
+  output logic         event_forced_close
+);
+
+  localparam logic [63:0] SLOT_MASK = BUNDLE_SLOTS >= 64 ? {64{1'b1}} : (64'd1 << BUNDLE_SLOTS) - 64'd1;
+
+  typedef struct packed {
+    logic       valid;
+    logic [5:0] slot;
+  } pick_t;
+
+  logic [63:0]  free_map;
+  logic [63:0]  released;
+  logic [63:0]  available;
+  logic [1:0]   alloc_class;
+  pick_t        pick_stay;
+  pick_t        pick_after_take;
+  logic [6:0]   free_count;
+  logic [6:0]   closed_count;
+  logic         early_short;
+  logic         self_pending;
+  logic [5:0]   self_queue;
+  logic         forced_pending;
+  logic [5:0]   scan_pointer;
+  logic         scan_must;
+  logic         scan_full;
+  logic         search_active;
+  logic         search_forced;
+  logic         search_finish;
+  logic [2:0]   search_bit;
+  logic [63:0]  candidates;
+  logic [63:0]  length_bits;
+  logic [63:0]  hits;
+  logic [63:0]  narrowed;
+  logic [63:0]  start_candidates;
+  logic         result_valid;
+  logic         result_forced;
+  logic [5:0]   result_queue;
+  logic [3:0]   early_timer;
+  logic [2:0]   held_priority;
+  logic         load_self;
+  logic         load_result;
+  logic         load_scan;
+  logic [63:0]  written;
+  logic         written_valid;
+  logic [5:0]   written_slot;
+  logic [63:0]  written_next;
+  logic [63:0]  above;
+  logic [5:0]   notice_pointer;
+  logic         notice_pending;
+  logic [5:0]   notice_pending_slot;
+  logic [2:0]   credits;
+  logic         capture;
+  logic [5:0]   capture_slot;
+
+  // Pick the lowest free slot of the preferred class, rotating classes so that
+  // bundles opened together start in different banks
+  function automatic pick_t pick(input logic [63:0] map, input logic [1:0] preferred);
+    pick_t result;
+    logic [1:0] slot_class;
+    result = '0;
+    for (int step = 3; step >= 0; step--) begin
+      slot_class = preferred + 2'(step);
+      for (int i = 15; i >= 0; i--) begin
+        if (map[4*i + int'(slot_class)]) begin
+          result.valid = 1'b1;
+          result.slot = {4'(i), slot_class};
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  // Keep the free map; a slot returns after its drain
+  assign released = free_valid ? 64'd1 << free_slot : 64'd0;
+  assign available = free_map | released;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_map <= SLOT_MASK;
+    end else begin
+      free_map <= available & ~(slot_take ? 64'd1 << slot_number : 64'd0);
+    end
+  end
+
+  // Register the next slot, with and without a take this cycle
+  assign pick_stay = pick(available, alloc_class);
+  assign pick_after_take = pick(available & ~(64'd1 << slot_number), slot_number[1:0] + 2'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_ready <= 1'b0;
+      slot_number <= 6'd0;
+      alloc_class <= 2'd0;
+    end else if (slot_take) begin
+      slot_ready <= pick_after_take.valid;
+      slot_number <= pick_after_take.slot;
+      alloc_class <= slot_number[1:0] + 2'd1;
+    end else begin
+      slot_ready <= pick_stay.valid;
+      slot_number <= pick_stay.slot;
+    end
+  end
+
+  // Count free slots and closed slots not yet drained
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= 7'(BUNDLE_SLOTS);
+      closed_count <= 7'd0;
+      slots_exhausted <= 1'b0;
+      early_short <= 1'b0;
+    end else begin
+      if (slot_take && !free_valid) begin
+        free_count <= free_count - 7'd1;
+      end else if (!slot_take && free_valid) begin
+        free_count <= free_count + 7'd1;
+      end
+      if (close_commit && !free_valid) begin
+        closed_count <= closed_count + 7'd1;
+      end else if (!close_commit && free_valid) begin
+        closed_count <= closed_count - 7'd1;
+      end
+      slots_exhausted <= free_count == 7'd0 && closed_count == 7'd0;
+      early_short <= free_count + closed_count < 7'd4;
+    end
+  end
+
+  // Remember a segment that waits on its own full bundle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      self_pending <= 1'b0;
+      forced_pending <= 1'b0;
+    end else begin
+      self_pending <= self_close_valid || (self_pending && !load_self);
+      forced_pending <= forced_need || (forced_pending && !(load_result && result_forced));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (self_close_valid) begin
+      self_queue <= self_close_queue;
+    end
+  end
+
+  // Search the fullest open bundle one length bit per cycle, from the top bit
+  for (genvar q = 0; q < 64; q++) begin : g_search
+    assign length_bits[q] = lengths[8*q + int'(search_bit)];
+    assign start_candidates[q] = open_flags[q] && (forced_pending || lengths[8*q+7 -: 2] == 2'b11);
+  end
+
+  assign hits = candidates & length_bits;
+  assign narrowed = hits != 64'd0 ? hits : candidates;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      search_active <= 1'b0;
+      search_forced <= 1'b0;
+      search_finish <= 1'b0;
+      search_bit <= 3'd7;
+      result_valid <= 1'b0;
+    end else if (search_active) begin
+      search_bit <= search_bit - 3'd1;
+      if (search_bit == 3'd0) begin
+        search_active <= 1'b0;
+        search_finish <= 1'b1;
+      end
+    end else if (search_finish) begin
+      search_finish <= 1'b0;
+      result_valid <= candidates != 64'd0;
+    end else begin
+      if (load_result) begin
+        result_valid <= 1'b0;
+      end
+      // Start an early search nine cycles ahead, the time it takes, so its result meets the end of the interval
+      if (!result_valid && ((forced_pending && slots_exhausted) || (early_short && early_timer <= 4'd9))) begin
+        search_active <= 1'b1;
+        search_forced <= forced_pending;
+        search_bit <= 3'd7;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidates <= search_active ? narrowed : start_candidates;
+  end
+
+  always_ff @(posedge clk) begin
+    if (search_finish) begin
+      result_forced <= search_forced;
+      result_queue <= 6'd0;
+      for (int q = 63; q >= 0; q--) begin
+        if (candidates[q]) begin
+          result_queue <= 6'(q);
+        end
+      end
+    end
+  end
+
+  // Scan one queue per cycle for bundles that must close
+  assign scan_must = open_flags[scan_pointer] && must_flags[scan_pointer];
+  assign scan_full = open_flags[scan_pointer] && full_flags[scan_pointer];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_pointer <= 6'd0;
+    end else if (!(scan_must || scan_full) || load_scan) begin
+      scan_pointer <= scan_pointer + 6'd1;
+    end
+  end
+
+  // Load the most urgent request; a close that waits for an idle cycle is dropped when not taken
+  assign held_priority = !request_valid || request_take || request_when_idle ? 3'd0 :
+      request_forced ? 3'd3 : request_check_length ? 3'd2 : request_check_flags ? 3'd1 : 3'd4;
+  assign load_self = self_pending && held_priority < 3'd4;
+  assign load_result = !load_self && result_valid && (result_forced || early_timer == 4'd0) &&
+      held_priority < (result_forced ? 3'd3 : 3'd2);
+  assign load_scan = !load_self && !load_result && (scan_must || scan_full) && held_priority == 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+      early_timer <= 4'd0;
+    end else begin
+      request_valid <= load_self || load_result || load_scan || held_priority != 3'd0;
+      if (load_result && !result_forced) begin
+        early_timer <= 4'd15;
+      end else if (early_timer != 4'd0) begin
+        early_timer <= early_timer - 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_self) begin
+      request_queue <= self_queue;
+      request_check_flags <= 1'b0;
+      request_when_idle <= 1'b0;
+      request_check_length <= 1'b0;
+      request_forced <= 1'b0;
+    end else if (load_result) begin
+      request_queue <= result_queue;
+      request_check_flags <= 1'b0;
+      request_when_idle <= 1'b0;
+      request_check_length <= !result_forced;
+      request_forced <= result_forced;
+    end else if (load_scan) begin
+      request_queue <= scan_pointer;
+      request_check_flags <= 1'b1;
+      request_when_idle <= !scan_must;
+      request_check_length <= 1'b0;
+      request_forced <= 1'b0;
+    end
+  end
+
+  // Mark written bundles and pick the next one after the last noticed slot
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_valid <= 1'b0;
+    end else begin
+      written_valid <= header_written;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_slot <= header_written_slot;
+  end
+
+  assign written_next = (written & ~(notice_read_grant ? 64'd1 << notice_read_slot : 64'd0)) |
+      (written_valid ? 64'd1 << written_slot : 64'd0);
+  assign above = written_next & ~((64'd1 << notice_pointer) - 64'd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written <= 64'd0;
+      notice_pending <= 1'b0;
+      notice_pointer <= 6'd0;
+    end else begin
+      written <= written_next;
+      notice_pending <= written_next != 64'd0;
+      if (notice_read_grant) begin
+        notice_pointer <= notice_read_slot + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    notice_pending_slot <= 6'd0;
+    for (int s = 63; s >= 0; s--) begin
+      if (above != 64'd0 ? above[s] : written_next[s]) begin
+        notice_pending_slot <= 6'(s);
+      end
+    end
+  end
+
+  // Read the header row when a credit is free, and send the notice the cycle after
+  assign notice_read = notice_pending && credits != 3'd0;
+  assign notice_read_slot = notice_pending_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= 3'd4;
+      capture <= 1'b0;
+      notice_valid <= 1'b0;
+      event_forced_close <= 1'b0;
+    end else begin
+      credits <= credits + 3'(notice_credit) - 3'(notice_read_grant);
+      capture <= notice_read_grant;
+      notice_valid <= capture;
+      event_forced_close <= forced_commit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (notice_read_grant) begin
+      capture_slot <= notice_read_slot;
+    end
+    if (capture) begin
+      notice_slot <= capture_slot;
+      notice_queue <= header_fields[capture_slot[1:0]][5:0];
+      notice_seq <= header_fields[capture_slot[1:0]][13:6];
+    end
+  end
+
+endmodule
