@@ -1,0 +1,136 @@
+# Fornacite-HBP build
+
+# Levels, partitions first
+PARTITIONS := hbp_lane hbp_sched
+TOP := hbp_slice
+LEVELS := $(PARTITIONS) $(TOP)
+BUILD ?= build
+SIGNOFF ?= signoff
+
+.PHONY: all synth early equiv bench model test-slvt-check test-equiv FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+# Tool commands
+include tools/tools.mk
+
+# Read a list from a level's design description: $(1) level, $(2) key path
+design_list = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])); [value := value[key] for key in sys.argv[2:]]; print(" ".join(value))' designs/$(1).json $(2))
+
+# Sources, bench files and settings of each level
+$(foreach level,$(LEVELS),$(eval SOURCES_$(level) := $(call design_list,$(level),files)))
+$(foreach level,$(LEVELS),$(eval BENCH_FILES_$(level) := $(call design_list,$(level),bench files)))
+RESETS_hbp_lane := rst_n
+RESETS_hbp_sched := rst_n
+RESETS_hbp_slice := rst_n axi_rst_n
+
+# Keep the partitions as black boxes at the top, timed by their slow views once the flow has written them
+BLACKBOXES_hbp_slice := $(PARTITIONS)
+BLOCK_VIEWS_hbp_slice = $(wildcard $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/views/$(block)_slow.lib))
+
+# Synthesized netlist of each level, for the flow
+$(foreach level,$(LEVELS),$(eval SYNTH_NETLIST_$(level) := $(BUILD)/$(level)/synth/$(level).v))
+
+# Rewrite a record of a stage's inputs only when their content changes: $(1) files, $(2) settings
+define record_inputs
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $@ changed"; fi
+endef
+
+# Stages of one level
+define level_rules
+.PHONY: synth-$(1) early-$(1) equiv-$(1) bench-$(1)
+
+# Synthesis
+$(BUILD)/$(1)/synth/inputs.sha256: FORCE
+	$$(call record_inputs,$$(SOURCES_$(1)) constraints/$(1).sdc $$(SYNTH_SCRIPT) tools/synth_summary.py $$(BLOCK_VIEWS_$(1)),$$(SYNTH_SETTINGS) | $$(BLACKBOXES_$(1)) | $$(RESETS_$(1)))
+
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
+	@echo "Synthesizing $(1) into $$(@D)"
+	@rm -rf $$(@D)/stages
+	@$$(call synthesize,$(1),$$(SOURCES_$(1)),constraints/$(1).sdc,$$(@D),$$(BLACKBOXES_$(1)),$$(BLOCK_VIEWS_$(1)),$$(RESETS_$(1))) \
+	  || { tail -30 $$(@D)/synth.log; exit 1; }
+	$$(call synthesis_summary,$$(@D),$(1))
+
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+
+# Constraints and taps on the synthesized netlist
+$(BUILD)/$(1)/early/inputs.sha256: FORCE | $(BUILD)/$(1)/synth/$(1).v
+	$$(call record_inputs,$(BUILD)/$(1)/synth/$(1).v $$(BLOCK_VIEWS_$(1)) signoff/$(1).toml signoff/$(1).limits.toml designs/$(1).json constraints/$(1).sdc,$$(shell $$(SIGNOFF) --version 2>&1))
+
+$(BUILD)/$(1)/early/verdict.txt: $(BUILD)/$(1)/early/inputs.sha256
+	@echo "Checking the constraints of $(1) on its synthesized netlist"
+	$$(SIGNOFF) run -j $$(TOOL_THREADS) signoff/$(1).toml --early $(BUILD)/$(1)/synth/$(1).v --out $(BUILD)/signoff/early-$(1) > $$(@D)/signoff.log 2>&1 || { tail -40 $$(@D)/signoff.log; exit 1; }
+	tail -1 $$(@D)/signoff.log > $$@
+	cat $$@
+
+early-$(1): $(BUILD)/$(1)/early/verdict.txt
+
+# Equivalence of the synthesized netlist with the RTL
+$(BUILD)/$(1)/equiv/inputs.sha256: FORCE | $(BUILD)/$(1)/synth/$(1).v
+	$$(call record_inputs,$$(SOURCES_$(1)) $(BUILD)/$(1)/synth/$(1).v $$(EQUIVALENCE_JOB),$$(EQUIVALENCE_SETTINGS) | $$(BLACKBOXES_$(1)))
+
+$(BUILD)/$(1)/equiv/verdict.txt: $(BUILD)/$(1)/equiv/inputs.sha256
+	@echo "Proving the synthesized $(1) equal to its RTL"
+	rm -rf $$(@D)/inputs
+	mkdir -p $$(@D)/inputs
+	@$$(call equivalence_reference,$(1),$$(SOURCES_$(1)),$$(@D)/inputs/reference.v,$$(BLACKBOXES_$(1))) \
+	  || { tail -30 $$(@D)/inputs/reference.v.log; exit 1; }
+	cp $(BUILD)/$(1)/synth/$(1).v $$(@D)/inputs/netlist.v
+	cp -r $(BUILD)/$(1)/synth/stages $$(@D)/inputs/stages
+	@$$(call equivalence_job,$(1),$$(@D)/job.yaml,$$(@D)/inputs/reference.v.findings)
+	start=$$$$(date +%s); ( $$(call equivalence_check,$$(@D)) ) || { tail -20 $$(@D)/$$(EQUIVALENCE_LOG); exit 1; }; \
+	  echo "$$$$($$(call equivalence_verdict,$$(@D))) in $$$$(( $$$$(date +%s) - start )) s" > $$@
+	cat $$@
+
+equiv-$(1): $(BUILD)/$(1)/equiv/verdict.txt
+
+# Bench on the RTL, through the sign-off command
+$(BUILD)/$(1)/bench/inputs.sha256: FORCE
+	$$(call record_inputs,$$(SOURCES_$(1)) $$(BENCH_FILES_$(1)) signoff/$(1).toml signoff/$(1).limits.toml designs/$(1).json,$$(shell $$(SIGNOFF) --version 2>&1))
+
+$(BUILD)/$(1)/bench/verdict.txt: $(BUILD)/$(1)/bench/inputs.sha256
+	@echo "Running the bench of $(1)"
+	$$(SIGNOFF) run -j $$(TOOL_THREADS) signoff/$(1).toml --only lock,design,bench --out $(BUILD)/signoff/bench-$(1) > $$(@D)/signoff.log 2>&1 || { tail -40 $$(@D)/signoff.log; exit 1; }
+	tail -1 $$(@D)/signoff.log > $$@
+	cat $$@
+
+bench-$(1): $(BUILD)/$(1)/bench/verdict.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Layout flow and models
+-include flow/flow.mk
+-include $(wildcard model/*.mk)
+
+# Every level
+synth: $(foreach level,$(LEVELS),synth-$(level))
+early: $(foreach level,$(LEVELS),early-$(level))
+equiv: $(foreach level,$(LEVELS),equiv-$(level))
+bench: $(foreach level,$(LEVELS),bench-$(level))
+
+# Models, whose make files add their runs to MODEL_RUNS
+model: $(MODEL_RUNS)
+	@test -n "$(strip $(MODEL_RUNS))" || { echo "error: no model/*.mk adds a run to MODEL_RUNS"; exit 1; }
+	@echo "Model runs passed: $(MODEL_RUNS)"
+
+# Show the SLVT check failing on the lane under a limit of 0%
+test-slvt-check: synth-hbp_lane
+	@echo "Holding the lane's SLVT share to 0%, which must fail"
+	! python3 tools/synth_summary.py --most-slvt 0 $(BUILD)/hbp_lane/synth hbp_lane
+	@echo "The SLVT check failed, as it must"
+
+# Show the equivalence check failing on the lane's netlist with one AND gate made an OR gate
+test-equiv: equiv-hbp_lane
+	@echo "Proving a damaged lane netlist, which must fail"
+	rm -rf $(BUILD)/hbp_lane/equiv-damaged
+	cp -r $(BUILD)/hbp_lane/equiv $(BUILD)/hbp_lane/equiv-damaged
+	sed -i '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $(BUILD)/hbp_lane/equiv-damaged/inputs/netlist.v
+	! cmp -s $(BUILD)/hbp_lane/equiv/inputs/netlist.v $(BUILD)/hbp_lane/equiv-damaged/inputs/netlist.v
+	( $(call equivalence_check,$(BUILD)/hbp_lane/equiv-damaged) ); test $$? -eq 1
+	$(call equivalence_verdict,$(BUILD)/hbp_lane/equiv-damaged)
+	@echo "The equivalence check failed on the damaged netlist, as it must"
+
+FORCE:

@@ -1,0 +1,87 @@
+{
+  "top": "hbp_lane",
+  "files": [
+    "rtl/hbp_lane.sv",
+    "rtl/hbp_ingress.sv",
+    "rtl/hbp_packer.sv",
+    "rtl/hbp_queue_table.sv",
+    "rtl/hbp_slots.sv",
+    "rtl/hbp_write_buffer.sv",
+    "rtl/hbp_staging.sv",
+    "rtl/hbp_drain.sv",
+    "rtl/hbp_return_buffer.sv",
+    "rtl/hbp_unpack.sv",
+    "rtl/hbp_unpack_window.sv",
+    "rtl/hbp_unpack_segment.sv",
+    "rtl/hbp_unpack_output.sv",
+    "rtl/sram_staging.sv",
+    "rtl/sram_return.sv",
+    "rtl/sram_residue.sv",
+    "rtl/clock_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "hbp_tb",
+    "files": [
+      "rtl/hbp_slice.sv",
+      "rtl/hbp_xbar.sv",
+      "rtl/hbp_regs.sv",
+      "rtl/hbp_regs_axi.sv",
+      "rtl/reset_sync.sv",
+      "rtl/hbp_sched.sv",
+      "rtl/sram_sched.sv",
+      "tb/hbp_tb_settings.sv",
+      "tb/hbp_tb_reference.sv",
+      "tb/hbp_tb_scoreboard.sv",
+      "tb/hbp_tb_axi_master.sv",
+      "tb/hbp_tb_controller.sv",
+      "tb/hbp_tb_queue_manager.sv",
+      "tb/hbp_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=reset_clk",
+      "+test=reset_axi",
+      "+test=one_channel",
+      "+test=returns",
+      "+test=egress_block",
+      "+test=status_clear",
+      "+test=registers",
+      "+test=slot_reuse"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/hbp_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/hbp_lane/config.mk",
+    "sdc": [
+      "constraints/hbp_lane.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,59 @@
+# Scheduler sign-off configuration
+include = "signoff/hbp_sched.limits.toml"
+design = "designs/hbp_sched.json"
+
+[files]
+synth = "build/hbp_sched/synth/hbp_sched.v"
+def = "build/hbp_sched/layout/results/asap7/hbp_sched/base/6_final.def"
+gds = "build/hbp_sched/layout/results/asap7/hbp_sched/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/hbp_sched.sdc"]
+vars = { TIMING_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hbp_sched.sdc"]
+vars = { TIMING_MODE = "shift" }
+
+# SRAMs, with the project's own models
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops after the floorplan and stitches the chains after the first global placement"
+
+# Port budgets, derived in the scheduler's constraints
+[[timing.port]]
+name = ["rd_*", "free_*", "wdone_*"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["rst_n", "cfg_*", "notice_*", "drain_grant_*", "read_grant_*", "return_*", "cmd_*", "event_*"]
+input_ns = [0.0, 0.764]
+output_ns = [0.0, 0.764]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.764]
+output_ns = [0.0, 0.764]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 2.500]
+output_ns = [0.0, 2.500]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

@@ -1,0 +1,108 @@
+# Slice sign-off configuration
+include = "signoff/hbp_slice.limits.toml"
+design = "designs/hbp_slice.json"
+
+# The AXI4-Lite clock is divided from the core clock, with rising edges aligned
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/hbp_slice/synth/hbp_slice.v"
+def = "build/hbp_slice/layout/results/asap7/hbp_slice/base/6_final.def"
+gds = "build/hbp_slice/layout/results/asap7/hbp_slice/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/hbp_slice.sdc"]
+vars = { TIMING_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hbp_slice.sdc"]
+vars = { TIMING_MODE = "shift" }
+
+# Hardened partitions, each counted in the drop with the power of its own run
+[[macro]]
+name = "hbp_lane"
+lef = "build/hbp_lane/views/hbp_lane.lef"
+gds = "build/hbp_lane/layout/results/asap7/hbp_lane/base/6_final.gds"
+lib = { slow = "build/hbp_lane/views/hbp_lane_slow.lib", typical = "build/hbp_lane/views/hbp_lane_typical.lib", fast = "build/hbp_lane/views/hbp_lane_fast.lib" }
+
+[[macro]]
+name = "hbp_sched"
+lef = "build/hbp_sched/views/hbp_sched.lef"
+gds = "build/hbp_sched/layout/results/asap7/hbp_sched/base/6_final.gds"
+lib = { slow = "build/hbp_sched/views/hbp_sched_slow.lib", typical = "build/hbp_sched/views/hbp_sched_typical.lib", fast = "build/hbp_sched/views/hbp_sched_fast.lib" }
+
+# SRAMs inside the partitions, with the project's own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the flops for scan flops after the floorplan and stitches the chains after the first global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and enters its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "in scan shift test_mode passes each reset pin straight to its registers, and the tester holds it inactive"
+
+# Port budgets beside the locked functional ones
+[[timing.port]]
+name = ["w_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["e_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.060]
+output_ns = [0.0, 1.060]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 2.000]
+output_ns = [0.0, 2.000]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
