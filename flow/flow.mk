@@ -1,0 +1,163 @@
+# Layout flow through placement
+
+FLOW_LEVELS ?= hbp_lane hbp_sched hbp_slice
+FLOW_PARTITIONS ?= hbp_lane hbp_sched
+FLOW_BUILD ?= $(or $(BUILD),build)
+FLOW_THREADS ?= $(or $(TOOL_THREADS),8)
+FLOW_FIGURES ?= doc/figures
+
+# Leave out the cells that the kit leaves out, and the flops without a scan twin
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+.PHONY: floorplan place place-report figures floorplan-check flow-check test-floorplan-check test-flow-check
+
+# Folders of one level
+flow_work = $(FLOW_BUILD)/$(1)/layout
+flow_results = $(call flow_work,$(1))/results/asap7/$(1)/base
+flow_logs = $(call flow_work,$(1))/logs/asap7/$(1)/base
+flow_views = $(FLOW_BUILD)/$(1)/views
+
+# Netlist and constraints of one level
+flow_netlist = $(or $(FLOW_NETLIST_$(1)),$(SYNTH_NETLIST_$(1)),$(FLOW_BUILD)/$(1)/synth/$(1).v)
+flow_sdc = $(or $(FLOW_SDC_$(1)),constraints/$(1).sdc)
+
+# Partition views that the top reads
+flow_block_views = $(if $(filter hbp_slice,$(1)),$(foreach block,$(FLOW_PARTITIONS),$(foreach view,.lef _slow.lib _fast.lib,$(call flow_views,$(block))/$(block)$(view))))
+
+# Command of the stock flow for one level
+# The kit's list of cells to leave out is set on the command line, since its
+# own settings would overwrite a design's.
+flow_orfs = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+  WORK_HOME=$(abspath $(call flow_work,$(1))) \
+  OPENROAD_EXE=$(OPENROAD_EXE) \
+  NUM_CORES=$(FLOW_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(call flow_netlist,$(1))) \
+  SDC_FILE=$(abspath $(call flow_sdc,$(1))) \
+  FLOW_VIEWS_DIR=$(abspath $(FLOW_BUILD)) \
+  'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+
+# Name the router's build in every stage key, so that a new one reruns the flow
+FLOW_ROUTER_VERSION = $(if $(OPENROAD_EXE),$(shell $(OPENROAD_EXE) -version 2>&1 | head -1))
+
+# Run the stages of one level up to one stage: $(1) level, $(2) last stage
+flow_stages = \
+  echo "Running the layout stages of $(1) up to $(2)"; \
+  test -n "$(OPENROAD_EXE)" || { echo "error: OPENROAD_EXE is not set; tools/tools.mk names the router"; exit 1; }; \
+  FLOW_RESULTS=$(call flow_results,$(1)) \
+  FLOW_NETLIST=$(call flow_netlist,$(1)) \
+  FLOW_SDC=$(call flow_sdc,$(1)) \
+  FLOW_EXTRA_INPUTS='$(call flow_block_views,$(1))' \
+  FLOW_SETTINGS='$(FLOW_ROUTER_VERSION) $(FLOW_THREADS) $(FLOW_DONT_USE) $(FLOW_HOME)' \
+  flow/scripts/run_stages.sh $(1) $(2) $(call flow_orfs,$(1))
+
+# Run a script in the stock flow's setting
+# $(1) level, $(2) script, $(3) log name, $(4) file that it writes last, $(5) settings.
+# The stock flow's run target pipes the script's output through tee, so only
+# the file that the script writes at its end shows that it ran through.
+flow_run = \
+  rm -f $(4); \
+  $(call flow_orfs,$(1)) RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(3) $(5) run > /dev/null; \
+  test -s $(4) || { grep -E "^check:|ERROR" $(call flow_logs,$(1))/$(3).log; tail -5 $(call flow_logs,$(1))/$(3).log; \
+    echo "error: $(2) failed on $(1)"; exit 1; }
+
+define flow_level_rules
+.PHONY: floorplan-$(1) gp-$(1) place-$(1) flow-check-$(1) report-$(1) def-$(1) figure-$(1) floorplan-check-$(1)
+
+# Stages, each rerun only when its inputs' content changes
+floorplan-$(1): $(call flow_netlist,$(1)) $(call flow_block_views,$(1))
+	@$(call flow_stages,$(1),2_4_floorplan_pdn)
+
+gp-$(1): $(call flow_netlist,$(1)) $(call flow_block_views,$(1))
+	@$(call flow_stages,$(1),3_3_place_gp)
+
+place-$(1): $(call flow_netlist,$(1)) $(call flow_block_views,$(1))
+	@$(call flow_stages,$(1),3_5_place_dp)
+
+# Constraints, clock gates, macros and supplies after global placement
+flow-check-$(1): gp-$(1)
+	@echo "Checking constraints, clock gates, macros and supplies of $(1) after global placement"
+	@$(call flow_run,$(1),flow/scripts/check_flow.tcl,check_flow,$(call flow_results,$(1))/check_flow.pass,\
+	  FLOW_CHECK_RESULT=$(abspath $(call flow_results,$(1))/check_flow.pass))
+	@grep "^check:" $(call flow_logs,$(1))/check_flow.log
+
+# Cells, utilization, slack at SS, overflow and run times of the placed design
+report-$(1): place-$(1)
+	@echo "Reporting the placed $(1)"
+	@$(call flow_run,$(1),flow/scripts/report.tcl,report,$(call flow_work,$(1))/summary_paths.txt,\
+	  FLOW_SUMMARY=$(abspath $(call flow_work,$(1))/summary.txt))
+	@cat $(call flow_work,$(1))/summary.txt
+
+# Placed design as DEF, for the checks and the picture
+def-$(1): place-$(1)
+	@echo "Writing the placed $(1) as DEF"
+	@$(call flow_run,$(1),flow/scripts/write_def.tcl,write_def,$(call flow_results,$(1))/3_place.lefs)
+
+# Floorplan and scan targets on the placed design
+floorplan-check-$(1): def-$(1)
+	python3 scripts/check_floorplan.py --level $(1) --def $(call flow_results,$(1))/3_place.def \
+	  --config flow/$(1)/config.mk
+
+# Picture of the placed design
+figure-$(1): def-$(1)
+	@mkdir -p $(FLOW_FIGURES)
+	@rm -f $(FLOW_FIGURES)/$(1).png
+	@FLOW_DEF=$(abspath $(call flow_results,$(1))/3_place.def) FLOW_FIGURE=$(abspath $(FLOW_FIGURES))/$(1).png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/figure.tcl \
+	  > $(call flow_logs,$(1))/figure.log 2>&1 && test -s $(FLOW_FIGURES)/$(1).png \
+	  || { tail -20 $(call flow_logs,$(1))/figure.log; echo "error: no picture of $(1)"; exit 1; }
+	@echo "Wrote $(FLOW_FIGURES)/$(1).png"
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level_rules,$(level))))
+
+# Views of a placed partition for the top
+# The views are written again only when the placed layout's key has changed,
+# each corner's in a session of its own.
+define flow_view_rules
+.PHONY: views-$(1)
+$(call flow_views,$(1))/$(1).lef $(call flow_views,$(1))/$(1)_slow.lib $(call flow_views,$(1))/$(1)_fast.lib &: place-$(1)
+	@mkdir -p $(call flow_views,$(1))
+	@if cmp -s $(call flow_results,$(1))/3_5_place_dp.key $(call flow_views,$(1))/source.key; then \
+	  echo "[flow] $(1) views: unchanged, kept"; \
+	else \
+	  echo "Writing the views of the placed $(1)"; \
+	  rm -f $(call flow_views,$(1))/source.key; \
+	  $(call flow_run,$(1),flow/scripts/views.tcl,views_slow,$(call flow_views,$(1))/$(1)_slow.lib,\
+	    FLOW_VIEWS=$(abspath $(call flow_views,$(1))) FLOW_VIEW_CORNER=slow) && \
+	  $(call flow_run,$(1),flow/scripts/views.tcl,views_fast,$(call flow_views,$(1))/$(1)_fast.lib,\
+	    FLOW_VIEWS=$(abspath $(call flow_views,$(1))) FLOW_VIEW_CORNER=fast) && \
+	  cp $(call flow_results,$(1))/3_5_place_dp.key $(call flow_views,$(1))/source.key; \
+	fi
+
+views-$(1): $(call flow_views,$(1))/$(1).lef
+endef
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_view_rules,$(level))))
+
+# Every level
+floorplan: $(foreach level,$(FLOW_LEVELS),floorplan-$(level))
+place: $(foreach level,$(FLOW_LEVELS),place-$(level))
+figures: $(foreach level,$(FLOW_LEVELS),figure-$(level))
+floorplan-check: $(foreach level,$(FLOW_LEVELS),floorplan-check-$(level))
+place-report: $(foreach level,$(FLOW_LEVELS),report-$(level))
+flow-check: flow-check-hbp_lane
+
+# Show the floorplan check failing on a placed lane that misses its targets
+test-floorplan-check:
+	@echo "Checking a bad placed lane, which must fail"
+	! python3 scripts/check_floorplan.py --level hbp_lane --def tests/cases/bad_lane.def \
+	  --config flow/hbp_lane/config.mk
+	@echo "The floorplan check failed on the bad lane, as it must"
+
+# Show the flow checks failing on the same lane with constraints that match nothing
+# The later SDC_FILE on the command line replaces the level's own.
+test-flow-check:
+	@echo "Checking a bad lane with bad constraints, which must fail"
+	mkdir -p $(call flow_results,hbp_lane) $(call flow_logs,hbp_lane)
+	rm -f $(call flow_results,hbp_lane)/test_check_flow.pass
+	-$(call flow_orfs,hbp_lane) RUN_SCRIPT=$(abspath flow/scripts/check_flow.tcl) RUN_LOG_NAME_STEM=test_check_flow \
+	  SDC_FILE=$(abspath tests/cases/bad_lane.sdc) FLOW_CHECK_DEF=$(abspath tests/cases/bad_lane.def) \
+	  FLOW_CHECK_RESULT=$(abspath $(call flow_results,hbp_lane))/test_check_flow.pass run > /dev/null
+	grep "^check:" $(call flow_logs,hbp_lane)/test_check_flow.log
+	! test -e $(call flow_results,hbp_lane)/test_check_flow.pass
+	grep -q "check: FAILED" $(call flow_logs,hbp_lane)/test_check_flow.log
+	@echo "The flow checks failed on the bad lane, as they must"
