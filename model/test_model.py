@@ -1,0 +1,229 @@
+# Reference model tests
+
+import random
+import unittest
+
+import hbp_model as hm
+import lane_sim as ls
+
+
+def stream(queue_count, segments, seed, max_bytes=16, max_packet=600):
+    rng = random.Random(seed)
+    remaining = [0] * queue_count
+    counter = 0
+    result = []
+    for _ in range(segments):
+        queue = rng.randrange(queue_count)
+        sop = remaining[queue] == 0
+        if sop:
+            remaining[queue] = rng.randint(1, max_packet)
+        size = min(remaining[queue], rng.randint(1, max_bytes))
+        remaining[queue] -= size
+        data = bytes((counter + i) & 0xFF for i in range(size))
+        counter += size
+        result.append(hm.Segment(queue, data, sop, remaining[queue] == 0))
+    return result
+
+
+def segment(queue, size, sop=False, eop=False, fill=0):
+    return hm.Segment(queue, bytes([fill] * size), sop, eop)
+
+
+class HeaderTest(unittest.TestCase):
+    def test_fields(self):
+        bundle = hm.Bundle(queue=5, sequence=7, payload=bytes(240), sop=True, ends=[15, 239])
+        word = hm.encode_header(bundle)
+        self.assertEqual(word & 0x3F, 5)
+        self.assertEqual((word >> 6) & 0xFF, 7)
+        self.assertEqual((word >> 14) & 0xFF, 240)
+        self.assertEqual((word >> 22) & 1, 1)
+        self.assertEqual((word >> 23) & 0xF, 2)
+        self.assertEqual((word >> 27) & 0xFF, 15)
+        self.assertEqual((word >> 35) & 0xFF, 239)
+        self.assertEqual(word >> 43, 0)
+
+    def test_round_trip(self):
+        rng = random.Random(3)
+        for _ in range(500):
+            length = rng.randint(1, 240)
+            ends = sorted(rng.sample(range(length), rng.randint(0, min(12, length))))
+            bundle = hm.Bundle(rng.randrange(64), rng.randrange(256), bytes(length), rng.random() < 0.5, ends)
+            header = hm.decode_header(hm.encode_header(bundle))
+            self.assertEqual(header["queue"], bundle.queue)
+            self.assertEqual(header["sequence"], bundle.sequence)
+            self.assertEqual(header["length"], length)
+            self.assertEqual(header["sop"], bundle.sop)
+            self.assertEqual(header["ends"], ends)
+
+    def test_rejects_bad_headers(self):
+        good = hm.encode_header(hm.Bundle(1, 2, bytes(20), False, [4]))
+        self.assertRaises(ValueError, hm.decode_header, good | 1 << 123)
+        self.assertRaises(ValueError, hm.decode_header, good & ~(0xFF << 14))
+        self.assertRaises(ValueError, hm.decode_header, (good & ~(0xF << 23)) | 13 << 23)
+        self.assertRaises(ValueError, hm.decode_header, good | 9 << 35)
+        self.assertRaises(ValueError, hm.encode_header, hm.Bundle(1, 2, bytes(241), False, []))
+        self.assertRaises(ValueError, hm.encode_header, hm.Bundle(1, 2, bytes(20), False, [7, 3]))
+
+
+class LayoutTest(unittest.TestCase):
+    def test_beats(self):
+        payload = bytes(range(240))
+        bundle = hm.Bundle(9, 1, payload, False, [239])
+        beats = hm.bundle_beats(bundle)
+        self.assertEqual(len(beats), 8)
+        self.assertEqual(beats[0] & ((1 << 128) - 1), hm.encode_header(bundle))
+
+        # Check payload byte j sits in row j // 16 + 1
+        for j in [0, 15, 16, 100, 239]:
+            row = 1 + j // 16
+            beat = beats[row // 2]
+            bit = 128 * (row % 2) + 8 * (j % 16)
+            self.assertEqual((beat >> bit) & 0xFF, payload[j])
+        self.assertEqual(hm.beats_to_bundle(beats), bundle)
+
+    def test_staging_banks(self):
+        for slot in range(64):
+            banks = [hm.staging_location(slot, row)[0] for row in range(16)]
+            addresses = {hm.staging_location(slot, row) for row in range(16)}
+            self.assertEqual(len(addresses), 16)
+            for k in range(8):
+                self.assertNotEqual(banks[2 * k], banks[2 * k + 1])
+        self.assertEqual(hm.staging_location(5, 6), (3, 21))
+
+
+class PackingTest(unittest.TestCase):
+    def test_closes_at_240(self):
+        packer = hm.Packer()
+        closed = []
+        for n in range(15):
+            closed += packer.push(segment(3, 16, sop=n == 0))
+        self.assertEqual([b.reason for b in closed], ["full"])
+        self.assertEqual(len(closed[0].payload), 240)
+        self.assertEqual(packer.open_bundle(3), None)
+
+    def test_no_fit_opens_new_bundle(self):
+        packer = hm.Packer()
+        closed = []
+        for n in range(15):
+            closed += packer.push(segment(0, 15, sop=n == 0))
+        self.assertEqual(closed, [])
+        closed += packer.push(segment(0, 16))
+        self.assertEqual([(b.reason, len(b.payload)) for b in closed], [("no_fit", 225)])
+        self.assertEqual(packer.open_bundle(0).length(), 16)
+
+    def test_end_list_full(self):
+        packer = hm.Packer()
+        closed = []
+        for n in range(13):
+            closed += packer.push(segment(2, 10, sop=True, eop=True))
+        self.assertEqual([b.reason for b in closed], ["ends"])
+        self.assertEqual(closed[0].ends, [9 + 10 * k for k in range(12)])
+        self.assertTrue(closed[0].sop)
+
+    def test_sequence_wraps(self):
+        packer = hm.Packer()
+        sequences = []
+        for n in range(257 * 15):
+            sequences += [b.sequence for b in packer.push(segment(1, 16, sop=n == 0))]
+        self.assertEqual(sequences[:3], [0, 1, 2])
+        self.assertEqual(sequences[255:257], [255, 0])
+
+    def test_framing_errors(self):
+        packer = hm.Packer()
+        self.assertRaises(hm.ProtocolError, packer.push, segment(0, 4))
+        packer.push(segment(0, 4, sop=True))
+        self.assertRaises(hm.ProtocolError, packer.push, segment(0, 4, sop=True))
+        self.assertRaises(hm.ProtocolError, packer.push, segment(0, 17))
+
+    def test_round_trip(self):
+        for seed in range(5):
+            segments = stream(64, 4000, seed)
+            bundles = hm.pack(segments)
+            for bundle in bundles:
+                self.assertLessEqual(len(bundle.payload), 240)
+                self.assertEqual(hm.beats_to_bundle(hm.bundle_beats(bundle)).payload, bundle.payload)
+            returned = []
+            for bundle in bundles:
+                returned += hm.unpack(hm.beats_to_bundle(hm.bundle_beats(bundle)), bundle.queue)
+            self.assertEqual(hm.packets_of(returned), hm.packets_of(segments))
+
+    def test_unpack_cuts(self):
+        bundle = hm.Bundle(4, 0, bytes(40), False, [2, 20])
+        sizes = [(len(s.data), s.sop, s.eop) for s in hm.unpack(bundle, 11)]
+        self.assertEqual(sizes, [(3, False, True), (16, True, False), (2, False, True), (16, True, False),
+                                 (3, False, False)])
+
+
+class TimingTest(unittest.TestCase):
+    def legal(self):
+        commands = [hm.Command(0, True, 0), hm.Command(8, True, 1 << 17), hm.Command(32, False, 2 << 17),
+                    hm.Command(40, True, 3 << 17), hm.Command(64, False, 0)]
+        beats = []
+        for start in [2, 10, 42]:
+            beats += [(start + k, k == 7) for k in range(8)]
+        return commands, beats
+
+    def test_legal_trace(self):
+        commands, beats = self.legal()
+        self.assertEqual(hm.check_port(commands, beats, credits=[20, 30, 50]), [])
+
+    def assertViolation(self, word, commands, beats, credits=None):
+        errors = hm.check_port(commands, beats, credits)
+        self.assertTrue(any(word in e for e in errors), errors)
+
+    def test_each_rule_fails(self):
+        commands, beats = self.legal()
+        self.assertViolation("tRRD", commands + [hm.Command(66, False, 1 << 17)], beats)
+        faw = [hm.Command(4 * n, False, n << 17) for n in range(5)]
+        self.assertViolation("tFAW", faw, [])
+        self.assertViolation("same bank", [hm.Command(0, False, 5), hm.Command(20, False, 9)], [])
+        late_read = [hm.Command(0, True, 0), hm.Command(12, False, 1 << 17)]
+        self.assertViolation("write-to-read", late_read, [(2 + k, k == 7) for k in range(8)])
+        self.assertViolation("overlap", commands, beats + [(3, False)])
+        self.assertViolation("broken", [hm.Command(0, True, 0)], [(1, False), (3, False)])
+        self.assertViolation("starts", [hm.Command(0, True, 0)], [(17 + k, k == 7) for k in range(8)])
+        self.assertViolation("credit", commands, beats, credits=[])
+
+
+class LaneTest(unittest.TestCase):
+    def test_bundles_match_packer(self):
+        segments = stream(64, 6000, 7)
+        lane = ls.Lane(iter(segments), keep_bundles=True, timing=ls.LaneTiming(idle_timeout=0))
+        lane.run(9000)
+        self.assertEqual(lane.accepted, len(segments))
+        returned = []
+        for _, bundle in lane.bundles:
+            returned += hm.unpack(bundle, bundle.queue)
+        for queue, bundle in sorted(lane.packer.open.items()):
+            returned += hm.unpack(bundle.to_bundle("end"), queue)
+        self.assertEqual(hm.packets_of(returned), hm.packets_of(segments))
+
+    def test_specified_rule_meets_round_robin(self):
+        for case in ["rr64_full", "rr64_reverse", "rr64_byte"]:
+            result = ls.run_case(case, ls.SPECIFIED_RULE, scale=0.3)
+            print(f"  {case} specified rule: {result['rate']:.1f} per 1000")
+            self.assertGreaterEqual(result["rate"], 990)
+
+    def test_search_rule_meets_round_robin(self):
+        for case in ["rr64_full", "rr64_single16"]:
+            result = ls.run_case(case, ls.SEARCH_RULE, scale=0.3)
+            print(f"  {case} search rule: {result['rate']:.1f} per 1000")
+            self.assertGreaterEqual(result["rate"], 990)
+
+    def test_lowest_queue_rule_misses_round_robin(self):
+        result = ls.run_case("rr64_full", ls.LOWEST_QUEUE_RULE, scale=0.3)
+        print(f"  rr64_full lowest-queue rule: {result['rate']:.1f} per 1000")
+        self.assertLess(result["rate"], 990)
+        result = ls.run_case("rr64_single16", ls.CloseRule(192, 13, 4, 16, "recent"), scale=0.3)
+        print(f"  rr64_single16 bytes-only rule, recent ties: {result['rate']:.1f} per 1000")
+        self.assertLess(result["rate"], 990)
+
+    def test_fewer_slots_than_queues_fail(self):
+        for case in ["rr64_byte"]:
+            result = ls.run_case(case, ls.SPECIFIED_RULE, ls.LaneTiming(slots=63), scale=0.3)
+            print(f"  {case} with 63 slots: {result['rate']:.1f} per 1000")
+            self.assertLess(result["rate"], 990)
+
+
+if __name__ == "__main__":
+    unittest.main()
