@@ -31,6 +31,8 @@ module hbp_drain (
   logic [1:0]   pc;
   logic [1:0]   low_bank;
   logic [1:0]   high_bank;
+  logic         next_active;
+  logic [1:0]   next_low_bank;
   logic         select_valid;
   logic         select_last;
   logic [1:0]   select_pc;
@@ -69,8 +71,19 @@ module hbp_drain (
   assign high_bank = low_bank + 2'd1;
   assign read_address = {slot, beat[2:1]};
 
-  for (genvar b = 0; b < 4; b++) begin : g_read
-    assign bank_read[b] = active && (low_bank == 2'(b) || high_bank == 2'(b));
+  // Register the banks that the next beat reads, since the notice reads and
+  // packer writes of the banks are decided behind them
+  assign next_active = grant_valid || (active && beat != 3'd7);
+  assign next_low_bank = grant_valid ? grant_slot[1:0] : slot[1:0] + {!beat[0], 1'b0};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_read <= 4'd0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        bank_read[b] <= next_active && (next_low_bank == 2'(b) || next_low_bank + 2'd1 == 2'(b));
+      end
+    end
   end
 
   // Remember the bank of each half for the cycle the data returns

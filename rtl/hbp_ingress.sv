@@ -23,7 +23,6 @@ module hbp_ingress #(
 
   // Issue to the packer
   output logic         head_valid,
-  output logic         head_waiting,
   output logic [DEPTH-1:0] head_index,
   output logic [5:0]   head_queue,
   output logic [3:0]   head_bytes,
@@ -53,6 +52,7 @@ module hbp_ingress #(
   logic [DEPTH-1:0]      write_select;
   logic [DEPTH-1:0]      issue_select;
   logic [DEPTH-1:0]      retire_select;
+  logic [DEPTH-1:0]      advance_select;
   logic [5:0]            head_entry;
   logic [5:0]            stay_queue;
   logic [5:0]            advance_queue;
@@ -67,6 +67,7 @@ module hbp_ingress #(
   logic [DEPTH-1:0]      barrier;
   logic                  flush_ready_empty;
   logic                  flush_ready_head;
+  logic                  head_waiting;
   logic [139:0]          entry [DEPTH];
 
   // Register the west pins
@@ -171,21 +172,24 @@ module hbp_ingress #(
   end
 
   // Register the queue of the next head for the table read; the late issue
-  // and squash only pick one of three prepared values
+  // and squash only pick one of three prepared values. Every entry is read
+  // through a one-hot select of its own width, so no read index is computed.
+  assign advance_select = {issue_select[DEPTH-2:0], issue_select[DEPTH-1]};
+
   always_comb begin
     stay_queue = '0;
     advance_queue = '0;
     rewind_queue = '0;
     for (int i = 0; i < DEPTH; i++) begin
       stay_queue = stay_queue | ({6{issue_select[i]}} & entry[i][139:134]);
-      advance_queue = advance_queue | ({6{issue_select[(i + DEPTH - 1) % DEPTH]}} & entry[i][139:134]);
+      advance_queue = advance_queue | ({6{advance_select[i]}} & entry[i][139:134]);
       rewind_queue = rewind_queue | ({6{retire_select[i]}} & entry[i][139:134]);
     end
   end
 
   // Take the queue being written this cycle when the next head is that entry
   assign arriving_stay = accepted && issue_select == write_select;
-  assign arriving_advance = accepted && {issue_select[DEPTH-2:0], issue_select[DEPTH-1]} == write_select;
+  assign arriving_advance = accepted && advance_select == write_select;
   assign arriving_rewind = accepted && retire_select == write_select;
 
   always_ff @(posedge clk) begin

@@ -79,7 +79,6 @@ module hbp_lane #(
 
   // Ingress to packer
   logic         head_valid;
-  logic         head_waiting;
   logic [4:0]   head_index;
   logic [5:0]   head_queue;
   logic [3:0]   head_bytes;
@@ -97,7 +96,6 @@ module hbp_lane #(
   logic [5:0]   table_read_queue;
   logic         table_open;
   logic         table_must;
-  logic         table_full;
   logic [5:0]   table_slot;
   logic [7:0]   table_length;
   logic [7:0]   table_sequence;
@@ -110,7 +108,6 @@ module hbp_lane #(
   logic         commit_valid;
   logic [5:0]   commit_queue;
   logic         commit_open;
-  logic         commit_full;
   logic [5:0]   commit_slot;
   logic [7:0]   commit_length;
   logic [7:0]   commit_sequence;
@@ -121,7 +118,6 @@ module hbp_lane #(
   logic [7:0]   commit_end;
   logic [63:0]  open_flags;
   logic [63:0]  must_flags;
-  logic [63:0]  full_flags;
   logic [511:0] lengths;
 
   // Packer to slot manager
@@ -131,14 +127,17 @@ module hbp_lane #(
   logic         slot_take;
   logic         close_commit;
   logic         forced_commit;
+  logic         early_commit;
+  logic         early_allowed;
   logic         self_close_valid;
   logic [5:0]   self_close_queue;
+  logic [5:0]   self_close_slot;
   logic         forced_need;
   logic         request_valid;
   logic [5:0]   request_queue;
   logic         request_check_flags;
-  logic         request_when_idle;
-  logic         request_check_length;
+  logic         request_check_slot;
+  logic [5:0]   request_slot;
   logic         request_forced;
   logic         request_take;
 
@@ -147,13 +146,14 @@ module hbp_lane #(
   logic         header_room;
   logic         reserve_row;
   logic [1:0]   reserve_bank;
+  logic         reserve_second;
   logic         reserve_header;
-  logic         next_row_valid;
-  logic [1:0]   next_row_bank;
-  logic         row_valid;
-  logic [1:0]   row_bank;
-  logic [7:0]   row_address;
-  logic [127:0] row_data;
+  logic [1:0]   next_row_valid;
+  logic [1:0]   next_row_high;
+  logic [1:0]   row_valid;
+  logic [1:0]   row_high;
+  logic [7:0]   row_address [2];
+  logic [127:0] row_data [2];
   logic         header_valid;
   logic [5:0]   header_slot;
   logic [122:0] header_data;
@@ -231,7 +231,6 @@ module hbp_lane #(
     .flush           (flush),
     .event_in_segment(event_in_segment),
     .head_valid      (head_valid),
-    .head_waiting    (head_waiting),
     .head_index      (head_index),
     .head_queue      (head_queue),
     .head_bytes      (head_bytes),
@@ -250,7 +249,6 @@ module hbp_lane #(
     .clk                 (clk),
     .rst_n               (lane_rst_n),
     .head_valid          (head_valid),
-    .head_waiting        (head_waiting),
     .head_index          (head_index),
     .head_queue          (head_queue),
     .head_bytes          (head_bytes),
@@ -266,14 +264,13 @@ module hbp_lane #(
     .request_valid       (request_valid),
     .request_queue       (request_queue),
     .request_check_flags (request_check_flags),
-    .request_when_idle   (request_when_idle),
-    .request_check_length(request_check_length),
+    .request_check_slot  (request_check_slot),
+    .request_slot        (request_slot),
     .request_forced      (request_forced),
     .request_take        (request_take),
     .table_read_queue    (table_read_queue),
     .table_open          (table_open),
     .table_must          (table_must),
-    .table_full          (table_full),
     .table_slot          (table_slot),
     .table_length        (table_length),
     .table_sequence      (table_sequence),
@@ -286,7 +283,6 @@ module hbp_lane #(
     .commit_valid        (commit_valid),
     .commit_queue        (commit_queue),
     .commit_open         (commit_open),
-    .commit_full         (commit_full),
     .commit_slot         (commit_slot),
     .commit_length       (commit_length),
     .commit_sequence     (commit_sequence),
@@ -301,18 +297,22 @@ module hbp_lane #(
     .slot_take           (slot_take),
     .close_commit        (close_commit),
     .forced_commit       (forced_commit),
+    .early_commit        (early_commit),
+    .early_allowed       (early_allowed),
     .self_close_valid    (self_close_valid),
     .self_close_queue    (self_close_queue),
+    .self_close_slot     (self_close_slot),
     .forced_need         (forced_need),
     .row_room            (row_room),
     .header_room         (header_room),
     .reserve_row         (reserve_row),
     .reserve_bank        (reserve_bank),
+    .reserve_second      (reserve_second),
     .reserve_header      (reserve_header),
     .next_row_valid      (next_row_valid),
-    .next_row_bank       (next_row_bank),
+    .next_row_high       (next_row_high),
     .row_valid           (row_valid),
-    .row_bank            (row_bank),
+    .row_high            (row_high),
     .row_address         (row_address),
     .row_data            (row_data),
     .header_valid        (header_valid),
@@ -327,7 +327,6 @@ module hbp_lane #(
     .read_queue      (table_read_queue),
     .read_open       (table_open),
     .read_must       (table_must),
-    .read_full       (table_full),
     .read_slot       (table_slot),
     .read_length     (table_length),
     .read_sequence   (table_sequence),
@@ -339,7 +338,6 @@ module hbp_lane #(
     .commit_valid    (commit_valid),
     .commit_queue    (commit_queue),
     .commit_open     (commit_open),
-    .commit_full     (commit_full),
     .commit_slot     (commit_slot),
     .commit_length   (commit_length),
     .commit_sequence (commit_sequence),
@@ -353,7 +351,6 @@ module hbp_lane #(
     .idle_cycles     (idle_cycles),
     .open_flags      (open_flags),
     .must_flags      (must_flags),
-    .full_flags      (full_flags),
     .lengths         (lengths)
   );
 
@@ -368,20 +365,22 @@ module hbp_lane #(
     .slot_take           (slot_take),
     .close_commit        (close_commit),
     .forced_commit       (forced_commit),
+    .early_commit        (early_commit),
+    .early_allowed       (early_allowed),
     .self_close_valid    (self_close_valid),
     .self_close_queue    (self_close_queue),
+    .self_close_slot     (self_close_slot),
     .forced_need         (forced_need),
     .free_valid          (free_valid),
     .free_slot           (free_slot),
     .open_flags          (open_flags),
     .must_flags          (must_flags),
-    .full_flags          (full_flags),
     .lengths             (lengths),
     .request_valid       (request_valid),
     .request_queue       (request_queue),
     .request_check_flags (request_check_flags),
-    .request_when_idle   (request_when_idle),
-    .request_check_length(request_check_length),
+    .request_check_slot  (request_check_slot),
+    .request_slot        (request_slot),
     .request_forced      (request_forced),
     .request_take        (request_take),
     .header_written      (header_written),
@@ -404,13 +403,14 @@ module hbp_lane #(
     .scan_en            (scan_en),
     .reserve_row        (reserve_row),
     .reserve_bank       (reserve_bank),
+    .reserve_second     (reserve_second),
     .reserve_header     (reserve_header),
     .row_room           (row_room),
     .header_room        (header_room),
     .next_row_valid     (next_row_valid),
-    .next_row_bank      (next_row_bank),
+    .next_row_high      (next_row_high),
     .row_valid          (row_valid),
-    .row_bank           (row_bank),
+    .row_high           (row_high),
     .row_address        (row_address),
     .row_data           (row_data),
     .header_valid       (header_valid),

@@ -6,7 +6,6 @@ module hbp_packer (
 
   // Ingress skid
   input  logic         head_valid,
-  input  logic         head_waiting,
   input  logic [4:0]   head_index,
   input  logic [5:0]   head_queue,
   input  logic [3:0]   head_bytes,
@@ -24,8 +23,8 @@ module hbp_packer (
   input  logic         request_valid,
   input  logic [5:0]   request_queue,
   input  logic         request_check_flags,
-  input  logic         request_when_idle,
-  input  logic         request_check_length,
+  input  logic         request_check_slot,
+  input  logic [5:0]   request_slot,
   input  logic         request_forced,
   output logic         request_take,
 
@@ -33,7 +32,6 @@ module hbp_packer (
   output logic [5:0]   table_read_queue,
   input  logic         table_open,
   input  logic         table_must,
-  input  logic         table_full,
   input  logic [5:0]   table_slot,
   input  logic [7:0]   table_length,
   input  logic [7:0]   table_sequence,
@@ -46,7 +44,6 @@ module hbp_packer (
   output logic         commit_valid,
   output logic [5:0]   commit_queue,
   output logic         commit_open,
-  output logic         commit_full,
   output logic [5:0]   commit_slot,
   output logic [7:0]   commit_length,
   output logic [7:0]   commit_sequence,
@@ -63,8 +60,11 @@ module hbp_packer (
   output logic         slot_take,
   output logic         close_commit,
   output logic         forced_commit,
+  output logic         early_commit,
+  input  logic         early_allowed,
   output logic         self_close_valid,
   output logic [5:0]   self_close_queue,
+  output logic [5:0]   self_close_slot,
   output logic         forced_need,
 
   // Staging reservations
@@ -72,15 +72,16 @@ module hbp_packer (
   input  logic         header_room,
   output logic         reserve_row,
   output logic [1:0]   reserve_bank,
+  output logic         reserve_second,
   output logic         reserve_header,
 
-  // Staging writes
-  output logic         next_row_valid,
-  output logic [1:0]   next_row_bank,
-  output logic         row_valid,
-  output logic [1:0]   row_bank,
-  output logic [7:0]   row_address,
-  output logic [127:0] row_data,
+  // Staging writes, one row port for even banks and one for odd banks
+  output logic [1:0]   next_row_valid,
+  output logic [1:0]   next_row_high,
+  output logic [1:0]   row_valid,
+  output logic [1:0]   row_high,
+  output logic [7:0]   row_address [2],
+  output logic [127:0] row_data [2],
   output logic         header_valid,
   output logic [5:0]   header_slot,
   output logic [122:0] header_data
@@ -97,7 +98,9 @@ module hbp_packer (
   logic         p1_valid;
   logic         p1_segment;
   logic         p1_check_flags;
-  logic         p1_check_length;
+  logic         p1_check_slot;
+  logic [5:0]   p1_request_slot;
+  logic         slot_match;
   logic         p1_forced;
   logic [5:0]   p1_queue;
   logic [4:0]   p1_index;
@@ -108,29 +111,30 @@ module hbp_packer (
   logic [63:0]  p1_select;
   logic         p1_table_open;
   logic         p1_table_must;
-  logic         p1_table_full;
   logic [5:0]   p1_table_slot;
   logic [7:0]   p1_table_length;
   logic [7:0]   p1_table_sequence;
   logic [3:0]   p1_table_ends;
   logic         p1_table_start;
+  logic         p1_table_complete;
+  logic         p1_table_reach;
 
   // State after the last table-stage operation
   logic         forward_open;
   logic         forward_must;
-  logic         forward_full;
   logic [5:0]   forward_slot;
   logic [7:0]   forward_length;
   logic [7:0]   forward_sequence;
   logic [3:0]   forward_ends;
   logic         forward_start;
   logic         forward_opening;
+  logic         forward_complete;
+  logic         forward_reach;
 
   // Table stage decisions
   logic [4:0]   size;
   logic         state_open;
   logic         state_must;
-  logic         state_full;
   logic [5:0]   state_slot;
   logic [7:0]   state_length;
   logic [7:0]   state_sequence;
@@ -138,20 +142,30 @@ module hbp_packer (
   logic         state_start;
   logic [3:0]   low;
   logic         opening;
+  logic         complete;
+  logic         reach;
+  logic         early;
+  logic         close_after;
   logic         append_write;
   logic         close_now;
   logic         closing;
   logic         row_write;
+  logic         second_write;
   logic [1:0]   row_group;
+  logic [1:0]   next_group;
   logic [1:0]   forward_bank;
+  logic [1:0]   forward_next_bank;
   logic [1:0]   table_bank;
+  logic [1:0]   table_next_bank;
   logic [1:0]   bank;
+  logic         second_high;
   logic         bank_room;
+  logic         second_room;
   logic [7:0]   sum;
+  logic [7:0]   last_byte;
   logic [3:0]   end_sum;
   logic         new_open;
   logic         new_must;
-  logic         new_full;
   logic [5:0]   new_slot;
   logic [7:0]   new_length;
   logic [7:0]   new_sequence;
@@ -164,7 +178,14 @@ module hbp_packer (
   logic [15:0]  below_low;
   logic [15:0]  mask;
   logic [15:0]  mask_keep;
+  logic [1:0]   port_write;
+  logic [1:0]   port_high;
+  logic [15:0]  port_mask [2];
+  logic [1:0]   port_group [2];
   logic [127:0] stage1;
+  logic         append_header;
+  logic [7:0]   header_length;
+  logic [3:0]   header_ends;
   logic [3:0]   kept_ends;
   logic [10:0]  kept_mask;
   logic [87:0]  end_offsets;
@@ -173,16 +194,16 @@ module hbp_packer (
   // Merge stage registers
   logic         p2_valid;
   logic         p2_write_residue;
-  logic         p2_write_row;
+  logic [1:0]   p2_write_row;
+  logic [1:0]   p2_high;
   logic         p2_header_valid;
   logic [5:0]   p2_queue;
   logic [127:0] p2_data;
   logic [1:0]   p2_rotate;
-  logic [15:0]  p2_mask;
+  logic [15:0]  p2_mask [2];
   logic [15:0]  p2_mask_keep;
   logic         p2_bypass;
-  logic [1:0]   p2_bank;
-  logic [7:0]   p2_address;
+  logic [7:0]   p2_address [2];
   logic [122:0] p2_header;
   logic [5:0]   p2_slot;
 
@@ -190,12 +211,25 @@ module hbp_packer (
   logic [127:0] stage2;
   logic [127:0] residue_read;
   logic [127:0] residue;
-  logic [127:0] merged_row;
+  logic [127:0] merged_row [2];
   logic [127:0] merged_residue;
   logic [127:0] bypass_data;
 
   function automatic logic fits(input logic [7:0] length, input logic [4:0] bytes);
     return length[7:4] < 4'd14 || (length[7:4] == 4'd14 && 5'(length[3:0]) + bytes <= 5'd16);
+  endfunction
+
+  // The segment fills the bundle to 240 bytes or 12 packet ends; the length is
+  // compared with a bound that the segment alone sets, so no sum follows the table read
+  function automatic logic completes(input logic [7:0] length, input logic [3:0] ends, input logic [4:0] bytes,
+                                     input logic eop);
+    return length == 8'd240 - 8'(bytes) || ends == (eop ? 4'd11 : 4'd12);
+  endfunction
+
+  // The segment brings the bundle to 192 bytes or nine packet ends, enough for an early close
+  function automatic logic reaches(input logic [7:0] length, input logic [3:0] ends, input logic [4:0] bytes,
+                                   input logic eop);
+    return length >= 8'd192 - 8'(bytes) || ends >= (eop ? 4'd8 : 4'd9);
   endfunction
 
   // The residue overflows into a row; a count of 16 is held as a length of 16k
@@ -228,8 +262,8 @@ module hbp_packer (
     endcase
   endfunction
 
-  // Choose the next operation; closes go first unless they wait for an empty skid
-  assign close_first = request_valid && (!request_when_idle || !head_waiting);
+  // Choose the next operation; close requests go first
+  assign close_first = request_valid;
   assign take_close = close_first && !flush_ready;
   assign take_segment = head_valid && !flush_ready && !close_first;
   assign issue_queue = close_first ? request_queue : head_queue;
@@ -252,7 +286,8 @@ module hbp_packer (
   always_ff @(posedge clk) begin
     p1_segment <= take_segment;
     p1_check_flags <= request_check_flags;
-    p1_check_length <= request_check_length;
+    p1_check_slot <= request_check_slot;
+    p1_request_slot <= request_slot;
     p1_forced <= request_forced;
     p1_queue <= issue_queue;
     p1_index <= head_index;
@@ -263,19 +298,19 @@ module hbp_packer (
     p1_select <= 64'd1 << issue_queue;
     p1_table_open <= table_open;
     p1_table_must <= table_must;
-    p1_table_full <= table_full;
     p1_table_slot <= table_slot;
     p1_table_length <= table_length;
     p1_table_sequence <= table_sequence;
     p1_table_ends <= table_ends;
     p1_table_start <= table_start;
+    p1_table_complete <= completes(table_length, table_ends, issue_size, head_eop);
+    p1_table_reach <= reaches(table_length, table_ends, issue_size, head_eop);
   end
 
   // Take the state of the operation just before when it was on the same queue
   assign size = {p1_bytes == 4'd0, p1_bytes};
   assign state_open = p1_same ? forward_open : p1_table_open;
   assign state_must = p1_same ? forward_must : p1_table_must;
-  assign state_full = p1_same ? forward_full : p1_table_full;
   assign state_slot = p1_same ? forward_slot : p1_table_slot;
   assign state_length = p1_same ? forward_length : p1_table_length;
   assign state_sequence = p1_same ? forward_sequence : p1_table_sequence;
@@ -285,32 +320,44 @@ module hbp_packer (
 
   // Decide whether the segment opens a new bundle, closing the old one first
   assign opening = p1_segment && (p1_same ? forward_opening :
-      !p1_table_open || p1_table_must || p1_table_full || !fits(p1_table_length, size));
-  assign close_now = !p1_segment && state_open && (!p1_check_flags || state_must || state_full) &&
-      (!p1_check_length || state_length[7:6] == 2'b11);
-  assign closing = (opening && state_open) || close_now;
+      !p1_table_open || p1_table_must || !fits(p1_table_length, size));
+  assign slot_match = p1_same ? forward_slot == p1_request_slot : p1_table_slot == p1_request_slot;
+  assign close_now = !p1_segment && state_open && (!p1_check_flags || state_must) && (!p1_check_slot || slot_match);
 
-  // Write a row when the residue overflows, or the last row at a close; both
-  // candidates are worked out before the late select, which is on the retry path
+  // Close the bundle with the segment that fills it, or early while few slots are left
+  assign complete = p1_same ? forward_complete : p1_table_complete;
+  assign reach = p1_same ? forward_reach : p1_table_reach;
+  assign early = !complete && reach && early_allowed;
+  assign close_after = p1_segment && !opening && (complete || early);
+  assign closing = (opening && state_open) || close_now || close_after;
+
+  // Write a row when the residue overflows, and the last row at a close; a
+  // segment that overflows and closes writes both rows, into adjacent banks
   assign append_write = p1_same ? overflows(forward_length[3:0], size) : overflows(p1_table_length[3:0], size);
-  assign row_write = p1_segment ? (opening ? state_open : append_write) : close_now;
+  assign row_write = p1_segment ? (opening ? state_open : append_write || close_after) : close_now;
+  assign second_write = close_after && append_write;
   assign forward_bank = bank_of(forward_length[5:0], forward_slot[1:0]);
+  assign forward_next_bank = forward_bank + 2'd1;
   assign table_bank = bank_of(p1_table_length[5:0], p1_table_slot[1:0]);
+  assign table_next_bank = table_bank + 2'd1;
   assign bank = p1_same ? forward_bank : table_bank;
+  assign second_high = p1_same ? forward_next_bank[1] : table_next_bank[1];
   assign bank_room = p1_same ? row_room[forward_bank] : row_room[table_bank];
+  assign second_room = p1_same ? row_room[forward_next_bank] : row_room[table_next_bank];
   assign row_group = 2'((9'(state_length) + 9'd15) >> 6);
+  assign next_group = 2'((9'(state_length) + 9'd31) >> 6);
 
   // Compute the queue state after the operation
   assign sum = state_length + 8'(size);
+  assign last_byte = sum - 8'd1;
   assign end_sum = state_ends + 4'(p1_eop);
 
   always_comb begin
     if (p1_segment) begin
-      new_open = 1'b1;
+      new_open = !close_after;
       new_must = 1'b0;
       new_length = opening ? 8'(size) : sum;
       new_ends = opening ? 4'(p1_eop) : end_sum;
-      new_full = !opening && (sum == 8'd240 || end_sum == 4'd12);
       new_slot = opening ? slot_number : state_slot;
       new_start = opening ? p1_sop : state_start;
     end else begin
@@ -318,7 +365,6 @@ module hbp_packer (
       new_must = state_must && !close_now;
       new_length = state_length;
       new_ends = state_ends;
-      new_full = state_full;
       new_slot = state_slot;
       new_start = state_start;
     end
@@ -333,18 +379,20 @@ module hbp_packer (
   always_ff @(posedge clk) begin
     forward_open <= new_open;
     forward_must <= new_must;
-    forward_full <= new_full;
     forward_slot <= new_slot;
     forward_length <= new_length;
     forward_sequence <= new_sequence;
     forward_ends <= new_ends;
     forward_start <= new_start;
-    forward_opening <= !new_open || new_must || new_full || !fits(new_length, issue_size);
+    forward_opening <= !new_open || new_must || !fits(new_length, issue_size);
+    forward_complete <= completes(new_length, new_ends, issue_size, head_eop);
+    forward_reach <= reaches(new_length, new_ends, issue_size, head_eop);
   end
 
   // Retry the operation when a slot, bank buffer or header entry is missing
   assign squash_slot = opening && !slot_ready;
-  assign squash = p1_valid && (squash_slot || (row_write && !bank_room) || (closing && !header_room));
+  assign squash = p1_valid && (squash_slot || (row_write && !bank_room) || (second_write && !second_room) ||
+      (closing && !header_room));
   assign go = p1_valid && !squash;
 
   // Report the commit
@@ -352,7 +400,6 @@ module hbp_packer (
   assign commit_valid = go && (p1_segment || close_now);
   assign commit_queue = p1_queue;
   assign commit_open = new_open;
-  assign commit_full = new_full;
   assign commit_slot = new_slot;
   assign commit_length = new_length;
   assign commit_sequence = new_sequence;
@@ -364,13 +411,18 @@ module hbp_packer (
   assign slot_take = go && opening;
   assign close_commit = go && closing;
   assign forced_commit = go && close_now && p1_forced;
+  assign early_commit = go && close_after && !complete;
   assign reserve_row = go && row_write;
   assign reserve_bank = bank;
+  assign reserve_second = go && second_write;
   assign reserve_header = go && closing;
 
-  // Ask to close the queue's own bundle, or the fullest one when no slot can come back
+  // Ask to close the queue's own bundle, or the fullest one when no slot can come back.
+  // The own close names the bundle's slot, since the segment may find a slot and
+  // close that bundle itself before the request comes round.
   assign self_close_valid = p1_valid && squash_slot && state_open;
   assign self_close_queue = p1_queue;
+  assign self_close_slot = state_slot;
   assign forced_need = p1_valid && squash_slot && !state_open && slots_exhausted;
 
   // Read the residue one stage ahead of the merge
@@ -383,17 +435,36 @@ module hbp_packer (
   assign mask = !p1_segment ? 16'hFFFF : (opening ? {16{state_open}} : below_low);
   assign mask_keep = p1_segment && !opening && !append_write ? below_low : 16'd0;
 
-  // Build the header of a closing bundle
+  // Send the first row to the port of its bank's parity and the second, which
+  // is the rotated segment alone, to the other port
+  for (genvar p = 0; p < 2; p++) begin : g_port
+    logic first_here;
+
+    assign first_here = bank[0] == 1'(p);
+    assign port_write[p] = first_here ? row_write : second_write;
+    assign port_high[p] = first_here ? bank[1] : second_high;
+    assign port_mask[p] = first_here ? mask : 16'd0;
+    assign port_group[p] = first_here ? row_group : next_group;
+  end
+
+  // Build the header of a closing bundle; a bundle that its own segment closes
+  // includes that segment, whose end is not yet in the list
   assign list_queue = p1_queue;
   assign list_select = p1_select;
-  assign kept_ends = state_ends > 4'd11 ? 4'd11 : state_ends;
+  assign append_header = p1_segment && !opening;
+  assign header_length = append_header ? sum : state_length;
+  assign header_ends = append_header ? end_sum : state_ends;
+  assign kept_ends = header_ends > 4'd11 ? 4'd11 : header_ends;
   assign kept_mask = 11'((12'd1 << kept_ends) - 12'd1);
 
   for (genvar k = 0; k < 11; k++) begin : g_end
-    assign end_offsets[8*k +: 8] = kept_mask[k] ? list[8*k +: 8] : 8'd0;
+    logic own_end;
+
+    assign own_end = append_header && p1_eop && state_ends == 4'(k);
+    assign end_offsets[8*k +: 8] = !kept_mask[k] ? 8'd0 : own_end ? last_byte : list[8*k +: 8];
   end
 
-  assign last_end = state_ends == 4'd12 ? state_length - 8'd1 : 8'd0;
+  assign last_end = header_ends == 4'd12 ? header_length - 8'd1 : 8'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -405,17 +476,19 @@ module hbp_packer (
 
   always_ff @(posedge clk) begin
     p2_write_residue <= p1_segment;
-    p2_write_row <= row_write;
+    p2_write_row <= port_write;
+    p2_high <= port_high;
     p2_header_valid <= closing;
     p2_queue <= p1_queue;
     p2_data <= stage1;
     p2_rotate <= rotate_amount[3:2];
-    p2_mask <= mask;
+    p2_mask[0] <= port_mask[0];
+    p2_mask[1] <= port_mask[1];
     p2_mask_keep <= mask_keep;
     p2_bypass <= p2_valid && p2_write_residue && p2_queue == p1_queue;
-    p2_bank <= bank;
-    p2_address <= {state_slot, row_group};
-    p2_header <= {last_end, end_offsets, state_ends, state_start, state_length, state_sequence, p1_queue};
+    p2_address[0] <= {state_slot, port_group[0]};
+    p2_address[1] <= {state_slot, port_group[1]};
+    p2_header <= {last_end, end_offsets, header_ends, state_start, header_length, state_sequence, p1_queue};
     p2_slot <= state_slot;
   end
 
@@ -445,7 +518,8 @@ module hbp_packer (
   assign residue = p2_bypass ? bypass_data : residue_read;
 
   for (genvar j = 0; j < 16; j++) begin : g_merge
-    assign merged_row[8*j +: 8] = p2_mask[j] ? residue[8*j +: 8] : stage2[8*j +: 8];
+    assign merged_row[0][8*j +: 8] = p2_mask[0][j] ? residue[8*j +: 8] : stage2[8*j +: 8];
+    assign merged_row[1][8*j +: 8] = p2_mask[1][j] ? residue[8*j +: 8] : stage2[8*j +: 8];
     assign merged_residue[8*j +: 8] = p2_mask_keep[j] ? residue[8*j +: 8] : stage2[8*j +: 8];
   end
 
@@ -453,23 +527,25 @@ module hbp_packer (
     bypass_data <= merged_residue;
   end
 
-  // Register the row for the staging banks
+  // Register the rows for the staging banks
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_valid <= 1'b0;
+      row_valid <= 2'b00;
     end else begin
-      row_valid <= p2_valid && p2_write_row;
+      row_valid <= {2{p2_valid}} & p2_write_row;
     end
   end
 
   always_ff @(posedge clk) begin
-    row_bank <= p2_bank;
-    row_address <= p2_address;
-    row_data <= merged_row;
+    row_high <= p2_high;
+    row_address[0] <= p2_address[0];
+    row_address[1] <= p2_address[1];
+    row_data[0] <= merged_row[0];
+    row_data[1] <= merged_row[1];
   end
 
-  assign next_row_valid = p2_valid && p2_write_row;
-  assign next_row_bank = p2_bank;
+  assign next_row_valid = {2{p2_valid}} & p2_write_row;
+  assign next_row_high = p2_high;
   assign header_valid = p2_valid && p2_header_valid;
   assign header_slot = p2_slot;
   assign header_data = p2_header;

@@ -9,7 +9,6 @@ module hbp_queue_table (
   input  logic [5:0]   read_queue,
   output logic         read_open,
   output logic         read_must,
-  output logic         read_full,
   output logic [5:0]   read_slot,
   output logic [7:0]   read_length,
   output logic [7:0]   read_sequence,
@@ -25,7 +24,6 @@ module hbp_queue_table (
   input  logic         commit_valid,
   input  logic [5:0]   commit_queue,
   input  logic         commit_open,
-  input  logic         commit_full,
   input  logic [5:0]   commit_slot,
   input  logic [7:0]   commit_length,
   input  logic [7:0]   commit_sequence,
@@ -43,14 +41,12 @@ module hbp_queue_table (
   // Flags for the close scheduler
   output logic [63:0]  open_flags,
   output logic [63:0]  must_flags,
-  output logic [63:0]  full_flags,
   output logic [511:0] lengths
 );
 
   logic         write_valid;
   logic [5:0]   write_queue;
   logic         write_open;
-  logic         write_full;
   logic [5:0]   write_slot;
   logic [7:0]   write_length;
   logic [7:0]   write_sequence;
@@ -85,7 +81,6 @@ module hbp_queue_table (
   always_ff @(posedge clk) begin
     write_queue <= commit_queue;
     write_open <= commit_open;
-    write_full <= commit_full;
     write_slot <= commit_slot;
     write_length <= commit_length;
     write_sequence <= commit_sequence;
@@ -129,7 +124,6 @@ module hbp_queue_table (
   for (genvar q = 0; q < 64; q++) begin : g_queue
     logic       state_clock;
     logic       open;
-    logic       full;
     logic [5:0] slot;
     logic [7:0] length;
     logic [7:0] sequence_number;
@@ -151,21 +145,23 @@ module hbp_queue_table (
     always_ff @(posedge state_clock) begin
       open <= rst_n && write_open;
       sequence_number <= rst_n ? write_sequence : 8'd0;
-      full <= write_full;
       slot <= write_slot;
       length <= write_length;
       end_count <= write_ends;
       start <= write_start;
     end
 
-    // Write each packet end once, into the entry of its place in the list
+    // Write each packet end once, into the entry of its place in the list. The
+    // entry gates hang under the queue's state gate, so that every queue shares
+    // their enables. A write while in reset lands in a closed queue's list,
+    // whose entries stay masked until they are written again.
     for (genvar k = 0; k < 11; k++) begin : g_end
       logic       end_clock;
       logic [7:0] offset;
 
       clock_gate u_end_gate (
-        .clk        (clk),
-        .enable     (write_hit[q] && write_entry[k]),
+        .clk        (state_clock),
+        .enable     (write_entry[k]),
         .test_enable(scan_en),
         .gated_clk  (end_clock)
       );
@@ -199,7 +195,6 @@ module hbp_queue_table (
 
     assign open_flags[q] = open;
     assign must_flags[q] = must;
-    assign full_flags[q] = full;
     assign slots[6*q +: 6] = slot;
     assign lengths[8*q +: 8] = length;
     assign sequences[8*q +: 8] = sequence_number;
@@ -213,7 +208,6 @@ module hbp_queue_table (
     if (write_valid && write_queue == read_queue) begin
       read_open = write_open;
       read_must = 1'b0;
-      read_full = write_full;
       read_slot = write_slot;
       read_length = write_length;
       read_sequence = write_sequence;
@@ -222,7 +216,6 @@ module hbp_queue_table (
     end else begin
       read_open = open_flags[read_queue];
       read_must = must_flags[read_queue];
-      read_full = full_flags[read_queue];
       read_slot = slots[6*read_queue +: 6];
       read_length = lengths[8*read_queue +: 8];
       read_sequence = sequences[8*read_queue +: 8];

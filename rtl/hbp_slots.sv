@@ -13,8 +13,11 @@ module hbp_slots #(
   input  logic         slot_take,
   input  logic         close_commit,
   input  logic         forced_commit,
+  input  logic         early_commit,
+  output logic         early_allowed,
   input  logic         self_close_valid,
   input  logic [5:0]   self_close_queue,
+  input  logic [5:0]   self_close_slot,
   input  logic         forced_need,
 
   // Release after the drain
@@ -24,15 +27,14 @@ module hbp_slots #(
   // Queue flags
   input  logic [63:0]  open_flags,
   input  logic [63:0]  must_flags,
-  input  logic [63:0]  full_flags,
   input  logic [511:0] lengths,
 
   // Close requests
   output logic         request_valid,
   output logic [5:0]   request_queue,
   output logic         request_check_flags,
-  output logic         request_when_idle,
-  output logic         request_check_length,
+  output logic         request_check_slot,
+  output logic [5:0]   request_slot,
   output logic         request_forced,
   input  logic         request_take,
 
@@ -64,31 +66,32 @@ module hbp_slots #(
   logic [1:0]   alloc_class;
   pick_t        pick_stay;
   pick_t        pick_after_take;
-  logic [6:0]   free_count;
-  logic [6:0]   closed_count;
+  logic [6:0]   spare_count;
+  logic [6:0]   spare_next;
+  logic         short_next;
+  logic         exhausted_next;
   logic         early_short;
+  logic [2:0]   early_timer;
   logic         self_pending;
   logic [5:0]   self_queue;
+  logic [5:0]   self_slot;
   logic         forced_pending;
   logic [5:0]   scan_pointer;
   logic         scan_must;
-  logic         scan_full;
   logic         search_active;
-  logic         search_forced;
   logic         search_finish;
-  logic [2:0]   search_bit;
+  logic [7:0]   search_select;
+  logic [7:0]   next_select;
   logic [63:0]  candidates;
   logic [63:0]  length_bits;
   logic [63:0]  hits;
   logic [63:0]  narrowed;
-  logic [63:0]  start_candidates;
   logic         result_valid;
-  logic         result_forced;
   logic [5:0]   result_queue;
-  logic [3:0]   early_timer;
-  logic [2:0]   held_priority;
+  logic [1:0]   held_priority;
   logic         load_self;
   logic         load_result;
+  logic         drop_result;
   logic         load_scan;
   logic [63:0]  written;
   logic         written_valid;
@@ -103,18 +106,29 @@ module hbp_slots #(
   logic [5:0]   capture_slot;
 
   // Pick the lowest free slot of the preferred class, rotating classes so that
-  // bundles opened together start in different banks
+  // bundles opened together start in different banks. Each class is searched
+  // on its own, so the preferred class only steers the last selection.
   function automatic pick_t pick(input logic [63:0] map, input logic [1:0] preferred);
     pick_t result;
     logic [1:0] slot_class;
+    logic [3:0] found;
+    logic [3:0] lowest [4];
+    for (int c = 0; c < 4; c++) begin
+      found[c] = 1'b0;
+      lowest[c] = 4'd0;
+      for (int i = 15; i >= 0; i--) begin
+        if (map[4*i + c]) begin
+          found[c] = 1'b1;
+          lowest[c] = 4'(i);
+        end
+      end
+    end
     result = '0;
     for (int step = 3; step >= 0; step--) begin
       slot_class = preferred + 2'(step);
-      for (int i = 15; i >= 0; i--) begin
-        if (map[4*i + int'(slot_class)]) begin
-          result.valid = 1'b1;
-          result.slot = {4'(i), slot_class};
-        end
+      if (found[slot_class]) begin
+        result.valid = 1'b1;
+        result.slot = {lowest[slot_class], slot_class};
       end
     end
     return result;
@@ -151,50 +165,82 @@ module hbp_slots #(
     end
   end
 
-  // Count free slots and closed slots not yet drained
+  // Count the slots that are free or closed and not yet drained, which are
+  // the slots that no open bundle holds
+  assign spare_next = spare_count + 7'(close_commit) - 7'(slot_take);
+
+  // Compare before the late commit signals pick the result. The counts include
+  // this cycle's commit, since the next segment of a queue whose bundle has just
+  // closed must not see the slots as exhausted.
+  always_comb begin
+    case ({close_commit, slot_take})
+      2'b10: begin
+        short_next = spare_count < 7'd3;
+        exhausted_next = 1'b0;
+      end
+      2'b01: begin
+        short_next = spare_count < 7'd5;
+        exhausted_next = spare_count == 7'd1;
+      end
+      default: begin
+        short_next = spare_count < 7'd4;
+        exhausted_next = spare_count == 7'd0;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_count <= 7'(BUNDLE_SLOTS);
-      closed_count <= 7'd0;
+      spare_count <= 7'(BUNDLE_SLOTS);
       slots_exhausted <= 1'b0;
       early_short <= 1'b0;
     end else begin
-      if (slot_take && !free_valid) begin
-        free_count <= free_count - 7'd1;
-      end else if (!slot_take && free_valid) begin
-        free_count <= free_count + 7'd1;
-      end
-      if (close_commit && !free_valid) begin
-        closed_count <= closed_count + 7'd1;
-      end else if (!close_commit && free_valid) begin
-        closed_count <= closed_count - 7'd1;
-      end
-      slots_exhausted <= free_count == 7'd0 && closed_count == 7'd0;
-      early_short <= free_count + closed_count < 7'd4;
+      spare_count <= spare_next;
+      slots_exhausted <= exhausted_next;
+      early_short <= short_next;
     end
   end
 
-  // Remember a segment that waits on its own full bundle
+  // Allow an early close while fewer than four slots are spare, at most one in any 8 cycles
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_timer <= 3'd0;
+    end else if (early_commit) begin
+      early_timer <= 3'd7;
+    end else if (early_timer != 3'd0) begin
+      early_timer <= early_timer - 3'd1;
+    end
+  end
+
+  assign early_allowed = early_short && early_timer == 3'd0;
+
+  // Remember a segment that waits on its own bundle or on a forced close
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       self_pending <= 1'b0;
       forced_pending <= 1'b0;
     end else begin
       self_pending <= self_close_valid || (self_pending && !load_self);
-      forced_pending <= forced_need || (forced_pending && !(load_result && result_forced));
+      forced_pending <= forced_need || (forced_pending && !load_result && !drop_result);
     end
   end
 
   always_ff @(posedge clk) begin
     if (self_close_valid) begin
       self_queue <= self_close_queue;
+      self_slot <= self_close_slot;
     end
   end
 
-  // Search the fullest open bundle one length bit per cycle, from the top bit
+  // Search the fullest open bundle one length bit per cycle, from the top bit.
+  // Each bit is taken from the lengths a cycle ahead of its test, which is
+  // exact because no segment commits while a segment waits for this close.
+  assign next_select = search_active ? search_select >> 1 : 8'h80;
+
   for (genvar q = 0; q < 64; q++) begin : g_search
-    assign length_bits[q] = lengths[8*q + int'(search_bit)];
-    assign start_candidates[q] = open_flags[q] && (forced_pending || lengths[8*q+7 -: 2] == 2'b11);
+    always_ff @(posedge clk) begin
+      length_bits[q] <= |(lengths[8*q +: 8] & next_select);
+    end
   end
 
   assign hits = candidates & length_bits;
@@ -203,13 +249,12 @@ module hbp_slots #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       search_active <= 1'b0;
-      search_forced <= 1'b0;
       search_finish <= 1'b0;
-      search_bit <= 3'd7;
+      search_select <= 8'h80;
       result_valid <= 1'b0;
     end else if (search_active) begin
-      search_bit <= search_bit - 3'd1;
-      if (search_bit == 3'd0) begin
+      search_select <= search_select >> 1;
+      if (search_select[0]) begin
         search_active <= 1'b0;
         search_finish <= 1'b1;
       end
@@ -217,25 +262,22 @@ module hbp_slots #(
       search_finish <= 1'b0;
       result_valid <= candidates != 64'd0;
     end else begin
-      if (load_result) begin
+      if (load_result || drop_result) begin
         result_valid <= 1'b0;
       end
-      // Start an early search nine cycles ahead, the time it takes, so its result meets the end of the interval
-      if (!result_valid && ((forced_pending && slots_exhausted) || (early_short && early_timer <= 4'd9))) begin
+      if (!result_valid && forced_pending && slots_exhausted) begin
         search_active <= 1'b1;
-        search_forced <= forced_pending;
-        search_bit <= 3'd7;
+        search_select <= 8'h80;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    candidates <= search_active ? narrowed : start_candidates;
+    candidates <= search_active ? narrowed : open_flags;
   end
 
   always_ff @(posedge clk) begin
     if (search_finish) begin
-      result_forced <= search_forced;
       result_queue <= 6'd0;
       for (int q = 63; q >= 0; q--) begin
         if (candidates[q]) begin
@@ -247,57 +289,39 @@ module hbp_slots #(
 
   // Scan one queue per cycle for bundles that must close
   assign scan_must = open_flags[scan_pointer] && must_flags[scan_pointer];
-  assign scan_full = open_flags[scan_pointer] && full_flags[scan_pointer];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_pointer <= 6'd0;
-    end else if (!(scan_must || scan_full) || load_scan) begin
+    end else if (!scan_must || load_scan) begin
       scan_pointer <= scan_pointer + 6'd1;
     end
   end
 
-  // Load the most urgent request; a close that waits for an idle cycle is dropped when not taken
-  assign held_priority = !request_valid || request_take || request_when_idle ? 3'd0 :
-      request_forced ? 3'd3 : request_check_length ? 3'd2 : request_check_flags ? 3'd1 : 3'd4;
-  assign load_self = self_pending && held_priority < 3'd4;
-  assign load_result = !load_self && result_valid && (result_forced || early_timer == 4'd0) &&
-      held_priority < (result_forced ? 3'd3 : 3'd2);
-  assign load_scan = !load_self && !load_result && (scan_must || scan_full) && held_priority == 3'd0;
+  // Load the most urgent request: the own bundle of a waiting segment, then a forced close, then the scan
+  assign held_priority = !request_valid || request_take ? 2'd0 :
+      request_forced ? 2'd2 : request_check_flags ? 2'd1 : 2'd3;
+  assign load_self = self_pending && held_priority < 2'd3;
+  assign load_result = !load_self && result_valid && slots_exhausted && held_priority < 2'd2;
+  assign drop_result = result_valid && !slots_exhausted;
+  assign load_scan = !load_self && !load_result && scan_must && held_priority == 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
-      early_timer <= 4'd0;
     end else begin
-      request_valid <= load_self || load_result || load_scan || held_priority != 3'd0;
-      if (load_result && !result_forced) begin
-        early_timer <= 4'd15;
-      end else if (early_timer != 4'd0) begin
-        early_timer <= early_timer - 4'd1;
-      end
+      request_valid <= load_self || load_result || load_scan || held_priority != 2'd0;
     end
   end
 
+  // Mark the kind of the loaded request; at most one load is high
   always_ff @(posedge clk) begin
-    if (load_self) begin
-      request_queue <= self_queue;
-      request_check_flags <= 1'b0;
-      request_when_idle <= 1'b0;
-      request_check_length <= 1'b0;
-      request_forced <= 1'b0;
-    end else if (load_result) begin
-      request_queue <= result_queue;
-      request_check_flags <= 1'b0;
-      request_when_idle <= 1'b0;
-      request_check_length <= !result_forced;
-      request_forced <= result_forced;
-    end else if (load_scan) begin
-      request_queue <= scan_pointer;
-      request_check_flags <= 1'b1;
-      request_when_idle <= !scan_must;
-      request_check_length <= 1'b0;
-      request_forced <= 1'b0;
+    if (load_self || load_result || load_scan) begin
+      request_queue <= load_self ? self_queue : load_result ? result_queue : scan_pointer;
+      request_slot <= self_slot;
+      request_check_flags <= load_scan;
+      request_check_slot <= load_self;
+      request_forced <= load_result;
     end
   end
 

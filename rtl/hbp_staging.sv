@@ -1,28 +1,30 @@
 // Staging banks and their write side
 
 module hbp_staging #(
-  // Sixteen queues filling in phase keep one segment per cycle through drains at these depths
-  parameter int WRITE_DEPTH = 3,
+  // Sixteen queues filling in phase, and 64 queues in round robin whose bundles
+  // close with two rows at once, keep one segment per cycle through drains at these depths
+  parameter int WRITE_DEPTH = 4,
   parameter int HEADER_DEPTH = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
 
-  // Reservations made at the packer commit
+  // Reservations made at the packer commit; a second row goes to the next bank
   input  logic         reserve_row,
   input  logic [1:0]   reserve_bank,
+  input  logic         reserve_second,
   input  logic         reserve_header,
   output logic [3:0]   row_room,
   output logic         header_room,
 
-  // Rows and headers from the packer
-  input  logic         next_row_valid,
-  input  logic [1:0]   next_row_bank,
-  input  logic         row_valid,
-  input  logic [1:0]   row_bank,
-  input  logic [7:0]   row_address,
-  input  logic [127:0] row_data,
+  // Rows and headers from the packer, one row port for even banks and one for odd banks
+  input  logic [1:0]   next_row_valid,
+  input  logic [1:0]   next_row_high,
+  input  logic [1:0]   row_valid,
+  input  logic [1:0]   row_high,
+  input  logic [7:0]   row_address [2],
+  input  logic [127:0] row_data [2],
   input  logic         header_valid,
   input  logic [5:0]   header_slot,
   input  logic [122:0] header_data,
@@ -77,15 +79,13 @@ module hbp_staging #(
   for (genvar b = 0; b < 4; b++) begin : g_reserve
     logic add;
 
-    assign add = reserve_row && reserve_bank == 2'(b);
+    assign add = (reserve_row && reserve_bank == 2'(b)) || (reserve_second && reserve_bank == 2'(b + 3));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         reserved[b] <= '0;
-      end else if (add && !row_written[b]) begin
-        reserved[b] <= reserved[b] + 1'b1;
-      end else if (!add && row_written[b]) begin
-        reserved[b] <= reserved[b] - 1'b1;
+      end else begin
+        reserved[b] <= reserved[b] + WRITE_BITS'(add) - WRITE_BITS'(row_written[b]);
       end
     end
 
@@ -107,6 +107,8 @@ module hbp_staging #(
   // Give each bank the drain does not read to a notice read, a ready header,
   // the oldest buffered row or the new row, in that order
   for (genvar b = 0; b < 4; b++) begin : g_bank
+    localparam int PORT = b % 2;
+
     logic [7:0]   address;
     logic [127:0] write_data;
     logic         busy;
@@ -114,7 +116,7 @@ module hbp_staging #(
     assign read_notice[b] = !bank_read[b] && notice_read && notice_read_slot[1:0] == 2'(b);
     assign busy = bank_read[b] || read_notice[b];
     assign bank_busy[b] = busy;
-    assign row_here[b] = row_valid && row_bank == 2'(b);
+    assign row_here[b] = row_valid[PORT] && row_high[PORT] == 1'(b / 2);
     assign header_here[b] = head_ready && head_slot[1:0] == 2'(b);
     assign write_header[b] = !busy && header_here[b];
     assign write_buffer[b] = !busy && !header_here[b] && buffer_valid[b];
@@ -129,8 +131,8 @@ module hbp_staging #(
       .rst_n       (rst_n),
       .scan_en     (scan_en),
       .push        (push[b]),
-      .push_address(row_address),
-      .push_data   (row_data),
+      .push_address(row_address[PORT]),
+      .push_data   (row_data[PORT]),
       .pop         (write_buffer[b]),
       .head_valid  (buffer_valid[b]),
       .head_address(buffer_address[b]),
@@ -142,10 +144,10 @@ module hbp_staging #(
         read_notice[b] ? {notice_read_slot, 2'b00} :
         ({8{write_header[b]}} & {head_slot, 2'b00}) |
         ({8{write_buffer[b]}} & buffer_address[b]) |
-        ({8{write_row[b]}} & row_address);
+        ({8{write_row[b]}} & row_address[PORT]);
     assign write_data = ({128{write_header[b]}} & {5'd0, head_data}) |
         ({128{write_buffer[b]}} & buffer_data[b]) |
-        ({128{write_row[b]}} & row_data);
+        ({128{write_row[b]}} & row_data[PORT]);
 
     sram_staging u_bank (
       .clk         (clk),
@@ -160,7 +162,7 @@ module hbp_staging #(
   // Count, for each new header, the rows ahead of it in every bank
   for (genvar b = 0; b < 4; b++) begin : g_ahead
     assign ahead_start[AHEAD_BITS*b +: AHEAD_BITS] = AHEAD_BITS'(buffer_count[b]) + AHEAD_BITS'(push[b]) -
-        AHEAD_BITS'(write_buffer[b]) + AHEAD_BITS'(next_row_valid && next_row_bank == 2'(b));
+        AHEAD_BITS'(write_buffer[b]) + AHEAD_BITS'(next_row_valid[b % 2] && next_row_high[b % 2] == 1'(b / 2));
   end
 
   // Hold headers until their rows are written

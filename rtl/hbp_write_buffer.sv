@@ -20,6 +20,8 @@ module hbp_write_buffer #(
   output logic [$clog2(DEPTH+1)-1:0] count
 );
 
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
   logic [DEPTH-1:0] write_select;
   logic [DEPTH-1:0] read_select;
   logic [135:0]     entry [DEPTH];
@@ -57,11 +59,7 @@ module hbp_write_buffer #(
       if (pop) begin
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
-      if (push && !pop) begin
-        count <= count + 1'b1;
-      end else if (!push && pop) begin
-        count <= count - 1'b1;
-      end
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
     end
   end
 
