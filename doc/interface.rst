@@ -118,8 +118,11 @@ after reset, and the first after an ``eop``, has ``sop`` set, and no other
 has. A segment of any length may carry ``eop`` or not. Bytes beyond the
 count are ignored.
 
-A lane accepts one segment per cycle in sustained operation, with every
-queue in use, except while ``CONTROL.lane_enable[N]`` is low. Segments of
+A lane accepts one segment per cycle in sustained operation when its
+queues take turns in round robin, all 64 of them included, except while
+``CONTROL.lane_enable[N]`` is low. With queues in random order a lane takes
+about 0.98 segments per cycle, because a queue that needs a new slot can
+find none free. Segments of
 one queue may arrive in consecutive cycles.
 
 Bundles
@@ -202,7 +205,9 @@ exactly one write. The queue manager must keep the cache supplied; a closed
 bundle waits while the lists hold nothing that it can use. The choice of
 pseudo-channel and bank group for a bundle, and the order in which cached
 addresses are used, are free. ``w_free_ready`` may stay low while the list of
-the offered address is full.
+the offered address is full. The queue manager may give an address back on
+``w_free_`` only after the last segment of every read of it has left
+``w_outN_``; otherwise a new write can overtake the read.
 
 Write completion (``w_wdone_``)
 -------------------------------
