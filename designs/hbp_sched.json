@@ -2,7 +2,17 @@
   "top": "hbp_sched",
   "files": [
     "rtl/hbp_sched.sv",
-    "rtl/sram_sched.sv"
+    "rtl/hbp_sched_free.sv",
+    "rtl/hbp_sched_notice.sv",
+    "rtl/hbp_sched_write_queue.sv",
+    "rtl/hbp_sched_read.sv",
+    "rtl/hbp_sched_timers.sv",
+    "rtl/hbp_sched_eligible.sv",
+    "rtl/hbp_sched_pick.sv",
+    "rtl/hbp_sched_command.sv",
+    "rtl/hbp_sched_completion.sv",
+    "rtl/sram_sched.sv",
+    "rtl/clock_gate.sv"
   ],
   "inc": [],
   "clocks": [

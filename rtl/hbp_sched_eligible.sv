@@ -1,0 +1,184 @@
+// Candidate eligibility, one cycle ahead
+
+module hbp_sched_eligible (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Head read of each lane
+  input  logic [3:0]  read_valid,
+  input  logic [1:0]  read_channel [4],
+  input  logic [3:0]  read_bank [4],
+
+  // Head write of each pseudo-channel
+  input  logic [3:0]  write_valid,
+  input  logic [3:0]  write_bank [4],
+  input  logic [1:0]  write_lane [4],
+
+  // Timers and credits
+  input  logic [3:0]  channel_open,
+  input  logic [15:0] bank_open [4],
+  input  logic [3:0]  turnaround_open,
+  input  logic [3:0]  port_open,
+  input  logic [3:0]  drain_open,
+  input  logic [3:0]  buffer_open,
+  input  logic        completion_room,
+
+  // Grant of this cycle
+  input  logic [3:0]  channel_grant,
+  input  logic [3:0]  choose_write,
+  input  logic [3:0]  read_grant,
+
+  // Registered grant of the previous cycle
+  input  logic        last_valid,
+  input  logic        last_write,
+  input  logic [1:0]  last_channel,
+
+  // Registered eligibility, reads in 3:0 and writes in 7:4
+  output logic [7:0]  eligible,
+  output logic [3:0]  prefer_write
+);
+
+  logic [3:0] prefer_write_next;
+  logic [3:0] write_grant;
+  logic [3:0] lane_write_grant;
+  logic [3:0] read_passing;
+  logic [3:0] write_passing;
+  logic [3:0] read_passed;
+  logic [3:0] write_passed;
+  logic [3:0] read_urgent;
+  logic [3:0] write_urgent;
+  logic [3:0] urgent_on;
+  logic [3:0] urgent_lane;
+  logic [3:0] read_open;
+  logic [3:0] read_ready;
+  logic [3:0] hold;
+  logic [3:0] write_ready;
+
+  // Load the preference with the kind opposite to the last grant there
+  // This D input is the one that the A1 stepping rewires to a compare of the
+  // pseudo-channel's write count against three. The turnaround hold below reads
+  // the same net, so it follows the stepping's rule too.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      if (last_valid && last_channel == 2'(p)) begin
+        prefer_write_next[p] = !last_write;
+      end else begin
+        prefer_write_next[p] = prefer_write[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefer_write <= '0;
+    end else begin
+      prefer_write <= prefer_write_next;
+    end
+  end
+
+  // Mark a candidate passed by a grant to another candidate of its pseudo-channel,
+  // or a write passed by another write of its lane, which took the lane's drain
+  // Only a pass while the candidate had its return buffer or completion entry
+  // counts. Without the lane term, two pseudo-channels whose head writes share a
+  // lane can lose every contention for that drain to the channel rotation.
+  assign write_grant = channel_grant & choose_write;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lane_write_grant[l] = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        lane_write_grant[l] = lane_write_grant[l] || (write_grant[p] && write_lane[p] == 2'(l));
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      read_passing[l] = channel_grant[read_channel[l]] && buffer_open[l];
+    end
+    for (int p = 0; p < 4; p++) begin
+      write_passing[p] = (channel_grant[p] || lane_write_grant[write_lane[p]]) && completion_room;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_passed <= '0;
+      write_passed <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (!read_valid[l] || read_grant[l]) begin
+          read_passed[l] <= 1'b0;
+        end else if (read_passing[l]) begin
+          read_passed[l] <= 1'b1;
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (!write_valid[p] || write_grant[p]) begin
+          write_passed[p] <= 1'b0;
+        end else if (write_passing[p]) begin
+          write_passed[p] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Find the urgent candidates of each pseudo-channel
+  assign read_urgent = read_valid & read_passed & buffer_open;
+  assign write_urgent = write_valid & write_passed & {4{completion_room}};
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      urgent_on[p] = write_urgent[p];
+      for (int l = 0; l < 4; l++) begin
+        urgent_on[p] = urgent_on[p] || (read_urgent[l] && read_channel[l] == 2'(p));
+      end
+    end
+  end
+
+  // Find the lanes with an urgent write
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      urgent_lane[l] = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        urgent_lane[l] = urgent_lane[l] || (write_urgent[p] && write_lane[p] == 2'(l));
+      end
+    end
+  end
+
+  // Check reads, setting aside the write-to-read turnaround
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      read_open[l] = read_valid[l] && buffer_open[l] && channel_open[read_channel[l]] &&
+                     bank_open[read_channel[l]][read_bank[l]] &&
+                     !(urgent_on[read_channel[l]] && !read_urgent[l]);
+      read_ready[l] = read_open[l] && turnaround_open[read_channel[l]];
+    end
+  end
+
+  // Hold the writes of a pseudo-channel whose read waits only for the turnaround
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      hold[p] = 1'b0;
+      for (int l = 0; l < 4; l++) begin
+        hold[p] = hold[p] || (read_open[l] && read_channel[l] == 2'(p) && !turnaround_open[p]);
+      end
+    end
+  end
+
+  // Check writes
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      write_ready[p] = write_valid[p] && completion_room && port_open[p] && drain_open[write_lane[p]] &&
+                       channel_open[p] && bank_open[p][write_bank[p]] &&
+                       (write_urgent[p] || (!urgent_on[p] && !urgent_lane[write_lane[p]])) &&
+                       !(hold[p] && !prefer_write_next[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eligible <= '0;
+    end else begin
+      eligible <= {write_ready, read_ready};
+    end
+  end
+
+endmodule
