@@ -141,9 +141,9 @@ An open bundle closes, and gets the queue's next sequence number, when:
 * its queue has had no segment for ``IDLE_TIMEOUT`` cycles (0 turns this
   off);
 * software writes ``FLUSH`` for its lane;
-* it has just taken a segment and now holds at least 192 bytes or nine
-  packet ends, while the lane has fewer than four slots that are free or
-  closed and waiting for their write (early close, at most one in any 8
+* it has just taken a segment and now holds at least 176 bytes or nine
+  packet ends, while the lane has fewer than six slots that are free or
+  closed and waiting for their write (early close, at most one in any 12
   cycles), which keeps queues that fill in phase from all closing at once;
 * a segment waits for a slot while none is free and none is closed (forced
   close of the fullest open bundle, counted in ``STATUS.forced_close``).

@@ -27,7 +27,7 @@ class CloseRule:
 
 
 # Rule of the specification: the bundle that has just taken a segment closes early
-SPECIFIED_RULE = CloseRule(192, 9, 4, 8, "append")
+SPECIFIED_RULE = CloseRule(176, 9, 6, 12, "append")
 
 # Fullest-bundle search with ties to the most recent queue, the alternative studied
 SEARCH_RULE = CloseRule()

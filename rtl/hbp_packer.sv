@@ -226,10 +226,10 @@ module hbp_packer (
     return length == 8'd240 - 8'(bytes) || ends == (eop ? 4'd11 : 4'd12);
   endfunction
 
-  // The segment brings the bundle to 192 bytes or nine packet ends, enough for an early close
+  // The segment brings the bundle to 176 bytes or nine packet ends, enough for an early close
   function automatic logic reaches(input logic [7:0] length, input logic [3:0] ends, input logic [4:0] bytes,
                                    input logic eop);
-    return length >= 8'd192 - 8'(bytes) || ends >= (eop ? 4'd8 : 4'd9);
+    return length >= 8'd176 - 8'(bytes) || ends >= (eop ? 4'd8 : 4'd9);
   endfunction
 
   // The residue overflows into a row; a count of 16 is held as a length of 16k

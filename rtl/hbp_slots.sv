@@ -71,7 +71,7 @@ module hbp_slots #(
   logic         short_next;
   logic         exhausted_next;
   logic         early_short;
-  logic [2:0]   early_timer;
+  logic [3:0]   early_timer;
   logic         self_pending;
   logic [5:0]   self_queue;
   logic [5:0]   self_slot;
@@ -175,15 +175,15 @@ module hbp_slots #(
   always_comb begin
     case ({close_commit, slot_take})
       2'b10: begin
-        short_next = spare_count < 7'd3;
+        short_next = spare_count < 7'd5;
         exhausted_next = 1'b0;
       end
       2'b01: begin
-        short_next = spare_count < 7'd5;
+        short_next = spare_count < 7'd7;
         exhausted_next = spare_count == 7'd1;
       end
       default: begin
-        short_next = spare_count < 7'd4;
+        short_next = spare_count < 7'd6;
         exhausted_next = spare_count == 7'd0;
       end
     endcase
@@ -201,18 +201,18 @@ module hbp_slots #(
     end
   end
 
-  // Allow an early close while fewer than four slots are spare, at most one in any 8 cycles
+  // Allow an early close while fewer than six slots are spare, at most one in any 12 cycles
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      early_timer <= 3'd0;
+      early_timer <= 4'd0;
     end else if (early_commit) begin
-      early_timer <= 3'd7;
-    end else if (early_timer != 3'd0) begin
-      early_timer <= early_timer - 3'd1;
+      early_timer <= 4'd11;
+    end else if (early_timer != 4'd0) begin
+      early_timer <= early_timer - 4'd1;
     end
   end
 
-  assign early_allowed = early_short && early_timer == 3'd0;
+  assign early_allowed = early_short && early_timer == 4'd0;
 
   // Remember a segment that waits on its own bundle or on a forced close
   always_ff @(posedge clk) begin
