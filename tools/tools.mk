@@ -63,10 +63,10 @@ EQCHECK_TOOL := eqcheck
 EQCHECK_WALL_SECONDS := 3600
 EQUIVALENCE_JOB := tools/eqcheck.job
 
-# Write the reference from the RTL: $(1) top, $(2) sources, $(3) file, $(4) black boxes
+# Write the reference from the RTL: $(1) top, $(2) sources, $(3) file, $(4) black boxes, $(5) outputs to take off
 equivalence_reference = \
   $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-  $(foreach box,$(4),--blackbox $(box)) --threads $(TOOL_THREADS) \
+  $(foreach box,$(4),--blackbox $(box)) $(foreach port,$(5),--remove-port $(port)) --threads $(TOOL_THREADS) \
   --findings $(3).findings -o $(3) $(2) > $(3).log 2>&1
 
 # Keys of each level's job; a level with two clocks can't keep the pulse rule
@@ -96,5 +96,16 @@ equivalence_check = cd "$$(readlink -f $(1))" && $(EQCHECK_TOOL) --config job.ya
 # The verdict line of a finished check: $(1) its folder
 equivalence_verdict = grep -h 'Verdict' $(1)/$(EQUIVALENCE_LOG)
 
+# Exit status of a check that found a difference; 0 is a proof, and any other is no answer
+EQUIVALENCE_DIFFERENT := 1
+
 # Settings that decide an equivalence run
 EQUIVALENCE_SETTINGS = $(shell $(EQCHECK_TOOL) --version) | $(EQCHECK_WALL_SECONDS)
+
+# Fail early when a tool of the flow is missing
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH_TOOL) router:$(OPENROAD_EXE) poppy $(EQCHECK_TOOL); do \
+	  command -v $${tool#router:} > /dev/null 2>&1 || { echo "tools: missing $$tool"; exit 1; }; \
+	done
+	@echo "tools: synthesis, router, simulator and equivalence checker found"
