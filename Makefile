@@ -7,7 +7,7 @@ LEVELS := $(PARTITIONS) $(TOP)
 BUILD ?= build
 SIGNOFF ?= signoff
 
-.PHONY: all synth early equiv bench model test-slvt-check test-equiv FORCE
+.PHONY: all synth early equiv equiv-placed bench model test-slvt-check test-equiv test-equiv-placed FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -24,6 +24,9 @@ $(foreach level,$(LEVELS),$(eval BENCH_FILES_$(level) := $(call design_list,$(le
 RESETS_hbp_lane := rst_n
 RESETS_hbp_sched := rst_n
 RESETS_hbp_slice := rst_n axi_rst_n
+
+# Scan outputs, which the stitched chains drive in the layout and the RTL ties low
+$(foreach level,$(LEVELS),$(eval SCAN_OUTPUTS_$(level) := scan_out))
 
 # Keep the partitions as black boxes at the top, timed by their slow views once the flow has written them
 BLACKBOXES_hbp_slice := $(PARTITIONS)
@@ -105,11 +108,56 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 -include flow/flow.mk
 -include $(wildcard model/*.mk)
 
+# Equivalence of a layout stage's netlist with the RTL
+# $(1) level, $(2) name of the check, $(3) flow target that ends with the stage, $(4) stage database.
+# The chains are stitched after global placement, so the scan outputs come off
+# the reference and off a copy of the netlist, and the job holds scan_en low.
+define layout_equivalence_rules
+.PHONY: equiv-$(2)-$(1)
+
+# Write the stage's netlist without taps and fill, and its copy without scan outputs
+$(BUILD)/$(1)/netlist-$(4)/inputs.sha256: FORCE | $(3)-$(1)
+	$$(call record_inputs,$$(call flow_results,$(1))/$(4).odb flow/scripts/write_netlist.tcl,$$(FLOW_ROUTER_VERSION) | $$(SCAN_OUTPUTS_$(1)))
+
+$(BUILD)/$(1)/netlist-$(4)/$(1).v $(BUILD)/$(1)/netlist-$(4)/$(1)_without_scan.v &: $(BUILD)/$(1)/netlist-$(4)/inputs.sha256
+	@echo "Writing the netlist of $(1) from $(4).odb"
+	@rm -f $$(@D)/$(1).v
+	@$$(call flow_run,$(1),flow/scripts/write_netlist.tcl,netlist_$(4),$$(@D)/$(1)_without_scan.v,\
+	  FLOW_NETLIST_STAGE=$(4) FLOW_NETLIST_FILE=$$(abspath $$(@D)/$(1).v) \
+	  FLOW_NETLIST_COPY=$$(abspath $$(@D)/$(1)_without_scan.v) 'FLOW_NETLIST_PORTS_OFF=$$(SCAN_OUTPUTS_$(1))')
+	@grep "^netlist:" $$(call flow_logs,$(1))/netlist_$(4).log
+
+# Prove the copy equal to the RTL
+$(BUILD)/$(1)/equiv-$(2)/inputs.sha256: FORCE | $(BUILD)/$(1)/netlist-$(4)/$(1)_without_scan.v
+	$$(call record_inputs,$$(SOURCES_$(1)) $(BUILD)/$(1)/netlist-$(4)/$(1)_without_scan.v $$(EQUIVALENCE_JOB),$$(EQUIVALENCE_SETTINGS) | $$(BLACKBOXES_$(1)) | $$(SCAN_OUTPUTS_$(1)))
+
+$(BUILD)/$(1)/equiv-$(2)/verdict.txt: $(BUILD)/$(1)/equiv-$(2)/inputs.sha256
+	@echo "Proving the netlist of $(1) at $(4) equal to its RTL"
+	rm -rf $$(@D)/inputs $$@
+	mkdir -p $$(@D)/inputs
+	@$$(call equivalence_reference,$(1),$$(SOURCES_$(1)),$$(@D)/inputs/reference.v,$$(BLACKBOXES_$(1)),$$(SCAN_OUTPUTS_$(1))) \
+	  || { tail -30 $$(@D)/inputs/reference.v.log; exit 1; }
+	cp $(BUILD)/$(1)/netlist-$(4)/$(1)_without_scan.v $$(@D)/inputs/netlist.v
+	cp -r $(BUILD)/$(1)/synth/stages $$(@D)/inputs/stages
+	@$$(call equivalence_job,$(1),$$(@D)/job.yaml,$$(@D)/inputs/reference.v.findings)
+	start=$$$$(date +%s); ( $$(call equivalence_check,$$(@D)) ) \
+	  || { tail -20 $$(@D)/$$(EQUIVALENCE_LOG); echo "error: the equivalence check of $(1) at $(4) did not pass"; exit 1; }; \
+	  verdict=$$$$($$(call equivalence_verdict,$$(@D))) || { echo "error: the equivalence check of $(1) gave no verdict"; exit 1; }; \
+	  echo "$$$$verdict in $$$$(( $$$$(date +%s) - start )) s" > $$@
+
+# Print the verdict, also when it was kept
+equiv-$(2)-$(1): $(BUILD)/$(1)/equiv-$(2)/verdict.txt
+	@cat $$<
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call layout_equivalence_rules,$(level),gp,gp,3_3_place_gp)))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call layout_equivalence_rules,$(level),placed,place,3_place)))
+
 # Every level
 synth: $(foreach level,$(LEVELS),synth-$(level))
 early: $(foreach level,$(LEVELS),early-$(level))
 equiv: $(foreach level,$(LEVELS),equiv-$(level))
 bench: $(foreach level,$(LEVELS),bench-$(level))
+equiv-placed: $(foreach level,$(FLOW_LEVELS),equiv-placed-$(level))
 
 # Models, whose make files add their runs to MODEL_RUNS
 model: $(MODEL_RUNS)
@@ -132,5 +180,18 @@ test-equiv: equiv-hbp_lane
 	( $(call equivalence_check,$(BUILD)/hbp_lane/equiv-damaged) ); test $$? -eq 1
 	$(call equivalence_verdict,$(BUILD)/hbp_lane/equiv-damaged)
 	@echo "The equivalence check failed on the damaged netlist, as it must"
+
+# Show the equivalence check failing on the placed lane's netlist with one of the placer's buffers made an inverter
+test-equiv-placed: equiv-placed-hbp_lane
+	@echo "Proving a damaged placed lane netlist, which must fail"
+	rm -rf $(BUILD)/hbp_lane/equiv-placed-damaged
+	cp -r $(BUILD)/hbp_lane/equiv-placed $(BUILD)/hbp_lane/equiv-placed-damaged
+	rm -f $(BUILD)/hbp_lane/equiv-placed-damaged/verdict.txt $(BUILD)/hbp_lane/equiv-placed-damaged/$(EQUIVALENCE_LOG)
+	sed -i -E '0,/^ BUFx[0-9]+f?_(ASAP7_75t_[RLS]+) (rebuffer[0-9]+) /s// INVx2_\1 \2 /' $(BUILD)/hbp_lane/equiv-placed-damaged/inputs/netlist.v
+	! cmp -s $(BUILD)/hbp_lane/equiv-placed/inputs/netlist.v $(BUILD)/hbp_lane/equiv-placed-damaged/inputs/netlist.v
+	diff $(BUILD)/hbp_lane/equiv-placed/inputs/netlist.v $(BUILD)/hbp_lane/equiv-placed-damaged/inputs/netlist.v || true
+	( $(call equivalence_check,$(BUILD)/hbp_lane/equiv-placed-damaged) ); test $$? -eq $(EQUIVALENCE_DIFFERENT)
+	$(call equivalence_verdict,$(BUILD)/hbp_lane/equiv-placed-damaged)
+	@echo "The equivalence check failed on the damaged placed netlist, as it must"
 
 FORCE:
