@@ -1,0 +1,2164 @@
+// Slice testbench
+
+`timescale 1ns/1ps
+
+module hbp_tb;
+
+  import hbp_tb_settings::*;
+  import hbp_tb_reference::*;
+  import hbp_tb_scoreboard::*;
+
+  // Register map
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] CONTROL_ADDRESS = 12'h004;
+  localparam logic [11:0] FLUSH_ADDRESS = 12'h008;
+  localparam logic [11:0] IDLE_TIMEOUT_ADDRESS = 12'h00C;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h010;
+  localparam logic [11:0] IN_SEGMENTS_ADDRESS = 12'h020;
+  localparam logic [11:0] OUT_SEGMENTS_ADDRESS = 12'h030;
+  localparam logic [11:0] WRITES_ADDRESS = 12'h040;
+  localparam logic [11:0] READS_ADDRESS = 12'h044;
+  localparam logic [31:0] ID_VALUE = 32'h4842_5001;
+  localparam logic [31:0] CONTROL_RESET = 32'h0000_001F;
+  localparam logic [31:0] IDLE_TIMEOUT_RESET = 32'h0000_0400;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // Limits from the specification
+  localparam int RATE_LIMIT = 990;
+  localparam int LATENCY_LIMIT = 9;
+  localparam int FIRST_TRANSFER_CYCLES = 6;
+
+  // Commands already granted when sched_enable falls may still reach the pins
+  localparam int COMMAND_PIPELINE = 4;
+
+  // Clocks and resets
+  real period_ns = 1.176;
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+  bit started = 0;
+  string test_name = "";
+  int unsigned seed = 1;
+  int watchdog_cycles = 200000;
+
+  // West ports
+  wire [3:0]   in_valid;
+  wire [3:0]   in_ready;
+  wire [127:0] in_data [4];
+  wire [3:0]   in_bytes [4];
+  wire [3:0]   in_sop;
+  wire [3:0]   in_eop;
+  wire [5:0]   in_queue [4];
+  wire [3:0]   out_valid;
+  wire [3:0]   out_ready;
+  wire [127:0] out_data [4];
+  wire [3:0]   out_bytes [4];
+  wire [3:0]   out_sop;
+  wire [3:0]   out_eop;
+  wire [5:0]   out_queue [4];
+  wire [3:0]   read_valid;
+  wire [3:0]   read_ready;
+  wire [22:0]  read_address [4];
+  wire [5:0]   read_queue [4];
+  wire         free_valid;
+  wire         free_ready;
+  wire [22:0]  free_address;
+  wire         wdone_valid;
+  wire         wdone_ready;
+  wire [22:0]  wdone_address;
+  wire [1:0]   wdone_lane;
+  wire [5:0]   wdone_queue;
+  wire [7:0]   wdone_sequence;
+
+  // East ports
+  wire [3:0]   cmd_valid;
+  wire [3:0]   cmd_write;
+  wire [20:0]  cmd_addr [4];
+  wire [5:0]   cmd_tag [4];
+  wire [3:0]   cmd_credit;
+  wire [3:0]   wvalid;
+  wire [255:0] wdata [4];
+  wire [3:0]   wlast;
+  wire [3:0]   rvalid;
+  wire [3:0]   rready;
+  wire [255:0] rdata [4];
+  wire [3:0]   rlast;
+  wire [5:0]   rtag [4];
+
+  // Registers and scan
+  wire [11:0]  axi_awaddr;
+  wire         axi_awvalid;
+  wire         axi_awready;
+  wire [31:0]  axi_wdata;
+  wire [3:0]   axi_wstrb;
+  wire         axi_wvalid;
+  wire         axi_wready;
+  wire [1:0]   axi_bresp;
+  wire         axi_bvalid;
+  wire         axi_bready;
+  wire [11:0]  axi_araddr;
+  wire         axi_arvalid;
+  wire         axi_arready;
+  wire [31:0]  axi_rdata;
+  wire [1:0]   axi_rresp;
+  wire         axi_rvalid;
+  wire         axi_rready;
+  wire [24:0]  scan_out;
+
+  hbp_slice dut (
+    .clk          (clk),
+    .axi_clk      (axi_clk),
+    .rst_n        (rst_n),
+    .axi_rst_n    (axi_rst_n),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (25'd0),
+    .scan_out     (scan_out),
+
+    .w_in0_valid      (in_valid[0]),
+    .w_in0_ready      (in_ready[0]),
+    .w_in0_data       (in_data[0]),
+    .w_in0_bytes      (in_bytes[0]),
+    .w_in0_sop        (in_sop[0]),
+    .w_in0_eop        (in_eop[0]),
+    .w_in0_queue      (in_queue[0]),
+
+    .w_in1_valid      (in_valid[1]),
+    .w_in1_ready      (in_ready[1]),
+    .w_in1_data       (in_data[1]),
+    .w_in1_bytes      (in_bytes[1]),
+    .w_in1_sop        (in_sop[1]),
+    .w_in1_eop        (in_eop[1]),
+    .w_in1_queue      (in_queue[1]),
+
+    .w_in2_valid      (in_valid[2]),
+    .w_in2_ready      (in_ready[2]),
+    .w_in2_data       (in_data[2]),
+    .w_in2_bytes      (in_bytes[2]),
+    .w_in2_sop        (in_sop[2]),
+    .w_in2_eop        (in_eop[2]),
+    .w_in2_queue      (in_queue[2]),
+
+    .w_in3_valid      (in_valid[3]),
+    .w_in3_ready      (in_ready[3]),
+    .w_in3_data       (in_data[3]),
+    .w_in3_bytes      (in_bytes[3]),
+    .w_in3_sop        (in_sop[3]),
+    .w_in3_eop        (in_eop[3]),
+    .w_in3_queue      (in_queue[3]),
+
+    .w_out0_valid     (out_valid[0]),
+    .w_out0_ready     (out_ready[0]),
+    .w_out0_data      (out_data[0]),
+    .w_out0_bytes     (out_bytes[0]),
+    .w_out0_sop       (out_sop[0]),
+    .w_out0_eop       (out_eop[0]),
+    .w_out0_queue     (out_queue[0]),
+
+    .w_out1_valid     (out_valid[1]),
+    .w_out1_ready     (out_ready[1]),
+    .w_out1_data      (out_data[1]),
+    .w_out1_bytes     (out_bytes[1]),
+    .w_out1_sop       (out_sop[1]),
+    .w_out1_eop       (out_eop[1]),
+    .w_out1_queue     (out_queue[1]),
+
+    .w_out2_valid     (out_valid[2]),
+    .w_out2_ready     (out_ready[2]),
+    .w_out2_data      (out_data[2]),
+    .w_out2_bytes     (out_bytes[2]),
+    .w_out2_sop       (out_sop[2]),
+    .w_out2_eop       (out_eop[2]),
+    .w_out2_queue     (out_queue[2]),
+
+    .w_out3_valid     (out_valid[3]),
+    .w_out3_ready     (out_ready[3]),
+    .w_out3_data      (out_data[3]),
+    .w_out3_bytes     (out_bytes[3]),
+    .w_out3_sop       (out_sop[3]),
+    .w_out3_eop       (out_eop[3]),
+    .w_out3_queue     (out_queue[3]),
+
+    .w_rd0_valid      (read_valid[0]),
+    .w_rd0_ready      (read_ready[0]),
+    .w_rd0_addr       (read_address[0]),
+    .w_rd0_queue      (read_queue[0]),
+
+    .w_rd1_valid      (read_valid[1]),
+    .w_rd1_ready      (read_ready[1]),
+    .w_rd1_addr       (read_address[1]),
+    .w_rd1_queue      (read_queue[1]),
+
+    .w_rd2_valid      (read_valid[2]),
+    .w_rd2_ready      (read_ready[2]),
+    .w_rd2_addr       (read_address[2]),
+    .w_rd2_queue      (read_queue[2]),
+
+    .w_rd3_valid      (read_valid[3]),
+    .w_rd3_ready      (read_ready[3]),
+    .w_rd3_addr       (read_address[3]),
+    .w_rd3_queue      (read_queue[3]),
+
+    .w_free_valid     (free_valid),
+    .w_free_ready     (free_ready),
+    .w_free_addr      (free_address),
+
+    .w_wdone_valid    (wdone_valid),
+    .w_wdone_ready    (wdone_ready),
+    .w_wdone_addr     (wdone_address),
+    .w_wdone_lane     (wdone_lane),
+    .w_wdone_queue    (wdone_queue),
+    .w_wdone_seq      (wdone_sequence),
+
+    .e_pc0_cmd_valid  (cmd_valid[0]),
+    .e_pc0_cmd_write  (cmd_write[0]),
+    .e_pc0_cmd_addr   (cmd_addr[0]),
+    .e_pc0_cmd_tag    (cmd_tag[0]),
+    .e_pc0_cmd_credit (cmd_credit[0]),
+    .e_pc0_wvalid     (wvalid[0]),
+    .e_pc0_wdata      (wdata[0]),
+    .e_pc0_wlast      (wlast[0]),
+    .e_pc0_rvalid     (rvalid[0]),
+    .e_pc0_rready     (rready[0]),
+    .e_pc0_rdata      (rdata[0]),
+    .e_pc0_rlast      (rlast[0]),
+    .e_pc0_rtag       (rtag[0]),
+
+    .e_pc1_cmd_valid  (cmd_valid[1]),
+    .e_pc1_cmd_write  (cmd_write[1]),
+    .e_pc1_cmd_addr   (cmd_addr[1]),
+    .e_pc1_cmd_tag    (cmd_tag[1]),
+    .e_pc1_cmd_credit (cmd_credit[1]),
+    .e_pc1_wvalid     (wvalid[1]),
+    .e_pc1_wdata      (wdata[1]),
+    .e_pc1_wlast      (wlast[1]),
+    .e_pc1_rvalid     (rvalid[1]),
+    .e_pc1_rready     (rready[1]),
+    .e_pc1_rdata      (rdata[1]),
+    .e_pc1_rlast      (rlast[1]),
+    .e_pc1_rtag       (rtag[1]),
+
+    .e_pc2_cmd_valid  (cmd_valid[2]),
+    .e_pc2_cmd_write  (cmd_write[2]),
+    .e_pc2_cmd_addr   (cmd_addr[2]),
+    .e_pc2_cmd_tag    (cmd_tag[2]),
+    .e_pc2_cmd_credit (cmd_credit[2]),
+    .e_pc2_wvalid     (wvalid[2]),
+    .e_pc2_wdata      (wdata[2]),
+    .e_pc2_wlast      (wlast[2]),
+    .e_pc2_rvalid     (rvalid[2]),
+    .e_pc2_rready     (rready[2]),
+    .e_pc2_rdata      (rdata[2]),
+    .e_pc2_rlast      (rlast[2]),
+    .e_pc2_rtag       (rtag[2]),
+
+    .e_pc3_cmd_valid  (cmd_valid[3]),
+    .e_pc3_cmd_write  (cmd_write[3]),
+    .e_pc3_cmd_addr   (cmd_addr[3]),
+    .e_pc3_cmd_tag    (cmd_tag[3]),
+    .e_pc3_cmd_credit (cmd_credit[3]),
+    .e_pc3_wvalid     (wvalid[3]),
+    .e_pc3_wdata      (wdata[3]),
+    .e_pc3_wlast      (wlast[3]),
+    .e_pc3_rvalid     (rvalid[3]),
+    .e_pc3_rready     (rready[3]),
+    .e_pc3_rdata      (rdata[3]),
+    .e_pc3_rlast      (rlast[3]),
+    .e_pc3_rtag       (rtag[3]),
+
+    .s_axi_awaddr     (axi_awaddr),
+    .s_axi_awvalid    (axi_awvalid),
+    .s_axi_awready    (axi_awready),
+    .s_axi_wdata      (axi_wdata),
+    .s_axi_wstrb      (axi_wstrb),
+    .s_axi_wvalid     (axi_wvalid),
+    .s_axi_wready     (axi_wready),
+    .s_axi_bresp      (axi_bresp),
+    .s_axi_bvalid     (axi_bvalid),
+    .s_axi_bready     (axi_bready),
+    .s_axi_araddr     (axi_araddr),
+    .s_axi_arvalid    (axi_arvalid),
+    .s_axi_arready    (axi_arready),
+    .s_axi_rdata      (axi_rdata),
+    .s_axi_rresp      (axi_rresp),
+    .s_axi_rvalid     (axi_rvalid),
+    .s_axi_rready     (axi_rready)
+  );
+
+  hbp_tb_queue_manager u_queue_manager (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_data       (in_data),
+    .in_bytes      (in_bytes),
+    .in_sop        (in_sop),
+    .in_eop        (in_eop),
+    .in_queue      (in_queue),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_data      (out_data),
+    .out_bytes     (out_bytes),
+    .out_sop       (out_sop),
+    .out_eop       (out_eop),
+    .out_queue     (out_queue),
+    .read_valid    (read_valid),
+    .read_ready    (read_ready),
+    .read_address  (read_address),
+    .read_queue    (read_queue),
+    .free_valid    (free_valid),
+    .free_ready    (free_ready),
+    .free_address  (free_address),
+    .wdone_valid   (wdone_valid),
+    .wdone_ready   (wdone_ready),
+    .wdone_address (wdone_address),
+    .wdone_lane    (wdone_lane),
+    .wdone_queue   (wdone_queue),
+    .wdone_sequence(wdone_sequence)
+  );
+
+  hbp_tb_controller u_controller0 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .port      (2'd0),
+    .cmd_valid (cmd_valid[0]),
+    .cmd_write (cmd_write[0]),
+    .cmd_addr  (cmd_addr[0]),
+    .cmd_tag   (cmd_tag[0]),
+    .cmd_credit(cmd_credit[0]),
+    .wvalid    (wvalid[0]),
+    .wdata     (wdata[0]),
+    .wlast     (wlast[0]),
+    .rvalid    (rvalid[0]),
+    .rready    (rready[0]),
+    .rdata     (rdata[0]),
+    .rlast     (rlast[0]),
+    .rtag      (rtag[0])
+  );
+
+  hbp_tb_controller u_controller1 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .port      (2'd1),
+    .cmd_valid (cmd_valid[1]),
+    .cmd_write (cmd_write[1]),
+    .cmd_addr  (cmd_addr[1]),
+    .cmd_tag   (cmd_tag[1]),
+    .cmd_credit(cmd_credit[1]),
+    .wvalid    (wvalid[1]),
+    .wdata     (wdata[1]),
+    .wlast     (wlast[1]),
+    .rvalid    (rvalid[1]),
+    .rready    (rready[1]),
+    .rdata     (rdata[1]),
+    .rlast     (rlast[1]),
+    .rtag      (rtag[1])
+  );
+
+  hbp_tb_controller u_controller2 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .port      (2'd2),
+    .cmd_valid (cmd_valid[2]),
+    .cmd_write (cmd_write[2]),
+    .cmd_addr  (cmd_addr[2]),
+    .cmd_tag   (cmd_tag[2]),
+    .cmd_credit(cmd_credit[2]),
+    .wvalid    (wvalid[2]),
+    .wdata     (wdata[2]),
+    .wlast     (wlast[2]),
+    .rvalid    (rvalid[2]),
+    .rready    (rready[2]),
+    .rdata     (rdata[2]),
+    .rlast     (rlast[2]),
+    .rtag      (rtag[2])
+  );
+
+  hbp_tb_controller u_controller3 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .port      (2'd3),
+    .cmd_valid (cmd_valid[3]),
+    .cmd_write (cmd_write[3]),
+    .cmd_addr  (cmd_addr[3]),
+    .cmd_tag   (cmd_tag[3]),
+    .cmd_credit(cmd_credit[3]),
+    .wvalid    (wvalid[3]),
+    .wdata     (wdata[3]),
+    .wlast     (wlast[3]),
+    .rvalid    (rvalid[3]),
+    .rready    (rready[3]),
+    .rdata     (rdata[3]),
+    .rlast     (rlast[3]),
+    .rtag      (rtag[3])
+  );
+
+  hbp_tb_axi_master u_axi (
+    .clk      (clk),
+    .axi_clk  (axi_clk),
+    .axi_rst_n(axi_rst_n),
+    .awaddr   (axi_awaddr),
+    .awvalid  (axi_awvalid),
+    .awready  (axi_awready),
+    .wdata    (axi_wdata),
+    .wstrb    (axi_wstrb),
+    .wvalid   (axi_wvalid),
+    .wready   (axi_wready),
+    .bresp    (axi_bresp),
+    .bvalid   (axi_bvalid),
+    .bready   (axi_bready),
+    .araddr   (axi_araddr),
+    .arvalid  (axi_arvalid),
+    .arready  (axi_arready),
+    .rdata    (axi_rdata),
+    .rresp    (axi_rresp),
+    .rvalid   (axi_rvalid),
+    .rready   (axi_rready)
+  );
+
+  // Raise axi_clk with every second rise of clk
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.176;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      cycle = cycle + 1;
+      axi_clk = ~axi_clk;
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // Register model
+  logic [31:0] control_value = CONTROL_RESET;
+  logic [31:0] idle_timeout_value = IDLE_TIMEOUT_RESET;
+  int command_stop_from = -1;
+  int last_response_cycle = 0;
+
+  // Pin events
+  int clk_low_edges = 0;
+  int clk_high_edges = 0;
+  int axi_low_edges = 0;
+  int axi_high_edges = 0;
+  int clk_rise_cycle = 0;
+  int axi_rise_cycle = 0;
+  int last_ar_cycle = -1;
+  int last_aw_cycle = -1;
+  int last_command_cycle = -1;
+  int return_beat_pin [4] = '{0, 0, 0, 0};
+  int simultaneous_starts = 0;
+  int simultaneous_edges = 0;
+  int return_stalls = 0;
+
+  always @(negedge rst_n) begin
+    clk_low_edges = 0;
+    control_value = CONTROL_RESET;
+    idle_timeout_value = IDLE_TIMEOUT_RESET;
+    command_stop_from = -1;
+    for (int p = 0; p < 4; p++) begin
+      return_beat_pin[p] = 0;
+    end
+    note_clk_reset();
+  end
+
+  always @(posedge rst_n) begin
+    clk_high_edges = 0;
+  end
+
+  always @(negedge axi_rst_n) begin
+    axi_low_edges = 0;
+  end
+
+  always @(posedge axi_rst_n) begin
+    axi_high_edges = 0;
+  end
+
+  function automatic void note(string text);
+    $display("[%0d] %s: %s", cycle, test_name, text);
+  endfunction
+
+  // Ports behind a reset accept nothing and offer nothing
+  function automatic void check_clk_ports_idle();
+    string list;
+    list = "";
+    if (in_ready !== 4'b0) begin
+      list = {list, $sformatf(" w_in_ready=%b", in_ready)};
+    end
+    if (read_ready !== 4'b0) begin
+      list = {list, $sformatf(" w_rd_ready=%b", read_ready)};
+    end
+    if (free_ready !== 1'b0) begin
+      list = {list, $sformatf(" w_free_ready=%b", free_ready)};
+    end
+    if (rready !== 4'b0) begin
+      list = {list, $sformatf(" e_pc_rready=%b", rready)};
+    end
+    if (out_valid !== 4'b0) begin
+      list = {list, $sformatf(" w_out_valid=%b", out_valid)};
+    end
+    if (wdone_valid !== 1'b0) begin
+      list = {list, $sformatf(" w_wdone_valid=%b", wdone_valid)};
+    end
+    if (cmd_valid !== 4'b0) begin
+      list = {list, $sformatf(" e_pc_cmd_valid=%b", cmd_valid)};
+    end
+    if (wvalid !== 4'b0) begin
+      list = {list, $sformatf(" e_pc_wvalid=%b", wvalid)};
+    end
+    if (list != "") begin
+      fail($sformatf("clk reset: ports not idle at edge %0d (rst_n %s, %0d edges):%s", cycle,
+                     rst_n ? string'("high") : string'("low"), rst_n ? clk_high_edges : clk_low_edges, list));
+    end
+  endfunction
+
+  function automatic void check_reset_windows();
+    bit clk_window;
+    bit clk_axi_window;
+    bit axi_window;
+
+    // The clk reset holds from 3 edges after the fall, and the outputs' registers clear one edge later
+    clk_window = (!rst_n && clk_low_edges >= 5) || (rst_n && clk_high_edges <= 3);
+    if (clk_window) begin
+      check_clk_ports_idle();
+    end else if (started && $isunknown({in_ready, read_ready, free_ready, rready, out_valid,
+                                        wdone_valid, cmd_valid, wvalid})) begin
+      fail("a valid or ready output of the clk domain is unknown after reset");
+    end
+    if (axi_clk !== 1'b1) begin
+      return;
+    end
+
+    // AXI4-Lite ready outputs, on axi_clk edges, with one more edge for the crossing
+    clk_axi_window = (!rst_n && clk_low_edges >= 6) || (rst_n && clk_high_edges <= 3);
+    if (clk_axi_window && {axi_awready, axi_wready, axi_arready} !== 3'b000) begin
+      fail($sformatf("s_axi ready high while the clk domain is in reset: awready %b wready %b arready %b",
+                     axi_awready, axi_wready, axi_arready));
+    end
+    axi_window = (!axi_rst_n && axi_low_edges >= 4) || (axi_rst_n && axi_high_edges <= 2);
+    if (axi_window && {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== 5'b0) begin
+      fail($sformatf("axi reset: awready %b wready %b arready %b bvalid %b rvalid %b at edge %0d",
+                     axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, cycle));
+    end
+    if (!axi_window && started && $isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid,
+                                              axi_rvalid})) begin
+      fail("an s_axi valid or ready output is unknown after reset");
+    end
+    if (axi_arvalid && axi_arready === 1'b1) begin
+      last_ar_cycle = cycle;
+    end
+    if (axi_awvalid && axi_awready === 1'b1) begin
+      last_aw_cycle = cycle;
+    end
+  endfunction
+
+  // Count returns that meet at one lane
+  function automatic void watch_returns();
+    int starts [4];
+    int valids [4];
+    int lane;
+    for (int l = 0; l < 4; l++) begin
+      starts[l] = 0;
+      valids[l] = 0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (rvalid[p] === 1'b1) begin
+        lane = int'(rtag[p][5:4]);
+        valids[lane]++;
+        if (return_beat_pin[p] == 0) begin
+          starts[lane]++;
+        end
+        if (rready[p] === 1'b1) begin
+          return_beat_pin[p] = (return_beat_pin[p] + 1) % 8;
+        end else begin
+          return_stalls++;
+        end
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      if (valids[l] >= 2) begin
+        simultaneous_edges++;
+      end
+      if (starts[l] >= 2) begin
+        simultaneous_starts++;
+      end
+    end
+  endfunction
+
+  function automatic void watch_commands();
+    if (cmd_valid === 4'b0) begin
+      return;
+    end
+    last_command_cycle = cycle;
+    if (command_stop_from >= 0 && cycle > command_stop_from) begin
+      fail($sformatf("command at the east pins at edge %0d, after CONTROL.sched_enable went low (edge %0d)",
+                     cycle, command_stop_from));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      clk_low_edges++;
+    end else begin
+      clk_high_edges++;
+    end
+    if (axi_clk === 1'b1) begin
+      if (!axi_rst_n) begin
+        axi_low_edges++;
+      end else begin
+        axi_high_edges++;
+      end
+    end
+    check_reset_windows();
+    if (rst_n) begin
+      watch_returns();
+      watch_commands();
+    end
+  end
+
+  always @(negedge clk) begin
+    record_history();
+  end
+
+  // Progress
+  always @(posedge clk) begin
+    if (started && cycle % 2000 == 0) begin
+      note($sformatf("segments in %0d/%0d/%0d/%0d out %0d/%0d/%0d/%0d, bundles checked %0d, writes %0d, reads %0d",
+                     in_count[0], in_count[1], in_count[2], in_count[3], out_count[0],
+                     out_count[1], out_count[2], out_count[3], bundles_checked, write_count,
+                     read_count));
+    end
+  end
+
+  function automatic int write_commands_total();
+    return u_controller0.write_commands + u_controller1.write_commands +
+           u_controller2.write_commands + u_controller3.write_commands;
+  endfunction
+
+  function automatic int first_axi_edge_after(int edge_cycle);
+    return edge_cycle % 2 == 0 ? edge_cycle + 1 : edge_cycle + 2;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_until_cycle(int edge_cycle);
+    while (cycle < edge_cycle) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Register access with the bench's register model
+  function automatic bit address_mapped(logic [11:0] address);
+    if (address == ID_ADDRESS || address == CONTROL_ADDRESS || address == FLUSH_ADDRESS ||
+        address == IDLE_TIMEOUT_ADDRESS || address == STATUS_ADDRESS || address == WRITES_ADDRESS ||
+        address == READS_ADDRESS) begin
+      return 1;
+    end
+    return address >= IN_SEGMENTS_ADDRESS && address <= OUT_SEGMENTS_ADDRESS + 12 &&
+           address[1:0] == 2'b00;
+  endfunction
+
+  function automatic logic [31:0] merge(logic [31:0] old_value, logic [31:0] data,
+                                        logic [3:0] strobe);
+    logic [31:0] value;
+    value = old_value;
+    for (int b = 0; b < 4; b++) begin
+      if (strobe[b]) begin
+        value[8 * b +: 8] = data[8 * b +: 8];
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic int counter_slot(logic [11:0] address);
+    if (address >= IN_SEGMENTS_ADDRESS && address < IN_SEGMENTS_ADDRESS + 16) begin
+      return int'(address - IN_SEGMENTS_ADDRESS) / 4;
+    end
+    if (address >= OUT_SEGMENTS_ADDRESS && address < OUT_SEGMENTS_ADDRESS + 16) begin
+      return 4 + int'(address - OUT_SEGMENTS_ADDRESS) / 4;
+    end
+    if (address == WRITES_ADDRESS) begin
+      return 8;
+    end
+    if (address == READS_ADDRESS) begin
+      return 9;
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [11:0] counter_address(int slot);
+    if (slot < 4) begin
+      return IN_SEGMENTS_ADDRESS + 12'(4 * slot);
+    end
+    if (slot < 8) begin
+      return OUT_SEGMENTS_ADDRESS + 12'(4 * (slot - 4));
+    end
+    return slot == 8 ? WRITES_ADDRESS : READS_ADDRESS;
+  endfunction
+
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data,
+                                input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    logic [1:0] expected;
+    logic [31:0] new_control;
+    logic [31:0] new_timeout;
+    int request_cycle;
+    int response_cycle;
+    int valid_cycle;
+    int timeout_index;
+    int flush_index;
+    bit aborted;
+
+    expected = address_mapped(address) ? OKAY : SLVERR;
+    new_control = merge(control_value, data, strobe) & CONTROL_RESET;
+    new_timeout = merge(idle_timeout_value, data, strobe) & 32'hFFFF;
+    timeout_index = -1;
+    flush_index = -1;
+
+    // Allow the effects that may act as soon as the write arrives
+    if (address == CONTROL_ADDRESS) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (new_control[lane] && !control_value[lane]) begin
+          blocked_from[lane] = -1;
+        end
+      end
+      if (new_control[4] && !control_value[4]) begin
+        command_stop_from = -1;
+      end
+    end
+    if (address == IDLE_TIMEOUT_ADDRESS) begin
+      timeout_index = timeout_begin(int'(new_timeout), cycle);
+    end
+    if (address == FLUSH_ADDRESS && strobe[0]) begin
+      flush_index = flush_begin(int'(data[3:0]), cycle);
+    end
+
+    u_axi.write(address, data, strobe, response, request_cycle, response_cycle, valid_cycle,
+                aborted);
+    if (aborted) begin
+      fail($sformatf("AXI write to %h was cut by axi_rst_n", address));
+    end
+    if (response !== expected) begin
+      fail($sformatf("AXI write to %h answered %b, expected %b", address, response, expected));
+    end
+    last_response_cycle = response_cycle;
+
+    // Register effects, each within eight clk cycles of the response
+    if (address == CONTROL_ADDRESS) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (!new_control[lane] && control_value[lane]) begin
+          blocked_from[lane] = response_cycle + REGISTER_EFFECT_CYCLES;
+        end
+      end
+      if (!new_control[4] && control_value[4]) begin
+        command_stop_from = response_cycle + REGISTER_EFFECT_CYCLES + COMMAND_PIPELINE;
+      end
+      control_value = new_control;
+    end
+    if (address == IDLE_TIMEOUT_ADDRESS) begin
+      timeout_end(timeout_index, response_cycle);
+      idle_timeout_value = new_timeout;
+    end
+    if (flush_index >= 0) begin
+      flush_end(flush_index, response_cycle);
+    end
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    logic [31:0] expected;
+    int request_cycle;
+    int response_cycle;
+    int valid_cycle;
+    int slot;
+    bit aborted;
+
+    u_axi.read(address, data, response, request_cycle, response_cycle, valid_cycle, aborted);
+    if (aborted) begin
+      fail($sformatf("AXI read of %h was cut by axi_rst_n", address));
+    end
+    if (!address_mapped(address)) begin
+      if (response !== SLVERR || data !== 32'd0) begin
+        fail($sformatf("read of unmapped %h gave %h with response %b; expected zero with SLVERR",
+                       address, data, response));
+      end
+      return;
+    end
+    if (response !== OKAY) begin
+      fail($sformatf("AXI read of %h answered %b", address, response));
+    end
+    slot = counter_slot(address);
+    if (slot >= 0) begin
+      check_counter(slot, int'(data), request_cycle, response_cycle,
+                    $sformatf("register %h", address));
+      return;
+    end
+    expected = 32'd0;
+    if (address == ID_ADDRESS) begin
+      expected = ID_VALUE;
+    end
+    if (address == CONTROL_ADDRESS) begin
+      expected = control_value;
+    end
+    if (address == IDLE_TIMEOUT_ADDRESS) begin
+      expected = idle_timeout_value;
+    end
+    if (address == STATUS_ADDRESS) begin
+      if (data[3:0] !== 4'd0 || data[31:9] !== 23'd0 || $isunknown(data)) begin
+        fail($sformatf("STATUS reads %h; bits 3:0 and 31:9 must be zero in A0", data));
+      end
+      resolve_forced_close(data);
+      return;
+    end
+    if (data !== expected) begin
+      fail($sformatf("register %h reads %h, expected %h", address, data, expected));
+    end
+  endtask
+
+  // Counters against the bench's counts, once traffic has stopped
+  task automatic check_counters_exact();
+    logic [31:0] data;
+    for (int slot = 0; slot < COUNTER_SLOTS; slot++) begin
+      register_read(counter_address(slot), data);
+      if (int'(data) != counter_value(slot)) begin
+        fail($sformatf("counter %h reads %0d, the bench counted %0d", counter_address(slot), data,
+                       counter_value(slot)));
+      end
+    end
+    note($sformatf("counters match: in %0d/%0d/%0d/%0d out %0d/%0d/%0d/%0d writes %0d reads %0d",
+                   in_count[0], in_count[1], in_count[2], in_count[3], out_count[0], out_count[1],
+                   out_count[2], out_count[3], write_count, read_count));
+  endtask
+
+  // Resets
+  task automatic initial_reset();
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    repeat (10) @(posedge clk);
+    while (axi_clk !== 1'b1) begin
+      @(posedge clk);
+    end
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    clk_rise_cycle = cycle;
+    axi_rise_cycle = cycle;
+    wait_cycles(8);
+  endtask
+
+  // Pull rst_n low between edges, and release it after an axi_clk edge if asked
+  task automatic pulse_clk_reset(int low_cycles, bit align);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    note($sformatf("rst_n low for %0d cycles", low_cycles));
+    repeat (low_cycles) @(posedge clk);
+    while (align && axi_clk !== 1'b1) begin
+      @(posedge clk);
+    end
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+    clk_rise_cycle = cycle;
+  endtask
+
+  task automatic pulse_axi_reset(int low_cycles);
+    @(posedge axi_clk);
+    #(period_ns / 4.0);
+    axi_rst_n = 1'b0;
+    note($sformatf("axi_rst_n low for %0d axi_clk cycles", low_cycles));
+    repeat (low_cycles) @(posedge axi_clk);
+    #(period_ns / 4.0);
+    axi_rst_n = 1'b1;
+    axi_rise_cycle = cycle;
+  endtask
+
+  // Traffic settings
+  function automatic void configure_defaults();
+    for (int lane = 0; lane < 4; lane++) begin
+      ingress_mode[lane] = INGRESS_OFF;
+      ingress_percent[lane] = 100;
+      ingress_queues[lane] = 64;
+      ingress_queue_base[lane] = 0;
+      egress_ready_percent[lane] = 100;
+      read_percent[lane] = 0;
+      read_limit[lane] = 64;
+      read_channel_allowed[lane] = 1;
+      free_channel_allowed[lane] = 1;
+      free_group_allowed[lane] = 1;
+      free_bank_allowed[lane] = 1;
+      script_queue[lane].delete();
+      script_count[lane].delete();
+      script_eop[lane].delete();
+      script_edge[lane].delete();
+    end
+    ingress_round_robin = 1;
+    read_any_lane = 0;
+    ingress_packet_min = 16;
+    ingress_packet_max = 128;
+    ingress_packet_unit = 16;
+    ingress_full_segments = 1;
+    read_policy = READ_STREAM_ORDER;
+    read_rotation = 0;
+    read_queue_xor = 0;
+    free_percent = 100;
+    free_list_limit = 16;
+    wdone_ready_percent = 100;
+    for (int p = 0; p < 4; p++) begin
+      latency_min[p] = 4;
+      latency_max[p] = 16;
+      gap_percent[p] = 0;
+      credit_delay_max[p] = 0;
+      return_aligned[p] = 0;
+    end
+    axi_delay_max = 0;
+    axi_hold_read_data = 0;
+    axi_hold_write_response = 0;
+  endfunction
+
+  function automatic void generate_on_all_lanes(int percent, int queues);
+    for (int lane = 0; lane < 4; lane++) begin
+      ingress_mode[lane] = INGRESS_GENERATED;
+      ingress_percent[lane] = percent;
+      ingress_queues[lane] = queues;
+    end
+  endfunction
+
+  function automatic void read_on_all_lanes(int percent, int policy);
+    read_policy = policy;
+    for (int lane = 0; lane < 4; lane++) begin
+      read_percent[lane] = percent;
+      read_limit[lane] = 64;
+    end
+  endfunction
+
+  function automatic int lowest_rate(int first [4], int last [4], int cycles, string label);
+    int lowest;
+    int rate;
+    string text;
+    lowest = 1 << 30;
+    text = "";
+    for (int lane = 0; lane < 4; lane++) begin
+      rate = (last[lane] - first[lane]) * 1000 / cycles;
+      text = {text, $sformatf(" %0d", rate)};
+      if (rate < lowest) begin
+        lowest = rate;
+      end
+    end
+    note($sformatf("%s segments per 1,000 cycles by lane:%s", label, text));
+    return lowest;
+  endfunction
+
+  // Waits that fail with what is missing
+  task automatic stop_ingress();
+    int start;
+    for (int lane = 0; lane < 4; lane++) begin
+      ingress_mode[lane] = INGRESS_OFF;
+    end
+    start = cycle;
+    while (in_valid !== 4'b0) begin
+      if (cycle - start > 3000) begin
+        fail($sformatf("w_in ports did not take their held segments in 3000 cycles (valid %b)",
+                       in_valid));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_lane_stopped(int lane);
+    int start;
+    start = cycle;
+    while (in_valid[lane] !== 1'b0) begin
+      if (cycle - start > 3000) begin
+        fail($sformatf("w_in%0d did not take its held segment in 3000 cycles", lane));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_all_written(int limit, string reason);
+    int start;
+    start = cycle;
+    while (ingress_bytes_left() > 0) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: not every taken byte was written in %0d cycles: %s", reason, limit,
+                       ingress_left_text()));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_lane_written(int lane, int limit, string reason);
+    int start;
+    start = cycle;
+    while (lane_bytes_left(lane) > 0) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: lane %0d still has %0d bytes in no written bundle after %0d cycles", reason,
+                       lane, lane_bytes_left(lane), limit));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_completions(int limit);
+    int start;
+    start = cycle;
+    while (completions_missing() > 0) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d written bundles got no completion in %0d cycles", completions_missing(),
+                       limit));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic bit reads_idle();
+    if (read_valid !== 4'b0 || egress_left() > 0) begin
+      return 0;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (reads_outstanding[lane] > 0) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_reads_idle(int limit, string reason);
+    int start;
+    start = cycle;
+    while (!reads_idle()) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: reads not finished after %0d cycles; segments expected per lane %0d/%0d/%0d/%0d",
+                       reason, limit, expected[0].size(), expected[1].size(), expected[2].size(),
+                       expected[3].size()));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic read_everything(int limit);
+    int start;
+    read_on_all_lanes(100, READ_ANY_ORDER);
+    for (int lane = 0; lane < 4; lane++) begin
+      read_channel_allowed[lane] = 1;
+      egress_ready_percent[lane] = 100;
+    end
+    start = cycle;
+    while (u_queue_manager.unread_count() > 0 || !reads_idle()) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d bundles unread and %0d segments not sent after %0d cycles",
+                       u_queue_manager.unread_count(), egress_left(), limit));
+      end
+      @(posedge clk);
+    end
+    read_on_all_lanes(0, READ_STREAM_ORDER);
+  endtask
+
+  // Close, write and read back everything, then compare the counters
+  task automatic final_drain(bit read_back = 1);
+    logic [31:0] data;
+    note(read_back ? string'("final drain: flush, write, read back") : string'("final drain: flush, write"));
+    axi_delay_max = 0;
+    axi_hold_read_data = 0;
+    axi_hold_write_response = 0;
+    if (control_value != CONTROL_RESET) begin
+      register_write(CONTROL_ADDRESS, CONTROL_RESET);
+    end
+    for (int index = 0; index < 4; index++) begin
+      free_channel_allowed[index] = 1;
+      free_group_allowed[index] = 1;
+      free_bank_allowed[index] = 1;
+      return_aligned[index] = 0;
+      latency_min[index] = 4;
+      latency_max[index] = 16;
+      credit_delay_max[index] = 0;
+    end
+    free_percent = 100;
+    wdone_ready_percent = 100;
+    stop_ingress();
+    register_write(FLUSH_ADDRESS, 32'hF);
+    wait_all_written(6000, "final flush");
+    wait_completions(3000);
+    if (read_back) begin
+      read_everything(40000);
+    end else begin
+      read_on_all_lanes(0, READ_STREAM_ORDER);
+      wait_reads_idle(20000, "final drain");
+    end
+    if (requested_lane.size() != 0) begin
+      fail($sformatf("%0d read requests never became read commands", requested_lane.size()));
+    end
+    wait_cycles(COUNTER_LAG_LIMIT + 8);
+    check_counters_exact();
+    register_read(STATUS_ADDRESS, data);
+    check_unexplained();
+    note($sformatf("%0d bundles checked against the ingress streams, %0d reads checked segment by segment",
+                   bundles_checked, read_count));
+  endtask
+
+  // Sustained workload with the figures
+  task automatic test_workload();
+    logic [31:0] data;
+    int first [4];
+    int last [4];
+    int lowest;
+    int rate;
+    int start;
+
+    // Fill queue q with q * 15 / 64 segments first, since 64 queues that start empty together close in waves
+    note("prologue: stagger the fill of 64 queues per lane");
+    for (int p = 0; p < 4; p++) begin
+      latency_min[p] = 8;
+      latency_max[p] = 24;
+      credit_delay_max[p] = 2;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      ingress_mode[lane] = INGRESS_SCRIPTED;
+      for (int round = 0; round < 14; round++) begin
+        for (int q = 0; q < 64; q++) begin
+          if (q * 15 / 64 > round) begin
+            script_queue[lane].push_back(q);
+            script_count[lane].push_back(16);
+            script_eop[lane].push_back(0);
+            script_edge[lane].push_back(0);
+          end
+        end
+      end
+    end
+    while (script_queue[0].size() + script_queue[1].size() + script_queue[2].size() +
+           script_queue[3].size() > 0) begin
+      @(posedge clk);
+    end
+
+    note("write-only window: 64 queues per lane in round robin, full 16-byte segments");
+    generate_on_all_lanes(100, 64);
+    ingress_packet_min = 32;
+    ingress_packet_max = 128;
+    wait_cycles(600);
+    first = in_count;
+    wait_cycles(2000);
+    last = in_count;
+    lowest = lowest_rate(first, last, 2000, "ingress");
+    note($sformatf("cycles with w_in valid and not ready %0d/%0d/%0d/%0d; writes per pseudo-channel %0d/%0d/%0d/%0d; free address stalls %0d",
+                   u_queue_manager.in_stalls[0], u_queue_manager.in_stalls[1],
+                   u_queue_manager.in_stalls[2], u_queue_manager.in_stalls[3],
+                   u_controller0.write_commands, u_controller1.write_commands,
+                   u_controller2.write_commands, u_controller3.write_commands,
+                   u_queue_manager.free_stalls));
+    register_read(STATUS_ADDRESS, data);
+    note($sformatf("%0d bundles of %0d bytes on average written so far, STATUS %h", bundles_checked,
+                   bundles_checked > 0 ? bytes_checked / bundles_checked : 0, data));
+    $display("FIGURE ingress_segments_per_kcycle %0d", lowest);
+    if (lowest < RATE_LIMIT) begin
+      fail($sformatf("ingress takes %0d segments per 1,000 cycles on its slowest lane; one per cycle is specified",
+                     lowest));
+    end
+
+    // Queues that fill in phase from empty bundles, once the flushed ones are written
+    note("16 queues per lane in phase after a flush");
+    stop_ingress();
+    register_write(FLUSH_ADDRESS, 32'hF);
+    wait_all_written(6000, "flush before the in-phase window");
+    for (int lane = 0; lane < 4; lane++) begin
+      u_queue_manager.round_robin[lane] = 0;
+    end
+    generate_on_all_lanes(100, 16);
+    wait_cycles(240);
+    first = in_count;
+    wait_cycles(1000);
+    last = in_count;
+    rate = lowest_rate(first, last, 1000, "in-phase ingress");
+    if (rate < RATE_LIMIT) begin
+      fail($sformatf("ingress with queues in phase takes %0d segments per 1,000 cycles", rate));
+    end
+
+    // Read-only window
+    note("read-only window: all lanes read their own queues in sequence order");
+    stop_ingress();
+    register_write(FLUSH_ADDRESS, 32'hF);
+    wait_all_written(6000, "flush before the read window");
+    wait_completions(3000);
+    read_on_all_lanes(100, READ_STREAM_ORDER);
+    wait_cycles(300);
+    first = out_count;
+    wait_cycles(1500);
+    last = out_count;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (u_queue_manager.unread_for_lane(lane) == 0) begin
+        fail($sformatf("bench fault: lane %0d ran out of bundles inside the read window", lane));
+      end
+    end
+    lowest = lowest_rate(first, last, 1500, "egress");
+    $display("FIGURE egress_segments_per_kcycle %0d", lowest);
+    if (lowest < RATE_LIMIT) begin
+      fail($sformatf("egress sends %0d segments per 1,000 cycles on its slowest lane; one per cycle is specified",
+                     lowest));
+    end
+
+    // Read one bundle at a time, lane by lane and pseudo-channel by pseudo-channel
+    note("return latency without contention");
+    read_on_all_lanes(0, READ_ANY_ORDER);
+    wait_reads_idle(20000, "end of the read window");
+    return_latency_enable = 1;
+    read_any_lane = 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int c = 0; c < 4; c++) begin
+          read_channel_allowed[c] = c == p;
+        end
+        read_limit[lane] = 1;
+        start = bundles_out[lane];
+        read_percent[lane] = 100;
+        wait_cycles(8);
+        while (bundles_out[lane] < start + 2 && (reads_outstanding[lane] > 0 || read_valid[lane])) begin
+          @(posedge clk);
+        end
+        read_percent[lane] = 0;
+        wait_reads_idle(2000, "latency phase");
+        wait_cycles(4);
+      end
+    end
+    return_latency_enable = 0;
+    read_any_lane = 0;
+    for (int c = 0; c < 4; c++) begin
+      read_channel_allowed[c] = 1;
+    end
+    if (return_latency_samples < 8) begin
+      fail($sformatf("only %0d return latency samples", return_latency_samples));
+    end
+    note($sformatf("%0d return latency samples", return_latency_samples));
+    $display("FIGURE return_latency_cycles %0d", return_latency_max);
+    if (return_latency_max > LATENCY_LIMIT) begin
+      fail($sformatf("return latency %0d cycles; at most %0d is specified", return_latency_max,
+                     LATENCY_LIMIT));
+    end
+    final_drain();
+  endtask
+
+  // Random register activity beside traffic
+  bit traffic_done = 0;
+
+  task automatic register_activity(bit lane_toggles_only);
+    logic [31:0] data;
+    int choice;
+    int lane;
+    logic [11:0] unmapped [6];
+    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h048, 12'h100, 12'hFFC};
+    while (!traffic_done) begin
+      wait_cycles(random_range(lane_toggles_only ? 10 : 80, lane_toggles_only ? 40 : 400));
+      choice = lane_toggles_only ? 2 : random_range(0, 8);
+      case (choice)
+        0: begin
+          register_write(IDLE_TIMEOUT_ADDRESS, random_percent(25) ? 32'd0 : 32'(random_range(20, 600)));
+        end
+        1: begin
+          register_write(FLUSH_ADDRESS, 32'(random_range(1, 15)));
+        end
+        2: begin
+          lane = random_range(0, 3);
+          register_write(CONTROL_ADDRESS, control_value & ~(32'd1 << lane));
+          wait_cycles(random_range(lane_toggles_only ? 10 : 50, lane_toggles_only ? 60 : 300));
+          register_write(CONTROL_ADDRESS, control_value | (32'd1 << lane));
+        end
+        3: begin
+          register_read(counter_address(random_range(0, COUNTER_SLOTS - 1)), data);
+        end
+        4: begin
+          register_read(unmapped[random_range(0, 5)], data);
+        end
+        5: begin
+          register_write(unmapped[random_range(0, 5)], 32'hFFFF_FFFF);
+        end
+        6: begin
+          register_read(STATUS_ADDRESS, data);
+        end
+        7: begin
+          register_read(ID_ADDRESS, data);
+        end
+        default: begin
+          register_read(random_percent(50) ? CONTROL_ADDRESS : IDLE_TIMEOUT_ADDRESS, data);
+        end
+      endcase
+    end
+  endtask
+
+  // Random mixed traffic with back-pressure on every handshake
+  task automatic test_random();
+    read_rotation = random_range(0, 3);
+    read_queue_xor = random_range(0, 63);
+    ingress_round_robin = random_percent(50);
+    ingress_full_segments = random_percent(30);
+    ingress_packet_min = random_range(1, 64);
+    ingress_packet_max = ingress_packet_min + random_range(0, 400);
+    ingress_packet_unit = 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      ingress_mode[lane] = INGRESS_GENERATED;
+      ingress_percent[lane] = random_range(30, 100);
+      ingress_queues[lane] = random_range(1, 64);
+      ingress_queue_base[lane] = random_range(0, 63);
+      egress_ready_percent[lane] = random_range(30, 100);
+      read_percent[lane] = random_range(20, 100);
+      read_limit[lane] = random_range(1, 64);
+    end
+    free_percent = random_range(30, 100);
+    wdone_ready_percent = random_range(30, 100);
+    for (int p = 0; p < 4; p++) begin
+      latency_min[p] = random_range(2, 10);
+      latency_max[p] = latency_min[p] + random_range(0, 60);
+      gap_percent[p] = random_range(0, 30);
+      credit_delay_max[p] = random_range(0, 20);
+    end
+    axi_delay_max = random_range(0, 3);
+    note($sformatf("rotation %0d queue xor %0d, queues %0d/%0d/%0d/%0d, packets %0d..%0d bytes, full segments %0d",
+                   read_rotation, read_queue_xor, ingress_queues[0], ingress_queues[1],
+                   ingress_queues[2], ingress_queues[3], ingress_packet_min, ingress_packet_max,
+                   ingress_full_segments));
+    traffic_done = 0;
+    fork
+      begin
+        wait_cycles(6000);
+        traffic_done = 1;
+      end
+      register_activity(0);
+    join
+    note($sformatf("%0d return stalls and %0d edges with two returns to one lane seen", return_stalls,
+                   simultaneous_edges));
+    final_drain();
+  endtask
+
+  // Offers made in the first cycle after rst_n rises must be taken within six cycles
+  task automatic check_first_transfers(int rise, string label);
+    int first_edge;
+    int offered_reads;
+    first_edge = rise + 1;
+    wait_until_cycle(first_edge + FIRST_TRANSFER_CYCLES + 1);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (u_queue_manager.first_in_offer[lane] != first_edge) begin
+        fail($sformatf("%s: bench did not offer a segment on w_in%0d at edge %0d", label, lane,
+                       first_edge));
+      end
+      if (u_queue_manager.first_in_transfer[lane] < 0 ||
+          u_queue_manager.first_in_transfer[lane] > first_edge + FIRST_TRANSFER_CYCLES) begin
+        fail($sformatf("%s: w_in%0d offered at edge %0d, taken at edge %0d", label, lane, first_edge,
+                       u_queue_manager.first_in_transfer[lane]));
+      end
+    end
+    offered_reads = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (u_queue_manager.first_read_offer[lane] == first_edge) begin
+        offered_reads++;
+        if (u_queue_manager.first_read_transfer[lane] < 0 ||
+            u_queue_manager.first_read_transfer[lane] > first_edge + FIRST_TRANSFER_CYCLES) begin
+          fail($sformatf("%s: w_rd%0d offered at edge %0d, taken at edge %0d", label, lane,
+                         first_edge, u_queue_manager.first_read_transfer[lane]));
+        end
+      end
+    end
+    if (offered_reads == 0) begin
+      fail($sformatf("%s: bench offered no read request at edge %0d", label, first_edge));
+    end
+    if (u_queue_manager.first_free_offer != first_edge) begin
+      fail($sformatf("%s: bench did not offer a free address at edge %0d", label, first_edge));
+    end
+    if (u_queue_manager.first_free_transfer < 0 ||
+        u_queue_manager.first_free_transfer > first_edge + FIRST_TRANSFER_CYCLES) begin
+      fail($sformatf("%s: w_free_ offered at edge %0d, taken at edge %0d", label, first_edge,
+                     u_queue_manager.first_free_transfer));
+    end
+    note($sformatf("%s: first segment, read request and free address offered at edge %0d were taken",
+                   label, first_edge));
+  endtask
+
+  // An AXI4-Lite read offered in the first axi_clk cycle after a reset pin rises
+  task automatic first_register_read(int rise, logic [11:0] address, logic [31:0] expected,
+                                     string label);
+    logic [31:0] data;
+    logic [1:0] response;
+    int request_cycle;
+    int response_cycle;
+    int valid_cycle;
+    bit aborted;
+    u_axi.read(address, data, response, request_cycle, response_cycle, valid_cycle, aborted);
+    if (aborted || response !== OKAY || data !== expected) begin
+      fail($sformatf("%s: read of %h gave %h response %b, expected %h", label, address, data,
+                     response, expected));
+    end
+    if (valid_cycle != first_axi_edge_after(rise)) begin
+      fail($sformatf("%s: bench offered its AXI read at edge %0d, not at edge %0d", label,
+                     valid_cycle, first_axi_edge_after(rise)));
+    end
+    if (request_cycle > valid_cycle + 2 * FIRST_TRANSFER_CYCLES) begin
+      fail($sformatf("%s: AXI read offered at edge %0d was taken at edge %0d, more than six axi_clk cycles later",
+                     label, valid_cycle, request_cycle));
+    end
+    note($sformatf("%s: AXI read offered at edge %0d taken at edge %0d", label, valid_cycle,
+                   request_cycle));
+  endtask
+
+  // rst_n alone in mid-traffic, with a read in flight on the AXI4-Lite port
+  int axi_first_reads = 0;
+
+  task automatic clk_reset_in_traffic(bit during_return, string label);
+    logic [31:0] data;
+    logic [1:0] response;
+    int request_cycle;
+    int response_cycle;
+    int valid_cycle;
+    int start;
+    bit aborted;
+    bit waiting;
+    bit read_done;
+    logic [31:0] value_before;
+    int saved_ingress [4];
+    int saved_read [4];
+
+    // Wait for a return or a write burst in progress
+    start = cycle;
+    waiting = 1;
+    while (waiting && cycle - start < 800) begin
+      @(posedge clk);
+      for (int p = 0; p < 4; p++) begin
+        if (during_return && rvalid[p] === 1'b1 && return_beat_pin[p] >= 2 &&
+            return_beat_pin[p] <= 5) begin
+          waiting = 0;
+        end
+        if (!during_return && wvalid[p] === 1'b1 && wlast[p] === 1'b0) begin
+          waiting = 0;
+        end
+      end
+    end
+    if (waiting) begin
+      note($sformatf("%s: no transfer of the awaited kind in progress", label));
+    end else if (during_return) begin
+      note($sformatf("%s: reset in the middle of a return", label));
+    end else begin
+      note($sformatf("%s: reset in the middle of a write burst", label));
+    end
+    saved_ingress = ingress_percent;
+    saved_read = read_percent;
+    value_before = idle_timeout_value;
+    read_done = 0;
+    axi_hold_read_data = 1;
+    fork
+      begin
+        u_axi.read(IDLE_TIMEOUT_ADDRESS, data, response, request_cycle, response_cycle, valid_cycle,
+                   aborted);
+        if (aborted || $isunknown(response)) begin
+          fail($sformatf("%s: AXI read accepted before the reset got no response", label));
+        end
+        if (data !== value_before && data !== IDLE_TIMEOUT_RESET) begin
+          fail($sformatf("%s: AXI read in flight at the reset gave %h", label, data));
+        end
+        read_done = 1;
+      end
+      begin
+        start = last_ar_cycle;
+        while (last_ar_cycle == start) begin
+          @(posedge clk);
+        end
+        fork
+          pulse_clk_reset(10, 1);
+          begin
+            wait_cycles(3);
+            axi_hold_read_data = 0;
+          end
+        join
+
+        // Offer everything in the first cycle after the pin rises
+        if (u_queue_manager.leftover.size() == 0) begin
+          fail($sformatf("%s: bench fault: no completed bundle left to read after the reset", label));
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+          ingress_percent[lane] = 100;
+          read_percent[lane] = 100;
+        end
+        free_percent = 100;
+        fork
+          check_first_transfers(clk_rise_cycle, label);
+          begin
+            if (read_done) begin
+              first_register_read(clk_rise_cycle, CONTROL_ADDRESS, CONTROL_RESET, label);
+              axi_first_reads++;
+            end else begin
+              note($sformatf("%s: the AXI read of before the reset is still open at the rise", label));
+            end
+          end
+        join
+      end
+    join
+    ingress_percent = saved_ingress;
+    read_percent = saved_read;
+    register_read(IDLE_TIMEOUT_ADDRESS, data);
+    register_read(ID_ADDRESS, data);
+    for (int slot = 0; slot < COUNTER_SLOTS; slot++) begin
+      register_read(counter_address(slot), data);
+    end
+  endtask
+
+  task automatic test_reset_clk();
+    generate_on_all_lanes(80, 24);
+    ingress_round_robin = 0;
+    ingress_full_segments = 0;
+    ingress_packet_min = 16;
+    ingress_packet_max = 300;
+    ingress_packet_unit = 1;
+    read_on_all_lanes(40, READ_STREAM_ORDER);
+    for (int lane = 0; lane < 4; lane++) begin
+      egress_ready_percent[lane] = 80;
+    end
+    for (int p = 0; p < 4; p++) begin
+      latency_min[p] = 6;
+      latency_max[p] = 30;
+      gap_percent[p] = 10;
+      credit_delay_max[p] = 6;
+    end
+    wait_cycles(1500);
+    register_write(IDLE_TIMEOUT_ADDRESS, 32'd200);
+    clk_reset_in_traffic(1, "first rst_n");
+    wait_cycles(1500);
+    clk_reset_in_traffic(0, "second rst_n");
+    if (axi_first_reads == 0) begin
+      fail("no AXI read could be offered in the first cycle after rst_n rose");
+    end
+    wait_cycles(1000);
+    final_drain();
+  endtask
+
+  // Drop the transaction in flight at axi_rst_n, while registers and traffic go on
+  task automatic axi_reset_in_traffic(bit hold_write, string label);
+    logic [31:0] data;
+    logic [1:0] response;
+    int request_cycle;
+    int response_cycle;
+    int valid_cycle;
+    int start;
+    int taken_before;
+    int taken_after;
+    bit aborted;
+
+    if (hold_write) begin
+      axi_hold_write_response = 1;
+    end else begin
+      axi_hold_read_data = 1;
+    end
+    taken_before = 0;
+    taken_after = 0;
+    fork
+      begin
+        if (hold_write) begin
+          u_axi.write(IDLE_TIMEOUT_ADDRESS, idle_timeout_value, 4'hF, response, request_cycle,
+                      response_cycle, valid_cycle, aborted);
+        end else begin
+          u_axi.read(ID_ADDRESS, data, response, request_cycle, response_cycle, valid_cycle,
+                     aborted);
+        end
+        if (!aborted) begin
+          fail($sformatf("%s: transaction held over axi_rst_n still completed", label));
+        end
+      end
+      begin
+        start = hold_write ? last_aw_cycle : last_ar_cycle;
+        while ((hold_write ? last_aw_cycle : last_ar_cycle) == start) begin
+          @(posedge clk);
+        end
+        wait_cycles(6);
+        taken_before = in_count[0] + in_count[1] + in_count[2] + in_count[3];
+        pulse_axi_reset(10);
+        taken_after = in_count[0] + in_count[1] + in_count[2] + in_count[3];
+      end
+    join
+    axi_hold_read_data = 0;
+    axi_hold_write_response = 0;
+    if (taken_after == taken_before) begin
+      fail($sformatf("%s: no segment was taken while axi_rst_n was low", label));
+    end
+    note($sformatf("%s: %0d segments taken while axi_rst_n was low", label,
+                   taken_after - taken_before));
+    first_register_read(axi_rise_cycle, IDLE_TIMEOUT_ADDRESS, idle_timeout_value, label);
+    register_read(CONTROL_ADDRESS, data);
+    for (int slot = 0; slot < COUNTER_SLOTS; slot++) begin
+      register_read(counter_address(slot), data);
+    end
+  endtask
+
+  task automatic test_reset_axi();
+    generate_on_all_lanes(80, 24);
+    ingress_round_robin = 0;
+    ingress_full_segments = 0;
+    ingress_packet_unit = 1;
+    ingress_packet_min = 8;
+    ingress_packet_max = 200;
+    read_on_all_lanes(60, READ_STREAM_ORDER);
+    wait_cycles(800);
+    register_write(IDLE_TIMEOUT_ADDRESS, 32'h123);
+    register_write(CONTROL_ADDRESS, CONTROL_RESET);
+    axi_reset_in_traffic(0, "axi_rst_n with a read response held");
+    wait_cycles(500);
+    axi_reset_in_traffic(1, "axi_rst_n with a write response held");
+    wait_cycles(300);
+    pulse_axi_reset(8);
+    first_register_read(axi_rise_cycle, IDLE_TIMEOUT_ADDRESS, idle_timeout_value,
+                        "axi_rst_n while idle");
+    wait_cycles(500);
+    final_drain();
+  endtask
+
+  // Back-to-back candidates on one pseudo-channel and one lane
+  task automatic test_one_channel();
+    localparam int READ_GRANT_LIMIT = 128;
+    int start;
+
+    note("writes of all lanes to pc1 only, one bank per bank group, slow credits");
+    for (int index = 0; index < 4; index++) begin
+      free_channel_allowed[index] = index == 1;
+      free_bank_allowed[index] = index == 0;
+    end
+    credit_delay_max[1] = 30;
+    latency_min[1] = 10;
+    latency_max[1] = 30;
+    generate_on_all_lanes(100, 16);
+    wait_cycles(1200);
+    if (u_controller1.write_commands < 40) begin
+      fail($sformatf("only %0d writes reached pc1 in 1200 cycles", u_controller1.write_commands));
+    end
+    note($sformatf("%0d writes on pc1", u_controller1.write_commands));
+
+    note("one read at a time on lane 0 to pc1 while all lanes write to pc1");
+    credit_delay_max[1] = 0;
+    read_policy = READ_ANY_ORDER;
+    for (int index = 0; index < 4; index++) begin
+      read_channel_allowed[index] = index == 1;
+    end
+    read_limit[0] = 1;
+    read_percent[0] = 100;
+    read_wait_enable = 1;
+    start = cycle;
+    while (read_wait_samples < 30 && cycle - start < 8000) begin
+      @(posedge clk);
+    end
+    read_wait_enable = 0;
+    if (read_wait_samples < 10) begin
+      fail($sformatf("only %0d reads reached pc1 while writes streamed to it", read_wait_samples));
+    end
+    note($sformatf("%0d reads, longest wait from request to command %0d cycles", read_wait_samples,
+                   read_wait_max));
+    if (read_wait_max > READ_GRANT_LIMIT) begin
+      fail($sformatf("a read waited %0d cycles for its command while writes streamed to its pseudo-channel",
+                     read_wait_max));
+    end
+
+    note("lane 0 alone: writes and a queue of reads, all on pc1");
+    for (int lane = 1; lane < 4; lane++) begin
+      ingress_mode[lane] = INGRESS_OFF;
+    end
+    read_limit[0] = 64;
+    credit_delay_max[1] = 30;
+    wait_cycles(1000);
+    read_percent[0] = 0;
+    credit_delay_max[1] = 0;
+
+    // Reading every bundle back through pc1 alone would take most of the run's time
+    final_drain(0);
+  endtask
+
+  // Returns reordered across pseudo-channels, and returns meeting at one lane
+  task automatic test_returns();
+    int start;
+    int start_cycle;
+    int first_inversions;
+
+    note("fill, with lane enables toggled so that ingress stalls with valid held");
+    generate_on_all_lanes(100, 16);
+    ingress_full_segments = 0;
+    ingress_packet_unit = 1;
+    ingress_packet_min = 64;
+    ingress_packet_max = 256;
+    traffic_done = 0;
+    fork
+      begin
+        wait_cycles(1500);
+        traffic_done = 1;
+      end
+      register_activity(1);
+    join
+    stop_ingress();
+    register_write(FLUSH_ADDRESS, 32'hF);
+    wait_all_written(6000, "fill");
+    wait_completions(3000);
+
+    // Lane 1 asks for bundles of every lane, since the pseudo-channel of a bundle is the slice's choice
+    note("lane 1 reads alternate pc0 (slow) and pc2 (fast)");
+    read_any_lane = 1;
+    latency_min[0] = 120;
+    latency_max[0] = 160;
+    latency_min[2] = 2;
+    latency_max[2] = 4;
+    read_policy = READ_ALTERNATE_CHANNELS;
+    for (int index = 0; index < 4; index++) begin
+      read_channel_allowed[index] = index == 0 || index == 2;
+    end
+    read_limit[1] = 16;
+    read_percent[1] = 100;
+    start = bundles_out[1];
+    start_cycle = cycle;
+    first_inversions = return_inversions[1];
+    while (bundles_out[1] < start + 40 && cycle - start_cycle < 10000 &&
+           (u_queue_manager.unread_allowed(1) > 0 || !reads_idle())) begin
+      @(posedge clk);
+    end
+    if (bundles_out[1] < start + 16) begin
+      fail($sformatf("bench fault: only %0d bundles read on lane 1 from pc0 and pc2", bundles_out[1] - start));
+    end
+    read_percent[1] = 0;
+    wait_reads_idle(4000, "reordered returns");
+    note($sformatf("%0d bundles on lane 1, %0d returned ahead of an earlier request",
+                   bundles_out[1] - start, return_inversions[1] - first_inversions));
+    if (return_inversions[1] - first_inversions < 5) begin
+      fail("fewer than 5 returns came back out of request order; the case was not made");
+    end
+
+    note("lane 2 reads from pc0 and pc2 with returns started together");
+    for (int p = 0; p < 4; p++) begin
+      latency_min[p] = 10;
+      latency_max[p] = 10;
+    end
+    return_aligned[0] = 1;
+    return_aligned[2] = 1;
+    egress_ready_percent[2] = 70;
+    read_limit[2] = 16;
+    read_percent[2] = 100;
+    start = simultaneous_starts;
+    start_cycle = cycle;
+    first_inversions = bundles_out[2];
+    while (bundles_out[2] < first_inversions + 30 && cycle - start_cycle < 10000 &&
+           (u_queue_manager.unread_allowed(2) > 0 || !reads_idle())) begin
+      @(posedge clk);
+    end
+    read_percent[2] = 0;
+    wait_reads_idle(4000, "simultaneous returns");
+    read_any_lane = 0;
+    note($sformatf("%0d edges with first beats of two returns to one lane, %0d return stalls",
+                   simultaneous_starts - start, return_stalls));
+    if (simultaneous_starts - start < 5) begin
+      fail("fewer than 5 simultaneous returns to one lane; the case was not made");
+    end
+    final_drain();
+  endtask
+
+  // w_out0_ready held low while lanes 1 to 3 run at full rate
+  task automatic test_egress_block();
+    int first [4];
+    int last [4];
+    int rate_before [4];
+    int rate_stopped [4];
+
+    note("fill all lanes");
+    generate_on_all_lanes(100, 64);
+    ingress_packet_min = 64;
+    ingress_packet_max = 192;
+    while (in_count[0] < 2400 || in_count[1] < 2400 || in_count[2] < 2400 || in_count[3] < 2400) begin
+      if (cycle > 12000) begin
+        fail("fill: lanes took fewer than 2400 segments each in 12000 cycles");
+      end
+      @(posedge clk);
+    end
+    stop_ingress();
+    register_write(FLUSH_ADDRESS, 32'hF);
+    wait_all_written(6000, "fill");
+    wait_completions(3000);
+
+    read_on_all_lanes(100, READ_STREAM_ORDER);
+    wait_cycles(200);
+    first = out_count;
+    wait_cycles(600);
+    last = out_count;
+    for (int lane = 0; lane < 4; lane++) begin
+      rate_before[lane] = (last[lane] - first[lane]) * 1000 / 600;
+    end
+
+    note("w_out0_ready held low");
+    egress_ready_percent[0] = 0;
+    wait_cycles(300);
+    first = out_count;
+    wait_cycles(700);
+    last = out_count;
+    for (int lane = 1; lane < 4; lane++) begin
+      rate_stopped[lane] = (last[lane] - first[lane]) * 1000 / 700;
+      note($sformatf("lane %0d: %0d segments per 1,000 cycles before, %0d with lane 0 stopped", lane,
+                     rate_before[lane], rate_stopped[lane]));
+      if (u_queue_manager.unread_for_lane(lane) == 0) begin
+        fail($sformatf("bench fault: lane %0d ran out of bundles", lane));
+      end
+      if (rate_stopped[lane] * 100 < rate_before[lane] * 97) begin
+        fail($sformatf("lane %0d slowed from %0d to %0d segments per 1,000 cycles while w_out0 was stopped",
+                       lane, rate_before[lane], rate_stopped[lane]));
+      end
+    end
+    if (last[0] != first[0]) begin
+      fail("w_out0 sent segments while its ready was low");
+    end
+    note($sformatf("lane 0 holds %0d unfinished reads", reads_outstanding[0]));
+    egress_ready_percent[0] = 100;
+    final_drain();
+  endtask
+
+  // STATUS.free_empty set at every offset from a clearing write
+  localparam int STATUS_SWEEP = 100;
+  localparam int STATUS_FIRST_SEGMENT = 22;
+
+  int status_supply_delay = 0;
+  int status_clear_edge = 0;
+
+  // Reset, fill a bundle with no free address, close it at the offset, then read STATUS
+  task automatic status_trial(int offset, bit clear, bit calibrate, output bit result);
+    logic [31:0] data;
+    int rise;
+    int close_edge;
+    int read_edge;
+    configure_defaults();
+    free_percent = 0;
+    ingress_mode[0] = INGRESS_SCRIPTED;
+    pulse_clk_reset(8, 1);
+    rise = clk_rise_cycle;
+    close_edge = rise + STATUS_FIRST_SEGMENT + offset;
+    for (int i = 0; i < 15; i++) begin
+      script_queue[0].push_back(0);
+      script_count[0].push_back(16);
+      script_eop[0].push_back(i == 14);
+      script_edge[0].push_back(i == 14 ? close_edge : rise + 2);
+    end
+
+    // Find how long the event takes to show in STATUS
+    if (calibrate) begin
+      wait_until_cycle(close_edge);
+      data = 32'd0;
+      while (!data[8]) begin
+        if (cycle - close_edge > 3000) begin
+          fail("STATUS.free_empty was not set by a bundle waiting for a free address");
+        end
+        register_read(STATUS_ADDRESS, data);
+      end
+      status_supply_delay = cycle - close_edge + 10;
+      status_clear_edge = STATUS_FIRST_SEGMENT + STATUS_SWEEP / 2 + cycle - close_edge - 10;
+      note($sformatf("STATUS.free_empty shows %0d cycles after the last segment", cycle - close_edge));
+    end
+
+    fork
+      begin
+        wait_until_cycle(rise + status_clear_edge);
+        if (clear) begin
+          register_write(STATUS_ADDRESS, 32'h100);
+        end
+      end
+      begin
+        wait_until_cycle(close_edge + status_supply_delay);
+        free_percent = 100;
+      end
+    join
+    read_edge = rise + status_clear_edge + 30;
+    if (read_edge < close_edge + status_supply_delay + 30) begin
+      read_edge = close_edge + status_supply_delay + 30;
+    end
+    wait_until_cycle(read_edge);
+    register_read(STATUS_ADDRESS, data);
+    result = data[8];
+    if (u_queue_manager.last_in_transfer[0] < close_edge || in_count[0] != 15) begin
+      fail($sformatf("bench fault: trial %0d took %0d segments, last at edge %0d", offset, in_count[0],
+                     u_queue_manager.last_in_transfer[0] - rise));
+    end
+    note($sformatf("trial: last segment %0d edges after the reset, clear at %0d, %s, STATUS.free_empty %0d",
+                   u_queue_manager.last_in_transfer[0] - rise, status_clear_edge,
+                   clear ? string'("clearing write") : string'("no clearing write"), result));
+  endtask
+
+  task automatic test_status_clear();
+    bit result;
+    int low;
+    int high;
+    int middle;
+
+    note("a closed bundle waits for a free address; STATUS cleared at a fixed time");
+    status_trial(0, 0, 1, result);
+    status_trial(0, 0, 0, result);
+    if (!result) begin
+      fail("STATUS.free_empty was not set by a bundle waiting for a free address");
+    end
+    status_trial(1, 0, 0, result);
+    if (!result) begin
+      fail("STATUS.free_empty was not set by a bundle waiting for a free address (odd cycle)");
+    end
+    low = 0;
+    high = STATUS_SWEEP;
+    status_trial(low, 1, 0, result);
+    if (result) begin
+      fail("the sweep does not start before the clear; the case was not made");
+    end
+    status_trial(high, 1, 0, result);
+    if (!result) begin
+      fail("an event well after the clearing write was lost");
+    end
+
+    // Find the first offset that survives the clear
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      status_trial(middle, 1, 0, result);
+      if (result) begin
+        high = middle;
+      end else begin
+        low = middle;
+      end
+    end
+    note($sformatf("events from offset %0d on survive the clear", high));
+
+    // Every offset around it, at both clk phases of the axi_clk cycle
+    for (int offset = high - 6; offset <= high + 6; offset++) begin
+      if (offset < 0 || offset > STATUS_SWEEP) begin
+        continue;
+      end
+      status_trial(offset, 1, 0, result);
+      if (result != (offset >= high)) begin
+        fail($sformatf("STATUS.free_empty after an event at offset %0d is %0d; events from offset %0d on survive, so one was lost",
+                       offset, result, high));
+      end
+    end
+    configure_defaults();
+    pulse_clk_reset(8, 1);
+    wait_cycles(8);
+    generate_on_all_lanes(60, 8);
+    read_on_all_lanes(60, READ_STREAM_ORDER);
+    wait_cycles(500);
+    final_drain();
+  endtask
+
+  // Register accesses during traffic
+  task automatic test_registers();
+    logic [31:0] data;
+    int resume_from;
+    int writes_before;
+    int writes_late;
+    int hold_start;
+
+    generate_on_all_lanes(70, 24);
+    ingress_round_robin = 0;
+    ingress_full_segments = 0;
+    ingress_packet_unit = 1;
+    ingress_packet_min = 16;
+    ingress_packet_max = 256;
+    read_on_all_lanes(60, READ_STREAM_ORDER);
+    for (int lane = 0; lane < 4; lane++) begin
+      egress_ready_percent[lane] = 80;
+    end
+    for (int p = 0; p < 4; p++) begin
+      latency_min[p] = 6;
+      latency_max[p] = 30;
+    end
+    wait_cycles(400);
+
+    note("identification, reset values and unmapped addresses");
+    register_read(ID_ADDRESS, data);
+    register_read(CONTROL_ADDRESS, data);
+    register_read(IDLE_TIMEOUT_ADDRESS, data);
+    register_read(FLUSH_ADDRESS, data);
+    register_read(STATUS_ADDRESS, data);
+    register_read(12'h014, data);
+    register_read(12'h018, data);
+    register_read(12'h01C, data);
+    register_read(12'h048, data);
+    register_read(12'h04C, data);
+    register_read(12'h100, data);
+    register_read(12'h7FC, data);
+    register_read(12'hFFC, data);
+    register_write(12'h014, 32'hFFFF_FFFF);
+    register_write(12'h048, 32'hFFFF_FFFF);
+    register_write(12'hFFC, 32'hFFFF_FFFF);
+
+    note("byte strobes");
+    register_write(IDLE_TIMEOUT_ADDRESS, 32'h0000_1234, 4'b0011);
+    register_read(IDLE_TIMEOUT_ADDRESS, data);
+    register_write(IDLE_TIMEOUT_ADDRESS, 32'hFFFF_56AB, 4'b0001);
+    register_read(IDLE_TIMEOUT_ADDRESS, data);
+    register_write(IDLE_TIMEOUT_ADDRESS, 32'h0000_9900, 4'b1110);
+    register_read(IDLE_TIMEOUT_ADDRESS, data);
+    register_write(IDLE_TIMEOUT_ADDRESS, IDLE_TIMEOUT_RESET);
+    register_write(CONTROL_ADDRESS, 32'h0, 4'b0000);
+    register_read(CONTROL_ADDRESS, data);
+    register_write(FLUSH_ADDRESS, 32'hF, 4'b0000);
+
+    note("counters during traffic");
+    for (int round = 0; round < 3; round++) begin
+      for (int slot = 0; slot < COUNTER_SLOTS; slot++) begin
+        register_read(counter_address(slot), data);
+      end
+    end
+
+    note("lane 2 disabled with its segment held, then enabled");
+    register_write(CONTROL_ADDRESS, 32'h1B);
+    wait_cycles(300);
+    if (in_valid[2] !== 1'b1) begin
+      fail("bench fault: lane 2 holds no segment while disabled");
+    end
+    resume_from = cycle;
+    register_write(CONTROL_ADDRESS, 32'h1F);
+    wait_until_cycle(last_response_cycle + REGISTER_EFFECT_CYCLES);
+    if (u_queue_manager.last_in_transfer[2] <= resume_from) begin
+      fail($sformatf("w_in2 took nothing within 8 cycles of the write response (edge %0d) that enabled it",
+                     last_response_cycle));
+    end
+
+    note("scheduler disabled, then enabled");
+    register_write(CONTROL_ADDRESS, 32'h0F);
+    wait_cycles(300);
+    resume_from = cycle;
+    register_write(CONTROL_ADDRESS, 32'h1F);
+    wait_cycles(100);
+    if (last_command_cycle <= resume_from) begin
+      fail("no command at the east pins within 100 cycles of enabling the scheduler");
+    end
+
+    note("FLUSH of lane 1 alone");
+    ingress_mode[1] = INGRESS_OFF;
+    wait_lane_stopped(1);
+    wait_cycles(20);
+    register_write(FLUSH_ADDRESS, 32'h2);
+    wait_lane_written(1, 800, "FLUSH of lane 1");
+    ingress_mode[1] = INGRESS_GENERATED;
+
+    note("IDLE_TIMEOUT of 64 cycles closes lane 3's bundles");
+    register_write(IDLE_TIMEOUT_ADDRESS, 32'd64);
+    ingress_mode[3] = INGRESS_OFF;
+    wait_lane_stopped(3);
+    wait_lane_written(3, 64 + 800, "IDLE_TIMEOUT 64");
+
+    note("IDLE_TIMEOUT of 0 keeps lane 3's bundles open");
+    register_write(IDLE_TIMEOUT_ADDRESS, 32'd0);
+    ingress_mode[3] = INGRESS_GENERATED;
+    ingress_percent[3] = 30;
+    wait_cycles(200);
+    ingress_mode[3] = INGRESS_OFF;
+    wait_lane_stopped(3);
+    wait_cycles(2000);
+    if (lane_bytes_left(3) == 0) begin
+      fail("lane 3 closed every bundle with IDLE_TIMEOUT at 0 (or the case was not made)");
+    end
+    note($sformatf("lane 3 keeps %0d bytes open", lane_bytes_left(3)));
+    register_write(FLUSH_ADDRESS, 32'h8);
+    wait_lane_written(3, 800, "FLUSH of lane 3");
+    register_write(IDLE_TIMEOUT_ADDRESS, IDLE_TIMEOUT_RESET);
+    ingress_percent[3] = 70;
+    ingress_mode[3] = INGRESS_GENERATED;
+
+    // Keep every free list full, so that only the completions can stop the writes
+    note("completions held back");
+    free_list_limit = 1000;
+    wdone_ready_percent = 0;
+    writes_before = write_commands_total();
+    hold_start = cycle;
+    wait_cycles(500);
+    writes_late = write_commands_total();
+    wait_cycles(300);
+    if (write_commands_total() != writes_late) begin
+      fail("writes went on although completions were held back for 500 cycles");
+    end
+    if (writes_late - writes_before > 8 + 16) begin
+      fail($sformatf("%0d writes issued with completions held back", writes_late - writes_before));
+    end
+    note($sformatf("%0d writes issued after completions were held back at edge %0d",
+                   writes_late - writes_before, hold_start));
+    wdone_ready_percent = 100;
+    free_list_limit = 16;
+    wait_cycles(300);
+    if (write_commands_total() == writes_late) begin
+      fail("writes did not resume once completions were taken");
+    end
+
+    note("STATUS clear");
+    register_read(STATUS_ADDRESS, data);
+    register_write(STATUS_ADDRESS, 32'h1FF);
+    register_read(STATUS_ADDRESS, data);
+    final_drain();
+  endtask
+
+  // Short bundles that close and drain soon after, so slots come back fast
+  task automatic test_slot_reuse();
+    logic [31:0] data;
+    note("two queues per lane, single-segment packets, flushes");
+    generate_on_all_lanes(100, 2);
+    ingress_full_segments = 0;
+    ingress_packet_unit = 1;
+    ingress_packet_min = 1;
+    ingress_packet_max = 16;
+    read_on_all_lanes(100, READ_STREAM_ORDER);
+    for (int p = 0; p < 4; p++) begin
+      latency_min[p] = 2;
+      latency_max[p] = 6;
+    end
+    traffic_done = 0;
+    fork
+      begin
+        wait_cycles(2500);
+        traffic_done = 1;
+      end
+      while (!traffic_done) begin
+        wait_cycles(random_range(20, 90));
+        register_write(FLUSH_ADDRESS, 32'(random_range(1, 15)));
+      end
+    join
+    note("one queue per lane, packets of 1 to 4 bytes");
+    for (int lane = 0; lane < 4; lane++) begin
+      ingress_queues[lane] = 1;
+    end
+    ingress_packet_max = 4;
+    wait_cycles(1000);
+    register_read(STATUS_ADDRESS, data);
+    final_drain();
+  endtask
+
+  // Test selection
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    random_seed(seed);
+    initialize();
+    configure_defaults();
+    $display("[0] hbp_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    initial_reset();
+    started = 1;
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "reset_clk": test_reset_clk();
+      "reset_axi": test_reset_axi();
+      "one_channel": test_one_channel();
+      "returns": test_returns();
+      "egress_block": test_egress_block();
+      "status_clear": test_status_clear();
+      "registers": test_registers();
+      "slot_reuse": test_slot_reuse();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    note($sformatf("done at edge %0d", cycle));
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles)) begin
+      watchdog_cycles = 200000;
+    end
+    while (cycle < watchdog_cycles) begin
+      @(posedge clk);
+    end
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+  end
+
+endmodule

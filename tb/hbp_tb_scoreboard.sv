@@ -1,0 +1,712 @@
+// Scoreboard of the slice
+
+`timescale 1ns/1ps
+
+package hbp_tb_scoreboard;
+
+  import hbp_tb_settings::*;
+  import hbp_tb_reference::*;
+
+  typedef struct packed {
+    logic [7:0] value;
+    logic       packet_end;
+    logic       segment_end;
+    int         cycle;
+  } stream_byte_t;
+
+  typedef struct {
+    logic [2047:0] bundle;
+    int            address;
+    int            lane;
+    int            queue;
+    int            sequence_number;
+    int            command_cycle;
+    int            last_beat_cycle;
+    int            epoch;
+    bit            completed;
+  } bundle_record_t;
+
+  typedef struct packed {
+    segment_t    segment;
+    logic [22:0] address;
+    logic [4:0]  index;
+    logic [4:0]  total;
+  } expected_segment_t;
+
+  localparam int COUNTER_SLOTS = 10;
+  localparam int HISTORY_DEPTH = 128;
+  localparam int COUNTER_LAG_LIMIT = 32;
+  localparam int REGISTER_EFFECT_CYCLES = 8;
+
+  // Reset epochs
+  int epoch = 0;
+  int reset_cycle = 0;
+
+  // Ingress streams, indexed by lane * 64 + queue
+  stream_byte_t stream [256][$];
+  bit stream_packet_start [256];
+  int stream_sequence [256];
+  int stream_offset [256];
+  bit queue_used [256];
+  int queues_used [4];
+
+  // Bundles
+  bundle_record_t pending [int];
+  bundle_record_t written [int];
+  bit given [int];
+  bit used [int];
+  int bundles_checked = 0;
+  int bytes_checked = 0;
+
+  // Reads and egress
+  expected_segment_t expected [4][$];
+  int requested_lane [int];
+  int request_index [int];
+  int request_count [4];
+  int returned_index_max [4];
+  int return_inversions [4];
+  int first_beat_cycle [int];
+  int reads_outstanding [4];
+  int bundles_out [4];
+  int request_cycle_of [int];
+
+  // Wait from a read request to its command
+  bit read_wait_enable = 0;
+  int read_wait_max = -1;
+  int read_wait_samples = 0;
+
+  // Counts since the last reset, with their recent history
+  int in_count [4];
+  int out_count [4];
+  int write_count = 0;
+  int read_count = 0;
+  int history [COUNTER_SLOTS][HISTORY_DEPTH];
+
+  // Return latency without contention
+  bit return_latency_enable = 0;
+  int return_latency_max = -1;
+  int return_latency_samples = 0;
+
+  // Register effects on bundle closing
+  int timeout_value [$];
+  int timeout_from [$];
+  int timeout_until [$];
+  int flush_mask [$];
+  int flush_from [$];
+  int flush_until [$];
+  int unexplained [4];
+  string unexplained_text [4];
+  int blocked_from [4] = '{-1, -1, -1, -1};
+
+  function automatic void fail(string message);
+    $display("[%0d] BENCH FAIL: %s", cycle, message);
+    $fatal(1, "%s", message);
+  endfunction
+
+  function automatic string stream_name(int index);
+    return $sformatf("lane %0d queue %0d", index / 64, index % 64);
+  endfunction
+
+  // Clear slice state at a clk reset
+  function automatic void note_clk_reset();
+    for (int lane = 0; lane < 4; lane++) begin
+      if (unexplained[lane] > 0) begin
+        fail($sformatf("lane %0d closed a bundle early for no reason the bench can see: %s", lane,
+                       unexplained_text[lane]));
+      end
+    end
+    epoch++;
+    reset_cycle = cycle;
+    for (int s = 0; s < 256; s++) begin
+      stream[s].delete();
+      stream_packet_start[s] = 1;
+      stream_sequence[s] = 0;
+      stream_offset[s] = 0;
+      queue_used[s] = 0;
+    end
+    pending.delete();
+    given.delete();
+    requested_lane.delete();
+    request_index.delete();
+    first_beat_cycle.delete();
+    request_cycle_of.delete();
+    for (int lane = 0; lane < 4; lane++) begin
+      queues_used[lane] = 0;
+      expected[lane].delete();
+      request_count[lane] = 0;
+      returned_index_max[lane] = -1;
+      reads_outstanding[lane] = 0;
+      bundles_out[lane] = 0;
+      in_count[lane] = 0;
+      out_count[lane] = 0;
+      unexplained[lane] = 0;
+      blocked_from[lane] = -1;
+    end
+    write_count = 0;
+    read_count = 0;
+    for (int k = 0; k < COUNTER_SLOTS; k++) begin
+      for (int i = 0; i < HISTORY_DEPTH; i++) begin
+        history[k][i] = 0;
+      end
+    end
+    timeout_value.delete();
+    timeout_from.delete();
+    timeout_until.delete();
+    timeout_value.push_back(32'h400);
+    timeout_from.push_back(cycle);
+    timeout_until.push_back(-1);
+    flush_mask.delete();
+    flush_from.delete();
+    flush_until.delete();
+  endfunction
+
+  // Set every variable, since a gate-level run fills the bench's variables at random
+  function automatic void initialize();
+    for (int lane = 0; lane < 4; lane++) begin
+      unexplained[lane] = 0;
+      unexplained_text[lane] = "";
+      return_inversions[lane] = 0;
+    end
+    written.delete();
+    used.delete();
+    bundles_checked = 0;
+    bytes_checked = 0;
+    return_latency_enable = 0;
+    return_latency_max = -1;
+    return_latency_samples = 0;
+    read_wait_enable = 0;
+    read_wait_max = -1;
+    read_wait_samples = 0;
+    note_clk_reset();
+    epoch = 0;
+  endfunction
+
+  // Counters
+  function automatic int counter_value(int slot);
+    if (slot < 4) begin
+      return in_count[slot];
+    end
+    if (slot < 8) begin
+      return out_count[slot - 4];
+    end
+    if (slot == 8) begin
+      return write_count;
+    end
+    return read_count;
+  endfunction
+
+  function automatic void record_history();
+    for (int k = 0; k < COUNTER_SLOTS; k++) begin
+      history[k][cycle % HISTORY_DEPTH] = counter_value(k);
+    end
+  endfunction
+
+  // Check a counter read during traffic against the bench's counts
+  function automatic void check_counter(int slot, int value, int request_cycle, int data_cycle,
+                                        string name);
+    int low;
+    int high;
+    int early;
+    early = request_cycle - COUNTER_LAG_LIMIT;
+    low = 0;
+    if (early > reset_cycle) begin
+      low = history[slot][early % HISTORY_DEPTH];
+    end
+    high = history[slot][data_cycle % HISTORY_DEPTH];
+    if (data_cycle == cycle) begin
+      high = counter_value(slot);
+    end
+    if (value < low || value > high) begin
+      fail($sformatf("%s reads %0d; the bench counted %0d at edge %0d and %0d at edge %0d", name,
+                     value, low, early, high, data_cycle));
+    end
+  endfunction
+
+  // Ingress
+  function automatic void ingress(int lane, segment_t segment, int edge_cycle);
+    int index;
+    stream_byte_t entry;
+    index = lane * 64 + int'(segment.queue);
+    if (blocked_from[lane] >= 0 && edge_cycle > blocked_from[lane]) begin
+      fail($sformatf("w_in%0d took a segment at edge %0d, after CONTROL.lane_enable[%0d] went low (edge %0d)",
+                     lane, edge_cycle, lane, blocked_from[lane]));
+    end
+    if (!queue_used[index]) begin
+      queue_used[index] = 1;
+      queues_used[lane]++;
+    end
+    for (int i = 0; i < int'(segment.count); i++) begin
+      entry.value = segment.data[8 * i +: 8];
+      entry.packet_end = segment.eop && (i == int'(segment.count) - 1);
+      entry.segment_end = (i == int'(segment.count) - 1);
+      entry.cycle = edge_cycle;
+      stream[index].push_back(entry);
+    end
+    in_count[lane]++;
+  endfunction
+
+  // Free addresses
+  function automatic void free_given(int address);
+    if (given.exists(address) || used.exists(address)) begin
+      fail($sformatf("bench offered address %h twice", address));
+    end
+    given[address] = 1;
+  endfunction
+
+  // Register effects
+  // A new IDLE_TIMEOUT may act from the request, and the old one may hold until 8 cycles past the response
+  function automatic int timeout_begin(int value, int request_cycle);
+    timeout_value.push_back(value);
+    timeout_from.push_back(request_cycle);
+    timeout_until.push_back(-1);
+    return timeout_value.size() - 1;
+  endfunction
+
+  function automatic void timeout_end(int index, int response_cycle);
+    if (index >= 1 && index < timeout_value.size()) begin
+      timeout_until[index - 1] = response_cycle + REGISTER_EFFECT_CYCLES;
+    end
+  endfunction
+
+  function automatic int flush_begin(int mask, int request_cycle);
+    flush_mask.push_back(mask);
+    flush_from.push_back(request_cycle);
+    flush_until.push_back(32'h7FFF_FFFF);
+    return flush_mask.size() - 1;
+  endfunction
+
+  function automatic void flush_end(int index, int response_cycle);
+    if (index < flush_mask.size()) begin
+      flush_until[index] = response_cycle + REGISTER_EFFECT_CYCLES;
+    end
+  endfunction
+
+  function automatic bit flush_covers(int lane, int last_cycle, int command_cycle);
+    int start;
+    int stop;
+    for (int i = 0; i < flush_mask.size(); i++) begin
+      if (flush_mask[i][lane]) begin
+        start = flush_from[i] > last_cycle ? flush_from[i] : last_cycle;
+        stop = flush_until[i] < command_cycle ? flush_until[i] : command_cycle;
+        if (start <= stop) begin
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit timeout_covers(int last_cycle, int command_cycle);
+    int stop;
+    for (int i = 0; i < timeout_value.size(); i++) begin
+      stop = timeout_until[i] < 0 ? command_cycle : timeout_until[i];
+      if (timeout_value[i] != 0 && timeout_from[i] <= command_cycle && stop >= last_cycle) begin
+        if (command_cycle - last_cycle >= timeout_value[i]) begin
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // East port commands
+  function automatic void write_command(int port, logic [20:0] address_low, logic [5:0] tag,
+                                        int edge_cycle);
+    int address;
+    address = port * (1 << 21) + int'(address_low);
+    if (tag[3:0] !== 4'd0) begin
+      fail($sformatf("pc%0d write command to %h has tag %h; its low bits must be zero", port,
+                     address, tag));
+    end
+    if (!given.exists(address)) begin
+      if (used.exists(address)) begin
+        fail($sformatf("pc%0d writes address %h a second time", port, address));
+      end
+      fail($sformatf("pc%0d writes address %h, which w_free_ never gave since the last reset", port,
+                     address));
+    end
+    given.delete(address);
+    used[address] = 1;
+  endfunction
+
+  function automatic void read_command(int port, logic [20:0] address_low, logic [5:0] tag,
+                                       int edge_cycle);
+    int address;
+    int lane;
+    address = port * (1 << 21) + int'(address_low);
+    lane = int'(tag[5:4]);
+    if (!requested_lane.exists(address)) begin
+      fail($sformatf("pc%0d reads address %h with tag %h, which no lane requested (or was read already)",
+                     port, address, tag));
+    end
+    if (requested_lane[address] != lane) begin
+      fail($sformatf("pc%0d reads address %h for lane %0d, but lane %0d requested it", port, address,
+                     lane, requested_lane[address]));
+    end
+    requested_lane.delete(address);
+    read_count++;
+    if (read_wait_enable && request_cycle_of.exists(address)) begin
+      read_wait_samples++;
+      if (edge_cycle - request_cycle_of[address] > read_wait_max) begin
+        read_wait_max = edge_cycle - request_cycle_of[address];
+      end
+    end
+  endfunction
+
+  // Close reasons that the pins can show
+  function automatic void explain_close(int index, header_t header, int command_cycle,
+                                        int address);
+    int lane;
+    int length;
+    int last_cycle;
+    int next_size;
+    int j;
+    bit explained;
+    string text;
+
+    lane = index / 64;
+    length = header.length;
+    last_cycle = stream[index][length - 1].cycle;
+    explained = 0;
+    if (length >= EARLY_CLOSE_BYTES || header.end_count >= EARLY_CLOSE_ENDS) begin
+      explained = 1;
+    end
+
+    // Find the next segment of the queue
+    if (!explained && stream[index].size() > length) begin
+      next_size = 0;
+      j = length;
+      while (j < stream[index].size()) begin
+        next_size++;
+        if (stream[index][j].segment_end) begin
+          break;
+        end
+        j++;
+      end
+      if (stream[index][length].cycle <= command_cycle && length + next_size > PAYLOAD_LIMIT) begin
+        explained = 1;
+      end
+    end
+
+    if (!explained && flush_covers(lane, last_cycle, command_cycle)) begin
+      explained = 1;
+    end
+    if (!explained && timeout_covers(last_cycle, command_cycle)) begin
+      explained = 1;
+    end
+    if (explained) begin
+      return;
+    end
+
+    // A forced close needs more queues than bundle slots, and slots are at least 32
+    text = $sformatf("bundle %h of %s (%s) closed at %0d bytes; last segment at edge %0d, command at edge %0d",
+                     address, stream_name(index), header_text(header), length, last_cycle,
+                     command_cycle);
+    if (queues_used[lane] <= 32) begin
+      fail({"bundle closed early with no flush, timeout, size or end-list reason: ", text});
+    end
+    unexplained[lane]++;
+    unexplained_text[lane] = text;
+  endfunction
+
+  // Check bundles of one stream in sequence order
+  function automatic void verify_stream(int index);
+    int key;
+    bundle_record_t record;
+    header_t header;
+    header_t model;
+    logic [127:0] model_row;
+    logic [7:0] payload [$];
+    int length;
+
+    key = index * 256 + stream_sequence[index];
+    while (pending.exists(key)) begin
+      record = pending[key];
+      pending.delete(key);
+      header = header_decode(record.bundle[127:0]);
+      length = header.length;
+      if (stream[index].size() < length) begin
+        fail($sformatf("bundle %h of %s holds %0d bytes, but only %0d were received after offset %0d",
+                       record.address, stream_name(index), length, stream[index].size(),
+                       stream_offset[index]));
+      end
+      if (!stream[index][length - 1].segment_end) begin
+        fail($sformatf("bundle %h of %s ends at byte %0d of the stream, inside a segment (%s)",
+                       record.address, stream_name(index), stream_offset[index] + length,
+                       header_text(header)));
+      end
+
+      // Build the reference header from the stream
+      model.queue = index % 64;
+      model.sequence_number = stream_sequence[index];
+      model.length = length;
+      model.sop = stream_packet_start[index];
+      model.end_count = 0;
+      for (int k = 0; k < END_LIMIT; k++) begin
+        model.ends[k] = 0;
+      end
+      payload.delete();
+      for (int i = 0; i < length; i++) begin
+        payload.push_back(stream[index][i].value);
+        if (stream[index][i].packet_end) begin
+          if (model.end_count == END_LIMIT) begin
+            fail($sformatf("bundle %h of %s holds more than 12 packet ends", record.address,
+                           stream_name(index)));
+          end
+          model.ends[model.end_count] = i;
+          model.end_count++;
+        end
+      end
+      if (model.end_count == END_LIMIT && model.ends[END_LIMIT - 1] != length - 1) begin
+        fail($sformatf("bundle %h of %s goes on past its twelfth packet end (%s)", record.address,
+                       stream_name(index), header_text(header)));
+      end
+      model_row = header_encode(model);
+      if (record.bundle[127:0] !== model_row) begin
+        fail($sformatf("bundle %h of %s at stream offset %0d: header %h (%s), expected %h (%s)",
+                       record.address, stream_name(index), stream_offset[index],
+                       record.bundle[127:0], header_text(header), model_row,
+                       header_text(model)));
+      end
+      for (int i = 0; i < length; i++) begin
+        if (payload_byte(record.bundle, i) !== payload[i]) begin
+          fail($sformatf("bundle %h of %s seq %0d: payload byte %0d is %h, expected %h (stream offset %0d)",
+                         record.address, stream_name(index), model.sequence_number, i,
+                         payload_byte(record.bundle, i), payload[i], stream_offset[index] + i));
+        end
+      end
+      explain_close(index, header, record.command_cycle, record.address);
+
+      // Consume the bundle's bytes
+      stream_packet_start[index] = stream[index][length - 1].packet_end;
+      for (int i = 0; i < length; i++) begin
+        void'(stream[index].pop_front());
+      end
+      stream_offset[index] += length;
+      stream_sequence[index] = (stream_sequence[index] + 1) % 256;
+      bundles_checked++;
+      bytes_checked += length;
+      key = index * 256 + stream_sequence[index];
+    end
+  endfunction
+
+  function automatic void bundle_written(int port, logic [20:0] address_low, logic [5:0] tag,
+                                         logic [2047:0] bundle, int command_cycle,
+                                         int last_cycle);
+    bundle_record_t record;
+    header_t header;
+    int index;
+    int key;
+    int distance;
+
+    header = header_decode(bundle[127:0]);
+    record.bundle = bundle;
+    record.address = port * (1 << 21) + int'(address_low);
+    record.lane = int'(tag[5:4]);
+    record.queue = header.queue;
+    record.sequence_number = header.sequence_number;
+    record.command_cycle = command_cycle;
+    record.last_beat_cycle = last_cycle;
+    record.epoch = epoch;
+    record.completed = 0;
+    if (header.length < 1 || header.length > PAYLOAD_LIMIT || header.end_count > END_LIMIT) begin
+      fail($sformatf("pc%0d wrote bundle %h with header %h (%s)", port, record.address,
+                     bundle[127:0], header_text(header)));
+    end
+    index = record.lane * 64 + header.queue;
+    distance = (header.sequence_number - stream_sequence[index]) & 255;
+    if (distance >= 128) begin
+      fail($sformatf("bundle %h of %s has sequence %0d, already checked up to %0d", record.address,
+                     stream_name(index), header.sequence_number, stream_sequence[index]));
+    end
+    key = index * 256 + header.sequence_number;
+    if (pending.exists(key)) begin
+      fail($sformatf("bundles %h and %h of %s both have sequence %0d", pending[key].address,
+                     record.address, stream_name(index), header.sequence_number));
+    end
+    written[record.address] = record;
+    pending[key] = record;
+    verify_stream(index);
+  endfunction
+
+  // Write completions
+  function automatic void completion(int address, int lane, int queue, int sequence_number,
+                                     int valid_cycle);
+    bundle_record_t record;
+    if (!written.exists(address)) begin
+      fail($sformatf("w_wdone_ reports address %h, which no port wrote", address));
+    end
+    record = written[address];
+    if (record.completed) begin
+      fail($sformatf("w_wdone_ reports address %h a second time", address));
+    end
+    if (record.epoch != epoch) begin
+      fail($sformatf("w_wdone_ reports address %h, written before the last clk reset", address));
+    end
+    if (valid_cycle <= record.last_beat_cycle) begin
+      fail($sformatf("w_wdone_ for %h was valid at edge %0d, not after its last beat at edge %0d",
+                     address, valid_cycle, record.last_beat_cycle));
+    end
+    if (lane != record.lane || queue != record.queue || sequence_number != record.sequence_number) begin
+      fail($sformatf("w_wdone_ for %h gives lane %0d queue %0d seq %0d; the bundle has lane %0d queue %0d seq %0d",
+                     address, lane, queue, sequence_number, record.lane, record.queue,
+                     record.sequence_number));
+    end
+    written[address].completed = 1;
+    write_count++;
+  endfunction
+
+  function automatic int completions_missing();
+    int missing;
+    missing = 0;
+    foreach (written[address]) begin
+      if (written[address].epoch == epoch && !written[address].completed) begin
+        missing++;
+      end
+    end
+    return missing;
+  endfunction
+
+  // Read requests
+  function automatic void read_requested(int lane, int address, logic [5:0] queue);
+    segment_list_t segments;
+    expected_segment_t entry;
+    if (!written.exists(address) || !written[address].completed) begin
+      fail($sformatf("bench fault: read request for %h, which has no completion", address));
+    end
+    segments = unpack(written[address].bundle, queue);
+    for (int i = 0; i < segments.size(); i++) begin
+      entry.segment = segments[i];
+      entry.address = 23'(address);
+      entry.index = 5'(i);
+      entry.total = 5'(segments.size());
+      expected[lane].push_back(entry);
+    end
+    requested_lane[address] = lane;
+    request_cycle_of[address] = cycle;
+    request_index[address] = request_count[lane];
+    request_count[lane]++;
+    reads_outstanding[lane]++;
+  endfunction
+
+  function automatic void return_first_beat(int port, logic [5:0] tag, logic [20:0] address_low,
+                                            int edge_cycle);
+    int address;
+    int lane;
+    address = port * (1 << 21) + int'(address_low);
+    lane = int'(tag[5:4]);
+    if (request_index.exists(address)) begin
+      if (request_index[address] < returned_index_max[lane]) begin
+        return_inversions[lane]++;
+      end else begin
+        returned_index_max[lane] = request_index[address];
+      end
+    end
+    first_beat_cycle[address] = edge_cycle;
+  endfunction
+
+  // Egress
+  function automatic void egress(int lane, segment_t segment, int valid_cycle, int edge_cycle);
+    expected_segment_t entry;
+    int latency;
+    if (expected[lane].size() == 0) begin
+      fail($sformatf("w_out%0d sent a segment that no read asked for: %s", lane,
+                     segment_text(segment)));
+    end
+    entry = expected[lane].pop_front();
+    if (segment.count !== entry.segment.count || segment.sop !== entry.segment.sop ||
+        segment.eop !== entry.segment.eop || segment.queue !== entry.segment.queue) begin
+      fail($sformatf("w_out%0d segment %0d of %0d of bundle %h: got %s, expected %s", lane,
+                     entry.index, entry.total, entry.address, segment_text(segment),
+                     segment_text(entry.segment)));
+    end
+    for (int i = 0; i < int'(entry.segment.count); i++) begin
+      if (segment.data[8 * i +: 8] !== entry.segment.data[8 * i +: 8]) begin
+        fail($sformatf("w_out%0d segment %0d of %0d of bundle %h: byte %0d got %h, expected %h (%s)",
+                       lane, entry.index, entry.total, entry.address, i,
+                       segment.data[8 * i +: 8], entry.segment.data[8 * i +: 8],
+                       segment_text(entry.segment)));
+      end
+    end
+
+    // Measure the return latency of the bundle's first segment
+    if (entry.index == 0 && first_beat_cycle.exists(int'(entry.address))) begin
+      latency = valid_cycle - first_beat_cycle[int'(entry.address)];
+      if (return_latency_enable) begin
+        $display("[%0d] return latency of bundle %h on lane %0d: %0d cycles", cycle,
+                 entry.address, lane, latency);
+        return_latency_samples++;
+        if (latency > return_latency_max) begin
+          return_latency_max = latency;
+        end
+      end
+      first_beat_cycle.delete(int'(entry.address));
+    end
+    if (int'(entry.index) == int'(entry.total) - 1) begin
+      reads_outstanding[lane]--;
+      bundles_out[lane]++;
+    end
+    out_count[lane]++;
+  endfunction
+
+  // Summaries for the end of a run
+  function automatic int ingress_bytes_left();
+    int left;
+    left = 0;
+    for (int s = 0; s < 256; s++) begin
+      left += stream[s].size();
+    end
+    return left + pending.size();
+  endfunction
+
+  function automatic int lane_bytes_left(int lane);
+    int left;
+    left = 0;
+    for (int q = 0; q < 64; q++) begin
+      left += stream[lane * 64 + q].size();
+    end
+    return left;
+  endfunction
+
+  function automatic string ingress_left_text();
+    for (int s = 0; s < 256; s++) begin
+      if (stream[s].size() > 0) begin
+        return $sformatf("%s has %0d bytes from stream offset %0d (first taken at edge %0d) in no written bundle; next sequence %0d",
+                         stream_name(s), stream[s].size(), stream_offset[s], stream[s][0].cycle,
+                         stream_sequence[s]);
+      end
+    end
+    foreach (pending[key]) begin
+      return $sformatf("bundle %h of %s seq %0d waits for sequence %0d", pending[key].address,
+                       stream_name(key / 256), key % 256, stream_sequence[key / 256]);
+    end
+    return "nothing";
+  endfunction
+
+  function automatic int egress_left();
+    int left;
+    left = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      left += expected[lane].size();
+    end
+    return left;
+  endfunction
+
+  function automatic void resolve_forced_close(logic [31:0] status);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (status[4 + lane]) begin
+        unexplained[lane] = 0;
+      end
+    end
+  endfunction
+
+  function automatic void check_unexplained();
+    for (int lane = 0; lane < 4; lane++) begin
+      if (unexplained[lane] > 0) begin
+        fail($sformatf("lane %0d closed %0d bundles early without STATUS.forced_close, last: %s", lane,
+                       unexplained[lane], unexplained_text[lane]));
+      end
+    end
+  endfunction
+
+endpackage

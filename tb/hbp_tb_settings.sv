@@ -1,0 +1,99 @@
+// Testbench settings
+
+`timescale 1ns/1ps
+
+package hbp_tb_settings;
+
+  // Clock edge count, raised just before each rising edge of clk
+  int cycle = 0;
+
+  // Random numbers
+  int unsigned random_state = 32'h2545_F491;
+
+  function automatic void random_seed(int unsigned seed);
+    random_state = seed * 32'h9E37_79B9 + 32'h6A09_E667;
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+  endfunction
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    int unsigned span;
+    if (high <= low) begin
+      return low;
+    end
+    span = unsigned'(high - low + 1);
+    return low + int'(random_word() % span);
+  endfunction
+
+  function automatic bit random_percent(int percent);
+    return int'(random_word() % 100) < percent;
+  endfunction
+
+  // Ingress segments
+  localparam int INGRESS_OFF = 0;
+  localparam int INGRESS_GENERATED = 1;
+  localparam int INGRESS_SCRIPTED = 2;
+
+  int ingress_mode [4] = '{INGRESS_OFF, INGRESS_OFF, INGRESS_OFF, INGRESS_OFF};
+  int ingress_percent [4] = '{100, 100, 100, 100};
+  int ingress_queues [4] = '{64, 64, 64, 64};
+  int ingress_queue_base [4] = '{0, 0, 0, 0};
+  bit ingress_round_robin = 1;
+  int ingress_packet_min = 16;
+  int ingress_packet_max = 128;
+  int ingress_packet_unit = 16;
+  bit ingress_full_segments = 1;
+
+  // Scripted segments by queue, byte count, end of packet and earliest edge
+  int script_queue [4][$];
+  int script_count [4][$];
+  bit script_eop [4][$];
+  int script_edge [4][$];
+
+  // Egress segments
+  int egress_ready_percent [4] = '{100, 100, 100, 100};
+
+  // Read requests
+  localparam int READ_STREAM_ORDER = 0;
+  localparam int READ_ANY_ORDER = 1;
+  localparam int READ_ALTERNATE_CHANNELS = 2;
+
+  int read_percent [4] = '{0, 0, 0, 0};
+  int read_limit [4] = '{64, 64, 64, 64};
+  int read_policy = READ_STREAM_ORDER;
+  int read_rotation = 0;
+  int read_queue_xor = 0;
+  bit read_channel_allowed [4] = '{1, 1, 1, 1};
+  bit read_any_lane = 0;
+
+  // Free addresses
+  int free_percent = 100;
+  int free_list_limit = 16;
+  bit free_channel_allowed [4] = '{1, 1, 1, 1};
+  bit free_group_allowed [4] = '{1, 1, 1, 1};
+  bit free_bank_allowed [4] = '{1, 1, 1, 1};
+
+  // Write completions
+  int wdone_ready_percent = 100;
+
+  // Controllers
+  int latency_min [4] = '{4, 4, 4, 4};
+  int latency_max [4] = '{12, 12, 12, 12};
+  int gap_percent [4] = '{0, 0, 0, 0};
+  int credit_delay_max [4] = '{0, 0, 0, 0};
+  bit return_aligned [4] = '{0, 0, 0, 0};
+
+  // AXI4-Lite master
+  int axi_delay_max = 0;
+  bit axi_hold_read_data = 0;
+  bit axi_hold_write_response = 0;
+
+endpackage
