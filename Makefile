@@ -7,7 +7,7 @@ LEVELS := $(PARTITIONS) $(TOP)
 BUILD ?= build
 SIGNOFF ?= signoff
 
-.PHONY: all synth early equiv equiv-placed bench model test-slvt-check test-equiv test-equiv-placed FORCE
+.PHONY: all ci early-placed-hbp_lane synth early equiv equiv-placed bench model test-slvt-check test-equiv test-equiv-placed FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -158,6 +158,32 @@ early: $(foreach level,$(LEVELS),early-$(level))
 equiv: $(foreach level,$(LEVELS),equiv-$(level))
 bench: $(foreach level,$(LEVELS),bench-$(level))
 equiv-placed: $(foreach level,$(FLOW_LEVELS),equiv-placed-$(level))
+
+# Constraints and taps of the placed lane, on the DEF that the flow placed
+$(BUILD)/hbp_lane/early-placed/inputs.sha256: FORCE | def-hbp_lane
+	$(call record_inputs,$(call flow_results,hbp_lane)/3_place.def signoff/hbp_lane.toml signoff/hbp_lane.limits.toml designs/hbp_lane.json constraints/hbp_lane.sdc,$(shell $(SIGNOFF) --version 2>&1))
+
+$(BUILD)/hbp_lane/early-placed/verdict.txt: $(BUILD)/hbp_lane/early-placed/inputs.sha256
+	@echo "Checking the constraints and taps of the placed hbp_lane"
+	rm -f $@
+	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/hbp_lane.toml --early $(call flow_results,hbp_lane)/3_place.def --out $(BUILD)/signoff/early-placed-hbp_lane > $(@D)/signoff.log 2>&1 || { tail -40 $(@D)/signoff.log; exit 1; }
+	tail -1 $(@D)/signoff.log > $@
+	cat $@
+
+early-placed-hbp_lane: $(BUILD)/hbp_lane/early-placed/verdict.txt
+
+# Checks of every landing: the bench on each level, the lane's layout through
+# placement with its checks and equivalence, and the constraints of every level
+CI_STEPS := tools-check bench flow-check floorplan-check-hbp_lane equiv-placed-hbp_lane \
+  early-placed-hbp_lane early-hbp_sched early-hbp_slice \
+  test-flow-check test-floorplan-check test-equiv-placed test-slvt-check model-python
+
+ci:
+	@for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
+	done
+	@echo "ci: every step passed"
 
 # Models, whose make files add their runs to MODEL_RUNS
 model: $(MODEL_RUNS)
