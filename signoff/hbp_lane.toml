@@ -31,6 +31,11 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
+# The scheduler's list memory, which the slice's bench holds around the lane
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

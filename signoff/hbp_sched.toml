@@ -23,6 +23,19 @@ vars = { TIMING_MODE = "shift" }
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# The lanes' memories, which the slice's bench holds around the scheduler
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

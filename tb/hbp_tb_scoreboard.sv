@@ -415,7 +415,7 @@ package hbp_tb_scoreboard;
     bundle_record_t record;
     header_t header;
     header_t model;
-    logic [127:0] model_row;
+    logic [2047:0] model_bundle;
     logic [7:0] payload [$];
     int length;
 
@@ -436,7 +436,7 @@ package hbp_tb_scoreboard;
                        header_text(header)));
       end
 
-      // Build the reference header from the stream
+      // Pack the reference bundle from the stream
       model.queue = index % 64;
       model.sequence_number = stream_sequence[index];
       model.length = length;
@@ -461,18 +461,21 @@ package hbp_tb_scoreboard;
         fail($sformatf("bundle %h of %s goes on past its twelfth packet end (%s)", record.address,
                        stream_name(index), header_text(header)));
       end
-      model_row = header_encode(model);
-      if (record.bundle[127:0] !== model_row) begin
+      model_bundle = pack(model, payload);
+      if (record.bundle[127:0] !== model_bundle[127:0]) begin
         fail($sformatf("bundle %h of %s at stream offset %0d: header %h (%s), expected %h (%s)",
                        record.address, stream_name(index), stream_offset[index],
-                       record.bundle[127:0], header_text(header), model_row,
+                       record.bundle[127:0], header_text(header), model_bundle[127:0],
                        header_text(model)));
       end
+
+      // Compare the payload up to the length, since bytes beyond it are undefined
       for (int i = 0; i < length; i++) begin
-        if (payload_byte(record.bundle, i) !== payload[i]) begin
+        if (payload_byte(record.bundle, i) !== payload_byte(model_bundle, i)) begin
           fail($sformatf("bundle %h of %s seq %0d: payload byte %0d is %h, expected %h (stream offset %0d)",
                          record.address, stream_name(index), model.sequence_number, i,
-                         payload_byte(record.bundle, i), payload[i], stream_offset[index] + i));
+                         payload_byte(record.bundle, i), payload_byte(model_bundle, i),
+                         stream_offset[index] + i));
         end
       end
       explain_close(index, header, record.command_cycle, record.address);
