@@ -139,7 +139,9 @@ An open bundle closes, and gets the queue's next sequence number, when:
 * the next segment of its queue does not fit, which then opens a new bundle;
 * its header's end list holds 12 packet ends;
 * its queue has had no segment for ``IDLE_TIMEOUT`` cycles (0 turns this
-  off);
+  off); the idle timer ticks in quarters of the timeout and is visited by a
+  scan of the queues, so the close comes between ``IDLE_TIMEOUT`` and
+  1.25 x ``IDLE_TIMEOUT`` + 64 cycles after the queue's last segment;
 * software writes ``FLUSH`` for its lane;
 * it has just taken a segment and now holds at least 176 bytes or nine
   packet ends, while the lane has fewer than six slots that are free or
