@@ -7,7 +7,7 @@ LEVELS := $(PARTITIONS) $(TOP)
 BUILD ?= build
 SIGNOFF ?= signoff
 
-.PHONY: all ci early-placed-hbp_lane synth early equiv equiv-placed bench model test-slvt-check test-equiv test-equiv-placed FORCE
+.PHONY: all ci mutants early-placed-hbp_lane synth early equiv equiv-placed bench model test-slvt-check test-equiv test-equiv-placed FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -159,6 +159,25 @@ equiv: $(foreach level,$(LEVELS),equiv-$(level))
 bench: $(foreach level,$(LEVELS),bench-$(level))
 equiv-placed: $(foreach level,$(FLOW_LEVELS),equiv-placed-$(level))
 
+# Mutants of each level's RTL, caught by the bench
+define mutant_rules
+.PHONY: mutants-$(1)
+$(BUILD)/$(1)/mutants/inputs.sha256: FORCE
+	$$(call record_inputs,$$(SOURCES_$(1)) $$(BENCH_FILES_$(1)) signoff/$(1).toml signoff/$(1).limits.toml designs/$(1).json,$$(shell $$(SIGNOFF) --version 2>&1))
+
+$(BUILD)/$(1)/mutants/verdict.txt: $(BUILD)/$(1)/mutants/inputs.sha256
+	@echo "Running the mutants of $(1)"
+	rm -f $$@
+	$$(SIGNOFF) run -j $$(TOOL_THREADS) signoff/$(1).toml --only mutants --out $(BUILD)/signoff/mutants-$(1) > $$(@D)/signoff.log 2>&1 || { tail -40 $$(@D)/signoff.log; exit 1; }
+	grep -E "^(PASS|FAIL|ERROR) +mutants|survivor" $$(@D)/signoff.log || true
+	tail -1 $$(@D)/signoff.log > $$@
+	cat $$@
+
+mutants-$(1): $(BUILD)/$(1)/mutants/verdict.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call mutant_rules,$(level))))
+mutants: $(foreach level,$(LEVELS),mutants-$(level))
+
 # Constraints and taps of the placed lane, on the DEF that the flow placed
 $(BUILD)/hbp_lane/early-placed/inputs.sha256: FORCE | def-hbp_lane
 	$(call record_inputs,$(call flow_results,hbp_lane)/3_place.def signoff/hbp_lane.toml signoff/hbp_lane.limits.toml designs/hbp_lane.json constraints/hbp_lane.sdc,$(shell $(SIGNOFF) --version 2>&1))
@@ -172,9 +191,10 @@ $(BUILD)/hbp_lane/early-placed/verdict.txt: $(BUILD)/hbp_lane/early-placed/input
 
 early-placed-hbp_lane: $(BUILD)/hbp_lane/early-placed/verdict.txt
 
-# Checks of every landing: the bench on each level, the lane's layout through
+# Checks of every landing: the bench on each level, the mutants of the slice,
+# whose draw covers every module, the lane's layout through
 # placement with its checks and equivalence, and the constraints of every level
-CI_STEPS := tools-check bench flow-check floorplan-check-hbp_lane equiv-placed-hbp_lane \
+CI_STEPS := tools-check bench mutants-hbp_slice flow-check floorplan-check-hbp_lane equiv-placed-hbp_lane \
   early-placed-hbp_lane early-hbp_sched early-hbp_slice \
   test-flow-check test-floorplan-check test-equiv-placed test-slvt-check model-python
 
