@@ -49,6 +49,13 @@ module hbp_sched_eligible (
   logic [3:0] write_urgent;
   logic [3:0] urgent_on;
   logic [3:0] urgent_lane;
+  logic [3:0] owner_valid;
+  logic [3:0] owner_write;
+  logic [1:0] owner_lane [4];
+  logic [3:0] owner_keeps;
+  logic [3:0] claim_valid;
+  logic [3:0] claim_write;
+  logic [1:0] claim_lane [4];
   logic [3:0] read_open;
   logic [3:0] read_ready;
   logic [3:0] hold;
@@ -124,14 +131,47 @@ module hbp_sched_eligible (
   assign read_urgent = read_valid & read_passed & buffer_open;
   assign write_urgent = write_valid & write_passed & {4{completion_room}};
 
+  // Keep an owner while it waits with its buffer or entry, else claim for the
+  // first urgent candidate. The write claims first while the preference is
+  // write, so that a stream of urgent reads cannot hold a write back for ever.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      urgent_on[p] = write_urgent[p];
-      for (int l = 0; l < 4; l++) begin
-        urgent_on[p] = urgent_on[p] || (read_urgent[l] && read_channel[l] == 2'(p));
+      if (owner_write[p]) begin
+        owner_keeps[p] = owner_valid[p] && write_urgent[p] && !write_grant[p];
+      end else begin
+        owner_keeps[p] = owner_valid[p] && read_urgent[owner_lane[p]] &&
+                         read_channel[owner_lane[p]] == 2'(p) && !read_grant[owner_lane[p]];
+      end
+      claim_valid[p] = write_urgent[p] && !write_grant[p];
+      claim_write[p] = 1'b1;
+      claim_lane[p] = '0;
+      for (int l = 3; l >= 0; l--) begin
+        if (read_urgent[l] && read_channel[l] == 2'(p) && !read_grant[l] &&
+            !(write_urgent[p] && !write_grant[p] && prefer_write[p])) begin
+          claim_valid[p] = 1'b1;
+          claim_write[p] = 1'b0;
+          claim_lane[p] = 2'(l);
+        end
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owner_valid <= '0;
+      owner_write <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (!owner_keeps[p]) begin
+          owner_valid[p] <= claim_valid[p];
+          owner_write[p] <= claim_write[p];
+          owner_lane[p] <= claim_lane[p];
+        end
+      end
+    end
+  end
+
+  assign urgent_on = owner_valid;
 
   // Find the lanes with an urgent write
   always_comb begin
@@ -148,7 +188,8 @@ module hbp_sched_eligible (
     for (int l = 0; l < 4; l++) begin
       read_open[l] = read_valid[l] && buffer_open[l] && channel_open[read_channel[l]] &&
                      bank_open[read_channel[l]][read_bank[l]] &&
-                     !(urgent_on[read_channel[l]] && !read_urgent[l]);
+                     !(urgent_on[read_channel[l]] &&
+                       (owner_write[read_channel[l]] || owner_lane[read_channel[l]] != 2'(l)));
       read_ready[l] = read_open[l] && turnaround_open[read_channel[l]];
     end
   end
@@ -168,7 +209,7 @@ module hbp_sched_eligible (
     for (int p = 0; p < 4; p++) begin
       write_ready[p] = write_valid[p] && completion_room && port_open[p] && drain_open[write_lane[p]] &&
                        channel_open[p] && bank_open[p][write_bank[p]] &&
-                       (write_urgent[p] || (!urgent_on[p] && !urgent_lane[write_lane[p]])) &&
+                       (urgent_on[p] ? owner_write[p] : !urgent_lane[write_lane[p]]) &&
                        !(hold[p] && !prefer_write_next[p]);
     end
   end
