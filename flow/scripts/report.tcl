@@ -55,6 +55,9 @@ puts $summary [format "%-22s %.1f" worst_slack_ps [sta::worst_slack -max]]
 # Estimate routing congestion with a trial global route that is not kept
 source $::env(FASTROUTE_TCL)
 set congestion_file [file rootname $::env(FLOW_SUMMARY)]_congestion.rpt
+
+# Start from an empty report, since the router writes none when no edge is congested
+close [open $congestion_file w]
 global_route -allow_congestion -congestion_report_file $congestion_file
 set file [open $congestion_file]
 set congested_edges 0
