@@ -3,8 +3,13 @@ Design review
 
 The plan of the slice was reviewed before design work, and again later, by
 working concrete cases through it. Each finding below is kept with its
-failing case, its severity, the fix and the test or run that covers it. A
-status of *planned* means that the test is specified but has not run yet.
+failing case, its severity, the fix, and the runs that check it with their
+status. The bench runs named below are the slice bench's ten runs on the RTL,
+which all pass (ingress 995 and egress 992 segments per 1,000 cycles in
+``+test=workload``, return latency 7 cycles). In every run the controller
+models check command credits, tRRD, tFAW and the bank time at the east pins.
+*Planned* means that the check is specified but not built, and *not run*
+that it is built but has not run.
 
 First review
 ------------
@@ -17,7 +22,7 @@ First review
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Checked by, status
    * - R1
      - Eligibility is registered, so a pseudo-channel with two eligible
        writes and one command credit gets both granted in consecutive
@@ -27,8 +32,9 @@ First review
      - For one cycle after a grant, every candidate that shares its
        pseudo-channel, bank group or lane is masked, and every timer counts
        at least two cycles.
-     - Pick model; ``+test=review`` with the controller models checking
-       timing and credits (planned)
+     - Pick model: the safety run passes and fails without the mask.
+       ``+test=one_channel``, writes of all lanes on one pseudo-channel with
+       slow credits: passes.
    * - R2
      - With 64 queues in round robin, closing the oldest bundle when slots
        run low closes each bundle after one segment, and the lane drops to
@@ -38,7 +44,10 @@ First review
        is free and none is closed; it closes the fullest bundle.
        ``BUNDLE_SLOTS`` stays at or above the value at which this case runs
        at full rate.
-     - Reference model; ``+test=workload`` (planned)
+     - Reference model: 1,000 segments per 1,000 cycles from cycle 3,000
+       with queues in phase. ``+test=workload``: passes, 995 to 1,000 by
+       lane, but after a staggered fill, so only the model starts in
+       phase.
    * - R3
      - Two bundles of one queue return from different pseudo-channels out
        of order, and the lane sends the later one first. ``w_outN_`` has no
@@ -47,8 +56,9 @@ First review
      - Reads of a lane are issued in request order, the return buffer is the
        lane's read count modulo 16 and travels in the tag, and the unpacker
        takes buffers strictly in order.
-     - Message model; ``+test=review`` with returns reordered across ports
-       (planned)
+     - Message model: passes, and fails when unpacking in arrival order.
+       ``+test=returns``: passes, 27 of 56 bundles returned ahead of an
+       earlier request.
    * - R4
      - Two ports start returns to one lane in the same cycle. The loser's
        registered ``rready`` falls two cycles later, so a second beat meets
@@ -56,14 +66,17 @@ First review
      - high
      - A skid entry beside each return port register, and a skid at the
        lane input for ``w_inN_ready``.
-     - ``+test=review`` with simultaneous returns, ``+test=random`` with
-       ingress stalls (planned)
+     - Message model: passes, and fails without the skid entry.
+       ``+test=returns``: passes, 12 cycles with first beats of two returns
+       to one lane and ingress stalls with valid held. ``+test=random
+       +seed=1`` saw no such cycle and does not check this.
    * - R5
      - With ``w_out0_ready`` held low, lane 0's reads at the heads of shared
        lists block the reads of lanes 1 to 3.
      - medium
      - One read list and one request port (``w_rdN_``) for each lane.
-     - ``+test=review`` with ``w_out0_ready`` low (planned)
+     - ``+test=egress_block``: passes, lanes 1 to 3 keep 991 to 995
+       segments per 1,000 cycles.
    * - R6
      - ``rst_n`` alone in mid-return leaves the controller sending the rest
        of a bundle, which the slice takes as a new bundle; command credits
@@ -71,7 +84,9 @@ First review
      - high
      - The slice-side logic of the controllers and the queue manager resets
        with ``rst_n``; the integration notes require it.
-     - ``+test=reset_clk`` (planned)
+     - ``+test=reset_clk``, ``rst_n`` in mid-return and mid-burst with the
+       controller models reset too: passes. ``+test=reset_axi`` checks
+       ``axi_rst_n`` alone: passes.
    * - R7
      - The A1 compare "write count at least three" built from spare gates up
        to 25 um away does not fit in the pick loop.
@@ -79,7 +94,8 @@ First review
      - The preference is a flop loaded outside the loop; A1 rewires only its
        D input, with one cycle of lag, and that path keeps 250 ps of slack in
        A0.
-     - Sign-off slack of the preference D path (planned)
+     - Shown at synthesis only: 602 ps in A0. Sign-off at SS after routing:
+       not run.
    * - R8
      - Sixteen queues fill in phase after a flush, so rows come in runs to
        one bank, and during a drain the packer falls to 15/19 of a segment
@@ -87,7 +103,8 @@ First review
      - high
      - Row r of slot s goes to bank (r + s) mod 4, with a write buffer per
        bank sized by this case.
-     - ``+test=workload`` with queues in phase (planned)
+     - Reference model. ``+test=workload``, 16 queues per lane in phase
+       after a flush: passes, 1,000 on every lane.
    * - R9
      - A spare grid of 35 um leaves cells 26.5 um from the far members of a
        cluster; ASAP7 has no mux cell.
@@ -95,22 +112,24 @@ First review
      - A grid of 22 um or less with clusters along macro edges, AO22 as the
        mux, and a script that measures every placed cell's distance to each
        spare type.
-     - Floorplan check script on every placed level (planned)
+     - Floorplan check script on the placed lane, a step of every CI run.
+       Scheduler and top: not run.
    * - R10
      - A cell limit of twice the estimate lets a lane grow to three times its
        plan.
      - medium
      - No change to the limit. Each synthesis records the count against the
        estimate, and the utilization targets hold the area.
-     - Synthesis record in the runs table
+     - *Synthesis of every level at full size*: recorded, lane 34,700
+       against 20,000.
    * - R11
      - A one-cycle ``clk`` event falls between ``axi_clk`` edges, or a
        two-cycle write-one-to-clear erases a set in its first cycle.
      - medium
      - Status bits and counters set by ``clk`` events are ``clk`` flops, and
        a set wins over a clear in the same cycle.
-     - ``+test=registers`` with a set in each ``clk`` cycle of a clear
-       (planned)
+     - ``+test=status_clear``, a set at each cycle around a clear: passes.
+       ``+test=registers``: passes.
 
 Second review
 -------------
@@ -123,7 +142,7 @@ Second review
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Checked by, status
    * - S1
      - With 64 slots for 64 queues in round robin, every bundle fills in
        phase. When they close together, 64 drains take 512 cycles and the
@@ -132,7 +151,8 @@ Second review
      - A bundle closes as soon as it holds 240 bytes, and the lane closes
        its fullest bundle early while few slots are free or closed, so that
        queues fill out of phase.
-     - Reference model; ``+test=workload`` (planned)
+     - Reference model, with the close rule of *Fornacite-HBP plan*,
+       section *Close rule*. ``+test=workload``: passes, but after a staggered fill.
    * - S2
      - A pseudo-channel with one waiting read and a stream of writes never
        grants the read, because each write restarts the write-to-read
@@ -141,14 +161,15 @@ Second review
      - The preference flop is loaded with the opposite of the granted kind,
        and a pseudo-channel's writes are blocked while its preference is
        read and a waiting read is held back only by the turnaround.
-     - Pick model; ``+test=review`` (planned)
+     - Pick model: passes. ``+test=one_channel``, one read at a time among
+       writes of all lanes: passes, longest wait 24 cycles.
    * - S3
      - A bundle's header waits in a staging write buffer while its drain is
        already granted, so the drain reads the previous bundle's header.
      - high
      - A bundle's notice leaves only after its header and all its payload
        rows are in the staging SRAMs.
-     - ``+test=review`` (planned)
+     - ``+test=slot_reuse``, single-segment packets and flushes: passes.
    * - S4
      - Spare flops and preference flops placed on a gated leaf or on
        ``axi_clk`` miss one-cycle events once A1 uses them.
@@ -156,14 +177,14 @@ Second review
      - Spare flops of the top and the four preference flops sit on ungated
        ``clk`` leaves and are excluded from clock-gate insertion; the A0
        database is checked before release.
-     - Clock-leaf check of the A0 database (planned)
+     - Clock-leaf check of the A0 database: planned, not built.
    * - S5
      - A write-one-to-clear from the ``axi_clk`` side lasts two ``clk``
        cycles and erases an event that arrived in the first.
      - medium
      - The clear is shortened to one ``clk`` cycle by a ``clk`` flop and an
        edge detect, and that pulse serves the reserved bits too.
-     - ``+test=registers`` (planned)
+     - ``+test=status_clear``: passes.
    * - S6
      - The top's IR-drop run has no power for the lanes and the scheduler,
        so it checks the top's grid with a fraction of the real current.
@@ -171,4 +192,4 @@ Second review
      - The top's run loads each partition's supply pins with that
        partition's full power from its own sign-off, and fails if a value
        is missing.
-     - Top-level sign-off ``ir`` (planned)
+     - Top-level static drop with each partition's power: not run.

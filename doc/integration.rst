@@ -12,8 +12,9 @@ derived in *Fornacite-HBP plan*.
 Outline and pins
 ----------------
 
-The slice is a rectangle about 1.4 times as tall as wide, about 334 um by
-468 um at the current estimate. The outline is fixed at RTL freeze.
+The slice is a rectangle about 1.38 times as tall as wide, about 396 um by
+546 um from the partitions' outlines as the flow builds them. The outline is
+fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -149,14 +150,22 @@ layer that the slice occupies, so route nothing across it.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both steppings from a clean checkout.
-A1 differs from A0 only in the metal above M1, and it keeps the same pins.
+These are the views you receive for each stepping. A1 differs from A0 only
+in the metal above M1, and it keeps the same pins.
+
+None of them is built yet. No make target writes them, and the slice's own
+layout has not been run through routing. The flow builds only the partitions'
+views for the top today: ``make views-hbp_lane`` and ``make views-hbp_sched``
+write each partition's LEF abstract and its three Liberty views, and
+``make final-LEVEL`` writes a level's GDS, DEF, netlist and parasitics. The
+constraints with every value written out, the slice's abstract and Liberty
+views, and the A1 set are not built yet.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File under ``build/handoff/a0/`` and ``build/handoff/a1/``
+     - Planned file, one set for A0 and one for A1
    * - GDS
      - ``hbp_slice.gds``, the partitions merged in
    * - LEF abstract

@@ -39,7 +39,7 @@ its own logic.
      - ``u_lane0`` to ``u_lane3``
      - ingress and packer, queue table, slot manager, staging, drain,
        return buffer, unpacker
-     - 20,000
+     - 35,000, first 20,000
      - 40,000
      - 8
      - M2 to M6
@@ -62,17 +62,18 @@ its own logic.
      - M2 to M7
      - set by routing
 
-The placed total is 114,000 cells and 34 SRAM macros. Utilization is
+The first estimate was 114,000 cells in all. Synthesis gives 171,010 cells
+before placement, with 34 SRAM macros (see *Outlines*). Utilization is
 standard-cell area, taps included, plus macro area over core area, as
 OpenROAD reports it. The cell limit is a ceiling against synthesis settings,
 not a size target. Each synthesis records its count against the estimate,
 and the outlines below follow the measured area. SLVT cells are held to 32%
 of the cells at every level.
 
-The lane takes ``BUNDLE_SLOTS`` (32 to 64, planned 64) as its default value,
-with no override at the top. It is set after the first synthesis to bring
-the lane nearest its estimate, but never below the value at which the
-throughput run with all 64 queues in round robin still passes.
+The lane takes ``BUNDLE_SLOTS`` (32 to 64) as its default value, with no
+override at the top. It stays at 64, because the reference model's lane
+simulation fails the 64-queue round-robin case with any fewer slots, and the
+per-queue state, which sets most of the lane's size, does not depend on it.
 
 Clocks
 ------
@@ -278,6 +279,24 @@ residue from the bypass register, since its read was issued before the write
 of the one ahead. When a slot, a write buffer entry or a header entry is
 missing, the table stage squashes the operation, the skid rewinds to it and
 it is issued again.
+
+Close rule
+~~~~~~~~~~
+
+The lane closes bundles as *Fornacite-HBP interfaces* states in its section
+*Bundles*. Besides the 240-byte, no-fit, end-list, idle, flush and forced
+closes, a bundle closes early when it has just taken a segment, holds at
+least 176 bytes or nine packet ends, and the lane has fewer than six slots
+that are free or closed and waiting for their write. At most one early close
+happens in any 12 cycles. The table stage decides it at append time, for the
+bundle that has just taken the segment.
+
+The rule comes from the reference model. With 64 queues in round robin that
+start in phase, it reaches 1,000 segments per 1,000 cycles from cycle 3,000.
+The earlier rule, an early close of the fullest bundle with ties going to
+the lowest queue, gave 460, because during a stall every bundle is equally
+full and the lowest queue is the next one in the round robin, so each early
+close stalls the lane again.
 
 Staging and notices
 ~~~~~~~~~~~~~~~~~~~
@@ -772,32 +791,45 @@ buffers for the west pins.
      - Estimate
      - Measured
    * - Lane cells
-     - 20,000
-     - not yet measured
-   * - Lane standard-cell area, scan and spares included
-     - 3,449 um\ :sup:`2`
-     - not yet measured
+     - 20,000, corrected to about 35,000
+     - 34,700 at synthesis
+   * - Lane core
+     - 257.7 x 96.12 um (356 rows)
+     - 311.36 x 106.92 um (396 rows) at 52.0%, from the flow's outline
    * - Lane die
      - 258.8 x 97.2 um
-     - not yet measured
+     - 312.44 x 108.0 um
    * - Scheduler cells
      - 18,000
-     - not yet measured
-   * - Scheduler standard-cell area, scan and spares included
-     - 3,104 um\ :sup:`2`
-     - not yet measured
+     - 11,412 at synthesis
+   * - Scheduler core
+     - 156.9 x 45.6 um (169 rows)
+     - 95.85 x 55.08 um (204 rows) at 54.0%, from the flow's outline
    * - Scheduler die
      - 158.0 x 46.7 um
-     - not yet measured
+     - 96.93 x 56.16 um
    * - Top cells of its own
      - 16,000
-     - not yet measured
+     - 20,798 at synthesis
    * - Slice die
      - 334.2 x 467.9 um
-     - not yet measured
+     - about 396 x 546 um (aspect 1.38), from the slice's plan script
 
-The measured column is filled in from each level's synthesis summary, and
-the outline is fixed from it at RTL freeze.
+The cell counts come from the synthesis of every level at full size. The lane
+is 74% over its first estimate. Its queue table holds 7,800 registers, 5,632
+of them in the packet-end lists, and every register costs an inverter because
+the kit's scan flop has only an inverted output. ``BUNDLE_SLOTS`` cannot
+reduce it (see *Levels*), so the planned lane size is corrected to about
+35,000 cells, under its limit of 40,000.
+
+The flow's outline script sets the built sizes from the synthesized netlists,
+so the drawing and the outline tables above show the first estimate only.
+The scheduler stands 204 rows (55.08 um) high, its list macros' 42.0 um plus
+the halos and a spare row. The slice's plan script stacks the four lanes and
+the scheduler with channels of 10.8 um and the 70.0 um column, which comes to
+about 396 x 546 um. The outlines do not depend on the SRAMs' timing, but every
+slack figure from placement rests on their typical view and is an estimate.
+The outline is fixed at RTL freeze.
 
 Lane floorplan
 ~~~~~~~~~~~~~~
@@ -1286,12 +1318,161 @@ shows the pick loop unchanged.
 Protocol models
 ---------------
 
-The protocol models run with ``make model``. Their sizes, what they
-leave out, the decisions they forced and the tests made from their
-counterexamples are recorded here once their runs are complete.
+Two Murphi models check the protocols, and ``make model`` runs both. Each
+model also carries broken variants, and ``make model`` expects each of them
+to fail with its own error, so a model that stops finding faults fails the
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Size
+     - States
+     - Time
+     - Result
+   * - Message model, one address on each port
+     - 2 lanes, 2 ports, 2 slots and 2 return buffers per lane, 2 beats
+     - 4.0 M
+     - 144 s
+     - no error, liveness holds
+   * - Message model, both addresses on port 0
+     - as above
+     - 2.7 M
+     - 88 s
+     - no error, liveness holds
+   * - Pick model, safety
+     - 2 lanes, 2 pseudo-channels, 2 bank groups of one bank, scaled timers
+     - 5.5 M
+     - about 4 minutes
+     - no error
+
+Message model
+~~~~~~~~~~~~~
+
+``model/messages.m`` models the messages between the lanes, the scheduler,
+the crossbar, the controllers and the queue manager. It checks that no
+message arrives in a state that does not expect it, that every slot is owned
+once, that each bundle's data belongs to the command and read it answers,
+that a lane's egress keeps request order, that every credit is conserved, and
+that the slice can always return to rest. The return ports are modelled
+cycle by cycle, and the rest only in order. It leaves out HBM timing and the
+pick (any eligible candidate may be granted), the packer's close rules,
+staging, flush, idle close, resets and the completion limit, and it runs at
+1 notice credit, 2 command credits and 2 addresses. Three addresses did not
+finish in 300 s.
+
+Six broken variants each fail as expected.
+
+* C1, no skid entry at a return port: two ports start returns to one lane
+  together, and a beat is lost.
+* C2, ``rready`` through one more register stage: the same case loses a beat
+  even with one skid entry.
+* C3, unpacking in arrival order: a later read returns first from a faster
+  port, and egress leaves request order.
+* C4, the scheduler counts a release before the crossbar: a read granted
+  into the freed buffer returns while the crossbar has no credit, and the
+  bundle is dropped.
+* C5, the queue manager gives an address back when it requests the read: a
+  new write to that address overtakes the read, and the lane sends the wrong
+  bundle.
+* C6, a second write on a port before the first burst has left it: write data
+  meets the wrong command.
+
+The model fixed these decisions.
+
+* ``rready`` of a return port is registered from the port register's own
+  state, high only if the register is empty or forwarded in this cycle, so
+  one skid entry suffices (C1, C2).
+* A lane takes one return bundle at a time, and buffers are unpacked strictly
+  in buffer order (C3).
+* The crossbar counts a release no later than the scheduler (C4). In the RTL
+  the release reaches both within two cycles, well before a read granted on it
+  can return.
+* The queue manager may give an address back only after the last segment of
+  its read has left ``w_outN_`` (C5). *Fornacite-HBP interfaces* states this
+  in its section *Free addresses*.
+* A write waits for the previous burst of its port to leave (C6).
+* A read grant reserves its return buffer before any beat can arrive, a notice
+  credit returns when the scheduler gives the notice an address, and a
+  command credit returns when the controller frees the slot.
+
+Pick model
+~~~~~~~~~~
+
+``model/pick.m`` models the scheduler's pick one cycle per step: the
+eligibility flops, the grant mask, the read and write alternation, the
+preference flops, the timers, credits and the completion queue, and the
+urgency guard. It checks tRRD, tFAW, the bank time, the write-to-read
+turnaround, the port's data slot, the lane's drain, every credit, the
+completion queue and the alternation at each grant, and it bounds every wait.
+The timers are scaled, keeping their order and the two-cycle minimum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Design
+     - Model
+   * - tRRD
+     - 4
+     - 2
+   * - tFAW
+     - 5 commands in 32
+     - 3 commands in 5
+   * - Same bank
+     - 24
+     - 5
+   * - Write-to-read, between grants
+     - 18
+     - 4
+   * - Port write data slot, lane drain
+     - 8
+     - 3
+   * - Command credits
+     - 4
+     - 2, back 3 cycles after the grant
+   * - Return credits, completion queue
+     - 16, 8
+     - 1, 1
+
+It leaves out three or more lanes on one pseudo-channel, a lane whose egress
+stops, the free address cache, notices and write queue assignment, and the
+A1 preference. Its wait bound holds at the model's scale only. A longer
+liveness run and the two runs of the urgency guard take longer than
+``make model`` allows and run with ``make pick-slow``.
+
+The model found these faults.
+
+* Without the grant mask, a new head is granted from eligibility computed
+  for the old one, which breaks tRRD.
+* Without a mask on a full completion queue, writes of two pseudo-channels
+  are granted in consecutive cycles and the queue overflows.
+* A preference that toggles at every grant gives a pseudo-channel two writes
+  in a row while a read waits.
+* One rotation over all 8 candidates starves a read of a second lane.
+* Masking the previous grant's lane for both kinds starves a read.
+* Writes that keep reloading a bank starve a read of that bank, because the
+  alternation is fair between kinds, not between requests. A request passed
+  by enough grants on its pseudo-channel therefore becomes urgent.
+* When every contender is urgent, blocking only those that are not urgent
+  does not help. The first urgent candidate owns its pseudo-channel until it
+  is granted, and no other candidate of that pseudo-channel is eligible
+  meanwhile.
+
+So the grant mask covers the previous grant's pseudo-channel, and its lane
+only for the same kind. A full completion queue masks every write. The pick
+has two levels: a lane pointer per pseudo-channel orders the reads, the
+alternation picks the kind, and a pointer rotates over the pseudo-channels.
+The preference flop is loaded from the registered grant in every cycle.
+
+The RTL adds one rule that the model does not have. While a
+pseudo-channel's preference is write, an urgent write claims it before urgent
+reads, because a unit test showed a stream of reads from several lanes
+holding a write back for 4,000 cycles.
 
 RTL freeze
 ----------
 
-The RTL freeze is not declared yet. At freeze, the outline joins the locked
+The RTL freeze is not declared. At freeze, the outline joins the locked
 sign-off limits and coverage joins the checks on every landing.
