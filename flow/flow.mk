@@ -1,4 +1,4 @@
-# Layout flow through placement
+# Layout flow from floorplan to GDS
 
 FLOW_LEVELS ?= hbp_lane hbp_sched hbp_slice
 FLOW_PARTITIONS ?= hbp_lane hbp_sched
@@ -9,12 +9,18 @@ FLOW_FIGURES ?= doc/figures
 # Leave out the cells that the kit leaves out, and the flops without a scan twin
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
+# Fill every row with plain fill cells in each flavour, beside the taps
+# Decap cells placed after routing can break the spacing to the wires.
+FLOW_FILL_CELLS := $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
+
 .PHONY: floorplan place place-report figures floorplan-check flow-check test-floorplan-check test-flow-check
+.PHONY: cts route final final-report test-route-summary
 
 # Folders of one level
 flow_work = $(FLOW_BUILD)/$(1)/layout
 flow_results = $(call flow_work,$(1))/results/asap7/$(1)/base
 flow_logs = $(call flow_work,$(1))/logs/asap7/$(1)/base
+flow_reports = $(call flow_work,$(1))/reports/asap7/$(1)/base
 flow_views = $(FLOW_BUILD)/$(1)/views
 
 # Netlist and constraints of one level
@@ -25,8 +31,10 @@ flow_sdc = $(or $(FLOW_SDC_$(1)),constraints/$(1).sdc)
 flow_block_views = $(if $(filter hbp_slice,$(1)),$(foreach block,$(FLOW_PARTITIONS),$(foreach view,.lef _slow.lib _fast.lib,$(call flow_views,$(block))/$(block)$(view))))
 
 # Command of the stock flow for one level
-# The kit's list of cells to leave out is set on the command line, since its
-# own settings would overwrite a design's.
+# The kit's lists of cells to leave out and of fill cells are set on the
+# command line, since its own settings would overwrite or extend a design's.
+# The constraints go in twice, since the stock flow drops SDC_FILE before the
+# clock tree step, whose hook reads them again.
 flow_orfs = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
   WORK_HOME=$(abspath $(call flow_work,$(1))) \
@@ -34,8 +42,10 @@ flow_orfs = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW
   NUM_CORES=$(FLOW_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(call flow_netlist,$(1))) \
   SDC_FILE=$(abspath $(call flow_sdc,$(1))) \
+  FLOW_SDC_FILE=$(abspath $(call flow_sdc,$(1))) \
   FLOW_VIEWS_DIR=$(abspath $(FLOW_BUILD)) \
-  'DONT_USE_CELLS=$(FLOW_DONT_USE)'
+  'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
+  'FILL_CELLS=$(FLOW_FILL_CELLS)'
 
 # Name the router's build in every stage key, so that a new one reruns the flow
 FLOW_ROUTER_VERSION = $(if $(OPENROAD_EXE),$(shell $(OPENROAD_EXE) -version 2>&1 | head -1))
@@ -48,7 +58,7 @@ flow_stages = \
   FLOW_NETLIST=$(call flow_netlist,$(1)) \
   FLOW_SDC=$(call flow_sdc,$(1)) \
   FLOW_EXTRA_INPUTS='$(call flow_block_views,$(1))' \
-  FLOW_SETTINGS='$(FLOW_ROUTER_VERSION) $(FLOW_THREADS) $(FLOW_DONT_USE) $(FLOW_HOME)' \
+  FLOW_SETTINGS='$(FLOW_ROUTER_VERSION) $(FLOW_THREADS) $(FLOW_DONT_USE) $(FLOW_FILL_CELLS) $(FLOW_HOME)' \
   flow/scripts/run_stages.sh $(1) $(2) $(call flow_orfs,$(1))
 
 # Run a script in the stock flow's setting
@@ -63,6 +73,7 @@ flow_run = \
 
 define flow_level_rules
 .PHONY: floorplan-$(1) gp-$(1) place-$(1) flow-check-$(1) report-$(1) def-$(1) figure-$(1) floorplan-check-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) final-report-$(1) figure-final-$(1)
 
 # Stages, each rerun only when its inputs' content changes
 floorplan-$(1): $(call flow_netlist,$(1)) $(call flow_block_views,$(1))
@@ -73,6 +84,25 @@ gp-$(1): $(call flow_netlist,$(1)) $(call flow_block_views,$(1))
 
 place-$(1): $(call flow_netlist,$(1)) $(call flow_block_views,$(1))
 	@$(call flow_stages,$(1),3_5_place_dp)
+
+cts-$(1): $(call flow_netlist,$(1)) $(call flow_block_views,$(1))
+	@$(call flow_stages,$(1),4_1_cts)
+
+grt-$(1): $(call flow_netlist,$(1)) $(call flow_block_views,$(1))
+	@$(call flow_stages,$(1),5_1_grt)
+
+route-$(1): $(call flow_netlist,$(1)) $(call flow_block_views,$(1))
+	@$(call flow_stages,$(1),5_3_fillcell)
+
+# Final database, its DEF and netlist, and the GDS
+final-$(1): $(call flow_netlist,$(1)) $(call flow_block_views,$(1))
+	@$(call flow_stages,$(1),6_gds)
+
+# Figures of each stage from the clock tree on, from the stages' own logs
+final-report-$(1): final-$(1)
+	@python3 flow/scripts/route_summary.py --logs $(call flow_logs,$(1)) --reports $(call flow_reports,$(1)) \
+	  --results $(call flow_results,$(1)) > $(call flow_work,$(1))/route_summary.txt
+	@cat $(call flow_work,$(1))/route_summary.txt
 
 # Constraints, clock gates, macros and supplies after global placement
 flow-check-$(1): gp-$(1)
@@ -107,29 +137,49 @@ figure-$(1): def-$(1)
 	  > $(call flow_logs,$(1))/figure.log 2>&1 && test -s $(FLOW_FIGURES)/$(1).png \
 	  || { tail -20 $(call flow_logs,$(1))/figure.log; echo "error: no picture of $(1)"; exit 1; }
 	@echo "Wrote $(FLOW_FIGURES)/$(1).png"
+
+# Picture of the routed design, at 0.4 um a pixel to keep the file small
+figure-final-$(1): final-$(1)
+	@mkdir -p $(FLOW_FIGURES)
+	@rm -f $(FLOW_FIGURES)/$(1)_routed.png
+	@FLOW_DEF=$(abspath $(call flow_results,$(1))/6_final.def) FLOW_FIGURE=$(abspath $(FLOW_FIGURES))/$(1)_routed.png \
+	  FLOW_FIGURE_RESOLUTION=0.4 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/figure.tcl \
+	  > $(call flow_logs,$(1))/figure_final.log 2>&1 && test -s $(FLOW_FIGURES)/$(1)_routed.png \
+	  || { tail -20 $(call flow_logs,$(1))/figure_final.log; echo "error: no picture of the routed $(1)"; exit 1; }
+	@echo "Wrote $(FLOW_FIGURES)/$(1)_routed.png"
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level_rules,$(level))))
 
-# Views of a placed partition for the top
-# The views are written again only when the placed layout's key has changed,
-# each corner's in a session of its own.
+# Views of a partition for the top
+# They come from the final layout, or with FLOW_VIEW_STAGE = 3_place from the
+# placed one, which lets the top start before its partitions are routed. They
+# are written again only when that layout's key has changed, each corner's in
+# a session of its own.
+FLOW_VIEW_STAGE ?= 6_final
+FLOW_VIEW_CORNERS := slow typical fast
+flow_view_key = $(call flow_results,$(1))/$(if $(filter 3_place,$(FLOW_VIEW_STAGE)),3_5_place_dp,6_report).key
+flow_view_layout = $(if $(filter 3_place,$(FLOW_VIEW_STAGE)),place,final)-$(1)
+flow_view_files = $(call flow_views,$(1))/$(1).lef $(foreach corner,$(FLOW_VIEW_CORNERS),$(call flow_views,$(1))/$(1)_$(corner).lib)
+
+# Write one corner's view: $(1) level, $(2) corner
+flow_view = $(call flow_run,$(1),flow/scripts/views.tcl,views_$(2),$(call flow_views,$(1))/$(1)_$(2).lib,\
+  FLOW_VIEWS=$(abspath $(call flow_views,$(1))) FLOW_VIEW_CORNER=$(2) FLOW_VIEW_STAGE=$(FLOW_VIEW_STAGE))
+
 define flow_view_rules
 .PHONY: views-$(1)
-$(call flow_views,$(1))/$(1).lef $(call flow_views,$(1))/$(1)_slow.lib $(call flow_views,$(1))/$(1)_fast.lib &: place-$(1)
+$(call flow_view_files,$(1)) &: $(call flow_view_layout,$(1))
 	@mkdir -p $(call flow_views,$(1))
-	@if cmp -s $(call flow_results,$(1))/3_5_place_dp.key $(call flow_views,$(1))/source.key; then \
+	@if [ "$$$$(cat $(call flow_views,$(1))/source.key 2>/dev/null)" = "$(FLOW_VIEW_STAGE) $$$$(cat $(call flow_view_key,$(1)))" ]; then \
 	  echo "[flow] $(1) views: unchanged, kept"; \
 	else \
-	  echo "Writing the views of the placed $(1)"; \
+	  echo "Writing the views of $(1) from $(FLOW_VIEW_STAGE)"; \
 	  rm -f $(call flow_views,$(1))/source.key; \
-	  $(call flow_run,$(1),flow/scripts/views.tcl,views_slow,$(call flow_views,$(1))/$(1)_slow.lib,\
-	    FLOW_VIEWS=$(abspath $(call flow_views,$(1))) FLOW_VIEW_CORNER=slow) && \
-	  $(call flow_run,$(1),flow/scripts/views.tcl,views_fast,$(call flow_views,$(1))/$(1)_fast.lib,\
-	    FLOW_VIEWS=$(abspath $(call flow_views,$(1))) FLOW_VIEW_CORNER=fast) && \
-	  cp $(call flow_results,$(1))/3_5_place_dp.key $(call flow_views,$(1))/source.key; \
+	  $(foreach corner,$(FLOW_VIEW_CORNERS),$(call flow_view,$(1),$(corner)) && ) \
+	  echo "$(FLOW_VIEW_STAGE) $$$$(cat $(call flow_view_key,$(1)))" > $(call flow_views,$(1))/source.key; \
 	fi
 
-views-$(1): $(call flow_views,$(1))/$(1).lef
+views-$(1): $(call flow_view_files,$(1))
 endef
 $(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_view_rules,$(level))))
 
@@ -139,6 +189,10 @@ place: $(foreach level,$(FLOW_LEVELS),place-$(level))
 figures: $(foreach level,$(FLOW_LEVELS),figure-$(level))
 floorplan-check: $(foreach level,$(FLOW_LEVELS),floorplan-check-$(level))
 place-report: $(foreach level,$(FLOW_LEVELS),report-$(level))
+cts: $(foreach level,$(FLOW_LEVELS),cts-$(level))
+route: $(foreach level,$(FLOW_LEVELS),route-$(level))
+final: $(foreach level,$(FLOW_LEVELS),final-$(level))
+final-report: $(foreach level,$(FLOW_LEVELS),final-report-$(level))
 flow-check: flow-check-hbp_lane
 
 # Show the floorplan check failing on a placed lane that misses its targets
@@ -161,3 +215,9 @@ test-flow-check:
 	! test -e $(call flow_results,hbp_lane)/test_check_flow.pass
 	grep -q "check: FAILED" $(call flow_logs,hbp_lane)/test_check_flow.log
 	@echo "The flow checks failed on the bad lane, as they must"
+
+# Show the route summary failing on a folder without the stages' logs
+test-route-summary:
+	@echo "Summarizing a level without logs, which must fail"
+	! python3 flow/scripts/route_summary.py --logs tests/cases --reports tests/cases --results tests/cases
+	@echo "The route summary failed without logs, as it must"

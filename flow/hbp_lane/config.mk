@@ -17,6 +17,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 # Corners
 include $(LEVEL_DIR)/../scripts/corners.mk
 
+# Wire values, with clock wires priced as M5
+export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/wire_rc.tcl
+
 # Floorplan
 export CORE_UTILIZATION = 52
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
@@ -33,6 +36,32 @@ export POST_PDN_TCL = $(LEVEL_DIR)/../scripts/spares.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
 
+# Clock tree
+# The SRAMs come off the clock before the tree and hang on the register tree
+# after it. Repair waits for the hook, which first reads the constraints again
+# so that the port budgets count from the built tree.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(LEVEL_DIR)/../scripts/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LEVEL_DIR)/../scripts/post_cts.tcl
+
+# Repair margins, in ps
+# Hold is repaired on both corners, without margin after the clock tree and
+# with this one on the global routes. The worst hold slack fell by 14 ps from
+# the global routes to the extracted layout, and hold inside the lane reads 4
+# to 6 ps worse once the slice is timed flat, so 20 ps leave about 6 at the
+# lane's own sign-off.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/../scripts/post_grt.tcl
+
+# Final layout
+# The register files ship no GDS, so the merge leaves them empty.
+export GDS_ALLOW_EMPTY = fake.*
+export POST_FINAL_REPORT_TCL = $(LEVEL_DIR)/../scripts/post_final.tcl

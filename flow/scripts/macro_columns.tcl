@@ -22,7 +22,8 @@ proc hbp_macros_of { master_name } {
 # a stack of macros against the core's top or bottom edge, or centred on its
 # height when ALIGN is left out. A column takes the width of its
 # widest macro. The placer moves each macro onto the tracks of its pins, so the
-# next one in a stack starts where the last one really ends.
+# next one in a stack starts a row above where the last one really ends. The
+# row keeps the macros' M4 obstructions the 72 nm apart that wide metal needs.
 proc hbp_place_columns { items } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -63,7 +64,7 @@ proc hbp_place_columns { items } {
     }
     set x [expr { $core_left + round(($x - $core_left) / $site_width) * $site_width }]
     set width [hbp_column_width $second]
-    set height 0.0
+    set height [expr { ([llength $second] - 1) * $row_height }]
     foreach name $second {
       set master [[$block findInst $name] getMaster]
       set height [expr { $height + [$master getHeight] / double($dbu) }]
@@ -79,7 +80,7 @@ proc hbp_place_columns { items } {
       set box [[$block findInst $name] getBBox]
       puts [format "macros: %s %s at (%.3f, %.3f)" $name $first \
         [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]]
-      set y [expr { [$box yMax] / double($dbu) }]
+      set y [expr { [$box yMax] / double($dbu) + $row_height }]
     }
     set x [expr { $x + $width }]
   }

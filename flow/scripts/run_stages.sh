@@ -14,7 +14,8 @@ scripts=$flow_dir/scripts
 results=$FLOW_RESULTS
 
 stages=(1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
-        3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp)
+        3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+        4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill 6_report 6_gds)
 
 # List the files that each stage reads besides the previous stage's database
 stage_files() {
@@ -30,6 +31,34 @@ stage_files() {
       echo "$level_dir/pdn.tcl $scripts/pdn_partition.tcl $scripts/spares.tcl" ;;
     3_3_place_gp)
       echo "$level_dir/scan.tcl $scripts/scan_stitch.tcl" ;;
+    4_1_cts)
+      echo "$scripts/pre_cts.tcl $scripts/post_cts.tcl $scripts/scan_reorder.tcl $scripts/scan_stitch.tcl $scripts/timing_summary.tcl" ;;
+    5_1_grt)
+      echo "$scripts/post_grt.tcl $scripts/timing_summary.tcl" ;;
+    6_report)
+      echo "$scripts/post_final.tcl $scripts/timing_summary.tcl" ;;
+  esac
+}
+
+# Name the file that each stage writes last
+stage_product() {
+  case $1 in
+    6_report) echo 6_final.def ;;
+    6_gds) echo 6_final.gds ;;
+    *) echo "$1.odb" ;;
+  esac
+}
+
+# List the stock flow's targets of each stage, with the copies that later stages read
+stage_targets() {
+  case $1 in
+    2_4_floorplan_pdn) echo do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc ;;
+    3_5_place_dp) echo do-3_5_place_dp do-3_place do-3_place.sdc ;;
+    4_1_cts) echo do-4_1_cts do-4_cts ;;
+    5_3_fillcell) echo do-5_3_fillcell do-5_route do-5_route.sdc ;;
+    6_1_fill) echo do-6_1_fill do-6_1_fill.sdc do-6_final.sdc ;;
+    6_gds) echo do-gds ;;
+    *) echo "do-$1" ;;
   esac
 }
 
@@ -50,7 +79,8 @@ for stage in "${stages[@]}"; do
   key=$({ echo "$key"; cat "${files[@]}" /dev/null; } | md5sum | cut -d' ' -f1)
 
   # Keep a stage whose key is unchanged
-  if [[ -f $results/$stage.odb && -f $results/$stage.key && $(cat "$results/$stage.key") == "$key" ]]; then
+  product=$results/$(stage_product "$stage")
+  if [[ -f $product && -f $results/$stage.key && $(cat "$results/$stage.key") == "$key" ]]; then
     echo "[flow] $level $stage: unchanged, kept"
   else
     echo "[flow] $level $stage: running"
@@ -61,12 +91,9 @@ for stage in "${stages[@]}"; do
       cp "$FLOW_SDC" "$results/1_2_yosys.sdc"
     fi
     log=$results/$stage.make.log
-    copies=()
-    case $stage in
-      2_4_floorplan_pdn) copies=(do-2_floorplan do-2_floorplan.sdc) ;;
-      3_5_place_dp) copies=(do-3_place do-3_place.sdc) ;;
-    esac
-    if ! "${orfs[@]}" "do-$stage" "${copies[@]}" > "$log" 2>&1; then
+    rm -f "$product"
+    read -r -a targets <<< "$(stage_targets "$stage")"
+    if ! "${orfs[@]}" "${targets[@]}" > "$log" 2>&1 || [[ ! -f $product ]]; then
       tail -40 "$log"
       echo "[flow] $level $stage: failed, see $log" >&2
       exit 1

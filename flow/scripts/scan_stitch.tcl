@@ -240,6 +240,12 @@ proc hbp_stitch_one { order in_name out_name scan_enable } {
   set old [$out_port getNet]
   if { $old != "NULL" } {
     $out_port disconnect
+
+    # Rename the old net if other loads keep it, since it bears the port's name
+    # and a netlist written from the DEF would join it to the port again
+    if { [llength [$old getITerms]] > 1 } {
+      $old rename "[string map {[ _ ] _} $out_name]_former"
+    }
     hbp_remove_dead_drivers $old
   }
   $out_port connect $previous

@@ -214,7 +214,10 @@ set clock_net [[$block findBTerm [get_full_name $clock_port]] getNet]
 set index 0
 foreach anchor $anchors {
   lassign $anchor x y orient
-  set tie_net [odb::dbNet_create $block "spare_${index}_tie"]
+
+  # Name the tie net apart from the tie cell, since a netlist reader refuses a
+  # wire and a cell of one name
+  set tie_net [odb::dbNet_create $block "spare_${index}_low"]
   foreach {kind master_name} $::spare_kinds {
     set master [[ord::get_db] findMaster $master_name]
     set inst [odb::dbInst_create $block $master "spare_${index}_$kind"]

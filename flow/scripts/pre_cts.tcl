@@ -1,0 +1,84 @@
+# Ports and macro clocks before the tree
+
+set block [ord::get_db_block]
+
+# Name the driver of a net, or nothing
+proc hbp_driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+# Find the output ports that a logic cell drives without a buffer
+# The scan outputs reach their chains only after the ports were buffered, and
+# every port that switches needs a buffer of its own. Constant ports keep
+# their tie cells.
+set port_buffers [dict create]
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] != "OUTPUT" || $net == "NULL" } {
+    continue
+  }
+  set driver [hbp_driver_of $net]
+  if { $driver == {} } {
+    continue
+  }
+  set master_name [[$driver getMaster] getName]
+  if { [regexp {^BUF} $master_name] } {
+    dict incr port_buffers $master_name
+  } elseif { ![regexp {^TIE} $master_name] } {
+    lappend unbuffered $bterm
+  }
+}
+
+# Buffer them with the kind that most other outputs have, beside their pins
+set buffer_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $port_buffers] 0]
+set buffer_master [[ord::get_db] findMaster $buffer_name]
+set core [$block getCoreArea]
+set index 0
+foreach bterm $unbuffered {
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$index"]
+  set port_net [odb::dbNet_create $block "port_buffer_${index}_net"]
+  $bterm disconnect
+  $bterm connect $port_net
+  foreach iterm [$buffer getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm connect $net
+    } elseif { [$iterm isOutputSignal] } {
+      $iterm connect $port_net
+    }
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr { max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$box xMin])) }]
+  set y [expr { max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$box yMin])) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "cts: [$bterm getName] buffered by port_buffer_$index ($buffer_name)"
+  incr index
+}
+global_connect
+
+# Take every macro clock pin off its clock source
+# Left on, the tree builder gives the SRAMs a tree of their own that clocks
+# them well ahead of the registers, and hold repair then pays for the gap. The
+# pins are hung on the register tree once it is built.
+set ::hbp_macro_clock_pins {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [[$block findBTerm [get_full_name $source]] getNet]
+    foreach iterm [$net getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        lappend ::hbp_macro_clock_pins [list $iterm $net]
+      }
+    }
+  }
+}
+foreach pin $::hbp_macro_clock_pins {
+  [lindex $pin 0] disconnect
+}
+puts "cts: [llength $::hbp_macro_clock_pins] macro clock pins taken off their clocks"
