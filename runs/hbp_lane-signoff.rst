@@ -1,0 +1,60 @@
+Lane sign-off
+=============
+
+The lane was taken from placement through clock tree, routing and the final
+stage by ``make final-hbp_lane`` (flow at commit ``e3a5008``), and the whole
+sign-off was run on the result twice. Short report excerpts are in
+``runs/excerpts/``.
+
+First run
+---------
+
+The first whole run failed in two ways that had nothing to do with the
+layout. The bench of the lane is the slice bench, which could not build
+while the scheduler's RTL was missing, so bench, gate simulation, coverage,
+mutants and power did not run. The netlist that the sign-off writes also
+had two objects named ``spare_0_tie``, a cell and a net, which stopped the
+equivalence, structure and crossing checks::
+
+  ERROR rtl  yosys exited with 1: final.v:203949: ERROR: Cannot add cell
+  `\spare_0_tie' because a signal with the same name was already created
+
+The spare script now gives its tie cells and tie nets different names, and
+the lane's sign-off lists the model of every memory that the slice bench
+holds.
+
+Second run
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, SS / TT / FF (func)
+     - +90.8 / +192.7 / +243.4 ps
+   * - Hold slack, FF / TT / SS (func)
+     - +6.9 / +18.2 / +32.9 ps
+   * - Clock skew, latency, slew
+     - 64.9 ps, 348 ps, 32 ps
+   * - Placed cells, utilization
+     - 51,476, 56.5%
+   * - Router violations, DRC, LVS
+     - 0, pass, pass
+   * - Power (workload), static drop
+     - 55.4 mW (45.5 mW in the SRAMs), 0.94%
+   * - Lines and branches covered
+     - 97.5%, 95.7%
+   * - Mutants, all and control
+     - 27 of 30 (90%), 13 of 20 (65%)
+
+Every check passed except two: ``mutants`` (control logic, 65% against at
+least 70%) and ``record`` (no recorded figures yet). Both stand in
+``signoff/pending``. The control survivors sit in the idle timer's age
+counters, the spacing of early closes, the return buffer's first-beat
+bypass and the forced-close search. The slice bench checks that no bundle
+closes early by the idle timer, but not the latest time, and it does not
+time early closes or the bypass; each survivor needs a sharper check there.
+
+The lane is therefore not signed off. The figures rest on the typical-only
+SRAM views, derated by 10%, so the slack is an estimate.
