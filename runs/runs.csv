@@ -3,7 +3,10 @@ synthesis-lane,2a1b15f,hbp_lane,synthesis,0,0,,,,,"cell area 15,720.6 um2; 34,70
 synthesis-sched,2a1b15f,hbp_sched,synthesis,0,0,,,,,"cell area 2,463.1 um2; 11,412 cells against 18,000 estimated"
 synthesis-slice,2a1b15f,hbp_slice,synthesis,0,0,,,,,"cell area 3,128.0 um2; 20,798 of the top's own cells against 16,000 estimated"
 place-lane-1,6604bb4,hbp_lane,detailed placement,0,0,,222 edges (trial global route),,33699,"return buffers side by side; +108.5 ps worst slack at SS, ideal clocks"
-route-lane-1,e3a5008,hbp_lane,sign-off (whole),0,0,,,,,"first whole run: the bench could not build (scheduler RTL missing), the netlist had duplicate spare tie names"
-route-lane-2,e3a5008,hbp_lane,sign-off (whole),0,0,7,0,0,33704,"every check passes but control mutants (65%) and record; setup +90.8 ps at SS, hold +6.9 ps at FF, IR 0.94%, 51,476 placed cells"
+route-lane-0,3e9fba3,hbp_lane,detailed route,0,0,15.0,1131,1,33675,"flow figures at global route, RTL and flow uncommitted; one router violation, M4 spacing between the stacked residue macros 32 nm apart; 14,456 hold buffers"
+route-lane-1,3e9fba3,hbp_lane,sign-off (whole),0,0,1.6,1877,0,33699,"RTL and flow uncommitted; first whole run: the bench could not build (scheduler RTL missing), the netlist had duplicate spare tie names"
+route-lane-1-margin,f096830,hbp_lane,GDS,0,0,1.6,1681,0,33699,"flow figures only, flow uncommitted: hold margin 20 ps with chains stitched by place; hold repair stopped at its cap with 18,420 buffers and FF hold stayed at +1.6 ps"
+route-lane-1-fix,f096830,hbp_lane,"sign-off (logic, layout, decks, timing)",0,0,12.0,2076,0,33699,"flow uncommitted: chains ordered by clock leaf, scan_out buffered, spare tie nets renamed; 6,472 hold buffers, setup +49.2 ps at SS; equiv, rtl and structure failed on the old scan_out[0] net"
+route-lane-2,e3a5008,hbp_lane,sign-off (whole),0,0,6.9,937,0,33704,"every check passes but control mutants (65%) and record; setup +90.8 ps at SS, hold +6.9 ps at FF, IR 0.94%, 51,476 placed cells"
 place-sched-1,60f7842,hbp_sched,detailed placement,0,0,,0,,5279,"+54.7 ps worst slack at SS, 55.1% utilization, scheduler with the owner rule"
 place-slice-1,e342524,hbp_slice,detailed placement,-94.7,-429.7,,45 edges (trial global route),,216185,"fails only on scan_in[19:16] to the scheduler in func mode; see runs/placement.rst"

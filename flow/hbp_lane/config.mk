@@ -37,9 +37,11 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
 
 # Clock tree
-# The SRAMs come off the clock before the tree and hang on the register tree
-# after it. Repair waits for the hook, which first reads the constraints again
-# so that the port budgets count from the built tree.
+# The hook before the tree buffers the scan outputs and takes the SRAMs off
+# the clock. The hook after it hangs the SRAMs on the register tree, orders
+# the scan chains by clock leaf, reads the constraints again so that the port
+# budgets count from the built tree, and only then repairs. Strong LVT
+# buffers keep the insertion delay near 350 ps at SS.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(LEVEL_DIR)/../scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,4 +1,4 @@
-# Macro clocks and timing repair after the tree
+# After the clock tree
 
 source [file join [file dirname [info script]] timing_summary.tcl]
 
@@ -114,9 +114,9 @@ source $::env(FLOW_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 
 # Repair setup and hold on both corners, hold without margin
-# Hold is repaired again on the global routes, with the margin, since the
-# placement's wire estimates are too far from the routes for a margin here
-# to hold: the padding it adds is lost and paid for again there.
+# Hold is repaired again on the global routes with the margin. The wire
+# estimates of the placement are too far from the routes for a margin here to
+# last, so padding here would be paid for twice.
 set ::env(HOLD_SLACK_MARGIN) 0
 repair_timing_helper
 detailed_placement
