@@ -103,10 +103,18 @@ router's adjusted capacity.
      - 937
      - 0
      - 19,040
+   * - Third and fourth whole sign-off
+     - +90.8 ps
+     - +6.9 ps
+     - 8,197
+     - 937
+     - 0
+     - 19,040
 
 The sign-off runs' summaries are the excerpts ``hbp_lane-signoff-1.txt``
 (first whole run), ``hbp_lane-signoff-2.txt`` (the run of the logic, layout,
-decks and timing groups) and ``hbp_lane-signoff-3.txt`` (second whole run),
+decks and timing groups) ``hbp_lane-signoff-3.txt`` (second whole run) and ``hbp_lane-signoff-4.txt``
+(fourth whole run),
 and the last layout's stage figures are ``hbp_lane-route-summary.txt``. No
 run had a negative setup slack, so WNS and TNS were 0 in each. The
 netlist changed between runs as the write side of the lane was revised, so
@@ -172,9 +180,13 @@ What remains
 ------------
 
 The second whole run failed only ``mutants`` (13 of 20 control mutants
-caught, 65% against at least 70) and ``record`` (no recorded figures), both
-listed in ``signoff/pending``. The lane is not signed off. The slack rests
-on typical-only SRAM views, derated by 10%, and is an estimate.
+caught, 65% against at least 70) and ``record`` (no recorded figures). The
+third run, on the same layout rebuilt from the final scripts, wrote the
+figures to ``runs/signoff.csv`` with ``--record``, after which the pending
+row for ``record`` was removed. The fourth whole run then passed 27 checks
+and ended SIGNOFF OPEN, with only the control mutants open in
+``signoff/pending``. The lane is not signed off. The slack rests on
+typical-only SRAM views, derated by 10%, and is an estimate.
 
 These were not run or not settled:
 

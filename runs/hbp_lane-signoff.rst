@@ -49,8 +49,10 @@ Second run
      - 27 of 30 (90%), 13 of 20 (65%)
 
 Every check passed except two: ``mutants`` (control logic, 65% against at
-least 70%) and ``record`` (no recorded figures yet). Both stand in
-``signoff/pending``. The control survivors sit in the idle timer's age
+least 70%) and ``record`` (no recorded figures yet). A further whole run with
+``--record`` wrote ``runs/signoff.csv``, and the run after it passed
+``record`` (17 of 17 items) and ended SIGNOFF OPEN, with only the control
+mutants open in ``signoff/pending`` (excerpt ``hbp_lane-signoff-4.txt``). The control survivors sit in the idle timer's age
 counters, the spacing of early closes, the return buffer's first-beat
 bypass and the forced-close search. The slice bench checks that no bundle
 closes early by the idle timer, but not the latest time, and it does not

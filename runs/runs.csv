@@ -8,5 +8,7 @@ route-lane-1,3e9fba3,hbp_lane,sign-off (whole),0,0,1.6,1877,0,33699,"RTL and flo
 route-lane-1-margin,f096830,hbp_lane,GDS,0,0,1.6,1681,0,33699,"flow figures only, flow uncommitted: hold margin 20 ps with chains stitched by place; hold repair stopped at its cap with 18,420 buffers and FF hold stayed at +1.6 ps"
 route-lane-1-fix,f096830,hbp_lane,"sign-off (logic, layout, decks, timing)",0,0,12.0,2076,0,33699,"flow uncommitted: chains ordered by clock leaf, scan_out buffered, spare tie nets renamed; 6,472 hold buffers, setup +49.2 ps at SS; equiv, rtl and structure failed on the old scan_out[0] net"
 route-lane-2,e3a5008,hbp_lane,sign-off (whole),0,0,6.9,937,0,33704,"every check passes but control mutants (65%) and record; setup +90.8 ps at SS, hold +6.9 ps at FF, IR 0.94%, 51,476 placed cells"
+route-lane-3,173d80c,hbp_lane,sign-off (whole with --record),0,0,6.9,937,0,33704,"same layout rebuilt from the final scripts, two comment edits uncommitted; wrote runs/signoff.csv; record failed only on its stale pending row"
+route-lane-4,21dfdea,hbp_lane,sign-off (whole),0,0,6.9,937,0,33704,"pending row for record removed, uncommitted; SIGNOFF OPEN, 27 checks passed, control mutants (65%) open"
 place-sched-1,60f7842,hbp_sched,detailed placement,0,0,,0,,5279,"+54.7 ps worst slack at SS, 55.1% utilization, scheduler with the owner rule"
 place-slice-1,e342524,hbp_slice,detailed placement,-94.7,-429.7,,45 edges (trial global route),,216185,"fails only on scan_in[19:16] to the scheduler in func mode; see runs/placement.rst"

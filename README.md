@@ -34,7 +34,7 @@ that gives it. The bench figures come from `make ci` at commit `d563473`.
 | Static IR drop | 1.0% per level | lane 0.94% (route-lane-2) | lane met; others not run |
 | Spare cells | 2% of cell area, every cell within 25 um | lane 2.34%, scheduler 2.71%, slice 6.27%; floorplan check passes on each placed level | met at placement |
 | DRC, LVS | clean | lane: clean (route-lane-2) | lane met; others not run |
-| Whole sign-off | SIGNOFF PASS | lane: all but control mutants (65%, at least 70%) and the recorded figures | open |
+| Whole sign-off | SIGNOFF PASS | lane: SIGNOFF OPEN, 27 checks pass, control mutants 65% (at least 70%) open | open |
 
 ## Using the repository
 
@@ -76,12 +76,13 @@ Closed:
 - Constraints for the func and shift modes at every level, synthesis of every
   level, and placement of every level on its designed floorplan.
 - The lane partition through routing and GDS, with every sign-off check
-  passing but two.
+  passing but the control mutants (SIGNOFF OPEN), and its figures recorded in
+  `runs/signoff.csv`.
 
 Open:
 
-- The lane's control mutants (13 of 20 caught, 70% needed) and its recorded
-  figures (`signoff/pending`).
+- The lane's control mutants (13 of 20 caught, 70% needed), listed in
+  `signoff/pending`.
 - The slice's placed timing misses by 94.7 ps, on the scan inputs into the
   scheduler in functional mode, because the partitions' views keep a
   functional arc on `scan_in` (runs/placement.rst).
