@@ -72,7 +72,7 @@ flow_run = \
     echo "error: $(2) failed on $(1)"; exit 1; }
 
 define flow_level_rules
-.PHONY: floorplan-$(1) gp-$(1) place-$(1) flow-check-$(1) report-$(1) def-$(1) figure-$(1) floorplan-check-$(1)
+.PHONY: floorplan-$(1) gp-$(1) place-$(1) flow-check-$(1) report-$(1) report-shift-$(1) def-$(1) figure-$(1) floorplan-check-$(1)
 .PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) final-report-$(1) figure-final-$(1)
 
 # Stages, each rerun only when its inputs' content changes
@@ -117,6 +117,13 @@ report-$(1): place-$(1)
 	@$(call flow_run,$(1),flow/scripts/report.tcl,report,$(call flow_work,$(1))/summary_paths.txt,\
 	  FLOW_SUMMARY=$(abspath $(call flow_work,$(1))/summary.txt))
 	@cat $(call flow_work,$(1))/summary.txt
+
+# Slack at SS of the placed design in shift mode
+report-shift-$(1): place-$(1)
+	@echo "Reporting the placed $(1) in shift mode"
+	@$(call flow_run,$(1),flow/scripts/report_mode.tcl,report_shift,$(call flow_work,$(1))/summary_shift.txt,\
+	  TIMING_MODE=shift FLOW_MODE_SUMMARY=$(abspath $(call flow_work,$(1))/summary_shift.txt))
+	@cat $(call flow_work,$(1))/summary_shift.txt
 
 # Placed design as DEF, for the checks and the picture
 def-$(1): place-$(1)
