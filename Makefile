@@ -191,6 +191,36 @@ $(BUILD)/hbp_lane/early-placed/verdict.txt: $(BUILD)/hbp_lane/early-placed/input
 
 early-placed-hbp_lane: $(BUILD)/hbp_lane/early-placed/verdict.txt
 
+# Scan shift through every chain of each routed level, and the reset check of each level
+define dft_rules
+.PHONY: scan-shift-$(1) reset-check-$(1) reset-check-routed-$(1)
+scan-shift-$(1):
+	python3 scripts/scan_shift.py $(1) --build $(BUILD) --simulator '$(SIMULATOR)'
+
+reset-check-$(1):
+	python3 scripts/reset_xcheck.py $(1) --build $(BUILD) --simulator '$(SIMULATOR)'
+
+reset-check-routed-$(1):
+	python3 scripts/reset_xcheck.py $(1) --routed --build $(BUILD) --simulator '$(SIMULATOR)'
+endef
+$(foreach level,$(LEVELS),$(eval $(call dft_rules,$(level))))
+
+.PHONY: scan-shift reset-check reset-check-routed test-scan-shift test-reset-check test-reset-check-routed
+scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
+reset-check: $(foreach level,$(LEVELS),reset-check-$(level))
+reset-check-routed: $(foreach level,$(LEVELS),reset-check-routed-$(level))
+
+# Show the scan check failing on damaged copies of the lane's routed netlist
+test-scan-shift:
+	python3 scripts/scan_shift.py hbp_lane --self-test --build $(BUILD) --simulator '$(SIMULATOR)'
+
+# Show the reset check failing with resets skipped and with one register's reset removed
+test-reset-check:
+	python3 scripts/reset_xcheck.py hbp_slice --self-test --build $(BUILD) --simulator '$(SIMULATOR)'
+
+test-reset-check-routed:
+	python3 scripts/reset_xcheck.py hbp_lane --routed --self-test --build $(BUILD) --simulator '$(SIMULATOR)'
+
 # Checks of every landing: the bench on each level, the mutants of the slice,
 # whose draw covers every module, the lane's layout through
 # placement with its checks and equivalence, and the constraints of every level
