@@ -228,3 +228,113 @@ test-route-summary:
 	@echo "Summarizing a level without logs, which must fail"
 	! python3 flow/scripts/route_summary.py --logs tests/cases --reports tests/cases --results tests/cases
 	@echo "The route summary failed without logs, as it must"
+
+# Timing of the final layouts, one session a corner
+
+STA_BUILD := $(FLOW_BUILD)/sta
+STA_CORNERS := SS TT FF
+STA_MODES := func shift
+STA_THREADS := $(FLOW_THREADS)
+
+# Cell libraries of one corner in the three flavours, then the SRAMs, whose only view is typical
+sta_corner_libs = $(foreach flavour,RVT LVT SLVT, \
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(flavour)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(flavour)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz) $(MACRO_LIBS)
+
+# Partition views of one corner, which the top's own clock report reads
+sta_view_SS := slow
+sta_view_TT := typical
+sta_view_FF := fast
+sta_block_libs = $(if $(filter $(TOP),$(1)),$(foreach block,$(FLOW_PARTITIONS),$(call flow_views,$(block))/$(block)_$(sta_view_$(2)).lib))
+
+# Final netlist and parasitics of one level
+sta_netlist = $(call flow_results,$(1))/6_final.v
+sta_spef = $(call flow_results,$(1))/6_final.spef
+
+# Settings of one session: $(1) level, $(2) corner
+sta_settings = STA_DESIGN=$(1) STA_CORNER=$(2) STA_THREADS=$(STA_THREADS) \
+  STA_LIBERTY='$(call sta_corner_libs,$(2)) $(call sta_block_libs,$(1),$(2))' \
+  STA_SDC=constraints/$(1).sdc
+
+# Run one session and keep its log: $(1) script, $(2) log, $(3) settings, $(4) prefix of the lines to show
+sta_run = \
+  $(3) $(OPENROAD_EXE) -exit $(1) > $(2).new 2>&1; status=$$?; \
+  grep -E '^($(4)|Error)' $(2).new; mv $(2).new $(2); test $$status -eq 0
+
+# Clock report of one level at one corner and mode
+define sta_clock_rules
+$(STA_BUILD)/clocks/$(1)/$(1).$(3).$(2).log: $(call sta_netlist,$(1)) $(call sta_spef,$(1)) constraints/$(1).sdc \
+    flow/scripts/clock_report.tcl $(call sta_block_libs,$(1),$(2))
+	@mkdir -p $$(@D)
+	@echo "Reporting the clocks of $(1) in $(3) at $(2)"
+	@$$(call sta_run,flow/scripts/clock_report.tcl,$$@,$$(call sta_settings,$(1),$(2)) STA_MODE=$(3) \
+	  STA_NETLISTS=$(call sta_netlist,$(1)) STA_SPEF=$(call sta_spef,$(1)) STA_OUT=$$(@D),clock_report:)
+endef
+$(foreach level,$(FLOW_LEVELS),$(foreach corner,$(STA_CORNERS),$(foreach mode,$(STA_MODES),\
+  $(eval $(call sta_clock_rules,$(level),$(corner),$(mode))))))
+
+define sta_clock_level_rules
+.PHONY: clocks-$(1)
+clocks-$(1): $(foreach corner,$(STA_CORNERS),$(foreach mode,$(STA_MODES),$(STA_BUILD)/clocks/$(1)/$(1).$(mode).$(corner).log))
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call sta_clock_level_rules,$(level))))
+
+# Show the clock report failing on the lane under a limit of 2 ps
+.PHONY: test-clock-report
+test-clock-report:
+	@mkdir -p $(STA_BUILD)/test-clocks
+	@echo "Holding the lane's port registers to 2 ps of the mean, which must fail"
+	@! ( $(call sta_run,flow/scripts/clock_report.tcl,$(STA_BUILD)/test-clocks/hbp_lane.log,\
+	  $(call sta_settings,hbp_lane,SS) STA_MODE=func STA_SKEW_PERCENT=0 STA_SKEW_PS=2 \
+	  STA_NETLISTS=$(call sta_netlist,hbp_lane) STA_SPEF=$(call sta_spef,hbp_lane) STA_OUT=$(STA_BUILD)/test-clocks,clock_report:) )
+	@echo "The clock report failed on the tight limit, as it must"
+
+# Each partition timed alone with the same script, for the comparison
+define sta_alone_rules
+$(STA_BUILD)/alone/$(1)/$(1).$(2).tsv: $(call sta_netlist,$(1)) $(call sta_spef,$(1)) constraints/$(1).sdc flow/scripts/flat_timing.tcl
+	@mkdir -p $$(@D)
+	@echo "Timing $(1) alone at $(2)"
+	@rm -f $$@
+	@$$(call sta_run,flow/scripts/flat_timing.tcl,$$(@D)/$(1).$(2).log,$$(call sta_settings,$(1),$(2)) \
+	  STA_MODES='$(STA_MODES)' STA_NETLISTS=$(call sta_netlist,$(1)) STA_SPEF=$(call sta_spef,$(1)) STA_OUT=$$(@D),flat_timing:)
+endef
+$(foreach level,$(FLOW_PARTITIONS),$(foreach corner,$(STA_CORNERS),$(eval $(call sta_alone_rules,$(level),$(corner)))))
+
+# Flat timing of the top with each partition's netlist and SPEF, one session a corner
+# Each placed copy of a partition reads that partition's SPEF under its own instance.
+STA_INSTANCES_hbp_lane := u_lane0 u_lane1 u_lane2 u_lane3
+STA_INSTANCES_hbp_sched := u_sched
+sta_block_spefs = $(foreach block,$(FLOW_PARTITIONS),$(foreach instance,$(STA_INSTANCES_$(block)),$(instance)=$(call sta_spef,$(block))))
+sta_flat_inputs = $(foreach level,$(FLOW_PARTITIONS) $(TOP),$(call sta_netlist,$(level)) $(call sta_spef,$(level)))
+
+define sta_flat_rules
+$(STA_BUILD)/flat/$(TOP).$(1).tsv: $(sta_flat_inputs) constraints/$(TOP).sdc flow/scripts/flat_timing.tcl
+	@mkdir -p $$(@D)
+	@echo "Timing $(TOP) flat at $(1)"
+	@rm -f $$@
+	@$$(call sta_run,flow/scripts/flat_timing.tcl,$$(@D)/$(TOP).$(1).log,$$(call sta_settings,$(TOP),$(1)) \
+	  STA_MODES='$(STA_MODES)' STA_NETLISTS='$(foreach level,$(FLOW_PARTITIONS) $(TOP),$(call sta_netlist,$(level)))' \
+	  STA_SPEF=$(call sta_spef,$(TOP)) STA_BLOCK_SPEFS='$(sta_block_spefs)' STA_OUT=$$(@D),flat_timing:)
+endef
+$(foreach corner,$(STA_CORNERS),$(eval $(call sta_flat_rules,$(corner))))
+
+.PHONY: flat-timing
+flat-timing: $(foreach corner,$(STA_CORNERS),$(STA_BUILD)/flat/$(TOP).$(corner).tsv) \
+    $(foreach level,$(FLOW_PARTITIONS),$(foreach corner,$(STA_CORNERS),$(STA_BUILD)/alone/$(level)/$(level).$(corner).tsv))
+	@python3 flow/scripts/flat_summary.py --design $(TOP) --corners $(STA_CORNERS) --modes $(STA_MODES) \
+	  --folder $(STA_BUILD)/flat --own $(foreach level,$(FLOW_PARTITIONS),$(STA_BUILD)/alone/$(level)) \
+	  --output $(STA_BUILD)/flat/summary.tsv
+
+# Show the flat timing failing when one lane copy's SPEF is left out
+.PHONY: test-flat-timing
+test-flat-timing:
+	@mkdir -p $(STA_BUILD)/test-flat
+	@echo "Timing $(TOP) flat without the SPEF of u_lane3, which must fail"
+	@! ( $(call sta_run,flow/scripts/flat_timing.tcl,$(STA_BUILD)/test-flat/$(TOP).log,$(call sta_settings,$(TOP),SS) \
+	  STA_MODES=func STA_NETLISTS='$(foreach level,$(FLOW_PARTITIONS) $(TOP),$(call sta_netlist,$(level)))' \
+	  STA_SPEF=$(call sta_spef,$(TOP)) STA_BLOCK_SPEFS='$(filter-out u_lane3=%,$(sta_block_spefs))' \
+	  STA_OUT=$(STA_BUILD)/test-flat,flat_timing:) )
+	@echo "The flat timing failed without that SPEF, as it must"
