@@ -14,7 +14,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 FLOW_FILL_CELLS := $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
 
 .PHONY: floorplan place place-report figures floorplan-check flow-check test-floorplan-check test-flow-check
-.PHONY: cts route final final-report test-route-summary
+.PHONY: cts route final final-report test-route-summary test-targets-check
 
 # Folders of one level
 flow_work = $(FLOW_BUILD)/$(1)/layout
@@ -73,7 +73,7 @@ flow_run = \
 
 define flow_level_rules
 .PHONY: floorplan-$(1) gp-$(1) place-$(1) flow-check-$(1) report-$(1) report-shift-$(1) def-$(1) figure-$(1) floorplan-check-$(1)
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) final-report-$(1) figure-final-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) final-report-$(1) figure-final-$(1) targets-check-$(1)
 
 # Stages, each rerun only when its inputs' content changes
 floorplan-$(1): $(call flow_netlist,$(1)) $(call flow_block_views,$(1))
@@ -134,6 +134,14 @@ def-$(1): place-$(1)
 floorplan-check-$(1): def-$(1)
 	python3 scripts/check_floorplan.py --level $(1) --def $(call flow_results,$(1))/3_place.def \
 	  --config flow/$(1)/config.mk
+
+# Layout targets that the sign-off command does not measure, on the final
+# layout and on the drop of the level's whole sign-off run
+targets-check-$(1): final-$(1)
+	@mkdir -p $(FLOW_BUILD)/targets
+	python3 scripts/check_targets.py all --level $(1) --def $(call flow_results,$(1))/6_final.def \
+	  --ir $(FLOW_BUILD)/signoff/$(1)/ir > $(FLOW_BUILD)/targets/$(1).log 2>&1 || { cat $(FLOW_BUILD)/targets/$(1).log; exit 1; }
+	@cat $(FLOW_BUILD)/targets/$(1).log
 
 # Picture of the placed design
 figure-$(1): def-$(1)
@@ -222,6 +230,10 @@ test-flow-check:
 	! test -e $(call flow_results,hbp_lane)/test_check_flow.pass
 	grep -q "check: FAILED" $(call flow_logs,hbp_lane)/test_check_flow.log
 	@echo "The flow checks failed on the bad lane, as they must"
+
+# Show each target check failing on a bad case of its own
+test-targets-check:
+	python3 scripts/check_targets.py --self-test
 
 # Show the route summary failing on a folder without the stages' logs
 test-route-summary:
