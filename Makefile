@@ -221,11 +221,41 @@ test-reset-check:
 test-reset-check-routed:
 	python3 scripts/reset_xcheck.py hbp_lane --routed --self-test --build $(BUILD) --simulator '$(SIMULATOR)'
 
+# Sign-off of every level from the committed files
+# Each level is built to GDS, partitions first, so that the top reads the
+# partitions' final views, and each whole sign-off run writes to
+# build/signoff/LEVEL. The project's own checks of the routed layouts follow.
+# Every step runs even after one fails, and the target fails if any did.
+SIGNOFF_STEPS := $(foreach level,$(LEVELS),final-$(level) signoff-run-$(level)) \
+  scan-shift reset-check-routed $(foreach level,$(LEVELS),clocks-$(level) targets-check-$(level)) flat-timing \
+  test-scan-shift test-reset-check-routed test-clock-report test-flat-timing test-targets-check
+
+define signoff_rules
+.PHONY: signoff-run-$(1)
+signoff-run-$(1):
+	@echo "Running the whole sign-off of $(1)"
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/$(1).toml --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1; \
+	  status=$$$$?; grep -E "^(PASS|FAIL|OPEN|ERROR|SIGNOFF)" $(BUILD)/signoff/$(1).log; exit $$$$status
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level signed off and every own check passed"
+
 # Checks of every landing: the bench on each level, the mutants of the slice,
 # whose draw covers every module, the lane's layout through
 # placement with its checks and equivalence, and the constraints of every level
 CI_STEPS := tools-check bench mutants-hbp_slice flow-check floorplan-check-hbp_lane equiv-placed-hbp_lane \
   early-placed-hbp_lane early-hbp_sched early-hbp_slice \
+  reset-check test-reset-check test-targets-check \
   test-flow-check test-floorplan-check test-equiv-placed test-slvt-check model-python
 
 ci:
