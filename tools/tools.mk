@@ -28,6 +28,9 @@ WIRE_RC := $(KIT_DIR)/setRC.tcl
 # Router, which the layout flow runs in place of OpenROAD
 OPENROAD_EXE := $(shell command -v laypnr)
 
+# Router's own repair of a routed layout, which a level's hook after detailed routing sources
+ROUTED_REPAIR_HOOK := tools/routed_repair.tcl
+
 # Simulator of the scan shift and reset checks, on four threads; the scripts fill in {top} and {files}
 SIMULATOR := poppy sim --threads 4 --build-threads 4 -nospecify --top {top} -f {files}
 
