@@ -44,6 +44,7 @@ flow_orfs = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW
   SDC_FILE=$(abspath $(call flow_sdc,$(1))) \
   FLOW_SDC_FILE=$(abspath $(call flow_sdc,$(1))) \
   FLOW_VIEWS_DIR=$(abspath $(FLOW_BUILD)) \
+  ROUTED_REPAIR_HOOK=$(abspath $(ROUTED_REPAIR_HOOK)) \
   'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
   'FILL_CELLS=$(FLOW_FILL_CELLS)'
 
@@ -58,6 +59,7 @@ flow_stages = \
   FLOW_NETLIST=$(call flow_netlist,$(1)) \
   FLOW_SDC=$(call flow_sdc,$(1)) \
   FLOW_EXTRA_INPUTS='$(call flow_block_views,$(1))' \
+  ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK) \
   FLOW_SETTINGS='$(FLOW_ROUTER_VERSION) $(FLOW_THREADS) $(FLOW_DONT_USE) $(FLOW_FILL_CELLS) $(FLOW_HOME)' \
   flow/scripts/run_stages.sh $(1) $(2) $(call flow_orfs,$(1))
 

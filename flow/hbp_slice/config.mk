@@ -35,6 +35,39 @@ export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
 
+# Clock tree
+# The hook before the tree buffers the scan outputs and leaves the partitions
+# on the clock, so that the tree builder drives each one ahead of the
+# registers by the insertion delay of its timing view. The hook after it
+# delays axi_clk to the core clock's insertion delay, orders the top's chains
+# by clock leaf, reads the constraints again so that the port budgets count
+# from the built tree, and only then repairs.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(LEVEL_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
+
+# Repair margins, in ps
+# The partitions' views come from their final layouts, and about 14 ps of
+# hold is lost from the global routes to the extracted layout.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/../scripts/post_grt.tcl
+
+# Detailed route, with the last timing misses mended on the routed layout
+export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/post_route.tcl
+
+# Final layout
+export POST_FINAL_REPORT_TCL = $(LEVEL_DIR)/../scripts/post_final.tcl
+
+# Streams of the partitions, merged into the slice's
+# The lanes' register files ship no GDS, so the merge leaves them empty.
+export ADDITIONAL_GDS = $(FLOW_VIEWS_DIR)/hbp_lane/layout/results/asap7/hbp_lane/base/6_final.gds \
+                        $(FLOW_VIEWS_DIR)/hbp_sched/layout/results/asap7/hbp_sched/base/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*

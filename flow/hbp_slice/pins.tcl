@@ -44,13 +44,28 @@ for { set port 0 } { $port < 4 } { incr port } {
     [expr { $high - $quarter }] $high
 }
 
-# Put the AXI4-Lite, clock, reset and scan pins on the north edge above the column
+# Put the scheduler's chain pins on the north edge straight above its east edge
+# Above the column they were about 500 um of wire from the scheduler, which
+# missed the functional setup on scan_in by 95 ps at placement. From here the
+# wire runs down over the two northern lanes on M7 and lands beside the
+# scheduler's own scan pins.
+set sched_box [[$block findInst u_sched] getBBox]
+set sched_east [expr { [$sched_box xMax] / double($dbu) }]
+set sched_chain_ports [hbp_ports {{scan_in\[1[6-9]\]} {scan_out\[1[6-9]\]}}]
+hbp_edge_pins north M5 $sched_chain_ports [expr { $sched_east + 2.0 }] [expr { $sched_east + 22.0 }]
+
+# Put the other AXI4-Lite, clock, reset and scan pins on the north edge above the column
 # The clocks enter there and run down the column.
 set column_left [expr { ([$die xMax] / double($dbu)) - $plan_column - $plan_channel }]
 set right [expr { ([$die xMax] / double($dbu)) - $plan_core_inset }]
-set north_ports [hbp_ports {
+set north_ports {}
+foreach port [hbp_ports {
   scan_in* scan_out* scan_en test_mode rst_n clk axi_clk axi_rst_n s_axi_*
-}]
+}] {
+  if { [lsearch -exact $sched_chain_ports $port] < 0 } {
+    lappend north_ports $port
+  }
+}
 hbp_edge_pins north M5 $north_ports $column_left $right
 
 # Check that every port found its edge

@@ -3,13 +3,15 @@
 # Lay the partitions out as rows on the west, with the crossbar column east
 # of them. Positions snap to 2.16 um in height, where rows and M4 tracks meet,
 # and to 0.432 um in width, where sites and M5 tracks meet, so the partitions'
-# pins stay on the slice's tracks.
+# pins stay on the slice's tracks. The west strip leaves about 6 um of rows
+# beside each partition for the hold buffers of its west outputs, and the
+# north margin then keeps the die's aspect at 1.4.
 set plan_aspect 1.4
 set plan_channel 10.8
 set plan_column 70.0
-set plan_west 2.16
+set plan_west 8.64
 set plan_south 4.32
-set plan_north 10.8
+set plan_north 15.12
 set plan_core_inset 1.08
 set plan_step_y 2.16
 set plan_step_x 0.432

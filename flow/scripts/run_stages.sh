@@ -32,7 +32,11 @@ stage_files() {
     3_3_place_gp)
       echo "$level_dir/scan.tcl $scripts/scan_stitch.tcl" ;;
     4_1_cts)
-      echo "$scripts/pre_cts.tcl $scripts/post_cts.tcl $scripts/scan_reorder.tcl $scripts/scan_stitch.tcl $scripts/timing_summary.tcl" ;;
+      echo "$level_dir/pre_cts.tcl $level_dir/post_cts.tcl $scripts/pre_cts.tcl $scripts/post_cts.tcl $scripts/scan_reorder.tcl $scripts/scan_stitch.tcl $scripts/timing_summary.tcl" ;;
+    5_2_route)
+      if [[ -f $level_dir/post_route.tcl ]]; then
+        echo "$level_dir/post_route.tcl $ROUTED_REPAIR_HOOK"
+      fi ;;
     5_1_grt)
       echo "$scripts/post_grt.tcl $scripts/timing_summary.tcl" ;;
     6_report)

@@ -1,0 +1,58 @@
+# Slice hooks before the tree
+
+source [file join [file dirname [info script]] .. scripts pre_cts.tcl]
+
+# Take the port buffers off the partitions' outputs again
+# Each partition drives its pins from buffers of its own at its edge, and the
+# west ports run straight from those pins, so a second buffer there only
+# takes the rows that hold buffers need in the strip beside the partitions.
+set removed 0
+foreach inst [$block getInsts] {
+  if { ![string match port_buffer_* [$inst getName]] } {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set driver [hbp_driver_of $input]
+  if { $driver == {} || ![[$driver getMaster] isBlock] } {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set bterm [lindex [$output getBTerms] 0]
+  odb::dbInst_destroy $inst
+  $bterm disconnect
+  odb::dbNet_destroy $output
+  $bterm connect $input
+  incr removed
+}
+puts "cts: $removed port buffers taken off the partitions' outputs"
+
+# Give each port's name back to the net on the port
+# The shared hook leaves the port's name on the net into the new buffer, so
+# the written netlist renames that net and no longer matches the parasitics.
+set renamed 0
+foreach inst [$block getInsts] {
+  if { ![string match port_buffer_* [$inst getName]] } {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set port_name [[lindex [$output getBTerms] 0] getName]
+  if { [$input getName] != $port_name } {
+    continue
+  }
+  $input rename "[$inst getName]_input"
+  $output rename $port_name
+  incr renamed
+}
+puts "cts: $renamed port nets named after their ports again"
+
+# Put the partitions back on the clock
+# The shared hook takes every macro off the clock, which suits SRAMs. The
+# slice has only partitions, and the tree builder drives each of them ahead of
+# the registers by the insertion delay that its timing view gives.
+foreach pin $::hbp_macro_clock_pins {
+  lassign $pin iterm net
+  $iterm connect $net
+}
+puts "cts: [llength $::hbp_macro_clock_pins] partition clock pins back on their clocks"
+set ::hbp_macro_clock_pins {}
