@@ -227,8 +227,8 @@ test-reset-check-routed:
 # build/signoff/LEVEL. The project's own checks of the routed layouts follow.
 # Every step runs even after one fails, and the target fails if any did.
 SIGNOFF_STEPS := $(foreach level,$(LEVELS),final-$(level) signoff-run-$(level)) \
-  scan-shift reset-check-routed $(foreach level,$(LEVELS),clocks-$(level) targets-check-$(level)) flat-timing \
-  test-scan-shift test-reset-check-routed test-clock-report test-flat-timing test-targets-check
+  scan-shift reset-check-routed $(foreach level,$(LEVELS),clocks-$(level) targets-check-$(level) leaf-check-$(level)) \
+  flat-timing test-scan-shift test-reset-check-routed test-clock-report test-flat-timing test-targets-check test-leaf-check
 
 define signoff_rules
 .PHONY: signoff-run-$(1)

@@ -177,7 +177,12 @@ Second review
      - Spare flops of the top and the four preference flops sit on ungated
        ``clk`` leaves and are excluded from clock-gate insertion; the A0
        database is checked before release.
-     - Clock-leaf check of the A0 database: planned, not built.
+     - ``make leaf-check-LEVEL`` on the routed A0 layouts: the 48, 170
+       and 287 spare flops of the scheduler, the lane and the top, the four
+       preference flops and the twelve write-count flops hang on ungated
+       ``clk`` leaves, and the preference flops' D inputs keep 688 ps of
+       setup slack at SS (250 ps needed). ``make test-leaf-check`` fails on
+       the lane's gated ingress registers.
    * - S5
      - A write-one-to-clear from the ``axi_clk`` side lasts two ``clk``
        cycles and erases an event that arrived in the first.

@@ -14,7 +14,7 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 FLOW_FILL_CELLS := $(foreach flavour,R L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
 
 .PHONY: floorplan place place-report figures floorplan-check flow-check test-floorplan-check test-flow-check
-.PHONY: cts route final final-report test-route-summary test-targets-check
+.PHONY: cts route final final-report test-route-summary test-targets-check test-leaf-check
 
 # Folders of one level
 flow_work = $(FLOW_BUILD)/$(1)/layout
@@ -75,7 +75,7 @@ flow_run = \
 
 define flow_level_rules
 .PHONY: floorplan-$(1) gp-$(1) place-$(1) flow-check-$(1) report-$(1) report-shift-$(1) def-$(1) figure-$(1) floorplan-check-$(1)
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) final-report-$(1) figure-final-$(1) targets-check-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) final-report-$(1) figure-final-$(1) targets-check-$(1) leaf-check-$(1)
 
 # Stages, each rerun only when its inputs' content changes
 floorplan-$(1): $(call flow_netlist,$(1)) $(call flow_block_views,$(1))
@@ -144,6 +144,14 @@ targets-check-$(1): final-$(1)
 	python3 scripts/check_targets.py all --level $(1) --def $(call flow_results,$(1))/6_final.def \
 	  --ir $(FLOW_BUILD)/signoff/$(1)/ir > $(FLOW_BUILD)/targets/$(1).log 2>&1 || { cat $(FLOW_BUILD)/targets/$(1).log; exit 1; }
 	@cat $(FLOW_BUILD)/targets/$(1).log
+
+# Clock leaves of the spare flops and of the flops that the A1 stepping uses
+leaf-check-$(1): final-$(1)
+	@echo "Checking the clock leaves of the A1 flops of $(1)"
+	@$(call flow_run,$(1),flow/scripts/leaf_check.tcl,leaf_check,$(call flow_results,$(1))/leaf_check.pass,\
+	  FLOW_LEAF_RESULT=$(abspath $(call flow_results,$(1))/leaf_check.pass) 'FLOW_LEAF_FLOPS=$$(FLOW_LEAF_FLOPS_$(1))' \
+	  'FLOW_LEAF_SLACK_FLOPS=$$(FLOW_LEAF_SLACK_FLOPS_$(1))' FLOW_LEAF_SLACK_PS=250)
+	@grep "^leaf:" $(call flow_logs,$(1))/leaf_check.log
 
 # Picture of the placed design
 figure-$(1): def-$(1)
@@ -232,6 +240,24 @@ test-flow-check:
 	! test -e $(call flow_results,hbp_lane)/test_check_flow.pass
 	grep -q "check: FAILED" $(call flow_logs,hbp_lane)/test_check_flow.log
 	@echo "The flow checks failed on the bad lane, as they must"
+
+# Flops that the A1 stepping uses, besides the spare flops of every level
+# The scheduler's preference flops and write counts must stay on ungated clk
+# leaves, and the preference flops' D paths keep 250 ps of setup slack.
+FLOW_LEAF_FLOPS_hbp_sched := *u_eligible.prefer_write* *u_queue.count*
+FLOW_LEAF_SLACK_FLOPS_hbp_sched := *u_eligible.prefer_write*
+
+# Show the leaf check failing on the lane's ingress registers, which sit behind clock gates
+test-leaf-check: final-hbp_lane
+	@echo "Checking gated lane registers as A1 flops, which must fail"
+	rm -f $(call flow_results,hbp_lane)/test_leaf_check.pass
+	-$(call flow_orfs,hbp_lane) RUN_SCRIPT=$(abspath flow/scripts/leaf_check.tcl) RUN_LOG_NAME_STEM=test_leaf_check \
+	  FLOW_LEAF_RESULT=$(abspath $(call flow_results,hbp_lane))/test_leaf_check.pass 'FLOW_LEAF_FLOPS=*u_ingress.g_entry*value*' \
+	  FLOW_LEAF_SLACK_FLOPS= FLOW_LEAF_SLACK_PS=250 run > /dev/null
+	grep "^leaf:" $(call flow_logs,hbp_lane)/test_leaf_check.log | tail -3
+	! test -e $(call flow_results,hbp_lane)/test_leaf_check.pass
+	grep -q "leaf: FAILED" $(call flow_logs,hbp_lane)/test_leaf_check.log
+	@echo "The leaf check failed on the gated registers, as it must"
 
 # Show each target check failing on a bad case of its own
 test-targets-check:
