@@ -421,7 +421,9 @@ The AXI4-Lite slave has a 12-bit byte address and 32-bit data, and takes
 with the prefix ``s_axi_``. It handles one transaction at a time. Byte
 strobes apply to writable fields. Accesses to an address not listed below
 get ``SLVERR`` and read zero. All register state is on ``clk`` and reset by
-``rst_n``.
+``rst_n``. Every writable field lies in bits 15:0, so the slave ignores
+``s_axi_wdata[31:16]``, ``s_axi_wstrb[3:2]`` and the two low bits of each
+address: an access reaches the register of its word.
 
 .. list-table::
    :header-rows: 1
