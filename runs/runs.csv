@@ -11,4 +11,14 @@ route-lane-2,e3a5008,hbp_lane,sign-off (whole),0,0,6.9,937,0,33704,"every check 
 route-lane-3,173d80c,hbp_lane,sign-off (whole with --record),0,0,6.9,937,0,33704,"same layout rebuilt from the final scripts, two comment edits uncommitted; wrote runs/signoff.csv; record failed only on its stale pending row"
 route-lane-4,21dfdea,hbp_lane,sign-off (whole),0,0,6.9,937,0,33704,"pending row for record removed, uncommitted; SIGNOFF OPEN, 27 checks passed, control mutants (65%) open"
 place-sched-1,60f7842,hbp_sched,detailed placement,0,0,,0,,5279,"+54.7 ps worst slack at SS, 55.1% utilization, scheduler with the owner rule"
-place-slice-1,e342524,hbp_slice,detailed placement,-94.7,-429.7,,45 edges (trial global route),,216185,"fails only on scan_in[19:16] to the scheduler in func mode; see runs/placement.rst"
+place-slice-1,e342524,hbp_slice,detailed placement,-94.7,-429.7,,45 edges (trial global route),,216185,fails only on scan_in[19:16] to the scheduler in func mode; see runs/placement.rst
+route-sched-0,9d78e83,hbp_sched,GDS,0,0,,0,0,5279,"stock clock tree and repair, constraints not read again after the tree; worst slack +12.5 ps in the flow's report; not signed off"
+route-sched-1,9e6ec33,hbp_sched,GDS,0,0,14.3,0,0,5279,"the lane's clock tree hooks, M5 clock wires, margins 10 and 20 ps; flow's figures: setup +90.2 ps at SS, 448 hold buffers at global route"
+route-sched-1,9e6ec33,hbp_sched,sign-off (whole),0,0,13.3,0,0,5279,"setup +101.0 ps at SS; every layout, deck and timing check passes; coverage, mutants and gate simulation failed on the bench's random run, whose new check was being written; record had no row"
+route-slice-1,c2c410d,hbp_slice,global route (failed),,,,"3,163 edges short",,216185,"flow uncommitted: 614 port buffers on the partitions' outputs landed in the 2.7 um west strip; 544 nets to cross beside lane 3, 337% demand at its corner"
+route-slice-2,c2c410d,hbp_slice,global route (failed),,,,"2,280 edges short",,216185,flow uncommitted: port buffers off the partitions' outputs; 216 hold buffers for a 20 ps margin on the west inputs had no rows in the strip and sat in the channels
+route-slice-3,c2c410d,hbp_slice,global route,0,0,-33.8,10,,216185,flow uncommitted: west nets kept from repair; the scheduler's west outputs missed hold at FF and could not be buffered
+route-slice-4,c2c410d,hbp_slice,global route,0,0,-57.2,9,,216185,flow uncommitted: only the lanes' west nets kept from repair; lane 1's west outputs missed hold by 57 ps at FF
+route-slice-5,c2c410d,hbp_slice,GDS,-47.7,-684.5,2.0,32,0,221485,"flow uncommitted: west strip 8.64 um with rows, no net kept from repair; axi_clk at 70 ps against clk's 590, so AXI4-Lite paths into clk carried about 45 hold buffers and missed setup"
+route-slice-6,6ad7497,hbp_slice,GDS,-39.3,-292.2,0.7,60,0,221485,flow uncommitted: axi_clk delayed by 32 buffers to clk's insertion delay; hold buffers from the global routes still cost setup on the same paths
+route-slice-7,7bbac1d,hbp_slice,GDS,0,0,16.7,60,0,221485,repair on the routed layout with 5 ps margins: setup +6.1 ps at SS in the flow's report; port nets renamed so the netlist matches the parasitics

@@ -1,0 +1,69 @@
+Scheduler route
+===============
+
+The scheduler partition ``hbp_sched`` was taken from its detailed placement
+to GDS twice and signed off once as a whole. You rebuild it with
+``make final-hbp_sched``, its views with ``make views-hbp_sched`` and its
+picture with ``make figure-final-hbp_sched``. The report lines quoted here
+are in ``runs/excerpts/``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup, SS
+     - Hold, FF
+     - Hold buffers (global route)
+     - Overflow
+     - Router violations
+   * - Stock clock tree and repair (flow)
+     - 0 ps (worst +12.5 ps)
+     - not reported
+     - 245
+     - 0
+     - 0
+   * - The lane's hooks (flow)
+     - +90.2 ps
+     - +14.3 ps
+     - 448
+     - 0
+     - 0
+   * - The same layout, whole sign-off
+     - +101.0 ps
+     - +13.3 ps
+     -
+     -
+     - 0
+
+**Stock tree.** The first route used the stock clock tree and repair. It
+neither read the constraints again after the tree, so that the port budgets
+counted from ideal clocks, nor hung the SRAMs on the register tree. It was
+not signed off.
+
+**The lane's hooks.** The scheduler's settings now take the lane's clock
+tree hooks, the clock wire values of M5, the repair margins (setup 10 ps,
+hold 20 ps on the global routes) and the final report with the parasitics
+read into each corner. Detailed routing took 9 s, and the whole route from
+the clock tree to GDS under two minutes. The routed layout is in
+``doc/figures/hbp_sched_routed.png``; its stage figures are the excerpt
+``hbp_sched-route-summary.txt``.
+
+Sign-off
+--------
+
+The whole run (excerpt ``hbp_sched-signoff-1.txt``, run ``hbp_sched-run1``)
+passed every layout, deck and timing check: setup +101.0 ps at SS, hold
++13.3 ps, DRC, LVS, routing, the grid and the drop (0.23% on each rail,
+measured from the partition's M6 pins), clocks, electrical and the
+constraints. It failed on coverage, mutants and gate-level simulation, all
+three on the bench's ``+test=random`` run, whose new check of early closes
+was being written while the run read the bench, and on the record, which
+had no row for the scheduler. These four are run again with the finished
+bench.
+
+The routed layout was rebuilt once more by the flow with the same inputs,
+because a shared plan script had changed; its DEF, netlist, parasitics and
+views were byte for byte the same as those that the sign-off run read.

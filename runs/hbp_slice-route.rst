@@ -1,0 +1,137 @@
+Slice route
+===========
+
+The slice ``hbp_slice`` was taken from placement to GDS on the final views
+of the lane and the scheduler, one view a corner from the routed
+partitions. You rebuild it with ``make final-hbp_slice``, its figures with
+``make final-report-hbp_slice`` and its picture with
+``make figure-final-hbp_slice``. The report lines quoted here are in
+``runs/excerpts/``, and each run has a row in ``runs/runs.csv``.
+
+Runs
+----
+
+Slack is the flow's, on extracted parasitics for the runs that reached GDS
+and on the global routes otherwise. The first four runs had the earlier
+outline of 393.12 x 555.12 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Reached
+     - Setup, SS
+     - Hold, FF
+     - What it showed
+   * - ``route-slice-1``
+     - global route failed
+     -
+     -
+     - 614 port buffers on the partitions' outputs crowd the west strip
+   * - ``route-slice-2``
+     - global route failed
+     -
+     -
+     - hold buffers on the west inputs have no rows in the strip
+   * - ``route-slice-3``
+     - global route
+     - +38.4 ps
+     - -33.8 ps
+     - the scheduler's west outputs need hold buffers
+   * - ``route-slice-4``
+     - global route
+     - +36.4 ps
+     - -57.2 ps
+     - the lanes' west outputs need hold buffers too
+   * - ``route-slice-5``
+     - GDS
+     - -47.7 ps
+     - +2.0 ps
+     - axi_clk's tree is 520 ps shorter than clk's
+   * - ``route-slice-6``
+     - GDS
+     - -39.3 ps
+     - +0.7 ps
+     - hold buffers from the global routes cost setup once routed
+   * - ``route-slice-7``
+     - GDS
+     - +6.1 ps
+     - +16.7 ps
+     - the last layout
+
+Causes and fixes
+----------------
+
+**Scheduler chain pins.** At placement the slice missed setup by 94.7 ps on
+``scan_in[19:16]`` in functional mode (``runs/placement.rst``): the pins sat
+above the column, about 500 um of wire from the scheduler's chain inputs.
+They now stand on the north edge straight above the scheduler's east edge,
+and their wires run down over the two northern lanes on M7. No scheduler
+chain path is among the worst since.
+
+**Port buffers on partition outputs.** The hook before the tree buffers
+every output port whose driver is not a buffer, which is right for the
+top's own registers but also caught the 613 west outputs that the
+partitions drive from buffers of their own. The buffers landed in the
+2.7 um strip between the die edge and the partitions, and global routing
+failed with 3,163 gcell edges short of tracks and 337% of the capacity near
+lane 3's corner (``route-slice-1``). The slice's hook now takes those
+buffers off again.
+
+**West strip without rows.** The next run failed again, with 2,280 edges
+short beside lane 3 (``route-slice-2``). The 20 ps hold margin asked for a
+buffer on most west inputs, which kept about 13 ps of hold slack without
+one at FF, and the strip, narrower than the rows' keep-out around the
+partitions, had no row for it: the buffers sat in the channels and their
+wires ran up and down the strip. Keeping repair off the west nets let the
+route through (``route-slice-3``) but left hold misses on the scheduler's
+west outputs at FF (-33.8 ps), and then on lane 1's (-57.2 ps,
+``route-slice-4``). At FF the tree clocks the partitions' registers 60 to
+90 ps ahead of the top's, while at SS it balances them within about 20 ps,
+because the top's tree has more of its delay in wire, which changes less
+between corners than the cells do. The west outputs therefore need real
+hold buffers. The west strip is now 8.64 um, which leaves about 6 um of rows
+beside every partition, and the north margin grew to 15.12 um so that the
+die keeps its aspect of 1.40 (399.60 x 559.44 um). No net is kept from
+repair, and global routing ends with 60 tracks of overflow on 60 edges and
+none short.
+
+**Two clock trees.** ``axi_clk`` and ``clk`` are synchronous, with rising
+edges aligned at their pins. The core clock's tree waits for the lanes' own
+trees, which reach their registers about 350 ps after the lane's pin at
+SS, and so ends about 590 ps after ``clk``; ``axi_clk``'s tree ended 70 ps
+after its pin. Every path from the AXI4-Lite registers into ``clk``
+registers then needed some 450 ps of hold delay, and one carried about 45
+hold buffers and missed setup by 47.7 ps (``route-slice-5``). The hook after
+the tree now puts a chain of buffers between the ``axi_clk`` pin and its
+tree until the AXI4-Lite registers' mean arrival reaches the core clock's at
+SS: 32 BUFx4f cells, 629.3 ps against 624.8 ps at SS. On the routed layout
+the clock report gives 588 ps against 548 ps at SS and 335 ps against
+343 ps at FF.
+
+**Hold buffers that cost setup.** With the clocks balanced, the hold
+buffers that repair had put on the same paths on the global routes still
+made one path miss setup by 39.3 ps once routed (``route-slice-6``). The
+route stage now ends with the router's repair of the routed layout, which
+extracts the wires, repairs setup and hold at both corners with 5 ps of
+margin, routes the changed nets again and keeps a round only if it gains.
+Its first round reached setup +6.1 ps and hold +16.7 ps, and its later
+rounds were undone.
+
+**Netlist and parasitics.** The port buffers left the port's name on the
+net into the buffer, so the written netlist renamed 261 nets and no longer
+matched the parasitics that the flow extracts; a clock report on the
+netlist stopped on the unannotated nets. The slice's hook names each port's
+net after its port again.
+
+Placed timing
+-------------
+
+The placed slice of the last run reports WNS -79.2 ps at SS with ideal
+clocks in functional mode, on lane 3's ``scan_out[3]`` to the slice's
+``scan_out[15]`` on the north edge, about 500 um away; the next path,
+``scan_out[14]``, misses by 26.6 ps, and every other path meets. The
+placement's repair drives that wire with BUFx2 cells at slews of 60 to
+130 ps; the routed layout meets it. In shift mode the placed slice has
++2,214.8 ps of worst slack. This is over the 5% bound at placement (-59 ps)
+and is listed as open.
