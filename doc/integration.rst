@@ -12,9 +12,12 @@ derived in *Fornacite-HBP plan*.
 Outline and pins
 ----------------
 
-The slice is a rectangle about 1.38 times as tall as wide, about 396 um by
-546 um from the partitions' outlines as the flow builds them. The outline is
-fixed at RTL freeze.
+The slice is a rectangle 399.60 um wide and 559.44 um tall (aspect 1.40),
+as the flow builds it around the partitions' outlines. The outline is fixed
+at RTL freeze. The scheduler's four scan chains have their pins,
+``scan_in[19:16]`` and ``scan_out[19:16]``, on the north edge straight above
+the scheduler's east edge, about 120 um from the west corner; every other
+north pin stands above the crossbar column.
 
 .. list-table::
    :header-rows: 1

@@ -813,7 +813,7 @@ buffers for the west pins.
      - 20,798 at synthesis
    * - Slice die
      - 334.2 x 467.9 um
-     - about 396 x 546 um (aspect 1.38), from the slice's plan script
+     - 399.60 x 559.44 um (aspect 1.40), from the slice's plan script
 
 The cell counts come from the synthesis of every level at full size. The lane
 is 74% over its first estimate. Its queue table holds 7,800 registers, 5,632
@@ -827,7 +827,10 @@ so the drawing and the outline tables above show the first estimate only.
 The scheduler stands 204 rows (55.08 um) high, its list macros' 42.0 um plus
 the halos and a spare row. The slice's plan script stacks the four lanes and
 the scheduler with channels of 10.8 um and the 70.0 um column, which comes to
-about 396 x 546 um. The outlines do not depend on the SRAMs' timing, but every
+399.60 x 559.44 um. The strip between the west edge and the partitions is
+8.64 um wide, so that about 6 um of rows beside every partition hold the hold
+buffers of its west outputs (``runs/hbp_slice-route.rst``), and the north
+margin of 15.12 um keeps the aspect at 1.40. The outlines do not depend on the SRAMs' timing, but every
 slack figure from placement rests on their typical view and is an estimate.
 The outline is fixed at RTL freeze.
 
@@ -1125,6 +1128,18 @@ those delays, so that both ends of each partition port see the same mean
 arrival. The ``axi_clk`` tree feeds only the AXI4-Lite slave and its
 synchronizer, and it is balanced to the ``clk`` leaves of ``hbp_regs``,
 because paths cross between the two clocks there in both directions.
+
+In the routed slice the tree builder drives the lanes' and the scheduler's
+clock pins 216 to 441 ps after ``clk`` at SS, and the top's registers end
+517 to 557 ps after it (mean 548 ps; 331 to 359 ps at FF). The lanes'
+registers lie about 350 ps behind their pin at SS, and the scheduler's about
+170 ps. The two sides agree within about 20 ps at SS, but at FF the
+partitions' registers run 60 to 90 ps ahead of the top's, because more of
+the top's insertion delay is wire, which changes less between corners than
+the cells; hold repair at FF pays for the difference on the partitions'
+outputs. ``axi_clk`` reaches its registers through a chain of 32 buffers
+beside its pin, which brings them to 588 ps at SS and 335 ps at FF, within
+40 ps of the ``clk`` registers at both corners.
 
 Power grid and static drop
 --------------------------
