@@ -141,7 +141,7 @@ floorplan-check-$(1): def-$(1)
 # layout and on the drop of the level's whole sign-off run
 targets-check-$(1): final-$(1)
 	@mkdir -p $(FLOW_BUILD)/targets
-	python3 scripts/check_targets.py all --level $(1) --def $(call flow_results,$(1))/6_final.def \
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_targets.py all --level $(1) --def $(call flow_results,$(1))/6_final.def \
 	  --ir $(FLOW_BUILD)/signoff/$(1)/ir > $(FLOW_BUILD)/targets/$(1).log 2>&1 || { cat $(FLOW_BUILD)/targets/$(1).log; exit 1; }
 	@cat $(FLOW_BUILD)/targets/$(1).log
 
@@ -261,7 +261,7 @@ test-leaf-check: final-hbp_lane
 
 # Show each target check failing on a bad case of its own
 test-targets-check:
-	python3 scripts/check_targets.py --self-test
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_targets.py --self-test
 
 # Show the route summary failing on a folder without the stages' logs
 test-route-summary:
