@@ -35,7 +35,7 @@ set_timing_derate -late -net_delay 1.05
 if {$mode eq "shift"} {
   # Shift the chains: scan_en is high for the whole mode
   set_case_analysis 1 [get_ports scan_en]
-  # Scan test drives the internal resets from the reset pins
+  # Scan test holds the internal resets inactive
   set_case_analysis 1 [get_ports test_mode]
   # Hold both resets inactive, as the tester does while the chains shift
   set_case_analysis 1 [get_ports {rst_n axi_rst_n}]

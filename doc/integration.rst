@@ -79,9 +79,9 @@ own clock. The slice's budget from each reset pin to its synchronizer is one
   which the slice would misread after the reset.
 * The AXI4-Lite master must be reset by the same ``axi_rst_n``, because a
   transaction in progress ends without a response.
-* ``test_mode`` is low in functional operation. In scan test it is high, and
-  the reset pins then drive the internal resets directly, so hold them
-  inactive while the chains shift.
+* ``test_mode`` is low in functional operation. In scan test it is high,
+  and it holds every internal reset inactive, so shift and capture run
+  whatever the reset pins do.
 
 Port budgets
 ------------

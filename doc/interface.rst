@@ -40,8 +40,8 @@ Clocks and resets
    * - ``axi_rst_n``
      - Asynchronous, active low. Resets the ``axi_clk`` domain.
    * - ``test_mode``
-     - Low in functional operation. High in scan test, where the reset pins
-       drive the internal resets directly.
+     - Low in functional operation. High in scan test, where it holds every
+       internal reset inactive.
    * - ``scan_en``, ``scan_in[24:0]``, ``scan_out[24:0]``
      - Mux-D scan. ``scan_en`` must be low in functional operation.
 

@@ -169,7 +169,7 @@ any logic behind a port is in reset, its ready and valid outputs are low.
    * - ``shift``
      - 1
      - 1
-     - held inactive at the pins, which drive the internal resets directly
+     - held inactive by ``test_mode``
      - 5,000 ps on both clocks
 
 Memories
@@ -624,8 +624,8 @@ Top units
        ``rst_n``, the one-cycle write pulse, the kept clear pulse of the four
        reserved status bits, and the configuration retiming
    * - ``reset_sync``
-     - two flops per clock, and with ``test_mode`` high the output follows
-       the pin
+     - two flops per clock, and with ``test_mode`` high the output is held
+       inactive
 
 .. list-table:: Timing between the units
    :header-rows: 1

@@ -16,7 +16,11 @@ module reset_sync (
     second_stage <= first_stage;
   end
 
-  // scan test drives the reset straight from the pin
-  assign reset_out_n = test_mode ? reset_in_n : second_stage;
+  // Hold the reset inactive in scan test
+  // A bypass from the pin would be a second path from the raw reset past the
+  // synchronizer, and synthesis built it with a consensus term that case
+  // analysis on test_mode cannot block. Shift and capture then run without
+  // resets, and the reset logic of the registers is left to simulation.
+  assign reset_out_n = second_stage | test_mode;
 
 endmodule

@@ -71,12 +71,6 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "each reset pin is asynchronous and enters its own two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in scan shift test_mode passes each reset pin straight to its registers, and the tester holds it inactive"
-
 # Port budgets beside the locked functional ones
 [[timing.port]]
 name = ["w_*"]
