@@ -57,7 +57,12 @@ outline of 393.12 x 555.12 um.
      - GDS
      - +6.1 ps
      - +16.7 ps
-     - the last layout
+     - the crossings check fails on the reset bypass
+   * - ``route-slice-8``
+     - GDS
+     - +11.8 ps
+     - +16.5 ps
+     - the last layout, with the reset change and setup repair at placement
 
 Causes and fixes
 ----------------
@@ -124,14 +129,26 @@ matched the parasitics that the flow extracts; a clock report on the
 netlist stopped on the unannotated nets. The slice's hook names each port's
 net after its port again.
 
+Reset synchronizer
+------------------
+
+The first sign-off run of the layout groups on ``route-slice-7`` failed its
+structure check on 22 register inputs that the design ignores, now listed
+with their reason, and its crossings check on the reset bypass of
+``reset_sync``, which ``runs/rtl-changes.rst`` describes. The slice was
+synthesized and laid out again with the change (``route-slice-8``); the
+partitions were not touched.
+
 Placed timing
 -------------
 
-The placed slice of the last run reports WNS -79.2 ps at SS with ideal
+The placed slice of ``route-slice-7`` reported WNS -79.2 ps at SS with ideal
 clocks in functional mode, on lane 3's ``scan_out[3]`` to the slice's
-``scan_out[15]`` on the north edge, about 500 um away; the next path,
-``scan_out[14]``, misses by 26.6 ps, and every other path meets. The
-placement's repair drives that wire with BUFx2 cells at slews of 60 to
-130 ps; the routed layout meets it. In shift mode the placed slice has
-+2,214.8 ps of worst slack. This is over the 5% bound at placement (-59 ps)
-and is listed as open.
+``scan_out[15]`` on the north edge, about 500 um away, and -26.6 ps on
+``scan_out[14]``; every other path met. The stock placement repairs only
+slews and loads, and it had left that wire on BUFx2 cells with slews of 60 to
+130 ps, which the tree step's repair then met. The placement now ends with a
+setup repair (``flow/hbp_slice/post_resize.tcl``), and the placed slice of
+``route-slice-8`` has WNS 0 with +96.9 ps of worst slack in functional mode
+and +2,416.9 ps in shift mode, 66.5% utilization with the partitions, and 23
+congested edges in the trial global route.

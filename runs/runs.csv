@@ -22,3 +22,5 @@ route-slice-4,c2c410d,hbp_slice,global route,0,0,-57.2,9,,216185,flow uncommitte
 route-slice-5,c2c410d,hbp_slice,GDS,-47.7,-684.5,2.0,32,0,221485,"flow uncommitted: west strip 8.64 um with rows, no net kept from repair; axi_clk at 70 ps against clk's 590, so AXI4-Lite paths into clk carried about 45 hold buffers and missed setup"
 route-slice-6,6ad7497,hbp_slice,GDS,-39.3,-292.2,0.7,60,0,221485,flow uncommitted: axi_clk delayed by 32 buffers to clk's insertion delay; hold buffers from the global routes still cost setup on the same paths
 route-slice-7,7bbac1d,hbp_slice,GDS,0,0,16.7,60,0,221485,repair on the routed layout with 5 ps margins: setup +6.1 ps at SS in the flow's report; port nets renamed so the netlist matches the parasitics
+place-slice-2,940f21b,hbp_slice,detailed placement,0,0,,23 edges (trial global route),,221485,"setup repair after the placement's resize: +96.9 ps worst slack at SS in func, +2,416.9 ps in shift"
+route-slice-8,940f21b,hbp_slice,GDS,0,0,16.5,68,0,221485,"reset_sync without the pin bypass, setup repair at placement: setup +11.8 ps at SS in the flow's report"

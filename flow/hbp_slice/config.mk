@@ -34,6 +34,7 @@ export POST_PDN_TCL = $(LEVEL_DIR)/../scripts/spares.tcl
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
+export POST_RESIZE_TCL = $(LEVEL_DIR)/post_resize.tcl
 
 # Clock tree
 # The hook before the tree buffers the scan outputs and leaves the partitions

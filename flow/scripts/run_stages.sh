@@ -31,6 +31,8 @@ stage_files() {
       echo "$level_dir/pdn.tcl $scripts/pdn_partition.tcl $scripts/spares.tcl" ;;
     3_3_place_gp)
       echo "$level_dir/scan.tcl $scripts/scan_stitch.tcl" ;;
+    3_4_place_resized)
+      echo "$level_dir/post_resize.tcl" ;;
     4_1_cts)
       echo "$level_dir/pre_cts.tcl $level_dir/post_cts.tcl $scripts/pre_cts.tcl $scripts/post_cts.tcl $scripts/scan_reorder.tcl $scripts/scan_stitch.tcl $scripts/timing_summary.tcl" ;;
     5_2_route)
