@@ -12,7 +12,7 @@ lane's hold by up to 3.8 ps and its setup by up to 2.7 ps against sign-off's
 figures. Each corner took 26 to 32 s.
 
 The run below read the layouts of ``route-lane-2``, ``route-sched-1`` and
-``route-slice-7``.
+``route-slice-8``.
 
 .. list-table::
    :header-rows: 1
@@ -25,48 +25,50 @@ The run below read the layouts of ``route-lane-2``, ``route-sched-1`` and
      - Worst hold across a partition edge
    * - func
      - SS
-     - +6.2
+     - +11.8
      - +33.3
-     - +67.7, ``w_wdone_ready`` into the scheduler
-     - +62.7, ``w_wdone_ready`` into the scheduler
+     - +42.7, lane 2 to ``scan_out[10]``
+     - +65.8, ``w_in1_queue[5]`` into lane 1
    * - func
      - TT
-     - +230.8
-     - +20.6
-     - +259.7, the same
-     - +37.8, the same
+     - +205.2
+     - +22.0
+     - +216.3, the same
+     - +33.6, ``w_in2_queue[4]`` into lane 2
    * - func
      - FF
-     - +306.4
-     - +6.1
-     - +341.7, ``scan_in[12]`` into lane 3
-     - +20.0, ``w_free_addr[4]`` into the scheduler
+     - +297.5
+     - +10.0
+     - +335.6, lane 3 to ``scan_out[14]``
+     - +11.3, ``w_in2_queue[4]`` into lane 2
    * - shift
      - SS
-     - +2,382.3
+     - +2,336.7
      - +33.3
-     - +2,382.3, lane 3 to ``scan_out[13]``
-     - +62.7
+     - +2,336.7, lane 2 to ``scan_out[10]``
+     - +65.8
    * - shift
      - TT
-     - +2,557.6
-     - +20.6
-     - +2,557.6
-     - +37.8
+     - +2,510.3
+     - +22.0
+     - +2,510.3
+     - +33.6
    * - shift
      - FF
-     - +2,635.7
-     - +6.1
-     - +2,635.7
-     - +20.0
+     - +2,629.6
+     - +10.0
+     - +2,629.6
+     - +11.3
 
 Inside each lane copy and the scheduler, hold slack timed flat equals the
 partition's own at every corner (lane +10.0 ps and scheduler +14.3 ps at
 FF), and setup is the same or better by up to 10.9 ps (the lane at FF),
 since the partitions' own runs take their inputs at the budget's latest
-arrival. The slice's worst setup path, +6.2 ps at SS, is the AXI4-Lite
-register write into ``hbp_regs``' ``free_empty`` flop, the path that the
-routed repair mended (``runs/hbp_slice-route.rst``). Every mode and corner
+arrival. The slice's worst setup path, +11.8 ps at SS, is an AXI4-Lite register
+write into ``hbp_regs``, the kind of path that the routed repair mended
+(``runs/hbp_slice-route.rst``); the top's own worst hold is +17.9 ps at FF.
+On ``route-slice-7`` the same run gave +6.2 ps of setup at SS and +6.1 ps of
+hold at FF. Every mode and corner
 meets setup and hold.
 
 ``make test-flat-timing`` leaves lane 3's parasitics out and fails, as it
