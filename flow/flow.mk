@@ -75,7 +75,7 @@ flow_run = \
 
 define flow_level_rules
 .PHONY: floorplan-$(1) gp-$(1) place-$(1) flow-check-$(1) report-$(1) report-shift-$(1) def-$(1) figure-$(1) floorplan-check-$(1)
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) final-report-$(1) figure-final-$(1) targets-check-$(1) leaf-check-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) final-report-$(1) figure-final-$(1) figure-small-$(1) targets-check-$(1) leaf-check-$(1)
 
 # Stages, each rerun only when its inputs' content changes
 floorplan-$(1): $(call flow_netlist,$(1)) $(call flow_block_views,$(1))
@@ -173,6 +173,16 @@ figure-final-$(1): final-$(1)
 	  > $(call flow_logs,$(1))/figure_final.log 2>&1 && test -s $(FLOW_FIGURES)/$(1)_routed.png \
 	  || { tail -20 $(call flow_logs,$(1))/figure_final.log; echo "error: no picture of the routed $(1)"; exit 1; }
 	@echo "Wrote $(FLOW_FIGURES)/$(1)_routed.png"
+# Small picture of the routed design for the README, at 1 um a pixel
+figure-small-$(1): final-$(1)
+	@mkdir -p $(FLOW_FIGURES)
+	@rm -f $(FLOW_FIGURES)/$(1)_small.png
+	@FLOW_DEF=$(abspath $(call flow_results,$(1))/6_final.def) FLOW_FIGURE=$(abspath $(FLOW_FIGURES))/$(1)_small.png \
+	  FLOW_FIGURE_RESOLUTION=1.0 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/scripts/figure.tcl \
+	  > $(call flow_logs,$(1))/figure_small.log 2>&1 && test -s $(FLOW_FIGURES)/$(1)_small.png \
+	  || { tail -20 $(call flow_logs,$(1))/figure_small.log; echo "error: no small picture of $(1)"; exit 1; }
+	@echo "Wrote $(FLOW_FIGURES)/$(1)_small.png"
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level_rules,$(level))))
 
