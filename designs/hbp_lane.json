@@ -62,7 +62,9 @@
       "+test=egress_block",
       "+test=status_clear",
       "+test=registers",
-      "+test=slot_reuse"
+      "+test=slot_reuse",
+      "+test=protocol",
+      "+test=pick"
     ]
   },
   "spec": "doc/interface.rst",

@@ -29,8 +29,23 @@ module hbp_tb;
   localparam int LATENCY_LIMIT = 9;
   localparam int FIRST_TRANSFER_CYCLES = 6;
 
+  // The plan's return path stages put the first segment at the west pin 7 cycles after the first beat
+  localparam int RETURN_PATH_CYCLES = 7;
+
   // Commands already granted when sched_enable falls may still reach the pins
   localparam int COMMAND_PIPELINE = 4;
+
+  // HBM timing and the completion queue, from the specification
+  localparam int RRD_CYCLES = 4;
+  localparam int BURST_CYCLES = 8;
+  localparam int COMPLETIONS_WAITING = 8;
+
+  // A write granted before the eighth completion waits reaches the pins within this many cycles
+  localparam int COMPLETION_STOP_CYCLES = 4;
+
+  // A read reaches the pins 9 cycles after its request at the earliest (case P1), so one that has
+  // waited that long could have taken the place of a later write
+  localparam int READ_SETUP_CYCLES = 9;
 
   // Clocks and resets
   real period_ns = 1.176;
@@ -451,11 +466,42 @@ module hbp_tb;
   int last_command_cycle = -1;
   int return_beat_pin [4] = '{0, 0, 0, 0};
   int simultaneous_starts = 0;
+  int crowded_starts = 0;
   int simultaneous_edges = 0;
   int return_stalls = 0;
 
+  // Commands by port, for the spacing figures and the alternation of reads and writes
+  int last_command_edge [4] = '{-100, -100, -100, -100};
+  bit last_command_write [4] = '{0, 0, 0, 0};
+  int last_write_edge [4] = '{-100, -100, -100, -100};
+  int last_write_any = -100;
+  int last_write_port = 0;
+  int rrd_tight [4] = '{0, 0, 0, 0};
+  int burst_tight [4] = '{0, 0, 0, 0};
+  int writes_paired = 0;
+  bit alternation_check = 0;
+  int alternations = 0;
+
+  // Reads of each lane taken and not yet commanded
+  localparam int READ_LIST_DEPTH = 64;
+  int waiting_max [4] = '{0, 0, 0, 0};
+  int last_read_accept = 0;
+
+  // Completions waiting in the slice, counted from the write bursts at the pins
+  int bursts_done = 0;
+  int writes_since_reset = 0;
+  int completions_full_from = -1;
+  int outstanding_max = 0;
+
   always @(negedge rst_n) begin
     clk_low_edges = 0;
+    bursts_done = 0;
+    writes_since_reset = 0;
+    completions_full_from = -1;
+    for (int p = 0; p < 4; p++) begin
+      last_command_edge[p] = -100;
+      last_write_edge[p] = -100;
+    end
     control_value = CONTROL_RESET;
     idle_timeout_value = IDLE_TIMEOUT_RESET;
     command_stop_from = -1;
@@ -585,10 +631,51 @@ module hbp_tb;
       if (starts[l] >= 2) begin
         simultaneous_starts++;
       end
+      if (starts[l] >= 3) begin
+        crowded_starts++;
+      end
+    end
+  endfunction
+
+  // Find the oldest read at the head of a lane's list that waits for this port
+  function automatic int head_read_since(int port);
+    int since;
+    int address;
+    int head;
+    since = -1;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (uncommanded[lane].size() > 0) begin
+        address = uncommanded[lane][0];
+        head = request_cycle_of[address] > last_read_command[lane] ? request_cycle_of[address] :
+            last_read_command[lane];
+        if (address >> 21 == port && (since < 0 || head < since)) begin
+          since = head;
+        end
+      end
+    end
+    return since;
+  endfunction
+
+  // Stop writes once eight completions wait; the wait counts from the edge after each last beat
+  function automatic void watch_completions();
+    int waiting;
+    waiting = bursts_done - write_count;
+    if (waiting >= COMPLETIONS_WAITING) begin
+      if (completions_full_from < 0) begin
+        completions_full_from = cycle;
+      end
+    end else begin
+      completions_full_from = -1;
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (wvalid[p] === 1'b1 && wlast[p] === 1'b1) begin
+        bursts_done++;
+      end
     end
   endfunction
 
   function automatic void watch_commands();
+    int since;
     if (cmd_valid === 4'b0) begin
       return;
     end
@@ -596,6 +683,44 @@ module hbp_tb;
     if (command_stop_from >= 0 && cycle > command_stop_from) begin
       fail($sformatf("command at the east pins at edge %0d, after CONTROL.sched_enable went low (edge %0d)",
                      cycle, command_stop_from));
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (cmd_valid[p] === 1'b1) begin
+        if (cycle - last_command_edge[p] == RRD_CYCLES) begin
+          rrd_tight[p]++;
+        end
+        if (cmd_write[p] === 1'b1) begin
+          if (completions_full_from >= 0 && cycle > completions_full_from + COMPLETION_STOP_CYCLES) begin
+            fail($sformatf("pc%0d write command at edge %0d while eight completions wait since edge %0d",
+                           p, cycle, completions_full_from));
+          end
+          if (cycle - last_write_edge[p] == BURST_CYCLES) begin
+            burst_tight[p]++;
+          end
+          if (cycle - last_write_any == 1 && last_write_port != p) begin
+            writes_paired++;
+          end
+
+          // After a write, a read that waits at the head of its lane goes before the next write
+          since = head_read_since(p);
+          if (alternation_check && last_command_write[p] && since >= 0 &&
+              since <= cycle - READ_SETUP_CYCLES) begin
+            fail($sformatf("pc%0d granted writes at edges %0d and %0d while a read waited at the head of its lane from edge %0d",
+                           p, last_command_edge[p], cycle, since));
+          end
+          last_write_edge[p] = cycle;
+          last_write_any = cycle;
+          last_write_port = p;
+          writes_since_reset++;
+        end else if (last_command_write[p]) begin
+          alternations++;
+        end
+        last_command_edge[p] = cycle;
+        last_command_write[p] = cmd_write[p] === 1'b1;
+      end
+    end
+    if (writes_since_reset - write_count > outstanding_max) begin
+      outstanding_max = writes_since_reset - write_count;
     end
   endfunction
 
@@ -615,7 +740,16 @@ module hbp_tb;
     check_reset_windows();
     if (rst_n) begin
       watch_returns();
+      watch_completions();
       watch_commands();
+      for (int lane = 0; lane < 4; lane++) begin
+        if (read_valid[lane] && read_ready[lane] === 1'b1) begin
+          last_read_accept = cycle;
+        end
+        if (request_count[lane] - reads_commanded[lane] > waiting_max[lane]) begin
+          waiting_max[lane] = request_count[lane] - reads_commanded[lane];
+        end
+      end
     end
   end
 
@@ -888,6 +1022,9 @@ module hbp_tb;
       read_percent[lane] = 0;
       read_limit[lane] = 64;
       read_channel_allowed[lane] = 1;
+      read_group_allowed[lane] = 1;
+      read_bank_only[lane] = -1;
+      read_bank_avoid[lane] = -1;
       free_channel_allowed[lane] = 1;
       free_group_allowed[lane] = 1;
       free_bank_allowed[lane] = 1;
@@ -898,6 +1035,8 @@ module hbp_tb;
     end
     ingress_round_robin = 1;
     read_any_lane = 0;
+    read_again = 0;
+    free_recycle = 0;
     ingress_packet_min = 16;
     ingress_packet_max = 128;
     ingress_packet_unit = 16;
@@ -927,6 +1066,34 @@ module hbp_tb;
       ingress_queues[lane] = queues;
     end
   endfunction
+
+  // Scripted segment as one sortable word: earliest edge, queue, byte count and end of packet
+  function automatic longint script_entry(int edge_cycle, int queue, int count, bit eop);
+    return {32'(edge_cycle), 16'(queue), 8'(count), 7'd0, eop};
+  endfunction
+
+  function automatic void script_sorted(int lane, longint entries [$]);
+    entries.sort();
+    foreach (entries[i]) begin
+      script_edge[lane].push_back(int'(entries[i][63:32]));
+      script_queue[lane].push_back(int'(entries[i][31:16]));
+      script_count[lane].push_back(int'(entries[i][15:8]));
+      script_eop[lane].push_back(entries[i][0]);
+    end
+    ingress_mode[lane] = INGRESS_SCRIPTED;
+  endfunction
+
+  task automatic wait_scripts_sent(int limit, string reason);
+    int start;
+    start = cycle;
+    while (script_queue[0].size() + script_queue[1].size() + script_queue[2].size() +
+           script_queue[3].size() > 0 || in_valid !== 4'b0) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: scripted segments not taken after %0d cycles", reason, limit));
+      end
+      @(posedge clk);
+    end
+  endtask
 
   function automatic void read_on_all_lanes(int percent, int policy);
     read_policy = policy;
@@ -1237,6 +1404,10 @@ module hbp_tb;
       fail($sformatf("return latency %0d cycles; at most %0d is specified", return_latency_max,
                      LATENCY_LIMIT));
     end
+    if (return_latency_min != RETURN_PATH_CYCLES || return_latency_max != RETURN_PATH_CYCLES) begin
+      fail($sformatf("return latency %0d to %0d cycles; the return path stages give exactly %0d",
+                     return_latency_min, return_latency_max, RETURN_PATH_CYCLES));
+    end
     final_drain();
   endtask
 
@@ -1417,7 +1588,11 @@ module hbp_tb;
     int saved_ingress [4];
     int saved_read [4];
 
-    // Wait for a return or a write burst in progress
+    // Wait for a completed bundle to read after the reset, then for a return or a write burst in progress
+    start = cycle;
+    while (u_queue_manager.leftover.size() == 0 && cycle - start < 2000) begin
+      @(posedge clk);
+    end
     start = cycle;
     waiting = 1;
     while (waiting && cycle - start < 800) begin
@@ -1441,6 +1616,11 @@ module hbp_tb;
     end
     saved_ingress = ingress_percent;
     saved_read = read_percent;
+
+    // Hold back new reads until the reset, so that a completed bundle is left to read after it
+    for (int lane = 0; lane < 4; lane++) begin
+      read_percent[lane] = 0;
+    end
     value_before = idle_timeout_value;
     read_done = 0;
     axi_hold_read_data = 1;
@@ -1507,7 +1687,7 @@ module hbp_tb;
     ingress_packet_min = 16;
     ingress_packet_max = 300;
     ingress_packet_unit = 1;
-    read_on_all_lanes(40, READ_STREAM_ORDER);
+    read_on_all_lanes(100, READ_STREAM_ORDER);
     for (int lane = 0; lane < 4; lane++) begin
       egress_ready_percent[lane] = 80;
     end
@@ -1692,7 +1872,7 @@ module hbp_tb;
     wait_completions(3000);
 
     // Lane 1 asks for bundles of every lane, since the pseudo-channel of a bundle is the slice's choice
-    note("lane 1 reads alternate pc0 (slow) and pc2 (fast)");
+    note("case C3: lane 1 reads alternate pc0 (slow) and pc2 (fast), so later reads return first");
     read_any_lane = 1;
     latency_min[0] = 120;
     latency_max[0] = 160;
@@ -1716,13 +1896,13 @@ module hbp_tb;
     end
     read_percent[1] = 0;
     wait_reads_idle(4000, "reordered returns");
-    note($sformatf("%0d bundles on lane 1, %0d returned ahead of an earlier request",
+    note($sformatf("case C3: %0d bundles on lane 1, %0d returned ahead of an earlier request",
                    bundles_out[1] - start, return_inversions[1] - first_inversions));
     if (return_inversions[1] - first_inversions < 5) begin
       fail("fewer than 5 returns came back out of request order; the case was not made");
     end
 
-    note("lane 2 reads from pc0 and pc2 with returns started together");
+    note("case C1: lane 2 reads from pc0 and pc2 with returns started together");
     for (int p = 0; p < 4; p++) begin
       latency_min[p] = 10;
       latency_max[p] = 10;
@@ -1742,7 +1922,7 @@ module hbp_tb;
     read_percent[2] = 0;
     wait_reads_idle(4000, "simultaneous returns");
     read_any_lane = 0;
-    note($sformatf("%0d edges with first beats of two returns to one lane, %0d return stalls",
+    note($sformatf("case C1: %0d edges with first beats of two returns to one lane, %0d return stalls",
                    simultaneous_starts - start, return_stalls));
     if (simultaneous_starts - start < 5) begin
       fail("fewer than 5 simultaneous returns to one lane; the case was not made");
@@ -1752,6 +1932,7 @@ module hbp_tb;
 
   // w_out0_ready held low while lanes 1 to 3 run at full rate
   task automatic test_egress_block();
+    int start;
     int first [4];
     int last [4];
     int rate_before [4];
@@ -1803,7 +1984,40 @@ module hbp_tb;
       fail("w_out0 sent segments while its ready was low");
     end
     note($sformatf("lane 0 holds %0d unfinished reads", reads_outstanding[0]));
-    egress_ready_percent[0] = 100;
+
+    // Stop every lane's egress and offer more reads than its return buffers and read list hold
+    note("read lists: every w_out stopped, up to 96 reads offered per lane");
+    read_any_lane = 1;
+    read_on_all_lanes(100, READ_ANY_ORDER);
+    for (int lane = 0; lane < 4; lane++) begin
+      egress_ready_percent[lane] = 0;
+      read_limit[lane] = 96;
+      waiting_max[lane] = 0;
+    end
+    start = cycle;
+    while (cycle - last_read_accept < 200) begin
+      if (cycle - start > 4000) begin
+        fail("read lists: requests were still taken after 4000 cycles");
+      end
+      @(posedge clk);
+    end
+    note($sformatf("read lists: %0d/%0d/%0d/%0d reads waited at most, %0d bundles left unread", waiting_max[0],
+                   waiting_max[1], waiting_max[2], waiting_max[3], u_queue_manager.unread_count()));
+    for (int lane = 0; lane < 4; lane++) begin
+      if (read_valid[lane] !== 1'b1) begin
+        fail($sformatf("read lists: bench fault: lane %0d had no read left to offer", lane));
+      end
+      if (waiting_max[lane] != READ_LIST_DEPTH) begin
+        fail($sformatf("read lists: at most %0d reads of lane %0d waited for their command; the specification gives 64",
+                       waiting_max[lane], lane));
+      end
+    end
+    read_on_all_lanes(0, READ_ANY_ORDER);
+    for (int lane = 0; lane < 4; lane++) begin
+      egress_ready_percent[lane] = 100;
+    end
+    wait_reads_idle(20000, "read lists");
+    read_any_lane = 0;
     final_drain();
   endtask
 
@@ -1943,6 +2157,9 @@ module hbp_tb;
     int writes_late;
     int hold_start;
 
+    // Check the idle close bounds first, while the free addresses keep the writes flowing
+    idle_close_bounds();
+
     generate_on_all_lanes(70, 24);
     ingress_round_robin = 0;
     ingress_full_segments = 0;
@@ -1976,18 +2193,6 @@ module hbp_tb;
     register_write(12'h014, 32'hFFFF_FFFF);
     register_write(12'h048, 32'hFFFF_FFFF);
     register_write(12'hFFC, 32'hFFFF_FFFF);
-
-    note("byte strobes");
-    register_write(IDLE_TIMEOUT_ADDRESS, 32'h0000_1234, 4'b0011);
-    register_read(IDLE_TIMEOUT_ADDRESS, data);
-    register_write(IDLE_TIMEOUT_ADDRESS, 32'hFFFF_56AB, 4'b0001);
-    register_read(IDLE_TIMEOUT_ADDRESS, data);
-    register_write(IDLE_TIMEOUT_ADDRESS, 32'h0000_9900, 4'b1110);
-    register_read(IDLE_TIMEOUT_ADDRESS, data);
-    register_write(IDLE_TIMEOUT_ADDRESS, IDLE_TIMEOUT_RESET);
-    register_write(CONTROL_ADDRESS, 32'h0, 4'b0000);
-    register_read(CONTROL_ADDRESS, data);
-    register_write(FLUSH_ADDRESS, 32'hF, 4'b0000);
 
     note("counters during traffic");
     for (int round = 0; round < 3; round++) begin
@@ -2052,6 +2257,19 @@ module hbp_tb;
     ingress_percent[3] = 70;
     ingress_mode[3] = INGRESS_GENERATED;
 
+    note("byte strobes");
+    register_write(IDLE_TIMEOUT_ADDRESS, 32'h0000_1234, 4'b0011);
+    register_read(IDLE_TIMEOUT_ADDRESS, data);
+    register_write(IDLE_TIMEOUT_ADDRESS, 32'hFFFF_56AB, 4'b0001);
+    register_read(IDLE_TIMEOUT_ADDRESS, data);
+    register_write(IDLE_TIMEOUT_ADDRESS, 32'h0000_9900, 4'b1110);
+    register_read(IDLE_TIMEOUT_ADDRESS, data);
+    register_write(IDLE_TIMEOUT_ADDRESS, IDLE_TIMEOUT_RESET);
+
+    register_write(CONTROL_ADDRESS, 32'h0, 4'b0000);
+    register_read(CONTROL_ADDRESS, data);
+    register_write(FLUSH_ADDRESS, 32'hF, 4'b0000);
+
     // Keep every free list full, so that only the completions can stop the writes
     note("completions held back");
     free_list_limit = 1000;
@@ -2081,6 +2299,185 @@ module hbp_tb;
     register_write(STATUS_ADDRESS, 32'h1FF);
     register_read(STATUS_ADDRESS, data);
     final_drain();
+  endtask
+
+  // Idle closes of every queue against both bounds of the specification
+  localparam int IDLE_LONG_TIMEOUT = 400;
+  localparam int IDLE_SHORT_TIMEOUT = 64;
+
+  task automatic idle_close_bounds();
+    longint entries [$];
+    int base;
+    int edge_cycle;
+
+    // Every queue of every lane: a gap just below the timeout, then one just above the upper bound
+    note("idle close bounds: IDLE_TIMEOUT 400, 64 queues per lane, gaps of 380 and 600 cycles");
+    stop_ingress();
+    register_write(FLUSH_ADDRESS, 32'hF);
+    wait_all_written(6000, "flush before the idle bounds");
+    register_write(IDLE_TIMEOUT_ADDRESS, 32'(IDLE_LONG_TIMEOUT));
+    idle_upper_margin = 1 << 30;
+    base = cycle + 20;
+    for (int lane = 0; lane < 4; lane++) begin
+      entries.delete();
+      for (int q = 0; q < 64; q++) begin
+        entries.push_back(script_entry(base + q, q, 2, 0));
+        entries.push_back(script_entry(base + q + 380, q, 2, 0));
+        entries.push_back(script_entry(base + q + 380 + 600, q, 2, 1));
+      end
+      script_sorted(lane, entries);
+    end
+    wait_scripts_sent(3000, "idle bounds at 400");
+    wait_all_written(1200, "idle closes at 400");
+    note($sformatf("idle closes at 400: smallest room under the upper bound %0d cycles", idle_upper_margin));
+
+    // A segment at each offset around the expiry of a 64-cycle timeout, and another 8 cycles later
+    // Take 16 odd queues spread over the range, each of which closes some 40 bundles here
+    note("idle close bounds: IDLE_TIMEOUT 64, 16 queues per lane, 20 gaps of 65 to 80 cycles each");
+    register_write(IDLE_TIMEOUT_ADDRESS, 32'(IDLE_SHORT_TIMEOUT));
+    idle_upper_margin = 1 << 30;
+    base = cycle + 20;
+    for (int lane = 0; lane < 4; lane++) begin
+      entries.delete();
+      for (int i = 0; i < 16; i++) begin
+        edge_cycle = base + 4 * i;
+        entries.push_back(script_entry(edge_cycle, (7 + 38 * i) % 64, 2, 0));
+        for (int round = 0; round < 20; round++) begin
+          edge_cycle += random_range(IDLE_SHORT_TIMEOUT + 1, IDLE_SHORT_TIMEOUT + 16);
+          entries.push_back(script_entry(edge_cycle, (7 + 38 * i) % 64, 2, 0));
+          edge_cycle += 8;
+          entries.push_back(script_entry(edge_cycle, (7 + 38 * i) % 64, 2, round == 19));
+        end
+      end
+      script_sorted(lane, entries);
+    end
+    wait_scripts_sent(4000, "idle bounds at 64");
+    wait_all_written(800, "idle closes at 64");
+    note($sformatf("idle closes at 64: smallest room under the upper bound %0d cycles", idle_upper_margin));
+    register_write(IDLE_TIMEOUT_ADDRESS, IDLE_TIMEOUT_RESET);
+
+    // Leave the thousands of small bundles unread, since reading them would crowd out later traffic
+    wait_completions(3000);
+    u_queue_manager.forget_unread();
+  endtask
+
+  // Early closes while most slots hold parked bundles, which leaves four slots spare
+  localparam int PARKED_QUEUES = 36;
+  localparam int ACTIVE_QUEUES = 24;
+  localparam int DUE_STEP_CYCLES = 20;
+
+  task automatic early_close_spacing(int rounds);
+    longint entries [$];
+    int base;
+    int edge_cycle;
+    int due_from;
+    int due_until;
+
+    note($sformatf("early closes: %0d queues per lane parked open, %0d queues kept at 176 bytes or more",
+                   PARKED_QUEUES, ACTIVE_QUEUES));
+    stop_ingress();
+    register_write(FLUSH_ADDRESS, 32'hF);
+    wait_all_written(6000, "flush before the early closes");
+    register_write(IDLE_TIMEOUT_ADDRESS, 32'd0);
+    check_early_spacing();
+    early_checked = 0;
+    early_tightest = 1 << 30;
+    early_due_closes = 0;
+    base = cycle + 20;
+    for (int lane = 0; lane < 4; lane++) begin
+      entries.delete();
+      edge_cycle = base;
+
+      // Fill the active bundles to 176 bytes while slots are plentiful, then park the other queues
+      for (int i = 0; i < 11 * ACTIVE_QUEUES; i++) begin
+        entries.push_back(script_entry(edge_cycle, PARKED_QUEUES + i % ACTIVE_QUEUES, 16, 0));
+        edge_cycle++;
+      end
+      for (int q = 0; q < PARKED_QUEUES; q++) begin
+        entries.push_back(script_entry(edge_cycle, q, 1, 1));
+        edge_cycle++;
+      end
+
+      // Give each active queue one byte, 20 cycles apart, so that each must close its bundle
+      // early, and a second byte 2 cycles later, which then opens a new bundle at once
+      edge_cycle += DUE_STEP_CYCLES;
+      due_from = edge_cycle;
+      for (int a = 0; a < ACTIVE_QUEUES; a++) begin
+        entries.push_back(script_entry(edge_cycle, PARKED_QUEUES + a, 1, 0));
+        entries.push_back(script_entry(edge_cycle + 2, PARKED_QUEUES + a, 1, 0));
+        due_until = edge_cycle;
+        edge_cycle += DUE_STEP_CYCLES;
+      end
+
+      // Refill, then add single bytes, so that almost every segment may close its bundle early
+      for (int round = 0; round < rounds; round++) begin
+        for (int i = 0; i < 11 * ACTIVE_QUEUES; i++) begin
+          entries.push_back(script_entry(edge_cycle, PARKED_QUEUES + i % ACTIVE_QUEUES, 16, 0));
+          edge_cycle++;
+        end
+        for (int i = 0; i < 13 * ACTIVE_QUEUES; i++) begin
+          entries.push_back(script_entry(edge_cycle, PARKED_QUEUES + i % ACTIVE_QUEUES, 1, 0));
+          edge_cycle++;
+        end
+      end
+      script_sorted(lane, entries);
+    end
+    early_due_from = due_from;
+    early_due_until = due_until;
+    wait_scripts_sent(rounds * 700 + 3000, "early closes");
+    register_write(FLUSH_ADDRESS, 32'hF);
+    wait_all_written(3000, "flush after the early closes");
+    check_early_spacing();
+    early_due_from = -1;
+    early_due_until = -1;
+    note($sformatf("%0d early closes checked, tightest spacing %0d cycles over 12 per close, %0d of them due one at a time",
+                   early_checked, early_tightest, early_due_closes));
+    if (early_checked < 100 || early_due_closes < 4 * ACTIVE_QUEUES) begin
+      fail($sformatf("only %0d early closes, %0d of them due one at a time; the case was not made", early_checked,
+                     early_due_closes));
+    end
+    register_write(IDLE_TIMEOUT_ADDRESS, IDLE_TIMEOUT_RESET);
+  endtask
+
+  // Slots run out while closed bundles wait for free addresses, then come back one at a time
+  task automatic slot_pressure(int trickle_cycles);
+    int stalled;
+    int start;
+
+    // Reset the slice with no free addresses offered, so that its address cache starts empty
+    note("slots run out: 24 queues per lane, no free addresses");
+    stop_ingress();
+    free_percent = 0;
+    pulse_clk_reset(8, 1);
+    wait_cycles(8);
+    generate_on_all_lanes(100, 24);
+    ingress_round_robin = 0;
+    ingress_full_segments = 1;
+    ingress_packet_unit = 1;
+    ingress_packet_min = 20;
+    ingress_packet_max = 300;
+    stalled = 0;
+    start = cycle;
+    while (stalled < 40) begin
+      stalled = in_ready === 4'b0 && in_valid === 4'hF ? stalled + 1 : 0;
+      if (cycle - start > 6000) begin
+        fail("slot pressure: the lanes did not run out of slots in 6000 cycles");
+      end
+      @(posedge clk);
+    end
+    note($sformatf("every lane stalled %0d cycles after the free addresses stopped", cycle - start));
+
+    // Offer about as many addresses as the lanes need, so that a returning slot often meets a
+    // segment that has just asked for its own bundle to close
+    note("slots come back one at a time");
+    free_percent = 16;
+    wait_cycles(trickle_cycles);
+    free_percent = 100;
+    stop_ingress();
+    register_write(FLUSH_ADDRESS, 32'hF);
+    wait_all_written(6000, "flush after the slot pressure");
+    wait_completions(3000);
+    configure_defaults();
   endtask
 
   // Short bundles that close and drain soon after, so slots come back fast
@@ -2115,7 +2512,351 @@ module hbp_tb;
     ingress_packet_max = 4;
     wait_cycles(1000);
     register_read(STATUS_ADDRESS, data);
-    final_drain();
+    read_on_all_lanes(0, READ_STREAM_ORDER);
+    wait_reads_idle(20000, "single-segment packets");
+    slot_pressure(2000);
+    early_close_spacing(1);
+
+    // Reading back thousands of single-byte packets would take most of the run's time
+    final_drain(0);
+  endtask
+
+  // Bundles on every pseudo-channel, bank group and bank, written and completed
+  task automatic fill_bundles(int cycles, int queues);
+    generate_on_all_lanes(100, queues);
+    ingress_packet_min = 64;
+    ingress_packet_max = 256;
+    wait_cycles(cycles);
+    stop_ingress();
+    register_write(FLUSH_ADDRESS, 32'hF);
+    wait_all_written(6000, "fill");
+    wait_completions(3000);
+    note($sformatf("fill: %0d bundles written", write_count));
+  endtask
+
+  // Read until a lane has sent a number of bundles more, then stop its reads and let them finish
+  task automatic read_bundles(int lane, int bundles, int limit, string reason);
+    int start;
+    int start_cycle;
+    start = bundles_out[lane];
+    start_cycle = cycle;
+    read_percent[lane] = 100;
+    while (bundles_out[lane] < start + bundles) begin
+      if (cycle - start_cycle > limit) begin
+        fail($sformatf("%s: lane %0d sent %0d bundles in %0d cycles", reason, lane, bundles_out[lane] - start,
+                       limit));
+      end
+      @(posedge clk);
+    end
+    read_percent[lane] = 0;
+    wait_reads_idle(4000, reason);
+  endtask
+
+  // Reset the slice so that its free address cache holds only what the next phase offers
+  task automatic restart_with_addresses(bit channels [4], bit groups [4], bit banks [4]);
+    stop_ingress();
+    wait_reads_idle(4000, "before a reset");
+    free_channel_allowed = channels;
+    free_group_allowed = groups;
+    free_bank_allowed = banks;
+    pulse_clk_reset(8, 1);
+    wait_cycles(8);
+  endtask
+
+  // Counterexamples of the message model, each set up at the pins
+  task automatic test_protocol();
+    int start;
+    int start_stalls;
+    int start_reads;
+
+    fill_bundles(1000, 16);
+    read_any_lane = 1;
+    read_policy = READ_ANY_ORDER;
+
+    // Start every return in a cycle that is a multiple of 16, so that returns of several ports meet
+    note("case C2: lane 0 reads from all four ports, whose returns start together");
+    for (int p = 0; p < 4; p++) begin
+      latency_min[p] = 10;
+      latency_max[p] = 10;
+      return_aligned[p] = 1;
+    end
+    read_limit[0] = 16;
+    read_policy = READ_ALTERNATE_CHANNELS;
+    start = crowded_starts;
+    start_stalls = return_stalls;
+
+    // Start from an idle lane each time, so that 16 reads are granted at once and their returns meet
+    for (int round = 0; round < 4; round++) begin
+      read_bundles(0, 16, 3000, "case C2");
+    end
+    note($sformatf("case C2: %0d edges with first beats of three or four returns to lane 0, %0d return stalls",
+                   crowded_starts - start, return_stalls - start_stalls));
+    if (crowded_starts - start < 5) begin
+      fail("case C2: fewer than 5 edges with three returns starting together; the case was not made");
+    end
+
+    // Return a read 2 or 3 cycles after its command, while lane 3 sends slowly
+    note("case C4: lane 3 keeps its 16 return buffers in use, so each freed buffer is granted at once");
+    for (int p = 0; p < 4; p++) begin
+      latency_min[p] = 2;
+      latency_max[p] = 3;
+      return_aligned[p] = 0;
+    end
+    read_policy = READ_ANY_ORDER;
+    egress_ready_percent[0] = 100;
+    egress_ready_percent[3] = 30;
+    read_limit[3] = 64;
+    clear_waits();
+    read_bundles(3, 40, 8000, "case C4");
+    note($sformatf("case C4: %0d reads granted while 16 earlier reads of lane 3 had not left w_out3",
+                   full_buffer_grants[3]));
+    if (full_buffer_grants[3] < 10) begin
+      fail("case C4: fewer than 10 reads granted into a buffer freed just before; the case was not made");
+    end
+    egress_ready_percent[3] = 100;
+
+    // Writes of every lane on pc3 alone, with command credits back at once
+    note("case C6: every write goes to pc3, so each burst follows the one before as closely as allowed");
+    restart_with_addresses('{0, 0, 0, 1}, '{1, 1, 1, 1}, '{1, 1, 1, 1});
+    for (int p = 0; p < 4; p++) begin
+      latency_min[p] = 4;
+      latency_max[p] = 16;
+      credit_delay_max[p] = 0;
+    end
+    start = u_controller3.write_commands;
+    start_stalls = burst_tight[3];
+    generate_on_all_lanes(100, 16);
+    wait_cycles(1000);
+    stop_ingress();
+    register_write(FLUSH_ADDRESS, 32'hF);
+    wait_all_written(6000, "case C6");
+    wait_completions(3000);
+    note($sformatf("case C6: %0d writes on pc3, %0d of them 8 cycles after the write before",
+                   u_controller3.write_commands - start, burst_tight[3] - start_stalls));
+    if (burst_tight[3] - start_stalls < 20) begin
+      fail("case C6: fewer than 20 bursts back to back on pc3; the case was not made");
+    end
+
+    // Give every address back as soon as its read has left, so the next write to it follows closely
+    note("case C5: the queue manager gives each address back once the last segment of its read has left w_out");
+    restart_with_addresses('{1, 1, 1, 1}, '{1, 1, 1, 1}, '{1, 1, 1, 1});
+    free_recycle = 1;
+    free_list_limit = 1;
+    start = rewrites;
+    start_reads = rewritten_reads;
+    generate_on_all_lanes(60, 16);
+    read_on_all_lanes(100, READ_ANY_ORDER);
+    read_any_lane = 1;
+    wait_cycles(2500);
+    note($sformatf("case C5: %0d addresses written again after their read, %0d reads of the new bundles",
+                   rewrites - start, rewritten_reads - start_reads));
+    if (rewrites - start < 20 || rewritten_reads - start_reads < 10) begin
+      fail("case C5: too few addresses written and read again; the case was not made");
+    end
+    stop_ingress();
+    read_on_all_lanes(0, READ_ANY_ORDER);
+    wait_reads_idle(4000, "case C5");
+    free_recycle = 0;
+    free_list_limit = 16;
+    final_drain(0);
+  endtask
+
+  // Faults that the pick model found, each set up at the pins. A fair pick grants a waiting head
+  // before any other candidate of its pseudo-channel comes twice, so the head waits at most eight bank
+  // times, a write-to-read turnaround between grants and a tFAW window.
+  localparam int HEAD_WAIT_LIMIT = 8 * 24 + 18 + 32;
+
+  // Check the waits of the phase's reads at the head of their lanes, and of its full bundles
+  function automatic void check_waits(string name, bit lanes [4], int reads_needed);
+    string text;
+    text = "";
+    for (int lane = 0; lane < 4; lane++) begin
+      text = {text, $sformatf(" %0d/%0d", head_wait_samples[lane], head_wait_max[lane])};
+    end
+    if (write_wait_samples > 0) begin
+      text = {text, $sformatf("; %0d full bundles, longest wait for the write %0d", write_wait_samples,
+                              write_wait_max)};
+    end
+    note($sformatf("%s: reads and longest head wait by lane:%s", name, text));
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lanes[lane] && head_wait_samples[lane] < reads_needed) begin
+        fail($sformatf("%s: lane %0d issued %0d reads, fewer than %0d", name, lane, head_wait_samples[lane],
+                       reads_needed));
+      end
+      if (head_wait_max[lane] > HEAD_WAIT_LIMIT) begin
+        fail($sformatf("%s: a read of lane %0d waited %0d cycles at the head of its list", name, lane,
+                       head_wait_max[lane]));
+      end
+    end
+    if (write_wait_max > HEAD_WAIT_LIMIT) begin
+      fail($sformatf("%s: a full bundle waited %0d cycles for its write", name, write_wait_max));
+    end
+  endfunction
+
+  // Lanes that read in cases P1, P6 and P7; the pick model, and so these cases by default, take two
+  int pick_lanes = 2;
+
+  task automatic test_pick();
+    int start;
+
+    if (!$value$plusargs("pick_lanes=%d", pick_lanes)) begin
+      pick_lanes = 2;
+    end
+
+    fill_bundles(600, 16);
+    read_any_lane = 1;
+    read_again = 1;
+    read_policy = READ_RANDOM_ORDER;
+    for (int p = 0; p < 4; p++) begin
+      latency_min[p] = 4;
+      latency_max[p] = 8;
+    end
+
+    // Heads that follow each other on one pseudo-channel
+    note($sformatf("case P1: reads of %0d lanes from pc1 alone, so a new head is eligible right after each grant",
+                   pick_lanes));
+    for (int index = 0; index < 4; index++) begin
+      read_channel_allowed[index] = index == 1;
+    end
+    clear_waits();
+    start = rrd_tight[1];
+    for (int lane = 0; lane < pick_lanes; lane++) begin
+      read_limit[lane] = 4;
+      read_percent[lane] = 100;
+    end
+    wait_cycles(800);
+    read_on_all_lanes(0, READ_RANDOM_ORDER);
+    wait_reads_idle(4000, "case P1");
+    check_waits("case P1", '{1, 1, pick_lanes > 2, pick_lanes > 3}, 10);
+    note($sformatf("case P1: %0d commands on pc1 exactly 4 cycles after the one before", rrd_tight[1] - start));
+    if (rrd_tight[1] - start < 20) begin
+      fail("case P1: fewer than 20 commands at the tRRD spacing; the case was not made");
+    end
+
+    // Take a completion only now and then, so the queue fills again and again with writes waiting
+    note("case P2: completions taken rarely while every pseudo-channel has writes to grant");
+    free_list_limit = 1000;
+    wdone_ready_percent = 4;
+    outstanding_max = 0;
+    start = writes_paired;
+    generate_on_all_lanes(100, 16);
+    wait_cycles(800);
+    stop_ingress();
+    note($sformatf("case P2: at most %0d writes without a taken completion, %0d writes of two pseudo-channels on consecutive edges",
+                   outstanding_max, writes_paired - start));
+    if (outstanding_max < COMPLETIONS_WAITING) begin
+      fail("case P2: the completion queue never filled; the case was not made");
+    end
+    wdone_ready_percent = 100;
+    free_list_limit = 16;
+    register_write(FLUSH_ADDRESS, 32'hF);
+    wait_all_written(6000, "case P2");
+    wait_completions(3000);
+
+    // Writes of every lane to bank groups 0 and 1 of pc1, one read at a time from groups 2 and 3
+    note("case P3: one read at a time on lane 0 from pc1 while every lane writes to pc1");
+    restart_with_addresses('{0, 1, 0, 0}, '{1, 1, 0, 0}, '{1, 1, 1, 1});
+    for (int index = 0; index < 4; index++) begin
+      read_group_allowed[index] = index >= 2;
+    end
+    generate_on_all_lanes(100, 16);
+    read_limit[0] = 1;
+    clear_waits();
+    start = alternations;
+    alternation_check = 1;
+    read_percent[0] = 100;
+    wait_cycles(1200);
+    read_percent[0] = 0;
+    wait_reads_idle(4000, "case P3");
+    alternation_check = 0;
+    check_waits("case P3", '{1, 0, 0, 0}, 10);
+    note($sformatf("case P3: %0d writes on pc1 followed by a read", alternations - start));
+
+    // Reads of two lanes on the pseudo-channel of the writes
+    note("case P4: reads of lanes 0 and 1 from pc1 while every lane writes to pc1");
+    clear_waits();
+    read_limit[0] = 4;
+    read_limit[1] = 4;
+    read_percent[0] = 100;
+    read_percent[1] = 100;
+    wait_cycles(1200);
+    read_percent[0] = 0;
+    read_percent[1] = 0;
+    wait_reads_idle(4000, "case P4");
+    check_waits("case P4", '{1, 1, 0, 0}, 10);
+
+    // One lane both drains and reads on one pseudo-channel
+    note("case P5: lane 0 alone writes to pc1 and reads from pc1");
+    for (int lane = 1; lane < 4; lane++) begin
+      ingress_mode[lane] = INGRESS_OFF;
+    end
+    clear_waits();
+    read_percent[0] = 100;
+    wait_cycles(1200);
+    read_percent[0] = 0;
+    wait_reads_idle(4000, "case P5");
+    check_waits("case P5", '{1, 0, 0, 0}, 10);
+
+    // Every write reloads the timer of the bank that lane 0 reads
+    note("case P6: every write goes to pc1 bank group 0 bank 0, which lane 0 reads, while other lanes read other banks of pc1");
+    restart_with_addresses('{0, 1, 0, 0}, '{1, 0, 0, 0}, '{1, 0, 0, 0});
+    for (int index = 0; index < 4; index++) begin
+      read_group_allowed[index] = 1;
+    end
+    read_bank_only[0] = 16;
+    read_limit[0] = 1;
+    read_percent[0] = 100;
+    for (int lane = 1; lane < pick_lanes; lane++) begin
+      read_bank_avoid[lane] = 16;
+      read_limit[lane] = 4;
+      read_percent[lane] = 100;
+    end
+
+    // Offer more bundles than the bank can take, so a write always waits for it
+    ingress_mode[3] = INGRESS_GENERATED;
+    ingress_percent[3] = 100;
+    ingress_queues[3] = 4;
+    clear_waits();
+    start = u_controller1.write_commands;
+    wait_cycles(1500);
+    read_on_all_lanes(0, READ_RANDOM_ORDER);
+    stop_ingress();
+    wait_reads_idle(4000, "case P6");
+    check_waits("case P6", '{1, 1, pick_lanes > 2, pick_lanes > 3}, 5);
+    note($sformatf("case P6: %0d writes to the bank in 1,500 cycles", u_controller1.write_commands - start));
+    if (u_controller1.write_commands - start < 20) begin
+      fail("case P6: fewer than 20 writes reloaded the bank; the case was not made");
+    end
+
+    // Slow full bundles of one queue, so that their waits for the write can be measured
+    note($sformatf("case P7: writes and the reads of %0d lanes all on pc1 bank group 0 bank 0", pick_lanes));
+    restart_with_addresses('{0, 1, 0, 0}, '{1, 0, 0, 0}, '{1, 0, 0, 0});
+    for (int lane = 0; lane < 4; lane++) begin
+      read_bank_only[lane] = 16;
+      read_bank_avoid[lane] = -1;
+    end
+    ingress_mode[3] = INGRESS_GENERATED;
+    ingress_percent[3] = 10;
+    ingress_queues[3] = 1;
+    ingress_packet_min = 480;
+    ingress_packet_max = 480;
+    clear_waits();
+    write_wait_enable = 1;
+    for (int lane = 0; lane < pick_lanes; lane++) begin
+      read_limit[lane] = 1;
+      read_percent[lane] = 100;
+    end
+    wait_cycles(1500);
+    read_on_all_lanes(0, READ_RANDOM_ORDER);
+    stop_ingress();
+    wait_reads_idle(4000, "case P7");
+    check_waits("case P7", '{1, 1, pick_lanes > 2, pick_lanes > 3}, 5);
+    write_wait_enable = 0;
+    if (write_wait_samples < 3) begin
+      fail("case P7: fewer than 3 full bundles written; the case was not made");
+    end
+    read_again = 0;
+    final_drain(0);
   endtask
 
   // Test selection
@@ -2143,6 +2884,8 @@ module hbp_tb;
       "status_clear": test_status_clear();
       "registers": test_registers();
       "slot_reuse": test_slot_reuse();
+      "protocol": test_protocol();
+      "pick": test_pick();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("done at edge %0d", cycle));

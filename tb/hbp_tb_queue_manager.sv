@@ -76,6 +76,8 @@ module hbp_tb_queue_manager (
   int first_read_transfer [4];
 
   // Free addresses, one list per pseudo-channel and bank group
+  int recycled [$];
+  bit free_from_recycled;
   int list_outstanding [16];
   int list_counter [16];
   int free_list;
@@ -132,6 +134,7 @@ module hbp_tb_queue_manager (
       list_outstanding[list] = 0;
     end
     free_list = 0;
+    free_from_recycled = 0;
     free_taken = 0;
     free_wait = 0;
     free_stalls = 0;
@@ -162,6 +165,7 @@ module hbp_tb_queue_manager (
 
   initial begin
     leftover.delete();
+    recycled.delete();
     address_stream.delete();
     address_sequence.delete();
     for (int lane = 0; lane < 4; lane++) begin
@@ -193,11 +197,20 @@ module hbp_tb_queue_manager (
     int count;
     count = 0;
     foreach (pool[key]) begin
-      if ((read_any_lane || out_lane(address_stream[key]) == lane) && channel_allowed(key)) begin
+      if ((read_any_lane || out_lane(address_stream[key]) == lane) && channel_allowed(lane, key)) begin
         count++;
       end
     end
     return count;
+  endfunction
+
+  // Leave every completed bundle unread, and go on reading each stream after them
+  function automatic void forget_unread();
+    foreach (pool[address]) begin
+      next_read_sequence[address_stream[address]] = (next_read_sequence[address_stream[address]] + 1) % 256;
+    end
+    pool.delete();
+    pool_by_sequence.delete();
   endfunction
 
   function automatic int out_lane(int stream_index);
@@ -261,8 +274,16 @@ module hbp_tb_queue_manager (
   endfunction
 
   // Read choice
-  function automatic bit channel_allowed(int address);
-    return read_channel_allowed[address / (1 << 21)];
+  function automatic bit channel_allowed(int lane, int address);
+    int bank;
+    bank = address >> 17;
+    if (read_bank_only[lane] >= 0 && bank != read_bank_only[lane]) begin
+      return 0;
+    end
+    if (bank == read_bank_avoid[lane]) begin
+      return 0;
+    end
+    return read_channel_allowed[address / (1 << 21)] && read_group_allowed[(address >> 19) % 4];
   endfunction
 
   function automatic void take_from_pool(int address);
@@ -279,13 +300,16 @@ module hbp_tb_queue_manager (
     int key;
     int address;
     int chosen;
-    int fallback;
+    int nearest;
+    int distance;
+    int count;
+    int pick;
     int in_lane;
 
     // Bundles left from before a reset come first
     for (int i = 0; i < leftover.size(); i++) begin
       address = leftover[i];
-      if (out_lane(address_stream[address]) == lane && channel_allowed(address)) begin
+      if ((read_any_lane || out_lane(address_stream[address]) == lane) && channel_allowed(lane, address)) begin
         leftover.delete(i);
         return address;
       end
@@ -296,7 +320,7 @@ module hbp_tb_queue_manager (
       for (int step = 0; step < 64; step++) begin
         index = in_lane * 64 + (stream_pointer[lane] + step) % 64;
         key = index * 256 + next_read_sequence[index];
-        if (pool_by_sequence.exists(key) && channel_allowed(pool_by_sequence[key])) begin
+        if (pool_by_sequence.exists(key) && channel_allowed(lane, pool_by_sequence[key])) begin
           address = pool_by_sequence[key];
           take_from_pool(address);
           next_read_sequence[index] = (next_read_sequence[index] + 1) % 256;
@@ -307,22 +331,34 @@ module hbp_tb_queue_manager (
       return -1;
     end
 
-    // Any order, optionally alternating pseudo-channels
+    // Any order, at random, or the next pseudo-channel after the last one that has a candidate
     chosen = -1;
-    fallback = -1;
+    nearest = 4;
+    count = 0;
     foreach (pool[candidate]) begin
-      if ((read_any_lane || out_lane(address_stream[candidate]) == lane) && channel_allowed(candidate)) begin
-        if (fallback < 0) begin
-          fallback = candidate;
-        end
-        if (read_policy != READ_ALTERNATE_CHANNELS || candidate / (1 << 21) != last_channel[lane]) begin
+      if ((read_any_lane || out_lane(address_stream[candidate]) == lane) && channel_allowed(lane, candidate)) begin
+        count++;
+        distance = (candidate / (1 << 21) + 3 - last_channel[lane]) % 4;
+        if (read_policy == READ_ANY_ORDER || (read_policy == READ_ALTERNATE_CHANNELS && distance < nearest)) begin
           chosen = candidate;
+          nearest = distance;
+        end
+        if (read_policy == READ_ANY_ORDER) begin
           break;
         end
       end
     end
-    if (chosen < 0) begin
-      chosen = fallback;
+    if (read_policy == READ_RANDOM_ORDER && count > 0) begin
+      pick = random_range(0, count - 1);
+      foreach (pool[candidate]) begin
+        if ((read_any_lane || out_lane(address_stream[candidate]) == lane) && channel_allowed(lane, candidate)) begin
+          if (pick == 0) begin
+            chosen = candidate;
+            break;
+          end
+          pick--;
+        end
+      end
     end
     if (chosen >= 0) begin
       take_from_pool(chosen);
@@ -427,6 +463,7 @@ module hbp_tb_queue_manager (
   endfunction
 
   function automatic void sample_read(int lane);
+    int address;
     if (read_valid[lane]) begin
       if (read_ready[lane] !== 1'b0 && read_ready[lane] !== 1'b1) begin
         fail($sformatf("w_rd%0d_ready is unknown", lane));
@@ -448,10 +485,16 @@ module hbp_tb_queue_manager (
       end
     end
 
-    // Drop requests whose segments have all gone out
+    // Drop requests whose segments have all gone out, and read the bundle again or give its address back
     while (finished_seen[lane] < bundles_out[lane]) begin
-      void'(requested[lane].pop_front());
+      address = requested[lane].pop_front();
       finished_seen[lane]++;
+      if (free_recycle) begin
+        address_returned(address);
+        recycled.push_back(address);
+      end else if (read_again) begin
+        pool[address] = 1;
+      end
     end
   endfunction
 
@@ -465,6 +508,9 @@ module hbp_tb_queue_manager (
     if (free_ready) begin
       free_given(int'(free_address));
       list_outstanding[free_list]++;
+      if (free_from_recycled) begin
+        void'(recycled.pop_front());
+      end
       free_taken = 1;
       free_wait = 0;
       if (first_free_transfer < 0) begin
@@ -589,11 +635,27 @@ module hbp_tb_queue_manager (
     if (free_valid || !random_percent(free_percent)) begin
       return;
     end
+
+    // Offer only given-back addresses while they are recycled, the oldest first
+    if (free_recycle) begin
+      if (recycled.size() == 0 || list_outstanding[recycled[0] >> 19] >= free_list_limit) begin
+        return;
+      end
+      free_list = recycled[0] >> 19;
+      free_from_recycled = 1;
+      free_valid = 1'b1;
+      free_address = 23'(recycled[0]);
+      if (first_free_offer < 0) begin
+        first_free_offer = cycle + 1;
+      end
+      return;
+    end
     list = choose_list();
     if (list < 0) begin
       return;
     end
     free_list = list;
+    free_from_recycled = 0;
     free_valid = 1'b1;
     free_address = 23'(make_address(list));
     if (first_free_offer < 0) begin

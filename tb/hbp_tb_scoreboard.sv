@@ -24,6 +24,7 @@ package hbp_tb_scoreboard;
     int            last_beat_cycle;
     int            epoch;
     bit            completed;
+    int            generation;
   } bundle_record_t;
 
   typedef struct packed {
@@ -34,9 +35,19 @@ package hbp_tb_scoreboard;
   } expected_segment_t;
 
   localparam int COUNTER_SLOTS = 10;
+  localparam int RETURN_BUFFERS = 16;
   localparam int HISTORY_DEPTH = 128;
   localparam int COUNTER_LAG_LIMIT = 32;
   localparam int REGISTER_EFFECT_CYCLES = 8;
+
+  // Close rule figures from the specification
+  localparam int IDLE_SCAN_CYCLES = 64;
+  localparam int EARLY_CLOSE_SPACING = 12;
+
+  // The plan gives the ingress the input register and five skid entries, and an entry stays until
+  // the packer commits its segment. A segment is therefore packed before the sixth segment after it
+  // is taken.
+  localparam int INGRESS_DEPTH = 6;
 
   // Reset epochs
   int epoch = 0;
@@ -75,6 +86,23 @@ package hbp_tb_scoreboard;
   int read_wait_max = -1;
   int read_wait_samples = 0;
 
+  // Reads not yet commanded, in request order, and waits at the head of each lane's list
+  int uncommanded [4][$];
+  int last_read_command [4];
+  int reads_commanded [4];
+  int head_wait_max [4];
+  int head_wait_samples [4];
+  int full_buffer_grants [4];
+
+  // Waits of full bundles from their last segment to their write command
+  bit write_wait_enable = 0;
+  int write_wait_max = -1;
+  int write_wait_samples = 0;
+
+  // Addresses written again after the queue manager gave them back
+  int rewrites = 0;
+  int rewritten_reads = 0;
+
   // Counts since the last reset, with their recent history
   int in_count [4];
   int out_count [4];
@@ -85,6 +113,7 @@ package hbp_tb_scoreboard;
   // Return latency without contention
   bit return_latency_enable = 0;
   int return_latency_max = -1;
+  int return_latency_min = 1 << 30;
   int return_latency_samples = 0;
 
   // Register effects on bundle closing
@@ -98,6 +127,23 @@ package hbp_tb_scoreboard;
   string unexplained_text [4];
   int blocked_from [4] = '{-1, -1, -1, -1};
 
+  // Edge of every segment taken, by lane
+  int ingress_edges [4][$];
+
+  // Last segments of bundles that only an early close explains
+  int early_edge [4][$];
+  int early_checked = 0;
+
+  // While the bench keeps a lane short of slots, segments that reach 176 bytes and did not close
+  int early_due_from = -1;
+  int early_due_until = -1;
+  int early_missed [4][$];
+  int early_due_closes = 0;
+  int early_tightest = 1 << 30;
+
+  // Smallest room left under the idle close bound by a gap inside a bundle
+  int idle_upper_margin = 1 << 30;
+
   function automatic void fail(string message);
     $display("[%0d] BENCH FAIL: %s", cycle, message);
     $fatal(1, "%s", message);
@@ -109,6 +155,7 @@ package hbp_tb_scoreboard;
 
   // Clear slice state at a clk reset
   function automatic void note_clk_reset();
+    check_early_spacing();
     for (int lane = 0; lane < 4; lane++) begin
       if (unexplained[lane] > 0) begin
         fail($sformatf("lane %0d closed a bundle early for no reason the bench can see: %s", lane,
@@ -141,6 +188,12 @@ package hbp_tb_scoreboard;
       out_count[lane] = 0;
       unexplained[lane] = 0;
       blocked_from[lane] = -1;
+      ingress_edges[lane].delete();
+      uncommanded[lane].delete();
+      last_read_command[lane] = 0;
+      reads_commanded[lane] = 0;
+      early_edge[lane].delete();
+      early_missed[lane].delete();
     end
     write_count = 0;
     read_count = 0;
@@ -173,10 +226,20 @@ package hbp_tb_scoreboard;
     bytes_checked = 0;
     return_latency_enable = 0;
     return_latency_max = -1;
+    return_latency_min = 1 << 30;
     return_latency_samples = 0;
     read_wait_enable = 0;
     read_wait_max = -1;
     read_wait_samples = 0;
+    early_checked = 0;
+    early_tightest = 1 << 30;
+    rewrites = 0;
+    rewritten_reads = 0;
+    clear_waits();
+    idle_upper_margin = 1 << 30;
+    for (int lane = 0; lane < 4; lane++) begin
+      early_edge[lane].delete();
+    end
     note_clk_reset();
     epoch = 0;
   endfunction
@@ -235,6 +298,7 @@ package hbp_tb_scoreboard;
       queue_used[index] = 1;
       queues_used[lane]++;
     end
+    ingress_edges[lane].push_back(edge_cycle);
     for (int i = 0; i < int'(segment.count); i++) begin
       entry.value = segment.data[8 * i +: 8];
       entry.packet_end = segment.eop && (i == int'(segment.count) - 1);
@@ -245,7 +309,22 @@ package hbp_tb_scoreboard;
     in_count[lane]++;
   endfunction
 
+  // Figures of the pick, cleared at the start of each phase
+  function automatic void clear_waits();
+    for (int lane = 0; lane < 4; lane++) begin
+      head_wait_max[lane] = -1;
+      head_wait_samples[lane] = 0;
+      full_buffer_grants[lane] = 0;
+    end
+    write_wait_max = -1;
+    write_wait_samples = 0;
+  endfunction
+
   // Free addresses
+  function automatic void address_returned(int address);
+    used.delete(address);
+  endfunction
+
   function automatic void free_given(int address);
     if (given.exists(address) || used.exists(address)) begin
       fail($sformatf("bench offered address %h twice", address));
@@ -309,6 +388,36 @@ package hbp_tb_scoreboard;
     return 0;
   endfunction
 
+  // Latest idle close after a segment at first_cycle, or -1 when a timeout of 0 may apply.
+  // A write of IDLE_TIMEOUT takes effect within eight cycles of its response, so an idle gap that
+  // starts within eight cycles of a change is allowed those eight cycles on top of the bound.
+  function automatic int idle_close_limit(int first_cycle, int second_cycle);
+    int stop;
+    int limit;
+    int stale;
+    int longest;
+    limit = -1;
+    longest = 0;
+    for (int i = 0; i < timeout_value.size(); i++) begin
+      stale = REGISTER_EFFECT_CYCLES;
+      if (timeout_until[i] >= 0 && first_cycle < timeout_until[i] + stale && stale > longest) begin
+        longest = stale;
+      end
+    end
+    for (int i = 0; i < timeout_value.size(); i++) begin
+      stop = timeout_until[i] < 0 ? second_cycle : timeout_until[i];
+      if (timeout_from[i] <= second_cycle && stop >= first_cycle) begin
+        if (timeout_value[i] == 0) begin
+          return -1;
+        end
+        if ((5 * timeout_value[i] + 3) / 4 + IDLE_SCAN_CYCLES + longest > limit) begin
+          limit = (5 * timeout_value[i] + 3) / 4 + IDLE_SCAN_CYCLES + longest;
+        end
+      end
+    end
+    return limit;
+  endfunction
+
   // East port commands
   function automatic void write_command(int port, logic [20:0] address_low, logic [5:0] tag,
                                         int edge_cycle);
@@ -327,12 +436,16 @@ package hbp_tb_scoreboard;
     end
     given.delete(address);
     used[address] = 1;
+    if (written.exists(address)) begin
+      rewrites++;
+    end
   endfunction
 
   function automatic void read_command(int port, logic [20:0] address_low, logic [5:0] tag,
                                        int edge_cycle);
     int address;
     int lane;
+    int head;
     address = port * (1 << 21) + int'(address_low);
     lane = int'(tag[5:4]);
     if (!requested_lane.exists(address)) begin
@@ -345,6 +458,25 @@ package hbp_tb_scoreboard;
     end
     requested_lane.delete(address);
     read_count++;
+
+    // Measure the wait since the read reached the head of its lane's list
+    head = request_cycle_of[address] > last_read_command[lane] ? request_cycle_of[address] :
+        last_read_command[lane];
+    if (edge_cycle - head > head_wait_max[lane]) begin
+      head_wait_max[lane] = edge_cycle - head;
+    end
+    head_wait_samples[lane]++;
+    if (reads_commanded[lane] - bundles_out[lane] >= RETURN_BUFFERS) begin
+      full_buffer_grants[lane]++;
+    end
+    reads_commanded[lane]++;
+    last_read_command[lane] = edge_cycle;
+    for (int i = 0; i < uncommanded[lane].size(); i++) begin
+      if (uncommanded[lane][i] == address) begin
+        uncommanded[lane].delete(i);
+        break;
+      end
+    end
     if (read_wait_enable && request_cycle_of.exists(address)) begin
       read_wait_samples++;
       if (edge_cycle - request_cycle_of[address] > read_wait_max) begin
@@ -353,27 +485,56 @@ package hbp_tb_scoreboard;
     end
   endfunction
 
+  // Edge by which the lane has packed the segment taken at edge_cycle, or -1 while unknown
+  function automatic int packed_by(int lane, int edge_cycle);
+    int low;
+    int high;
+    int middle;
+    low = 0;
+    high = ingress_edges[lane].size();
+    while (low < high) begin
+      middle = (low + high) / 2;
+      if (ingress_edges[lane][middle] <= edge_cycle) begin
+        low = middle + 1;
+      end else begin
+        high = middle;
+      end
+    end
+    if (low + INGRESS_DEPTH - 1 < ingress_edges[lane].size()) begin
+      return ingress_edges[lane][low + INGRESS_DEPTH - 1];
+    end
+    return -1;
+  endfunction
+
   // Close reasons that the pins can show
   function automatic void explain_close(int index, header_t header, int command_cycle,
                                         int address);
     int lane;
     int length;
     int last_cycle;
+    int close_limit;
+    int packed_edge;
     int next_size;
     int j;
-    bit explained;
+    bit full;
+    bit early;
+    bit no_fit;
+    bit flushed;
+    bit idle;
     string text;
 
     lane = index / 64;
     length = header.length;
     last_cycle = stream[index][length - 1].cycle;
-    explained = 0;
-    if (length >= EARLY_CLOSE_BYTES || header.end_count >= EARLY_CLOSE_ENDS) begin
-      explained = 1;
-    end
 
-    // Find the next segment of the queue
-    if (!explained && stream[index].size() > length) begin
+    // The close came before the write, and before the next segment of the queue was packed
+    close_limit = command_cycle;
+    no_fit = 0;
+    if (stream[index].size() > length && stream[index][length].cycle <= command_cycle) begin
+      packed_edge = packed_by(lane, stream[index][length].cycle);
+      if (packed_edge >= 0 && packed_edge < close_limit) begin
+        close_limit = packed_edge;
+      end
       next_size = 0;
       j = length;
       while (j < stream[index].size()) begin
@@ -383,30 +544,124 @@ package hbp_tb_scoreboard;
         end
         j++;
       end
-      if (stream[index][length].cycle <= command_cycle && length + next_size > PAYLOAD_LIMIT) begin
-        explained = 1;
-      end
+      no_fit = length + next_size > PAYLOAD_LIMIT;
+    end
+    full = length == PAYLOAD_LIMIT || header.end_count == END_LIMIT;
+    early = length >= EARLY_CLOSE_BYTES || header.end_count >= EARLY_CLOSE_ENDS;
+    flushed = flush_covers(lane, last_cycle, command_cycle);
+    idle = timeout_covers(last_cycle, close_limit);
+
+    // Keep the closes that only the early rule explains, for their spacing
+    if (early && !full && !no_fit && !flushed && !timeout_covers(last_cycle, command_cycle)) begin
+      early_edge[lane].push_back(last_cycle);
     end
 
-    if (!explained && flush_covers(lane, last_cycle, command_cycle)) begin
-      explained = 1;
+    // Find a segment inside the bundle that brought it to 176 bytes while early closes were due
+    for (int i = 0; i < length - 1; i++) begin
+      if (stream[index][i].segment_end && i + 1 >= EARLY_CLOSE_BYTES && stream[index][i].cycle >= early_due_from &&
+          stream[index][i].cycle <= early_due_until) begin
+        early_missed[lane].push_back(stream[index][i].cycle);
+        break;
+      end
     end
-    if (!explained && timeout_covers(last_cycle, command_cycle)) begin
-      explained = 1;
-    end
-    if (explained) begin
+    if (full || early || no_fit || flushed || idle) begin
       return;
     end
 
     // A forced close needs more queues than bundle slots, and slots are at least 32
-    text = $sformatf("bundle %h of %s (%s) closed at %0d bytes; last segment at edge %0d, command at edge %0d",
+    text = $sformatf("bundle %h of %s (%s) closed at %0d bytes; last segment at edge %0d, next segment or command at edge %0d",
                      address, stream_name(index), header_text(header), length, last_cycle,
-                     command_cycle);
+                     close_limit);
     if (queues_used[lane] <= 32) begin
       fail({"bundle closed early with no flush, timeout, size or end-list reason: ", text});
     end
     unexplained[lane]++;
     unexplained_text[lane] = text;
+  endfunction
+
+  // Check that a bundle took no segment after an idle gap that must have closed it, and none
+  // taken after a FLUSH had acted if it also holds a segment taken before that FLUSH was written
+  function automatic void check_bundle_span(int index, int length, int address);
+    int lane;
+    int packed_edge;
+    int first_cycle;
+    int last_cycle;
+    int gap;
+    int limit;
+    lane = index / 64;
+    for (int i = 1; i < length; i++) begin
+      packed_edge = packed_by(lane, stream[index][i - 1].cycle);
+      if (stream[index][i - 1].segment_end && packed_edge >= 0) begin
+        gap = stream[index][i].cycle - packed_edge;
+        limit = idle_close_limit(stream[index][i - 1].cycle, stream[index][i].cycle);
+        if (limit >= 0 && gap > limit) begin
+          fail($sformatf("bundle %h of %s took a segment at edge %0d, %0d cycles after the one before was packed; an idle close must come within %0d",
+                         address, stream_name(index), stream[index][i].cycle, gap, limit));
+        end
+        if (limit >= 0 && limit - gap < idle_upper_margin) begin
+          idle_upper_margin = limit - gap;
+        end
+      end
+    end
+    first_cycle = stream[index][0].cycle;
+    last_cycle = stream[index][length - 1].cycle;
+    for (int i = 0; i < flush_mask.size(); i++) begin
+      if (flush_mask[i][lane] && first_cycle < flush_from[i] && last_cycle > flush_until[i]) begin
+        fail($sformatf("bundle %h of %s holds segments taken at edge %0d and at edge %0d, across a FLUSH written at edge %0d that acted by edge %0d",
+                       address, stream_name(index), first_cycle, last_cycle, flush_from[i],
+                       flush_until[i]));
+      end
+    end
+  endfunction
+
+  // Early closes of a lane come at least 12 cycles apart, each when its bundle takes its last
+  // segment. That segment is packed after its edge and by the edge that packed_by gives, so the
+  // edges of k + 1 such closes span at least 12 k cycles from the first edge to the packing bound
+  // of the last.
+  function automatic void check_early_spacing();
+    int edges [$];
+    int bound;
+    for (int lane = 0; lane < 4; lane++) begin
+      edges = early_edge[lane];
+      edges.sort();
+      for (int j = 1; j < edges.size(); j++) begin
+        bound = packed_by(lane, edges[j]);
+        if (bound < 0) begin
+          continue;
+        end
+        for (int k = 1; k <= 24 && k <= j; k++) begin
+          if (bound - edges[j - k] < EARLY_CLOSE_SPACING * k) begin
+            fail($sformatf("lane %0d closed %0d bundles early with last segments at edges %0d to %0d, packed by edge %0d; at most one early close in 12 cycles needs %0d",
+                           lane, k + 1, edges[j - k], edges[j], bound, EARLY_CLOSE_SPACING * k));
+          end
+          if (bound - edges[j - k] - EARLY_CLOSE_SPACING * k < early_tightest) begin
+            early_tightest = bound - edges[j - k] - EARLY_CLOSE_SPACING * k;
+          end
+        end
+      end
+      early_checked += edges.size();
+      foreach (edges[i]) begin
+        if (edges[i] >= early_due_from && edges[i] <= early_due_until) begin
+          early_due_closes++;
+        end
+      end
+
+      // A segment that reached 176 bytes at least 12 cycles after the last early close had to close
+      for (int m = 0; m < early_missed[lane].size(); m++) begin
+        bound = -1;
+        foreach (edges[i]) begin
+          if (edges[i] < early_missed[lane][m]) begin
+            bound = packed_by(lane, edges[i]);
+          end
+        end
+        if (bound < 0 || early_missed[lane][m] - bound >= EARLY_CLOSE_SPACING) begin
+          fail($sformatf("lane %0d: a bundle reached 176 bytes with the segment at edge %0d, with few slots spare and the last early close packed by edge %0d, and did not close",
+                         lane, early_missed[lane][m], bound));
+        end
+      end
+      early_edge[lane].delete();
+      early_missed[lane].delete();
+    end
   endfunction
 
   // Check bundles of one stream in sequence order
@@ -479,6 +734,15 @@ package hbp_tb_scoreboard;
         end
       end
       explain_close(index, header, record.command_cycle, record.address);
+      check_bundle_span(index, length, record.address);
+
+      // A full bundle closes with its last segment, so its wait for the write starts there
+      if (write_wait_enable && (length == PAYLOAD_LIMIT || model.end_count == END_LIMIT)) begin
+        if (record.command_cycle - stream[index][length - 1].cycle > write_wait_max) begin
+          write_wait_max = record.command_cycle - stream[index][length - 1].cycle;
+        end
+        write_wait_samples++;
+      end
 
       // Consume the bundle's bytes
       stream_packet_start[index] = stream[index][length - 1].packet_end;
@@ -512,6 +776,7 @@ package hbp_tb_scoreboard;
     record.last_beat_cycle = last_cycle;
     record.epoch = epoch;
     record.completed = 0;
+    record.generation = written.exists(record.address) ? written[record.address].generation + 1 : 0;
     if (header.length < 1 || header.length > PAYLOAD_LIMIT || header.end_count > END_LIMIT) begin
       fail($sformatf("pc%0d wrote bundle %h with header %h (%s)", port, record.address,
                      bundle[127:0], header_text(header)));
@@ -587,6 +852,10 @@ package hbp_tb_scoreboard;
     end
     requested_lane[address] = lane;
     request_cycle_of[address] = cycle;
+    uncommanded[lane].push_back(address);
+    if (written[address].generation > 0) begin
+      rewritten_reads++;
+    end
     request_index[address] = request_count[lane];
     request_count[lane]++;
     reads_outstanding[lane]++;
@@ -641,6 +910,9 @@ package hbp_tb_scoreboard;
         return_latency_samples++;
         if (latency > return_latency_max) begin
           return_latency_max = latency;
+        end
+        if (latency < return_latency_min) begin
+          return_latency_min = latency;
         end
       end
       first_beat_cycle.delete(int'(entry.address));

@@ -65,6 +65,7 @@ package hbp_tb_settings;
   localparam int READ_STREAM_ORDER = 0;
   localparam int READ_ANY_ORDER = 1;
   localparam int READ_ALTERNATE_CHANNELS = 2;
+  localparam int READ_RANDOM_ORDER = 3;
 
   int read_percent [4] = '{0, 0, 0, 0};
   int read_limit [4] = '{64, 64, 64, 64};
@@ -72,7 +73,16 @@ package hbp_tb_settings;
   int read_rotation = 0;
   int read_queue_xor = 0;
   bit read_channel_allowed [4] = '{1, 1, 1, 1};
+  bit read_group_allowed [4] = '{1, 1, 1, 1};
   bit read_any_lane = 0;
+
+  // Bank of a lane's reads, as pseudo-channel, bank group and bank in one number, or -1 for any
+  int read_bank_only [4] = '{-1, -1, -1, -1};
+  int read_bank_avoid [4] = '{-1, -1, -1, -1};
+
+  // Read a bundle again, or give its address back on w_free_, once its last segment has left w_out
+  bit read_again = 0;
+  bit free_recycle = 0;
 
   // Free addresses
   int free_percent = 100;
