@@ -110,10 +110,15 @@ module hbp_queue_table (
 
   assign tick = tick_enable && tick_count == 15'd0;
 
+  // Restart the count at once when the timeout is cleared or shortened
+  // Without this the count first finishes a period of the old value, and a
+  // value of 0 left it to wrap to 32,767.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tick_count <= 15'd0;
-    end else if (tick_count == 15'd0) begin
+    end else if (!tick_enable) begin
+      tick_count <= 15'd0;
+    end else if (tick_count == 15'd0 || tick_count >= tick_period) begin
       tick_count <= tick_period - 15'd1;
     end else begin
       tick_count <= tick_count - 15'd1;
