@@ -65,5 +65,5 @@ takes two as well. A claim that rotates among the lanes removed the
 starvation, but it cut the read rate of ``+test=protocol``'s case C5 by about
 a fifth (4,501 segments out by cycle 16,000 against 5,729), and that run then
 missed its time limit, so the change was not kept. The fault is listed in
-the design review as V2 and in ``signoff/pending``'s notes; the four-lane run
-fails today.
+the design review as V2 and among the README's open items; the four-lane
+run fails today.
