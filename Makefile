@@ -7,7 +7,7 @@ LEVELS := $(PARTITIONS) $(TOP)
 BUILD ?= build
 SIGNOFF ?= signoff
 
-.PHONY: all ci mutants early-placed-hbp_lane synth early equiv equiv-placed bench model test-slvt-check test-equiv test-equiv-placed FORCE
+.PHONY: all ci coverage mutants early-placed-hbp_lane synth early equiv equiv-placed bench model test-slvt-check test-equiv test-equiv-placed FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -101,6 +101,19 @@ $(BUILD)/$(1)/bench/verdict.txt: $(BUILD)/$(1)/bench/inputs.sha256
 	cat $$@
 
 bench-$(1): $(BUILD)/$(1)/bench/verdict.txt
+
+# Line and branch coverage of the RTL under the bench, through the sign-off command
+$(BUILD)/$(1)/coverage/inputs.sha256: FORCE
+	$$(call record_inputs,$$(SOURCES_$(1)) $$(BENCH_FILES_$(1)) signoff/$(1).toml signoff/$(1).limits.toml designs/$(1).json,$$(shell $$(SIGNOFF) --version 2>&1))
+
+$(BUILD)/$(1)/coverage/verdict.txt: $(BUILD)/$(1)/coverage/inputs.sha256
+	@echo "Measuring the coverage of $(1)"
+	$$(SIGNOFF) run -j $$(TOOL_THREADS) signoff/$(1).toml --only coverage --out $(BUILD)/signoff/coverage-$(1) > $$(@D)/signoff.log 2>&1 || { tail -40 $$(@D)/signoff.log; exit 1; }
+	grep -E "^(PASS|FAIL|ERROR) +coverage" -A3 $$(@D)/signoff.log || true
+	tail -1 $$(@D)/signoff.log > $$@
+	cat $$@
+
+coverage-$(1): $(BUILD)/$(1)/coverage/verdict.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -157,6 +170,7 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 early: $(foreach level,$(LEVELS),early-$(level))
 equiv: $(foreach level,$(LEVELS),equiv-$(level))
 bench: $(foreach level,$(LEVELS),bench-$(level))
+coverage: $(foreach level,$(LEVELS),coverage-$(level))
 equiv-placed: $(foreach level,$(FLOW_LEVELS),equiv-placed-$(level))
 
 # Mutants of each level's RTL, caught by the bench
@@ -253,7 +267,7 @@ signoff:
 # Checks of every landing: the bench on each level, the mutants of the slice,
 # whose draw covers every module, the lane's layout through
 # placement with its checks and equivalence, and the constraints of every level
-CI_STEPS := tools-check bench mutants-hbp_slice flow-check floorplan-check-hbp_lane equiv-placed-hbp_lane \
+CI_STEPS := tools-check bench coverage mutants-hbp_slice flow-check floorplan-check-hbp_lane equiv-placed-hbp_lane \
   early-placed-hbp_lane early-hbp_sched early-hbp_slice \
   reset-check test-reset-check test-targets-check \
   test-flow-check test-floorplan-check test-equiv-placed test-slvt-check model-python
