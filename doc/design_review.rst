@@ -4,9 +4,10 @@ Design review
 The plan of the slice was reviewed before design work, and again later, by
 working concrete cases through it. Each finding below is kept with its
 failing case, its severity, the fix, and the runs that check it with their
-status. The bench runs named below are the slice bench's ten runs on the RTL,
-which all pass (ingress 995 and egress 992 segments per 1,000 cycles in
-``+test=workload``, return latency 7 cycles). In every run the controller
+status. The bench runs named below are the slice bench's twelve runs on the
+RTL, which all pass (ingress 995 and egress 992 segments per 1,000 cycles in
+``+test=workload``, return latency exactly 7 cycles, as the plan's stages
+give). In every run the controller
 models check command credits, tRRD, tFAW and the bank time at the east pins.
 *Planned* means that the check is specified but not built, and *not run*
 that it is built but has not run.
@@ -197,4 +198,58 @@ Second review
      - The top's run loads each partition's supply pins with that
        partition's full power from its own sign-off, and fails if a value
        is missing.
-     - Top-level static drop with each partition's power: not run.
+     - Top-level static drop with each partition's power: SIGNOFF_S6
+
+Found by verification
+---------------------
+
+The sharpened bench found these faults in the RTL after the first full
+pass. Cases C1 to C6 and P1 to P7, the protocol models' broken variants and
+the pick model's faults, are each set up at the pins by a named case of
+``+test=returns``, ``+test=protocol`` and ``+test=pick``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Checked by, status
+   * - V1
+     - After ``IDLE_TIMEOUT`` changes, the lane's idle tick first finishes a
+       period of the old value, 32,768 cycles after a value of 0, so bundles
+       close late or not at all.
+     - high
+     - The tick counter is held at 0 while the timeout is 0 and restarts when
+       it stands above the new period (``runs/rtl-changes.rst``).
+     - ``+test=registers`` and the idle bound check of every run: fail on the
+       old RTL, pass.
+   * - V2
+     - With reads of three or more lanes on one pseudo-channel, the claim
+       among urgent reads goes to the lowest lane, and lane 3 waits 818 to
+       3,028 cycles.
+     - high
+     - Not made. A claim that rotates among the lanes removed the
+       starvation but cut the read rate of ``+test=protocol`` by about a
+       fifth (``runs/rtl-changes.rst``).
+     - ``+test=pick +pick_lanes=4``: fails. The bench's ``pick`` run takes
+       two lanes, as the pick model does.
+   * - V3
+     - The idle bound counts from the lane's packing of a segment, not from
+       the pin: a segment that waits in the ingress skid entries while its
+       bundle closes for idleness lands in a new bundle.
+     - low
+     - None: *Fornacite-HBP interfaces* states the bound from packing, with
+       a segment packed within the five entries of its input.
+     - Idle bound check of every run: passes.
+   * - V4
+     - The egress leaves ``w_outN_`` idle with ready high and a whole bundle
+       present for 9 or more cycles, 14 to 19 such cycles per lane in the
+       workload's read window.
+     - low
+     - None: the egress rate meets its limit (992 of 990 segments per 1,000
+       cycles).
+     - ``+test=workload``, egress figure: passes.
+

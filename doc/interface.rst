@@ -141,14 +141,18 @@ An open bundle closes, and gets the queue's next sequence number, when:
 * its queue has had no segment for ``IDLE_TIMEOUT`` cycles (0 turns this
   off); the idle timer ticks in quarters of the timeout and is visited by a
   scan of the queues, so the close comes between ``IDLE_TIMEOUT`` and
-  1.25 x ``IDLE_TIMEOUT`` + 64 cycles after the queue's last segment;
+  1.25 x ``IDLE_TIMEOUT`` + 64 cycles after the lane packs the queue's last
+  segment, and a segment that the lane takes while it is stalled is packed
+  within the five entries of its input;
 * software writes ``FLUSH`` for its lane;
 * it has just taken a segment and now holds at least 176 bytes or nine
   packet ends, while the lane has fewer than six slots that are free or
   closed and waiting for their write (early close, at most one in any 12
   cycles), which keeps queues that fill in phase from all closing at once;
 * a segment waits for a slot while none is free and none is closed (forced
-  close of the fullest open bundle, counted in ``STATUS.forced_close``).
+  close of the fullest open bundle, counted in ``STATUS.forced_close``);
+  with 64 slots and 64 queues this cannot happen, since every open bundle
+  belongs to a different queue, so ``STATUS.forced_close`` stays 0.
 
 The sequence number of a queue starts at 0 after reset and counts closed
 bundles modulo 256.
@@ -292,7 +296,7 @@ segment per cycle while ``w_outN_ready`` is high.
 
 Without contention, the first segment of a bundle is valid at the west pin
 at most 9 cycles after the edge that samples the bundle's first beat at the
-east pin.
+east pin; the design takes 7.
 
 Pseudo-channel ports (``e_pcN_``, N = 0 to 3)
 ---------------------------------------------

@@ -1377,7 +1377,11 @@ staging, flush, idle close, resets and the completion limit, and it runs at
 1 notice credit, 2 command credits and 2 addresses. Three addresses did not
 finish in 300 s.
 
-Six broken variants each fail as expected.
+Six broken variants each fail as expected. Each is also set up at the pins
+by a named case of the bench: C1 and C3 in ``+test=returns``, C2 and C4 to
+C6 in ``+test=protocol``, and the seven pick faults below as cases P1 to P7
+of ``+test=pick``, at the model's size of two lanes per pseudo-channel. Each
+run prints a line per case with its figures.
 
 * C1, no skid entry at a return port: two ports start returns to one lane
   together, and a beat is lost.
