@@ -62,7 +62,12 @@ outline of 393.12 x 555.12 um.
      - GDS
      - +11.8 ps
      - +16.5 ps
-     - the last layout, with the reset change and setup repair at placement
+     - the reset change and setup repair at placement
+   * - ``route-slice-9``
+     - GDS
+     - +10.1 ps
+     - +16.4 ps
+     - the last layout, on the views of the lane with its idle tick fixed
 
 Causes and fixes
 ----------------
@@ -151,4 +156,7 @@ slews and loads, and it had left that wire on BUFx2 cells with slews of 60 to
 setup repair (``flow/hbp_slice/post_resize.tcl``), and the placed slice of
 ``route-slice-8`` has WNS 0 with +96.9 ps of worst slack in functional mode
 and +2,416.9 ps in shift mode, 66.5% utilization with the partitions, and 23
-congested edges in the trial global route.
+congested edges in the trial global route. The last placement, on the views
+of the lane with its idle tick fixed (``place-slice-3``), has +97.2 ps in
+functional mode and +2,391.2 ps in shift mode, 66.4% utilization and 12
+congested edges.

@@ -24,3 +24,7 @@ route-slice-6,6ad7497,hbp_slice,GDS,-39.3,-292.2,0.7,60,0,221485,flow uncommitte
 route-slice-7,7bbac1d,hbp_slice,GDS,0,0,16.7,60,0,221485,repair on the routed layout with 5 ps margins: setup +6.1 ps at SS in the flow's report; port nets renamed so the netlist matches the parasitics
 place-slice-2,940f21b,hbp_slice,detailed placement,0,0,,23 edges (trial global route),,221485,"setup repair after the placement's resize: +96.9 ps worst slack at SS in func, +2,416.9 ps in shift"
 route-slice-8,940f21b,hbp_slice,GDS,0,0,16.5,68,0,221485,"reset_sync without the pin bypass, setup repair at placement: setup +11.8 ps at SS in the flow's report"
+place-lane-2,fbfc805,hbp_lane,detailed placement,0,0,,925 edges (trial global route),,33704,"idle tick restarted on a timeout change: +66.9 ps worst slack at SS in func, +2,270.3 ps in shift"
+route-lane-5,fbfc805,hbp_lane,GDS,0,0,11.6,1337,0,33704,"idle tick restarted on a timeout change; flow's figures: setup +93.1 ps at SS, 2,646 hold buffers at global route"
+place-slice-3,fbfc805,hbp_slice,detailed placement,0,0,,12 edges (trial global route),,221485,"on the views of route-lane-5: +97.2 ps worst slack at SS in func, +2,391.2 ps in shift, 66.4% utilization"
+route-slice-9,fbfc805,hbp_slice,GDS,0,0,16.4,58,0,221485,"on the views of route-lane-5: setup +10.1 ps at SS in the flow's report; axi_clk delayed by 31 buffers"
