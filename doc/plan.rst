@@ -1493,5 +1493,13 @@ holding a write back for 4,000 cycles.
 RTL freeze
 ----------
 
-The RTL freeze is not declared. At freeze, the outline joins the locked
-sign-off limits and coverage joins the checks on every landing.
+The RTL is frozen at commit ``fbfc805``. Its last changes, each with the
+report that asked for it, are in ``runs/rtl-changes.rst``: the reset
+synchronizer holds the reset inactive in scan test instead of bypassing its
+stages, and the lane's idle tick restarts when the timeout is cleared or
+shortened. From here an RTL change needs a reason from a report, a review or
+a failing test, and the review's V2, the starvation of a third lane's urgent
+reads on one pseudo-channel, is such a reason that stays open. The outline
+is fixed at 399.60 x 559.44 um for the slice, 310.07 x 110.16 um for the lane
+and 96.93 x 56.16 um for the scheduler, and coverage of every level runs on
+every landing.
