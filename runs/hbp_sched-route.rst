@@ -2,7 +2,7 @@ Scheduler route
 ===============
 
 The scheduler partition ``hbp_sched`` was taken from its detailed placement
-to GDS twice and signed off once as a whole. You rebuild it with
+to GDS twice and signed off twice as a whole. You rebuild it with
 ``make final-hbp_sched``, its views with ``make views-hbp_sched`` and its
 picture with ``make figure-final-hbp_sched``. The report lines quoted here
 are in ``runs/excerpts/``.
@@ -31,7 +31,13 @@ Runs
      - 448
      - 0
      - 0
-   * - The same layout, whole sign-off
+   * - The same layout, first whole sign-off
+     - +101.0 ps
+     - +13.3 ps
+     -
+     -
+     - 0
+   * - The same layout, second whole sign-off
      - +101.0 ps
      - +13.3 ps
      -
@@ -67,3 +73,15 @@ bench.
 The routed layout was rebuilt once more by the flow with the same inputs,
 because a shared plan script had changed; its DEF, netlist, parasitics and
 views were byte for byte the same as those that the sign-off run read.
+
+The second whole run (excerpt ``hbp_sched-signoff-2.txt``, run
+``hbp_sched-run2``, with ``--record``) read the same layout and the finished
+bench of twelve runs. It ends SIGNOFF OPEN: 26 checks pass, bench, coverage
+(100% of lines and branches) and gate-level simulation among them, and the
+only miss is the mutants check over all modules, 21 of 30 caught against
+85%, which ``signoff/pending`` lists with its survivors: a memory word that
+the SRAM model's write leaves as before, the value a timer or count holds
+after reset, which list a free address comes from, the capacity of the read
+list, and details of the urgency rule. The control mutants pass, 17 of 20.
+Its figures are in ``runs/signoff.csv``.
+
