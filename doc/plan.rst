@@ -1129,17 +1129,18 @@ arrival. The ``axi_clk`` tree feeds only the AXI4-Lite slave and its
 synchronizer, and it is balanced to the ``clk`` leaves of ``hbp_regs``,
 because paths cross between the two clocks there in both directions.
 
-In the routed slice the tree builder drives the lanes' and the scheduler's
-clock pins 216 to 441 ps after ``clk`` at SS, and the top's registers end
-517 to 557 ps after it (mean 548 ps; 331 to 359 ps at FF). The lanes'
-registers lie about 350 ps behind their pin at SS, and the scheduler's about
-170 ps. The two sides agree within about 20 ps at SS, but at FF the
+In the routed slice (``route-slice-9``) the top's registers end 515 to
+577 ps after ``clk`` at SS (mean 565 ps) and 330 to 365 ps after it at FF
+(mean 358 ps), and the registers on port paths stand within 10.8 ps of the
+mean at every corner (``make clocks-hbp_slice``). The lanes' registers lie
+about 340 ps behind their pin at SS and the scheduler's about 170 ps. The
+partitions and the top agree within about 20 ps at SS, but at FF the
 partitions' registers run 60 to 90 ps ahead of the top's, because more of
 the top's insertion delay is wire, which changes less between corners than
 the cells; hold repair at FF pays for the difference on the partitions'
-outputs. ``axi_clk`` reaches its registers through a chain of 32 buffers
-beside its pin, which brings them to 588 ps at SS and 335 ps at FF, within
-40 ps of the ``clk`` registers at both corners.
+outputs. ``axi_clk`` reaches its registers through a chain of 31 buffers
+beside its pin, which brings them to 569 ps at SS and 324 ps at FF, within
+35 ps of the ``clk`` registers at both corners.
 
 Power grid and static drop
 --------------------------

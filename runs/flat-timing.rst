@@ -11,8 +11,8 @@ The parasitics are the flow's extraction, not sign-off's, which moved the
 lane's hold by up to 3.8 ps and its setup by up to 2.7 ps against sign-off's
 figures. Each corner took 26 to 32 s.
 
-The run below read the layouts of ``route-lane-2``, ``route-sched-1`` and
-``route-slice-8``.
+The run below read the final layouts of ``route-lane-5``, ``route-sched-1``
+and ``route-slice-9``.
 
 .. list-table::
    :header-rows: 1
@@ -25,51 +25,51 @@ The run below read the layouts of ``route-lane-2``, ``route-sched-1`` and
      - Worst hold across a partition edge
    * - func
      - SS
-     - +11.8
-     - +33.3
-     - +42.7, lane 2 to ``scan_out[10]``
-     - +65.8, ``w_in1_queue[5]`` into lane 1
+     - +10.1
+     - +32.8
+     - +35.2, ``w_wdone_ready`` into the scheduler
+     - +76.5, ``w_in1_eop`` into lane 1
    * - func
      - TT
-     - +205.2
-     - +22.0
-     - +216.3, the same
-     - +33.6, ``w_in2_queue[4]`` into lane 2
+     - +237.6
+     - +22.1
+     - +237.6, the same
+     - +40.2, ``w_in2_queue[5]`` into lane 2
    * - func
      - FF
-     - +297.5
-     - +10.0
-     - +335.6, lane 3 to ``scan_out[14]``
-     - +11.3, ``w_in2_queue[4]`` into lane 2
+     - +313.4
+     - +13.0
+     - +336.7, lane 3 to ``scan_out[15]``
+     - +15.3, ``w_in2_queue[5]`` into lane 2
    * - shift
      - SS
-     - +2,336.7
-     - +33.3
-     - +2,336.7, lane 2 to ``scan_out[10]``
-     - +65.8
+     - +2,372.6
+     - +32.8
+     - +2,372.6, lane 3 to ``scan_out[15]``
+     - +76.5
    * - shift
      - TT
-     - +2,510.3
-     - +22.0
-     - +2,510.3
-     - +33.6
+     - +2,545.7
+     - +22.1
+     - +2,545.7
+     - +40.2
    * - shift
      - FF
-     - +2,629.6
-     - +10.0
-     - +2,629.6
-     - +11.3
+     - +2,630.7
+     - +13.0
+     - +2,630.7
+     - +15.3
 
 Inside each lane copy and the scheduler, hold slack timed flat equals the
-partition's own at every corner (lane +10.0 ps and scheduler +14.3 ps at
-FF), and setup is the same or better by up to 10.9 ps (the lane at FF),
-since the partitions' own runs take their inputs at the budget's latest
-arrival. The slice's worst setup path, +11.8 ps at SS, is an AXI4-Lite register
-write into ``hbp_regs``, the kind of path that the routed repair mended
-(``runs/hbp_slice-route.rst``); the top's own worst hold is +17.9 ps at FF.
-On ``route-slice-7`` the same run gave +6.2 ps of setup at SS and +6.1 ps of
-hold at FF. Every mode and corner
-meets setup and hold.
+partition's own at every corner (lane +15.5 ps and scheduler +14.3 ps at
+FF), and setup is the same or better by up to 5.0 ps, since the partitions'
+own runs take their inputs at the budget's latest arrival. The slice's worst
+setup path, +10.1 ps at SS, is an AXI4-Lite register write into
+``hbp_regs``, the kind of path that the routed repair mended
+(``runs/hbp_slice-route.rst``); the top's own worst hold is +18.2 ps at FF.
+Every mode and corner meets setup and hold. On the earlier layouts the same
+run gave +6.2 ps of setup at SS and +6.1 ps of hold at FF
+(``route-slice-7``), and +11.8 ps and +10.0 ps (``route-slice-8``).
 
 ``make test-flat-timing`` leaves lane 3's parasitics out and fails, as it
 must, on 50,751 loaded nets without parasitics.
