@@ -795,10 +795,10 @@ buffers for the west pins.
      - 34,700 at synthesis
    * - Lane core
      - 257.7 x 96.12 um (356 rows)
-     - 311.36 x 106.92 um (396 rows) at 52.0%, from the flow's outline
+     - 309.20 x 109.08 um (404 rows) at 52.0%, from the flow's outline
    * - Lane die
      - 258.8 x 97.2 um
-     - 312.44 x 108.0 um
+     - 310.28 x 110.16 um
    * - Scheduler cells
      - 18,000
      - 11,412 at synthesis
@@ -813,7 +813,7 @@ buffers for the west pins.
      - 20,798 at synthesis
    * - Slice die
      - 334.2 x 467.9 um
-     - 399.60 x 559.44 um (aspect 1.40), from the slice's plan script
+     - 400.03 x 559.44 um (aspect 1.40), from the slice's plan script
 
 The cell counts come from the synthesis of every level at full size. The lane
 is 74% over its first estimate. Its queue table holds 7,800 registers, 5,632
@@ -827,7 +827,7 @@ so the drawing and the outline tables above show the first estimate only.
 The scheduler stands 204 rows (55.08 um) high, its list macros' 42.0 um plus
 the halos and a spare row. The slice's plan script stacks the four lanes and
 the scheduler with channels of 10.8 um and the 70.0 um column, which comes to
-399.60 x 559.44 um. The strip between the west edge and the partitions is
+400.03 x 559.44 um. The strip between the west edge and the partitions is
 8.64 um wide, so that about 6 um of rows beside every partition hold the hold
 buffers of its west outputs (``runs/hbp_slice-route.rst``), and the north
 margin of 15.12 um keeps the aspect at 1.40. The outlines do not depend on the SRAMs' timing, but every
@@ -1501,6 +1501,6 @@ stages, and the lane's idle tick restarts when the timeout is cleared or
 shortened. From here an RTL change needs a reason from a report, a review or
 a failing test, and the review's V2, the starvation of a third lane's urgent
 reads on one pseudo-channel, is such a reason that stays open. The outline
-is fixed at 399.60 x 559.44 um for the slice, 310.07 x 110.16 um for the lane
+is fixed at 400.03 x 559.44 um for the slice, 310.28 x 110.16 um for the lane
 and 96.93 x 56.16 um for the scheduler, and coverage of every level runs on
 every landing.

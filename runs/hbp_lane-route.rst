@@ -190,8 +190,9 @@ typical-only SRAM views, derated by 10%, and is an estimate.
 
 These were not run or not settled:
 
-- Flat timing of the slice with the lane's parasitics was not run, so the
-  allowance of 4 to 6 ps of hold for it is taken from earlier blocks.
+- Flat timing of the slice with the lane's parasitics was run later
+  (``runs/flat-timing.rst``): hold inside each lane copy timed flat equals
+  the lane's own, so the allowance of 4 to 6 ps was not used up.
 - The flow's final hold figure at FF read 10.0 ps where sign-off read
   6.9 ps, and 1.4 against 1.6 ps in the first run.
 - The run with chains by clock leaf reached a clock slew of 58.9 ps at TT
@@ -199,3 +200,20 @@ These were not run or not settled:
 - One global route reported -14.8 ps of setup at SS after hold repair,
   which detailed routing and extraction turned into +52.3 ps.
 - The DRC deck ran on 77 of the die's 384 windows, as sign-off draws them.
+
+Route after the idle tick fix
+-----------------------------
+
+The lane's RTL changed once more, at the RTL freeze: the idle tick now
+restarts when the timeout is cleared or shortened (``runs/rtl-changes.rst``).
+Synthesis gave 34,926 cells, and the same flow routed the new netlist
+(``route-lane-5``) with setup +93.1 ps at SS and hold +11.6 ps at FF in the
+flow's report, 2,646 hold buffers at global route, 1,337 tracks of overflow
+on the global routes and no router violation (excerpt
+``hbp_lane-route-summary.txt``; picture ``doc/figures/hbp_lane_routed.png``).
+Before that change the flow had rebuilt ``route-lane-2`` from unchanged
+inputs, because a shared plan script had changed, and its DEF, netlist,
+parasitics and views came out byte for byte the same; only the GDS's time
+stamps differed. ``runs/hbp_lane-signoff.rst`` gives the fifth whole run on
+``route-lane-5``.
+

@@ -60,3 +60,38 @@ time early closes or the bypass; each survivor needs a sharper check there.
 
 The lane is therefore not signed off. The figures rest on the typical-only
 SRAM views, derated by 10%, so the slack is an estimate.
+
+Fifth run: SIGNOFF PASS
+-----------------------
+
+The fifth whole run (excerpt ``hbp_lane-signoff-5.txt``, run
+``hbp_lane-run5``, with ``--record``) read ``route-lane-5``, the lane with its
+idle tick fixed at the RTL freeze, and the finished bench of twelve runs.
+It ends **SIGNOFF PASS**: all 27 checks that apply pass, with
+``signoff/pending`` empty for the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack at SS, hold slack at FF (func)
+     - +91.3 ps, +11.5 ps
+   * - Clock latency, skew, port skew
+     - 342 ps, 52.8 ps, 17.4 ps
+   * - Static drop
+     - 0.94% (6.6 mV), from the partition's M6 pins
+   * - Mutants
+     - 29 of 30 over all modules (96.7%), 16 of 20 control mutants (80%)
+   * - Coverage
+     - 97.5% of lines, 96.0% of branches
+   * - Cells at synthesis, power
+     - 34,926, 55.3 mW
+   * - DRC, LVS, router violations
+     - clean, clean, 0
+
+The slack rests on typical-only SRAM views, derated by 10%, and is an
+estimate, as the run's own note says, and so is the drop. The DRC deck ran on
+77 of the die's 384 windows, as sign-off draws them. The figures are in
+``runs/signoff.csv``.
+

@@ -102,7 +102,8 @@ because the top's tree has more of its delay in wire, which changes less
 between corners than the cells do. The west outputs therefore need real
 hold buffers. The west strip is now 8.64 um, which leaves about 6 um of rows
 beside every partition, and the north margin grew to 15.12 um so that the
-die keeps its aspect of 1.40 (399.60 x 559.44 um). No net is kept from
+die keeps its aspect of 1.40 (399.60 x 559.44 um; 400.03 um wide once the
+lane grew with its idle tick fix). No net is kept from
 repair, and global routing ends with 60 tracks of overflow on 60 edges and
 none short.
 

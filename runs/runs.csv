@@ -29,3 +29,4 @@ route-lane-5,fbfc805,hbp_lane,GDS,0,0,11.6,1337,0,33704,"idle tick restarted on 
 place-slice-3,fbfc805,hbp_slice,detailed placement,0,0,,12 edges (trial global route),,221485,"on the views of route-lane-5: +97.2 ps worst slack at SS in func, +2,391.2 ps in shift, 66.4% utilization"
 route-slice-9,fbfc805,hbp_slice,GDS,0,0,16.4,58,0,221485,"on the views of route-lane-5: setup +10.1 ps at SS in the flow's report; axi_clk delayed by 31 buffers"
 route-sched-2,f755e7f,hbp_sched,sign-off (whole with --record),0,0,13.3,0,0,5279,"the finished bench of 12 runs: SIGNOFF OPEN, 26 checks pass; mutants over all modules 21 of 30 (70%, 85% needed) open"
+route-lane-5,fbfc805,hbp_lane,sign-off (whole with --record),0,0,11.5,1337,0,33728,"SIGNOFF PASS, 27 checks; setup +91.3 ps at SS, drop 0.94%, mutants 96.7% (control 80%), coverage 97.5/96.0%"

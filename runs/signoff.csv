@@ -2,15 +2,30 @@ name,figure,value
 hbp_lane,bench_egress_segments_per_kcycle,992
 hbp_lane,bench_ingress_segments_per_kcycle,995
 hbp_lane,bench_return_latency_cycles,7
-hbp_lane,cell_area_um2,9710.94
-hbp_lane,core_area_um2,33704.4
-hbp_lane,die_area_um2,34157.1
+hbp_lane,cell_area_um2,9618.34
+hbp_lane,core_area_um2,33728
+hbp_lane,die_area_um2,34180.9
 hbp_lane,excepted_endpoints,0
 hbp_lane,exceptions,3
-hbp_lane,hold_slack_ns,0.006916
+hbp_lane,hold_slack_ns,0.011521
 hbp_lane,period_ns,1.176
-hbp_lane,power_mw,55.3883
-hbp_lane,setup_slack_ns,0.090799
-hbp_lane,synth_cells,34700
+hbp_lane,power_mw,55.3324
+hbp_lane,setup_slack_ns,0.091253
+hbp_lane,synth_cells,34926
 hbp_lane,timed_endpoints,67343
-hbp_lane,wire_length_um,610390
+hbp_lane,wire_length_um,605837
+hbp_sched,bench_egress_segments_per_kcycle,992
+hbp_sched,bench_ingress_segments_per_kcycle,995
+hbp_sched,bench_return_latency_cycles,7
+hbp_sched,cell_area_um2,2321.98
+hbp_sched,core_area_um2,5279.42
+hbp_sched,die_area_um2,5443.59
+hbp_sched,excepted_endpoints,0
+hbp_sched,exceptions,3
+hbp_sched,hold_slack_ns,0.013259
+hbp_sched,period_ns,1.176
+hbp_sched,power_mw,9.81498
+hbp_sched,setup_slack_ns,0.100957
+hbp_sched,synth_cells,11665
+hbp_sched,timed_endpoints,14327
+hbp_sched,wire_length_um,77430.2

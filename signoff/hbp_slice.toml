@@ -34,6 +34,12 @@ lef = "build/hbp_sched/views/hbp_sched.lef"
 gds = "build/hbp_sched/layout/results/asap7/hbp_sched/base/6_final.gds"
 lib = { slow = "build/hbp_sched/views/hbp_sched_slow.lib", typical = "build/hbp_sched/views/hbp_sched_typical.lib", fast = "build/hbp_sched/views/hbp_sched_fast.lib" }
 
+# Bump feed points of each rail on the M9 straps, 50 um apart, as the slice's
+# power grid script (flow/hbp_slice/pdn.tcl) writes them for this outline
+[power]
+sources.VDD = [["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0], ["M9", 25.0, 175.0], ["M9", 25.0, 225.0], ["M9", 25.0, 275.0], ["M9", 25.0, 325.0], ["M9", 25.0, 375.0], ["M9", 25.0, 425.0], ["M9", 25.0, 475.0], ["M9", 25.0, 525.0], ["M9", 75.0, 25.0], ["M9", 75.0, 75.0], ["M9", 75.0, 125.0], ["M9", 75.0, 175.0], ["M9", 75.0, 225.0], ["M9", 75.0, 275.0], ["M9", 75.0, 325.0], ["M9", 75.0, 375.0], ["M9", 75.0, 425.0], ["M9", 75.0, 475.0], ["M9", 75.0, 525.0], ["M9", 125.0, 25.0], ["M9", 125.0, 75.0], ["M9", 125.0, 125.0], ["M9", 125.0, 175.0], ["M9", 125.0, 225.0], ["M9", 125.0, 275.0], ["M9", 125.0, 325.0], ["M9", 125.0, 375.0], ["M9", 125.0, 425.0], ["M9", 125.0, 475.0], ["M9", 125.0, 525.0], ["M9", 175.0, 25.0], ["M9", 175.0, 75.0], ["M9", 175.0, 125.0], ["M9", 175.0, 175.0], ["M9", 175.0, 225.0], ["M9", 175.0, 275.0], ["M9", 175.0, 325.0], ["M9", 175.0, 375.0], ["M9", 175.0, 425.0], ["M9", 175.0, 475.0], ["M9", 175.0, 525.0], ["M9", 225.0, 25.0], ["M9", 225.0, 75.0], ["M9", 225.0, 125.0], ["M9", 225.0, 175.0], ["M9", 225.0, 225.0], ["M9", 225.0, 275.0], ["M9", 225.0, 325.0], ["M9", 225.0, 375.0], ["M9", 225.0, 425.0], ["M9", 225.0, 475.0], ["M9", 225.0, 525.0], ["M9", 275.0, 25.0], ["M9", 275.0, 75.0], ["M9", 275.0, 125.0], ["M9", 275.0, 175.0], ["M9", 275.0, 225.0], ["M9", 275.0, 275.0], ["M9", 275.0, 325.0], ["M9", 275.0, 375.0], ["M9", 275.0, 425.0], ["M9", 275.0, 475.0], ["M9", 275.0, 525.0], ["M9", 325.0, 25.0], ["M9", 325.0, 75.0], ["M9", 325.0, 125.0], ["M9", 325.0, 175.0], ["M9", 325.0, 225.0], ["M9", 325.0, 275.0], ["M9", 325.0, 325.0], ["M9", 325.0, 375.0], ["M9", 325.0, 425.0], ["M9", 325.0, 475.0], ["M9", 325.0, 525.0], ["M9", 375.0, 25.0], ["M9", 375.0, 75.0], ["M9", 375.0, 125.0], ["M9", 375.0, 175.0], ["M9", 375.0, 225.0], ["M9", 375.0, 275.0], ["M9", 375.0, 325.0], ["M9", 375.0, 375.0], ["M9", 375.0, 425.0], ["M9", 375.0, 475.0], ["M9", 375.0, 525.0]]
+sources.VSS = [["M9", 50.0, 25.0], ["M9", 50.0, 75.0], ["M9", 50.0, 125.0], ["M9", 50.0, 175.0], ["M9", 50.0, 225.0], ["M9", 50.0, 275.0], ["M9", 50.0, 325.0], ["M9", 50.0, 375.0], ["M9", 50.0, 425.0], ["M9", 50.0, 475.0], ["M9", 50.0, 525.0], ["M9", 100.0, 25.0], ["M9", 100.0, 75.0], ["M9", 100.0, 125.0], ["M9", 100.0, 175.0], ["M9", 100.0, 225.0], ["M9", 100.0, 275.0], ["M9", 100.0, 325.0], ["M9", 100.0, 375.0], ["M9", 100.0, 425.0], ["M9", 100.0, 475.0], ["M9", 100.0, 525.0], ["M9", 150.0, 25.0], ["M9", 150.0, 75.0], ["M9", 150.0, 125.0], ["M9", 150.0, 175.0], ["M9", 150.0, 225.0], ["M9", 150.0, 275.0], ["M9", 150.0, 325.0], ["M9", 150.0, 375.0], ["M9", 150.0, 425.0], ["M9", 150.0, 475.0], ["M9", 150.0, 525.0], ["M9", 200.0, 25.0], ["M9", 200.0, 75.0], ["M9", 200.0, 125.0], ["M9", 200.0, 175.0], ["M9", 200.0, 225.0], ["M9", 200.0, 275.0], ["M9", 200.0, 325.0], ["M9", 200.0, 375.0], ["M9", 200.0, 425.0], ["M9", 200.0, 475.0], ["M9", 200.0, 525.0], ["M9", 250.0, 25.0], ["M9", 250.0, 75.0], ["M9", 250.0, 125.0], ["M9", 250.0, 175.0], ["M9", 250.0, 225.0], ["M9", 250.0, 275.0], ["M9", 250.0, 325.0], ["M9", 250.0, 375.0], ["M9", 250.0, 425.0], ["M9", 250.0, 475.0], ["M9", 250.0, 525.0], ["M9", 300.0, 25.0], ["M9", 300.0, 75.0], ["M9", 300.0, 125.0], ["M9", 300.0, 175.0], ["M9", 300.0, 225.0], ["M9", 300.0, 275.0], ["M9", 300.0, 325.0], ["M9", 300.0, 375.0], ["M9", 300.0, 425.0], ["M9", 300.0, 475.0], ["M9", 300.0, 525.0], ["M9", 350.0, 25.0], ["M9", 350.0, 75.0], ["M9", 350.0, 125.0], ["M9", 350.0, 175.0], ["M9", 350.0, 225.0], ["M9", 350.0, 275.0], ["M9", 350.0, 325.0], ["M9", 350.0, 375.0], ["M9", 350.0, 425.0], ["M9", 350.0, 475.0], ["M9", 350.0, 525.0]]
+
 # SRAMs inside the partitions, with the project's own models
 [[macro]]
 name = "fakeram_256x128"

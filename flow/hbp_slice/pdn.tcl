@@ -43,10 +43,9 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {hbp_lane h
   -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# Write the bump positions as sign-off feed points on the M9 straps
-set die [$block getDieArea]
-set width [expr { [$die xMax] / double($dbu) }]
-set height [expr { [$die yMax] / double($dbu) }]
+# Write the bump positions as sign-off feed points on the M9 straps, which end at the core
+set width [expr { [$core xMax] / double($dbu) }]
+set height [expr { [$core yMax] / double($dbu) }]
 set sources [open $::env(RESULTS_DIR)/power_sources.toml w]
 foreach {net first} [list VDD $bump_offset VSS [expr { 2 * $bump_offset }]] {
   set points {}
