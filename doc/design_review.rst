@@ -198,7 +198,9 @@ Second review
      - The top's run loads each partition's supply pins with that
        partition's full power from its own sign-off, and fails if a value
        is missing.
-     - Top-level static drop with each partition's power: SIGNOFF_S6
+     - Top-level static drop with each partition's power (``hbp_slice-ir1``):
+       fails, 11.9% on VDD and 7.6% on VSS at lane 3's pins against 1%;
+       open in ``signoff/pending``.
 
 Found by verification
 ---------------------

@@ -30,3 +30,5 @@ place-slice-3,fbfc805,hbp_slice,detailed placement,0,0,,12 edges (trial global r
 route-slice-9,fbfc805,hbp_slice,GDS,0,0,16.4,58,0,221485,"on the views of route-lane-5: setup +10.1 ps at SS in the flow's report; axi_clk delayed by 31 buffers"
 route-sched-2,f755e7f,hbp_sched,sign-off (whole with --record),0,0,13.3,0,0,5279,"the finished bench of 12 runs: SIGNOFF OPEN, 26 checks pass; mutants over all modules 21 of 30 (70%, 85% needed) open"
 route-lane-5,fbfc805,hbp_lane,sign-off (whole with --record),0,0,11.5,1337,0,33728,"SIGNOFF PASS, 27 checks; setup +91.3 ps at SS, drop 0.94%, mutants 96.7% (control 80%), coverage 97.5/96.0%"
+route-slice-9,fbfc805,hbp_slice,sign-off (whole with --record),0,0,,58,0,221485,"bench, coverage, mutants 27/30, gate simulation, crossings, equivalence and slack pass; grid and drop had no feed points; electrical: 273 input ports unbuffered"
+route-slice-9,f882345,hbp_slice,"sign-off (grid, power, drop)",,,,,,221485,"with the bumps listed the grid passes and the drop fails: 11.9% VDD, 7.6% VSS at lane 3's pins"
