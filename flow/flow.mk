@@ -317,7 +317,7 @@ sta_run = \
 # Clock report of one level at one corner and mode
 define sta_clock_rules
 $(STA_BUILD)/clocks/$(1)/$(1).$(3).$(2).log: $(call sta_netlist,$(1)) $(call sta_spef,$(1)) constraints/$(1).sdc \
-    flow/scripts/clock_report.tcl $(call sta_block_libs,$(1),$(2))
+    flow/scripts/clock_report.tcl flow/scripts/sta_settings.tcl $(call sta_block_libs,$(1),$(2))
 	@mkdir -p $$(@D)
 	@echo "Reporting the clocks of $(1) in $(3) at $(2)"
 	@$$(call sta_run,flow/scripts/clock_report.tcl,$$@,$$(call sta_settings,$(1),$(2)) STA_MODE=$(3) \
@@ -344,7 +344,7 @@ test-clock-report:
 
 # Each partition timed alone with the same script, for the comparison
 define sta_alone_rules
-$(STA_BUILD)/alone/$(1)/$(1).$(2).tsv: $(call sta_netlist,$(1)) $(call sta_spef,$(1)) constraints/$(1).sdc flow/scripts/flat_timing.tcl
+$(STA_BUILD)/alone/$(1)/$(1).$(2).tsv: $(call sta_netlist,$(1)) $(call sta_spef,$(1)) constraints/$(1).sdc flow/scripts/flat_timing.tcl flow/scripts/sta_settings.tcl
 	@mkdir -p $$(@D)
 	@echo "Timing $(1) alone at $(2)"
 	@rm -f $$@
@@ -361,7 +361,7 @@ sta_block_spefs = $(foreach block,$(FLOW_PARTITIONS),$(foreach instance,$(STA_IN
 sta_flat_inputs = $(foreach level,$(FLOW_PARTITIONS) $(TOP),$(call sta_netlist,$(level)) $(call sta_spef,$(level)))
 
 define sta_flat_rules
-$(STA_BUILD)/flat/$(TOP).$(1).tsv: $(sta_flat_inputs) constraints/$(TOP).sdc flow/scripts/flat_timing.tcl
+$(STA_BUILD)/flat/$(TOP).$(1).tsv: $(sta_flat_inputs) constraints/$(TOP).sdc flow/scripts/flat_timing.tcl flow/scripts/sta_settings.tcl
 	@mkdir -p $$(@D)
 	@echo "Timing $(TOP) flat at $(1)"
 	@rm -f $$@

@@ -72,4 +72,4 @@ run gave +6.2 ps of setup at SS and +6.1 ps of hold at FF
 (``route-slice-7``), and +11.8 ps and +10.0 ps (``route-slice-8``).
 
 ``make test-flat-timing`` leaves lane 3's parasitics out and fails, as it
-must, on 50,751 loaded nets without parasitics.
+must, on 50,240 loaded nets without parasitics.

@@ -1,23 +1,8 @@
 # Clock report of one level
 
-# Read a setting from the environment
-proc setting { name { default "" } } {
-  if { [info exists ::env($name)] && $::env($name) != "" } {
-    return $::env($name)
-  }
-  if { $default == "" } {
-    error "clock_report: $name is not set"
-  }
-  return $default
-}
-
-# Check that an input file exists
-proc readable { path } {
-  if { ![file readable $path] } {
-    error "clock_report: missing file $path"
-  }
-  return $path
-}
+# Read the session's settings
+set ::sta_script clock_report
+source [file join [file dirname [info script]] sta_settings.tcl]
 
 set start [clock milliseconds]
 set design [setting STA_DESIGN]

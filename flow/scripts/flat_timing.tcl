@@ -1,23 +1,8 @@
 # Flat timing across the hierarchy
 
-# Read a setting from the environment
-proc setting { name { default "" } } {
-  if { [info exists ::env($name)] && $::env($name) != "" } {
-    return $::env($name)
-  }
-  if { $default == "" } {
-    error "flat_timing: $name is not set"
-  }
-  return $default
-}
-
-# Check that an input file exists
-proc readable { path } {
-  if { ![file readable $path] } {
-    error "flat_timing: missing file $path"
-  }
-  return $path
-}
+# Read the session's settings
+set ::sta_script flat_timing
+source [file join [file dirname [info script]] sta_settings.tcl]
 
 set start [clock milliseconds]
 set design [setting STA_DESIGN]
