@@ -14,9 +14,10 @@ the top, both listed in `signoff/pending`.
 
 ![hbp_slice after routing](doc/figures/hbp_slice_small.png)
 
-*The routed slice, run route-slice-8 in [runs/runs.csv](runs/runs.csv), at
-commit `5a86557`: four lanes and the scheduler (light blue, left) and the
-crossbar column with the top's registers (right).*
+*The routed slice, run route-slice-9 in [runs/runs.csv](runs/runs.csv), laid
+out at commit `fbfc805` and drawn by `make figure-small-hbp_slice`: four
+lanes and the scheduler (light blue, left) and the crossbar column with the
+top's registers (right).*
 
 ## Targets and results
 
@@ -56,7 +57,7 @@ this project needs it; only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: the bench on every level, the slice's mutants, the lane through detailed placement with the flow and floorplan checks, equivalence of the placed lane with its RTL, the early sign-off checks of every level, the four-state reset check of the RTL, and each check failing once on a bad input |
+| `make ci` | The test command, run by `.ci/run`: the bench and line and branch coverage on every level, the slice's mutants, the lane through detailed placement with the flow and floorplan checks, equivalence of the placed lane with its RTL, the early sign-off checks of every level, the four-state reset check of the RTL, and each check failing once on a bad input |
 | `make signoff` | Every level from the committed files to GDS, partitions first, the whole sign-off of each level into `build/signoff/LEVEL`, then the scan shift, the routed reset check, the clock reports, the target and clock-leaf checks and flat timing, and each of their self-tests |
 | `make final-LEVEL`, `make views-LEVEL` | One level to GDS, and a partition's LEF and per-corner timing views |
 | `make flat-timing` | The slice timed flat with every partition's netlist and parasitics, at SS, TT and FF in both modes |
