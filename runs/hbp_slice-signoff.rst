@@ -40,8 +40,11 @@ Results
    * - electrical
      - fails on one item: 273 of the top's own input ports meet logic with
        no buffer between
-   * - routing, LVS, DRC, clocks, constraints, record
-     - not finished when this record was written
+   * - clocks, sdc, constrained, exceptions
+     - pass
+   * - routing, LVS, DRC, record
+     - not finished when this record was written: the DRC deck had run on
+       257 of its 459 windows after about an hour and a half
 
 Misses
 ------

@@ -43,7 +43,7 @@ commits that follow it; the bench figures from `make ci` at commit
 | SLVT share | at most 32% at each level | lane 0.5%, scheduler 0.4%, top 7.6%, overall 2.0% (routed) | met |
 | Static IR drop | 1.0% for each partition and 1.0% for the top | lane 0.94%, scheduler 0.23% (their sign-off runs); slice with each partition's power 11.9% on VDD and 7.6% on VSS at lane 3's pins (hbp_slice-ir1) | partitions met; top open |
 | Spare cells | 2% of cell area, every cell within 25 um of each kind | lane 2.14%, 13.2 um; scheduler 2.53%, 11.2 um; top 4.98%, 21.2 um (routed) | met |
-| DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean; slice: the whole run's routing, LVS and DRC checks had not finished when this was written ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)) | partitions met |
+| DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean; slice: the whole run's routing, LVS and DRC checks had not finished when this was written (DRC on 257 of 459 windows) ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)) | partitions met |
 | Coverage | 90% of lines and branches | lane 97.5/96.0%, scheduler 100/100%, slice 98.8/97.8% | met, in CI |
 | Mutants | 70% of control mutants, 85% of all | lane 29/30 (control 16/20); scheduler 21/30 (control 17/20); slice 27/30 (control 18/20) | scheduler's 70% over all modules open (`signoff/pending`) |
 | Whole sign-off | SIGNOFF PASS | lane: **SIGNOFF PASS** (route-lane-5, 27 checks); scheduler: SIGNOFF OPEN on its mutants alone (route-sched-2, 26 checks pass); slice: not signed off, drop and input buffers open (hbp_slice-run2) | open |
