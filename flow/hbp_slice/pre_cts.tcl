@@ -46,6 +46,54 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $renamed port nets named after their ports again"
 
+# Buffer each input port that meets the top's own logic
+# The west inputs run straight into the partitions, which buffer them at their
+# edge, so they stay as they are, and so do inputs that meet only buffers.
+# Every other input gets a buffer beside its pin that drives all of the
+# port's loads, and the port keeps its own net and name. The clock pins are
+# left to the tree builder.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set input_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] != "INPUT" || $net == "NULL" || [lsearch -exact $clock_ports [$bterm getName]] >= 0 } {
+    continue
+  }
+  set loads [$net getITerms]
+  set own_loads 0
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if { ![$master isBlock] && ![regexp {^BUF} [$master getName]] } {
+      incr own_loads
+    }
+  }
+  if { $own_loads == 0 } {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $input_master "input_buffer_$buffered"]
+  set buffered_net [odb::dbNet_create $block "input_buffer_${buffered}_net"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered_net
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr { max([$core xMin], min([$core xMax] - [$input_master getWidth], [$box xMin])) }]
+  set y [expr { max([$core yMin], min([$core yMax] - [$input_master getHeight], [$box yMin])) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+global_connect
+puts "cts: $buffered input ports buffered"
+
 # Put the partitions back on the clock
 # The shared hook takes every macro off the clock, which suits SRAMs. The
 # slice has only partitions, and the tree builder drives each of them ahead of
