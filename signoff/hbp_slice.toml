@@ -34,11 +34,12 @@ lef = "build/hbp_sched/views/hbp_sched.lef"
 gds = "build/hbp_sched/layout/results/asap7/hbp_sched/base/6_final.gds"
 lib = { slow = "build/hbp_sched/views/hbp_sched_slow.lib", typical = "build/hbp_sched/views/hbp_sched_typical.lib", fast = "build/hbp_sched/views/hbp_sched_fast.lib" }
 
-# Bump feed points of each rail on the M9 straps, 50 um apart, as the slice's
-# power grid script (flow/hbp_slice/pdn.tcl) writes them for this outline
+# Bump feed points of each rail, 50 um apart, three on each M9 strap under a
+# bump's pad, as the slice's power grid script (flow/hbp_slice/pdn.tcl) writes
+# them for this outline
 [power]
-sources.VDD = [["M9", 25.0, 25.0], ["M9", 25.0, 75.0], ["M9", 25.0, 125.0], ["M9", 25.0, 175.0], ["M9", 25.0, 225.0], ["M9", 25.0, 275.0], ["M9", 25.0, 325.0], ["M9", 25.0, 375.0], ["M9", 25.0, 425.0], ["M9", 25.0, 475.0], ["M9", 25.0, 525.0], ["M9", 75.0, 25.0], ["M9", 75.0, 75.0], ["M9", 75.0, 125.0], ["M9", 75.0, 175.0], ["M9", 75.0, 225.0], ["M9", 75.0, 275.0], ["M9", 75.0, 325.0], ["M9", 75.0, 375.0], ["M9", 75.0, 425.0], ["M9", 75.0, 475.0], ["M9", 75.0, 525.0], ["M9", 125.0, 25.0], ["M9", 125.0, 75.0], ["M9", 125.0, 125.0], ["M9", 125.0, 175.0], ["M9", 125.0, 225.0], ["M9", 125.0, 275.0], ["M9", 125.0, 325.0], ["M9", 125.0, 375.0], ["M9", 125.0, 425.0], ["M9", 125.0, 475.0], ["M9", 125.0, 525.0], ["M9", 175.0, 25.0], ["M9", 175.0, 75.0], ["M9", 175.0, 125.0], ["M9", 175.0, 175.0], ["M9", 175.0, 225.0], ["M9", 175.0, 275.0], ["M9", 175.0, 325.0], ["M9", 175.0, 375.0], ["M9", 175.0, 425.0], ["M9", 175.0, 475.0], ["M9", 175.0, 525.0], ["M9", 225.0, 25.0], ["M9", 225.0, 75.0], ["M9", 225.0, 125.0], ["M9", 225.0, 175.0], ["M9", 225.0, 225.0], ["M9", 225.0, 275.0], ["M9", 225.0, 325.0], ["M9", 225.0, 375.0], ["M9", 225.0, 425.0], ["M9", 225.0, 475.0], ["M9", 225.0, 525.0], ["M9", 275.0, 25.0], ["M9", 275.0, 75.0], ["M9", 275.0, 125.0], ["M9", 275.0, 175.0], ["M9", 275.0, 225.0], ["M9", 275.0, 275.0], ["M9", 275.0, 325.0], ["M9", 275.0, 375.0], ["M9", 275.0, 425.0], ["M9", 275.0, 475.0], ["M9", 275.0, 525.0], ["M9", 325.0, 25.0], ["M9", 325.0, 75.0], ["M9", 325.0, 125.0], ["M9", 325.0, 175.0], ["M9", 325.0, 225.0], ["M9", 325.0, 275.0], ["M9", 325.0, 325.0], ["M9", 325.0, 375.0], ["M9", 325.0, 425.0], ["M9", 325.0, 475.0], ["M9", 325.0, 525.0], ["M9", 375.0, 25.0], ["M9", 375.0, 75.0], ["M9", 375.0, 125.0], ["M9", 375.0, 175.0], ["M9", 375.0, 225.0], ["M9", 375.0, 275.0], ["M9", 375.0, 325.0], ["M9", 375.0, 375.0], ["M9", 375.0, 425.0], ["M9", 375.0, 475.0], ["M9", 375.0, 525.0]]
-sources.VSS = [["M9", 50.0, 25.0], ["M9", 50.0, 75.0], ["M9", 50.0, 125.0], ["M9", 50.0, 175.0], ["M9", 50.0, 225.0], ["M9", 50.0, 275.0], ["M9", 50.0, 325.0], ["M9", 50.0, 375.0], ["M9", 50.0, 425.0], ["M9", 50.0, 475.0], ["M9", 50.0, 525.0], ["M9", 100.0, 25.0], ["M9", 100.0, 75.0], ["M9", 100.0, 125.0], ["M9", 100.0, 175.0], ["M9", 100.0, 225.0], ["M9", 100.0, 275.0], ["M9", 100.0, 325.0], ["M9", 100.0, 375.0], ["M9", 100.0, 425.0], ["M9", 100.0, 475.0], ["M9", 100.0, 525.0], ["M9", 150.0, 25.0], ["M9", 150.0, 75.0], ["M9", 150.0, 125.0], ["M9", 150.0, 175.0], ["M9", 150.0, 225.0], ["M9", 150.0, 275.0], ["M9", 150.0, 325.0], ["M9", 150.0, 375.0], ["M9", 150.0, 425.0], ["M9", 150.0, 475.0], ["M9", 150.0, 525.0], ["M9", 200.0, 25.0], ["M9", 200.0, 75.0], ["M9", 200.0, 125.0], ["M9", 200.0, 175.0], ["M9", 200.0, 225.0], ["M9", 200.0, 275.0], ["M9", 200.0, 325.0], ["M9", 200.0, 375.0], ["M9", 200.0, 425.0], ["M9", 200.0, 475.0], ["M9", 200.0, 525.0], ["M9", 250.0, 25.0], ["M9", 250.0, 75.0], ["M9", 250.0, 125.0], ["M9", 250.0, 175.0], ["M9", 250.0, 225.0], ["M9", 250.0, 275.0], ["M9", 250.0, 325.0], ["M9", 250.0, 375.0], ["M9", 250.0, 425.0], ["M9", 250.0, 475.0], ["M9", 250.0, 525.0], ["M9", 300.0, 25.0], ["M9", 300.0, 75.0], ["M9", 300.0, 125.0], ["M9", 300.0, 175.0], ["M9", 300.0, 225.0], ["M9", 300.0, 275.0], ["M9", 300.0, 325.0], ["M9", 300.0, 375.0], ["M9", 300.0, 425.0], ["M9", 300.0, 475.0], ["M9", 300.0, 525.0], ["M9", 350.0, 25.0], ["M9", 350.0, 75.0], ["M9", 350.0, 125.0], ["M9", 350.0, 175.0], ["M9", 350.0, 225.0], ["M9", 350.0, 275.0], ["M9", 350.0, 325.0], ["M9", 350.0, 375.0], ["M9", 350.0, 425.0], ["M9", 350.0, 475.0], ["M9", 350.0, 525.0]]
+sources.VDD = [["M9", 21.8, 21.0], ["M9", 21.8, 25.0], ["M9", 21.8, 29.0], ["M9", 25.0, 21.0], ["M9", 25.0, 25.0], ["M9", 25.0, 29.0], ["M9", 28.2, 21.0], ["M9", 28.2, 25.0], ["M9", 28.2, 29.0], ["M9", 21.8, 71.0], ["M9", 21.8, 75.0], ["M9", 21.8, 79.0], ["M9", 25.0, 71.0], ["M9", 25.0, 75.0], ["M9", 25.0, 79.0], ["M9", 28.2, 71.0], ["M9", 28.2, 75.0], ["M9", 28.2, 79.0], ["M9", 21.8, 121.0], ["M9", 21.8, 125.0], ["M9", 21.8, 129.0], ["M9", 25.0, 121.0], ["M9", 25.0, 125.0], ["M9", 25.0, 129.0], ["M9", 28.2, 121.0], ["M9", 28.2, 125.0], ["M9", 28.2, 129.0], ["M9", 21.8, 171.0], ["M9", 21.8, 175.0], ["M9", 21.8, 179.0], ["M9", 25.0, 171.0], ["M9", 25.0, 175.0], ["M9", 25.0, 179.0], ["M9", 28.2, 171.0], ["M9", 28.2, 175.0], ["M9", 28.2, 179.0], ["M9", 21.8, 221.0], ["M9", 21.8, 225.0], ["M9", 21.8, 229.0], ["M9", 25.0, 221.0], ["M9", 25.0, 225.0], ["M9", 25.0, 229.0], ["M9", 28.2, 221.0], ["M9", 28.2, 225.0], ["M9", 28.2, 229.0], ["M9", 21.8, 271.0], ["M9", 21.8, 275.0], ["M9", 21.8, 279.0], ["M9", 25.0, 271.0], ["M9", 25.0, 275.0], ["M9", 25.0, 279.0], ["M9", 28.2, 271.0], ["M9", 28.2, 275.0], ["M9", 28.2, 279.0], ["M9", 21.8, 321.0], ["M9", 21.8, 325.0], ["M9", 21.8, 329.0], ["M9", 25.0, 321.0], ["M9", 25.0, 325.0], ["M9", 25.0, 329.0], ["M9", 28.2, 321.0], ["M9", 28.2, 325.0], ["M9", 28.2, 329.0], ["M9", 21.8, 371.0], ["M9", 21.8, 375.0], ["M9", 21.8, 379.0], ["M9", 25.0, 371.0], ["M9", 25.0, 375.0], ["M9", 25.0, 379.0], ["M9", 28.2, 371.0], ["M9", 28.2, 375.0], ["M9", 28.2, 379.0], ["M9", 21.8, 421.0], ["M9", 21.8, 425.0], ["M9", 21.8, 429.0], ["M9", 25.0, 421.0], ["M9", 25.0, 425.0], ["M9", 25.0, 429.0], ["M9", 28.2, 421.0], ["M9", 28.2, 425.0], ["M9", 28.2, 429.0], ["M9", 21.8, 471.0], ["M9", 21.8, 475.0], ["M9", 21.8, 479.0], ["M9", 25.0, 471.0], ["M9", 25.0, 475.0], ["M9", 25.0, 479.0], ["M9", 28.2, 471.0], ["M9", 28.2, 475.0], ["M9", 28.2, 479.0], ["M9", 21.8, 521.0], ["M9", 21.8, 525.0], ["M9", 21.8, 529.0], ["M9", 25.0, 521.0], ["M9", 25.0, 525.0], ["M9", 25.0, 529.0], ["M9", 28.2, 521.0], ["M9", 28.2, 525.0], ["M9", 28.2, 529.0], ["M9", 71.8, 21.0], ["M9", 71.8, 25.0], ["M9", 71.8, 29.0], ["M9", 75.0, 21.0], ["M9", 75.0, 25.0], ["M9", 75.0, 29.0], ["M9", 78.2, 21.0], ["M9", 78.2, 25.0], ["M9", 78.2, 29.0], ["M9", 71.8, 71.0], ["M9", 71.8, 75.0], ["M9", 71.8, 79.0], ["M9", 75.0, 71.0], ["M9", 75.0, 75.0], ["M9", 75.0, 79.0], ["M9", 78.2, 71.0], ["M9", 78.2, 75.0], ["M9", 78.2, 79.0], ["M9", 71.8, 121.0], ["M9", 71.8, 125.0], ["M9", 71.8, 129.0], ["M9", 75.0, 121.0], ["M9", 75.0, 125.0], ["M9", 75.0, 129.0], ["M9", 78.2, 121.0], ["M9", 78.2, 125.0], ["M9", 78.2, 129.0], ["M9", 71.8, 171.0], ["M9", 71.8, 175.0], ["M9", 71.8, 179.0], ["M9", 75.0, 171.0], ["M9", 75.0, 175.0], ["M9", 75.0, 179.0], ["M9", 78.2, 171.0], ["M9", 78.2, 175.0], ["M9", 78.2, 179.0], ["M9", 71.8, 221.0], ["M9", 71.8, 225.0], ["M9", 71.8, 229.0], ["M9", 75.0, 221.0], ["M9", 75.0, 225.0], ["M9", 75.0, 229.0], ["M9", 78.2, 221.0], ["M9", 78.2, 225.0], ["M9", 78.2, 229.0], ["M9", 71.8, 271.0], ["M9", 71.8, 275.0], ["M9", 71.8, 279.0], ["M9", 75.0, 271.0], ["M9", 75.0, 275.0], ["M9", 75.0, 279.0], ["M9", 78.2, 271.0], ["M9", 78.2, 275.0], ["M9", 78.2, 279.0], ["M9", 71.8, 321.0], ["M9", 71.8, 325.0], ["M9", 71.8, 329.0], ["M9", 75.0, 321.0], ["M9", 75.0, 325.0], ["M9", 75.0, 329.0], ["M9", 78.2, 321.0], ["M9", 78.2, 325.0], ["M9", 78.2, 329.0], ["M9", 71.8, 371.0], ["M9", 71.8, 375.0], ["M9", 71.8, 379.0], ["M9", 75.0, 371.0], ["M9", 75.0, 375.0], ["M9", 75.0, 379.0], ["M9", 78.2, 371.0], ["M9", 78.2, 375.0], ["M9", 78.2, 379.0], ["M9", 71.8, 421.0], ["M9", 71.8, 425.0], ["M9", 71.8, 429.0], ["M9", 75.0, 421.0], ["M9", 75.0, 425.0], ["M9", 75.0, 429.0], ["M9", 78.2, 421.0], ["M9", 78.2, 425.0], ["M9", 78.2, 429.0], ["M9", 71.8, 471.0], ["M9", 71.8, 475.0], ["M9", 71.8, 479.0], ["M9", 75.0, 471.0], ["M9", 75.0, 475.0], ["M9", 75.0, 479.0], ["M9", 78.2, 471.0], ["M9", 78.2, 475.0], ["M9", 78.2, 479.0], ["M9", 71.8, 521.0], ["M9", 71.8, 525.0], ["M9", 71.8, 529.0], ["M9", 75.0, 521.0], ["M9", 75.0, 525.0], ["M9", 75.0, 529.0], ["M9", 78.2, 521.0], ["M9", 78.2, 525.0], ["M9", 78.2, 529.0], ["M9", 121.8, 21.0], ["M9", 121.8, 25.0], ["M9", 121.8, 29.0], ["M9", 125.0, 21.0], ["M9", 125.0, 25.0], ["M9", 125.0, 29.0], ["M9", 128.2, 21.0], ["M9", 128.2, 25.0], ["M9", 128.2, 29.0], ["M9", 121.8, 71.0], ["M9", 121.8, 75.0], ["M9", 121.8, 79.0], ["M9", 125.0, 71.0], ["M9", 125.0, 75.0], ["M9", 125.0, 79.0], ["M9", 128.2, 71.0], ["M9", 128.2, 75.0], ["M9", 128.2, 79.0], ["M9", 121.8, 121.0], ["M9", 121.8, 125.0], ["M9", 121.8, 129.0], ["M9", 125.0, 121.0], ["M9", 125.0, 125.0], ["M9", 125.0, 129.0], ["M9", 128.2, 121.0], ["M9", 128.2, 125.0], ["M9", 128.2, 129.0], ["M9", 121.8, 171.0], ["M9", 121.8, 175.0], ["M9", 121.8, 179.0], ["M9", 125.0, 171.0], ["M9", 125.0, 175.0], ["M9", 125.0, 179.0], ["M9", 128.2, 171.0], ["M9", 128.2, 175.0], ["M9", 128.2, 179.0], ["M9", 121.8, 221.0], ["M9", 121.8, 225.0], ["M9", 121.8, 229.0], ["M9", 125.0, 221.0], ["M9", 125.0, 225.0], ["M9", 125.0, 229.0], ["M9", 128.2, 221.0], ["M9", 128.2, 225.0], ["M9", 128.2, 229.0], ["M9", 121.8, 271.0], ["M9", 121.8, 275.0], ["M9", 121.8, 279.0], ["M9", 125.0, 271.0], ["M9", 125.0, 275.0], ["M9", 125.0, 279.0], ["M9", 128.2, 271.0], ["M9", 128.2, 275.0], ["M9", 128.2, 279.0], ["M9", 121.8, 321.0], ["M9", 121.8, 325.0], ["M9", 121.8, 329.0], ["M9", 125.0, 321.0], ["M9", 125.0, 325.0], ["M9", 125.0, 329.0], ["M9", 128.2, 321.0], ["M9", 128.2, 325.0], ["M9", 128.2, 329.0], ["M9", 121.8, 371.0], ["M9", 121.8, 375.0], ["M9", 121.8, 379.0], ["M9", 125.0, 371.0], ["M9", 125.0, 375.0], ["M9", 125.0, 379.0], ["M9", 128.2, 371.0], ["M9", 128.2, 375.0], ["M9", 128.2, 379.0], ["M9", 121.8, 421.0], ["M9", 121.8, 425.0], ["M9", 121.8, 429.0], ["M9", 125.0, 421.0], ["M9", 125.0, 425.0], ["M9", 125.0, 429.0], ["M9", 128.2, 421.0], ["M9", 128.2, 425.0], ["M9", 128.2, 429.0], ["M9", 121.8, 471.0], ["M9", 121.8, 475.0], ["M9", 121.8, 479.0], ["M9", 125.0, 471.0], ["M9", 125.0, 475.0], ["M9", 125.0, 479.0], ["M9", 128.2, 471.0], ["M9", 128.2, 475.0], ["M9", 128.2, 479.0], ["M9", 121.8, 521.0], ["M9", 121.8, 525.0], ["M9", 121.8, 529.0], ["M9", 125.0, 521.0], ["M9", 125.0, 525.0], ["M9", 125.0, 529.0], ["M9", 128.2, 521.0], ["M9", 128.2, 525.0], ["M9", 128.2, 529.0], ["M9", 171.8, 21.0], ["M9", 171.8, 25.0], ["M9", 171.8, 29.0], ["M9", 175.0, 21.0], ["M9", 175.0, 25.0], ["M9", 175.0, 29.0], ["M9", 178.2, 21.0], ["M9", 178.2, 25.0], ["M9", 178.2, 29.0], ["M9", 171.8, 71.0], ["M9", 171.8, 75.0], ["M9", 171.8, 79.0], ["M9", 175.0, 71.0], ["M9", 175.0, 75.0], ["M9", 175.0, 79.0], ["M9", 178.2, 71.0], ["M9", 178.2, 75.0], ["M9", 178.2, 79.0], ["M9", 171.8, 121.0], ["M9", 171.8, 125.0], ["M9", 171.8, 129.0], ["M9", 175.0, 121.0], ["M9", 175.0, 125.0], ["M9", 175.0, 129.0], ["M9", 178.2, 121.0], ["M9", 178.2, 125.0], ["M9", 178.2, 129.0], ["M9", 171.8, 171.0], ["M9", 171.8, 175.0], ["M9", 171.8, 179.0], ["M9", 175.0, 171.0], ["M9", 175.0, 175.0], ["M9", 175.0, 179.0], ["M9", 178.2, 171.0], ["M9", 178.2, 175.0], ["M9", 178.2, 179.0], ["M9", 171.8, 221.0], ["M9", 171.8, 225.0], ["M9", 171.8, 229.0], ["M9", 175.0, 221.0], ["M9", 175.0, 225.0], ["M9", 175.0, 229.0], ["M9", 178.2, 221.0], ["M9", 178.2, 225.0], ["M9", 178.2, 229.0], ["M9", 171.8, 271.0], ["M9", 171.8, 275.0], ["M9", 171.8, 279.0], ["M9", 175.0, 271.0], ["M9", 175.0, 275.0], ["M9", 175.0, 279.0], ["M9", 178.2, 271.0], ["M9", 178.2, 275.0], ["M9", 178.2, 279.0], ["M9", 171.8, 321.0], ["M9", 171.8, 325.0], ["M9", 171.8, 329.0], ["M9", 175.0, 321.0], ["M9", 175.0, 325.0], ["M9", 175.0, 329.0], ["M9", 178.2, 321.0], ["M9", 178.2, 325.0], ["M9", 178.2, 329.0], ["M9", 171.8, 371.0], ["M9", 171.8, 375.0], ["M9", 171.8, 379.0], ["M9", 175.0, 371.0], ["M9", 175.0, 375.0], ["M9", 175.0, 379.0], ["M9", 178.2, 371.0], ["M9", 178.2, 375.0], ["M9", 178.2, 379.0], ["M9", 171.8, 421.0], ["M9", 171.8, 425.0], ["M9", 171.8, 429.0], ["M9", 175.0, 421.0], ["M9", 175.0, 425.0], ["M9", 175.0, 429.0], ["M9", 178.2, 421.0], ["M9", 178.2, 425.0], ["M9", 178.2, 429.0], ["M9", 171.8, 471.0], ["M9", 171.8, 475.0], ["M9", 171.8, 479.0], ["M9", 175.0, 471.0], ["M9", 175.0, 475.0], ["M9", 175.0, 479.0], ["M9", 178.2, 471.0], ["M9", 178.2, 475.0], ["M9", 178.2, 479.0], ["M9", 171.8, 521.0], ["M9", 171.8, 525.0], ["M9", 171.8, 529.0], ["M9", 175.0, 521.0], ["M9", 175.0, 525.0], ["M9", 175.0, 529.0], ["M9", 178.2, 521.0], ["M9", 178.2, 525.0], ["M9", 178.2, 529.0], ["M9", 221.8, 21.0], ["M9", 221.8, 25.0], ["M9", 221.8, 29.0], ["M9", 225.0, 21.0], ["M9", 225.0, 25.0], ["M9", 225.0, 29.0], ["M9", 228.2, 21.0], ["M9", 228.2, 25.0], ["M9", 228.2, 29.0], ["M9", 221.8, 71.0], ["M9", 221.8, 75.0], ["M9", 221.8, 79.0], ["M9", 225.0, 71.0], ["M9", 225.0, 75.0], ["M9", 225.0, 79.0], ["M9", 228.2, 71.0], ["M9", 228.2, 75.0], ["M9", 228.2, 79.0], ["M9", 221.8, 121.0], ["M9", 221.8, 125.0], ["M9", 221.8, 129.0], ["M9", 225.0, 121.0], ["M9", 225.0, 125.0], ["M9", 225.0, 129.0], ["M9", 228.2, 121.0], ["M9", 228.2, 125.0], ["M9", 228.2, 129.0], ["M9", 221.8, 171.0], ["M9", 221.8, 175.0], ["M9", 221.8, 179.0], ["M9", 225.0, 171.0], ["M9", 225.0, 175.0], ["M9", 225.0, 179.0], ["M9", 228.2, 171.0], ["M9", 228.2, 175.0], ["M9", 228.2, 179.0], ["M9", 221.8, 221.0], ["M9", 221.8, 225.0], ["M9", 221.8, 229.0], ["M9", 225.0, 221.0], ["M9", 225.0, 225.0], ["M9", 225.0, 229.0], ["M9", 228.2, 221.0], ["M9", 228.2, 225.0], ["M9", 228.2, 229.0], ["M9", 221.8, 271.0], ["M9", 221.8, 275.0], ["M9", 221.8, 279.0], ["M9", 225.0, 271.0], ["M9", 225.0, 275.0], ["M9", 225.0, 279.0], ["M9", 228.2, 271.0], ["M9", 228.2, 275.0], ["M9", 228.2, 279.0], ["M9", 221.8, 321.0], ["M9", 221.8, 325.0], ["M9", 221.8, 329.0], ["M9", 225.0, 321.0], ["M9", 225.0, 325.0], ["M9", 225.0, 329.0], ["M9", 228.2, 321.0], ["M9", 228.2, 325.0], ["M9", 228.2, 329.0], ["M9", 221.8, 371.0], ["M9", 221.8, 375.0], ["M9", 221.8, 379.0], ["M9", 225.0, 371.0], ["M9", 225.0, 375.0], ["M9", 225.0, 379.0], ["M9", 228.2, 371.0], ["M9", 228.2, 375.0], ["M9", 228.2, 379.0], ["M9", 221.8, 421.0], ["M9", 221.8, 425.0], ["M9", 221.8, 429.0], ["M9", 225.0, 421.0], ["M9", 225.0, 425.0], ["M9", 225.0, 429.0], ["M9", 228.2, 421.0], ["M9", 228.2, 425.0], ["M9", 228.2, 429.0], ["M9", 221.8, 471.0], ["M9", 221.8, 475.0], ["M9", 221.8, 479.0], ["M9", 225.0, 471.0], ["M9", 225.0, 475.0], ["M9", 225.0, 479.0], ["M9", 228.2, 471.0], ["M9", 228.2, 475.0], ["M9", 228.2, 479.0], ["M9", 221.8, 521.0], ["M9", 221.8, 525.0], ["M9", 221.8, 529.0], ["M9", 225.0, 521.0], ["M9", 225.0, 525.0], ["M9", 225.0, 529.0], ["M9", 228.2, 521.0], ["M9", 228.2, 525.0], ["M9", 228.2, 529.0], ["M9", 271.8, 21.0], ["M9", 271.8, 25.0], ["M9", 271.8, 29.0], ["M9", 275.0, 21.0], ["M9", 275.0, 25.0], ["M9", 275.0, 29.0], ["M9", 278.2, 21.0], ["M9", 278.2, 25.0], ["M9", 278.2, 29.0], ["M9", 271.8, 71.0], ["M9", 271.8, 75.0], ["M9", 271.8, 79.0], ["M9", 275.0, 71.0], ["M9", 275.0, 75.0], ["M9", 275.0, 79.0], ["M9", 278.2, 71.0], ["M9", 278.2, 75.0], ["M9", 278.2, 79.0], ["M9", 271.8, 121.0], ["M9", 271.8, 125.0], ["M9", 271.8, 129.0], ["M9", 275.0, 121.0], ["M9", 275.0, 125.0], ["M9", 275.0, 129.0], ["M9", 278.2, 121.0], ["M9", 278.2, 125.0], ["M9", 278.2, 129.0], ["M9", 271.8, 171.0], ["M9", 271.8, 175.0], ["M9", 271.8, 179.0], ["M9", 275.0, 171.0], ["M9", 275.0, 175.0], ["M9", 275.0, 179.0], ["M9", 278.2, 171.0], ["M9", 278.2, 175.0], ["M9", 278.2, 179.0], ["M9", 271.8, 221.0], ["M9", 271.8, 225.0], ["M9", 271.8, 229.0], ["M9", 275.0, 221.0], ["M9", 275.0, 225.0], ["M9", 275.0, 229.0], ["M9", 278.2, 221.0], ["M9", 278.2, 225.0], ["M9", 278.2, 229.0], ["M9", 271.8, 271.0], ["M9", 271.8, 275.0], ["M9", 271.8, 279.0], ["M9", 275.0, 271.0], ["M9", 275.0, 275.0], ["M9", 275.0, 279.0], ["M9", 278.2, 271.0], ["M9", 278.2, 275.0], ["M9", 278.2, 279.0], ["M9", 271.8, 321.0], ["M9", 271.8, 325.0], ["M9", 271.8, 329.0], ["M9", 275.0, 321.0], ["M9", 275.0, 325.0], ["M9", 275.0, 329.0], ["M9", 278.2, 321.0], ["M9", 278.2, 325.0], ["M9", 278.2, 329.0], ["M9", 271.8, 371.0], ["M9", 271.8, 375.0], ["M9", 271.8, 379.0], ["M9", 275.0, 371.0], ["M9", 275.0, 375.0], ["M9", 275.0, 379.0], ["M9", 278.2, 371.0], ["M9", 278.2, 375.0], ["M9", 278.2, 379.0], ["M9", 271.8, 421.0], ["M9", 271.8, 425.0], ["M9", 271.8, 429.0], ["M9", 275.0, 421.0], ["M9", 275.0, 425.0], ["M9", 275.0, 429.0], ["M9", 278.2, 421.0], ["M9", 278.2, 425.0], ["M9", 278.2, 429.0], ["M9", 271.8, 471.0], ["M9", 271.8, 475.0], ["M9", 271.8, 479.0], ["M9", 275.0, 471.0], ["M9", 275.0, 475.0], ["M9", 275.0, 479.0], ["M9", 278.2, 471.0], ["M9", 278.2, 475.0], ["M9", 278.2, 479.0], ["M9", 271.8, 521.0], ["M9", 271.8, 525.0], ["M9", 271.8, 529.0], ["M9", 275.0, 521.0], ["M9", 275.0, 525.0], ["M9", 275.0, 529.0], ["M9", 278.2, 521.0], ["M9", 278.2, 525.0], ["M9", 278.2, 529.0], ["M9", 321.8, 21.0], ["M9", 321.8, 25.0], ["M9", 321.8, 29.0], ["M9", 325.0, 21.0], ["M9", 325.0, 25.0], ["M9", 325.0, 29.0], ["M9", 328.2, 21.0], ["M9", 328.2, 25.0], ["M9", 328.2, 29.0], ["M9", 321.8, 71.0], ["M9", 321.8, 75.0], ["M9", 321.8, 79.0], ["M9", 325.0, 71.0], ["M9", 325.0, 75.0], ["M9", 325.0, 79.0], ["M9", 328.2, 71.0], ["M9", 328.2, 75.0], ["M9", 328.2, 79.0], ["M9", 321.8, 121.0], ["M9", 321.8, 125.0], ["M9", 321.8, 129.0], ["M9", 325.0, 121.0], ["M9", 325.0, 125.0], ["M9", 325.0, 129.0], ["M9", 328.2, 121.0], ["M9", 328.2, 125.0], ["M9", 328.2, 129.0], ["M9", 321.8, 171.0], ["M9", 321.8, 175.0], ["M9", 321.8, 179.0], ["M9", 325.0, 171.0], ["M9", 325.0, 175.0], ["M9", 325.0, 179.0], ["M9", 328.2, 171.0], ["M9", 328.2, 175.0], ["M9", 328.2, 179.0], ["M9", 321.8, 221.0], ["M9", 321.8, 225.0], ["M9", 321.8, 229.0], ["M9", 325.0, 221.0], ["M9", 325.0, 225.0], ["M9", 325.0, 229.0], ["M9", 328.2, 221.0], ["M9", 328.2, 225.0], ["M9", 328.2, 229.0], ["M9", 321.8, 271.0], ["M9", 321.8, 275.0], ["M9", 321.8, 279.0], ["M9", 325.0, 271.0], ["M9", 325.0, 275.0], ["M9", 325.0, 279.0], ["M9", 328.2, 271.0], ["M9", 328.2, 275.0], ["M9", 328.2, 279.0], ["M9", 321.8, 321.0], ["M9", 321.8, 325.0], ["M9", 321.8, 329.0], ["M9", 325.0, 321.0], ["M9", 325.0, 325.0], ["M9", 325.0, 329.0], ["M9", 328.2, 321.0], ["M9", 328.2, 325.0], ["M9", 328.2, 329.0], ["M9", 321.8, 371.0], ["M9", 321.8, 375.0], ["M9", 321.8, 379.0], ["M9", 325.0, 371.0], ["M9", 325.0, 375.0], ["M9", 325.0, 379.0], ["M9", 328.2, 371.0], ["M9", 328.2, 375.0], ["M9", 328.2, 379.0], ["M9", 321.8, 421.0], ["M9", 321.8, 425.0], ["M9", 321.8, 429.0], ["M9", 325.0, 421.0], ["M9", 325.0, 425.0], ["M9", 325.0, 429.0], ["M9", 328.2, 421.0], ["M9", 328.2, 425.0], ["M9", 328.2, 429.0], ["M9", 321.8, 471.0], ["M9", 321.8, 475.0], ["M9", 321.8, 479.0], ["M9", 325.0, 471.0], ["M9", 325.0, 475.0], ["M9", 325.0, 479.0], ["M9", 328.2, 471.0], ["M9", 328.2, 475.0], ["M9", 328.2, 479.0], ["M9", 321.8, 521.0], ["M9", 321.8, 525.0], ["M9", 321.8, 529.0], ["M9", 325.0, 521.0], ["M9", 325.0, 525.0], ["M9", 325.0, 529.0], ["M9", 328.2, 521.0], ["M9", 328.2, 525.0], ["M9", 328.2, 529.0], ["M9", 371.8, 21.0], ["M9", 371.8, 25.0], ["M9", 371.8, 29.0], ["M9", 375.0, 21.0], ["M9", 375.0, 25.0], ["M9", 375.0, 29.0], ["M9", 378.2, 21.0], ["M9", 378.2, 25.0], ["M9", 378.2, 29.0], ["M9", 371.8, 71.0], ["M9", 371.8, 75.0], ["M9", 371.8, 79.0], ["M9", 375.0, 71.0], ["M9", 375.0, 75.0], ["M9", 375.0, 79.0], ["M9", 378.2, 71.0], ["M9", 378.2, 75.0], ["M9", 378.2, 79.0], ["M9", 371.8, 121.0], ["M9", 371.8, 125.0], ["M9", 371.8, 129.0], ["M9", 375.0, 121.0], ["M9", 375.0, 125.0], ["M9", 375.0, 129.0], ["M9", 378.2, 121.0], ["M9", 378.2, 125.0], ["M9", 378.2, 129.0], ["M9", 371.8, 171.0], ["M9", 371.8, 175.0], ["M9", 371.8, 179.0], ["M9", 375.0, 171.0], ["M9", 375.0, 175.0], ["M9", 375.0, 179.0], ["M9", 378.2, 171.0], ["M9", 378.2, 175.0], ["M9", 378.2, 179.0], ["M9", 371.8, 221.0], ["M9", 371.8, 225.0], ["M9", 371.8, 229.0], ["M9", 375.0, 221.0], ["M9", 375.0, 225.0], ["M9", 375.0, 229.0], ["M9", 378.2, 221.0], ["M9", 378.2, 225.0], ["M9", 378.2, 229.0], ["M9", 371.8, 271.0], ["M9", 371.8, 275.0], ["M9", 371.8, 279.0], ["M9", 375.0, 271.0], ["M9", 375.0, 275.0], ["M9", 375.0, 279.0], ["M9", 378.2, 271.0], ["M9", 378.2, 275.0], ["M9", 378.2, 279.0], ["M9", 371.8, 321.0], ["M9", 371.8, 325.0], ["M9", 371.8, 329.0], ["M9", 375.0, 321.0], ["M9", 375.0, 325.0], ["M9", 375.0, 329.0], ["M9", 378.2, 321.0], ["M9", 378.2, 325.0], ["M9", 378.2, 329.0], ["M9", 371.8, 371.0], ["M9", 371.8, 375.0], ["M9", 371.8, 379.0], ["M9", 375.0, 371.0], ["M9", 375.0, 375.0], ["M9", 375.0, 379.0], ["M9", 378.2, 371.0], ["M9", 378.2, 375.0], ["M9", 378.2, 379.0], ["M9", 371.8, 421.0], ["M9", 371.8, 425.0], ["M9", 371.8, 429.0], ["M9", 375.0, 421.0], ["M9", 375.0, 425.0], ["M9", 375.0, 429.0], ["M9", 378.2, 421.0], ["M9", 378.2, 425.0], ["M9", 378.2, 429.0], ["M9", 371.8, 471.0], ["M9", 371.8, 475.0], ["M9", 371.8, 479.0], ["M9", 375.0, 471.0], ["M9", 375.0, 475.0], ["M9", 375.0, 479.0], ["M9", 378.2, 471.0], ["M9", 378.2, 475.0], ["M9", 378.2, 479.0], ["M9", 371.8, 521.0], ["M9", 371.8, 525.0], ["M9", 371.8, 529.0], ["M9", 375.0, 521.0], ["M9", 375.0, 525.0], ["M9", 375.0, 529.0], ["M9", 378.2, 521.0], ["M9", 378.2, 525.0], ["M9", 378.2, 529.0]]
+sources.VSS = [["M9", 46.8, 21.0], ["M9", 46.8, 25.0], ["M9", 46.8, 29.0], ["M9", 50.0, 21.0], ["M9", 50.0, 25.0], ["M9", 50.0, 29.0], ["M9", 53.2, 21.0], ["M9", 53.2, 25.0], ["M9", 53.2, 29.0], ["M9", 46.8, 71.0], ["M9", 46.8, 75.0], ["M9", 46.8, 79.0], ["M9", 50.0, 71.0], ["M9", 50.0, 75.0], ["M9", 50.0, 79.0], ["M9", 53.2, 71.0], ["M9", 53.2, 75.0], ["M9", 53.2, 79.0], ["M9", 46.8, 121.0], ["M9", 46.8, 125.0], ["M9", 46.8, 129.0], ["M9", 50.0, 121.0], ["M9", 50.0, 125.0], ["M9", 50.0, 129.0], ["M9", 53.2, 121.0], ["M9", 53.2, 125.0], ["M9", 53.2, 129.0], ["M9", 46.8, 171.0], ["M9", 46.8, 175.0], ["M9", 46.8, 179.0], ["M9", 50.0, 171.0], ["M9", 50.0, 175.0], ["M9", 50.0, 179.0], ["M9", 53.2, 171.0], ["M9", 53.2, 175.0], ["M9", 53.2, 179.0], ["M9", 46.8, 221.0], ["M9", 46.8, 225.0], ["M9", 46.8, 229.0], ["M9", 50.0, 221.0], ["M9", 50.0, 225.0], ["M9", 50.0, 229.0], ["M9", 53.2, 221.0], ["M9", 53.2, 225.0], ["M9", 53.2, 229.0], ["M9", 46.8, 271.0], ["M9", 46.8, 275.0], ["M9", 46.8, 279.0], ["M9", 50.0, 271.0], ["M9", 50.0, 275.0], ["M9", 50.0, 279.0], ["M9", 53.2, 271.0], ["M9", 53.2, 275.0], ["M9", 53.2, 279.0], ["M9", 46.8, 321.0], ["M9", 46.8, 325.0], ["M9", 46.8, 329.0], ["M9", 50.0, 321.0], ["M9", 50.0, 325.0], ["M9", 50.0, 329.0], ["M9", 53.2, 321.0], ["M9", 53.2, 325.0], ["M9", 53.2, 329.0], ["M9", 46.8, 371.0], ["M9", 46.8, 375.0], ["M9", 46.8, 379.0], ["M9", 50.0, 371.0], ["M9", 50.0, 375.0], ["M9", 50.0, 379.0], ["M9", 53.2, 371.0], ["M9", 53.2, 375.0], ["M9", 53.2, 379.0], ["M9", 46.8, 421.0], ["M9", 46.8, 425.0], ["M9", 46.8, 429.0], ["M9", 50.0, 421.0], ["M9", 50.0, 425.0], ["M9", 50.0, 429.0], ["M9", 53.2, 421.0], ["M9", 53.2, 425.0], ["M9", 53.2, 429.0], ["M9", 46.8, 471.0], ["M9", 46.8, 475.0], ["M9", 46.8, 479.0], ["M9", 50.0, 471.0], ["M9", 50.0, 475.0], ["M9", 50.0, 479.0], ["M9", 53.2, 471.0], ["M9", 53.2, 475.0], ["M9", 53.2, 479.0], ["M9", 46.8, 521.0], ["M9", 46.8, 525.0], ["M9", 46.8, 529.0], ["M9", 50.0, 521.0], ["M9", 50.0, 525.0], ["M9", 50.0, 529.0], ["M9", 53.2, 521.0], ["M9", 53.2, 525.0], ["M9", 53.2, 529.0], ["M9", 96.8, 21.0], ["M9", 96.8, 25.0], ["M9", 96.8, 29.0], ["M9", 100.0, 21.0], ["M9", 100.0, 25.0], ["M9", 100.0, 29.0], ["M9", 103.2, 21.0], ["M9", 103.2, 25.0], ["M9", 103.2, 29.0], ["M9", 96.8, 71.0], ["M9", 96.8, 75.0], ["M9", 96.8, 79.0], ["M9", 100.0, 71.0], ["M9", 100.0, 75.0], ["M9", 100.0, 79.0], ["M9", 103.2, 71.0], ["M9", 103.2, 75.0], ["M9", 103.2, 79.0], ["M9", 96.8, 121.0], ["M9", 96.8, 125.0], ["M9", 96.8, 129.0], ["M9", 100.0, 121.0], ["M9", 100.0, 125.0], ["M9", 100.0, 129.0], ["M9", 103.2, 121.0], ["M9", 103.2, 125.0], ["M9", 103.2, 129.0], ["M9", 96.8, 171.0], ["M9", 96.8, 175.0], ["M9", 96.8, 179.0], ["M9", 100.0, 171.0], ["M9", 100.0, 175.0], ["M9", 100.0, 179.0], ["M9", 103.2, 171.0], ["M9", 103.2, 175.0], ["M9", 103.2, 179.0], ["M9", 96.8, 221.0], ["M9", 96.8, 225.0], ["M9", 96.8, 229.0], ["M9", 100.0, 221.0], ["M9", 100.0, 225.0], ["M9", 100.0, 229.0], ["M9", 103.2, 221.0], ["M9", 103.2, 225.0], ["M9", 103.2, 229.0], ["M9", 96.8, 271.0], ["M9", 96.8, 275.0], ["M9", 96.8, 279.0], ["M9", 100.0, 271.0], ["M9", 100.0, 275.0], ["M9", 100.0, 279.0], ["M9", 103.2, 271.0], ["M9", 103.2, 275.0], ["M9", 103.2, 279.0], ["M9", 96.8, 321.0], ["M9", 96.8, 325.0], ["M9", 96.8, 329.0], ["M9", 100.0, 321.0], ["M9", 100.0, 325.0], ["M9", 100.0, 329.0], ["M9", 103.2, 321.0], ["M9", 103.2, 325.0], ["M9", 103.2, 329.0], ["M9", 96.8, 371.0], ["M9", 96.8, 375.0], ["M9", 96.8, 379.0], ["M9", 100.0, 371.0], ["M9", 100.0, 375.0], ["M9", 100.0, 379.0], ["M9", 103.2, 371.0], ["M9", 103.2, 375.0], ["M9", 103.2, 379.0], ["M9", 96.8, 421.0], ["M9", 96.8, 425.0], ["M9", 96.8, 429.0], ["M9", 100.0, 421.0], ["M9", 100.0, 425.0], ["M9", 100.0, 429.0], ["M9", 103.2, 421.0], ["M9", 103.2, 425.0], ["M9", 103.2, 429.0], ["M9", 96.8, 471.0], ["M9", 96.8, 475.0], ["M9", 96.8, 479.0], ["M9", 100.0, 471.0], ["M9", 100.0, 475.0], ["M9", 100.0, 479.0], ["M9", 103.2, 471.0], ["M9", 103.2, 475.0], ["M9", 103.2, 479.0], ["M9", 96.8, 521.0], ["M9", 96.8, 525.0], ["M9", 96.8, 529.0], ["M9", 100.0, 521.0], ["M9", 100.0, 525.0], ["M9", 100.0, 529.0], ["M9", 103.2, 521.0], ["M9", 103.2, 525.0], ["M9", 103.2, 529.0], ["M9", 146.8, 21.0], ["M9", 146.8, 25.0], ["M9", 146.8, 29.0], ["M9", 150.0, 21.0], ["M9", 150.0, 25.0], ["M9", 150.0, 29.0], ["M9", 153.2, 21.0], ["M9", 153.2, 25.0], ["M9", 153.2, 29.0], ["M9", 146.8, 71.0], ["M9", 146.8, 75.0], ["M9", 146.8, 79.0], ["M9", 150.0, 71.0], ["M9", 150.0, 75.0], ["M9", 150.0, 79.0], ["M9", 153.2, 71.0], ["M9", 153.2, 75.0], ["M9", 153.2, 79.0], ["M9", 146.8, 121.0], ["M9", 146.8, 125.0], ["M9", 146.8, 129.0], ["M9", 150.0, 121.0], ["M9", 150.0, 125.0], ["M9", 150.0, 129.0], ["M9", 153.2, 121.0], ["M9", 153.2, 125.0], ["M9", 153.2, 129.0], ["M9", 146.8, 171.0], ["M9", 146.8, 175.0], ["M9", 146.8, 179.0], ["M9", 150.0, 171.0], ["M9", 150.0, 175.0], ["M9", 150.0, 179.0], ["M9", 153.2, 171.0], ["M9", 153.2, 175.0], ["M9", 153.2, 179.0], ["M9", 146.8, 221.0], ["M9", 146.8, 225.0], ["M9", 146.8, 229.0], ["M9", 150.0, 221.0], ["M9", 150.0, 225.0], ["M9", 150.0, 229.0], ["M9", 153.2, 221.0], ["M9", 153.2, 225.0], ["M9", 153.2, 229.0], ["M9", 146.8, 271.0], ["M9", 146.8, 275.0], ["M9", 146.8, 279.0], ["M9", 150.0, 271.0], ["M9", 150.0, 275.0], ["M9", 150.0, 279.0], ["M9", 153.2, 271.0], ["M9", 153.2, 275.0], ["M9", 153.2, 279.0], ["M9", 146.8, 321.0], ["M9", 146.8, 325.0], ["M9", 146.8, 329.0], ["M9", 150.0, 321.0], ["M9", 150.0, 325.0], ["M9", 150.0, 329.0], ["M9", 153.2, 321.0], ["M9", 153.2, 325.0], ["M9", 153.2, 329.0], ["M9", 146.8, 371.0], ["M9", 146.8, 375.0], ["M9", 146.8, 379.0], ["M9", 150.0, 371.0], ["M9", 150.0, 375.0], ["M9", 150.0, 379.0], ["M9", 153.2, 371.0], ["M9", 153.2, 375.0], ["M9", 153.2, 379.0], ["M9", 146.8, 421.0], ["M9", 146.8, 425.0], ["M9", 146.8, 429.0], ["M9", 150.0, 421.0], ["M9", 150.0, 425.0], ["M9", 150.0, 429.0], ["M9", 153.2, 421.0], ["M9", 153.2, 425.0], ["M9", 153.2, 429.0], ["M9", 146.8, 471.0], ["M9", 146.8, 475.0], ["M9", 146.8, 479.0], ["M9", 150.0, 471.0], ["M9", 150.0, 475.0], ["M9", 150.0, 479.0], ["M9", 153.2, 471.0], ["M9", 153.2, 475.0], ["M9", 153.2, 479.0], ["M9", 146.8, 521.0], ["M9", 146.8, 525.0], ["M9", 146.8, 529.0], ["M9", 150.0, 521.0], ["M9", 150.0, 525.0], ["M9", 150.0, 529.0], ["M9", 153.2, 521.0], ["M9", 153.2, 525.0], ["M9", 153.2, 529.0], ["M9", 196.8, 21.0], ["M9", 196.8, 25.0], ["M9", 196.8, 29.0], ["M9", 200.0, 21.0], ["M9", 200.0, 25.0], ["M9", 200.0, 29.0], ["M9", 203.2, 21.0], ["M9", 203.2, 25.0], ["M9", 203.2, 29.0], ["M9", 196.8, 71.0], ["M9", 196.8, 75.0], ["M9", 196.8, 79.0], ["M9", 200.0, 71.0], ["M9", 200.0, 75.0], ["M9", 200.0, 79.0], ["M9", 203.2, 71.0], ["M9", 203.2, 75.0], ["M9", 203.2, 79.0], ["M9", 196.8, 121.0], ["M9", 196.8, 125.0], ["M9", 196.8, 129.0], ["M9", 200.0, 121.0], ["M9", 200.0, 125.0], ["M9", 200.0, 129.0], ["M9", 203.2, 121.0], ["M9", 203.2, 125.0], ["M9", 203.2, 129.0], ["M9", 196.8, 171.0], ["M9", 196.8, 175.0], ["M9", 196.8, 179.0], ["M9", 200.0, 171.0], ["M9", 200.0, 175.0], ["M9", 200.0, 179.0], ["M9", 203.2, 171.0], ["M9", 203.2, 175.0], ["M9", 203.2, 179.0], ["M9", 196.8, 221.0], ["M9", 196.8, 225.0], ["M9", 196.8, 229.0], ["M9", 200.0, 221.0], ["M9", 200.0, 225.0], ["M9", 200.0, 229.0], ["M9", 203.2, 221.0], ["M9", 203.2, 225.0], ["M9", 203.2, 229.0], ["M9", 196.8, 271.0], ["M9", 196.8, 275.0], ["M9", 196.8, 279.0], ["M9", 200.0, 271.0], ["M9", 200.0, 275.0], ["M9", 200.0, 279.0], ["M9", 203.2, 271.0], ["M9", 203.2, 275.0], ["M9", 203.2, 279.0], ["M9", 196.8, 321.0], ["M9", 196.8, 325.0], ["M9", 196.8, 329.0], ["M9", 200.0, 321.0], ["M9", 200.0, 325.0], ["M9", 200.0, 329.0], ["M9", 203.2, 321.0], ["M9", 203.2, 325.0], ["M9", 203.2, 329.0], ["M9", 196.8, 371.0], ["M9", 196.8, 375.0], ["M9", 196.8, 379.0], ["M9", 200.0, 371.0], ["M9", 200.0, 375.0], ["M9", 200.0, 379.0], ["M9", 203.2, 371.0], ["M9", 203.2, 375.0], ["M9", 203.2, 379.0], ["M9", 196.8, 421.0], ["M9", 196.8, 425.0], ["M9", 196.8, 429.0], ["M9", 200.0, 421.0], ["M9", 200.0, 425.0], ["M9", 200.0, 429.0], ["M9", 203.2, 421.0], ["M9", 203.2, 425.0], ["M9", 203.2, 429.0], ["M9", 196.8, 471.0], ["M9", 196.8, 475.0], ["M9", 196.8, 479.0], ["M9", 200.0, 471.0], ["M9", 200.0, 475.0], ["M9", 200.0, 479.0], ["M9", 203.2, 471.0], ["M9", 203.2, 475.0], ["M9", 203.2, 479.0], ["M9", 196.8, 521.0], ["M9", 196.8, 525.0], ["M9", 196.8, 529.0], ["M9", 200.0, 521.0], ["M9", 200.0, 525.0], ["M9", 200.0, 529.0], ["M9", 203.2, 521.0], ["M9", 203.2, 525.0], ["M9", 203.2, 529.0], ["M9", 246.8, 21.0], ["M9", 246.8, 25.0], ["M9", 246.8, 29.0], ["M9", 250.0, 21.0], ["M9", 250.0, 25.0], ["M9", 250.0, 29.0], ["M9", 253.2, 21.0], ["M9", 253.2, 25.0], ["M9", 253.2, 29.0], ["M9", 246.8, 71.0], ["M9", 246.8, 75.0], ["M9", 246.8, 79.0], ["M9", 250.0, 71.0], ["M9", 250.0, 75.0], ["M9", 250.0, 79.0], ["M9", 253.2, 71.0], ["M9", 253.2, 75.0], ["M9", 253.2, 79.0], ["M9", 246.8, 121.0], ["M9", 246.8, 125.0], ["M9", 246.8, 129.0], ["M9", 250.0, 121.0], ["M9", 250.0, 125.0], ["M9", 250.0, 129.0], ["M9", 253.2, 121.0], ["M9", 253.2, 125.0], ["M9", 253.2, 129.0], ["M9", 246.8, 171.0], ["M9", 246.8, 175.0], ["M9", 246.8, 179.0], ["M9", 250.0, 171.0], ["M9", 250.0, 175.0], ["M9", 250.0, 179.0], ["M9", 253.2, 171.0], ["M9", 253.2, 175.0], ["M9", 253.2, 179.0], ["M9", 246.8, 221.0], ["M9", 246.8, 225.0], ["M9", 246.8, 229.0], ["M9", 250.0, 221.0], ["M9", 250.0, 225.0], ["M9", 250.0, 229.0], ["M9", 253.2, 221.0], ["M9", 253.2, 225.0], ["M9", 253.2, 229.0], ["M9", 246.8, 271.0], ["M9", 246.8, 275.0], ["M9", 246.8, 279.0], ["M9", 250.0, 271.0], ["M9", 250.0, 275.0], ["M9", 250.0, 279.0], ["M9", 253.2, 271.0], ["M9", 253.2, 275.0], ["M9", 253.2, 279.0], ["M9", 246.8, 321.0], ["M9", 246.8, 325.0], ["M9", 246.8, 329.0], ["M9", 250.0, 321.0], ["M9", 250.0, 325.0], ["M9", 250.0, 329.0], ["M9", 253.2, 321.0], ["M9", 253.2, 325.0], ["M9", 253.2, 329.0], ["M9", 246.8, 371.0], ["M9", 246.8, 375.0], ["M9", 246.8, 379.0], ["M9", 250.0, 371.0], ["M9", 250.0, 375.0], ["M9", 250.0, 379.0], ["M9", 253.2, 371.0], ["M9", 253.2, 375.0], ["M9", 253.2, 379.0], ["M9", 246.8, 421.0], ["M9", 246.8, 425.0], ["M9", 246.8, 429.0], ["M9", 250.0, 421.0], ["M9", 250.0, 425.0], ["M9", 250.0, 429.0], ["M9", 253.2, 421.0], ["M9", 253.2, 425.0], ["M9", 253.2, 429.0], ["M9", 246.8, 471.0], ["M9", 246.8, 475.0], ["M9", 246.8, 479.0], ["M9", 250.0, 471.0], ["M9", 250.0, 475.0], ["M9", 250.0, 479.0], ["M9", 253.2, 471.0], ["M9", 253.2, 475.0], ["M9", 253.2, 479.0], ["M9", 246.8, 521.0], ["M9", 246.8, 525.0], ["M9", 246.8, 529.0], ["M9", 250.0, 521.0], ["M9", 250.0, 525.0], ["M9", 250.0, 529.0], ["M9", 253.2, 521.0], ["M9", 253.2, 525.0], ["M9", 253.2, 529.0], ["M9", 296.8, 21.0], ["M9", 296.8, 25.0], ["M9", 296.8, 29.0], ["M9", 300.0, 21.0], ["M9", 300.0, 25.0], ["M9", 300.0, 29.0], ["M9", 303.2, 21.0], ["M9", 303.2, 25.0], ["M9", 303.2, 29.0], ["M9", 296.8, 71.0], ["M9", 296.8, 75.0], ["M9", 296.8, 79.0], ["M9", 300.0, 71.0], ["M9", 300.0, 75.0], ["M9", 300.0, 79.0], ["M9", 303.2, 71.0], ["M9", 303.2, 75.0], ["M9", 303.2, 79.0], ["M9", 296.8, 121.0], ["M9", 296.8, 125.0], ["M9", 296.8, 129.0], ["M9", 300.0, 121.0], ["M9", 300.0, 125.0], ["M9", 300.0, 129.0], ["M9", 303.2, 121.0], ["M9", 303.2, 125.0], ["M9", 303.2, 129.0], ["M9", 296.8, 171.0], ["M9", 296.8, 175.0], ["M9", 296.8, 179.0], ["M9", 300.0, 171.0], ["M9", 300.0, 175.0], ["M9", 300.0, 179.0], ["M9", 303.2, 171.0], ["M9", 303.2, 175.0], ["M9", 303.2, 179.0], ["M9", 296.8, 221.0], ["M9", 296.8, 225.0], ["M9", 296.8, 229.0], ["M9", 300.0, 221.0], ["M9", 300.0, 225.0], ["M9", 300.0, 229.0], ["M9", 303.2, 221.0], ["M9", 303.2, 225.0], ["M9", 303.2, 229.0], ["M9", 296.8, 271.0], ["M9", 296.8, 275.0], ["M9", 296.8, 279.0], ["M9", 300.0, 271.0], ["M9", 300.0, 275.0], ["M9", 300.0, 279.0], ["M9", 303.2, 271.0], ["M9", 303.2, 275.0], ["M9", 303.2, 279.0], ["M9", 296.8, 321.0], ["M9", 296.8, 325.0], ["M9", 296.8, 329.0], ["M9", 300.0, 321.0], ["M9", 300.0, 325.0], ["M9", 300.0, 329.0], ["M9", 303.2, 321.0], ["M9", 303.2, 325.0], ["M9", 303.2, 329.0], ["M9", 296.8, 371.0], ["M9", 296.8, 375.0], ["M9", 296.8, 379.0], ["M9", 300.0, 371.0], ["M9", 300.0, 375.0], ["M9", 300.0, 379.0], ["M9", 303.2, 371.0], ["M9", 303.2, 375.0], ["M9", 303.2, 379.0], ["M9", 296.8, 421.0], ["M9", 296.8, 425.0], ["M9", 296.8, 429.0], ["M9", 300.0, 421.0], ["M9", 300.0, 425.0], ["M9", 300.0, 429.0], ["M9", 303.2, 421.0], ["M9", 303.2, 425.0], ["M9", 303.2, 429.0], ["M9", 296.8, 471.0], ["M9", 296.8, 475.0], ["M9", 296.8, 479.0], ["M9", 300.0, 471.0], ["M9", 300.0, 475.0], ["M9", 300.0, 479.0], ["M9", 303.2, 471.0], ["M9", 303.2, 475.0], ["M9", 303.2, 479.0], ["M9", 296.8, 521.0], ["M9", 296.8, 525.0], ["M9", 296.8, 529.0], ["M9", 300.0, 521.0], ["M9", 300.0, 525.0], ["M9", 300.0, 529.0], ["M9", 303.2, 521.0], ["M9", 303.2, 525.0], ["M9", 303.2, 529.0], ["M9", 346.8, 21.0], ["M9", 346.8, 25.0], ["M9", 346.8, 29.0], ["M9", 350.0, 21.0], ["M9", 350.0, 25.0], ["M9", 350.0, 29.0], ["M9", 353.2, 21.0], ["M9", 353.2, 25.0], ["M9", 353.2, 29.0], ["M9", 346.8, 71.0], ["M9", 346.8, 75.0], ["M9", 346.8, 79.0], ["M9", 350.0, 71.0], ["M9", 350.0, 75.0], ["M9", 350.0, 79.0], ["M9", 353.2, 71.0], ["M9", 353.2, 75.0], ["M9", 353.2, 79.0], ["M9", 346.8, 121.0], ["M9", 346.8, 125.0], ["M9", 346.8, 129.0], ["M9", 350.0, 121.0], ["M9", 350.0, 125.0], ["M9", 350.0, 129.0], ["M9", 353.2, 121.0], ["M9", 353.2, 125.0], ["M9", 353.2, 129.0], ["M9", 346.8, 171.0], ["M9", 346.8, 175.0], ["M9", 346.8, 179.0], ["M9", 350.0, 171.0], ["M9", 350.0, 175.0], ["M9", 350.0, 179.0], ["M9", 353.2, 171.0], ["M9", 353.2, 175.0], ["M9", 353.2, 179.0], ["M9", 346.8, 221.0], ["M9", 346.8, 225.0], ["M9", 346.8, 229.0], ["M9", 350.0, 221.0], ["M9", 350.0, 225.0], ["M9", 350.0, 229.0], ["M9", 353.2, 221.0], ["M9", 353.2, 225.0], ["M9", 353.2, 229.0], ["M9", 346.8, 271.0], ["M9", 346.8, 275.0], ["M9", 346.8, 279.0], ["M9", 350.0, 271.0], ["M9", 350.0, 275.0], ["M9", 350.0, 279.0], ["M9", 353.2, 271.0], ["M9", 353.2, 275.0], ["M9", 353.2, 279.0], ["M9", 346.8, 321.0], ["M9", 346.8, 325.0], ["M9", 346.8, 329.0], ["M9", 350.0, 321.0], ["M9", 350.0, 325.0], ["M9", 350.0, 329.0], ["M9", 353.2, 321.0], ["M9", 353.2, 325.0], ["M9", 353.2, 329.0], ["M9", 346.8, 371.0], ["M9", 346.8, 375.0], ["M9", 346.8, 379.0], ["M9", 350.0, 371.0], ["M9", 350.0, 375.0], ["M9", 350.0, 379.0], ["M9", 353.2, 371.0], ["M9", 353.2, 375.0], ["M9", 353.2, 379.0], ["M9", 346.8, 421.0], ["M9", 346.8, 425.0], ["M9", 346.8, 429.0], ["M9", 350.0, 421.0], ["M9", 350.0, 425.0], ["M9", 350.0, 429.0], ["M9", 353.2, 421.0], ["M9", 353.2, 425.0], ["M9", 353.2, 429.0], ["M9", 346.8, 471.0], ["M9", 346.8, 475.0], ["M9", 346.8, 479.0], ["M9", 350.0, 471.0], ["M9", 350.0, 475.0], ["M9", 350.0, 479.0], ["M9", 353.2, 471.0], ["M9", 353.2, 475.0], ["M9", 353.2, 479.0], ["M9", 346.8, 521.0], ["M9", 346.8, 525.0], ["M9", 346.8, 529.0], ["M9", 350.0, 521.0], ["M9", 350.0, 525.0], ["M9", 350.0, 529.0], ["M9", 353.2, 521.0], ["M9", 353.2, 525.0], ["M9", 353.2, 529.0]]
 
 # SRAMs inside the partitions, with the project's own models
 [[macro]]
