@@ -156,13 +156,12 @@ Hand-off views
 These are the views you receive for each stepping. A1 differs from A0 only
 in the metal above M1, and it keeps the same pins.
 
-None of them is built yet. No make target writes them, and the slice's own
-layout has not been run through routing. The flow builds only the partitions'
-views for the top today: ``make views-hbp_lane`` and ``make views-hbp_sched``
-write each partition's LEF abstract and its three Liberty views, and
-``make final-LEVEL`` writes a level's GDS, DEF, netlist and parasitics. The
-constraints with every value written out, the slice's abstract and Liberty
-views, and the A1 set are not built yet.
+The A0 layouts of every level are routed. ``make views-hbp_lane`` and
+``make views-hbp_sched`` write each partition's LEF abstract and its three
+Liberty views, and ``make final-LEVEL`` writes a level's GDS (the slice's
+with the partitions merged in), DEF, netlist and parasitics. The slice's own
+abstract and Liberty views, the constraints with every value written out,
+and the A1 set are not built yet.
 
 .. list-table::
    :header-rows: 1

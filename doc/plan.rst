@@ -1151,6 +1151,26 @@ straps that cross them. The top adds M7, M8 and M9 straps over the whole die
 and joins the partitions from M7. The top is fed at assumed bump positions on
 M9, not along whole straps.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Top straps, each rail
+   * - M7
+     - 0.544 um every 10.8 um, vias onto the partitions' M6 pins where they
+       cross
+   * - M8
+     - 2.0 um every 10 um
+   * - M9
+     - three straps of 2.0 um, 3.2 um apart, on each bump column
+
+Bumps of each rail stand on columns 50 um apart, VDD at 25 um and VSS at
+50 um plus multiples of 50 um, every 50 um up each column. Each bump is taken
+as a 10 um pad that feeds the three straps under it at three heights, 4 um
+apart. M8 and M9 carry no signals, so they are as wide as the rules allow
+(2.0 um), and the M8 straps are dense enough that every M7 strap meets one
+every 10 um.
+
 The static drop is at most 2% per rail, and the levels' drops add, so the
 limit is shared out between them. The drop analysis runs at TT (0.70 V), where
 1% is 7 mV.

@@ -161,3 +161,56 @@ congested edges in the trial global route. The last placement, on the views
 of the lane with its idle tick fixed (``place-slice-3``), has +97.2 ps in
 functional mode and +2,391.2 ps in shift mode, 66.4% utilization and 12
 congested edges.
+
+Input buffers and the top's grid
+--------------------------------
+
+The whole sign-off of ``route-slice-9`` failed its electrical check on 273
+of the top's own inputs, which met logic with no buffer between (the flow
+leaves the ports unbuffered so that the west pins run straight into the
+partitions). The slice's hook before the tree now gives each input that
+meets the top's logic a BUFx4f beside its pin, which drives all of the
+port's loads; clocks, west inputs that meet only a partition, and inputs
+that already meet only buffers keep their nets. The rebuilt slice
+(``route-slice-10``, commit ``7ba3070``) buffers 262 inputs, and the flow's
+report gives +6.1 ps of setup at SS and +17.2 ps of hold at FF, with no
+router violation.
+
+The top's drop in the sign-off run of the grid, power and drop checks
+(``hbp_slice-ir1``) was 11.9% on VDD and 7.6% on VSS, both at the centre of
+lane 3 (163.782, 59.757 um). The analysis places each partition's whole
+current on one node, at the partition's centre on one of its M6 pin
+stripes: OpenROAD's drop analysis of the same layout writes a voltage file
+that lists exactly one supply terminal for each partition, at that point. The figure is
+therefore the drop of 79 mA forced through one 0.288 um stripe between two
+M7 straps, which no grid above it can remove. With the current spread over
+the lanes' pins, a first-order estimate gave the old grid about 2%, mostly in M9
+(1.6 um straps, one feed point at each bump) and M8 (1.6 um every 25 um).
+The top's M8 and M9 carry no signals, so the grid script now draws M8 at
+2.0 um every 10 um for each rail and three 2.0 um M9 straps on each bump
+column, and each bump feeds the straps under its 10 um pad at three heights
+(``route-slice-11``, commit ``dd9360c``). That estimate falls to about
+0.6%. The placement follows the grid's blockages, so the layout changed as a
+whole:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's figures
+     - ``route-slice-10``
+     - ``route-slice-11``
+   * - Setup at SS
+     - +6.1 ps
+     - +83.9 ps
+   * - Hold at FF
+     - +17.2 ps
+     - +8.4 ps
+   * - Hold buffers at global route
+     - 8,960
+     - 5,343
+   * - Global route overflow
+     - 73 tracks on 72 edges
+     - 56 tracks on 55 edges
+   * - Router violations
+     - 0
+     - 0

@@ -32,3 +32,9 @@ route-sched-2,f755e7f,hbp_sched,sign-off (whole with --record),0,0,13.3,0,0,5279
 route-lane-5,fbfc805,hbp_lane,sign-off (whole with --record),0,0,11.5,1337,0,33728,"SIGNOFF PASS, 27 checks; setup +91.3 ps at SS, drop 0.94%, mutants 96.7% (control 80%), coverage 97.5/96.0%"
 route-slice-9,fbfc805,hbp_slice,sign-off (whole with --record),0,0,,58,0,221485,"bench, coverage, mutants 27/30, gate simulation, crossings, equivalence and slack pass; grid and drop had no feed points; electrical: 273 input ports unbuffered"
 route-slice-9,f882345,hbp_slice,"sign-off (grid, power, drop)",,,,,,221485,"with the bumps listed the grid passes and the drop fails: 11.9% VDD, 7.6% VSS at lane 3's pins"
+route-lane-5,7ba3070,hbp_lane,GDS (rebuilt from a clean build folder),0,0,11.6,1337,0,33704,"every stage again from the committed files: the flow's figures equal the first build's (setup +93.1 ps at SS, 2,646 hold buffers)"
+route-sched-1,7ba3070,hbp_sched,GDS (rebuilt from a clean build folder),0,0,14.3,0,0,5279,"every stage again from the committed files: the flow's figures equal the first build's (setup +90.2 ps at SS)"
+route-slice-10,7ba3070,hbp_slice,GDS,0,0,17.2,73,0,221485,"a buffer at each of 262 inputs that meet the top's logic; flow's figures: setup +6.1 ps at SS, 8,960 hold buffers"
+route-lane-5,7ba3070,hbp_lane,sign-off (whole with --record),0,0,11.5,1337,0,33728,"SIGNOFF PASS, 27 checks, the figures of the first run; the bench files were being edited in the working tree while it ran"
+route-sched-1,7ba3070,hbp_sched,sign-off (whole with --record),0,0,13.3,0,0,5279,"SIGNOFF FAIL: mutants could not run, since the bench files being edited in the working tree failed test=reset_clk on the unmutated RTL; 26 checks pass"
+route-slice-11,dd9360c,hbp_slice,GDS,0,0,8.4,56,0,221485,"M8 at 2.0 um every 10 um, three 2.0 um M9 straps on each bump column, feed points under each pad; flow's figures: setup +83.9 ps at SS, 5,343 hold buffers"
