@@ -238,11 +238,13 @@ test-reset-check-routed:
 # Sign-off of every level from the committed files
 # Each level is built to GDS, partitions first, so that the top reads the
 # partitions' final views, and each whole sign-off run writes to
-# build/signoff/LEVEL. The project's own checks of the routed layouts follow.
+# build/signoff/LEVEL. The project's own checks of the routed layouts and the
+# hand-off views follow.
 # Every step runs even after one fails, and the target fails if any did.
 SIGNOFF_STEPS := $(foreach level,$(LEVELS),final-$(level) signoff-run-$(level)) \
   scan-shift reset-check-routed $(foreach level,$(LEVELS),clocks-$(level) targets-check-$(level) leaf-check-$(level)) \
-  flat-timing test-scan-shift test-reset-check-routed test-clock-report test-flat-timing test-targets-check test-leaf-check
+  flat-timing test-scan-shift test-reset-check-routed test-clock-report test-flat-timing test-targets-check test-leaf-check \
+  handoff
 
 define signoff_rules
 .PHONY: signoff-run-$(1)

@@ -156,33 +156,33 @@ Hand-off views
 These are the views you receive for each stepping. A1 differs from A0 only
 in the metal above M1, and it keeps the same pins.
 
-The A0 layouts of every level are routed. ``make views-hbp_lane`` and
-``make views-hbp_sched`` write each partition's LEF abstract and its three
-Liberty views, and ``make final-LEVEL`` writes a level's GDS (the slice's
-with the partitions merged in), DEF, netlist and parasitics. The slice's own
-abstract and Liberty views, the constraints with every value written out,
-and the A1 set are not built yet.
+``make handoff`` writes the A0 set to ``build/handoff/A0``. The A1 set is
+not built yet.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Planned file, one set for A0 and one for A1
+     - File
    * - GDS
      - ``hbp_slice.gds``, the partitions merged in
    * - LEF abstract
-     - ``hbp_slice.lef``
+     - ``hbp_slice.lef``, every layer that the slice uses blocked
    * - Liberty
      - ``hbp_slice_slow.lib`` (SS, 0.63 V, 100 C), ``hbp_slice_typical.lib``
-       (TT, 0.70 V, 25 C) and ``hbp_slice_fast.lib`` (FF, 0.77 V, 0 C)
+       (TT, 0.70 V, 25 C) and ``hbp_slice_fast.lib`` (FF, 0.77 V, 0 C), each
+       written with its corner alone loaded
    * - Netlist
      - ``hbp_slice.v``, with ``hbp_lane.v`` and ``hbp_sched.v``
    * - Parasitics
-     - ``hbp_slice_CORNER.spef``, ``hbp_lane_CORNER.spef`` and
-       ``hbp_sched_CORNER.spef`` for each of the three corners
+     - ``hbp_slice.spef``, ``hbp_lane.spef`` and ``hbp_sched.spef``; one set
+       of RC rules serves every corner
    * - Constraints
-     - ``hbp_slice_func.sdc`` and ``hbp_slice_shift.sdc``, one for each
-       mode, with every value written out
+     - ``hbp_slice_func.sdc`` and ``hbp_slice_shift.sdc``, one for each mode
+
+Each port budget in the constraints counts from the clock arrival of one
+register whose arrival is the mean of its clock's registers at SS, named by
+``-reference_pin``. Keep that register when you time the slice in the chip.
 
 The SRAMs have one typical timing view, derated by 10% each way, so every
 timing figure that rests on them is an estimate. For flat timing, read each

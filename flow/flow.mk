@@ -186,6 +186,20 @@ figure-small-$(1): final-$(1)
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level_rules,$(level))))
 
+# Cell libraries of one corner in the three flavours, then the SRAMs, whose only view is typical
+sta_corner_libs = $(foreach flavour,RVT LVT SLVT, \
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(flavour)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(flavour)_$(1)_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz) $(MACRO_LIBS)
+
+# Partition views of one corner, which the top's own clock report reads
+sta_view_SS := slow
+sta_view_TT := typical
+sta_view_FF := fast
+sta_block_libs = $(if $(filter $(TOP),$(1)),$(foreach block,$(FLOW_PARTITIONS),$(call flow_views,$(block))/$(block)_$(sta_view_$(2)).lib))
+
 # Views of a partition for the top
 # They come from the final layout, or with FLOW_VIEW_STAGE = 3_place from the
 # placed one, which lets the top start before its partitions are routed. They
@@ -198,8 +212,11 @@ flow_view_layout = $(if $(filter 3_place,$(FLOW_VIEW_STAGE)),place,final)-$(1)
 flow_view_files = $(call flow_views,$(1))/$(1).lef $(foreach corner,$(FLOW_VIEW_CORNERS),$(call flow_views,$(1))/$(1)_$(corner).lib)
 
 # Write one corner's view: $(1) level, $(2) corner
+# The top's typical view reads the partitions' typical views, which its
+# layout settings do not name.
 flow_view = $(call flow_run,$(1),flow/scripts/views.tcl,views_$(2),$(call flow_views,$(1))/$(1)_$(2).lib,\
-  FLOW_VIEWS=$(abspath $(call flow_views,$(1))) FLOW_VIEW_CORNER=$(2) FLOW_VIEW_STAGE=$(FLOW_VIEW_STAGE))
+  FLOW_VIEWS=$(abspath $(call flow_views,$(1))) FLOW_VIEW_CORNER=$(2) FLOW_VIEW_STAGE=$(FLOW_VIEW_STAGE) \
+  $(if $(filter $(TOP)-typical,$(1)-$(2)),TYPICAL_LIB_FILES='$(abspath $(call sta_corner_libs,TT) $(call sta_block_libs,$(1),TT))'))
 
 define flow_view_rules
 .PHONY: views-$(1)
@@ -216,7 +233,7 @@ $(call flow_view_files,$(1)) &: $(call flow_view_layout,$(1))
 
 views-$(1): $(call flow_view_files,$(1))
 endef
-$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_view_rules,$(level))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_view_rules,$(level))))
 
 # Every level
 floorplan: $(foreach level,$(FLOW_LEVELS),floorplan-$(level))
@@ -285,20 +302,6 @@ STA_BUILD := $(FLOW_BUILD)/sta
 STA_CORNERS := SS TT FF
 STA_MODES := func shift
 STA_THREADS := $(FLOW_THREADS)
-
-# Cell libraries of one corner in the three flavours, then the SRAMs, whose only view is typical
-sta_corner_libs = $(foreach flavour,RVT LVT SLVT, \
-  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(flavour)_$(1)_nldm_211120.lib.gz \
-  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavour)_$(1)_nldm_220122.lib.gz \
-  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(flavour)_$(1)_nldm_211120.lib.gz \
-  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(1)_nldm_220123.lib \
-  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavour)_$(1)_nldm_211120.lib.gz) $(MACRO_LIBS)
-
-# Partition views of one corner, which the top's own clock report reads
-sta_view_SS := slow
-sta_view_TT := typical
-sta_view_FF := fast
-sta_block_libs = $(if $(filter $(TOP),$(1)),$(foreach block,$(FLOW_PARTITIONS),$(call flow_views,$(block))/$(block)_$(sta_view_$(2)).lib))
 
 # Final netlist and parasitics of one level
 sta_netlist = $(call flow_results,$(1))/6_final.v
@@ -388,3 +391,30 @@ test-flat-timing:
 	  STA_SPEF=$(call sta_spef,$(TOP)) STA_BLOCK_SPEFS='$(filter-out u_lane3=%,$(sta_block_spefs))' \
 	  STA_OUT=$(STA_BUILD)/test-flat,flat_timing:) )
 	@echo "The flat timing failed without that SPEF, as it must"
+
+# Hand-off views of the slice
+# The slice's GDS holds the partitions, and its abstract and Liberty views come
+# from the same script as the partitions'. Each level's netlist and parasitics
+# go along for flat timing; one set of RC rules serves every corner, so each
+# level has one SPEF. The constraints of each mode are written with every
+# value resolved on the routed slice.
+HANDOFF := $(FLOW_BUILD)/handoff/A0
+
+define handoff_sdc_rules
+$(HANDOFF)/$(TOP)_$(1).sdc: $(call sta_netlist,$(TOP)) $(call sta_spef,$(TOP)) constraints/$(TOP).sdc \
+    flow/scripts/handoff_sdc.tcl flow/scripts/sta_settings.tcl $(call sta_block_libs,$(TOP),SS)
+	@mkdir -p $$(@D) $(STA_BUILD)/handoff
+	@echo "Writing the $(1) constraints of $(TOP)"
+	@$$(call sta_run,flow/scripts/handoff_sdc.tcl,$(STA_BUILD)/handoff/$(TOP).$(1).log,$$(call sta_settings,$(TOP),SS) \
+	  STA_MODE=$(1) STA_NETLISTS=$(call sta_netlist,$(TOP)) STA_SPEF=$(call sta_spef,$(TOP)) STA_OUT=$$(@D),handoff_sdc:)
+endef
+$(foreach mode,$(STA_MODES),$(eval $(call handoff_sdc_rules,$(mode))))
+
+.PHONY: handoff
+handoff: views-$(TOP) $(foreach mode,$(STA_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
+	@echo "Collecting the hand-off views of $(TOP) in $(HANDOFF)"
+	@cp $(call flow_results,$(TOP))/6_final.gds $(HANDOFF)/$(TOP).gds
+	@cp $(call flow_view_files,$(TOP)) $(HANDOFF)/
+	@$(foreach level,$(FLOW_LEVELS),cp $(call sta_netlist,$(level)) $(HANDOFF)/$(level).v && \
+	  cp $(call sta_spef,$(level)) $(HANDOFF)/$(level).spef && ) true
+	@ls -l $(HANDOFF)

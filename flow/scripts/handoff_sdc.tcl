@@ -1,0 +1,50 @@
+# Constraints of one mode for the hand-off
+
+# Read the session's settings
+set ::sta_script handoff_sdc
+source [file join [file dirname [info script]] sta_settings.tcl]
+
+set design [setting STA_DESIGN]
+set corner [setting STA_CORNER]
+set mode [setting STA_MODE]
+set out [setting STA_OUT]
+file mkdir $out
+set_thread_count [setting STA_THREADS 8]
+puts "handoff_sdc: $design, mode $mode, budgets at $corner"
+
+# Load the routed design at the corner that sets the budgets
+define_corners $corner
+foreach library [setting STA_LIBERTY] {
+  read_liberty -corner $corner [readable $library]
+}
+foreach netlist [setting STA_NETLISTS] {
+  read_verilog [readable $netlist]
+}
+if { ![link_design -no_black_boxes $design] } {
+  error "handoff_sdc: $design does not link; a cell or module is defined nowhere"
+}
+read_spef -corner $corner [readable [setting STA_SPEF]]
+
+# Read the mode's constraints on the built trees
+# The port budgets count from the registers' mean clock arrival, which the
+# constraints compute on read, so the written file holds plain numbers.
+set ::clock_tree_built 1
+set ::env(TIMING_MODE) $mode
+read_sdc [readable [setting STA_SDC]]
+set_propagated_clock [all_clocks]
+
+# Write them with every value resolved
+set file $out/${design}_$mode.sdc
+write_sdc -no_timestamp $file
+set stream [open $file]
+set text [read $stream]
+close $stream
+foreach command {create_clock set_input_delay set_output_delay} {
+  if { [regexp -all "\n$command " "\n$text"] == 0 } {
+    error "handoff_sdc: $file has no $command"
+  }
+}
+if { [string first at_mean_arrival $text] >= 0 } {
+  error "handoff_sdc: $file still calls at_mean_arrival"
+}
+puts "handoff_sdc: wrote $file"
