@@ -14,14 +14,16 @@ set core_bottom [expr { [$core yMin] / double($dbu) }]
 
 # Feed the die at assumed bumps on a 50 um pitch for each rail
 # VDD bumps stand on columns at 25 um plus multiples of 50, VSS bumps 25 um
-# east of them, every 50 um up each column. Each column carries three M9
-# straps of the rail, 2 um wide (the widest that the rules allow), all under
-# the bump's 10 um pad.
+# east of them, every 50 um up each column. Each column carries two M9
+# straps of the rail, 2 um wide (the widest that the rules allow), both under
+# the bump's 10 um pad. A third strap between them is left out, since the
+# grid generator drops a strap that stands 4 um or less from another of its
+# net, with no message.
 set bump_pitch 50.0
 set bump_offset 25.0
 set m9_width 2.0
 set m9_step 3.2
-set m9_straps {-1 0 1}
+set m9_straps {-1 1}
 set pad_points {-4.0 0.0 4.0}
 
 # Build the grid of the column, the channels and the registers' area, and M7 to M9 over the die
@@ -36,7 +38,7 @@ foreach {net first} [list VDD $bump_offset VSS [expr { 2 * $bump_offset }]] {
   foreach strap $m9_straps {
     set center [expr { $first + $strap * $m9_step }]
     add_pdn_stripe -grid core -layer M9 -nets $net -width $m9_width -pitch $bump_pitch \
-      -offset [expr { $center - $m9_width / 2 - $core_left }]
+      -offset [expr { $center - $core_left }]
   }
 }
 add_pdn_connect -grid core -layers {M1 M2}
