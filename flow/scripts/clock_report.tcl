@@ -13,20 +13,8 @@ file mkdir $out
 set_thread_count [setting STA_THREADS 8]
 puts "clock_report: $design, corner $corner, mode $mode"
 
-# Libraries of this corner alone
-define_corners $corner
-foreach library [setting STA_LIBERTY] {
-  read_liberty -corner $corner [readable $library]
-}
-
-# Netlist, linked from Liberty alone
-# A cell or module that nothing defines stops the link, rather than becoming an empty box.
-foreach netlist [setting STA_NETLISTS] {
-  read_verilog [readable $netlist]
-}
-if { ![link_design -no_black_boxes $design] } {
-  error "clock_report: $design does not link; a cell or module is defined nowhere"
-}
+# Libraries of this corner alone, and the netlist linked from Liberty alone
+load_corner $design $corner
 
 # Extracted wires
 read_spef -corner $corner [readable [setting STA_SPEF]]

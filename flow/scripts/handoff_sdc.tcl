@@ -13,16 +13,7 @@ set_thread_count [setting STA_THREADS 8]
 puts "handoff_sdc: $design, mode $mode, budgets at $corner"
 
 # Load the routed design at the corner that sets the budgets
-define_corners $corner
-foreach library [setting STA_LIBERTY] {
-  read_liberty -corner $corner [readable $library]
-}
-foreach netlist [setting STA_NETLISTS] {
-  read_verilog [readable $netlist]
-}
-if { ![link_design -no_black_boxes $design] } {
-  error "handoff_sdc: $design does not link; a cell or module is defined nowhere"
-}
+load_corner $design $corner
 read_spef -corner $corner [readable [setting STA_SPEF]]
 
 # Read the mode's constraints on the built trees

@@ -19,3 +19,18 @@ proc readable { path } {
   }
   return $path
 }
+
+# Read one corner's libraries and the netlists, and link the design
+# A cell or module that nothing defines stops the link, rather than becoming an empty box.
+proc load_corner { design corner } {
+  define_corners $corner
+  foreach library [setting STA_LIBERTY] {
+    read_liberty -corner $corner [readable $library]
+  }
+  foreach netlist [setting STA_NETLISTS] {
+    read_verilog [readable $netlist]
+  }
+  if { ![link_design -no_black_boxes $design] } {
+    error "$::sta_script: $design does not link; a cell or module is defined nowhere"
+  }
+}
