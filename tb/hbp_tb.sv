@@ -486,6 +486,7 @@ module hbp_tb;
   localparam int READ_LIST_DEPTH = 64;
   int waiting_max [4] = '{0, 0, 0, 0};
   int last_read_accept = 0;
+  int lane_read_accept [4] = '{default: -1};
 
   // Completions waiting in the slice, counted from the write bursts at the pins
   int bursts_done = 0;
@@ -745,6 +746,7 @@ module hbp_tb;
       for (int lane = 0; lane < 4; lane++) begin
         if (read_valid[lane] && read_ready[lane] === 1'b1) begin
           last_read_accept = cycle;
+          lane_read_accept[lane] = cycle;
         end
         if (request_count[lane] - reads_commanded[lane] > waiting_max[lane]) begin
           waiting_max[lane] = request_count[lane] - reads_commanded[lane];
@@ -1025,6 +1027,8 @@ module hbp_tb;
       read_group_allowed[lane] = 1;
       read_bank_only[lane] = -1;
       read_bank_avoid[lane] = -1;
+      read_script[lane].delete();
+      read_channel_only[lane] = -1;
       free_channel_allowed[lane] = 1;
       free_group_allowed[lane] = 1;
       free_bank_allowed[lane] = 1;
@@ -1680,6 +1684,200 @@ module hbp_tb;
     end
   endtask
 
+  // Pull rst_n while every lane takes read requests as fast as it can, so that requests are on their
+  // way into the read lists when the reset takes hold. None of them may be issued after it.
+  task automatic reset_in_read_burst(int extra, string label);
+    int start;
+    bit burst;
+    read_on_all_lanes(0, READ_ANY_ORDER);
+    register_write(FLUSH_ADDRESS, 32'hF);
+    wait_cycles(250);
+    read_again = 1;
+    read_any_lane = 1;
+    read_on_all_lanes(100, READ_ANY_ORDER);
+    wait_cycles(8);
+    start = cycle;
+    burst = 0;
+    while (!burst) begin
+      if (cycle - start > 200) begin
+        fail($sformatf("%s: the lanes did not all take read requests within 4 edges; the case was not made", label));
+      end
+      @(posedge clk);
+      burst = 1;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane_read_accept[lane] < cycle - 4) begin
+          burst = 0;
+        end
+      end
+    end
+    wait_cycles(extra);
+    pulse_clk_reset(8, 1);
+    note($sformatf("%s: every lane took read requests up to the reset, last at edges %0d/%0d/%0d/%0d",
+                   label, lane_read_accept[0], lane_read_accept[1], lane_read_accept[2], lane_read_accept[3]));
+    wait_cycles(100);
+    read_on_all_lanes(0, READ_ANY_ORDER);
+    wait_reads_idle(6000, label);
+    read_again = 0;
+    read_any_lane = 0;
+  endtask
+
+  // Reads before and after one reset of the history case, by lane, and the commands after the reset
+  // as their edge after the rise of rst_n times four plus their lane, in order
+  localparam int HISTORY_ROUNDS = 16;
+
+  int history_bundle [4][16];
+  int history_before [4][$];
+  int history_after [4][$];
+  int history_schedule [$];
+  int history_reference [$];
+
+  // Offer the reads before, reset as soon as they have left as commands, and offer the reads after
+  // while rst_n is low, so that they are there in the first cycle after it
+  task automatic history_round(int round, int depth, string label);
+    int start;
+    int count;
+    bit done;
+    count = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int i = 0; i < history_before[lane].size(); i++) begin
+        read_script[lane].push_back(history_before[lane][i]);
+      end
+      count += history_after[lane].size();
+    end
+    start = cycle;
+    done = 0;
+    while (!done) begin
+      if (cycle - start > 300) begin
+        fail($sformatf("reset history, %s: round %0d, the reads before the reset got no command in 300 cycles",
+                       label, round));
+      end
+      done = 1;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (read_script[lane].size() > 0 || read_valid[lane] !== 1'b0 || uncommanded[lane].size() > 0) begin
+          done = 0;
+        end
+      end
+      if (!done) begin
+        @(posedge clk);
+      end
+    end
+    fork
+      pulse_clk_reset(8, 1);
+      begin
+        @(negedge rst_n);
+        for (int lane = 0; lane < 4; lane++) begin
+          for (int i = 0; i < history_after[lane].size(); i++) begin
+            read_script[lane].push_back(history_after[lane][i]);
+          end
+        end
+      end
+    join
+    command_log.delete();
+    command_log_enable = 1;
+    start = cycle;
+    while (command_log.size() < count) begin
+      if (cycle - start > 300) begin
+        fail($sformatf("reset history, %s: round %0d, %0d of the %0d reads after the reset got a command in 300 cycles",
+                       label, round, command_log.size(), count));
+      end
+      @(posedge clk);
+    end
+    command_log_enable = 0;
+    history_schedule.delete();
+    foreach (command_log[i]) begin
+      history_schedule.push_back((command_log[i] / 16 - clk_rise_cycle) * 4 + command_log[i] % 4);
+    end
+    history_schedule.sort();
+    if (round < 0) begin
+      history_reference = history_schedule;
+    end else begin
+      for (int i = 0; i < count; i++) begin
+        if (history_schedule[i] != history_reference[i]) begin
+          fail($sformatf("reset history, %s: round %0d, after %0d reads per pseudo-channel just before the reset, the read of lane %0d left %0d edges after rst_n rose; after an idle reset the read of lane %0d left at %0d",
+                         label, round, depth, history_schedule[i] % 4, history_schedule[i] / 4,
+                         history_reference[i] % 4, history_reference[i] / 4));
+        end
+      end
+    end
+    wait_cycles(40);
+  endtask
+
+  // The reset clears every timer and credit of the slice and of the controllers, so reads after a reset
+  // leave exactly as after a reset that followed a long idle time, whatever banks and tFAW window
+  // slots the commands just before it took. Round -1 of each part has no reads before its reset and
+  // gives the reference.
+  task automatic reset_history();
+    int depth;
+    int channel;
+    int address;
+
+    note("reset history: reads of the same banks and pseudo-channels just before and just after rst_n");
+    stop_ingress();
+    read_on_all_lanes(0, READ_STREAM_ORDER);
+    wait_reads_idle(20000, "before the reset history");
+    for (int p = 0; p < 4; p++) begin
+      for (int bank = 0; bank < 16; bank++) begin
+        history_bundle[p][bank] = -1;
+      end
+    end
+    foreach (written[key]) begin
+      if (written[key].completed && history_bundle[key >> 21][(key >> 17) % 16] < 0) begin
+        history_bundle[key >> 21][(key >> 17) % 16] = key;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int bank = 0; bank < 16; bank++) begin
+        if (history_bundle[p][bank] < 0) begin
+          fail($sformatf("reset history: bench fault: no completed bundle in bank %0d of pc%0d", bank, p));
+        end
+      end
+    end
+    wait_cycles(40);
+
+    // Lane N reads from pseudo-channel N, and the bank read last before the reset is read first after it
+    for (int round = -1; round < HISTORY_ROUNDS; round++) begin
+      depth = round < 0 ? 0 : round % 4 + 1;
+      for (int lane = 0; lane < 4; lane++) begin
+        history_before[lane].delete();
+        history_after[lane].delete();
+        for (int i = depth - 1; i >= 0; i--) begin
+          history_before[lane].push_back(history_bundle[lane][(round + 4 * i) % 16]);
+        end
+        for (int i = 0; i < 4; i++) begin
+          history_after[lane].push_back(history_bundle[lane][(round + 4 * i + 16) % 16]);
+        end
+      end
+      history_round(round, depth, "banks");
+    end
+    note($sformatf("reset history: %0d rounds of every bank, reads at edges %0d to %0d after rst_n rose, as after an idle reset",
+                   HISTORY_ROUNDS, history_reference[0] / 4, history_reference[15] / 4));
+
+    // Every lane reads one pseudo-channel at once after the reset, so that four commands meet its tFAW window
+    for (int round = -1; round < HISTORY_ROUNDS; round++) begin
+      channel = round < 0 ? 0 : round % 4;
+      depth = round < 0 ? 0 : round / 4 + 1;
+      for (int lane = 0; lane < 4; lane++) begin
+        history_before[lane].delete();
+        history_after[lane].delete();
+        if (lane < depth) begin
+          history_before[lane].push_back(history_bundle[channel][(4 * lane + round + 16) % 16]);
+        end
+        history_after[lane].push_back(history_bundle[channel][(4 * lane + round + 18) % 16]);
+      end
+      history_round(round, depth, "tFAW");
+    end
+    note($sformatf("reset history: %0d rounds of the tFAW window, reads at edges %0d to %0d after rst_n rose, as after an idle reset",
+                   HISTORY_ROUNDS, history_reference[0] / 4, history_reference[3] / 4));
+
+    // Leave these bundles out of the final read-back, since resets left some of them behind several times
+    for (int i = u_queue_manager.leftover.size() - 1; i >= 0; i--) begin
+      address = u_queue_manager.leftover[i];
+      if (history_bundle[address >> 21][(address >> 17) % 16] == address) begin
+        u_queue_manager.leftover.delete(i);
+      end
+    end
+  endtask
+
   task automatic test_reset_clk();
     generate_on_all_lanes(80, 24);
     ingress_round_robin = 0;
@@ -1706,6 +1904,9 @@ module hbp_tb;
       fail("no AXI read could be offered in the first cycle after rst_n rose");
     end
     wait_cycles(1000);
+    reset_in_read_burst(0, "third rst_n, in a burst of read requests");
+    reset_in_read_burst(1, "fourth rst_n, in a burst of read requests");
+    reset_history();
     final_drain();
   endtask
 
@@ -2090,6 +2291,53 @@ module hbp_tb;
                    clear ? string'("clearing write") : string'("no clearing write"), result));
   endtask
 
+  // Stock the free address cache with one list at a time, one address for each lane, then close one
+  // full bundle on every lane at once. Any list may take any bundle, so none waits for an address.
+  task automatic lists_alone();
+    logic [31:0] data;
+    int start;
+    configure_defaults();
+    free_percent = 0;
+    free_list_limit = 4;
+    pulse_clk_reset(8, 1);
+    wait_cycles(8);
+    for (int list = 0; list < 16; list++) begin
+      for (int index = 0; index < 4; index++) begin
+        free_channel_allowed[index] = index == list / 4;
+        free_group_allowed[index] = index == list % 4;
+      end
+      free_percent = 100;
+      start = cycle;
+      while (u_queue_manager.list_outstanding[list] < 4) begin
+        if (cycle - start > 200) begin
+          fail($sformatf("lists alone: w_free_ took %0d addresses of list %0d in 200 cycles",
+                         u_queue_manager.list_outstanding[list], list));
+        end
+        @(posedge clk);
+      end
+      free_percent = 0;
+      wait_cycles(8);
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int i = 0; i < 15; i++) begin
+          script_queue[lane].push_back(list);
+          script_count[lane].push_back(16);
+          script_eop[lane].push_back(i == 14);
+          script_edge[lane].push_back(cycle + 2);
+        end
+        ingress_mode[lane] = INGRESS_SCRIPTED;
+      end
+      wait_scripts_sent(200, "lists alone");
+      wait_all_written(1000, "lists alone");
+      wait_completions(1000);
+      register_read(STATUS_ADDRESS, data);
+      if (data[8]) begin
+        fail($sformatf("STATUS.free_empty set while list %0d alone held an address for each of the 4 bundles that closed",
+                       list));
+      end
+    end
+    note("lists alone: every list served four bundles closed together, STATUS.free_empty stayed clear");
+  endtask
+
   task automatic test_status_clear();
     bit result;
     int low;
@@ -2140,6 +2388,7 @@ module hbp_tb;
                        offset, result, high));
       end
     end
+    lists_alone();
     configure_defaults();
     pulse_clk_reset(8, 1);
     wait_cycles(8);
@@ -2796,6 +3045,33 @@ module hbp_tb;
     read_percent[0] = 0;
     wait_reads_idle(4000, "case P5");
     check_waits("case P5", '{1, 0, 0, 0}, 10);
+
+    // The same on pc2, where the reads of lane 0 meet the writes of every lane
+    note("case P3 on pc2: one read at a time on lane 0 from pc2 while every lane writes to pc2");
+    restart_with_addresses('{0, 0, 1, 0}, '{1, 1, 0, 0}, '{1, 1, 1, 1});
+    for (int index = 0; index < 4; index++) begin
+      read_channel_allowed[index] = 1;
+    end
+    read_channel_only[0] = 2;
+    generate_on_all_lanes(100, 16);
+    read_limit[0] = 1;
+    clear_waits();
+    start = alternations;
+    alternation_check = 1;
+    read_percent[0] = 100;
+    wait_cycles(1200);
+    read_percent[0] = 0;
+    wait_reads_idle(4000, "case P3 on pc2");
+    alternation_check = 0;
+    check_waits("case P3 on pc2", '{1, 0, 0, 0}, 10);
+    note($sformatf("case P3 on pc2: %0d writes on pc2 followed by a read", alternations - start));
+    if (alternations - start < 10) begin
+      fail("case P3 on pc2: fewer than 10 writes followed by a read; the case was not made");
+    end
+    read_channel_only[0] = -1;
+    for (int index = 0; index < 4; index++) begin
+      read_channel_allowed[index] = index == 1;
+    end
 
     // Every write reloads the timer of the bank that lane 0 reads
     note("case P6: every write goes to pc1 bank group 0 bank 0, which lane 0 reads, while other lanes read other banks of pc1");

@@ -283,6 +283,9 @@ module hbp_tb_queue_manager (
     if (bank == read_bank_avoid[lane]) begin
       return 0;
     end
+    if (read_channel_only[lane] >= 0 && address >> 21 != read_channel_only[lane]) begin
+      return 0;
+    end
     return read_channel_allowed[address / (1 << 21)] && read_group_allowed[(address >> 19) % 4];
   endfunction
 
@@ -607,15 +610,20 @@ module hbp_tb_queue_manager (
       read_valid[lane] = 1'b0;
       read_taken[lane] = 0;
     end
-    if (read_valid[lane] || read_percent[lane] == 0) begin
+    if (read_valid[lane]) begin
       return;
     end
-    if (reads_outstanding[lane] >= read_limit[lane] || !random_percent(read_percent[lane])) begin
-      return;
-    end
-    address = choose_read(lane);
-    if (address < 0) begin
-      return;
+    if (read_script[lane].size() > 0) begin
+      address = read_script[lane].pop_front();
+    end else begin
+      if (read_percent[lane] == 0 || reads_outstanding[lane] >= read_limit[lane] ||
+          !random_percent(read_percent[lane])) begin
+        return;
+      end
+      address = choose_read(lane);
+      if (address < 0) begin
+        return;
+      end
     end
     queue = (address_stream[address] % 64) ^ read_queue_xor;
     read_valid[lane] = 1'b1;

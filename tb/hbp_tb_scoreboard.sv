@@ -94,6 +94,10 @@ package hbp_tb_scoreboard;
   int head_wait_samples [4];
   int full_buffer_grants [4];
 
+  // Read commands as edge * 16 + pseudo-channel * 4 + lane, while logged
+  bit command_log_enable = 0;
+  int command_log [$];
+
   // Waits of full bundles from their last segment to their write command
   bit write_wait_enable = 0;
   int write_wait_max = -1;
@@ -231,6 +235,8 @@ package hbp_tb_scoreboard;
     read_wait_enable = 0;
     read_wait_max = -1;
     read_wait_samples = 0;
+    command_log_enable = 0;
+    command_log.delete();
     early_checked = 0;
     early_tightest = 1 << 30;
     rewrites = 0;
@@ -458,6 +464,9 @@ package hbp_tb_scoreboard;
     end
     requested_lane.delete(address);
     read_count++;
+    if (command_log_enable) begin
+      command_log.push_back(edge_cycle * 16 + port * 4 + lane);
+    end
 
     // Measure the wait since the read reached the head of its lane's list
     head = request_cycle_of[address] > last_read_command[lane] ? request_cycle_of[address] :

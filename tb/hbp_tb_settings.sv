@@ -76,6 +76,12 @@ package hbp_tb_settings;
   bit read_group_allowed [4] = '{1, 1, 1, 1};
   bit read_any_lane = 0;
 
+  // Pseudo-channel of a lane's reads, or -1 for any
+  int read_channel_only [4] = '{-1, -1, -1, -1};
+
+  // Addresses that a lane offers next, ahead of its own choice and whatever its read_percent
+  int read_script [4][$];
+
   // Bank of a lane's reads, as pseudo-channel, bank group and bank in one number, or -1 for any
   int read_bank_only [4] = '{-1, -1, -1, -1};
   int read_bank_avoid [4] = '{-1, -1, -1, -1};
