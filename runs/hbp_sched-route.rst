@@ -85,3 +85,62 @@ after reset, which list a free address comes from, the capacity of the read
 list, and details of the urgency rule. The control mutants pass, 17 of 20.
 Its figures are in ``runs/signoff.csv``.
 
+
+Mutants
+-------
+
+The survivors of the second run were read one by one, and five of them got
+bench cases written from the specification. A mutants run alone then caught
+26 of 30 over all modules (86.7%) and 17 of 20 control mutants, and the
+slice's draw stayed at 27 of 30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 1
+     - pc2's head write of lane 3 counts as a drain grant in every cycle
+     - caught by case P3 on pc2 while every lane writes there
+       (``+test=pick``)
+   * - 13
+     - a bank timer of pc1 is not reset
+     - caught by reads of one pseudo-channel just before a reset, whose
+       command timing afterwards must equal that after an idle reset, for
+       every bank (``+test=reset_clk``)
+   * - 21
+     - lane 2's read stage count is not reset
+     - caught by a reset in the middle of back to back read requests on every
+       lane (``+test=reset_clk``)
+   * - 22
+     - free list 2 looks empty in the cycle it is popped
+     - caught by each free list alone holding the addresses for a bundle on
+       every lane, which must never set ``STATUS.free_empty``
+       (``+test=status_clear``)
+   * - 27
+     - a tFAW window slot of pc3 is not reset
+     - caught by the same reset case as mutant 13, for every tFAW slot
+   * - 11
+     - the free address memory's write enable is stuck at 1
+     - survives, equivalent at the pins: the extra writes go to the word being
+       popped, which the memory model returns as before, and that word is
+       stored again before any later pop reads it
+   * - 26
+     - lane 2's read list compare sees bit 0 of its count as 1
+     - survives: ready drops for one cycle at 62 requests and rises again at
+       63; the specification gives the list's capacity (64), not the cycle in
+       which ready must rise below it
+   * - 14
+     - pc3's head write is marked as passed by the drains of lanes 2 and 3
+     - survives: it changes only which eligible write becomes urgent; a case
+       on pc2 and pc3 did not catch it in 1,000 cycles
+   * - 29
+     - a write is no longer held back while its lane has an urgent write on
+       another pseudo-channel
+     - survives: the rotation still grants the urgent write within a few drain
+       periods, inside the bench's wait bound of 242 cycles
+
+Each new case was seen to fail on a copy of the RTL with its fault made by
+hand and on the sign-off's own mutant. The guards of the new cases that
+report a case as not made were not all seen to fail.
