@@ -144,3 +144,10 @@ slice's draw stayed at 27 of 30.
 Each new case was seen to fail on a copy of the RTL with its fault made by
 hand and on the sign-off's own mutant. The guards of the new cases that
 report a case as not made were not all seen to fail.
+
+The third whole run (excerpt ``hbp_sched-signoff-3.txt``, run
+``hbp_sched-run3``, with ``--record``) read the layout rebuilt from a clean
+build folder, whose files equal the first build's, and the bench with these
+cases. It ends **SIGNOFF PASS** with 27 checks: setup +101.0 ps at SS, hold
++13.3 ps at FF, a drop of 0.23%, 26 of 30 mutants over all modules and 17 of
+20 control mutants. Its figures in ``runs/signoff.csv`` are unchanged.

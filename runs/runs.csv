@@ -38,3 +38,5 @@ route-slice-10,7ba3070,hbp_slice,GDS,0,0,17.2,73,0,221485,"a buffer at each of 2
 route-lane-5,7ba3070,hbp_lane,sign-off (whole with --record),0,0,11.5,1337,0,33728,"SIGNOFF PASS, 27 checks, the figures of the first run; the bench files were being edited in the working tree while it ran"
 route-sched-1,7ba3070,hbp_sched,sign-off (whole with --record),0,0,13.3,0,0,5279,"SIGNOFF FAIL: mutants could not run, since the bench files being edited in the working tree failed test=reset_clk on the unmutated RTL; 26 checks pass"
 route-slice-11,dd9360c,hbp_slice,GDS,0,0,8.4,56,0,221485,"M8 at 2.0 um every 10 um, three 2.0 um M9 straps on each bump column, feed points under each pad; flow's figures: setup +83.9 ps at SS, 5,343 hold buffers"
+route-sched-1,8999cec,hbp_sched,sign-off (whole with --record),0,0,13.3,0,0,5279,"SIGNOFF PASS, 27 checks: the new bench cases catch 26 of 30 mutants over all modules (86.7%) and 17 of 20 control mutants; setup +101.0 ps at SS"
+route-slice-12,bbc3079,hbp_slice,GDS,0,0,8.5,42,0,221485,"two 2.0 um M9 straps 3.2 um either side of each bump, every feed point on a strap; flow's figures: setup +84.3 ps at SS, 5,647 hold buffers"
