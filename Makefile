@@ -235,6 +235,17 @@ test-reset-check:
 test-reset-check-routed:
 	python3 scripts/reset_xcheck.py hbp_lane --routed --self-test --build $(BUILD) --simulator '$(SIMULATOR)'
 
+# Static drop of the slice's top grid at every partition supply pin
+# The sign-off's drop check loads each partition at one terminal, so this one
+# stands in for it at the top. It solves with scipy.
+.PHONY: ir-top test-ir-top
+ir-top:
+	python3 scripts/ir_top.py --build $(BUILD) --flow-home $(FLOW_HOME)
+
+# Show the drop check failing with ten times the current, without the M8 straps and with the feed points off their straps
+test-ir-top:
+	python3 scripts/ir_top.py --self-test --build $(BUILD) --flow-home $(FLOW_HOME)
+
 # Sign-off of every level from the committed files
 # Each level is built to GDS, partitions first, so that the top reads the
 # partitions' final views, and each whole sign-off run writes to
@@ -242,9 +253,9 @@ test-reset-check-routed:
 # hand-off views follow.
 # Every step runs even after one fails, and the target fails if any did.
 SIGNOFF_STEPS := $(foreach level,$(LEVELS),final-$(level) signoff-run-$(level)) \
-  scan-shift reset-check-routed $(foreach level,$(LEVELS),clocks-$(level) targets-check-$(level) leaf-check-$(level)) \
-  flat-timing test-scan-shift test-reset-check-routed test-clock-report test-flat-timing test-targets-check test-leaf-check \
-  handoff
+  scan-shift reset-check-routed ir-top $(foreach level,$(LEVELS),clocks-$(level) targets-check-$(level) leaf-check-$(level)) \
+  flat-timing test-scan-shift test-reset-check-routed test-ir-top test-clock-report test-flat-timing test-targets-check \
+  test-leaf-check handoff
 
 define signoff_rules
 .PHONY: signoff-run-$(1)

@@ -139,10 +139,13 @@ floorplan-check-$(1): def-$(1)
 
 # Layout targets that the sign-off command does not measure, on the final
 # layout and on the drop of the level's whole sign-off run
+# The top's drop comes from make ir-top, since the sign-off's drop check loads
+# each partition at one terminal.
 targets-check-$(1): final-$(1)
 	@mkdir -p $(FLOW_BUILD)/targets
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_targets.py all --level $(1) --def $(call flow_results,$(1))/6_final.def \
-	  --ir $(FLOW_BUILD)/signoff/$(1)/ir > $(FLOW_BUILD)/targets/$(1).log 2>&1 || { cat $(FLOW_BUILD)/targets/$(1).log; exit 1; }
+	  --ir $(if $(filter $(TOP),$(1)),$(FLOW_BUILD)/ir_top/ir,$(FLOW_BUILD)/signoff/$(1)/ir) \
+	  > $(FLOW_BUILD)/targets/$(1).log 2>&1 || { cat $(FLOW_BUILD)/targets/$(1).log; exit 1; }
 	@cat $(FLOW_BUILD)/targets/$(1).log
 
 # Clock leaves of the spare flops and of the flops that the A1 stepping uses
