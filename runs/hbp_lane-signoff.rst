@@ -95,3 +95,15 @@ estimate, as the run's own note says, and so is the drop. The DRC deck ran on
 77 of the die's 384 windows, as sign-off draws them. The figures are in
 ``runs/signoff.csv``.
 
+
+Run on the bench's new cases
+----------------------------
+
+The lane's layout was rebuilt from a clean build folder, with the same
+files, and signed off again with the bench's new scheduler cases
+(``hbp_lane-run6``, excerpt ``hbp_lane-signoff-6.txt``, commit ``8999cec``).
+It ends **SIGNOFF PASS** with 27 checks: 29 of 30 mutants over all modules,
+16 of 20 control mutants, 97.5% of lines and 95.7% of branches covered, and
+the figures in ``runs/signoff.csv`` unchanged. An earlier run on the rebuilt
+layout also passed, but it read the bench while its files were being
+edited, so it is not counted.
