@@ -6,47 +6,47 @@ ASAP7 at 850 MHz. Four lanes pack 16-byte packet segments of 64 queues into
 pseudo-channels and reads them back on request, and the lanes unpack returned
 bundles into segments again. The lanes (one layout placed four times) and the
 scheduler are hardened partitions; the top adds a 4x4 crossbar of 256 bits
-each way and the AXI4-Lite registers. **The design is not signed off:**
-the lane partition ends SIGNOFF PASS, the scheduler SIGNOFF OPEN on its
-mutants alone, and the slice's whole run (route-slice-9) misses its static drop at the
-partitions' supply pins and one electrical item, the unbuffered inputs of
-the top, both listed in `signoff/pending`.
+each way and the AXI4-Lite registers. **The design is not signed off as a
+whole:** the lane and the scheduler partitions end SIGNOFF PASS, and the
+slice's whole run (`hbp_slice-run3`) is described below with its misses,
+each listed in `signoff/pending`.
 
 ![hbp_slice after routing](doc/figures/hbp_slice_small.png)
 
-*The routed slice, run route-slice-9 in [runs/runs.csv](runs/runs.csv), laid
-out at commit `fbfc805` and drawn by `make figure-small-hbp_slice`: four
+*The routed slice, run route-slice-12 in [runs/runs.csv](runs/runs.csv), laid
+out at commit `bbc3079` and drawn by `make figure-small-hbp_slice`: four
 lanes and the scheduler (light blue, left) and the crossbar column with the
 top's registers (right).*
 
 ## Targets and results
 
 Each figure names its run in [runs/runs.csv](runs/runs.csv), a record in
-[runs/](runs/), or the check that gives it. The figures come from the layouts and sign-off runs
-of commit `fbfc805` (the RTL freeze) with the flow and configuration of the
-commits that follow it; the bench figures from `make ci` at commit
-`3445450`, which passed in a clean clone with an empty HOME in 46 minutes.
+[runs/](runs/), or the check that gives it. The layouts are those of the
+RTL freeze (`fbfc805`) with the flow of commit `bbc3079`, rebuilt from a
+clean build folder; the bench figures come from the sign-off runs at commit
+`8999cec`. `make ci` passed at commit `da7029c` in a clean clone with an
+empty HOME in 2,265 s.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | Ingress, slowest lane, 64 queues in round robin | at least 990 segments per 1,000 cycles | 995 (`+test=workload`, RTL) | met |
 | Egress, slowest lane | at least 990 segments per 1,000 cycles | 992 (`+test=workload`, RTL) | met |
 | Return latency without contention | at most 9 cycles | 7 (`+test=workload`, RTL) | met |
-| Setup and hold, SS/TT/FF, func and shift | no negative slack | lane +91.3 ps setup at SS, +11.5 ps hold at FF (route-lane-5, sign-off); scheduler +101.0 / +13.3 ps (route-sched-1); slice setup and hold met in both modes at every corner (route-slice-9, sign-off; +10.1 ps setup at SS in the flow); flat across the hierarchy +10.1 / +13.0 ps, both modes ([runs/flat-timing.rst](runs/flat-timing.rst)) | met at every level |
+| Setup and hold, SS/TT/FF, func and shift | no negative slack | lane +91.3 ps setup at SS, +11.5 ps hold at FF (route-lane-5, sign-off); scheduler +101.0 / +13.3 ps (route-sched-1, sign-off); slice met in both modes at every corner (route-slice-12, sign-off; +84.3 ps setup at SS in the flow); flat across the hierarchy +56.6 ps setup at SS and +9.2 ps hold at FF, both modes ([runs/flat-timing.rst](runs/flat-timing.rst)) | met at every level |
 | Placed timing at SS, func and shift | within 5% of the period (WNS no worse than -59 ps) | worst slack +66.9 ps lane (place-lane-2), +54.7 ps scheduler (place-sched-1), +97.2 ps slice (place-slice-3); shift +2,270 ps and more | met |
 | Lane cells | estimate 20,000, limit 40,000 | 34,926 at synthesis | planned size corrected to 35,000 |
 | Scheduler cells | estimate 18,000, limit 36,000 | 11,665 at synthesis | under the estimate |
 | Top's own cells | estimate 16,000, limit 32,000 | 20,837 at synthesis | over the estimate |
-| Utilization | lanes 52%, scheduler 54% | 52.8% and 55.1% placed | met (`make targets-check-LEVEL`) |
-| Outline | 1.4 times as tall as wide | 400.03 x 559.44 um, 1.398 (route-slice-9) | met |
+| Utilization | lanes 52%, scheduler 54% | 53.0% and 55.4% routed | met (`make targets-check-LEVEL`) |
+| Outline | 1.4 times as tall as wide | 400.03 x 559.44 um, 1.398 | met |
 | Channels between partitions | at most 12 um | 10.80 um each | met |
-| SLVT share | at most 32% at each level | lane 0.5%, scheduler 0.4%, top 7.6%, overall 2.0% (routed) | met |
-| Static IR drop | 1.0% for each partition and 1.0% for the top | lane 0.94%, scheduler 0.23% (their sign-off runs); slice with each partition's power 11.9% on VDD and 7.6% on VSS at lane 3's pins (hbp_slice-ir1) | partitions met; top open |
-| Spare cells | 2% of cell area, every cell within 25 um of each kind | lane 2.14%, 13.2 um; scheduler 2.53%, 11.2 um; top 4.98%, 21.2 um (routed) | met |
-| DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean; slice: the whole run's routing, LVS and DRC checks had not finished when this was written (DRC on 257 of 459 windows) ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)) | partitions met |
-| Coverage | 90% of lines and branches | lane 97.5/96.0%, scheduler 100/100%, slice 98.8/97.8% | met, in CI |
-| Mutants | 70% of control mutants, 85% of all | lane 29/30 (control 16/20); scheduler 21/30 (control 17/20); slice 27/30 (control 18/20) | scheduler's 70% over all modules open (`signoff/pending`) |
-| Whole sign-off | SIGNOFF PASS | lane: **SIGNOFF PASS** (route-lane-5, 27 checks); scheduler: SIGNOFF OPEN on its mutants alone (route-sched-2, 26 checks pass); slice: not signed off, drop and input buffers open (hbp_slice-run2) | open |
+| SLVT share | at most 32% at each level | lane 0.7%, scheduler 0.4%, top 6.9%, overall 1.9% (routed) | met |
+| Static IR drop | 1.0% for each partition and 1.0% for the top, 2% along any path | lane 0.94%, scheduler 0.23% (their sign-off runs); top 0.35% on VDD and 0.59% on VSS with each partition's power spread over its pins (`make ir-top`), at most 1.46% along a path; the sign-off's own figure for the top puts each partition's current on one terminal ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)) | met by the project's own check; the sign-off item open |
+| Spare cells | 2% of cell area, every cell within 25 um of each kind | lane 2.16%, 13.1 um; scheduler 2.53%, 11.2 um; top 5.23%, 21.4 um (routed) | met |
+| DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean; slice: see [runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst) | partitions met |
+| Coverage | 90% of lines and branches | lane 97.5/95.7%, scheduler 100/100%, slice 98.8/97.8% | met, in CI |
+| Mutants | 70% of control mutants, 85% of all | lane 29/30 (control 16/20); scheduler 26/30 (control 17/20); slice 27/30 (control 18/20) | met |
+| Whole sign-off | SIGNOFF PASS | lane: **SIGNOFF PASS** (hbp_lane-run6, 27 checks); scheduler: **SIGNOFF PASS** (hbp_sched-run3, 27 checks); slice: not signed off ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)) | open at the top |
 
 ## Using the repository
 
@@ -58,11 +58,13 @@ this project needs it; only its SIGNOFF PASS counts as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: the bench and line and branch coverage on every level, the slice's mutants, the lane through detailed placement with the flow and floorplan checks, equivalence of the placed lane with its RTL, the early sign-off checks of every level, the four-state reset check of the RTL, and each check failing once on a bad input |
-| `make signoff` | Every level from the committed files to GDS, partitions first, the whole sign-off of each level into `build/signoff/LEVEL`, then the scan shift, the routed reset check, the clock reports, the target and clock-leaf checks and flat timing, and each of their self-tests |
+| `make signoff` | Every level from the committed files to GDS, partitions first, the whole sign-off of each level into `build/signoff/LEVEL`, then the scan shift, the routed reset check, the top's static drop, the clock reports, the target and clock-leaf checks and flat timing, each of their self-tests, and the hand-off views |
 | `make final-LEVEL`, `make views-LEVEL` | One level to GDS, and a partition's LEF and per-corner timing views |
 | `make flat-timing` | The slice timed flat with every partition's netlist and parasitics, at SS, TT and FF in both modes |
 | `make scan-shift`, `make reset-check`, `make reset-check-routed` | The scan shift through every chain of the routed netlists, and the four-state reset check of the RTL and of the routed netlists |
 | `make clocks-LEVEL`, `make targets-check-LEVEL`, `make leaf-check-LEVEL` | Insertion delay and skew at port registers per corner; utilization, channels, aspect, SLVT, spares, pin edges and IR shares; the clock leaves of the spare and A1 flops |
+| `make ir-top` | The static drop of the slice's top grid at every partition pin, with each partition's power spread over its pins (needs scipy) |
+| `make handoff` | The slice's GDS, LEF, Liberty views, netlists, SPEF and constraints of each mode in `build/handoff/A0` ([doc/integration.rst](doc/integration.rst)) |
 | `make model` | The protocol models and the reference model's tests (outside CI) |
 
 `build/` holds every generated file, and each stage reruns only when the
@@ -92,41 +94,47 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 Closed:
 
-- RTL of every unit, frozen at `fbfc805`; the slice bench with twelve runs
-  (22 to 25 s), which set up every protocol model's broken case and every
-  pick model fault at the pins; coverage of every level in CI.
+- RTL of every unit, frozen at `fbfc805`; the slice bench with twelve runs,
+  which set up every protocol model's broken case and every pick model fault
+  at the pins, and cases for the scheduler's reset, free list and pick
+  survivors; coverage of every level in CI.
 - Every level through clock tree, routing and GDS on its designed floorplan,
   partitions first, with per-corner views written one corner a session from
   constraints without the driving cell, the top's tree balanced to the
-  partitions' insertion delays, and repair at SS and FF.
-- The lane: SIGNOFF PASS ([runs/hbp_lane-signoff.rst](runs/hbp_lane-signoff.rst)).
+  partitions' insertion delays, and repair at SS and FF; every layout
+  rebuilt from a clean build folder with the same files.
+- The lane and the scheduler: SIGNOFF PASS
+  ([runs/hbp_lane-signoff.rst](runs/hbp_lane-signoff.rst),
+  [runs/hbp_sched-route.rst](runs/hbp_sched-route.rst)).
+- The top's grid: M8 and M9 as wide as the rules allow, fed under each bump's
+  pad, with the top's drop at most 0.59% by the project's own check; a
+  buffer at each of the top's own inputs that meet its logic.
 - Flat timing across the hierarchy at SS, TT and FF in both modes; the scan
   shift through all 25 chains of the routed netlists; the four-state reset
   check of the RTL and of the routed netlists; the clock report at port
-  registers; the target and clock-leaf checks; each of them seen to fail on
-  a bad input ([runs/](runs/)).
-- `make signoff`, which runs all of these after the three whole sign-offs.
+  registers; the target and clock-leaf checks; the top's static drop; each
+  of them seen to fail on a bad input ([runs/](runs/)).
+- `make signoff`, which runs all of these after the three whole sign-offs,
+  and `make handoff` for the A0 views.
 - Placed timing of every level within 5% of the period at SS in both modes.
 
 Open:
 
-- The scheduler's mutants over all modules: 21 of 30 caught, 85% needed,
-  listed in `signoff/pending` with the survivors' kinds.
+- The slice's whole sign-off: see
+  [runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst) and
+  `signoff/pending` for each miss and its figure.
 - Review item V2: with reads of three or more lanes on one pseudo-channel,
   the claim among urgent reads goes to the lowest lane, and lane 3 waits up
   to 3,028 cycles; `+test=pick +pick_lanes=4` fails. The bench's `pick` run
   takes two lanes, as the pick model does. A rotating claim was tried and
   not kept ([runs/rtl-changes.rst](runs/rtl-changes.rst)).
-- The slice's static drop with each partition's power: 11.9% on VDD and
-  7.6% on VSS at lane 3's supply pins against 1% (review item S6); the top's
-  grid over the partitions needs a redesign.
-- The slice's 273 own input ports meet logic without a buffer (sign-off's
-  electrical check); the fix, a buffer at each such input in the hook before
-  the tree, is not laid out.
-- `make signoff` has not run end to end from a clean checkout; its steps
-  were run one by one on the build folder.
-- Weaknesses: the lane's mutants 95 and 102 survive, and 107 and 2 sit in
-  the forced-close logic, which 64 slots for 64 queues never reach; the
-  scan shift simulation is zero-delay; the reset check picks control
-  outputs by name; the slack of every level rests on typical-only SRAM views
-  derated by 10%; the A1 stepping is not started.
+- `make signoff` has not run end to end in one call; its steps were run one
+  by one on a build folder that started empty.
+- The A1 stepping is not started.
+- Weaknesses: the scheduler's mutants 11 (equivalent at the pins), 26, 14
+  and 29 survive, and the lane's mutants 95 and 102; 107 and 2 sit in the
+  forced-close logic, which 64 slots for 64 queues never reach; the scan
+  shift simulation is zero-delay; the reset check picks control outputs by
+  name; the slack of every level rests on typical-only SRAM views derated by
+  10%; the top's own drop check leaves out M1 to M5 and the partitions' own
+  grids, whose drop their own sign-off runs give.
