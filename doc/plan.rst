@@ -1200,7 +1200,11 @@ limit is shared out between them. The drop analysis runs at TT (0.70 V), where
      - 2.0%
 
 The top's run loads every partition with that partition's full power from
-its own sign-off run, and fails if a value is missing. The slice's macros
+its own sign-off run, and fails if a value is missing. The sign-off's
+analysis puts that current on one terminal at each partition's centre, so
+the top's drop at the partitions' pins is judged by ``make ir-top``, which
+spreads each partition's power over its M6 pins, and the target check adds
+each partition's own drop to the top's along each path. The slice's macros
 alone draw 4 x 21.4 + 2.0 = 87.6 mW.
 
 Scan
