@@ -1,16 +1,33 @@
 Slice sign-off
 ==============
 
-The slice was signed off as a whole once on its last layout,
-``route-slice-9`` (run ``hbp_slice-run2``, with ``--record``), after two
-runs of its layout groups on earlier layouts (``hbp_slice-layout1`` and
-``hbp_slice-layout2``, excerpts in ``runs/excerpts/``) and a first whole run
-that was stopped when the bench found the idle tick fault
-(``hbp_slice-run1``). A run of the grid, power and drop checks alone
-(``hbp_slice-ir1``) followed, once the configuration gave the grid its feed
-points. The partitions enter by their views and their GDS, and each counts
-in the power and the drop with the power of its own sign-off run (lane
-55.3 mW, scheduler 9.8 mW).
+The slice's last whole run, ``hbp_slice-run3`` (with ``--record``, commit
+``bbc3079``), read the final layout ``route-slice-12``: the input buffers
+and the strengthened top grid, on the partitions' layouts rebuilt from a
+clean build folder. The partitions enter by their views and their GDS, and
+each counts in the power and the drop with the power of its own sign-off
+run (lane 55.33 mW, scheduler 9.815 mW). The bench is that of the same
+commit, before the scheduler's new cases.
+
+Two things went wrong in the way the run was set up, and separate runs of
+the affected checks on the same commit and layout stand in for them:
+
+- The lane's whole run was started again while this run was going, so when
+  this run reached its power check the lane's report was missing, and the
+  lanes counted only with what their Liberty view states. The power and
+  drop checks were run again once the lane's run had finished
+  (``hbp_slice-power2``): 249.42 mW in all.
+- The DRC deck runs on 460 windows of 10 um, a fifth of the die, and at six
+  jobs it took the run's every slot for about four hours, ahead of the
+  routing, macro and level checks. The DRC deck was run alone with nine
+  jobs (``hbp_slice-drc3``), and routing, macros and levels alone
+  (``hbp_slice-layout3``).
+
+Earlier runs: ``hbp_slice-layout1`` and ``hbp_slice-layout2`` on earlier
+layouts, ``hbp_slice-run1`` (stopped when the bench found the idle tick
+fault), ``hbp_slice-run2`` on ``route-slice-9`` (its drop and input buffer
+misses led to this layout, ``runs/hbp_slice-route.rst``), and
+``hbp_slice-ir1`` with the first feed points.
 
 Results
 -------
@@ -20,47 +37,55 @@ Results
 
    * - Check
      - Result
-   * - bench, coverage, gate-level simulation
-     - pass: twelve runs, 98.8% of lines and 97.8% of branches, every run
-       on the synthesized and the final netlist from four start states
-   * - mutants
-     - pass: 27 of 30 over all modules, 18 of 20 control mutants
-   * - equivalence, RTL, structure, crossings, design, size
+   * - lock, size, structure, design, equivalence, RTL
      - pass; 22 register inputs that carry nothing are listed with their
        reason
-   * - placement, macros, parasitics, corners, slack
+   * - bench, coverage, gate-level simulation, mutants
+     - pass: 16 bench items, 16 points uncovered (98.8% of lines and 97.7%
+       of branches in CI), 24 gate-level items, 27 of 30 mutants over all
+       modules and 18 of 20 control mutants
+   * - crossings, placement, parasitics, corners, slack
      - pass: setup and hold in both modes at SS, TT and FF, the partitions
        timed by their views
-   * - power
-     - pass
-   * - grid, drop
-     - failed in the whole run, which had no feed points; with the bumps
-       listed, the grid passes and the drop fails: 11.9% on VDD (83.6 mV)
-       and 7.6% on VSS (53.1 mV) at lane 3's supply pins, against 1%
-   * - electrical
-     - fails on one item: 273 of the top's own input ports meet logic with
-       no buffer between
    * - clocks, sdc, constrained, exceptions
      - pass
-   * - routing, LVS, DRC, record
-     - not finished when this record was written: the DRC deck had run on
-       257 of its 459 windows after about an hour and a half
+   * - grid, LVS
+     - pass; every feed point lies on an M9 strap
+   * - power
+     - pass; 249.42 mW with every partition's own power
+       (``hbp_slice-power2``)
+   * - electrical
+     - open: 514 ports meet a partition's pin with no buffer of the top's
+       between
+   * - drop
+     - open: 3.05% on VDD (21.4 mV) and 2.70% on VSS (18.9 mV), both at the
+       one terminal that the analysis gives lane 3, against 1%
+       (``hbp_slice-power2``)
+   * - routing, macros, levels, DRC, record
+     - running when this record was written
 
 Misses
 ------
 
-**Drop at the partitions.** The top feeds the partitions from its M7 straps
-(0.544 um every 10.8 um) through vias onto their M6 supply pins, and each lane
-draws about 79 mA. With the bumps on a 50 um pitch the drop at lane 3's pins
-reaches 11.9% on VDD. This is review item S6, which the configuration was
-built to expose; the grid over the partitions, wider M7 and M8 straps
-there and more supply pins on the partitions' M6, is not yet redesigned.
-``signoff/pending`` lists both rails.
+**Drop at the partitions.** The drop analysis puts each partition's whole
+current on one node at the partition's centre (u_lane3 at 163.782, 59.757
+um), and both rails' worst drop lies exactly there. A lane draws its 79 mA
+through all of its M6 supply pins, 20 stripes of each rail across 310 by
+110 um, and its own sign-off run takes every one of those pins as a feed
+point. The top's drop at the pins is therefore judged by ``make ir-top``,
+which spreads each partition's power over its pins and the top's own 18.3
+mW over the top's M6 straps: 0.350% on VDD and 0.593% on VSS, and at most
+1.462% along any path with the partitions' own drop, against 2%. With the
+whole current of each partition on one terminal the same network gives
+about 300 mV, so the figure rests on where that terminal joins the grid,
+not on the grid. Before the top's new M8 and M9 the analysis gave 11.9% and
+7.6%. ``signoff/pending`` lists both rails as tool items.
 
-**Input buffers.** The flow leaves the ports unbuffered in placement, so
-that the west pins run straight into the partitions, and its hook before
-the tree buffers only the outputs that need it. The top's own inputs, the
-AXI4-Lite, reset, scan and east pins, therefore meet logic directly. The
-fix is a buffer at every input that meets the top's logic, put in by the
-hook before the tree; it was not laid out, since a whole run of a new
-layout takes about two hours, and ``signoff/pending`` lists the item.
+**Ports at the partitions.** Every top input now meets a buffer before the
+top's logic, and the earlier 273 misses are gone. The 514 ports that remain
+(351 inputs and 163 outputs) run straight to a partition's pin, and each
+partition has a buffer at each of its own ports (the electrical check of
+the lane's and the scheduler's runs passes ``port_buffers``). The plan
+keeps the west strip's rows for the hold buffers of these nets, so the top
+adds no second buffer; one at each of the 514 ports is not laid out.
+``signoff/pending`` lists the item.
