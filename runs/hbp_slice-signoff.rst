@@ -2,7 +2,7 @@ Slice sign-off
 ==============
 
 The slice's last whole run, ``hbp_slice-run3`` (with ``--record``, commit
-``bbc3079``), read the final layout ``route-slice-12``: the input buffers
+``bbc3079``, excerpt ``hbp_slice-signoff-run3.txt``), read the final layout ``route-slice-12``: the input buffers
 and the strengthened top grid, on the partitions' layouts rebuilt from a
 clean build folder. The partitions enter by their views and their GDS, and
 each counts in the power and the drop with the power of its own sign-off
@@ -18,10 +18,12 @@ the affected checks on the same commit and layout stand in for them:
   drop checks were run again once the lane's run had finished
   (``hbp_slice-power2``): 249.42 mW in all.
 - The DRC deck runs on 460 windows of 10 um, a fifth of the die, and at six
-  jobs it took the run's every slot for about four hours, ahead of the
-  routing, macro and level checks. The DRC deck was run alone with nine
-  jobs (``hbp_slice-drc3``), and routing, macros and levels alone
-  (``hbp_slice-layout3``).
+  jobs it took every one of the run's slots, ahead of the drop, routing,
+  macro and level checks, at a pace that would have ended after this
+  session. The run was stopped after 2 h 40 min with the deck on 130 of its
+  windows, so it wrote no report and no rows in ``runs/signoff.csv``. The
+  DRC deck was run alone with nine jobs (``hbp_slice-drc3``), and routing,
+  macros and levels alone (``hbp_slice-layout3``).
 
 Earlier runs: ``hbp_slice-layout1`` and ``hbp_slice-layout2`` on earlier
 layouts, ``hbp_slice-run1`` (stopped when the bench found the idle tick
@@ -61,8 +63,10 @@ Results
      - open: 3.05% on VDD (21.4 mV) and 2.70% on VSS (18.9 mV), both at the
        one terminal that the analysis gives lane 3, against 1%
        (``hbp_slice-power2``)
-   * - routing, macros, levels, DRC, record
+   * - routing, macros, levels, DRC
      - running when this record was written
+   * - record
+     - not run: the whole run was stopped before it
 
 Misses
 ------
