@@ -42,3 +42,5 @@ route-sched-1,8999cec,hbp_sched,sign-off (whole with --record),0,0,13.3,0,0,5279
 route-slice-12,bbc3079,hbp_slice,GDS,0,0,8.5,42,0,221485,"two 2.0 um M9 straps 3.2 um either side of each bump, every feed point on a strap; flow's figures: setup +84.3 ps at SS, 5,647 hold buffers"
 route-lane-5,8999cec,hbp_lane,sign-off (whole with --record),0,0,11.5,1337,0,33728,"SIGNOFF PASS, 27 checks, with the bench's new cases: mutants 29 of 30 (control 16 of 20), coverage 97.5% of lines and 95.7% of branches; figures unchanged"
 route-slice-12,da7029c,hbp_slice,static drop (make ir-top),,,,,,221485,"0.350% on VDD and 0.593% on VSS at the partitions' pins, with each partition's power spread over its M6 pins; 301 mV on VDD with each partition's current on one terminal, as the sign-off's analysis takes it"
+route-slice-12,bbc3079,hbp_slice,sign-off (whole with --record; stopped in its DRC deck),0,0,,42,,221485,"22 checks pass, bench, mutants 27/30, slack, LVS and grid among them; electrical open on 514 ports wired straight to partition pins; stopped with the DRC deck on 130 of 460 windows, before drop, routing, macros and levels"
+route-slice-12,bbc3079,hbp_slice,"sign-off (power, drop)",,,,,,221485,"249.42 mW with each partition's own power; drop 3.05% on VDD and 2.70% on VSS at the one node that the analysis gives lane 3"
