@@ -63,8 +63,12 @@ Results
      - open: 3.05% on VDD (21.4 mV) and 2.70% on VSS (18.9 mV), both at the
        one terminal that the analysis gives lane 3, against 1%
        (``hbp_slice-power2``)
-   * - routing, macros, levels, DRC
-     - running when this record was written
+   * - routing, macros, levels
+     - pass (``hbp_slice-layout3``): the router's checker finds no marker and
+       the trace no open or short; both partitions' own runs say SIGNOFF
+       PASS on the same GDS and RTL
+   * - DRC
+     - running when this record was written (``hbp_slice-drc3``)
    * - record
      - not run: the whole run was stopped before it
 
