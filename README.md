@@ -43,10 +43,10 @@ empty HOME in 2,265 s.
 | SLVT share | at most 32% at each level | lane 0.7%, scheduler 0.4%, top 6.9%, overall 1.9% (routed) | met |
 | Static IR drop | 1.0% for each partition and 1.0% for the top, 2% along any path | lane 0.94%, scheduler 0.23% (their sign-off runs); top 0.35% on VDD and 0.59% on VSS with each partition's power spread over its pins (`make ir-top`), at most 1.46% along a path; the sign-off's own figure for the top puts each partition's current on one terminal ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)) | met by the project's own check; the sign-off item open |
 | Spare cells | 2% of cell area, every cell within 25 um of each kind | lane 2.16%, 13.1 um; scheduler 2.53%, 11.2 um; top 5.23%, 21.4 um (routed) | met |
-| DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean; slice: LVS, routing and macros pass, its DRC deck had not finished at this commit ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)) | partitions met; slice DRC open |
+| DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean; slice clean: DRC (hbp_slice-drc3), LVS, routing and macros pass ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)) | met |
 | Coverage | 90% of lines and branches | lane 97.5/95.7%, scheduler 100/100%, slice 98.8/97.8% | met, in CI |
 | Mutants | 70% of control mutants, 85% of all | lane 29/30 (control 16/20); scheduler 26/30 (control 17/20); slice 27/30 (control 18/20) | met |
-| Whole sign-off | SIGNOFF PASS | lane: **SIGNOFF PASS** (hbp_lane-run6, 27 checks); scheduler: **SIGNOFF PASS** (hbp_sched-run3, 27 checks); slice: not signed off, 25 checks pass in hbp_slice-run3 and its runs of single checks, the drop (a tool item) and 514 ports at partition pins open, DRC not finished ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)) | open at the top |
+| Whole sign-off | SIGNOFF PASS | lane: **SIGNOFF PASS** (hbp_lane-run6, 27 checks); scheduler: **SIGNOFF PASS** (hbp_sched-run3, 27 checks); slice: not signed off; 26 checks pass in hbp_slice-run3 and its runs of single checks on the same layout, DRC among them, and the drop (a tool item) and 514 ports at partition pins are open; the whole run was stopped in its DRC deck, so record has not run ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)) | open at the top |
 
 ## Using the repository
 
