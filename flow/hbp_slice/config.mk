@@ -28,16 +28,16 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/../scripts/spares.tcl
 
 # Placement
-# Leave the ports unbuffered: each west port runs straight into a partition
-# that registers it, each east port meets its register at the edge, and the
-# rows beside the partitions' west edges are too far from the pins for a buffer.
+# Leave the ports to the hook before the tree, which puts one buffer beside
+# each port's pin, also where the port runs straight to a partition's pin, and
+# keeps the port's own net name for the parasitics.
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan.tcl
 export POST_RESIZE_TCL = $(LEVEL_DIR)/post_resize.tcl
 
 # Clock tree
-# The hook before the tree buffers the scan outputs and leaves the partitions
+# The hook before the tree buffers every port and leaves the partitions
 # on the clock, so that the tree builder drives each one ahead of the
 # registers by the insertion delay of its timing view. The hook after it
 # delays axi_clk to the core clock's insertion delay, orders the top's chains

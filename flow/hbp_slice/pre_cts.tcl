@@ -2,30 +2,6 @@
 
 source [file join [file dirname [info script]] .. scripts pre_cts.tcl]
 
-# Take the port buffers off the partitions' outputs again
-# Each partition drives its pins from buffers of its own at its edge, and the
-# west ports run straight from those pins, so a second buffer there only
-# takes the rows that hold buffers need in the strip beside the partitions.
-set removed 0
-foreach inst [$block getInsts] {
-  if { ![string match port_buffer_* [$inst getName]] } {
-    continue
-  }
-  set input [[$inst findITerm A] getNet]
-  set driver [hbp_driver_of $input]
-  if { $driver == {} || ![[$driver getMaster] isBlock] } {
-    continue
-  }
-  set output [[$inst findITerm Y] getNet]
-  set bterm [lindex [$output getBTerms] 0]
-  odb::dbInst_destroy $inst
-  $bterm disconnect
-  odb::dbNet_destroy $output
-  $bterm connect $input
-  incr removed
-}
-puts "cts: $removed port buffers taken off the partitions' outputs"
-
 # Give each port's name back to the net on the port
 # The shared hook leaves the port's name on the net into the new buffer, so
 # the written netlist renames that net and no longer matches the parasitics.
@@ -46,12 +22,11 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $renamed port nets named after their ports again"
 
-# Buffer each input port that meets the top's own logic
-# The west inputs run straight into the partitions, which buffer them at their
-# edge, so they stay as they are, and so do inputs that meet only buffers.
-# Every other input gets a buffer beside its pin that drives all of the
-# port's loads, and the port keeps its own net and name. The clock pins are
-# left to the tree builder.
+# Buffer each input port
+# Every input that switches gets a buffer beside its pin that drives all of
+# the port's loads, whether they are the top's own logic or a partition's
+# pins, and the port keeps its own net and name. The clock pins are left to
+# the tree builder.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -66,14 +41,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set loads [$net getITerms]
-  set own_loads 0
-  foreach iterm $loads {
-    set master [[$iterm getInst] getMaster]
-    if { ![$master isBlock] && ![regexp {^BUF} [$master getName]] } {
-      incr own_loads
-    }
-  }
-  if { $own_loads == 0 } {
+  if { [llength $loads] == 0 } {
     continue
   }
   set buffer [odb::dbInst_create $block $input_master "input_buffer_$buffered"]
