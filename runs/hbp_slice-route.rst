@@ -214,3 +214,46 @@ whole:
    * - Router violations
      - 0
      - 0
+
+Buffers at every port
+---------------------
+
+The electrical check of ``route-slice-12`` failed its ``port_buffers`` item
+on 514 ports (351 inputs and 163 outputs) that ran straight between a
+partition's pin and the die edge. The hook before the tree had taken the
+port buffers off the partitions' outputs again and left the west inputs
+alone, a choice made when the west strip had no rows (``route-slice-1``
+and ``route-slice-2``). Since the strip holds 6 um of rows beside every
+partition, the hook now keeps the output buffers and puts a BUFx4f beside
+every input's pin, the clocks aside (``route-slice-13``, commit
+``7444333``). That gives 671 output buffers and 1,845 input buffers, and the
+hold buffers that the west nets needed fall by 891, since each port buffer
+adds delay on paths that were short of hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's figures
+     - ``route-slice-12``
+     - ``route-slice-13``
+   * - Setup at SS
+     - +84.3 ps
+     - +48.0 ps
+   * - Hold at FF
+     - +8.5 ps
+     - +18.1 ps
+   * - Hold buffers at global route
+     - 5,647
+     - 4,756
+   * - Global route overflow
+     - 42 tracks on 41 edges
+     - 39 tracks on 39 edges
+   * - Router violations
+     - 0
+     - 0
+
+The worst setup path at SS now runs from the input ``w_wdone_ready`` into
+the scheduler, whose 470 ps input budget and the new buffer's 28 ps leave
+48.0 ps at the scheduler's pin. The layout was built twice,
+once in a scratch build folder and once in the main one, and both DEF files
+are identical.
