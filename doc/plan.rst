@@ -1077,8 +1077,8 @@ as 0, so each level repairs hold at its own pins.
      -
 
 The east and AXI4-Lite ports end at registers in the top, so no partition
-port carries their budgets. The west pins go straight to lane and scheduler
-pins a few microns inside the die.
+port carries their budgets. Each west pin meets a buffer of the top beside
+it, which drives the lane or scheduler pin a few microns inside the die.
 
 Every port between partitions and the top is registered on both sides. The
 period is then shared three ways. Each side keeps 412 ps (35%) from its
