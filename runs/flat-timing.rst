@@ -9,10 +9,10 @@ corner. It then times each partition alone with the same script and compares
 the worst path that stays inside each instance with that partition's own.
 The parasitics are the flow's extraction, not sign-off's, which moved the
 lane's hold by up to 3.8 ps and its setup by up to 2.7 ps against sign-off's
-figures. Each corner took 26 to 32 s.
+figures. Each corner took 26 to 80 s, the longer on a busy machine.
 
 The run below read the final layouts of ``route-lane-5``, ``route-sched-1``
-and ``route-slice-12``.
+and ``route-slice-13``.
 
 .. list-table::
    :header-rows: 1
@@ -25,52 +25,57 @@ and ``route-slice-12``.
      - Worst hold across a partition edge
    * - func
      - SS
-     - +56.6
+     - +34.2
      - +32.8
-     - +56.6, ``w_wdone_ready`` into the scheduler
-     - +43.2, ``w_in1_eop`` into lane 1
+     - +34.2, ``w_wdone_ready`` into the scheduler
+     - +73.7, ``w_in1_eop`` into lane 1
    * - func
      - TT
-     - +245.7
-     - +24.0
-     - +250.2, the same
-     - +30.0, the same
+     - +228.3
+     - +22.6
+     - +231.0, the same
+     - +46.1, the same
    * - func
      - FF
-     - +314.5
-     - +9.2
-     - +339.3, ``scan_in[12]`` into lane 3
-     - +19.0, ``w_in0_queue[5]`` into lane 0
+     - +306.7
+     - +6.7
+     - +334.4, ``scan_in[12]`` into lane 3
+     - +28.3, ``w_in0_data[15]`` into lane 0
    * - shift
      - SS
-     - +2,408.1
+     - +2,378.2
      - +32.8
-     - +2,408.1, lane 2 to ``scan_out[11]``
-     - +43.2
+     - +2,378.2, ``scan_in[12]`` into lane 3
+     - +73.7
    * - shift
      - TT
-     - +2,562.9
-     - +24.0
-     - +2,562.9
-     - +30.0
+     - +2,540.5
+     - +22.6
+     - +2,540.5
+     - +46.1
    * - shift
      - FF
-     - +2,637.4
-     - +9.2
-     - +2,637.4, lane 3 to ``scan_out[15]``
-     - +19.0
+     - +2,628.8
+     - +6.7
+     - +2,628.8, ``scan_in[9]`` into lane 2
+     - +28.3
 
 Inside each lane copy and the scheduler, hold slack timed flat equals the
 partition's own at every corner (lane +15.5 ps and scheduler +14.3 ps at
 FF), and setup is the same or better by up to 5.0 ps, since the partitions'
 own runs take their inputs at the budget's latest arrival. The top's own
-worst paths are +139.5 ps of setup at SS and +18.1 ps of hold at FF. The
-worst hold of the whole slice, +9.2 ps at FF, lies in none of the groups that
-the script names (inside a partition, inside the top, from a port across a
-partition's edge), so its path is not printed. Every mode and corner meets
-setup and hold. The layout before the top's new grid (``route-slice-9``)
-gave +10.1 ps of setup at SS and +13.0 ps of hold at FF; ``route-slice-7``
-gave +6.2 and +6.1 ps, and ``route-slice-8`` +11.8 and +10.0 ps.
+worst register paths are +64.6 ps of setup at SS and +19.1 ps of hold at FF.
+The worst hold of the whole slice, +6.7 ps at FF, runs from a crossbar
+register to the output ``e_pc1_wdata[141]``, whose hold budget is 0 ps from
+the mean clock arrival at the port registers; the script writes the worst
+path of each group to ``build/sta/flat/*.worst_*.rpt``. The worst setup,
++34.2 ps at SS, is the scheduler's ``w_wdone_ready`` input, which now
+passes the top's port buffer. Every mode and corner meets setup and hold.
+
+The layout before the port buffers (``route-slice-12``) gave +56.6 ps of
+setup at SS and +9.2 ps of hold at FF, and the one before the top's new grid
+(``route-slice-9``) +10.1 and +13.0 ps; ``route-slice-7`` gave +6.2 and
++6.1 ps, and ``route-slice-8`` +11.8 and +10.0 ps.
 
 ``make test-flat-timing`` leaves lane 3's parasitics out and fails, as it
 must, on 50,240 loaded nets without parasitics.

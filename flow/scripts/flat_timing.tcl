@@ -167,6 +167,12 @@ foreach mode $modes {
   puts [format "flat_timing: %s %s: setup %+.1f ps (TNS %.1f ps), hold %+.1f ps (TNS %.1f ps)" \
     $mode $corner $setup $setup_tns $hold $hold_tns]
 
+  # Write the worst path of each group, wherever it lies
+  foreach check {setup hold} side {max min} {
+    report_checks -path_delay $side -group_path_count 1 -fields {slew cap fanout} \
+      > $out/$design.$mode.$corner.worst_$check.rpt
+  }
+
   # Boundary pins of every partition instance
   set boundary {}
   foreach instance [dict keys $block_spefs] {
