@@ -8,8 +8,9 @@ each routed netlist, and ``make reset-check`` (RTL) and
 unknown state through its resets and look for an unknown control output.
 Both read the layouts of ``route-lane-2``, ``route-sched-1`` and
 ``route-slice-8``, and again the final ones of ``route-lane-5``,
-``route-sched-1`` and ``route-slice-9``, and of ``route-slice-12`` with the
-top's new grid and input buffers, with the same results.
+``route-sched-1`` and ``route-slice-9``, of ``route-slice-12`` with the
+top's new grid and input buffers, and of ``route-slice-13`` with a buffer at
+every port, with the same results.
 
 Scan shift
 ----------
