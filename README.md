@@ -13,8 +13,8 @@ each listed in `signoff/pending`.
 
 ![hbp_slice after routing](doc/figures/hbp_slice_small.png)
 
-*The routed slice, run route-slice-12 in [runs/runs.csv](runs/runs.csv), laid
-out at commit `bbc3079` and drawn by `make figure-small-hbp_slice`: four
+*The routed slice, run route-slice-13 in [runs/runs.csv](runs/runs.csv), laid
+out at commit `7444333` and drawn by `make figure-small-hbp_slice`: four
 lanes and the scheduler (light blue, left) and the crossbar column with the
 top's registers (right).*
 
