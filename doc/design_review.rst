@@ -252,7 +252,11 @@ the pick model's faults, are each set up at the pins by a named case of
    * - V4
      - The egress leaves ``w_outN_`` idle with ready high and a whole bundle
        present for 9 or more cycles, 14 to 19 such cycles per lane in the
-       workload's read window.
+       workload's read window. With short packets and every requested
+       bundle already in the return buffers, it also idles 1 to 8 cycles per
+       16 bundles at bundle boundaries, so the lane does not send one segment
+       in every cycle with ready high, as *Fornacite-HBP interfaces*
+       (Egress segments) states.
      - low
      - None: the egress rate meets its limit (992 of 990 segments per 1,000
        cycles).

@@ -107,3 +107,27 @@ It ends **SIGNOFF PASS** with 27 checks: 29 of 30 mutants over all modules,
 the figures in ``runs/signoff.csv`` unchanged. An earlier run on the rebuilt
 layout also passed, but it read the bench while its files were being
 edited, so it is not counted.
+
+Surviving mutants
+-----------------
+
+The lane's draw leaves four survivors, each read against the specification.
+Mutants 2 and 107 sit in the forced-close search, which 64 slots for 64
+queues never reach. Mutant 95 inverts ``ends_left != 0`` in the unpacker's
+segment stage, which moves the cycle in which it issues a speculative return
+buffer read; a read that finds no room is dropped and issued again. Return
+latency stays at 7 cycles, and the streaming egress rate of 16-byte packets
+is sometimes higher with the mutant (1,000 against 994 to 998 segments per
+1,000 cycles) and sometimes lower, so no limit of the specification tells
+the two apart. Mutant 102 holds ``close_now`` at 1 in ``new_must``, which
+matters only when a stale self-close finds the new bundle of its queue
+marked by a flush or an idle expiry. The stale self-close always reaches the
+table stage one cycle after the segment that opened the new bundle, before
+a flush can act on it or an expiry can pass five ticks, so the mutant
+changes no output. Probes of all twelve bench runs and a stress of slot
+pressure with frequent flushes saw 21 stale self-closes, all unmarked, and
+no activation.
+
+The same probes showed the lane idling 1 to 8 cycles per 16 bundles at
+bundle boundaries with ready high, for short packets with every requested
+bundle already returned. The design review lists it with V4.

@@ -133,17 +133,31 @@ slice's draw stayed at 27 of 30.
        which ready must rise below it
    * - 14
      - pc3's head write is marked as passed by the drains of lanes 2 and 3
-     - survives: it changes only which eligible write becomes urgent; a case
-       on pc2 and pc3 did not catch it in 1,000 cycles
+     - caught by case P8 (``+test=pick``): lanes 0 and 2 write to one bank
+       each of pc2 and pc3 while lane 0 reads from pc3, and a read that
+       reached its head after a write must go before the next write there;
+       the mutant grants two writes on pc3 around a waiting read
    * - 29
      - a write is no longer held back while its lane has an urgent write on
        another pseudo-channel
      - survives: the rotation still grants the urgent write within a few drain
-       periods, inside the bench's wait bound of 242 cycles
+       periods, inside the bench's wait bound of 242 cycles; holding a
+       lane's write for its urgent write elsewhere is a rule of the RTL, and
+       the specification bounds no wait for a drain shared across
+       pseudo-channels
 
 Each new case was seen to fail on a copy of the RTL with its fault made by
-hand and on the sign-off's own mutant. The guards of the new cases that
-report a case as not made were not all seen to fail.
+hand and on the sign-off's own mutant. Case P8 fails on mutant 14 both ways
+(``pc3 granted writes at edges 8365 and 8389 while a read waited at the
+head of its lane from edge 8364``) and passes on the RTL. Its alternation
+check leaves out a write whose lane drained to another pseudo-channel since
+the write before it on this one, since that write may have waited for the
+drain; all writes of the earlier P3 cases go to one pseudo-channel, so the
+rule does not touch them. Every guard that reports a case as not made, the
+15 earlier ones and P8's, was seen to fail once on stimulus that does not
+make its case (a scratch copy of the bench with the case's lanes or reads
+turned off). P8 and the slice's mutant draw have not yet run in a whole
+sign-off run of the scheduler.
 
 The third whole run (excerpt ``hbp_sched-signoff-3.txt``, run
 ``hbp_sched-run3``, with ``--record``) read the layout rebuilt from a clean

@@ -481,6 +481,10 @@ module hbp_tb;
   int writes_paired = 0;
   bit alternation_check = 0;
   int alternations = 0;
+  int lane_write_edge [4][4] = '{'{-100, -100, -100, -100}, '{-100, -100, -100, -100}, '{-100, -100, -100, -100}, '{-100, -100, -100, -100}};
+  int lane_read_edge [4] = '{-100, -100, -100, -100};
+  int fresh_read_after [4] = '{-1, -1, -1, -1};
+  int fresh_alternations = 0;
 
   // Reads of each lane taken and not yet commanded
   localparam int READ_LIST_DEPTH = 64;
@@ -502,6 +506,11 @@ module hbp_tb;
     for (int p = 0; p < 4; p++) begin
       last_command_edge[p] = -100;
       last_write_edge[p] = -100;
+      for (int l = 0; l < 4; l++) begin
+        lane_write_edge[l][p] = -100;
+      end
+      lane_read_edge[p] = -100;
+      fresh_read_after[p] = -1;
     end
     control_value = CONTROL_RESET;
     idle_timeout_value = IDLE_TIMEOUT_RESET;
@@ -677,6 +686,11 @@ module hbp_tb;
 
   function automatic void watch_commands();
     int since;
+    int lane;
+    int address;
+    bit drained_elsewhere;
+    bit own_drain;
+    bit other_drain;
     if (cmd_valid === 4'b0) begin
       return;
     end
@@ -702,19 +716,56 @@ module hbp_tb;
             writes_paired++;
           end
 
-          // After a write, a read that waits at the head of its lane goes before the next write
+          // After a write, a read that waits at the head of its lane goes before the next write. A
+          // write whose lane has drained to another pseudo-channel since the write before it here
+          // may have waited for that drain, so it is not judged.
           since = head_read_since(p);
+          lane = int'(cmd_tag[p][5:4]);
+          drained_elsewhere = 0;
+          for (int q = 0; q < 4; q++) begin
+            if (q != p && lane_write_edge[lane][q] > last_command_edge[p]) begin
+              drained_elsewhere = 1;
+            end
+          end
           if (alternation_check && last_command_write[p] && since >= 0 &&
-              since <= cycle - READ_SETUP_CYCLES) begin
+              since <= cycle - READ_SETUP_CYCLES && !drained_elsewhere) begin
             fail($sformatf("pc%0d granted writes at edges %0d and %0d while a read waited at the head of its lane from edge %0d",
                            p, last_command_edge[p], cycle, since));
           end
+          // Count reads that reached their head after a write here and went before the next write,
+          // while another lane than the next write's drained to another pseudo-channel
+          if (fresh_read_after[p] >= 0) begin
+            own_drain = 0;
+            other_drain = 0;
+            for (int l = 0; l < 4; l++) begin
+              for (int q = 0; q < 4; q++) begin
+                if (q != p && lane_write_edge[l][q] > fresh_read_after[p]) begin
+                  own_drain |= l == lane;
+                  other_drain |= l != lane;
+                end
+              end
+            end
+            if (other_drain && !own_drain) begin
+              fresh_alternations++;
+            end
+          end
+          fresh_read_after[p] = -1;
+          lane_write_edge[lane][p] = cycle;
           last_write_edge[p] = cycle;
           last_write_any = cycle;
           last_write_port = p;
           writes_since_reset++;
-        end else if (last_command_write[p]) begin
-          alternations++;
+        end else begin
+          lane = int'(cmd_tag[p][5:4]);
+          if (last_command_write[p]) begin
+            alternations++;
+            address = p * (1 << 21) + int'(cmd_addr[p]);
+            if ((request_cycle_of.exists(address) && request_cycle_of[address] > last_command_edge[p]) ||
+                lane_read_edge[lane] > last_command_edge[p]) begin
+              fresh_read_after[p] = last_command_edge[p];
+            end
+          end
+          lane_read_edge[lane] = cycle;
         end
         last_command_edge[p] = cycle;
         last_command_write[p] = cmd_write[p] === 1'b1;
@@ -2947,6 +2998,7 @@ module hbp_tb;
 
   task automatic test_pick();
     int start;
+    int fresh_start;
 
     if (!$value$plusargs("pick_lanes=%d", pick_lanes)) begin
       pick_lanes = 2;
@@ -3067,6 +3119,32 @@ module hbp_tb;
     note($sformatf("case P3 on pc2: %0d writes on pc2 followed by a read", alternations - start));
     if (alternations - start < 10) begin
       fail("case P3 on pc2: fewer than 10 writes followed by a read; the case was not made");
+    end
+    read_channel_only[0] = -1;
+
+    // Writes of lanes 0 and 2 to one bank of pc2 and one of pc3, so that a write waits a bank time
+    // after the one before it on its pseudo-channel, and reads of lane 0 from pc3
+    note("case P8: one read at a time on lane 0 from pc3 while lanes 0 and 2 write to one bank of pc2 and one of pc3");
+    restart_with_addresses('{0, 0, 1, 1}, '{1, 0, 0, 0}, '{1, 0, 0, 0});
+    read_channel_only[0] = 3;
+    generate_on_all_lanes(100, 16);
+    ingress_mode[1] = INGRESS_OFF;
+    ingress_mode[3] = INGRESS_OFF;
+    read_limit[0] = 1;
+    clear_waits();
+    start = alternations;
+    fresh_start = fresh_alternations;
+    alternation_check = 1;
+    read_percent[0] = 100;
+    wait_cycles(1500);
+    read_percent[0] = 0;
+    wait_reads_idle(4000, "case P8");
+    alternation_check = 0;
+    check_waits("case P8", '{1, 0, 0, 0}, 10);
+    note($sformatf("case P8: %0d writes on pc3 followed by a read, %0d of them by one that reached its head after the write while another lane drained to pc2",
+                   alternations - start, fresh_alternations - fresh_start));
+    if (fresh_alternations - fresh_start < 5) begin
+      fail("case P8: fewer than 5 reads on pc3 reached their head after a write and went before the next write while another lane drained to pc2; the case was not made");
     end
     read_channel_only[0] = -1;
     for (int index = 0; index < 4; index++) begin
