@@ -155,8 +155,7 @@ the write before it on this one, since that write may have waited for the
 drain; all writes of the earlier P3 cases go to one pseudo-channel, so the
 rule does not touch them. Every guard that reports a case as not made, the
 15 earlier ones and P8's, was seen to fail once on stimulus that does not
-make its case (a scratch copy of the bench with the case's lanes or reads
-turned off). P8 and the slice's mutant draw have not yet run in a whole
+make its case, in a scratch copy of the bench (P8's with lane 2 off). P8 and the slice's mutant draw have not yet run in a whole
 sign-off run of the scheduler.
 
 The third whole run (excerpt ``hbp_sched-signoff-3.txt``, run
