@@ -47,3 +47,4 @@ route-slice-12,bbc3079,hbp_slice,"sign-off (power, drop)",,,,,,221485,"249.42 mW
 route-slice-12,bbc3079,hbp_slice,"sign-off (routing, macros, levels)",,,,,0,221485,"routing, macros and levels pass: no router marker, no open or short, both partitions' runs SIGNOFF PASS on the same layouts"
 route-slice-12,bbc3079,hbp_slice,sign-off (DRC),,,,,0,221485,"DRC passes on 460 of 2,296 windows in 2 h 58 min at nine jobs; 365,596 markers in 14 rules that stock blocks break too"
 route-slice-13,7444333,hbp_slice,GDS,0,0,18.1,39,0,221485,"a buffer at every port, partition pins included (1,845 inputs, 671 outputs); flow's figures: setup +48.0 ps at SS, 4,756 hold buffers"
+route-slice-13,7444333,hbp_slice,"sign-off (whole with --record; stopped in its DRC deck)",0,0,,39,,221485,"electrical passes port_buffers and fails only on the pending row for it, which had become stale; slack, corners, power, LVS, bench and mutants pass; stopped at 341 of 460 DRC windows so that a run with the row removed could end"
