@@ -2632,7 +2632,7 @@ module hbp_tb;
     note($sformatf("idle closes at 400: smallest room under the upper bound %0d cycles", idle_upper_margin));
 
     // A segment at each offset around the expiry of a 64-cycle timeout, and another 8 cycles later
-    // Take 16 odd queues spread over the range, each of which closes some 40 bundles here
+    // Take 16 odd queues spread over the range, each of which closes a bundle in about every gap here
     note("idle close bounds: IDLE_TIMEOUT 64, 16 queues per lane, 20 gaps of 65 to 80 cycles each");
     register_write(IDLE_TIMEOUT_ADDRESS, 32'(IDLE_SHORT_TIMEOUT));
     idle_upper_margin = 1 << 30;
@@ -2780,6 +2780,146 @@ module hbp_tb;
     configure_defaults();
   endtask
 
+  // Every slot holds an open bundle when a segment does not fit its queue's bundle. With 64
+  // queues and 64 slots no bundle is closed, so only the close of the segment's own bundle can
+  // give it a slot, and with IDLE_TIMEOUT at 0 nothing else closes a bundle.
+  localparam int NO_FIT_QUEUE = 0;
+  localparam int NO_FIT_LIMIT = 1000;
+
+  task automatic no_fit_with_slots_held();
+    longint entries [$];
+    int base;
+    int edge_cycle;
+    int start;
+    int open_queues;
+    int waiting;
+
+    note("held slots: queue 0 of each lane at 225 bytes, one byte open on each other queue, IDLE_TIMEOUT 0");
+    stop_ingress();
+    register_write(FLUSH_ADDRESS, 32'hF);
+    wait_all_written(6000, "flush before the held slots");
+    register_write(IDLE_TIMEOUT_ADDRESS, 32'd0);
+
+    // Fill one bundle to 225 bytes while slots are plentiful, then open a bundle on every other queue
+    base = cycle + 20;
+    for (int lane = 0; lane < 4; lane++) begin
+      entries.delete();
+      edge_cycle = base;
+      for (int i = 0; i < 15; i++) begin
+        entries.push_back(script_entry(edge_cycle, NO_FIT_QUEUE, 15, 0));
+        edge_cycle++;
+      end
+      for (int q = 0; q < 64; q++) begin
+        if (q != NO_FIT_QUEUE) begin
+          entries.push_back(script_entry(edge_cycle, q, 1, 1));
+          edge_cycle++;
+        end
+      end
+      script_sorted(lane, entries);
+    end
+    wait_scripts_sent(2000, "held slots");
+    wait_cycles(100);
+
+    // Every queue must still hold its bundle, or a slot is free or closed
+    for (int lane = 0; lane < 4; lane++) begin
+      open_queues = 0;
+      for (int q = 0; q < 64; q++) begin
+        if (stream[lane * 64 + q].size() > 0) begin
+          open_queues++;
+        end
+      end
+      if (open_queues != 64 || stream[lane * 64 + NO_FIT_QUEUE].size() != 225) begin
+        fail($sformatf("held slots: lane %0d holds bytes of %0d queues in no written bundle, and %0d of queue %0d; the case was not made",
+                       lane, open_queues, stream[lane * 64 + NO_FIT_QUEUE].size(), NO_FIT_QUEUE));
+      end
+    end
+
+    // A 16-byte segment does not fit, so its own bundle must close and drain
+    note("held slots: a 16-byte segment of queue 0 on each lane does not fit its bundle");
+    base = cycle + 2;
+    for (int lane = 0; lane < 4; lane++) begin
+      entries.delete();
+      entries.push_back(script_entry(base, NO_FIT_QUEUE, 16, 1));
+      script_sorted(lane, entries);
+    end
+    wait_scripts_sent(200, "segment that does not fit");
+    start = cycle;
+    waiting = 4;
+    while (waiting > 0) begin
+      waiting = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (stream[lane * 64 + NO_FIT_QUEUE].size() > 16) begin
+          waiting++;
+        end
+      end
+      if (cycle - start > NO_FIT_LIMIT) begin
+        fail($sformatf("held slots: %0d lanes did not write the bundle of queue %0d in %0d cycles after a segment that does not fit it was taken, with every slot held by an open bundle",
+                       waiting, NO_FIT_QUEUE, NO_FIT_LIMIT));
+      end
+      @(posedge clk);
+    end
+    note($sformatf("held slots: every lane wrote the bundle of queue 0 within %0d cycles", cycle - start));
+
+    register_write(FLUSH_ADDRESS, 32'hF);
+    wait_all_written(3000, "flush after the held slots");
+    register_write(IDLE_TIMEOUT_ADDRESS, IDLE_TIMEOUT_RESET);
+  endtask
+
+  // Sequence numbers carry past 32: single-byte bundles on 16 queues per lane, spread over the
+  // range, each closed by a FLUSH, 33 times over. Every bundle drains for 8 cycles, so all 64
+  // queues would take four times as long.
+  localparam int CARRY_QUEUES = 16;
+  localparam int CARRY_ROUNDS = 33;
+
+  task automatic sequence_carry();
+    longint entries [$];
+    int first [256];
+    int base;
+    int index;
+    int closes;
+    int fewest;
+
+    note($sformatf("sequence carry: %0d queues per lane, %0d single-byte bundles each, one FLUSH per round",
+                   CARRY_QUEUES, CARRY_ROUNDS));
+    stop_ingress();
+    register_write(FLUSH_ADDRESS, 32'hF);
+    wait_all_written(6000, "flush before the sequence carry");
+    for (int s = 0; s < 256; s++) begin
+      first[s] = stream_sequence[s];
+    end
+    for (int round = 0; round < CARRY_ROUNDS; round++) begin
+      base = cycle + 2;
+      for (int lane = 0; lane < 4; lane++) begin
+        entries.delete();
+        for (int i = 0; i < CARRY_QUEUES; i++) begin
+          entries.push_back(script_entry(base + i, (7 + 38 * i) % 64, 1, 1));
+        end
+        script_sorted(lane, entries);
+      end
+      wait_scripts_sent(3000, "sequence carry");
+      register_write(FLUSH_ADDRESS, 32'hF);
+      wait_cycles(REGISTER_EFFECT_CYCLES);
+    end
+    wait_all_written(6000, "sequence carry");
+
+    // Each queue must have closed a bundle in every round
+    fewest = 1 << 30;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int i = 0; i < CARRY_QUEUES; i++) begin
+        index = lane * 64 + (7 + 38 * i) % 64;
+        closes = (stream_sequence[index] - first[index]) & 255;
+        if (closes < fewest) begin
+          fewest = closes;
+        end
+      end
+    end
+    note($sformatf("sequence carry: every queue closed at least %0d bundles", fewest));
+    if (fewest < CARRY_ROUNDS) begin
+      fail($sformatf("sequence carry: a queue closed only %0d bundles in %0d rounds; the case was not made", fewest,
+                     CARRY_ROUNDS));
+    end
+  endtask
+
   // Short bundles that close and drain soon after, so slots come back fast
   task automatic test_slot_reuse();
     logic [31:0] data;
@@ -2816,6 +2956,8 @@ module hbp_tb;
     wait_reads_idle(20000, "single-segment packets");
     slot_pressure(2000);
     early_close_spacing(1);
+    no_fit_with_slots_held();
+    sequence_carry();
 
     // Reading back thousands of single-byte packets would take most of the run's time
     final_drain(0);
