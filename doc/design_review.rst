@@ -202,7 +202,7 @@ Second review
        analysis puts each partition's whole current on one terminal at its
        centre, so its figure at the top stays open in ``signoff/pending``
        as a tool item. ``make ir-top`` spreads each partition's power over
-       its M6 pins: 0.35% on VDD and 0.59% on VSS on ``route-slice-12``,
+       its M6 pins: 0.35% on VDD and 0.59% on VSS on ``route-slice-13``,
        at most 1.46% along any path with the partitions' own drop.
 
 Found by verification

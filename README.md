@@ -32,7 +32,7 @@ empty HOME in 2,265 s.
 | Ingress, slowest lane, 64 queues in round robin | at least 990 segments per 1,000 cycles | 995 (`+test=workload`, RTL) | met |
 | Egress, slowest lane | at least 990 segments per 1,000 cycles | 992 (`+test=workload`, RTL) | met |
 | Return latency without contention | at most 9 cycles | 7 (`+test=workload`, RTL) | met |
-| Setup and hold, SS/TT/FF, func and shift | no negative slack | lane +91.3 ps setup at SS, +11.5 ps hold at FF (route-lane-5, sign-off); scheduler +101.0 / +13.3 ps (route-sched-1, sign-off); slice met in both modes at every corner (route-slice-12, sign-off; +84.3 ps setup at SS in the flow); flat across the hierarchy +56.6 ps setup at SS and +9.2 ps hold at FF, both modes ([runs/flat-timing.rst](runs/flat-timing.rst)) | met at every level |
+| Setup and hold, SS/TT/FF, func and shift | no negative slack | lane +91.3 ps setup at SS, +11.5 ps hold at FF (route-lane-5, sign-off); scheduler +101.0 / +13.3 ps (route-sched-1, sign-off); slice met in both modes at every corner (route-slice-13, sign-off; +48.0 ps setup at SS in the flow); flat across the hierarchy +34.2 ps setup at SS and +6.7 ps hold at FF, both modes ([runs/flat-timing.rst](runs/flat-timing.rst)) | met at every level |
 | Placed timing at SS, func and shift | within 5% of the period (WNS no worse than -59 ps) | worst slack +66.9 ps lane (place-lane-2), +54.7 ps scheduler (place-sched-1), +97.2 ps slice (place-slice-3); shift +2,270 ps and more | met |
 | Lane cells | estimate 20,000, limit 40,000 | 34,926 at synthesis | planned size corrected to 35,000 |
 | Scheduler cells | estimate 18,000, limit 36,000 | 11,665 at synthesis | under the estimate |
@@ -40,9 +40,9 @@ empty HOME in 2,265 s.
 | Utilization | lanes 52%, scheduler 54% | 53.0% and 55.4% routed | met (`make targets-check-LEVEL`) |
 | Outline | 1.4 times as tall as wide | 400.03 x 559.44 um, 1.398 | met |
 | Channels between partitions | at most 12 um | 10.80 um each | met |
-| SLVT share | at most 32% at each level | lane 0.7%, scheduler 0.4%, top 6.9%, overall 1.9% (routed) | met |
-| Static IR drop | 1.0% for each partition and 1.0% for the top, 2% along any path | lane 0.94%, scheduler 0.23% (their sign-off runs); top 0.35% on VDD and 0.59% on VSS with each partition's power spread over its pins (`make ir-top`), at most 1.46% along a path; the sign-off's own figure for the top puts each partition's current on one terminal ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)) | met by the project's own check; the sign-off item open |
-| Spare cells | 2% of cell area, every cell within 25 um of each kind | lane 2.16%, 13.1 um; scheduler 2.53%, 11.2 um; top 5.23%, 21.4 um (routed) | met |
+| SLVT share | at most 32% at each level | lane 0.7%, scheduler 0.4%, top 7.6%, overall 2.1% (routed) | met |
+| Static IR drop | 1.0% for each partition and 1.0% for the top, 2% along any path | lane 0.94%, scheduler 0.23% (their sign-off runs); top 0.350% on VDD and 0.594% on VSS with each partition's power spread over its pins (`make ir-top`), at most 1.46% along a path; the sign-off's own figure for the top puts each partition's current on one terminal ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)) | met by the project's own check; the sign-off item open |
+| Spare cells | 2% of cell area, every cell within 25 um of each kind | lane 2.16%, 13.1 um; scheduler 2.53%, 11.2 um; top 5.21%, 21.4 um (routed) | met |
 | DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean; slice clean: DRC (hbp_slice-drc3), LVS, routing and macros pass ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)) | met |
 | Coverage | 90% of lines and branches | lane 97.5/95.7%, scheduler 100/100%, slice 98.8/97.8% | met, in CI |
 | Mutants | 70% of control mutants, 85% of all | lane 29/30 (control 16/20); scheduler 26/30 (control 17/20); slice 27/30 (control 18/20) | met |
