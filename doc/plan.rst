@@ -1406,7 +1406,15 @@ Six broken variants each fail as expected. Each is also set up at the pins
 by a named case of the bench: C1 and C3 in ``+test=returns``, C2 and C4 to
 C6 in ``+test=protocol``, and the seven pick faults below as cases P1 to P7
 of ``+test=pick``, at the model's size of two lanes per pseudo-channel. Each
-run prints a line per case with its figures.
+run prints a line per case with its figures. Cases P8 and P9 of the same
+run came later, against mutants that the sign-off's draw left alive. In P8
+a read that reaches its head after a write on a pseudo-channel must go
+before the next write there while another lane drains elsewhere. In P9 a
+read that was waiting when another lane's read was granted must go before
+that lane's next read on the same pseudo-channel, which is the fair pick
+that the wait bound assumes. P9 judges only reads that waited at least 20
+cycles with their bank and a return buffer free, a margin measured on the
+RTL and not stated in *Fornacite-HBP interfaces*.
 
 * C1, no skid entry at a return port: two ports start returns to one lane
   together, and a beat is lost.

@@ -37,6 +37,7 @@ module hbp_tb;
 
   // HBM timing and the completion queue, from the specification
   localparam int RRD_CYCLES = 4;
+  localparam int BANK_CYCLES = 24;
   localparam int BURST_CYCLES = 8;
   localparam int COMPLETIONS_WAITING = 8;
 
@@ -46,6 +47,10 @@ module hbp_tb;
   // A read reaches the pins 9 cycles after its request at the earliest (case P1), so one that has
   // waited that long could have taken the place of a later write
   localparam int READ_SETUP_CYCLES = 9;
+
+  // While other lanes read, a read of an idle lane reaches the pins 9 to 14 cycles after its request
+  // (case P9), so one that has waited 20 cycles at its head could have been granted
+  localparam int TURN_SETUP_CYCLES = 20;
 
   // Clocks and resets
   real period_ns = 1.176;
@@ -486,6 +491,13 @@ module hbp_tb;
   int fresh_read_after [4] = '{-1, -1, -1, -1};
   int fresh_alternations = 0;
 
+  // Turns of two lanes' reads on one pseudo-channel
+  bit turn_check = 0;
+  int turn_contests [4] = '{0, 0, 0, 0};
+  int fresh_turn_contests [4] = '{0, 0, 0, 0};
+  int last_read_lane [4] = '{0, 0, 0, 0};
+  int bank_edge [4][16];
+
   // Reads of each lane taken and not yet commanded
   localparam int READ_LIST_DEPTH = 64;
   int waiting_max [4] = '{0, 0, 0, 0};
@@ -511,6 +523,9 @@ module hbp_tb;
       end
       lane_read_edge[p] = -100;
       fresh_read_after[p] = -1;
+      for (int bank = 0; bank < 16; bank++) begin
+        bank_edge[p][bank] = -100;
+      end
     end
     control_value = CONTROL_RESET;
     idle_timeout_value = IDLE_TIMEOUT_RESET;
@@ -684,6 +699,32 @@ module hbp_tb;
     end
   endfunction
 
+  // Hold the fair pick's bound at the pins: a read of another lane that waited here since before the
+  // previous read, with its bank and a return buffer free, goes before that lane's next read
+  function automatic void check_turn(int port, int lane);
+    int address;
+    int head;
+    for (int other = 0; other < 4; other++) begin
+      if (other != last_read_lane[port] && uncommanded[other].size() > 0) begin
+        address = uncommanded[other][0];
+        head = request_cycle_of[address] > last_read_command[other] ? request_cycle_of[address] :
+            last_read_command[other];
+        if (address >> 21 == port && head < last_command_edge[port] && head <= cycle - TURN_SETUP_CYCLES &&
+            cycle - bank_edge[port][(address >> 17) % 16] >= BANK_CYCLES &&
+            reads_commanded[other] - bundles_out[other] < RETURN_BUFFERS) begin
+          turn_contests[port]++;
+          if (head > last_command_edge[port] - READ_SETUP_CYCLES) begin
+            fresh_turn_contests[port]++;
+          end
+          if (lane == last_read_lane[port]) begin
+            fail($sformatf("pc%0d granted reads of lane %0d at edges %0d and %0d while a read of lane %0d waited at the head of its lane from edge %0d",
+                           port, lane, last_command_edge[port], cycle, other, head));
+          end
+        end
+      end
+    end
+  endfunction
+
   function automatic void watch_commands();
     int since;
     int lane;
@@ -757,6 +798,10 @@ module hbp_tb;
           writes_since_reset++;
         end else begin
           lane = int'(cmd_tag[p][5:4]);
+          if (turn_check && !last_command_write[p] && last_command_edge[p] >= 0) begin
+            check_turn(p, lane);
+          end
+          last_read_lane[p] = lane;
           if (last_command_write[p]) begin
             alternations++;
             address = p * (1 << 21) + int'(cmd_addr[p]);
@@ -769,6 +814,7 @@ module hbp_tb;
         end
         last_command_edge[p] = cycle;
         last_command_write[p] = cmd_write[p] === 1'b1;
+        bank_edge[p][int'(cmd_addr[p][20:17])] = cycle;
       end
     end
     if (writes_since_reset - write_count > outstanding_max) begin
@@ -3135,12 +3181,26 @@ module hbp_tb;
     end
   endfunction
 
+  // Rounds of case P9 on each pair of pseudo-channels, with the single reads 12 to 19 cycles after
+  // the first of the five
+  localparam int TURN_ROUNDS = 8;
+
+  function automatic bit turn_requests_made(int first [4]);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (request_count[lane] - first[lane] < read_limit[lane]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   // Lanes that read in cases P1, P6 and P7; the pick model, and so these cases by default, take two
   int pick_lanes = 2;
 
   task automatic test_pick();
     int start;
     int fresh_start;
+    int first_requests [4];
 
     if (!$value$plusargs("pick_lanes=%d", pick_lanes)) begin
       pick_lanes = 2;
@@ -3175,6 +3235,66 @@ module hbp_tb;
     if (rrd_tight[1] - start < 20) begin
       fail("case P1: fewer than 20 commands at the tRRD spacing; the case was not made");
     end
+
+    // Single reads of lanes 1 and 3 that reach their head while five reads of lanes 0 and 2 run into
+    // tFAW, on pc1 and pc3 and then on pc0 and pc2
+    note("case P9: lanes 1 and 3 read one bank now and then while lanes 0 and 2 read five other banks of the same pseudo-channel in a row");
+    for (int index = 0; index < 4; index++) begin
+      read_channel_allowed[index] = 1;
+      turn_contests[index] = 0;
+      fresh_turn_contests[index] = 0;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      read_limit[lane] = lane % 2 == 0 ? 5 : 1;
+    end
+    clear_waits();
+    turn_check = 1;
+    for (int round = 0; round < 2 * TURN_ROUNDS; round++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        read_channel_only[lane] = (lane / 2) * 2 + (round < TURN_ROUNDS);
+        read_bank_avoid[lane] = lane % 2 == 0 ? read_channel_only[lane] * 16 : -1;
+        read_bank_only[lane] = lane % 2 == 1 ? read_channel_only[lane] * 16 : -1;
+        first_requests[lane] = request_count[lane];
+      end
+      read_percent[0] = 100;
+      read_percent[2] = 100;
+      for (int step = 0; !turn_requests_made(first_requests); step++) begin
+        if (step == round % TURN_ROUNDS + 12) begin
+          read_percent[1] = 100;
+          read_percent[3] = 100;
+        end
+        if (step > 200) begin
+          fail("case P9: the lanes did not make their reads in 200 cycles");
+        end
+        @(posedge clk);
+        for (int lane = 0; lane < 4; lane++) begin
+          if (request_count[lane] - first_requests[lane] >= read_limit[lane]) begin
+            read_percent[lane] = 0;
+          end
+        end
+      end
+      wait_reads_idle(2000, "case P9");
+    end
+    turn_check = 0;
+    check_waits("case P9", '{1, 1, 1, 1}, 2 * TURN_ROUNDS);
+    note($sformatf("case P9: reads that waited at their head while the other lane had the previous read, by pc: %0d %0d %0d %0d, too late to go before it: %0d %0d %0d %0d",
+                   turn_contests[0], turn_contests[1], turn_contests[2], turn_contests[3],
+                   fresh_turn_contests[0], fresh_turn_contests[1], fresh_turn_contests[2], fresh_turn_contests[3]));
+    for (int index = 0; index < 4; index++) begin
+      if (fresh_turn_contests[index] < 2) begin
+        fail($sformatf("case P9: fewer than 2 reads on pc%0d reached their head too late to go before a read of the other lane and then waited; the case was not made",
+                       index));
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      read_channel_only[lane] = -1;
+      read_bank_avoid[lane] = -1;
+      read_bank_only[lane] = -1;
+    end
+    for (int index = 0; index < 4; index++) begin
+      read_channel_allowed[index] = index == 1;
+    end
+    read_on_all_lanes(0, READ_RANDOM_ORDER);
 
     // Take a completion only now and then, so the queue fills again and again with writes waiting
     note("case P2: completions taken rarely while every pseudo-channel has writes to grant");
