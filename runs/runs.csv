@@ -48,3 +48,4 @@ route-slice-12,bbc3079,hbp_slice,"sign-off (routing, macros, levels)",,,,,0,2214
 route-slice-12,bbc3079,hbp_slice,sign-off (DRC),,,,,0,221485,"DRC passes on 460 of 2,296 windows in 2 h 58 min at nine jobs; 365,596 markers in 14 rules that stock blocks break too"
 route-slice-13,7444333,hbp_slice,GDS,0,0,18.1,39,0,221485,"a buffer at every port, partition pins included (1,845 inputs, 671 outputs); flow's figures: setup +48.0 ps at SS, 4,756 hold buffers"
 route-slice-13,7444333,hbp_slice,"sign-off (whole with --record; stopped in its DRC deck)",0,0,,39,,221485,"electrical passes port_buffers and fails only on the pending row for it, which had become stale; slack, corners, power, LVS, bench and mutants pass; stopped at 341 of 460 DRC windows so that a run with the row removed could end"
+route-slice-13,6b42bae,hbp_slice,sign-off (whole with --record),0,0,16.3,39,0,221485,"SIGNOFF OPEN: 28 checks pass, only the drop open (3.05% VDD, 2.70% VSS at the one node that the analysis gives lane 3, listed as tool items); setup +47.0 ps, 249.56 mW, mutants 27/30 and 18/20, DRC on 460 windows; 3 h 31 min at 14 jobs"

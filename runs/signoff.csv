@@ -29,3 +29,19 @@ hbp_sched,setup_slack_ns,0.100957
 hbp_sched,synth_cells,11665
 hbp_sched,timed_endpoints,14327
 hbp_sched,wire_length_um,77430.2
+hbp_slice,bench_egress_segments_per_kcycle,992
+hbp_slice,bench_ingress_segments_per_kcycle,995
+hbp_slice,bench_return_latency_cycles,7
+hbp_slice,cell_area_um2,6743.94
+hbp_slice,core_area_um2,221726
+hbp_slice,die_area_um2,223794
+hbp_slice,excepted_endpoints,4
+hbp_slice,exceptions,7
+hbp_slice,hold_slack_ns,0.01632
+hbp_slice,max_delays_ns,1.176
+hbp_slice,period_ns,1.176
+hbp_slice,power_mw,249.556
+hbp_slice,setup_slack_ns,0.046973
+hbp_slice,synth_cells,20839
+hbp_slice,timed_endpoints,32333
+hbp_slice,wire_length_um,1.09287e+06

@@ -8,8 +8,9 @@ bundles into segments again. The lanes (one layout placed four times) and the
 scheduler are hardened partitions; the top adds a 4x4 crossbar of 256 bits
 each way and the AXI4-Lite registers. **The design is not signed off as a
 whole:** the lane and the scheduler partitions end SIGNOFF PASS, and the
-slice's whole run (`hbp_slice-run3`) is described below with its misses,
-each listed in `signoff/pending`.
+slice's whole run (`hbp_slice-run6`) ends SIGNOFF OPEN with 28 checks
+passing and only its static drop open, which `signoff/pending` lists as a
+tool item (see below).
 
 ![hbp_slice after routing](doc/figures/hbp_slice_small.png)
 
@@ -22,17 +23,19 @@ top's registers (right).*
 
 Each figure names its run in [runs/runs.csv](runs/runs.csv), a record in
 [runs/](runs/), or the check that gives it. The layouts are those of the
-RTL freeze (`fbfc805`) with the flow of commit `bbc3079`, rebuilt from a
-clean build folder; the bench figures come from the sign-off runs at commit
-`8999cec`. `make ci` passed at commit `da7029c` in a clean clone with an
-empty HOME in 2,265 s.
+RTL freeze (`fbfc805`) with the flow of commit `7444333`; the partitions'
+figures come from their sign-off runs at commit `8999cec`, and the slice's
+from `hbp_slice-run6` at commit `6b42bae`. `make ci` passed at commit
+`ffdc3f3` in a clean clone with an empty HOME in 3,485 s, on a machine
+that was also running the slice's sign-off (2,265 s at `da7029c` on an idle
+one).
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | Ingress, slowest lane, 64 queues in round robin | at least 990 segments per 1,000 cycles | 995 (`+test=workload`, RTL) | met |
 | Egress, slowest lane | at least 990 segments per 1,000 cycles | 992 (`+test=workload`, RTL) | met |
 | Return latency without contention | at most 9 cycles | 7 (`+test=workload`, RTL) | met |
-| Setup and hold, SS/TT/FF, func and shift | no negative slack | lane +91.3 ps setup at SS, +11.5 ps hold at FF (route-lane-5, sign-off); scheduler +101.0 / +13.3 ps (route-sched-1, sign-off); slice met in both modes at every corner (route-slice-13, sign-off; +48.0 ps setup at SS in the flow); flat across the hierarchy +34.2 ps setup at SS and +6.7 ps hold at FF, both modes ([runs/flat-timing.rst](runs/flat-timing.rst)) | met at every level |
+| Setup and hold, SS/TT/FF, func and shift | no negative slack | lane +91.3 ps setup at SS, +11.5 ps hold at FF (route-lane-5, sign-off); scheduler +101.0 / +13.3 ps (route-sched-1, sign-off); slice +47.0 / +16.3 ps, both modes at every corner (route-slice-13, sign-off); flat across the hierarchy +34.2 ps setup at SS and +6.7 ps hold at FF, both modes ([runs/flat-timing.rst](runs/flat-timing.rst)) | met at every level |
 | Placed timing at SS, func and shift | within 5% of the period (WNS no worse than -59 ps) | worst slack +66.9 ps lane (place-lane-2), +54.7 ps scheduler (place-sched-1), +97.2 ps slice (place-slice-3); shift +2,270 ps and more | met |
 | Lane cells | estimate 20,000, limit 40,000 | 34,926 at synthesis | planned size corrected to 35,000 |
 | Scheduler cells | estimate 18,000, limit 36,000 | 11,665 at synthesis | under the estimate |
@@ -43,10 +46,10 @@ empty HOME in 2,265 s.
 | SLVT share | at most 32% at each level | lane 0.7%, scheduler 0.4%, top 7.6%, overall 2.1% (routed) | met |
 | Static IR drop | 1.0% for each partition and 1.0% for the top, 2% along any path | lane 0.94%, scheduler 0.23% (their sign-off runs); top 0.350% on VDD and 0.594% on VSS with each partition's power spread over its pins (`make ir-top`), at most 1.46% along a path; the sign-off's own figure for the top puts each partition's current on one terminal ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)) | met by the project's own check; the sign-off item open |
 | Spare cells | 2% of cell area, every cell within 25 um of each kind | lane 2.16%, 13.1 um; scheduler 2.53%, 11.2 um; top 5.21%, 21.4 um (routed) | met |
-| DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean; slice clean: DRC (hbp_slice-drc3), LVS, routing and macros pass ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)) | met |
+| DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean; slice clean: DRC, LVS, routing and macros pass in hbp_slice-run6 ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)) | met |
 | Coverage | 90% of lines and branches | lane 97.5/95.7%, scheduler 100/100%, slice 98.8/97.8% | met, in CI |
-| Mutants | 70% of control mutants, 85% of all | lane 29/30 (control 16/20); scheduler 26/30 (control 17/20); slice 27/30 (control 18/20) | met |
-| Whole sign-off | SIGNOFF PASS | lane: **SIGNOFF PASS** (hbp_lane-run6, 27 checks); scheduler: **SIGNOFF PASS** (hbp_sched-run3, 27 checks); slice: not signed off; 26 checks pass in hbp_slice-run3 and its runs of single checks on the same layout, DRC among them, and the drop (a tool item) and 514 ports at partition pins are open; the whole run was stopped in its DRC deck, so record has not run ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)) | open at the top |
+| Mutants | 70% of control mutants, 85% of all | lane 29/30 (control 16/20); scheduler 26/30 (control 17/20); slice 27/30 (control 18/20, hbp_slice-run6) | met |
+| Whole sign-off | SIGNOFF PASS | lane: **SIGNOFF PASS** (hbp_lane-run6, 27 checks); scheduler: **SIGNOFF PASS** (hbp_sched-run3, 27 checks); slice: **SIGNOFF OPEN** (hbp_slice-run6, one whole run with --record): 28 checks pass, the drop is open as a tool item ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)) | open at the top |
 
 ## Using the repository
 
@@ -106,9 +109,13 @@ Closed:
 - The lane and the scheduler: SIGNOFF PASS
   ([runs/hbp_lane-signoff.rst](runs/hbp_lane-signoff.rst),
   [runs/hbp_sched-route.rst](runs/hbp_sched-route.rst)).
+- The slice's whole sign-off in one run (`hbp_slice-run6`, SIGNOFF OPEN):
+  28 checks pass, DRC, LVS, timing, electrical and power among them, and
+  only the drop is open, as a tool item
+  ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)).
 - The top's grid: M8 and M9 as wide as the rules allow, fed under each bump's
   pad, with the top's drop at most 0.59% by the project's own check; a
-  buffer at each of the top's own inputs that meet its logic.
+  buffer at every port of the slice.
 - Flat timing across the hierarchy at SS, TT and FF in both modes; the scan
   shift through all 25 chains of the routed netlists; the four-state reset
   check of the RTL and of the routed netlists; the clock report at port
@@ -120,9 +127,11 @@ Closed:
 
 Open:
 
-- The slice's whole sign-off: see
-  [runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst) and
-  `signoff/pending` for each miss and its figure.
+- The slice's drop in the sign-off: 3.05% on VDD and 2.70% on VSS at the one
+  node on which the analysis puts lane 3's whole current, against 1%;
+  `make ir-top` stands in for it (see the targets table), and
+  `signoff/pending` lists both rails as tool items. The slice is therefore
+  not signed off.
 - Review item V2: with reads of three or more lanes on one pseudo-channel,
   the claim among urgent reads goes to the lowest lane, and lane 3 waits up
   to 3,028 cycles; `+test=pick +pick_lanes=4` fails. The bench's `pick` run
@@ -131,9 +140,15 @@ Open:
 - `make signoff` has not run end to end in one call; its steps were run one
   by one on a build folder that started empty.
 - The A1 stepping is not started.
-- Weaknesses: the scheduler's mutants 11 (equivalent at the pins), 26, 14
-  and 29 survive, and the lane's mutants 95 and 102; 107 and 2 sit in the
-  forced-close logic, which 64 slots for 64 queues never reach; the scan
+- Weaknesses: the scheduler's mutants 11 (equivalent at the pins), 26 and
+  29 survive, the lane's mutants 95 and 102, and the slice's mutant 100, none
+  of them separable by a rule that the specification states; the lane's 107
+  and 2 and the slice's 13 sit in the forced-close logic, which 64 slots for
+  64 queues never reach; the bench cases P9, held slots and sequence carry,
+  which catch the slice's mutants 0, 97 and 10, have not yet run in a whole
+  sign-off run, and the partitions' whole runs predate cases P8 and P9;
+  the egress idles a few cycles at bundle boundaries with ready high (review
+  item V4); the scan
   shift simulation is zero-delay; the reset check picks control outputs by
   name; the slack of every level rests on typical-only SRAM views derated by
   10%; the top's own drop check leaves out M1 to M5 and the partitions' own
