@@ -85,8 +85,11 @@ Mutants
 
 The draw left five mutants alive. Three of them got bench cases after the
 run, and each new case fails on the sign-off's own mutant, run on its
-mutated netlist, and passes on the RTL. These cases have not yet run in a
-whole sign-off run of the slice.
+mutated netlist, and passes on the RTL. A run of the mutants check alone
+with these cases (``hbp_slice-mutants7``, commit ``a12ea1f``) then caught 29
+of 30 mutants over all modules (96.7%) and 19 of 20 control mutants (95%),
+with only 13 and 100 left. The cases have not yet run in a whole sign-off
+run of the slice.
 
 .. list-table::
    :header-rows: 1

@@ -48,7 +48,7 @@ one).
 | Spare cells | 2% of cell area, every cell within 25 um of each kind | lane 2.16%, 13.1 um; scheduler 2.53%, 11.2 um; top 5.21%, 21.4 um (routed) | met |
 | DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean; slice clean: DRC, LVS, routing and macros pass in hbp_slice-run6 ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)) | met |
 | Coverage | 90% of lines and branches | lane 97.5/95.7%, scheduler 100/100%, slice 98.8/97.8% | met, in CI |
-| Mutants | 70% of control mutants, 85% of all | lane 29/30 (control 16/20); scheduler 26/30 (control 17/20); slice 27/30 (control 18/20, hbp_slice-run6) | met |
+| Mutants | 70% of control mutants, 85% of all | lane 29/30 (control 16/20); scheduler 26/30 (control 17/20); slice 27/30 (control 18/20, hbp_slice-run6), 29/30 (control 19/20) with the later bench cases (hbp_slice-mutants7) | met |
 | Whole sign-off | SIGNOFF PASS | lane: **SIGNOFF PASS** (hbp_lane-run6, 27 checks); scheduler: **SIGNOFF PASS** (hbp_sched-run3, 27 checks); slice: **SIGNOFF OPEN** (hbp_slice-run6, one whole run with --record): 28 checks pass, the drop is open as a tool item ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)) | open at the top |
 
 ## Using the repository
