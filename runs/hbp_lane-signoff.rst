@@ -131,3 +131,17 @@ no activation.
 The same probes showed the lane idling 1 to 8 cycles per 16 bundles at
 bundle boundaries with ready high, for short packets with every requested
 bundle already returned. The design review lists it with V4.
+
+Run on the later bench cases
+----------------------------
+
+The seventh whole run (excerpt ``hbp_lane-signoff-7.txt``, run
+``hbp_lane-run7``, commit ``a12ea1f``) read ``route-lane-5`` with the bench
+that has cases P8 and P9 and the slice's held-slot and sequence-carry
+cases. It ends **SIGNOFF PASS** with 28 checks, the record check among them
+(17 of 17 figures within 2% of ``runs/signoff.csv``): setup +91.3 ps at SS,
+hold +11.5 ps at FF, 55.3 mW, 29 of 30 mutants over all modules and 16 of
+20 control mutants. The survivors are 2, 95, 102 and 107 (above) and
+control mutant 98, which inverts bit 1 of queue 35's idle age; it also
+survived the sixth run, and has not been read against the specification
+yet.

@@ -164,3 +164,17 @@ build folder, whose files equal the first build's, and the bench with these
 cases. It ends **SIGNOFF PASS** with 27 checks: setup +101.0 ps at SS, hold
 +13.3 ps at FF, a drop of 0.23%, 26 of 30 mutants over all modules and 17 of
 20 control mutants. Its figures in ``runs/signoff.csv`` are unchanged.
+
+Fourth run, on the later bench cases
+------------------------------------
+
+The fourth whole run (excerpt ``hbp_sched-signoff-4.txt``, run
+``hbp_sched-run4``, commit ``a12ea1f``) read the same layout with the bench
+that has cases P8 and P9 and the slice's held-slot and sequence-carry
+cases. It ends **SIGNOFF PASS** with 28 checks, the record check among them
+(17 of 17 figures within 2% of ``runs/signoff.csv``): setup +101.0 ps at SS,
+hold +13.3 ps at FF, 27 of 30 mutants over all modules (90%, mutant 14 now
+caught) and 17 of 20 control mutants. The control survivors 93 (lane 2's
+drain grant held at 1 in the command stage), 99 (pc0's write grant held at
+0 in the timers) and 110 (a bit of a read owner held at 1) have not been
+read against the specification yet.

@@ -50,3 +50,5 @@ route-slice-13,7444333,hbp_slice,GDS,0,0,18.1,39,0,221485,"a buffer at every por
 route-slice-13,7444333,hbp_slice,"sign-off (whole with --record; stopped in its DRC deck)",0,0,,39,,221485,"electrical passes port_buffers and fails only on the pending row for it, which had become stale; slack, corners, power, LVS, bench and mutants pass; stopped at 341 of 460 DRC windows so that a run with the row removed could end"
 route-slice-13,6b42bae,hbp_slice,sign-off (whole with --record),0,0,16.3,39,0,221485,"SIGNOFF OPEN: 28 checks pass, only the drop open (3.05% VDD, 2.70% VSS at the one node that the analysis gives lane 3, listed as tool items); setup +47.0 ps, 249.56 mW, mutants 27/30 and 18/20, DRC on 460 windows; 3 h 31 min at 14 jobs"
 route-slice-13,a12ea1f,hbp_slice,sign-off (mutants alone),,,,,,221485,"29 of 30 mutants over all modules (96.7%) and 19 of 20 control (95%) with cases P9, held slots and sequence carry; survivors 13 (unreachable) and 100"
+route-sched-1,a12ea1f,hbp_sched,sign-off (whole),0,0,13.3,,0,5279,"SIGNOFF PASS, 28 checks with record; mutants 27/30 (mutant 14 caught by P8), control 17/20 with 93, 99 and 110 surviving"
+route-lane-5,a12ea1f,hbp_lane,sign-off (whole),0,0,11.5,,0,33728,"SIGNOFF PASS, 28 checks with record, on the bench with P8, P9, held slots and sequence carry; mutants 29/30, control 16/20 (survivors 2, 95, 98, 102, 107)"

@@ -24,7 +24,7 @@ top's registers (right).*
 Each figure names its run in [runs/runs.csv](runs/runs.csv), a record in
 [runs/](runs/), or the check that gives it. The layouts are those of the
 RTL freeze (`fbfc805`) with the flow of commit `7444333`; the partitions'
-figures come from their sign-off runs at commit `8999cec`, and the slice's
+figures come from their sign-off runs at commit `a12ea1f`, and the slice's
 from `hbp_slice-run6` at commit `6b42bae`. `make ci` passed at commit
 `ffdc3f3` in a clean clone with an empty HOME in 3,485 s, on a machine
 that was also running the slice's sign-off (2,265 s at `da7029c` on an idle
@@ -48,8 +48,8 @@ one).
 | Spare cells | 2% of cell area, every cell within 25 um of each kind | lane 2.16%, 13.1 um; scheduler 2.53%, 11.2 um; top 5.21%, 21.4 um (routed) | met |
 | DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean; slice clean: DRC, LVS, routing and macros pass in hbp_slice-run6 ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)) | met |
 | Coverage | 90% of lines and branches | lane 97.5/95.7%, scheduler 100/100%, slice 98.8/97.8% | met, in CI |
-| Mutants | 70% of control mutants, 85% of all | lane 29/30 (control 16/20); scheduler 26/30 (control 17/20); slice 27/30 (control 18/20, hbp_slice-run6), 29/30 (control 19/20) with the later bench cases (hbp_slice-mutants7) | met |
-| Whole sign-off | SIGNOFF PASS | lane: **SIGNOFF PASS** (hbp_lane-run6, 27 checks); scheduler: **SIGNOFF PASS** (hbp_sched-run3, 27 checks); slice: **SIGNOFF OPEN** (hbp_slice-run6, one whole run with --record): 28 checks pass, the drop is open as a tool item ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)) | open at the top |
+| Mutants | 70% of control mutants, 85% of all | lane 29/30 (control 16/20, hbp_lane-run7); scheduler 27/30 (control 17/20, hbp_sched-run4); slice 27/30 (control 18/20, hbp_slice-run6), 29/30 (control 19/20) with the later bench cases (hbp_slice-mutants7) | met |
+| Whole sign-off | SIGNOFF PASS | lane: **SIGNOFF PASS** (hbp_lane-run7, 28 checks, record included); scheduler: **SIGNOFF PASS** (hbp_sched-run4, 28 checks, record included); slice: **SIGNOFF OPEN** (hbp_slice-run6, one whole run with --record): 28 checks pass, the drop is open as a tool item ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)) | open at the top |
 
 ## Using the repository
 
@@ -140,16 +140,23 @@ Open:
 - `make signoff` has not run end to end in one call; its steps were run one
   by one on a build folder that started empty.
 - The A1 stepping is not started.
-- Weaknesses: the scheduler's mutants 11 (equivalent at the pins), 26 and
-  29 survive, the lane's mutants 95 and 102, and the slice's mutant 100, none
-  of them separable by a rule that the specification states; the lane's 107
-  and 2 and the slice's 13 sit in the forced-close logic, which 64 slots for
-  64 queues never reach; the bench cases P9, held slots and sequence carry,
-  which catch the slice's mutants 0, 97 and 10, have not yet run in a whole
-  sign-off run, and the partitions' whole runs predate cases P8 and P9;
-  the egress idles a few cycles at bundle boundaries with ready high (review
-  item V4); the scan
-  shift simulation is zero-delay; the reset check picks control outputs by
-  name; the slack of every level rests on typical-only SRAM views derated by
-  10%; the top's own drop check leaves out M1 to M5 and the partitions' own
-  grids, whose drop their own sign-off runs give.
+- Weaknesses:
+  - The scheduler's mutants 11 (equivalent at the pins), 26 and 29, the
+    lane's 95 and 102 and the slice's 100 survive, and no rule that the
+    specification states separates them from the RTL
+    ([runs/](runs/) gives each reason). The scheduler's control survivors
+    93, 99 and 110 and the lane's control survivor 98 have not been read
+    against the specification yet.
+  - The lane's mutants 107 and 2 and the slice's 13 sit in the forced-close
+    logic, which 64 slots for 64 queues never reach.
+  - The bench cases P9, held slots and sequence carry, which catch the
+    slice's mutants 0, 97 and 10, have run in the partitions' whole runs and
+    the slice's mutants check, not yet in a whole run of the slice.
+  - The egress idles a few cycles at bundle boundaries with ready high
+    (review item V4).
+  - The scan shift simulation is zero-delay, and the reset check picks
+    control outputs by name.
+  - The slack of every level rests on typical-only SRAM views derated by
+    10%.
+  - The top's own drop check leaves out M1 to M5 and the partitions' own
+    grids, whose drop their own sign-off runs give.
