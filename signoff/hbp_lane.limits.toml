@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: the lane's cells, taps and macros at 52% of its core, with the core margin
+[[goal]]
+figure = "die_area_um2"
+max = 34850

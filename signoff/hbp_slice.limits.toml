@@ -62,3 +62,8 @@ min = 990
 [[goal]]
 figure = "bench_return_latency_cycles"
 max = 9
+
+# Outline at RTL freeze: four lanes and the scheduler at their utilization, channels of at most 12 um and the crossbar column, 1.4 times as tall as wide
+[[goal]]
+figure = "die_area_um2"
+max = 227500
