@@ -75,7 +75,7 @@ flow_run = \
 
 define flow_level_rules
 .PHONY: floorplan-$(1) gp-$(1) place-$(1) flow-check-$(1) report-$(1) report-shift-$(1) def-$(1) figure-$(1) floorplan-check-$(1)
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) final-report-$(1) figure-final-$(1) figure-small-$(1) targets-check-$(1) leaf-check-$(1)
+.PHONY: figure-congestion-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) final-report-$(1) figure-final-$(1) figure-small-$(1) targets-check-$(1) leaf-check-$(1)
 
 # Stages, each rerun only when its inputs' content changes
 floorplan-$(1): $(call flow_netlist,$(1)) $(call flow_block_views,$(1))
@@ -165,6 +165,23 @@ figure-$(1): def-$(1)
 	  > $(call flow_logs,$(1))/figure.log 2>&1 && test -s $(FLOW_FIGURES)/$(1).png \
 	  || { tail -20 $(call flow_logs,$(1))/figure.log; echo "error: no picture of $(1)"; exit 1; }
 	@echo "Wrote $(FLOW_FIGURES)/$(1).png"
+
+# Congestion pictures of the placed design: the estimate from placement, and
+# the use of each routing cell after a trial global route
+figure-congestion-$(1): def-$(1)
+	@mkdir -p $(FLOW_FIGURES) $(call flow_work,$(1))/congestion
+	@rm -f $(FLOW_FIGURES)/$(1)_congestion_placed.png $(FLOW_FIGURES)/$(1)_congestion_routed.png
+	@FLOW_DEF=$(abspath $(call flow_results,$(1))/3_place.def) FLOW_FIGURE_RESOLUTION=$(if $(filter $(TOP),$(1)),1.0,0.5) \
+	  FLOW_FIGURE_PLACED=$(abspath $(FLOW_FIGURES))/$(1)_congestion_placed.png \
+	  FLOW_FIGURE_ROUTED=$(abspath $(FLOW_FIGURES))/$(1)_congestion_routed.png \
+	  FLOW_CONGESTION_REPORT=$(abspath $(call flow_work,$(1)))/congestion/trial.rpt \
+	  MIN_ROUTING_LAYER=$$(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' flow/$(1)/config.mk) \
+	  MAX_ROUTING_LAYER=$$(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/$(1)/config.mk) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(FLOW_THREADS) -exit flow/scripts/figure_congestion.tcl \
+	  > $(call flow_work,$(1))/congestion/figure.log 2>&1 && test -s $(FLOW_FIGURES)/$(1)_congestion_routed.png \
+	  || { tail -20 $(call flow_work,$(1))/congestion/figure.log; echo "error: no congestion picture of $(1)"; exit 1; }
+	@grep -A12 "Final congestion report" $(call flow_work,$(1))/congestion/figure.log
+	@echo "Wrote $(FLOW_FIGURES)/$(1)_congestion_placed.png and $(1)_congestion_routed.png"
 
 # Picture of the routed design, at 0.4 um a pixel to keep the file small
 figure-final-$(1): final-$(1)
