@@ -252,20 +252,32 @@ test-ir-top:
 # build/signoff/LEVEL. The project's own checks of the routed layouts and the
 # hand-off views follow.
 # Every step runs even after one fails, and the target fails if any did.
-SIGNOFF_STEPS := $(foreach level,$(LEVELS),final-$(level) signoff-run-$(level)) \
+SIGNOFF_STEPS := $(foreach level,$(LEVELS),final-$(level)) signoff-run-partitions signoff-run-$(TOP) \
   scan-shift reset-check-routed ir-top $(foreach level,$(LEVELS),clocks-$(level) targets-check-$(level) leaf-check-$(level)) \
   flat-timing test-scan-shift test-reset-check-routed test-ir-top test-clock-report test-flat-timing test-targets-check \
   test-leaf-check handoff
+
+# Jobs of each whole run
+# The partitions' runs go side by side, ahead of the top's, whose drop and
+# levels checks read their results.
+SIGNOFF_JOBS_hbp_lane ?= 8
+SIGNOFF_JOBS_hbp_sched ?= 6
+SIGNOFF_JOBS_hbp_slice ?= 14
+SIGNOFF_RECORD ?= --record
 
 define signoff_rules
 .PHONY: signoff-run-$(1)
 signoff-run-$(1):
 	@echo "Running the whole sign-off of $(1)"
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/$(1).toml --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1; \
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS_$(1)) signoff/$(1).toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$(1) > $(BUILD)/signoff/$(1).log 2>&1; \
 	  status=$$$$?; grep -E "^(PASS|FAIL|OPEN|ERROR|SIGNOFF)" $(BUILD)/signoff/$(1).log; exit $$$$status
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+
+.PHONY: signoff-run-partitions
+signoff-run-partitions:
+	$(MAKE) --no-print-directory -j $(words $(PARTITIONS)) $(foreach level,$(PARTITIONS),signoff-run-$(level))
 
 .PHONY: signoff
 signoff:
