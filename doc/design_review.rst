@@ -5,8 +5,8 @@ The plan of the slice was reviewed before design work, and again later, by
 working concrete cases through it. Each finding below is kept with its
 failing case, its severity, the fix, and the runs that check it with their
 status. The bench runs named below are the slice bench's twelve runs on the
-RTL, which all pass (ingress 995 and egress 992 segments per 1,000 cycles in
-``+test=workload``, return latency exactly 7 cycles, as the plan's stages
+RTL, which all pass (ingress 995 and egress 1,000 segments per 1,000 cycles
+in ``+test=workload``, return latency exactly 7 cycles, as the plan's stages
 give). In every run the controller
 models check command credits, tRRD, tFAW and the bank time at the east pins.
 *Planned* means that the check is specified but not built, and *not run*
@@ -258,7 +258,16 @@ the pick model's faults, are each set up at the pins by a named case of
        in every cycle with ready high, as *Fornacite-HBP interfaces*
        (Egress segments) states.
      - low
-     - None: the egress rate meets its limit (992 of 990 segments per 1,000
-       cycles).
-     - ``+test=workload``, egress figure: passes.
+     - The unpacker steps through the beats in buffer order from a table of
+       each bundle's last beat, holds three beats, and issues a read only into
+       room that is sure to be free when it lands. A bundle's first beat goes
+       to the macro after the last beat of the bundle before, and beats past
+       the last row are not written (``runs/rtl-changes.rst``). A cycle is
+       still lost where a read waits for a return write and the window has no
+       beat to spare; a fourth beat removes that in simulation but does not
+       fit the lane's outline.
+     - ``+test=workload`` egress idle check, to be confirmed: planned.
+       ``+test=workload``, egress figure: passes, 1,000 (992 before). A probe
+       outside the bench found 1 idle edge with a segment available in the
+       twelve runs (``reset_clk``, lane 3), against 224 before.
 

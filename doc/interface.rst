@@ -291,12 +291,30 @@ holds 16 bytes, except one that ends at a packet end or at the bundle's end,
 which holds the rest. ``eop`` is set on a segment that ends a packet. The
 first segment of a bundle carries the header's ``sop``, and a segment that
 follows an ``eop`` has ``sop`` set. ``w_outN_queue`` is the queue of the
-read request. Bytes beyond the count are undefined. The lane sends one
-segment per cycle while ``w_outN_ready`` is high.
+read request. Bytes beyond the count are undefined.
 
 Without contention, the first segment of a bundle is valid at the west pin
 at most 9 cycles after the edge that samples the bundle's first beat at the
 east pin; the design takes 7.
+
+The lane sends one segment per cycle while ``w_outN_ready`` is high and a
+segment is available. A segment is available at an edge of ``clk`` when both
+of these hold:
+
+* its bundle is the oldest of the lane's read requests since ``rst_n`` last
+  rose whose segments have not all been taken;
+* the edge comes 9 or more cycles after the edge at which the eighth beat of
+  that bundle was taken at the port of its pseudo-channel M (``e_pcM_rvalid``,
+  ``e_pcM_rready`` and ``e_pcM_rlast`` high), and 9 or more cycles after that
+  edge of every bundle requested before it on ``w_rdN_``.
+
+At every edge at which ``w_outN_ready`` is high and a segment is available,
+``w_outN_valid`` is high as well, so a segment is taken. All segments of a
+bundle become available together, so an available bundle leaves in
+consecutive cycles of ready, and the next bundle follows without a gap once
+it is available too. A bundle that is still arriving may start to leave
+earlier, as its beats come in, and the lane may then wait between its
+segments.
 
 Pseudo-channel ports (``e_pcN_``, N = 0 to 3)
 ---------------------------------------------

@@ -213,7 +213,7 @@ the old data.
      - 2
      - 8
      - ``sram_return``
-     - 16 bundles of 8 beats, even and odd beats apart
+     - 16 bundles of 8 beats, consecutive beats apart
      - 3.5
    * - free address cache
      - ``fakeram7_256x32``
@@ -402,6 +402,26 @@ lane's bundles leave in request order even when pseudo-channels return them
 out of order. The first beat of the head bundle bypasses the SRAM into the
 unpacker. The first segment of a bundle is row 1, so it needs the header's
 length but no rotation.
+
+As the first beat of a bundle arrives, the lane notes from its header the
+bundle's last beat, and writes only the beats up to it. The first beat goes
+to the macro after the one that holds the last beat of the buffer before, so
+the unpacker's reads in buffer order alternate between the macros across
+bundles, and so do the writes of whole bundles that arrive in order. A read
+that meets a write on its macro waits a cycle.
+
+The unpacker reads the beats that it needs, in buffer order, into a window of
+three beats, one read a cycle. It issues a read only when the beat will find
+room as it lands, counting the beat that the segment cutter frees in the same
+cycle, so no read is wasted. The cutter works on the first two beats of the
+window and frees one or, where a bundle ends in the low half of the next
+beat, both. A bundle held in the buffer then follows the one before it with
+no cycle lost, as *Fornacite-HBP interfaces* states in its section *Egress
+segments*. A cycle is still lost where a read waits for a write while the
+window has no beat to spare: after a bundle that ends in the low half of its
+last beat, and in a run of one-beat bundles while another bundle arrives. A
+fourth beat in the window removed every such cycle seen in simulation, but
+does not fit the lane's outline; the design review keeps them as item V4.
 
 The read return must give the first segment at the west pin at most 9 cycles
 after the first beat at the east pin, without contention. The stages, for the

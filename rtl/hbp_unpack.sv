@@ -30,6 +30,7 @@ module hbp_unpack (
   logic [3:0]   grant_buffer;
   logic [5:0]   grant_queue [16];
   logic [3:0]   head_buffer;
+  logic [2:0]   fetch_final;
   logic         fetch_stored;
   logic         fetch_arriving;
   logic         fetch_blocked;
@@ -37,7 +38,6 @@ module hbp_unpack (
   logic [2:0]   fetch_beat;
   logic         read_enable;
   logic [255:0] read_data;
-  logic         stall;
   logic         aligned_ready;
   logic         current_valid;
   logic         next_valid;
@@ -47,8 +47,7 @@ module hbp_unpack (
   logic [108:0] header;
   logic         current_free;
   logic         next_drop;
-  logic         finishing;
-  logic         advancing;
+  logic         ends_in_next;
   logic         segment_valid;
   logic [151:0] segment_data;
   logic [1:0]   segment_shift;
@@ -83,6 +82,7 @@ module hbp_unpack (
     .fetch_buffer  (fetch_buffer),
     .fetch_beat    (fetch_beat),
     .read_enable   (read_enable),
+    .fetch_final   (fetch_final),
     .fetch_stored  (fetch_stored),
     .fetch_arriving(fetch_arriving),
     .fetch_blocked (fetch_blocked),
@@ -96,11 +96,9 @@ module hbp_unpack (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .stall         (stall),
     .current_free  (current_free),
     .next_drop     (next_drop),
-    .finishing     (finishing),
-    .advancing     (advancing),
+    .ends_in_next  (ends_in_next),
     .current_valid (current_valid),
     .next_valid    (next_valid),
     .current_beat  (current_beat),
@@ -109,6 +107,7 @@ module hbp_unpack (
     .header        (header),
     .return_data   (return_data),
     .read_data     (read_data),
+    .fetch_final   (fetch_final),
     .fetch_stored  (fetch_stored),
     .fetch_arriving(fetch_arriving),
     .fetch_blocked (fetch_blocked),
@@ -130,8 +129,7 @@ module hbp_unpack (
     .header       (header),
     .current_free (current_free),
     .next_drop    (next_drop),
-    .finishing    (finishing),
-    .advancing    (advancing),
+    .ends_in_next (ends_in_next),
     .queue        (grant_queue[head_buffer]),
     .head_buffer  (head_buffer),
     .segment_valid(segment_valid),
@@ -141,8 +139,7 @@ module hbp_unpack (
     .segment_sop  (segment_sop),
     .segment_eop  (segment_eop),
     .segment_queue(segment_queue),
-    .aligned_ready(aligned_ready),
-    .stall        (stall)
+    .aligned_ready(aligned_ready)
   );
 
   // Align and send segments

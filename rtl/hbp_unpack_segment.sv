@@ -14,8 +14,7 @@ module hbp_unpack_segment (
   input  logic [108:0] header,
   output logic         current_free,
   output logic         next_drop,
-  output logic         finishing,
-  output logic         advancing,
+  output logic         ends_in_next,
 
   // Bundle order
   input  logic [5:0]   queue,
@@ -29,8 +28,7 @@ module hbp_unpack_segment (
   output logic         segment_sop,
   output logic         segment_eop,
   output logic [5:0]   segment_queue,
-  input  logic         aligned_ready,
-  output logic         stall
+  input  logic         aligned_ready
 );
 
   logic [7:0]   position;
@@ -39,7 +37,6 @@ module hbp_unpack_segment (
   logic [3:0]   ends_left;
   logic         start_flag;
   logic         waiting;
-  logic         stale;
   logic [7:0]   header_last;
   logic [7:0]   header_last_byte;
   logic [3:0]   row;
@@ -57,6 +54,7 @@ module hbp_unpack_segment (
   logic [3:0]   bytes;
   logic         spans_next_beat;
   logic         leaves_row;
+  logic         finishing;
   logic         issue;
   logic         segment_ready;
   logic         end_used;
@@ -93,20 +91,16 @@ module hbp_unpack_segment (
 
   // Issue when its rows are present
   assign segment_ready = !segment_valid || aligned_ready;
-  assign stall = !segment_ready;
   assign spans_next_beat = !position[4] && (offset != 4'd0) && !((ends_left != 4'd0) && end_same_row) && !last_same_row;
-  assign issue = current_valid && !stale && (next_valid || !spans_next_beat) && !stall;
+  assign issue = current_valid && (next_valid || !spans_next_beat) && segment_ready;
 
-  // Free the current beat
-  // While finishing, the last byte is within reach in the next beat and the window loads the landing
-  // beat. A packet end that leaves the current beat then marks it stale, and it is dropped a cycle later.
+  // Free the beats that the segment leaves
+  // A bundle that ends in the low half of the next beat frees both beats at once.
   assign finishing = !position[4] && (last_byte[7:4] == row_next) && (last_byte[3:0] < offset);
   assign leaves_row = !cut_at_end || !end_same_row || (end_offset[3:0] == 4'hf);
-  assign current_free = (issue && (bundle_done || (!position[4] && leaves_row && !finishing))) || stale;
-  assign next_drop = issue && bundle_done && finishing;
-
-  // Predict a free for speculative reads
-  assign advancing = !position[4] || last_same_row || !((ends_left != 4'd0) && end_same_row);
+  assign ends_in_next = bundle_done && finishing;
+  assign current_free = issue && (bundle_done || (!position[4] && leaves_row));
+  assign next_drop = issue && ends_in_next;
 
   // Start the next bundle
   assign header_load = current_load && (waiting || (issue && bundle_done));
@@ -119,7 +113,6 @@ module hbp_unpack_segment (
       ends_left <= 4'd0;
       start_flag <= 1'b0;
       waiting <= 1'b1;
-      stale <= 1'b0;
       head_buffer <= 4'd0;
     end else begin
       if (header_load) begin
@@ -133,7 +126,6 @@ module hbp_unpack_segment (
         start_flag <= packet_end;
       end
       waiting <= !header_load && (waiting || (issue && bundle_done));
-      stale <= issue && cut_at_end && leaves_row && finishing;
       head_buffer <= head_buffer + 4'(issue && bundle_done);
     end
   end

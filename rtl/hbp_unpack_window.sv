@@ -6,11 +6,9 @@ module hbp_unpack_window (
   input  logic         scan_en,
 
   // Segment stage
-  input  logic         stall,
   input  logic         current_free,
   input  logic         next_drop,
-  input  logic         finishing,
-  input  logic         advancing,
+  input  logic         ends_in_next,
   output logic         current_valid,
   output logic         next_valid,
   output logic [255:0] current_beat,
@@ -21,6 +19,7 @@ module hbp_unpack_window (
   // Return buffer
   input  logic [255:0] return_data,
   input  logic [255:0] read_data,
+  input  logic [2:0]   fetch_final,
   input  logic         fetch_stored,
   input  logic         fetch_arriving,
   input  logic         fetch_blocked,
@@ -29,114 +28,118 @@ module hbp_unpack_window (
   output logic         read_enable
 );
 
-  logic         read_pending;
-  logic [3:0]   land_buffer;
-  logic [2:0]   land_beat;
-  logic [2:0]   land_final;
-  logic [3:0]   arrival_last_row;
-  logic [3:0]   arrival_row;
-  logic [2:0]   arrival_final;
-  logic         land_ends_bundle;
-  logic         pending_ends_bundle;
-  logic         bypass;
-  logic         landing;
-  logic         room;
-  logic         land;
-  logic         discard;
-  logic         capacity;
-  logic         single_beat;
-  logic         next_load;
-  logic [255:0] landing_data;
-  logic [255:0] current_source;
-  logic [255:0] next_beat;
-  logic         current_clock;
-  logic         next_clock;
+  // Hold three beats
+  // A fourth would also cover the rare read that waits for a return write while no beat is to
+  // spare, but its 256 flops do not fit the lane's outline.
+  localparam int DEPTH = 3;
 
-  // Pick the landing beat
-  assign bypass = !read_pending && fetch_arriving;
+  logic [DEPTH-1:0] valid;
+  logic [DEPTH-1:0] kept;
+  logic [DEPTH-1:0] valid_next;
+  logic [DEPTH-1:0] load;
+  logic [255:0]     beat [DEPTH];
+  logic [255:0]     source [DEPTH];
+  logic             read_pending;
+  logic             bypass;
+  logic             landing;
+  logic             fetch_ends_bundle;
+  logic [255:0]     landing_data;
+
+  // Issue a read only into room that is sure to be free when it lands
+  // A read lands in the next cycle, so it counts the beats held now and the one
+  // landing now, less the beat that the segment stage frees now. The last term
+  // puts the packet end compares on the SRAM enables.
+  assign read_enable = (!valid[DEPTH-2] || (!valid[DEPTH-1] && !read_pending) || current_free) && fetch_stored && !fetch_blocked;
+
+  // Take an arriving beat straight from the input when there is room
+  assign bypass = !read_pending && (!valid[DEPTH-1] || current_free) && fetch_arriving;
   assign landing = read_pending || bypass;
   assign landing_data = read_pending ? read_data : return_data;
 
-  // Find the last beat of a landing bundle
-  // A length above 240 would need a ninth beat, so its last row is held at 15.
-  assign arrival_last_row = 4'((landing_data[21:14] - 8'd1) >> 4);
-  assign arrival_row = {arrival_last_row[3:1], arrival_last_row[0] & ~(&arrival_last_row[3:1])};
-  assign arrival_final = 3'((5'(arrival_row) + 5'd1) >> 1);
-
-  // Skip beats past the last row
-  assign single_beat = (land_beat == 3'd0) && (arrival_final == 3'd0);
-  assign land_ends_bundle = (land_beat == 3'd0) ? single_beat : (land_beat == land_final);
-  assign pending_ends_bundle = (land_beat != 3'd0) && (land_beat == land_final);
-
-  // Point the fetch past a pending read
-  assign fetch_buffer = (read_pending && pending_ends_bundle) ? land_buffer + 4'd1 : land_buffer;
-  assign fetch_beat = !read_pending ? land_beat : (pending_ends_bundle ? 3'd0 : land_beat + 3'd1);
-
-  // Issue the next read
-  // A read may count on room that the segment stage frees by its landing. One that finds no room
-  // is dropped and issued again. Beat 1 is read before the header in beat 0 has landed, and
-  // dropped when the bundle has a single beat.
-  assign capacity = !current_valid || (!next_valid && !read_pending) || (!stall && advancing && ((next_valid != read_pending) || finishing));
-  assign read_enable = capacity && fetch_stored && !fetch_blocked;
-
-  // Land the beat or drop it
-  assign room = !current_valid || !next_valid || current_free;
-  assign land = landing && room;
-  assign discard = read_pending && !room;
-
-  // Shift the window
-  // A bundle that ends in the next beat frees both beats.
-  // The source select fans out to 256 bits, so it is taken from registers alone.
-  assign current_load = (land && (!current_valid || (current_free && (!next_valid || next_drop)))) || (current_free && next_valid && !next_drop);
-  assign next_load = land && ((current_valid && !next_valid && !current_free) || (next_valid && current_free && !next_drop));
-  assign current_source = (!next_valid || finishing) ? landing_data : next_beat;
+  // Step the fetch to the next beat in buffer order, skipping beats past the last row
+  assign fetch_ends_bundle = fetch_beat == fetch_final;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      current_valid <= 1'b0;
-      next_valid <= 1'b0;
+      fetch_buffer <= 4'd0;
+      fetch_beat <= 3'd0;
       read_pending <= 1'b0;
-      land_buffer <= 4'd0;
-      land_beat <= 3'd0;
-      land_final <= 3'd0;
     end else begin
-      current_valid <= current_valid ? (!current_free || (next_valid && !next_drop) || land) : land;
-      next_valid <= next_valid ? (!current_free || (land && !next_drop)) : (land && current_valid && !current_free);
-      read_pending <= read_enable && !discard && !(land && single_beat);
-      if (land) begin
-        land_buffer <= land_buffer + 4'(land_ends_bundle);
-        land_beat <= land_ends_bundle ? 3'd0 : land_beat + 3'd1;
+      if (read_enable || bypass) begin
+        fetch_buffer <= fetch_buffer + 4'(fetch_ends_bundle);
+        fetch_beat <= fetch_ends_bundle ? 3'd0 : fetch_beat + 3'd1;
       end
-      if (land && (land_beat == 3'd0)) begin
-        land_final <= arrival_final;
-      end
+      read_pending <= read_enable;
     end
   end
 
-  // Load the window beats
-  clock_gate u_current_gate (
-    .clk        (clk),
-    .enable     (current_load),
-    .test_enable(scan_en),
-    .gated_clk  (current_clock)
-  );
+  // Shift the window by the beats that the segment stage frees, and queue the landing beat behind
+  // The source selects fan out to 256 bits, so they are taken from registers and the segment
+  // stage's bundle end alone. The loads decide whether a beat moves.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic         one_ahead;
+    logic         two_ahead;
+    logic [255:0] one_ahead_beat;
+    logic [255:0] two_ahead_beat;
+    logic         behind;
+    logic         shifted;
+    logic         entry_clock;
 
-  always_ff @(posedge current_clock) begin
-    current_beat <= current_source;
+    // Look one and two beats ahead, past the end of the window as empty
+    if (i + 1 < DEPTH) begin : g_one
+      assign one_ahead = valid[i + 1];
+      assign one_ahead_beat = beat[i + 1];
+    end else begin : g_one_past
+      assign one_ahead = 1'b0;
+      assign one_ahead_beat = '0;
+    end
+
+    if (i + 2 < DEPTH) begin : g_two
+      assign two_ahead = valid[i + 2];
+      assign two_ahead_beat = beat[i + 2];
+    end else begin : g_two_past
+      assign two_ahead = 1'b0;
+      assign two_ahead_beat = '0;
+    end
+
+    if (i == 0) begin : g_first
+      assign behind = 1'b1;
+    end else begin : g_later
+      assign behind = kept[i - 1];
+    end
+
+    // Keep, shift or land
+    assign kept[i] = next_drop ? two_ahead : (current_free ? one_ahead : valid[i]);
+    assign valid_next[i] = kept[i] || (behind && landing);
+    assign load[i] = valid_next[i] && (current_free || !valid[i]);
+    assign shifted = ends_in_next ? two_ahead : one_ahead;
+    assign source[i] = !shifted ? landing_data : (ends_in_next ? two_ahead_beat : one_ahead_beat);
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (load[i]),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      beat[i] <= source[i];
+    end
   end
 
-  clock_gate u_next_gate (
-    .clk        (clk),
-    .enable     (next_load),
-    .test_enable(scan_en),
-    .gated_clk  (next_clock)
-  );
-
-  always_ff @(posedge next_clock) begin
-    next_beat <= landing_data;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= valid_next;
+    end
   end
 
-  assign next_low = next_beat[127:0];
-  assign header = current_source[122:14];
+  assign current_valid = valid[0];
+  assign next_valid = valid[1];
+  assign current_beat = beat[0];
+  assign next_low = beat[1][127:0];
+  assign current_load = load[0];
+  assign header = source[0][122:14];
 
 endmodule

@@ -54,6 +54,134 @@ the eight cycles that the interface states. The lane was synthesized and
 laid out again, and the slice with it, on the lane's new views. With the old
 RTL the run fails as quoted; with the change every run passes.
 
+Egress without gaps between held bundles
+----------------------------------------
+
+**Report.** Design review item V4: the egress left ``w_outN_`` idle with
+``w_outN_ready`` high while a whole bundle waited in the return buffer. The
+interface now states when a segment is available (*Fornacite-HBP
+interfaces*, section *Egress segments*): its bundle is the oldest unsent one,
+and that bundle and every earlier one took their eighth beat at the east pins
+9 or more edges before. A probe outside the bench counted the edges with ready
+high, a segment available and no transfer. On the RTL before the change it
+found 14 to 19 such edges per lane in ``+test=workload`` and 224 in the
+bench's twelve runs together.
+
+**Cause.** The unpacker held two beats. It issued reads ahead on a guess of
+the room, dropped a beat that landed with no room and read it again, and read
+the second beat of every bundle before the header had given its length,
+dropping it for one-beat bundles. A packet end that left the current beat
+while a bundle was finishing cost a cycle, since the window had loaded the
+next bundle's first beat into the wrong place. Every return beat was written,
+also those past a bundle's last row, and each write blocked a read on its
+macro. With the first beats of all bundles in one macro, a run of short
+bundles met every second write.
+
+**Change.** ``hbp_return_buffer`` notes each bundle's last beat from its
+header as the first beat arrives, writes no beat past it, and puts the first
+beat in the macro after the last beat of the buffer before, so reads in
+buffer order and writes of whole bundles in order both alternate. The window
+(``hbp_unpack_window``) holds three beats, steps through the beats in buffer
+order with that table, and issues a read only into room that is sure to be
+free when it lands, counting the beat that the segment stage frees in the
+same cycle. ``hbp_unpack_segment`` tells the window where a bundle ends in the
+next beat, so the window's selects are exact and the stale cycle is gone. The
+bypass of the head bundle's first beat is unchanged, and the return latency
+stays 7 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - ``+test=workload``, egress of the slowest lane, segments per 1,000 cycles
+     - 992
+     - 1,000
+   * - ``+test=workload``, return latency
+     - 7
+     - 7
+   * - ``+test=workload``, idle edges with a segment available, lanes 0 to 3
+     - 19, 16, 14, 18
+     - 0, 0, 0, 0
+   * - The twelve bench runs, idle edges with a segment available, all lanes
+     - 224
+     - 1 (``reset_clk``, lane 3)
+   * - Short packets, 16 bundles held in each lane, then ready high, eight rounds
+     - 6, 4, 4, 3
+     - 0, 0, 0, 0
+   * - Short packets, reads and egress running, 1,500 cycles
+     - 13, 11, 13, 10
+     - 2, 0, 0, 2
+   * - One-segment bundles held, then ready high with returns arriving
+     - 88, 89, 73, 91
+     - 0, 0, 0, 0
+   * - Long and one-segment bundles read in random order, ready in bursts
+     - 109, 114, 109, 121
+     - 0, 2, 0, 2
+   * - Cells at synthesis (registers)
+     - 34,926 (15,516)
+     - 35,847 (15,833)
+   * - Lane die, placed
+     - 310.28 x 110.16 um, 34,181 um2
+     - 313.74 x 110.16 um, 34,562 um2
+   * - Worst slack at SS, placed, ideal clocks
+     - +66.9 ps
+     - -53.4 ps (TNS -82.9 ps)
+   * - Worst slack at SS into the unpacker
+     - +180.3 ps
+     - +127.6 ps
+
+The idle figures come from a probe in a scratch copy of the bench, which
+counts per lane from the pins; the short-packet and one-segment rows are
+scratch cases of that copy, not bench runs. The bench's own idle check for
+``+test=workload`` is being written and has not run.
+
+**Timing.** The lane was synthesized and placed at SS with ideal clocks
+(``make report-hbp_lane``). The unpacker's worst path now runs from the
+return input's buffer index through the first-bank table and the block test
+into an SRAM enable::
+
+  Startpoint: beat_buffer[1]$_DFF_P_
+  Endpoint: u_unpack.u_buffer.g_bank[1].u_bank.u_macro
+    958.36 ^ u_unpack.u_buffer.g_bank[1].u_bank.u_macro/ce_in (fakeram7_64x256)
+    127.64   slack (MET)
+
+The lane's worst paths are outside the unpacker, in the packer's loop into
+the ingress head and in the queue table's tick counter, whose logic did not
+change::
+
+  Startpoint: u_packer.forward_open$_DFF_P_
+  Endpoint: u_ingress.head_queue[4]$_DFF_P_
+    -53.37   slack (VIOLATED)
+  Startpoint: u_table.tick_period[2]$_DFF_P_
+  Endpoint: u_table.tick_count[14]$_SDFF_PP0_
+    -15.86   slack (VIOLATED)
+
+Synthesis gave a worst slack of +9.5 ps with ideal clocks, against
+-23.9 ps before, and a trial with a window of four beats, whose outline came
+out taller, placed at +5.0 ps. The logic of these paths did not change; their
+slack moves with the outline and the placement. The placed figure stays within the
+project's bound of 5% of the period (-59 ps), but it has not been taken
+through the clock tree and routing, whose repair met the same paths before.
+
+**What stays open.** A read still waits a cycle for a write on its macro, and
+where the window has no beat to spare a segment is lost: after a bundle that
+ends in the low half of its last beat, and in a run of one-beat bundles while
+another bundle arrives. These give the remaining idle edges in the table: 1
+in the bench's twelve runs, and 0 to 4 in each scratch case and in each of
+eleven more seeds of ``+test=random``. A window of four beats removed every
+one of them in the same runs, but its 256 more flops put the lane's die at
+34,857 um2, over its outline goal of 34,850 um2, so it was not kept.
+
+With this RTL the slice's and the lane's benches pass (``make bench-hbp_slice
+bench-hbp_lane``), the lane's coverage is 97.5% of lines and 95.8% of
+branches, the placed lane's netlist is proved equal to the RTL
+(``make equiv-placed-hbp_lane``), the placed lane meets its floorplan and scan
+targets at 52.8% utilization, and the four-state reset check of the RTL
+passes. The lane's and the slice's layouts past placement, their sign-off and
+the mutants have not been rerun.
+
 A fault that stays open
 -----------------------
 

@@ -52,3 +52,4 @@ route-slice-13,6b42bae,hbp_slice,sign-off (whole with --record),0,0,16.3,39,0,22
 route-slice-13,a12ea1f,hbp_slice,sign-off (mutants alone),,,,,,221485,"29 of 30 mutants over all modules (96.7%) and 19 of 20 control (95%) with cases P9, held slots and sequence carry; survivors 13 (unreachable) and 100"
 route-sched-1,a12ea1f,hbp_sched,sign-off (whole),0,0,13.3,,0,5279,"SIGNOFF PASS, 28 checks with record; mutants 27/30 (mutant 14 caught by P8), control 17/20 with 93, 99 and 110 surviving"
 route-lane-5,a12ea1f,hbp_lane,sign-off (whole),0,0,11.5,,0,33728,"SIGNOFF PASS, 28 checks with record, on the bench with P8, P9, held slots and sequence carry; mutants 29/30, control 16/20 (survivors 2, 95, 98, 102, 107)"
+place-lane-3,5e380c2,hbp_lane,detailed placement,-53.4,-82.9,,804 edges (trial global route),,,"unpacker with a three-beat window for review item V4, RTL uncommitted: worst paths in the packer loop into the ingress head and in the queue table tick counter, unpacker +127.6 ps; die 313.74 x 110.16 um (34,562 um2)"

@@ -33,7 +33,7 @@ one).
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | Ingress, slowest lane, 64 queues in round robin | at least 990 segments per 1,000 cycles | 995 (`+test=workload`, RTL) | met |
-| Egress, slowest lane | at least 990 segments per 1,000 cycles | 992 (`+test=workload`, RTL) | met |
+| Egress, slowest lane | at least 990 segments per 1,000 cycles | 1,000 (`+test=workload`, RTL) | met |
 | Return latency without contention | at most 9 cycles | 7 (`+test=workload`, RTL) | met |
 | Setup and hold, SS/TT/FF, func and shift | no negative slack | lane +91.3 ps setup at SS, +11.5 ps hold at FF (route-lane-5, sign-off); scheduler +101.0 / +13.3 ps (route-sched-1, sign-off); slice +47.0 / +16.3 ps, both modes at every corner (route-slice-13, sign-off); flat across the hierarchy +34.2 ps setup at SS and +6.7 ps hold at FF, both modes ([runs/flat-timing.rst](runs/flat-timing.rst)) | met at every level |
 | Placed timing at SS, func and shift | within 5% of the period (WNS no worse than -59 ps) | worst slack +66.9 ps lane (place-lane-2), +54.7 ps scheduler (place-sched-1), +97.2 ps slice (place-slice-3); shift +2,270 ps and more | met |
@@ -152,8 +152,12 @@ Open:
   - The bench cases P9, held slots and sequence carry, which catch the
     slice's mutants 0, 97 and 10, have run in the partitions' whole runs and
     the slice's mutants check, not yet in a whole run of the slice.
-  - The egress idles a few cycles at bundle boundaries with ready high
-    (review item V4).
+  - The egress can still lose a cycle with ready high and a segment
+    available, where a return-buffer read waits for a return write and the
+    unpacker's window has no beat to spare: once in the bench's twelve runs,
+    against 224 before the fix (review item V4,
+    [runs/rtl-changes.rst](runs/rtl-changes.rst)). The lane's layouts and
+    sign-off figures above predate that fix.
   - The scan shift simulation is zero-delay, and the reset check picks
     control outputs by name.
   - The slack of every level rests on typical-only SRAM views derated by
