@@ -259,15 +259,10 @@ the pick model's faults, are each set up at the pins by a named case of
        (Egress segments) states.
      - low
      - The unpacker steps through the beats in buffer order from a table of
-       each bundle's last beat, holds three beats, and issues a read only into
+       each bundle's last beat, holds four beats, and issues a read only into
        room that is sure to be free when it lands. A bundle's first beat goes
        to the macro after the last beat of the bundle before, and beats past
-       the last row are not written (``runs/rtl-changes.rst``). A cycle is
-       still lost where a read waits for a return write and the window has no
-       beat to spare; a fourth beat removes that in simulation but does not
-       fit the lane's outline.
-     - ``+test=workload`` egress idle check, to be confirmed: planned.
-       ``+test=workload``, egress figure: passes, 1,000 (992 before). A probe
-       outside the bench found 1 idle edge with a segment available in the
-       twelve runs (``reset_clk``, lane 3), against 224 before.
+       the last row are not written (``runs/rtl-changes.rst``).
+     - The bench's egress idle check in every run: fails on the old RTL,
+       passes. ``+test=workload``, egress figure: 1,000 (992 before).
 

@@ -411,17 +411,14 @@ bundles, and so do the writes of whole bundles that arrive in order. A read
 that meets a write on its macro waits a cycle.
 
 The unpacker reads the beats that it needs, in buffer order, into a window of
-three beats, one read a cycle. It issues a read only when the beat will find
+four beats, one read a cycle. It issues a read only when the beat will find
 room as it lands, counting the beat that the segment cutter frees in the same
 cycle, so no read is wasted. The cutter works on the first two beats of the
 window and frees one or, where a bundle ends in the low half of the next
-beat, both. A bundle held in the buffer then follows the one before it with
-no cycle lost, as *Fornacite-HBP interfaces* states in its section *Egress
-segments*. A cycle is still lost where a read waits for a write while the
-window has no beat to spare: after a bundle that ends in the low half of its
-last beat, and in a run of one-beat bundles while another bundle arrives. A
-fourth beat in the window removed every such cycle seen in simulation, but
-does not fit the lane's outline; the design review keeps them as item V4.
+beat, both. The third and fourth beats cover a read that waits a cycle for a
+return write on its macro. A bundle held in the buffer then follows the one
+before it with no cycle lost, as *Fornacite-HBP interfaces* states in its
+section *Egress segments*.
 
 The read return must give the first segment at the west pin at most 9 cycles
 after the first beat at the east pin, without contention. The stages, for the

@@ -28,10 +28,10 @@ module hbp_unpack_window (
   output logic         read_enable
 );
 
-  // Hold three beats
-  // A fourth would also cover the rare read that waits for a return write while no beat is to
-  // spare, but its 256 flops do not fit the lane's outline.
-  localparam int DEPTH = 3;
+  // Hold four beats
+  // The fourth covers a read that waits a cycle for a return write while the cutter works on
+  // the first two.
+  localparam int DEPTH = 4;
 
   logic [DEPTH-1:0] valid;
   logic [DEPTH-1:0] kept;

@@ -35,8 +35,11 @@ proc hbp_core_area { core_height } {
     }
   }
 
-  # Reserve spares above their 2% floor
-  set spare_area [expr { 0.025 * ($cell_area + $scan_growth) }]
+  # Reserve spares a little above their 2% floor
+  # The spare script places about 2.5% of these cells, and the difference
+  # raises the utilization a little, which keeps the lane inside its locked
+  # outline.
+  set spare_area [expr { 0.023 * ($cell_area + $scan_growth) }]
 
   # Solve for the area, with a tap every 25 um of each row and one at each row end
   set rows [expr { round($core_height / $row_height) }]
