@@ -2911,58 +2911,82 @@ module hbp_tb;
     register_write(IDLE_TIMEOUT_ADDRESS, IDLE_TIMEOUT_RESET);
   endtask
 
-  // Sequence numbers carry past 32: single-byte bundles on 16 queues per lane, spread over the
-  // range, each closed by a FLUSH, 33 times over. Every bundle drains for 8 cycles, so all 64
-  // queues would take four times as long.
-  localparam int CARRY_QUEUES = 16;
-  localparam int CARRY_ROUNDS = 33;
+  // Sequence numbers carry past 32 on every queue: after a reset, 33 single-byte bundles on each of
+  // the 64 queues of every lane, each closed by a FLUSH. A round takes the even or the odd queues
+  // and starts once each of its segments finds a free slot, so that the round's FLUSH meets every
+  // segment packed while the round before it is written.
+  localparam int CARRY_CLOSES = 33;
+  localparam int CARRY_QUEUES = 32;
+  localparam int CARRY_SLOTS = 64;
+
+  function automatic bit carry_slots_free();
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane_bytes_left(lane) > CARRY_SLOTS - CARRY_QUEUES) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
 
   task automatic sequence_carry();
     longint entries [$];
-    int first [256];
     int base;
-    int index;
-    int closes;
+    int start;
+    int round_start;
     int fewest;
+    int fewest_index;
 
-    note($sformatf("sequence carry: %0d queues per lane, %0d single-byte bundles each, one FLUSH per round",
-                   CARRY_QUEUES, CARRY_ROUNDS));
+    note($sformatf("sequence carry: reset, then %0d single-byte bundles on every queue, %0d queues and one FLUSH per round",
+                   CARRY_CLOSES, CARRY_QUEUES));
     stop_ingress();
     register_write(FLUSH_ADDRESS, 32'hF);
     wait_all_written(6000, "flush before the sequence carry");
-    for (int s = 0; s < 256; s++) begin
-      first[s] = stream_sequence[s];
-    end
-    for (int round = 0; round < CARRY_ROUNDS; round++) begin
+    wait_completions(3000);
+    pulse_clk_reset(8, 1);
+    wait_cycles(8);
+    start = cycle;
+    for (int round = 0; round < CARRY_CLOSES * 64 / CARRY_QUEUES; round++) begin
+
+      // Each bundle here holds one byte, so a lane's bytes not yet written are its slots in use
+      round_start = cycle;
+      while (!carry_slots_free()) begin
+        if (cycle - round_start > 3000) begin
+          fail($sformatf("sequence carry: round %0d found no %0d free slots in 3000 cycles", round,
+                         CARRY_QUEUES));
+        end
+        @(posedge clk);
+      end
       base = cycle + 2;
       for (int lane = 0; lane < 4; lane++) begin
         entries.delete();
         for (int i = 0; i < CARRY_QUEUES; i++) begin
-          entries.push_back(script_entry(base + i, (7 + 38 * i) % 64, 1, 1));
+          entries.push_back(script_entry(base + i, 2 * i + round % 2, 1, 1));
         end
         script_sorted(lane, entries);
       end
       wait_scripts_sent(3000, "sequence carry");
       register_write(FLUSH_ADDRESS, 32'hF);
       wait_cycles(REGISTER_EFFECT_CYCLES);
+      if (round % 16 == 15) begin
+        note($sformatf("sequence carry: %0d rounds, %0d bundles checked", round + 1, bundles_checked));
+      end
     end
     wait_all_written(6000, "sequence carry");
 
-    // Each queue must have closed a bundle in every round
+    // Each queue must have had its bundle of sequence 32 checked since the reset
     fewest = 1 << 30;
-    for (int lane = 0; lane < 4; lane++) begin
-      for (int i = 0; i < CARRY_QUEUES; i++) begin
-        index = lane * 64 + (7 + 38 * i) % 64;
-        closes = (stream_sequence[index] - first[index]) & 255;
-        if (closes < fewest) begin
-          fewest = closes;
-        end
+    fewest_index = 0;
+    for (int index = 0; index < 256; index++) begin
+      if (stream_sequence[index] < fewest) begin
+        fewest = stream_sequence[index];
+        fewest_index = index;
       end
     end
-    note($sformatf("sequence carry: every queue closed at least %0d bundles", fewest));
-    if (fewest < CARRY_ROUNDS) begin
-      fail($sformatf("sequence carry: a queue closed only %0d bundles in %0d rounds; the case was not made", fewest,
-                     CARRY_ROUNDS));
+    note($sformatf("sequence carry: every queue of every lane closed at least %0d bundles in %0d cycles",
+                   fewest, cycle - start));
+    if (fewest < CARRY_CLOSES) begin
+      fail($sformatf("sequence carry: %s closed only %0d bundles after the reset, %0d needed; the case was not made",
+                     stream_name(fewest_index), fewest, CARRY_CLOSES));
     end
   endtask
 
