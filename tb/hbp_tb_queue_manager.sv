@@ -431,6 +431,7 @@ module hbp_tb_queue_manager (
 
   function automatic void sample_egress(int lane);
     segment_t current;
+    watch_egress(lane, out_valid[lane] === 1'b1, out_ready[lane] === 1'b1);
     if (out_valid[lane] !== 1'b1) begin
       if (out_pending[lane]) begin
         fail($sformatf("w_out%0d_valid fell before its segment was taken", lane));

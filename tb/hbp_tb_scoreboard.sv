@@ -32,6 +32,7 @@ package hbp_tb_scoreboard;
     logic [22:0] address;
     logic [4:0]  index;
     logic [4:0]  total;
+    logic [2:0]  beat;
   } expected_segment_t;
 
   localparam int COUNTER_SLOTS = 10;
@@ -39,6 +40,13 @@ package hbp_tb_scoreboard;
   localparam int HISTORY_DEPTH = 128;
   localparam int COUNTER_LAG_LIMIT = 32;
   localparam int REGISTER_EFFECT_CYCLES = 8;
+
+  // The first segment of a bundle is valid at the west pin at most this many cycles after the edge
+  // that samples its first beat at the east pin
+  localparam int LATENCY_LIMIT = 9;
+
+  // Idle runs of w_out printed per lane, after which they are only counted
+  localparam int EGRESS_IDLE_REPORTS = 8;
 
   // Close rule figures from the specification
   localparam int IDLE_SCAN_CYCLES = 64;
@@ -120,6 +128,22 @@ package hbp_tb_scoreboard;
   int return_latency_min = 1 << 30;
   int return_latency_samples = 0;
 
+  // Egress with a returned segment waiting: the edge that sampled each return beat at the east pins,
+  // by address * 8 + beat, and the bundles that the slice held back with rready low. By lane, the
+  // edges with ready high and a segment waiting, those of them with w_out idle, those at a bundle's
+  // first segment, those before the bundle's last beat was in, and the idle run in progress.
+  int return_beat_cycle [int];
+  bit return_held [int];
+  int egress_waiting [4];
+  int egress_idle [4];
+  int egress_idle_first [4];
+  int egress_idle_partial [4];
+  int egress_idle_longest [4];
+  int egress_idle_run [4];
+  int egress_idle_from [4];
+  string egress_idle_what [4];
+  int egress_idle_reports [4];
+
   // Register effects on bundle closing
   int timeout_value [$];
   int timeout_from [$];
@@ -166,6 +190,11 @@ package hbp_tb_scoreboard;
                        unexplained_text[lane]));
       end
     end
+    for (int lane = 0; lane < 4; lane++) begin
+      end_egress_idle(lane);
+    end
+    return_beat_cycle.delete();
+    return_held.delete();
     epoch++;
     reset_cycle = cycle;
     for (int s = 0; s < 256; s++) begin
@@ -223,6 +252,15 @@ package hbp_tb_scoreboard;
       unexplained[lane] = 0;
       unexplained_text[lane] = "";
       return_inversions[lane] = 0;
+      egress_waiting[lane] = 0;
+      egress_idle[lane] = 0;
+      egress_idle_first[lane] = 0;
+      egress_idle_partial[lane] = 0;
+      egress_idle_longest[lane] = 0;
+      egress_idle_run[lane] = 0;
+      egress_idle_from[lane] = 0;
+      egress_idle_what[lane] = "";
+      egress_idle_reports[lane] = 0;
     end
     written.delete();
     used.delete();
@@ -848,15 +886,19 @@ package hbp_tb_scoreboard;
   function automatic void read_requested(int lane, int address, logic [5:0] queue);
     segment_list_t segments;
     expected_segment_t entry;
+    int last_byte;
     if (!written.exists(address) || !written[address].completed) begin
       fail($sformatf("bench fault: read request for %h, which has no completion", address));
     end
     segments = unpack(written[address].bundle, queue);
+    last_byte = -1;
     for (int i = 0; i < segments.size(); i++) begin
+      last_byte += int'(segments[i].count);
       entry.segment = segments[i];
       entry.address = 23'(address);
       entry.index = 5'(i);
       entry.total = 5'(segments.size());
+      entry.beat = 3'((1 + last_byte / 16) / 2);
       expected[lane].push_back(entry);
     end
     requested_lane[address] = lane;
@@ -884,6 +926,97 @@ package hbp_tb_scoreboard;
       end
     end
     first_beat_cycle[address] = edge_cycle;
+  endfunction
+
+  // Return beats at the east pins, and beats offered while rready was low
+  function automatic void return_beat_taken(int port, logic [20:0] address_low, int beat,
+                                            int edge_cycle);
+    return_beat_cycle[(port * (1 << 21) + int'(address_low)) * 8 + beat] = edge_cycle;
+  endfunction
+
+  function automatic void return_beat_held(int port, logic [20:0] address_low);
+    return_held[port * (1 << 21) + int'(address_low)] = 1;
+  endfunction
+
+  // Print an idle run of w_out when it ends, for the first few runs of each lane
+  function automatic void end_egress_idle(int lane);
+    string span;
+    if (egress_idle_run[lane] == 0) begin
+      return;
+    end
+    if (egress_idle_reports[lane] < EGRESS_IDLE_REPORTS) begin
+      span = egress_idle_run[lane] == 1 ? "1 cycle" : $sformatf("%0d cycles", egress_idle_run[lane]);
+      $display("[%0d] w_out%0d idle for %s from edge %0d with ready high, while %s", cycle, lane, span,
+               egress_idle_from[lane], egress_idle_what[lane]);
+    end
+    egress_idle_reports[lane]++;
+    egress_idle_run[lane] = 0;
+  endfunction
+
+  // Edge from which the next segment of a lane waits to be sent, or -1 while it is not in the lane.
+  // The first segment of a bundle is due LATENCY_LIMIT cycles after the edge that samples its first
+  // beat, without contention, and every later one as soon as the beat that holds its last byte has
+  // had as long. A bundle that the slice held back with rready low met another return to its lane,
+  // so its segments are due only LATENCY_LIMIT cycles after its last beat.
+  function automatic int egress_due(expected_segment_t entry);
+    int key;
+    key = int'(entry.address) * 8;
+    if (return_held.exists(int'(entry.address))) begin
+      return return_beat_cycle.exists(key + 7) ? return_beat_cycle[key + 7] + LATENCY_LIMIT : -1;
+    end
+    if (return_beat_cycle.exists(key + int'(entry.beat))) begin
+      return return_beat_cycle[key + int'(entry.beat)] + LATENCY_LIMIT;
+    end
+    return -1;
+  endfunction
+
+  // Count the edges at which w_out has ready high and its next segment due, and those at which it
+  // is idle. The lane sends one segment per cycle while ready is high, so it must then be valid.
+  function automatic void watch_egress(int lane, bit valid, bit ready);
+    expected_segment_t entry;
+    int due;
+    int last_key;
+    due = -1;
+    if (ready && expected[lane].size() > 0) begin
+      entry = expected[lane][0];
+      due = egress_due(entry);
+    end
+    if (due < 0 || cycle < due) begin
+      end_egress_idle(lane);
+      return;
+    end
+    egress_waiting[lane]++;
+    if (valid) begin
+      end_egress_idle(lane);
+      return;
+    end
+
+    // Count the idle edge by kind, and describe the run that it starts
+    egress_idle[lane]++;
+    if (entry.index == 0) begin
+      egress_idle_first[lane]++;
+    end
+    last_key = int'(entry.address) * 8 + 7;
+    if (!return_beat_cycle.exists(last_key) ||
+        cycle - return_beat_cycle[last_key] < LATENCY_LIMIT) begin
+      egress_idle_partial[lane]++;
+    end
+    if (egress_idle_run[lane] == 0) begin
+      egress_idle_from[lane] = cycle;
+      if (return_held.exists(int'(entry.address))) begin
+        egress_idle_what[lane] = $sformatf("segment %0d of %0d of bundle %h was due from edge %0d, %0d cycles after its last beat, since rready held the bundle back",
+                                           entry.index, entry.total, entry.address, due,
+                                           LATENCY_LIMIT);
+      end else begin
+        egress_idle_what[lane] = $sformatf("segment %0d of %0d of bundle %h was due from edge %0d, %0d cycles after its beat %0d",
+                                           entry.index, entry.total, entry.address, due,
+                                           LATENCY_LIMIT, entry.beat);
+      end
+    end
+    egress_idle_run[lane]++;
+    if (egress_idle_run[lane] > egress_idle_longest[lane]) begin
+      egress_idle_longest[lane] = egress_idle_run[lane];
+    end
   endfunction
 
   // Egress
@@ -927,6 +1060,10 @@ package hbp_tb_scoreboard;
       first_beat_cycle.delete(int'(entry.address));
     end
     if (int'(entry.index) == int'(entry.total) - 1) begin
+      for (int beat = 0; beat < 8; beat++) begin
+        return_beat_cycle.delete(int'(entry.address) * 8 + beat);
+      end
+      return_held.delete(int'(entry.address));
       reads_outstanding[lane]--;
       bundles_out[lane]++;
     end
