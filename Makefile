@@ -289,20 +289,37 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level signed off and every own check passed"
 
-# Checks of every landing: the bench on each level, the mutants of the slice,
-# whose draw covers every module, the lane's layout through
+# Checks of every landing: the bench and coverage on each level, the mutants
+# of the slice, whose draw covers every module, the lane's layout through
 # placement with its checks and equivalence, and the constraints of every level
-CI_STEPS := tools-check bench coverage mutants-hbp_slice flow-check floorplan-check-hbp_lane equiv-placed-hbp_lane \
-  early-placed-hbp_lane early-hbp_sched early-hbp_slice \
-  reset-check test-reset-check test-targets-check \
-  test-flow-check test-floorplan-check test-equiv-placed test-slvt-check model-python
+# The steps come in groups that share no files. A group runs its steps in
+# order, CI_JOBS groups run side by side, longest first, and each tool takes
+# CI_THREADS threads; .ci/run sets CI_JOBS from the machine's cores.
+CI_THREADS := 4
+CI_JOBS ?= 1
+CI_LOGS := $(BUILD)/ci
+CI_GROUPS := mutants lane early-hbp_slice $(foreach level,$(LEVELS),coverage-$(level) bench-$(level)) early-hbp_sched scripts
+CI_GROUP_mutants := mutants-hbp_slice
+CI_GROUP_lane := flow-check floorplan-check-hbp_lane equiv-placed-hbp_lane early-placed-hbp_lane \
+  test-flow-check test-floorplan-check test-equiv-placed test-slvt-check
+CI_GROUP_scripts := reset-check test-reset-check test-targets-check model-python
+ci_group_steps = $(or $(CI_GROUP_$(1)),$(1))
+CI_STEPS := $(foreach group,$(CI_GROUPS),$(call ci_group_steps,$(group)))
 
-ci:
-	@for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step failed"; exit 1; }; \
-	done
-	@echo "ci: every step passed"
+# Run the groups, then report every step
+.PHONY: $(addprefix ci-group-,$(CI_GROUPS))
+ci: tools-check
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@date +%s > $(CI_LOGS)/start
+	@echo "ci: $(words $(CI_STEPS)) steps in $(words $(CI_GROUPS)) groups, $(CI_JOBS) side by side, $(CI_THREADS) threads each"
+	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) TOOL_THREADS=$(CI_THREADS) $(addprefix ci-group-,$(CI_GROUPS)) || true
+	@.ci/steps report $(CI_LOGS) $(CI_STEPS)
+
+# A step's make gets the command line's variables alone, so that it runs one job at a time
+CI_MAKE := $(MAKE)
+$(addprefix ci-group-,$(CI_GROUPS)): ci-group-%:
+	@MAKE='$(CI_MAKE)' MAKEFLAGS='$(MAKEOVERRIDES)' .ci/steps run $(CI_LOGS) $(call ci_group_steps,$*)
 
 # Models, whose make files add their runs to MODEL_RUNS
 model: $(MODEL_RUNS)

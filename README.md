@@ -60,7 +60,7 @@ this project needs it; only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: the bench and line and branch coverage on every level, the slice's mutants, the lane through detailed placement with the flow and floorplan checks, equivalence of the placed lane with its RTL, the early sign-off checks of every level, the four-state reset check of the RTL, and each check failing once on a bad input |
+| `make ci` | The test command, run by `.ci/run`: the bench and line and branch coverage on every level, the slice's mutants, the lane's flow checks after global placement, its floorplan check, equivalence with its RTL and early sign-off checks after detailed placement, the early sign-off checks of the other levels, the four-state reset check of the RTL, and each check failing once on a bad input. Groups of steps run side by side, one group for every four cores that `.ci/run` finds (`CI_JOBS`), and `build/ci` keeps each step's log and time |
 | `make signoff` | Every level from the committed files to GDS, partitions first, the whole sign-off of each level into `build/signoff/LEVEL`, then the scan shift, the routed reset check, the top's static drop, the clock reports, the target and clock-leaf checks and flat timing, each of their self-tests, and the hand-off views |
 | `make final-LEVEL`, `make views-LEVEL` | One level to GDS, and a partition's LEF and per-corner timing views |
 | `make flat-timing` | The slice timed flat with every partition's netlist and parasitics, at SS, TT and FF in both modes |
