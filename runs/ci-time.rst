@@ -1,0 +1,146 @@
+CI time
+=======
+
+``make ci`` took 2,265 s on an idle machine and 3,485 s on a busy one,
+against an aim of 20 minutes (1,200 s). It ran its steps one after another,
+so the machine's other cores stood idle while one step built a bench. The
+checks themselves have not changed. The steps now come in groups that share
+no files, and ``make ci`` runs ``CI_JOBS`` groups side by side, longest
+first, each tool on four threads. ``.ci/run`` sets ``CI_JOBS`` to one group
+for every four cores, which is four groups on the 15 cores of a CI machine.
+``build/ci`` keeps each step's log and time, and the run ends with the count
+of steps passed and failed.
+
+Where the time goes
+-------------------
+
+Every step was timed at four threads from an empty build folder, first with
+the old ``make ci`` at commit ``5e380c2`` and then in the CI trial at commit
+``7860830``, a clean clone run as CI runs it (``env -i`` with an empty HOME
+and ``CI=true``). The trial ran on four cores held by ``taskset``, so
+``.ci/run`` found four cores and ran one group at a time. Other jobs loaded
+the machine in both runs (load average 7 to 11 of 15), and the bench and
+coverage builds ran 10 to 50% slower in the trial for that reason alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Before
+     - After, one group at a time
+   * - ``mutants-hbp_slice``
+     - 927 s
+     - 925 s
+   * - ``bench`` (three levels)
+     - 564 s
+     - 669 s (231, 206, 232)
+   * - ``coverage`` (three levels)
+     - 573 s
+     - 800 s (292, 223, 285)
+   * - ``flow-check``, with the lane's synthesis
+     - 81 s
+     - 86 s
+   * - ``floorplan-check-hbp_lane``
+     - 42 s
+     - 40 s
+   * - ``equiv-placed-hbp_lane``
+     - 23 s
+     - 23 s
+   * - ``early-placed-hbp_lane``
+     - 418 s
+     - 389 s
+   * - ``early-hbp_sched``, with synthesis
+     - 83 s
+     - 88 s
+   * - ``early-hbp_slice``, with synthesis
+     - 157 s
+     - 198 s
+   * - ``test-equiv-placed``
+     - 105 s
+     - 108 s
+   * - Seven short steps (reset check, self-tests, model)
+     - 34 s
+     - 36 s
+   * - Whole run
+     - 3,009 s
+     - 3,366 s
+
+Three quarters of the time is simulation through the sign-off command: the
+mutants, and a Verilator build for each level's bench and for each level's
+coverage (about 3 minutes each at four threads, of which the runs take 10
+seconds). The lane's early check takes 6 to 7 minutes in six timing sessions
+and two audits. The layout part is short: the lane's synthesis and its flow
+to global placement take 81 s, and the resizing and detailed placement 24 s.
+
+Groups side by side
+-------------------
+
+The four groups run as follows on a CI machine, by the trial's step times.
+The slice's mutants (925 s) set the run's length, and the other ten groups
+fit beside them on three slots, the fullest of which takes 867 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups side by side
+     - Cores that ``.ci/run`` needs
+     - Run, from the trial's step times
+   * - 1
+     - 4 or fewer
+     - 3,362 s
+   * - 2
+     - 7 to 10
+     - 1,688 s
+   * - 3
+     - 11 to 14
+     - 1,163 s
+   * - 4
+     - 15 to 18
+     - 925 s
+
+These figures are estimates: no machine with more than four free cores was
+used. To show that groups running side by side share no files, every group
+but the mutants ran four at a time on the same four cores, one thread each
+(``make ci CI_JOBS=4 CI_THREADS=1``). All 20 steps passed in 1,332 s, where
+the same steps took 2,437 s one after another at four threads. A bench step
+on one thread took 340 to 376 s, against 206 to 232 s on four, so the steps
+use their threads poorly, and more groups of fewer threads could shorten the
+run further.
+
+What was kept
+-------------
+
+Each step that looked like a repeat judges something of its own, so none was
+dropped.
+
+- The three levels share one bench, but each level's bench check builds the
+  bench with its own probe and judges that its block stands at its instance
+  (``hbp_tb.dut.u_lane0``, ``hbp_tb.dut.u_sched``) with its own clock period
+  and reset. Only the build is repeated.
+- Coverage builds its own instrumented bench and counts each level's modules
+  against the 90% bars. It does not judge the bench's runs or figures, so
+  the bench step stays beside it.
+- Synthesis runs once for each level. The equivalence check's reference is
+  written from the RTL by the synthesis tool, which the check needs.
+- The flow checks run on the globally placed lane, as before. On that
+  database 627 cells stand inside the macros' halos, which detailed
+  placement clears, so the floorplan and scan check needs the lane through
+  detailed placement (24 s more). Once the lane is placed, the placed
+  netlist is the last one that CI makes, and equivalence takes 23 s on it
+  against 24 s on the globally placed netlist. The early check took 410 s on
+  the globally placed DEF against 418 s on the placed one, and judged the
+  taps by 40,298 of 40,825 cells there, since the rest are not yet on a row.
+  Equivalence and the early check therefore stay on the placed lane.
+
+What is unchecked
+-----------------
+
+The run time on a CI machine with four groups side by side has not been
+measured. The slice's coverage build peaked at 3.3 GiB at four threads, so
+four such builds side by side take about 13 of the machine's 48 GiB. Every script that CI runs uses Python's standard
+library alone, so ``.ci/run`` installs no Python package. ``make ir-top``,
+which needs NumPy and SciPy, runs outside CI, and nothing installs them.
+``.ci/run`` installs make, g++ and util-linux from Debian where they are
+missing. The synthesis, layout, simulation and equivalence tools, Verilator,
+Yosys, OpenROAD and the sign-off command come with the machine, and
+``.ci/run`` stops if one is missing.
