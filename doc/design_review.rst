@@ -236,11 +236,17 @@ the pick model's faults, are each set up at the pins by a named case of
        among urgent reads goes to the lowest lane, and lane 3 waits 818 to
        3,028 cycles.
      - high
-     - Not made. A claim that rotates among the lanes removed the
-       starvation but cut the read rate of ``+test=protocol`` by about a
-       fifth (``runs/rtl-changes.rst``).
-     - ``+test=pick +pick_lanes=4``: fails. The bench's ``pick`` run takes
-       two lanes, as the pick model does.
+     - Urgent reads claim in turn over the lanes, and a read whose bank is
+       closed gives way once to an urgent read of an open bank. A plain
+       rotation had cut the read rate of ``+test=protocol``'s case C5 by a
+       fifth, because its owners often waited a bank time for the bank just
+       read; the turn claim raises it instead, from 5,729 to 6,309 segments
+       (``runs/rtl-changes.rst``). *Fornacite-HBP interfaces* states the wait
+       bound.
+     - Pick model, three lanes on one pseudo-channel: the wait bound holds,
+       and fails with the lowest-lane claim. ``+test=pick +pick_lanes=4``:
+       passes, longest head wait 132 cycles, but it is not among the bench's
+       twelve runs, whose ``pick`` run takes two lanes.
    * - V3
      - The idle bound counts from the lane's packing of a segment, not from
        the pin: a segment that waits in the ingress skid entries while its

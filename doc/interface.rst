@@ -421,6 +421,16 @@ end and for its port's write data channel. When a pseudo-channel has both a
 read and a write eligible, A0 grants them alternately. Every command also
 waits for a command credit of its port and for the HBM timing rules above.
 
+A candidate becomes urgent once another command has been granted on its
+pseudo-channel while it waited with its return buffer or completion entry,
+or, for a write, once another write of its lane has been granted. An urgent
+candidate claims its pseudo-channel, and while it owns it no other candidate
+there is granted. Urgent reads of one pseudo-channel claim in turn
+over the lanes. A read whose turn it is but whose bank is still closed gives
+way once to an urgent read of the same pseudo-channel whose bank is open. An
+urgent write claims before the reads while the pseudo-channel's last grant
+was a read.
+
 Order between requests:
 
 * Segments of one queue in consecutive cycles are packed in arrival order.
@@ -432,6 +442,58 @@ Order between requests:
 * A register write during traffic takes effect on ``clk`` within eight
   cycles of the write response. Segments taken before it are packed as
   before it.
+
+Read wait bound
+~~~~~~~~~~~~~~~
+
+The wait of a read is counted at the pins, from the later of two edges, the
+one at which its request transfers on ``w_rdN_`` and the one at which lane
+N's previous read command is at the east pins, to the edge at which its own
+read command is at the east pins (``cmd_valid`` high, ``cmd_write`` low, lane
+N in ``cmd_tag[5:4]``). Let M be the number of lanes with a read request for
+the same pseudo-channel (address bits 22:21) that is transferred but not yet
+commanded at some edge of the wait. For M of 2 or more the wait is at most
+4 + 27 x (4 M + 1) cycles, and for M = 1 it is at most 85 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes reading the pseudo-channel (M)
+     - Longest read wait, cycles
+   * - 1
+     - 85
+   * - 2
+     - 247
+   * - 3
+     - 355
+   * - 4
+     - 463
+
+The bound holds while all of the following are true during the wait:
+
+* ``CONTROL.sched_enable`` is set and no reset is applied.
+* The controller of the read's port pulses ``cmd_credit`` for each command
+  within 8 cycles of that command at the pins, so that credits never hold a
+  command back.
+* ``w_wdone_ready`` is high, so that a write never waits for a completion
+  entry.
+* Fewer than 12 of lane N's read commands have bundles that have not yet
+  wholly left ``w_outN_``, so that the lane always has a free return buffer.
+
+The figures come from the pick rules as follows. The read's first wait, until
+any command is granted on its pseudo-channel, ends within 27 cycles, the bank
+time of 24 cycles plus up to three grants of other pseudo-channels, which
+also covers tRRD, tFAW and the write-to-read turnaround. From then on the
+read is urgent, and every grant on its pseudo-channel goes to an owner. Before
+the read claims, at most M - 1 other reads claim in turn, at most M reads
+claim out of turn (one before each claim in turn, the read's own included),
+and at most one write claims before each read claim, which is 4 M - 1
+commands before the read's own. Each command comes at most 27 cycles after
+the one before on the pseudo-channel. The remaining 4 cycles are the
+pipeline from the request pin to the command pin, which is also the shortest
+wait. With M = 1 the read is passed by one grant and waits for at most one
+write. The bound is stated for A0. The pick model checks it at its own scale
+with three lanes on one pseudo-channel.
 
 Registers (``s_axi_``)
 ----------------------

@@ -371,6 +371,17 @@ for one cycle, and every timer counts at least two cycles. At most one
 command is granted in a cycle, and its ``cmd_valid`` and drain or read grant
 leave the scheduler in the same cycle.
 
+A candidate that another grant on its pseudo-channel has passed while it had
+its return buffer or completion entry is urgent, and one urgent candidate at
+a time owns the pseudo-channel, which then grants nothing else. Urgent reads
+claim in turn over the lanes, by a turn pointer per pseudo-channel that moves
+past a lane when its read, claimed in turn, is granted. A read in turn whose
+bank is still closed gives way once to an urgent read of an open bank,
+because an owner on a closed bank holds the pseudo-channel idle for up to a
+bank time. An urgent write claims first while the preference is write. A
+claim is taken from registered state in the cycle after the owner's
+release, which tRRD covers, so the pick's grant does not reach it.
+
 Per-pseudo-channel write queue counts are kept in flops. Since the command
 latency is the same for all commands, the HBM rules that *Fornacite-HBP
 interfaces* gives at the pins also hold between grants.
@@ -821,10 +832,10 @@ buffers for the west pins.
      - 11,412 at synthesis
    * - Scheduler core
      - 156.9 x 45.6 um (169 rows)
-     - 95.85 x 55.08 um (204 rows) at 54.0%, from the flow's outline
+     - 96.98 x 55.08 um (204 rows) at 54.0%, from the flow's outline
    * - Scheduler die
      - 158.0 x 46.7 um
-     - 96.93 x 56.16 um
+     - 98.06 x 56.16 um
    * - Top cells of its own
      - 16,000
      - 20,798 at synthesis
@@ -1399,10 +1410,16 @@ run.
      - 88 s
      - no error, liveness holds
    * - Pick model, safety
-     - 2 lanes, 2 pseudo-channels, 2 bank groups of one bank, scaled timers
+     - 2 lanes, 2 pseudo-channels, 2 bank groups of one bank, scaled timers,
+       first urgent candidate claims
      - 5.5 M
-     - about 4 minutes
+     - about 6 minutes on three threads
      - no error
+   * - Pick model, three lanes
+     - 3 lanes on one pseudo-channel, 2 bank groups, turn claim, wait bound
+     - 3.5 M
+     - about 2 minutes on three threads
+     - no error, the longest wait 40 cycles against a bound of 65
 
 Message model
 ~~~~~~~~~~~~~
@@ -1505,11 +1522,28 @@ The timers are scaled, keeping their order and the two-cycle minimum.
      - 16, 8
      - 1, 1
 
-It leaves out three or more lanes on one pseudo-channel, a lane whose egress
-stops, the free address cache, notices and write queue assignment, and the
-A1 preference. Its wait bound holds at the model's scale only. A longer
-liveness run and the two runs of the urgency guard take longer than
-``make model`` allows and run with ``make pick-slow``.
+It leaves out four lanes on one pseudo-channel, a lane whose egress stops,
+the free address cache, notices and write queue assignment, the rule that
+holds back a write whose lane has an urgent write on another pseudo-channel,
+and the A1 preference. Its wait bound holds at the model's scale only.
+
+The claim among urgent candidates is a switch. The safety run, with two lanes
+on each of two pseudo-channels, lets the first urgent candidate claim at
+once: the rules it checks hold whatever candidate owns a pseudo-channel, and
+the turn claim of the RTL more than triples the run, which was stopped at
+18.7 M states after 17 minutes. That run stays in ``make pick-slow``. The
+three-lane run has one pseudo-channel, the turn claim and the wait watch,
+without the rule monitors, tFAW and credit stalls, which the safety run
+checks. Its tRRD is 3 cycles, which keeps the pseudo-channel closed while a
+claim is taken, as the design's 4 cycles do. It checks the bound of
+*Fornacite-HBP interfaces*, section *Read wait bound*, at the model's scale,
+(4 x 3 + 1) bank times of 5 cycles, and the longest wait it finds is 40
+cycles. With the first urgent candidate claiming, it fails as expected:
+lanes 0 and 1 take turns and lane 2 is never granted, which is case P1 of
+``+test=pick +pick_lanes=4``. Four lanes on one pseudo-channel had not
+finished after 10 minutes at 17 M states. A longer liveness run and the two
+runs of the urgency guard take longer than ``make model`` allows and run
+with ``make pick-slow``, with the first urgent candidate claiming.
 
 The model found these faults.
 
@@ -1525,9 +1559,12 @@ The model found these faults.
   alternation is fair between kinds, not between requests. A request passed
   by enough grants on its pseudo-channel therefore becomes urgent.
 * When every contender is urgent, blocking only those that are not urgent
-  does not help. The first urgent candidate owns its pseudo-channel until it
-  is granted, and no other candidate of that pseudo-channel is eligible
+  does not help. One urgent candidate owns its pseudo-channel until it is
+  granted, and no other candidate of that pseudo-channel is eligible
   meanwhile.
+* With three lanes on one pseudo-channel, letting the first urgent candidate
+  own it starves the third lane, because the two others become urgent again
+  before each release. Urgent reads therefore claim in turn.
 
 So the grant mask covers the previous grant's pseudo-channel, and its lane
 only for the same kind. A full completion queue masks every write. The pick
@@ -1535,10 +1572,10 @@ has two levels: a lane pointer per pseudo-channel orders the reads, the
 alternation picks the kind, and a pointer rotates over the pseudo-channels.
 The preference flop is loaded from the registered grant in every cycle.
 
-The RTL adds one rule that the model does not have. While a
-pseudo-channel's preference is write, an urgent write claims it before urgent
-reads, because a unit test showed a stream of reads from several lanes
-holding a write back for 4,000 cycles.
+While a pseudo-channel's preference is write, an urgent write claims it
+before urgent reads, because a unit test showed a stream of reads from
+several lanes holding a write back for 4,000 cycles. The model has this rule
+with the turn claim only.
 
 RTL freeze
 ----------
@@ -1548,8 +1585,9 @@ report that asked for it, are in ``runs/rtl-changes.rst``: the reset
 synchronizer holds the reset inactive in scan test instead of bypassing its
 stages, and the lane's idle tick restarts when the timeout is cleared or
 shortened. From here an RTL change needs a reason from a report, a review or
-a failing test, and the review's V2, the starvation of a third lane's urgent
-reads on one pseudo-channel, is such a reason that stays open. The outline
-is fixed at 400.03 x 559.44 um for the slice, 310.28 x 110.16 um for the lane
-and 96.93 x 56.16 um for the scheduler, and coverage of every level runs on
-every landing.
+a failing test. The review's V2, the starvation of a third lane's urgent
+reads on one pseudo-channel, was such a reason, and its change in
+``runs/rtl-changes.rst`` widens the scheduler. The outline is fixed at
+400.03 x 559.44 um for the slice and 310.28 x 110.16 um for the lane. The
+scheduler's was 96.93 x 56.16 um and is 98.06 x 56.16 um with the turn
+claim. Coverage of every level runs on every landing.

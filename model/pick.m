@@ -43,10 +43,17 @@ const
   URGENCY: 1;
   OWNER: 1;
 
-  READ_REQUESTS: 8;
-  REQUESTS: 12;
+  -- With CLAIM set, a free channel is claimed in the cycle after its owner's
+  -- release for the urgent read whose turn it is, which gives way once to an
+  -- urgent read of an open bank, and an urgent write claims first while the
+  -- preference is write. With it clear, the first urgent candidate claims in
+  -- the cycle of the release, which starves a third lane.
+  CLAIM: 1;
+
+  READ_REQUESTS: LANES * CHANNELS * GROUPS;
+  REQUESTS: READ_REQUESTS + CHANNELS * GROUPS;
   TOGGLES: 1;
-  EVENTS: 16;
+  EVENTS: REQUESTS + TOGGLES + 1 + LANES;
 
 type
   Lane: 0..LANES-1;
@@ -96,6 +103,8 @@ var
   read_pointer: array [Channel] of Lane;
   passes: array [Candidate] of 0..PASS_LIMIT;
   owner: array [Channel] of 0..CANDIDATES;
+  turn: array [Channel] of Lane;
+  skipped: array [Channel] of boolean;
   rrd_timer: array [Channel] of 0..T_RRD-2;
   faw_timer: array [Channel] of array [0..FAW_COMMANDS-2] of 0..T_FAW-2;
   bank_timer: array [Channel] of array [Group] of 0..T_BANK-2;
@@ -162,11 +171,12 @@ end;
 -- Urgent requests
 
 -- A request that has seen PASS_LIMIT grants on its channel while it waited
--- with its return buffer or completion entry available is urgent. The first
--- urgent candidate of a channel owns it until it is granted or loses its
--- buffer or entry. With URGENCY and OWNER set, every other candidate of an
--- owned channel is ineligible. With OWNER clear, every candidate that is not
--- urgent itself is ineligible, which fails once all contenders are urgent.
+-- with its return buffer or completion entry available is urgent. One urgent
+-- candidate of a channel, chosen as CLAIM says, owns it until it is granted or
+-- loses its buffer or entry. With URGENCY and OWNER set, every other
+-- candidate of an owned channel is ineligible. With OWNER clear, every
+-- candidate that is not urgent itself is ineligible, which fails once all
+-- contenders are urgent.
 -- The passes and owners are kept in every configuration, so the monitor on
 -- the owner's wait judges each one.
 
@@ -197,26 +207,91 @@ begin
   end;
 end;
 
--- Take ownership of a channel for its first urgent candidate, in candidate
--- order when several become urgent together
-procedure UpdateOwners(grant: Votes);
+-- Claim a free channel for the urgent read whose turn it is, from the state
+-- before the cycle's update. It gives way once to the first urgent read of an
+-- open bank while its own bank is closed, and an urgent write claims first
+-- while the preference is write or when no read is urgent.
+procedure TurnClaim(p: Channel; urgent: Votes; var claim: 0..CANDIDATES; var skip: boolean);
+var
+  first: 0..CANDIDATES;
+  free: 0..CANDIDATES;
+  l: Lane;
+begin
+  first := CANDIDATES;
+  free := CANDIDATES;
+  for k: 0..LANES-1 do
+    l := (turn[p] + k) % LANES;
+    if urgent[l] then
+      if head[l].channel = p then
+        if first = CANDIDATES then
+          first := l;
+        end;
+        if free = CANDIDATES & bank_timer[p][head[l].group] = 0 then
+          free := l;
+        end;
+      end;
+    end;
+  end;
+  claim := first;
+  skip := false;
+  if first != CANDIDATES & free != CANDIDATES & !skipped[p] then
+    if bank_timer[p][head[first].group] != 0 then
+      claim := free;
+      skip := true;
+    end;
+  end;
+  if urgent[LANES + p] then
+    if prefer[p] = WRITE | first = CANDIDATES then
+      claim := LANES + p;
+      skip := false;
+    end;
+  end;
+end;
+
+-- Take ownership of a channel for an urgent candidate. With CLAIM clear, the
+-- first urgent candidate in candidate order claims at once; with it set, the
+-- owner is released by its grant or loss of urgency and the turn claim follows
+-- in the next cycle. urgent holds each candidate's urgency before the cycle's
+-- update.
+procedure UpdateOwners(grant: Votes; urgent: Votes);
 var
   c: 0..CANDIDATES;
   before: array [Channel] of 0..CANDIDATES;
+  claim: 0..CANDIDATES;
+  skip: boolean;
 begin
   for p: Channel do
     before[p] := owner[p];
     c := owner[p];
-    if c != CANDIDATES then
+    if CLAIM = 1 then
+      if c = CANDIDATES then
+        TurnClaim(p, urgent, claim, skip);
+        owner[p] := claim;
+        if claim != CANDIDATES then
+          if IsRead(claim) then
+            skipped[p] := skip;
+          end;
+        end;
+      else
+        if grant[c] & IsRead(c) & !skipped[p] then
+          turn[p] := (c + 1) % LANES;
+        end;
+        if grant[c] | !urgent[c] then
+          owner[p] := CANDIDATES;
+        end;
+      end;
+    elsif c != CANDIDATES then
       if grant[c] | !head[c].valid | !Resourced(c) then
         owner[p] := CANDIDATES;
       end;
     end;
   end;
-  for i: Candidate do
-    if head[i].valid & !grant[i] then
-      if owner[head[i].channel] = CANDIDATES & Urgent(i) then
-        owner[head[i].channel] := i;
+  if CLAIM = 0 then
+    for i: Candidate do
+      if head[i].valid & !grant[i] then
+        if owner[head[i].channel] = CANDIDATES & Urgent(i) then
+          owner[head[i].channel] := i;
+        end;
       end;
     end;
   end;
@@ -733,6 +808,7 @@ var
   winner_kind: Kind;
   winner_channel: Channel;
   winner_lane: Lane;
+  urgent: Votes;
 begin
   -- pick from the registered eligibility
   Pick(grant, contended);
@@ -777,9 +853,12 @@ begin
     next_prefer[p] := PreferNext(p);
   end;
 
+  for i: Candidate do
+    urgent[i] := head[i].valid & Urgent(i);
+  end;
   CountWait(grant, granted, winner_kind, winner_channel, winner_lane);
   CountPasses(grant, granted, winner_channel);
-  UpdateOwners(grant);
+  UpdateOwners(grant, urgent);
 
   -- age monitors, then record the grant
   if MONITORS = 1 then
@@ -900,6 +979,8 @@ begin
   for p: Channel do
     owner[p] := CANDIDATES;
     owner_age[p] := 0;
+    turn[p] := 0;
+    skipped[p] := false;
   end;
 end;
 

@@ -5,8 +5,26 @@ MODEL_DIR ?= model
 PICK_BUILD := $(BUILD)/model/pick
 RUMUR_THREADS ?= 4
 
-# The safety run takes about 4 minutes; the limit leaves room for a loaded machine
+# The safety run takes about 4 minutes on four threads and 6 on three; the limit leaves room for a
+# loaded machine
 PICK_TIME_LIMIT ?= 600
+
+# The first urgent candidate claims its channel at once. The rules that the
+# safety run checks hold whatever candidate owns a channel, and the turn claim
+# of the RTL more than triples the run, so it has a slow run of its own.
+PICK_FIRST_CLAIM := -e 's/^  CLAIM: 1;/  CLAIM: 0;/'
+
+# Three lanes reading one channel, whose waits are bounded by the turn claim
+# at (4 x 3 + 1) bank times of 5 cycles. tRRD stands at 3 cycles, which keeps
+# the channel closed while a claim is taken, as the design's 4 cycles do.
+PICK_THREE_LANES := -e 's/^  LANES: 2;/  LANES: 3;/' \
+	-e 's/^  CHANNELS: 2;/  CHANNELS: 1;/' \
+	-e 's/^  T_RRD: 2;/  T_RRD: 3;/' \
+	-e 's/^  MAX_WAIT: 28;/  MAX_WAIT: 66;/' \
+	-e 's/^  WATCH: 0;/  WATCH: 1;/' \
+	-e 's/^  MONITORS: 1;/  MONITORS: 0;/' \
+	-e 's/^  T_FAW: 5;/  T_FAW: 2;/' \
+	-e 's/^  CREDIT_DELAY: 3;/  CREDIT_DELAY: 2;/'
 
 # Liveness run: watch reads, leave the rules to the safety run, and turn off tFAW and credit stalls
 PICK_LIVENESS := -e 's/^  WATCH: 0;/  WATCH: 1;/' \
@@ -15,31 +33,36 @@ PICK_LIVENESS := -e 's/^  WATCH: 0;/  WATCH: 1;/' \
 	-e 's/^  CREDIT_DELAY: 3;/  CREDIT_DELAY: 2;/'
 
 # Configurations that must pass
-PICK_PASS := safety
-PICK_safety_EDITS :=
+PICK_PASS := safety three_lanes
+PICK_safety_EDITS := $(PICK_FIRST_CLAIM)
+PICK_three_lanes_EDITS := $(PICK_THREE_LANES)
 
 # Configurations that must fail, each with its expected error. They run on one thread, so that the
 # search order, and with it the first rule broken, is the same in every run.
-PICK_FAIL := no_grant_mask no_completion_mask prefer_toggled
-PICK_no_grant_mask_EDITS := -e 's/^  GRANT_MASK: 1;/  GRANT_MASK: 0;/'
+PICK_FAIL := no_grant_mask no_completion_mask prefer_toggled three_lanes_first_claim
+PICK_no_grant_mask_EDITS := $(PICK_FIRST_CLAIM) -e 's/^  GRANT_MASK: 1;/  GRANT_MASK: 0;/'
 PICK_no_grant_mask_ERROR := tRRD broken
 PICK_no_grant_mask_THREADS := 1
-PICK_no_completion_mask_EDITS := -e 's/^  COMPLETION_MASK: 1;/  COMPLETION_MASK: 0;/'
+PICK_no_completion_mask_EDITS := $(PICK_FIRST_CLAIM) -e 's/^  COMPLETION_MASK: 1;/  COMPLETION_MASK: 0;/'
 PICK_no_completion_mask_ERROR := completion queue overflow
 PICK_no_completion_mask_THREADS := 1
-PICK_prefer_toggled_EDITS := -e 's/^  PREFER_OPPOSITE: 1;/  PREFER_OPPOSITE: 0;/'
+PICK_prefer_toggled_EDITS := $(PICK_FIRST_CLAIM) -e 's/^  PREFER_OPPOSITE: 1;/  PREFER_OPPOSITE: 0;/'
 PICK_prefer_toggled_ERROR := reads and writes do not alternate
 PICK_prefer_toggled_THREADS := 1
+PICK_three_lanes_first_claim_EDITS := $(PICK_THREE_LANES) $(PICK_FIRST_CLAIM)
+PICK_three_lanes_first_claim_ERROR := a waiting request is not granted
+PICK_three_lanes_first_claim_THREADS := 1
 
-# Runs of 5 to 30 minutes, outside make model: the full liveness watch, and the guard's two faults,
-# whose counterexamples lie deep
+# Runs of 5 minutes and more, outside make model: the full liveness watch, the safety run with the
+# turn claim, and the guard's two faults, whose counterexamples lie deep
 PICK_SLOW_TIME_LIMIT ?= 2700
-PICK_SLOW_PASS := liveness
-PICK_liveness_EDITS := $(PICK_LIVENESS)
+PICK_SLOW_PASS := liveness safety_turn
+PICK_liveness_EDITS := $(PICK_LIVENESS) $(PICK_FIRST_CLAIM)
+PICK_safety_turn_EDITS :=
 PICK_SLOW_FAIL := no_owner no_urgency
-PICK_no_owner_EDITS := -e 's/^  OWNER: 1;/  OWNER: 0;/'
+PICK_no_owner_EDITS := $(PICK_FIRST_CLAIM) -e 's/^  OWNER: 1;/  OWNER: 0;/'
 PICK_no_owner_ERROR := an owner is not granted
-PICK_no_urgency_EDITS := -e 's/^  URGENCY: 1;/  URGENCY: 0;/'
+PICK_no_urgency_EDITS := $(PICK_FIRST_CLAIM) -e 's/^  URGENCY: 1;/  URGENCY: 0;/'
 PICK_no_urgency_ERROR := an owner is not granted
 
 MODEL_RUNS += pick-check pick-counterexamples

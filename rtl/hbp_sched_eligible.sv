@@ -53,6 +53,15 @@ module hbp_sched_eligible (
   logic [3:0] owner_write;
   logic [1:0] owner_lane [4];
   logic [3:0] owner_keeps;
+  logic [3:0] owner_granted;
+  logic [1:0] turn [4];
+  logic [3:0] skipped;
+  logic [3:0] bank_free;
+  logic [3:0] contender [4];
+  logic [3:0] turn_first [4];
+  logic [3:0] free_first [4];
+  logic [3:0] skip;
+  logic [3:0] claim_select [4];
   logic [3:0] claim_valid;
   logic [3:0] claim_write;
   logic [1:0] claim_lane [4];
@@ -60,6 +69,20 @@ module hbp_sched_eligible (
   logic [3:0] read_ready;
   logic [3:0] hold;
   logic [3:0] write_ready;
+
+  // Take the first request at or after the start, in rotation
+  function automatic logic [3:0] rotate_first(input logic [3:0] request, input logic [1:0] start);
+    logic [3:0] result;
+    logic [1:0] index;
+    result = '0;
+    for (int k = 3; k >= 0; k--) begin
+      index = start + 2'(k);
+      if (request[index]) begin
+        result = 4'd1 << index;
+      end
+    end
+    return result;
+  endfunction
 
   // Load the preference with the kind opposite to the last grant there
   // This D input is the one that the A1 stepping rewires to a compare of the
@@ -131,41 +154,82 @@ module hbp_sched_eligible (
   assign read_urgent = read_valid & read_passed & buffer_open;
   assign write_urgent = write_valid & write_passed & {4{completion_room}};
 
-  // Keep an owner while it waits with its buffer or entry, else claim for the
-  // first urgent candidate. The write claims first while the preference is
-  // write, so that a stream of urgent reads cannot hold a write back for ever.
+  // Keep an owner until it is granted or loses its buffer or entry
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       if (owner_write[p]) begin
-        owner_keeps[p] = owner_valid[p] && write_urgent[p] && !write_grant[p];
+        owner_keeps[p] = write_urgent[p] && !write_grant[p];
       end else begin
-        owner_keeps[p] = owner_valid[p] && read_urgent[owner_lane[p]] &&
-                         read_channel[owner_lane[p]] == 2'(p) && !read_grant[owner_lane[p]];
+        owner_keeps[p] = read_urgent[owner_lane[p]] && read_channel[owner_lane[p]] == 2'(p) &&
+                         !read_grant[owner_lane[p]];
       end
-      claim_valid[p] = write_urgent[p] && !write_grant[p];
-      claim_write[p] = 1'b1;
+      owner_granted[p] = owner_valid[p] && !owner_write[p] && read_grant[owner_lane[p]];
+    end
+  end
+
+  // Claim a free pseudo-channel for the urgent read whose turn it is
+  // The read whose turn it is gives way once to an urgent read of an open
+  // bank when its own bank is closed, because an owner blocks every other
+  // candidate until its bank opens. The turn moves on only when a read claimed
+  // in turn is granted, so every lane gets its claim within one round.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      bank_free[l] = bank_open[read_channel[l]][read_bank[l]];
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int l = 0; l < 4; l++) begin
+        contender[p][l] = read_urgent[l] && read_channel[l] == 2'(p);
+      end
+      turn_first[p] = rotate_first(contender[p], turn[p]);
+      free_first[p] = rotate_first(contender[p] & bank_free, turn[p]);
+      skip[p] = !skipped[p] && !(|(turn_first[p] & bank_free)) && |free_first[p];
+      claim_select[p] = skip[p] ? free_first[p] : turn_first[p];
       claim_lane[p] = '0;
-      for (int l = 3; l >= 0; l--) begin
-        if (read_urgent[l] && read_channel[l] == 2'(p) && !read_grant[l] &&
-            !(write_urgent[p] && !write_grant[p] && prefer_write[p])) begin
-          claim_valid[p] = 1'b1;
-          claim_write[p] = 1'b0;
+      for (int l = 0; l < 4; l++) begin
+        if (claim_select[p][l]) begin
           claim_lane[p] = 2'(l);
         end
       end
     end
   end
 
+  // Let an urgent write claim first while the preference is write
+  // A stream of urgent reads of several lanes would otherwise hold a write
+  // back for thousands of cycles.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      claim_valid[p] = write_urgent[p] || |contender[p];
+      claim_write[p] = write_urgent[p] && (prefer_write[p] || !(|contender[p]));
+    end
+  end
+
+  // Register the owner, the turn and the skip
+  // A claim is taken in the cycle after its owner's release, from registered
+  // state alone, so the pick's grant does not reach the claim. tRRD keeps the
+  // pseudo-channel closed meanwhile. The skip flag tells whether the last read
+  // owner claimed out of turn.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owner_valid <= '0;
       owner_write <= '0;
+      skipped <= '0;
+      for (int p = 0; p < 4; p++) begin
+        turn[p] <= '0;
+      end
     end else begin
       for (int p = 0; p < 4; p++) begin
-        if (!owner_keeps[p]) begin
+        if (owner_valid[p]) begin
+          owner_valid[p] <= owner_keeps[p];
+        end else begin
           owner_valid[p] <= claim_valid[p];
           owner_write[p] <= claim_write[p];
           owner_lane[p] <= claim_lane[p];
+          if (claim_valid[p] && !claim_write[p]) begin
+            skipped[p] <= skip[p];
+          end
+        end
+        if (owner_granted[p] && !skipped[p]) begin
+          turn[p] <= owner_lane[p] + 2'd1;
         end
       end
     end

@@ -163,16 +163,125 @@ targets at 52.8% utilization, and the four-state reset check of the RTL
 passes. The lane's and the slice's layouts past placement, their sign-off and
 the mutants have not been rerun.
 
-A fault that stays open
------------------------
+Turn claim among urgent reads
+-----------------------------
 
-With reads of three or more lanes on one pseudo-channel, the claim among
-urgent reads goes to the lowest lane, and ``+test=pick +pick_lanes=4``
-finds lane 3 waiting 818 cycles in case P1 and 3,028 cycles in case P6. The
-pick model checks two lanes per pseudo-channel, and the bench's ``pick`` run
-takes two as well. A claim that rotates among the lanes removed the
-starvation, but it cut the read rate of ``+test=protocol``'s case C5 by about
-a fifth (4,501 segments out by cycle 16,000 against 5,729), and that run then
-missed its time limit, so the change was not kept. The fault is listed in
-the design review as V2 and among the README's open items; the four-lane
-run fails today.
+**Report.** With reads of three or more lanes on one pseudo-channel, the
+claim among urgent reads went to the lowest lane, and
+``+test=pick +pick_lanes=4`` stopped in case P1::
+
+  [1750] pick: case P1: reads and longest head wait by lane: 35/32 34/36 34/56 5/818
+  [1750] BENCH FAIL: case P1: lane 3 issued 5 reads, fewer than 10
+
+Lane 3 had also waited 3,028 cycles in case P6 in an earlier run of the
+same RTL. A claim that rotated over the lanes had removed the starvation
+but cut the read rate of ``+test=protocol``'s case C5 by about a fifth, so
+it was not kept then.
+
+**Cause of the lost read rate.** The rotating claim was made again in a
+scratch copy (a pointer per pseudo-channel that moves past each lane that
+claims) and C5 was run with a trace of every grant and claim. In C5 the
+four lanes read bundles of pc3 that were written one after another, so
+their heads stand on the same bank or on neighbouring ones. Every read
+there is passed at once and becomes urgent, and from then on pc3 grants
+only its owner. An owner whose bank was used by the read granted just
+before holds pc3 for the whole bank time of 24 cycles while reads of open
+banks wait behind it. The rotation hands the claim to the next lane, whose
+head is mostly on the bank just read: such claims rose from 53 to 115 of
+the claims that follow a read grant, and each held pc3 for 24 cycles
+against about 6.5 for the others. pc3 then granted one command in 14.2
+cycles instead of one in 11.8. A rotation that moves on only when the
+lane claimed in turn is granted lost the same rate (4,362 segments), so the
+loss lies in claiming without regard to the bank, not in the rotation.
+
+**Change.** Each pseudo-channel keeps a turn pointer over the lanes. A read
+claim goes to the first urgent read at or after the turn. When that read's
+bank is still closed and another urgent read of the pseudo-channel has its
+bank open, the other read claims instead, but only once: the next read
+claim goes to the read in turn whatever its bank. The turn moves past a lane
+only when its read, claimed in turn, is granted. An urgent write still
+claims first while the preference is write. Since a read gives way at most
+once per claim in turn, every urgent read claims within one round, and
+*Fornacite-HBP interfaces* now states the wait bound that follows. The claim
+is taken in the cycle after the owner's release, from registered state
+alone, so the grant of the pick no longer reaches the claim logic; tRRD
+keeps the pseudo-channel closed in that cycle, so the extra cycle costs no
+rate. The preference flops and their D inputs are unchanged.
+
+**Runs.** Every run of the slice bench passes on the new RTL
+(``make bench-hbp_slice``, 16 of 16 items, and ``make bench-hbp_sched``, 15
+of 15), with ingress 995 and egress 992 segments per 1,000 cycles and a
+return latency of 7 cycles as before. The scheduler's coverage stays at
+100% of lines (636) and branches (229). ``+test=pick`` passes with three and
+with four lanes::
+
+  [1748] pick: case P1: reads and longest head wait by lane: 26/56 29/48 27/56 28/56
+  [13010] pick: case P6: reads and longest head wait by lane: 17/91 20/132 27/94 19/98
+  [14625] pick: case P7: reads and longest head wait by lane: 14/94 14/93 14/94 13/102; 11 full bundles, longest wait for the write 61
+
+**Model.** The pick model gained the turn claim and a run with three lanes
+on one pseudo-channel that bounds every read's wait. It passes (3.5 M
+states, 130 s) and fails with the first urgent candidate claiming, with lane
+2 waiting while lanes 0 and 1 take turns (0.9 M states, 99 s). Four lanes
+did not finish in 10 minutes (17 M states) and are left out.
+
+**Timing.** The scheduler was synthesized and laid out again in a work build
+with the flow of this commit, as was the RTL before the change, with the
+same results as ``place-sched-1`` and ``route-sched-1``. Synthesis gives
+11,939 cells against 11,665, 3,395 registers against 3,379, and +15.4 ps of
+slack with ideal clocks against -10.2 ps, and the
+outline grows from 96.93 x 56.16 um to 98.06 x 56.16 um (5,507 um2, under
+the 5,590 um2 goal). Placed, the worst path of the pick loop had been a
+write queue pointer through the pick to a read list head; with the change
+the worst path lies in the notice logic, outside the loop. Routed, the
+worst path also lies in the notice logic, and the loop's worst routed path
+(the registered grant through the pick to the turn pointer) keeps +92.4 ps
+against +90.2 ps before. The clock-leaf check passes, with 679.5 to
+681.6 ps of setup slack at the preference flops' D inputs (688.1 to
+691.8 ps before), and every kind of spare gate stands within 7.6 um of each
+preference flop (6.3 um before).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lowest-lane claim
+     - Rotating claim
+     - Turn claim
+   * - C5, segments out from its start (edge 10,169) to edge 16,000
+     - 5,729
+     - 4,502
+     - 6,309
+   * - ``+test=protocol``
+     - passes
+     - fails, C5 reads not finished in 4,000 cycles
+     - passes
+   * - ``+test=pick +pick_lanes=4``, lane 3's longest head wait
+     - 818 in P1, then the run fails
+     - not run
+     - 56 in P1, 98 in P6, 102 in P7
+   * - ``+test=pick +pick_lanes=4``, longest head wait of any lane
+     - not reached
+     - not run
+     - 132 (lane 1 in P6)
+   * - Worst slack at SS, placed
+     - +54.7 ps, in the pick loop
+     - not run
+     - +105.8 ps, outside the loop; the loop +254.1 ps
+   * - Worst slack at SS, routed (flow's report)
+     - +90.2 ps, in the pick loop
+     - not run
+     - +82.2 ps, outside the loop; the loop +92.4 ps
+
+The C5 figures were counted at the ``w_outN_`` pins by a monitor outside the
+bench, which the bench does not print. The segment counts of the rotating
+claim match the earlier measurement (4,501) within one.
+
+**Not checked.** The scheduler was not signed off again, and the slice was
+not synthesized or laid out with the scheduler's new views. No equivalence
+or mutants run covered the new RTL. The model's slow runs (``make
+pick-slow``) were not all run again; the safety run with the turn claim
+did not finish in 25 minutes at 18.7 M states. The bench's ``pick`` run
+still takes two lanes, and its head wait limit of 242 cycles sits below the
+new bound for two lanes (247 cycles); the four-lane case is not among the
+slice bench's twelve runs, whose count the sign-off caps at twelve.

@@ -53,3 +53,5 @@ route-slice-13,a12ea1f,hbp_slice,sign-off (mutants alone),,,,,,221485,"29 of 30 
 route-sched-1,a12ea1f,hbp_sched,sign-off (whole),0,0,13.3,,0,5279,"SIGNOFF PASS, 28 checks with record; mutants 27/30 (mutant 14 caught by P8), control 17/20 with 93, 99 and 110 surviving"
 route-lane-5,a12ea1f,hbp_lane,sign-off (whole),0,0,11.5,,0,33728,"SIGNOFF PASS, 28 checks with record, on the bench with P8, P9, held slots and sequence carry; mutants 29/30, control 16/20 (survivors 2, 95, 98, 102, 107)"
 place-lane-3,5e380c2,hbp_lane,detailed placement,-53.4,-82.9,,804 edges (trial global route),,,"unpacker with a three-beat window for review item V4, RTL uncommitted: worst paths in the packer loop into the ingress head and in the queue table tick counter, unpacker +127.6 ps; die 313.74 x 110.16 um (34,562 um2)"
+place-sched-2,5e380c2,hbp_sched,detailed placement,0,0,,0,,5342,"turn claim for review item V2, RTL uncommitted at the run; +105.8 ps worst slack at SS in the notice logic, the pick loop +254.1 ps; the RTL before it gave +54.7 ps in the same build"
+route-sched-3,5e380c2,hbp_sched,GDS,0,0,17.5,0,0,5342,"turn claim for review item V2, RTL uncommitted at the run; flow's figures: setup +82.2 ps at SS in the notice logic, the pick loop +92.4 ps, against +90.2 ps for the RTL before it; leaf check passes, preference D inputs 679.5 ps; not signed off"

@@ -132,11 +132,14 @@ Open:
   `make ir-top` stands in for it (see the targets table), and
   `signoff/pending` lists both rails as tool items. The slice is therefore
   not signed off.
-- Review item V2: with reads of three or more lanes on one pseudo-channel,
-  the claim among urgent reads goes to the lowest lane, and lane 3 waits up
-  to 3,028 cycles; `+test=pick +pick_lanes=4` fails. The bench's `pick` run
-  takes two lanes, as the pick model does. A rotating claim was tried and
-  not kept ([runs/rtl-changes.rst](runs/rtl-changes.rst)).
+- Review item V2 is fixed in the RTL after the layouts above: urgent reads
+  now claim their pseudo-channel in turn, `+test=pick +pick_lanes=4` passes
+  and case C5 reads faster than before
+  ([runs/rtl-changes.rst](runs/rtl-changes.rst)). The scheduler's synthesis
+  now gives 11,939 cells and a wider outline, 98.06 x 56.16 um. Its layout
+  in a work build has +105.8 ps of slack at SS placed and +82.2 ps routed,
+  but the scheduler and the slice have not been laid out and signed off
+  again with it. The bench's `pick` run still takes two lanes.
 - `make signoff` has not run end to end in one call; its steps were run one
   by one on a build folder that started empty.
 - The A1 stepping is not started.
