@@ -378,8 +378,10 @@ claim in turn over the lanes, by a turn pointer per pseudo-channel that moves
 past a lane when its read, claimed in turn, is granted. A read in turn whose
 bank is still closed gives way once to an urgent read of an open bank,
 because an owner on a closed bank holds the pseudo-channel idle for up to a
-bank time. An urgent write claims first while the preference is write. A
-claim is taken from registered state in the cycle after the owner's
+bank time. An urgent write claims first while the pseudo-channel's last
+grant was a read. That alternation is held in a flop of its own beside the
+preference flop, so that A1, which rewires only the preference flop's input,
+keeps it. A claim is taken from registered state in the cycle after the owner's
 release, which tRRD covers, so the pick's grant does not reach it.
 
 Per-pseudo-channel write queue counts are kept in flops. Since the command
@@ -1572,7 +1574,7 @@ has two levels: a lane pointer per pseudo-channel orders the reads, the
 alternation picks the kind, and a pointer rotates over the pseudo-channels.
 The preference flop is loaded from the registered grant in every cycle.
 
-While a pseudo-channel's preference is write, an urgent write claims it
+While a pseudo-channel's last grant was a read, an urgent write claims it
 before urgent reads, because a unit test showed a stream of reads from
 several lanes holding a write back for 4,000 cycles. The model has this rule
 with the turn claim only.

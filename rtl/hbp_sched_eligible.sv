@@ -39,6 +39,7 @@ module hbp_sched_eligible (
 );
 
   logic [3:0] prefer_write_next;
+  logic [3:0] write_turn;
   logic [3:0] write_grant;
   logic [3:0] lane_write_grant;
   logic [3:0] read_passing;
@@ -103,6 +104,18 @@ module hbp_sched_eligible (
       prefer_write <= '0;
     end else begin
       prefer_write <= prefer_write_next;
+    end
+  end
+
+  // Keep the alternation for the write's claim in a flop of its own
+  // A1 rewires only the preference flop's input, and an urgent write must
+  // still claim ahead of urgent reads every other time, or a stream of them
+  // holds it back for good.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_turn <= '0;
+    end else begin
+      write_turn <= prefer_write_next;
     end
   end
 
@@ -193,13 +206,13 @@ module hbp_sched_eligible (
     end
   end
 
-  // Let an urgent write claim first while the preference is write
+  // Let an urgent write claim first in its turn
   // A stream of urgent reads of several lanes would otherwise hold a write
   // back for thousands of cycles.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       claim_valid[p] = write_urgent[p] || |contender[p];
-      claim_write[p] = write_urgent[p] && (prefer_write[p] || !(|contender[p]));
+      claim_write[p] = write_urgent[p] && (write_turn[p] || !(|contender[p]));
     end
   end
 
