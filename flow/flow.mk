@@ -306,6 +306,19 @@ test-leaf-check: final-hbp_lane
 	grep -q "leaf: FAILED" $(call flow_logs,hbp_lane)/test_leaf_check.log
 	@echo "The leaf check failed on the gated registers, as it must"
 
+# Show the leaf check failing on a scheduler spare flop taken out of its scan chain
+.PHONY: test-leaf-scan
+test-leaf-scan: final-hbp_sched
+	@echo "Checking the scheduler's spare flops with one taken out of its chain, which must fail"
+	rm -f $(call flow_results,hbp_sched)/test_leaf_scan.pass
+	-$(call flow_orfs,hbp_sched) RUN_SCRIPT=$(abspath flow/scripts/leaf_check.tcl) RUN_LOG_NAME_STEM=test_leaf_scan \
+	  FLOW_LEAF_RESULT=$(abspath $(call flow_results,hbp_sched))/test_leaf_scan.pass FLOW_LEAF_FLOPS= \
+	  FLOW_LEAF_UNSTITCH=spare_0_flop FLOW_LEAF_SLACK_FLOPS= FLOW_LEAF_SLACK_PS=250 run > /dev/null
+	grep "^leaf:" $(call flow_logs,hbp_sched)/test_leaf_scan.log | tail -3
+	! test -e $(call flow_results,hbp_sched)/test_leaf_scan.pass
+	grep -q "leaf: FAIL spare_0_flop shifts in from nothing" $(call flow_logs,hbp_sched)/test_leaf_scan.log
+	@echo "The leaf check failed on the unstitched flop, as it must"
+
 # Show each target check failing on a bad case of its own
 test-targets-check:
 	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_targets.py --self-test

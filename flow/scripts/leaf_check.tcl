@@ -38,7 +38,79 @@ proc hbp_clock_root { iterm } {
   return "no net"
 }
 
-# Check that each listed flop hangs on an ungated leaf of clk
+# Name the port or cell output that drives a pin, through buffers and inverters, with the count of inverters passed
+proc hbp_source { iterm } {
+  set net [$iterm getNet]
+  set inversions 0
+  while { $net != "NULL" } {
+    if { [llength [$net getBTerms]] > 0 } {
+      return [list "port [[lindex [$net getBTerms] 0] getName]" $inversions]
+    }
+    set driver {}
+    foreach pin [$net getITerms] {
+      if { [$pin isOutputSignal] } {
+        set driver [$pin getInst]
+      }
+    }
+    if { $driver == {} } {
+      return [list nothing $inversions]
+    }
+    set master [[$driver getMaster] getName]
+    if { ![regexp {^(BUF|HB|INV)} $master] } {
+      return [list "cell $master" $inversions]
+    }
+    if { [string match INV* $master] } {
+      incr inversions
+    }
+    set net "NULL"
+    foreach pin [$driver getITerms] {
+      if { [$pin isInputSignal] } {
+        set net [$pin getNet]
+      }
+    }
+  }
+  return [list nothing $inversions]
+}
+
+# Tell whether a flop's output reaches a scan input or a scan output port, through buffers and inverters
+proc hbp_scan_next { iterm } {
+  set nets [list [$iterm getNet]]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    if { $net == "NULL" } {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if { [string match scan_out* [$bterm getName]] } {
+        return 1
+      }
+    }
+    foreach pin [$net getITerms] {
+      if { ![$pin isInputSignal] } {
+        continue
+      }
+      if { [[$pin getMTerm] getName] == "SI" } {
+        return 1
+      }
+      if { [regexp {^(BUF|HB|INV)} [[[$pin getInst] getMaster] getName]] } {
+        foreach out [[$pin getInst] getITerms] {
+          if { [$out isOutputSignal] } {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Take a flop out of its chain in memory for the check's own test; the layout is not written
+if { [info exists ::env(FLOW_LEAF_UNSTITCH)] && $::env(FLOW_LEAF_UNSTITCH) != "" } {
+  [[$block findInst $::env(FLOW_LEAF_UNSTITCH)] findITerm SI] disconnect
+  puts "leaf: took $::env(FLOW_LEAF_UNSTITCH) out of its scan chain for the test"
+}
+
+# Check that each listed flop hangs on an ungated leaf of clk and sits in a scan chain
 set failures 0
 set checked 0
 foreach pattern [concat spare_*_flop $::env(FLOW_LEAF_FLOPS)] {
@@ -52,6 +124,28 @@ foreach pattern [concat spare_*_flop $::env(FLOW_LEAF_FLOPS)] {
     set root [hbp_clock_root [$inst findITerm CLK]]
     if { $root != "port clk" } {
       puts "leaf: FAIL [$inst getName] is clocked from $root, not straight from port clk"
+      incr failures
+    }
+    set enable [$inst findITerm SE]
+    set shift_in [$inst findITerm SI]
+    set output [$inst findITerm QN]
+    if { $enable == "NULL" || $shift_in == "NULL" || $output == "NULL" } {
+      puts "leaf: FAIL [$inst getName] ([[$inst getMaster] getName]) is no scan flop"
+      incr failures
+      continue
+    }
+    lassign [hbp_source $enable] source inversions
+    if { $source != "port scan_en" || $inversions % 2 != 0 } {
+      puts "leaf: FAIL [$inst getName] takes its scan enable from $source through $inversions inverters, not from port scan_en"
+      incr failures
+    }
+    set source [lindex [hbp_source $shift_in] 0]
+    if { ![regexp {^(port scan_in|cell SDF)} $source] } {
+      puts "leaf: FAIL [$inst getName] shifts in from $source, not from a chain"
+      incr failures
+    }
+    if { ![hbp_scan_next $output] } {
+      puts "leaf: FAIL [$inst getName] shifts out to no scan input and no scan_out port"
       incr failures
     }
   }
@@ -79,7 +173,7 @@ foreach pattern $::env(FLOW_LEAF_SLACK_FLOPS) {
 if { $failures > 0 } {
   puts "leaf: FAILED, $failures problems among $checked flops"
 } else {
-  puts "leaf: passed, $checked flops on ungated clk leaves"
+  puts "leaf: passed, $checked flops on ungated clk leaves and in scan chains"
   set result [open $::env(FLOW_LEAF_RESULT) w]
   puts $result "passed, $checked flops"
   close $result
