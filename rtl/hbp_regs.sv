@@ -87,8 +87,12 @@ module hbp_regs (
   logic [3:0]  forced_close;
   logic        free_empty;
 
-  // The A1 stepping clears its sticky bits, STATUS[3:0], with these pulses.
+  // The A1 stepping clears its sticky bits, STATUS[3:0], with these pulses, and
+  // gates them into the read data between these two kept nets while STATUS is read.
   (* keep *) logic [3:0] reserved_clear;
+  (* keep *) logic       status_read;
+  (* keep *) logic [3:0] read_data_low;
+  logic [31:0]           read_value;
 
   // Events and counters
   logic [3:0]        in_segment_seen;
@@ -228,36 +232,41 @@ module hbp_regs (
   // Read data, zero for unknown addresses
   always_comb begin
     read_known = address_known(read_address);
-    read_data  = '0;
+    read_value = '0;
     case (read_address)
       ADDRESS_ID: begin
-        read_data = ID_VALUE;
+        read_value = ID_VALUE;
       end
       ADDRESS_CONTROL: begin
-        read_data[4:0] = {control_sched_enable, control_lane_enable};
+        read_value[4:0] = {control_sched_enable, control_lane_enable};
       end
       ADDRESS_IDLE_TIMEOUT: begin
-        read_data[15:0] = idle_timeout;
+        read_value[15:0] = idle_timeout;
       end
       ADDRESS_STATUS: begin
-        read_data[8:4] = {free_empty, forced_close};
+        read_value[8:4] = {free_empty, forced_close};
       end
       ADDRESS_WRITES: begin
-        read_data = writes;
+        read_value = writes;
       end
       ADDRESS_READS: begin
-        read_data = reads;
+        read_value = reads;
       end
       default: begin
         if (read_address[9:2] == ADDRESS_IN_SEGMENTS) begin
-          read_data = in_segments[read_address[1:0]];
+          read_value = in_segments[read_address[1:0]];
         end
         if (read_address[9:2] == ADDRESS_OUT_SEGMENTS) begin
-          read_data = out_segments[read_address[1:0]];
+          read_value = out_segments[read_address[1:0]];
         end
       end
     endcase
   end
+
+  // Pass the low read data bits through their kept net
+  assign status_read   = read_address == ADDRESS_STATUS;
+  assign read_data_low = read_value[3:0];
+  assign read_data     = {read_value[31:4], read_data_low};
 
   // Retime the configuration towards the partitions
   always_ff @(posedge clk) begin

@@ -25,3 +25,7 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $plan_core_inset $plan_core_i
   [expr { $die_width - $plan_core_inset }] [expr { $die_height - $plan_core_inset }]]
 puts "outline: die $::env(DIE_AREA), core $::env(CORE_AREA)"
 puts [format "outline: %.2f x %.2f um, aspect %.2f" $die_width $die_height [expr { $die_height / $die_width }]]
+
+# Keep the nets that the A1 stepping taps
+set ::keep_nets {u_xbar.no_credit_return* u_regs.reserved_clear* u_regs.status_read u_regs.read_data_low*}
+source [file join [file dirname [info script]] .. scripts keep_nets.tcl]

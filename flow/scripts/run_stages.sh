@@ -24,7 +24,7 @@ stage_files() {
       echo "$FLOW_NETLIST $FLOW_SDC $level_dir/config.mk $level_dir/wire_rc.tcl $scripts/corners.mk $FLOW_EXTRA_INPUTS" ;;
     2_1_floorplan)
       echo "$flow_dir/hbp_slice/plan.tcl $level_dir/floorplan.tcl $level_dir/footprint.tcl $level_dir/pins.tcl $level_dir/macros.tcl"
-      echo "$scripts/common.tcl $scripts/outline.tcl $scripts/pins.tcl $scripts/macro_columns.tcl $scripts/scan_swap.tcl" ;;
+      echo "$scripts/common.tcl $scripts/outline.tcl $scripts/pins.tcl $scripts/macro_columns.tcl $scripts/scan_swap.tcl $scripts/keep_nets.tcl" ;;
     2_2_floorplan_macro)
       echo "$level_dir/macros.tcl $scripts/macro_columns.tcl" ;;
     2_4_floorplan_pdn)
