@@ -451,3 +451,45 @@ handoff: views-$(TOP) $(foreach mode,$(STA_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
 	@$(foreach level,$(FLOW_LEVELS),cp $(call sta_netlist,$(level)) $(HANDOFF)/$(level).v && \
 	  cp $(call sta_spef,$(level)) $(HANDOFF)/$(level).spef && ) true
 	@ls -l $(HANDOFF)
+
+# A1 stepping
+# Each ECO script rewires spare cells of a routed A0 layout and writes the
+# flow variant a1 beside the level's own results, whose final report and
+# stream then come from the stock flow.
+A1_VARIANT := a1
+A1_LEVELS := hbp_sched hbp_slice
+eco_results = $(call flow_work,$(1))/results/asap7/$(1)/$(A1_VARIANT)
+eco_logs = $(call flow_work,$(1))/logs/asap7/$(1)/$(A1_VARIANT)
+eco_orfs = $(call flow_orfs,$(1)) FLOW_VARIANT=$(A1_VARIANT)
+
+define eco_rules
+.PHONY: eco-$(1) xor-$(1) test-xor-$(1)
+
+# Rewire the spares and route the changed nets
+eco-$(1): final-$(1)
+	@echo "Applying the A1 ECO to the routed $(1)"
+	@mkdir -p $(call eco_results,$(1)) $(call eco_logs,$(1))
+	@rm -f $(call eco_results,$(1))/6_1_fill.odb $(call eco_results,$(1))/6_final.gds
+	@$(call eco_orfs,$(1)) RUN_SCRIPT=$(abspath eco/$(1).tcl) RUN_LOG_NAME_STEM=eco run > /dev/null; \
+	  test -s $(call eco_results,$(1))/6_1_fill.odb || { grep -E "^eco:|ERROR" $(call eco_logs,$(1))/eco.log | tail -20; \
+	  echo "error: the A1 ECO of $(1) failed"; exit 1; }
+	@grep -E "^eco: (lane|channel|[0-9]+ wiring)" $(call eco_logs,$(1))/eco.log
+	@echo "Writing the final A1 layout and stream of $(1)"
+	@$(call eco_orfs,$(1)) do-6_report do-gds > $(call eco_logs,$(1))/final.log 2>&1 \
+	  && test -s $(call eco_results,$(1))/6_final.gds || { tail -20 $(call eco_logs,$(1))/final.log; exit 1; }
+	@ls -l $(call eco_results,$(1))/6_final.gds
+
+# Compare the A0 and A1 streams on every layer through M1
+xor-$(1):
+	$(PYTHON_EXE) scripts/xor_layers.py --top M1 --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  $(call flow_results,$(1))/6_final.gds $(call eco_results,$(1))/6_final.gds
+
+# Show the comparison failing on a copy of the A0 stream with one cell moved
+test-xor-$(1):
+	@echo "Comparing $(1) with a copy that has one cell moved, which must fail"
+	$(PYTHON_EXE) scripts/xor_layers.py --move-one $(call eco_results,$(1))/moved.gds $(call flow_results,$(1))/6_final.gds
+	! $(PYTHON_EXE) scripts/xor_layers.py --top M1 --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  $(call flow_results,$(1))/6_final.gds $(call eco_results,$(1))/moved.gds
+	@echo "The comparison failed on the moved cell, as it must"
+endef
+$(foreach level,$(A1_LEVELS),$(eval $(call eco_rules,$(level))))

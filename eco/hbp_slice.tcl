@@ -1,0 +1,94 @@
+# A1 stepping of the slice: sticky no-credit bits in STATUS
+
+# Load the routed A0 layout
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../base/6_final.odb ../base/6_final.sdc
+source [file join [file dirname [info script]] spares.tcl]
+set block [ord::get_db_block]
+
+# Find the nets that A0 keeps for this change
+# The reset flop's output is inverted, so its QN is high during reset.
+set select [eco_net u_regs.status_read]
+set reset_high [eco_pin_net [eco_instance u_regs.reset_n*] QN]
+for { set lane 0 } { $lane < 4 } { incr lane } {
+  set drop($lane) [eco_net "u_xbar.no_credit_return\\\[$lane\\\]"]
+  set clear($lane) [eco_net "u_regs.reserved_clear\\\[$lane\\\]"]
+  set read_low($lane) [eco_net "u_regs.read_data_low\\\[$lane\\\]"]
+}
+
+# Open the global routes for the edits
+global_route -start_incremental
+
+# Build each lane's bit from one cluster nearest to its read data driver
+#   kept = NOR2(QN, clear)            the bit, unless cleared
+#   idle = AOI22(drop, drop, kept, kept)
+#   D    = OAI22(reset, idle, reset, idle), so a drop wins over the clear
+#   bit  = INV(QN)
+#   read = AO22(select, bit, low, low), in place of the low read data bit
+for { set lane 0 } { $lane < 4 } { incr lane } {
+  lassign [eco_location [eco_driver $read_low($lane)]] x y
+  lassign [eco_nearest_cluster $x $y {flop nor aoi oai inv ao}] index distance
+  puts [format "eco: lane %d takes spare cluster %d, %.1f um from the read data of its bit" $lane $index $distance]
+  set flop [eco_take $index flop]
+  set nor [eco_take $index nor]
+  set aoi [eco_take $index aoi]
+  set oai [eco_take $index oai]
+  set inv [eco_take $index inv]
+  set ao [eco_take $index ao]
+  set state [eco_pin_net $flop QN]
+
+  # Keep the bit unless it is cleared
+  set kept [eco_output $nor Y "a1_no_credit_${lane}_kept"]
+  eco_connect $nor A $state
+  eco_connect $nor B $clear($lane)
+
+  # Set it on a drop
+  set idle [eco_output $aoi Y "a1_no_credit_${lane}_idle"]
+  eco_connect $aoi A1 $drop($lane)
+  eco_connect $aoi A2 $drop($lane)
+  eco_connect $aoi B1 $kept
+  eco_connect $aoi B2 $kept
+
+  # Clear it in reset and load the flop
+  set next [eco_output $oai Y "a1_no_credit_${lane}_next"]
+  foreach pin {A1 B1} {
+    eco_connect $oai $pin $reset_high
+  }
+  foreach pin {A2 B2} {
+    eco_connect $oai $pin $idle
+  }
+  eco_connect $flop D $next
+
+  # Gate the bit into the read data while STATUS is read
+  set bit [eco_output $inv Y "a1_no_credit_${lane}"]
+  eco_connect $inv A $state
+  set loads {}
+  foreach iterm [$read_low($lane) getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  set read [eco_output $ao Y "a1_read_data_low_${lane}"]
+  foreach load $loads {
+    eco_connect {*}$load $read
+  }
+  eco_connect $ao A1 $select
+  eco_connect $ao A2 $bit
+  eco_connect $ao B1 $read_low($lane)
+  eco_connect $ao B2 $read_low($lane)
+}
+
+# Route the changed nets
+eco_route
+
+# Check the wiring and the cells
+set opens [check_wiring]
+puts "eco: $opens wiring faults after routing"
+if { $opens > 0 } {
+  utl::error ECO 110 "The ECO's wiring has $opens faults."
+}
+
+# Write the A1 layout for the final report and the stream
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/../base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "eco: wrote $::env(RESULTS_DIR)/6_1_fill.odb"
