@@ -246,6 +246,66 @@ ir-top:
 test-ir-top:
 	python3 scripts/ir_top.py --self-test --build $(BUILD) --flow-home $(FLOW_HOME)
 
+# A1 stepping
+# The frozen A0 RTL and bench stay as they are. The patches in eco/ apply to a
+# copy of rtl/ and tb/ under $(A1_BUILD), and each A1 level's design
+# description points to that copy and names the A1 bench cases. The copy is
+# synthesized into the A1 reference netlist, and the ECO scripts in eco/
+# change the routed A0 layouts (flow/flow.mk).
+A1_BUILD := $(BUILD)/a1
+A1_PATCHES := eco/status_rtl.patch eco/status_bench.patch eco/pick_rtl.patch
+A1_LEVELS := hbp_sched hbp_slice
+A1_BENCH_TESTS_hbp_slice := +test=no_credit
+A1_BENCH_TESTS_hbp_sched := +test=no_credit
+
+.PHONY: a1-sources $(foreach level,$(A1_LEVELS),a1-synth-$(level) a1-signoff-$(level))
+
+# Copy the RTL and bench and apply the patches
+$(A1_BUILD)/inputs.sha256: FORCE
+	$(call record_inputs,$(wildcard rtl/*.sv tb/*.sv tb/*/*.sv designs/*.json) $(A1_PATCHES),$(A1_PATCHES) | $(foreach level,$(A1_LEVELS),$(A1_BENCH_TESTS_$(level))))
+
+$(A1_BUILD)/sources.done: $(A1_BUILD)/inputs.sha256
+	@echo "Applying $(A1_PATCHES) to a copy of the A0 RTL and bench in $(A1_BUILD)"
+	rm -rf $(A1_BUILD)/rtl $(A1_BUILD)/tb $(A1_BUILD)/designs $@
+	mkdir -p $(A1_BUILD)/designs
+	cp -r rtl tb $(A1_BUILD)/
+	@for patch in $(A1_PATCHES); do \
+	  echo "Applying $$patch"; \
+	  patch -p1 --batch --no-backup-if-mismatch -d $(A1_BUILD) < $$patch || exit 1; \
+	done
+	@$(foreach level,$(A1_LEVELS),python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  move = lambda path: sys.argv[3] + "/" + path if path.startswith(("rtl/", "tb/")) else path; \
+	  design["files"] = [move(path) for path in design["files"]]; \
+	  design["bench"]["files"] = [move(path) for path in design["bench"]["files"]]; \
+	  design["bench"]["plusargs"] = sys.argv[4:]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' \
+	  designs/$(level).json $(A1_BUILD)/designs/$(level).json $(A1_BUILD) $(A1_BENCH_TESTS_$(level)) && ) true
+	touch $@
+
+a1-sources: $(A1_BUILD)/sources.done
+
+# Synthesize the A1 reference netlist of one level from the copy
+define a1_rules
+$(A1_BUILD)/$(1)/synth/$(1).v: $(A1_BUILD)/sources.done constraints/$(1).sdc $$(SYNTH_SCRIPT) $$(BLOCK_VIEWS_$(1))
+	@echo "Synthesizing the A1 reference of $(1) into $$(@D)"
+	@mkdir -p $$(@D)
+	@rm -rf $$(@D)/stages
+	@$$(call synthesize,$(1),$$(patsubst rtl/%,$(A1_BUILD)/rtl/%,$$(SOURCES_$(1))),constraints/$(1).sdc,$$(@D),$$(BLACKBOXES_$(1)),$$(BLOCK_VIEWS_$(1)),$$(RESETS_$(1))) \
+	  || { tail -30 $$(@D)/synth.log; exit 1; }
+	$$(call synthesis_summary,$$(@D),$(1))
+
+a1-synth-$(1): $(A1_BUILD)/$(1)/synth/$(1).v
+
+# Sign-off of the A1 layout, after its ECO; A1_SIGNOFF_ONLY narrows the checks
+a1-signoff-$(1): a1-synth-$(1)
+	@echo "Running the A1 sign-off of $(1)"
+	@mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/$(1)_a1.toml $$(if $$(A1_SIGNOFF_ONLY),--only $$(A1_SIGNOFF_ONLY)) \
+	  --out $(BUILD)/signoff/$(1)_a1$$(if $$(A1_SIGNOFF_ONLY),-$$(subst $$(comma),-,$$(A1_SIGNOFF_ONLY))) \
+	  > $(BUILD)/signoff/$(1)_a1.log 2>&1; status=$$$$?; grep -E "^(PASS|FAIL|OPEN|ERROR|SIGNOFF)" $(BUILD)/signoff/$(1)_a1.log; exit $$$$status
+endef
+$(foreach level,$(A1_LEVELS),$(eval $(call a1_rules,$(level))))
+
 # Sign-off of every level from the committed files
 # Each level is built to GDS, partitions first, so that the top reads the
 # partitions' final views, and each whole sign-off run writes to

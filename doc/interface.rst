@@ -580,3 +580,57 @@ more bundles. The count is sampled one cycle before the grant, so the rule
 follows the queue with one cycle of lag. ``STATUS[3:0]`` becomes a sticky bit
 per lane, set when a read return arrives for a lane with no return buffer
 credit (the return is dropped, as in A0), and cleared by writing one.
+
+Read and write order in A1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bundles in the pseudo-channel's write queue, one cycle before
+     - Read and write both eligible on the pseudo-channel
+   * - 0 to 2
+     - The read is granted first.
+   * - 3 or more
+     - The kinds alternate as in A0: the kind that was not granted last on
+       the pseudo-channel goes first.
+
+Every other rule of the arbitration stays as in A0. While a waiting read is
+held back only by the write-to-read turnaround, the writes of its
+pseudo-channel are held whenever the A0 alternation would pick the read.
+
+``STATUS`` in A1
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 3:0
+     - ``no_credit``
+     - W1C
+     - 0
+     - Bit N: a read return arrived for lane N while the lane had no free
+       return buffer, and the crossbar dropped it
+   * - 7:4
+     - ``forced_close``
+     - W1C
+     - 0
+     - As in A0
+   * - 8
+     - ``free_empty``
+     - W1C
+     - 0
+     - As in A0
+
+A dropped return sets its lane's bit on the ``clk`` edge after the return's
+first beat is taken at the port (``e_pcN_rvalid`` and ``e_pcN_rready`` high).
+A write of one to the bit clears it on the ``clk`` edge after the write's
+address and data handshake. A drop whose first beat is taken on the
+handshake's edge falls in the clear's cycle, and the bit stays set. A drop
+is one event however many of its beats arrive, and returns that the lane
+accepts never set the bit.

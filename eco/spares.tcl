@@ -93,12 +93,24 @@ proc eco_connect { inst pin net } {
     utl::error ECO 101 "[$inst getName] has no pin $pin."
   }
   set old [$iterm getNet]
+
+  # Lift the spares' and the kept nets' dont_touch for the edit only
+  set held {}
+  foreach object [list $inst $old $net] {
+    if { $object != "NULL" && [$object isDoNotTouch] } {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
   if { $old != "NULL" } {
     eco_touch ::eco_lost_pins $old
     $iterm disconnect
   }
   $iterm connect $net
   eco_touch ::eco_gained_pins $net
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
   puts [format "eco: %s/%s from %s to %s" [$inst getName] $pin \
     [expr { $old == "NULL" ? "nothing" : [$old getName] }] [$net getName]]
 }
@@ -165,4 +177,18 @@ proc eco_route { } {
   }
   global_route -end_incremental
   detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+}
+
+# Find the one instance whose name, read without escapes, matches a regular expression, or stop
+proc eco_instance_matching { expression } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp $expression [string map {\\ {}} [$inst getName]]] } {
+      lappend found $inst
+    }
+  }
+  if { [llength $found] != 1 } {
+    utl::error ECO 106 "[llength $found] cells match $expression, where one is needed."
+  }
+  return [lindex $found 0]
 }

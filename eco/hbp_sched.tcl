@@ -1,0 +1,64 @@
+# A1 stepping of the scheduler: reads first below three waiting writes
+
+# Load the routed A0 layout
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../base/6_final.odb ../base/6_final.sdc
+source [file join [file dirname [info script]] spares.tcl]
+set block [ord::get_db_block]
+
+# Take the compare's gates from spares this close to the preference flop, so that its D path stays short
+set reach_um 10.0
+
+# Open the global routes for the edits
+global_route -start_incremental
+
+# Rewire each pseudo-channel's preference flop
+# The flops hold their inverse on QN, so the count bits arrive inverted:
+#   backlog = OAI22(~count1, ~count0, ~count2, ~count2), count of three or more
+#   D       = AO22(A0's D, backlog), with the second pair left on its tie
+for { set channel 0 } { $channel < 4 } { incr channel } {
+  set prefer [eco_instance_matching "^u_eligible\\.prefer_write\\\[$channel\\\]"]
+  for { set bit 0 } { $bit < 3 } { incr bit } {
+    set count_low($bit) [eco_pin_net [eco_instance_matching "^g_write\\\[$channel\\\]\\.u_queue\\.count\\\[$bit\\\]"] QN]
+  }
+  set alternate [eco_pin_net $prefer D]
+
+  # Take the nearest cluster with both gates free
+  lassign [eco_location $prefer] x y
+  lassign [eco_nearest_cluster $x $y {oai ao}] index distance
+  puts [format "eco: channel %d takes spare cluster %d, %.1f um from its preference flop" $channel $index $distance]
+  if { $distance > $reach_um } {
+    utl::error ECO 120 [format "The nearest free gates for channel %d are %.1f um away, beyond %.1f um." \
+      $channel $distance $reach_um]
+  }
+  set oai [eco_take $index oai]
+  set ao [eco_take $index ao]
+
+  # Compare the count against three
+  set backlog [eco_output $oai Y "a1_write_backlog_$channel"]
+  eco_connect $oai A1 $count_low(1)
+  eco_connect $oai A2 $count_low(0)
+  eco_connect $oai B1 $count_low(2)
+  eco_connect $oai B2 $count_low(2)
+
+  # Let the alternation through only with the backlog
+  set next [eco_output $ao Y "a1_prefer_write_next_$channel"]
+  eco_connect $ao A1 $alternate
+  eco_connect $ao A2 $backlog
+  eco_connect $prefer D $next
+}
+
+# Route the changed nets
+eco_route
+
+# Check the wiring
+set opens [check_wiring]
+puts "eco: $opens wiring faults after routing"
+if { $opens > 0 } {
+  utl::error ECO 110 "The ECO's wiring has $opens faults."
+}
+
+# Write the A1 layout for the final report and the stream
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/../base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "eco: wrote $::env(RESULTS_DIR)/6_1_fill.odb"
