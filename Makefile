@@ -253,10 +253,10 @@ test-ir-top:
 # synthesized into the A1 reference netlist, and the ECO scripts in eco/
 # change the routed A0 layouts (flow/flow.mk).
 A1_BUILD := $(BUILD)/a1
-A1_PATCHES := eco/status_rtl.patch eco/status_bench.patch eco/pick_rtl.patch
+A1_PATCHES := eco/status_rtl.patch eco/status_bench.patch eco/pick_rtl.patch eco/pick_bench.patch
 A1_LEVELS := hbp_sched hbp_slice
-A1_BENCH_TESTS_hbp_slice := +test=no_credit
-A1_BENCH_TESTS_hbp_sched := +test=no_credit
+A1_BENCH_TESTS_hbp_slice := +test=no_credit +test=priority
+A1_BENCH_TESTS_hbp_sched := +test=priority
 
 .PHONY: a1-sources $(foreach level,$(A1_LEVELS),a1-synth-$(level) a1-signoff-$(level))
 
