@@ -87,8 +87,9 @@ module hbp_regs (
   logic [3:0]  forced_close;
   logic        free_empty;
 
-  // The A1 stepping clears its sticky bits, STATUS[3:0], with these pulses, and
-  // gates them into the read data between these two kept nets while STATUS is read.
+  // The A1 stepping clears its sticky bits, STATUS[3:0], with these pulses, which
+  // are also high in reset, and gates them into the read data between these two
+  // kept nets while STATUS is read.
   (* keep *) logic [3:0] reserved_clear;
   (* keep *) logic       status_read;
   (* keep *) logic [3:0] read_data_low;
@@ -180,7 +181,7 @@ module hbp_regs (
   // Decode flush and clear pulses
   assign flush_next     = {4{write_pulse && write_address == ADDRESS_FLUSH && write_strobe[0]}} & write_data[3:0];
   assign status_clear   = {9{write_pulse && write_address == ADDRESS_STATUS}} & write_data[8:0] & status_mask;
-  assign reserved_clear = status_clear[3:0];
+  assign reserved_clear = status_clear[3:0] | {4{!reset_n}};
 
   // Register event pulses
   always_ff @(posedge clk) begin
