@@ -26,7 +26,7 @@ for { set channel 0 } { $channel < 4 } { incr channel } {
   # Take the nearest cluster with both gates free
   lassign [eco_location $prefer] x y
   lassign [eco_nearest_cluster $x $y {oai ao}] index distance
-  puts [format "eco: channel %d takes spare cluster %d, %.1f um from its preference flop" $channel $index $distance]
+  puts [format "eco: channel %d takes spare cluster %d, %.1f um from its preference flop at most" $channel $index $distance]
   if { $distance > $reach_um } {
     utl::error ECO 120 [format "The nearest free gates for channel %d are %.1f um away, beyond %.1f um." \
       $channel $distance $reach_um]
@@ -60,5 +60,7 @@ if { $opens > 0 } {
 
 # Write the A1 layout for the final report and the stream
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/../base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+foreach name {6_1_fill.sdc 6_final.sdc} {
+  file copy -force $::env(RESULTS_DIR)/../base/6_final.sdc $::env(RESULTS_DIR)/$name
+}
 puts "eco: wrote $::env(RESULTS_DIR)/6_1_fill.odb"

@@ -7,9 +7,8 @@ source [file join [file dirname [info script]] spares.tcl]
 set block [ord::get_db_block]
 
 # Find the nets that A0 keeps for this change
-# The reset flop's output is inverted, so its QN is high during reset.
+# Each clear is high in reset too, so the bits need no reset net of their own.
 set select [eco_net u_regs.status_read]
-set reset_high [eco_pin_net [eco_instance u_regs.reset_n*] QN]
 for { set lane 0 } { $lane < 4 } { incr lane } {
   set drop($lane) [eco_net "u_xbar.no_credit_return\\\[$lane\\\]"]
   set clear($lane) [eco_net "u_regs.reserved_clear\\\[$lane\\\]"]
@@ -22,17 +21,17 @@ global_route -start_incremental
 # Build each lane's bit from one cluster nearest to its read data driver
 #   kept = NOR2(QN, clear)            the bit, unless cleared
 #   idle = AOI22(drop, drop, kept, kept)
-#   D    = OAI22(reset, idle, reset, idle), so a drop wins over the clear
+#   D    = NAND2(idle, idle), so a drop wins over the clear
 #   bit  = INV(QN)
 #   read = AO22(select, bit, low, low), in place of the low read data bit
 for { set lane 0 } { $lane < 4 } { incr lane } {
   lassign [eco_location [eco_driver $read_low($lane)]] x y
-  lassign [eco_nearest_cluster $x $y {flop nor aoi oai inv ao}] index distance
-  puts [format "eco: lane %d takes spare cluster %d, %.1f um from the read data of its bit" $lane $index $distance]
+  lassign [eco_nearest_cluster $x $y {flop nor aoi nand inv ao}] index distance
+  puts [format "eco: lane %d takes spare cluster %d, %.1f um from the read data of its bit at most" $lane $index $distance]
   set flop [eco_take $index flop]
   set nor [eco_take $index nor]
   set aoi [eco_take $index aoi]
-  set oai [eco_take $index oai]
+  set nand [eco_take $index nand]
   set inv [eco_take $index inv]
   set ao [eco_take $index ao]
   set state [eco_pin_net $flop QN]
@@ -49,14 +48,10 @@ for { set lane 0 } { $lane < 4 } { incr lane } {
   eco_connect $aoi B1 $kept
   eco_connect $aoi B2 $kept
 
-  # Clear it in reset and load the flop
-  set next [eco_output $oai Y "a1_no_credit_${lane}_next"]
-  foreach pin {A1 B1} {
-    eco_connect $oai $pin $reset_high
-  }
-  foreach pin {A2 B2} {
-    eco_connect $oai $pin $idle
-  }
+  # Load the flop
+  set next [eco_output $nand Y "a1_no_credit_${lane}_next"]
+  eco_connect $nand A $idle
+  eco_connect $nand B $idle
   eco_connect $flop D $next
 
   # Gate the bit into the read data while STATUS is read
@@ -90,5 +85,7 @@ if { $opens > 0 } {
 
 # Write the A1 layout for the final report and the stream
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/../base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+foreach name {6_1_fill.sdc 6_final.sdc} {
+  file copy -force $::env(RESULTS_DIR)/../base/6_final.sdc $::env(RESULTS_DIR)/$name
+}
 puts "eco: wrote $::env(RESULTS_DIR)/6_1_fill.odb"

@@ -38,7 +38,8 @@ proc eco_location { inst } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
 }
 
-# Find the nearest cluster to a point whose flop, if asked, and gates of the given kinds are all free
+# Find the cluster whose members of the given kinds are all free and lie nearest to a point
+# The distance is that of the farthest of those members.
 proc eco_nearest_cluster { x y kinds } {
   set block [ord::get_db_block]
   set best {}
@@ -58,8 +59,11 @@ proc eco_nearest_cluster { x y kinds } {
     if { !$usable } {
       continue
     }
-    lassign [eco_location $inst] cluster_x cluster_y
-    set distance [expr { hypot($cluster_x - $x, $cluster_y - $y) }]
+    set distance 0.0
+    foreach kind $kinds {
+      lassign [eco_location [$block findInst "spare_${index}_$kind"]] member_x member_y
+      set distance [expr { max($distance, hypot($member_x - $x, $member_y - $y)) }]
+    }
     if { $distance < $best_distance } {
       set best_distance $distance
       set best $index

@@ -8,38 +8,38 @@
  
    // Retimed configuration
    output logic [3:0]  lane_enable,
-@@ -86,9 +87,10 @@
+@@ -86,10 +87,11 @@
    logic [8:0]  status_clear;
    logic [3:0]  forced_close;
    logic        free_empty;
 +  logic [3:0]  no_credit;
  
--  // The A1 stepping clears its sticky bits, STATUS[3:0], with these pulses, and
--  // gates them into the read data between these two kept nets while STATUS is read.
-+  // The sticky bits, STATUS[3:0], clear with these pulses and pass into the read
-+  // data between these two kept nets while STATUS is read.
+-  // The A1 stepping clears its sticky bits, STATUS[3:0], with these pulses, which
+-  // are also high in reset, and gates them into the read data between these two
+-  // kept nets while STATUS is read.
++  // The sticky bits, STATUS[3:0], clear with these pulses, which are also high in
++  // reset, and pass into the read data between these two kept nets while STATUS
++  // is read.
    (* keep *) logic [3:0] reserved_clear;
    (* keep *) logic       status_read;
    (* keep *) logic [3:0] read_data_low;
-@@ -212,6 +214,17 @@
+@@ -213,6 +215,15 @@
      end
    end
  
 +  // Hold each lane's no-credit return, an event wins over a clear
 +  // Each bit takes the crossbar's drop pulse in its own cycle, without the event
-+  // register of the other status bits, since A1 may only rewire spare cells.
++  // register of the other status bits, since A1 may only rewire spare cells. The
++  // clear is high in reset, and the crossbar drops nothing from its first reset
++  // cycle on, so the bits are clear from the second reset cycle on.
 +  always_ff @(posedge clk) begin
-+    if (!reset_n) begin
-+      no_credit <= '0;
-+    end else begin
-+      no_credit <= event_no_credit | (no_credit & ~reserved_clear);
-+    end
++    no_credit <= event_no_credit | (no_credit & ~reserved_clear);
 +  end
 +
    // Count events
    always_ff @(posedge clk) begin
      if (!reset_n) begin
-@@ -266,7 +279,7 @@
+@@ -267,7 +278,7 @@
    // Pass the low read data bits through their kept net
    assign status_read   = read_address == ADDRESS_STATUS;
    assign read_data_low = read_value[3:0];

@@ -14,13 +14,16 @@ def = "build/hbp_slice/layout/results/asap7/hbp_slice/a1/6_final.def"
 gds = "build/hbp_slice/layout/results/asap7/hbp_slice/a1/6_final.gds"
 
 # Metal-only change on the routed A0 layout
-# V1 and above may change, since a spare gate's output pin lies on M1 alone
-# and needs a new V1 cut to be connected.
+# The check counts V1 cuts with M1. A spare gate's output pin lies on M1 alone,
+# so every net that the ECO connects gains a V1 cut on a pin, and the nets that
+# the ECO routes again may take other cuts. Those nets are listed under except,
+# and the layer XOR through M1 (make xor-hbp_slice) shows that no M1 shape changes.
 [frozen]
 start = "build/hbp_slice/layout/results/asap7/hbp_slice/base/6_final.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V0", "M1"]
-reason = "A1 rewires spare cells placed in A0 and reroutes only the changed nets on M2 and above"
+except = ["a1_*", "spare_*", "u_xbar.no_credit_return*", "u_regs.reserved_clear*", "u_regs.status_read", "u_regs.read_data_low*"]
+reason = "A1 rewires spare cells placed in A0 and routes again only the nets it changes, the new nets (a1_*), the spare clusters' tie and scan nets (spare_*) and the crossbar's drop nets and the register block's clear, read select and low read data nets, whose V1 cuts on M1 pins change while M1 itself stays as in A0"
 
 # Modes
 [[mode]]
