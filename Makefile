@@ -254,7 +254,6 @@ test-ir-top:
 # change the routed A0 layouts (flow/flow.mk).
 A1_BUILD := $(BUILD)/a1
 A1_PATCHES := eco/status_rtl.patch eco/status_bench.patch eco/pick_rtl.patch eco/pick_bench.patch
-A1_LEVELS := hbp_sched hbp_slice
 A1_BENCH_TESTS_hbp_slice := +test=no_credit +test=priority
 A1_BENCH_TESTS_hbp_sched := +test=priority
 
@@ -315,7 +314,8 @@ $(foreach level,$(A1_LEVELS),$(eval $(call a1_rules,$(level))))
 SIGNOFF_STEPS := $(foreach level,$(LEVELS),final-$(level)) signoff-run-partitions signoff-run-$(TOP) \
   scan-shift reset-check-routed ir-top $(foreach level,$(LEVELS),clocks-$(level) targets-check-$(level) leaf-check-$(level)) \
   flat-timing test-scan-shift test-reset-check-routed test-ir-top test-clock-report test-flat-timing test-targets-check \
-  test-leaf-check handoff
+  test-leaf-check test-leaf-scan $(foreach level,$(LEVELS),spare-ties-$(level)) test-spare-ties handoff \
+  $(foreach level,$(A1_LEVELS),eco-$(level) xor-$(level) a1-signoff-$(level)) test-xor-hbp_sched
 
 # Jobs of each whole run
 # The partitions' runs go side by side, ahead of the top's, whose drop and

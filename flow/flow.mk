@@ -76,6 +76,7 @@ flow_run = \
 define flow_level_rules
 .PHONY: floorplan-$(1) gp-$(1) place-$(1) flow-check-$(1) report-$(1) report-shift-$(1) def-$(1) figure-$(1) floorplan-check-$(1)
 .PHONY: figure-congestion-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) final-report-$(1) figure-final-$(1) figure-small-$(1) targets-check-$(1) leaf-check-$(1)
+.PHONY: spare-ties-$(1)
 
 # Stages, each rerun only when its inputs' content changes
 floorplan-$(1): $(call flow_netlist,$(1)) $(call flow_block_views,$(1))
@@ -148,7 +149,11 @@ targets-check-$(1): final-$(1)
 	  > $(FLOW_BUILD)/targets/$(1).log 2>&1 || { cat $(FLOW_BUILD)/targets/$(1).log; exit 1; }
 	@cat $(FLOW_BUILD)/targets/$(1).log
 
-# Clock leaves of the spare flops and of the flops that the A1 stepping uses
+# Spare inputs tied through M2 or above, so that a metal-only change can untie them without touching M1
+spare-ties-$(1): final-$(1)
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/check_spare_ties.py --def $(1)=$(call flow_results,$(1))/6_final.def
+
+# Clock leaves and scan chains of the spare flops and of the flops that the A1 stepping uses
 leaf-check-$(1): final-$(1)
 	@echo "Checking the clock leaves of the A1 flops of $(1)"
 	@$(call flow_run,$(1),flow/scripts/leaf_check.tcl,leaf_check,$(call flow_results,$(1))/leaf_check.pass,\
@@ -318,6 +323,13 @@ test-leaf-scan: final-hbp_sched
 	! test -e $(call flow_results,hbp_sched)/test_leaf_scan.pass
 	grep -q "leaf: FAIL spare_0_flop shifts in from nothing" $(call flow_logs,hbp_sched)/test_leaf_scan.log
 	@echo "The leaf check failed on the unstitched flop, as it must"
+
+# Show the tie check failing on a spare cluster whose inverter input is tied on M1
+.PHONY: test-spare-ties
+test-spare-ties:
+	@echo "Checking a spare cluster tied on M1, which must fail"
+	! FLOW_HOME=$(FLOW_HOME) python3 scripts/check_spare_ties.py --def case=tests/cases/spare_tie_m1.def
+	@echo "The tie check failed on the M1 tie, as it must"
 
 # Show each target check failing on a bad case of its own
 test-targets-check:
