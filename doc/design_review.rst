@@ -183,7 +183,9 @@ Second review
        preference flops and the twelve write-count flops hang on ungated
        ``clk`` leaves, and the preference flops' D inputs keep 688 ps of
        setup slack at SS (250 ps needed). ``make test-leaf-check`` fails on
-       the lane's gated ingress registers.
+       the lane's gated ingress registers. The same check finds every one of
+       them in a scan chain, and ``make test-leaf-scan`` fails on a
+       scheduler spare flop taken out of its chain.
    * - S5
      - A write-one-to-clear from the ``axi_clk`` side lasts two ``clk``
        cycles and erases an event that arrived in the first.

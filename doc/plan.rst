@@ -1369,18 +1369,30 @@ provisions.
      - one-cycle ``clk`` events reach them
    * - Status clear pulse
      - The write-one-to-clear is shortened to one ``clk`` cycle, and that
-       pulse is kept for the four reserved bits of ``STATUS``.
-     - clears the sticky bits, with a set winning
+       pulse is kept for the four reserved bits of ``STATUS``. It is also
+       high while ``rst_n`` holds the registers in reset.
+     - clears the sticky bits, with a set winning, and resets them
    * - No-credit detect
      - kept as a net in the crossbar, one per lane
      - sets the sticky bits
    * - Spare flops near ``hbp_regs``
      - on ``clk``, stitched into chains
      - the four sticky bits
-   * - ``STATUS`` read select
-     - kept as a net in ``hbp_regs``, high while ``STATUS`` is the read
-       address
-     - gates the sticky bits into bits 3:0 of the read data
+   * - ``STATUS`` read select and low read data
+     - kept as nets in ``hbp_regs``: the select is high while ``STATUS`` is
+       the read address, and bits 3:0 of the read data pass through a kept
+       net on their way to the AXI4-Lite read data register
+     - gates the sticky bits into bits 3:0 of the read data, between the
+       kept net and the register
+   * - Kept nets in the layout
+     - The slice's floorplan hook marks each kept net and its driver
+       dont_touch, since the floorplan step removes logic whose output
+       nothing reads.
+     - the nets that the ECO taps are where the RTL names them
+   * - Spare inputs
+     - tied to the cluster's tie cell through M2 or above, as
+       ``make spare-ties-LEVEL`` checks on the routed layouts
+     - untying them changes nothing through M1
 
 The A0 sign-off reports the preference D path's slack, and the A1 sign-off
 shows the pick loop unchanged.

@@ -1,6 +1,6 @@
 --- a/tb/hbp_tb.sv
 +++ b/tb/hbp_tb.sv
-@@ -3620,6 +3620,129 @@
+@@ -3620,6 +3620,139 @@
      final_drain();
    endtask
  
@@ -13,11 +13,24 @@
 +  // that the pick chose after a read.
 +  localparam int PRIORITY_LATENCY = 400;
 +
-+  // Wait for a count of a controller to reach a value
-+  task automatic wait_commands(ref int counter, input int target, input int limit, input string reason);
++  // Counts that the trial waits on: pc1's write and read commands, lane 1's read requests
++  localparam int PC1_WRITES = 0;
++  localparam int PC1_READS = 1;
++  localparam int LANE1_REQUESTS = 2;
++
++  function automatic int trial_count(int which);
++    case (which)
++      PC1_WRITES: return u_controller1.write_commands;
++      PC1_READS: return u_controller1.read_commands;
++      default: return request_count[1];
++    endcase
++  endfunction
++
++  // Wait for a count to reach a value
++  task automatic wait_count(int which, int target, int limit, string reason);
 +    int start;
 +    start = cycle;
-+    while (counter < target) begin
++    while (trial_count(which) < target) begin
 +      if (cycle - start > limit) begin
 +        fail($sformatf("cases R1 and R2: %s took more than %0d cycles", reason, limit));
 +      end
@@ -49,7 +62,7 @@
 +      script_bundle(2 + bundle % 2, bundle);
 +    end
 +    wait_scripts_sent(600, "cases R1 and R2");
-+    wait_commands(u_controller1.write_commands, writes_before + COMPLETIONS_WAITING, 2000, "eight writes");
++    wait_count(PC1_WRITES, writes_before + COMPLETIONS_WAITING, 2000, "eight writes");
 +
 +    // Queue the trial's bundles behind it
 +    for (int bundle = 0; bundle < writes; bundle++) begin
@@ -65,7 +78,7 @@
 +    read_channel_only[0] = 1;
 +    read_limit[0] = 4;
 +    read_percent[0] = 100;
-+    wait_commands(u_controller1.read_commands, reads_before + 4, 1000, "four reads of lane 0");
++    wait_count(PC1_READS, reads_before + 4, 1000, "four reads of lane 0");
 +    read_percent[0] = 0;
 +
 +    // Ask for the read that contends, and let the completions go
@@ -73,15 +86,12 @@
 +    read_channel_only[1] = 1;
 +    read_limit[1] = 1;
 +    read_percent[1] = 100;
-+    wait_commands(request_count[1], requests_before + 1, 1000, "the read request of lane 1");
++    wait_count(LANE1_REQUESTS, requests_before + 1, 1000, "the read request of lane 1");
 +    read_percent[1] = 0;
 +    wdone_ready_percent = 100;
 +    wait_cycles(60);
 +    reads_before = u_controller1.read_commands;
 +    writes_before = u_controller1.write_commands;
-+    if (u_controller1.write_commands != writes_before + 0 || writes_before - COMPLETIONS_WAITING < 0) begin
-+      fail("cases R1 and R2: bench fault in the command counts");
-+    end
 +
 +    // Watch the first command after a credit returns
 +    while (u_controller1.read_commands == reads_before && u_controller1.write_commands == writes_before) begin
@@ -130,7 +140,7 @@
    // Test selection
    initial begin
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -3648,6 +3771,7 @@
+@@ -3648,6 +3781,7 @@
        "protocol": test_protocol();
        "pick": test_pick();
        "no_credit": test_no_credit();

@@ -1,0 +1,112 @@
+A1 metal-only change
+====================
+
+The A1 stepping is applied to the routed A0 layouts of the scheduler and of
+the slice by ``make eco-hbp_sched`` and ``make eco-hbp_slice``. Each writes
+the flow variant ``a1`` beside the level's A0 results. ``make xor-LEVEL``
+compares the two streams on every layer through M1, and
+``make a1-signoff-LEVEL`` runs the A1 sign-off configuration. The RTL and
+bench changes are the patches in ``eco/``, which ``make a1-sources`` applies
+to a copy of ``rtl/`` and ``tb/``.
+
+Checks of the A0 layouts
+------------------------
+
+``make spare-ties-LEVEL`` reads each final DEF and finds every spare input
+tied to its cluster's tie cell through a V1 cut on the pin or through the
+pin's own M2 shape, with no M1 wire of the tie net on any pin. ``make
+leaf-check-LEVEL`` finds every spare flop, and in the scheduler the four
+preference flops and twelve write count flops, on an ungated ``clk`` leaf
+and in a scan chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Tie nets
+     - Spare inputs, tied on M1
+     - Flops checked, failing
+     - Preference D slack at SS
+   * - ``hbp_lane``
+     - 170
+     - 3,400, 0
+     - not run here
+     -
+   * - ``hbp_sched``
+     - 48
+     - 960, 0
+     - 64, 0
+     - 688.1 to 691.8 ps
+   * - ``hbp_slice``
+     - 287
+     - 5,740, 0
+     - 287, 0
+     -
+
+``make test-spare-ties`` fails on ``tests/cases/spare_tie_m1.def``, a
+cluster whose inverter input is tied by an M1 wire, and
+``make test-leaf-scan`` fails on a scheduler spare flop taken out of its
+chain.
+
+Kept nets lost in the A0 slice
+------------------------------
+
+The slice's routed A0 netlist held none of the nets that A1 taps. The stock
+floorplan step runs ``eliminate_dead_logic``, which removed the 13 cells
+that drive the kept nets, since nothing in A0 reads them::
+
+    Removed 13 unused instances and 13 unused nets.
+
+The ``STATUS`` read select that the plan lists among the provisions was
+missing from the RTL. The slice's floorplan hook now marks each kept net and
+its driver dont_touch (``flow/scripts/keep_nets.tcl``), and ``hbp_regs``
+gains the kept nets ``status_read`` and ``read_data_low``, with the clear
+pulses also high in reset, so that the sticky bits need no reset net of
+their own. With these, the floorplan step removes nothing::
+
+    keep: 4 nets match u_xbar.no_credit_return*
+    keep: 4 nets match u_regs.reserved_clear*
+    keep: 1 nets match u_regs.status_read
+    keep: 4 nets match u_regs.read_data_low*
+    Removed 0 unused instances and 0 unused nets.
+
+ECO results
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup, SS
+     - Hold, SS and FF
+     - Spare clusters, farthest member
+     - Wiring faults, router violations
+   * - ``hbp_sched`` A0
+     - +90.2 ps
+     - +42.3, +14.3 ps
+     -
+     -
+   * - ``hbp_sched`` A1
+     - +52.7 ps
+     - +42.3, +14.3 ps
+     - 44, 11, 10, 18; 6.3 um from the preference flop
+     - 0, 0
+   * - ``hbp_slice`` A0 with the kept nets
+     - +32.8 ps
+     - +39.8, +11.0 ps
+     -
+     -
+   * - ``hbp_slice`` A1
+     - +32.8 ps
+     - +45.7, +13.3 ps
+     - 236, 237, 235, 248; 35.6 um from the read data driver
+     - 0, 0
+
+The scheduler's worst path now starts at a write count flop, whose output
+gained the compare's input about 45 um away: the count flops do not sit
+beside the preference flops, as the plan asks. The preference flops' D
+inputs keep 624.5 to 634.6 ps of setup slack at SS.
+
+The XOR through M1 shows no difference on either level (19 layers compared,
+27 s for the scheduler and 508 s for the slice), and fails on a copy of the
+scheduler's stream with one inverter moved by a site (13 layers differ).
