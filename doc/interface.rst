@@ -593,7 +593,8 @@ Read and write order in A1
      - The read is granted first.
    * - 3 or more
      - The kinds alternate as in A0: the kind that was not granted last on
-       the pseudo-channel goes first.
+       the pseudo-channel goes first. Only a grant made while three or more
+       bundles waited counts, so until there is one the read goes first.
 
 Every other rule of the arbitration stays as in A0. While a waiting read is
 held back only by the write-to-read turnaround, the writes of its
