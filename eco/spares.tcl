@@ -75,7 +75,7 @@ proc eco_nearest_cluster { x y kinds } {
   return [list $best $best_distance]
 }
 
-# Take a spare cell for use, and name it in the log
+# Take a spare cell for use
 proc eco_take { index kind } {
   set inst [[ord::get_db_block] findInst "spare_${index}_$kind"]
   lappend ::eco_used [$inst getName]
@@ -136,20 +136,6 @@ proc eco_net { name } {
   return $net
 }
 
-# Find the one instance whose name matches a pattern, or stop
-proc eco_instance { pattern } {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [string match $pattern [$inst getName]] } {
-      lappend found $inst
-    }
-  }
-  if { [llength $found] != 1 } {
-    utl::error ECO 103 "[llength $found] cells match $pattern, where one is needed."
-  }
-  return [lindex $found 0]
-}
-
 # Find the net on a pin of a cell
 proc eco_pin_net { inst pin } {
   set net [[$inst findITerm $pin] getNet]
@@ -171,7 +157,9 @@ proc eco_driver { net } {
 
 # Route the changed nets again on the routing layers, leaving every other wire in place
 # Nets that lost a pin lose their old wiring first, since it still reaches
-# that pin; nets that only gained pins keep theirs and gain a branch.
+# that pin, and nets that only gained pins keep theirs and gain a branch.
+# Antennas are mended with metal bridges alone, since the router would
+# otherwise add repeaters, and A1 adds no cell.
 proc eco_route { } {
   foreach net $::eco_lost_pins {
     set wire [$net getWire]
@@ -180,7 +168,8 @@ proc eco_route { } {
     }
   }
   global_route -end_incremental
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -bridge_antennas -verbose 1
 }
 
 # Find the one instance whose name, read without escapes, matches a regular expression, or stop
