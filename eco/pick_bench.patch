@@ -1,14 +1,15 @@
 --- a/tb/hbp_tb.sv
 +++ b/tb/hbp_tb.sv
-@@ -3620,6 +3620,139 @@
+@@ -3620,6 +3620,157 @@
      final_drain();
    endtask
  
-+  // Read and write order on one pseudo-channel, cases R1 and R2
-+  // Eight writes fill the completion queue, which then holds back every write,
-+  // and the bundles of the trial wait in pc1's write queue. Four slow reads of
-+  // lane 0 are granted meanwhile and take every command credit of pc1, lane 1
-+  // asks for one more read, and the completions are let go. No candidate has
++  // Read and write order on one pseudo-channel, cases R1 to R3
++  // Four slow reads of lane 0 take every command credit of pc1, lane 1 asks
++  // for one more read, and the trial's bundles wait in pc1's write queue. In
++  // R1 and R2 they wait before the slow reads are granted, held back by a
++  // completion queue that eight writes have filled and that is let go at the
++  // end; in R3 they close after the reads took the credits. No candidate has
 +  // been passed, so the first command once a credit returns shows the kind
 +  // that the pick chose after a read.
 +  localparam int PRIORITY_LATENCY = 400;
@@ -32,7 +33,7 @@
 +    start = cycle;
 +    while (trial_count(which) < target) begin
 +      if (cycle - start > limit) begin
-+        fail($sformatf("cases R1 and R2: %s took more than %0d cycles", reason, limit));
++        fail($sformatf("cases R1 to R3: %s took more than %0d cycles", reason, limit));
 +      end
 +      @(posedge clk);
 +    end
@@ -49,27 +50,27 @@
 +    ingress_mode[lane] = INGRESS_SCRIPTED;
 +  endfunction
 +
-+  task automatic priority_trial(int writes, output bit read_first);
++  task automatic priority_trial(int writes, bit before_reads, output bit read_first);
 +    int reads_before;
 +    int writes_before;
 +    int requests_before;
 +    restart_with_addresses('{0, 1, 0, 0}, '{1, 1, 1, 1}, '{1, 1, 1, 1});
 +
-+    // Fill the completion queue
-+    wdone_ready_percent = 0;
-+    writes_before = u_controller1.write_commands;
-+    for (int bundle = 0; bundle < COMPLETIONS_WAITING; bundle++) begin
-+      script_bundle(2 + bundle % 2, bundle);
++    // Fill the completion queue and queue the trial's bundles behind it
++    if (before_reads) begin
++      wdone_ready_percent = 0;
++      writes_before = u_controller1.write_commands;
++      for (int bundle = 0; bundle < COMPLETIONS_WAITING; bundle++) begin
++        script_bundle(2 + bundle % 2, bundle);
++      end
++      wait_scripts_sent(600, "cases R1 to R3");
++      wait_count(PC1_WRITES, writes_before + COMPLETIONS_WAITING, 2000, "eight writes");
++      for (int bundle = 0; bundle < writes; bundle++) begin
++        script_bundle(2 + bundle % 2, COMPLETIONS_WAITING + bundle);
++      end
++      wait_scripts_sent(300, "cases R1 to R3");
++      wait_cycles(60);
 +    end
-+    wait_scripts_sent(600, "cases R1 and R2");
-+    wait_count(PC1_WRITES, writes_before + COMPLETIONS_WAITING, 2000, "eight writes");
-+
-+    // Queue the trial's bundles behind it
-+    for (int bundle = 0; bundle < writes; bundle++) begin
-+      script_bundle(2 + bundle % 2, COMPLETIONS_WAITING + bundle);
-+    end
-+    wait_scripts_sent(300, "cases R1 and R2");
-+    wait_cycles(60);
 +
 +    // Take every command credit of pc1 with slow reads
 +    latency_min[1] = PRIORITY_LATENCY;
@@ -80,6 +81,15 @@
 +    read_percent[0] = 100;
 +    wait_count(PC1_READS, reads_before + 4, 1000, "four reads of lane 0");
 +    read_percent[0] = 0;
++    writes_before = u_controller1.write_commands;
++
++    // Or queue them now, when no command can be granted
++    if (!before_reads) begin
++      for (int bundle = 0; bundle < writes; bundle++) begin
++        script_bundle(2 + bundle % 2, bundle);
++      end
++      wait_scripts_sent(300, "cases R1 to R3");
++    end
 +
 +    // Ask for the read that contends, and let the completions go
 +    requests_before = request_count[1];
@@ -90,25 +100,28 @@
 +    read_percent[1] = 0;
 +    wdone_ready_percent = 100;
 +    wait_cycles(60);
++    if (u_controller1.write_commands != writes_before) begin
++      fail("cases R1 to R3: pc1 took a write while its credits were out; the case was not made");
++    end
 +    reads_before = u_controller1.read_commands;
-+    writes_before = u_controller1.write_commands;
 +
 +    // Watch the first command after a credit returns
 +    while (u_controller1.read_commands == reads_before && u_controller1.write_commands == writes_before) begin
 +      if (cycle > clk_rise_cycle + 6000) begin
-+        fail("cases R1 and R2: pc1 took no command after its credits returned");
++        fail("cases R1 to R3: pc1 took no command after its credits returned");
 +      end
 +      @(posedge clk);
 +    end
 +    read_first = u_controller1.read_commands != reads_before;
-+    note($sformatf("cases R1 and R2: %0d bundles waiting to be written on pc1 and a read waiting after a read; the %s went first",
-+                   writes, read_first ? string'("read") : string'("write")));
++    note($sformatf("cases R1 to R3: %0d bundles waiting on pc1 %s the last grant, a read, and a read waiting; the %s went first",
++                   writes, before_reads ? string'("since before") : string'("only after"),
++                   read_first ? string'("read") : string'("write")));
 +
 +    // Let everything finish at the usual latency
 +    latency_min[1] = 4;
 +    latency_max[1] = 16;
-+    wait_all_written(6000, "cases R1 and R2");
-+    wait_reads_idle(6000, "cases R1 and R2");
++    wait_all_written(6000, "cases R1 to R3");
++    wait_reads_idle(6000, "cases R1 to R3");
 +    wait_completions(3000);
 +    read_channel_only[0] = -1;
 +    read_channel_only[1] = -1;
@@ -124,7 +137,7 @@
 +    read_policy = READ_RANDOM_ORDER;
 +    for (int writes = 1; writes <= 4; writes++) begin
 +      note($sformatf("case %s: a read and %0d bundles wait on pc1 after a read", writes < 3 ? "R1" : "R2", writes));
-+      priority_trial(writes, read_first);
++      priority_trial(writes, 1, read_first);
 +      if (writes < 3 && !read_first) begin
 +        fail($sformatf("case R1: with %0d bundles in pc1's write queue a write went before the waiting read", writes));
 +      end
@@ -133,6 +146,11 @@
 +                       writes));
 +      end
 +    end
++    note("case R3: a read and 4 bundles wait on pc1, the bundles only since the last grant, a read");
++    priority_trial(4, 0, read_first);
++    if (!read_first) begin
++      fail("case R3: with 4 bundles in pc1's write queue, none of them there at the last grant, a write went before the waiting read");
++    end
 +    read_again = 0;
 +    final_drain(0);
 +  endtask
@@ -140,7 +158,7 @@
    // Test selection
    initial begin
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -3648,6 +3781,7 @@
+@@ -3648,6 +3799,7 @@
        "protocol": test_protocol();
        "pick": test_pick();
        "no_credit": test_no_credit();
