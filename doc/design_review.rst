@@ -95,8 +95,11 @@ First review
      - The preference is a flop loaded outside the loop; A1 rewires only its
        D input, with one cycle of lag, and that path keeps 250 ps of slack in
        A0.
-     - Shown at synthesis only: 602 ps in A0. Sign-off at SS after routing:
-       not run.
+     - Shown at synthesis only: 602 ps in A0. After routing, the preference
+       flops' D inputs keep 688 to 692 ps at SS in A0 and 624 to 635 ps after
+       the A1 ECO, whose compare gates stand within 6.3 um of the flops
+       (``make leaf-check-hbp_sched`` and ``make eco-hbp_sched``). The A1
+       sign-off's timing checks: not run.
    * - R8
      - Sixteen queues fill in phase after a flush, so rows come in runs to
        one bank, and during a drain the packer falls to 15/19 of a segment
@@ -130,7 +133,9 @@ First review
      - Status bits and counters set by ``clk`` events are ``clk`` flops, and
        a set wins over a clear in the same cycle.
      - ``+test=status_clear``, a set at each cycle around a clear: passes.
-       ``+test=registers``: passes.
+       ``+test=registers``: passes. For the A1 sticky bits,
+       ``+test=no_credit`` sets a drop in each cycle around a clear: passes
+       on A1, and fails on a copy of the A1 RTL in which the clear wins.
 
 Second review
 -------------

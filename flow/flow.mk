@@ -474,11 +474,15 @@ eco_results = $(call flow_work,$(1))/results/asap7/$(1)/$(A1_VARIANT)
 eco_logs = $(call flow_work,$(1))/logs/asap7/$(1)/$(A1_VARIANT)
 eco_orfs = $(call flow_orfs,$(1)) FLOW_VARIANT=$(A1_VARIANT)
 
+# The slice's A1 stream holds the scheduler's A1 stream in place of its A0 one
+ECO_AFTER_hbp_slice := eco-hbp_sched
+ECO_SETTINGS_hbp_slice = 'ADDITIONAL_GDS=$(abspath $(call flow_results,hbp_lane)/6_final.gds $(call eco_results,hbp_sched)/6_final.gds)'
+
 define eco_rules
 .PHONY: eco-$(1) xor-$(1) test-xor-$(1)
 
 # Rewire the spares and route the changed nets
-eco-$(1): final-$(1)
+eco-$(1): final-$(1) $(ECO_AFTER_$(1))
 	@echo "Applying the A1 ECO to the routed $(1)"
 	@mkdir -p $(call eco_results,$(1)) $(call eco_logs,$(1))
 	@rm -f $(call eco_results,$(1))/6_1_fill.odb $(call eco_results,$(1))/6_final.gds
@@ -487,7 +491,7 @@ eco-$(1): final-$(1)
 	  echo "error: the A1 ECO of $(1) failed"; exit 1; }
 	@grep -E "^eco: (lane|channel|[0-9]+ wiring)" $(call eco_logs,$(1))/eco.log
 	@echo "Writing the final A1 layout and stream of $(1)"
-	@$(call eco_orfs,$(1)) do-6_report do-gds > $(call eco_logs,$(1))/final.log 2>&1 \
+	@$(call eco_orfs,$(1)) $(ECO_SETTINGS_$(1)) do-6_report do-gds > $(call eco_logs,$(1))/final.log 2>&1 \
 	  && test -s $(call eco_results,$(1))/6_final.gds || { tail -20 $(call eco_logs,$(1))/final.log; exit 1; }
 	@ls -l $(call eco_results,$(1))/6_final.gds
 

@@ -110,3 +110,48 @@ inputs keep 624.5 to 634.6 ps of setup slack at SS.
 The XOR through M1 shows no difference on either level (19 layers compared,
 27 s for the scheduler and 508 s for the slice), and fails on a copy of the
 scheduler's stream with one inverter moved by a site (13 layers differ).
+
+Bench cases
+-----------
+
+The A1 cases run on the patched copy of the RTL and bench, and each was also
+run on the A0 RTL and on a copy of the A1 RTL with one change, with the
+simulator directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it does
+     - A1
+     - A0
+     - Changed A1
+   * - ``no_credit`` N1
+     - For each lane, 16 unrequested returns fill its buffers while its
+       egress is held, one more is dropped, then ``STATUS`` is written with
+       zero and with one
+     - passes
+     - fails: ``STATUS`` reads 0 after the drop on lane 0
+     -
+   * - ``no_credit`` N2
+     - Lane 2 without credit, a drop in each cycle from 3 before to 9 after
+       a clearing write's handshake
+     - passes, bit set from 0 edges after the handshake on
+     - fails at N1
+     - clear winning: fails at 0 edges
+   * - ``priority`` R1
+     - 1 or 2 bundles and a read wait on pc1 after a read, the command
+       credits out; the first command after a credit returns
+     - passes, read first
+     - fails, write first
+     -
+   * - ``priority`` R2
+     - The same with 3 or 4 bundles, waiting since before the last grant
+     - passes, write first
+     - fails at R1
+     -
+   * - ``priority`` R3
+     - 4 bundles that closed after the last grant, a read
+     - passes, read first
+     - fails at R1
+     - preference from the count alone: fails, write first

@@ -43,10 +43,12 @@ lef = "build/hbp_lane/views/hbp_lane.lef"
 gds = "build/hbp_lane/layout/results/asap7/hbp_lane/base/6_final.gds"
 lib = { slow = "build/hbp_lane/views/hbp_lane_slow.lib", typical = "build/hbp_lane/views/hbp_lane_typical.lib", fast = "build/hbp_lane/views/hbp_lane_fast.lib" }
 
+# The scheduler's A1 stream; its abstract and timing views are A0's, since
+# A1 changes no pin and only paths inside it
 [[macro]]
 name = "hbp_sched"
 lef = "build/hbp_sched/views/hbp_sched.lef"
-gds = "build/hbp_sched/layout/results/asap7/hbp_sched/base/6_final.gds"
+gds = "build/hbp_sched/layout/results/asap7/hbp_sched/a1/6_final.gds"
 lib = { slow = "build/hbp_sched/views/hbp_sched_slow.lib", typical = "build/hbp_sched/views/hbp_sched_typical.lib", fast = "build/hbp_sched/views/hbp_sched_fast.lib" }
 
 # Bump feed points of each rail, 50 um apart, three on each of the two M9
