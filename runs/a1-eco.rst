@@ -155,3 +155,41 @@ simulator directly.
      - passes, read first
      - fails at R1
      - preference from the count alone: fails, write first
+
+Sign-off
+--------
+
+``make a1-signoff-LEVEL A1_SIGNOFF_ONLY=...`` ran these checks of the A1
+configurations. The rest of the A1 sign-off was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``hbp_sched_a1``
+     - ``hbp_slice_a1``
+   * - lock, design
+     - pass
+     - pass
+   * - bench
+     - pass, 4 of 4 (``priority`` through the slice's bench)
+     - pass, 6 of 6 (``no_credit`` and ``priority``)
+   * - equiv, against the A1 reference netlist
+     - pass, 6 of 6, 75 s
+     - pass, 6 of 6, 151 s
+   * - frozen
+     - fail, 9 of 10: layer/M1
+     - pass, 10 of 10, 41 changes on the listed nets
+
+The frozen check counts V1 cuts with M1, so a net that gains a spare gate's
+pin, which lies on M1 alone, changes M1 there although no M1 shape changes,
+as the XOR shows. The slice's configuration lists the ECO's nets, all of
+which A0 names: the new nets, the spare clusters' nets and the kept nets.
+The scheduler's ECO taps the write count flops' outputs and the preference
+flops' old D nets, whose names come from synthesis::
+
+    fail layer/M1: 14 changes: _02596_ (VIA12 new at 57.213 21.789), _02597_ (VIA12 new at 57.267 21.753), ...
+    note: layer/M1: frozen.except allows 12 changes
+
+It passes once A0 keeps those nets under names of the RTL and the
+scheduler's configuration lists them.
