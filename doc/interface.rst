@@ -598,7 +598,9 @@ Read and write order in A1
 
 Every other rule of the arbitration stays as in A0. While a waiting read is
 held back only by the write-to-read turnaround, the writes of its
-pseudo-channel are held whenever the A0 alternation would pick the read.
+pseudo-channel are held if the read is preferred. A grant on the
+pseudo-channel in the cycle before decides that as in A0, whatever the
+count, and otherwise the preference of the table above does.
 
 ``STATUS`` in A1
 ~~~~~~~~~~~~~~~~
