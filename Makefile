@@ -254,14 +254,18 @@ test-ir-top:
 # change the routed A0 layouts (flow/flow.mk).
 A1_BUILD := $(BUILD)/a1
 A1_PATCHES := eco/status_rtl.patch eco/status_bench.patch eco/pick_rtl.patch eco/pick_bench.patch
+# The A1 cases come first, then those of A0's cases that A1 must pass too,
+# all of them or the named ones
 A1_BENCH_TESTS_hbp_slice := +test=no_credit +test=priority
 A1_BENCH_TESTS_hbp_sched := +test=priority
+A1_A0_TESTS_hbp_slice := all
+A1_A0_TESTS_hbp_sched := one_channel,protocol,pick
 
 .PHONY: a1-sources $(foreach level,$(A1_LEVELS),a1-synth-$(level) a1-signoff-$(level))
 
 # Copy the RTL and bench and apply the patches
 $(A1_BUILD)/inputs.sha256: FORCE
-	$(call record_inputs,$(wildcard rtl/*.sv tb/*.sv tb/*/*.sv designs/*.json) $(A1_PATCHES),$(A1_PATCHES) | $(foreach level,$(A1_LEVELS),$(A1_BENCH_TESTS_$(level))))
+	$(call record_inputs,$(wildcard rtl/*.sv tb/*.sv tb/*/*.sv designs/*.json) $(A1_PATCHES),$(A1_PATCHES) | $(foreach level,$(A1_LEVELS),$(A1_BENCH_TESTS_$(level)) $(A1_A0_TESTS_$(level))))
 
 $(A1_BUILD)/sources.done: $(A1_BUILD)/inputs.sha256
 	@echo "Applying $(A1_PATCHES) to a copy of the A0 RTL and bench in $(A1_BUILD)"
@@ -276,9 +280,10 @@ $(A1_BUILD)/sources.done: $(A1_BUILD)/inputs.sha256
 	  move = lambda path: sys.argv[3] + "/" + path if path.startswith(("rtl/", "tb/")) else path; \
 	  design["files"] = [move(path) for path in design["files"]]; \
 	  design["bench"]["files"] = [move(path) for path in design["bench"]["files"]]; \
-	  design["bench"]["plusargs"] = sys.argv[4:]; \
+	  kept = [run for run in design["bench"]["plusargs"] if sys.argv[4] == "all" or run.split()[0][6:] in sys.argv[4].split(",")]; \
+	  design["bench"]["plusargs"] = sys.argv[5:] + kept; \
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' \
-	  designs/$(level).json $(A1_BUILD)/designs/$(level).json $(A1_BUILD) $(A1_BENCH_TESTS_$(level)) && ) true
+	  designs/$(level).json $(A1_BUILD)/designs/$(level).json $(A1_BUILD) $(A1_A0_TESTS_$(level)) $(A1_BENCH_TESTS_$(level)) && ) true
 	touch $@
 
 a1-sources: $(A1_BUILD)/sources.done
