@@ -193,3 +193,26 @@ flops' old D nets, whose names come from synthesis::
 
 It passes once A0 keeps those nets under names of the RTL and the
 scheduler's configuration lists them.
+
+A0's cases on A1
+----------------
+
+Each of A0's twelve bench runs was also run on the A1 RTL with the
+simulator. Eleven pass. ``+test=protocol`` fails in case C5, where the
+queue manager gives an address back only after its read has left, so each
+pseudo-channel's write queue holds fewer than three bundles while the reads
+of four lanes stream::
+
+    [14000] protocol: segments in 973/973/973/975 out 1111/1022/923/124, bundles checked 674, writes 34, reads 255
+    [15670] BENCH FAIL: w_in ports did not take their held segments in 3000 cycles (valid 1111)
+
+It fails with seeds 1, 2 and 3, and passes with the A1 status change alone.
+The writes starve: a read passed by another lane's grant becomes urgent, and
+an urgent write claims its pseudo-channel before urgent reads only while the
+preference flop holds write, which the A1 rule keeps at read below three
+bundles. A copy of the A1 RTL in which that guard reads a flop of its own,
+loaded with A0's alternation, passes ``protocol`` with seeds 1 to 3 and
+``priority``. That flop would have to be in A0, since A1 may rewire only
+the preference flop's D input. The A1 configurations run A0's cases too
+(all of them at the slice, ``one_channel``, ``protocol`` and ``pick`` at
+the scheduler), so their bench check fails until the RTL changes.
