@@ -255,10 +255,12 @@ test-ir-top:
 A1_BUILD := $(BUILD)/a1
 A1_PATCHES := eco/status_rtl.patch eco/status_bench.patch eco/pick_rtl.patch eco/pick_bench.patch
 # The A1 cases come first, then those of A0's cases that A1 must pass too,
-# all of them or the named ones
+# all of them or the named ones. The sign-off takes 12 runs at most, so the
+# slice leaves out A0's random run and the lane's slot reuse, which A1 does
+# not touch.
 A1_BENCH_TESTS_hbp_slice := +test=no_credit +test=priority
 A1_BENCH_TESTS_hbp_sched := +test=priority
-A1_A0_TESTS_hbp_slice := all
+A1_A0_TESTS_hbp_slice := workload,reset_clk,reset_axi,one_channel,returns,egress_block,status_clear,registers,protocol,pick
 A1_A0_TESTS_hbp_sched := one_channel,protocol,pick
 
 .PHONY: a1-sources $(foreach level,$(A1_LEVELS),a1-synth-$(level) a1-signoff-$(level))
