@@ -171,9 +171,13 @@ configurations. The rest of the A1 sign-off was not run.
    * - lock, design
      - pass
      - pass
-   * - bench
+   * - bench, A1 cases alone
      - pass, 4 of 4 (``priority`` through the slice's bench)
      - pass, 6 of 6 (``no_credit`` and ``priority``)
+   * - bench, A1 cases and A0's
+     - fail, 6 of 7: ``protocol`` (see below)
+     - fail, 15 of 16: ``protocol`` (see below); ingress 995 and egress 992
+       segments per 1,000 cycles, return latency 7 cycles
    * - equiv, against the A1 reference netlist
      - pass, 6 of 6, 75 s
      - pass, 6 of 6, 151 s
