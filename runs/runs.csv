@@ -57,6 +57,6 @@ place-sched-2,5e380c2,hbp_sched,detailed placement,0,0,,0,,5342,"turn claim for 
 route-sched-3,5e380c2,hbp_sched,GDS,0,0,17.5,0,0,5342,"turn claim for review item V2, RTL uncommitted at the run; flow's figures: setup +82.2 ps at SS in the notice logic, the pick loop +92.4 ps, against +90.2 ps for the RTL before it; leaf check passes, preference D inputs 679.5 ps; not signed off"
 route-slice-kept-1,e49b38e,hbp_slice,GDS,0,0,11.0,,0,221485,"A0 with the kept A1 nets held through the floorplan (13 cells kept) and the STATUS read select and low read data nets; setup +32.8 ps at SS against +48.0 ps before"
 eco-sched-1,b05879d,hbp_sched,A1 ECO (flow variant a1),0,0,14.3,,0,5279,"spare clusters 44, 11, 10 and 18 within 6.3 um of the preference flops; 0 wiring faults; XOR through M1 clean; setup +52.7 ps at SS (A0 +90.2), worst path from a write count flop"
-eco-sched-1,b05879d,hbp_sched,A1 sign-off (lock design bench equiv frozen),,,,,,5279,"equiv 6 of 6; frozen 9 of 10, layer/M1 fails on 14 V1 cuts of the count and preference nets, which carry names from synthesis"
+eco-sched-1,b05879d,hbp_sched,A1 sign-off (lock design bench equiv frozen),,,,,,5279,"equiv 6 of 6; frozen 9 of 10, layer/M1 fails on 14 V1 cuts of the count and preference nets, which carry names from synthesis; bench 6 of 7, A0's protocol case starves writes"
 eco-slice-1,b05879d,hbp_slice,A1 ECO (flow variant a1),0,0,13.3,,0,221485,"spare clusters 236, 237, 235 and 248 within 35.6 um of the read data drivers; 0 wiring faults; XOR through M1 clean; setup +32.8 ps at SS as in A0"
-eco-slice-1,b05879d,hbp_slice,A1 sign-off (lock design bench equiv frozen),,,,,,221485,"equiv 6 of 6; frozen 10 of 10 with the ECO's 41 changed V1 cuts listed"
+eco-slice-1,b05879d,hbp_slice,A1 sign-off (lock design bench equiv frozen),,,,,,221485,"equiv 6 of 6; frozen 10 of 10 with the ECO's 41 changed V1 cuts listed; bench 15 of 16, A0's protocol case starves writes"
