@@ -834,10 +834,10 @@ buffers for the west pins.
      - 11,412 at synthesis
    * - Scheduler core
      - 156.9 x 45.6 um (169 rows)
-     - 96.98 x 55.08 um (204 rows) at 54.0%, from the flow's outline
+     - 97.09 x 55.08 um (204 rows) at 54.0%, from the flow's outline
    * - Scheduler die
      - 158.0 x 46.7 um
-     - 98.06 x 56.16 um
+     - 98.17 x 56.16 um
    * - Top cells of its own
      - 16,000
      - 20,798 at synthesis
@@ -1434,6 +1434,11 @@ run.
      - 3.5 M
      - about 2 minutes on three threads
      - no error, the longest wait 40 cycles against a bound of 65
+   * - Pick model, safety with the turn claim (``make pick-slow``)
+     - as the safety run, turn claim
+     - 22.7 M
+     - 24 minutes on three threads
+     - no error
 
 Message model
 ~~~~~~~~~~~~~
@@ -1544,8 +1549,8 @@ and the A1 preference. Its wait bound holds at the model's scale only.
 The claim among urgent candidates is a switch. The safety run, with two lanes
 on each of two pseudo-channels, lets the first urgent candidate claim at
 once: the rules it checks hold whatever candidate owns a pseudo-channel, and
-the turn claim of the RTL more than triples the run, which was stopped at
-18.7 M states after 17 minutes. That run stays in ``make pick-slow``. The
+the turn claim of the RTL takes the run to 22.7 M states and 24 minutes on
+three threads, so that run is in ``make pick-slow``, where it passes. The
 three-lane run has one pseudo-channel, the turn claim and the wait watch,
 without the rule monitors, tFAW and credit stalls, which the safety run
 checks. Its tRRD is 3 cycles, which keeps the pseudo-channel closed while a
@@ -1603,5 +1608,5 @@ a failing test. The review's V2, the starvation of a third lane's urgent
 reads on one pseudo-channel, was such a reason, and its change in
 ``runs/rtl-changes.rst`` widens the scheduler. The outline is fixed at
 400.03 x 559.44 um for the slice and 310.28 x 110.16 um for the lane. The
-scheduler's was 96.93 x 56.16 um and is 98.06 x 56.16 um with the turn
+scheduler's was 96.93 x 56.16 um and is 98.17 x 56.16 um with the turn
 claim. Coverage of every level runs on every landing.

@@ -212,34 +212,47 @@ rate. The preference flops and their D inputs are unchanged.
 (``make bench-hbp_slice``, 16 of 16 items, and ``make bench-hbp_sched``, 15
 of 15), with ingress 995 and egress 992 segments per 1,000 cycles and a
 return latency of 7 cycles as before. The scheduler's coverage stays at
-100% of lines (636) and branches (229). ``+test=pick`` passes with three and
-with four lanes::
+100% of lines (636) and branches (229). Run with the simulator alone,
+``+test=pick`` passes with three and with four lanes::
 
   [1748] pick: case P1: reads and longest head wait by lane: 26/56 29/48 27/56 28/56
   [13010] pick: case P6: reads and longest head wait by lane: 17/91 20/132 27/94 19/98
   [14625] pick: case P7: reads and longest head wait by lane: 14/94 14/93 14/94 13/102; 11 full bundles, longest wait for the write 61
 
 **Model.** The pick model gained the turn claim and a run with three lanes
-on one pseudo-channel that bounds every read's wait. It passes (3.5 M
-states, 130 s) and fails with the first urgent candidate claiming, with lane
-2 waiting while lanes 0 and 1 take turns (0.9 M states, 99 s). Four lanes
-did not finish in 10 minutes (17 M states) and are left out.
+on one pseudo-channel that bounds every read's wait at 65 cycles of its
+scale. It passes (3.5 M states, 108 s, longest wait 40 cycles) and fails
+with the first urgent candidate claiming, with lane 2 waiting while lanes 0
+and 1 take turns (0.9 M states, 80 s). Four lanes did not finish in 10
+minutes (17 M states) and are left out. The safety run with two lanes on
+each of two pseudo-channels passes with the turn claim too (22.7 M states,
+24 minutes on three threads), which puts it among the slow runs; the run in
+``make model`` keeps the first urgent claim (5.5 M states, 381 s).
 
 **Timing.** The scheduler was synthesized and laid out again in a work build
-with the flow of this commit, as was the RTL before the change, with the
-same results as ``place-sched-1`` and ``route-sched-1``. Synthesis gives
-11,939 cells against 11,665, 3,395 registers against 3,379, and +15.4 ps of
-slack with ideal clocks against -10.2 ps, and the
-outline grows from 96.93 x 56.16 um to 98.06 x 56.16 um (5,507 um2, under
-the 5,590 um2 goal). Placed, the worst path of the pick loop had been a
-write queue pointer through the pick to a read list head; with the change
-the worst path lies in the notice logic, outside the loop. Routed, the
-worst path also lies in the notice logic, and the loop's worst routed path
-(the registered grant through the pick to the turn pointer) keeps +92.4 ps
-against +90.2 ps before. The clock-leaf check passes, with 679.5 to
-681.6 ps of setup slack at the preference flops' D inputs (688.1 to
-691.8 ps before), and every kind of spare gate stands within 7.6 um of each
-preference flop (6.3 um before).
+with the flow of this commit, as was the RTL before the change, which gave
+the same figures as ``place-sched-1`` and ``route-sched-1``. Synthesis gives
+11,941 cells against 11,665, 3,391 registers against 3,379, and +2.8 ps of
+slack with ideal clocks against -10.2 ps, and the synthesized netlist is
+proven equal to the RTL. The outline grows from 96.93 x 56.16 um to
+98.17 x 56.16 um (5,513 um2, under the 5,590 um2 goal). Placed, the worst
+path of the pick loop had been a write queue pointer through the pick to a
+read list head; with the change the worst path lies in the notice logic and
+the loop keeps +268.8 ps. Routed, the worst path is the new claim itself,
+from a read list head through the bank select and the turn order to an
+owner flop, at +78.2 ps; it starts and ends at registers and does not pass
+the grant. The loop's worst routed path, from the registered grant through
+the pick to a pass flag, keeps +101.3 ps against +90.2 ps before. The
+clock-leaf check passes, with 610.1 to 611.8 ps of setup slack at the
+preference flops' D inputs (688.1 to 691.8 ps before).
+
+The spare gates near the preference flops moved with the placement. Centre
+to centre, the nearest NAND, NOR, AOI, OAI, AO22 and XOR stand within
+9.9 um of every preference flop, but the nearest inverter stands 10.1 um
+from ``prefer_write[2]``, against 6.3 um for every kind before. Nothing in
+the flow places spares by the preference flops or checks this distance, so
+the figure follows the placement; an earlier layout of the same claim, with
+four more flops, had 7.6 um.
 
 .. list-table::
    :header-rows: 1
@@ -267,21 +280,22 @@ preference flop (6.3 um before).
    * - Worst slack at SS, placed
      - +54.7 ps, in the pick loop
      - not run
-     - +105.8 ps, outside the loop; the loop +254.1 ps
+     - +151.3 ps, outside the loop; the loop +268.8 ps
    * - Worst slack at SS, routed (flow's report)
      - +90.2 ps, in the pick loop
      - not run
-     - +82.2 ps, outside the loop; the loop +92.4 ps
+     - +78.2 ps, in the claim; the loop +101.3 ps
 
 The C5 figures were counted at the ``w_outN_`` pins by a monitor outside the
 bench, which the bench does not print. The segment counts of the rotating
 claim match the earlier measurement (4,501) within one.
 
 **Not checked.** The scheduler was not signed off again, and the slice was
-not synthesized or laid out with the scheduler's new views. No equivalence
-or mutants run covered the new RTL. The model's slow runs (``make
-pick-slow``) were not all run again; the safety run with the turn claim
-did not finish in 25 minutes at 18.7 M states. The bench's ``pick`` run
-still takes two lanes, and its head wait limit of 242 cycles sits below the
+not synthesized or laid out with the scheduler's new views. Equivalence was
+proven on the synthesized netlist only, and no mutants run covered the new
+RTL. Of the model's slow runs only the
+safety run with the turn claim ran; the liveness run and the two runs of
+the urgency guard, which keep the first urgent claim, did not. The bench's
+``pick`` run still takes two lanes, and its head wait limit of 242 cycles sits below the
 new bound for two lanes (247 cycles); the four-lane case is not among the
 slice bench's twelve runs, whose count the sign-off caps at twelve.

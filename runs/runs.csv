@@ -53,10 +53,10 @@ route-slice-13,a12ea1f,hbp_slice,sign-off (mutants alone),,,,,,221485,"29 of 30 
 route-sched-1,a12ea1f,hbp_sched,sign-off (whole),0,0,13.3,,0,5279,"SIGNOFF PASS, 28 checks with record; mutants 27/30 (mutant 14 caught by P8), control 17/20 with 93, 99 and 110 surviving"
 route-lane-5,a12ea1f,hbp_lane,sign-off (whole),0,0,11.5,,0,33728,"SIGNOFF PASS, 28 checks with record, on the bench with P8, P9, held slots and sequence carry; mutants 29/30, control 16/20 (survivors 2, 95, 98, 102, 107)"
 place-lane-3,5e380c2,hbp_lane,detailed placement,-53.4,-82.9,,804 edges (trial global route),,,"unpacker with a three-beat window for review item V4, RTL uncommitted: worst paths in the packer loop into the ingress head and in the queue table tick counter, unpacker +127.6 ps; die 313.74 x 110.16 um (34,562 um2)"
-place-sched-2,5e380c2,hbp_sched,detailed placement,0,0,,0,,5342,"turn claim for review item V2, RTL uncommitted at the run; +105.8 ps worst slack at SS in the notice logic, the pick loop +254.1 ps; the RTL before it gave +54.7 ps in the same build"
-route-sched-3,5e380c2,hbp_sched,GDS,0,0,17.5,0,0,5342,"turn claim for review item V2, RTL uncommitted at the run; flow's figures: setup +82.2 ps at SS in the notice logic, the pick loop +92.4 ps, against +90.2 ps for the RTL before it; leaf check passes, preference D inputs 679.5 ps; not signed off"
 route-slice-kept-1,e49b38e,hbp_slice,GDS,0,0,11.0,,0,221485,"A0 with the kept A1 nets held through the floorplan (13 cells kept) and the STATUS read select and low read data nets; setup +32.8 ps at SS against +48.0 ps before"
 eco-sched-1,b05879d,hbp_sched,A1 ECO (flow variant a1),0,0,14.3,,0,5279,"spare clusters 44, 11, 10 and 18 within 6.3 um of the preference flops; 0 wiring faults; XOR through M1 clean; setup +52.7 ps at SS (A0 +90.2), worst path from a write count flop"
 eco-sched-1,b05879d,hbp_sched,A1 sign-off (lock design bench equiv frozen),,,,,,5279,"equiv 6 of 6; frozen 9 of 10, layer/M1 fails on 14 V1 cuts of the count and preference nets, which carry names from synthesis; bench 6 of 7, A0's protocol case starves writes"
 eco-slice-1,b05879d,hbp_slice,A1 ECO (flow variant a1),0,0,13.3,,0,221485,"spare clusters 236, 237, 235 and 248 within 35.6 um of the read data drivers; 0 wiring faults; XOR through M1 clean; setup +32.8 ps at SS as in A0"
 eco-slice-1,b05879d,hbp_slice,A1 sign-off (lock design bench equiv frozen),,,,,,221485,"equiv 6 of 6; frozen 10 of 10 with the ECO's 41 changed V1 cuts listed; bench 15 of 16, A0's protocol case starves writes"
+place-sched-2,5e380c2,hbp_sched,detailed placement,0,0,,0,,5348,"turn claim for review item V2, RTL uncommitted at the run; +151.3 ps worst slack at SS in the notice logic, the pick loop +268.8 ps; the RTL before it gave +54.7 ps in the same build"
+route-sched-3,5e380c2,hbp_sched,GDS,0,0,17.5,0,0,5348,"turn claim for review item V2, RTL uncommitted at the run; flow's figures: setup +78.2 ps at SS in the claim (read list head to owner flop), the pick loop +101.3 ps, against +90.2 ps for the RTL before it; leaf check passes, preference D inputs 610.1 ps; a spare inverter 10.1 um from prefer_write[2]; not signed off"

@@ -136,10 +136,11 @@ Open:
   now claim their pseudo-channel in turn, `+test=pick +pick_lanes=4` passes
   and case C5 reads faster than before
   ([runs/rtl-changes.rst](runs/rtl-changes.rst)). The scheduler's synthesis
-  now gives 11,939 cells and a wider outline, 98.06 x 56.16 um. Its layout
-  in a work build has +105.8 ps of slack at SS placed and +82.2 ps routed,
+  now gives 11,941 cells and a wider outline, 98.17 x 56.16 um. Its layout
+  in a work build has +151.3 ps of slack at SS placed and +78.2 ps routed,
   but the scheduler and the slice have not been laid out and signed off
-  again with it. The bench's `pick` run still takes two lanes.
+  again with it, and one spare inverter there stands 10.1 um from a
+  preference flop. The bench's `pick` run still takes two lanes.
 - `make signoff` has not run end to end in one call; its steps were run one
   by one on a build folder that started empty.
 - The A1 stepping is not started.
