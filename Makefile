@@ -235,16 +235,21 @@ test-reset-check:
 test-reset-check-routed:
 	python3 scripts/reset_xcheck.py hbp_lane --routed --self-test --build $(BUILD) --simulator '$(SIMULATOR)'
 
-# Static drop of the slice's top grid at every partition supply pin
-# The sign-off's drop check loads each partition at one terminal, so this one
-# stands in for it at the top. It solves with scipy.
+# Static drop of the slice's top grid, M6 to M9, with scipy
+# By default it takes the kit's resistances and loads each partition at one
+# terminal on the centre of every pin shape, as the sign-off does, and compares
+# the partitions' terminals with the sign-off's run on the same DEF. Give
+# IR_TOP_OPTIONS="--resistance flow --load spread" for the flow's resistances
+# with each partition's power spread over its pins.
+IR_TOP_OPTIONS ?=
+IR_TOP_SIGNOFF = $(wildcard $(BUILD)/signoff/hbp_slice/ir)
 .PHONY: ir-top test-ir-top
 ir-top:
-	python3 scripts/ir_top.py --build $(BUILD) --flow-home $(FLOW_HOME)
+	python3 scripts/ir_top.py --build $(BUILD) --flow-home $(FLOW_HOME) $(if $(IR_TOP_SIGNOFF),--signoff-ir $(IR_TOP_SIGNOFF)) $(IR_TOP_OPTIONS)
 
 # Show the drop check failing with ten times the current, without the M8 straps and with the feed points off their straps
 test-ir-top:
-	python3 scripts/ir_top.py --self-test --build $(BUILD) --flow-home $(FLOW_HOME)
+	python3 scripts/ir_top.py --self-test --build $(BUILD) --flow-home $(FLOW_HOME) $(IR_TOP_OPTIONS)
 
 # A1 stepping
 # The frozen A0 RTL and bench stay as they are. The patches in eco/ apply to a

@@ -205,12 +205,9 @@ Second review
      - The top's run loads each partition's supply pins with that
        partition's full power from its own sign-off, and fails if a value
        is missing.
-     - Top-level static drop with each partition's power. The sign-off's
-       analysis puts each partition's whole current on one terminal at its
-       centre, so its figure at the top stays open in ``signoff/pending``
-       as a tool item. ``make ir-top`` spreads each partition's power over
-       its M6 pins: 0.35% on VDD and 0.59% on VSS on ``route-slice-13``,
-       at most 1.46% along any path with the partitions' own drop.
+     - Top-level static drop with each partition's power, in the sign-off
+       and in ``make ir-top``, which loads the partitions as the sign-off
+       does (``runs/hbp_slice-ir.rst``).
 
 Found by verification
 ---------------------

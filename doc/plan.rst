@@ -1176,30 +1176,47 @@ Power grid and static drop
 --------------------------
 
 Partitions have M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and
-their supply pins on M6. The SRAMs' M4 supply pins are reached from the M5
-straps that cross them. The top adds M7, M8 and M9 straps over the whole die
-and joins the partitions from M7. The top is fed at assumed bump positions on
-M9, not along whole straps.
+their supply pins on M6, each pin a stripe across the partition's width. The
+SRAMs' M4 supply pins are reached from the M5 straps that cross them. The top
+adds M7, M8 and M9 straps over the whole die and joins the partitions from
+M7. The top is fed at assumed bump positions on M9, not along whole straps.
+
+The drop analysis ties every pin shape of a partition to one terminal, which
+takes the partition's whole current, and joins each shape to it at the
+shape's centre. A lane's 79 mA therefore enters the top along the vertical
+line through the middle of its pin stripes (163.782 um), which the four lanes
+share, and the scheduler's along its own line (57.105 um). The top's grid is
+built around these lines: a band of M7 straps on each of them, and a bump
+column on the lanes' line.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Top straps, each rail
+     - Top straps
    * - M7
-     - 0.544 um every 10.8 um, vias onto the partitions' M6 pins where they
-       cross
+     - 0.544 um straps in pairs, one of each rail, every 10.8 um, with
+       the pairs 5.4 um either side of the lanes' centre line. A band on
+       each partition's centre line holds 0.544 um straps of the two rails
+       in turn, 0.616 um apart (12 on the lanes' line, 8 on the
+       scheduler's). Vias join the partitions' M6 pins wherever M7 crosses
+       them.
    * - M8
-     - 2.0 um every 10 um
+     - 2.0 um, the rails in turn 1.0 um apart, so 6 um for each rail
    * - M9
-     - three straps of 2.0 um, 3.2 um apart, on each bump column
+     - three 2.0 um straps on each bump column, VSS on the column and VDD
+       4.1 um either side
 
-Bumps of each rail stand on columns 50 um apart, VDD at 25 um and VSS at
-50 um plus multiples of 50 um, every 50 um up each column. Each bump is taken
-as a 10 um pad that feeds the three straps under it at three heights, 4 um
-apart. M8 and M9 carry no signals, so they are as wide as the rules allow
-(2.0 um), and the M8 straps are dense enough that every M7 strap meets one
-every 10 um.
+Bump columns stand 50 um apart, one of them on the lanes' centre line (at
+13.782 um plus multiples of 50 um). Up each column, VDD bumps stand at 25 um
+and VSS bumps at 50 um plus multiples of 50 um, so that both rails feed every
+column. Each bump is taken as a 10 um pad that feeds its own rail's straps
+under it at three heights, 4 um apart. M8 and M9 carry no signals, so their
+straps are as wide as the rules allow (2.0 um), at the 1.0 um that the rule
+deck asks between long wide straps. The grid generator drops an M9 strap that
+stands 4 um or less from another, which leaves room for three straps under a
+pad. The top routes signals on M7 across the partitions in only a few places,
+none near a partition's centre line.
 
 The static drop is at most 2% per rail, and the levels' drops add, so the
 limit is shared out between them. The drop analysis runs at TT (0.70 V), where
@@ -1230,10 +1247,10 @@ limit is shared out between them. The drop analysis runs at TT (0.70 V), where
      - 2.0%
 
 The top's run loads every partition with that partition's full power from
-its own sign-off run, and fails if a value is missing. The sign-off's
-analysis puts that current on one terminal at each partition's centre, so
-the top's drop at the partitions' pins is judged by ``make ir-top``, which
-spreads each partition's power over its M6 pins, and the target check adds
+its own sign-off run, and fails if a value is missing. ``make ir-top`` solves
+the top's M6 to M9 grid in the same way as the sign-off, with the kit's
+resistances and each partition's current on a terminal tied to the centre of
+every pin shape, and splits the worst drop by layer. The target check adds
 each partition's own drop to the top's along each path. The slice's macros
 alone draw 4 x 21.4 + 2.0 = 87.6 mW.
 

@@ -31,6 +31,23 @@ CUT_LAYERS = ("V6", "V7", "V8")
 PIN_LAYER = "M6"
 ORIENTATIONS = ("N", "S", "FN", "FS")
 
+# Resistances of the ASAP7 kit's technology files, which the sign-off's drop analysis takes
+# M6 and M7 are the kit's resistance per um at the layer's minimum width (11.86 and 12.53
+# ohm/um at 0.032 um). The kit gives M8 and M9 no figure, and they take M7's.
+KIT_SHEET_OHMS = {"M6": 0.380, "M7": 0.401, "M8": 0.401, "M9": 0.401}
+KIT_CUT_OHMS = {"V6": 8.2, "V7": 8.2, "V8": 6.3}
+
+# Tie each pin shape's centre to its instance's terminal, as the sign-off's analysis does
+TIE_OHMS = 1e-3
+
+# Hold every node within this distance of a feed point, along both axes, at the supply
+# The sign-off's analysis makes each feed point a 2 um square pin.
+FEED_HALF_UM = 1.0
+
+# Split each via array into this many parts along each of its two straps
+# The sign-off's analysis joins a via array to each strap at several points across the crossing.
+VIA_PARTS = 3
+
 
 class CheckError(Exception):
     pass
@@ -40,6 +57,11 @@ def need(path):
     if not os.path.isfile(path):
         raise CheckError(f"missing input {path}")
     return path
+
+
+def digest(path):
+    with open(path, "rb") as handle:
+        return hashlib.sha256(handle.read()).hexdigest()
 
 
 def elapsed(start):
@@ -129,7 +151,7 @@ def read_def(path, wanted_instances):
             else:
                 instances[name] = (x, y)
             continue
-        tokens = line.split()
+        tokens = line.split(";")[0].split()
         if tokens[:1] == ["-"]:
             net = tokens[1]
             continue
@@ -223,6 +245,7 @@ def straps_at(table, layer, x, y):
 
 
 # Build one net's resistor network
+# terminals maps an instance to its pin shapes (strap indices) and the point where its terminal is reported.
 def build_network(straps, vias, sources, terminals, sheet, cut, dbu):
     table = {}
     for layer in WIRE_LAYERS:
@@ -238,42 +261,84 @@ def build_network(straps, vias, sources, terminals, sheet, cut, dbu):
             positions[index].add(x if straps[index][1] else y)
         return [(index, x if straps[index][1] else y) for index in found]
 
+    # Spread each via array over the crossing of its two straps
+    # The array stands in as VIA_PARTS by VIA_PARTS smaller arrays, so that the
+    # current leaves a wide strap over its whole crossing, not at its centre line.
     links, unmatched = [], 0
     for x, y, bottom, layer, top, count in vias:
-        below, above = attach(bottom, x, y), attach(top, x, y)
-        if not below or not above:
+        below = table[bottom + "ids"][straps_at(table, bottom, x, y)]
+        above = table[top + "ids"][straps_at(table, top, x, y)]
+        if not len(below) or not len(above):
             unmatched += 1
-        links += [(node_below, node_above, cut[layer] / count) for node_below in below for node_above in above]
+        for lower in below:
+            for upper in above:
+                parts = VIA_PARTS if straps[lower][1] != straps[upper][1] else 1
+                steps = [(2 * step + 1 - parts) / (2 * parts) for step in range(parts)]
+                lower_places = {round((x if straps[lower][1] else y) + step * straps[upper][5]) for step in steps}
+                upper_places = {round((x if straps[upper][1] else y) + step * straps[lower][5]) for step in steps}
+                positions[lower].update(lower_places)
+                positions[upper].update(upper_places)
+                ohms = cut[layer] / count * len(lower_places) * len(upper_places)
+                links += [((lower, a), (upper, b), ohms, layer) for a in lower_places for b in upper_places]
     if unmatched:
         raise CheckError(f"{unmatched} vias lie on no strap of their layers")
     feeds, missed = [], []
     for layer, x, y in sources:
         found = attach(layer, round(x * dbu), round(y * dbu))
-        (feeds.append(found[0]) if found else missed.append((x, y)))
+        (feeds.append((layer, round(x * dbu), round(y * dbu))) if found else missed.append((x, y)))
     if not feeds:
         raise CheckError("no feed point lies on a strap of the net")
-    terminal_nodes = {name: attach(PIN_LAYER, x, y)[0] for name, (x, y) in terminals.items()}
+    centres = {}
+    for name, (indices, _) in terminals.items():
+        for index in indices:
+            centres[index] = (straps[index][3] + straps[index][4]) // 2
+            positions[index].add(centres[index])
     bare = sum(1 for strap, places in zip(straps, positions) if strap[6] and not places)
     if bare:
         raise CheckError(f"{bare} partition pin stripes are joined by no via")
 
-    node, coordinates, layers, keys = {}, [], [], []
+    # Number the nodes along each strap
+    node, coordinates, layers, owners = {}, [], [], []
     for index, places in enumerate(positions):
         layer, horizontal, centre = straps[index][:3]
         for place in sorted(places):
             node[(index, place)] = len(coordinates)
-            keys.append((index, place))
             coordinates.append((place, centre) if horizontal else (centre, place))
             layers.append(layer)
-    edges = []
+            owners.append(straps[index][6] or "")
+    edges, kinds = [], []
     for index, places in enumerate(positions):
         layer, width = straps[index][0], straps[index][5]
         ordered = sorted(places)
         edges += [(node[(index, a)], node[(index, b)], sheet[layer] * (b - a) / width) for a, b in zip(ordered, ordered[1:])]
-    edges += [(node[a], node[b], ohms) for a, b, ohms in links]
-    return {"straps": straps, "node": node, "keys": keys, "positions": positions, "xy": np.array(coordinates, dtype=float) / dbu, "layers": layers,
-            "edges": np.array(edges), "feeds": sorted({node[feed] for feed in feeds}), "missed": missed,
-            "terminals": {name: node[key] for name, key in terminal_nodes.items()}}
+        kinds += [layer] * (len(ordered) - 1)
+    edges += [(node[a], node[b], ohms) for a, b, ohms, _ in links]
+    kinds += [layer for *_, layer in links]
+
+    # Add a terminal for each instance, tied to the centre of every pin shape
+    terminal_nodes = {}
+    for name, (indices, point) in terminals.items():
+        terminal_nodes[name] = len(coordinates)
+        coordinates.append(point)
+        layers.append(PIN_LAYER)
+        owners.append(name)
+        edges += [(terminal_nodes[name], node[(index, centres[index])], TIE_OHMS) for index in indices]
+        kinds += ["tie"] * len(indices)
+
+    # Hold every node of the net's feed layer near a feed point at the supply
+    xy = np.array(coordinates, dtype=float)
+    feed_nodes = set()
+    half = round(FEED_HALF_UM * dbu)
+    layer_names = np.array(layers)
+    for layer in {layer for layer, _, _ in feeds}:
+        candidates = np.nonzero(layer_names == layer)[0]
+        tree = scipy.spatial.cKDTree(xy[candidates])
+        points = [(x, y) for name, x, y in feeds if name == layer]
+        for found in tree.query_ball_point(points, half, p=np.inf):
+            feed_nodes.update(candidates[found].tolist())
+    return {"straps": straps, "node": node, "xy": xy / dbu, "layers": layers, "owners": np.array(owners),
+            "edges": np.array(edges), "kinds": np.array(kinds), "feeds": sorted(feed_nodes), "missed": missed,
+            "positions": positions, "terminals": terminal_nodes}
 
 
 # Spread a current by length
@@ -313,12 +378,12 @@ def solve(network, currents):
 # Read every input
 def read_inputs(args):
     start = time.time()
-    config = tomllib.load(open(need(os.path.join(ROOT, f"signoff/{TOP}.toml")), "rb"))
+    config = tomllib.load(open(need(args.config), "rb"))
     limit_pct = tomllib.load(open(need(os.path.join(ROOT, f"signoff/{TOP}.limits.toml")), "rb"))["limits"]["ir_drop_pct"]
     power = config.get("power", {})
     sources = {net: power.get("sources", {}).get(net) for net in NETS}
     if not all(sources.values()):
-        raise CheckError(f"signoff/{TOP}.toml lists no [power] sources for {' and '.join(NETS)}")
+        raise CheckError(f"{args.config} lists no [power] sources for {' and '.join(NETS)}")
 
     # Take the supply voltage
     volts = power.get("volts", {}).get("VDD")
@@ -330,9 +395,13 @@ def read_inputs(args):
         text = (gzip.open if libraries[0].endswith(".gz") else open)(libraries[0], "rt").read(20000)
         volts = float(re.search(r"nom_voltage\s*:\s*([\d.]+)", text).group(1))
         print(f"ir-top: supply {volts} V, the nominal voltage of the kit's {corner} Liberty {os.path.basename(libraries[0])}")
-    sheet, cut = read_resistance(args.flow_home, os.path.join(ROOT, f"flow/{TOP}/wire_rc.tcl"),
-                                 os.path.join(args.flow_home, "platforms/asap7/lef/asap7_tech_1x_201209.lef"))
-    print("ir-top: sheet resistance " + ", ".join(f"{layer} {value:.3f}" for layer, value in sheet.items())
+    if args.resistance == "kit":
+        sheet, cut, origin = KIT_SHEET_OHMS, KIT_CUT_OHMS, "the kit's"
+    else:
+        sheet, cut = read_resistance(args.flow_home, os.path.join(ROOT, f"flow/{TOP}/wire_rc.tcl"),
+                                     os.path.join(args.flow_home, "platforms/asap7/lef/asap7_tech_1x_201209.lef"))
+        origin = "the flow's"
+    print(f"ir-top: {origin} sheet resistance " + ", ".join(f"{layer} {value:.3f}" for layer, value in sheet.items())
           + " ohm/sq; " + ", ".join(f"{layer} {value:.1f}" for layer, value in cut.items()) + " ohm per cut")
 
     # Take the partitions' power
@@ -382,28 +451,34 @@ def read_inputs(args):
     print(f"ir-top: read in {elapsed(start)}")
     return {"dbu": dbu, "straps": straps, "vias": vias, "placements": placements, "lefs": lefs, "instances": instances,
             "instance_watts": instance_watts, "top_mw": top_mw, "partition_mw": partition_mw, "sources": sources,
-            "volts": volts, "sheet": sheet, "cut": cut, "limit_pct": limit_pct}
+            "volts": volts, "sheet": sheet, "cut": cut, "limit_pct": limit_pct, "load": args.load, "signoff_ir": args.signoff_ir,
+            "def_digest": digest(args.def_path)}
 
 
 # Load and solve one net
-def run_net(inputs, net, scale=1.0, single_terminal=False, leave_out=(), shift_sources=0.0):
+def run_net(inputs, net, scale=1.0, leave_out=(), shift_sources=0.0):
     sources = [(layer, x + shift_sources, y) for layer, x, y in inputs["sources"][net]]
     straps = [strap for strap in inputs["straps"][net] if strap[0] not in leave_out]
     vias = [via for via in inputs["vias"][net] if via[2] not in leave_out and via[4] not in leave_out]
     dbu, volts = inputs["dbu"], inputs["volts"]
 
-    # Place one terminal per partition
-    # The sign-off's model puts a partition's whole current at its centre, on the nearest pin stripe.
+    # Give each partition one terminal on all of its pin shapes
+    # The terminal is reported at the centre of the shape nearest the partition's centre.
     terminals = {}
-    for name, master, x, y, _ in inputs["placements"]:
-        width, height = (round(value * dbu) for value in inputs["lefs"][master][0])
-        nearest = min((strap for strap in straps if strap[6] == name), key=lambda strap: abs(strap[2] - y - height // 2))
-        terminals[name] = (x + width // 2, nearest[2])
+    if inputs["load"] == "shapes":
+        for name, master, x, y, _ in inputs["placements"]:
+            width, height = (round(value * dbu) for value in inputs["lefs"][master][0])
+            indices = [index for index, strap in enumerate(straps) if strap[6] == name]
+            nearest = straps[min(indices, key=lambda index: abs(straps[index][2] - y - height // 2))]
+            middle = (nearest[3] + nearest[4]) // 2
+            terminals[name] = (indices, (middle, nearest[2]) if nearest[1] else (nearest[2], middle))
     network = build_network(straps, vias, sources, terminals, inputs["sheet"], inputs["cut"], dbu)
+
+    # Load each partition at its terminal, or spread its power over its pins by length
     currents = np.zeros(len(network["xy"]))
     for name, master, *_ in inputs["placements"]:
         amps = scale * inputs["partition_mw"][master] * 1e-3 / volts
-        if single_terminal:
+        if terminals:
             currents[network["terminals"][name]] += amps
         else:
             spread(network, straps, [index for index, strap in enumerate(straps) if strap[6] == name], amps, currents)
@@ -427,6 +502,34 @@ def run_net(inputs, net, scale=1.0, single_terminal=False, leave_out=(), shift_s
     return network, currents, solve(network, currents)
 
 
+# Split the drop at one node over the layers
+# A unit current from the node to the feed points weighs each resistor's drop,
+# and the weighted drops add up to the node's own drop.
+def split_by_layer(network, drop, node):
+    unit = np.zeros(len(drop))
+    unit[node] = 1.0
+    flow_drop = solve(network, unit)
+    a, b, ohms = network["edges"][:, 0].astype(int), network["edges"][:, 1].astype(int), network["edges"][:, 2]
+    weighted = (flow_drop[a] - flow_drop[b]) / ohms * (drop[a] - drop[b])
+    order = WIRE_LAYERS + CUT_LAYERS + ("tie",)
+    return {kind: weighted[network["kinds"] == kind].sum() for kind in order if (network["kinds"] == kind).any()}
+
+
+# Read the sign-off's voltage at each partition's terminal, from a run on the same DEF
+def read_signoff_terminals(folder, net, names, def_digest):
+    report = os.path.join(os.path.dirname(os.path.abspath(folder)), "report.json")
+    if not os.path.isfile(report) or def_digest not in json.load(open(report)).get("inputs", {}).values():
+        return None
+    found = {}
+    path = need(os.path.join(folder, f"{net}.voltage.csv"))
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split(",")
+            if fields[0] in names:
+                found[fields[0]] = float(fields[-1])
+    return found
+
+
 # Solve and judge both nets
 def check(inputs, quiet=False, **damage):
     passed, worst_pct, results = True, 0.0, {}
@@ -434,57 +537,57 @@ def check(inputs, quiet=False, **damage):
         start = time.time()
         network, currents, drop = run_net(inputs, net, **damage)
         results[net] = (network, drop)
-        owners = np.array([network["straps"][index][6] or "" for index, _ in network["node"]])
+        owners = network["owners"]
         worst = int(np.nanargmax(drop))
         share = 100 * drop[worst] / inputs["volts"]
         x, y = network["xy"][worst]
+        where = "the terminal" if worst in network["terminals"].values() else "a pin stripe"
         print(f"{net}: worst drop {drop[worst] * 1e3:.2f} mV ({share:.3f}% of {inputs['volts']} V) at ({x:.3f}, {y:.3f}) "
-              f"on {network['layers'][worst]}" + (f", a pin stripe of {owners[worst]}" if owners[worst] else ""))
+              f"on {network['layers'][worst]}" + (f", {where} of {owners[worst]}" if owners[worst] else ""))
         for name, *_ in ([] if quiet else inputs["placements"]):
             pins = owners == name
-            print(f"{net}:   {name} pins: worst {np.nanmax(drop[pins]) * 1e3:.2f} mV, mean {np.nanmean(drop[pins]) * 1e3:.2f} mV, "
+            terminal = f"terminal {drop[network['terminals'][name]] * 1e3:.2f} mV, " if name in network["terminals"] else ""
+            print(f"{net}:   {name}: {terminal}pins worst {np.nanmax(drop[pins]) * 1e3:.2f} mV, mean {np.nanmean(drop[pins]) * 1e3:.2f} mV, "
                   f"{currents[pins].sum() * 1e3:.2f} mA")
         if network["missed"]:
             raise CheckError(f"{net}: {len(network['missed'])} of {len(inputs['sources'][net])} feed points lie on no M9 strap "
                              f"of the net, such as {network['missed'][0]}")
         print(f"{net}: {currents.sum() * 1e3:.2f} mA into {len(network['feeds'])} feed nodes; {network['top']}; "
               f"{len(drop)} nodes solved in {elapsed(start)}")
+        if not quiet:
+            parts = split_by_layer(network, drop, worst)
+            print(f"{net}: the worst drop by layer: " + ", ".join(f"{kind} {value * 1e3:.2f}" for kind, value in parts.items()) + " mV")
+        if not quiet and inputs["signoff_ir"] and network["terminals"]:
+            rail = inputs["volts"] if net == "VDD" else 0.0
+            theirs = read_signoff_terminals(inputs["signoff_ir"], net, set(network["terminals"]), inputs["def_digest"])
+            if theirs is None:
+                print(f"{net}: no comparison, since the sign-off run of {inputs['signoff_ir']} read another DEF")
+            for name, node in ([] if theirs is None else network["terminals"].items()):
+                there = f"{abs(rail - theirs[name]) * 1e3:.2f} mV" if name in theirs else "missing"
+                print(f"{net}:   {name}'s terminal: {drop[node] * 1e3:.2f} mV here, {there} in {inputs['signoff_ir']}")
         print(f"{'PASS' if share <= inputs['limit_pct'] else 'FAIL'} {net}: worst drop {share:.3f}% against the limit of {inputs['limit_pct']}%")
         passed &= share <= inputs["limit_pct"]
         worst_pct = max(worst_pct, share)
     return passed, worst_pct, results
 
 
-# Write each node's voltage, named by the partition whose pin it lies on
+# Write each node's voltage, named by the partition whose pin or terminal it is
 # The layout of the files follows the sign-off's drop folders, so that the
 # target check reads either, and report.json names the DEF that was read.
-def write_results(inputs, results, def_path, out):
+def write_results(inputs, results, out):
     os.makedirs(os.path.join(out, "ir"), exist_ok=True)
     for net, (network, drop) in results.items():
         rail = inputs["volts"] if net == "VDD" else 0.0
         sign = -1.0 if net == "VDD" else 1.0
         with open(os.path.join(out, "ir", f"{net}.voltage.csv"), "w") as handle:
             handle.write("Instance,Terminal,Layer,X location,Y location,Voltage\n")
-            for node, ((x, y), layer) in enumerate(zip(network["xy"], network["layers"])):
+            for node, ((x, y), layer, owner) in enumerate(zip(network["xy"], network["layers"], network["owners"])):
                 if np.isnan(drop[node]):
                     continue
-                index = network["keys"][node][0]
-                owner = network["straps"][index][6] or "grid"
-                handle.write(f"{owner},{net},{layer},{x:.4f},{y:.4f},{rail + sign * drop[node]:.6f}\n")
-    with open(def_path, "rb") as handle:
-        digest = hashlib.sha256(handle.read()).hexdigest()
+                handle.write(f"{owner or 'grid'},{net},{layer},{x:.4f},{y:.4f},{rail + sign * drop[node]:.6f}\n")
     with open(os.path.join(out, "report.json"), "w") as handle:
-        json.dump({"inputs": {"def": digest}}, handle, indent=1)
+        json.dump({"inputs": {"def": inputs["def_digest"]}}, handle, indent=1)
     print(f"ir-top: wrote the voltage of every node to {os.path.join(out, 'ir')}")
-
-
-# Compare with one terminal per partition
-def compare_single_terminal(inputs):
-    for net in NETS:
-        network, _, drop = run_net(inputs, net, single_terminal=True)
-        x, y = network["xy"][network["terminals"]["u_lane3"]]
-        print(f"{net} with one terminal per partition: u_lane3's at ({x:.3f}, {y:.3f}) drops "
-              f"{drop[network['terminals']['u_lane3']] * 1e3:.2f} mV, the worst terminal {max(drop[node] for node in network['terminals'].values()) * 1e3:.2f} mV")
 
 
 # Show the check failing on damage
@@ -515,7 +618,15 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
     parser.add_argument("--def", dest="def_path", help="final DEF of the top (default: the one in the build folder)")
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    parser.add_argument("--config", default=os.path.join(ROOT, f"signoff/{TOP}.toml"),
+                        help="sign-off configuration whose [power] sources feed the grid")
     parser.add_argument("--top-mw", type=float, help="power of the top's own cells, in place of the top's sign-off report")
+    parser.add_argument("--resistance", choices=("kit", "flow"), default="kit",
+                        help="the kit's resistances, as the sign-off takes them (default), or the flow's set_layer_rc values")
+    parser.add_argument("--load", choices=("shapes", "spread"), default="shapes",
+                        help="each partition's current at one terminal tied to the centre of every pin shape, as the sign-off "
+                             "loads it (default), or spread over its pins by length")
+    parser.add_argument("--signoff-ir", help="a sign-off run's ir folder, whose partition terminals are compared with these")
     parser.add_argument("--self-test", action="store_true", help="require the check to fail on damaged cases")
     parser.add_argument("--out", help="folder for the voltage files (default: BUILD/ir_top)")
     args = parser.parse_args()
@@ -525,14 +636,15 @@ def main():
     print(f"ir-top: {', '.join(WIRE_LAYERS)} straps and {', '.join(CUT_LAYERS)} via arrays of the top, and the partitions' "
           f"{PIN_LAYER} supply pins, with nodes at vias and feed points; M1 to M5 "
           "and the partitions' own grids are left out")
+    print("ir-top: " + ("each partition's current at one terminal tied to the centre of each of its pin shapes" if args.load == "shapes"
+                        else "each partition's current spread over its pins by length"))
     try:
         inputs = read_inputs(args)
         if args.self_test:
             passed = self_test(inputs)
         else:
             passed, _, results = check(inputs)
-            write_results(inputs, results, args.def_path, args.out)
-            compare_single_terminal(inputs)
+            write_results(inputs, results, args.out)
     except CheckError as error:
         print(f"ERROR ir-top: {error}")
         sys.exit(1)

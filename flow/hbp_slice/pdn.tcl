@@ -10,35 +10,73 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_left [expr { [$core xMin] / double($dbu) }]
-set core_bottom [expr { [$core yMin] / double($dbu) }]
 
-# Feed the die at assumed bumps on a 50 um pitch for each rail
-# VDD bumps stand on columns at 25 um plus multiples of 50, VSS bumps 25 um
-# east of them, every 50 um up each column. Each column carries two M9
-# straps of the rail, 2 um wide (the widest that the rules allow), both under
-# the bump's 10 um pad. A third strap between them is left out, since the
-# grid generator drops a strap that stands 4 um or less from another of its
-# net, with no message.
+# Find the centre line of each partition's supply pins
+# The drop analysis draws a partition's current into the centre of each of
+# its M6 supply pins, so the whole current of a partition enters the top along
+# the vertical line through the middle of its pins. The M7 bands and a bump
+# column stand on the lanes' line.
+set centre_line {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { $master ni {hbp_lane hbp_sched} } {
+    continue
+  }
+  set pins [[$inst findITerm VDD] getBBox]
+  set x [expr { ([$pins xMin] + [$pins xMax]) / 2.0 / $dbu }]
+  if { [dict exists $centre_line $master] && abs([dict get $centre_line $master] - $x) > 0.001 } {
+    error "pdn: the $master instances' supply pins have different centre lines"
+  }
+  dict set centre_line $master $x
+}
+set lane_centre [dict get $centre_line hbp_lane]
+puts [format "pdn: supply pin centre lines: hbp_lane %.3f um, hbp_sched %.3f um" $lane_centre [dict get $centre_line hbp_sched]]
+
+# Place the bumps
+# Bump columns stand 50 um apart, one of them on the lanes' centre line. Up
+# each column, VDD bumps stand at 25 um plus multiples of 50 um and VSS bumps
+# 25 um above them, so that both rails feed every column. Under each bump's
+# 10 um pad run three M9 straps of 2.0 um, the widest: VSS in the middle and
+# VDD 4.1 um either side. Each pad feeds the straps of its own rail.
+# The grid generator drops, with no message, an M9 strap that stands 4 um or
+# less from another, of either net.
 set bump_pitch 50.0
-set bump_offset 25.0
+set bump_column [expr { fmod($lane_centre - $core_left, $bump_pitch) + $core_left }]
+set first_row [dict create VDD 25.0 VSS 50.0]
 set m9_width 2.0
-set m9_step 3.2
-set m9_straps {-1 1}
+set m9_straps [dict create VDD {-4.1 4.1} VSS {0.0}]
 set pad_points {-4.0 0.0 4.0}
 
+# Place the M7 straps
+# M7 pairs stand 10.8 um apart, 5.4 um either side of the lanes' centre line.
+# On each partition's centre line a band of M7 straps, both rails in turn at
+# the narrowest spacing, runs the height of the die, with vias onto every
+# supply pin that it crosses. Only a few top signals cross those lines on M7,
+# between the partitions.
+set m7_pitch 10.8
+set m7_pair_centre [expr { $lane_centre + $m7_pitch / 2 }]
+set band_pairs [dict create hbp_lane 6 hbp_sched 4]
+set band_step 0.616
+
 # Build the grid of the column, the channels and the registers' area, and M7 to M9 over the die
+# M8 is as dense as the rules allow: straps of 2.0 um, the widest, 1.0 um apart.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0
-foreach {net first} [list VDD $bump_offset VSS [expr { 2 * $bump_offset }]] {
-  foreach strap $m9_straps {
-    set center [expr { $first + $strap * $m9_step }]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch \
+  -offset [expr { fmod($m7_pair_centre - 0.544 - $core_left, $m7_pitch) }]
+dict for {master pairs} $band_pairs {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr { $band_step - 0.544 }] \
+    -pitch [expr { 2 * $band_step }] -number_of_straps $pairs \
+    -offset [expr { [dict get $centre_line $master] - ($pairs - 0.5) * $band_step - $core_left }]
+}
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+dict for {net offsets} $m9_straps {
+  foreach strap $offsets {
     add_pdn_stripe -grid core -layer M9 -nets $net -width $m9_width -pitch $bump_pitch \
-      -offset [expr { $center - $core_left }]
+      -offset [expr { $bump_column + $strap - $core_left }]
   }
 }
 add_pdn_connect -grid core -layers {M1 M2}
@@ -56,18 +94,18 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {hbp_lane h
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # Write the bumps as sign-off feed points on the M9 straps under each pad
-# Each pad joins the centre line of every strap beneath it at three heights.
-# The straps end at the core.
+# Each pad joins the centre line of its rail's straps at three heights. The
+# straps end at the core.
 set width [expr { [$core xMax] / double($dbu) }]
 set height [expr { [$core yMax] / double($dbu) }]
 set sources [open $::env(RESULTS_DIR)/power_sources.toml w]
-foreach {net first} [list VDD $bump_offset VSS [expr { 2 * $bump_offset }]] {
+dict for {net offsets} $m9_straps {
   set points {}
-  for { set x $first } { $x < $width } { set x [expr { $x + $bump_pitch }] } {
-    for { set y $bump_offset } { $y < $height } { set y [expr { $y + $bump_pitch }] } {
-      foreach strap $m9_straps {
+  for { set x $bump_column } { $x < $width } { set x [expr { $x + $bump_pitch }] } {
+    for { set y [dict get $first_row $net] } { $y < $height } { set y [expr { $y + $bump_pitch }] } {
+      foreach strap $offsets {
         foreach point $pad_points {
-          lappend points [format {["M9", %.1f, %.1f]} [expr { $x + $strap * $m9_step }] [expr { $y + $point }]]
+          lappend points [format {["M9", %.3f, %.1f]} [expr { $x + $strap }] [expr { $y + $point }]]
         }
       }
     }
