@@ -34,12 +34,13 @@ lef = "build/hbp_sched/views/hbp_sched.lef"
 gds = "build/hbp_sched/layout/results/asap7/hbp_sched/base/6_final.gds"
 lib = { slow = "build/hbp_sched/views/hbp_sched_slow.lib", typical = "build/hbp_sched/views/hbp_sched_typical.lib", fast = "build/hbp_sched/views/hbp_sched_fast.lib" }
 
-# Bump feed points of each rail, 50 um apart, three on each of the two M9
-# straps under a bump's pad, as the slice's power grid script
-# (flow/hbp_slice/pdn.tcl) writes them for this outline
+# Bump feed points, as the slice's power grid script (flow/hbp_slice/pdn.tcl)
+# writes them for this outline. Bump columns stand 50 um apart, one on the
+# lanes' centre line, and VDD and VSS bumps take turns 25 um apart up each
+# column. Each pad feeds its own rail's M9 straps under it at three heights.
 [power]
-sources.VDD = [["M9", 21.8, 21.0], ["M9", 21.8, 25.0], ["M9", 21.8, 29.0], ["M9", 28.2, 21.0], ["M9", 28.2, 25.0], ["M9", 28.2, 29.0], ["M9", 21.8, 71.0], ["M9", 21.8, 75.0], ["M9", 21.8, 79.0], ["M9", 28.2, 71.0], ["M9", 28.2, 75.0], ["M9", 28.2, 79.0], ["M9", 21.8, 121.0], ["M9", 21.8, 125.0], ["M9", 21.8, 129.0], ["M9", 28.2, 121.0], ["M9", 28.2, 125.0], ["M9", 28.2, 129.0], ["M9", 21.8, 171.0], ["M9", 21.8, 175.0], ["M9", 21.8, 179.0], ["M9", 28.2, 171.0], ["M9", 28.2, 175.0], ["M9", 28.2, 179.0], ["M9", 21.8, 221.0], ["M9", 21.8, 225.0], ["M9", 21.8, 229.0], ["M9", 28.2, 221.0], ["M9", 28.2, 225.0], ["M9", 28.2, 229.0], ["M9", 21.8, 271.0], ["M9", 21.8, 275.0], ["M9", 21.8, 279.0], ["M9", 28.2, 271.0], ["M9", 28.2, 275.0], ["M9", 28.2, 279.0], ["M9", 21.8, 321.0], ["M9", 21.8, 325.0], ["M9", 21.8, 329.0], ["M9", 28.2, 321.0], ["M9", 28.2, 325.0], ["M9", 28.2, 329.0], ["M9", 21.8, 371.0], ["M9", 21.8, 375.0], ["M9", 21.8, 379.0], ["M9", 28.2, 371.0], ["M9", 28.2, 375.0], ["M9", 28.2, 379.0], ["M9", 21.8, 421.0], ["M9", 21.8, 425.0], ["M9", 21.8, 429.0], ["M9", 28.2, 421.0], ["M9", 28.2, 425.0], ["M9", 28.2, 429.0], ["M9", 21.8, 471.0], ["M9", 21.8, 475.0], ["M9", 21.8, 479.0], ["M9", 28.2, 471.0], ["M9", 28.2, 475.0], ["M9", 28.2, 479.0], ["M9", 21.8, 521.0], ["M9", 21.8, 525.0], ["M9", 21.8, 529.0], ["M9", 28.2, 521.0], ["M9", 28.2, 525.0], ["M9", 28.2, 529.0], ["M9", 71.8, 21.0], ["M9", 71.8, 25.0], ["M9", 71.8, 29.0], ["M9", 78.2, 21.0], ["M9", 78.2, 25.0], ["M9", 78.2, 29.0], ["M9", 71.8, 71.0], ["M9", 71.8, 75.0], ["M9", 71.8, 79.0], ["M9", 78.2, 71.0], ["M9", 78.2, 75.0], ["M9", 78.2, 79.0], ["M9", 71.8, 121.0], ["M9", 71.8, 125.0], ["M9", 71.8, 129.0], ["M9", 78.2, 121.0], ["M9", 78.2, 125.0], ["M9", 78.2, 129.0], ["M9", 71.8, 171.0], ["M9", 71.8, 175.0], ["M9", 71.8, 179.0], ["M9", 78.2, 171.0], ["M9", 78.2, 175.0], ["M9", 78.2, 179.0], ["M9", 71.8, 221.0], ["M9", 71.8, 225.0], ["M9", 71.8, 229.0], ["M9", 78.2, 221.0], ["M9", 78.2, 225.0], ["M9", 78.2, 229.0], ["M9", 71.8, 271.0], ["M9", 71.8, 275.0], ["M9", 71.8, 279.0], ["M9", 78.2, 271.0], ["M9", 78.2, 275.0], ["M9", 78.2, 279.0], ["M9", 71.8, 321.0], ["M9", 71.8, 325.0], ["M9", 71.8, 329.0], ["M9", 78.2, 321.0], ["M9", 78.2, 325.0], ["M9", 78.2, 329.0], ["M9", 71.8, 371.0], ["M9", 71.8, 375.0], ["M9", 71.8, 379.0], ["M9", 78.2, 371.0], ["M9", 78.2, 375.0], ["M9", 78.2, 379.0], ["M9", 71.8, 421.0], ["M9", 71.8, 425.0], ["M9", 71.8, 429.0], ["M9", 78.2, 421.0], ["M9", 78.2, 425.0], ["M9", 78.2, 429.0], ["M9", 71.8, 471.0], ["M9", 71.8, 475.0], ["M9", 71.8, 479.0], ["M9", 78.2, 471.0], ["M9", 78.2, 475.0], ["M9", 78.2, 479.0], ["M9", 71.8, 521.0], ["M9", 71.8, 525.0], ["M9", 71.8, 529.0], ["M9", 78.2, 521.0], ["M9", 78.2, 525.0], ["M9", 78.2, 529.0], ["M9", 121.8, 21.0], ["M9", 121.8, 25.0], ["M9", 121.8, 29.0], ["M9", 128.2, 21.0], ["M9", 128.2, 25.0], ["M9", 128.2, 29.0], ["M9", 121.8, 71.0], ["M9", 121.8, 75.0], ["M9", 121.8, 79.0], ["M9", 128.2, 71.0], ["M9", 128.2, 75.0], ["M9", 128.2, 79.0], ["M9", 121.8, 121.0], ["M9", 121.8, 125.0], ["M9", 121.8, 129.0], ["M9", 128.2, 121.0], ["M9", 128.2, 125.0], ["M9", 128.2, 129.0], ["M9", 121.8, 171.0], ["M9", 121.8, 175.0], ["M9", 121.8, 179.0], ["M9", 128.2, 171.0], ["M9", 128.2, 175.0], ["M9", 128.2, 179.0], ["M9", 121.8, 221.0], ["M9", 121.8, 225.0], ["M9", 121.8, 229.0], ["M9", 128.2, 221.0], ["M9", 128.2, 225.0], ["M9", 128.2, 229.0], ["M9", 121.8, 271.0], ["M9", 121.8, 275.0], ["M9", 121.8, 279.0], ["M9", 128.2, 271.0], ["M9", 128.2, 275.0], ["M9", 128.2, 279.0], ["M9", 121.8, 321.0], ["M9", 121.8, 325.0], ["M9", 121.8, 329.0], ["M9", 128.2, 321.0], ["M9", 128.2, 325.0], ["M9", 128.2, 329.0], ["M9", 121.8, 371.0], ["M9", 121.8, 375.0], ["M9", 121.8, 379.0], ["M9", 128.2, 371.0], ["M9", 128.2, 375.0], ["M9", 128.2, 379.0], ["M9", 121.8, 421.0], ["M9", 121.8, 425.0], ["M9", 121.8, 429.0], ["M9", 128.2, 421.0], ["M9", 128.2, 425.0], ["M9", 128.2, 429.0], ["M9", 121.8, 471.0], ["M9", 121.8, 475.0], ["M9", 121.8, 479.0], ["M9", 128.2, 471.0], ["M9", 128.2, 475.0], ["M9", 128.2, 479.0], ["M9", 121.8, 521.0], ["M9", 121.8, 525.0], ["M9", 121.8, 529.0], ["M9", 128.2, 521.0], ["M9", 128.2, 525.0], ["M9", 128.2, 529.0], ["M9", 171.8, 21.0], ["M9", 171.8, 25.0], ["M9", 171.8, 29.0], ["M9", 178.2, 21.0], ["M9", 178.2, 25.0], ["M9", 178.2, 29.0], ["M9", 171.8, 71.0], ["M9", 171.8, 75.0], ["M9", 171.8, 79.0], ["M9", 178.2, 71.0], ["M9", 178.2, 75.0], ["M9", 178.2, 79.0], ["M9", 171.8, 121.0], ["M9", 171.8, 125.0], ["M9", 171.8, 129.0], ["M9", 178.2, 121.0], ["M9", 178.2, 125.0], ["M9", 178.2, 129.0], ["M9", 171.8, 171.0], ["M9", 171.8, 175.0], ["M9", 171.8, 179.0], ["M9", 178.2, 171.0], ["M9", 178.2, 175.0], ["M9", 178.2, 179.0], ["M9", 171.8, 221.0], ["M9", 171.8, 225.0], ["M9", 171.8, 229.0], ["M9", 178.2, 221.0], ["M9", 178.2, 225.0], ["M9", 178.2, 229.0], ["M9", 171.8, 271.0], ["M9", 171.8, 275.0], ["M9", 171.8, 279.0], ["M9", 178.2, 271.0], ["M9", 178.2, 275.0], ["M9", 178.2, 279.0], ["M9", 171.8, 321.0], ["M9", 171.8, 325.0], ["M9", 171.8, 329.0], ["M9", 178.2, 321.0], ["M9", 178.2, 325.0], ["M9", 178.2, 329.0], ["M9", 171.8, 371.0], ["M9", 171.8, 375.0], ["M9", 171.8, 379.0], ["M9", 178.2, 371.0], ["M9", 178.2, 375.0], ["M9", 178.2, 379.0], ["M9", 171.8, 421.0], ["M9", 171.8, 425.0], ["M9", 171.8, 429.0], ["M9", 178.2, 421.0], ["M9", 178.2, 425.0], ["M9", 178.2, 429.0], ["M9", 171.8, 471.0], ["M9", 171.8, 475.0], ["M9", 171.8, 479.0], ["M9", 178.2, 471.0], ["M9", 178.2, 475.0], ["M9", 178.2, 479.0], ["M9", 171.8, 521.0], ["M9", 171.8, 525.0], ["M9", 171.8, 529.0], ["M9", 178.2, 521.0], ["M9", 178.2, 525.0], ["M9", 178.2, 529.0], ["M9", 221.8, 21.0], ["M9", 221.8, 25.0], ["M9", 221.8, 29.0], ["M9", 228.2, 21.0], ["M9", 228.2, 25.0], ["M9", 228.2, 29.0], ["M9", 221.8, 71.0], ["M9", 221.8, 75.0], ["M9", 221.8, 79.0], ["M9", 228.2, 71.0], ["M9", 228.2, 75.0], ["M9", 228.2, 79.0], ["M9", 221.8, 121.0], ["M9", 221.8, 125.0], ["M9", 221.8, 129.0], ["M9", 228.2, 121.0], ["M9", 228.2, 125.0], ["M9", 228.2, 129.0], ["M9", 221.8, 171.0], ["M9", 221.8, 175.0], ["M9", 221.8, 179.0], ["M9", 228.2, 171.0], ["M9", 228.2, 175.0], ["M9", 228.2, 179.0], ["M9", 221.8, 221.0], ["M9", 221.8, 225.0], ["M9", 221.8, 229.0], ["M9", 228.2, 221.0], ["M9", 228.2, 225.0], ["M9", 228.2, 229.0], ["M9", 221.8, 271.0], ["M9", 221.8, 275.0], ["M9", 221.8, 279.0], ["M9", 228.2, 271.0], ["M9", 228.2, 275.0], ["M9", 228.2, 279.0], ["M9", 221.8, 321.0], ["M9", 221.8, 325.0], ["M9", 221.8, 329.0], ["M9", 228.2, 321.0], ["M9", 228.2, 325.0], ["M9", 228.2, 329.0], ["M9", 221.8, 371.0], ["M9", 221.8, 375.0], ["M9", 221.8, 379.0], ["M9", 228.2, 371.0], ["M9", 228.2, 375.0], ["M9", 228.2, 379.0], ["M9", 221.8, 421.0], ["M9", 221.8, 425.0], ["M9", 221.8, 429.0], ["M9", 228.2, 421.0], ["M9", 228.2, 425.0], ["M9", 228.2, 429.0], ["M9", 221.8, 471.0], ["M9", 221.8, 475.0], ["M9", 221.8, 479.0], ["M9", 228.2, 471.0], ["M9", 228.2, 475.0], ["M9", 228.2, 479.0], ["M9", 221.8, 521.0], ["M9", 221.8, 525.0], ["M9", 221.8, 529.0], ["M9", 228.2, 521.0], ["M9", 228.2, 525.0], ["M9", 228.2, 529.0], ["M9", 271.8, 21.0], ["M9", 271.8, 25.0], ["M9", 271.8, 29.0], ["M9", 278.2, 21.0], ["M9", 278.2, 25.0], ["M9", 278.2, 29.0], ["M9", 271.8, 71.0], ["M9", 271.8, 75.0], ["M9", 271.8, 79.0], ["M9", 278.2, 71.0], ["M9", 278.2, 75.0], ["M9", 278.2, 79.0], ["M9", 271.8, 121.0], ["M9", 271.8, 125.0], ["M9", 271.8, 129.0], ["M9", 278.2, 121.0], ["M9", 278.2, 125.0], ["M9", 278.2, 129.0], ["M9", 271.8, 171.0], ["M9", 271.8, 175.0], ["M9", 271.8, 179.0], ["M9", 278.2, 171.0], ["M9", 278.2, 175.0], ["M9", 278.2, 179.0], ["M9", 271.8, 221.0], ["M9", 271.8, 225.0], ["M9", 271.8, 229.0], ["M9", 278.2, 221.0], ["M9", 278.2, 225.0], ["M9", 278.2, 229.0], ["M9", 271.8, 271.0], ["M9", 271.8, 275.0], ["M9", 271.8, 279.0], ["M9", 278.2, 271.0], ["M9", 278.2, 275.0], ["M9", 278.2, 279.0], ["M9", 271.8, 321.0], ["M9", 271.8, 325.0], ["M9", 271.8, 329.0], ["M9", 278.2, 321.0], ["M9", 278.2, 325.0], ["M9", 278.2, 329.0], ["M9", 271.8, 371.0], ["M9", 271.8, 375.0], ["M9", 271.8, 379.0], ["M9", 278.2, 371.0], ["M9", 278.2, 375.0], ["M9", 278.2, 379.0], ["M9", 271.8, 421.0], ["M9", 271.8, 425.0], ["M9", 271.8, 429.0], ["M9", 278.2, 421.0], ["M9", 278.2, 425.0], ["M9", 278.2, 429.0], ["M9", 271.8, 471.0], ["M9", 271.8, 475.0], ["M9", 271.8, 479.0], ["M9", 278.2, 471.0], ["M9", 278.2, 475.0], ["M9", 278.2, 479.0], ["M9", 271.8, 521.0], ["M9", 271.8, 525.0], ["M9", 271.8, 529.0], ["M9", 278.2, 521.0], ["M9", 278.2, 525.0], ["M9", 278.2, 529.0], ["M9", 321.8, 21.0], ["M9", 321.8, 25.0], ["M9", 321.8, 29.0], ["M9", 328.2, 21.0], ["M9", 328.2, 25.0], ["M9", 328.2, 29.0], ["M9", 321.8, 71.0], ["M9", 321.8, 75.0], ["M9", 321.8, 79.0], ["M9", 328.2, 71.0], ["M9", 328.2, 75.0], ["M9", 328.2, 79.0], ["M9", 321.8, 121.0], ["M9", 321.8, 125.0], ["M9", 321.8, 129.0], ["M9", 328.2, 121.0], ["M9", 328.2, 125.0], ["M9", 328.2, 129.0], ["M9", 321.8, 171.0], ["M9", 321.8, 175.0], ["M9", 321.8, 179.0], ["M9", 328.2, 171.0], ["M9", 328.2, 175.0], ["M9", 328.2, 179.0], ["M9", 321.8, 221.0], ["M9", 321.8, 225.0], ["M9", 321.8, 229.0], ["M9", 328.2, 221.0], ["M9", 328.2, 225.0], ["M9", 328.2, 229.0], ["M9", 321.8, 271.0], ["M9", 321.8, 275.0], ["M9", 321.8, 279.0], ["M9", 328.2, 271.0], ["M9", 328.2, 275.0], ["M9", 328.2, 279.0], ["M9", 321.8, 321.0], ["M9", 321.8, 325.0], ["M9", 321.8, 329.0], ["M9", 328.2, 321.0], ["M9", 328.2, 325.0], ["M9", 328.2, 329.0], ["M9", 321.8, 371.0], ["M9", 321.8, 375.0], ["M9", 321.8, 379.0], ["M9", 328.2, 371.0], ["M9", 328.2, 375.0], ["M9", 328.2, 379.0], ["M9", 321.8, 421.0], ["M9", 321.8, 425.0], ["M9", 321.8, 429.0], ["M9", 328.2, 421.0], ["M9", 328.2, 425.0], ["M9", 328.2, 429.0], ["M9", 321.8, 471.0], ["M9", 321.8, 475.0], ["M9", 321.8, 479.0], ["M9", 328.2, 471.0], ["M9", 328.2, 475.0], ["M9", 328.2, 479.0], ["M9", 321.8, 521.0], ["M9", 321.8, 525.0], ["M9", 321.8, 529.0], ["M9", 328.2, 521.0], ["M9", 328.2, 525.0], ["M9", 328.2, 529.0], ["M9", 371.8, 21.0], ["M9", 371.8, 25.0], ["M9", 371.8, 29.0], ["M9", 378.2, 21.0], ["M9", 378.2, 25.0], ["M9", 378.2, 29.0], ["M9", 371.8, 71.0], ["M9", 371.8, 75.0], ["M9", 371.8, 79.0], ["M9", 378.2, 71.0], ["M9", 378.2, 75.0], ["M9", 378.2, 79.0], ["M9", 371.8, 121.0], ["M9", 371.8, 125.0], ["M9", 371.8, 129.0], ["M9", 378.2, 121.0], ["M9", 378.2, 125.0], ["M9", 378.2, 129.0], ["M9", 371.8, 171.0], ["M9", 371.8, 175.0], ["M9", 371.8, 179.0], ["M9", 378.2, 171.0], ["M9", 378.2, 175.0], ["M9", 378.2, 179.0], ["M9", 371.8, 221.0], ["M9", 371.8, 225.0], ["M9", 371.8, 229.0], ["M9", 378.2, 221.0], ["M9", 378.2, 225.0], ["M9", 378.2, 229.0], ["M9", 371.8, 271.0], ["M9", 371.8, 275.0], ["M9", 371.8, 279.0], ["M9", 378.2, 271.0], ["M9", 378.2, 275.0], ["M9", 378.2, 279.0], ["M9", 371.8, 321.0], ["M9", 371.8, 325.0], ["M9", 371.8, 329.0], ["M9", 378.2, 321.0], ["M9", 378.2, 325.0], ["M9", 378.2, 329.0], ["M9", 371.8, 371.0], ["M9", 371.8, 375.0], ["M9", 371.8, 379.0], ["M9", 378.2, 371.0], ["M9", 378.2, 375.0], ["M9", 378.2, 379.0], ["M9", 371.8, 421.0], ["M9", 371.8, 425.0], ["M9", 371.8, 429.0], ["M9", 378.2, 421.0], ["M9", 378.2, 425.0], ["M9", 378.2, 429.0], ["M9", 371.8, 471.0], ["M9", 371.8, 475.0], ["M9", 371.8, 479.0], ["M9", 378.2, 471.0], ["M9", 378.2, 475.0], ["M9", 378.2, 479.0], ["M9", 371.8, 521.0], ["M9", 371.8, 525.0], ["M9", 371.8, 529.0], ["M9", 378.2, 521.0], ["M9", 378.2, 525.0], ["M9", 378.2, 529.0]]
-sources.VSS = [["M9", 46.8, 21.0], ["M9", 46.8, 25.0], ["M9", 46.8, 29.0], ["M9", 53.2, 21.0], ["M9", 53.2, 25.0], ["M9", 53.2, 29.0], ["M9", 46.8, 71.0], ["M9", 46.8, 75.0], ["M9", 46.8, 79.0], ["M9", 53.2, 71.0], ["M9", 53.2, 75.0], ["M9", 53.2, 79.0], ["M9", 46.8, 121.0], ["M9", 46.8, 125.0], ["M9", 46.8, 129.0], ["M9", 53.2, 121.0], ["M9", 53.2, 125.0], ["M9", 53.2, 129.0], ["M9", 46.8, 171.0], ["M9", 46.8, 175.0], ["M9", 46.8, 179.0], ["M9", 53.2, 171.0], ["M9", 53.2, 175.0], ["M9", 53.2, 179.0], ["M9", 46.8, 221.0], ["M9", 46.8, 225.0], ["M9", 46.8, 229.0], ["M9", 53.2, 221.0], ["M9", 53.2, 225.0], ["M9", 53.2, 229.0], ["M9", 46.8, 271.0], ["M9", 46.8, 275.0], ["M9", 46.8, 279.0], ["M9", 53.2, 271.0], ["M9", 53.2, 275.0], ["M9", 53.2, 279.0], ["M9", 46.8, 321.0], ["M9", 46.8, 325.0], ["M9", 46.8, 329.0], ["M9", 53.2, 321.0], ["M9", 53.2, 325.0], ["M9", 53.2, 329.0], ["M9", 46.8, 371.0], ["M9", 46.8, 375.0], ["M9", 46.8, 379.0], ["M9", 53.2, 371.0], ["M9", 53.2, 375.0], ["M9", 53.2, 379.0], ["M9", 46.8, 421.0], ["M9", 46.8, 425.0], ["M9", 46.8, 429.0], ["M9", 53.2, 421.0], ["M9", 53.2, 425.0], ["M9", 53.2, 429.0], ["M9", 46.8, 471.0], ["M9", 46.8, 475.0], ["M9", 46.8, 479.0], ["M9", 53.2, 471.0], ["M9", 53.2, 475.0], ["M9", 53.2, 479.0], ["M9", 46.8, 521.0], ["M9", 46.8, 525.0], ["M9", 46.8, 529.0], ["M9", 53.2, 521.0], ["M9", 53.2, 525.0], ["M9", 53.2, 529.0], ["M9", 96.8, 21.0], ["M9", 96.8, 25.0], ["M9", 96.8, 29.0], ["M9", 103.2, 21.0], ["M9", 103.2, 25.0], ["M9", 103.2, 29.0], ["M9", 96.8, 71.0], ["M9", 96.8, 75.0], ["M9", 96.8, 79.0], ["M9", 103.2, 71.0], ["M9", 103.2, 75.0], ["M9", 103.2, 79.0], ["M9", 96.8, 121.0], ["M9", 96.8, 125.0], ["M9", 96.8, 129.0], ["M9", 103.2, 121.0], ["M9", 103.2, 125.0], ["M9", 103.2, 129.0], ["M9", 96.8, 171.0], ["M9", 96.8, 175.0], ["M9", 96.8, 179.0], ["M9", 103.2, 171.0], ["M9", 103.2, 175.0], ["M9", 103.2, 179.0], ["M9", 96.8, 221.0], ["M9", 96.8, 225.0], ["M9", 96.8, 229.0], ["M9", 103.2, 221.0], ["M9", 103.2, 225.0], ["M9", 103.2, 229.0], ["M9", 96.8, 271.0], ["M9", 96.8, 275.0], ["M9", 96.8, 279.0], ["M9", 103.2, 271.0], ["M9", 103.2, 275.0], ["M9", 103.2, 279.0], ["M9", 96.8, 321.0], ["M9", 96.8, 325.0], ["M9", 96.8, 329.0], ["M9", 103.2, 321.0], ["M9", 103.2, 325.0], ["M9", 103.2, 329.0], ["M9", 96.8, 371.0], ["M9", 96.8, 375.0], ["M9", 96.8, 379.0], ["M9", 103.2, 371.0], ["M9", 103.2, 375.0], ["M9", 103.2, 379.0], ["M9", 96.8, 421.0], ["M9", 96.8, 425.0], ["M9", 96.8, 429.0], ["M9", 103.2, 421.0], ["M9", 103.2, 425.0], ["M9", 103.2, 429.0], ["M9", 96.8, 471.0], ["M9", 96.8, 475.0], ["M9", 96.8, 479.0], ["M9", 103.2, 471.0], ["M9", 103.2, 475.0], ["M9", 103.2, 479.0], ["M9", 96.8, 521.0], ["M9", 96.8, 525.0], ["M9", 96.8, 529.0], ["M9", 103.2, 521.0], ["M9", 103.2, 525.0], ["M9", 103.2, 529.0], ["M9", 146.8, 21.0], ["M9", 146.8, 25.0], ["M9", 146.8, 29.0], ["M9", 153.2, 21.0], ["M9", 153.2, 25.0], ["M9", 153.2, 29.0], ["M9", 146.8, 71.0], ["M9", 146.8, 75.0], ["M9", 146.8, 79.0], ["M9", 153.2, 71.0], ["M9", 153.2, 75.0], ["M9", 153.2, 79.0], ["M9", 146.8, 121.0], ["M9", 146.8, 125.0], ["M9", 146.8, 129.0], ["M9", 153.2, 121.0], ["M9", 153.2, 125.0], ["M9", 153.2, 129.0], ["M9", 146.8, 171.0], ["M9", 146.8, 175.0], ["M9", 146.8, 179.0], ["M9", 153.2, 171.0], ["M9", 153.2, 175.0], ["M9", 153.2, 179.0], ["M9", 146.8, 221.0], ["M9", 146.8, 225.0], ["M9", 146.8, 229.0], ["M9", 153.2, 221.0], ["M9", 153.2, 225.0], ["M9", 153.2, 229.0], ["M9", 146.8, 271.0], ["M9", 146.8, 275.0], ["M9", 146.8, 279.0], ["M9", 153.2, 271.0], ["M9", 153.2, 275.0], ["M9", 153.2, 279.0], ["M9", 146.8, 321.0], ["M9", 146.8, 325.0], ["M9", 146.8, 329.0], ["M9", 153.2, 321.0], ["M9", 153.2, 325.0], ["M9", 153.2, 329.0], ["M9", 146.8, 371.0], ["M9", 146.8, 375.0], ["M9", 146.8, 379.0], ["M9", 153.2, 371.0], ["M9", 153.2, 375.0], ["M9", 153.2, 379.0], ["M9", 146.8, 421.0], ["M9", 146.8, 425.0], ["M9", 146.8, 429.0], ["M9", 153.2, 421.0], ["M9", 153.2, 425.0], ["M9", 153.2, 429.0], ["M9", 146.8, 471.0], ["M9", 146.8, 475.0], ["M9", 146.8, 479.0], ["M9", 153.2, 471.0], ["M9", 153.2, 475.0], ["M9", 153.2, 479.0], ["M9", 146.8, 521.0], ["M9", 146.8, 525.0], ["M9", 146.8, 529.0], ["M9", 153.2, 521.0], ["M9", 153.2, 525.0], ["M9", 153.2, 529.0], ["M9", 196.8, 21.0], ["M9", 196.8, 25.0], ["M9", 196.8, 29.0], ["M9", 203.2, 21.0], ["M9", 203.2, 25.0], ["M9", 203.2, 29.0], ["M9", 196.8, 71.0], ["M9", 196.8, 75.0], ["M9", 196.8, 79.0], ["M9", 203.2, 71.0], ["M9", 203.2, 75.0], ["M9", 203.2, 79.0], ["M9", 196.8, 121.0], ["M9", 196.8, 125.0], ["M9", 196.8, 129.0], ["M9", 203.2, 121.0], ["M9", 203.2, 125.0], ["M9", 203.2, 129.0], ["M9", 196.8, 171.0], ["M9", 196.8, 175.0], ["M9", 196.8, 179.0], ["M9", 203.2, 171.0], ["M9", 203.2, 175.0], ["M9", 203.2, 179.0], ["M9", 196.8, 221.0], ["M9", 196.8, 225.0], ["M9", 196.8, 229.0], ["M9", 203.2, 221.0], ["M9", 203.2, 225.0], ["M9", 203.2, 229.0], ["M9", 196.8, 271.0], ["M9", 196.8, 275.0], ["M9", 196.8, 279.0], ["M9", 203.2, 271.0], ["M9", 203.2, 275.0], ["M9", 203.2, 279.0], ["M9", 196.8, 321.0], ["M9", 196.8, 325.0], ["M9", 196.8, 329.0], ["M9", 203.2, 321.0], ["M9", 203.2, 325.0], ["M9", 203.2, 329.0], ["M9", 196.8, 371.0], ["M9", 196.8, 375.0], ["M9", 196.8, 379.0], ["M9", 203.2, 371.0], ["M9", 203.2, 375.0], ["M9", 203.2, 379.0], ["M9", 196.8, 421.0], ["M9", 196.8, 425.0], ["M9", 196.8, 429.0], ["M9", 203.2, 421.0], ["M9", 203.2, 425.0], ["M9", 203.2, 429.0], ["M9", 196.8, 471.0], ["M9", 196.8, 475.0], ["M9", 196.8, 479.0], ["M9", 203.2, 471.0], ["M9", 203.2, 475.0], ["M9", 203.2, 479.0], ["M9", 196.8, 521.0], ["M9", 196.8, 525.0], ["M9", 196.8, 529.0], ["M9", 203.2, 521.0], ["M9", 203.2, 525.0], ["M9", 203.2, 529.0], ["M9", 246.8, 21.0], ["M9", 246.8, 25.0], ["M9", 246.8, 29.0], ["M9", 253.2, 21.0], ["M9", 253.2, 25.0], ["M9", 253.2, 29.0], ["M9", 246.8, 71.0], ["M9", 246.8, 75.0], ["M9", 246.8, 79.0], ["M9", 253.2, 71.0], ["M9", 253.2, 75.0], ["M9", 253.2, 79.0], ["M9", 246.8, 121.0], ["M9", 246.8, 125.0], ["M9", 246.8, 129.0], ["M9", 253.2, 121.0], ["M9", 253.2, 125.0], ["M9", 253.2, 129.0], ["M9", 246.8, 171.0], ["M9", 246.8, 175.0], ["M9", 246.8, 179.0], ["M9", 253.2, 171.0], ["M9", 253.2, 175.0], ["M9", 253.2, 179.0], ["M9", 246.8, 221.0], ["M9", 246.8, 225.0], ["M9", 246.8, 229.0], ["M9", 253.2, 221.0], ["M9", 253.2, 225.0], ["M9", 253.2, 229.0], ["M9", 246.8, 271.0], ["M9", 246.8, 275.0], ["M9", 246.8, 279.0], ["M9", 253.2, 271.0], ["M9", 253.2, 275.0], ["M9", 253.2, 279.0], ["M9", 246.8, 321.0], ["M9", 246.8, 325.0], ["M9", 246.8, 329.0], ["M9", 253.2, 321.0], ["M9", 253.2, 325.0], ["M9", 253.2, 329.0], ["M9", 246.8, 371.0], ["M9", 246.8, 375.0], ["M9", 246.8, 379.0], ["M9", 253.2, 371.0], ["M9", 253.2, 375.0], ["M9", 253.2, 379.0], ["M9", 246.8, 421.0], ["M9", 246.8, 425.0], ["M9", 246.8, 429.0], ["M9", 253.2, 421.0], ["M9", 253.2, 425.0], ["M9", 253.2, 429.0], ["M9", 246.8, 471.0], ["M9", 246.8, 475.0], ["M9", 246.8, 479.0], ["M9", 253.2, 471.0], ["M9", 253.2, 475.0], ["M9", 253.2, 479.0], ["M9", 246.8, 521.0], ["M9", 246.8, 525.0], ["M9", 246.8, 529.0], ["M9", 253.2, 521.0], ["M9", 253.2, 525.0], ["M9", 253.2, 529.0], ["M9", 296.8, 21.0], ["M9", 296.8, 25.0], ["M9", 296.8, 29.0], ["M9", 303.2, 21.0], ["M9", 303.2, 25.0], ["M9", 303.2, 29.0], ["M9", 296.8, 71.0], ["M9", 296.8, 75.0], ["M9", 296.8, 79.0], ["M9", 303.2, 71.0], ["M9", 303.2, 75.0], ["M9", 303.2, 79.0], ["M9", 296.8, 121.0], ["M9", 296.8, 125.0], ["M9", 296.8, 129.0], ["M9", 303.2, 121.0], ["M9", 303.2, 125.0], ["M9", 303.2, 129.0], ["M9", 296.8, 171.0], ["M9", 296.8, 175.0], ["M9", 296.8, 179.0], ["M9", 303.2, 171.0], ["M9", 303.2, 175.0], ["M9", 303.2, 179.0], ["M9", 296.8, 221.0], ["M9", 296.8, 225.0], ["M9", 296.8, 229.0], ["M9", 303.2, 221.0], ["M9", 303.2, 225.0], ["M9", 303.2, 229.0], ["M9", 296.8, 271.0], ["M9", 296.8, 275.0], ["M9", 296.8, 279.0], ["M9", 303.2, 271.0], ["M9", 303.2, 275.0], ["M9", 303.2, 279.0], ["M9", 296.8, 321.0], ["M9", 296.8, 325.0], ["M9", 296.8, 329.0], ["M9", 303.2, 321.0], ["M9", 303.2, 325.0], ["M9", 303.2, 329.0], ["M9", 296.8, 371.0], ["M9", 296.8, 375.0], ["M9", 296.8, 379.0], ["M9", 303.2, 371.0], ["M9", 303.2, 375.0], ["M9", 303.2, 379.0], ["M9", 296.8, 421.0], ["M9", 296.8, 425.0], ["M9", 296.8, 429.0], ["M9", 303.2, 421.0], ["M9", 303.2, 425.0], ["M9", 303.2, 429.0], ["M9", 296.8, 471.0], ["M9", 296.8, 475.0], ["M9", 296.8, 479.0], ["M9", 303.2, 471.0], ["M9", 303.2, 475.0], ["M9", 303.2, 479.0], ["M9", 296.8, 521.0], ["M9", 296.8, 525.0], ["M9", 296.8, 529.0], ["M9", 303.2, 521.0], ["M9", 303.2, 525.0], ["M9", 303.2, 529.0], ["M9", 346.8, 21.0], ["M9", 346.8, 25.0], ["M9", 346.8, 29.0], ["M9", 353.2, 21.0], ["M9", 353.2, 25.0], ["M9", 353.2, 29.0], ["M9", 346.8, 71.0], ["M9", 346.8, 75.0], ["M9", 346.8, 79.0], ["M9", 353.2, 71.0], ["M9", 353.2, 75.0], ["M9", 353.2, 79.0], ["M9", 346.8, 121.0], ["M9", 346.8, 125.0], ["M9", 346.8, 129.0], ["M9", 353.2, 121.0], ["M9", 353.2, 125.0], ["M9", 353.2, 129.0], ["M9", 346.8, 171.0], ["M9", 346.8, 175.0], ["M9", 346.8, 179.0], ["M9", 353.2, 171.0], ["M9", 353.2, 175.0], ["M9", 353.2, 179.0], ["M9", 346.8, 221.0], ["M9", 346.8, 225.0], ["M9", 346.8, 229.0], ["M9", 353.2, 221.0], ["M9", 353.2, 225.0], ["M9", 353.2, 229.0], ["M9", 346.8, 271.0], ["M9", 346.8, 275.0], ["M9", 346.8, 279.0], ["M9", 353.2, 271.0], ["M9", 353.2, 275.0], ["M9", 353.2, 279.0], ["M9", 346.8, 321.0], ["M9", 346.8, 325.0], ["M9", 346.8, 329.0], ["M9", 353.2, 321.0], ["M9", 353.2, 325.0], ["M9", 353.2, 329.0], ["M9", 346.8, 371.0], ["M9", 346.8, 375.0], ["M9", 346.8, 379.0], ["M9", 353.2, 371.0], ["M9", 353.2, 375.0], ["M9", 353.2, 379.0], ["M9", 346.8, 421.0], ["M9", 346.8, 425.0], ["M9", 346.8, 429.0], ["M9", 353.2, 421.0], ["M9", 353.2, 425.0], ["M9", 353.2, 429.0], ["M9", 346.8, 471.0], ["M9", 346.8, 475.0], ["M9", 346.8, 479.0], ["M9", 353.2, 471.0], ["M9", 353.2, 475.0], ["M9", 353.2, 479.0], ["M9", 346.8, 521.0], ["M9", 346.8, 525.0], ["M9", 346.8, 529.0], ["M9", 353.2, 521.0], ["M9", 353.2, 525.0], ["M9", 353.2, 529.0]]
+sources.VDD = [["M9", 9.682, 21.0], ["M9", 9.682, 25.0], ["M9", 9.682, 29.0], ["M9", 17.882, 21.0], ["M9", 17.882, 25.0], ["M9", 17.882, 29.0], ["M9", 9.682, 71.0], ["M9", 9.682, 75.0], ["M9", 9.682, 79.0], ["M9", 17.882, 71.0], ["M9", 17.882, 75.0], ["M9", 17.882, 79.0], ["M9", 9.682, 121.0], ["M9", 9.682, 125.0], ["M9", 9.682, 129.0], ["M9", 17.882, 121.0], ["M9", 17.882, 125.0], ["M9", 17.882, 129.0], ["M9", 9.682, 171.0], ["M9", 9.682, 175.0], ["M9", 9.682, 179.0], ["M9", 17.882, 171.0], ["M9", 17.882, 175.0], ["M9", 17.882, 179.0], ["M9", 9.682, 221.0], ["M9", 9.682, 225.0], ["M9", 9.682, 229.0], ["M9", 17.882, 221.0], ["M9", 17.882, 225.0], ["M9", 17.882, 229.0], ["M9", 9.682, 271.0], ["M9", 9.682, 275.0], ["M9", 9.682, 279.0], ["M9", 17.882, 271.0], ["M9", 17.882, 275.0], ["M9", 17.882, 279.0], ["M9", 9.682, 321.0], ["M9", 9.682, 325.0], ["M9", 9.682, 329.0], ["M9", 17.882, 321.0], ["M9", 17.882, 325.0], ["M9", 17.882, 329.0], ["M9", 9.682, 371.0], ["M9", 9.682, 375.0], ["M9", 9.682, 379.0], ["M9", 17.882, 371.0], ["M9", 17.882, 375.0], ["M9", 17.882, 379.0], ["M9", 9.682, 421.0], ["M9", 9.682, 425.0], ["M9", 9.682, 429.0], ["M9", 17.882, 421.0], ["M9", 17.882, 425.0], ["M9", 17.882, 429.0], ["M9", 9.682, 471.0], ["M9", 9.682, 475.0], ["M9", 9.682, 479.0], ["M9", 17.882, 471.0], ["M9", 17.882, 475.0], ["M9", 17.882, 479.0], ["M9", 9.682, 521.0], ["M9", 9.682, 525.0], ["M9", 9.682, 529.0], ["M9", 17.882, 521.0], ["M9", 17.882, 525.0], ["M9", 17.882, 529.0], ["M9", 59.682, 21.0], ["M9", 59.682, 25.0], ["M9", 59.682, 29.0], ["M9", 67.882, 21.0], ["M9", 67.882, 25.0], ["M9", 67.882, 29.0], ["M9", 59.682, 71.0], ["M9", 59.682, 75.0], ["M9", 59.682, 79.0], ["M9", 67.882, 71.0], ["M9", 67.882, 75.0], ["M9", 67.882, 79.0], ["M9", 59.682, 121.0], ["M9", 59.682, 125.0], ["M9", 59.682, 129.0], ["M9", 67.882, 121.0], ["M9", 67.882, 125.0], ["M9", 67.882, 129.0], ["M9", 59.682, 171.0], ["M9", 59.682, 175.0], ["M9", 59.682, 179.0], ["M9", 67.882, 171.0], ["M9", 67.882, 175.0], ["M9", 67.882, 179.0], ["M9", 59.682, 221.0], ["M9", 59.682, 225.0], ["M9", 59.682, 229.0], ["M9", 67.882, 221.0], ["M9", 67.882, 225.0], ["M9", 67.882, 229.0], ["M9", 59.682, 271.0], ["M9", 59.682, 275.0], ["M9", 59.682, 279.0], ["M9", 67.882, 271.0], ["M9", 67.882, 275.0], ["M9", 67.882, 279.0], ["M9", 59.682, 321.0], ["M9", 59.682, 325.0], ["M9", 59.682, 329.0], ["M9", 67.882, 321.0], ["M9", 67.882, 325.0], ["M9", 67.882, 329.0], ["M9", 59.682, 371.0], ["M9", 59.682, 375.0], ["M9", 59.682, 379.0], ["M9", 67.882, 371.0], ["M9", 67.882, 375.0], ["M9", 67.882, 379.0], ["M9", 59.682, 421.0], ["M9", 59.682, 425.0], ["M9", 59.682, 429.0], ["M9", 67.882, 421.0], ["M9", 67.882, 425.0], ["M9", 67.882, 429.0], ["M9", 59.682, 471.0], ["M9", 59.682, 475.0], ["M9", 59.682, 479.0], ["M9", 67.882, 471.0], ["M9", 67.882, 475.0], ["M9", 67.882, 479.0], ["M9", 59.682, 521.0], ["M9", 59.682, 525.0], ["M9", 59.682, 529.0], ["M9", 67.882, 521.0], ["M9", 67.882, 525.0], ["M9", 67.882, 529.0], ["M9", 109.682, 21.0], ["M9", 109.682, 25.0], ["M9", 109.682, 29.0], ["M9", 117.882, 21.0], ["M9", 117.882, 25.0], ["M9", 117.882, 29.0], ["M9", 109.682, 71.0], ["M9", 109.682, 75.0], ["M9", 109.682, 79.0], ["M9", 117.882, 71.0], ["M9", 117.882, 75.0], ["M9", 117.882, 79.0], ["M9", 109.682, 121.0], ["M9", 109.682, 125.0], ["M9", 109.682, 129.0], ["M9", 117.882, 121.0], ["M9", 117.882, 125.0], ["M9", 117.882, 129.0], ["M9", 109.682, 171.0], ["M9", 109.682, 175.0], ["M9", 109.682, 179.0], ["M9", 117.882, 171.0], ["M9", 117.882, 175.0], ["M9", 117.882, 179.0], ["M9", 109.682, 221.0], ["M9", 109.682, 225.0], ["M9", 109.682, 229.0], ["M9", 117.882, 221.0], ["M9", 117.882, 225.0], ["M9", 117.882, 229.0], ["M9", 109.682, 271.0], ["M9", 109.682, 275.0], ["M9", 109.682, 279.0], ["M9", 117.882, 271.0], ["M9", 117.882, 275.0], ["M9", 117.882, 279.0], ["M9", 109.682, 321.0], ["M9", 109.682, 325.0], ["M9", 109.682, 329.0], ["M9", 117.882, 321.0], ["M9", 117.882, 325.0], ["M9", 117.882, 329.0], ["M9", 109.682, 371.0], ["M9", 109.682, 375.0], ["M9", 109.682, 379.0], ["M9", 117.882, 371.0], ["M9", 117.882, 375.0], ["M9", 117.882, 379.0], ["M9", 109.682, 421.0], ["M9", 109.682, 425.0], ["M9", 109.682, 429.0], ["M9", 117.882, 421.0], ["M9", 117.882, 425.0], ["M9", 117.882, 429.0], ["M9", 109.682, 471.0], ["M9", 109.682, 475.0], ["M9", 109.682, 479.0], ["M9", 117.882, 471.0], ["M9", 117.882, 475.0], ["M9", 117.882, 479.0], ["M9", 109.682, 521.0], ["M9", 109.682, 525.0], ["M9", 109.682, 529.0], ["M9", 117.882, 521.0], ["M9", 117.882, 525.0], ["M9", 117.882, 529.0], ["M9", 159.682, 21.0], ["M9", 159.682, 25.0], ["M9", 159.682, 29.0], ["M9", 167.882, 21.0], ["M9", 167.882, 25.0], ["M9", 167.882, 29.0], ["M9", 159.682, 71.0], ["M9", 159.682, 75.0], ["M9", 159.682, 79.0], ["M9", 167.882, 71.0], ["M9", 167.882, 75.0], ["M9", 167.882, 79.0], ["M9", 159.682, 121.0], ["M9", 159.682, 125.0], ["M9", 159.682, 129.0], ["M9", 167.882, 121.0], ["M9", 167.882, 125.0], ["M9", 167.882, 129.0], ["M9", 159.682, 171.0], ["M9", 159.682, 175.0], ["M9", 159.682, 179.0], ["M9", 167.882, 171.0], ["M9", 167.882, 175.0], ["M9", 167.882, 179.0], ["M9", 159.682, 221.0], ["M9", 159.682, 225.0], ["M9", 159.682, 229.0], ["M9", 167.882, 221.0], ["M9", 167.882, 225.0], ["M9", 167.882, 229.0], ["M9", 159.682, 271.0], ["M9", 159.682, 275.0], ["M9", 159.682, 279.0], ["M9", 167.882, 271.0], ["M9", 167.882, 275.0], ["M9", 167.882, 279.0], ["M9", 159.682, 321.0], ["M9", 159.682, 325.0], ["M9", 159.682, 329.0], ["M9", 167.882, 321.0], ["M9", 167.882, 325.0], ["M9", 167.882, 329.0], ["M9", 159.682, 371.0], ["M9", 159.682, 375.0], ["M9", 159.682, 379.0], ["M9", 167.882, 371.0], ["M9", 167.882, 375.0], ["M9", 167.882, 379.0], ["M9", 159.682, 421.0], ["M9", 159.682, 425.0], ["M9", 159.682, 429.0], ["M9", 167.882, 421.0], ["M9", 167.882, 425.0], ["M9", 167.882, 429.0], ["M9", 159.682, 471.0], ["M9", 159.682, 475.0], ["M9", 159.682, 479.0], ["M9", 167.882, 471.0], ["M9", 167.882, 475.0], ["M9", 167.882, 479.0], ["M9", 159.682, 521.0], ["M9", 159.682, 525.0], ["M9", 159.682, 529.0], ["M9", 167.882, 521.0], ["M9", 167.882, 525.0], ["M9", 167.882, 529.0], ["M9", 209.682, 21.0], ["M9", 209.682, 25.0], ["M9", 209.682, 29.0], ["M9", 217.882, 21.0], ["M9", 217.882, 25.0], ["M9", 217.882, 29.0], ["M9", 209.682, 71.0], ["M9", 209.682, 75.0], ["M9", 209.682, 79.0], ["M9", 217.882, 71.0], ["M9", 217.882, 75.0], ["M9", 217.882, 79.0], ["M9", 209.682, 121.0], ["M9", 209.682, 125.0], ["M9", 209.682, 129.0], ["M9", 217.882, 121.0], ["M9", 217.882, 125.0], ["M9", 217.882, 129.0], ["M9", 209.682, 171.0], ["M9", 209.682, 175.0], ["M9", 209.682, 179.0], ["M9", 217.882, 171.0], ["M9", 217.882, 175.0], ["M9", 217.882, 179.0], ["M9", 209.682, 221.0], ["M9", 209.682, 225.0], ["M9", 209.682, 229.0], ["M9", 217.882, 221.0], ["M9", 217.882, 225.0], ["M9", 217.882, 229.0], ["M9", 209.682, 271.0], ["M9", 209.682, 275.0], ["M9", 209.682, 279.0], ["M9", 217.882, 271.0], ["M9", 217.882, 275.0], ["M9", 217.882, 279.0], ["M9", 209.682, 321.0], ["M9", 209.682, 325.0], ["M9", 209.682, 329.0], ["M9", 217.882, 321.0], ["M9", 217.882, 325.0], ["M9", 217.882, 329.0], ["M9", 209.682, 371.0], ["M9", 209.682, 375.0], ["M9", 209.682, 379.0], ["M9", 217.882, 371.0], ["M9", 217.882, 375.0], ["M9", 217.882, 379.0], ["M9", 209.682, 421.0], ["M9", 209.682, 425.0], ["M9", 209.682, 429.0], ["M9", 217.882, 421.0], ["M9", 217.882, 425.0], ["M9", 217.882, 429.0], ["M9", 209.682, 471.0], ["M9", 209.682, 475.0], ["M9", 209.682, 479.0], ["M9", 217.882, 471.0], ["M9", 217.882, 475.0], ["M9", 217.882, 479.0], ["M9", 209.682, 521.0], ["M9", 209.682, 525.0], ["M9", 209.682, 529.0], ["M9", 217.882, 521.0], ["M9", 217.882, 525.0], ["M9", 217.882, 529.0], ["M9", 259.682, 21.0], ["M9", 259.682, 25.0], ["M9", 259.682, 29.0], ["M9", 267.882, 21.0], ["M9", 267.882, 25.0], ["M9", 267.882, 29.0], ["M9", 259.682, 71.0], ["M9", 259.682, 75.0], ["M9", 259.682, 79.0], ["M9", 267.882, 71.0], ["M9", 267.882, 75.0], ["M9", 267.882, 79.0], ["M9", 259.682, 121.0], ["M9", 259.682, 125.0], ["M9", 259.682, 129.0], ["M9", 267.882, 121.0], ["M9", 267.882, 125.0], ["M9", 267.882, 129.0], ["M9", 259.682, 171.0], ["M9", 259.682, 175.0], ["M9", 259.682, 179.0], ["M9", 267.882, 171.0], ["M9", 267.882, 175.0], ["M9", 267.882, 179.0], ["M9", 259.682, 221.0], ["M9", 259.682, 225.0], ["M9", 259.682, 229.0], ["M9", 267.882, 221.0], ["M9", 267.882, 225.0], ["M9", 267.882, 229.0], ["M9", 259.682, 271.0], ["M9", 259.682, 275.0], ["M9", 259.682, 279.0], ["M9", 267.882, 271.0], ["M9", 267.882, 275.0], ["M9", 267.882, 279.0], ["M9", 259.682, 321.0], ["M9", 259.682, 325.0], ["M9", 259.682, 329.0], ["M9", 267.882, 321.0], ["M9", 267.882, 325.0], ["M9", 267.882, 329.0], ["M9", 259.682, 371.0], ["M9", 259.682, 375.0], ["M9", 259.682, 379.0], ["M9", 267.882, 371.0], ["M9", 267.882, 375.0], ["M9", 267.882, 379.0], ["M9", 259.682, 421.0], ["M9", 259.682, 425.0], ["M9", 259.682, 429.0], ["M9", 267.882, 421.0], ["M9", 267.882, 425.0], ["M9", 267.882, 429.0], ["M9", 259.682, 471.0], ["M9", 259.682, 475.0], ["M9", 259.682, 479.0], ["M9", 267.882, 471.0], ["M9", 267.882, 475.0], ["M9", 267.882, 479.0], ["M9", 259.682, 521.0], ["M9", 259.682, 525.0], ["M9", 259.682, 529.0], ["M9", 267.882, 521.0], ["M9", 267.882, 525.0], ["M9", 267.882, 529.0], ["M9", 309.682, 21.0], ["M9", 309.682, 25.0], ["M9", 309.682, 29.0], ["M9", 317.882, 21.0], ["M9", 317.882, 25.0], ["M9", 317.882, 29.0], ["M9", 309.682, 71.0], ["M9", 309.682, 75.0], ["M9", 309.682, 79.0], ["M9", 317.882, 71.0], ["M9", 317.882, 75.0], ["M9", 317.882, 79.0], ["M9", 309.682, 121.0], ["M9", 309.682, 125.0], ["M9", 309.682, 129.0], ["M9", 317.882, 121.0], ["M9", 317.882, 125.0], ["M9", 317.882, 129.0], ["M9", 309.682, 171.0], ["M9", 309.682, 175.0], ["M9", 309.682, 179.0], ["M9", 317.882, 171.0], ["M9", 317.882, 175.0], ["M9", 317.882, 179.0], ["M9", 309.682, 221.0], ["M9", 309.682, 225.0], ["M9", 309.682, 229.0], ["M9", 317.882, 221.0], ["M9", 317.882, 225.0], ["M9", 317.882, 229.0], ["M9", 309.682, 271.0], ["M9", 309.682, 275.0], ["M9", 309.682, 279.0], ["M9", 317.882, 271.0], ["M9", 317.882, 275.0], ["M9", 317.882, 279.0], ["M9", 309.682, 321.0], ["M9", 309.682, 325.0], ["M9", 309.682, 329.0], ["M9", 317.882, 321.0], ["M9", 317.882, 325.0], ["M9", 317.882, 329.0], ["M9", 309.682, 371.0], ["M9", 309.682, 375.0], ["M9", 309.682, 379.0], ["M9", 317.882, 371.0], ["M9", 317.882, 375.0], ["M9", 317.882, 379.0], ["M9", 309.682, 421.0], ["M9", 309.682, 425.0], ["M9", 309.682, 429.0], ["M9", 317.882, 421.0], ["M9", 317.882, 425.0], ["M9", 317.882, 429.0], ["M9", 309.682, 471.0], ["M9", 309.682, 475.0], ["M9", 309.682, 479.0], ["M9", 317.882, 471.0], ["M9", 317.882, 475.0], ["M9", 317.882, 479.0], ["M9", 309.682, 521.0], ["M9", 309.682, 525.0], ["M9", 309.682, 529.0], ["M9", 317.882, 521.0], ["M9", 317.882, 525.0], ["M9", 317.882, 529.0], ["M9", 359.682, 21.0], ["M9", 359.682, 25.0], ["M9", 359.682, 29.0], ["M9", 367.882, 21.0], ["M9", 367.882, 25.0], ["M9", 367.882, 29.0], ["M9", 359.682, 71.0], ["M9", 359.682, 75.0], ["M9", 359.682, 79.0], ["M9", 367.882, 71.0], ["M9", 367.882, 75.0], ["M9", 367.882, 79.0], ["M9", 359.682, 121.0], ["M9", 359.682, 125.0], ["M9", 359.682, 129.0], ["M9", 367.882, 121.0], ["M9", 367.882, 125.0], ["M9", 367.882, 129.0], ["M9", 359.682, 171.0], ["M9", 359.682, 175.0], ["M9", 359.682, 179.0], ["M9", 367.882, 171.0], ["M9", 367.882, 175.0], ["M9", 367.882, 179.0], ["M9", 359.682, 221.0], ["M9", 359.682, 225.0], ["M9", 359.682, 229.0], ["M9", 367.882, 221.0], ["M9", 367.882, 225.0], ["M9", 367.882, 229.0], ["M9", 359.682, 271.0], ["M9", 359.682, 275.0], ["M9", 359.682, 279.0], ["M9", 367.882, 271.0], ["M9", 367.882, 275.0], ["M9", 367.882, 279.0], ["M9", 359.682, 321.0], ["M9", 359.682, 325.0], ["M9", 359.682, 329.0], ["M9", 367.882, 321.0], ["M9", 367.882, 325.0], ["M9", 367.882, 329.0], ["M9", 359.682, 371.0], ["M9", 359.682, 375.0], ["M9", 359.682, 379.0], ["M9", 367.882, 371.0], ["M9", 367.882, 375.0], ["M9", 367.882, 379.0], ["M9", 359.682, 421.0], ["M9", 359.682, 425.0], ["M9", 359.682, 429.0], ["M9", 367.882, 421.0], ["M9", 367.882, 425.0], ["M9", 367.882, 429.0], ["M9", 359.682, 471.0], ["M9", 359.682, 475.0], ["M9", 359.682, 479.0], ["M9", 367.882, 471.0], ["M9", 367.882, 475.0], ["M9", 367.882, 479.0], ["M9", 359.682, 521.0], ["M9", 359.682, 525.0], ["M9", 359.682, 529.0], ["M9", 367.882, 521.0], ["M9", 367.882, 525.0], ["M9", 367.882, 529.0]]
+sources.VSS = [["M9", 13.782, 46.0], ["M9", 13.782, 50.0], ["M9", 13.782, 54.0], ["M9", 13.782, 96.0], ["M9", 13.782, 100.0], ["M9", 13.782, 104.0], ["M9", 13.782, 146.0], ["M9", 13.782, 150.0], ["M9", 13.782, 154.0], ["M9", 13.782, 196.0], ["M9", 13.782, 200.0], ["M9", 13.782, 204.0], ["M9", 13.782, 246.0], ["M9", 13.782, 250.0], ["M9", 13.782, 254.0], ["M9", 13.782, 296.0], ["M9", 13.782, 300.0], ["M9", 13.782, 304.0], ["M9", 13.782, 346.0], ["M9", 13.782, 350.0], ["M9", 13.782, 354.0], ["M9", 13.782, 396.0], ["M9", 13.782, 400.0], ["M9", 13.782, 404.0], ["M9", 13.782, 446.0], ["M9", 13.782, 450.0], ["M9", 13.782, 454.0], ["M9", 13.782, 496.0], ["M9", 13.782, 500.0], ["M9", 13.782, 504.0], ["M9", 13.782, 546.0], ["M9", 13.782, 550.0], ["M9", 13.782, 554.0], ["M9", 63.782, 46.0], ["M9", 63.782, 50.0], ["M9", 63.782, 54.0], ["M9", 63.782, 96.0], ["M9", 63.782, 100.0], ["M9", 63.782, 104.0], ["M9", 63.782, 146.0], ["M9", 63.782, 150.0], ["M9", 63.782, 154.0], ["M9", 63.782, 196.0], ["M9", 63.782, 200.0], ["M9", 63.782, 204.0], ["M9", 63.782, 246.0], ["M9", 63.782, 250.0], ["M9", 63.782, 254.0], ["M9", 63.782, 296.0], ["M9", 63.782, 300.0], ["M9", 63.782, 304.0], ["M9", 63.782, 346.0], ["M9", 63.782, 350.0], ["M9", 63.782, 354.0], ["M9", 63.782, 396.0], ["M9", 63.782, 400.0], ["M9", 63.782, 404.0], ["M9", 63.782, 446.0], ["M9", 63.782, 450.0], ["M9", 63.782, 454.0], ["M9", 63.782, 496.0], ["M9", 63.782, 500.0], ["M9", 63.782, 504.0], ["M9", 63.782, 546.0], ["M9", 63.782, 550.0], ["M9", 63.782, 554.0], ["M9", 113.782, 46.0], ["M9", 113.782, 50.0], ["M9", 113.782, 54.0], ["M9", 113.782, 96.0], ["M9", 113.782, 100.0], ["M9", 113.782, 104.0], ["M9", 113.782, 146.0], ["M9", 113.782, 150.0], ["M9", 113.782, 154.0], ["M9", 113.782, 196.0], ["M9", 113.782, 200.0], ["M9", 113.782, 204.0], ["M9", 113.782, 246.0], ["M9", 113.782, 250.0], ["M9", 113.782, 254.0], ["M9", 113.782, 296.0], ["M9", 113.782, 300.0], ["M9", 113.782, 304.0], ["M9", 113.782, 346.0], ["M9", 113.782, 350.0], ["M9", 113.782, 354.0], ["M9", 113.782, 396.0], ["M9", 113.782, 400.0], ["M9", 113.782, 404.0], ["M9", 113.782, 446.0], ["M9", 113.782, 450.0], ["M9", 113.782, 454.0], ["M9", 113.782, 496.0], ["M9", 113.782, 500.0], ["M9", 113.782, 504.0], ["M9", 113.782, 546.0], ["M9", 113.782, 550.0], ["M9", 113.782, 554.0], ["M9", 163.782, 46.0], ["M9", 163.782, 50.0], ["M9", 163.782, 54.0], ["M9", 163.782, 96.0], ["M9", 163.782, 100.0], ["M9", 163.782, 104.0], ["M9", 163.782, 146.0], ["M9", 163.782, 150.0], ["M9", 163.782, 154.0], ["M9", 163.782, 196.0], ["M9", 163.782, 200.0], ["M9", 163.782, 204.0], ["M9", 163.782, 246.0], ["M9", 163.782, 250.0], ["M9", 163.782, 254.0], ["M9", 163.782, 296.0], ["M9", 163.782, 300.0], ["M9", 163.782, 304.0], ["M9", 163.782, 346.0], ["M9", 163.782, 350.0], ["M9", 163.782, 354.0], ["M9", 163.782, 396.0], ["M9", 163.782, 400.0], ["M9", 163.782, 404.0], ["M9", 163.782, 446.0], ["M9", 163.782, 450.0], ["M9", 163.782, 454.0], ["M9", 163.782, 496.0], ["M9", 163.782, 500.0], ["M9", 163.782, 504.0], ["M9", 163.782, 546.0], ["M9", 163.782, 550.0], ["M9", 163.782, 554.0], ["M9", 213.782, 46.0], ["M9", 213.782, 50.0], ["M9", 213.782, 54.0], ["M9", 213.782, 96.0], ["M9", 213.782, 100.0], ["M9", 213.782, 104.0], ["M9", 213.782, 146.0], ["M9", 213.782, 150.0], ["M9", 213.782, 154.0], ["M9", 213.782, 196.0], ["M9", 213.782, 200.0], ["M9", 213.782, 204.0], ["M9", 213.782, 246.0], ["M9", 213.782, 250.0], ["M9", 213.782, 254.0], ["M9", 213.782, 296.0], ["M9", 213.782, 300.0], ["M9", 213.782, 304.0], ["M9", 213.782, 346.0], ["M9", 213.782, 350.0], ["M9", 213.782, 354.0], ["M9", 213.782, 396.0], ["M9", 213.782, 400.0], ["M9", 213.782, 404.0], ["M9", 213.782, 446.0], ["M9", 213.782, 450.0], ["M9", 213.782, 454.0], ["M9", 213.782, 496.0], ["M9", 213.782, 500.0], ["M9", 213.782, 504.0], ["M9", 213.782, 546.0], ["M9", 213.782, 550.0], ["M9", 213.782, 554.0], ["M9", 263.782, 46.0], ["M9", 263.782, 50.0], ["M9", 263.782, 54.0], ["M9", 263.782, 96.0], ["M9", 263.782, 100.0], ["M9", 263.782, 104.0], ["M9", 263.782, 146.0], ["M9", 263.782, 150.0], ["M9", 263.782, 154.0], ["M9", 263.782, 196.0], ["M9", 263.782, 200.0], ["M9", 263.782, 204.0], ["M9", 263.782, 246.0], ["M9", 263.782, 250.0], ["M9", 263.782, 254.0], ["M9", 263.782, 296.0], ["M9", 263.782, 300.0], ["M9", 263.782, 304.0], ["M9", 263.782, 346.0], ["M9", 263.782, 350.0], ["M9", 263.782, 354.0], ["M9", 263.782, 396.0], ["M9", 263.782, 400.0], ["M9", 263.782, 404.0], ["M9", 263.782, 446.0], ["M9", 263.782, 450.0], ["M9", 263.782, 454.0], ["M9", 263.782, 496.0], ["M9", 263.782, 500.0], ["M9", 263.782, 504.0], ["M9", 263.782, 546.0], ["M9", 263.782, 550.0], ["M9", 263.782, 554.0], ["M9", 313.782, 46.0], ["M9", 313.782, 50.0], ["M9", 313.782, 54.0], ["M9", 313.782, 96.0], ["M9", 313.782, 100.0], ["M9", 313.782, 104.0], ["M9", 313.782, 146.0], ["M9", 313.782, 150.0], ["M9", 313.782, 154.0], ["M9", 313.782, 196.0], ["M9", 313.782, 200.0], ["M9", 313.782, 204.0], ["M9", 313.782, 246.0], ["M9", 313.782, 250.0], ["M9", 313.782, 254.0], ["M9", 313.782, 296.0], ["M9", 313.782, 300.0], ["M9", 313.782, 304.0], ["M9", 313.782, 346.0], ["M9", 313.782, 350.0], ["M9", 313.782, 354.0], ["M9", 313.782, 396.0], ["M9", 313.782, 400.0], ["M9", 313.782, 404.0], ["M9", 313.782, 446.0], ["M9", 313.782, 450.0], ["M9", 313.782, 454.0], ["M9", 313.782, 496.0], ["M9", 313.782, 500.0], ["M9", 313.782, 504.0], ["M9", 313.782, 546.0], ["M9", 313.782, 550.0], ["M9", 313.782, 554.0], ["M9", 363.782, 46.0], ["M9", 363.782, 50.0], ["M9", 363.782, 54.0], ["M9", 363.782, 96.0], ["M9", 363.782, 100.0], ["M9", 363.782, 104.0], ["M9", 363.782, 146.0], ["M9", 363.782, 150.0], ["M9", 363.782, 154.0], ["M9", 363.782, 196.0], ["M9", 363.782, 200.0], ["M9", 363.782, 204.0], ["M9", 363.782, 246.0], ["M9", 363.782, 250.0], ["M9", 363.782, 254.0], ["M9", 363.782, 296.0], ["M9", 363.782, 300.0], ["M9", 363.782, 304.0], ["M9", 363.782, 346.0], ["M9", 363.782, 350.0], ["M9", 363.782, 354.0], ["M9", 363.782, 396.0], ["M9", 363.782, 400.0], ["M9", 363.782, 404.0], ["M9", 363.782, 446.0], ["M9", 363.782, 450.0], ["M9", 363.782, 454.0], ["M9", 363.782, 496.0], ["M9", 363.782, 500.0], ["M9", 363.782, 504.0], ["M9", 363.782, 546.0], ["M9", 363.782, 550.0], ["M9", 363.782, 554.0]]
 
 # SRAMs inside the partitions, with the project's own models
 [[macro]]
