@@ -209,6 +209,80 @@ Second review
        and in ``make ir-top``, which loads the partitions as the sign-off
        does (``runs/hbp_slice-ir.rst``).
 
+Review of the turn claim
+------------------------
+
+The turn claim of review item V2 changed the architecture, so it was
+reviewed on its own from the specification, the interface and the change,
+by working cases at the scheduler's pins and through the pick model's
+three-lane run (3,510,990 states, passes). None of these findings is fixed
+yet. The turn pointer, the skip flag, the resets, a lane whose buffers are
+full and the A1 provision were worked through and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Checked by, status
+   * - T1
+     - Lane 0's write owns pc0, lane 0 has no free pc0 address, so its
+       other writes go to pc2 and pc3, and lanes 1 and 3 read pc1 at full
+       rate. Each time lane 0's drain frees, the channel pointer stands
+       where a pc2 or pc3 write of lane 0, made urgent when the other one
+       passed it, comes ahead of pc0 and takes the drain. In 20,000 cycles
+       pc0 gets no command and a pc0 read waits 19,399 cycles against its
+       bound of 85. The RTL before the turn claim does the same.
+     - high
+     - Open. Planned: give each lane's drain to its urgent writes in turn
+       over the pseudo-channels, from a registered turn per lane outside
+       the pick loop, then recompute the read wait bound.
+     - Planned: a pick case with a writing lane that has no free address
+       of its own pseudo-channel. Until then the read wait bound does not
+       hold in this case.
+   * - T2
+     - After a write owner loses its completion entry and is released
+       without a grant, the next claim's cycle has no owner in the
+       registered eligibility, and tRRD does not cover it, so another,
+       non-urgent candidate is granted while the new owner holds the
+       pseudo-channel (4 times in 20,000 cycles with ``w_wdone_ready`` high
+       3% of the time). New with the turn claim.
+     - medium
+     - Open. Planned: block the pseudo-channel's other candidates in the
+       claim's cycle, from registered state.
+     - Planned: an assertion that a grant on an owned pseudo-channel goes
+       to its owner, with ``w_wdone_ready`` low in bursts. The pick model's
+       owner check skips the first two cycles of an ownership.
+   * - T3
+     - The claim reads the preference flop, which takes the owner's grant
+       one cycle later, so 434 of 1,304 claims go to a read while an urgent
+       write waits after a read grant, and writes get a third of the
+       commands where the interface's rule gives half.
+     - low
+     - Open. Planned: take the claim's kind from the alternation's net
+       before the flop, which A1 leaves alone, or state the rule as built.
+     - Planned: a check of the order of commands on one pseudo-channel.
+   * - T4
+     - The read wait bound's constant of 4 cycles is given as the pipeline
+       from the request pin to the command pin. At the pins it is 9 (7 to
+       the scheduler's command output and 2 in the crossbar).
+     - low
+     - Open. Planned: restate the bound from the measured pipeline.
+     - The bench's read wait check, which measures the shortest wait.
+   * - T5
+     - A bound condition says that with ``w_wdone_ready`` high a write never
+       waits for a completion entry. With four lanes writing their own
+       pseudo-channels, room runs out in 6,653 of 20,000 cycles, since an
+       entry stays counted for 16 cycles and eight entries serve 0.5 writes
+       a cycle.
+     - low
+     - Open. Planned: state the write rate under which the condition
+       holds, or add a ninth entry.
+     - Planned: the workload run at full write rate.
+
 Found by verification
 ---------------------
 

@@ -453,7 +453,7 @@ read command is at the east pins (``cmd_valid`` high, ``cmd_write`` low, lane
 N in ``cmd_tag[5:4]``). Let M be the number of lanes with a read request for
 the same pseudo-channel (address bits 22:21) that is transferred but not yet
 commanded at some edge of the wait. For M of 2 or more the wait is at most
-4 + 27 x (4 M + 1) cycles, and for M = 1 it is at most 85 cycles.
+9 + 27 x (4 M + 1) cycles, and for M = 1 it is at most 90 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -461,13 +461,13 @@ commanded at some edge of the wait. For M of 2 or more the wait is at most
    * - Lanes reading the pseudo-channel (M)
      - Longest read wait, cycles
    * - 1
-     - 85
+     - 90
    * - 2
-     - 247
+     - 252
    * - 3
-     - 355
+     - 360
    * - 4
-     - 463
+     - 468
 
 The bound holds while all of the following are true during the wait:
 
@@ -475,8 +475,12 @@ The bound holds while all of the following are true during the wait:
 * The controller of the read's port pulses ``cmd_credit`` for each command
   within 8 cycles of that command at the pins, so that credits never hold a
   command back.
-* ``w_wdone_ready`` is high, so that a write never waits for a completion
-  entry.
+* ``w_wdone_ready`` is high and no write waits for a completion entry,
+  which holds while at most eight write commands fall in any 16 cycles
+  (design review item T5).
+* No lane writes to other pseudo-channels while its write to the read's
+  pseudo-channel waits for the lane's drain. Design review item T1 shows a
+  case that breaks the bound otherwise, and is open.
 * Fewer than 12 of lane N's read commands have bundles that have not yet
   wholly left ``w_outN_``, so that the lane always has a free return buffer.
 
@@ -489,9 +493,9 @@ the read claims, at most M - 1 other reads claim in turn, at most M reads
 claim out of turn (one before each claim in turn, the read's own included),
 and at most one write claims before each read claim, which is 4 M - 1
 commands before the read's own. Each command comes at most 27 cycles after
-the one before on the pseudo-channel. The remaining 4 cycles are the
-pipeline from the request pin to the command pin, which is also the shortest
-wait. With M = 1 the read is passed by one grant and waits for at most one
+the one before on the pseudo-channel. The remaining 9 cycles are the
+pipeline from the request pin to the command pin, 7 to the scheduler's
+command output and 2 in the crossbar, which is also the shortest wait. With M = 1 the read is passed by one grant and waits for at most one
 write. The bound is stated for A0. The pick model checks it at its own scale
 with three lanes on one pseudo-channel.
 
