@@ -39,8 +39,8 @@ lib = { slow = "build/hbp_sched/views/hbp_sched_slow.lib", typical = "build/hbp_
 # lanes' centre line, and VDD and VSS bumps take turns 25 um apart up each
 # column. Each pad feeds its own rail's M9 straps under it at three heights.
 [power]
-sources.VDD = [["M9", 9.682, 21.0], ["M9", 9.682, 25.0], ["M9", 9.682, 29.0], ["M9", 17.882, 21.0], ["M9", 17.882, 25.0], ["M9", 17.882, 29.0], ["M9", 9.682, 71.0], ["M9", 9.682, 75.0], ["M9", 9.682, 79.0], ["M9", 17.882, 71.0], ["M9", 17.882, 75.0], ["M9", 17.882, 79.0], ["M9", 9.682, 121.0], ["M9", 9.682, 125.0], ["M9", 9.682, 129.0], ["M9", 17.882, 121.0], ["M9", 17.882, 125.0], ["M9", 17.882, 129.0], ["M9", 9.682, 171.0], ["M9", 9.682, 175.0], ["M9", 9.682, 179.0], ["M9", 17.882, 171.0], ["M9", 17.882, 175.0], ["M9", 17.882, 179.0], ["M9", 9.682, 221.0], ["M9", 9.682, 225.0], ["M9", 9.682, 229.0], ["M9", 17.882, 221.0], ["M9", 17.882, 225.0], ["M9", 17.882, 229.0], ["M9", 9.682, 271.0], ["M9", 9.682, 275.0], ["M9", 9.682, 279.0], ["M9", 17.882, 271.0], ["M9", 17.882, 275.0], ["M9", 17.882, 279.0], ["M9", 9.682, 321.0], ["M9", 9.682, 325.0], ["M9", 9.682, 329.0], ["M9", 17.882, 321.0], ["M9", 17.882, 325.0], ["M9", 17.882, 329.0], ["M9", 9.682, 371.0], ["M9", 9.682, 375.0], ["M9", 9.682, 379.0], ["M9", 17.882, 371.0], ["M9", 17.882, 375.0], ["M9", 17.882, 379.0], ["M9", 9.682, 421.0], ["M9", 9.682, 425.0], ["M9", 9.682, 429.0], ["M9", 17.882, 421.0], ["M9", 17.882, 425.0], ["M9", 17.882, 429.0], ["M9", 9.682, 471.0], ["M9", 9.682, 475.0], ["M9", 9.682, 479.0], ["M9", 17.882, 471.0], ["M9", 17.882, 475.0], ["M9", 17.882, 479.0], ["M9", 9.682, 521.0], ["M9", 9.682, 525.0], ["M9", 9.682, 529.0], ["M9", 17.882, 521.0], ["M9", 17.882, 525.0], ["M9", 17.882, 529.0], ["M9", 59.682, 21.0], ["M9", 59.682, 25.0], ["M9", 59.682, 29.0], ["M9", 67.882, 21.0], ["M9", 67.882, 25.0], ["M9", 67.882, 29.0], ["M9", 59.682, 71.0], ["M9", 59.682, 75.0], ["M9", 59.682, 79.0], ["M9", 67.882, 71.0], ["M9", 67.882, 75.0], ["M9", 67.882, 79.0], ["M9", 59.682, 121.0], ["M9", 59.682, 125.0], ["M9", 59.682, 129.0], ["M9", 67.882, 121.0], ["M9", 67.882, 125.0], ["M9", 67.882, 129.0], ["M9", 59.682, 171.0], ["M9", 59.682, 175.0], ["M9", 59.682, 179.0], ["M9", 67.882, 171.0], ["M9", 67.882, 175.0], ["M9", 67.882, 179.0], ["M9", 59.682, 221.0], ["M9", 59.682, 225.0], ["M9", 59.682, 229.0], ["M9", 67.882, 221.0], ["M9", 67.882, 225.0], ["M9", 67.882, 229.0], ["M9", 59.682, 271.0], ["M9", 59.682, 275.0], ["M9", 59.682, 279.0], ["M9", 67.882, 271.0], ["M9", 67.882, 275.0], ["M9", 67.882, 279.0], ["M9", 59.682, 321.0], ["M9", 59.682, 325.0], ["M9", 59.682, 329.0], ["M9", 67.882, 321.0], ["M9", 67.882, 325.0], ["M9", 67.882, 329.0], ["M9", 59.682, 371.0], ["M9", 59.682, 375.0], ["M9", 59.682, 379.0], ["M9", 67.882, 371.0], ["M9", 67.882, 375.0], ["M9", 67.882, 379.0], ["M9", 59.682, 421.0], ["M9", 59.682, 425.0], ["M9", 59.682, 429.0], ["M9", 67.882, 421.0], ["M9", 67.882, 425.0], ["M9", 67.882, 429.0], ["M9", 59.682, 471.0], ["M9", 59.682, 475.0], ["M9", 59.682, 479.0], ["M9", 67.882, 471.0], ["M9", 67.882, 475.0], ["M9", 67.882, 479.0], ["M9", 59.682, 521.0], ["M9", 59.682, 525.0], ["M9", 59.682, 529.0], ["M9", 67.882, 521.0], ["M9", 67.882, 525.0], ["M9", 67.882, 529.0], ["M9", 109.682, 21.0], ["M9", 109.682, 25.0], ["M9", 109.682, 29.0], ["M9", 117.882, 21.0], ["M9", 117.882, 25.0], ["M9", 117.882, 29.0], ["M9", 109.682, 71.0], ["M9", 109.682, 75.0], ["M9", 109.682, 79.0], ["M9", 117.882, 71.0], ["M9", 117.882, 75.0], ["M9", 117.882, 79.0], ["M9", 109.682, 121.0], ["M9", 109.682, 125.0], ["M9", 109.682, 129.0], ["M9", 117.882, 121.0], ["M9", 117.882, 125.0], ["M9", 117.882, 129.0], ["M9", 109.682, 171.0], ["M9", 109.682, 175.0], ["M9", 109.682, 179.0], ["M9", 117.882, 171.0], ["M9", 117.882, 175.0], ["M9", 117.882, 179.0], ["M9", 109.682, 221.0], ["M9", 109.682, 225.0], ["M9", 109.682, 229.0], ["M9", 117.882, 221.0], ["M9", 117.882, 225.0], ["M9", 117.882, 229.0], ["M9", 109.682, 271.0], ["M9", 109.682, 275.0], ["M9", 109.682, 279.0], ["M9", 117.882, 271.0], ["M9", 117.882, 275.0], ["M9", 117.882, 279.0], ["M9", 109.682, 321.0], ["M9", 109.682, 325.0], ["M9", 109.682, 329.0], ["M9", 117.882, 321.0], ["M9", 117.882, 325.0], ["M9", 117.882, 329.0], ["M9", 109.682, 371.0], ["M9", 109.682, 375.0], ["M9", 109.682, 379.0], ["M9", 117.882, 371.0], ["M9", 117.882, 375.0], ["M9", 117.882, 379.0], ["M9", 109.682, 421.0], ["M9", 109.682, 425.0], ["M9", 109.682, 429.0], ["M9", 117.882, 421.0], ["M9", 117.882, 425.0], ["M9", 117.882, 429.0], ["M9", 109.682, 471.0], ["M9", 109.682, 475.0], ["M9", 109.682, 479.0], ["M9", 117.882, 471.0], ["M9", 117.882, 475.0], ["M9", 117.882, 479.0], ["M9", 109.682, 521.0], ["M9", 109.682, 525.0], ["M9", 109.682, 529.0], ["M9", 117.882, 521.0], ["M9", 117.882, 525.0], ["M9", 117.882, 529.0], ["M9", 159.682, 21.0], ["M9", 159.682, 25.0], ["M9", 159.682, 29.0], ["M9", 167.882, 21.0], ["M9", 167.882, 25.0], ["M9", 167.882, 29.0], ["M9", 159.682, 71.0], ["M9", 159.682, 75.0], ["M9", 159.682, 79.0], ["M9", 167.882, 71.0], ["M9", 167.882, 75.0], ["M9", 167.882, 79.0], ["M9", 159.682, 121.0], ["M9", 159.682, 125.0], ["M9", 159.682, 129.0], ["M9", 167.882, 121.0], ["M9", 167.882, 125.0], ["M9", 167.882, 129.0], ["M9", 159.682, 171.0], ["M9", 159.682, 175.0], ["M9", 159.682, 179.0], ["M9", 167.882, 171.0], ["M9", 167.882, 175.0], ["M9", 167.882, 179.0], ["M9", 159.682, 221.0], ["M9", 159.682, 225.0], ["M9", 159.682, 229.0], ["M9", 167.882, 221.0], ["M9", 167.882, 225.0], ["M9", 167.882, 229.0], ["M9", 159.682, 271.0], ["M9", 159.682, 275.0], ["M9", 159.682, 279.0], ["M9", 167.882, 271.0], ["M9", 167.882, 275.0], ["M9", 167.882, 279.0], ["M9", 159.682, 321.0], ["M9", 159.682, 325.0], ["M9", 159.682, 329.0], ["M9", 167.882, 321.0], ["M9", 167.882, 325.0], ["M9", 167.882, 329.0], ["M9", 159.682, 371.0], ["M9", 159.682, 375.0], ["M9", 159.682, 379.0], ["M9", 167.882, 371.0], ["M9", 167.882, 375.0], ["M9", 167.882, 379.0], ["M9", 159.682, 421.0], ["M9", 159.682, 425.0], ["M9", 159.682, 429.0], ["M9", 167.882, 421.0], ["M9", 167.882, 425.0], ["M9", 167.882, 429.0], ["M9", 159.682, 471.0], ["M9", 159.682, 475.0], ["M9", 159.682, 479.0], ["M9", 167.882, 471.0], ["M9", 167.882, 475.0], ["M9", 167.882, 479.0], ["M9", 159.682, 521.0], ["M9", 159.682, 525.0], ["M9", 159.682, 529.0], ["M9", 167.882, 521.0], ["M9", 167.882, 525.0], ["M9", 167.882, 529.0], ["M9", 209.682, 21.0], ["M9", 209.682, 25.0], ["M9", 209.682, 29.0], ["M9", 217.882, 21.0], ["M9", 217.882, 25.0], ["M9", 217.882, 29.0], ["M9", 209.682, 71.0], ["M9", 209.682, 75.0], ["M9", 209.682, 79.0], ["M9", 217.882, 71.0], ["M9", 217.882, 75.0], ["M9", 217.882, 79.0], ["M9", 209.682, 121.0], ["M9", 209.682, 125.0], ["M9", 209.682, 129.0], ["M9", 217.882, 121.0], ["M9", 217.882, 125.0], ["M9", 217.882, 129.0], ["M9", 209.682, 171.0], ["M9", 209.682, 175.0], ["M9", 209.682, 179.0], ["M9", 217.882, 171.0], ["M9", 217.882, 175.0], ["M9", 217.882, 179.0], ["M9", 209.682, 221.0], ["M9", 209.682, 225.0], ["M9", 209.682, 229.0], ["M9", 217.882, 221.0], ["M9", 217.882, 225.0], ["M9", 217.882, 229.0], ["M9", 209.682, 271.0], ["M9", 209.682, 275.0], ["M9", 209.682, 279.0], ["M9", 217.882, 271.0], ["M9", 217.882, 275.0], ["M9", 217.882, 279.0], ["M9", 209.682, 321.0], ["M9", 209.682, 325.0], ["M9", 209.682, 329.0], ["M9", 217.882, 321.0], ["M9", 217.882, 325.0], ["M9", 217.882, 329.0], ["M9", 209.682, 371.0], ["M9", 209.682, 375.0], ["M9", 209.682, 379.0], ["M9", 217.882, 371.0], ["M9", 217.882, 375.0], ["M9", 217.882, 379.0], ["M9", 209.682, 421.0], ["M9", 209.682, 425.0], ["M9", 209.682, 429.0], ["M9", 217.882, 421.0], ["M9", 217.882, 425.0], ["M9", 217.882, 429.0], ["M9", 209.682, 471.0], ["M9", 209.682, 475.0], ["M9", 209.682, 479.0], ["M9", 217.882, 471.0], ["M9", 217.882, 475.0], ["M9", 217.882, 479.0], ["M9", 209.682, 521.0], ["M9", 209.682, 525.0], ["M9", 209.682, 529.0], ["M9", 217.882, 521.0], ["M9", 217.882, 525.0], ["M9", 217.882, 529.0], ["M9", 259.682, 21.0], ["M9", 259.682, 25.0], ["M9", 259.682, 29.0], ["M9", 267.882, 21.0], ["M9", 267.882, 25.0], ["M9", 267.882, 29.0], ["M9", 259.682, 71.0], ["M9", 259.682, 75.0], ["M9", 259.682, 79.0], ["M9", 267.882, 71.0], ["M9", 267.882, 75.0], ["M9", 267.882, 79.0], ["M9", 259.682, 121.0], ["M9", 259.682, 125.0], ["M9", 259.682, 129.0], ["M9", 267.882, 121.0], ["M9", 267.882, 125.0], ["M9", 267.882, 129.0], ["M9", 259.682, 171.0], ["M9", 259.682, 175.0], ["M9", 259.682, 179.0], ["M9", 267.882, 171.0], ["M9", 267.882, 175.0], ["M9", 267.882, 179.0], ["M9", 259.682, 221.0], ["M9", 259.682, 225.0], ["M9", 259.682, 229.0], ["M9", 267.882, 221.0], ["M9", 267.882, 225.0], ["M9", 267.882, 229.0], ["M9", 259.682, 271.0], ["M9", 259.682, 275.0], ["M9", 259.682, 279.0], ["M9", 267.882, 271.0], ["M9", 267.882, 275.0], ["M9", 267.882, 279.0], ["M9", 259.682, 321.0], ["M9", 259.682, 325.0], ["M9", 259.682, 329.0], ["M9", 267.882, 321.0], ["M9", 267.882, 325.0], ["M9", 267.882, 329.0], ["M9", 259.682, 371.0], ["M9", 259.682, 375.0], ["M9", 259.682, 379.0], ["M9", 267.882, 371.0], ["M9", 267.882, 375.0], ["M9", 267.882, 379.0], ["M9", 259.682, 421.0], ["M9", 259.682, 425.0], ["M9", 259.682, 429.0], ["M9", 267.882, 421.0], ["M9", 267.882, 425.0], ["M9", 267.882, 429.0], ["M9", 259.682, 471.0], ["M9", 259.682, 475.0], ["M9", 259.682, 479.0], ["M9", 267.882, 471.0], ["M9", 267.882, 475.0], ["M9", 267.882, 479.0], ["M9", 259.682, 521.0], ["M9", 259.682, 525.0], ["M9", 259.682, 529.0], ["M9", 267.882, 521.0], ["M9", 267.882, 525.0], ["M9", 267.882, 529.0], ["M9", 309.682, 21.0], ["M9", 309.682, 25.0], ["M9", 309.682, 29.0], ["M9", 317.882, 21.0], ["M9", 317.882, 25.0], ["M9", 317.882, 29.0], ["M9", 309.682, 71.0], ["M9", 309.682, 75.0], ["M9", 309.682, 79.0], ["M9", 317.882, 71.0], ["M9", 317.882, 75.0], ["M9", 317.882, 79.0], ["M9", 309.682, 121.0], ["M9", 309.682, 125.0], ["M9", 309.682, 129.0], ["M9", 317.882, 121.0], ["M9", 317.882, 125.0], ["M9", 317.882, 129.0], ["M9", 309.682, 171.0], ["M9", 309.682, 175.0], ["M9", 309.682, 179.0], ["M9", 317.882, 171.0], ["M9", 317.882, 175.0], ["M9", 317.882, 179.0], ["M9", 309.682, 221.0], ["M9", 309.682, 225.0], ["M9", 309.682, 229.0], ["M9", 317.882, 221.0], ["M9", 317.882, 225.0], ["M9", 317.882, 229.0], ["M9", 309.682, 271.0], ["M9", 309.682, 275.0], ["M9", 309.682, 279.0], ["M9", 317.882, 271.0], ["M9", 317.882, 275.0], ["M9", 317.882, 279.0], ["M9", 309.682, 321.0], ["M9", 309.682, 325.0], ["M9", 309.682, 329.0], ["M9", 317.882, 321.0], ["M9", 317.882, 325.0], ["M9", 317.882, 329.0], ["M9", 309.682, 371.0], ["M9", 309.682, 375.0], ["M9", 309.682, 379.0], ["M9", 317.882, 371.0], ["M9", 317.882, 375.0], ["M9", 317.882, 379.0], ["M9", 309.682, 421.0], ["M9", 309.682, 425.0], ["M9", 309.682, 429.0], ["M9", 317.882, 421.0], ["M9", 317.882, 425.0], ["M9", 317.882, 429.0], ["M9", 309.682, 471.0], ["M9", 309.682, 475.0], ["M9", 309.682, 479.0], ["M9", 317.882, 471.0], ["M9", 317.882, 475.0], ["M9", 317.882, 479.0], ["M9", 309.682, 521.0], ["M9", 309.682, 525.0], ["M9", 309.682, 529.0], ["M9", 317.882, 521.0], ["M9", 317.882, 525.0], ["M9", 317.882, 529.0], ["M9", 359.682, 21.0], ["M9", 359.682, 25.0], ["M9", 359.682, 29.0], ["M9", 367.882, 21.0], ["M9", 367.882, 25.0], ["M9", 367.882, 29.0], ["M9", 359.682, 71.0], ["M9", 359.682, 75.0], ["M9", 359.682, 79.0], ["M9", 367.882, 71.0], ["M9", 367.882, 75.0], ["M9", 367.882, 79.0], ["M9", 359.682, 121.0], ["M9", 359.682, 125.0], ["M9", 359.682, 129.0], ["M9", 367.882, 121.0], ["M9", 367.882, 125.0], ["M9", 367.882, 129.0], ["M9", 359.682, 171.0], ["M9", 359.682, 175.0], ["M9", 359.682, 179.0], ["M9", 367.882, 171.0], ["M9", 367.882, 175.0], ["M9", 367.882, 179.0], ["M9", 359.682, 221.0], ["M9", 359.682, 225.0], ["M9", 359.682, 229.0], ["M9", 367.882, 221.0], ["M9", 367.882, 225.0], ["M9", 367.882, 229.0], ["M9", 359.682, 271.0], ["M9", 359.682, 275.0], ["M9", 359.682, 279.0], ["M9", 367.882, 271.0], ["M9", 367.882, 275.0], ["M9", 367.882, 279.0], ["M9", 359.682, 321.0], ["M9", 359.682, 325.0], ["M9", 359.682, 329.0], ["M9", 367.882, 321.0], ["M9", 367.882, 325.0], ["M9", 367.882, 329.0], ["M9", 359.682, 371.0], ["M9", 359.682, 375.0], ["M9", 359.682, 379.0], ["M9", 367.882, 371.0], ["M9", 367.882, 375.0], ["M9", 367.882, 379.0], ["M9", 359.682, 421.0], ["M9", 359.682, 425.0], ["M9", 359.682, 429.0], ["M9", 367.882, 421.0], ["M9", 367.882, 425.0], ["M9", 367.882, 429.0], ["M9", 359.682, 471.0], ["M9", 359.682, 475.0], ["M9", 359.682, 479.0], ["M9", 367.882, 471.0], ["M9", 367.882, 475.0], ["M9", 367.882, 479.0], ["M9", 359.682, 521.0], ["M9", 359.682, 525.0], ["M9", 359.682, 529.0], ["M9", 367.882, 521.0], ["M9", 367.882, 525.0], ["M9", 367.882, 529.0]]
-sources.VSS = [["M9", 13.782, 46.0], ["M9", 13.782, 50.0], ["M9", 13.782, 54.0], ["M9", 13.782, 96.0], ["M9", 13.782, 100.0], ["M9", 13.782, 104.0], ["M9", 13.782, 146.0], ["M9", 13.782, 150.0], ["M9", 13.782, 154.0], ["M9", 13.782, 196.0], ["M9", 13.782, 200.0], ["M9", 13.782, 204.0], ["M9", 13.782, 246.0], ["M9", 13.782, 250.0], ["M9", 13.782, 254.0], ["M9", 13.782, 296.0], ["M9", 13.782, 300.0], ["M9", 13.782, 304.0], ["M9", 13.782, 346.0], ["M9", 13.782, 350.0], ["M9", 13.782, 354.0], ["M9", 13.782, 396.0], ["M9", 13.782, 400.0], ["M9", 13.782, 404.0], ["M9", 13.782, 446.0], ["M9", 13.782, 450.0], ["M9", 13.782, 454.0], ["M9", 13.782, 496.0], ["M9", 13.782, 500.0], ["M9", 13.782, 504.0], ["M9", 13.782, 546.0], ["M9", 13.782, 550.0], ["M9", 13.782, 554.0], ["M9", 63.782, 46.0], ["M9", 63.782, 50.0], ["M9", 63.782, 54.0], ["M9", 63.782, 96.0], ["M9", 63.782, 100.0], ["M9", 63.782, 104.0], ["M9", 63.782, 146.0], ["M9", 63.782, 150.0], ["M9", 63.782, 154.0], ["M9", 63.782, 196.0], ["M9", 63.782, 200.0], ["M9", 63.782, 204.0], ["M9", 63.782, 246.0], ["M9", 63.782, 250.0], ["M9", 63.782, 254.0], ["M9", 63.782, 296.0], ["M9", 63.782, 300.0], ["M9", 63.782, 304.0], ["M9", 63.782, 346.0], ["M9", 63.782, 350.0], ["M9", 63.782, 354.0], ["M9", 63.782, 396.0], ["M9", 63.782, 400.0], ["M9", 63.782, 404.0], ["M9", 63.782, 446.0], ["M9", 63.782, 450.0], ["M9", 63.782, 454.0], ["M9", 63.782, 496.0], ["M9", 63.782, 500.0], ["M9", 63.782, 504.0], ["M9", 63.782, 546.0], ["M9", 63.782, 550.0], ["M9", 63.782, 554.0], ["M9", 113.782, 46.0], ["M9", 113.782, 50.0], ["M9", 113.782, 54.0], ["M9", 113.782, 96.0], ["M9", 113.782, 100.0], ["M9", 113.782, 104.0], ["M9", 113.782, 146.0], ["M9", 113.782, 150.0], ["M9", 113.782, 154.0], ["M9", 113.782, 196.0], ["M9", 113.782, 200.0], ["M9", 113.782, 204.0], ["M9", 113.782, 246.0], ["M9", 113.782, 250.0], ["M9", 113.782, 254.0], ["M9", 113.782, 296.0], ["M9", 113.782, 300.0], ["M9", 113.782, 304.0], ["M9", 113.782, 346.0], ["M9", 113.782, 350.0], ["M9", 113.782, 354.0], ["M9", 113.782, 396.0], ["M9", 113.782, 400.0], ["M9", 113.782, 404.0], ["M9", 113.782, 446.0], ["M9", 113.782, 450.0], ["M9", 113.782, 454.0], ["M9", 113.782, 496.0], ["M9", 113.782, 500.0], ["M9", 113.782, 504.0], ["M9", 113.782, 546.0], ["M9", 113.782, 550.0], ["M9", 113.782, 554.0], ["M9", 163.782, 46.0], ["M9", 163.782, 50.0], ["M9", 163.782, 54.0], ["M9", 163.782, 96.0], ["M9", 163.782, 100.0], ["M9", 163.782, 104.0], ["M9", 163.782, 146.0], ["M9", 163.782, 150.0], ["M9", 163.782, 154.0], ["M9", 163.782, 196.0], ["M9", 163.782, 200.0], ["M9", 163.782, 204.0], ["M9", 163.782, 246.0], ["M9", 163.782, 250.0], ["M9", 163.782, 254.0], ["M9", 163.782, 296.0], ["M9", 163.782, 300.0], ["M9", 163.782, 304.0], ["M9", 163.782, 346.0], ["M9", 163.782, 350.0], ["M9", 163.782, 354.0], ["M9", 163.782, 396.0], ["M9", 163.782, 400.0], ["M9", 163.782, 404.0], ["M9", 163.782, 446.0], ["M9", 163.782, 450.0], ["M9", 163.782, 454.0], ["M9", 163.782, 496.0], ["M9", 163.782, 500.0], ["M9", 163.782, 504.0], ["M9", 163.782, 546.0], ["M9", 163.782, 550.0], ["M9", 163.782, 554.0], ["M9", 213.782, 46.0], ["M9", 213.782, 50.0], ["M9", 213.782, 54.0], ["M9", 213.782, 96.0], ["M9", 213.782, 100.0], ["M9", 213.782, 104.0], ["M9", 213.782, 146.0], ["M9", 213.782, 150.0], ["M9", 213.782, 154.0], ["M9", 213.782, 196.0], ["M9", 213.782, 200.0], ["M9", 213.782, 204.0], ["M9", 213.782, 246.0], ["M9", 213.782, 250.0], ["M9", 213.782, 254.0], ["M9", 213.782, 296.0], ["M9", 213.782, 300.0], ["M9", 213.782, 304.0], ["M9", 213.782, 346.0], ["M9", 213.782, 350.0], ["M9", 213.782, 354.0], ["M9", 213.782, 396.0], ["M9", 213.782, 400.0], ["M9", 213.782, 404.0], ["M9", 213.782, 446.0], ["M9", 213.782, 450.0], ["M9", 213.782, 454.0], ["M9", 213.782, 496.0], ["M9", 213.782, 500.0], ["M9", 213.782, 504.0], ["M9", 213.782, 546.0], ["M9", 213.782, 550.0], ["M9", 213.782, 554.0], ["M9", 263.782, 46.0], ["M9", 263.782, 50.0], ["M9", 263.782, 54.0], ["M9", 263.782, 96.0], ["M9", 263.782, 100.0], ["M9", 263.782, 104.0], ["M9", 263.782, 146.0], ["M9", 263.782, 150.0], ["M9", 263.782, 154.0], ["M9", 263.782, 196.0], ["M9", 263.782, 200.0], ["M9", 263.782, 204.0], ["M9", 263.782, 246.0], ["M9", 263.782, 250.0], ["M9", 263.782, 254.0], ["M9", 263.782, 296.0], ["M9", 263.782, 300.0], ["M9", 263.782, 304.0], ["M9", 263.782, 346.0], ["M9", 263.782, 350.0], ["M9", 263.782, 354.0], ["M9", 263.782, 396.0], ["M9", 263.782, 400.0], ["M9", 263.782, 404.0], ["M9", 263.782, 446.0], ["M9", 263.782, 450.0], ["M9", 263.782, 454.0], ["M9", 263.782, 496.0], ["M9", 263.782, 500.0], ["M9", 263.782, 504.0], ["M9", 263.782, 546.0], ["M9", 263.782, 550.0], ["M9", 263.782, 554.0], ["M9", 313.782, 46.0], ["M9", 313.782, 50.0], ["M9", 313.782, 54.0], ["M9", 313.782, 96.0], ["M9", 313.782, 100.0], ["M9", 313.782, 104.0], ["M9", 313.782, 146.0], ["M9", 313.782, 150.0], ["M9", 313.782, 154.0], ["M9", 313.782, 196.0], ["M9", 313.782, 200.0], ["M9", 313.782, 204.0], ["M9", 313.782, 246.0], ["M9", 313.782, 250.0], ["M9", 313.782, 254.0], ["M9", 313.782, 296.0], ["M9", 313.782, 300.0], ["M9", 313.782, 304.0], ["M9", 313.782, 346.0], ["M9", 313.782, 350.0], ["M9", 313.782, 354.0], ["M9", 313.782, 396.0], ["M9", 313.782, 400.0], ["M9", 313.782, 404.0], ["M9", 313.782, 446.0], ["M9", 313.782, 450.0], ["M9", 313.782, 454.0], ["M9", 313.782, 496.0], ["M9", 313.782, 500.0], ["M9", 313.782, 504.0], ["M9", 313.782, 546.0], ["M9", 313.782, 550.0], ["M9", 313.782, 554.0], ["M9", 363.782, 46.0], ["M9", 363.782, 50.0], ["M9", 363.782, 54.0], ["M9", 363.782, 96.0], ["M9", 363.782, 100.0], ["M9", 363.782, 104.0], ["M9", 363.782, 146.0], ["M9", 363.782, 150.0], ["M9", 363.782, 154.0], ["M9", 363.782, 196.0], ["M9", 363.782, 200.0], ["M9", 363.782, 204.0], ["M9", 363.782, 246.0], ["M9", 363.782, 250.0], ["M9", 363.782, 254.0], ["M9", 363.782, 296.0], ["M9", 363.782, 300.0], ["M9", 363.782, 304.0], ["M9", 363.782, 346.0], ["M9", 363.782, 350.0], ["M9", 363.782, 354.0], ["M9", 363.782, 396.0], ["M9", 363.782, 400.0], ["M9", 363.782, 404.0], ["M9", 363.782, 446.0], ["M9", 363.782, 450.0], ["M9", 363.782, 454.0], ["M9", 363.782, 496.0], ["M9", 363.782, 500.0], ["M9", 363.782, 504.0], ["M9", 363.782, 546.0], ["M9", 363.782, 550.0], ["M9", 363.782, 554.0]]
+sources.VDD = [["M9", 12.625, 21.0], ["M9", 12.625, 25.0], ["M9", 12.625, 29.0], ["M9", 20.825, 21.0], ["M9", 20.825, 25.0], ["M9", 20.825, 29.0], ["M9", 12.625, 71.0], ["M9", 12.625, 75.0], ["M9", 12.625, 79.0], ["M9", 20.825, 71.0], ["M9", 20.825, 75.0], ["M9", 20.825, 79.0], ["M9", 12.625, 121.0], ["M9", 12.625, 125.0], ["M9", 12.625, 129.0], ["M9", 20.825, 121.0], ["M9", 20.825, 125.0], ["M9", 20.825, 129.0], ["M9", 12.625, 171.0], ["M9", 12.625, 175.0], ["M9", 12.625, 179.0], ["M9", 20.825, 171.0], ["M9", 20.825, 175.0], ["M9", 20.825, 179.0], ["M9", 12.625, 221.0], ["M9", 12.625, 225.0], ["M9", 12.625, 229.0], ["M9", 20.825, 221.0], ["M9", 20.825, 225.0], ["M9", 20.825, 229.0], ["M9", 12.625, 271.0], ["M9", 12.625, 275.0], ["M9", 12.625, 279.0], ["M9", 20.825, 271.0], ["M9", 20.825, 275.0], ["M9", 20.825, 279.0], ["M9", 12.625, 321.0], ["M9", 12.625, 325.0], ["M9", 12.625, 329.0], ["M9", 20.825, 321.0], ["M9", 20.825, 325.0], ["M9", 20.825, 329.0], ["M9", 12.625, 371.0], ["M9", 12.625, 375.0], ["M9", 12.625, 379.0], ["M9", 20.825, 371.0], ["M9", 20.825, 375.0], ["M9", 20.825, 379.0], ["M9", 12.625, 421.0], ["M9", 12.625, 425.0], ["M9", 12.625, 429.0], ["M9", 20.825, 421.0], ["M9", 20.825, 425.0], ["M9", 20.825, 429.0], ["M9", 12.625, 471.0], ["M9", 12.625, 475.0], ["M9", 12.625, 479.0], ["M9", 20.825, 471.0], ["M9", 20.825, 475.0], ["M9", 20.825, 479.0], ["M9", 12.625, 521.0], ["M9", 12.625, 525.0], ["M9", 12.625, 529.0], ["M9", 20.825, 521.0], ["M9", 20.825, 525.0], ["M9", 20.825, 529.0], ["M9", 62.625, 21.0], ["M9", 62.625, 25.0], ["M9", 62.625, 29.0], ["M9", 70.825, 21.0], ["M9", 70.825, 25.0], ["M9", 70.825, 29.0], ["M9", 62.625, 71.0], ["M9", 62.625, 75.0], ["M9", 62.625, 79.0], ["M9", 70.825, 71.0], ["M9", 70.825, 75.0], ["M9", 70.825, 79.0], ["M9", 62.625, 121.0], ["M9", 62.625, 125.0], ["M9", 62.625, 129.0], ["M9", 70.825, 121.0], ["M9", 70.825, 125.0], ["M9", 70.825, 129.0], ["M9", 62.625, 171.0], ["M9", 62.625, 175.0], ["M9", 62.625, 179.0], ["M9", 70.825, 171.0], ["M9", 70.825, 175.0], ["M9", 70.825, 179.0], ["M9", 62.625, 221.0], ["M9", 62.625, 225.0], ["M9", 62.625, 229.0], ["M9", 70.825, 221.0], ["M9", 70.825, 225.0], ["M9", 70.825, 229.0], ["M9", 62.625, 271.0], ["M9", 62.625, 275.0], ["M9", 62.625, 279.0], ["M9", 70.825, 271.0], ["M9", 70.825, 275.0], ["M9", 70.825, 279.0], ["M9", 62.625, 321.0], ["M9", 62.625, 325.0], ["M9", 62.625, 329.0], ["M9", 70.825, 321.0], ["M9", 70.825, 325.0], ["M9", 70.825, 329.0], ["M9", 62.625, 371.0], ["M9", 62.625, 375.0], ["M9", 62.625, 379.0], ["M9", 70.825, 371.0], ["M9", 70.825, 375.0], ["M9", 70.825, 379.0], ["M9", 62.625, 421.0], ["M9", 62.625, 425.0], ["M9", 62.625, 429.0], ["M9", 70.825, 421.0], ["M9", 70.825, 425.0], ["M9", 70.825, 429.0], ["M9", 62.625, 471.0], ["M9", 62.625, 475.0], ["M9", 62.625, 479.0], ["M9", 70.825, 471.0], ["M9", 70.825, 475.0], ["M9", 70.825, 479.0], ["M9", 62.625, 521.0], ["M9", 62.625, 525.0], ["M9", 62.625, 529.0], ["M9", 70.825, 521.0], ["M9", 70.825, 525.0], ["M9", 70.825, 529.0], ["M9", 112.625, 21.0], ["M9", 112.625, 25.0], ["M9", 112.625, 29.0], ["M9", 120.825, 21.0], ["M9", 120.825, 25.0], ["M9", 120.825, 29.0], ["M9", 112.625, 71.0], ["M9", 112.625, 75.0], ["M9", 112.625, 79.0], ["M9", 120.825, 71.0], ["M9", 120.825, 75.0], ["M9", 120.825, 79.0], ["M9", 112.625, 121.0], ["M9", 112.625, 125.0], ["M9", 112.625, 129.0], ["M9", 120.825, 121.0], ["M9", 120.825, 125.0], ["M9", 120.825, 129.0], ["M9", 112.625, 171.0], ["M9", 112.625, 175.0], ["M9", 112.625, 179.0], ["M9", 120.825, 171.0], ["M9", 120.825, 175.0], ["M9", 120.825, 179.0], ["M9", 112.625, 221.0], ["M9", 112.625, 225.0], ["M9", 112.625, 229.0], ["M9", 120.825, 221.0], ["M9", 120.825, 225.0], ["M9", 120.825, 229.0], ["M9", 112.625, 271.0], ["M9", 112.625, 275.0], ["M9", 112.625, 279.0], ["M9", 120.825, 271.0], ["M9", 120.825, 275.0], ["M9", 120.825, 279.0], ["M9", 112.625, 321.0], ["M9", 112.625, 325.0], ["M9", 112.625, 329.0], ["M9", 120.825, 321.0], ["M9", 120.825, 325.0], ["M9", 120.825, 329.0], ["M9", 112.625, 371.0], ["M9", 112.625, 375.0], ["M9", 112.625, 379.0], ["M9", 120.825, 371.0], ["M9", 120.825, 375.0], ["M9", 120.825, 379.0], ["M9", 112.625, 421.0], ["M9", 112.625, 425.0], ["M9", 112.625, 429.0], ["M9", 120.825, 421.0], ["M9", 120.825, 425.0], ["M9", 120.825, 429.0], ["M9", 112.625, 471.0], ["M9", 112.625, 475.0], ["M9", 112.625, 479.0], ["M9", 120.825, 471.0], ["M9", 120.825, 475.0], ["M9", 120.825, 479.0], ["M9", 112.625, 521.0], ["M9", 112.625, 525.0], ["M9", 112.625, 529.0], ["M9", 120.825, 521.0], ["M9", 120.825, 525.0], ["M9", 120.825, 529.0], ["M9", 162.625, 21.0], ["M9", 162.625, 25.0], ["M9", 162.625, 29.0], ["M9", 170.825, 21.0], ["M9", 170.825, 25.0], ["M9", 170.825, 29.0], ["M9", 162.625, 71.0], ["M9", 162.625, 75.0], ["M9", 162.625, 79.0], ["M9", 170.825, 71.0], ["M9", 170.825, 75.0], ["M9", 170.825, 79.0], ["M9", 162.625, 121.0], ["M9", 162.625, 125.0], ["M9", 162.625, 129.0], ["M9", 170.825, 121.0], ["M9", 170.825, 125.0], ["M9", 170.825, 129.0], ["M9", 162.625, 171.0], ["M9", 162.625, 175.0], ["M9", 162.625, 179.0], ["M9", 170.825, 171.0], ["M9", 170.825, 175.0], ["M9", 170.825, 179.0], ["M9", 162.625, 221.0], ["M9", 162.625, 225.0], ["M9", 162.625, 229.0], ["M9", 170.825, 221.0], ["M9", 170.825, 225.0], ["M9", 170.825, 229.0], ["M9", 162.625, 271.0], ["M9", 162.625, 275.0], ["M9", 162.625, 279.0], ["M9", 170.825, 271.0], ["M9", 170.825, 275.0], ["M9", 170.825, 279.0], ["M9", 162.625, 321.0], ["M9", 162.625, 325.0], ["M9", 162.625, 329.0], ["M9", 170.825, 321.0], ["M9", 170.825, 325.0], ["M9", 170.825, 329.0], ["M9", 162.625, 371.0], ["M9", 162.625, 375.0], ["M9", 162.625, 379.0], ["M9", 170.825, 371.0], ["M9", 170.825, 375.0], ["M9", 170.825, 379.0], ["M9", 162.625, 421.0], ["M9", 162.625, 425.0], ["M9", 162.625, 429.0], ["M9", 170.825, 421.0], ["M9", 170.825, 425.0], ["M9", 170.825, 429.0], ["M9", 162.625, 471.0], ["M9", 162.625, 475.0], ["M9", 162.625, 479.0], ["M9", 170.825, 471.0], ["M9", 170.825, 475.0], ["M9", 170.825, 479.0], ["M9", 162.625, 521.0], ["M9", 162.625, 525.0], ["M9", 162.625, 529.0], ["M9", 170.825, 521.0], ["M9", 170.825, 525.0], ["M9", 170.825, 529.0], ["M9", 212.625, 21.0], ["M9", 212.625, 25.0], ["M9", 212.625, 29.0], ["M9", 220.825, 21.0], ["M9", 220.825, 25.0], ["M9", 220.825, 29.0], ["M9", 212.625, 71.0], ["M9", 212.625, 75.0], ["M9", 212.625, 79.0], ["M9", 220.825, 71.0], ["M9", 220.825, 75.0], ["M9", 220.825, 79.0], ["M9", 212.625, 121.0], ["M9", 212.625, 125.0], ["M9", 212.625, 129.0], ["M9", 220.825, 121.0], ["M9", 220.825, 125.0], ["M9", 220.825, 129.0], ["M9", 212.625, 171.0], ["M9", 212.625, 175.0], ["M9", 212.625, 179.0], ["M9", 220.825, 171.0], ["M9", 220.825, 175.0], ["M9", 220.825, 179.0], ["M9", 212.625, 221.0], ["M9", 212.625, 225.0], ["M9", 212.625, 229.0], ["M9", 220.825, 221.0], ["M9", 220.825, 225.0], ["M9", 220.825, 229.0], ["M9", 212.625, 271.0], ["M9", 212.625, 275.0], ["M9", 212.625, 279.0], ["M9", 220.825, 271.0], ["M9", 220.825, 275.0], ["M9", 220.825, 279.0], ["M9", 212.625, 321.0], ["M9", 212.625, 325.0], ["M9", 212.625, 329.0], ["M9", 220.825, 321.0], ["M9", 220.825, 325.0], ["M9", 220.825, 329.0], ["M9", 212.625, 371.0], ["M9", 212.625, 375.0], ["M9", 212.625, 379.0], ["M9", 220.825, 371.0], ["M9", 220.825, 375.0], ["M9", 220.825, 379.0], ["M9", 212.625, 421.0], ["M9", 212.625, 425.0], ["M9", 212.625, 429.0], ["M9", 220.825, 421.0], ["M9", 220.825, 425.0], ["M9", 220.825, 429.0], ["M9", 212.625, 471.0], ["M9", 212.625, 475.0], ["M9", 212.625, 479.0], ["M9", 220.825, 471.0], ["M9", 220.825, 475.0], ["M9", 220.825, 479.0], ["M9", 212.625, 521.0], ["M9", 212.625, 525.0], ["M9", 212.625, 529.0], ["M9", 220.825, 521.0], ["M9", 220.825, 525.0], ["M9", 220.825, 529.0], ["M9", 262.625, 21.0], ["M9", 262.625, 25.0], ["M9", 262.625, 29.0], ["M9", 270.825, 21.0], ["M9", 270.825, 25.0], ["M9", 270.825, 29.0], ["M9", 262.625, 71.0], ["M9", 262.625, 75.0], ["M9", 262.625, 79.0], ["M9", 270.825, 71.0], ["M9", 270.825, 75.0], ["M9", 270.825, 79.0], ["M9", 262.625, 121.0], ["M9", 262.625, 125.0], ["M9", 262.625, 129.0], ["M9", 270.825, 121.0], ["M9", 270.825, 125.0], ["M9", 270.825, 129.0], ["M9", 262.625, 171.0], ["M9", 262.625, 175.0], ["M9", 262.625, 179.0], ["M9", 270.825, 171.0], ["M9", 270.825, 175.0], ["M9", 270.825, 179.0], ["M9", 262.625, 221.0], ["M9", 262.625, 225.0], ["M9", 262.625, 229.0], ["M9", 270.825, 221.0], ["M9", 270.825, 225.0], ["M9", 270.825, 229.0], ["M9", 262.625, 271.0], ["M9", 262.625, 275.0], ["M9", 262.625, 279.0], ["M9", 270.825, 271.0], ["M9", 270.825, 275.0], ["M9", 270.825, 279.0], ["M9", 262.625, 321.0], ["M9", 262.625, 325.0], ["M9", 262.625, 329.0], ["M9", 270.825, 321.0], ["M9", 270.825, 325.0], ["M9", 270.825, 329.0], ["M9", 262.625, 371.0], ["M9", 262.625, 375.0], ["M9", 262.625, 379.0], ["M9", 270.825, 371.0], ["M9", 270.825, 375.0], ["M9", 270.825, 379.0], ["M9", 262.625, 421.0], ["M9", 262.625, 425.0], ["M9", 262.625, 429.0], ["M9", 270.825, 421.0], ["M9", 270.825, 425.0], ["M9", 270.825, 429.0], ["M9", 262.625, 471.0], ["M9", 262.625, 475.0], ["M9", 262.625, 479.0], ["M9", 270.825, 471.0], ["M9", 270.825, 475.0], ["M9", 270.825, 479.0], ["M9", 262.625, 521.0], ["M9", 262.625, 525.0], ["M9", 262.625, 529.0], ["M9", 270.825, 521.0], ["M9", 270.825, 525.0], ["M9", 270.825, 529.0], ["M9", 312.625, 21.0], ["M9", 312.625, 25.0], ["M9", 312.625, 29.0], ["M9", 320.825, 21.0], ["M9", 320.825, 25.0], ["M9", 320.825, 29.0], ["M9", 312.625, 71.0], ["M9", 312.625, 75.0], ["M9", 312.625, 79.0], ["M9", 320.825, 71.0], ["M9", 320.825, 75.0], ["M9", 320.825, 79.0], ["M9", 312.625, 121.0], ["M9", 312.625, 125.0], ["M9", 312.625, 129.0], ["M9", 320.825, 121.0], ["M9", 320.825, 125.0], ["M9", 320.825, 129.0], ["M9", 312.625, 171.0], ["M9", 312.625, 175.0], ["M9", 312.625, 179.0], ["M9", 320.825, 171.0], ["M9", 320.825, 175.0], ["M9", 320.825, 179.0], ["M9", 312.625, 221.0], ["M9", 312.625, 225.0], ["M9", 312.625, 229.0], ["M9", 320.825, 221.0], ["M9", 320.825, 225.0], ["M9", 320.825, 229.0], ["M9", 312.625, 271.0], ["M9", 312.625, 275.0], ["M9", 312.625, 279.0], ["M9", 320.825, 271.0], ["M9", 320.825, 275.0], ["M9", 320.825, 279.0], ["M9", 312.625, 321.0], ["M9", 312.625, 325.0], ["M9", 312.625, 329.0], ["M9", 320.825, 321.0], ["M9", 320.825, 325.0], ["M9", 320.825, 329.0], ["M9", 312.625, 371.0], ["M9", 312.625, 375.0], ["M9", 312.625, 379.0], ["M9", 320.825, 371.0], ["M9", 320.825, 375.0], ["M9", 320.825, 379.0], ["M9", 312.625, 421.0], ["M9", 312.625, 425.0], ["M9", 312.625, 429.0], ["M9", 320.825, 421.0], ["M9", 320.825, 425.0], ["M9", 320.825, 429.0], ["M9", 312.625, 471.0], ["M9", 312.625, 475.0], ["M9", 312.625, 479.0], ["M9", 320.825, 471.0], ["M9", 320.825, 475.0], ["M9", 320.825, 479.0], ["M9", 312.625, 521.0], ["M9", 312.625, 525.0], ["M9", 312.625, 529.0], ["M9", 320.825, 521.0], ["M9", 320.825, 525.0], ["M9", 320.825, 529.0], ["M9", 362.625, 21.0], ["M9", 362.625, 25.0], ["M9", 362.625, 29.0], ["M9", 370.825, 21.0], ["M9", 370.825, 25.0], ["M9", 370.825, 29.0], ["M9", 362.625, 71.0], ["M9", 362.625, 75.0], ["M9", 362.625, 79.0], ["M9", 370.825, 71.0], ["M9", 370.825, 75.0], ["M9", 370.825, 79.0], ["M9", 362.625, 121.0], ["M9", 362.625, 125.0], ["M9", 362.625, 129.0], ["M9", 370.825, 121.0], ["M9", 370.825, 125.0], ["M9", 370.825, 129.0], ["M9", 362.625, 171.0], ["M9", 362.625, 175.0], ["M9", 362.625, 179.0], ["M9", 370.825, 171.0], ["M9", 370.825, 175.0], ["M9", 370.825, 179.0], ["M9", 362.625, 221.0], ["M9", 362.625, 225.0], ["M9", 362.625, 229.0], ["M9", 370.825, 221.0], ["M9", 370.825, 225.0], ["M9", 370.825, 229.0], ["M9", 362.625, 271.0], ["M9", 362.625, 275.0], ["M9", 362.625, 279.0], ["M9", 370.825, 271.0], ["M9", 370.825, 275.0], ["M9", 370.825, 279.0], ["M9", 362.625, 321.0], ["M9", 362.625, 325.0], ["M9", 362.625, 329.0], ["M9", 370.825, 321.0], ["M9", 370.825, 325.0], ["M9", 370.825, 329.0], ["M9", 362.625, 371.0], ["M9", 362.625, 375.0], ["M9", 362.625, 379.0], ["M9", 370.825, 371.0], ["M9", 370.825, 375.0], ["M9", 370.825, 379.0], ["M9", 362.625, 421.0], ["M9", 362.625, 425.0], ["M9", 362.625, 429.0], ["M9", 370.825, 421.0], ["M9", 370.825, 425.0], ["M9", 370.825, 429.0], ["M9", 362.625, 471.0], ["M9", 362.625, 475.0], ["M9", 362.625, 479.0], ["M9", 370.825, 471.0], ["M9", 370.825, 475.0], ["M9", 370.825, 479.0], ["M9", 362.625, 521.0], ["M9", 362.625, 525.0], ["M9", 362.625, 529.0], ["M9", 370.825, 521.0], ["M9", 370.825, 525.0], ["M9", 370.825, 529.0]]
+sources.VSS = [["M9", 16.725, 46.0], ["M9", 16.725, 50.0], ["M9", 16.725, 54.0], ["M9", 16.725, 96.0], ["M9", 16.725, 100.0], ["M9", 16.725, 104.0], ["M9", 16.725, 146.0], ["M9", 16.725, 150.0], ["M9", 16.725, 154.0], ["M9", 16.725, 196.0], ["M9", 16.725, 200.0], ["M9", 16.725, 204.0], ["M9", 16.725, 246.0], ["M9", 16.725, 250.0], ["M9", 16.725, 254.0], ["M9", 16.725, 296.0], ["M9", 16.725, 300.0], ["M9", 16.725, 304.0], ["M9", 16.725, 346.0], ["M9", 16.725, 350.0], ["M9", 16.725, 354.0], ["M9", 16.725, 396.0], ["M9", 16.725, 400.0], ["M9", 16.725, 404.0], ["M9", 16.725, 446.0], ["M9", 16.725, 450.0], ["M9", 16.725, 454.0], ["M9", 16.725, 496.0], ["M9", 16.725, 500.0], ["M9", 16.725, 504.0], ["M9", 16.725, 546.0], ["M9", 16.725, 550.0], ["M9", 16.725, 554.0], ["M9", 66.725, 46.0], ["M9", 66.725, 50.0], ["M9", 66.725, 54.0], ["M9", 66.725, 96.0], ["M9", 66.725, 100.0], ["M9", 66.725, 104.0], ["M9", 66.725, 146.0], ["M9", 66.725, 150.0], ["M9", 66.725, 154.0], ["M9", 66.725, 196.0], ["M9", 66.725, 200.0], ["M9", 66.725, 204.0], ["M9", 66.725, 246.0], ["M9", 66.725, 250.0], ["M9", 66.725, 254.0], ["M9", 66.725, 296.0], ["M9", 66.725, 300.0], ["M9", 66.725, 304.0], ["M9", 66.725, 346.0], ["M9", 66.725, 350.0], ["M9", 66.725, 354.0], ["M9", 66.725, 396.0], ["M9", 66.725, 400.0], ["M9", 66.725, 404.0], ["M9", 66.725, 446.0], ["M9", 66.725, 450.0], ["M9", 66.725, 454.0], ["M9", 66.725, 496.0], ["M9", 66.725, 500.0], ["M9", 66.725, 504.0], ["M9", 66.725, 546.0], ["M9", 66.725, 550.0], ["M9", 66.725, 554.0], ["M9", 116.725, 46.0], ["M9", 116.725, 50.0], ["M9", 116.725, 54.0], ["M9", 116.725, 96.0], ["M9", 116.725, 100.0], ["M9", 116.725, 104.0], ["M9", 116.725, 146.0], ["M9", 116.725, 150.0], ["M9", 116.725, 154.0], ["M9", 116.725, 196.0], ["M9", 116.725, 200.0], ["M9", 116.725, 204.0], ["M9", 116.725, 246.0], ["M9", 116.725, 250.0], ["M9", 116.725, 254.0], ["M9", 116.725, 296.0], ["M9", 116.725, 300.0], ["M9", 116.725, 304.0], ["M9", 116.725, 346.0], ["M9", 116.725, 350.0], ["M9", 116.725, 354.0], ["M9", 116.725, 396.0], ["M9", 116.725, 400.0], ["M9", 116.725, 404.0], ["M9", 116.725, 446.0], ["M9", 116.725, 450.0], ["M9", 116.725, 454.0], ["M9", 116.725, 496.0], ["M9", 116.725, 500.0], ["M9", 116.725, 504.0], ["M9", 116.725, 546.0], ["M9", 116.725, 550.0], ["M9", 116.725, 554.0], ["M9", 166.725, 46.0], ["M9", 166.725, 50.0], ["M9", 166.725, 54.0], ["M9", 166.725, 96.0], ["M9", 166.725, 100.0], ["M9", 166.725, 104.0], ["M9", 166.725, 146.0], ["M9", 166.725, 150.0], ["M9", 166.725, 154.0], ["M9", 166.725, 196.0], ["M9", 166.725, 200.0], ["M9", 166.725, 204.0], ["M9", 166.725, 246.0], ["M9", 166.725, 250.0], ["M9", 166.725, 254.0], ["M9", 166.725, 296.0], ["M9", 166.725, 300.0], ["M9", 166.725, 304.0], ["M9", 166.725, 346.0], ["M9", 166.725, 350.0], ["M9", 166.725, 354.0], ["M9", 166.725, 396.0], ["M9", 166.725, 400.0], ["M9", 166.725, 404.0], ["M9", 166.725, 446.0], ["M9", 166.725, 450.0], ["M9", 166.725, 454.0], ["M9", 166.725, 496.0], ["M9", 166.725, 500.0], ["M9", 166.725, 504.0], ["M9", 166.725, 546.0], ["M9", 166.725, 550.0], ["M9", 166.725, 554.0], ["M9", 216.725, 46.0], ["M9", 216.725, 50.0], ["M9", 216.725, 54.0], ["M9", 216.725, 96.0], ["M9", 216.725, 100.0], ["M9", 216.725, 104.0], ["M9", 216.725, 146.0], ["M9", 216.725, 150.0], ["M9", 216.725, 154.0], ["M9", 216.725, 196.0], ["M9", 216.725, 200.0], ["M9", 216.725, 204.0], ["M9", 216.725, 246.0], ["M9", 216.725, 250.0], ["M9", 216.725, 254.0], ["M9", 216.725, 296.0], ["M9", 216.725, 300.0], ["M9", 216.725, 304.0], ["M9", 216.725, 346.0], ["M9", 216.725, 350.0], ["M9", 216.725, 354.0], ["M9", 216.725, 396.0], ["M9", 216.725, 400.0], ["M9", 216.725, 404.0], ["M9", 216.725, 446.0], ["M9", 216.725, 450.0], ["M9", 216.725, 454.0], ["M9", 216.725, 496.0], ["M9", 216.725, 500.0], ["M9", 216.725, 504.0], ["M9", 216.725, 546.0], ["M9", 216.725, 550.0], ["M9", 216.725, 554.0], ["M9", 266.725, 46.0], ["M9", 266.725, 50.0], ["M9", 266.725, 54.0], ["M9", 266.725, 96.0], ["M9", 266.725, 100.0], ["M9", 266.725, 104.0], ["M9", 266.725, 146.0], ["M9", 266.725, 150.0], ["M9", 266.725, 154.0], ["M9", 266.725, 196.0], ["M9", 266.725, 200.0], ["M9", 266.725, 204.0], ["M9", 266.725, 246.0], ["M9", 266.725, 250.0], ["M9", 266.725, 254.0], ["M9", 266.725, 296.0], ["M9", 266.725, 300.0], ["M9", 266.725, 304.0], ["M9", 266.725, 346.0], ["M9", 266.725, 350.0], ["M9", 266.725, 354.0], ["M9", 266.725, 396.0], ["M9", 266.725, 400.0], ["M9", 266.725, 404.0], ["M9", 266.725, 446.0], ["M9", 266.725, 450.0], ["M9", 266.725, 454.0], ["M9", 266.725, 496.0], ["M9", 266.725, 500.0], ["M9", 266.725, 504.0], ["M9", 266.725, 546.0], ["M9", 266.725, 550.0], ["M9", 266.725, 554.0], ["M9", 316.725, 46.0], ["M9", 316.725, 50.0], ["M9", 316.725, 54.0], ["M9", 316.725, 96.0], ["M9", 316.725, 100.0], ["M9", 316.725, 104.0], ["M9", 316.725, 146.0], ["M9", 316.725, 150.0], ["M9", 316.725, 154.0], ["M9", 316.725, 196.0], ["M9", 316.725, 200.0], ["M9", 316.725, 204.0], ["M9", 316.725, 246.0], ["M9", 316.725, 250.0], ["M9", 316.725, 254.0], ["M9", 316.725, 296.0], ["M9", 316.725, 300.0], ["M9", 316.725, 304.0], ["M9", 316.725, 346.0], ["M9", 316.725, 350.0], ["M9", 316.725, 354.0], ["M9", 316.725, 396.0], ["M9", 316.725, 400.0], ["M9", 316.725, 404.0], ["M9", 316.725, 446.0], ["M9", 316.725, 450.0], ["M9", 316.725, 454.0], ["M9", 316.725, 496.0], ["M9", 316.725, 500.0], ["M9", 316.725, 504.0], ["M9", 316.725, 546.0], ["M9", 316.725, 550.0], ["M9", 316.725, 554.0], ["M9", 366.725, 46.0], ["M9", 366.725, 50.0], ["M9", 366.725, 54.0], ["M9", 366.725, 96.0], ["M9", 366.725, 100.0], ["M9", 366.725, 104.0], ["M9", 366.725, 146.0], ["M9", 366.725, 150.0], ["M9", 366.725, 154.0], ["M9", 366.725, 196.0], ["M9", 366.725, 200.0], ["M9", 366.725, 204.0], ["M9", 366.725, 246.0], ["M9", 366.725, 250.0], ["M9", 366.725, 254.0], ["M9", 366.725, 296.0], ["M9", 366.725, 300.0], ["M9", 366.725, 304.0], ["M9", 366.725, 346.0], ["M9", 366.725, 350.0], ["M9", 366.725, 354.0], ["M9", 366.725, 396.0], ["M9", 366.725, 400.0], ["M9", 366.725, 404.0], ["M9", 366.725, 446.0], ["M9", 366.725, 450.0], ["M9", 366.725, 454.0], ["M9", 366.725, 496.0], ["M9", 366.725, 500.0], ["M9", 366.725, 504.0], ["M9", 366.725, 546.0], ["M9", 366.725, 550.0], ["M9", 366.725, 554.0]]
 
 # SRAMs inside the partitions, with the project's own models
 [[macro]]
