@@ -858,7 +858,7 @@ module hbp_tb;
   // Progress
   always @(posedge clk) begin
     if (started && cycle % 2000 == 0) begin
-      note($sformatf("segments in %0d/%0d/%0d/%0d out %0d/%0d/%0d/%0d, bundles checked %0d, writes %0d, reads %0d, w_out idle with a segment waiting %0d/%0d/%0d/%0d",
+      note($sformatf("segments in %0d/%0d/%0d/%0d out %0d/%0d/%0d/%0d, bundles checked %0d, writes %0d, reads %0d, w_out idle with a segment available %0d/%0d/%0d/%0d",
                      in_count[0], in_count[1], in_count[2], in_count[3], out_count[0],
                      out_count[1], out_count[2], out_count[3], bundles_checked, write_count,
                      read_count, egress_idle[0], egress_idle[1], egress_idle[2], egress_idle[3]));
@@ -1368,7 +1368,7 @@ module hbp_tb;
                    bundles_checked, read_count));
   endtask
 
-  // Egress idle while a segment of a returned bundle waits, over the whole run
+  // Egress idle while a segment is available, over the whole run
   function automatic void check_egress_idle();
     int total;
     total = 0;
@@ -1376,38 +1376,38 @@ module hbp_tb;
       end_egress_idle(lane);
       total += egress_idle[lane];
     end
-    note($sformatf("w_out idle with ready high and a segment waiting: %0d/%0d/%0d/%0d cycles of %0d/%0d/%0d/%0d with one waiting; of the idle ones %0d/%0d/%0d/%0d at a bundle's first segment and %0d/%0d/%0d/%0d before the bundle's last beat was in; longest run %0d/%0d/%0d/%0d",
-                   egress_idle[0], egress_idle[1], egress_idle[2], egress_idle[3], egress_waiting[0],
-                   egress_waiting[1], egress_waiting[2], egress_waiting[3], egress_idle_first[0],
+    note($sformatf("w_out idle with ready high and a segment available: %0d/%0d/%0d/%0d cycles of %0d/%0d/%0d/%0d with one available; of the idle ones %0d/%0d/%0d/%0d at a bundle's first segment and %0d/%0d/%0d/%0d made available by an earlier bundle's eighth beat; longest run %0d/%0d/%0d/%0d",
+                   egress_idle[0], egress_idle[1], egress_idle[2], egress_idle[3], egress_available[0],
+                   egress_available[1], egress_available[2], egress_available[3], egress_idle_first[0],
                    egress_idle_first[1], egress_idle_first[2], egress_idle_first[3],
-                   egress_idle_partial[0], egress_idle_partial[1], egress_idle_partial[2],
-                   egress_idle_partial[3], egress_idle_longest[0], egress_idle_longest[1],
+                   egress_idle_earlier[0], egress_idle_earlier[1], egress_idle_earlier[2],
+                   egress_idle_earlier[3], egress_idle_longest[0], egress_idle_longest[1],
                    egress_idle_longest[2], egress_idle_longest[3]));
     if (total > 0) begin
-      fail($sformatf("w_out idle in %0d/%0d/%0d/%0d cycles by lane with ready high and a segment of a returned bundle waiting; the lane sends one segment per cycle while ready is high",
+      fail($sformatf("w_out idle in %0d/%0d/%0d/%0d cycles by lane with ready high and a segment available; w_out must then be valid",
                      egress_idle[0], egress_idle[1], egress_idle[2], egress_idle[3]));
     end
   endfunction
 
-  // Require a window's edges with ready high and a segment waiting, so that its egress idle count
+  // Require a window's edges with ready high and a segment available, so that its egress idle count
   // means something
-  localparam int WAITING_PERCENT = 80;
+  localparam int AVAILABLE_PERCENT = 80;
 
-  function automatic void check_window_waiting(int waiting_first [4], int idle_first [4], int cycles,
-                                               string label);
-    int waiting [4];
+  function automatic void check_window_available(int available_first [4], int idle_first [4],
+                                                 int cycles, string label);
+    int available [4];
     int idle [4];
     for (int lane = 0; lane < 4; lane++) begin
-      waiting[lane] = egress_waiting[lane] - waiting_first[lane];
+      available[lane] = egress_available[lane] - available_first[lane];
       idle[lane] = egress_idle[lane] - idle_first[lane];
     end
-    note($sformatf("%s: w_out idle with ready high and a segment waiting %0d/%0d/%0d/%0d of %0d/%0d/%0d/%0d cycles with one waiting",
-                   label, idle[0], idle[1], idle[2], idle[3], waiting[0], waiting[1], waiting[2],
-                   waiting[3]));
+    note($sformatf("%s: w_out idle with ready high and a segment available %0d/%0d/%0d/%0d of %0d/%0d/%0d/%0d cycles with one available",
+                   label, idle[0], idle[1], idle[2], idle[3], available[0], available[1],
+                   available[2], available[3]));
     for (int lane = 0; lane < 4; lane++) begin
-      if (waiting[lane] * 100 < cycles * WAITING_PERCENT) begin
-        fail($sformatf("%s: lane %0d had a segment waiting with ready high in only %0d of %0d cycles; the egress idle case was not made",
-                       label, lane, waiting[lane], cycles));
+      if (available[lane] * 100 < cycles * AVAILABLE_PERCENT) begin
+        fail($sformatf("%s: lane %0d had a segment available with ready high in only %0d of %0d cycles; the egress idle case was not made",
+                       label, lane, available[lane], cycles));
       end
     end
   endfunction
@@ -1417,7 +1417,7 @@ module hbp_tb;
     logic [31:0] data;
     int first [4];
     int last [4];
-    int waiting_first [4];
+    int available_first [4];
     int idle_first [4];
     int lowest;
     int rate;
@@ -1499,11 +1499,11 @@ module hbp_tb;
     read_on_all_lanes(100, READ_STREAM_ORDER);
     wait_cycles(300);
     first = out_count;
-    waiting_first = egress_waiting;
+    available_first = egress_available;
     idle_first = egress_idle;
     wait_cycles(1500);
     last = out_count;
-    check_window_waiting(waiting_first, idle_first, 1500, "read window");
+    check_window_available(available_first, idle_first, 1500, "read window");
     for (int lane = 0; lane < 4; lane++) begin
       if (u_queue_manager.unread_for_lane(lane) == 0) begin
         fail($sformatf("bench fault: lane %0d ran out of bundles inside the read window", lane));

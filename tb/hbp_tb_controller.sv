@@ -148,13 +148,11 @@ module hbp_tb_controller (
     if (rready !== 1'b0 && rready !== 1'b1) begin
       fail($sformatf("e_pc%0d_rready is unknown while rvalid is high", port));
     end
-    if (!rready) begin
-      return_beat_held(port, return_address);
-    end else begin
+    if (rready) begin
       if (return_beat == 0) begin
         return_first_beat(port, return_tag, return_address, cycle);
       end
-      return_beat_taken(port, return_address, return_beat, cycle);
+      return_beat_taken(port, return_address, return_beat, rlast, cycle);
       return_beat++;
       if (return_beat == 8) begin
         returning = 0;

@@ -32,7 +32,6 @@ package hbp_tb_scoreboard;
     logic [22:0] address;
     logic [4:0]  index;
     logic [4:0]  total;
-    logic [2:0]  beat;
   } expected_segment_t;
 
   localparam int COUNTER_SLOTS = 10;
@@ -44,6 +43,11 @@ package hbp_tb_scoreboard;
   // The first segment of a bundle is valid at the west pin at most this many cycles after the edge
   // that samples its first beat at the east pin
   localparam int LATENCY_LIMIT = 9;
+
+  // A bundle's segments are available this many cycles after the edge that took its eighth beat,
+  // and that of every bundle requested before it on the lane
+  localparam int AVAILABLE_CYCLES = 9;
+  localparam int LONG_AGO = -1000000;
 
   // Idle runs of w_out printed per lane, after which they are only counted
   localparam int EGRESS_IDLE_REPORTS = 8;
@@ -128,16 +132,22 @@ package hbp_tb_scoreboard;
   int return_latency_min = 1 << 30;
   int return_latency_samples = 0;
 
-  // Egress with a returned segment waiting: the edge that sampled each return beat at the east pins,
-  // by address * 8 + beat, and the bundles that the slice held back with rready low. By lane, the
-  // edges with ready high and a segment waiting, those of them with w_out idle, those at a bundle's
-  // first segment, those before the bundle's last beat was in, and the idle run in progress.
+  // Egress with a segment available: the edge that took each return beat at the east pins, by
+  // address * 8 + beat, and the edge that took each bundle's eighth beat, by address. By lane, the
+  // latest eighth-beat edge of the bundles that have left since the reset, with its bundle, and the
+  // bundles that left before their eighth beat was taken. By lane, the edges with ready high and a
+  // segment available, those of them with w_out idle, those at a bundle's first segment, those
+  // made available by an earlier bundle's eighth beat, and the idle run in progress.
   int return_beat_cycle [int];
-  bit return_held [int];
-  int egress_waiting [4];
+  int return_last_cycle [int];
+  int sent_last_cycle [4];
+  int sent_last_address [4];
+  int sent_before_last [int];
+  int sent_before_last_count [4];
+  int egress_available [4];
   int egress_idle [4];
   int egress_idle_first [4];
-  int egress_idle_partial [4];
+  int egress_idle_earlier [4];
   int egress_idle_longest [4];
   int egress_idle_run [4];
   int egress_idle_from [4];
@@ -194,7 +204,13 @@ package hbp_tb_scoreboard;
       end_egress_idle(lane);
     end
     return_beat_cycle.delete();
-    return_held.delete();
+    return_last_cycle.delete();
+    sent_before_last.delete();
+    for (int lane = 0; lane < 4; lane++) begin
+      sent_last_cycle[lane] = LONG_AGO;
+      sent_last_address[lane] = -1;
+      sent_before_last_count[lane] = 0;
+    end
     epoch++;
     reset_cycle = cycle;
     for (int s = 0; s < 256; s++) begin
@@ -252,10 +268,10 @@ package hbp_tb_scoreboard;
       unexplained[lane] = 0;
       unexplained_text[lane] = "";
       return_inversions[lane] = 0;
-      egress_waiting[lane] = 0;
+      egress_available[lane] = 0;
       egress_idle[lane] = 0;
       egress_idle_first[lane] = 0;
-      egress_idle_partial[lane] = 0;
+      egress_idle_earlier[lane] = 0;
       egress_idle_longest[lane] = 0;
       egress_idle_run[lane] = 0;
       egress_idle_from[lane] = 0;
@@ -886,19 +902,15 @@ package hbp_tb_scoreboard;
   function automatic void read_requested(int lane, int address, logic [5:0] queue);
     segment_list_t segments;
     expected_segment_t entry;
-    int last_byte;
     if (!written.exists(address) || !written[address].completed) begin
       fail($sformatf("bench fault: read request for %h, which has no completion", address));
     end
     segments = unpack(written[address].bundle, queue);
-    last_byte = -1;
     for (int i = 0; i < segments.size(); i++) begin
-      last_byte += int'(segments[i].count);
       entry.segment = segments[i];
       entry.address = 23'(address);
       entry.index = 5'(i);
       entry.total = 5'(segments.size());
-      entry.beat = 3'((1 + last_byte / 16) / 2);
       expected[lane].push_back(entry);
     end
     requested_lane[address] = lane;
@@ -928,14 +940,48 @@ package hbp_tb_scoreboard;
     first_beat_cycle[address] = edge_cycle;
   endfunction
 
-  // Return beats at the east pins, and beats offered while rready was low
-  function automatic void return_beat_taken(int port, logic [20:0] address_low, int beat,
+  // Return beats taken at the east pins. The eighth beat (rlast) of a bundle that has already left
+  // its lane moves that lane's latest eighth-beat edge.
+  function automatic void return_beat_taken(int port, logic [20:0] address_low, int beat, bit last,
                                             int edge_cycle);
-    return_beat_cycle[(port * (1 << 21) + int'(address_low)) * 8 + beat] = edge_cycle;
+    int address;
+    int lane;
+    address = port * (1 << 21) + int'(address_low);
+    return_beat_cycle[address * 8 + beat] = edge_cycle;
+    if (!last) begin
+      return;
+    end
+    if (sent_before_last.exists(address)) begin
+      lane = sent_before_last[address];
+      sent_before_last.delete(address);
+      for (int k = 0; k < 8; k++) begin
+        return_beat_cycle.delete(address * 8 + k);
+      end
+      sent_before_last_count[lane]--;
+      if (edge_cycle >= sent_last_cycle[lane]) begin
+        sent_last_cycle[lane] = edge_cycle;
+        sent_last_address[lane] = address;
+      end
+      return;
+    end
+    return_last_cycle[address] = edge_cycle;
   endfunction
 
-  function automatic void return_beat_held(int port, logic [20:0] address_low);
-    return_held[port * (1 << 21) + int'(address_low)] = 1;
+  // Edges of a bundle's return beats, for the printouts
+  function automatic string return_beats_text(int address);
+    string text;
+    text = "";
+    for (int beat = 0; beat < 8; beat++) begin
+      if (beat > 0) begin
+        text = {text, " "};
+      end
+      if (return_beat_cycle.exists(address * 8 + beat)) begin
+        text = {text, $sformatf("%0d", return_beat_cycle[address * 8 + beat])};
+      end else begin
+        text = {text, "-"};
+      end
+    end
+    return text;
   endfunction
 
   // Print an idle run of w_out when it ends, for the first few runs of each lane
@@ -953,70 +999,85 @@ package hbp_tb_scoreboard;
     egress_idle_run[lane] = 0;
   endfunction
 
-  // Edge from which the next segment of a lane waits to be sent, or -1 while it is not in the lane.
-  // The first segment of a bundle is due LATENCY_LIMIT cycles after the edge that samples its first
-  // beat, without contention, and every later one as soon as the beat that holds its last byte has
-  // had as long. A bundle that the slice held back with rready low met another return to its lane,
-  // so its segments are due only LATENCY_LIMIT cycles after its last beat.
-  function automatic int egress_due(expected_segment_t entry);
-    int key;
-    key = int'(entry.address) * 8;
-    if (return_held.exists(int'(entry.address))) begin
-      return return_beat_cycle.exists(key + 7) ? return_beat_cycle[key + 7] + LATENCY_LIMIT : -1;
+  // Edge from which the lane's next segment is available, or -1 while it is not. Its bundle is the
+  // oldest request with segments still to send, since the entries of earlier requests have all been
+  // taken. The edge is AVAILABLE_CYCLES after the later of the edges that took the eighth beat of
+  // this bundle and of every bundle that left before it.
+  function automatic int egress_available_from(int lane, expected_segment_t entry);
+    int address;
+    address = int'(entry.address);
+    if (!return_last_cycle.exists(address) || sent_before_last_count[lane] > 0) begin
+      return -1;
     end
-    if (return_beat_cycle.exists(key + int'(entry.beat))) begin
-      return return_beat_cycle[key + int'(entry.beat)] + LATENCY_LIMIT;
+    if (sent_last_cycle[lane] > return_last_cycle[address]) begin
+      return sent_last_cycle[lane] + AVAILABLE_CYCLES;
     end
-    return -1;
+    return return_last_cycle[address] + AVAILABLE_CYCLES;
   endfunction
 
-  // Count the edges at which w_out has ready high and its next segment due, and those at which it
-  // is idle. The lane sends one segment per cycle while ready is high, so it must then be valid.
+  // Count the edges at which w_out has ready high and a segment available, and those at which it is
+  // idle. The lane must then be valid, so that the segment is taken.
   function automatic void watch_egress(int lane, bit valid, bit ready);
     expected_segment_t entry;
-    int due;
-    int last_key;
-    due = -1;
+    int address;
+    int from;
+    from = -1;
     if (ready && expected[lane].size() > 0) begin
       entry = expected[lane][0];
-      due = egress_due(entry);
+      from = egress_available_from(lane, entry);
     end
-    if (due < 0 || cycle < due) begin
+    if (from < 0 || cycle < from) begin
       end_egress_idle(lane);
       return;
     end
-    egress_waiting[lane]++;
+    egress_available[lane]++;
     if (valid) begin
       end_egress_idle(lane);
       return;
     end
 
     // Count the idle edge by kind, and describe the run that it starts
+    address = int'(entry.address);
     egress_idle[lane]++;
     if (entry.index == 0) begin
       egress_idle_first[lane]++;
     end
-    last_key = int'(entry.address) * 8 + 7;
-    if (!return_beat_cycle.exists(last_key) ||
-        cycle - return_beat_cycle[last_key] < LATENCY_LIMIT) begin
-      egress_idle_partial[lane]++;
+    if (sent_last_cycle[lane] > return_last_cycle[address]) begin
+      egress_idle_earlier[lane]++;
     end
     if (egress_idle_run[lane] == 0) begin
       egress_idle_from[lane] = cycle;
-      if (return_held.exists(int'(entry.address))) begin
-        egress_idle_what[lane] = $sformatf("segment %0d of %0d of bundle %h was due from edge %0d, %0d cycles after its last beat, since rready held the bundle back",
-                                           entry.index, entry.total, entry.address, due,
-                                           LATENCY_LIMIT);
-      end else begin
-        egress_idle_what[lane] = $sformatf("segment %0d of %0d of bundle %h was due from edge %0d, %0d cycles after its beat %0d",
-                                           entry.index, entry.total, entry.address, due,
-                                           LATENCY_LIMIT, entry.beat);
+      egress_idle_what[lane] = $sformatf("segment %0d of %0d of bundle %h was available from edge %0d; its beats were taken at edges %s",
+                                         entry.index, entry.total, entry.address, from,
+                                         return_beats_text(address));
+      if (sent_last_cycle[lane] > return_last_cycle[address]) begin
+        egress_idle_what[lane] = {egress_idle_what[lane],
+                                  $sformatf(", and the eighth beat of the earlier bundle %h at edge %0d",
+                                            23'(sent_last_address[lane]), sent_last_cycle[lane])};
       end
     end
     egress_idle_run[lane]++;
     if (egress_idle_run[lane] > egress_idle_longest[lane]) begin
       egress_idle_longest[lane] = egress_idle_run[lane];
     end
+  endfunction
+
+  // Keep the latest eighth-beat edge of the bundles that have left the lane, and note a bundle that
+  // left before its eighth beat was taken
+  function automatic void note_bundle_sent(int lane, int address);
+    for (int beat = 0; beat < 8; beat++) begin
+      return_beat_cycle.delete(address * 8 + beat);
+    end
+    if (!return_last_cycle.exists(address)) begin
+      sent_before_last[address] = lane;
+      sent_before_last_count[lane]++;
+      return;
+    end
+    if (return_last_cycle[address] >= sent_last_cycle[lane]) begin
+      sent_last_cycle[lane] = return_last_cycle[address];
+      sent_last_address[lane] = address;
+    end
+    return_last_cycle.delete(address);
   endfunction
 
   // Egress
@@ -1060,10 +1121,7 @@ package hbp_tb_scoreboard;
       first_beat_cycle.delete(int'(entry.address));
     end
     if (int'(entry.index) == int'(entry.total) - 1) begin
-      for (int beat = 0; beat < 8; beat++) begin
-        return_beat_cycle.delete(int'(entry.address) * 8 + beat);
-      end
-      return_held.delete(int'(entry.address));
+      note_bundle_sent(lane, int'(entry.address));
       reads_outstanding[lane]--;
       bundles_out[lane]++;
     end
