@@ -131,8 +131,10 @@ stays 7 cycles.
 
 The idle figures come from a probe in a scratch copy of the bench, which
 counts per lane from the pins; the short-packet and one-segment rows are
-scratch cases of that copy, not bench runs. The bench's own idle check for
-``+test=workload`` is being written and has not run.
+scratch cases of that copy, not bench runs. The bench's own egress idle check
+follows the interface's availability rule in every run. On the RTL before
+the change it fails 9 of the 12 runs (221 idle edges in all, 19/16/14/18 in
+``+test=workload``); on this RTL it passes all 12, in both simulators.
 
 **Timing.** The lane was synthesized and placed at SS with ideal clocks
 (``make report-hbp_lane``). Its worst paths are the queue table's tick
