@@ -1184,10 +1184,10 @@ M7. The top is fed at assumed bump positions on M9, not along whole straps.
 The drop analysis ties every pin shape of a partition to one terminal, which
 takes the partition's whole current, and joins each shape to it at the
 shape's centre. A lane's 79 mA therefore enters the top along the vertical
-line through the middle of its pin stripes (163.782 um), which the four lanes
-share, and the scheduler's along its own line (57.105 um). The top's grid is
-built around these lines: a band of M7 straps on each of them, and a bump
-column on the lanes' line.
+line through the middle of its pin stripes, which the four lanes share, and
+the scheduler's current along a line of its own. The power grid script finds
+both lines from the partitions' supply pins and builds the top's grid around
+them: a band of M7 straps on each line, and a bump column on the lanes' line.
 
 .. list-table::
    :header-rows: 1
@@ -1207,10 +1207,9 @@ column on the lanes' line.
      - three 2.0 um straps on each bump column, VSS on the column and VDD
        4.1 um either side
 
-Bump columns stand 50 um apart, one of them on the lanes' centre line (at
-13.782 um plus multiples of 50 um). Up each column, VDD bumps stand at 25 um
-and VSS bumps at 50 um plus multiples of 50 um, so that both rails feed every
-column. Each bump is taken as a 10 um pad that feeds its own rail's straps
+Bump columns stand 50 um apart, one of them on the lanes' centre line. Up
+each column, VDD bumps stand at 25 um and VSS bumps at 50 um plus multiples
+of 50 um, so that both rails feed every column. Each bump is taken as a 10 um pad that feeds its own rail's straps
 under it at three heights, 4 um apart. M8 and M9 carry no signals, so their
 straps are as wide as the rules allow (2.0 um), at the 1.0 um that the rule
 deck asks between long wide straps. The grid generator drops an M9 strap that

@@ -59,7 +59,6 @@ set band_pairs [dict create hbp_lane 6 hbp_sched 4]
 set band_step 0.616
 
 # Build the grid of the column, the channels and the registers' area, and M7 to M9 over the die
-# M8 is as dense as the rules allow: straps of 2.0 um, the widest, 1.0 um apart.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -67,11 +66,24 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch \
   -offset [expr { fmod($m7_pair_centre - 0.544 - $core_left, $m7_pitch) }]
+
+# Add each partition's band, clear of the pairs beside it
 dict for {master pairs} $band_pairs {
+  set line [dict get $centre_line $master]
+  set offset [expr { fmod(fmod($line - $m7_pair_centre, $m7_pitch) + $m7_pitch, $m7_pitch) }]
+  set gap [expr { min($offset, $m7_pitch - $offset) }]
+  set band_half [expr { ($pairs - 0.5) * $band_step + 0.544 / 2 }]
+  set pair_half [expr { 1.5 * 0.544 }]
+  if { $gap < $band_half + 0.072 + $pair_half } {
+    error "pdn: the M7 band on the $master centre line would touch a pair [format %.3f $gap] um from the line"
+  }
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr { $band_step - 0.544 }] \
     -pitch [expr { 2 * $band_step }] -number_of_straps $pairs \
-    -offset [expr { [dict get $centre_line $master] - ($pairs - 0.5) * $band_step - $core_left }]
+    -offset [expr { $line - ($pairs - 0.5) * $band_step - $core_left }]
 }
+
+# Add M8 and the bump columns' M9
+# M8 is as dense as the rules allow: straps of 2.0 um, the widest, 1.0 um apart.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 dict for {net offsets} $m9_straps {
   foreach strap $offsets {
@@ -79,6 +91,8 @@ dict for {net offsets} $m9_straps {
       -offset [expr { $bump_column + $strap - $core_left }]
   }
 }
+
+# Connect the layers
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
