@@ -97,6 +97,7 @@ module hbp_sched (
   logic        last_valid;
   logic        last_write;
   logic [1:0]  last_channel;
+  logic [1:0]  last_lane;
   logic        done_valid;
   logic [22:0] done_addr;
   logic [1:0]  done_lane;
@@ -251,6 +252,7 @@ module hbp_sched (
     .channel_grant  (channel_grant),
     .choose_write   (choose_write),
     .read_grant     (read_grant),
+    .last_lane      (last_lane),
     .last_valid     (last_valid),
     .last_write     (last_write),
     .last_channel   (last_channel),
@@ -274,7 +276,8 @@ module hbp_sched (
     .read_grant     (read_grant),
     .last_valid     (last_valid),
     .last_write     (last_write),
-    .last_channel   (last_channel)
+    .last_channel   (last_channel),
+    .last_lane      (last_lane)
   );
 
   // Commands and lane grants

@@ -29,6 +29,7 @@ module hbp_sched_eligible (
   input  logic [3:0]  read_grant,
 
   // Registered grant of the previous cycle
+  input  logic [1:0]  last_lane,
   input  logic        last_valid,
   input  logic        last_write,
   input  logic [1:0]  last_channel,
@@ -39,7 +40,6 @@ module hbp_sched_eligible (
 );
 
   logic [3:0] prefer_write_next;
-  logic [3:0] write_turn;
   logic [3:0] write_grant;
   logic [3:0] lane_write_grant;
   logic [3:0] read_passing;
@@ -66,8 +66,13 @@ module hbp_sched_eligible (
   logic [3:0] claim_valid;
   logic [3:0] claim_write;
   logic [1:0] claim_lane [4];
+  logic [3:0] claiming;
   logic [3:0] read_open;
   logic [3:0] read_ready;
+  logic [1:0] drain_turn [4];
+  logic [3:0] drain_request [4];
+  logic [3:0] drain_first [4];
+  logic [3:0] drain_in_turn;
   logic [3:0] hold;
   logic [3:0] write_ready;
 
@@ -104,18 +109,6 @@ module hbp_sched_eligible (
       prefer_write <= '0;
     end else begin
       prefer_write <= prefer_write_next;
-    end
-  end
-
-  // Keep the alternation for the write's claim in a flop of its own
-  // A1 rewires only the preference flop's input, and an urgent write must
-  // still claim ahead of urgent reads every other time, or a stream of them
-  // holds it back for good.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_turn <= '0;
-    end else begin
-      write_turn <= prefer_write_next;
     end
   end
 
@@ -206,13 +199,15 @@ module hbp_sched_eligible (
     end
   end
 
-  // Let an urgent write claim first in its turn
-  // A stream of urgent reads of several lanes would otherwise hold a write
-  // back for thousands of cycles.
+  // Let an urgent write claim first after a read grant
+  // The claim reads the alternation before the preference flop, since the
+  // flop takes the owner's grant a cycle too late, and A1 rewires only the
+  // flop's input. A stream of urgent reads of several lanes would otherwise
+  // hold a write back for thousands of cycles.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       claim_valid[p] = write_urgent[p] || |contender[p];
-      claim_write[p] = write_urgent[p] && (write_turn[p] || !(|contender[p]));
+      claim_write[p] = write_urgent[p] && (prefer_write_next[p] || !(|contender[p]));
     end
   end
 
@@ -250,6 +245,37 @@ module hbp_sched_eligible (
 
   assign urgent_on = owner_valid;
 
+  // Close a pseudo-channel in the cycle of its claim
+  // After an owner's release without a grant no tRRD closes it, and the
+  // eligibility of that cycle does not yet know the new owner.
+  assign claiming = ~owner_valid & claim_valid;
+
+  // Give each lane's drain to its write owners in turn over the pseudo-channels
+  // Without the turn, a lane's owners of other pseudo-channels can take every
+  // drain ahead of one owner for good. The turn follows the registered grant,
+  // since the drain stays closed for several cycles after it.
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      for (int p = 0; p < 4; p++) begin
+        drain_request[l][p] = owner_valid[p] && owner_write[p] && write_lane[p] == 2'(l);
+      end
+      drain_first[l] = rotate_first(drain_request[l], drain_turn[l]);
+    end
+    for (int p = 0; p < 4; p++) begin
+      drain_in_turn[p] = drain_first[0][p] || drain_first[1][p] || drain_first[2][p] || drain_first[3][p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int l = 0; l < 4; l++) begin
+        drain_turn[l] <= '0;
+      end
+    end else if (last_valid && last_write) begin
+      drain_turn[last_lane] <= last_channel + 2'd1;
+    end
+  end
+
   // Find the lanes with an urgent write
   always_comb begin
     for (int l = 0; l < 4; l++) begin
@@ -267,7 +293,7 @@ module hbp_sched_eligible (
                      bank_open[read_channel[l]][read_bank[l]] &&
                      !(urgent_on[read_channel[l]] &&
                        (owner_write[read_channel[l]] || owner_lane[read_channel[l]] != 2'(l)));
-      read_ready[l] = read_open[l] && turnaround_open[read_channel[l]];
+      read_ready[l] = read_open[l] && turnaround_open[read_channel[l]] && !claiming[read_channel[l]];
     end
   end
 
@@ -285,8 +311,8 @@ module hbp_sched_eligible (
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       write_ready[p] = write_valid[p] && completion_room && port_open[p] && drain_open[write_lane[p]] &&
-                       channel_open[p] && bank_open[p][write_bank[p]] &&
-                       (urgent_on[p] ? owner_write[p] : !urgent_lane[write_lane[p]]) &&
+                       channel_open[p] && bank_open[p][write_bank[p]] && !claiming[p] &&
+                       (urgent_on[p] ? owner_write[p] && drain_in_turn[p] : !urgent_lane[write_lane[p]]) &&
                        !(hold[p] && !prefer_write_next[p]);
     end
   end
