@@ -97,7 +97,6 @@ module hbp_sched (
   logic        last_valid;
   logic        last_write;
   logic [1:0]  last_channel;
-  logic [1:0]  last_lane;
   logic        done_valid;
   logic [22:0] done_addr;
   logic [1:0]  done_lane;
@@ -252,7 +251,8 @@ module hbp_sched (
     .channel_grant  (channel_grant),
     .choose_write   (choose_write),
     .read_grant     (read_grant),
-    .last_lane      (last_lane),
+    .drain_grant_valid(drain_grant_valid),
+    .drain_grant_pc (drain_grant_pc),
     .last_valid     (last_valid),
     .last_write     (last_write),
     .last_channel   (last_channel),
@@ -276,8 +276,7 @@ module hbp_sched (
     .read_grant     (read_grant),
     .last_valid     (last_valid),
     .last_write     (last_write),
-    .last_channel   (last_channel),
-    .last_lane      (last_lane)
+    .last_channel   (last_channel)
   );
 
   // Commands and lane grants

@@ -28,8 +28,11 @@ module hbp_sched_eligible (
   input  logic [3:0]  choose_write,
   input  logic [3:0]  read_grant,
 
+  // Registered drain grant of each lane
+  input  logic [3:0]  drain_grant_valid,
+  input  logic [7:0]  drain_grant_pc,
+
   // Registered grant of the previous cycle
-  input  logic [1:0]  last_lane,
   input  logic        last_valid,
   input  logic        last_write,
   input  logic [1:0]  last_channel,
@@ -252,8 +255,9 @@ module hbp_sched_eligible (
 
   // Give each lane's drain to its write owners in turn over the pseudo-channels
   // Without the turn, a lane's owners of other pseudo-channels can take every
-  // drain ahead of one owner for good. The turn follows the registered grant,
-  // since the drain stays closed for several cycles after it.
+  // drain ahead of one owner for good. The turn follows the registered drain
+  // grant, which keeps it off the pick's own flops, since the drain stays
+  // closed for several cycles after a grant.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       for (int p = 0; p < 4; p++) begin
@@ -271,8 +275,12 @@ module hbp_sched_eligible (
       for (int l = 0; l < 4; l++) begin
         drain_turn[l] <= '0;
       end
-    end else if (last_valid && last_write) begin
-      drain_turn[last_lane] <= last_channel + 2'd1;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (drain_grant_valid[l]) begin
+          drain_turn[l] <= drain_grant_pc[2*l +: 2] + 2'd1;
+        end
+      end
     end
   end
 

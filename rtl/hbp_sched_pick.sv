@@ -23,8 +23,7 @@ module hbp_sched_pick (
   // Grant of the previous cycle
   output logic       last_valid,
   output logic       last_write,
-  output logic [1:0] last_channel,
-  output logic [1:0] last_lane
+  output logic [1:0] last_channel
 );
 
   logic [3:0] read_live;
@@ -37,6 +36,7 @@ module hbp_sched_pick (
   logic [1:0] grant_channel;
   logic [1:0] grant_lane;
   logic [1:0] read_lane [4];
+  logic [1:0] last_lane;
 
   // Take the first request at or after the start, in rotation
   function automatic logic [3:0] rotate_first(input logic [3:0] request, input logic [1:0] start);
