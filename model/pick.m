@@ -50,6 +50,11 @@ const
   -- the cycle of the release, which starves a third lane.
   CLAIM: 1;
 
+  -- With CLAIM set, a channel is closed to every candidate in the cycle of
+  -- its claim, and the write's claim reads the preference's next value.
+  CLAIM_CLOSE: 1;
+  CLAIM_NEXT: 1;
+
   READ_REQUESTS: LANES * CHANNELS * GROUPS;
   REQUESTS: READ_REQUESTS + CHANNELS * GROUPS;
   TOGGLES: 1;
@@ -210,7 +215,7 @@ end;
 -- Claim a free channel for the urgent read whose turn it is, from the state
 -- before the cycle's update. It gives way once to the first urgent read of an
 -- open bank while its own bank is closed, and an urgent write claims first
--- while the preference is write or when no read is urgent.
+-- while the preference's next value is write or when no read is urgent.
 procedure TurnClaim(p: Channel; urgent: Votes; var claim: 0..CANDIDATES; var skip: boolean);
 var
   first: 0..CANDIDATES;
@@ -241,7 +246,7 @@ begin
     end;
   end;
   if urgent[LANES + p] then
-    if prefer[p] = WRITE | first = CANDIDATES then
+    if (CLAIM_NEXT = 1 & PreferNext(p) = WRITE) | (CLAIM_NEXT = 0 & prefer[p] = WRITE) | first = CANDIDATES then
       claim := LANES + p;
       skip := false;
     end;
@@ -266,6 +271,9 @@ begin
     if CLAIM = 1 then
       if c = CANDIDATES then
         TurnClaim(p, urgent, claim, skip);
+        if MONITORS = 1 & urgent[LANES + p] & last.valid & last.channel = p & last.kind = READ then
+          assert claim = LANES + p "an urgent write does not claim after a read grant";
+        end;
         owner[p] := claim;
         if claim != CANDIDATES then
           if IsRead(claim) then
@@ -339,12 +347,23 @@ var
   hold: array [Channel] of boolean;
   urgent: Votes;
   urgent_on: array [Channel] of boolean;
+  claiming: array [Channel] of boolean;
   p: Channel;
   c: Candidate;
 begin
   for p2: Channel do
     hold[p2] := false;
     urgent_on[p2] := false;
+    claiming[p2] := false;
+  end;
+
+  -- find the channels that take a claim in this cycle
+  if CLAIM = 1 & CLAIM_CLOSE = 1 then
+    for i: Candidate do
+      if head[i].valid & Urgent(i) & owner[head[i].channel] = CANDIDATES then
+        claiming[head[i].channel] := true;
+      end;
+    end;
   end;
   for i: Candidate do
     urgent[i] := false;
@@ -369,7 +388,7 @@ begin
   for l: Lane do
     open_but_turnaround[l] := false;
     if head[l].valid then
-      open_but_turnaround[l] := return_credit[l] > 0 & CommonOpen(l);
+      open_but_turnaround[l] := return_credit[l] > 0 & CommonOpen(l) & !claiming[head[l].channel];
     end;
     result[l] := false;
     if open_but_turnaround[l] & urgent_on[head[l].channel] & !urgent[l] then
@@ -390,7 +409,8 @@ begin
     c := LANES + p2;
     result[c] := false;
     if head[c].valid & completion < COMPLETION_DEPTH then
-      if data_timer[p2] = 0 & drain_timer[head[c].lane] = 0 & CommonOpen(c) & (urgent[c] | !urgent_on[p2]) then
+      if data_timer[p2] = 0 & drain_timer[head[c].lane] = 0 & CommonOpen(c) & (urgent[c] | !urgent_on[p2]) &
+         !claiming[p2] then
         result[c] := true;
         if TURNAROUND_BLOCK = 1 & hold[p2] & PreferNext(p2) = READ then
           result[c] := false;
@@ -525,7 +545,7 @@ begin
   if contended & !isundefined(granted_kind[p]) then
     assert KindOf(c) != granted_kind[p] "reads and writes do not alternate";
   end;
-  if URGENCY = 1 & OWNER = 1 & owner[p] != CANDIDATES & owner_age[p] >= 2 then
+  if URGENCY = 1 & OWNER = 1 & owner[p] != CANDIDATES & (owner_age[p] >= 2 | CLAIM = 1) then
     assert owner[p] = c "a channel is granted to a candidate other than its owner";
   end;
 
