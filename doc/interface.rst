@@ -424,12 +424,15 @@ waits for a command credit of its port and for the HBM timing rules above.
 A candidate becomes urgent once another command has been granted on its
 pseudo-channel while it waited with its return buffer or completion entry,
 or, for a write, once another write of its lane has been granted. An urgent
-candidate claims its pseudo-channel, and while it owns it no other candidate
-there is granted. Urgent reads of one pseudo-channel claim in turn
-over the lanes. A read whose turn it is but whose bank is still closed gives
-way once to an urgent read of the same pseudo-channel whose bank is open. An
-urgent write claims before the reads while the pseudo-channel's last grant
-was a read.
+candidate claims its pseudo-channel, and from the cycle of its claim until it
+is granted no other candidate there is granted. Urgent reads of one
+pseudo-channel claim in turn over the lanes. A read whose turn it is but
+whose bank is still closed gives way once to an urgent read of the same
+pseudo-channel whose bank is open. An urgent write claims before the reads
+when the pseudo-channel's last grant was a read, and after them when it was a
+write. The writes of one lane that own their pseudo-channels take the lane's
+drain in turn over the pseudo-channels, starting with the first one after
+the pseudo-channel of the lane's last write.
 
 Order between requests:
 
@@ -453,7 +456,7 @@ read command is at the east pins (``cmd_valid`` high, ``cmd_write`` low, lane
 N in ``cmd_tag[5:4]``). Let M be the number of lanes with a read request for
 the same pseudo-channel (address bits 22:21) that is transferred but not yet
 commanded at some edge of the wait. For M of 2 or more the wait is at most
-9 + 27 x (4 M + 1) cycles, and for M = 1 it is at most 90 cycles.
+144 + 270 x M cycles, and for M = 1 it is at most 171 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -461,13 +464,13 @@ commanded at some edge of the wait. For M of 2 or more the wait is at most
    * - Lanes reading the pseudo-channel (M)
      - Longest read wait, cycles
    * - 1
-     - 90
+     - 171
    * - 2
-     - 252
+     - 684
    * - 3
-     - 360
+     - 954
    * - 4
-     - 468
+     - 1,224
 
 The bound holds while all of the following are true during the wait:
 
@@ -478,26 +481,34 @@ The bound holds while all of the following are true during the wait:
 * ``w_wdone_ready`` is high and no write waits for a completion entry,
   which holds while at most eight write commands fall in any 16 cycles
   (design review item T5).
-* No lane writes to other pseudo-channels while its write to the read's
-  pseudo-channel waits for the lane's drain. Design review item T1 shows a
-  case that breaks the bound otherwise, and is open.
 * Fewer than 12 of lane N's read commands have bundles that have not yet
   wholly left ``w_outN_``, so that the lane always has a free return buffer.
 
-The figures come from the pick rules as follows. The read's first wait, until
-any command is granted on its pseudo-channel, ends within 27 cycles, the bank
-time of 24 cycles plus up to three grants of other pseudo-channels, which
-also covers tRRD, tFAW and the write-to-read turnaround. From then on the
-read is urgent, and every grant on its pseudo-channel goes to an owner. Before
-the read claims, at most M - 1 other reads claim in turn, at most M reads
-claim out of turn (one before each claim in turn, the read's own included),
-and at most one write claims before each read claim, which is 4 M - 1
-commands before the read's own. Each command comes at most 27 cycles after
-the one before on the pseudo-channel. The remaining 9 cycles are the
-pipeline from the request pin to the command pin, 7 to the scheduler's
-command output and 2 in the crossbar, which is also the shortest wait. With M = 1 the read is passed by one grant and waits for at most one
-write. The bound is stated for A0. The pick model checks it at its own scale
-with three lanes on one pseudo-channel.
+The figures come from the pick rules as follows. A candidate that owns a
+pseudo-channel is granted within 27 cycles of the grant before it there, the
+bank time of 24 cycles plus up to three grants of other pseudo-channels,
+which also covers tRRD, tFAW, the write-to-read turnaround, the port's data
+slot and a drain of its lane. A write owner may in addition wait for the
+lane's drain while up to three writes of its lane that own other
+pseudo-channels come first in the lane's turn, each within 27 cycles of the
+one before, so a write owner is granted within 4 x 27 = 108 cycles.
+
+The read's first wait, until any command is granted on its pseudo-channel,
+ends within 27 cycles, or within 27 + 108 = 135 cycles when a write claims
+the pseudo-channel meanwhile. From then on the read is urgent, and every
+grant on its pseudo-channel goes to an owner. Before the read claims, at most
+M - 1 other reads claim in turn, at most M reads claim out of turn (one
+before each claim in turn, the read's own included), and at most one write
+claims before each read claim, which is 2 M - 1 reads at 27 cycles and 2 M
+writes at 108 cycles before the read's own command at 27 cycles. With the 9
+cycles of the pipeline from the request pin to the command pin, 7 to the
+scheduler's command output and 2 in the crossbar, which are also the shortest
+wait, that gives 9 + 135 + 27 x (2 M - 1) + 108 x 2 M + 27 = 144 + 270 x M.
+With M = 1 no other read is waiting, so the first grant is a write's, after
+which the read claims at once, and the wait is at most 9 + 135 + 27 = 171
+cycles. The bound is stated for A0. The pick model checks the claim rules at
+its own scale with three lanes on one pseudo-channel, which has no lane with
+writes to several pseudo-channels.
 
 Registers (``s_axi_``)
 ----------------------
@@ -602,9 +613,12 @@ Read and write order in A1
 
 Every other rule of the arbitration stays as in A0. While a waiting read is
 held back only by the write-to-read turnaround, the writes of its
-pseudo-channel are held if the read is preferred. A grant on the
-pseudo-channel in the cycle before decides that as in A0, whatever the
-count, and otherwise the preference of the table above does.
+pseudo-channel are held if the read is preferred, and when an urgent write
+and urgent reads claim a free pseudo-channel, the write claims first if it
+is preferred. A grant on the pseudo-channel in the cycle before decides both
+as in A0, whatever the count, and otherwise the preference of the table
+above does. A claim mostly follows the grant of the owner before it by one
+cycle, so urgent writes and urgent reads still claim in turn in A1.
 
 ``STATUS`` in A1
 ~~~~~~~~~~~~~~~~
