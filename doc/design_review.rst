@@ -215,9 +215,10 @@ Review of the turn claim
 The turn claim of review item V2 changed the architecture, so it was
 reviewed on its own from the specification, the interface and the change,
 by working cases at the scheduler's pins and through the pick model's
-three-lane run (3,510,990 states, passes). None of these findings is fixed
-yet. The turn pointer, the skip flag, the resets, a lane whose buffers are
-full and the A1 provision were worked through and found sound.
+three-lane run (3,510,990 states, passes). T1 to T3 are fixed
+(``runs/rtl-changes.rst``), and T4 and T5 are open. The turn pointer, the
+skip flag, the resets, a lane whose buffers are full and the A1 provision
+were worked through and found sound.
 
 .. list-table::
    :header-rows: 1
@@ -237,12 +238,16 @@ full and the A1 provision were worked through and found sound.
        pc0 gets no command and a pc0 read waits 19,399 cycles against its
        bound of 85. The RTL before the turn claim does the same.
      - high
-     - Open. Planned: give each lane's drain to its urgent writes in turn
-       over the pseudo-channels, from a registered turn per lane outside
-       the pick loop, then recompute the read wait bound.
-     - Planned: a pick case with a writing lane that has no free address
-       of its own pseudo-channel. Until then the read wait bound does not
-       hold in this case.
+     - A lane's write owners take its drain in turn over the
+       pseudo-channels, by a turn per lane loaded from the registered drain
+       grant, outside the pick loop. *Fornacite-HBP interfaces* states the
+       read wait bound with the drain turn and without the condition that
+       excluded this case.
+     - A scratch bench at the scheduler's pins, outside the repository:
+       the read waits 7 cycles (not commanded after 19,399 before), and
+       pc0 gets its write. Fixed. To add: a pick case with a lane writing
+       to three pseudo-channels and no free address of the one it owns,
+       with the bench's read wait check against the new bound.
    * - T2
      - After a write owner loses its completion entry and is released
        without a grant, the next claim's cycle has no owner in the
@@ -251,20 +256,29 @@ full and the A1 provision were worked through and found sound.
        pseudo-channel (4 times in 20,000 cycles with ``w_wdone_ready`` high
        3% of the time). New with the turn claim.
      - medium
-     - Open. Planned: block the pseudo-channel's other candidates in the
-       claim's cycle, from registered state.
-     - Planned: an assertion that a grant on an owned pseudo-channel goes
-       to its owner, with ``w_wdone_ready`` low in bursts. The pick model's
-       owner check skips the first two cycles of an ownership.
+     - The pseudo-channel is closed to every candidate in the cycle of a
+       claim, from registered state.
+     - A second scratch bench: 0 grants to another candidate (4 before),
+       with ``w_wdone_ready`` high 3% of the time. The pick model's owner
+       check now covers every cycle of an ownership in the safety run with
+       the turn claim. Fixed. To add: a bench assertion that a grant on an
+       owned pseudo-channel goes to its owner, with ``w_wdone_ready`` low
+       in bursts.
    * - T3
      - The claim reads the preference flop, which takes the owner's grant
        one cycle later, so 434 of 1,304 claims go to a read while an urgent
        write waits after a read grant, and writes get a third of the
        commands where the interface's rule gives half.
      - low
-     - Open. Planned: take the claim's kind from the alternation's net
-       before the flop, which A1 leaves alone, or state the rule as built.
-     - Planned: a check of the order of commands on one pseudo-channel.
+     - The claim's kind is taken from the preference flop's D net, which A1
+       leaves alone, and the flop of its own for the write's claim is
+       removed. Writes now get every other claim, which lowers the read
+       rate of ``+test=protocol``'s case C5 from 6,309 to 5,325 segments.
+     - The second scratch bench: 0 of 1,750 claims against the rule (434
+       of 1,304 before), writes 875 of 1,750 commands. The pick model
+       checks the rule at each claim. Fixed. To add: a check of the order
+       of commands on one pseudo-channel with urgent reads and an urgent
+       write.
    * - T4
      - The read wait bound's constant of 4 cycles is given as the pipeline
        from the request pin to the command pin. At the pins it is 9 (7 to

@@ -378,11 +378,25 @@ claim in turn over the lanes, by a turn pointer per pseudo-channel that moves
 past a lane when its read, claimed in turn, is granted. A read in turn whose
 bank is still closed gives way once to an urgent read of an open bank,
 because an owner on a closed bank holds the pseudo-channel idle for up to a
-bank time. An urgent write claims first while the pseudo-channel's last
-grant was a read. That alternation is held in a flop of its own beside the
-preference flop, so that A1, which rewires only the preference flop's input,
-keeps it. A claim is taken from registered state in the cycle after the owner's
-release, which tRRD covers, so the pick's grant does not reach it.
+bank time. An urgent write claims first when the pseudo-channel's last
+grant was a read. The claim reads that alternation from the preference flop's
+D net, before the flop, because the flop itself takes the owner's grant a
+cycle after the claim. A1 rewires only the flop's D pin and leaves that net,
+so its claims still alternate after each grant. A claim is taken from
+registered state in the cycle after the owner's release, so the pick's grant
+does not reach it, and the pseudo-channel is closed to every candidate in
+that cycle. After a grant tRRD closes it anyway, but an owner released
+without a grant, when the completion entries run out, would otherwise leave
+it open to a candidate that is not the new owner.
+
+A write of a lane with an urgent write elsewhere waits, so that the lane's
+drain goes to its urgent writes. The lane's write owners take the drain in
+turn over the pseudo-channels, by a turn pointer per lane that moves past
+the pseudo-channel of each drain grant. It is loaded from the registered
+drain grant, outside the pick loop, since the drain stays busy for 8 cycles
+after a grant. Without the turn, the owners of the pseudo-channels after the
+pointer of the pick's rotation can take every drain, and one owner, with its
+pseudo-channel, waits for good.
 
 Per-pseudo-channel write queue counts are kept in flops. Since the command
 latency is the same for all commands, the HBM rules that *Fornacite-HBP
@@ -1447,8 +1461,8 @@ run.
      - no error
    * - Pick model, three lanes
      - 3 lanes on one pseudo-channel, 2 bank groups, turn claim, wait bound
-     - 3.5 M
-     - about 2 minutes on three threads
+     - 4.4 M
+     - about 2.5 minutes on three threads
      - no error, the longest wait 40 cycles against a bound of 65
    * - Pick model, safety with the turn claim (``make pick-slow``)
      - as the safety run, turn claim
@@ -1559,8 +1573,8 @@ The timers are scaled, keeping their order and the two-cycle minimum.
 
 It leaves out four lanes on one pseudo-channel, a lane whose egress stops,
 the free address cache, notices and write queue assignment, the rule that
-holds back a write whose lane has an urgent write on another pseudo-channel,
-and the A1 preference. Its wait bound holds at the model's scale only.
+holds back a write whose lane has an urgent write on another pseudo-channel
+and the lane's drain turn that goes with it, and the A1 preference. Its wait bound holds at the model's scale only.
 
 The claim among urgent candidates is a switch. The safety run, with two lanes
 on each of two pseudo-channels, lets the first urgent candidate claim at
@@ -1607,10 +1621,18 @@ has two levels: a lane pointer per pseudo-channel orders the reads, the
 alternation picks the kind, and a pointer rotates over the pseudo-channels.
 The preference flop is loaded from the registered grant in every cycle.
 
-While a pseudo-channel's last grant was a read, an urgent write claims it
+When a pseudo-channel's last grant was a read, an urgent write claims it
 before urgent reads, because a unit test showed a stream of reads from
 several lanes holding a write back for 4,000 cycles. The model has this rule
-with the turn claim only.
+with the turn claim only. Two switches set the claim as the RTL takes it:
+``CLAIM_CLOSE`` closes a pseudo-channel to every candidate in the cycle of
+its claim, and ``CLAIM_NEXT`` takes the write's claim from the preference's
+next value, not from the preference flop. With both set, the owner check
+covers every cycle of an ownership, and a claim in the cycle after a read
+grant must go to an urgent write. Both checks need the turn claim and the
+rule monitors, so they run in the safety run with the turn claim, and the
+runs ``no_claim_close`` and ``claim_lag`` of ``make pick-slow`` clear each
+switch and must fail.
 
 RTL freeze
 ----------
@@ -1621,8 +1643,10 @@ synchronizer holds the reset inactive in scan test instead of bypassing its
 stages, and the lane's idle tick restarts when the timeout is cleared or
 shortened. From here an RTL change needs a reason from a report, a review or
 a failing test. The review's V2, the starvation of a third lane's urgent
-reads on one pseudo-channel, was such a reason, and its change in
-``runs/rtl-changes.rst`` widens the scheduler. The outline is fixed at
-400.03 x 559.44 um for the slice and 310.28 x 110.16 um for the lane. The
-scheduler's was 96.93 x 56.16 um and is 98.17 x 56.16 um with the turn
-claim. Coverage of every level runs on every landing.
+reads on one pseudo-channel, was such a reason, and so were items T1 to
+T3 of the turn claim's review. Both changes in ``runs/rtl-changes.rst``
+widen the scheduler. The outline is fixed at 400.03 x 559.44 um for the
+slice and 310.28 x 110.16 um for the lane. The scheduler's was
+96.93 x 56.16 um, 98.17 x 56.16 um with the turn claim, and is
+98.33 x 56.16 um with the drain turn. Coverage of every level runs on every
+landing.

@@ -301,3 +301,169 @@ the urgency guard, which keep the first urgent claim, did not. The bench's
 ``pick`` run still takes two lanes, and its head wait limit of 242 cycles sits below the
 new bound for two lanes (247 cycles); the four-lane case is not among the
 slice bench's twelve runs, whose count the sign-off caps at twelve.
+
+Drain turn, claim close and claim kind
+--------------------------------------
+
+**Report.** A review of the turn claim (design review items T1 to T3) drove
+the scheduler alone at its pins with two scratch benches and found three
+faults. In the first bench lane 0 writes to pc2 and pc3 and has one free
+address of pc0, and lanes 1 and 3 read pc1 at full rate::
+
+  [359] pc0 owner claimed (write 1, lane 0)
+  [601] read X of lane 2 on pc0 bank 5 transferred
+  [20000] summary: commands by pc 0 2497 1249 1248, lane 0 writes by pc 0 0 1249 1248
+  [20000] FAIL: read X of lane 2 on pc0 sent at 601 is not commanded after 19399 cycles (bound 85 for M = 1)
+
+In the second, lanes 0 and 1 write pc0 and pc1 and lanes 2 and 3 read pc1.
+With ``w_wdone_ready`` high 3% of the time, 4 grants went to a candidate
+other than the owner in 20,000 cycles, and with it always high 434 of 1,304
+claims went to a read while an urgent write waited after a read grant.
+
+**Causes.** T1: lane 0's write owners of pc0, pc2 and pc3 all see the
+lane's drain free in the same cycle, and the pick's rotation over the
+pseudo-channels, which stands after pc1 at every read of pc1, reaches pc2 or
+pc3 first every time. The pc0 owner never gets the drain and pc0 grants
+nothing else. T2: a write owner whose completion entries run out is released
+without a grant, so no tRRD closes the pseudo-channel in the cycle of the
+next claim, and the eligibility of that cycle, which does not yet know the
+new owner, lets any candidate through. T3: the write's claim read a flop
+loaded from the preference's D net, which takes the owner's grant one cycle
+after the claim, so after a read grant the claim saw the preference from
+before it.
+
+**Change.** Each lane has a turn pointer over the pseudo-channels. Among the
+lane's write owners, only the first one at or after the turn is eligible,
+and the pointer moves past the pseudo-channel of each of the lane's drain
+grants. It is loaded from the registered drain grant (``drain_grant_valid``
+and ``drain_grant_pc``), which the drain's 8 busy cycles leave time for. In
+the cycle of a claim every candidate of the pseudo-channel is ineligible,
+from the owner and urgency flops alone. The claim's kind comes from
+``prefer_write_next``, the preference flop's D net, and the flop
+``write_turn`` is removed. The pick, the preference flop and its D net are
+unchanged. *Fornacite-HBP interfaces* states the new rules and the read wait
+bound with the drain turn.
+
+The drain turn was first loaded from the pick's own registered grant
+(``last_lane`` and ``last_channel``). That layout routed at +52.4 ps, with
+its worst path from ``last_channel`` through the pick to a turn flop, so the
+turn was moved to the drain grant registers, which the pick does not read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, scratch benches, 20,000 cycles
+     - Before
+     - After
+   * - T1, read X of lane 2 on pc0
+     - not commanded after 19,399 cycles
+     - commanded after 7 cycles
+   * - T1, commands on pc0
+     - 0
+     - 2
+   * - T2, grants to a candidate other than the owner
+     - 4
+     - 0
+   * - T3, claims against the rule
+     - 434 of 1,304
+     - 0 of 1,750
+   * - T3, writes of the commands on pc1
+     - 435 of 1,304
+     - 875 of 1,750
+   * - T3 with three reading lanes, reads and writes on pc1
+     - 1,459 and 730
+     - 875 and 875
+   * - T3 with three reading lanes, longest read wait
+     - 75 cycles
+     - 116 cycles
+
+With each change taken out again alone, the first bench fails as before and
+the second counts 3 grants to another candidate. Writes now get half the
+commands of a pseudo-channel that has urgent reads and an urgent write, as
+the alternation gives, and each write costs the reads its write-to-read
+turnaround, so the pseudo-channel carries fewer commands in all.
+
+**Timing.** The scheduler was synthesized and laid out again in a work
+build, against the layout of the turn claim in the same build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Turn claim
+     - This change
+   * - Cells and registers after synthesis
+     - 11,941 and 3,391
+     - 12,060 and 3,399
+   * - Outline
+     - 98.17 x 56.16 um
+     - 98.33 x 56.16 um
+   * - Worst slack at SS, placed
+     - +151.3 ps
+     - +103.9 ps
+   * - Worst slack at SS, routed (flow's report)
+     - +78.2 ps, in the claim
+     - +96.4 ps, in the notice logic
+   * - Pick loop, routed, from the registered grant
+     - +101.3 ps
+     - +113.8 ps
+   * - Pick loop, routed, from the eligibility flops
+     - +181.7 ps
+     - +205.5 ps
+   * - Setup slack at the preference flops' D inputs, routed
+     - 610.1 to 611.8 ps
+     - 723.7 to 763.6 ps
+
+The routed netlist of this change has no DRC violations or overflow, and
+the clock-leaf check passes. The synthesized netlist is proven equal to the
+RTL.
+
+**Runs.** The slice bench (``make bench-hbp_slice``, 15 of 16 items) and the
+scheduler's (``make bench-hbp_sched``, 14 of 15) fail only
+``+test=protocol``, on the egress idle check, in the unpacker of lane 2::
+
+  [16301] w_out2 idle for 1 cycle from edge 16300 with ready high, while segment 0 of 15 of bundle 500031 was due from edge 16292, 9 cycles after its beat 0
+  [17043] BENCH FAIL: w_out idle in 0/0/1/0 cycles by lane with ready high and a segment of a returned bundle waiting; the lane sends one segment per cycle while ready is high
+
+The RTL before this change fails the same check with the same bench, run
+with the simulator: ``protocol`` in lane 0 at edge 16,205, ``reset_clk``
+and ``pick`` too, while this change passes the other eleven runs. Ingress
+stays at 995 and egress at 1,000 segments per 1,000 cycles, with a return
+latency of 7 cycles. The scheduler's coverage run stops on the same failing
+run, so no coverage figure was measured. The pick run's longest head waits
+are 46 cycles in P7 and 72 in P6.
+
+Case C5 of ``+test=protocol`` moves 5,325 segments from its start to edge
+16,000, against 6,309 before, and writes 105 addresses again after their
+reads against 95. The claim's kind alone accounts for this: with it taken
+from the flop again and the other two changes kept, C5 gives 6,309. In C5
+the reads of four lanes and the writes of the returned addresses are all
+urgent, and the writes now get every other claim.
+
+On the A1 RTL (``eco/pick_rtl.patch`` and ``eco/pick_bench.patch`` applied
+to a copy, with ``eco/status_bench.patch`` missing one hunk of the
+controller model, which only the status cases use), the simulator passes
+``priority`` (cases R1 to R3), ``pick`` and ``one_channel``. ``protocol``
+runs through C5 and fails only on the same egress idle check at edge
+17,043, where before the writes starved in C5. The scratch benches give the
+same figures on A1 as on A0.
+
+**Model.** The pick model closes a channel in the cycle of its claim
+(``CLAIM_CLOSE``) and takes the write's claim from the preference's next
+value (``CLAIM_NEXT``). Its owner check covers every cycle of an ownership
+when the claim is the turn claim, and a new check fails a claim in the cycle
+after a read grant that passes an urgent write. ``make model`` passes: the
+safety run (5.5 M states, 406 s), which keeps the first urgent claim and
+is unchanged, the three-lane run (4.4 M states, 152 s, against 3.5 M) and
+the four runs that must fail. The model has no lane that writes to several
+channels, so the drain turn is not in it.
+
+**Not checked.** The scheduler was not signed off again, and the slice was
+not synthesized or laid out with the scheduler's new views and wider
+outline. No mutants ran on the new RTL, and the bench has no case yet for
+any of the three faults: the scratch benches that show them are not part of
+the repository. The A1 layout, its ECO and its sign-off were not run, and
+``make a1-signoff-hbp_sched`` stops before it starts, because
+``eco/status_bench.patch`` no longer applies to the bench's controller
+model. The read wait bound's new derivation is not checked by the model,
+which has no lane writing to several channels.
