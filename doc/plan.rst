@@ -1465,9 +1465,9 @@ run.
      - about 2.5 minutes on three threads
      - no error, the longest wait 40 cycles against a bound of 65
    * - Pick model, safety with the turn claim (``make pick-slow``)
-     - as the safety run, turn claim
-     - 22.7 M
-     - 24 minutes on three threads
+     - as the safety run, turn claim, claim's closed cycle and kind
+     - 20.0 M
+     - 34 minutes on three threads of a loaded machine
      - no error
 
 Message model
@@ -1574,12 +1574,13 @@ The timers are scaled, keeping their order and the two-cycle minimum.
 It leaves out four lanes on one pseudo-channel, a lane whose egress stops,
 the free address cache, notices and write queue assignment, the rule that
 holds back a write whose lane has an urgent write on another pseudo-channel
-and the lane's drain turn that goes with it, and the A1 preference. Its wait bound holds at the model's scale only.
+and the lane's drain turn that goes with it, and the A1 preference. Its wait
+bound holds at the model's scale only.
 
 The claim among urgent candidates is a switch. The safety run, with two lanes
 on each of two pseudo-channels, lets the first urgent candidate claim at
 once: the rules it checks hold whatever candidate owns a pseudo-channel, and
-the turn claim of the RTL takes the run to 22.7 M states and 24 minutes on
+the turn claim of the RTL takes the run to 20.0 M states and 34 minutes on
 three threads, so that run is in ``make pick-slow``, where it passes. The
 three-lane run has one pseudo-channel, the turn claim and the wait watch,
 without the rule monitors, tFAW and credit stalls, which the safety run
@@ -1630,9 +1631,9 @@ its claim, and ``CLAIM_NEXT`` takes the write's claim from the preference's
 next value, not from the preference flop. With both set, the owner check
 covers every cycle of an ownership, and a claim in the cycle after a read
 grant must go to an urgent write. Both checks need the turn claim and the
-rule monitors, so they run in the safety run with the turn claim, and the
-runs ``no_claim_close`` and ``claim_lag`` of ``make pick-slow`` clear each
-switch and must fail.
+rule monitors, so they pass in the safety run with the turn claim, and the
+runs ``no_claim_close`` and ``claim_lag`` of ``make model`` clear each switch
+and fail within seconds.
 
 RTL freeze
 ----------

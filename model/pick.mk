@@ -53,17 +53,23 @@ PICK_three_lanes_first_claim_EDITS := $(PICK_THREE_LANES) $(PICK_FIRST_CLAIM)
 PICK_three_lanes_first_claim_ERROR := a waiting request is not granted
 PICK_three_lanes_first_claim_THREADS := 1
 
+# The claim's closed cycle and the write's claim after a read grant are checked only with the turn
+# claim and the rule monitors, but their faults show within seconds
+PICK_FAIL += no_claim_close claim_lag
+PICK_no_claim_close_EDITS := -e 's/^  CLAIM_CLOSE: 1;/  CLAIM_CLOSE: 0;/'
+PICK_no_claim_close_ERROR := a channel is granted to a candidate other than its owner
+PICK_no_claim_close_THREADS := 1
+PICK_claim_lag_EDITS := -e 's/^  CLAIM_NEXT: 1;/  CLAIM_NEXT: 0;/'
+PICK_claim_lag_ERROR := an urgent write does not claim after a read grant
+PICK_claim_lag_THREADS := 1
+
 # Runs of 5 minutes and more, outside make model: the full liveness watch, the safety run with the
 # turn claim, and the guard's two faults, whose counterexamples lie deep
 PICK_SLOW_TIME_LIMIT ?= 2700
 PICK_SLOW_PASS := liveness safety_turn
 PICK_liveness_EDITS := $(PICK_LIVENESS) $(PICK_FIRST_CLAIM)
 PICK_safety_turn_EDITS :=
-PICK_SLOW_FAIL := no_owner no_urgency no_claim_close claim_lag
-PICK_no_claim_close_EDITS := -e 's/^  CLAIM_CLOSE: 1;/  CLAIM_CLOSE: 0;/'
-PICK_no_claim_close_ERROR := a channel is granted to a candidate other than its owner
-PICK_claim_lag_EDITS := -e 's/^  CLAIM_NEXT: 1;/  CLAIM_NEXT: 0;/'
-PICK_claim_lag_ERROR := an urgent write does not claim after a read grant
+PICK_SLOW_FAIL := no_owner no_urgency
 PICK_no_owner_EDITS := $(PICK_FIRST_CLAIM) -e 's/^  OWNER: 1;/  OWNER: 0;/'
 PICK_no_owner_ERROR := an owner is not granted
 PICK_no_urgency_EDITS := $(PICK_FIRST_CLAIM) -e 's/^  URGENCY: 1;/  URGENCY: 0;/'

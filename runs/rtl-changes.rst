@@ -455,8 +455,14 @@ when the claim is the turn claim, and a new check fails a claim in the cycle
 after a read grant that passes an urgent write. ``make model`` passes: the
 safety run (5.5 M states, 406 s), which keeps the first urgent claim and
 is unchanged, the three-lane run (4.4 M states, 152 s, against 3.5 M) and
-the four runs that must fail. The model has no lane that writes to several
-channels, so the drain turn is not in it.
+the four runs that must fail, and the two new ones: with the channel left
+open in the claim's cycle, a channel is granted to a candidate other than
+its owner (15,395 states, 1 s), and with the write's claim on the
+preference flop, an urgent write does not claim after a read grant
+(331,604 states, 17 s). The safety run with the turn claim
+(``make pick-slow``) passes with 19,971,218 states in 2,027 s on three
+threads, against 22.7 M before. The model has no lane that writes to
+several channels, so the drain turn is not in it.
 
 **Not checked.** The scheduler was not signed off again, and the slice was
 not synthesized or laid out with the scheduler's new views and wider

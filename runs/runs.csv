@@ -60,3 +60,5 @@ eco-slice-1,b05879d,hbp_slice,A1 ECO (flow variant a1),0,0,13.3,,0,221485,"spare
 eco-slice-1,b05879d,hbp_slice,A1 sign-off (lock design bench equiv frozen),,,,,,221485,"equiv 6 of 6; frozen 10 of 10 with the ECO's 41 changed V1 cuts listed; bench 15 of 16, A0's protocol case starves writes"
 place-sched-2,5e380c2,hbp_sched,detailed placement,0,0,,0,,5348,"turn claim for review item V2, RTL uncommitted at the run; +151.3 ps worst slack at SS in the notice logic, the pick loop +268.8 ps; the RTL before it gave +54.7 ps in the same build"
 route-sched-3,5e380c2,hbp_sched,GDS,0,0,17.5,0,0,5348,"turn claim for review item V2, RTL uncommitted at the run; flow's figures: setup +78.2 ps at SS in the claim (read list head to owner flop), the pick loop +101.3 ps, against +90.2 ps for the RTL before it; leaf check passes, preference D inputs 610.1 ps; a spare inverter 10.1 um from prefer_write[2]; not signed off"
+place-sched-3,932cf9c,hbp_sched,detailed placement,0,0,,0,,5357,"drain turn, claim close and claim kind for review items T1 to T3; +103.9 ps worst slack at SS, against +151.3 ps for the turn claim in the same build"
+route-sched-4,932cf9c,hbp_sched,GDS,0,0,17.1,0,0,5357,"drain turn, claim close and claim kind for review items T1 to T3; flow's figures: setup +96.4 ps at SS in the notice logic, the pick loop +113.8 ps from the registered grant and +205.5 ps from the eligibility flops; leaf check passes, preference D inputs 723.7 ps; a first version with the drain turn on the pick's last_lane and last_channel routed at +52.4 ps, in the loop; not signed off"
