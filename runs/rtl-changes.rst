@@ -431,7 +431,13 @@ and ``pick`` too, while this change passes the other eleven runs. Ingress
 stays at 995 and egress at 1,000 segments per 1,000 cycles, with a return
 latency of 7 cycles. The scheduler's coverage run stops on the same failing
 run, so no coverage figure was measured. The pick run's longest head waits
-are 46 cycles in P7 and 72 in P6.
+are 46 cycles in P7 and 72 in P6. Run with the simulator,
+``+test=pick +pick_lanes=4`` passes, with a longest head wait of 192 cycles
+(lane 3 in P6) against 132 before, and 67 reads in P6 against 83, since the
+writes there now get every other claim too::
+
+  [13107] pick: case P6: reads and longest head wait by lane: 12/165 19/168 22/168 14/192
+  [14698] pick: case P7: reads and longest head wait by lane: 14/94 14/116 14/114 13/101; 10 full bundles, longest wait for the write 60
 
 Case C5 of ``+test=protocol`` moves 5,325 segments from its start to edge
 16,000, against 6,309 before, and writes 105 addresses again after their
