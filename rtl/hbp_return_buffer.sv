@@ -41,7 +41,7 @@ module hbp_return_buffer (
   logic [3:0]   arrival_last_row;
   logic [3:0]   arrival_row;
   logic [2:0]   arrival_final;
-  logic [2:0]   final_table [16];
+  logic [15:0][2:0] final_table;
   logic         final_arriving;
   logic         write_needed;
   logic [15:0]  first_bank;
@@ -78,9 +78,7 @@ module hbp_return_buffer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_bank <= 16'd0;
-      for (int i = 0; i < 16; i++) begin
-        final_table[i] <= 3'd0;
-      end
+      final_table <= '0;
     end else if (return_valid && (arrive_count == 3'd0)) begin
       first_bank[return_buffer] <= arrival_bank;
       final_table[return_buffer] <= arrival_final;

@@ -37,8 +37,8 @@ module hbp_unpack_window (
   logic [DEPTH-1:0] kept;
   logic [DEPTH-1:0] valid_next;
   logic [DEPTH-1:0] load;
-  logic [255:0]     beat [DEPTH];
-  logic [255:0]     source [DEPTH];
+  logic [DEPTH-1:0][255:0] beat;
+  logic [DEPTH-1:0][255:0] source;
   logic             read_pending;
   logic             bypass;
   logic             landing;
