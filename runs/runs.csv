@@ -62,3 +62,9 @@ place-sched-2,5e380c2,hbp_sched,detailed placement,0,0,,0,,5348,"turn claim for 
 route-sched-3,5e380c2,hbp_sched,GDS,0,0,17.5,0,0,5348,"turn claim for review item V2, RTL uncommitted at the run; flow's figures: setup +78.2 ps at SS in the claim (read list head to owner flop), the pick loop +101.3 ps, against +90.2 ps for the RTL before it; leaf check passes, preference D inputs 610.1 ps; a spare inverter 10.1 um from prefer_write[2]; not signed off"
 place-sched-3,932cf9c,hbp_sched,detailed placement,0,0,,0,,5357,"drain turn, claim close and claim kind for review items T1 to T3; +103.9 ps worst slack at SS, against +151.3 ps for the turn claim in the same build"
 route-sched-4,932cf9c,hbp_sched,GDS,0,0,17.1,0,0,5357,"drain turn, claim close and claim kind for review items T1 to T3; flow's figures: setup +96.4 ps at SS in the notice logic, the pick loop +113.8 ps from the registered grant and +205.5 ps from the eligibility flops; leaf check passes, preference D inputs 723.7 ps; a first version with the drain turn on the pick's last_lane and last_channel routed at +52.4 ps, in the loop; not signed off"
+route-lane-6,f4ba72e,hbp_lane,GDS,0,0,12.7,657,0,34370,"four-beat unpacker window (review item V4), packed window and last-beat arrays; flow's figures: setup +72.9 ps at SS, hold +12.7 ps at FF, 2,399 hold buffers, 0 router violations; die 316.17 x 110.16 um"
+route-sched-5,e08a26b,hbp_sched,GDS,0,0,17.1,0,0,5357,"turn claim (V2) with the drain turn, the claim's closed cycle and the claim's kind (T1 to T3), in the main build; flow's figures: setup +96.4 ps at SS, hold +17.1 ps at FF, 0 router violations; preference D slack 724 to 764 ps; die 98.33 x 56.16 um"
+route-slice-14,f4ba72e,hbp_slice,GDS,0,0,14.6,70,0,224856,"grid built around the partitions' pin centre lines (M7 bands, M8 every 6 um, bump columns on the lanes' line) on the views of route-lane-6 and route-sched-5, kept A1 nets; flow's figures: setup +26.0 ps at SS, hold +14.6 ps at FF, 4,325 hold buffers, 0 router violations; die 405.65 x 559.44 um (226,936 um2, aspect 1.379)"
+route-slice-14,acc9845,hbp_slice,sign-off (ir alone),,,,,,224856,"hbp_slice-ir3 on the same grid one build earlier (before the T1 to T3 scheduler and the packed arrays): drop 0.80% on VDD and 0.55% on VSS against 1%, with the partitions' power of hbp_lane-run7 and hbp_sched-run4; 47 min at 6 jobs"
+route-sched-5,f4ba72e,hbp_sched,sign-off (whole with --record),0,0,17.1,0,0,5357,"SIGNOFF FAIL: 27 checks pass, mutants 25 of 30 (83.3%, at least 85%) with survivors 5, 11, 17, 20 and 26, control 18 of 20 (93 and 98 survive); setup +107.7 ps, hold +17.1 ps, 9.84 mW; bench without the read wait check"
+route-slice-14,f4ba72e,hbp_slice,"flat timing, scan shift, reset check, leaf and clock checks",0,0,,,,224856,"flat timing meets setup and hold in both modes at SS, TT and FF; scan shift through all 25 chains passes; the routed reset check passes (0 of 39 control bits unknown); leaf checks of the slice (291 spare flops) and the lane (172) pass; make ir-top could not run (the sign-off's power of the old layout, 9,066 instances missing), which fails it"
