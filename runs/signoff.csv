@@ -14,21 +14,21 @@ hbp_lane,setup_slack_ns,0.091253
 hbp_lane,synth_cells,34926
 hbp_lane,timed_endpoints,67343
 hbp_lane,wire_length_um,605837
-hbp_sched,bench_egress_segments_per_kcycle,992
+hbp_sched,bench_egress_segments_per_kcycle,1000
 hbp_sched,bench_ingress_segments_per_kcycle,995
 hbp_sched,bench_return_latency_cycles,7
-hbp_sched,cell_area_um2,2321.98
-hbp_sched,core_area_um2,5279.42
-hbp_sched,die_area_um2,5443.59
+hbp_sched,cell_area_um2,2363
+hbp_sched,core_area_um2,5356.8
+hbp_sched,die_area_um2,5522.4
 hbp_sched,excepted_endpoints,0
 hbp_sched,exceptions,3
-hbp_sched,hold_slack_ns,0.013259
+hbp_sched,hold_slack_ns,0.017078
 hbp_sched,period_ns,1.176
-hbp_sched,power_mw,9.81498
-hbp_sched,setup_slack_ns,0.100957
-hbp_sched,synth_cells,11665
-hbp_sched,timed_endpoints,14327
-hbp_sched,wire_length_um,77430.2
+hbp_sched,power_mw,9.8378
+hbp_sched,setup_slack_ns,0.10769
+hbp_sched,synth_cells,12058
+hbp_sched,timed_endpoints,14399
+hbp_sched,wire_length_um,81160
 hbp_slice,bench_egress_segments_per_kcycle,992
 hbp_slice,bench_ingress_segments_per_kcycle,995
 hbp_slice,bench_return_latency_cycles,7
