@@ -379,10 +379,10 @@ past a lane when its read, claimed in turn, is granted. A read in turn whose
 bank is still closed gives way once to an urgent read of an open bank,
 because an owner on a closed bank holds the pseudo-channel idle for up to a
 bank time. An urgent write claims first when the pseudo-channel's last
-grant was a read. The claim reads that alternation from the preference flop's
-D net, before the flop, because the flop itself takes the owner's grant a
-cycle after the claim. A1 rewires only the flop's D pin and leaves that net,
-so its claims still alternate after each grant. A claim is taken from
+grant was a read. The claim reads that alternation from the preference's
+next value, before the flop and its reset, because the flop itself takes the
+owner's grant a cycle after the claim. A1 rewires only the flop's D pin and
+leaves that value, so its claims still alternate after each grant. A claim is taken from
 registered state in the cycle after the owner's release, so the pick's grant
 does not reach it, and the pseudo-channel is closed to every candidate in
 that cycle. After a grant tRRD closes it anyway, but an owner released
@@ -1414,6 +1414,12 @@ provisions.
        net on their way to the AXI4-Lite read data register
      - gates the sticky bits into bits 3:0 of the read data, between the
        kept net and the register
+   * - Scheduler's kept nets
+     - The count flops' inverted outputs (``count_low``) and the preference
+       flops' D inputs (``prefer_write_load``, which carries the reset) are
+       kept under the RTL's names.
+     - the compare's inputs and the preference's A0 term, which the A1
+       sign-off's frozen check lists by name
    * - Kept nets in the layout
      - The slice's floorplan hook marks each kept net and its driver
        dont_touch, since the floorplan step removes logic whose output

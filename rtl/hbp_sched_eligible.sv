@@ -43,6 +43,7 @@ module hbp_sched_eligible (
 );
 
   logic [3:0] prefer_write_next;
+  (* keep *) logic [3:0] prefer_write_load;
   logic [3:0] write_grant;
   logic [3:0] lane_write_grant;
   logic [3:0] read_passing;
@@ -94,9 +95,6 @@ module hbp_sched_eligible (
   endfunction
 
   // Load the preference with the kind opposite to the last grant there
-  // This D input is the one that the A1 stepping rewires to a compare of the
-  // pseudo-channel's write count against three. The turnaround hold below reads
-  // the same net, so it follows the stepping's rule too.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       if (last_valid && last_channel == 2'(p)) begin
@@ -107,12 +105,15 @@ module hbp_sched_eligible (
     end
   end
 
+  // Pass the preference into its flop through a kept net
+  // A1 rewires this net, the flop's D input, and finds it by this name. The
+  // reset is applied on the net, so that synthesis builds no other net between
+  // it and the pin. The write's claim and the turnaround hold below read the
+  // alternation before it.
+  assign prefer_write_load = rst_n ? prefer_write_next : '0;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      prefer_write <= '0;
-    end else begin
-      prefer_write <= prefer_write_next;
-    end
+    prefer_write <= prefer_write_load;
   end
 
   // Mark a candidate passed by a grant to another candidate of its pseudo-channel,

@@ -34,6 +34,7 @@ module hbp_sched_write_queue (
   logic [1:0]  read_pointer;
   logic [2:0]  count_kept;
   logic [2:0]  count_popped;
+  (* keep *) logic [2:0] count_low;
 
   // Store entries under per-entry clock gates
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -82,6 +83,9 @@ module hbp_sched_write_queue (
       count <= pop ? count_popped : count_kept;
     end
   end
+
+  // Name the count flops' inverted outputs, which A1 compares against three
+  assign count_low = ~count;
 
   // Present the oldest entry
   assign head = entry[read_pointer];
