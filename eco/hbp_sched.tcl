@@ -13,15 +13,19 @@ set reach_um 10.0
 global_route -start_incremental
 
 # Rewire each pseudo-channel's preference flop
-# The flops hold their inverse on QN, so the count bits arrive inverted:
+# A0 keeps the count flops' QN nets (count_low) and the preference flops' D
+# nets (prefer_write_load) under the RTL's names. The count bits arrive inverted:
 #   backlog = OAI22(~count1, ~count0, ~count2, ~count2), count of three or more
 #   D       = AO22(A0's D, backlog), with the second pair left on its tie
 for { set channel 0 } { $channel < 4 } { incr channel } {
   set prefer [eco_instance_matching "^u_eligible\\.prefer_write\\\[$channel\\\]"]
   for { set bit 0 } { $bit < 3 } { incr bit } {
-    set count_low($bit) [eco_pin_net [eco_instance_matching "^g_write\\\[$channel\\\]\\.u_queue\\.count\\\[$bit\\\]"] QN]
+    set count_low($bit) [eco_net "g_write\\\[$channel\\\].u_queue.count_low\\\[$bit\\\]"]
   }
-  set alternate [eco_pin_net $prefer D]
+  set alternate [eco_net "u_eligible.prefer_write_load\\\[$channel\\\]"]
+  if { [eco_pin_net $prefer D] != $alternate } {
+    utl::error ECO 121 "[$prefer getName]/D is not on [$alternate getName], the net that A0 keeps for it."
+  }
 
   # Take the nearest cluster with both gates free
   lassign [eco_location $prefer] x y

@@ -1,6 +1,6 @@
 --- a/tb/hbp_tb.sv
 +++ b/tb/hbp_tb.sv
-@@ -3620,6 +3620,157 @@
+@@ -3692,6 +3692,157 @@ module hbp_tb;
      final_drain();
    endtask
  
@@ -158,11 +158,11 @@
    // Test selection
    initial begin
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -3648,6 +3799,7 @@
+@@ -3720,6 +3871,7 @@ module hbp_tb;
        "protocol": test_protocol();
        "pick": test_pick();
        "no_credit": test_no_credit();
 +      "priority": test_priority();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
-     note($sformatf("done at edge %0d", cycle));
+     check_egress_idle();

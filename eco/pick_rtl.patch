@@ -1,6 +1,6 @@
 --- a/rtl/hbp_sched.sv
 +++ b/rtl/hbp_sched.sv
-@@ -254,6 +254,7 @@
+@@ -254,6 +254,7 @@ module hbp_sched (
      .last_valid     (last_valid),
      .last_write     (last_write),
      .last_channel   (last_channel),
@@ -10,7 +10,7 @@
    );
 --- a/rtl/hbp_sched_eligible.sv
 +++ b/rtl/hbp_sched_eligible.sv
-@@ -33,12 +33,16 @@
+@@ -33,6 +33,9 @@ module hbp_sched_eligible (
    input  logic        last_write,
    input  logic [1:0]  last_channel,
  
@@ -20,28 +20,25 @@
    // Registered eligibility, reads in 3:0 and writes in 7:4
    output logic [7:0]  eligible,
    output logic [3:0]  prefer_write
- );
- 
+@@ -41,6 +44,7 @@ module hbp_sched_eligible (
    logic [3:0] prefer_write_next;
+   (* keep *) logic [3:0] prefer_write_load;
+   logic [3:0] write_turn;
 +  logic [3:0] write_backlog;
    logic [3:0] write_grant;
    logic [3:0] lane_write_grant;
    logic [3:0] read_passing;
-@@ -62,9 +66,8 @@
-   logic [3:0] write_ready;
- 
-   // Load the preference with the kind opposite to the last grant there
--  // This D input is the one that the A1 stepping rewires to a compare of the
--  // pseudo-channel's write count against three. The turnaround hold below reads
--  // the same net, so it follows the stepping's rule too.
-+  // The turnaround hold below reads this alternation, not the flop's input,
-+  // since A1 rewires only the flop's D input.
-   always_comb begin
-     for (int p = 0; p < 4; p++) begin
-       if (last_valid && last_channel == 2'(p)) begin
-@@ -75,11 +78,18 @@
-     end
+@@ -98,14 +102,19 @@ module hbp_sched_eligible (
    end
+ 
+   // Pass the preference into its flop through a kept net
+-  // A1 rewires this net, the flop's D input, and finds it by this name. The
+-  // reset is applied on the net, so that synthesis builds no other net between
+-  // it and the pin. The turnaround hold and the write's claim turn below read
+-  // the alternation before it.
++  // The turnaround hold and the write's claim turn below read the alternation
++  // before it, since A1 rewires only the flop's D input.
+   assign prefer_write_load = rst_n ? prefer_write_next : '0;
  
 +  // Give reads priority unless three or more bundles wait in the write queue
 +  always_comb begin
@@ -51,11 +48,8 @@
 +  end
 +
    always_ff @(posedge clk) begin
-     if (!rst_n) begin
-       prefer_write <= '0;
-     end else begin
--      prefer_write <= prefer_write_next;
-+      prefer_write <= prefer_write_next & write_backlog;
-     end
+-    prefer_write <= prefer_write_load;
++    prefer_write <= prefer_write_load & write_backlog;
    end
  
+   // Keep the alternation for the write's claim in a flop of its own

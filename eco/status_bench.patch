@@ -1,6 +1,6 @@
 --- a/tb/hbp_tb.sv
 +++ b/tb/hbp_tb.sv
-@@ -934,6 +934,10 @@
+@@ -933,6 +933,10 @@ module hbp_tb;
      return slot == 8 ? WRITES_ADDRESS : READS_ADDRESS;
    endfunction
  
@@ -11,7 +11,7 @@
    task automatic register_write(input logic [11:0] address, input logic [31:0] data,
                                  input logic [3:0] strobe = 4'hF);
      logic [1:0] response;
-@@ -980,6 +984,10 @@
+@@ -979,6 +983,10 @@ module hbp_tb;
        fail($sformatf("AXI write to %h answered %b, expected %b", address, response, expected));
      end
      last_response_cycle = response_cycle;
@@ -22,7 +22,7 @@
  
      // Register effects, each within eight clk cycles of the response
      if (address == CONTROL_ADDRESS) begin
-@@ -1042,8 +1050,9 @@
+@@ -1041,8 +1049,9 @@ module hbp_tb;
        expected = idle_timeout_value;
      end
      if (address == STATUS_ADDRESS) begin
@@ -34,7 +34,7 @@
        end
        resolve_forced_close(data);
        return;
-@@ -1089,6 +1098,7 @@
+@@ -1088,6 +1097,7 @@ module hbp_tb;
      @(posedge clk);
      #(period_ns / 4.0);
      rst_n = 1'b0;
@@ -42,7 +42,7 @@
      note($sformatf("rst_n low for %0d cycles", low_cycles));
      repeat (low_cycles) @(posedge clk);
      while (align && axi_clk !== 1'b1) begin
-@@ -3475,6 +3485,141 @@
+@@ -3547,6 +3557,141 @@ module hbp_tb;
      final_drain(0);
    endtask
  
@@ -184,17 +184,17 @@
    // Test selection
    initial begin
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -3502,6 +3647,7 @@
+@@ -3574,6 +3719,7 @@ module hbp_tb;
        "slot_reuse": test_slot_reuse();
        "protocol": test_protocol();
        "pick": test_pick();
 +      "no_credit": test_no_credit();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
-     note($sformatf("done at edge %0d", cycle));
+     check_egress_idle();
 --- a/tb/hbp_tb_controller.sv
 +++ b/tb/hbp_tb_controller.sv
-@@ -75,6 +75,10 @@
+@@ -75,6 +75,10 @@ module hbp_tb_controller (
    logic [5:0] return_tag;
    logic [20:0] return_address;
  
@@ -205,7 +205,7 @@
    // Keep bundles by address through a reset, as a DRAM does
    logic [2047:0] memory [int];
  
-@@ -112,6 +116,24 @@
+@@ -112,6 +116,24 @@ module hbp_tb_controller (
      return_bundle = '0;
      return_tag = '0;
      return_address = '0;
@@ -230,12 +230,15 @@
    endfunction
  
    function automatic void idle_outputs();
-@@ -148,7 +170,16 @@
-     if (rready !== 1'b0 && rready !== 1'b1) begin
+@@ -149,7 +171,18 @@ module hbp_tb_controller (
        fail($sformatf("e_pc%0d_rready is unknown while rvalid is high", port));
      end
--    if (rready) begin
-+    if (rready && injected) begin
+     if (!rready) begin
+-      return_beat_held(port, return_address);
++      if (!injected) begin
++        return_beat_held(port, return_address);
++      end
++    end else if (injected) begin
 +      if (return_beat == 0) begin
 +        injected_first_beat = cycle;
 +      end
@@ -244,7 +247,6 @@
 +        returning = 0;
 +        injected = 0;
 +      end
-+    end else if (rready) begin
+     end else begin
        if (return_beat == 0) begin
          return_first_beat(port, return_tag, return_address, cycle);
-       end

@@ -13,17 +13,17 @@ gds = "build/hbp_sched/layout/results/asap7/hbp_sched/a1/6_final.gds"
 # Metal-only change on the routed A0 layout
 # The check counts V1 cuts with M1. A spare gate's output pin lies on M1 alone,
 # so every net that the ECO connects gains a V1 cut on a pin, and the nets that
-# the ECO routes again may take other cuts. The new nets and the spare
-# clusters' nets are listed under except. The write counts' and the preference
-# flops' nets carry names from synthesis, which change with every A0 netlist,
-# so they are not listed and layer/M1 fails on them; the layer XOR through M1
-# (make xor-hbp_sched) shows that no M1 shape changes.
+# the ECO routes again may take other cuts. Those nets are listed under except:
+# the new nets (a1_*), the spare clusters' nets (spare_*), the count flops'
+# inverted outputs and the preference flops' old D nets, which A0 keeps under
+# the RTL's names. The layer XOR through M1 (make xor-hbp_sched) shows that no
+# M1 shape changes.
 [frozen]
 start = "build/hbp_sched/layout/results/asap7/hbp_sched/base/6_final.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V0", "M1"]
-except = ["a1_*", "spare_*"]
-reason = "A1 rewires spare cells placed in A0 and routes again only the nets it changes, the new nets (a1_*) and the spare clusters' tie and scan nets (spare_*), whose V1 cuts on M1 pins change while M1 itself stays as in A0"
+except = ["a1_*", "spare_*", "g_write*.u_queue.count_low*", "u_eligible.prefer_write_load*"]
+reason = "A1 rewires spare cells placed in A0 and routes again only the nets it changes, the new nets (a1_*), the spare clusters' tie and scan nets (spare_*), the write count flops' QN nets (count_low) and the preference flops' old D nets (prefer_write_load), whose V1 cuts on M1 pins change while M1 itself stays as in A0"
 
 # Modes
 [[mode]]
