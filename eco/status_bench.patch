@@ -230,15 +230,12 @@
    endfunction
  
    function automatic void idle_outputs();
-@@ -149,7 +171,18 @@ module hbp_tb_controller (
+@@ -148,7 +170,16 @@ module hbp_tb_controller (
+     if (rready !== 1'b0 && rready !== 1'b1) begin
        fail($sformatf("e_pc%0d_rready is unknown while rvalid is high", port));
      end
-     if (!rready) begin
--      return_beat_held(port, return_address);
-+      if (!injected) begin
-+        return_beat_held(port, return_address);
-+      end
-+    end else if (injected) begin
+-    if (rready) begin
++    if (rready && injected) begin
 +      if (return_beat == 0) begin
 +        injected_first_beat = cycle;
 +      end
@@ -247,6 +244,7 @@
 +        returning = 0;
 +        injected = 0;
 +      end
-     end else begin
++    end else if (rready) begin
        if (return_beat == 0) begin
          return_first_beat(port, return_tag, return_address, cycle);
+       end

@@ -51,12 +51,13 @@ lef = "build/hbp_sched/views/hbp_sched.lef"
 gds = "build/hbp_sched/layout/results/asap7/hbp_sched/a1/6_final.gds"
 lib = { slow = "build/hbp_sched/views/hbp_sched_slow.lib", typical = "build/hbp_sched/views/hbp_sched_typical.lib", fast = "build/hbp_sched/views/hbp_sched_fast.lib" }
 
-# Bump feed points of each rail, 50 um apart, three on each of the two M9
-# straps under a bump's pad, as the slice's power grid script
-# (flow/hbp_slice/pdn.tcl) writes them for this outline
+# Bump feed points, as the slice's power grid script (flow/hbp_slice/pdn.tcl)
+# writes them for this outline. Bump columns stand 50 um apart, one on the
+# lanes' centre line, and VDD and VSS bumps take turns 25 um apart up each
+# column. Each pad feeds its own rail's M9 straps under it at three heights.
 [power]
-sources.VDD = [["M9", 21.8, 21.0], ["M9", 21.8, 25.0], ["M9", 21.8, 29.0], ["M9", 28.2, 21.0], ["M9", 28.2, 25.0], ["M9", 28.2, 29.0], ["M9", 21.8, 71.0], ["M9", 21.8, 75.0], ["M9", 21.8, 79.0], ["M9", 28.2, 71.0], ["M9", 28.2, 75.0], ["M9", 28.2, 79.0], ["M9", 21.8, 121.0], ["M9", 21.8, 125.0], ["M9", 21.8, 129.0], ["M9", 28.2, 121.0], ["M9", 28.2, 125.0], ["M9", 28.2, 129.0], ["M9", 21.8, 171.0], ["M9", 21.8, 175.0], ["M9", 21.8, 179.0], ["M9", 28.2, 171.0], ["M9", 28.2, 175.0], ["M9", 28.2, 179.0], ["M9", 21.8, 221.0], ["M9", 21.8, 225.0], ["M9", 21.8, 229.0], ["M9", 28.2, 221.0], ["M9", 28.2, 225.0], ["M9", 28.2, 229.0], ["M9", 21.8, 271.0], ["M9", 21.8, 275.0], ["M9", 21.8, 279.0], ["M9", 28.2, 271.0], ["M9", 28.2, 275.0], ["M9", 28.2, 279.0], ["M9", 21.8, 321.0], ["M9", 21.8, 325.0], ["M9", 21.8, 329.0], ["M9", 28.2, 321.0], ["M9", 28.2, 325.0], ["M9", 28.2, 329.0], ["M9", 21.8, 371.0], ["M9", 21.8, 375.0], ["M9", 21.8, 379.0], ["M9", 28.2, 371.0], ["M9", 28.2, 375.0], ["M9", 28.2, 379.0], ["M9", 21.8, 421.0], ["M9", 21.8, 425.0], ["M9", 21.8, 429.0], ["M9", 28.2, 421.0], ["M9", 28.2, 425.0], ["M9", 28.2, 429.0], ["M9", 21.8, 471.0], ["M9", 21.8, 475.0], ["M9", 21.8, 479.0], ["M9", 28.2, 471.0], ["M9", 28.2, 475.0], ["M9", 28.2, 479.0], ["M9", 21.8, 521.0], ["M9", 21.8, 525.0], ["M9", 21.8, 529.0], ["M9", 28.2, 521.0], ["M9", 28.2, 525.0], ["M9", 28.2, 529.0], ["M9", 71.8, 21.0], ["M9", 71.8, 25.0], ["M9", 71.8, 29.0], ["M9", 78.2, 21.0], ["M9", 78.2, 25.0], ["M9", 78.2, 29.0], ["M9", 71.8, 71.0], ["M9", 71.8, 75.0], ["M9", 71.8, 79.0], ["M9", 78.2, 71.0], ["M9", 78.2, 75.0], ["M9", 78.2, 79.0], ["M9", 71.8, 121.0], ["M9", 71.8, 125.0], ["M9", 71.8, 129.0], ["M9", 78.2, 121.0], ["M9", 78.2, 125.0], ["M9", 78.2, 129.0], ["M9", 71.8, 171.0], ["M9", 71.8, 175.0], ["M9", 71.8, 179.0], ["M9", 78.2, 171.0], ["M9", 78.2, 175.0], ["M9", 78.2, 179.0], ["M9", 71.8, 221.0], ["M9", 71.8, 225.0], ["M9", 71.8, 229.0], ["M9", 78.2, 221.0], ["M9", 78.2, 225.0], ["M9", 78.2, 229.0], ["M9", 71.8, 271.0], ["M9", 71.8, 275.0], ["M9", 71.8, 279.0], ["M9", 78.2, 271.0], ["M9", 78.2, 275.0], ["M9", 78.2, 279.0], ["M9", 71.8, 321.0], ["M9", 71.8, 325.0], ["M9", 71.8, 329.0], ["M9", 78.2, 321.0], ["M9", 78.2, 325.0], ["M9", 78.2, 329.0], ["M9", 71.8, 371.0], ["M9", 71.8, 375.0], ["M9", 71.8, 379.0], ["M9", 78.2, 371.0], ["M9", 78.2, 375.0], ["M9", 78.2, 379.0], ["M9", 71.8, 421.0], ["M9", 71.8, 425.0], ["M9", 71.8, 429.0], ["M9", 78.2, 421.0], ["M9", 78.2, 425.0], ["M9", 78.2, 429.0], ["M9", 71.8, 471.0], ["M9", 71.8, 475.0], ["M9", 71.8, 479.0], ["M9", 78.2, 471.0], ["M9", 78.2, 475.0], ["M9", 78.2, 479.0], ["M9", 71.8, 521.0], ["M9", 71.8, 525.0], ["M9", 71.8, 529.0], ["M9", 78.2, 521.0], ["M9", 78.2, 525.0], ["M9", 78.2, 529.0], ["M9", 121.8, 21.0], ["M9", 121.8, 25.0], ["M9", 121.8, 29.0], ["M9", 128.2, 21.0], ["M9", 128.2, 25.0], ["M9", 128.2, 29.0], ["M9", 121.8, 71.0], ["M9", 121.8, 75.0], ["M9", 121.8, 79.0], ["M9", 128.2, 71.0], ["M9", 128.2, 75.0], ["M9", 128.2, 79.0], ["M9", 121.8, 121.0], ["M9", 121.8, 125.0], ["M9", 121.8, 129.0], ["M9", 128.2, 121.0], ["M9", 128.2, 125.0], ["M9", 128.2, 129.0], ["M9", 121.8, 171.0], ["M9", 121.8, 175.0], ["M9", 121.8, 179.0], ["M9", 128.2, 171.0], ["M9", 128.2, 175.0], ["M9", 128.2, 179.0], ["M9", 121.8, 221.0], ["M9", 121.8, 225.0], ["M9", 121.8, 229.0], ["M9", 128.2, 221.0], ["M9", 128.2, 225.0], ["M9", 128.2, 229.0], ["M9", 121.8, 271.0], ["M9", 121.8, 275.0], ["M9", 121.8, 279.0], ["M9", 128.2, 271.0], ["M9", 128.2, 275.0], ["M9", 128.2, 279.0], ["M9", 121.8, 321.0], ["M9", 121.8, 325.0], ["M9", 121.8, 329.0], ["M9", 128.2, 321.0], ["M9", 128.2, 325.0], ["M9", 128.2, 329.0], ["M9", 121.8, 371.0], ["M9", 121.8, 375.0], ["M9", 121.8, 379.0], ["M9", 128.2, 371.0], ["M9", 128.2, 375.0], ["M9", 128.2, 379.0], ["M9", 121.8, 421.0], ["M9", 121.8, 425.0], ["M9", 121.8, 429.0], ["M9", 128.2, 421.0], ["M9", 128.2, 425.0], ["M9", 128.2, 429.0], ["M9", 121.8, 471.0], ["M9", 121.8, 475.0], ["M9", 121.8, 479.0], ["M9", 128.2, 471.0], ["M9", 128.2, 475.0], ["M9", 128.2, 479.0], ["M9", 121.8, 521.0], ["M9", 121.8, 525.0], ["M9", 121.8, 529.0], ["M9", 128.2, 521.0], ["M9", 128.2, 525.0], ["M9", 128.2, 529.0], ["M9", 171.8, 21.0], ["M9", 171.8, 25.0], ["M9", 171.8, 29.0], ["M9", 178.2, 21.0], ["M9", 178.2, 25.0], ["M9", 178.2, 29.0], ["M9", 171.8, 71.0], ["M9", 171.8, 75.0], ["M9", 171.8, 79.0], ["M9", 178.2, 71.0], ["M9", 178.2, 75.0], ["M9", 178.2, 79.0], ["M9", 171.8, 121.0], ["M9", 171.8, 125.0], ["M9", 171.8, 129.0], ["M9", 178.2, 121.0], ["M9", 178.2, 125.0], ["M9", 178.2, 129.0], ["M9", 171.8, 171.0], ["M9", 171.8, 175.0], ["M9", 171.8, 179.0], ["M9", 178.2, 171.0], ["M9", 178.2, 175.0], ["M9", 178.2, 179.0], ["M9", 171.8, 221.0], ["M9", 171.8, 225.0], ["M9", 171.8, 229.0], ["M9", 178.2, 221.0], ["M9", 178.2, 225.0], ["M9", 178.2, 229.0], ["M9", 171.8, 271.0], ["M9", 171.8, 275.0], ["M9", 171.8, 279.0], ["M9", 178.2, 271.0], ["M9", 178.2, 275.0], ["M9", 178.2, 279.0], ["M9", 171.8, 321.0], ["M9", 171.8, 325.0], ["M9", 171.8, 329.0], ["M9", 178.2, 321.0], ["M9", 178.2, 325.0], ["M9", 178.2, 329.0], ["M9", 171.8, 371.0], ["M9", 171.8, 375.0], ["M9", 171.8, 379.0], ["M9", 178.2, 371.0], ["M9", 178.2, 375.0], ["M9", 178.2, 379.0], ["M9", 171.8, 421.0], ["M9", 171.8, 425.0], ["M9", 171.8, 429.0], ["M9", 178.2, 421.0], ["M9", 178.2, 425.0], ["M9", 178.2, 429.0], ["M9", 171.8, 471.0], ["M9", 171.8, 475.0], ["M9", 171.8, 479.0], ["M9", 178.2, 471.0], ["M9", 178.2, 475.0], ["M9", 178.2, 479.0], ["M9", 171.8, 521.0], ["M9", 171.8, 525.0], ["M9", 171.8, 529.0], ["M9", 178.2, 521.0], ["M9", 178.2, 525.0], ["M9", 178.2, 529.0], ["M9", 221.8, 21.0], ["M9", 221.8, 25.0], ["M9", 221.8, 29.0], ["M9", 228.2, 21.0], ["M9", 228.2, 25.0], ["M9", 228.2, 29.0], ["M9", 221.8, 71.0], ["M9", 221.8, 75.0], ["M9", 221.8, 79.0], ["M9", 228.2, 71.0], ["M9", 228.2, 75.0], ["M9", 228.2, 79.0], ["M9", 221.8, 121.0], ["M9", 221.8, 125.0], ["M9", 221.8, 129.0], ["M9", 228.2, 121.0], ["M9", 228.2, 125.0], ["M9", 228.2, 129.0], ["M9", 221.8, 171.0], ["M9", 221.8, 175.0], ["M9", 221.8, 179.0], ["M9", 228.2, 171.0], ["M9", 228.2, 175.0], ["M9", 228.2, 179.0], ["M9", 221.8, 221.0], ["M9", 221.8, 225.0], ["M9", 221.8, 229.0], ["M9", 228.2, 221.0], ["M9", 228.2, 225.0], ["M9", 228.2, 229.0], ["M9", 221.8, 271.0], ["M9", 221.8, 275.0], ["M9", 221.8, 279.0], ["M9", 228.2, 271.0], ["M9", 228.2, 275.0], ["M9", 228.2, 279.0], ["M9", 221.8, 321.0], ["M9", 221.8, 325.0], ["M9", 221.8, 329.0], ["M9", 228.2, 321.0], ["M9", 228.2, 325.0], ["M9", 228.2, 329.0], ["M9", 221.8, 371.0], ["M9", 221.8, 375.0], ["M9", 221.8, 379.0], ["M9", 228.2, 371.0], ["M9", 228.2, 375.0], ["M9", 228.2, 379.0], ["M9", 221.8, 421.0], ["M9", 221.8, 425.0], ["M9", 221.8, 429.0], ["M9", 228.2, 421.0], ["M9", 228.2, 425.0], ["M9", 228.2, 429.0], ["M9", 221.8, 471.0], ["M9", 221.8, 475.0], ["M9", 221.8, 479.0], ["M9", 228.2, 471.0], ["M9", 228.2, 475.0], ["M9", 228.2, 479.0], ["M9", 221.8, 521.0], ["M9", 221.8, 525.0], ["M9", 221.8, 529.0], ["M9", 228.2, 521.0], ["M9", 228.2, 525.0], ["M9", 228.2, 529.0], ["M9", 271.8, 21.0], ["M9", 271.8, 25.0], ["M9", 271.8, 29.0], ["M9", 278.2, 21.0], ["M9", 278.2, 25.0], ["M9", 278.2, 29.0], ["M9", 271.8, 71.0], ["M9", 271.8, 75.0], ["M9", 271.8, 79.0], ["M9", 278.2, 71.0], ["M9", 278.2, 75.0], ["M9", 278.2, 79.0], ["M9", 271.8, 121.0], ["M9", 271.8, 125.0], ["M9", 271.8, 129.0], ["M9", 278.2, 121.0], ["M9", 278.2, 125.0], ["M9", 278.2, 129.0], ["M9", 271.8, 171.0], ["M9", 271.8, 175.0], ["M9", 271.8, 179.0], ["M9", 278.2, 171.0], ["M9", 278.2, 175.0], ["M9", 278.2, 179.0], ["M9", 271.8, 221.0], ["M9", 271.8, 225.0], ["M9", 271.8, 229.0], ["M9", 278.2, 221.0], ["M9", 278.2, 225.0], ["M9", 278.2, 229.0], ["M9", 271.8, 271.0], ["M9", 271.8, 275.0], ["M9", 271.8, 279.0], ["M9", 278.2, 271.0], ["M9", 278.2, 275.0], ["M9", 278.2, 279.0], ["M9", 271.8, 321.0], ["M9", 271.8, 325.0], ["M9", 271.8, 329.0], ["M9", 278.2, 321.0], ["M9", 278.2, 325.0], ["M9", 278.2, 329.0], ["M9", 271.8, 371.0], ["M9", 271.8, 375.0], ["M9", 271.8, 379.0], ["M9", 278.2, 371.0], ["M9", 278.2, 375.0], ["M9", 278.2, 379.0], ["M9", 271.8, 421.0], ["M9", 271.8, 425.0], ["M9", 271.8, 429.0], ["M9", 278.2, 421.0], ["M9", 278.2, 425.0], ["M9", 278.2, 429.0], ["M9", 271.8, 471.0], ["M9", 271.8, 475.0], ["M9", 271.8, 479.0], ["M9", 278.2, 471.0], ["M9", 278.2, 475.0], ["M9", 278.2, 479.0], ["M9", 271.8, 521.0], ["M9", 271.8, 525.0], ["M9", 271.8, 529.0], ["M9", 278.2, 521.0], ["M9", 278.2, 525.0], ["M9", 278.2, 529.0], ["M9", 321.8, 21.0], ["M9", 321.8, 25.0], ["M9", 321.8, 29.0], ["M9", 328.2, 21.0], ["M9", 328.2, 25.0], ["M9", 328.2, 29.0], ["M9", 321.8, 71.0], ["M9", 321.8, 75.0], ["M9", 321.8, 79.0], ["M9", 328.2, 71.0], ["M9", 328.2, 75.0], ["M9", 328.2, 79.0], ["M9", 321.8, 121.0], ["M9", 321.8, 125.0], ["M9", 321.8, 129.0], ["M9", 328.2, 121.0], ["M9", 328.2, 125.0], ["M9", 328.2, 129.0], ["M9", 321.8, 171.0], ["M9", 321.8, 175.0], ["M9", 321.8, 179.0], ["M9", 328.2, 171.0], ["M9", 328.2, 175.0], ["M9", 328.2, 179.0], ["M9", 321.8, 221.0], ["M9", 321.8, 225.0], ["M9", 321.8, 229.0], ["M9", 328.2, 221.0], ["M9", 328.2, 225.0], ["M9", 328.2, 229.0], ["M9", 321.8, 271.0], ["M9", 321.8, 275.0], ["M9", 321.8, 279.0], ["M9", 328.2, 271.0], ["M9", 328.2, 275.0], ["M9", 328.2, 279.0], ["M9", 321.8, 321.0], ["M9", 321.8, 325.0], ["M9", 321.8, 329.0], ["M9", 328.2, 321.0], ["M9", 328.2, 325.0], ["M9", 328.2, 329.0], ["M9", 321.8, 371.0], ["M9", 321.8, 375.0], ["M9", 321.8, 379.0], ["M9", 328.2, 371.0], ["M9", 328.2, 375.0], ["M9", 328.2, 379.0], ["M9", 321.8, 421.0], ["M9", 321.8, 425.0], ["M9", 321.8, 429.0], ["M9", 328.2, 421.0], ["M9", 328.2, 425.0], ["M9", 328.2, 429.0], ["M9", 321.8, 471.0], ["M9", 321.8, 475.0], ["M9", 321.8, 479.0], ["M9", 328.2, 471.0], ["M9", 328.2, 475.0], ["M9", 328.2, 479.0], ["M9", 321.8, 521.0], ["M9", 321.8, 525.0], ["M9", 321.8, 529.0], ["M9", 328.2, 521.0], ["M9", 328.2, 525.0], ["M9", 328.2, 529.0], ["M9", 371.8, 21.0], ["M9", 371.8, 25.0], ["M9", 371.8, 29.0], ["M9", 378.2, 21.0], ["M9", 378.2, 25.0], ["M9", 378.2, 29.0], ["M9", 371.8, 71.0], ["M9", 371.8, 75.0], ["M9", 371.8, 79.0], ["M9", 378.2, 71.0], ["M9", 378.2, 75.0], ["M9", 378.2, 79.0], ["M9", 371.8, 121.0], ["M9", 371.8, 125.0], ["M9", 371.8, 129.0], ["M9", 378.2, 121.0], ["M9", 378.2, 125.0], ["M9", 378.2, 129.0], ["M9", 371.8, 171.0], ["M9", 371.8, 175.0], ["M9", 371.8, 179.0], ["M9", 378.2, 171.0], ["M9", 378.2, 175.0], ["M9", 378.2, 179.0], ["M9", 371.8, 221.0], ["M9", 371.8, 225.0], ["M9", 371.8, 229.0], ["M9", 378.2, 221.0], ["M9", 378.2, 225.0], ["M9", 378.2, 229.0], ["M9", 371.8, 271.0], ["M9", 371.8, 275.0], ["M9", 371.8, 279.0], ["M9", 378.2, 271.0], ["M9", 378.2, 275.0], ["M9", 378.2, 279.0], ["M9", 371.8, 321.0], ["M9", 371.8, 325.0], ["M9", 371.8, 329.0], ["M9", 378.2, 321.0], ["M9", 378.2, 325.0], ["M9", 378.2, 329.0], ["M9", 371.8, 371.0], ["M9", 371.8, 375.0], ["M9", 371.8, 379.0], ["M9", 378.2, 371.0], ["M9", 378.2, 375.0], ["M9", 378.2, 379.0], ["M9", 371.8, 421.0], ["M9", 371.8, 425.0], ["M9", 371.8, 429.0], ["M9", 378.2, 421.0], ["M9", 378.2, 425.0], ["M9", 378.2, 429.0], ["M9", 371.8, 471.0], ["M9", 371.8, 475.0], ["M9", 371.8, 479.0], ["M9", 378.2, 471.0], ["M9", 378.2, 475.0], ["M9", 378.2, 479.0], ["M9", 371.8, 521.0], ["M9", 371.8, 525.0], ["M9", 371.8, 529.0], ["M9", 378.2, 521.0], ["M9", 378.2, 525.0], ["M9", 378.2, 529.0]]
-sources.VSS = [["M9", 46.8, 21.0], ["M9", 46.8, 25.0], ["M9", 46.8, 29.0], ["M9", 53.2, 21.0], ["M9", 53.2, 25.0], ["M9", 53.2, 29.0], ["M9", 46.8, 71.0], ["M9", 46.8, 75.0], ["M9", 46.8, 79.0], ["M9", 53.2, 71.0], ["M9", 53.2, 75.0], ["M9", 53.2, 79.0], ["M9", 46.8, 121.0], ["M9", 46.8, 125.0], ["M9", 46.8, 129.0], ["M9", 53.2, 121.0], ["M9", 53.2, 125.0], ["M9", 53.2, 129.0], ["M9", 46.8, 171.0], ["M9", 46.8, 175.0], ["M9", 46.8, 179.0], ["M9", 53.2, 171.0], ["M9", 53.2, 175.0], ["M9", 53.2, 179.0], ["M9", 46.8, 221.0], ["M9", 46.8, 225.0], ["M9", 46.8, 229.0], ["M9", 53.2, 221.0], ["M9", 53.2, 225.0], ["M9", 53.2, 229.0], ["M9", 46.8, 271.0], ["M9", 46.8, 275.0], ["M9", 46.8, 279.0], ["M9", 53.2, 271.0], ["M9", 53.2, 275.0], ["M9", 53.2, 279.0], ["M9", 46.8, 321.0], ["M9", 46.8, 325.0], ["M9", 46.8, 329.0], ["M9", 53.2, 321.0], ["M9", 53.2, 325.0], ["M9", 53.2, 329.0], ["M9", 46.8, 371.0], ["M9", 46.8, 375.0], ["M9", 46.8, 379.0], ["M9", 53.2, 371.0], ["M9", 53.2, 375.0], ["M9", 53.2, 379.0], ["M9", 46.8, 421.0], ["M9", 46.8, 425.0], ["M9", 46.8, 429.0], ["M9", 53.2, 421.0], ["M9", 53.2, 425.0], ["M9", 53.2, 429.0], ["M9", 46.8, 471.0], ["M9", 46.8, 475.0], ["M9", 46.8, 479.0], ["M9", 53.2, 471.0], ["M9", 53.2, 475.0], ["M9", 53.2, 479.0], ["M9", 46.8, 521.0], ["M9", 46.8, 525.0], ["M9", 46.8, 529.0], ["M9", 53.2, 521.0], ["M9", 53.2, 525.0], ["M9", 53.2, 529.0], ["M9", 96.8, 21.0], ["M9", 96.8, 25.0], ["M9", 96.8, 29.0], ["M9", 103.2, 21.0], ["M9", 103.2, 25.0], ["M9", 103.2, 29.0], ["M9", 96.8, 71.0], ["M9", 96.8, 75.0], ["M9", 96.8, 79.0], ["M9", 103.2, 71.0], ["M9", 103.2, 75.0], ["M9", 103.2, 79.0], ["M9", 96.8, 121.0], ["M9", 96.8, 125.0], ["M9", 96.8, 129.0], ["M9", 103.2, 121.0], ["M9", 103.2, 125.0], ["M9", 103.2, 129.0], ["M9", 96.8, 171.0], ["M9", 96.8, 175.0], ["M9", 96.8, 179.0], ["M9", 103.2, 171.0], ["M9", 103.2, 175.0], ["M9", 103.2, 179.0], ["M9", 96.8, 221.0], ["M9", 96.8, 225.0], ["M9", 96.8, 229.0], ["M9", 103.2, 221.0], ["M9", 103.2, 225.0], ["M9", 103.2, 229.0], ["M9", 96.8, 271.0], ["M9", 96.8, 275.0], ["M9", 96.8, 279.0], ["M9", 103.2, 271.0], ["M9", 103.2, 275.0], ["M9", 103.2, 279.0], ["M9", 96.8, 321.0], ["M9", 96.8, 325.0], ["M9", 96.8, 329.0], ["M9", 103.2, 321.0], ["M9", 103.2, 325.0], ["M9", 103.2, 329.0], ["M9", 96.8, 371.0], ["M9", 96.8, 375.0], ["M9", 96.8, 379.0], ["M9", 103.2, 371.0], ["M9", 103.2, 375.0], ["M9", 103.2, 379.0], ["M9", 96.8, 421.0], ["M9", 96.8, 425.0], ["M9", 96.8, 429.0], ["M9", 103.2, 421.0], ["M9", 103.2, 425.0], ["M9", 103.2, 429.0], ["M9", 96.8, 471.0], ["M9", 96.8, 475.0], ["M9", 96.8, 479.0], ["M9", 103.2, 471.0], ["M9", 103.2, 475.0], ["M9", 103.2, 479.0], ["M9", 96.8, 521.0], ["M9", 96.8, 525.0], ["M9", 96.8, 529.0], ["M9", 103.2, 521.0], ["M9", 103.2, 525.0], ["M9", 103.2, 529.0], ["M9", 146.8, 21.0], ["M9", 146.8, 25.0], ["M9", 146.8, 29.0], ["M9", 153.2, 21.0], ["M9", 153.2, 25.0], ["M9", 153.2, 29.0], ["M9", 146.8, 71.0], ["M9", 146.8, 75.0], ["M9", 146.8, 79.0], ["M9", 153.2, 71.0], ["M9", 153.2, 75.0], ["M9", 153.2, 79.0], ["M9", 146.8, 121.0], ["M9", 146.8, 125.0], ["M9", 146.8, 129.0], ["M9", 153.2, 121.0], ["M9", 153.2, 125.0], ["M9", 153.2, 129.0], ["M9", 146.8, 171.0], ["M9", 146.8, 175.0], ["M9", 146.8, 179.0], ["M9", 153.2, 171.0], ["M9", 153.2, 175.0], ["M9", 153.2, 179.0], ["M9", 146.8, 221.0], ["M9", 146.8, 225.0], ["M9", 146.8, 229.0], ["M9", 153.2, 221.0], ["M9", 153.2, 225.0], ["M9", 153.2, 229.0], ["M9", 146.8, 271.0], ["M9", 146.8, 275.0], ["M9", 146.8, 279.0], ["M9", 153.2, 271.0], ["M9", 153.2, 275.0], ["M9", 153.2, 279.0], ["M9", 146.8, 321.0], ["M9", 146.8, 325.0], ["M9", 146.8, 329.0], ["M9", 153.2, 321.0], ["M9", 153.2, 325.0], ["M9", 153.2, 329.0], ["M9", 146.8, 371.0], ["M9", 146.8, 375.0], ["M9", 146.8, 379.0], ["M9", 153.2, 371.0], ["M9", 153.2, 375.0], ["M9", 153.2, 379.0], ["M9", 146.8, 421.0], ["M9", 146.8, 425.0], ["M9", 146.8, 429.0], ["M9", 153.2, 421.0], ["M9", 153.2, 425.0], ["M9", 153.2, 429.0], ["M9", 146.8, 471.0], ["M9", 146.8, 475.0], ["M9", 146.8, 479.0], ["M9", 153.2, 471.0], ["M9", 153.2, 475.0], ["M9", 153.2, 479.0], ["M9", 146.8, 521.0], ["M9", 146.8, 525.0], ["M9", 146.8, 529.0], ["M9", 153.2, 521.0], ["M9", 153.2, 525.0], ["M9", 153.2, 529.0], ["M9", 196.8, 21.0], ["M9", 196.8, 25.0], ["M9", 196.8, 29.0], ["M9", 203.2, 21.0], ["M9", 203.2, 25.0], ["M9", 203.2, 29.0], ["M9", 196.8, 71.0], ["M9", 196.8, 75.0], ["M9", 196.8, 79.0], ["M9", 203.2, 71.0], ["M9", 203.2, 75.0], ["M9", 203.2, 79.0], ["M9", 196.8, 121.0], ["M9", 196.8, 125.0], ["M9", 196.8, 129.0], ["M9", 203.2, 121.0], ["M9", 203.2, 125.0], ["M9", 203.2, 129.0], ["M9", 196.8, 171.0], ["M9", 196.8, 175.0], ["M9", 196.8, 179.0], ["M9", 203.2, 171.0], ["M9", 203.2, 175.0], ["M9", 203.2, 179.0], ["M9", 196.8, 221.0], ["M9", 196.8, 225.0], ["M9", 196.8, 229.0], ["M9", 203.2, 221.0], ["M9", 203.2, 225.0], ["M9", 203.2, 229.0], ["M9", 196.8, 271.0], ["M9", 196.8, 275.0], ["M9", 196.8, 279.0], ["M9", 203.2, 271.0], ["M9", 203.2, 275.0], ["M9", 203.2, 279.0], ["M9", 196.8, 321.0], ["M9", 196.8, 325.0], ["M9", 196.8, 329.0], ["M9", 203.2, 321.0], ["M9", 203.2, 325.0], ["M9", 203.2, 329.0], ["M9", 196.8, 371.0], ["M9", 196.8, 375.0], ["M9", 196.8, 379.0], ["M9", 203.2, 371.0], ["M9", 203.2, 375.0], ["M9", 203.2, 379.0], ["M9", 196.8, 421.0], ["M9", 196.8, 425.0], ["M9", 196.8, 429.0], ["M9", 203.2, 421.0], ["M9", 203.2, 425.0], ["M9", 203.2, 429.0], ["M9", 196.8, 471.0], ["M9", 196.8, 475.0], ["M9", 196.8, 479.0], ["M9", 203.2, 471.0], ["M9", 203.2, 475.0], ["M9", 203.2, 479.0], ["M9", 196.8, 521.0], ["M9", 196.8, 525.0], ["M9", 196.8, 529.0], ["M9", 203.2, 521.0], ["M9", 203.2, 525.0], ["M9", 203.2, 529.0], ["M9", 246.8, 21.0], ["M9", 246.8, 25.0], ["M9", 246.8, 29.0], ["M9", 253.2, 21.0], ["M9", 253.2, 25.0], ["M9", 253.2, 29.0], ["M9", 246.8, 71.0], ["M9", 246.8, 75.0], ["M9", 246.8, 79.0], ["M9", 253.2, 71.0], ["M9", 253.2, 75.0], ["M9", 253.2, 79.0], ["M9", 246.8, 121.0], ["M9", 246.8, 125.0], ["M9", 246.8, 129.0], ["M9", 253.2, 121.0], ["M9", 253.2, 125.0], ["M9", 253.2, 129.0], ["M9", 246.8, 171.0], ["M9", 246.8, 175.0], ["M9", 246.8, 179.0], ["M9", 253.2, 171.0], ["M9", 253.2, 175.0], ["M9", 253.2, 179.0], ["M9", 246.8, 221.0], ["M9", 246.8, 225.0], ["M9", 246.8, 229.0], ["M9", 253.2, 221.0], ["M9", 253.2, 225.0], ["M9", 253.2, 229.0], ["M9", 246.8, 271.0], ["M9", 246.8, 275.0], ["M9", 246.8, 279.0], ["M9", 253.2, 271.0], ["M9", 253.2, 275.0], ["M9", 253.2, 279.0], ["M9", 246.8, 321.0], ["M9", 246.8, 325.0], ["M9", 246.8, 329.0], ["M9", 253.2, 321.0], ["M9", 253.2, 325.0], ["M9", 253.2, 329.0], ["M9", 246.8, 371.0], ["M9", 246.8, 375.0], ["M9", 246.8, 379.0], ["M9", 253.2, 371.0], ["M9", 253.2, 375.0], ["M9", 253.2, 379.0], ["M9", 246.8, 421.0], ["M9", 246.8, 425.0], ["M9", 246.8, 429.0], ["M9", 253.2, 421.0], ["M9", 253.2, 425.0], ["M9", 253.2, 429.0], ["M9", 246.8, 471.0], ["M9", 246.8, 475.0], ["M9", 246.8, 479.0], ["M9", 253.2, 471.0], ["M9", 253.2, 475.0], ["M9", 253.2, 479.0], ["M9", 246.8, 521.0], ["M9", 246.8, 525.0], ["M9", 246.8, 529.0], ["M9", 253.2, 521.0], ["M9", 253.2, 525.0], ["M9", 253.2, 529.0], ["M9", 296.8, 21.0], ["M9", 296.8, 25.0], ["M9", 296.8, 29.0], ["M9", 303.2, 21.0], ["M9", 303.2, 25.0], ["M9", 303.2, 29.0], ["M9", 296.8, 71.0], ["M9", 296.8, 75.0], ["M9", 296.8, 79.0], ["M9", 303.2, 71.0], ["M9", 303.2, 75.0], ["M9", 303.2, 79.0], ["M9", 296.8, 121.0], ["M9", 296.8, 125.0], ["M9", 296.8, 129.0], ["M9", 303.2, 121.0], ["M9", 303.2, 125.0], ["M9", 303.2, 129.0], ["M9", 296.8, 171.0], ["M9", 296.8, 175.0], ["M9", 296.8, 179.0], ["M9", 303.2, 171.0], ["M9", 303.2, 175.0], ["M9", 303.2, 179.0], ["M9", 296.8, 221.0], ["M9", 296.8, 225.0], ["M9", 296.8, 229.0], ["M9", 303.2, 221.0], ["M9", 303.2, 225.0], ["M9", 303.2, 229.0], ["M9", 296.8, 271.0], ["M9", 296.8, 275.0], ["M9", 296.8, 279.0], ["M9", 303.2, 271.0], ["M9", 303.2, 275.0], ["M9", 303.2, 279.0], ["M9", 296.8, 321.0], ["M9", 296.8, 325.0], ["M9", 296.8, 329.0], ["M9", 303.2, 321.0], ["M9", 303.2, 325.0], ["M9", 303.2, 329.0], ["M9", 296.8, 371.0], ["M9", 296.8, 375.0], ["M9", 296.8, 379.0], ["M9", 303.2, 371.0], ["M9", 303.2, 375.0], ["M9", 303.2, 379.0], ["M9", 296.8, 421.0], ["M9", 296.8, 425.0], ["M9", 296.8, 429.0], ["M9", 303.2, 421.0], ["M9", 303.2, 425.0], ["M9", 303.2, 429.0], ["M9", 296.8, 471.0], ["M9", 296.8, 475.0], ["M9", 296.8, 479.0], ["M9", 303.2, 471.0], ["M9", 303.2, 475.0], ["M9", 303.2, 479.0], ["M9", 296.8, 521.0], ["M9", 296.8, 525.0], ["M9", 296.8, 529.0], ["M9", 303.2, 521.0], ["M9", 303.2, 525.0], ["M9", 303.2, 529.0], ["M9", 346.8, 21.0], ["M9", 346.8, 25.0], ["M9", 346.8, 29.0], ["M9", 353.2, 21.0], ["M9", 353.2, 25.0], ["M9", 353.2, 29.0], ["M9", 346.8, 71.0], ["M9", 346.8, 75.0], ["M9", 346.8, 79.0], ["M9", 353.2, 71.0], ["M9", 353.2, 75.0], ["M9", 353.2, 79.0], ["M9", 346.8, 121.0], ["M9", 346.8, 125.0], ["M9", 346.8, 129.0], ["M9", 353.2, 121.0], ["M9", 353.2, 125.0], ["M9", 353.2, 129.0], ["M9", 346.8, 171.0], ["M9", 346.8, 175.0], ["M9", 346.8, 179.0], ["M9", 353.2, 171.0], ["M9", 353.2, 175.0], ["M9", 353.2, 179.0], ["M9", 346.8, 221.0], ["M9", 346.8, 225.0], ["M9", 346.8, 229.0], ["M9", 353.2, 221.0], ["M9", 353.2, 225.0], ["M9", 353.2, 229.0], ["M9", 346.8, 271.0], ["M9", 346.8, 275.0], ["M9", 346.8, 279.0], ["M9", 353.2, 271.0], ["M9", 353.2, 275.0], ["M9", 353.2, 279.0], ["M9", 346.8, 321.0], ["M9", 346.8, 325.0], ["M9", 346.8, 329.0], ["M9", 353.2, 321.0], ["M9", 353.2, 325.0], ["M9", 353.2, 329.0], ["M9", 346.8, 371.0], ["M9", 346.8, 375.0], ["M9", 346.8, 379.0], ["M9", 353.2, 371.0], ["M9", 353.2, 375.0], ["M9", 353.2, 379.0], ["M9", 346.8, 421.0], ["M9", 346.8, 425.0], ["M9", 346.8, 429.0], ["M9", 353.2, 421.0], ["M9", 353.2, 425.0], ["M9", 353.2, 429.0], ["M9", 346.8, 471.0], ["M9", 346.8, 475.0], ["M9", 346.8, 479.0], ["M9", 353.2, 471.0], ["M9", 353.2, 475.0], ["M9", 353.2, 479.0], ["M9", 346.8, 521.0], ["M9", 346.8, 525.0], ["M9", 346.8, 529.0], ["M9", 353.2, 521.0], ["M9", 353.2, 525.0], ["M9", 353.2, 529.0]]
+sources.VDD = [["M9", 12.625, 21.0], ["M9", 12.625, 25.0], ["M9", 12.625, 29.0], ["M9", 20.825, 21.0], ["M9", 20.825, 25.0], ["M9", 20.825, 29.0], ["M9", 12.625, 71.0], ["M9", 12.625, 75.0], ["M9", 12.625, 79.0], ["M9", 20.825, 71.0], ["M9", 20.825, 75.0], ["M9", 20.825, 79.0], ["M9", 12.625, 121.0], ["M9", 12.625, 125.0], ["M9", 12.625, 129.0], ["M9", 20.825, 121.0], ["M9", 20.825, 125.0], ["M9", 20.825, 129.0], ["M9", 12.625, 171.0], ["M9", 12.625, 175.0], ["M9", 12.625, 179.0], ["M9", 20.825, 171.0], ["M9", 20.825, 175.0], ["M9", 20.825, 179.0], ["M9", 12.625, 221.0], ["M9", 12.625, 225.0], ["M9", 12.625, 229.0], ["M9", 20.825, 221.0], ["M9", 20.825, 225.0], ["M9", 20.825, 229.0], ["M9", 12.625, 271.0], ["M9", 12.625, 275.0], ["M9", 12.625, 279.0], ["M9", 20.825, 271.0], ["M9", 20.825, 275.0], ["M9", 20.825, 279.0], ["M9", 12.625, 321.0], ["M9", 12.625, 325.0], ["M9", 12.625, 329.0], ["M9", 20.825, 321.0], ["M9", 20.825, 325.0], ["M9", 20.825, 329.0], ["M9", 12.625, 371.0], ["M9", 12.625, 375.0], ["M9", 12.625, 379.0], ["M9", 20.825, 371.0], ["M9", 20.825, 375.0], ["M9", 20.825, 379.0], ["M9", 12.625, 421.0], ["M9", 12.625, 425.0], ["M9", 12.625, 429.0], ["M9", 20.825, 421.0], ["M9", 20.825, 425.0], ["M9", 20.825, 429.0], ["M9", 12.625, 471.0], ["M9", 12.625, 475.0], ["M9", 12.625, 479.0], ["M9", 20.825, 471.0], ["M9", 20.825, 475.0], ["M9", 20.825, 479.0], ["M9", 12.625, 521.0], ["M9", 12.625, 525.0], ["M9", 12.625, 529.0], ["M9", 20.825, 521.0], ["M9", 20.825, 525.0], ["M9", 20.825, 529.0], ["M9", 62.625, 21.0], ["M9", 62.625, 25.0], ["M9", 62.625, 29.0], ["M9", 70.825, 21.0], ["M9", 70.825, 25.0], ["M9", 70.825, 29.0], ["M9", 62.625, 71.0], ["M9", 62.625, 75.0], ["M9", 62.625, 79.0], ["M9", 70.825, 71.0], ["M9", 70.825, 75.0], ["M9", 70.825, 79.0], ["M9", 62.625, 121.0], ["M9", 62.625, 125.0], ["M9", 62.625, 129.0], ["M9", 70.825, 121.0], ["M9", 70.825, 125.0], ["M9", 70.825, 129.0], ["M9", 62.625, 171.0], ["M9", 62.625, 175.0], ["M9", 62.625, 179.0], ["M9", 70.825, 171.0], ["M9", 70.825, 175.0], ["M9", 70.825, 179.0], ["M9", 62.625, 221.0], ["M9", 62.625, 225.0], ["M9", 62.625, 229.0], ["M9", 70.825, 221.0], ["M9", 70.825, 225.0], ["M9", 70.825, 229.0], ["M9", 62.625, 271.0], ["M9", 62.625, 275.0], ["M9", 62.625, 279.0], ["M9", 70.825, 271.0], ["M9", 70.825, 275.0], ["M9", 70.825, 279.0], ["M9", 62.625, 321.0], ["M9", 62.625, 325.0], ["M9", 62.625, 329.0], ["M9", 70.825, 321.0], ["M9", 70.825, 325.0], ["M9", 70.825, 329.0], ["M9", 62.625, 371.0], ["M9", 62.625, 375.0], ["M9", 62.625, 379.0], ["M9", 70.825, 371.0], ["M9", 70.825, 375.0], ["M9", 70.825, 379.0], ["M9", 62.625, 421.0], ["M9", 62.625, 425.0], ["M9", 62.625, 429.0], ["M9", 70.825, 421.0], ["M9", 70.825, 425.0], ["M9", 70.825, 429.0], ["M9", 62.625, 471.0], ["M9", 62.625, 475.0], ["M9", 62.625, 479.0], ["M9", 70.825, 471.0], ["M9", 70.825, 475.0], ["M9", 70.825, 479.0], ["M9", 62.625, 521.0], ["M9", 62.625, 525.0], ["M9", 62.625, 529.0], ["M9", 70.825, 521.0], ["M9", 70.825, 525.0], ["M9", 70.825, 529.0], ["M9", 112.625, 21.0], ["M9", 112.625, 25.0], ["M9", 112.625, 29.0], ["M9", 120.825, 21.0], ["M9", 120.825, 25.0], ["M9", 120.825, 29.0], ["M9", 112.625, 71.0], ["M9", 112.625, 75.0], ["M9", 112.625, 79.0], ["M9", 120.825, 71.0], ["M9", 120.825, 75.0], ["M9", 120.825, 79.0], ["M9", 112.625, 121.0], ["M9", 112.625, 125.0], ["M9", 112.625, 129.0], ["M9", 120.825, 121.0], ["M9", 120.825, 125.0], ["M9", 120.825, 129.0], ["M9", 112.625, 171.0], ["M9", 112.625, 175.0], ["M9", 112.625, 179.0], ["M9", 120.825, 171.0], ["M9", 120.825, 175.0], ["M9", 120.825, 179.0], ["M9", 112.625, 221.0], ["M9", 112.625, 225.0], ["M9", 112.625, 229.0], ["M9", 120.825, 221.0], ["M9", 120.825, 225.0], ["M9", 120.825, 229.0], ["M9", 112.625, 271.0], ["M9", 112.625, 275.0], ["M9", 112.625, 279.0], ["M9", 120.825, 271.0], ["M9", 120.825, 275.0], ["M9", 120.825, 279.0], ["M9", 112.625, 321.0], ["M9", 112.625, 325.0], ["M9", 112.625, 329.0], ["M9", 120.825, 321.0], ["M9", 120.825, 325.0], ["M9", 120.825, 329.0], ["M9", 112.625, 371.0], ["M9", 112.625, 375.0], ["M9", 112.625, 379.0], ["M9", 120.825, 371.0], ["M9", 120.825, 375.0], ["M9", 120.825, 379.0], ["M9", 112.625, 421.0], ["M9", 112.625, 425.0], ["M9", 112.625, 429.0], ["M9", 120.825, 421.0], ["M9", 120.825, 425.0], ["M9", 120.825, 429.0], ["M9", 112.625, 471.0], ["M9", 112.625, 475.0], ["M9", 112.625, 479.0], ["M9", 120.825, 471.0], ["M9", 120.825, 475.0], ["M9", 120.825, 479.0], ["M9", 112.625, 521.0], ["M9", 112.625, 525.0], ["M9", 112.625, 529.0], ["M9", 120.825, 521.0], ["M9", 120.825, 525.0], ["M9", 120.825, 529.0], ["M9", 162.625, 21.0], ["M9", 162.625, 25.0], ["M9", 162.625, 29.0], ["M9", 170.825, 21.0], ["M9", 170.825, 25.0], ["M9", 170.825, 29.0], ["M9", 162.625, 71.0], ["M9", 162.625, 75.0], ["M9", 162.625, 79.0], ["M9", 170.825, 71.0], ["M9", 170.825, 75.0], ["M9", 170.825, 79.0], ["M9", 162.625, 121.0], ["M9", 162.625, 125.0], ["M9", 162.625, 129.0], ["M9", 170.825, 121.0], ["M9", 170.825, 125.0], ["M9", 170.825, 129.0], ["M9", 162.625, 171.0], ["M9", 162.625, 175.0], ["M9", 162.625, 179.0], ["M9", 170.825, 171.0], ["M9", 170.825, 175.0], ["M9", 170.825, 179.0], ["M9", 162.625, 221.0], ["M9", 162.625, 225.0], ["M9", 162.625, 229.0], ["M9", 170.825, 221.0], ["M9", 170.825, 225.0], ["M9", 170.825, 229.0], ["M9", 162.625, 271.0], ["M9", 162.625, 275.0], ["M9", 162.625, 279.0], ["M9", 170.825, 271.0], ["M9", 170.825, 275.0], ["M9", 170.825, 279.0], ["M9", 162.625, 321.0], ["M9", 162.625, 325.0], ["M9", 162.625, 329.0], ["M9", 170.825, 321.0], ["M9", 170.825, 325.0], ["M9", 170.825, 329.0], ["M9", 162.625, 371.0], ["M9", 162.625, 375.0], ["M9", 162.625, 379.0], ["M9", 170.825, 371.0], ["M9", 170.825, 375.0], ["M9", 170.825, 379.0], ["M9", 162.625, 421.0], ["M9", 162.625, 425.0], ["M9", 162.625, 429.0], ["M9", 170.825, 421.0], ["M9", 170.825, 425.0], ["M9", 170.825, 429.0], ["M9", 162.625, 471.0], ["M9", 162.625, 475.0], ["M9", 162.625, 479.0], ["M9", 170.825, 471.0], ["M9", 170.825, 475.0], ["M9", 170.825, 479.0], ["M9", 162.625, 521.0], ["M9", 162.625, 525.0], ["M9", 162.625, 529.0], ["M9", 170.825, 521.0], ["M9", 170.825, 525.0], ["M9", 170.825, 529.0], ["M9", 212.625, 21.0], ["M9", 212.625, 25.0], ["M9", 212.625, 29.0], ["M9", 220.825, 21.0], ["M9", 220.825, 25.0], ["M9", 220.825, 29.0], ["M9", 212.625, 71.0], ["M9", 212.625, 75.0], ["M9", 212.625, 79.0], ["M9", 220.825, 71.0], ["M9", 220.825, 75.0], ["M9", 220.825, 79.0], ["M9", 212.625, 121.0], ["M9", 212.625, 125.0], ["M9", 212.625, 129.0], ["M9", 220.825, 121.0], ["M9", 220.825, 125.0], ["M9", 220.825, 129.0], ["M9", 212.625, 171.0], ["M9", 212.625, 175.0], ["M9", 212.625, 179.0], ["M9", 220.825, 171.0], ["M9", 220.825, 175.0], ["M9", 220.825, 179.0], ["M9", 212.625, 221.0], ["M9", 212.625, 225.0], ["M9", 212.625, 229.0], ["M9", 220.825, 221.0], ["M9", 220.825, 225.0], ["M9", 220.825, 229.0], ["M9", 212.625, 271.0], ["M9", 212.625, 275.0], ["M9", 212.625, 279.0], ["M9", 220.825, 271.0], ["M9", 220.825, 275.0], ["M9", 220.825, 279.0], ["M9", 212.625, 321.0], ["M9", 212.625, 325.0], ["M9", 212.625, 329.0], ["M9", 220.825, 321.0], ["M9", 220.825, 325.0], ["M9", 220.825, 329.0], ["M9", 212.625, 371.0], ["M9", 212.625, 375.0], ["M9", 212.625, 379.0], ["M9", 220.825, 371.0], ["M9", 220.825, 375.0], ["M9", 220.825, 379.0], ["M9", 212.625, 421.0], ["M9", 212.625, 425.0], ["M9", 212.625, 429.0], ["M9", 220.825, 421.0], ["M9", 220.825, 425.0], ["M9", 220.825, 429.0], ["M9", 212.625, 471.0], ["M9", 212.625, 475.0], ["M9", 212.625, 479.0], ["M9", 220.825, 471.0], ["M9", 220.825, 475.0], ["M9", 220.825, 479.0], ["M9", 212.625, 521.0], ["M9", 212.625, 525.0], ["M9", 212.625, 529.0], ["M9", 220.825, 521.0], ["M9", 220.825, 525.0], ["M9", 220.825, 529.0], ["M9", 262.625, 21.0], ["M9", 262.625, 25.0], ["M9", 262.625, 29.0], ["M9", 270.825, 21.0], ["M9", 270.825, 25.0], ["M9", 270.825, 29.0], ["M9", 262.625, 71.0], ["M9", 262.625, 75.0], ["M9", 262.625, 79.0], ["M9", 270.825, 71.0], ["M9", 270.825, 75.0], ["M9", 270.825, 79.0], ["M9", 262.625, 121.0], ["M9", 262.625, 125.0], ["M9", 262.625, 129.0], ["M9", 270.825, 121.0], ["M9", 270.825, 125.0], ["M9", 270.825, 129.0], ["M9", 262.625, 171.0], ["M9", 262.625, 175.0], ["M9", 262.625, 179.0], ["M9", 270.825, 171.0], ["M9", 270.825, 175.0], ["M9", 270.825, 179.0], ["M9", 262.625, 221.0], ["M9", 262.625, 225.0], ["M9", 262.625, 229.0], ["M9", 270.825, 221.0], ["M9", 270.825, 225.0], ["M9", 270.825, 229.0], ["M9", 262.625, 271.0], ["M9", 262.625, 275.0], ["M9", 262.625, 279.0], ["M9", 270.825, 271.0], ["M9", 270.825, 275.0], ["M9", 270.825, 279.0], ["M9", 262.625, 321.0], ["M9", 262.625, 325.0], ["M9", 262.625, 329.0], ["M9", 270.825, 321.0], ["M9", 270.825, 325.0], ["M9", 270.825, 329.0], ["M9", 262.625, 371.0], ["M9", 262.625, 375.0], ["M9", 262.625, 379.0], ["M9", 270.825, 371.0], ["M9", 270.825, 375.0], ["M9", 270.825, 379.0], ["M9", 262.625, 421.0], ["M9", 262.625, 425.0], ["M9", 262.625, 429.0], ["M9", 270.825, 421.0], ["M9", 270.825, 425.0], ["M9", 270.825, 429.0], ["M9", 262.625, 471.0], ["M9", 262.625, 475.0], ["M9", 262.625, 479.0], ["M9", 270.825, 471.0], ["M9", 270.825, 475.0], ["M9", 270.825, 479.0], ["M9", 262.625, 521.0], ["M9", 262.625, 525.0], ["M9", 262.625, 529.0], ["M9", 270.825, 521.0], ["M9", 270.825, 525.0], ["M9", 270.825, 529.0], ["M9", 312.625, 21.0], ["M9", 312.625, 25.0], ["M9", 312.625, 29.0], ["M9", 320.825, 21.0], ["M9", 320.825, 25.0], ["M9", 320.825, 29.0], ["M9", 312.625, 71.0], ["M9", 312.625, 75.0], ["M9", 312.625, 79.0], ["M9", 320.825, 71.0], ["M9", 320.825, 75.0], ["M9", 320.825, 79.0], ["M9", 312.625, 121.0], ["M9", 312.625, 125.0], ["M9", 312.625, 129.0], ["M9", 320.825, 121.0], ["M9", 320.825, 125.0], ["M9", 320.825, 129.0], ["M9", 312.625, 171.0], ["M9", 312.625, 175.0], ["M9", 312.625, 179.0], ["M9", 320.825, 171.0], ["M9", 320.825, 175.0], ["M9", 320.825, 179.0], ["M9", 312.625, 221.0], ["M9", 312.625, 225.0], ["M9", 312.625, 229.0], ["M9", 320.825, 221.0], ["M9", 320.825, 225.0], ["M9", 320.825, 229.0], ["M9", 312.625, 271.0], ["M9", 312.625, 275.0], ["M9", 312.625, 279.0], ["M9", 320.825, 271.0], ["M9", 320.825, 275.0], ["M9", 320.825, 279.0], ["M9", 312.625, 321.0], ["M9", 312.625, 325.0], ["M9", 312.625, 329.0], ["M9", 320.825, 321.0], ["M9", 320.825, 325.0], ["M9", 320.825, 329.0], ["M9", 312.625, 371.0], ["M9", 312.625, 375.0], ["M9", 312.625, 379.0], ["M9", 320.825, 371.0], ["M9", 320.825, 375.0], ["M9", 320.825, 379.0], ["M9", 312.625, 421.0], ["M9", 312.625, 425.0], ["M9", 312.625, 429.0], ["M9", 320.825, 421.0], ["M9", 320.825, 425.0], ["M9", 320.825, 429.0], ["M9", 312.625, 471.0], ["M9", 312.625, 475.0], ["M9", 312.625, 479.0], ["M9", 320.825, 471.0], ["M9", 320.825, 475.0], ["M9", 320.825, 479.0], ["M9", 312.625, 521.0], ["M9", 312.625, 525.0], ["M9", 312.625, 529.0], ["M9", 320.825, 521.0], ["M9", 320.825, 525.0], ["M9", 320.825, 529.0], ["M9", 362.625, 21.0], ["M9", 362.625, 25.0], ["M9", 362.625, 29.0], ["M9", 370.825, 21.0], ["M9", 370.825, 25.0], ["M9", 370.825, 29.0], ["M9", 362.625, 71.0], ["M9", 362.625, 75.0], ["M9", 362.625, 79.0], ["M9", 370.825, 71.0], ["M9", 370.825, 75.0], ["M9", 370.825, 79.0], ["M9", 362.625, 121.0], ["M9", 362.625, 125.0], ["M9", 362.625, 129.0], ["M9", 370.825, 121.0], ["M9", 370.825, 125.0], ["M9", 370.825, 129.0], ["M9", 362.625, 171.0], ["M9", 362.625, 175.0], ["M9", 362.625, 179.0], ["M9", 370.825, 171.0], ["M9", 370.825, 175.0], ["M9", 370.825, 179.0], ["M9", 362.625, 221.0], ["M9", 362.625, 225.0], ["M9", 362.625, 229.0], ["M9", 370.825, 221.0], ["M9", 370.825, 225.0], ["M9", 370.825, 229.0], ["M9", 362.625, 271.0], ["M9", 362.625, 275.0], ["M9", 362.625, 279.0], ["M9", 370.825, 271.0], ["M9", 370.825, 275.0], ["M9", 370.825, 279.0], ["M9", 362.625, 321.0], ["M9", 362.625, 325.0], ["M9", 362.625, 329.0], ["M9", 370.825, 321.0], ["M9", 370.825, 325.0], ["M9", 370.825, 329.0], ["M9", 362.625, 371.0], ["M9", 362.625, 375.0], ["M9", 362.625, 379.0], ["M9", 370.825, 371.0], ["M9", 370.825, 375.0], ["M9", 370.825, 379.0], ["M9", 362.625, 421.0], ["M9", 362.625, 425.0], ["M9", 362.625, 429.0], ["M9", 370.825, 421.0], ["M9", 370.825, 425.0], ["M9", 370.825, 429.0], ["M9", 362.625, 471.0], ["M9", 362.625, 475.0], ["M9", 362.625, 479.0], ["M9", 370.825, 471.0], ["M9", 370.825, 475.0], ["M9", 370.825, 479.0], ["M9", 362.625, 521.0], ["M9", 362.625, 525.0], ["M9", 362.625, 529.0], ["M9", 370.825, 521.0], ["M9", 370.825, 525.0], ["M9", 370.825, 529.0]]
+sources.VSS = [["M9", 16.725, 46.0], ["M9", 16.725, 50.0], ["M9", 16.725, 54.0], ["M9", 16.725, 96.0], ["M9", 16.725, 100.0], ["M9", 16.725, 104.0], ["M9", 16.725, 146.0], ["M9", 16.725, 150.0], ["M9", 16.725, 154.0], ["M9", 16.725, 196.0], ["M9", 16.725, 200.0], ["M9", 16.725, 204.0], ["M9", 16.725, 246.0], ["M9", 16.725, 250.0], ["M9", 16.725, 254.0], ["M9", 16.725, 296.0], ["M9", 16.725, 300.0], ["M9", 16.725, 304.0], ["M9", 16.725, 346.0], ["M9", 16.725, 350.0], ["M9", 16.725, 354.0], ["M9", 16.725, 396.0], ["M9", 16.725, 400.0], ["M9", 16.725, 404.0], ["M9", 16.725, 446.0], ["M9", 16.725, 450.0], ["M9", 16.725, 454.0], ["M9", 16.725, 496.0], ["M9", 16.725, 500.0], ["M9", 16.725, 504.0], ["M9", 16.725, 546.0], ["M9", 16.725, 550.0], ["M9", 16.725, 554.0], ["M9", 66.725, 46.0], ["M9", 66.725, 50.0], ["M9", 66.725, 54.0], ["M9", 66.725, 96.0], ["M9", 66.725, 100.0], ["M9", 66.725, 104.0], ["M9", 66.725, 146.0], ["M9", 66.725, 150.0], ["M9", 66.725, 154.0], ["M9", 66.725, 196.0], ["M9", 66.725, 200.0], ["M9", 66.725, 204.0], ["M9", 66.725, 246.0], ["M9", 66.725, 250.0], ["M9", 66.725, 254.0], ["M9", 66.725, 296.0], ["M9", 66.725, 300.0], ["M9", 66.725, 304.0], ["M9", 66.725, 346.0], ["M9", 66.725, 350.0], ["M9", 66.725, 354.0], ["M9", 66.725, 396.0], ["M9", 66.725, 400.0], ["M9", 66.725, 404.0], ["M9", 66.725, 446.0], ["M9", 66.725, 450.0], ["M9", 66.725, 454.0], ["M9", 66.725, 496.0], ["M9", 66.725, 500.0], ["M9", 66.725, 504.0], ["M9", 66.725, 546.0], ["M9", 66.725, 550.0], ["M9", 66.725, 554.0], ["M9", 116.725, 46.0], ["M9", 116.725, 50.0], ["M9", 116.725, 54.0], ["M9", 116.725, 96.0], ["M9", 116.725, 100.0], ["M9", 116.725, 104.0], ["M9", 116.725, 146.0], ["M9", 116.725, 150.0], ["M9", 116.725, 154.0], ["M9", 116.725, 196.0], ["M9", 116.725, 200.0], ["M9", 116.725, 204.0], ["M9", 116.725, 246.0], ["M9", 116.725, 250.0], ["M9", 116.725, 254.0], ["M9", 116.725, 296.0], ["M9", 116.725, 300.0], ["M9", 116.725, 304.0], ["M9", 116.725, 346.0], ["M9", 116.725, 350.0], ["M9", 116.725, 354.0], ["M9", 116.725, 396.0], ["M9", 116.725, 400.0], ["M9", 116.725, 404.0], ["M9", 116.725, 446.0], ["M9", 116.725, 450.0], ["M9", 116.725, 454.0], ["M9", 116.725, 496.0], ["M9", 116.725, 500.0], ["M9", 116.725, 504.0], ["M9", 116.725, 546.0], ["M9", 116.725, 550.0], ["M9", 116.725, 554.0], ["M9", 166.725, 46.0], ["M9", 166.725, 50.0], ["M9", 166.725, 54.0], ["M9", 166.725, 96.0], ["M9", 166.725, 100.0], ["M9", 166.725, 104.0], ["M9", 166.725, 146.0], ["M9", 166.725, 150.0], ["M9", 166.725, 154.0], ["M9", 166.725, 196.0], ["M9", 166.725, 200.0], ["M9", 166.725, 204.0], ["M9", 166.725, 246.0], ["M9", 166.725, 250.0], ["M9", 166.725, 254.0], ["M9", 166.725, 296.0], ["M9", 166.725, 300.0], ["M9", 166.725, 304.0], ["M9", 166.725, 346.0], ["M9", 166.725, 350.0], ["M9", 166.725, 354.0], ["M9", 166.725, 396.0], ["M9", 166.725, 400.0], ["M9", 166.725, 404.0], ["M9", 166.725, 446.0], ["M9", 166.725, 450.0], ["M9", 166.725, 454.0], ["M9", 166.725, 496.0], ["M9", 166.725, 500.0], ["M9", 166.725, 504.0], ["M9", 166.725, 546.0], ["M9", 166.725, 550.0], ["M9", 166.725, 554.0], ["M9", 216.725, 46.0], ["M9", 216.725, 50.0], ["M9", 216.725, 54.0], ["M9", 216.725, 96.0], ["M9", 216.725, 100.0], ["M9", 216.725, 104.0], ["M9", 216.725, 146.0], ["M9", 216.725, 150.0], ["M9", 216.725, 154.0], ["M9", 216.725, 196.0], ["M9", 216.725, 200.0], ["M9", 216.725, 204.0], ["M9", 216.725, 246.0], ["M9", 216.725, 250.0], ["M9", 216.725, 254.0], ["M9", 216.725, 296.0], ["M9", 216.725, 300.0], ["M9", 216.725, 304.0], ["M9", 216.725, 346.0], ["M9", 216.725, 350.0], ["M9", 216.725, 354.0], ["M9", 216.725, 396.0], ["M9", 216.725, 400.0], ["M9", 216.725, 404.0], ["M9", 216.725, 446.0], ["M9", 216.725, 450.0], ["M9", 216.725, 454.0], ["M9", 216.725, 496.0], ["M9", 216.725, 500.0], ["M9", 216.725, 504.0], ["M9", 216.725, 546.0], ["M9", 216.725, 550.0], ["M9", 216.725, 554.0], ["M9", 266.725, 46.0], ["M9", 266.725, 50.0], ["M9", 266.725, 54.0], ["M9", 266.725, 96.0], ["M9", 266.725, 100.0], ["M9", 266.725, 104.0], ["M9", 266.725, 146.0], ["M9", 266.725, 150.0], ["M9", 266.725, 154.0], ["M9", 266.725, 196.0], ["M9", 266.725, 200.0], ["M9", 266.725, 204.0], ["M9", 266.725, 246.0], ["M9", 266.725, 250.0], ["M9", 266.725, 254.0], ["M9", 266.725, 296.0], ["M9", 266.725, 300.0], ["M9", 266.725, 304.0], ["M9", 266.725, 346.0], ["M9", 266.725, 350.0], ["M9", 266.725, 354.0], ["M9", 266.725, 396.0], ["M9", 266.725, 400.0], ["M9", 266.725, 404.0], ["M9", 266.725, 446.0], ["M9", 266.725, 450.0], ["M9", 266.725, 454.0], ["M9", 266.725, 496.0], ["M9", 266.725, 500.0], ["M9", 266.725, 504.0], ["M9", 266.725, 546.0], ["M9", 266.725, 550.0], ["M9", 266.725, 554.0], ["M9", 316.725, 46.0], ["M9", 316.725, 50.0], ["M9", 316.725, 54.0], ["M9", 316.725, 96.0], ["M9", 316.725, 100.0], ["M9", 316.725, 104.0], ["M9", 316.725, 146.0], ["M9", 316.725, 150.0], ["M9", 316.725, 154.0], ["M9", 316.725, 196.0], ["M9", 316.725, 200.0], ["M9", 316.725, 204.0], ["M9", 316.725, 246.0], ["M9", 316.725, 250.0], ["M9", 316.725, 254.0], ["M9", 316.725, 296.0], ["M9", 316.725, 300.0], ["M9", 316.725, 304.0], ["M9", 316.725, 346.0], ["M9", 316.725, 350.0], ["M9", 316.725, 354.0], ["M9", 316.725, 396.0], ["M9", 316.725, 400.0], ["M9", 316.725, 404.0], ["M9", 316.725, 446.0], ["M9", 316.725, 450.0], ["M9", 316.725, 454.0], ["M9", 316.725, 496.0], ["M9", 316.725, 500.0], ["M9", 316.725, 504.0], ["M9", 316.725, 546.0], ["M9", 316.725, 550.0], ["M9", 316.725, 554.0], ["M9", 366.725, 46.0], ["M9", 366.725, 50.0], ["M9", 366.725, 54.0], ["M9", 366.725, 96.0], ["M9", 366.725, 100.0], ["M9", 366.725, 104.0], ["M9", 366.725, 146.0], ["M9", 366.725, 150.0], ["M9", 366.725, 154.0], ["M9", 366.725, 196.0], ["M9", 366.725, 200.0], ["M9", 366.725, 204.0], ["M9", 366.725, 246.0], ["M9", 366.725, 250.0], ["M9", 366.725, 254.0], ["M9", 366.725, 296.0], ["M9", 366.725, 300.0], ["M9", 366.725, 304.0], ["M9", 366.725, 346.0], ["M9", 366.725, 350.0], ["M9", 366.725, 354.0], ["M9", 366.725, 396.0], ["M9", 366.725, 400.0], ["M9", 366.725, 404.0], ["M9", 366.725, 446.0], ["M9", 366.725, 450.0], ["M9", 366.725, 454.0], ["M9", 366.725, 496.0], ["M9", 366.725, 500.0], ["M9", 366.725, 504.0], ["M9", 366.725, 546.0], ["M9", 366.725, 550.0], ["M9", 366.725, 554.0]]
 
 # SRAMs inside the partitions, with the project's own models
 [[macro]]
