@@ -18,21 +18,29 @@ for { set lane 0 } { $lane < 4 } { incr lane } {
 # Open the global routes for the edits
 global_route -start_incremental
 
-# Build each lane's bit from one cluster nearest to its read data driver
+# Build each lane's bit in the cluster nearest to its drop driver, and gate it
+# into the read data with the AO22 nearest to the read data driver
+# The drop nets come from single-strength gates in the crossbar, about 250 um
+# from the register block. Such a gate driving the whole distance missed setup
+# at SS by 48 ps, so the bit sits by the drop and the clear and the bit's
+# inverter cross the distance instead.
 #   kept = NOR2(QN, clear)            the bit, unless cleared
 #   idle = AOI22(drop, drop, kept, kept)
 #   D    = NAND2(idle, idle), so a drop wins over the clear
 #   bit  = INV(QN)
 #   read = AO22(select, bit, low, low), in place of the low read data bit
 for { set lane 0 } { $lane < 4 } { incr lane } {
-  lassign [eco_location [eco_driver $read_low($lane)]] x y
-  lassign [eco_nearest_cluster $x $y {flop nor aoi nand inv ao}] index distance
-  puts [format "eco: lane %d takes spare cluster %d, %.1f um from the read data of its bit at most" $lane $index $distance]
+  lassign [eco_location [eco_driver $drop($lane)]] x y
+  lassign [eco_nearest_cluster $x $y {flop nor aoi nand inv}] index distance
+  puts [format "eco: lane %d builds its bit in spare cluster %d, %.1f um from its drop driver at most" $lane $index $distance]
   set flop [eco_take $index flop]
   set nor [eco_take $index nor]
   set aoi [eco_take $index aoi]
   set nand [eco_take $index nand]
   set inv [eco_take $index inv]
+  lassign [eco_location [eco_driver $read_low($lane)]] x y
+  lassign [eco_nearest_cluster $x $y {ao}] index distance
+  puts [format "eco: lane %d gates its bit with spare cluster %d, %.1f um from its read data driver" $lane $index $distance]
   set ao [eco_take $index ao]
   set state [eco_pin_net $flop QN]
 
