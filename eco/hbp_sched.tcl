@@ -6,7 +6,7 @@ load_design ../base/6_final.odb ../base/6_final.sdc
 source [file join [file dirname [info script]] spares.tcl]
 set block [ord::get_db_block]
 
-# Take the compare's gates from spares this close to the preference flop, so that its D path stays short
+# Take the AO22 from spares this close to the preference flop, so that its D path stays short
 set reach_um 10.0
 
 # Open the global routes for the edits
@@ -27,15 +27,30 @@ for { set channel 0 } { $channel < 4 } { incr channel } {
     utl::error ECO 121 "[$prefer getName]/D is not on [$alternate getName], the net that A0 keeps for it."
   }
 
-  # Take the nearest cluster with both gates free
+  # Compare the count beside the count flops, and gate the alternation beside
+  # the preference flop
+  # The count flops' outputs lie on the scheduler's worst paths, so a long
+  # branch to a compare by the preference flop cost the A1 layout 68 ps of
+  # setup slack at SS. The compare's output has over 500 ps to spare.
+  set count_x 0.0
+  set count_y 0.0
+  for { set bit 0 } { $bit < 3 } { incr bit } {
+    lassign [eco_location [eco_driver $count_low($bit)]] x y
+    set count_x [expr { $count_x + $x / 3.0 }]
+    set count_y [expr { $count_y + $y / 3.0 }]
+  }
+  lassign [eco_nearest_cluster $count_x $count_y {oai}] index distance
+  puts [format "eco: channel %d compares its count in spare cluster %d, %.1f um from its count flops' centre" \
+    $channel $index $distance]
+  set oai [eco_take $index oai]
   lassign [eco_location $prefer] x y
-  lassign [eco_nearest_cluster $x $y {oai ao}] index distance
-  puts [format "eco: channel %d takes spare cluster %d, %.1f um from its preference flop at most" $channel $index $distance]
+  lassign [eco_nearest_cluster $x $y {ao}] index distance
+  puts [format "eco: channel %d gates its preference with spare cluster %d, %.1f um from its preference flop" \
+    $channel $index $distance]
   if { $distance > $reach_um } {
-    utl::error ECO 120 [format "The nearest free gates for channel %d are %.1f um away, beyond %.1f um." \
+    utl::error ECO 120 [format "The nearest free AO22 for channel %d is %.1f um away, beyond %.1f um." \
       $channel $distance $reach_um]
   }
-  set oai [eco_take $index oai]
   set ao [eco_take $index ao]
 
   # Compare the count against three
