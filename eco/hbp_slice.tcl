@@ -18,21 +18,26 @@ for { set lane 0 } { $lane < 4 } { incr lane } {
 # Open the global routes for the edits
 global_route -start_incremental
 
-# Build each lane's bit in the cluster nearest to its drop driver, and gate it
-# into the read data with the AO22 nearest to the read data driver
+# Build each lane's bit in the cluster nearest to the midpoint of its drop and
+# clear drivers, and gate it into the read data with the AO22 nearest to the
+# read data driver
 # The drop nets come from single-strength gates in the crossbar, about 250 um
-# from the register block. Such a gate driving the whole distance missed setup
-# at SS by 48 ps, so the bit sits by the drop and the clear and the bit's
-# inverter cross the distance instead.
+# from the clears' single-strength gates in the register block. With the bit
+# by the read data, the drop drove the whole distance and missed setup at SS
+# by 47.7 ps; with the bit by the drop, the clear did and missed by 5.6 ps.
 #   kept = NOR2(QN, clear)            the bit, unless cleared
 #   idle = AOI22(drop, drop, kept, kept)
 #   D    = NAND2(idle, idle), so a drop wins over the clear
 #   bit  = INV(QN)
 #   read = AO22(select, bit, low, low), in place of the low read data bit
 for { set lane 0 } { $lane < 4 } { incr lane } {
-  lassign [eco_location [eco_driver $drop($lane)]] x y
+  lassign [eco_location [eco_driver $drop($lane)]] drop_x drop_y
+  lassign [eco_location [eco_driver $clear($lane)]] clear_x clear_y
+  set x [expr { ($drop_x + $clear_x) / 2.0 }]
+  set y [expr { ($drop_y + $clear_y) / 2.0 }]
   lassign [eco_nearest_cluster $x $y {flop nor aoi nand inv}] index distance
-  puts [format "eco: lane %d builds its bit in spare cluster %d, %.1f um from its drop driver at most" $lane $index $distance]
+  puts [format "eco: lane %d builds its bit in spare cluster %d, %.1f um from the midpoint of its drop and clear drivers at most, which lie %.1f um apart" \
+    $lane $index $distance [expr { hypot($drop_x - $clear_x, $drop_y - $clear_y) }]]
   set flop [eco_take $index flop]
   set nor [eco_take $index nor]
   set aoi [eco_take $index aoi]
