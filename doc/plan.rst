@@ -1387,8 +1387,9 @@ provisions.
        and a waiting read is held back only by the write-to-read
        turnaround, writes of that pseudo-channel are blocked.
      - Only its D input is rewired to a compare of the write queue count
-       against three, built from spare gates within 10 um. The pick loop gains
-       no gate, and the rule follows the count with one cycle of lag.
+       against three, taken from spare gates beside the count flops and gated
+       in by a spare AO22 within 10 um. The pick loop gains no gate, and the
+       rule follows the count with one cycle of lag.
    * - Write queue count flops
      - beside the preference flop, and the preference D path keeps at least
        250 ps of setup slack at SS

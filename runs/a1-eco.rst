@@ -9,6 +9,38 @@ compares the two streams on every layer through M1, and
 bench changes are the patches in ``eco/``, which ``make a1-sources`` applies
 to a copy of ``rtl/`` and ``tb/``.
 
+This record covers the second A1 run. The patches now apply to the A0 RTL
+with the turn claim, the drain turn and the claim's kind from the
+preference's next value, and to the bench with the egress availability rule.
+The scheduler is a rebuild of that RTL with the kept names below, laid out
+on three threads. The slice is the A0 layout with the new power grid, and it
+holds the scheduler's views of that layout. The kept names change neither
+the slice's own netlist nor the scheduler's pins.
+
+Kept names in the scheduler
+---------------------------
+
+The nets that the scheduler's ECO taps carried names from synthesis, which
+change with every A0 netlist, so the A1 frozen check could not list them and
+failed on layer/M1. The write queue now keeps its count flops' inverted
+outputs as ``count_low``, and the preference flop is loaded through the kept
+net ``prefer_write_load``, which carries the reset so that it is the D net
+itself. Synthesis gives the count flops' QN nets and the preference flops' D
+nets these names, and the routed layout keeps them::
+
+    - g_write\[0\].u_queue.count_low\[0\] ( _19701_ B ) ... ( g_write\[0\].u_queue.count\[0\]$_SDFF_PP0_ QN ) ...
+    - u_eligible.prefer_write_load\[0\] ( _16698_ Y ) ( u_eligible.prefer_write\[0\]$_DFF_P_ D ) + USE SIGNAL
+
+The ECO finds the nets by name and stops where they are missing, as it does
+on a scheduler laid out before the change::
+
+    [ERROR ECO-0102] No net g_write\[0\].u_queue.count_low\[0\] in the A0 layout.
+
+The write's claim reads the preference's next value, before the kept net, so
+A1 leaves it alone. ``+test=protocol`` passes on A1 with it. A claim right
+after a grant on the pseudo-channel follows that grant as in A0. A claim in
+any other cycle follows the preference flop, which on A1 holds the count rule.
+
 Checks of the A0 layouts
 ------------------------
 
@@ -27,48 +59,48 @@ and in a scan chain.
      - Spare inputs, tied on M1
      - Flops checked, failing
      - Preference D slack at SS
-   * - ``hbp_lane``
-     - 170
-     - 3,400, 0
-     - not run here
-     -
    * - ``hbp_sched``
-     - 48
-     - 960, 0
-     - 64, 0
-     - 688.1 to 691.8 ps
+     - 44
+     - 880, 0
+     - 60, 0
+     - 655.6 to 675.1 ps
    * - ``hbp_slice``
-     - 287
-     - 5,740, 0
-     - 287, 0
+     - 291
+     - 5,820, 0
+     - 291, 0
      -
 
-``make test-spare-ties`` fails on ``tests/cases/spare_tie_m1.def``, a
-cluster whose inverter input is tied by an M1 wire, and
-``make test-leaf-scan`` fails on a scheduler spare flop taken out of its
-chain.
+The lane was not checked here. ``make test-spare-ties`` and
+``make test-leaf-scan``, which must fail, were not run again.
 
-Kept nets lost in the A0 slice
-------------------------------
+Placing the ECO's gates
+-----------------------
 
-The slice's routed A0 netlist held none of the nets that A1 taps. The stock
-floorplan step runs ``eliminate_dead_logic``, which removed the 13 cells
-that drive the kept nets, since nothing in A0 reads them::
+On these layouts the first placement of the ECO's gates missed setup at SS
+on both levels, each time on a single-strength output that the ECO gave a
+long branch.
 
-    Removed 13 unused instances and 13 unused nets.
+In the scheduler the count flops drive paths into the notice logic that are
+among the worst of the block, and the compare sat in the cluster by the
+preference flop, away from the count flops::
 
-The ``STATUS`` read select that the plan lists among the provisions was
-missing from the RTL. The slice's floorplan hook now marks each kept net and
-its driver dont_touch (``flow/scripts/keep_nets.tcl``), and ``hbp_regs``
-gains the kept nets ``status_read`` and ``read_data_low``, with the clear
-pulses also high in reset, so that the sticky bits need no reset net of
-their own. With these, the floorplan step removes nothing::
+    Startpoint: g_write[2].u_queue.count[0]$_SDFF_PP0_
+    Endpoint: u_notice.group_pointer[3][1]$_SDFFE_PP0P_
+                                    -23.04   slack (VIOLATED)
 
-    keep: 4 nets match u_xbar.no_credit_return*
-    keep: 4 nets match u_regs.reserved_clear*
-    keep: 1 nets match u_regs.status_read
-    keep: 4 nets match u_regs.read_data_low*
-    Removed 0 unused instances and 0 unused nets.
+The ECO now takes each channel's OAI22 from the cluster nearest to the
+centre of its three count flops, and the AO22 from the cluster nearest to
+the preference flop. The compare's output then crosses the distance, on a
+path with over 500 ps to spare.
+
+In the slice the crossbar's drop drivers stand about 254 um from the
+register block's clear drivers, and both are single-strength gates. With the
+whole bit by the read data driver, the drop drove the distance (-47.7 ps on
+the slice's previous A0 layout). With the bit by the drop driver, the clear
+drove it (-5.6 ps).
+The ECO now builds each bit in the cluster nearest to the midpoint of its
+drop and clear drivers, and takes the AO22 from the cluster nearest to the
+read data driver.
 
 ECO results
 -----------
@@ -79,43 +111,126 @@ ECO results
    * - Layout
      - Setup, SS
      - Hold, SS and FF
-     - Spare clusters, farthest member
-     - Wiring faults, router violations
+     - Spare clusters
+     - Wiring faults
    * - ``hbp_sched`` A0
-     - +90.2 ps
-     - +42.3, +14.3 ps
+     - +45.5 ps
+     - +43.6, +16.2 ps
      -
      -
+   * - ``hbp_sched`` A1, compare by the preference flop
+     - -23.0 ps
+     - +43.7, +16.2 ps
+     - 11, 16, 10, 40; 11.0 um from the preference flop
+     - 0
    * - ``hbp_sched`` A1
-     - +52.7 ps
-     - +42.3, +14.3 ps
-     - 44, 11, 10, 18; 6.3 um from the preference flop
-     - 0, 0
-   * - ``hbp_slice`` A0 with the kept nets
-     - +32.8 ps
-     - +39.8, +11.0 ps
+     - +44.0 ps
+     - +43.5, +16.2 ps
+     - OAI22 19, 32, 33, 20, 8.0 um from the count flops' centre; AO22 10,
+       16, 40, 15, 12.2 um from the preference flop
+     - 0
+   * - ``hbp_slice`` A0
+     - +26.0 ps
+     - +31.6, +14.6 ps
      -
      -
+   * - ``hbp_slice`` A1, bit by the drop driver
+     - -5.6 ps
+     - +45.0, +16.8 ps
+     - 142, 141, 160, 124; AO22 235, 236, 249, 234
+     - 0
    * - ``hbp_slice`` A1
-     - +32.8 ps
-     - +45.7, +13.3 ps
-     - 236, 237, 235, 248; 35.6 um from the read data driver
-     - 0, 0
+     - +8.3 ps
+     - +45.0, +16.7 ps
+     - 198, 197, 180, 203, 25.6 um from the drivers' midpoint; AO22 235,
+       236, 249, 234, 30.0 um from the read data driver
+     - 0
 
-The scheduler's worst path now starts at a write count flop, whose output
-gained the compare's input about 45 um away: the count flops do not sit
-beside the preference flops, as the plan asks. The preference flops' D
-inputs keep 624.5 to 634.6 ps of setup slack at SS.
+The committed scheduler ECO takes the AO22 within 10 um of the preference
+flop, as the plan asks. On this rebuild the nearest free AO22s of channels 2
+and 3 lie 11.2 and 12.2 um away, so ``make eco-hbp_sched`` stops there::
 
-The XOR through M1 shows no difference on either level (19 layers compared,
-27 s for the scheduler and 508 s for the slice), and fails on a copy of the
-scheduler's stream with one inverter moved by a site (13 layers differ).
+    [ERROR ECO-0120] The nearest free AO22 for channel 2 is 11.2 um away, beyond 10.0 um.
+
+The scheduler's A1 figures above come from a copy of the script with a
+reach of 15 um. The preference D path keeps over 500 ps of slack either way.
+
+The preference flops' D inputs keep 569.2 to 620.9 ps of setup slack at SS
+on A1, against 655.6 to 675.1 ps on A0.
+
+The slice's A0 figures are the layout's own final report. The A1 figures
+come from the ECO variant's report, whose worst path at SS is an A0 path
+from the AXI4-Lite write request to ``idle_timeout`` through hold buffers,
+at +8.3 ps, and not a path through the ECO's cells. The A0 report lists no
+``idle_timeout`` path among its five worst, which reach +42.7 ps. The cause
+of that difference was not found.
+
+The XOR through M1 shows no difference on the scheduler (19 layers
+compared, 25 s). The slice's A1 stream holds the
+rebuilt scheduler, whose cells differ from those in the A0 stream, and a
+compare of the two failed on the well and fin layers (548 and 5,480 shapes,
+on the slice's earlier layout). A second A1 stream of the slice with the A0
+stream's scheduler in its place shows no difference through M1 (19 layers
+compared, 543 s).
+
+Against the earlier A1 run
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Earlier A1 run
+     - This run
+   * - Scheduler's A0 RTL
+     - before the turn claim
+     - turn claim, drain turn, claim from the next value, kept names
+   * - Scheduler setup at SS, A0 and A1
+     - +90.2, +52.7 ps
+     - +45.5, +44.0 ps
+   * - Scheduler hold at FF, A1
+     - +14.3 ps
+     - +16.2 ps
+   * - Scheduler's spare tie nets, flops checked
+     - 48, 64
+     - 44, 60
+   * - Preference D slack at SS, A0
+     - 688.1 to 691.8 ps
+     - 655.6 to 675.1 ps
+   * - Scheduler frozen check
+     - fail, 9 of 10, layer/M1 on 14 cuts of nets named by synthesis
+     - pass, 10 of 10, 31 listed changes
+   * - Scheduler equiv
+     - pass, 6 of 6, 75 s
+     - pass, 6 of 6, 81 s
+   * - Scheduler bench
+     - fail, 6 of 7, ``protocol``
+     - pass, 7 of 7
+   * - Slice setup at SS, A0 and A1
+     - +32.8, +32.8 ps
+     - +26.0, +8.3 ps
+   * - Slice's spare tie nets, spare flops
+     - 287, 287
+     - 291, 291
+   * - Slice frozen check
+     - pass, 10 of 10, 41 listed changes
+     - pass, 10 of 10, 45 listed changes
+   * - Slice equiv
+     - pass, 6 of 6, 151 s
+     - pass, 6 of 6, 421 s
+   * - Slice bench
+     - fail, 15 of 16, ``protocol``
+     - pass, 16 of 16
+   * - XOR through M1
+     - no difference on either level
+     - no difference on the scheduler, nor on the slice with the A0
+       scheduler in its stream
 
 Bench cases
 -----------
 
-The A1 cases run on the patched copy of the RTL and bench, and each was also
-run on the A0 RTL and on a copy of the A1 RTL with one change, with the
+The A1 cases run on the patched copy of the RTL and bench. Each was also run
+on the A0 RTL and on a copy of the A1 RTL with one change, with the
 simulator directly.
 
 .. list-table::
@@ -136,7 +251,7 @@ simulator directly.
    * - ``no_credit`` N2
      - Lane 2 without credit, a drop in each cycle from 3 before to 9 after
        a clearing write's handshake
-     - passes, bit set from 0 edges after the handshake on
+     - passes
      - fails at N1
      - clear winning: fails at 0 edges
    * - ``priority`` R1
@@ -159,8 +274,9 @@ simulator directly.
 Sign-off
 --------
 
-``make a1-signoff-LEVEL A1_SIGNOFF_ONLY=...`` ran these checks of the A1
-configurations. The rest of the A1 sign-off was not run.
+``make a1-signoff-LEVEL A1_SIGNOFF_ONLY=lock,design,bench,equiv,frozen`` ran
+these checks of the A1 configurations. The rest of the A1 sign-off,
+``slack`` included, was not run.
 
 .. list-table::
    :header-rows: 1
@@ -169,54 +285,40 @@ configurations. The rest of the A1 sign-off was not run.
      - ``hbp_sched_a1``
      - ``hbp_slice_a1``
    * - lock, design
-     - pass
-     - pass
-   * - bench, A1 cases alone
-     - pass, 4 of 4 (``priority`` through the slice's bench)
-     - pass, 6 of 6 (``no_credit`` and ``priority``)
+     - pass, 14 of 14 design items
+     - pass, 14 of 14 design items
    * - bench, A1 cases and A0's
-     - fail, 6 of 7: ``protocol`` (see below)
-     - fail, 15 of 16: ``protocol`` (see below); ingress 995 and egress 992
-       segments per 1,000 cycles, return latency 7 cycles
+     - pass, 7 of 7 (``priority`` through the slice's bench, then
+       ``one_channel``, ``protocol`` and ``pick``), 308 s
+     - pass, 16 of 16; ingress 995 and egress 1,000 segments per 1,000
+       cycles, return latency 7 cycles
    * - equiv, against the A1 reference netlist
-     - pass, 6 of 6, 75 s
-     - pass, 6 of 6, 151 s
+     - pass, 6 of 6, 81 s
+     - pass, 6 of 6, 421 s
    * - frozen
-     - fail, 9 of 10: layer/M1
-     - pass, 10 of 10, 41 changes on the listed nets
+     - pass, 10 of 10, 31 changes on the listed nets
+     - pass, 10 of 10, 45 listed changes
 
 The frozen check counts V1 cuts with M1, so a net that gains a spare gate's
 pin, which lies on M1 alone, changes M1 there although no M1 shape changes,
-as the XOR shows. The slice's configuration lists the ECO's nets, all of
-which A0 names: the new nets, the spare clusters' nets and the kept nets.
-The scheduler's ECO taps the write count flops' outputs and the preference
-flops' old D nets, whose names come from synthesis::
+as the XOR shows. Both configurations list the ECO's nets, all of which A0
+now names: the new nets, the spare clusters' nets, the slice's kept nets, and
+the scheduler's ``count_low`` and ``prefer_write_load`` nets.
 
-    fail layer/M1: 14 changes: _02596_ (VIA12 new at 57.213 21.789), _02597_ (VIA12 new at 57.267 21.753), ...
-    note: layer/M1: frozen.except allows 12 changes
+Not run or unchecked
+--------------------
 
-It passes once A0 keeps those nets under names of the RTL and the
-scheduler's configuration lists them.
-
-A0's cases on A1
-----------------
-
-Each of A0's twelve bench runs was also run on the A1 RTL with the
-simulator. Eleven pass. ``+test=protocol`` fails in case C5, where the
-queue manager gives an address back only after its read has left, so each
-pseudo-channel's write queue holds fewer than three bundles while the reads
-of four lanes stream::
-
-    [14000] protocol: segments in 973/973/973/975 out 1111/1022/923/124, bundles checked 674, writes 34, reads 255
-    [15670] BENCH FAIL: w_in ports did not take their held segments in 3000 cycles (valid 1111)
-
-It fails with seeds 1, 2 and 3, and passes with the A1 status change alone.
-The writes starve: a read passed by another lane's grant becomes urgent, and
-an urgent write claims its pseudo-channel before urgent reads only while the
-preference flop holds write, which the A1 rule keeps at read below three
-bundles. A copy of the A1 RTL in which that guard reads a flop of its own,
-loaded with A0's alternation, passes ``protocol`` with seeds 1 to 3 and
-``priority``. That flop would have to be in A0, since A1 may rewire only
-the preference flop's D input. The A1 configurations run A0's cases too
-(all of them at the slice, ``one_channel``, ``protocol`` and ``pick`` at
-the scheduler), so their bench check fails until the RTL changes.
+* The scheduler was rebuilt here on three threads, not taken from the
+  project's A0 layout, which lacks the kept names. Its outline is two sites
+  wider than that layout's (98.442 against 98.334 um), and its A0 setup
+  slack at SS is +45.5 ps against +96.4 ps there, on a claim path that the
+  kept names do not touch. The slice holds the project's scheduler views,
+  and its A1 stream holds this rebuild's A1 scheduler, whose outline does
+  not match them.
+* The committed scheduler ECO stops on this rebuild, since two AO22s lie
+  beyond 10 um of their preference flops.
+* The lane's tie and leaf checks, the failing cases of the tie, leaf and XOR
+  checks, the slack check and the rest of the A1 sign-off were not run.
+* The slice's A1 worst path at SS is an A0 path that the A0 report does not
+  list among its worst, for a reason not found. The slack check, which would
+  time both layouts alike, was not run.

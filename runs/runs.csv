@@ -68,3 +68,7 @@ route-slice-14,f4ba72e,hbp_slice,GDS,0,0,14.6,70,0,224856,"grid built around the
 route-slice-14,acc9845,hbp_slice,sign-off (ir alone),,,,,,224856,"hbp_slice-ir3 on the same grid one build earlier (before the T1 to T3 scheduler and the packed arrays): drop 0.80% on VDD and 0.55% on VSS against 1%, with the partitions' power of hbp_lane-run7 and hbp_sched-run4; 47 min at 6 jobs"
 route-sched-5,f4ba72e,hbp_sched,sign-off (whole with --record),0,0,17.1,0,0,5357,"SIGNOFF FAIL: 27 checks pass, mutants 25 of 30 (83.3%, at least 85%) with survivors 5, 11, 17, 20 and 26, control 18 of 20 (93 and 98 survive); setup +107.7 ps, hold +17.1 ps, 9.84 mW; bench without the read wait check"
 route-slice-14,f4ba72e,hbp_slice,"flat timing, scan shift, reset check, leaf and clock checks",0,0,,,,224856,"flat timing meets setup and hold in both modes at SS, TT and FF; scan shift through all 25 chains passes; the routed reset check passes (0 of 39 control bits unknown); leaf checks of the slice (291 spare flops) and the lane (172) pass; make ir-top could not run (the sign-off's power of the old layout, 9,066 instances missing), which fails it"
+eco-sched-2,2ab6cf3,hbp_sched,A1 ECO (flow variant a1),0,0,16.2,,0,5363,"A0 rebuilt on three threads with the kept count_low and prefer_write_load nets, setup +45.5 ps at SS; A1 +44.0 ps with each OAI22 by its count flops (clusters 19, 32, 33, 20 within 8.0 um) and each AO22 by its preference flop (10, 16, 40, 15 within 12.2 um, beyond the 10 um reach, run with a copy of the script at 15 um); the compare by the preference flop gave -23.0 ps; 0 wiring faults; XOR through M1 clean"
+eco-sched-2,2ab6cf3,hbp_sched,A1 sign-off (lock design bench equiv frozen),,,,,,5363,"frozen 10 of 10 with 31 listed changes on the kept and new nets; equiv 6 of 6; bench 7 of 7"
+eco-slice-2,2ab6cf3,hbp_slice,A1 ECO (flow variant a1),0,0,16.7,,0,224856,"A0 layout of the new grid, setup +26.0 ps at SS; bits midway between drop and clear drivers 254 um apart (clusters 198, 197, 180, 203), AO22 by the read data (235, 236, 249, 234); A1 +8.3 ps on an A0 path of the register block; bits by the drop driver gave -5.6 ps, by the read data -47.7 ps on the previous layout; 0 wiring faults; XOR through M1 clean with the A0 scheduler in the A1 stream"
+eco-slice-2,2ab6cf3,hbp_slice,A1 sign-off (lock design bench equiv frozen),,,,,,224856,"frozen 10 of 10 with 45 listed changes; equiv 6 of 6; bench 16 of 16, ingress 995 and egress 1,000 segments per 1,000 cycles"
