@@ -275,8 +275,8 @@ Sign-off
 --------
 
 ``make a1-signoff-LEVEL A1_SIGNOFF_ONLY=lock,design,bench,equiv,frozen`` ran
-these checks of the A1 configurations. The rest of the A1 sign-off,
-``slack`` included, was not run.
+these checks of the A1 configurations, and ``A1_SIGNOFF_ONLY=slack`` the
+slack check. The rest of the A1 sign-off was not run.
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +298,10 @@ these checks of the A1 configurations. The rest of the A1 sign-off,
    * - frozen
      - pass, 10 of 10, 31 changes on the listed nets
      - pass, 10 of 10, 45 listed changes
+   * - slack
+     - pass, 36 of 36, setup +55.9 ps, hold +16.0 ps, 204 s
+     - not finished: the first run stopped when the disk ran full, and the
+       second was still running when this record was written
 
 The frozen check counts V1 cuts with M1, so a net that gains a spare gate's
 pin, which lies on M1 alone, changes M1 there although no M1 shape changes,
@@ -318,7 +322,7 @@ Not run or unchecked
 * The committed scheduler ECO stops on this rebuild, since two AO22s lie
   beyond 10 um of their preference flops.
 * The lane's tie and leaf checks, the failing cases of the tie, leaf and XOR
-  checks, the slack check and the rest of the A1 sign-off were not run.
-* The slice's A1 worst path at SS is an A0 path that the A0 report does not
-  list among its worst, for a reason not found. The slack check, which would
-  time both layouts alike, was not run.
+  checks and the rest of the A1 sign-off were not run, nor was the slack
+  check on the A0 layouts.
+* The slice's A1 worst path at SS in the flow's report is an A0 path that
+  the A0 report does not list among its worst, for a reason not found.
