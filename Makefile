@@ -311,7 +311,7 @@ a1-synth-$(1): $(A1_BUILD)/$(1)/synth/$(1).v
 a1-signoff-$(1): a1-synth-$(1)
 	@echo "Running the A1 sign-off of $(1)"
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run -j $(TOOL_THREADS) signoff/$(1)_a1.toml $$(if $$(A1_SIGNOFF_ONLY),--only $$(A1_SIGNOFF_ONLY)) \
+	$(SIGNOFF) run -j $$(or $$(SIGNOFF_JOBS_$(1)_a1),$(TOOL_THREADS)) signoff/$(1)_a1.toml $$(if $$(A1_SIGNOFF_ONLY),--only $$(A1_SIGNOFF_ONLY)) \
 	  --out $(BUILD)/signoff/$(1)_a1$$(if $$(A1_SIGNOFF_ONLY),-$$(subst $$(comma),-,$$(A1_SIGNOFF_ONLY))) \
 	  > $(BUILD)/signoff/$(1)_a1.log 2>&1; status=$$$$?; grep -E "^(PASS|FAIL|OPEN|ERROR|SIGNOFF)" $(BUILD)/signoff/$(1)_a1.log; exit $$$$status
 endef
@@ -323,18 +323,21 @@ $(foreach level,$(A1_LEVELS),$(eval $(call a1_rules,$(level))))
 # build/signoff/LEVEL. The project's own checks of the routed layouts and the
 # hand-off views follow.
 # Every step runs even after one fails, and the target fails if any did.
-SIGNOFF_STEPS := $(foreach level,$(LEVELS),final-$(level)) signoff-run-partitions signoff-run-$(TOP) \
+SIGNOFF_STEPS := $(foreach level,$(LEVELS),final-$(level)) $(foreach level,$(A1_LEVELS),eco-$(level) xor-$(level)) \
+  signoff-run-partitions signoff-run-tops \
   scan-shift reset-check-routed ir-top $(foreach level,$(LEVELS),clocks-$(level) targets-check-$(level) leaf-check-$(level)) \
   flat-timing test-scan-shift test-reset-check-routed test-ir-top test-clock-report test-flat-timing test-targets-check \
-  test-leaf-check test-leaf-scan $(foreach level,$(LEVELS),spare-ties-$(level)) test-spare-ties handoff \
-  $(foreach level,$(A1_LEVELS),eco-$(level) xor-$(level) a1-signoff-$(level)) test-xor-hbp_sched
+  test-leaf-check test-leaf-scan $(foreach level,$(LEVELS),spare-ties-$(level)) test-spare-ties handoff test-xor-hbp_sched
 
 # Jobs of each whole run
-# The partitions' runs go side by side, ahead of the top's, whose drop and
-# levels checks read their results.
-SIGNOFF_JOBS_hbp_lane ?= 8
-SIGNOFF_JOBS_hbp_sched ?= 6
-SIGNOFF_JOBS_hbp_slice ?= 14
+# The partitions' runs of both steppings go side by side, ahead of the tops',
+# whose drop and levels checks read their results. The two tops then run side
+# by side, each about four hours.
+SIGNOFF_JOBS_hbp_lane ?= 6
+SIGNOFF_JOBS_hbp_sched ?= 4
+SIGNOFF_JOBS_hbp_sched_a1 ?= 4
+SIGNOFF_JOBS_hbp_slice ?= 7
+SIGNOFF_JOBS_hbp_slice_a1 ?= 7
 SIGNOFF_RECORD ?= --record
 
 define signoff_rules
@@ -349,7 +352,11 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
 .PHONY: signoff-run-partitions
 signoff-run-partitions:
-	$(MAKE) --no-print-directory -j $(words $(PARTITIONS)) $(foreach level,$(PARTITIONS),signoff-run-$(level))
+	$(MAKE) --no-print-directory -j 3 $(foreach level,$(PARTITIONS),signoff-run-$(level)) a1-signoff-hbp_sched
+
+.PHONY: signoff-run-tops
+signoff-run-tops:
+	$(MAKE) --no-print-directory -j 2 signoff-run-$(TOP) a1-signoff-$(TOP)
 
 .PHONY: signoff
 signoff:
