@@ -338,6 +338,16 @@ module hbp_tb;
     .wdone_sequence(wdone_sequence)
   );
 
+  hbp_tb_cache_bound u_cache_bound (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (in_valid),
+    .in_ready    (in_ready),
+    .free_valid  (free_valid),
+    .free_ready  (free_ready),
+    .free_address(free_address)
+  );
+
   hbp_tb_controller u_controller0 (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -2534,6 +2544,7 @@ module hbp_tb;
       end
     end
     lists_alone();
+    u_cache_bound.check_lists();
     configure_defaults();
     pulse_clk_reset(8, 1);
     wait_cycles(8);
