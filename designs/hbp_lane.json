@@ -49,6 +49,7 @@
       "tb/hbp_tb_controller.sv",
       "tb/hbp_tb_queue_manager.sv",
       "tb/hbp_tb_cache_bound.sv",
+      "tb/hbp_tb_read_wait.sv",
       "tb/hbp_tb.sv"
     ],
     "inc": [],

@@ -59,6 +59,7 @@
       "tb/hbp_tb_controller.sv",
       "tb/hbp_tb_queue_manager.sv",
       "tb/hbp_tb_cache_bound.sv",
+      "tb/hbp_tb_read_wait.sv",
       "tb/hbp_tb.sv"
     ],
     "inc": [],
@@ -75,7 +76,7 @@
       "+test=registers",
       "+test=slot_reuse",
       "+test=protocol",
-      "+test=pick"
+      "+test=pick +pick_lanes=4"
     ]
   },
   "spec": "doc/interface.rst",

@@ -447,6 +447,9 @@ module hbp_tb;
     .rready   (axi_rready)
   );
 
+  // Read wait bound at the pins
+  hbp_tb_read_wait u_read_wait (.*);
+
   // Raise axi_clk with every second rise of clk
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -1432,6 +1435,7 @@ module hbp_tb;
     int lowest;
     int rate;
     int start;
+    int judged_start;
 
     // Fill queue q with q * 15 / 64 segments first, since 64 queues that start empty together close in waves
     note("prologue: stagger the fill of 64 queues per lane");
@@ -1530,6 +1534,13 @@ module hbp_tb;
     note("return latency without contention");
     read_on_all_lanes(0, READ_ANY_ORDER);
     wait_reads_idle(20000, "end of the read window");
+
+    // Return each credit soon after its command from here on, so that the read wait check judges the
+    // reads of this phase and of the final drain. The windows above keep the slower credits.
+    for (int p = 0; p < 4; p++) begin
+      credit_at_command[p] = 1;
+    end
+    judged_start = u_read_wait.judged;
     return_latency_enable = 1;
     read_any_lane = 1;
     for (int lane = 0; lane < 4; lane++) begin
@@ -1568,6 +1579,11 @@ module hbp_tb;
                      return_latency_min, return_latency_max, RETURN_PATH_CYCLES));
     end
     final_drain();
+    note($sformatf("latency phase and final drain: %0d reads judged by the read wait check",
+                   u_read_wait.judged - judged_start));
+    if (u_read_wait.judged - judged_start < 200) begin
+      fail("latency phase and final drain: fewer than 200 reads judged by the read wait check; the case was not made");
+    end
   endtask
 
   // Random register activity beside traffic
@@ -3277,16 +3293,40 @@ module hbp_tb;
     return 1;
   endfunction
 
-  // Lanes that read in cases P1, P6 and P7; the pick model, and so these cases by default, take two
+  // Lanes that read in cases P1, P6 and P7. These cases take two lanes, as the pick model does, and
+  // then, with +pick_lanes above two, run again with that many lanes.
   int pick_lanes = 2;
+
+  // Reads of the phase that the read wait check judged, with as many lanes reading the pseudo-channel
+  // as the phase sets up
+  function automatic void check_judged(string name, int lanes, int first, int needed);
+    note($sformatf("%s: %0d reads judged by the read wait check with %0d lanes reading their pseudo-channel",
+                   name, u_read_wait.judged_by_lanes[lanes] - first, lanes));
+    if (u_read_wait.judged_by_lanes[lanes] - first < needed) begin
+      fail($sformatf("%s: fewer than %0d reads judged with %0d lanes reading their pseudo-channel; the case was not made",
+                     name, needed, lanes));
+    end
+  endfunction
 
   task automatic test_pick();
     int start;
     int fresh_start;
     int first_requests [4];
+    int lane_counts [$];
+    int lanes;
+    int judged_start;
 
     if (!$value$plusargs("pick_lanes=%d", pick_lanes)) begin
       pick_lanes = 2;
+    end
+    lane_counts = '{2};
+    if (pick_lanes > 2) begin
+      lane_counts.push_back(pick_lanes);
+    end
+
+    // Return each credit soon after its command, so that the read wait check judges the reads
+    for (int p = 0; p < 4; p++) begin
+      credit_at_command[p] = 1;
     end
 
     fill_bundles(600, 16);
@@ -3299,24 +3339,29 @@ module hbp_tb;
     end
 
     // Heads that follow each other on one pseudo-channel
-    note($sformatf("case P1: reads of %0d lanes from pc1 alone, so a new head is eligible right after each grant",
-                   pick_lanes));
-    for (int index = 0; index < 4; index++) begin
-      read_channel_allowed[index] = index == 1;
-    end
-    clear_waits();
-    start = rrd_tight[1];
-    for (int lane = 0; lane < pick_lanes; lane++) begin
-      read_limit[lane] = 4;
-      read_percent[lane] = 100;
-    end
-    wait_cycles(800);
-    read_on_all_lanes(0, READ_RANDOM_ORDER);
-    wait_reads_idle(4000, "case P1");
-    check_waits("case P1", '{1, 1, pick_lanes > 2, pick_lanes > 3}, 10);
-    note($sformatf("case P1: %0d commands on pc1 exactly 4 cycles after the one before", rrd_tight[1] - start));
-    if (rrd_tight[1] - start < 20) begin
-      fail("case P1: fewer than 20 commands at the tRRD spacing; the case was not made");
+    foreach (lane_counts[pass]) begin
+      lanes = lane_counts[pass];
+      note($sformatf("case P1: reads of %0d lanes from pc1 alone, so a new head is eligible right after each grant",
+                     lanes));
+      for (int index = 0; index < 4; index++) begin
+        read_channel_allowed[index] = index == 1;
+      end
+      clear_waits();
+      start = rrd_tight[1];
+      judged_start = u_read_wait.judged_by_lanes[lanes];
+      for (int lane = 0; lane < lanes; lane++) begin
+        read_limit[lane] = 4;
+        read_percent[lane] = 100;
+      end
+      wait_cycles(800);
+      read_on_all_lanes(0, READ_RANDOM_ORDER);
+      wait_reads_idle(4000, "case P1");
+      check_waits("case P1", '{1, 1, lanes > 2, lanes > 3}, 10);
+      note($sformatf("case P1: %0d commands on pc1 exactly 4 cycles after the one before", rrd_tight[1] - start));
+      if (rrd_tight[1] - start < 20) begin
+        fail("case P1: fewer than 20 commands at the tRRD spacing; the case was not made");
+      end
+      check_judged("case P1", lanes, judged_start, 40);
     end
 
     // Single reads of lanes 1 and 3 that reach their head while five reads of lanes 0 and 2 run into
@@ -3497,62 +3542,73 @@ module hbp_tb;
     end
 
     // Every write reloads the timer of the bank that lane 0 reads
-    note("case P6: every write goes to pc1 bank group 0 bank 0, which lane 0 reads, while other lanes read other banks of pc1");
-    restart_with_addresses('{0, 1, 0, 0}, '{1, 0, 0, 0}, '{1, 0, 0, 0});
-    for (int index = 0; index < 4; index++) begin
-      read_group_allowed[index] = 1;
-    end
-    read_bank_only[0] = 16;
-    read_limit[0] = 1;
-    read_percent[0] = 100;
-    for (int lane = 1; lane < pick_lanes; lane++) begin
-      read_bank_avoid[lane] = 16;
-      read_limit[lane] = 4;
-      read_percent[lane] = 100;
-    end
+    foreach (lane_counts[pass]) begin
+      lanes = lane_counts[pass];
+      note($sformatf("case P6: every write goes to pc1 bank group 0 bank 0, which lane 0 reads, while %0d other lanes read other banks of pc1",
+                     lanes - 1));
+      restart_with_addresses('{0, 1, 0, 0}, '{1, 0, 0, 0}, '{1, 0, 0, 0});
+      for (int index = 0; index < 4; index++) begin
+        read_group_allowed[index] = 1;
+      end
+      read_bank_only[0] = 16;
+      read_limit[0] = 1;
+      read_percent[0] = 100;
+      for (int lane = 1; lane < lanes; lane++) begin
+        read_bank_avoid[lane] = 16;
+        read_limit[lane] = 4;
+        read_percent[lane] = 100;
+      end
 
-    // Offer more bundles than the bank can take, so a write always waits for it
-    ingress_mode[3] = INGRESS_GENERATED;
-    ingress_percent[3] = 100;
-    ingress_queues[3] = 4;
-    clear_waits();
-    start = u_controller1.write_commands;
-    wait_cycles(1500);
-    read_on_all_lanes(0, READ_RANDOM_ORDER);
-    stop_ingress();
-    wait_reads_idle(4000, "case P6");
-    check_waits("case P6", '{1, 1, pick_lanes > 2, pick_lanes > 3}, 5);
-    note($sformatf("case P6: %0d writes to the bank in 1,500 cycles", u_controller1.write_commands - start));
-    if (u_controller1.write_commands - start < 20) begin
-      fail("case P6: fewer than 20 writes reloaded the bank; the case was not made");
+      // Offer more bundles than the bank can take, so a write always waits for it
+      ingress_mode[3] = INGRESS_GENERATED;
+      ingress_percent[3] = 100;
+      ingress_queues[3] = 4;
+      clear_waits();
+      start = u_controller1.write_commands;
+      judged_start = u_read_wait.judged_by_lanes[lanes];
+      wait_cycles(1500);
+      read_on_all_lanes(0, READ_RANDOM_ORDER);
+      stop_ingress();
+      wait_reads_idle(4000, "case P6");
+      check_waits("case P6", '{1, 1, lanes > 2, lanes > 3}, 5);
+      note($sformatf("case P6: %0d writes to the bank in 1,500 cycles", u_controller1.write_commands - start));
+      if (u_controller1.write_commands - start < 20) begin
+        fail("case P6: fewer than 20 writes reloaded the bank; the case was not made");
+      end
+      check_judged("case P6", lanes, judged_start, 30);
     end
 
     // Slow full bundles of one queue, so that their waits for the write can be measured
-    note($sformatf("case P7: writes and the reads of %0d lanes all on pc1 bank group 0 bank 0", pick_lanes));
-    restart_with_addresses('{0, 1, 0, 0}, '{1, 0, 0, 0}, '{1, 0, 0, 0});
-    for (int lane = 0; lane < 4; lane++) begin
-      read_bank_only[lane] = 16;
-      read_bank_avoid[lane] = -1;
-    end
-    ingress_mode[3] = INGRESS_GENERATED;
-    ingress_percent[3] = 10;
-    ingress_queues[3] = 1;
-    ingress_packet_min = 480;
-    ingress_packet_max = 480;
-    clear_waits();
-    write_wait_enable = 1;
-    for (int lane = 0; lane < pick_lanes; lane++) begin
-      read_limit[lane] = 1;
-      read_percent[lane] = 100;
-    end
-    wait_cycles(1500);
-    read_on_all_lanes(0, READ_RANDOM_ORDER);
-    stop_ingress();
-    wait_reads_idle(4000, "case P7");
-    check_waits("case P7", '{1, 1, pick_lanes > 2, pick_lanes > 3}, 5);
-    write_wait_enable = 0;
-    if (write_wait_samples < 3) begin
-      fail("case P7: fewer than 3 full bundles written; the case was not made");
+    foreach (lane_counts[pass]) begin
+      lanes = lane_counts[pass];
+      note($sformatf("case P7: writes and the reads of %0d lanes all on pc1 bank group 0 bank 0", lanes));
+      restart_with_addresses('{0, 1, 0, 0}, '{1, 0, 0, 0}, '{1, 0, 0, 0});
+      for (int lane = 0; lane < 4; lane++) begin
+        read_bank_only[lane] = 16;
+        read_bank_avoid[lane] = -1;
+      end
+      ingress_mode[3] = INGRESS_GENERATED;
+      ingress_percent[3] = 10;
+      ingress_queues[3] = 1;
+      ingress_packet_min = 480;
+      ingress_packet_max = 480;
+      clear_waits();
+      write_wait_enable = 1;
+      judged_start = u_read_wait.judged_by_lanes[lanes];
+      for (int lane = 0; lane < lanes; lane++) begin
+        read_limit[lane] = 1;
+        read_percent[lane] = 100;
+      end
+      wait_cycles(1500);
+      read_on_all_lanes(0, READ_RANDOM_ORDER);
+      stop_ingress();
+      wait_reads_idle(4000, "case P7");
+      check_waits("case P7", '{1, 1, lanes > 2, lanes > 3}, 5);
+      write_wait_enable = 0;
+      if (write_wait_samples < 3) begin
+        fail("case P7: fewer than 3 full bundles written; the case was not made");
+      end
+      check_judged("case P7", lanes, judged_start, 10);
     end
     read_again = 0;
     final_drain(0);
@@ -3589,6 +3645,7 @@ module hbp_tb;
     endcase
     check_egress_idle();
     note($sformatf("done at edge %0d", cycle));
+    u_read_wait.report();
     $display("BENCH PASS");
     $finish;
   end

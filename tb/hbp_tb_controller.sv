@@ -38,6 +38,7 @@ module hbp_tb_controller (
     logic [5:0]  tag;
     int          cycle;
     int          id;
+    bit          credited;
   } command_t;
 
   // Commands in execution order
@@ -156,9 +157,11 @@ module hbp_tb_controller (
       return_beat++;
       if (return_beat == 8) begin
         returning = 0;
+        if (!commands[0].credited) begin
+          free_slot();
+        end
         void'(commands.pop_front());
         head_ready_cycle = -1;
-        free_slot();
       end else if (random_percent(gap_percent[port])) begin
         hold_until = cycle + 1 + random_range(1, 3);
       end
@@ -254,7 +257,11 @@ module hbp_tb_controller (
     command.tag = cmd_tag;
     command.cycle = cycle;
     command.id = next_id;
+    command.credited = credit_at_command[port];
     next_id++;
+    if (command.credited) begin
+      free_slot();
+    end
     if (cmd_write) begin
       write_command(port, cmd_addr, cmd_tag, cycle);
       awaiting_id.push_back(command.id);
@@ -289,7 +296,9 @@ module hbp_tb_controller (
         memory[int'(head.address)] = write_data[head.id];
         write_data.delete(head.id);
         void'(commands.pop_front());
-        free_slot();
+        if (!head.credited) begin
+          free_slot();
+        end
       end
       return;
     end

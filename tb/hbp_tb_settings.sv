@@ -105,6 +105,10 @@ package hbp_tb_settings;
   int latency_max [4] = '{12, 12, 12, 12};
   int gap_percent [4] = '{0, 0, 0, 0};
   int credit_delay_max [4] = '{0, 0, 0, 0};
+
+  // Give each credit back after its command instead of after the command has run, so that the
+  // credit condition of the read wait bound holds
+  bit credit_at_command [4] = '{0, 0, 0, 0};
   bit return_aligned [4] = '{0, 0, 0, 0};
 
   // AXI4-Lite master
