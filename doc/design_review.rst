@@ -285,7 +285,9 @@ were worked through and found sound.
        the scheduler's command output and 2 in the crossbar).
      - low
      - Open. Planned: restate the bound from the measured pipeline.
-     - The bench's read wait check, which measures the shortest wait.
+     - The bench's read wait check measures the shortest wait. Over the
+       twelve runs it is 9 cycles from a request, but 2 from the lane's
+       previous read command.
    * - T5
      - A bound condition says that with ``w_wdone_ready`` high a write never
        waits for a completion entry. With four lanes writing their own
@@ -336,9 +338,11 @@ the pick model's faults, are each set up at the pins by a named case of
        (``runs/rtl-changes.rst``). *Fornacite-HBP interfaces* states the wait
        bound.
      - Pick model, three lanes on one pseudo-channel: the wait bound holds,
-       and fails with the lowest-lane claim. ``+test=pick +pick_lanes=4``:
-       passes, longest head wait 132 cycles, but it is not among the bench's
-       twelve runs, whose ``pick`` run takes two lanes.
+       and fails with the lowest-lane claim. ``+test=pick +pick_lanes=4``,
+       one of the bench's twelve runs, which takes cases P1, P6 and P7 with
+       two lanes and then with four: passes, and the read wait check finds
+       no read over the bound (longest wait 132 cycles with four lanes,
+       against 468). The check fails on the RTL before the change.
    * - V3
      - The idle bound counts from the lane's packing of a segment, not from
        the pin: a segment that waits in the ingress skid entries while its

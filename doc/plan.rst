@@ -1502,9 +1502,11 @@ a read that reaches its head after a write on a pseudo-channel must go
 before the next write there while another lane drains elsewhere. In P9 a
 read that was waiting when another lane's read was granted must go before
 that lane's next read on the same pseudo-channel, which is the fair pick
-that the wait bound assumes. P9 judges only reads that waited at least 20
-cycles with their bank and a return buffer free, a margin measured on the
-RTL and not stated in *Fornacite-HBP interfaces*.
+that the wait bound assumes. P9 judges the reads that *Fornacite-HBP
+interfaces* makes eligible in its pick rules: a wait that began before the
+previous read and 15 cycles or more before the next one, a bank free for 24
+cycles and fewer than 12 return buffers in use. With ``+pick_lanes=4`` the
+run takes cases P1, P6 and P7 with two lanes and then again with four.
 
 * C1, no skid entry at a return port: two ports start returns to one lane
   together, and a beat is lost.

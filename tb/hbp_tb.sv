@@ -47,9 +47,11 @@ module hbp_tb;
   // waited that long could have taken the place of a later write
   localparam int READ_SETUP_CYCLES = 9;
 
-  // While other lanes read, a read of an idle lane reaches the pins 9 to 14 cycles after its request
-  // (case P9), so one that has waited 20 cycles at its head could have been granted
-  localparam int TURN_SETUP_CYCLES = 20;
+  // A read of another lane is eligible for a read grant on its pseudo-channel whose command comes 15
+  // cycles or more after the start of its wait, with its bank free and fewer than 12 return buffers
+  // in use (pick rules of the specification)
+  localparam int TURN_SETUP_CYCLES = 15;
+  localparam int TURN_BUFFERS_IN_USE = 12;
 
   // Clocks and resets
   real period_ns = 1.176;
@@ -723,7 +725,7 @@ module hbp_tb;
             last_read_command[other];
         if (address >> 21 == port && head < last_command_edge[port] && head <= cycle - TURN_SETUP_CYCLES &&
             cycle - bank_edge[port][(address >> 17) % 16] >= BANK_CYCLES &&
-            reads_commanded[other] - bundles_out[other] < RETURN_BUFFERS) begin
+            reads_commanded[other] - bundles_out[other] < TURN_BUFFERS_IN_USE) begin
           turn_contests[port]++;
           if (head > last_command_edge[port] - READ_SETUP_CYCLES) begin
             fresh_turn_contests[port]++;
