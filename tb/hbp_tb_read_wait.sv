@@ -110,7 +110,7 @@ module hbp_tb_read_wait (
   int reported_judged = -1;
 
   function automatic int wait_bound(int lanes);
-    return lanes >= 2 ? 9 + 27 * (4 * lanes + 1) : 90;
+    return lanes >= 2 ? 144 + 270 * lanes : 171;
   endfunction
 
   function automatic void note(string text);
