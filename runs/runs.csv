@@ -72,3 +72,6 @@ eco-sched-2,2ab6cf3,hbp_sched,A1 ECO (flow variant a1),0,0,16.2,,0,5363,"A0 rebu
 eco-sched-2,2ab6cf3,hbp_sched,A1 sign-off (lock design bench equiv frozen),,,,,,5363,"frozen 10 of 10 with 31 listed changes on the kept and new nets; equiv 6 of 6; bench 7 of 7"
 eco-slice-2,2ab6cf3,hbp_slice,A1 ECO (flow variant a1),0,0,16.7,,0,224856,"A0 layout of the new grid, setup +26.0 ps at SS; bits midway between drop and clear drivers 254 um apart (clusters 198, 197, 180, 203), AO22 by the read data (235, 236, 249, 234); A1 +8.3 ps on an A0 path of the register block; bits by the drop driver gave -5.6 ps, by the read data -47.7 ps on the previous layout; 0 wiring faults; XOR through M1 clean with the A0 scheduler in the A1 stream"
 eco-slice-2,2ab6cf3,hbp_slice,A1 sign-off (lock design bench equiv frozen),,,,,,224856,"frozen 10 of 10 with 45 listed changes; equiv 6 of 6; bench 16 of 16, ingress 995 and egress 1,000 segments per 1,000 cycles"
+route-sched-6,cb55b26,hbp_sched,GDS,0,0,16.2,0,0,5363,"A1 net names kept in A0 (count flops' QN, preference D); flow's figures: setup +45.5 ps at SS in the claim, hold +16.2 ps at FF, 0 router violations; die 98.44 x 56.16 um (5,528 um2); leaf check 60 flops, spare ties 44 nets through M2 or above"
+route-slice-15,cb55b26,hbp_slice,GDS,0,0,15.8,79,0,224856,"on the views of route-lane-6 and route-sched-6; flow's figures: setup +49.5 ps at SS, hold +15.8 ps at FF, 5,155 hold buffers, 0 router violations; die 405.65 x 559.44 um"
+route-slice-15,cb55b26,hbp_slice,"flat timing, scan shift, reset, leaf and tie checks",0,0,,,,224856,"flat timing meets both modes at SS, TT and FF: setup +43.0 ps at SS, hold +12.7 ps at FF; scan shift through all 25 chains passes; routed reset check passes; leaf checks pass (scheduler 60, slice 291 flops); every spare input of the three levels tied through M2 or above"

@@ -27,32 +27,32 @@ run has not been made on the new layout.
 laid out at commit `7444333` and drawn by `make figure-small-hbp_slice`, on
 the grid before this rebuild: four lanes and the scheduler (left) and the
 crossbar column with the top's registers (right). The placed pictures and
-congestion maps of the new layouts (route-lane-6, route-sched-5 and
-route-slice-14) are in [doc/figures](doc/figures), drawn at commit `642c61a`
+congestion maps of the layouts route-lane-6, route-sched-5 and
+route-slice-14 are in [doc/figures](doc/figures), drawn at commit `642c61a`
 by `make figure-LEVEL figure-congestion-LEVEL`.*
 
 ## Targets and results
 
 Each figure names its run in [runs/runs.csv](runs/runs.csv), a record in
 [runs/](runs/), or the check that gives it. Figures marked *new* come from
-the layouts of the new RTL (route-lane-6 and route-slice-14 at commit
-`f4ba72e`, route-sched-5 at `e08a26b`) and their runs; the others come from
-the last whole sign-off runs on the RTL freeze (`hbp_lane-run7`,
+the layouts of this pass's RTL (route-lane-6 at commit `f4ba72e`,
+route-sched-6 and route-slice-15 at `cb55b26`) and their runs, or from the
+one build before (route-sched-5, route-slice-14), as named; the others come
+from the last whole sign-off runs on the RTL freeze (`hbp_lane-run7`,
 `hbp_sched-run4` at `a12ea1f`, `hbp_slice-run6` at `6b42bae`) and are kept
-until the whole runs are made again. The scheduler's kept A1 net names
-(commit `cb55b26`) came after route-sched-5.
+until the whole runs are made again.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | Ingress, slowest lane, 64 queues in round robin | at least 990 segments per 1,000 cycles | 995 (`+test=workload`, RTL) | met |
 | Egress, slowest lane | at least 990 segments per 1,000 cycles | 1,000 (`+test=workload`, RTL), with no idle cycle with ready high and a segment available in any bench run | met |
 | Return latency without contention | at most 9 cycles | 7 (`+test=workload`, RTL) | met |
-| Setup and hold, SS/TT/FF, func and shift | no negative slack | *new:* lane +72.9 ps setup at SS and +12.7 ps hold at FF, scheduler +96.4 / +17.1 ps, slice +26.0 / +14.6 ps (the flow's reports); scheduler +107.7 / +17.1 ps in its sign-off run (`hbp_sched-run5`); flat across the hierarchy +24.1 ps setup at SS and +6.5 ps hold at FF, both modes at every corner (`make flat-timing`) | met in the flow and flat; sign-off of the lane and slice to come |
+| Setup and hold, SS/TT/FF, func and shift | no negative slack | *new:* lane +72.9 ps setup at SS and +12.7 ps hold at FF (route-lane-6), scheduler +45.5 / +16.2 ps (route-sched-6), slice +49.5 / +15.8 ps (route-slice-15), the flow's reports; scheduler +107.7 / +17.1 ps in its sign-off run on route-sched-5 (`hbp_sched-run5`); flat across the hierarchy of route-slice-15 +43.0 ps setup at SS and +12.7 ps hold at FF, both modes at every corner (`make flat-timing`) | met in the flow and flat; sign-off of the lane and slice to come |
 | Placed timing at SS, func and shift | within 5% of the period (WNS no worse than -59 ps) | *new:* lane +25.4 ps (place report of the four-beat window), scheduler +103.9 ps (place-sched-3); slice +97.2 ps (place-slice-3) | met |
 | Lane cells | estimate 20,000, limit 40,000 | 36,608 at synthesis | planned size corrected to 35,000 |
 | Scheduler cells | estimate 18,000, limit 36,000 | 12,100 at synthesis | under the estimate |
 | Top's own cells | estimate 16,000, limit 32,000 | 21,007 at synthesis | over the estimate |
-| Outline | locked die areas: lane 34,850, scheduler 5,590, slice 227,500 um2; slice 1.4 times as tall as wide | *new:* lane 34,829, scheduler 5,522, slice 226,936 um2 (405.65 x 559.44 um, 1.379) | met |
+| Outline | locked die areas: lane 34,850, scheduler 5,590, slice 227,500 um2; slice 1.4 times as tall as wide | *new:* lane 34,829, scheduler 5,528, slice 226,936 um2 (405.65 x 559.44 um, 1.379) | met |
 | Channels between partitions | at most 12 um | 10.80 um each | met |
 | SLVT share | at most 32% at each level | lane 0.7%, scheduler 0.4%, top 7.6%, overall 2.1% (routed, route-slice-13) | met; to be measured again |
 | Static IR drop | 1.0% for each partition and 1.0% for the top, 2% along any path | top 0.80% on VDD and 0.55% on VSS (*new* grid, sign-off's drop check alone, `hbp_slice-ir3`); lane 0.94%, scheduler 0.23% (their sign-off runs) | met |
