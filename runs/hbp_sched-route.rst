@@ -178,3 +178,63 @@ caught) and 17 of 20 control mutants. The control survivors 93 (lane 2's
 drain grant held at 1 in the command stage), 99 (pc0's write grant held at
 0 in the timers) and 110 (a bit of a read owner held at 1) have not been
 read against the specification yet.
+
+Fifth run, on the turn claim
+----------------------------
+
+The fifth whole run (excerpt ``hbp_sched-signoff-5.txt``, run
+``hbp_sched-run5``, commit ``f4ba72e``, with ``--record``) read route-sched-5,
+the layout of the turn claim with the drain turn, the claim's closed cycle
+and the claim's kind (review items V2 and T1 to T3). It ends **SIGNOFF FAIL**
+on its mutants alone. The other 27 checks pass: setup +107.7 ps at SS, hold
++17.1 ps at FF, 9.84 mW, coverage 100% of lines and branches, and the record
+of its figures. The bench then had no read wait check and no cache bound
+case.
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 2320 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The draw over all modules is new with the RTL. Its survivors and what
+separates each from the RTL at the pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Mutant
+     - Change
+     - Rule and case
+   * - 5
+     - A bit of a free list's incoming count inverted in the two-free test
+     - The cache holds at most 16 addresses for each pair of pseudo-channel
+       and bank group. The cache bound case of ``+test=status_clear`` fills
+       each list alone after a reset and fails on the sign-off's own mutated
+       netlist (a 17th address taken for pc0 bank group 2); passes on the RTL.
+   * - 11
+     - The free-address cache's write enable held at 1
+     - None: the extra writes land on the word being popped, which is
+       written again before any later pop reads it, so the pins see no
+       change.
+   * - 17
+     - A read owner kept one cycle after its grant
+     - None: the next claim comes a cycle later, inside the four cycles that
+       tRRD keeps the pseudo-channel closed, and the interface does not fix
+       the claim's cycle.
+   * - 20
+     - One lane's give-way reads another pseudo-channel's bank state
+     - A read in turn whose bank is open must not give way. No case yet: it
+       needs the turn and the banks modelled at the pins while the other
+       pseudo-channel's bank stays busy.
+   * - 26
+     - A bit of lane 2's read count held at 1 in the read list's ready
+     - None: ready drops for a cycle at 62 requests and all 64 are still
+       taken; the interface gives the capacity, not a rate.
+
+Control survivors 93 (lane 2's drain slot register loaded every cycle, which
+the drain takes only with the grant's valid) and 98 (pc1's port timer not
+loaded on a write, where something else spaces the writes in the densest
+stream the interface allows) show no change at the pins either. With
+mutant 5 caught, the draw comes to 26 of 30 (86.7%); that figure is inferred
+from the mutated netlist's run and has not been measured by a mutants run.
