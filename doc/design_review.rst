@@ -216,7 +216,7 @@ The turn claim of review item V2 changed the architecture, so it was
 reviewed on its own from the specification, the interface and the change,
 by working cases at the scheduler's pins and through the pick model's
 three-lane run (3,510,990 states, passes). T1 to T3 are fixed
-(``runs/rtl-changes.rst``), and T4 and T5 are open. The turn pointer, the
+(``runs/rtl-changes.rst``), and T4 and T5 in the interface's read wait bound. The turn pointer, the
 skip flag, the resets, a lane whose buffers are full and the A1 provision
 were worked through and found sound.
 

@@ -208,10 +208,10 @@ does not see signal wires.
      - 1.332%, 1.455%
      - 46 min
    * - and the bump columns on the lanes' line
-     - RESULT_C3
-     - RESULT_C3S
+     - not finished
+     - not finished
      - 0.831%, 0.942%
-     - TIME_C3
+     - (run cut short)
    * - the flow's new grid
      - 0.696%
      - 0.746%
