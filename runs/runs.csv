@@ -75,8 +75,8 @@ eco-slice-2,2ab6cf3,hbp_slice,A1 sign-off (lock design bench equiv frozen),,,,,,
 route-sched-6,cb55b26,hbp_sched,GDS,0,0,16.2,0,0,5363,"A1 net names kept in A0 (count flops' QN, preference D); flow's figures: setup +45.5 ps at SS in the claim, hold +16.2 ps at FF, 0 router violations; die 98.44 x 56.16 um (5,528 um2); leaf check 60 flops, spare ties 44 nets through M2 or above"
 route-slice-15,cb55b26,hbp_slice,GDS,0,0,15.8,79,0,224856,"on the views of route-lane-6 and route-sched-6; flow's figures: setup +49.5 ps at SS, hold +15.8 ps at FF, 5,155 hold buffers, 0 router violations; die 405.65 x 559.44 um"
 route-slice-15,cb55b26,hbp_slice,"flat timing, scan shift, reset, leaf and tie checks",0,0,,,,224856,"flat timing meets both modes at SS, TT and FF: setup +43.0 ps at SS, hold +12.7 ps at FF; scan shift through all 25 chains passes; routed reset check passes; leaf checks pass (scheduler 60, slice 291 flops); every spare input of the three levels tied through M2 or above"
-+route-slice-13,0fe2314,hbp_slice,sign-off (drop alone),,,,,,221485,"3.05% VDD, 2.70% VSS at lane 3's terminal, as in hbp_slice-run6; the analysis draws each partition's current into the centres of its pin stripes; 45 min at 4 jobs"
-+route-slice-13 with M7 bands,0fe2314,hbp_slice,sign-off (drop alone),,,,,,221485,"M7 bands on the partitions' centre lines laid over the routed slice: 1.94% VDD, 1.92% VSS; 46 min"
-+route-slice-13 with M7 bands and M8 every 6 um,0fe2314,hbp_slice,sign-off (drop alone),,,,,,221485,"1.27% VDD, 1.34% VSS; 46 min"
-+route-slice-13 with M7 bands and M8 every 6 um and bump columns on the lanes' line,0fe2314,hbp_slice,sign-off (drop alone),,,,,,221485,"drop check not finished when the record was written"
-+route-slice-13 with the new grid of the power grid script,0fe2314,hbp_slice,sign-off (drop alone),,,,,,221485,"0.70% VDD, 0.75% VSS at lane 3's terminal, the drop passes; grid built on the routed placement, signal wires not moved; 43 min"
+route-slice-13,0fe2314,hbp_slice,sign-off (drop alone),,,,,,221485,"3.05% VDD, 2.70% VSS at lane 3's terminal, as in hbp_slice-run6; the analysis draws each partition's current into the centres of its pin stripes; 45 min at 4 jobs"
+route-slice-13 with M7 bands,0fe2314,hbp_slice,sign-off (drop alone),,,,,,221485,"M7 bands on the partitions' centre lines laid over the routed slice: 1.94% VDD, 1.92% VSS; 46 min"
+route-slice-13 with M7 bands and M8 every 6 um,0fe2314,hbp_slice,sign-off (drop alone),,,,,,221485,"1.27% VDD, 1.34% VSS; 46 min"
+route-slice-13 with M7 bands and M8 every 6 um and bump columns on the lanes' line,0fe2314,hbp_slice,sign-off (drop alone),,,,,,221485,"drop check not finished when the record was written"
+route-slice-13 with the new grid of the power grid script,0fe2314,hbp_slice,sign-off (drop alone),,,,,,221485,"0.70% VDD, 0.75% VSS at lane 3's terminal, the drop passes; grid built on the routed placement, signal wires not moved; 43 min"
