@@ -124,7 +124,8 @@ Closed:
   over all 64 queues of each lane; coverage of every level in CI.
 - Review item V2: urgent reads claim their pseudo-channel in turn over the
   lanes and give way once to an open bank, `+test=pick +pick_lanes=4`
-  passes, and the pick model's three-lane run with a wait bound passes, where
+  passes as one of the bench's twelve runs, with a read wait check in every
+  run and case P9 held to a bound that the interface states, and the pick model's three-lane run with a wait bound passes, where
   the lowest-lane claim fails it. The turn claim was reviewed on its own, and
   its findings T1 to T3 (a lane's drain taken for good by its writes to other
   pseudo-channels, a grant to a non-owner in a claim's cycle, the write's
@@ -157,8 +158,10 @@ Open:
 - The scheduler's mutants on the new RTL: 25 of 30 (83.3%, at least 85%),
   survivors 5, 11, 17, 20 and 26; `signoff/pending` does not list it, since
   it is a miss of the bench that the next bench cases address.
-- The read wait bound of the interface is checked by the pick model at its
-  own scale and argued for the RTL; the bench's check of it is not in yet.
+- The read wait bound of the interface is derived by hand for the RTL; the
+  pick model checks it at its own scale, and the bench's read wait check at
+  the pins judges only reads whose wait meets the bound's conditions (856 of
+  881 in the pick run, longest 132 of 468 cycles with four lanes).
 - A1: the scheduler's ECO finds the nearest free AO22 for two
   pseudo-channels 11.2 and 12.2 um from the preference flop on a rebuild,
   against the plan's 10 um, so `make eco-hbp_sched` stops there; the slice's
