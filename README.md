@@ -160,8 +160,8 @@ Open:
   it is a miss of the bench that the next bench cases address.
 - The read wait bound of the interface is derived by hand for the RTL; the
   pick model checks it at its own scale, and the bench's read wait check at
-  the pins judges only reads whose wait meets the bound's conditions (856 of
-  881 in the pick run, longest 132 of 468 cycles with four lanes).
+  the pins judges only reads whose wait meets the bound's conditions (806 of
+  831 in the pick run, longest 168 of 1,224 cycles with four lanes).
 - A1: the scheduler's ECO finds the nearest free AO22 for two
   pseudo-channels 11.2 and 12.2 um from the preference flop on a rebuild,
   against the plan's 10 um, so `make eco-hbp_sched` stops there; the slice's
