@@ -59,12 +59,14 @@ until the whole runs are made again.
 | Spare cells | 2% of cell area, every cell within 25 um of each kind | lane 2.16%, 13.1 um; scheduler 2.53%, 11.2 um; top 5.21%, 21.4 um (route-slice-13) | met; to be measured again |
 | DRC, LVS | clean (no class beyond a stock block's) | scheduler clean (`hbp_sched-run5`); lane and slice clean on the earlier layouts (`hbp_lane-run7`, `hbp_slice-run6`) | the slice's new grid not yet checked |
 | Coverage | 90% of lines and branches | scheduler 100/100% (`hbp_sched-run5`); lane 97.5/95.8% (RTL of V4) | met, in CI |
-| Mutants | 70% of control mutants, 85% of all | scheduler 25/30 (control 18/20, `hbp_sched-run5`): missed; lane 29/30 and slice 29/30 on the RTL freeze | open at the scheduler |
+| Mutants | 70% of control mutants, 85% of all | scheduler 25/30 (control 18/20, `hbp_sched-run5`): missed; slice 29/30 (control 17/20) on this pass's RTL and bench (CI at `1ef130a`); lane 29/30 on the RTL freeze | open at the scheduler |
 | Whole sign-off | SIGNOFF PASS | scheduler **SIGNOFF FAIL** on mutants alone (`hbp_sched-run5`, new RTL); lane and slice not yet run whole on the new RTL (earlier: lane PASS `hbp_lane-run7`, slice OPEN `hbp_slice-run6` on the drop) | open |
 
-`make ci` passed at commit `ffdc3f3` in a clean clone with an empty HOME in
-3,485 s on a busy machine; its steps now run in groups side by side
-([runs/ci-time.rst](runs/ci-time.rst)).
+`make ci` passed at commit `1ef130a` in a clean clone with an empty HOME in
+1,115 s, on a machine that was also running a whole sign-off; its steps run
+in groups side by side ([runs/ci-time.rst](runs/ci-time.rst)). The slice's
+mutants in that run caught 29 of 30 (control 17 of 20, survivors 12, 99,
+102 and 103).
 
 ## Using the repository
 
