@@ -86,10 +86,10 @@ The make target
 ---------------
 
 ``make ir-top`` had read 0.35% on VDD and 0.59% on VSS. The resistances
-explain little of the gap: the kit's figures, which the sign-off takes
+explain little of the gap. The kit's figures, which the sign-off takes
 (0.380 ohm/sq on M6, 0.401 on M7 to M9, 8.2 ohm a cut on V6 and V7, 6.3 on
-V8), differ from the flow's only on M8 and M9 (0.336 and 0.356). The gap came
-from the load. The target spread each partition's power over its pins by
+V8), differ from the flow's only on M8 and M9 (0.336 and 0.356), and move the
+figure by about 5%. The gap came from the load. The target spread each partition's power over its pins by
 length, while the sign-off draws it at the pins' centres. The target now
 takes the kit's resistances and loads each partition as the sign-off does by
 default, splits its worst drop by layer, and compares each partition's
@@ -208,10 +208,10 @@ does not see signal wires.
      - 1.332%, 1.455%
      - 46 min
    * - and the bump columns on the lanes' line
-     - not finished
-     - not finished
+     - 0.753%
+     - 0.800%
      - 0.831%, 0.942%
-     - (run cut short)
+     - 49 min
    * - the flow's new grid
      - 0.696%
      - 0.746%

@@ -78,5 +78,5 @@ route-slice-15,cb55b26,hbp_slice,"flat timing, scan shift, reset, leaf and tie c
 route-slice-13,0fe2314,hbp_slice,sign-off (drop alone),,,,,,221485,"3.05% VDD, 2.70% VSS at lane 3's terminal, as in hbp_slice-run6; the analysis draws each partition's current into the centres of its pin stripes; 45 min at 4 jobs"
 route-slice-13 with M7 bands,0fe2314,hbp_slice,sign-off (drop alone),,,,,,221485,"M7 bands on the partitions' centre lines laid over the routed slice: 1.94% VDD, 1.92% VSS; 46 min"
 route-slice-13 with M7 bands and M8 every 6 um,0fe2314,hbp_slice,sign-off (drop alone),,,,,,221485,"1.27% VDD, 1.34% VSS; 46 min"
-route-slice-13 with M7 bands and M8 every 6 um and bump columns on the lanes' line,0fe2314,hbp_slice,sign-off (drop alone),,,,,,221485,"drop check not finished when the record was written"
+route-slice-13 with M7 bands and M8 every 6 um and bump columns on the lanes' line,0fe2314,hbp_slice,sign-off (drop alone),,,,,,221485,"0.75% VDD, 0.80% VSS; 49 min"
 route-slice-13 with the new grid of the power grid script,0fe2314,hbp_slice,sign-off (drop alone),,,,,,221485,"0.70% VDD, 0.75% VSS at lane 3's terminal, the drop passes; grid built on the routed placement, signal wires not moved; 43 min"
