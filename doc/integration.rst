@@ -145,8 +145,12 @@ Supplies and layers
    * - SRAM power assumed
      - 87.6 mW in all for the 34 macros
 
-Place the chip's bumps, or your own feed to the M9 straps, at the assumed
-positions, or rerun the slice's static drop analysis with yours. Drop in the
+The assumed bumps stand in columns 50 um apart, one of them on the lanes'
+supply pin centre line, with VDD and VSS bumps taking turns 25 um apart up
+each column; ``[power]`` in ``signoff/hbp_slice.toml`` lists their feed
+points, which the power grid script writes beside the layout. Place the
+chip's bumps, or your own feed to the M9 straps, at those positions, or rerun
+the slice's static drop analysis with yours. Drop in the
 chip's grid above M9 is not part of the slice's 2%. The LEF blocks every
 layer that the slice occupies, so route nothing across it.
 
