@@ -145,3 +145,52 @@ hold +11.5 ps at FF, 55.3 mW, 29 of 30 mutants over all modules and 16 of
 control mutant 98, which inverts bit 1 of queue 35's idle age; it also
 survived the sixth run, and has not been read against the specification
 yet.
+
+Ninth run, on the four-beat window
+----------------------------------
+
+The lane's unpacker was changed for review item V4 (a window of four beats
+and exact reads, ``runs/rtl-changes.rst``), and its window and last-beat
+table were then declared as packed arrays, since the RTL check read the
+unpacked window as a memory it could not map::
+
+    ERROR rtl          0 of 1 items passed, 157 s
+            error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2; ...
+
+That first run (``hbp_lane-run8``) also lost its folder to a full disk and
+was not kept. The ninth whole run (excerpt ``hbp_lane-signoff-9.txt``, run
+``hbp_lane-run9``, commit ``f4ba72e``, with ``--record``) read route-lane-6
+with the bench of that commit, which has the egress idle check but not yet
+the read wait check or the cache bound case. It ends **SIGNOFF PASS** with
+28 checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``hbp_lane-run7``
+     - ``hbp_lane-run9``
+   * - Setup at SS, hold at FF
+     - +91.3 ps, +11.5 ps
+     - +82.3 ps, +9.0 ps
+   * - Drop, VDD and VSS
+     - 0.94%
+     - 0.943%, 0.888%
+   * - Power
+     - 55.3 mW
+     - 55.3 mW
+   * - Mutants, all and control
+     - 29 of 30, 16 of 20
+     - 29 of 30, 18 of 20
+   * - Coverage, lines and branches
+     - 97.5%, 95.7%
+     - 97.5%, 95.8%
+   * - Die
+     - 34,181 um2
+     - 34,829 um2 (limit 34,850)
+
+The survivors are 2 (a length bit of the slot search inverted, in the
+forced-close logic that 64 slots for 64 queues never reach) and the control
+mutants 101 (an age bit of queue 35 inverted) and 105 (the packer's close
+held in one term of the new-bundle test). The two control survivors have not
+been read against the specification yet.

@@ -1,19 +1,19 @@
 name,figure,value
-hbp_lane,bench_egress_segments_per_kcycle,992
+hbp_lane,bench_egress_segments_per_kcycle,1000
 hbp_lane,bench_ingress_segments_per_kcycle,995
 hbp_lane,bench_return_latency_cycles,7
-hbp_lane,cell_area_um2,9618.34
-hbp_lane,core_area_um2,33728
-hbp_lane,die_area_um2,34180.9
+hbp_lane,cell_area_um2,9810.71
+hbp_lane,core_area_um2,34370
+hbp_lane,die_area_um2,34829.3
 hbp_lane,excepted_endpoints,0
 hbp_lane,exceptions,3
-hbp_lane,hold_slack_ns,0.011521
+hbp_lane,hold_slack_ns,0.008952
 hbp_lane,period_ns,1.176
-hbp_lane,power_mw,55.3324
-hbp_lane,setup_slack_ns,0.091253
-hbp_lane,synth_cells,34926
-hbp_lane,timed_endpoints,67343
-hbp_lane,wire_length_um,605837
+hbp_lane,power_mw,55.296
+hbp_lane,setup_slack_ns,0.082269
+hbp_lane,synth_cells,36608
+hbp_lane,timed_endpoints,69647
+hbp_lane,wire_length_um,612919
 hbp_sched,bench_egress_segments_per_kcycle,1000
 hbp_sched,bench_ingress_segments_per_kcycle,995
 hbp_sched,bench_return_latency_cycles,7

@@ -17,9 +17,9 @@ with a segment available (V4), and the slice's top grid was rebuilt, after
 which the slice's drop check passes (0.80% on VDD, 0.55% on VSS). Every level
 was laid out again on that RTL and meets timing in the flow and flat across
 the hierarchy, but one call of `make signoff` from a clean checkout has not
-run yet. The scheduler's whole run on the new RTL (`hbp_sched-run5`) fails
-only its mutants check (25 of 30 caught against 85%), and the slice's whole
-run has not been made on the new layout.
+run yet. On the new RTL the lane's whole run (`hbp_lane-run9`) ends SIGNOFF
+PASS, the scheduler's (`hbp_sched-run5`) fails only its mutants check (25 of
+30 caught against 85%), and the slice's whole run has not been made.
 
 ![hbp_slice after routing](doc/figures/hbp_slice_small.png)
 
@@ -47,7 +47,7 @@ until the whole runs are made again.
 | Ingress, slowest lane, 64 queues in round robin | at least 990 segments per 1,000 cycles | 995 (`+test=workload`, RTL) | met |
 | Egress, slowest lane | at least 990 segments per 1,000 cycles | 1,000 (`+test=workload`, RTL), with no idle cycle with ready high and a segment available in any bench run | met |
 | Return latency without contention | at most 9 cycles | 7 (`+test=workload`, RTL) | met |
-| Setup and hold, SS/TT/FF, func and shift | no negative slack | *new:* lane +72.9 ps setup at SS and +12.7 ps hold at FF (route-lane-6), scheduler +45.5 / +16.2 ps (route-sched-6), slice +49.5 / +15.8 ps (route-slice-15), the flow's reports; scheduler +107.7 / +17.1 ps in its sign-off run on route-sched-5 (`hbp_sched-run5`); flat across the hierarchy of route-slice-15 +43.0 ps setup at SS and +12.7 ps hold at FF, both modes at every corner (`make flat-timing`) | met in the flow and flat; sign-off of the lane and slice to come |
+| Setup and hold, SS/TT/FF, func and shift | no negative slack | *new:* lane +72.9 ps setup at SS and +12.7 ps hold at FF (route-lane-6), scheduler +45.5 / +16.2 ps (route-sched-6), slice +49.5 / +15.8 ps (route-slice-15), the flow's reports; lane +82.3 / +9.0 ps in its sign-off run (`hbp_lane-run9`); scheduler +107.7 / +17.1 ps in its sign-off run on route-sched-5 (`hbp_sched-run5`); flat across the hierarchy of route-slice-15 +43.0 ps setup at SS and +12.7 ps hold at FF, both modes at every corner (`make flat-timing`) | met in the flow and flat; sign-off of the lane and slice to come |
 | Placed timing at SS, func and shift | within 5% of the period (WNS no worse than -59 ps) | *new:* lane +25.4 ps (place report of the four-beat window), scheduler +103.9 ps (place-sched-3); slice +97.2 ps (place-slice-3) | met |
 | Lane cells | estimate 20,000, limit 40,000 | 36,608 at synthesis | planned size corrected to 35,000 |
 | Scheduler cells | estimate 18,000, limit 36,000 | 12,100 at synthesis | under the estimate |
@@ -55,12 +55,12 @@ until the whole runs are made again.
 | Outline | locked die areas: lane 34,850, scheduler 5,590, slice 227,500 um2; slice 1.4 times as tall as wide | *new:* lane 34,829, scheduler 5,528, slice 226,936 um2 (405.65 x 559.44 um, 1.379) | met |
 | Channels between partitions | at most 12 um | 10.80 um each | met |
 | SLVT share | at most 32% at each level | lane 0.7%, scheduler 0.4%, top 7.6%, overall 2.1% (routed, route-slice-13) | met; to be measured again |
-| Static IR drop | 1.0% for each partition and 1.0% for the top, 2% along any path | top 0.80% on VDD and 0.55% on VSS (*new* grid, sign-off's drop check alone, `hbp_slice-ir3`); lane 0.94%, scheduler 0.23% (their sign-off runs) | met |
+| Static IR drop | 1.0% for each partition and 1.0% for the top, 2% along any path | top 0.80% on VDD and 0.55% on VSS (*new* grid, sign-off's drop check alone, `hbp_slice-ir3`); lane 0.94% and 0.89% (`hbp_lane-run9`), scheduler 0.23% (its sign-off runs) | met |
 | Spare cells | 2% of cell area, every cell within 25 um of each kind | lane 2.16%, 13.1 um; scheduler 2.53%, 11.2 um; top 5.21%, 21.4 um (route-slice-13) | met; to be measured again |
-| DRC, LVS | clean (no class beyond a stock block's) | scheduler clean (`hbp_sched-run5`); lane and slice clean on the earlier layouts (`hbp_lane-run7`, `hbp_slice-run6`) | the slice's new grid not yet checked |
-| Coverage | 90% of lines and branches | scheduler 100/100% (`hbp_sched-run5`); lane 97.5/95.8% (RTL of V4) | met, in CI |
-| Mutants | 70% of control mutants, 85% of all | scheduler 25/30 (control 18/20, `hbp_sched-run5`): missed; slice 29/30 (control 17/20) on this pass's RTL and bench (CI at `1ef130a`); lane 29/30 on the RTL freeze | open at the scheduler |
-| Whole sign-off | SIGNOFF PASS | scheduler **SIGNOFF FAIL** on mutants alone (`hbp_sched-run5`, new RTL); lane and slice not yet run whole on the new RTL (earlier: lane PASS `hbp_lane-run7`, slice OPEN `hbp_slice-run6` on the drop) | open |
+| DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean (`hbp_lane-run9`, `hbp_sched-run5`); slice clean on the earlier layout (`hbp_slice-run6`) | the slice's new grid not yet checked |
+| Coverage | 90% of lines and branches | scheduler 100/100% (`hbp_sched-run5`); lane 97.5/95.8% (`hbp_lane-run9`) | met, in CI |
+| Mutants | 70% of control mutants, 85% of all | scheduler 25/30 (control 18/20, `hbp_sched-run5`): missed; slice 29/30 (control 17/20) on this pass's RTL and bench (CI at `1ef130a`); lane 29/30 (control 18/20, `hbp_lane-run9`) | open at the scheduler |
+| Whole sign-off | SIGNOFF PASS | lane **SIGNOFF PASS** (`hbp_lane-run9`, 28 checks, new RTL); scheduler **SIGNOFF FAIL** on mutants alone (`hbp_sched-run5`, new RTL); slice not yet run whole on the new RTL (earlier: SIGNOFF OPEN `hbp_slice-run6` on the drop, which now passes) | open |
 
 `make ci` passed at commit `1ef130a` in a clean clone with an empty HOME in
 1,115 s, on a machine that was also running a whole sign-off; its steps run
@@ -155,8 +155,9 @@ Closed:
 Open:
 
 - One `make signoff` from a clean checkout, end to end, with both steppings:
-  not run. The whole runs of the lane and the slice on the new RTL, and every
-  whole run of A1, have not been made.
+  not run. The slice's whole run on the new RTL and grid, and every whole run
+  of A1, have not been made; the lane's and the scheduler's ran on the bench
+  before its read wait check and cache bound case.
 - The scheduler's mutants on the new RTL: 25 of 30 (83.3%, at least 85%),
   survivors 5, 11, 17, 20 and 26; `signoff/pending` does not list it, since
   it is a miss of the bench that the next bench cases address.
