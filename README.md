@@ -139,6 +139,8 @@ Closed:
   pin centre lines, where the analysis draws their current, and the drop
   check passes at 0.80% on VDD and 0.55% on VSS
   ([runs/hbp_slice-ir.rst](runs/hbp_slice-ir.rst)).
+- The lane on the new RTL: SIGNOFF PASS with 28 checks (`hbp_lane-run9`,
+  [runs/hbp_lane-signoff.rst](runs/hbp_lane-signoff.rst)).
 - Every level laid out again on the new RTL and grid with no router
   violation; flat timing meets setup and hold in both modes at every corner;
   the scan shift through all 25 chains, the routed reset check, the leaf and
