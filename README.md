@@ -23,13 +23,13 @@ PASS, the scheduler's (`hbp_sched-run5`) fails only its mutants check (25 of
 
 ![hbp_slice after routing](doc/figures/hbp_slice_small.png)
 
-*The routed slice of run route-slice-13 in [runs/runs.csv](runs/runs.csv),
-laid out at commit `7444333` and drawn by `make figure-small-hbp_slice`, on
-the grid before this rebuild: four lanes and the scheduler (left) and the
-crossbar column with the top's registers (right). The placed pictures and
-congestion maps of the layouts route-lane-6, route-sched-5 and
-route-slice-14 are in [doc/figures](doc/figures), drawn at commit `642c61a`
-by `make figure-LEVEL figure-congestion-LEVEL`.*
+*The routed slice of run route-slice-15 in [runs/runs.csv](runs/runs.csv),
+laid out at commit `cb55b26` and drawn by `make figure-small-hbp_slice`: four
+lanes and the scheduler (light blue, left) and the crossbar column with the
+top's registers (right). The placed pictures and congestion maps of the
+layouts route-lane-6, route-sched-5 and route-slice-14 are in
+[doc/figures](doc/figures), drawn at commit `642c61a` by
+`make figure-LEVEL figure-congestion-LEVEL`.*
 
 ## Targets and results
 
