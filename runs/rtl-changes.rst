@@ -479,3 +479,15 @@ the repository. The A1 layout, its ECO and its sign-off were not run, and
 ``eco/status_bench.patch`` no longer applies to the bench's controller
 model. The read wait bound's new derivation is not checked by the model,
 which has no lane writing to several channels.
+
+Second freeze
+-------------
+
+The RTL of this pass is frozen at commit ``cb55b26``. Its changes since
+``fbfc805`` came from review items V2 and V4, the review of the turn claim
+(T1 to T3), the sign-off's RTL check (the packed window and last-beat
+arrays), and the A1 stepping's needs in A0 (the kept STATUS nets and clear
+pulses, and the RTL names of the count and preference nets). Each is
+recorded above or in *Fornacite-HBP design review*. Every level was laid out
+again on this RTL (route-lane-6, whose RTL equals this one, route-sched-6
+and route-slice-15).
