@@ -475,9 +475,8 @@ not synthesized or laid out with the scheduler's new views and wider
 outline. No mutants ran on the new RTL, and the bench has no case yet for
 any of the three faults: the scratch benches that show them are not part of
 the repository. The A1 layout, its ECO and its sign-off were not run, and
-``make a1-signoff-hbp_sched`` stops before it starts, because
-``eco/status_bench.patch`` no longer applies to the bench's controller
-model. The read wait bound's new derivation is not checked by the model,
+the A1 patches were rebased onto this RTL afterwards and all four apply
+(``make a1-sources``). The read wait bound's new derivation is not checked by the model,
 which has no lane writing to several channels.
 
 Second freeze
