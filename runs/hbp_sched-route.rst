@@ -235,6 +235,13 @@ separates each from the RTL at the pins:
 Control survivors 93 (lane 2's drain slot register loaded every cycle, which
 the drain takes only with the grant's valid) and 98 (pc1's port timer not
 loaded on a write, where something else spaces the writes in the densest
-stream the interface allows) show no change at the pins either. With
-mutant 5 caught, the draw comes to 26 of 30 (86.7%); that figure is inferred
-from the mutated netlist's run and has not been measured by a mutants run.
+stream the interface allows) show no change at the pins either. A mutants
+run alone on the frozen RTL with the cache bound case and the read wait
+check (``hbp_sched-mutants6``, commit ``01b008d``) passes::
+
+    PASS  mutants      2 of 2 items passed, 350 s
+    all 86.667 % (at least 85), 26 of 30 caught
+    control 90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
+
+Mutant 5 is caught, and 11, 17, 20, 26, 93 and 98 survive as above. The
+scheduler's whole run has not been made again with this bench.

@@ -81,3 +81,4 @@ route-slice-13 with M7 bands and M8 every 6 um,0fe2314,hbp_slice,sign-off (drop 
 route-slice-13 with M7 bands and M8 every 6 um and bump columns on the lanes' line,0fe2314,hbp_slice,sign-off (drop alone),,,,,,221485,"0.75% VDD, 0.80% VSS; 49 min"
 route-slice-13 with the new grid of the power grid script,0fe2314,hbp_slice,sign-off (drop alone),,,,,,221485,"0.70% VDD, 0.75% VSS at lane 3's terminal, the drop passes; grid built on the routed placement, signal wires not moved; 43 min"
 route-lane-6,f4ba72e,hbp_lane,sign-off (whole with --record),0,0,9.0,657,0,34370,"SIGNOFF PASS, 28 checks; setup +82.3 ps at SS, hold +9.0 ps at FF, drop 0.94% VDD and 0.89% VSS, 55.3 mW, mutants 29/30 (control 18/20, survivors 2, 101, 105), coverage 97.5/95.8%; bench without the read wait check"
+route-sched-6,01b008d,hbp_sched,sign-off (mutants alone),,,,,,5363,"PASS: 26 of 30 mutants over all modules (86.7%) with the cache bound case and the read wait check, control 18 of 20 (90%, 3 others proved equivalent); survivors 11, 17, 20, 26, control 93 and 98; 6 min at 12 jobs"

@@ -18,8 +18,9 @@ which the slice's drop check passes (0.80% on VDD, 0.55% on VSS). Every level
 was laid out again on that RTL and meets timing in the flow and flat across
 the hierarchy, but one call of `make signoff` from a clean checkout has not
 run yet. On the new RTL the lane's whole run (`hbp_lane-run9`) ends SIGNOFF
-PASS, the scheduler's (`hbp_sched-run5`) fails only its mutants check (25 of
-30 caught against 85%), and the slice's whole run has not been made.
+PASS, the scheduler's (`hbp_sched-run5`) failed only its mutants check (25 of
+30 caught against 85%), which passes alone with the later bench (26 of 30,
+`hbp_sched-mutants6`), and the slice's whole run has not been made.
 
 ![hbp_slice after routing](doc/figures/hbp_slice_small.png)
 
@@ -59,7 +60,7 @@ until the whole runs are made again.
 | Spare cells | 2% of cell area, every cell within 25 um of each kind | lane 2.16%, 13.1 um; scheduler 2.53%, 11.2 um; top 5.21%, 21.4 um (route-slice-13) | met; to be measured again |
 | DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean (`hbp_lane-run9`, `hbp_sched-run5`); slice clean on the earlier layout (`hbp_slice-run6`) | the slice's new grid not yet checked |
 | Coverage | 90% of lines and branches | scheduler 100/100% (`hbp_sched-run5`); lane 97.5/95.8% (`hbp_lane-run9`) | met, in CI |
-| Mutants | 70% of control mutants, 85% of all | scheduler 25/30 (control 18/20, `hbp_sched-run5`): missed; slice 29/30 (control 17/20) on this pass's RTL and bench (CI at `1ef130a`); lane 29/30 (control 18/20, `hbp_lane-run9`) | open at the scheduler |
+| Mutants | 70% of control mutants, 85% of all | scheduler 26/30 (control 18/20, `hbp_sched-mutants6`, with the cache bound case; 25/30 in `hbp_sched-run5` before it); slice 29/30 (control 17/20) on this pass's RTL and bench (CI at `1ef130a`); lane 29/30 (control 18/20, `hbp_lane-run9`) | met (the scheduler by its mutants run alone) |
 | Whole sign-off | SIGNOFF PASS | lane **SIGNOFF PASS** (`hbp_lane-run9`, 28 checks, new RTL); scheduler **SIGNOFF FAIL** on mutants alone (`hbp_sched-run5`, new RTL); slice not yet run whole on the new RTL (earlier: SIGNOFF OPEN `hbp_slice-run6` on the drop, which now passes) | open |
 
 `make ci` passed at commit `1ef130a` in a clean clone with an empty HOME in
@@ -160,9 +161,9 @@ Open:
   not run. The slice's whole run on the new RTL and grid, and every whole run
   of A1, have not been made; the lane's and the scheduler's ran on the bench
   before its read wait check and cache bound case.
-- The scheduler's mutants on the new RTL: 25 of 30 (83.3%, at least 85%),
-  survivors 5, 11, 17, 20 and 26; `signoff/pending` does not list it, since
-  it is a miss of the bench that the next bench cases address.
+- The scheduler's whole run with the later bench: not made. Its mutants
+  alone pass at 26 of 30 (survivors 11, 17, 20 and 26, control 93 and 98;
+  [runs/hbp_sched-route.rst](runs/hbp_sched-route.rst)).
 - The read wait bound of the interface is derived by hand for the RTL; the
   pick model checks it at its own scale, and the bench's read wait check at
   the pins judges only reads whose wait meets the bound's conditions (806 of
