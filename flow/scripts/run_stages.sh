@@ -30,7 +30,7 @@ stage_files() {
     2_4_floorplan_pdn)
       echo "$level_dir/pdn.tcl $scripts/pdn_partition.tcl $scripts/spares.tcl" ;;
     3_3_place_gp)
-      echo "$level_dir/scan.tcl $scripts/scan_stitch.tcl" ;;
+      echo "$level_dir/scan.tcl $level_dir/spares_near.tcl $scripts/scan_stitch.tcl" ;;
     3_4_place_resized)
       echo "$level_dir/post_resize.tcl" ;;
     4_1_cts)
