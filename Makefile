@@ -323,7 +323,7 @@ $(foreach level,$(A1_LEVELS),$(eval $(call a1_rules,$(level))))
 # build/signoff/LEVEL. The project's own checks of the routed layouts and the
 # hand-off views follow.
 # Every step runs even after one fails, and the target fails if any did.
-SIGNOFF_STEPS := $(foreach level,$(LEVELS),final-$(level)) $(foreach level,$(A1_LEVELS),eco-$(level) xor-$(level)) \
+SIGNOFF_STEPS := signoff-finals-partitions final-$(TOP) $(foreach level,$(A1_LEVELS),eco-$(level) xor-$(level)) \
   signoff-run-partitions signoff-run-tops \
   scan-shift reset-check-routed ir-top $(foreach level,$(LEVELS),clocks-$(level) targets-check-$(level) leaf-check-$(level)) \
   flat-timing test-scan-shift test-reset-check-routed test-ir-top test-clock-report test-flat-timing test-targets-check \
@@ -333,7 +333,7 @@ SIGNOFF_STEPS := $(foreach level,$(LEVELS),final-$(level)) $(foreach level,$(A1_
 # The partitions' runs of both steppings go side by side, ahead of the tops',
 # whose drop and levels checks read their results. The two tops then run side
 # by side, each about four hours.
-SIGNOFF_JOBS_hbp_lane ?= 6
+SIGNOFF_JOBS_hbp_lane ?= 7
 SIGNOFF_JOBS_hbp_sched ?= 4
 SIGNOFF_JOBS_hbp_sched_a1 ?= 4
 SIGNOFF_JOBS_hbp_slice ?= 7
@@ -349,6 +349,11 @@ signoff-run-$(1):
 	  status=$$$$?; grep -E "^(PASS|FAIL|OPEN|ERROR|SIGNOFF)" $(BUILD)/signoff/$(1).log; exit $$$$status
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+
+# The partitions' layouts go side by side, each on the tools' own threads
+.PHONY: signoff-finals-partitions
+signoff-finals-partitions:
+	$(MAKE) --no-print-directory -j 2 $(foreach level,$(PARTITIONS),final-$(level))
 
 .PHONY: signoff-run-partitions
 signoff-run-partitions:
