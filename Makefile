@@ -224,6 +224,23 @@ scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
 reset-check: $(foreach level,$(LEVELS),reset-check-$(level))
 reset-check-routed: $(foreach level,$(LEVELS),reset-check-routed-$(level))
 
+# The same checks on the A1 netlists, which the ECO writes beside A0's
+A1_DFT_OPTIONS = --variant $(A1_VARIANT) --variant-levels $(A1_LEVELS)
+
+define dft_a1_rules
+.PHONY: scan-shift-a1-$(1) reset-check-routed-a1-$(1)
+scan-shift-a1-$(1):
+	python3 scripts/scan_shift.py $(1) $(A1_DFT_OPTIONS) --build $(BUILD) --simulator '$(SIMULATOR)'
+
+reset-check-routed-a1-$(1):
+	python3 scripts/reset_xcheck.py $(1) --routed $(A1_DFT_OPTIONS) --build $(BUILD) --simulator '$(SIMULATOR)'
+endef
+$(foreach level,$(A1_LEVELS),$(eval $(call dft_a1_rules,$(level))))
+
+.PHONY: scan-shift-a1 reset-check-routed-a1
+scan-shift-a1: $(foreach level,$(A1_LEVELS),scan-shift-a1-$(level))
+reset-check-routed-a1: $(foreach level,$(A1_LEVELS),reset-check-routed-a1-$(level))
+
 # Show the scan check failing on damaged copies of the lane's routed netlist
 test-scan-shift:
 	python3 scripts/scan_shift.py hbp_lane --self-test --build $(BUILD) --simulator '$(SIMULATOR)'
@@ -327,7 +344,8 @@ SIGNOFF_STEPS := signoff-finals-partitions final-$(TOP) $(foreach level,$(A1_LEV
   signoff-run-partitions signoff-run-tops \
   scan-shift reset-check-routed ir-top $(foreach level,$(LEVELS),clocks-$(level) targets-check-$(level) leaf-check-$(level)) \
   flat-timing test-scan-shift test-reset-check-routed test-ir-top test-clock-report test-flat-timing test-targets-check \
-  test-leaf-check test-leaf-scan $(foreach level,$(LEVELS),spare-ties-$(level)) test-spare-ties handoff test-xor-hbp_sched
+  test-leaf-check test-leaf-scan $(foreach level,$(LEVELS),spare-ties-$(level)) test-spare-ties handoff test-xor-hbp_sched \
+  scan-shift-a1 reset-check-routed-a1 flat-timing-a1 handoff-a1 test-handoff-manifest
 
 # Jobs of each whole run
 # The partitions' runs of both steppings go side by side, ahead of the tops',

@@ -160,8 +160,13 @@ Hand-off views
 These are the views you receive for each stepping. A1 differs from A0 only
 in the metal above M1, and it keeps the same pins.
 
-``make handoff`` writes the A0 set to ``build/handoff/A0``. The A1 set is
-not built yet.
+``make handoff`` writes the A0 set to ``build/handoff/A0``, and
+``make handoff-a1`` writes the A1 set to ``build/handoff/A1``. Each folder
+holds a list, ``FILES_A0.rst`` or ``FILES_A1.rst``, that gives every file's
+size, SHA-256 and meaning, and the make target fails if a file is missing or
+empty. The A1 set's slice views come from the ECO's layout. Its partitions keep
+A0's abstracts and timing views, since A1 changes no pin, and its scheduler
+netlist and parasitics are A1's.
 
 .. list-table::
    :header-rows: 1

@@ -23,6 +23,15 @@ flow_logs = $(call flow_work,$(1))/logs/asap7/$(1)/base
 flow_reports = $(call flow_work,$(1))/reports/asap7/$(1)/base
 flow_views = $(FLOW_BUILD)/$(1)/views
 
+# Results of a level in one stepping: $(1) level, $(2) A0 (or empty) or A1
+# A1 changes the scheduler and the slice by ECO, in the flow variant a1 beside
+# their A0 results, and keeps the lane as it is.
+A1_VARIANT := a1
+A1_LEVELS := hbp_sched hbp_slice
+eco_results = $(call flow_work,$(1))/results/asap7/$(1)/$(A1_VARIANT)
+eco_logs = $(call flow_work,$(1))/logs/asap7/$(1)/$(A1_VARIANT)
+stepping_results = $(if $(and $(filter A1,$(2)),$(filter $(1),$(A1_LEVELS))),$(call eco_results,$(1)),$(call flow_results,$(1)))
+
 # Netlist and constraints of one level
 flow_netlist = $(or $(FLOW_NETLIST_$(1)),$(SYNTH_NETLIST_$(1)),$(FLOW_BUILD)/$(1)/synth/$(1).v)
 flow_sdc = $(or $(FLOW_SDC_$(1)),constraints/$(1).sdc)
@@ -348,9 +357,12 @@ STA_CORNERS := SS TT FF
 STA_MODES := func shift
 STA_THREADS := $(FLOW_THREADS)
 
-# Final netlist and parasitics of one level
-sta_netlist = $(call flow_results,$(1))/6_final.v
-sta_spef = $(call flow_results,$(1))/6_final.spef
+# Final netlist and parasitics of one level, in A0 or, with $(2) = A1, in A1
+sta_netlist = $(call stepping_results,$(1),$(2))/6_final.v
+sta_spef = $(call stepping_results,$(1),$(2))/6_final.spef
+
+# Folder of one stepping's timing runs
+sta_folder = $(STA_BUILD)$(if $(filter A1,$(1)),/A1)
 
 # Settings of one session: $(1) level, $(2) corner
 sta_settings = STA_DESIGN=$(1) STA_CORNER=$(2) STA_THREADS=$(STA_THREADS) \
@@ -391,40 +403,50 @@ test-clock-report:
 	@echo "The clock report failed on the tight limit, as it must"
 
 # Each partition timed alone with the same script, for the comparison
+# $(1) level, $(2) corner, $(3) stepping
 define sta_alone_rules
-$(STA_BUILD)/alone/$(1)/$(1).$(2).tsv: $(call sta_netlist,$(1)) $(call sta_spef,$(1)) constraints/$(1).sdc flow/scripts/flat_timing.tcl flow/scripts/sta_settings.tcl
+$(call sta_folder,$(3))/alone/$(1)/$(1).$(2).tsv: $(call sta_netlist,$(1),$(3)) $(call sta_spef,$(1),$(3)) constraints/$(1).sdc flow/scripts/flat_timing.tcl flow/scripts/sta_settings.tcl
 	@mkdir -p $$(@D)
-	@echo "Timing $(1) alone at $(2)"
+	@echo "Timing $(1) of $(3) alone at $(2)"
 	@rm -f $$@
 	@$$(call sta_run,flow/scripts/flat_timing.tcl,$$(@D)/$(1).$(2).log,$$(call sta_settings,$(1),$(2)) \
-	  STA_MODES='$(STA_MODES)' STA_NETLISTS=$(call sta_netlist,$(1)) STA_SPEF=$(call sta_spef,$(1)) STA_OUT=$$(@D),flat_timing:)
+	  STA_MODES='$(STA_MODES)' STA_NETLISTS=$(call sta_netlist,$(1),$(3)) STA_SPEF=$(call sta_spef,$(1),$(3)) STA_OUT=$$(@D),flat_timing:)
 endef
-$(foreach level,$(FLOW_PARTITIONS),$(foreach corner,$(STA_CORNERS),$(eval $(call sta_alone_rules,$(level),$(corner)))))
+$(foreach stepping,A0 A1,$(foreach level,$(FLOW_PARTITIONS),$(foreach corner,$(STA_CORNERS),\
+  $(eval $(call sta_alone_rules,$(level),$(corner),$(stepping))))))
 
 # Flat timing of the top with each partition's netlist and SPEF, one session a corner
 # Each placed copy of a partition reads that partition's SPEF under its own instance.
 STA_INSTANCES_hbp_lane := u_lane0 u_lane1 u_lane2 u_lane3
 STA_INSTANCES_hbp_sched := u_sched
-sta_block_spefs = $(foreach block,$(FLOW_PARTITIONS),$(foreach instance,$(STA_INSTANCES_$(block)),$(instance)=$(call sta_spef,$(block))))
-sta_flat_inputs = $(foreach level,$(FLOW_PARTITIONS) $(TOP),$(call sta_netlist,$(level)) $(call sta_spef,$(level)))
+sta_block_spefs = $(foreach block,$(FLOW_PARTITIONS),$(foreach instance,$(STA_INSTANCES_$(block)),$(instance)=$(call sta_spef,$(block),$(1))))
+sta_flat_inputs = $(foreach level,$(FLOW_PARTITIONS) $(TOP),$(call sta_netlist,$(level),$(1)) $(call sta_spef,$(level),$(1)))
 
+# $(1) corner, $(2) stepping
 define sta_flat_rules
-$(STA_BUILD)/flat/$(TOP).$(1).tsv: $(sta_flat_inputs) constraints/$(TOP).sdc flow/scripts/flat_timing.tcl flow/scripts/sta_settings.tcl
+$(call sta_folder,$(2))/flat/$(TOP).$(1).tsv: $(call sta_flat_inputs,$(2)) constraints/$(TOP).sdc flow/scripts/flat_timing.tcl flow/scripts/sta_settings.tcl
 	@mkdir -p $$(@D)
-	@echo "Timing $(TOP) flat at $(1)"
+	@echo "Timing $(TOP) of $(2) flat at $(1)"
 	@rm -f $$@
 	@$$(call sta_run,flow/scripts/flat_timing.tcl,$$(@D)/$(TOP).$(1).log,$$(call sta_settings,$(TOP),$(1)) \
-	  STA_MODES='$(STA_MODES)' STA_NETLISTS='$(foreach level,$(FLOW_PARTITIONS) $(TOP),$(call sta_netlist,$(level)))' \
-	  STA_SPEF=$(call sta_spef,$(TOP)) STA_BLOCK_SPEFS='$(sta_block_spefs)' STA_OUT=$$(@D),flat_timing:)
+	  STA_MODES='$(STA_MODES)' STA_NETLISTS='$(foreach level,$(FLOW_PARTITIONS) $(TOP),$(call sta_netlist,$(level),$(2)))' \
+	  STA_SPEF=$(call sta_spef,$(TOP),$(2)) STA_BLOCK_SPEFS='$(call sta_block_spefs,$(2))' STA_OUT=$$(@D),flat_timing:)
 endef
-$(foreach corner,$(STA_CORNERS),$(eval $(call sta_flat_rules,$(corner))))
+$(foreach stepping,A0 A1,$(foreach corner,$(STA_CORNERS),$(eval $(call sta_flat_rules,$(corner),$(stepping)))))
 
-.PHONY: flat-timing
-flat-timing: $(foreach corner,$(STA_CORNERS),$(STA_BUILD)/flat/$(TOP).$(corner).tsv) \
-    $(foreach level,$(FLOW_PARTITIONS),$(foreach corner,$(STA_CORNERS),$(STA_BUILD)/alone/$(level)/$(level).$(corner).tsv))
-	@python3 flow/scripts/flat_summary.py --design $(TOP) --corners $(STA_CORNERS) --modes $(STA_MODES) \
-	  --folder $(STA_BUILD)/flat --own $(foreach level,$(FLOW_PARTITIONS),$(STA_BUILD)/alone/$(level)) \
-	  --output $(STA_BUILD)/flat/summary.tsv
+# Summary of one stepping's flat timing: $(1) stepping
+sta_flat_summary = python3 flow/scripts/flat_summary.py --design $(TOP) --corners $(STA_CORNERS) --modes $(STA_MODES) \
+  --folder $(call sta_folder,$(1))/flat --own $(foreach level,$(FLOW_PARTITIONS),$(call sta_folder,$(1))/alone/$(level)) \
+  --output $(call sta_folder,$(1))/flat/summary.tsv
+sta_flat_targets = $(foreach corner,$(STA_CORNERS),$(call sta_folder,$(1))/flat/$(TOP).$(corner).tsv) \
+  $(foreach level,$(FLOW_PARTITIONS),$(foreach corner,$(STA_CORNERS),$(call sta_folder,$(1))/alone/$(level)/$(level).$(corner).tsv))
+
+.PHONY: flat-timing flat-timing-a1
+flat-timing: $(call sta_flat_targets,A0)
+	@$(call sta_flat_summary,A0)
+
+flat-timing-a1: $(call sta_flat_targets,A1)
+	@$(call sta_flat_summary,A1)
 
 # Show the flat timing failing when one lane copy's SPEF is left out
 .PHONY: test-flat-timing
@@ -437,41 +459,76 @@ test-flat-timing:
 	  STA_OUT=$(STA_BUILD)/test-flat,flat_timing:) )
 	@echo "The flat timing failed without that SPEF, as it must"
 
-# Hand-off views of the slice
+# Hand-off views of the slice, for each stepping
 # The slice's GDS holds the partitions, and its abstract and Liberty views come
 # from the same script as the partitions'. Each level's netlist and parasitics
 # go along for flat timing; one set of RC rules serves every corner, so each
 # level has one SPEF. The constraints of each mode are written with every
-# value resolved on the routed slice.
+# value resolved on the routed slice. A1's views come from the ECO's layout,
+# whose partitions keep A0's abstracts and timing views, since A1 changes no
+# pin and only paths inside the scheduler.
 HANDOFF := $(FLOW_BUILD)/handoff/A0
+handoff_folder = $(FLOW_BUILD)/handoff/$(1)
+HANDOFF_A1_VIEWS := $(FLOW_BUILD)/$(TOP)/views-a1
 
+# Write one corner's view of the A1 slice: $(1) corner
+eco_view = rm -f $(HANDOFF_A1_VIEWS)/$(TOP)_$(1).lib; \
+  $(call eco_orfs,$(TOP)) RUN_SCRIPT=$(abspath flow/scripts/views.tcl) RUN_LOG_NAME_STEM=views_$(1) \
+  FLOW_VIEWS=$(abspath $(HANDOFF_A1_VIEWS)) FLOW_VIEW_CORNER=$(1) FLOW_VIEW_STAGE=6_final \
+  $(if $(filter typical,$(1)),TYPICAL_LIB_FILES='$(abspath $(call sta_corner_libs,TT) $(call sta_block_libs,$(TOP),TT))') run > /dev/null; \
+  test -s $(HANDOFF_A1_VIEWS)/$(TOP)_$(1).lib || { grep -E "ERROR" $(call eco_logs,$(TOP))/views_$(1).log; \
+    tail -5 $(call eco_logs,$(TOP))/views_$(1).log; echo "error: the $(1) view of the A1 $(TOP) failed"; exit 1; }
+
+.PHONY: views-a1-$(TOP)
+views-a1-$(TOP):
+	@echo "Writing the views of the A1 $(TOP), one corner a session"
+	@mkdir -p $(HANDOFF_A1_VIEWS)
+	@$(foreach corner,$(FLOW_VIEW_CORNERS),$(call eco_view,$(corner)) && ) true
+
+handoff_view_files_A0 = $(call flow_view_files,$(TOP))
+handoff_view_files_A1 = $(HANDOFF_A1_VIEWS)/$(TOP).lef $(foreach corner,$(FLOW_VIEW_CORNERS),$(HANDOFF_A1_VIEWS)/$(TOP)_$(corner).lib)
+
+# $(1) mode, $(2) stepping
 define handoff_sdc_rules
-$(HANDOFF)/$(TOP)_$(1).sdc: $(call sta_netlist,$(TOP)) $(call sta_spef,$(TOP)) constraints/$(TOP).sdc \
+$(call handoff_folder,$(2))/$(TOP)_$(1).sdc: $(call sta_netlist,$(TOP),$(2)) $(call sta_spef,$(TOP),$(2)) constraints/$(TOP).sdc \
     flow/scripts/handoff_sdc.tcl flow/scripts/sta_settings.tcl $(call sta_block_libs,$(TOP),SS)
-	@mkdir -p $$(@D) $(STA_BUILD)/handoff
-	@echo "Writing the $(1) constraints of $(TOP)"
-	@$$(call sta_run,flow/scripts/handoff_sdc.tcl,$(STA_BUILD)/handoff/$(TOP).$(1).log,$$(call sta_settings,$(TOP),SS) \
-	  STA_MODE=$(1) STA_NETLISTS=$(call sta_netlist,$(TOP)) STA_SPEF=$(call sta_spef,$(TOP)) STA_OUT=$$(@D),handoff_sdc:)
+	@mkdir -p $$(@D) $(call sta_folder,$(2))/handoff
+	@echo "Writing the $(1) constraints of the $(2) $(TOP)"
+	@$$(call sta_run,flow/scripts/handoff_sdc.tcl,$(call sta_folder,$(2))/handoff/$(TOP).$(1).log,$$(call sta_settings,$(TOP),SS) \
+	  STA_MODE=$(1) STA_NETLISTS=$(call sta_netlist,$(TOP),$(2)) STA_SPEF=$(call sta_spef,$(TOP),$(2)) STA_OUT=$$(@D),handoff_sdc:)
 endef
-$(foreach mode,$(STA_MODES),$(eval $(call handoff_sdc_rules,$(mode))))
+$(foreach stepping,A0 A1,$(foreach mode,$(STA_MODES),$(eval $(call handoff_sdc_rules,$(mode),$(stepping)))))
 
-.PHONY: handoff
-handoff: views-$(TOP) $(foreach mode,$(STA_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
-	@echo "Collecting the hand-off views of $(TOP) in $(HANDOFF)"
-	@cp $(call flow_results,$(TOP))/6_final.gds $(HANDOFF)/$(TOP).gds
-	@cp $(call flow_view_files,$(TOP)) $(HANDOFF)/
-	@$(foreach level,$(FLOW_LEVELS),cp $(call sta_netlist,$(level)) $(HANDOFF)/$(level).v && \
-	  cp $(call sta_spef,$(level)) $(HANDOFF)/$(level).spef && ) true
-	@ls -l $(HANDOFF)
+# Collect one stepping's set and list what each file is: $(1) stepping
+handoff_collect = \
+  echo "Collecting the $(1) hand-off views of $(TOP) in $(call handoff_folder,$(1))"; \
+  cp $(call stepping_results,$(TOP),$(1))/6_final.gds $(call handoff_folder,$(1))/$(TOP).gds && \
+  cp $(handoff_view_files_$(1)) $(call handoff_folder,$(1))/ && \
+  $(foreach level,$(FLOW_LEVELS),cp $(call sta_netlist,$(level),$(1)) $(call handoff_folder,$(1))/$(level).v && \
+  cp $(call sta_spef,$(level),$(1)) $(call handoff_folder,$(1))/$(level).spef && ) \
+  python3 scripts/handoff_manifest.py --stepping $(1) --top $(TOP) --partitions $(FLOW_PARTITIONS) \
+    --modes $(STA_MODES) --corners $(FLOW_VIEW_CORNERS) --folder $(call handoff_folder,$(1))
+
+.PHONY: handoff handoff-a1 test-handoff-manifest
+handoff: views-$(TOP) $(foreach mode,$(STA_MODES),$(call handoff_folder,A0)/$(TOP)_$(mode).sdc)
+	@$(call handoff_collect,A0)
+
+handoff-a1: views-a1-$(TOP) $(foreach mode,$(STA_MODES),$(call handoff_folder,A1)/$(TOP)_$(mode).sdc)
+	@$(call handoff_collect,A1)
+
+# Show the list failing on a copy of the A0 set with its fast view left out
+test-handoff-manifest:
+	@echo "Listing a copy of the A0 set without its fast view, which must fail"
+	@rm -rf $(FLOW_BUILD)/handoff/test && mkdir -p $(FLOW_BUILD)/handoff/test
+	@cp $(call handoff_folder,A0)/* $(FLOW_BUILD)/handoff/test/ && rm -f $(FLOW_BUILD)/handoff/test/$(TOP)_fast.lib
+	@! python3 scripts/handoff_manifest.py --stepping A0 --top $(TOP) --partitions $(FLOW_PARTITIONS) \
+	  --modes $(STA_MODES) --corners $(FLOW_VIEW_CORNERS) --folder $(FLOW_BUILD)/handoff/test
+	@echo "The list failed without the fast view, as it must"
 
 # A1 stepping
 # Each ECO script rewires spare cells of a routed A0 layout and writes the
 # flow variant a1 beside the level's own results, whose final report and
 # stream then come from the stock flow.
-A1_VARIANT := a1
-A1_LEVELS := hbp_sched hbp_slice
-eco_results = $(call flow_work,$(1))/results/asap7/$(1)/$(A1_VARIANT)
-eco_logs = $(call flow_work,$(1))/logs/asap7/$(1)/$(A1_VARIANT)
 eco_orfs = $(call flow_orfs,$(1)) FLOW_VARIANT=$(A1_VARIANT)
 
 # The slice's A1 stream holds the scheduler's A1 stream in place of its A0 one

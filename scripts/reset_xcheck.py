@@ -10,7 +10,8 @@ import sys
 import time
 from pathlib import Path
 
-from scan_shift import (LEVELS, ROOT, TraceError, macro_model_files, prepare_cell_models, read_netlist, routed_netlist,
+from scan_shift import (LEVELS, ROOT, TraceError, macro_model_files, prepare_cell_models, read_netlist, stepping_netlist,
+                        add_variant_options, work_name,
                         say, simulate)
 
 # Hold each reset for the specification's least number of cycles of its own clock
@@ -201,7 +202,7 @@ def run_check(level, arguments, work, netlist=None, sources=None, skipped=()):
     if netlist is not None:
         if not netlist.is_file():
             raise FileNotFoundError(f"no netlist {netlist}")
-        partitions = [routed_netlist(arguments.build, partition) for partition in LEVELS[level]]
+        partitions = [stepping_netlist(arguments, partition) for partition in LEVELS[level]]
         for path in partitions:
             if not path.is_file():
                 raise FileNotFoundError(f"no netlist {path}")
@@ -319,17 +320,18 @@ def main():
     parser.add_argument("--cycles", type=int, default=CHECK_CYCLES)
     parser.add_argument("--skip-reset", action="append", default=[], help="never assert this reset")
     parser.add_argument("--self-test", action="store_true", help="expect failures with the resets skipped")
+    add_variant_options(parser)
     arguments = parser.parse_args()
 
     started = time.time()
     try:
-        netlist = arguments.netlist or (routed_netlist(arguments.build, arguments.level) if arguments.routed else None)
+        netlist = arguments.netlist or (stepping_netlist(arguments, arguments.level) if arguments.routed else None)
         if arguments.self_test:
             passed = self_test(arguments.level, arguments, netlist)
             say(f"reset self-test: {'PASS' if passed else 'FAIL'} in {time.time() - started:.0f} s")
             return 0 if passed else 1
         view = "netlist" if netlist else "rtl"
-        work = arguments.build / "dft" / "reset" / f"{arguments.level}-{view}"
+        work = arguments.build / "dft" / "reset" / f"{work_name(arguments, arguments.level)}-{view}"
         if arguments.skip_reset:
             work = work.with_name(f"{work.name}-skip-{'-'.join(arguments.skip_reset)}")
         failures = run_check(arguments.level, arguments, work, netlist=netlist, skipped=arguments.skip_reset)

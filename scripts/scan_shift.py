@@ -51,8 +51,24 @@ def say(message):
     print(message, flush=True)
 
 
-def routed_netlist(build, level):
-    return build / level / "layout" / "results" / "asap7" / level / "base" / "6_final.v"
+def routed_netlist(build, level, variant="base"):
+    return build / level / "layout" / "results" / "asap7" / level / variant / "6_final.v"
+
+
+def stepping_netlist(arguments, level):
+    """Return a level's routed netlist, from the flow variant if the level has one."""
+    variant = arguments.variant if level in arguments.variant_levels else "base"
+    return routed_netlist(arguments.build, level, variant)
+
+
+def add_variant_options(parser):
+    parser.add_argument("--variant", default="base", help="flow variant of the levels named by --variant-levels")
+    parser.add_argument("--variant-levels", nargs="*", default=[], help="levels whose routed netlist comes from the variant")
+
+
+def work_name(arguments, level):
+    """Name a level's work folder, with the variant if it has one."""
+    return level if arguments.variant == "base" else f"{level}-{arguments.variant}"
 
 
 def kit_model_dir():
@@ -838,10 +854,11 @@ def main():
     parser.add_argument("--margin", type=int, default=MARGIN_CYCLES)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--self-test", action="store_true", help="expect failures on damaged copies of the netlist")
+    add_variant_options(parser)
     arguments = parser.parse_args()
 
     # Find the netlists
-    netlists = {name: routed_netlist(arguments.build, name) for name in LEVELS[arguments.level] + [arguments.level]}
+    netlists = {name: stepping_netlist(arguments, name) for name in LEVELS[arguments.level] + [arguments.level]}
     if arguments.netlist:
         netlists[arguments.level] = arguments.netlist
     for name, path in netlists.items():
@@ -862,7 +879,7 @@ def main():
             passed = self_test(arguments.level, netlists, arguments)
             say(f"scan self-test: {'PASS' if passed else 'FAIL'} in {time.time() - started:.0f} s")
             return 0 if passed else 1
-        failures, _, _ = run_level(arguments.level, netlists, arguments, arguments.build / "dft" / "scan" / arguments.level)
+        failures, _, _ = run_level(arguments.level, netlists, arguments, arguments.build / "dft" / "scan" / work_name(arguments, arguments.level))
     except (TraceError, FileNotFoundError, RuntimeError) as error:
         failures = [str(error)]
     for failure in failures:
