@@ -155,6 +155,32 @@ and 3 lie 11.2 and 12.2 um away, so ``make eco-hbp_sched`` stops there::
 The scheduler's A1 figures above come from a copy of the script with a
 reach of 15 um. The preference D path keeps over 500 ps of slack either way.
 
+Clusters beside the preference flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare grid of 22 um leaves a cell up to about 15 um from the nearest
+cluster, so the grid alone cannot give the plan's 10 um. The scheduler's
+placement hook now puts one more cluster, a copy of cluster 0's cells and
+wiring, on the row segment nearest to each preference flop after global
+placement and before the scan stitch, and detailed placement legalizes it.
+The first try took the nearest row by height alone, and a row segment west
+of a macro held the clusters 58 um from their flops. The hook now measures
+the distance to each row segment. On the rebuilt scheduler the ECO takes
+these AO22s::
+
+    eco: channel 0 gates its preference with spare cluster 44, 0.9 um from its preference flop
+    eco: channel 1 gates its preference with spare cluster 45, 0.4 um from its preference flop
+    eco: channel 2 gates its preference with spare cluster 46, 1.6 um from its preference flop
+    eco: channel 3 gates its preference with spare cluster 47, 1.7 um from its preference flop
+
+The rebuilt scheduler has 48 tie nets and 960 spare inputs, none tied on
+M1, and 64 flops on ungated leaves in chains, with 656 to 660 ps of setup
+slack on the preference D inputs at SS. Its flow report gives +95.5 ps setup
+at SS and +18.5 ps hold at FF on both A0 and A1, with 0 routing violations,
+and the XOR through M1 shows no difference. These figures come from the main
+build at commit ``5dcf9c3``. The whole sign-off runs of this layout are those
+of ``make signoff`` below.
+
 The preference flops' D inputs keep 569.2 to 620.9 ps of setup slack at SS
 on A1, against 655.6 to 675.1 ps on A0.
 
