@@ -154,6 +154,37 @@ the slice's static drop analysis with yours. Drop in the
 chip's grid above M9 is not part of the slice's 2%. The LEF blocks every
 layer that the slice occupies, so route nothing across it.
 
+Stepping A1
+-----------
+
+A1 is a metal-only change of A0. The pins, outline, supplies, clocks, resets,
+port budgets, scan chains and every layer through M1 stay as in A0, so a chip
+built for A0 takes A1 without a change outside the slice. Two things change
+inside, and *Fornacite-HBP interfaces* (A1 stepping) states both in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - What software and the chip see
+   * - ``STATUS[3:0]``, ``no_credit``
+     - Reserved and read as zero in A0. In A1, bit N is set when a read
+       return arrives for lane N while the lane has no free return buffer,
+       and the crossbar drops the return as in A0. Writing one clears the
+       bit, and a drop in the clear's cycle wins. Drivers that read
+       ``STATUS`` must not treat these bits as zero in A1.
+   * - Read and write order per pseudo-channel
+     - A0 alternates reads and writes. A1 grants the read first unless the
+       pseudo-channel's write queue held three or more bundles one cycle
+       before, and alternates as in A0 above that. Read latency under mixed
+       traffic falls, and a write waits longer until three bundles queue.
+       The read wait bound in the interface is stated for A0.
+
+The sticky bits are built from spare flops that are already in the top's
+scan chains, and the change leaves every chain's order and length as in A0.
+Patterns for A1 still come from the A1 netlist, since the logic that the
+chains capture has changed.
+
 Hand-off views
 --------------
 
