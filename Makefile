@@ -279,11 +279,13 @@ A1_PATCHES := eco/status_rtl.patch eco/status_bench.patch eco/pick_rtl.patch eco
 # The A1 cases come first, then those of A0's cases that A1 must pass too,
 # all of them or the named ones. The sign-off takes 12 runs at most, so the
 # slice leaves out A0's random run and the lane's slot reuse, which A1 does
-# not touch.
+# not touch, and the scheduler leaves out the slot reuse alone. The
+# scheduler's mutants need A0's cases: with three of them its A1 run caught
+# 20 of 30 against A0's 26.
 A1_BENCH_TESTS_hbp_slice := +test=no_credit +test=priority
 A1_BENCH_TESTS_hbp_sched := +test=priority
 A1_A0_TESTS_hbp_slice := workload,reset_clk,reset_axi,one_channel,returns,egress_block,status_clear,registers,protocol,pick
-A1_A0_TESTS_hbp_sched := one_channel,protocol,pick
+A1_A0_TESTS_hbp_sched := workload,random,reset_clk,reset_axi,one_channel,returns,egress_block,status_clear,registers,protocol,pick
 
 .PHONY: a1-sources $(foreach level,$(A1_LEVELS),a1-synth-$(level) a1-signoff-$(level))
 
@@ -325,10 +327,12 @@ $(A1_BUILD)/$(1)/synth/$(1).v: $(A1_BUILD)/sources.done constraints/$(1).sdc $$(
 a1-synth-$(1): $(A1_BUILD)/$(1)/synth/$(1).v
 
 # Sign-off of the A1 layout, after its ECO; A1_SIGNOFF_ONLY narrows the checks
+# A whole run records its figures in runs/signoff.csv, as the A0 runs do
 a1-signoff-$(1): a1-synth-$(1)
 	@echo "Running the A1 sign-off of $(1)"
 	@mkdir -p $(BUILD)/signoff
-	$(SIGNOFF) run -j $$(or $$(SIGNOFF_JOBS_$(1)_a1),$(TOOL_THREADS)) signoff/$(1)_a1.toml $$(if $$(A1_SIGNOFF_ONLY),--only $$(A1_SIGNOFF_ONLY)) \
+	$(SIGNOFF) run -j $$(or $$(SIGNOFF_JOBS_$(1)_a1),$(TOOL_THREADS)) signoff/$(1)_a1.toml \
+	  $$(if $$(A1_SIGNOFF_ONLY),--only $$(A1_SIGNOFF_ONLY),$$(SIGNOFF_RECORD)) \
 	  --out $(BUILD)/signoff/$(1)_a1$$(if $$(A1_SIGNOFF_ONLY),-$$(subst $$(comma),-,$$(A1_SIGNOFF_ONLY))) \
 	  > $(BUILD)/signoff/$(1)_a1.log 2>&1; status=$$$$?; grep -E "^(PASS|FAIL|OPEN|ERROR|SIGNOFF)" $(BUILD)/signoff/$(1)_a1.log; exit $$$$status
 endef
