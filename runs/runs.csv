@@ -82,3 +82,7 @@ route-slice-13 with M7 bands and M8 every 6 um and bump columns on the lanes' li
 route-slice-13 with the new grid of the power grid script,0fe2314,hbp_slice,sign-off (drop alone),,,,,,221485,"0.70% VDD, 0.75% VSS at lane 3's terminal, the drop passes; grid built on the routed placement, signal wires not moved; 43 min"
 route-lane-6,f4ba72e,hbp_lane,sign-off (whole with --record),0,0,9.0,657,0,34370,"SIGNOFF PASS, 28 checks; setup +82.3 ps at SS, hold +9.0 ps at FF, drop 0.94% VDD and 0.89% VSS, 55.3 mW, mutants 29/30 (control 18/20, survivors 2, 101, 105), coverage 97.5/95.8%; bench without the read wait check"
 route-sched-6,01b008d,hbp_sched,sign-off (mutants alone),,,,,,5363,"PASS: 26 of 30 mutants over all modules (86.7%) with the cache bound case and the read wait check, control 18 of 20 (90%, 3 others proved equivalent); survivors 11, 17, 20, 26, control 93 and 98; 6 min at 12 jobs"
+make-signoff-lane,dc84b58,hbp_lane,sign-off (whole with --record) in make signoff,0,0,9.0,,0,34370,"hbp_lane-run10: SIGNOFF PASS, 28 checks, 38 min at 7 jobs; setup +82.3 ps at SS, hold +9.0 ps at FF, drop 0.94% VDD and 0.89% VSS, 55.3 mW, mutants 29/30 (control 18/20, survivors 2, 101, 105), coverage 97.5/95.8%"
+make-signoff-sched,dc84b58,hbp_sched,sign-off (whole with --record) in make signoff,0,0,18.3,,0,5363,"hbp_sched-run6: SIGNOFF PASS, 28 checks, 32 min at 4 jobs; setup +115.4 ps at SS, hold +18.3 ps at FF, drop 0.22% VDD and 0.34% VSS, 9.85 mW, mutants 26/30 (control 18/20; survivors 11, 17, 20, 26, 93, 98), coverage 100/100%"
+make-signoff-sched-a1,dc84b58,hbp_sched,A1 sign-off (whole) in make signoff,0,0,17.8,,0,5363,"hbp_sched_a1-run1: SIGNOFF FAIL, 28 checks pass; mutants 20/30 (66.7%) with four bench runs, control 17/20; record: no row for hbp_sched_a1; setup +115.4 ps, hold +17.8 ps, 9.67 mW, frozen 10 of 10"
+sched-a1-run2,beccdac,hbp_sched,A1 sign-off (whole with --record),0,0,17.8,,0,5363,"hbp_sched_a1-run2 on the layout of make signoff (the same DEF), with eleven of A0's bench runs: SIGNOFF PASS, 29 checks, 29 min at 3 jobs; mutants 26/30 (survivors 9, 11, 20, 26), control 18/20 (93, 98); setup +115.4 ps at SS, hold +17.8 ps at FF, 9.85 mW, drop 0.22% VDD and 0.34% VSS, frozen 10 of 10"
