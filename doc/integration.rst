@@ -12,8 +12,8 @@ derived in *Fornacite-HBP plan*.
 Outline and pins
 ----------------
 
-The slice is a rectangle 400.03 um wide and 559.44 um tall (aspect 1.40),
-as the flow builds it around the partitions' outlines. The outline is fixed
+The slice is a rectangle 405.65 um wide and 559.44 um tall (226,936 um2,
+aspect 1.38), as the flow builds it around the partitions' outlines. The outline is fixed
 at RTL freeze. The scheduler's four scan chains have their pins,
 ``scan_in[19:16]`` and ``scan_out[19:16]``, on the north edge straight above
 the scheduler's east edge, about 120 um from the west corner; every other
