@@ -63,6 +63,34 @@ foreach bterm $unbuffered {
 }
 global_connect
 
+# Put each output port's own buffer beside its pin
+# The placer leaves a port buffer anywhere between its driver and the pin, and
+# in the lane it sat up to 200 um inside, so the wire to the pin loaded it
+# with about 50 fF: the pin's slew at SS reached 446 ps in the lane, and the
+# lane's timing view then gave the top 392 ps with no load at all, over the
+# 320 ps limit. Beside its pin the buffer drives only the port, and the wire
+# from its driver is the one that the repairs after the tree buffer.
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] != "OUTPUT" || $net == "NULL" || [llength [$net getBTerms]] != 1 } {
+    continue
+  }
+  set iterms [$net getITerms]
+  set buffer [hbp_driver_of $net]
+  if { [llength $iterms] != 1 || $buffer == {} || ![regexp {^BUF} [[$buffer getMaster] getName]] } {
+    continue
+  }
+  set master [$buffer getMaster]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr { max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin])) }]
+  set y [expr { max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin])) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr moved
+}
+puts "cts: $moved output port buffers put beside their pins"
+
 # Take every macro clock pin off its clock source
 # Left on, the tree builder gives the SRAMs a tree of their own that clocks
 # them well ahead of the registers, and hold repair then pays for the gap. The
