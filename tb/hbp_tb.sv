@@ -2727,6 +2727,7 @@ module hbp_tb;
   // Idle closes of every queue against both bounds of the specification
   localparam int IDLE_LONG_TIMEOUT = 400;
   localparam int IDLE_SHORT_TIMEOUT = 64;
+  localparam int IDLE_LONG_TICK = IDLE_LONG_TIMEOUT / 4;
 
   task automatic idle_close_bounds();
     longint entries [$];
@@ -2753,6 +2754,25 @@ module hbp_tb;
     wait_scripts_sent(3000, "idle bounds at 400");
     wait_all_written(1200, "idle closes at 400");
     note($sformatf("idle closes at 400: smallest room under the upper bound %0d cycles", idle_upper_margin));
+
+    // The same gaps again, one cycle later against the idle tick
+    // At 400 cycles the tick comes every 100, so each queue's segments meet one phase of it in the
+    // first pass and the next phase here.
+    base += ((cycle + 20 - base) / IDLE_LONG_TICK + 1) * IDLE_LONG_TICK + 1;
+    note($sformatf("idle close bounds: the same gaps again from edge %0d, one cycle later against the tick", base));
+    idle_upper_margin = 1 << 30;
+    for (int lane = 0; lane < 4; lane++) begin
+      entries.delete();
+      for (int q = 0; q < 64; q++) begin
+        entries.push_back(script_entry(base + q, q, 2, 0));
+        entries.push_back(script_entry(base + q + 380, q, 2, 0));
+        entries.push_back(script_entry(base + q + 380 + 600, q, 2, 1));
+      end
+      script_sorted(lane, entries);
+    end
+    wait_scripts_sent(3000, "idle bounds at 400, second pass");
+    wait_all_written(1200, "idle closes at 400, second pass");
+    note($sformatf("idle closes at 400, second pass: smallest room under the upper bound %0d cycles", idle_upper_margin));
 
     // A segment at each offset around the expiry of a 64-cycle timeout, and another 8 cycles later
     // Take 16 odd queues spread over the range, each of which closes a bundle in about every gap here
