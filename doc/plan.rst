@@ -1505,8 +1505,13 @@ that lane's next read on the same pseudo-channel, which is the fair pick
 that the wait bound assumes. P9 judges the reads that *Fornacite-HBP
 interfaces* makes eligible in its pick rules: a wait that began before the
 previous read and 15 cycles or more before the next one, a bank free for 24
-cycles and fewer than 12 return buffers in use. With ``+pick_lanes=4`` the
-run takes cases P1, P6 and P7 with two lanes and then again with four.
+cycles and fewer than 12 return buffers in use. Case P10 came later still,
+on each pseudo-channel after a reset. Slow reads of lane 0 hold every
+command credit while lanes 1 and 2 ask for reads of one bank and lane 3 for
+a read of another. The next credit goes to lane 1, whose read closes lane
+2's bank, so lane 3's read must go before lane 2's, whichever of the two is
+in turn. With ``+pick_lanes=4`` the run takes cases P1, P6 and P7 with two
+lanes and then again with four.
 
 * C1, no skid entry at a return port: two ports start returns to one lane
   together, and a beat is lost.

@@ -3330,6 +3330,116 @@ module hbp_tb;
     end
   endfunction
 
+  // Case P10 on one pseudo-channel, after a reset. Four slow reads of lane 0 take the port's command
+  // credits, and lanes 1 and 2 then ask for reads of one bank and lane 3 for a read of another. The
+  // next credit goes to lane 1, the next lane in turn after lane 0, whose read closes lane 2's bank
+  // and leaves lanes 2 and 3 urgent. Lane 3 must then go first, whether its turn has come or lane 2's
+  // has, since lane 2's bank is closed and no read has given way since the reset.
+
+  // Return latency of the slow reads, long enough for the three reads to reach their heads
+  localparam int GIVE_WAY_LATENCY = 120;
+
+  task automatic give_way_round(int channel);
+    int bundles [16][$];
+    int filler [$];
+    int closed_bank;
+    int open_bank;
+    int offered [4];
+    int lanes [$];
+    int edges [$];
+    int open_edge;
+    int start;
+
+    // Sort the completed bundles of the pseudo-channel by bank
+    foreach (written[address]) begin
+      if (written[address].completed && address >> 21 == channel) begin
+        bundles[(address >> 17) % 16].push_back(address);
+      end
+    end
+    closed_bank = -1;
+    open_bank = -1;
+    for (int bank = 0; bank < 16; bank++) begin
+      if (closed_bank < 0 && bundles[bank].size() >= 2) begin
+        closed_bank = bank;
+      end else if (open_bank < 0 && bundles[bank].size() >= 1) begin
+        open_bank = bank;
+      end else begin
+        foreach (bundles[bank][i]) begin
+          filler.push_back(bundles[bank][i]);
+        end
+      end
+    end
+    if (closed_bank < 0 || open_bank < 0 || filler.size() < 4) begin
+      fail($sformatf("case P10: bench fault: pc%0d has too few completed bundles in distinct banks", channel));
+    end
+
+    // Start from a reset, so that no read has given way yet
+    restart_with_addresses('{1, 1, 1, 1}, '{1, 1, 1, 1}, '{1, 1, 1, 1});
+    credit_at_command[channel] = 0;
+    latency_min[channel] = GIVE_WAY_LATENCY;
+    latency_max[channel] = GIVE_WAY_LATENCY;
+    command_log.delete();
+    command_log_enable = 1;
+
+    // Take every command credit with lane 0's reads
+    for (int i = 0; i < 4; i++) begin
+      read_script[0].push_back(filler[i]);
+    end
+    start = cycle;
+    while (command_log.size() < 4) begin
+      if (cycle - start > 300) begin
+        fail($sformatf("case P10: lane 0's four reads of pc%0d got no commands in 300 cycles", channel));
+      end
+      @(posedge clk);
+    end
+
+    // Ask for the three reads that wait for the next credit
+    open_edge = bank_edge[channel][open_bank];
+    offered[1] = bundles[closed_bank][0];
+    offered[2] = bundles[closed_bank][1];
+    offered[3] = bundles[open_bank][0];
+    for (int lane = 1; lane < 4; lane++) begin
+      read_script[lane].push_back(offered[lane]);
+    end
+    start = cycle;
+    while (command_log.size() < 7) begin
+      if (cycle - start > 1000) begin
+        fail($sformatf("case P10: %0d of the reads on pc%0d got a command in 1000 cycles", command_log.size(), channel));
+      end
+      @(posedge clk);
+    end
+    command_log_enable = 0;
+    for (int i = 4; i < 7; i++) begin
+      lanes.push_back(command_log[i] % 4);
+      edges.push_back(command_log[i] / 16);
+    end
+    note($sformatf("case P10 on pc%0d: banks %0d and %0d, reads of lanes 1, 2 and 3 asked for at edges %0d/%0d/%0d, commands of lanes %0d, %0d and %0d at edges %0d, %0d and %0d",
+                   channel, closed_bank, open_bank, request_cycle_of[offered[1]], request_cycle_of[offered[2]],
+                   request_cycle_of[offered[3]], lanes[0], lanes[1], lanes[2], edges[0], edges[1], edges[2]));
+
+    // Check that the case was made, then the order
+    if (lanes[0] != 1) begin
+      fail($sformatf("case P10: pc%0d granted lane %0d's read after lane 0's; reads that are not urgent go in turn from the lane after the last one, lane 1",
+                     channel, lanes[0]));
+    end
+    if (request_cycle_of[offered[2]] > edges[0] - TURN_SETUP_CYCLES ||
+        request_cycle_of[offered[3]] > edges[0] - TURN_SETUP_CYCLES ||
+        edges[0] - open_edge < BANK_CYCLES) begin
+      fail($sformatf("case P10: on pc%0d lanes 2 and 3 did not both wait during lane 1's read with lane 3's bank open; the case was not made",
+                     channel));
+    end
+    if (lanes[1] != 3) begin
+      fail($sformatf("pc%0d granted lane 2's read of bank %0d at edge %0d, before lane 3's of bank %0d; lane 2's bank had lane 1's read at edge %0d, so lane 2 gives way to lane 3 whose bank is open",
+                     channel, closed_bank, edges[1], open_bank, edges[0]));
+    end
+
+    // Let the reads finish with the usual controller
+    credit_at_command[channel] = 1;
+    latency_min[channel] = 4;
+    latency_max[channel] = 8;
+    wait_reads_idle(2000, "case P10");
+  endtask
+
   task automatic test_pick();
     int start;
     int fresh_start;
@@ -3631,6 +3741,12 @@ module hbp_tb;
         fail("case P7: fewer than 3 full bundles written; the case was not made");
       end
       check_judged("case P7", lanes, judged_start, 10);
+    end
+
+    // Urgent reads whose turn meets a closed bank, on every pseudo-channel
+    note("case P10: lanes 2 and 3 wait for a command credit while lane 1's read closes lane 2's bank");
+    for (int channel = 0; channel < 4; channel++) begin
+      give_way_round(channel);
     end
     read_again = 0;
     final_drain(0);
