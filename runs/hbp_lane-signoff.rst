@@ -192,5 +192,33 @@ the read wait check or the cache bound case. It ends **SIGNOFF PASS** with
 The survivors are 2 (a length bit of the slot search inverted, in the
 forced-close logic that 64 slots for 64 queues never reach) and the control
 mutants 101 (an age bit of queue 35 inverted) and 105 (the packer's close
-held in one term of the new-bundle test). The two control survivors have not
-been read against the specification yet.
+held in one term of the new-bundle test), read below.
+
+Control survivors 101 and 105
+-----------------------------
+
+Mutant 101 inverts bit 1 of queue 35's idle age at the flop's output. The
+flop reloads its own output while the queue waits, so the bit toggles in
+every cycle without a tick. At an ``IDLE_TIMEOUT`` of 400 the tick comes
+every 100 cycles, and the bundle then expires on the fifth tick, as in the
+RTL, when the queue's last segment falls on one phase of the tick, and on
+the third tick when it falls on the other. The bench's idle close bounds at
+400 put queue 35 on the first phase only. The registers run now repeats
+those gaps one cycle later against the tick. On the sign-off's mutated
+netlist (``+signoff_mutant=101``) lane 0 then closes a bundle of queue 35
+287 cycles after its last segment, under the lower bound of *Fornacite-HBP
+interfaces*, "Bundles", and the run fails; on the RTL it passes::
+
+    BENCH FAIL: lane 0 closed 2 bundles early without STATUS.forced_close, last: bundle 00080083 of lane 0 queue 35 (queue 35 seq 3 length 2 sop 0 ends 0 [ ]) closed at 2 bytes; last segment at edge 2671, next segment or command at edge 2958
+
+Mutant 105 is mutant 102 of the seventh run's draw: ``close_now`` held at 1
+in ``new_must``. That value reaches only the forwarding registers, so it
+changes the next operation on the same queue, and only after a close request
+that finds the queue's bundle open and marked but does not close it. A scan
+request closes every open marked bundle it finds, and a forced close cannot
+occur with 64 slots, so that request can only be a self-close naming an
+older slot. It reaches the table stage in the cycle right after the segment
+that opened the new bundle, whose forwarded mark is 0, and no flush can come
+between them, since a flush waits until every segment taken before it has
+committed. No rule of the specification separates the mutant at the pins,
+and no case was written for it.

@@ -223,10 +223,13 @@ separates each from the RTL at the pins:
        tRRD keeps the pseudo-channel closed, and the interface does not fix
        the claim's cycle.
    * - 20
-     - One lane's give-way reads another pseudo-channel's bank state
-     - A read in turn whose bank is open must not give way. No case yet: it
-       needs the turn and the banks modelled at the pins while the other
-       pseudo-channel's bank stays busy.
+     - One lane's give-way reads another pseudo-channel's bank state: lane
+       2's bank test, for a read of pc0 or pc2, takes the bank of pc1 or pc3
+     - A read whose turn it is but whose bank is still closed gives way once
+       to an urgent read whose bank is open, and one whose bank is open does
+       not give way (*Fornacite-HBP interfaces*, "Read and write
+       arbitration"). Case P10 of ``+test=pick`` (below) fails on the
+       sign-off's own mutated netlist and passes on the RTL.
    * - 26
      - A bit of lane 2's read count held at 1 in the read list's ready
      - None: ready drops for a cycle at 62 requests and all 64 are still
