@@ -222,3 +222,11 @@ that opened the new bundle, whose forwarded mark is 0, and no flush can come
 between them, since a flush waits until every segment taken before it has
 committed. No rule of the specification separates the mutant at the pins,
 and no case was written for it.
+
+With the second pass, the lane's bench and coverage pass (97.5% of lines,
+95.8% of branches), and a mutants run alone on commit ``0fa0864`` passes::
+
+    PASS  mutants      2 of 2 items passed, 954 s
+    all 29 of 30 caught (1 set aside by rule); control 19 of 20 caught
+
+Mutant 101 is caught by ``test=registers``, and 2 and 105 survive.

@@ -248,3 +248,36 @@ check (``hbp_sched-mutants6``, commit ``01b008d``) passes::
 
 Mutant 5 is caught, and 11, 17, 20, 26, 93 and 98 survive as above. The
 scheduler's whole run has not been made again with this bench.
+
+Case P10
+--------
+
+Mutant 20 needed the turn and the bank state set up at the pins. Case P10 of
+``+test=pick`` builds them on each pseudo-channel after a reset, where no
+read has given way yet. Four reads of lane 0 with a return latency of 120
+cycles take the port's four command credits. Lanes 1 and 2 then ask for
+reads of one bank and lane 3 for a read of another, and all three wait at
+their heads for the next credit. The interface gives it to lane 1, the
+lane after lane 0 in the turn of reads that are not urgent, and lane 1's read
+closes lane 2's bank while lanes 2 and 3 wait, so both become urgent.
+Whether the turn is lane 2's or lane 3's, lane 3's read must go next. The
+case reports itself as not made when lane 1 does not go first, when lane 2
+or 3 asked for its read less than 15 cycles before lane 1's command, or when
+lane 3's bank had a command in the 24 cycles before it. These three guards
+have not been seen to fail.
+
+On the RTL every pseudo-channel gives lanes 1, 3 and 2, 24 cycles apart,
+which is the spacing of the returned credits. On the sign-off's mutated
+netlist with mutant 20 on, pc0 fails::
+
+    BENCH FAIL: pc0 granted lane 2's read of bank 0 at edge 18881, before lane 3's of bank 1; lane 2's bank had lane 1's read at edge 18857, so lane 2 gives way to lane 3 whose bank is open
+
+The case adds about 1,100 cycles to the pick run. With it, the bench and
+coverage of the scheduler pass (100% of lines and branches), and a mutants
+run alone on commit ``0fa0864`` passes::
+
+    PASS  mutants      2 of 2 items passed, 1098 s
+    all 27 of 30 caught; control 18 of 20 caught (3 others proved equivalent)
+
+Mutant 20 is caught by ``test=pick,pick_lanes=4``, and 11, 17, 26, 93 and
+98 survive as above.

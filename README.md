@@ -60,7 +60,7 @@ until the whole runs are made again.
 | Spare cells | 2% of cell area, every cell within 25 um of each kind | lane 2.16%, 13.1 um; scheduler 2.53%, 11.2 um; top 5.21%, 21.4 um (route-slice-13) | met; to be measured again |
 | DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean (`hbp_lane-run9`, `hbp_sched-run5`); slice clean on the earlier layout (`hbp_slice-run6`) | the slice's new grid not yet checked |
 | Coverage | 90% of lines and branches | scheduler 100/100% (`hbp_sched-run5`); lane 97.5/95.8% (`hbp_lane-run9`) | met, in CI |
-| Mutants | 70% of control mutants, 85% of all | scheduler 26/30 (control 18/20, `hbp_sched-mutants6`, with the cache bound case; 25/30 in `hbp_sched-run5` before it); slice 29/30 (control 17/20) on this pass's RTL and bench (CI at `1ef130a`); lane 29/30 (control 18/20, `hbp_lane-run9`) | met (the scheduler by its mutants run alone) |
+| Mutants | 70% of control mutants, 85% of all | scheduler 27/30 (control 18/20, mutants alone at `0fa0864` with case P10; 26/30 in `hbp_sched-mutants6`, 25/30 in `hbp_sched-run5` before it); slice 29/30 (control 17/20) on this pass's RTL and bench (CI at `1ef130a`); lane 29/30 (control 19/20 alone at `0fa0864`; 18/20 in `hbp_lane-run9`) | met (the scheduler by its mutants run alone) |
 | Whole sign-off | SIGNOFF PASS | lane **SIGNOFF PASS** (`hbp_lane-run9`, 28 checks, new RTL); scheduler **SIGNOFF FAIL** on mutants alone (`hbp_sched-run5`, new RTL); slice not yet run whole on the new RTL (earlier: SIGNOFF OPEN `hbp_slice-run6` on the drop, which now passes) | open |
 
 `make ci` passed at commit `1ef130a` in a clean clone with an empty HOME in
@@ -162,8 +162,8 @@ Open:
   of A1, have not been made; the lane's and the scheduler's ran on the bench
   before its read wait check and cache bound case.
 - The scheduler's whole run with the later bench: not made. Its mutants
-  alone pass at 26 of 30 (survivors 11, 17, 20 and 26, control 93 and 98;
-  [runs/hbp_sched-route.rst](runs/hbp_sched-route.rst)).
+  alone pass at 27 of 30 with case P10 (survivors 11, 17 and 26, control 93
+  and 98; [runs/hbp_sched-route.rst](runs/hbp_sched-route.rst)).
 - The read wait bound of the interface is derived by hand for the RTL; the
   pick model checks it at its own scale, and the bench's read wait check at
   the pins judges only reads whose wait meets the bound's conditions (806 of
@@ -180,11 +180,11 @@ Open:
     16,000 with the write's claim on time (T3), against 6,309 with it a cycle
     late and 5,729 before the turn claim, because writes now get the half
     share of claims that the alternation states.
-  - Mutant survivors of the RTL freeze: the lane's 95 and 102 and the
-    slice's 100 survive with no rule to separate them; the lane's 2 and 107
-    and the slice's 13 sit in unreachable forced-close logic. The control
-    survivors of the scheduler and the lane have not all been read against
-    the specification.
+  - Mutant survivors of the RTL freeze: the lane's 95 and 102 (105 in the
+    later draw) and the slice's 100 survive with no rule to separate them;
+    the lane's 2 and 107 and the slice's 13 sit in unreachable forced-close
+    logic. The lane's control mutant 101 is now caught; the scheduler's
+    control survivors 93 and 98 show no change at the pins.
   - The scan shift simulation is zero-delay, and the reset check picks
     control outputs by name.
   - The slack of every level rests on typical-only SRAM views derated by
