@@ -224,7 +224,7 @@ committed. No rule of the specification separates the mutant at the pins,
 and no case was written for it.
 
 With the second pass, the lane's bench and coverage pass (97.5% of lines,
-95.8% of branches), and a mutants run alone on commit ``0fa0864`` passes::
+95.8% of branches), and a mutants run alone on commit ``e5bdefe`` passes::
 
     PASS  mutants      2 of 2 items passed, 954 s
     all 29 of 30 caught (1 set aside by rule); control 19 of 20 caught

@@ -274,7 +274,7 @@ netlist with mutant 20 on, pc0 fails::
 
 The case adds about 1,100 cycles to the pick run. With it, the bench and
 coverage of the scheduler pass (100% of lines and branches), and a mutants
-run alone on commit ``0fa0864`` passes::
+run alone on commit ``e5bdefe`` passes::
 
     PASS  mutants      2 of 2 items passed, 1098 s
     all 27 of 30 caught; control 18 of 20 caught (3 others proved equivalent)

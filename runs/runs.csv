@@ -86,5 +86,5 @@ make-signoff-lane,dc84b58,hbp_lane,sign-off (whole with --record) in make signof
 make-signoff-sched,dc84b58,hbp_sched,sign-off (whole with --record) in make signoff,0,0,18.3,,0,5363,"hbp_sched-run6: SIGNOFF PASS, 28 checks, 32 min at 4 jobs; setup +115.4 ps at SS, hold +18.3 ps at FF, drop 0.22% VDD and 0.34% VSS, 9.85 mW, mutants 26/30 (control 18/20; survivors 11, 17, 20, 26, 93, 98), coverage 100/100%"
 make-signoff-sched-a1,dc84b58,hbp_sched,A1 sign-off (whole) in make signoff,0,0,17.8,,0,5363,"hbp_sched_a1-run1: SIGNOFF FAIL, 28 checks pass; mutants 20/30 (66.7%) with four bench runs, control 17/20; record: no row for hbp_sched_a1; setup +115.4 ps, hold +17.8 ps, 9.67 mW, frozen 10 of 10"
 sched-a1-run2,beccdac,hbp_sched,A1 sign-off (whole with --record),0,0,17.8,,0,5363,"hbp_sched_a1-run2 on the layout of make signoff (the same DEF), with eleven of A0's bench runs: SIGNOFF PASS, 29 checks, 29 min at 3 jobs; mutants 26/30 (survivors 9, 11, 20, 26), control 18/20 (93, 98); setup +115.4 ps at SS, hold +17.8 ps at FF, 9.85 mW, drop 0.22% VDD and 0.34% VSS, frozen 10 of 10"
-route-lane-6,0fa0864,hbp_lane,sign-off (mutants alone),,,,,,34370,"PASS: 29 of 30 mutants over all modules (96.7%) and 19 of 20 control (95%) with the idle bounds' second pass; control mutant 101 caught by test=registers; survivors 2 and 105; 16 min at 1 job"
-route-sched-6,0fa0864,hbp_sched,sign-off (mutants alone),,,,,,5363,"PASS: 27 of 30 mutants over all modules (90%) with case P10, control 18 of 20 (90%, 3 others proved equivalent); mutant 20 caught by test=pick; survivors 11, 17, 26, control 93 and 98; 18 min at 1 job"
+route-lane-6,e5bdefe,hbp_lane,sign-off (mutants alone),,,,,,34370,"PASS: 29 of 30 mutants over all modules (96.7%) and 19 of 20 control (95%) with the idle bounds' second pass; control mutant 101 caught by test=registers; survivors 2 and 105; 16 min at 1 job"
+route-sched-6,e5bdefe,hbp_sched,sign-off (mutants alone),,,,,,5363,"PASS: 27 of 30 mutants over all modules (90%) with case P10, control 18 of 20 (90%, 3 others proved equivalent); mutant 20 caught by test=pick; survivors 11, 17, 26, control 93 and 98; 18 min at 1 job"

@@ -60,7 +60,7 @@ until the whole runs are made again.
 | Spare cells | 2% of cell area, every cell within 25 um of each kind | lane 2.16%, 13.1 um; scheduler 2.53%, 11.2 um; top 5.21%, 21.4 um (route-slice-13) | met; to be measured again |
 | DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean (`hbp_lane-run9`, `hbp_sched-run5`); slice clean on the earlier layout (`hbp_slice-run6`) | the slice's new grid not yet checked |
 | Coverage | 90% of lines and branches | scheduler 100/100% (`hbp_sched-run5`); lane 97.5/95.8% (`hbp_lane-run9`) | met, in CI |
-| Mutants | 70% of control mutants, 85% of all | scheduler 27/30 (control 18/20, mutants alone at `0fa0864` with case P10; 26/30 in `hbp_sched-mutants6`, 25/30 in `hbp_sched-run5` before it); slice 29/30 (control 17/20) on this pass's RTL and bench (CI at `1ef130a`); lane 29/30 (control 19/20 alone at `0fa0864`; 18/20 in `hbp_lane-run9`) | met (the scheduler by its mutants run alone) |
+| Mutants | 70% of control mutants, 85% of all | scheduler 27/30 (control 18/20, mutants alone at `e5bdefe` with case P10; 26/30 in `hbp_sched-mutants6`, 25/30 in `hbp_sched-run5` before it); slice 29/30 (control 17/20) on this pass's RTL and bench (CI at `1ef130a`); lane 29/30 (control 19/20 alone at `e5bdefe`; 18/20 in `hbp_lane-run9`) | met (the scheduler by its mutants run alone) |
 | Whole sign-off | SIGNOFF PASS | lane **SIGNOFF PASS** (`hbp_lane-run9`, 28 checks, new RTL); scheduler **SIGNOFF FAIL** on mutants alone (`hbp_sched-run5`, new RTL); slice not yet run whole on the new RTL (earlier: SIGNOFF OPEN `hbp_slice-run6` on the drop, which now passes) | open |
 
 `make ci` passed at commit `1ef130a` in a clean clone with an empty HOME in
