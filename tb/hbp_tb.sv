@@ -3177,6 +3177,7 @@ module hbp_tb;
     int start;
     int start_stalls;
     int start_reads;
+    int most_reads;
 
     fill_bundles(1000, 16);
     read_any_lane = 1;
@@ -3264,7 +3265,15 @@ module hbp_tb;
     end
     stop_ingress();
     read_on_all_lanes(0, READ_ANY_ORDER);
-    wait_reads_idle(4000, "case C5");
+    // Each read in flight is commanded within the interface's read wait bound
+    // for four lanes after the read before it of its lane, and the last one's
+    // return leaves within one more such time
+    most_reads = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      most_reads = reads_outstanding[lane] > most_reads ? reads_outstanding[lane] : most_reads;
+    end
+    note($sformatf("case C5: at most %0d reads of a lane in flight at the stop", most_reads));
+    wait_reads_idle(u_read_wait.wait_bound(4) * (most_reads + 1), "case C5");
     free_recycle = 0;
     free_list_limit = 16;
     final_drain(0);

@@ -83,7 +83,7 @@ module hbp_tb_axi_master (
     address_done = 0;
     data_done = 0;
     edges = 0;
-    data_delay = random_range(0, axi_delay_max);
+    data_delay = stream_range(RANDOM_AXI, 0, axi_delay_max);
     @(negedge clk);
     if (!axi_rst_n) begin
       aborted = 1;
@@ -135,7 +135,7 @@ module hbp_tb_axi_master (
     end
 
     // Response
-    bready = !axi_hold_write_response && (axi_delay_max == 0 || random_percent(60));
+    bready = !axi_hold_write_response && (axi_delay_max == 0 || stream_percent(RANDOM_AXI, 60));
     forever begin
       @(posedge axi_clk);
       if (!axi_rst_n) begin
@@ -156,7 +156,7 @@ module hbp_tb_axi_master (
         aborted = 1;
         return;
       end
-      bready = !axi_hold_write_response && (axi_delay_max == 0 || random_percent(60));
+      bready = !axi_hold_write_response && (axi_delay_max == 0 || stream_percent(RANDOM_AXI, 60));
     end
     drive_point();
     bready = 1'b0;
@@ -211,7 +211,7 @@ module hbp_tb_axi_master (
     arvalid = 1'b0;
 
     // Data
-    rready = !axi_hold_read_data && (axi_delay_max == 0 || random_percent(60));
+    rready = !axi_hold_read_data && (axi_delay_max == 0 || stream_percent(RANDOM_AXI, 60));
     forever begin
       @(posedge axi_clk);
       if (!axi_rst_n) begin
@@ -233,7 +233,7 @@ module hbp_tb_axi_master (
         aborted = 1;
         return;
       end
-      rready = !axi_hold_read_data && (axi_delay_max == 0 || random_percent(60));
+      rready = !axi_hold_read_data && (axi_delay_max == 0 || stream_percent(RANDOM_AXI, 60));
     end
     drive_point();
     rready = 1'b0;

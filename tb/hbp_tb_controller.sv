@@ -134,7 +134,7 @@ module hbp_tb_controller (
   // Give a slot back after a random delay, one pulse per cycle
   function automatic void free_slot();
     int due;
-    due = cycle + 1 + random_range(0, credit_delay_max[port]);
+    due = cycle + 1 + stream_range(RANDOM_CONTROLLER + port, 0, credit_delay_max[port]);
     if (credit_due.size() > 0 && credit_due[credit_due.size() - 1] > due) begin
       due = credit_due[credit_due.size() - 1];
     end
@@ -162,8 +162,8 @@ module hbp_tb_controller (
         end
         void'(commands.pop_front());
         head_ready_cycle = -1;
-      end else if (random_percent(gap_percent[port])) begin
-        hold_until = cycle + 1 + random_range(1, 3);
+      end else if (stream_percent(RANDOM_CONTROLLER + port, gap_percent[port])) begin
+        hold_until = cycle + 1 + stream_range(RANDOM_CONTROLLER + port, 1, 3);
       end
     end
   endfunction
@@ -306,7 +306,7 @@ module hbp_tb_controller (
       return;
     end
     if (head_ready_cycle < 0) begin
-      head_ready_cycle = head.cycle + random_range(latency_min[port], latency_max[port]);
+      head_ready_cycle = head.cycle + stream_range(RANDOM_CONTROLLER + port, latency_min[port], latency_max[port]);
       if (head_ready_cycle < cycle + 1) begin
         head_ready_cycle = cycle + 1;
       end

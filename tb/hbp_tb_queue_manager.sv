@@ -228,24 +228,24 @@ module hbp_tb_queue_manager (
 
     segment = '0;
     if (ingress_mode[lane] == INGRESS_GENERATED) begin
-      if (!random_percent(ingress_percent[lane])) begin
+      if (!stream_percent(RANDOM_QUEUE_MANAGER, ingress_percent[lane])) begin
         return 0;
       end
       if (ingress_round_robin) begin
         queue = round_robin[lane];
         round_robin[lane] = (round_robin[lane] + 1) % ingress_queues[lane];
       end else begin
-        queue = random_range(0, ingress_queues[lane] - 1);
+        queue = stream_range(RANDOM_QUEUE_MANAGER, 0, ingress_queues[lane] - 1);
       end
       queue = (ingress_queue_base[lane] + queue) % 64;
       index = lane * 64 + queue;
       if (packet_left[index] == 0) begin
-        length = random_range(ingress_packet_min, ingress_packet_max);
+        length = stream_range(RANDOM_QUEUE_MANAGER, ingress_packet_min, ingress_packet_max);
         length = (length + ingress_packet_unit - 1) / ingress_packet_unit * ingress_packet_unit;
         packet_left[index] = length;
       end
       limit = packet_left[index] < 16 ? packet_left[index] : 16;
-      count = ingress_full_segments ? limit : random_range(1, limit);
+      count = ingress_full_segments ? limit : stream_range(RANDOM_QUEUE_MANAGER, 1, limit);
       packet_left[index] -= count;
       eop = packet_left[index] == 0;
     end else if (ingress_mode[lane] == INGRESS_SCRIPTED) begin
@@ -263,7 +263,7 @@ module hbp_tb_queue_manager (
 
     // Fill every byte, so that bytes beyond the count carry noise
     for (int word = 0; word < 4; word++) begin
-      segment.data[32 * word +: 32] = random_word();
+      segment.data[32 * word +: 32] = stream_word(RANDOM_QUEUE_MANAGER);
     end
     segment.count = 5'(count);
     segment.sop = !packet_open[index];
@@ -352,7 +352,7 @@ module hbp_tb_queue_manager (
       end
     end
     if (read_policy == READ_RANDOM_ORDER && count > 0) begin
-      pick = random_range(0, count - 1);
+      pick = stream_range(RANDOM_QUEUE_MANAGER, 0, count - 1);
       foreach (pool[candidate]) begin
         if ((read_any_lane || out_lane(address_stream[candidate]) == lane) && channel_allowed(lane, candidate)) begin
           if (pick == 0) begin
@@ -376,7 +376,7 @@ module hbp_tb_queue_manager (
     int start;
     int list;
     best = -1;
-    start = random_range(0, 15);
+    start = stream_range(RANDOM_QUEUE_MANAGER, 0, 15);
     for (int step = 0; step < 16; step++) begin
       list = (start + step) % 16;
       if (free_channel_allowed[list / 4] && free_group_allowed[list % 4] &&
@@ -406,7 +406,7 @@ module hbp_tb_queue_manager (
     bank = banks[number % banks.size()];
 
     // Build column, row, bank, bank group and pseudo-channel from bit 0
-    return (list << 19) | (bank << 17) | ((number % 32768) << 2) | random_range(0, 3);
+    return (list << 19) | (bank << 17) | ((number % 32768) << 2) | stream_range(RANDOM_QUEUE_MANAGER, 0, 3);
   endfunction
 
   // Sample on the rising edge
@@ -618,7 +618,7 @@ module hbp_tb_queue_manager (
       address = read_script[lane].pop_front();
     end else begin
       if (read_percent[lane] == 0 || reads_outstanding[lane] >= read_limit[lane] ||
-          !random_percent(read_percent[lane])) begin
+          !stream_percent(RANDOM_QUEUE_MANAGER, read_percent[lane])) begin
         return;
       end
       address = choose_read(lane);
@@ -641,7 +641,7 @@ module hbp_tb_queue_manager (
       free_valid = 1'b0;
       free_taken = 0;
     end
-    if (free_valid || !random_percent(free_percent)) begin
+    if (free_valid || !stream_percent(RANDOM_QUEUE_MANAGER, free_percent)) begin
       return;
     end
 
@@ -677,10 +677,10 @@ module hbp_tb_queue_manager (
       for (int lane = 0; lane < 4; lane++) begin
         drive_ingress(lane);
         drive_read(lane);
-        out_ready[lane] = random_percent(egress_ready_percent[lane]);
+        out_ready[lane] = stream_percent(RANDOM_QUEUE_MANAGER, egress_ready_percent[lane]);
       end
       drive_free();
-      wdone_ready = random_percent(wdone_ready_percent);
+      wdone_ready = stream_percent(RANDOM_QUEUE_MANAGER, wdone_ready_percent);
     end
   end
 

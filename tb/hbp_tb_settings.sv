@@ -8,33 +8,60 @@ package hbp_tb_settings;
   int cycle = 0;
 
   // Random numbers
-  int unsigned random_state = 32'h2545_F491;
+  // Each part of the bench that draws at a clock edge has a stream of its own.
+  // Processes woken by one edge run in an order that the language leaves open,
+  // so with one shared stream each simulator build handed the controllers
+  // other numbers, and a gate-level run of the protocol test took other
+  // return latencies than the RTL run of the same seed.
+  localparam int RANDOM_TEST = 0;
+  localparam int RANDOM_QUEUE_MANAGER = 1;
+  localparam int RANDOM_CONTROLLER = 2;  // 2 to 5, by port
+  localparam int RANDOM_AXI = 6;
+  localparam int RANDOM_STREAMS = 7;
+  int unsigned random_states [RANDOM_STREAMS] = '{RANDOM_STREAMS{32'h2545_F491}};
 
   function automatic void random_seed(int unsigned seed);
-    random_state = seed * 32'h9E37_79B9 + 32'h6A09_E667;
-    if (random_state == 0) begin
-      random_state = 1;
+    for (int stream = 0; stream < RANDOM_STREAMS; stream++) begin
+      random_states[stream] = (seed * 32'h9E37_79B9 + 32'h6A09_E667) ^ (stream * 32'h85EB_CA6B);
+      if (random_states[stream] == 0) begin
+        random_states[stream] = 1;
+      end
     end
   endfunction
 
-  function automatic int unsigned random_word();
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 17);
-    random_state = random_state ^ (random_state << 5);
-    return random_state;
+  function automatic int unsigned stream_word(int stream);
+    int unsigned state = random_states[stream];
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    random_states[stream] = state;
+    return state;
   endfunction
 
-  function automatic int random_range(int low, int high);
+  function automatic int stream_range(int stream, int low, int high);
     int unsigned span;
     if (high <= low) begin
       return low;
     end
     span = unsigned'(high - low + 1);
-    return low + int'(random_word() % span);
+    return low + int'(stream_word(stream) % span);
+  endfunction
+
+  function automatic bit stream_percent(int stream, int percent);
+    return int'(stream_word(stream) % 100) < percent;
+  endfunction
+
+  // The test's own draws
+  function automatic int unsigned random_word();
+    return stream_word(RANDOM_TEST);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return stream_range(RANDOM_TEST, low, high);
   endfunction
 
   function automatic bit random_percent(int percent);
-    return int'(random_word() % 100) < percent;
+    return stream_percent(RANDOM_TEST, percent);
   endfunction
 
   // Ingress segments
