@@ -261,11 +261,16 @@ test-reset-check-routed:
 IR_TOP_OPTIONS ?=
 IR_TOP_SIGNOFF = $(wildcard $(BUILD)/signoff/hbp_slice/ir)
 .PHONY: ir-top test-ir-top
-ir-top:
+ir-top: scipy
 	python3 scripts/ir_top.py --build $(BUILD) --flow-home $(FLOW_HOME) $(if $(IR_TOP_SIGNOFF),--signoff-ir $(IR_TOP_SIGNOFF)) $(IR_TOP_OPTIONS)
 
+# Install NumPy and SciPy for the drop analysis where they are missing
+.PHONY: scipy
+scipy:
+	@python3 -c "import numpy, scipy" 2> /dev/null || python3 -m pip install --quiet numpy scipy
+
 # Show the drop check failing with ten times the current, without the M8 straps and with the feed points off their straps
-test-ir-top:
+test-ir-top: scipy
 	python3 scripts/ir_top.py --self-test --build $(BUILD) --flow-home $(FLOW_HOME) $(IR_TOP_OPTIONS)
 
 # A1 stepping
