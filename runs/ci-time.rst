@@ -132,6 +132,15 @@ dropped.
   taps by 40,298 of 40,825 cells there, since the rest are not yet on a row.
   Equivalence and the early check therefore stay on the placed lane.
 
+Trial at dc84b58
+----------------
+
+``.ci/run`` ran on a clean clone of commit ``dc84b58`` with an empty HOME,
+held to eight of the machine's 15 cores (``taskset``), so that it ran two
+groups side by side, while ``make signoff`` ran its whole sign-off runs on
+the same machine. It passed all 21 steps in 1,256 s (1,257 s with the
+installs and the tool check).
+
 What is unchecked
 -----------------
 
@@ -139,7 +148,9 @@ The run time on a CI machine with four groups side by side has not been
 measured. The slice's coverage build peaked at 3.3 GiB at four threads, so
 four such builds side by side take about 13 of the machine's 48 GiB. Every script that CI runs uses Python's standard
 library alone, so ``.ci/run`` installs no Python package. ``make ir-top``,
-which needs NumPy and SciPy, runs outside CI, and nothing installs them.
+which needs NumPy and SciPy, runs outside CI; its target installs them with
+pip where they are missing, since the first ``make signoff`` on a new machine
+stopped there for want of SciPy.
 ``.ci/run`` installs make, g++ and util-linux from Debian where they are
 missing. The synthesis, layout, simulation and equivalence tools, Verilator,
 Yosys, OpenROAD and the sign-off command come with the machine, and

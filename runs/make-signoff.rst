@@ -14,9 +14,10 @@ A1. Each whole A0 run was made with ``--record`` and wrote its figures to
 Layout
 ------
 
-Every layout stage ran once from synthesis to GDS. The lane and the
-scheduler came out identical to the main build of the same commit (the same
-DEF, byte for byte), and so did the scheduler's A1 ECO.
+Every layout stage ran from synthesis to GDS, each level in minutes. The
+lane and the scheduler came out identical to the main build of the same
+commit (the same DEF, byte for byte), and so did the scheduler's A1 ECO and
+the slice.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,12 @@ DEF, byte for byte), and so did the scheduler's A1 ECO.
      - die 5,528.5 um2 (98.44 x 56.16 um)
    * - ``hbp_slice``
      - die 226,936 um2 (405.65 x 559.44 um); setup +13.9 ps at SS, hold
-       +51.4 ps at SS and +17.2 ps at FF, 0 router violations
+       +51.4 ps at SS and +17.2 ps at FF; 725 pins at or over their limits
+       after routing; 0 router violations
+
+The slice was synthesized and laid out twice in the run: at its own step,
+whose synthesis found no partition timing views yet, and again at the A1
+step, once the views were there. The second layout is the one signed off.
 
 Whole sign-off runs
 -------------------
@@ -43,7 +49,7 @@ Excerpts of each run's log are in ``runs/excerpts/`` under the names below.
      - Verdict
      - Figures
    * - ``hbp_lane-run10`` (``hbp_lane-signoff-10.txt``)
-     - **SIGNOFF PASS**, 28 checks, 38 min at 7 jobs
+     - **SIGNOFF PASS**, 28 checks, 40 min at 7 jobs
      - setup +82.3 ps at SS, hold +9.0 ps at FF; drop 0.94% VDD, 0.89% VSS;
        55.3 mW; coverage 97.5% of lines, 95.8% of branches; mutants 29 of
        30, control 18 of 20 (survivors 2, 101, 105)
@@ -58,6 +64,75 @@ Excerpts of each run's log are in ``runs/excerpts/`` under the names below.
        VSS; 9.67 mW; frozen 10 of 10; mutants 20 of 30 (67%, against 85%),
        control 17 of 20; record: no row for the A1 level in
        ``runs/signoff.csv``
+   * - ``hbp_slice-run7`` (``hbp_slice-signoff-run7.txt``)
+     - stopped after 24 checks were judged, two of them failed (gatesim,
+       electrical);
+       routing, DRC, LVS, levels, goals, faults and record did not run
+     - setup +30.0 ps at SS, hold +17.2 ps at FF; drop 0.69% VDD, 0.75%
+       VSS; mutants 29 of 30, control 17 of 20 (survivors 12, 99, 102,
+       103); bench 16 of 16
+   * - ``hbp_slice_a1-run1`` (``hbp_slice_a1-signoff-1.txt``)
+     - killed by the kernel's out-of-memory handler at 15:02, after 19
+       checks were judged, two of them failed (gatesim, electrical)
+     - setup +30.1 ps at SS, hold +17.3 ps at FF; frozen 10 of 10; mutants
+       pass; bench 16 of 16
+
+The two slice runs ran side by side at 7 jobs each. At 15:02 the kernel
+ended the A1 run's process, which held 15 GB, when the machine's 47 GB ran
+out with the A0 run (16.9 GB when it was stopped), the partitions' reruns,
+bench simulations and layout runs of the main build beside them. The A0 run was then stopped at 15:40, before its DRC and LVS,
+to leave the memory to the rerun of the slice on the fixed layout (below).
+The steps after the runs went on.
+
+The slice's misses
+------------------
+
+**Gate-level simulation.** The synthesized netlist failed ``+test=protocol``
+from all four starting states: case C5's reads were not finished 4,000
+cycles after the stop (``segments expected per lane 0/0/92/130``). The RTL
+bench and the final netlist passed, with identical progress lines. The
+first difference at the pins came from the bench: ``e_pc3_rvalid`` at edge
+10,461. The queue manager, the four controller models and the AXI4-Lite
+master drew their random numbers from one shared state, each from its own
+process at the same clock edge. The language leaves the order of those
+processes open, and the simulator ordered the controllers 0-1-2-3 in the
+RTL build, 1-3-0-2 in the synthesized one and 2-3-1-0 in the final one.
+Forcing one order in a scratch copy of the bench, each netlist passed or
+failed with that order alone, and the RTL and the synthesized top gave
+byte-identical traces at every partition and slice port. The run fails
+whenever controller 3 draws before controller 2. Commit ``c4460d3`` gives
+each part of the bench a random stream of its own.
+
+With its own streams the RTL bench drained case C5 in a little over 4,000
+cycles as well. The limit was a fixed watchdog that no rule gave. It is now
+the interface's read wait bound for four lanes (1,224 cycles) for each read
+in flight of the busiest lane, plus one: 64 reads and 79,560 cycles. The
+slice bench then passes 16 of 16 (``make bench-hbp_slice``).
+
+**Slew.** The electrical check found 246 pins over the 320 ps limit at SS,
+all on the lanes' ``out_*`` pins and the top's first buffer on each such
+net: 474 ps at ``u_lane2/out_data[9]``. The lane's timing view gave
+``out_data[9]`` 47.2 fF of its own and 392.7 ps of transition with no load
+at all. The cause was in the lane: the placer had left each output port's
+buffer between its driver and the pin, up to 200 um from the pin, so the
+buffer drove about 50 fF of wire (446 ps at the port in the lane's own
+analysis). Commit ``2f4005d`` moves each output port's buffer beside its
+pin before the clock tree, and the repairs after it buffer the wire from the
+driver. The lane's view then gives at most 18 ps at no load, and the
+slice's routed layout has no pin at or over its limits (725 before).
+
+Steps after the runs
+--------------------
+
+The project's own steps ran after the runs. ``ir-top`` stopped at once,
+since the machine had no scipy and the slice's run had written no power;
+scipy was then installed with pip.
+
+Results of the remaining steps: see the table below, filled from
+``/var/cache`` logs of the run.
+
+After the run
+-------------
 
 The scheduler's A1 run kept only three of A0's bench runs beside its own
 case, and its mutants fell to 20 of 30. As the Makefile then stood, the A1

@@ -10,64 +10,66 @@ each way and the AXI4-Lite registers. A metal-only stepping, A1, adds read
 priority to the scheduler and four sticky status bits to the top from spare
 cells placed in A0.
 
-**The design is not signed off.** The RTL changed after the last whole
-sign-off runs: the scheduler's urgent reads now claim in turn (review item
-V2, with the review's findings T1 to T3), the lane's egress no longer idles
-with a segment available (V4), and the slice's top grid was rebuilt, after
-which the slice's drop check passes (0.80% on VDD, 0.55% on VSS). Every level
-was laid out again on that RTL and meets timing in the flow and flat across
-the hierarchy, but one call of `make signoff` from a clean checkout has not
-run yet. On the new RTL the lane's whole run (`hbp_lane-run9`) ends SIGNOFF
-PASS, the scheduler's (`hbp_sched-run5`) failed only its mutants check (25 of
-30 caught against 85%), which passes alone with the later bench (26 of 30,
-`hbp_sched-mutants6`), and the slice's whole run has not been made.
+**The design is not yet signed off at every level.** One `make signoff` ran
+from a clean checkout of commit `dc84b58` with an empty build folder
+([runs/make-signoff.rst](runs/make-signoff.rst)). In it the lane
+(`hbp_lane-run10`) and the scheduler (`hbp_sched-run6`) ended **SIGNOFF
+PASS**. The A1 scheduler failed on mutants and record, for a bench list and a
+missing `--record` in the Makefile. The slice failed two checks:
+- its gate-level simulation, from a race in the bench;
+- its slew check, from the lane's port buffers placed far from their pins.
+
+Its A1 run was stopped by the kernel's out-of-memory handler. Each cause is
+fixed: commits `beccdac`, `2f4005d` and `c4460d3`. On the fixed commit, every
+level was laid out again and the partitions' whole runs were made again;
+their verdicts, and that of the slice's whole run on the fixed layout, are
+below. A second `make signoff` from a clean checkout with all fixes has not
+run.
 
 ![hbp_slice after routing](doc/figures/hbp_slice_small.png)
 
-*The routed slice of run route-slice-15 in [runs/runs.csv](runs/runs.csv),
-laid out at commit `cb55b26` and drawn by `make figure-small-hbp_slice`: four
-lanes and the scheduler (light blue, left) and the crossbar column with the
-top's registers (right). The placed pictures and congestion maps of the
-layouts route-lane-6, route-sched-5 and route-slice-14 are in
-[doc/figures](doc/figures), drawn at commit `642c61a` by
-`make figure-LEVEL figure-congestion-LEVEL`.*
+*The routed slice of run route-slice-16 in [runs/runs.csv](runs/runs.csv),
+laid out with the layout scripts of commit `2f4005d` (the RTL of `cb55b26`)
+and drawn by `make figure-small-hbp_slice`. It shows four lanes and the
+scheduler (light blue, left), and the crossbar column with the top's
+registers (right). The placed pictures and congestion maps of route-lane-7,
+route-sched-7 and route-slice-16 are in [doc/figures](doc/figures), drawn by
+`make figure-LEVEL figure-congestion-LEVEL figure-final-LEVEL` from the same
+build.*
 
 ## Targets and results
 
 Each figure names its run in [runs/runs.csv](runs/runs.csv), a record in
-[runs/](runs/), or the check that gives it. Figures marked *new* come from
-the layouts of this pass's RTL (route-lane-6 at commit `f4ba72e`,
-route-sched-6 and route-slice-15 at `cb55b26`) and their runs, or from the
-one build before (route-sched-5, route-slice-14), as named; the others come
-from the last whole sign-off runs on the RTL freeze (`hbp_lane-run7`,
-`hbp_sched-run4` at `a12ea1f`, `hbp_slice-run6` at `6b42bae`) and are kept
-until the whole runs are made again.
+[runs/](runs/), or the check that gives it. The layouts are those of
+`make signoff` at `dc84b58` (named *make signoff* below), and the layouts
+after the port buffer fix (route-lane-7, route-sched-7, route-slice-16, from
+the scripts of `2f4005d`) with their runs at commit `c4460d3`.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Ingress, slowest lane, 64 queues in round robin | at least 990 segments per 1,000 cycles | 995 (`+test=workload`, RTL) | met |
+| Ingress, slowest lane, 64 queues in round robin | at least 990 segments per 1,000 cycles | 995 (`+test=workload`, RTL, in every whole run) | met |
 | Egress, slowest lane | at least 990 segments per 1,000 cycles | 1,000 (`+test=workload`, RTL), with no idle cycle with ready high and a segment available in any bench run | met |
 | Return latency without contention | at most 9 cycles | 7 (`+test=workload`, RTL) | met |
-| Setup and hold, SS/TT/FF, func and shift | no negative slack | *new:* lane +72.9 ps setup at SS and +12.7 ps hold at FF (route-lane-6), scheduler +45.5 / +16.2 ps (route-sched-6), slice +49.5 / +15.8 ps (route-slice-15), the flow's reports; lane +82.3 / +9.0 ps in its sign-off run (`hbp_lane-run9`); scheduler +107.7 / +17.1 ps in its sign-off run on route-sched-5 (`hbp_sched-run5`); flat across the hierarchy of route-slice-15 +43.0 ps setup at SS and +12.7 ps hold at FF, both modes at every corner (`make flat-timing`) | met in the flow and flat; sign-off of the lane and slice to come |
-| Placed timing at SS, func and shift | within 5% of the period (WNS no worse than -59 ps) | *new:* lane +25.4 ps (place report of the four-beat window), scheduler +103.9 ps (place-sched-3); slice +97.2 ps (place-slice-3) | met |
+| Setup and hold, SS/TT/FF, func and shift | no negative slack | sign-off: lane +82.3 ps setup at SS and +9.0 ps hold at FF (`hbp_lane-run10`), scheduler +115.4 / +18.3 ps (`hbp_sched-run6`), slice +30.0 / +17.2 ps (`hbp_slice-run7`), all in *make signoff*; flow reports of the fixed layouts: lane +106.4 / +7.3 ps, scheduler +87.0 / +17.5 ps, slice +8.9 / +14.9 ps | met |
+| Placed timing at SS, func and shift | within 5% of the period (WNS no worse than -59 ps) | lane +25.4 ps (place report of the four-beat window), scheduler +103.9 ps (place-sched-3); slice +97.2 ps (place-slice-3) | met |
 | Lane cells | estimate 20,000, limit 40,000 | 36,608 at synthesis | planned size corrected to 35,000 |
 | Scheduler cells | estimate 18,000, limit 36,000 | 12,100 at synthesis | under the estimate |
 | Top's own cells | estimate 16,000, limit 32,000 | 21,007 at synthesis | over the estimate |
-| Outline | locked die areas: lane 34,850, scheduler 5,590, slice 227,500 um2; slice 1.4 times as tall as wide | *new:* lane 34,829, scheduler 5,528, slice 226,936 um2 (405.65 x 559.44 um, 1.379) | met |
+| Outline | locked die areas: lane 34,850, scheduler 5,590, slice 227,500 um2; slice 1.4 times as tall as wide | lane 34,829, scheduler 5,528, slice 226,936 um2 (405.65 x 559.44 um, 1.379), the same in every layout of this pass | met |
 | Channels between partitions | at most 12 um | 10.80 um each | met |
-| SLVT share | at most 32% at each level | lane 0.7%, scheduler 0.4%, top 7.6%, overall 2.1% (routed, route-slice-13) | met; to be measured again |
-| Static IR drop | 1.0% for each partition and 1.0% for the top, 2% along any path | top 0.80% on VDD and 0.55% on VSS (*new* grid, sign-off's drop check alone, `hbp_slice-ir3`); lane 0.94% and 0.89% (`hbp_lane-run9`), scheduler 0.23% (its sign-off runs) | met |
-| Spare cells | 2% of cell area, every cell within 25 um of each kind | lane 2.16%, 13.1 um; scheduler 2.53%, 11.2 um; top 5.21%, 21.4 um (route-slice-13) | met; to be measured again |
-| DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean (`hbp_lane-run9`, `hbp_sched-run5`); slice clean on the earlier layout (`hbp_slice-run6`) | the slice's new grid not yet checked |
-| Coverage | 90% of lines and branches | scheduler 100/100% (`hbp_sched-run5`); lane 97.5/95.8% (`hbp_lane-run9`) | met, in CI |
-| Mutants | 70% of control mutants, 85% of all | scheduler 27/30 (control 18/20, mutants alone at `e5bdefe` with case P10; 26/30 in `hbp_sched-mutants6`, 25/30 in `hbp_sched-run5` before it); slice 29/30 (control 17/20) on this pass's RTL and bench (CI at `1ef130a`); lane 29/30 (control 19/20 alone at `e5bdefe`; 18/20 in `hbp_lane-run9`) | met (the scheduler by its mutants run alone) |
-| Whole sign-off | SIGNOFF PASS | lane **SIGNOFF PASS** (`hbp_lane-run9`, 28 checks, new RTL); scheduler **SIGNOFF FAIL** on mutants alone (`hbp_sched-run5`, new RTL); slice not yet run whole on the new RTL (earlier: SIGNOFF OPEN `hbp_slice-run6` on the drop, which now passes) | open |
+| Port slew at the partitions' pins | the Liberty limit, 320 ps | 474 ps at `u_lane2/out_data[9]`, 246 pins over at SS (*make signoff*, `hbp_slice-run7`); 18 ps at most at no load in the lane's timing view after the port buffer fix, and no pin at or over its limits in the slice's flow | fixed; see the slice's rerun |
+| SLVT share | at most 32% at each level | lane 0.7%, scheduler 0.4%, top 7.6%, overall 2.1% (routed, route-slice-13) | met; not measured again |
+| Static IR drop | 1.0% for each partition and 1.0% for the top, 2% along any path | top 0.69% on VDD and 0.75% on VSS (`hbp_slice-run7`, *make signoff*); lane 0.94% VDD and 0.89% VSS (`hbp_lane-run10`), scheduler 0.22% and 0.34% (`hbp_sched-run6`) | met |
+| Spare cells | 2% of cell area, every cell within 25 um of each kind | lane 2.16%, 13.1 um; scheduler 2.53%, 11.2 um; top 5.21%, 21.4 um (route-slice-13) | met; not measured again |
+| DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean (`hbp_lane-run10`, `hbp_sched-run6`); the slice's DRC and LVS did not run in *make signoff* | see the slice's rerun |
+| Coverage | 90% of lines and branches | scheduler 100/100% (`hbp_sched-run6`); lane 97.5/95.8% (`hbp_lane-run10`) | met, in CI |
+| Mutants | 70% of control mutants, 85% of all | lane 29/30, control 18/20 (`hbp_lane-run10`; 19/20 alone with the idle bound case at `e5bdefe`); scheduler 26/30, control 18/20 (`hbp_sched-run6`; 27/30 alone with case P10 at `e5bdefe`); slice 29/30, control 17/20 (`hbp_slice-run7`, survivors 12, 99, 102, 103); A1 scheduler 26/30, 18/20 (`hbp_sched_a1-run2`) | met |
+| Whole sign-off | SIGNOFF PASS | *make signoff*: lane **SIGNOFF PASS** (`hbp_lane-run10`, 28 checks), scheduler **SIGNOFF PASS** (`hbp_sched-run6`, 28 checks), A1 scheduler FAIL (mutants, record; **SIGNOFF PASS** on its rerun `hbp_sched_a1-run2`), slice FAIL (gatesim, electrical; the run stopped before DRC and LVS), A1 slice stopped by the out-of-memory handler | open |
 
-`make ci` passed at commit `1ef130a` in a clean clone with an empty HOME in
-1,115 s, on a machine that was also running a whole sign-off; its steps run
-in groups side by side ([runs/ci-time.rst](runs/ci-time.rst)). The slice's
-mutants in that run caught 29 of 30 (control 17 of 20, survivors 12, 99,
-102 and 103).
+`make ci` passed at commit `dc84b58` in a clean clone with an empty HOME in
+1,257 s, with two groups of steps side by side on eight cores, while the
+whole sign-off of `make signoff` ran beside it
+([runs/ci-time.rst](runs/ci-time.rst)).
 
 ## Using the repository
 
@@ -121,73 +123,68 @@ Closed:
 
 - RTL of every unit, with the changes of this pass (see *RTL freeze*); the
   slice bench with twelve runs, which set up every protocol model's broken
-  case and every pick model fault at the pins, an egress idle check in every
-  run that follows the interface's availability rule (it fails 9 of the 12
-  runs on the RTL before the four-beat window), and the sequence-carry case
-  over all 64 queues of each lane; coverage of every level in CI.
-- Review item V2: urgent reads claim their pseudo-channel in turn over the
-  lanes and give way once to an open bank, `+test=pick +pick_lanes=4`
-  passes as one of the bench's twelve runs, with a read wait check in every
-  run and case P9 held to a bound that the interface states, and the pick model's three-lane run with a wait bound passes, where
-  the lowest-lane claim fails it. The turn claim was reviewed on its own, and
-  its findings T1 to T3 (a lane's drain taken for good by its writes to other
-  pseudo-channels, a grant to a non-owner in a claim's cycle, the write's
-  claim a cycle late) are fixed in the RTL
-  ([doc/design_review.rst](doc/design_review.rst)).
-- Review item V4: the lane's egress sends a segment in every cycle with
-  ready high while one is available, as the interface now states precisely.
-- The slice's drop: the top's grid is built around the partitions' supply
-  pin centre lines, where the analysis draws their current, and the drop
-  check passes at 0.80% on VDD and 0.55% on VSS
+  case and every pick model fault at the pins, an egress idle check and a
+  read wait check in every run, the sequence-carry case over all 64 queues
+  of each lane, and the cases for the lane's control mutant 101 and the
+  scheduler's mutant 20; coverage of every level in CI.
+- Review items V2 (urgent reads claim in turn, with the review of the turn
+  claim and its findings T1 to T3 fixed) and V4 (no egress idle cycle with a
+  segment available), with the read wait bound stated in the interface and
+  checked at the pins ([doc/design_review.rst](doc/design_review.rst)).
+- The slice's drop: 0.69% on VDD and 0.75% on VSS in `make signoff`
   ([runs/hbp_slice-ir.rst](runs/hbp_slice-ir.rst)).
-- The lane on the new RTL: SIGNOFF PASS with 28 checks (`hbp_lane-run9`,
-  [runs/hbp_lane-signoff.rst](runs/hbp_lane-signoff.rst)).
-- Every level laid out again on the new RTL and grid with no router
-  violation; flat timing meets setup and hold in both modes at every corner;
-  the scan shift through all 25 chains, the routed reset check, the leaf and
-  clock checks pass on the new layouts.
+- One `make signoff` from a clean checkout, end to end in one call, at
+  `dc84b58`: the lane and the scheduler end **SIGNOFF PASS**, and the misses
+  of the other levels are traced to their causes and fixed
+  ([runs/make-signoff.rst](runs/make-signoff.rst)):
+  - the A1 scheduler's bench list and record (commit `beccdac`; its rerun
+    `hbp_sched_a1-run2` ends **SIGNOFF PASS**);
+  - the slice's gate-level miss: the bench's controllers shared one random
+    stream at one clock edge, so the simulator's order of processes, not the
+    netlist, set their return latencies (commit `c4460d3`);
+  - the slice's slew miss: the lane's output port buffers sat up to 200 um
+    from their pins (commit `2f4005d`).
 - The A1 stepping's build: RTL and bench patches in `eco/`, the ECO scripts
-  on the routed A0 databases, the spare-tie check (every spare input tied
-  through M2 or above), the leaf and scan check of the A1 flops, the XOR
-  through M1 with its failing case, and the A1 configurations; on a rebuild
-  of A0 the scheduler's and the slice's A1 pass lock, design, bench, equiv
-  and frozen ([runs/a1-eco.rst](runs/a1-eco.rst)).
+  on the routed A0 databases with every AO22 of the scheduler's ECO within
+  2 um of its preference flop, the spare-tie check, the leaf and scan check
+  of the A1 flops, the XOR through M1 with its failing case, the A1
+  configurations and the A1 hand-off set ([runs/a1-eco.rst](runs/a1-eco.rst)).
 - CI runs its steps in groups side by side and installs the Debian packages
   that it calls.
 
 Open:
 
-- One `make signoff` from a clean checkout, end to end, with both steppings:
-  not run. The slice's whole run on the new RTL and grid, and every whole run
-  of A1, have not been made; the lane's and the scheduler's ran on the bench
-  before its read wait check and cache bound case.
-- The scheduler's whole run with the later bench: not made. Its mutants
-  alone pass at 27 of 30 with case P10 (survivors 11, 17 and 26, control 93
-  and 98; [runs/hbp_sched-route.rst](runs/hbp_sched-route.rst)).
+- A second `make signoff` from a clean checkout, with all the fixes above
+  and both steppings, has not run. On the fixed commit the partitions' whole
+  runs and the slice's A0 whole run were made one by one in the main build
+  ([runs/make-signoff.rst](runs/make-signoff.rst), *After the run*); the A1
+  slice's whole run has not been made on any layout of this pass.
+- The slice's flow report at SS is +8.9 ps on the fixed layout: an AXI4-Lite
+  path into a core-clock register carries about 25 hold buffers that the
+  hold repair put in on the global routes. There the core clock's tree comes
+  out about 60 ps later at FF than on the extracted routed tree, while the
+  axi_clk tree, a chain of buffers, does not. The sign-off's own timing gave
+  +30.0 ps on the earlier layout. The estimate's error was not removed.
 - The read wait bound of the interface is derived by hand for the RTL; the
   pick model checks it at its own scale, and the bench's read wait check at
-  the pins judges only reads whose wait meets the bound's conditions (806 of
-  831 in the pick run, longest 168 of 1,224 cycles with four lanes).
-- A1: the scheduler's ECO finds the nearest free AO22 for two
-  pseudo-channels 11.2 and 12.2 um from the preference flop on a rebuild,
-  against the plan's 10 um, so `make eco-hbp_sched` stops there; the slice's
-  A1 setup is +8.3 ps on a rebuild; and under A1 a write's claim that does not
-  follow a grant on its pseudo-channel takes the count-based preference,
-  which the interface's A1 text does not state. A1's timing, DRC, LVS, drop,
-  mutants and coverage have not run.
+  the pins judges only reads whose wait meets the bound's conditions.
 - Weaknesses:
-  - The read rate of `+test=protocol` case C5 is 5,325 segments by cycle
-    16,000 with the write's claim on time (T3), against 6,309 with it a cycle
-    late and 5,729 before the turn claim, because writes now get the half
-    share of claims that the alternation states.
-  - Mutant survivors of the RTL freeze: the lane's 95 and 102 (105 in the
-    later draw) and the slice's 100 survive with no rule to separate them;
-    the lane's 2 and 107 and the slice's 13 sit in unreachable forced-close
-    logic. The lane's control mutant 101 is now caught; the scheduler's
-    control survivors 93 and 98 show no change at the pins.
+  - Case C5's drain limit is now the read wait bound for four lanes per read
+    in flight of the busiest lane, plus one: 79,560 cycles for 64 reads,
+    against the drain of about 4,100 cycles that the RTL takes. It is loose,
+    and it has not been seen to fail.
+  - The lane's mutant 105 and the scheduler's control mutants 93 and 98
+    change nothing at the pins; the lane's 2 and the slice's 13 sit in
+    forced-close logic that 64 slots never reach; the scheduler's 11, 17
+    and 26 and the slice's 12, 99, 102 and 103 survive as listed in the run
+    records.
+  - `make signoff` builds the slice twice: its first synthesis reads no
+    partition timing views, since the views are made later in the same
+    step, and the A1 step synthesizes and lays it out again with them.
+  - Two slice runs side by side need more memory than this machine's 47 GB
+    with other work beside them: the A1 slice's run in `make signoff` was
+    stopped by the kernel at 15:02.
   - The scan shift simulation is zero-delay, and the reset check picks
     control outputs by name.
   - The slack of every level rests on typical-only SRAM views derated by
     10%.
-  - `make ir-top` needs the sign-off's power of the same layout, so it fails
-    until the slice's whole run is made on the new layout.
