@@ -88,9 +88,9 @@ make-signoff-sched-a1,dc84b58,hbp_sched,A1 sign-off (whole) in make signoff,0,0,
 sched-a1-run2,beccdac,hbp_sched,A1 sign-off (whole with --record),0,0,17.8,,0,5363,"hbp_sched_a1-run2 on the layout of make signoff (the same DEF), with eleven of A0's bench runs: SIGNOFF PASS, 29 checks, 29 min at 3 jobs; mutants 26/30 (survivors 9, 11, 20, 26), control 18/20 (93, 98); setup +115.4 ps at SS, hold +17.8 ps at FF, 9.85 mW, drop 0.22% VDD and 0.34% VSS, frozen 10 of 10"
 route-lane-6,e5bdefe,hbp_lane,sign-off (mutants alone),,,,,,34370,"PASS: 29 of 30 mutants over all modules (96.7%) and 19 of 20 control (95%) with the idle bounds' second pass; control mutant 101 caught by test=registers; survivors 2 and 105; 16 min at 1 job"
 route-sched-6,e5bdefe,hbp_sched,sign-off (mutants alone),,,,,,5363,"PASS: 27 of 30 mutants over all modules (90%) with case P10, control 18 of 20 (90%, 3 others proved equivalent); mutant 20 caught by test=pick; survivors 11, 17, 26, control 93 and 98; 18 min at 1 job"
-make-signoff-slice,dc84b58,hbp_slice,GDS in make signoff,0,0,17.2,,0,221485,"flow's figures: setup +13.9 ps at SS, hold +51.4 ps at SS and +17.2 ps at FF, 725 pins at or over their limits after routing, 0 router violations; laid out twice in the run (the second with the partitions' views), identical to the main build's"
-make-signoff-slice,dc84b58,hbp_slice,sign-off (whole with --record) in make signoff,0,0,17.2,,,221485,"hbp_slice-run7, stopped at 15:40 after 24 checks, before routing, DRC and LVS: FAIL gatesim (synthesized netlist, protocol case C5, a race of the bench's random draws) and electrical (246 pins over 320 ps at SS, the lanes' out pins, 474 ps at u_lane2/out_data[9]); setup +30.0 ps at SS, hold +17.2 ps at FF, drop 0.69% VDD and 0.75% VSS, mutants 29/30 and 17/20, bench 16/16"
-make-signoff-slice-a1,dc84b58,hbp_slice,A1 sign-off (whole) in make signoff,0,0,17.3,,,221485,"hbp_slice_a1-run1, killed by the kernel's out-of-memory handler at 15:02 after 19 checks: FAIL gatesim and electrical as in A0; setup +30.1 ps at SS, hold +17.3 ps at FF, frozen 10 of 10, bench 16/16, mutants pass"
+make-signoff-slice,dc84b58,hbp_slice,GDS in make signoff,0,0,17.2,,0,224856,"flow's figures: setup +13.9 ps at SS, hold +51.4 ps at SS and +17.2 ps at FF, 725 pins at or over their limits after routing, 0 router violations; laid out twice in the run (the second with the partitions' views), identical to the main build's"
+make-signoff-slice,dc84b58,hbp_slice,sign-off (whole with --record) in make signoff,0,0,17.2,,,224856,"hbp_slice-run7, stopped at 15:40 after 24 checks, before routing, DRC and LVS: FAIL gatesim (synthesized netlist, protocol case C5, a race of the bench's random draws) and electrical (246 pins over 320 ps at SS, the lanes' out pins, 474 ps at u_lane2/out_data[9]); setup +30.0 ps at SS, hold +17.2 ps at FF, drop 0.69% VDD and 0.75% VSS, mutants 29/30 and 17/20, bench 16/16"
+make-signoff-slice-a1,dc84b58,hbp_slice,A1 sign-off (whole) in make signoff,0,0,17.3,,,224856,"hbp_slice_a1-run1, killed by the kernel's out-of-memory handler at 15:02 after 19 checks: FAIL gatesim and electrical as in A0; setup +30.1 ps at SS, hold +17.3 ps at FF, frozen 10 of 10, bench 16/16, mutants pass"
 route-lane-7,2f4005d,hbp_lane,GDS,0,0,7.3,,0,34370,"output port buffers beside their pins: flow's figures setup +106.4 ps at SS, hold +7.3 ps at FF, 0 router violations; worst output transition at no load in the lane's timing view 18 ps (392.7 ps before)"
 route-sched-7,2f4005d,hbp_sched,GDS,0,0,17.5,,0,5363,"output port buffers beside their pins: setup +87.0 ps at SS, hold +17.5 ps at FF, 0 router violations; A1 ECO: AO22s within 2 um of the preference flops, 0 wiring faults"
-route-slice-16,2f4005d,hbp_slice,GDS,0,0,14.9,99,0,221485,"on the views of route-lane-7 and route-sched-7: setup +8.9 ps at SS (an AXI4-Lite path into free_empty through hold buffers), hold +14.9 ps at FF, 0 pins at or over their limits after routing (725 before), 99 gcell edges over their adjusted capacity with free tracks, 0 router violations"
+route-slice-16,2f4005d,hbp_slice,GDS,0,0,14.9,99,0,224856,"on the views of route-lane-7 and route-sched-7: setup +8.9 ps at SS (an AXI4-Lite path into free_empty through hold buffers), hold +14.9 ps at FF, 0 pins at or over their limits after routing (725 before), 99 gcell edges over their adjusted capacity with free tracks, 0 router violations"
