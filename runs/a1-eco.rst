@@ -300,55 +300,38 @@ simulator directly.
 Sign-off
 --------
 
-``make a1-signoff-LEVEL A1_SIGNOFF_ONLY=lock,design,bench,equiv,frozen`` ran
-these checks of the A1 configurations, and ``A1_SIGNOFF_ONLY=slack`` the
-slack check. The rest of the A1 sign-off was not run.
+``make signoff`` at commit ``dc84b58`` ran both A1 configurations whole
+(record *One make signoff from a clean checkout*). The scheduler's A1 run
+failed two checks:
 
-.. list-table::
-   :header-rows: 1
+- mutants, 20 of 30, since its bench kept three of A0's runs;
+- record, since the A1 runs were made without ``--record`` and
+  ``runs/signoff.csv`` had no A1 row.
 
-   * - Check
-     - ``hbp_sched_a1``
-     - ``hbp_slice_a1``
-   * - lock, design
-     - pass, 14 of 14 design items
-     - pass, 14 of 14 design items
-   * - bench, A1 cases and A0's
-     - pass, 7 of 7 (``priority`` through the slice's bench, then
-       ``one_channel``, ``protocol`` and ``pick``), 308 s
-     - pass, 16 of 16; ingress 995 and egress 1,000 segments per 1,000
-       cycles, return latency 7 cycles
-   * - equiv, against the A1 reference netlist
-     - pass, 6 of 6, 81 s
-     - pass, 6 of 6, 421 s
-   * - frozen
-     - pass, 10 of 10, 31 changes on the listed nets
-     - pass, 10 of 10, 45 listed changes
-   * - slack
-     - pass, 36 of 36, setup +55.9 ps, hold +16.0 ps, 204 s
-     - not finished: the first run stopped when the disk ran full, and the
-       second was still running when this record was written
+Its other 28 checks passed, frozen 10 of 10 among them.
 
-The frozen check counts V1 cuts with M1, so a net that gains a spare gate's
-pin, which lies on M1 alone, changes M1 there although no M1 shape changes,
-as the XOR shows. Both configurations list the ECO's nets, all of which A0
-now names: the new nets, the spare clusters' nets, the slice's kept nets, and
-the scheduler's ``count_low`` and ``prefer_write_load`` nets.
+Commit ``beccdac`` fixes both, and the rerun of the same layout
+(``hbp_sched_a1-run2``) ends **SIGNOFF PASS** with 29 checks:
+
+- mutants 26 of 30, control 18 of 20;
+- setup +115.4 ps at SS, hold +17.8 ps at FF;
+- drop 0.22% on VDD and 0.34% on VSS.
+
+The slice's A1 run reached 19 checks before the kernel's out-of-memory
+handler ended it. Two of them failed, gatesim and electrical, for the
+causes that the A0 run shows and that commits ``c4460d3`` and ``2f4005d``
+fix. The others passed, frozen 10 of 10 among them, with setup +30.1 ps at
+SS and hold +17.3 ps at FF.
+
+The XOR through M1 shows no difference on the scheduler of the fixed
+layouts (route-sched-7). Every spare input of the three levels is tied
+through M2 or above there. The leaf checks pass: the scheduler's 64 flops
+and the slice's 291 flops sit on ungated ``clk`` leaves in scan chains.
 
 Not run or unchecked
 --------------------
 
-* The scheduler was rebuilt here on three threads, not taken from the
-  project's A0 layout, which lacks the kept names. Its outline is two sites
-  wider than that layout's (98.442 against 98.334 um), and its A0 setup
-  slack at SS is +45.5 ps against +96.4 ps there, on a claim path that the
-  kept names do not touch. The slice holds the project's scheduler views,
-  and its A1 stream holds this rebuild's A1 scheduler, whose outline does
-  not match them.
-* The committed scheduler ECO stops on this rebuild, since two AO22s lie
-  beyond 10 um of their preference flops.
-* The lane's tie and leaf checks, the failing cases of the tie, leaf and XOR
-  checks and the rest of the A1 sign-off were not run, nor was the slack
-  check on the A0 layouts.
-* The slice's A1 worst path at SS in the flow's report is an A0 path that
-  the A0 report does not list among its worst, for a reason not found.
+* No whole run of the A1 slice has finished on any layout of this pass.
+* The scheduler's A1 draw leaves mutant 9, which A0's slot reuse run
+  catches; the A1 bench leaves that run out for the sign-off's limit of 12
+  runs.
