@@ -124,12 +124,58 @@ slice's routed layout has no pin at or over its limits (725 before).
 Steps after the runs
 --------------------
 
-The project's own steps ran after the runs. ``ir-top`` stopped at once,
-since the machine had no scipy and the slice's run had written no power;
-scipy was then installed with pip.
+The project's own steps ran after the runs, on the layouts of the run. All
+of them passed but two:
 
-Results of the remaining steps: see the table below, filled from
-``/var/cache`` logs of the run.
+- ``ir-top`` stopped at once, since the machine had no SciPy (and the
+  slice's run, stopped before its end, had written no report). SciPy was
+  then installed with pip while the later steps ran, so ``test-ir-top``,
+  which came after, ran with it and passed;
+- ``targets-check-hbp_slice`` then missed only the top's drop, for want of
+  ``ir-top``'s report.
+
+Commit ``0ae0de2`` makes ``ir-top`` install NumPy and SciPy where they are
+missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``scan-shift``
+     - passes: every chain of the lane (4), the scheduler (4) and the slice
+       (25, 4,194 ``clk`` and 214 ``axi_clk`` cycles), no mismatch and no
+       unknown
+   * - ``reset-check-routed``
+     - passes: 0 of 9, 25 and 39 control output bits unknown after reset in
+       the lane, the scheduler and the slice
+   * - ``clocks-LEVEL``
+     - passes at every level, mode and corner
+   * - ``targets-check-LEVEL``
+     - the lane and the scheduler pass (utilization, SLVT, spares, pins,
+       drop); the slice passes all but the drop, which it could not read
+   * - ``leaf-check-LEVEL``
+     - passes: 172, 64 and 291 flops on ungated ``clk`` leaves in scan
+       chains; the preference flops' D inputs keep 653.9 to 673.2 ps of
+       setup slack at SS
+   * - ``flat-timing``
+     - passes in both modes at SS, TT and FF: setup +13.9 ps at SS and hold
+       +10.3 ps at FF across the hierarchy
+   * - ``spare-ties-LEVEL``
+     - passes at every level: every spare input tied through M2 or above
+   * - ``handoff``, ``handoff-a1``
+     - 13 of 13 files in each set
+   * - ``scan-shift-a1``, ``reset-check-routed-a1``, ``flat-timing-a1``
+     - pass; A1 flat: setup +13.9 ps at SS, hold +9.1 ps at FF
+   * - the self-tests (``test-scan-shift``, ``test-reset-check-routed``,
+       ``test-ir-top``, ``test-clock-report``, ``test-flat-timing``,
+       ``test-targets-check``, ``test-leaf-check``, ``test-leaf-scan``,
+       ``test-spare-ties``, ``test-xor-hbp_sched``,
+       ``test-handoff-manifest``)
+     - each check fails on its bad input, as it must
+
+``make signoff`` then ended with ``signoff: failed: signoff-run-partitions
+signoff-run-tops ir-top targets-check-hbp_slice`` at 15:52, after 3 h 8 min.
 
 After the run
 -------------
