@@ -52,11 +52,7 @@ foreach bterm [$block getBTerms] {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $buffered_net
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr { max([$core xMin], min([$core xMax] - [$input_master getWidth], [$box xMin])) }]
-  set y [expr { max([$core yMin], min([$core yMax] - [$input_master getHeight], [$box yMin])) }]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  hbp_beside_pin $buffer $bterm
   incr buffered
 }
 global_connect

@@ -12,6 +12,18 @@ proc hbp_driver_of { net } {
   return {}
 }
 
+# Place a port's buffer in the core beside the port's first pin
+proc hbp_beside_pin { buffer bterm } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set master [$buffer getMaster]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr { max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin])) }]
+  set y [expr { max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin])) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # Find the output ports that a logic cell drives without a buffer
 # The scan outputs reach their chains only after the ports were buffered, and
 # every port that switches needs a buffer of its own. Constant ports keep
@@ -38,7 +50,6 @@ foreach bterm [$block getBTerms] {
 # Buffer them with the kind that most other outputs have, beside their pins
 set buffer_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $port_buffers] 0]
 set buffer_master [[ord::get_db] findMaster $buffer_name]
-set core [$block getCoreArea]
 set index 0
 foreach bterm $unbuffered {
   set net [$bterm getNet]
@@ -53,11 +64,7 @@ foreach bterm $unbuffered {
       $iterm connect $port_net
     }
   }
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr { max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$box xMin])) }]
-  set y [expr { max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$box yMin])) }]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  hbp_beside_pin $buffer $bterm
   puts "cts: [$bterm getName] buffered by port_buffer_$index ($buffer_name)"
   incr index
 }
@@ -81,12 +88,7 @@ foreach bterm [$block getBTerms] {
   if { [llength $iterms] != 1 || $buffer == {} || ![regexp {^BUF} [[$buffer getMaster] getName]] } {
     continue
   }
-  set master [$buffer getMaster]
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr { max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin])) }]
-  set y [expr { max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin])) }]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  hbp_beside_pin $buffer $bterm
   incr moved
 }
 puts "cts: $moved output port buffers put beside their pins"
