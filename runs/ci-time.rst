@@ -141,6 +141,14 @@ groups side by side, while ``make signoff`` ran its whole sign-off runs on
 the same machine. It passed all 21 steps in 1,256 s (1,257 s with the
 installs and the tool check).
 
+Trial at a3f739a
+----------------
+
+The same trial on commit ``a3f739a`` (the bench's own random streams, the
+port buffers beside their pins) passed all 21 steps in 1,350 s, held to
+eight cores, beside the whole runs of the slice, the A1 slice and the
+scheduler's A1 in the main build.
+
 What is unchecked
 -----------------
 

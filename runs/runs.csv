@@ -94,3 +94,6 @@ make-signoff-slice-a1,dc84b58,hbp_slice,A1 sign-off (whole) in make signoff,0,0,
 route-lane-7,2f4005d,hbp_lane,GDS,0,0,7.3,,0,34370,"output port buffers beside their pins: flow's figures setup +106.4 ps at SS, hold +7.3 ps at FF, 0 router violations; worst output transition at no load in the lane's timing view 18 ps (392.7 ps before)"
 route-sched-7,2f4005d,hbp_sched,GDS,0,0,17.5,,0,5363,"output port buffers beside their pins: setup +87.0 ps at SS, hold +17.5 ps at FF, 0 router violations; A1 ECO: AO22s within 2 um of the preference flops, 0 wiring faults"
 route-slice-16,2f4005d,hbp_slice,GDS,0,0,14.9,99,0,224856,"on the views of route-lane-7 and route-sched-7: setup +8.9 ps at SS (an AXI4-Lite path into free_empty through hold buffers), hold +14.9 ps at FF, 0 pins at or over their limits after routing (725 before), 99 gcell edges over their adjusted capacity with free tracks, 0 router violations"
+route-lane-7,c4460d3,hbp_lane,sign-off (whole with --record),0,0,4.7,,0,34370,"hbp_lane-run11 on the layout with port buffers beside their pins and the bench with its own random streams: SIGNOFF PASS, 28 checks, 68 min at 3 jobs; setup +107.9 ps at SS, hold +4.7 ps at FF, drop 0.94% VDD and 0.89% VSS, 55.4 mW, coverage 97.5/95.8%, mutants 29/30 (survivor 2), control 19/20 (survivor 105), ingress 994 and egress 1,000 segments per 1,000 cycles"
+route-sched-7,c4460d3,hbp_sched,sign-off (whole with --record),0,0,17.7,,0,5363,"hbp_sched-run7: SIGNOFF PASS, 28 checks, 44 min at 2 jobs; setup +101.1 ps at SS, hold +17.7 ps at FF, drop 0.22% VDD and 0.34% VSS, 9.84 mW, coverage 100/100%, mutants 26/30 (survivors 5, 11, 17, 26; 5 was caught by the cache bound case before the bench's own random streams), control 18/20 (93, 98)"
+ci-a3f739a,a3f739a,all,CI,,,,,,,"make ci in a clean clone with an empty HOME, held to 8 of 15 cores (two groups side by side) beside two whole slice runs: 21 of 21 steps pass in 1,350 s"

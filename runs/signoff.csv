@@ -1,34 +1,34 @@
 name,figure,value
 hbp_lane,bench_egress_segments_per_kcycle,1000
-hbp_lane,bench_ingress_segments_per_kcycle,995
+hbp_lane,bench_ingress_segments_per_kcycle,994
 hbp_lane,bench_return_latency_cycles,7
-hbp_lane,cell_area_um2,9810.71
+hbp_lane,cell_area_um2,9832.27
 hbp_lane,core_area_um2,34370
 hbp_lane,die_area_um2,34829.3
 hbp_lane,excepted_endpoints,0
 hbp_lane,exceptions,3
-hbp_lane,hold_slack_ns,0.008952
+hbp_lane,hold_slack_ns,0.004733
 hbp_lane,period_ns,1.176
-hbp_lane,power_mw,55.296
-hbp_lane,setup_slack_ns,0.082269
+hbp_lane,power_mw,55.3522
+hbp_lane,setup_slack_ns,0.107907
 hbp_lane,synth_cells,36608
 hbp_lane,timed_endpoints,69647
-hbp_lane,wire_length_um,612919
+hbp_lane,wire_length_um,615573
 hbp_sched,bench_egress_segments_per_kcycle,1000
-hbp_sched,bench_ingress_segments_per_kcycle,995
+hbp_sched,bench_ingress_segments_per_kcycle,994
 hbp_sched,bench_return_latency_cycles,7
-hbp_sched,cell_area_um2,2363
-hbp_sched,core_area_um2,5356.8
-hbp_sched,die_area_um2,5522.4
+hbp_sched,cell_area_um2,2359.01
+hbp_sched,core_area_um2,5362.7
+hbp_sched,die_area_um2,5528.5
 hbp_sched,excepted_endpoints,0
 hbp_sched,exceptions,3
-hbp_sched,hold_slack_ns,0.017078
+hbp_sched,hold_slack_ns,0.017708
 hbp_sched,period_ns,1.176
-hbp_sched,power_mw,9.8378
-hbp_sched,setup_slack_ns,0.10769
-hbp_sched,synth_cells,12058
-hbp_sched,timed_endpoints,14399
-hbp_sched,wire_length_um,81160
+hbp_sched,power_mw,9.83559
+hbp_sched,setup_slack_ns,0.101057
+hbp_sched,synth_cells,12100
+hbp_sched,timed_endpoints,14407
+hbp_sched,wire_length_um,78931.1
 hbp_sched_a1,bench_egress_segments_per_kcycle,1000
 hbp_sched_a1,bench_ingress_segments_per_kcycle,995
 hbp_sched_a1,bench_return_latency_cycles,7
