@@ -97,3 +97,4 @@ route-slice-16,2f4005d,hbp_slice,GDS,0,0,14.9,99,0,224856,"on the views of route
 route-lane-7,c4460d3,hbp_lane,sign-off (whole with --record),0,0,4.7,,0,34370,"hbp_lane-run11 on the layout with port buffers beside their pins and the bench with its own random streams: SIGNOFF PASS, 28 checks, 68 min at 3 jobs; setup +107.9 ps at SS, hold +4.7 ps at FF, drop 0.94% VDD and 0.89% VSS, 55.4 mW, coverage 97.5/95.8%, mutants 29/30 (survivor 2), control 19/20 (survivor 105), ingress 994 and egress 1,000 segments per 1,000 cycles"
 route-sched-7,c4460d3,hbp_sched,sign-off (whole with --record),0,0,17.7,,0,5363,"hbp_sched-run7: SIGNOFF PASS, 28 checks, 44 min at 2 jobs; setup +101.1 ps at SS, hold +17.7 ps at FF, drop 0.22% VDD and 0.34% VSS, 9.84 mW, coverage 100/100%, mutants 26/30 (survivors 5, 11, 17, 26; 5 was caught by the cache bound case before the bench's own random streams), control 18/20 (93, 98)"
 ci-a3f739a,a3f739a,all,CI,,,,,,,"make ci in a clean clone with an empty HOME, held to 8 of 15 cores (two groups side by side) beside two whole slice runs: 21 of 21 steps pass in 1,350 s"
+route-sched-7,c4460d3,hbp_sched,A1 sign-off (whole with --record),0,0,17.3,,0,5363,"hbp_sched_a1-run3 on the ECO of route-sched-7 with the bench's own random streams: SIGNOFF FAIL on mutants alone, 25 of 30 (83.3%, at least 85%; survivors 5, 9, 11, 17, 26), control 18 of 20; 28 checks pass, setup +98.8 ps at SS, hold +17.3 ps at FF, 9.84 mW; 43 min at 2 jobs"

@@ -30,20 +30,20 @@ hbp_sched,synth_cells,12100
 hbp_sched,timed_endpoints,14407
 hbp_sched,wire_length_um,78931.1
 hbp_sched_a1,bench_egress_segments_per_kcycle,1000
-hbp_sched_a1,bench_ingress_segments_per_kcycle,995
+hbp_sched_a1,bench_ingress_segments_per_kcycle,994
 hbp_sched_a1,bench_return_latency_cycles,7
-hbp_sched_a1,cell_area_um2,2359.98
+hbp_sched_a1,cell_area_um2,2359.01
 hbp_sched_a1,core_area_um2,5362.7
 hbp_sched_a1,die_area_um2,5528.5
 hbp_sched_a1,excepted_endpoints,0
 hbp_sched_a1,exceptions,3
-hbp_sched_a1,hold_slack_ns,0.017789
+hbp_sched_a1,hold_slack_ns,0.017325
 hbp_sched_a1,period_ns,1.176
-hbp_sched_a1,power_mw,9.85094
-hbp_sched_a1,setup_slack_ns,0.115387
+hbp_sched_a1,power_mw,9.83659
+hbp_sched_a1,setup_slack_ns,0.098807
 hbp_sched_a1,synth_cells,12076
 hbp_sched_a1,timed_endpoints,14407
-hbp_sched_a1,wire_length_um,78648.5
+hbp_sched_a1,wire_length_um,79242.5
 hbp_slice,bench_egress_segments_per_kcycle,992
 hbp_slice,bench_ingress_segments_per_kcycle,995
 hbp_slice,bench_return_latency_cycles,7
