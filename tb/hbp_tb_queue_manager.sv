@@ -86,6 +86,8 @@ module hbp_tb_queue_manager (
   int free_stalls;
   int first_free_offer;
   int first_free_transfer;
+  int free_count;
+  int free_pause_left;
 
   // Completions
   bit wdone_pending;
@@ -140,6 +142,8 @@ module hbp_tb_queue_manager (
     free_stalls = 0;
     first_free_offer = -1;
     first_free_transfer = -1;
+    free_count = 0;
+    free_pause_left = 0;
     wdone_pending = 0;
     wdone_since = 0;
     wdone_previous = '0;
@@ -517,6 +521,10 @@ module hbp_tb_queue_manager (
       end
       free_taken = 1;
       free_wait = 0;
+      free_count++;
+      if (free_count == free_pause_after) begin
+        free_pause_left = free_pause_cycles;
+      end
       if (first_free_transfer < 0) begin
         first_free_transfer = cycle;
       end
@@ -640,6 +648,10 @@ module hbp_tb_queue_manager (
     if (free_taken) begin
       free_valid = 1'b0;
       free_taken = 0;
+    end
+    if (!free_valid && free_pause_left > 0) begin
+      free_pause_left--;
+      return;
     end
     if (free_valid || !stream_percent(RANDOM_QUEUE_MANAGER, free_percent)) begin
       return;

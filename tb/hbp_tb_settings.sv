@@ -124,6 +124,11 @@ package hbp_tb_settings;
   bit free_group_allowed [4] = '{1, 1, 1, 1};
   bit free_bank_allowed [4] = '{1, 1, 1, 1};
 
+  // Offer no free address for free_pause_cycles cycles after the
+  // free_pause_after-th taken since the reset (-1: no pause)
+  int free_pause_after = -1;
+  int free_pause_cycles = 0;
+
   // Write completions
   int wdone_ready_percent = 100;
 
