@@ -281,3 +281,82 @@ run alone on commit ``e5bdefe`` passes::
 
 Mutant 20 is caught by ``test=pick,pick_lanes=4``, and 11, 17, 26, 93 and
 98 survive as above.
+
+Cache bound case and mutant 5
+-----------------------------
+
+Since each part of the bench draws from its own random stream (commit
+``c4460d3``), the whole run of the scheduler at ``a3f739a`` lists mutant 5
+among its survivors again. The cache bound case had caught it only through
+the random gaps of its fills.
+
+Mutant 5 inverts bit 0 of list 2's incoming count (pc0, bank group 2) in the
+two-free test of the free-address cache. Ready is registered, so while it is
+high the list must have room for two more addresses, and the RTL tests
+``count + coming < 15``. Where that test decides, ready is high, nothing was
+accepted in the cycle before and at most one address is pending, so
+``coming`` is 0 or 1 and the mutant tests ``count < 14`` whatever is
+pending. With 14 addresses stored and the 15th pending it keeps ready high
+for two more edges, and the list takes a 17th. Two offer timings lead there:
+
+* Pair: the 14th and 15th addresses are taken on consecutive edges, ready
+  falls for one cycle and rises again while the 15th is still pending, and
+  the 16th and 17th are offered back to back.
+* Single: the list stands at 14 stored with nothing on its way, and the 15th
+  is taken alone. The mutant drops ready for a cycle, since it sees two free
+  words as one, and raises it again with the 15th pending.
+
+Steady offers make neither. Ready falls for one cycle after every two
+transfers, so a list takes its addresses in pairs and the 15th always opens
+a pair. The old fills (offers at 60% and 40%, four rounds) moved the pairs
+only by chance. On scratch copies of the RTL with the same inversion on each
+list in turn, the old case caught 14 of the 16 lists and missed lists 2
+and 11.
+
+The queue manager model now takes a pause setting: no free offer for a given
+number of cycles after a given address since the reset. The case fills each
+list alone once with steady offers, then after a pause of one, two or three
+cycles at each of the 12th to 16th addresses, 16 fills per list in all, in
+place of the random rounds. For each list it counts the fills that met each
+timing at the pins, and reports the case as not made unless every list met
+both. A cycle model of one list's ready logic, with every single-bit
+inversion and stuck bit of the one-free and two-free tests, found no change
+that the random rounds caught and this sweep missed. The status_clear run
+now ends at edge 22,409 instead of 16,887.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Old case
+     - New case
+   * - Sign-off's mutated netlist, mutant 5 on
+     - passes (survivor)
+     - fails at edge 8,973, in the fill with a pause of one cycle after the
+       13th address
+   * - Sign-off's mutated netlist, no mutant on
+     - passes
+     - passes
+   * - RTL
+     - passes
+     - passes; pair met 3 times and single twice on every list
+   * - Scratch RTL, inversion on each list in turn
+     - 14 of 16 caught
+     - 16 of 16 caught
+   * - Scratch bench with pauses only after the 14th, list 2 inverted
+     - not run
+     - fails at edge 6,953, with the single timing alone
+
+The failure on mutant 5::
+
+    [8973] BENCH FAIL: w_free_ took address 120215, the 17-th of pc0 bank group 2, although no segment has entered since the reset and the cache holds 16 for each pair
+
+The new guard was seen to fail on scratch copies of the bench whose sweep
+did not make the case. With pauses only after the 15th and 16th addresses::
+
+    BENCH FAIL: cache bound: pc0 bank group 0 met 0 fills with its 14th and 15th addresses paired and 0 with its 15th alone, and needs one of each; the case was not made
+
+and with pauses only after the 13th, ``met 3 fills ... and 0 with its 15th
+alone``. With the new case the scheduler's bench passes (15 of 15 runs), its
+coverage stays at 100% of lines (649) and branches (233), and the slice's
+bench passes (16 of 16 runs).
