@@ -360,3 +360,14 @@ and with pauses only after the 13th, ``met 3 fills ... and 0 with its 15th
 alone``. With the new case the scheduler's bench passes (15 of 15 runs), its
 coverage stays at 100% of lines (649) and branches (233), and the slice's
 bench passes (16 of 16 runs).
+
+A mutants run alone on commit ``d94bbe6`` (``mutants-sched-5``, two jobs,
+11 minutes) passes::
+
+    PASS  mutants      2 of 2 items passed, 660 s
+    all 90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    control 90 % (at least 70), 18 of 20 caught (3 others proved equivalent)
+
+Mutant 5 is caught by ``test=status_clear``, and 11, 17, 26, 93 and 98
+survive as above. The scheduler's whole run has not been made again with
+this bench.
