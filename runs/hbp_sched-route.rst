@@ -321,8 +321,12 @@ place of the random rounds. For each list it counts the fills that met each
 timing at the pins, and reports the case as not made unless every list met
 both. A cycle model of one list's ready logic, with every single-bit
 inversion and stuck bit of the one-free and two-free tests, found no change
-that the random rounds caught and this sweep missed. The status_clear run
-now ends at edge 22,409 instead of 16,887.
+that the random rounds caught and this sweep missed. Scratch copies of the
+RTL with three other changes to the ready logic (the one-free and two-free
+tests swapped, the offer taken as known while ready is high, and bit 0 of
+every incoming count stuck at 0 in the two-free test) fail both the old and
+the new case. The status_clear run now ends at edge 22,409 instead of
+16,887.
 
 .. list-table::
    :header-rows: 1
