@@ -365,7 +365,7 @@ alone``. With the new case the scheduler's bench passes (15 of 15 runs), its
 coverage stays at 100% of lines (649) and branches (233), and the slice's
 bench passes (16 of 16 runs).
 
-A mutants run alone on commit ``d94bbe6`` (``mutants-sched-5``, two jobs,
+A mutants run alone on commit ``2bcf155`` (``mutants-sched-5``, two jobs,
 11 minutes) passes::
 
     PASS  mutants      2 of 2 items passed, 660 s
