@@ -2729,6 +2729,25 @@ module hbp_tb;
   localparam int IDLE_SHORT_TIMEOUT = 64;
   localparam int IDLE_LONG_TICK = IDLE_LONG_TIMEOUT / 4;
 
+  // One pass at IDLE_TIMEOUT 400: every queue of every lane gets a segment at
+  // base, one 380 cycles later and its last one 600 cycles after that
+  task automatic idle_long_pass(int base, string label);
+    longint entries [$];
+    idle_upper_margin = 1 << 30;
+    for (int lane = 0; lane < 4; lane++) begin
+      entries.delete();
+      for (int q = 0; q < 64; q++) begin
+        entries.push_back(script_entry(base + q, q, 2, 0));
+        entries.push_back(script_entry(base + q + 380, q, 2, 0));
+        entries.push_back(script_entry(base + q + 380 + 600, q, 2, 1));
+      end
+      script_sorted(lane, entries);
+    end
+    wait_scripts_sent(3000, {label, ", scripts"});
+    wait_all_written(1200, label);
+    note($sformatf("%s: smallest room under the upper bound %0d cycles", label, idle_upper_margin));
+  endtask
+
   task automatic idle_close_bounds();
     longint entries [$];
     int base;
@@ -2740,39 +2759,15 @@ module hbp_tb;
     register_write(FLUSH_ADDRESS, 32'hF);
     wait_all_written(6000, "flush before the idle bounds");
     register_write(IDLE_TIMEOUT_ADDRESS, 32'(IDLE_LONG_TIMEOUT));
-    idle_upper_margin = 1 << 30;
     base = cycle + 20;
-    for (int lane = 0; lane < 4; lane++) begin
-      entries.delete();
-      for (int q = 0; q < 64; q++) begin
-        entries.push_back(script_entry(base + q, q, 2, 0));
-        entries.push_back(script_entry(base + q + 380, q, 2, 0));
-        entries.push_back(script_entry(base + q + 380 + 600, q, 2, 1));
-      end
-      script_sorted(lane, entries);
-    end
-    wait_scripts_sent(3000, "idle bounds at 400");
-    wait_all_written(1200, "idle closes at 400");
-    note($sformatf("idle closes at 400: smallest room under the upper bound %0d cycles", idle_upper_margin));
+    idle_long_pass(base, "idle closes at 400");
 
     // The same gaps again, one cycle later against the idle tick
     // At 400 cycles the tick comes every 100, so each queue's segments meet one phase of it in the
     // first pass and the next phase here.
     base += ((cycle + 20 - base) / IDLE_LONG_TICK + 1) * IDLE_LONG_TICK + 1;
     note($sformatf("idle close bounds: the same gaps again from edge %0d, one cycle later against the tick", base));
-    idle_upper_margin = 1 << 30;
-    for (int lane = 0; lane < 4; lane++) begin
-      entries.delete();
-      for (int q = 0; q < 64; q++) begin
-        entries.push_back(script_entry(base + q, q, 2, 0));
-        entries.push_back(script_entry(base + q + 380, q, 2, 0));
-        entries.push_back(script_entry(base + q + 380 + 600, q, 2, 1));
-      end
-      script_sorted(lane, entries);
-    end
-    wait_scripts_sent(3000, "idle bounds at 400, second pass");
-    wait_all_written(1200, "idle closes at 400, second pass");
-    note($sformatf("idle closes at 400, second pass: smallest room under the upper bound %0d cycles", idle_upper_margin));
+    idle_long_pass(base, "idle closes at 400, second pass");
 
     // A segment at each offset around the expiry of a 64-cycle timeout, and another 8 cycles later
     // Take 16 odd queues spread over the range, each of which closes a bundle in about every gap here
