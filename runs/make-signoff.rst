@@ -193,3 +193,51 @@ same scheduler layout in the main build (``hbp_sched_a1-run2``, excerpt
 +115.4 ps at SS and hold +17.8 ps at FF, 9.85 mW. Its survivors are those of
 A0 but 17, and mutant 9 (an entry bit of pc1's write queue held at 0), which
 A0's slot reuse run catches and the A1 draw leaves without it.
+
+Runs on the fixed layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the fixes every level was laid out again in the main build: the
+layouts route-lane-7, route-sched-7 and route-slice-16, made with the
+layout scripts of ``2f4005d``. The lane's and the scheduler's whole runs ran
+at ``c4460d3``, with the bench's own random streams.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Figures
+   * - ``hbp_lane-run11`` (``hbp_lane-signoff-11.txt``)
+     - **SIGNOFF PASS**, 28 checks, 68 min at 3 jobs
+     - setup +107.9 ps at SS, hold +4.7 ps at FF; drop 0.94% VDD, 0.89%
+       VSS; 55.4 mW; coverage 97.5% and 95.8%; mutants 29 of 30, control 19
+       of 20 (survivors 2, 105)
+   * - ``hbp_sched-run7`` (``hbp_sched-signoff-7.txt``)
+     - **SIGNOFF PASS**, 28 checks, 44 min at 2 jobs
+     - setup +101.1 ps at SS, hold +17.7 ps at FF; drop 0.22% VDD, 0.34%
+       VSS; 9.84 mW; coverage 100%; mutants 26 of 30, control 18 of 20
+       (survivors 5, 11, 17, 26, 93, 98)
+   * - ``hbp_sched_a1-run3`` (``hbp_sched_a1-signoff-3.txt``)
+     - SIGNOFF FAIL on mutants alone: 25 of 30 (survivors 5, 9, 11, 17,
+       26); 28 checks pass, 43 min at 2 jobs
+     - setup +98.8 ps at SS, hold +17.3 ps at FF; 9.84 mW
+   * - ``hbp_slice-run8`` (``hbp_slice-signoff-run8.txt``)
+     - stopped in its DRC deck after 23 checks were judged, all passing;
+       the deck had 460 windows and at four jobs ran about 1.6 windows a
+       minute
+     - setup +25.3 ps at SS, hold +11.0 ps at FF; gatesim 24 of 24;
+       electrical 13 of 13; mutants 29 of 30, control 16 of 20 (survivors
+       12, 99, 102, 103, 106)
+   * - ``hbp_slice_a1-run2``
+     - ended by the kernel's out-of-memory handler at 16:17 after 13 checks,
+       all passing (its process held 22.6 GB)
+     - gatesim 24 of 24
+
+With the bench's own random streams the cache bound case no longer met the
+offer timing that exposes the scheduler's mutant 5, and the A1 scheduler's
+mutants fell below the bar. Commit ``2bcf155`` fills each free list with
+pauses of one to three cycles at its 12th to 16th addresses, so that every
+list meets both timings. A mutants run of the scheduler alone then caught
+27 of 30 and 18 of 20 (record *Scheduler route*, section *Cache bound case
+and mutant 5*).

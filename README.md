@@ -19,12 +19,17 @@ missing `--record` in the Makefile. The slice failed two checks:
 - its gate-level simulation, from a race in the bench;
 - its slew check, from the lane's port buffers placed far from their pins.
 
-Its A1 run was stopped by the kernel's out-of-memory handler. Each cause is
-fixed: commits `beccdac`, `2f4005d` and `c4460d3`. On the fixed commit, every
-level was laid out again and the partitions' whole runs were made again;
-their verdicts, and that of the slice's whole run on the fixed layout, are
-below. A second `make signoff` from a clean checkout with all fixes has not
-run.
+The A1 slice's run was ended by the kernel's out-of-memory handler. Each
+cause is fixed (commits `beccdac`, `2f4005d`, `c4460d3`, `2bcf155`), and every
+level was laid out again. On the fixed layouts the lane (`hbp_lane-run11`)
+and the scheduler (`hbp_sched-run7`) end **SIGNOFF PASS** again. The slice's
+whole run (`hbp_slice-run8`) passed all 23 checks that it judged, gatesim and
+electrical among them, but its DRC deck at four jobs would have needed about
+four hours more, so it was stopped and the checks left (drop, routing, DRC,
+LVS, levels, goals) ran as a run of their own (`hbp_slice-rest1`). The A1
+slice's run on the fixed layout was again ended by the out-of-memory handler.
+The slice is therefore not signed off, and a second `make signoff` from a
+clean checkout with all fixes has not run.
 
 ![hbp_slice after routing](doc/figures/hbp_slice_small.png)
 
@@ -40,31 +45,32 @@ build.*
 ## Targets and results
 
 Each figure names its run in [runs/runs.csv](runs/runs.csv), a record in
-[runs/](runs/), or the check that gives it. The layouts are those of
-`make signoff` at `dc84b58` (named *make signoff* below), and the layouts
-after the port buffer fix (route-lane-7, route-sched-7, route-slice-16, from
-the scripts of `2f4005d`) with their runs at commit `c4460d3`.
+[runs/](runs/), or the check that gives it. *make signoff* means the layouts
+and runs of `make signoff` at `dc84b58`; *fixed* means the layouts
+route-lane-7, route-sched-7 and route-slice-16 (layout scripts of `2f4005d`,
+RTL of `cb55b26`) and their runs at `c4460d3`, with the later bench where
+named.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Ingress, slowest lane, 64 queues in round robin | at least 990 segments per 1,000 cycles | 995 (`+test=workload`, RTL, in every whole run) | met |
+| Ingress, slowest lane, 64 queues in round robin | at least 990 segments per 1,000 cycles | 994 (`+test=workload`, RTL, *fixed* runs; 995 before the bench's own random streams) | met |
 | Egress, slowest lane | at least 990 segments per 1,000 cycles | 1,000 (`+test=workload`, RTL), with no idle cycle with ready high and a segment available in any bench run | met |
 | Return latency without contention | at most 9 cycles | 7 (`+test=workload`, RTL) | met |
-| Setup and hold, SS/TT/FF, func and shift | no negative slack | sign-off: lane +82.3 ps setup at SS and +9.0 ps hold at FF (`hbp_lane-run10`), scheduler +115.4 / +18.3 ps (`hbp_sched-run6`), slice +30.0 / +17.2 ps (`hbp_slice-run7`), all in *make signoff*; flow reports of the fixed layouts: lane +106.4 / +7.3 ps, scheduler +87.0 / +17.5 ps, slice +8.9 / +14.9 ps | met |
+| Setup and hold, SS/TT/FF, func and shift | no negative slack | sign-off, *fixed*: lane +107.9 ps setup at SS and +4.7 ps hold at FF (`hbp_lane-run11`), scheduler +101.1 / +17.7 ps (`hbp_sched-run7`), slice +25.3 / +11.0 ps (`hbp_slice-run8`); *make signoff*: lane +82.3 / +9.0, scheduler +115.4 / +18.3, slice +30.0 / +17.2 ps, and flat across the hierarchy +13.9 ps setup at SS and +10.3 ps hold at FF in both modes at every corner (`make flat-timing`) | met |
 | Placed timing at SS, func and shift | within 5% of the period (WNS no worse than -59 ps) | lane +25.4 ps (place report of the four-beat window), scheduler +103.9 ps (place-sched-3); slice +97.2 ps (place-slice-3) | met |
 | Lane cells | estimate 20,000, limit 40,000 | 36,608 at synthesis | planned size corrected to 35,000 |
 | Scheduler cells | estimate 18,000, limit 36,000 | 12,100 at synthesis | under the estimate |
 | Top's own cells | estimate 16,000, limit 32,000 | 21,007 at synthesis | over the estimate |
 | Outline | locked die areas: lane 34,850, scheduler 5,590, slice 227,500 um2; slice 1.4 times as tall as wide | lane 34,829, scheduler 5,528, slice 226,936 um2 (405.65 x 559.44 um, 1.379), the same in every layout of this pass | met |
 | Channels between partitions | at most 12 um | 10.80 um each | met |
-| Port slew at the partitions' pins | the Liberty limit, 320 ps | 474 ps at `u_lane2/out_data[9]`, 246 pins over at SS (*make signoff*, `hbp_slice-run7`); 18 ps at most at no load in the lane's timing view after the port buffer fix, and no pin at or over its limits in the slice's flow | fixed; see the slice's rerun |
-| SLVT share | at most 32% at each level | lane 0.7%, scheduler 0.4%, top 7.6%, overall 2.1% (routed, route-slice-13) | met; not measured again |
-| Static IR drop | 1.0% for each partition and 1.0% for the top, 2% along any path | top 0.69% on VDD and 0.75% on VSS (`hbp_slice-run7`, *make signoff*); lane 0.94% VDD and 0.89% VSS (`hbp_lane-run10`), scheduler 0.22% and 0.34% (`hbp_sched-run6`) | met |
-| Spare cells | 2% of cell area, every cell within 25 um of each kind | lane 2.16%, 13.1 um; scheduler 2.53%, 11.2 um; top 5.21%, 21.4 um (route-slice-13) | met; not measured again |
-| DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean (`hbp_lane-run10`, `hbp_sched-run6`); the slice's DRC and LVS did not run in *make signoff* | see the slice's rerun |
-| Coverage | 90% of lines and branches | scheduler 100/100% (`hbp_sched-run6`); lane 97.5/95.8% (`hbp_lane-run10`) | met, in CI |
-| Mutants | 70% of control mutants, 85% of all | lane 29/30, control 18/20 (`hbp_lane-run10`; 19/20 alone with the idle bound case at `e5bdefe`); scheduler 26/30, control 18/20 (`hbp_sched-run6`; 27/30 alone with case P10 at `e5bdefe`); slice 29/30, control 17/20 (`hbp_slice-run7`, survivors 12, 99, 102, 103); A1 scheduler 26/30, 18/20 (`hbp_sched_a1-run2`) | met |
-| Whole sign-off | SIGNOFF PASS | *make signoff*: lane **SIGNOFF PASS** (`hbp_lane-run10`, 28 checks), scheduler **SIGNOFF PASS** (`hbp_sched-run6`, 28 checks), A1 scheduler FAIL (mutants, record; **SIGNOFF PASS** on its rerun `hbp_sched_a1-run2`), slice FAIL (gatesim, electrical; the run stopped before DRC and LVS), A1 slice stopped by the out-of-memory handler | open |
+| Slew | Liberty's limit, 320 ps | *make signoff*: 246 pins over at SS, 474 ps at `u_lane2/out_data[9]` (`hbp_slice-run7`); *fixed*: the electrical check passes 13 of 13 (`hbp_slice-run8`) | met on the fixed layout |
+| SLVT share | at most 32% at each level | lane and scheduler pass `make targets-check` in *make signoff*; lane 0.7%, scheduler 0.4%, top 7.6%, overall 2.1% on route-slice-13 | met |
+| Static IR drop | 1.0% for each partition and 1.0% for the top, 2% along any path | *make signoff*: top 0.69% on VDD and 0.75% on VSS (`hbp_slice-run7`); *fixed*: lane 0.94% and 0.89% (`hbp_lane-run11`), scheduler 0.22% and 0.34% (`hbp_sched-run7`), top in `hbp_slice-rest1` | met at the partitions and in *make signoff* |
+| Spare cells | 2% of cell area, every cell within 25 um of each kind | lane and scheduler pass `make targets-check` in *make signoff* (farthest cell 13.1 and 14.7 um); the top's farthest cell 21.2 um | met |
+| DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean (`hbp_lane-run11`, `hbp_sched-run7`); slice in `hbp_slice-rest1` | see the slice's run |
+| Coverage | 90% of lines and branches | scheduler 100/100% (`hbp_sched-run7`); lane 97.5/95.8% (`hbp_lane-run11`); slice passes (`hbp_slice-run8`) | met, in CI |
+| Mutants | 70% of control mutants, 85% of all | lane 29/30, control 19/20 (`hbp_lane-run11`); scheduler 27/30, control 18/20 with the paused fills (mutants alone at `2bcf155`; 26/30 in `hbp_sched-run7` before them); slice 29/30, control 16/20 (`hbp_slice-run8`, survivors 12 and control 99, 102, 103, 106) | met |
+| Whole sign-off | SIGNOFF PASS | *fixed*: lane **SIGNOFF PASS** (`hbp_lane-run11`, 28 checks), scheduler **SIGNOFF PASS** (`hbp_sched-run7`, 28 checks), A1 scheduler see `hbp_sched_a1-run4`, slice 23 of 23 judged checks pass before the stop (`hbp_slice-run8`) with the rest in `hbp_slice-rest1`, A1 slice ended by the out-of-memory handler; *make signoff*: lane and scheduler **SIGNOFF PASS** | open for the slice and A1 |
 
 `make ci` passed at commit `dc84b58` in a clean clone with an empty HOME in
 1,257 s, with two groups of steps side by side on eight cores, while the
@@ -87,7 +93,7 @@ this project needs it; only its SIGNOFF PASS counts as signed off.
 | `make flat-timing` | The slice timed flat with every partition's netlist and parasitics, at SS, TT and FF in both modes |
 | `make scan-shift`, `make reset-check`, `make reset-check-routed` | The scan shift through every chain of the routed netlists, and the four-state reset check of the RTL and of the routed netlists |
 | `make clocks-LEVEL`, `make targets-check-LEVEL`, `make leaf-check-LEVEL` | Insertion delay and skew at port registers per corner; utilization, channels, aspect, SLVT, spares, pin edges and IR shares; the clock leaves of the spare and A1 flops |
-| `make ir-top` | The static drop of the slice's top grid, M6 to M9, with each partition loaded as the sign-off loads it, and the worst drop split by layer (needs scipy) |
+| `make ir-top` | The static drop of the slice's top grid, M6 to M9, with each partition loaded as the sign-off loads it, and the worst drop split by layer; it installs NumPy and SciPy with pip where they are missing |
 | `make handoff` | The slice's GDS, LEF, Liberty views, netlists, SPEF and constraints of each mode in `build/handoff/A0` ([doc/integration.rst](doc/integration.rst)) |
 | `make model` | The protocol models and the reference model's tests (outside CI) |
 
@@ -125,46 +131,58 @@ Closed:
   slice bench with twelve runs, which set up every protocol model's broken
   case and every pick model fault at the pins, an egress idle check and a
   read wait check in every run, the sequence-carry case over all 64 queues
-  of each lane, and the cases for the lane's control mutant 101 and the
-  scheduler's mutant 20; coverage of every level in CI.
+  of each lane, the cases for the lane's control mutant 101 and the
+  scheduler's mutant 20, and the cache bound case with paused fills that
+  catches the scheduler's mutant 5 on every free list; coverage of every
+  level in CI.
 - Review items V2 (urgent reads claim in turn, with the review of the turn
   claim and its findings T1 to T3 fixed) and V4 (no egress idle cycle with a
   segment available), with the read wait bound stated in the interface and
   checked at the pins ([doc/design_review.rst](doc/design_review.rst)).
-- The slice's drop: 0.69% on VDD and 0.75% on VSS in `make signoff`
-  ([runs/hbp_slice-ir.rst](runs/hbp_slice-ir.rst)).
 - One `make signoff` from a clean checkout, end to end in one call, at
-  `dc84b58`: the lane and the scheduler end **SIGNOFF PASS**, and the misses
-  of the other levels are traced to their causes and fixed
+  `dc84b58`: the lane and the scheduler end **SIGNOFF PASS**, every own
+  check passes but the top's drop analysis (no SciPy on the machine), and
+  each miss is traced to its cause and fixed
   ([runs/make-signoff.rst](runs/make-signoff.rst)):
-  - the A1 scheduler's bench list and record (commit `beccdac`; its rerun
-    `hbp_sched_a1-run2` ends **SIGNOFF PASS**);
+  - the A1 scheduler's bench list and record (commit `beccdac`);
   - the slice's gate-level miss: the bench's controllers shared one random
     stream at one clock edge, so the simulator's order of processes, not the
     netlist, set their return latencies (commit `c4460d3`);
   - the slice's slew miss: the lane's output port buffers sat up to 200 um
-    from their pins (commit `2f4005d`).
+    from their pins (commit `2f4005d`);
+  - `make ir-top` installs NumPy and SciPy where they are missing
+    (commit `0ae0de2`).
+- On the fixed layouts the lane and the scheduler end **SIGNOFF PASS**
+  again, and the slice passes gatesim, electrical, slack and every other
+  check that its whole run judged.
+- The slice's drop: 0.69% on VDD and 0.75% on VSS in `make signoff`
+  ([runs/hbp_slice-ir.rst](runs/hbp_slice-ir.rst)).
 - The A1 stepping's build: RTL and bench patches in `eco/`, the ECO scripts
   on the routed A0 databases with every AO22 of the scheduler's ECO within
   2 um of its preference flop, the spare-tie check, the leaf and scan check
   of the A1 flops, the XOR through M1 with its failing case, the A1
-  configurations and the A1 hand-off set ([runs/a1-eco.rst](runs/a1-eco.rst)).
-- CI runs its steps in groups side by side and installs the Debian packages
-  that it calls.
+  configurations, and the A1 hand-off set, scan shift, reset check and flat
+  timing in `make signoff` ([runs/a1-eco.rst](runs/a1-eco.rst)).
+- CI runs its steps in groups side by side, installs the Debian packages
+  that it calls, and passes in a clean clone with an empty HOME
+  ([runs/ci-time.rst](runs/ci-time.rst)).
 
 Open:
 
-- A second `make signoff` from a clean checkout, with all the fixes above
-  and both steppings, has not run. On the fixed commit the partitions' whole
-  runs and the slice's A0 whole run were made one by one in the main build
-  ([runs/make-signoff.rst](runs/make-signoff.rst), *After the run*); the A1
-  slice's whole run has not been made on any layout of this pass.
-- The slice's flow report at SS is +8.9 ps on the fixed layout: an AXI4-Lite
-  path into a core-clock register carries about 25 hold buffers that the
-  hold repair put in on the global routes. There the core clock's tree comes
-  out about 60 ps later at FF than on the extracted routed tree, while the
-  axi_clk tree, a chain of buffers, does not. The sign-off's own timing gave
-  +30.0 ps on the earlier layout. The estimate's error was not removed.
+- A second `make signoff` from a clean checkout with all the fixes and both
+  steppings has not run. The slice has no whole run that ended, on any
+  layout of this pass, and the A1 slice's whole run was ended twice by the
+  kernel's out-of-memory handler: it grew to 22.6 GB beside the A0 slice's
+  15 to 17 GB on this 47 GB machine. `make signoff` runs the two tops side
+  by side, which this machine holds only with nothing else running, if at
+  all. The slice's DRC deck takes about four hours at four jobs (460
+  windows).
+- The slice's flow report at SS is +8.9 ps on the fixed layout (+25.3 ps in
+  the sign-off's timing): an AXI4-Lite path into a core-clock register
+  carries about 25 hold buffers that the hold repair put in on the global
+  routes. There the core clock's tree comes out about 60 ps later at FF
+  than on the extracted routed tree, while the axi_clk tree, a chain of
+  buffers, does not. The estimate's error was not removed.
 - The read wait bound of the interface is derived by hand for the RTL; the
   pick model checks it at its own scale, and the bench's read wait check at
   the pins judges only reads whose wait meets the bound's conditions.
@@ -173,17 +191,19 @@ Open:
     in flight of the busiest lane, plus one: 79,560 cycles for 64 reads,
     against the drain of about 4,100 cycles that the RTL takes. It is loose,
     and it has not been seen to fail.
-  - The lane's mutant 105 and the scheduler's control mutants 93 and 98
-    change nothing at the pins; the lane's 2 and the slice's 13 sit in
-    forced-close logic that 64 slots never reach; the scheduler's 11, 17
-    and 26 and the slice's 12, 99, 102 and 103 survive as listed in the run
-    records.
+  - Mutants that survive: the lane's 2 (forced-close logic that 64 slots
+    never reach) and control 105 (no change at the pins); the scheduler's
+    11, 17 and 26 and control 93 and 98 (no change at the pins, as read in
+    [runs/hbp_sched-route.rst](runs/hbp_sched-route.rst)); the slice's 12
+    and control 99, 102, 103 and 106. Control 106 (a lane's forward mark
+    held in the packer) survived first with the bench's own random streams
+    and has not been read against the specification.
   - `make signoff` builds the slice twice: its first synthesis reads no
     partition timing views, since the views are made later in the same
-    step, and the A1 step synthesizes and lays it out again with them.
-  - Two slice runs side by side need more memory than this machine's 47 GB
-    with other work beside them: the A1 slice's run in `make signoff` was
-    stopped by the kernel at 15:02.
+    step, and the A1 step synthesizes and lays it out again with them. A
+    lone `make final-hbp_slice` on an empty build gives the first layout.
+  - The slice's power check counted the lane with what its Liberty view
+    states, not with its own run's power, in `hbp_slice-run8`.
   - The scan shift simulation is zero-delay, and the reset check picks
     control outputs by name.
   - The slack of every level rests on typical-only SRAM views derated by
