@@ -149,6 +149,11 @@ port buffers beside their pins) passed all 21 steps in 1,350 s, held to
 eight cores, beside the whole runs of the slice, the A1 slice and the
 scheduler's A1 in the main build.
 
+A trial at ``9447ffc`` (the paused fills of the cache bound case) passed
+20 of its 21 steps in 1,087 s; the slice's mutants step was ended from
+outside after 419 s by a command meant for a sign-off run in the main build,
+whose command line it matched, so that trial does not count.
+
 What is unchecked
 -----------------
 
