@@ -317,6 +317,13 @@ Commit ``beccdac`` fixes both, and the rerun of the same layout
 - setup +115.4 ps at SS, hold +17.8 ps at FF;
 - drop 0.22% on VDD and 0.34% on VSS.
 
+On the fixed layouts the A1 scheduler's run at ``c4460d3``
+(``hbp_sched_a1-run3``) failed its mutants alone, 25 of 30, since the
+bench's own random streams lost the cache bound case's catch of mutant 5.
+With the paused fills of commit ``2bcf155`` its run at ``9447ffc``
+(``hbp_sched_a1-run4``) ends **SIGNOFF PASS** with 29 checks: mutants 26 of
+30, control 18 of 20, setup +98.8 ps at SS, hold +17.3 ps at FF.
+
 The slice's A1 run reached 19 checks before the kernel's out-of-memory
 handler ended it. Two of them failed, gatesim and electrical, for the
 causes that the A0 run shows and that commits ``c4460d3`` and ``2f4005d``
@@ -331,7 +338,10 @@ and the slice's 291 flops sit on ungated ``clk`` leaves in scan chains.
 Not run or unchecked
 --------------------
 
-* No whole run of the A1 slice has finished on any layout of this pass.
+* No whole run of the A1 slice has finished on any layout of this pass:
+  the kernel's out-of-memory handler ended both, in ``make signoff`` and on
+  the fixed layout, when the run's process grew past 15 and 22 GB beside
+  other runs.
 * The scheduler's A1 draw leaves mutant 9, which A0's slot reuse run
   catches; the A1 bench leaves that run out for the sign-off's limit of 12
   runs.

@@ -222,6 +222,10 @@ at ``c4460d3``, with the bench's own random streams.
      - SIGNOFF FAIL on mutants alone: 25 of 30 (survivors 5, 9, 11, 17,
        26); 28 checks pass, 43 min at 2 jobs
      - setup +98.8 ps at SS, hold +17.3 ps at FF; 9.84 mW
+   * - ``hbp_sched_a1-run4`` at ``9447ffc`` (``hbp_sched_a1-signoff-4.txt``)
+     - **SIGNOFF PASS**, 29 checks, 33 min at 3 jobs
+     - setup +98.8 ps at SS, hold +17.3 ps at FF; 9.84 mW; frozen 10 of 10;
+       mutants 26 of 30 (survivors 9, 11, 17, 26), control 18 of 20 (93, 98)
    * - ``hbp_slice-run8`` (``hbp_slice-signoff-run8.txt``)
      - stopped in its DRC deck after 23 checks were judged, all passing;
        the deck had 460 windows and at four jobs ran about 1.6 windows a

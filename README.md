@@ -21,8 +21,9 @@ missing `--record` in the Makefile. The slice failed two checks:
 
 The A1 slice's run was ended by the kernel's out-of-memory handler. Each
 cause is fixed (commits `beccdac`, `2f4005d`, `c4460d3`, `2bcf155`), and every
-level was laid out again. On the fixed layouts the lane (`hbp_lane-run11`)
-and the scheduler (`hbp_sched-run7`) end **SIGNOFF PASS** again. The slice's
+level was laid out again. On the fixed layouts the lane (`hbp_lane-run11`),
+the scheduler (`hbp_sched-run7`) and the A1 scheduler (`hbp_sched_a1-run4`)
+end **SIGNOFF PASS**. The slice's
 whole run (`hbp_slice-run8`) passed all 23 checks that it judged, gatesim and
 electrical among them, but its DRC deck at four jobs would have needed about
 four hours more, so it was stopped and the checks left (drop, routing, DRC,
@@ -70,7 +71,7 @@ named.
 | DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean (`hbp_lane-run11`, `hbp_sched-run7`); slice in `hbp_slice-rest1` | see the slice's run |
 | Coverage | 90% of lines and branches | scheduler 100/100% (`hbp_sched-run7`); lane 97.5/95.8% (`hbp_lane-run11`); slice passes (`hbp_slice-run8`) | met, in CI |
 | Mutants | 70% of control mutants, 85% of all | lane 29/30, control 19/20 (`hbp_lane-run11`); scheduler 27/30, control 18/20 with the paused fills (mutants alone at `2bcf155`; 26/30 in `hbp_sched-run7` before them); slice 29/30, control 16/20 (`hbp_slice-run8`, survivors 12 and control 99, 102, 103, 106) | met |
-| Whole sign-off | SIGNOFF PASS | *fixed*: lane **SIGNOFF PASS** (`hbp_lane-run11`, 28 checks), scheduler **SIGNOFF PASS** (`hbp_sched-run7`, 28 checks), A1 scheduler see `hbp_sched_a1-run4`, slice 23 of 23 judged checks pass before the stop (`hbp_slice-run8`) with the rest in `hbp_slice-rest1`, A1 slice ended by the out-of-memory handler; *make signoff*: lane and scheduler **SIGNOFF PASS** | open for the slice and A1 |
+| Whole sign-off | SIGNOFF PASS | *fixed*: lane **SIGNOFF PASS** (`hbp_lane-run11`, 28 checks), scheduler **SIGNOFF PASS** (`hbp_sched-run7`, 28 checks), A1 scheduler **SIGNOFF PASS** (`hbp_sched_a1-run4`, 29 checks, with the paused fills), slice 23 of 23 judged checks pass before the stop (`hbp_slice-run8`) with the rest in `hbp_slice-rest1`, A1 slice ended by the out-of-memory handler; *make signoff*: lane and scheduler **SIGNOFF PASS** | open for the slice and A1 |
 
 `make ci` passed at commit `dc84b58` in a clean clone with an empty HOME in
 1,257 s, with two groups of steps side by side on eight cores, while the
@@ -152,8 +153,8 @@ Closed:
     from their pins (commit `2f4005d`);
   - `make ir-top` installs NumPy and SciPy where they are missing
     (commit `0ae0de2`).
-- On the fixed layouts the lane and the scheduler end **SIGNOFF PASS**
-  again, and the slice passes gatesim, electrical, slack and every other
+- On the fixed layouts the lane, the scheduler and the A1 scheduler end
+  **SIGNOFF PASS**, and the slice passes gatesim, electrical, slack and every other
   check that its whole run judged.
 - The slice's drop: 0.69% on VDD and 0.75% on VSS in `make signoff`
   ([runs/hbp_slice-ir.rst](runs/hbp_slice-ir.rst)).
