@@ -154,6 +154,14 @@ A trial at ``9447ffc`` (the paused fills of the cache bound case) passed
 outside after 419 s by a command meant for a sign-off run in the main build,
 whose command line it matched, so that trial does not count.
 
+Trial at cd2d023
+----------------
+
+The trial again on commit ``cd2d023``, whose code is that of ``9447ffc``,
+passed all 21 steps in 1,340 s (1,342 s with the installs and the tool
+check), held to eight cores beside the slice's sign-off checks and the A1
+scheduler's whole run.
+
 What is unchecked
 -----------------
 

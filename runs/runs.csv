@@ -100,3 +100,4 @@ ci-a3f739a,a3f739a,all,CI,,,,,,,"make ci in a clean clone with an empty HOME, he
 route-sched-7,c4460d3,hbp_sched,A1 sign-off (whole with --record),0,0,17.3,,0,5363,"hbp_sched_a1-run3 on the ECO of route-sched-7 with the bench's own random streams: SIGNOFF FAIL on mutants alone, 25 of 30 (83.3%, at least 85%; survivors 5, 9, 11, 17, 26), control 18 of 20; 28 checks pass, setup +98.8 ps at SS, hold +17.3 ps at FF, 9.84 mW; 43 min at 2 jobs"
 mutants-sched-5,2bcf155,hbp_sched,sign-off (mutants alone),,,,,,,"PASS: 27 of 30 mutants over all modules (90%) with the paused fills of the cache bound case, control 18 of 20 (90%, 3 others proved equivalent); mutant 5 caught by test=status_clear; survivors 11, 17, 26, control 93 and 98; 11 min at 2 jobs"
 route-sched-7,9447ffc,hbp_sched,A1 sign-off (whole with --record),0,0,17.3,,0,5363,"hbp_sched_a1-run4 with the paused fills of the cache bound case: SIGNOFF PASS, 29 checks, 33 min at 3 jobs; mutants 26/30 (survivors 9, 11, 17, 26), control 18/20 (93, 98); setup +98.8 ps at SS, hold +17.3 ps at FF, 9.84 mW, drop 0.22% VDD and 0.34% VSS, frozen 10 of 10"
+ci-cd2d023,cd2d023,all,CI,,,,,,,"make ci in a clean clone with an empty HOME, held to 8 of 15 cores beside the slice's remaining sign-off checks and the A1 scheduler's whole run: 21 of 21 steps pass in 1,340 s"

@@ -70,13 +70,13 @@ named.
 | Spare cells | 2% of cell area, every cell within 25 um of each kind | lane and scheduler pass `make targets-check` in *make signoff* (farthest cell 13.1 and 14.7 um); the top's farthest cell 21.2 um | met |
 | DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean (`hbp_lane-run11`, `hbp_sched-run7`); slice in `hbp_slice-rest1` | see the slice's run |
 | Coverage | 90% of lines and branches | scheduler 100/100% (`hbp_sched-run7`); lane 97.5/95.8% (`hbp_lane-run11`); slice passes (`hbp_slice-run8`) | met, in CI |
-| Mutants | 70% of control mutants, 85% of all | lane 29/30, control 19/20 (`hbp_lane-run11`); scheduler 27/30, control 18/20 with the paused fills (mutants alone at `2bcf155`; 26/30 in `hbp_sched-run7` before them); slice 29/30, control 16/20 (`hbp_slice-run8`, survivors 12 and control 99, 102, 103, 106) | met |
+| Mutants | 70% of control mutants, 85% of all | lane 29/30, control 19/20 (`hbp_lane-run11`); scheduler 27/30, control 18/20 with the paused fills (mutants alone at `2bcf155`; 26/30 in `hbp_sched-run7` before them); slice 29/30, control 16/20 (`hbp_slice-run8`, survivors 12 and control 99, 102, 103, 106); A1 scheduler 26/30, control 18/20 (`hbp_sched_a1-run4`) | met |
 | Whole sign-off | SIGNOFF PASS | *fixed*: lane **SIGNOFF PASS** (`hbp_lane-run11`, 28 checks), scheduler **SIGNOFF PASS** (`hbp_sched-run7`, 28 checks), A1 scheduler **SIGNOFF PASS** (`hbp_sched_a1-run4`, 29 checks, with the paused fills), slice 23 of 23 judged checks pass before the stop (`hbp_slice-run8`) with the rest in `hbp_slice-rest1`, A1 slice ended by the out-of-memory handler; *make signoff*: lane and scheduler **SIGNOFF PASS** | open for the slice and A1 |
 
-`make ci` passed at commit `dc84b58` in a clean clone with an empty HOME in
-1,257 s, with two groups of steps side by side on eight cores, while the
-whole sign-off of `make signoff` ran beside it
-([runs/ci-time.rst](runs/ci-time.rst)).
+`make ci` passed at commit `cd2d023` (the code of `9447ffc`) in a clean clone
+with an empty HOME in 1,342 s, held to eight of the machine's cores so that
+two groups of steps ran side by side, beside the slice's sign-off checks and
+the A1 scheduler's whole run ([runs/ci-time.rst](runs/ci-time.rst)).
 
 ## Using the repository
 
