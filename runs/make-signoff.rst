@@ -35,7 +35,7 @@ the slice.
 
 The slice was synthesized and laid out twice in the run: at its own step,
 whose synthesis found no partition timing views yet, and again at the A1
-step, once the views were there. The second layout is the one signed off.
+step, once the views were there. The sign-off runs read the second layout.
 
 Whole sign-off runs
 -------------------
