@@ -233,6 +233,15 @@ at ``c4460d3``, with the bench's own random streams.
      - setup +25.3 ps at SS, hold +11.0 ps at FF; gatesim 24 of 24;
        electrical 13 of 13; mutants 29 of 30, control 16 of 20 (survivors
        12, 99, 102, 103, 106)
+   * - ``hbp_slice-rest1`` (``hbp_slice-signoff-rest1.txt``), the checks
+       that ``hbp_slice-run8`` had not reached, at 10 jobs
+     - drop, routing, DRC, LVS and levels pass; goals could not be judged
+       (0 of 4, error), since a run of these checks alone measures none of
+       the bench and outline figures that the goals read; 2 h 0 min
+     - drop 0.69% VDD, 0.75% VSS; DRC: the deck ran on 460 of 2,296 windows
+       with no violation beyond the 14 rules that stock blocks break too;
+       LVS: metal and vias traced to the cells' pins (the kit has no LVS
+       deck), partitions traced to their pins
    * - ``hbp_slice_a1-run2``
      - ended by the kernel's out-of-memory handler at 16:17 after 13 checks,
        all passing (its process held 22.6 GB)
@@ -245,3 +254,22 @@ pauses of one to three cycles at its 12th to 16th addresses, so that every
 list meets both timings. A mutants run of the scheduler alone then caught
 27 of 30 and 18 of 20 (record *Scheduler route*, section *Cache bound case
 and mutant 5*).
+
+Between ``hbp_slice-run8`` and ``hbp_slice-rest1`` every check of the slice
+on the fixed layout passed once, but none of the two is a whole run: the
+goals, which read the bench figures (ingress 994, egress 1,000, return
+latency 7) and the die area (226,936 um2 against 227,500), were judged in
+neither, and the slice has no SIGNOFF PASS.
+
+Survivors of the slice's draw in ``hbp_slice-run8``: 12, and the control
+mutants 99, 102, 103 and 106. Control mutant 106 holds a lane packer's
+forwarded close mark at 1 when two operations on one queue follow each
+other. It shows at the pins when a queue's segment issues in the one cycle
+in which the idle scan loads that queue's marked bundle: the segment closes
+the marked bundle and opens a new one, and the mutant then closes the new
+one-segment bundle a cycle later. No condition of *Fornacite-HBP
+interfaces* (Bundles) allows that close. A lane-level sweep of a second
+segment over 96 offsets against the scan at ``IDLE_TIMEOUT`` 64 closed one
+bundle early on the mutant and none on the RTL (a scratch bench outside the
+project). The slice bench has no such sweep in this record, so the mutant
+survives there.

@@ -101,3 +101,5 @@ route-sched-7,c4460d3,hbp_sched,A1 sign-off (whole with --record),0,0,17.3,,0,53
 mutants-sched-5,2bcf155,hbp_sched,sign-off (mutants alone),,,,,,,"PASS: 27 of 30 mutants over all modules (90%) with the paused fills of the cache bound case, control 18 of 20 (90%, 3 others proved equivalent); mutant 5 caught by test=status_clear; survivors 11, 17, 26, control 93 and 98; 11 min at 2 jobs"
 route-sched-7,9447ffc,hbp_sched,A1 sign-off (whole with --record),0,0,17.3,,0,5363,"hbp_sched_a1-run4 with the paused fills of the cache bound case: SIGNOFF PASS, 29 checks, 33 min at 3 jobs; mutants 26/30 (survivors 9, 11, 17, 26), control 18/20 (93, 98); setup +98.8 ps at SS, hold +17.3 ps at FF, 9.84 mW, drop 0.22% VDD and 0.34% VSS, frozen 10 of 10"
 ci-cd2d023,cd2d023,all,CI,,,,,,,"make ci in a clean clone with an empty HOME, held to 8 of 15 cores beside the slice's remaining sign-off checks and the A1 scheduler's whole run: 21 of 21 steps pass in 1,340 s"
+route-slice-16,c4460d3,hbp_slice,sign-off (whole with --record),0,0,11.0,,,224856,"hbp_slice-run8, stopped in its DRC deck after 23 checks were judged, all passing: gatesim 24 of 24, electrical 13 of 13, slack 36 of 36 (setup +25.3 ps at SS, hold +11.0 ps at FF), mutants 29/30 and control 16/20 (survivors 12, 99, 102, 103, 106), bench 16/16; DRC at 4 jobs ran 1.6 of 460 windows a minute"
+route-slice-16,9447ffc,hbp_slice,"sign-off (ir, routing, drc, lvs, levels, goals)",,,,,0,224856,"hbp_slice-rest1 at 10 jobs, 2 h 0 min: drop 0.69% VDD and 0.75% VSS, routing, DRC (460 of 2,296 windows) and LVS pass, levels pass; goals error, since this run measured none of the bench and outline figures that they read"
