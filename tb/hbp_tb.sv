@@ -2792,11 +2792,49 @@ module hbp_tb;
     wait_scripts_sent(4000, "idle bounds at 64");
     wait_all_written(800, "idle closes at 64");
     note($sformatf("idle closes at 64: smallest room under the upper bound %0d cycles", idle_upper_margin));
+    idle_scan_race();
     register_write(IDLE_TIMEOUT_ADDRESS, IDLE_TIMEOUT_RESET);
 
     // Leave the thousands of small bundles unread, since reading them would crowd out later traffic
     wait_completions(3000);
     u_queue_manager.forget_unread();
+  endtask
+
+  // Second segments at every offset against the idle scan, at IDLE_TIMEOUT 64
+  localparam int IDLE_RACE_QUEUE = 9;
+  localparam int IDLE_RACE_FIRST = 60;
+  localparam int IDLE_RACE_OFFSETS = 88;
+
+  // A segment that issues in the cycle in which the scan loads the close of its queue's expired
+  // bundle closes that bundle and opens a new one, which must stay open. The race falls at one
+  // offset between 65 and 144 cycles after the first segment, set by the phase of the scan and of
+  // the idle tick. Every first segment therefore starts on one phase of both, 64 cycles apart.
+  task automatic idle_scan_race();
+    longint entries [$];
+    int base;
+    int edge_cycle;
+    int queue;
+    int offset;
+
+    note($sformatf("idle close bounds: IDLE_TIMEOUT 64, second segments %0d to %0d cycles after the first, one queue per lane",
+                   IDLE_RACE_FIRST, IDLE_RACE_FIRST + IDLE_RACE_OFFSETS - 1));
+    base = cycle + 20;
+    for (int lane = 0; lane < 4; lane++) begin
+      entries.delete();
+      edge_cycle = base;
+      queue = IDLE_RACE_QUEUE + 16 * lane;
+      for (int trial = 0; trial < IDLE_RACE_OFFSETS; trial++) begin
+        offset = IDLE_RACE_FIRST + trial;
+        entries.push_back(script_entry(edge_cycle, queue, 2, 0));
+        entries.push_back(script_entry(edge_cycle + offset, queue, 2, trial == IDLE_RACE_OFFSETS - 1));
+
+        // Start the next trial on the same phase, at least 8 cycles after the second segment
+        edge_cycle += (offset + 8 + IDLE_SCAN_CYCLES - 1) / IDLE_SCAN_CYCLES * IDLE_SCAN_CYCLES;
+      end
+      script_sorted(lane, entries);
+    end
+    wait_scripts_sent(edge_cycle - cycle + 200, "idle scan race");
+    wait_all_written(800, "idle scan race");
   endtask
 
   // Early closes while most slots hold parked bundles, which leaves four slots spare
