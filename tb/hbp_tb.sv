@@ -2815,6 +2815,7 @@ module hbp_tb;
     int edge_cycle;
     int queue;
     int offset;
+    logic [31:0] data;
 
     note($sformatf("idle close bounds: IDLE_TIMEOUT 64, second segments %0d to %0d cycles after the first, one queue per lane",
                    IDLE_RACE_FIRST, IDLE_RACE_FIRST + IDLE_RACE_OFFSETS - 1));
@@ -2835,6 +2836,10 @@ module hbp_tb;
     end
     wait_scripts_sent(edge_cycle - cycle + 200, "idle scan race");
     wait_all_written(800, "idle scan race");
+
+    // Judge the closes of the sweep here, so that a failure points at it
+    register_read(STATUS_ADDRESS, data);
+    check_unexplained();
   endtask
 
   // Early closes while most slots hold parked bundles, which leaves four slots spare
