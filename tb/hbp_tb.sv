@@ -2807,8 +2807,9 @@ module hbp_tb;
 
   // A segment that issues in the cycle in which the scan loads the close of its queue's expired
   // bundle closes that bundle and opens a new one, which must stay open. The race falls at one
-  // offset between 65 and 144 cycles after the first segment, set by the phase of the scan and of
-  // the idle tick. Every first segment therefore starts on one phase of both, 64 cycles apart.
+  // offset of the sweep, between one timeout and 1.25 timeouts plus one scan after the first
+  // segment, set by the phase of the scan and of the idle tick. Every first segment therefore
+  // starts on one phase of both, 64 cycles apart.
   task automatic idle_scan_race();
     longint entries [$];
     int base;
