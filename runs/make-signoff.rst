@@ -271,5 +271,18 @@ one-segment bundle a cycle later. No condition of *Fornacite-HBP
 interfaces* (Bundles) allows that close. A lane-level sweep of a second
 segment over 96 offsets against the scan at ``IDLE_TIMEOUT`` 64 closed one
 bundle early on the mutant and none on the RTL (a scratch bench outside the
-project). The slice bench has no such sweep in this record, so the mutant
-survives there.
+project).
+
+Commit ``397cc19`` (with ``6199e37`` and ``4ef0a49``) adds that sweep to the
+slice bench's registers run: on one queue of each lane, 88 trials with a
+second segment 60 to 147 cycles after the first, every first segment a
+multiple of 64 cycles after the first trial's, so that the phases of the
+scan and of the idle tick hold, judged by the bench's existing early-close
+check. Through the sign-off's own bench build (``--only bench``) on a copy
+of the project, the registers run fails with the mutation in lane 2 alone
+(lane 2 closed a two-byte bundle of queue 41 early, at the sweep's offset
+126) and with it in all four lanes (lane 0, offset 95), and passes on the
+RTL; the slice bench passes 16 of 16. The sign-off's mutants check has not
+run with the sweep, and lanes 1 and 3 were not seen to fail, since the check
+stops at the first lane that fails. The sweep lengthens the registers run
+from about 14,000 to 27,000 cycles (2.3 s to 3.8 to 5.7 s of simulation).

@@ -135,9 +135,9 @@ Closed:
   case and every pick model fault at the pins, an egress idle check and a
   read wait check in every run, the sequence-carry case over all 64 queues
   of each lane, the cases for the lane's control mutant 101 and the
-  scheduler's mutant 20, and the cache bound case with paused fills that
-  catches the scheduler's mutant 5 on every free list; coverage of every
-  level in CI.
+  scheduler's mutant 20, the cache bound case with paused fills that
+  catches the scheduler's mutant 5 on every free list, and the idle scan
+  sweep for the slice's control mutant 106; coverage of every level in CI.
 - Review items V2 (urgent reads claim in turn, with the review of the turn
   claim and its findings T1 to T3 fixed) and V4 (no egress idle cycle with a
   segment available), with the read wait bound stated in the interface and
@@ -200,8 +200,10 @@ Open:
     [runs/hbp_sched-route.rst](runs/hbp_sched-route.rst)); the slice's 12
     and control 99, 102, 103 and 106. Control 106 (a lane's forward mark
     held in the packer) survived first with the bench's own random streams
-    and is separable at the pins (record *One make signoff from a clean
-    checkout*); the slice bench has no case for it yet.
+    and is separable at the pins; the registers run now sweeps a second
+    segment against the idle scan, which fails on a copy of the RTL with
+    the mutation and passes on the RTL, but the sign-off's mutants check
+    has not run with it (record *One make signoff from a clean checkout*).
   - `make signoff` builds the slice twice: its first synthesis reads no
     partition timing views, since the views are made later in the same
     step, and the A1 step synthesizes and lays it out again with them. A
