@@ -162,6 +162,15 @@ passed all 21 steps in 1,340 s (1,342 s with the installs and the tool
 check), held to eight cores beside the slice's sign-off checks and the A1
 scheduler's whole run.
 
+Trial at 11e709f
+----------------
+
+On commit ``11e709f`` (the code of ``4ef0a49``, with the idle scan sweep)
+``.ci/run`` passed all 21 steps in 993 s (994 s with the installs and the
+tool check), held to twelve of the machine's 15 cores, so that it ran three
+groups side by side, with no other run on the machine. The slice's mutants
+step took 992 s of it and caught 29 of 30 and 17 of 20.
+
 What is unchecked
 -----------------
 

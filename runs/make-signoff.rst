@@ -282,7 +282,8 @@ check. Through the sign-off's own bench build (``--only bench``) on a copy
 of the project, the registers run fails with the mutation in lane 2 alone
 (lane 2 closed a two-byte bundle of queue 41 early, at the sweep's offset
 126) and with it in all four lanes (lane 0, offset 95), and passes on the
-RTL; the slice bench passes 16 of 16. The sign-off's mutants check has not
-run with the sweep, and lanes 1 and 3 were not seen to fail, since the check
-stops at the first lane that fails. The sweep lengthens the registers run
+RTL; the slice bench passes 16 of 16. The slice's mutants check in the CI
+trial at ``11e709f`` then caught 106: 29 of 30 over all modules and 17 of 20
+control mutants, with 12, 99, 102 and 103 left. Lanes 1 and 3 were not seen
+to fail on the sweep, since the check stops at the first lane that fails. The sweep lengthens the registers run
 from about 14,000 to 27,000 cycles (2.3 s to 3.8 to 5.7 s of simulation).

@@ -72,13 +72,12 @@ named.
 | Spare cells | 2% of cell area, every cell within 25 um of each kind | lane and scheduler pass `make targets-check` in *make signoff* (farthest cell 13.1 and 14.7 um); the top's farthest cell 21.2 um | met |
 | DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean (`hbp_lane-run11`, `hbp_sched-run7`); slice clean on the fixed layout (`hbp_slice-rest1`: the deck on 460 of 2,296 windows, LVS traced to the cells' and partitions' pins) | met, outside a whole run for the slice |
 | Coverage | 90% of lines and branches | scheduler 100/100% (`hbp_sched-run7`); lane 97.5/95.8% (`hbp_lane-run11`); slice passes (`hbp_slice-run8`) | met, in CI |
-| Mutants | 70% of control mutants, 85% of all | lane 29/30, control 19/20 (`hbp_lane-run11`); scheduler 27/30, control 18/20 with the paused fills (mutants alone at `2bcf155`; 26/30 in `hbp_sched-run7` before them); slice 29/30, control 16/20 (`hbp_slice-run8`, survivors 12 and control 99, 102, 103, 106); A1 scheduler 26/30, control 18/20 (`hbp_sched_a1-run4`) | met |
+| Mutants | 70% of control mutants, 85% of all | lane 29/30, control 19/20 (`hbp_lane-run11`); scheduler 27/30, control 18/20 with the paused fills (mutants alone at `2bcf155`; 26/30 in `hbp_sched-run7` before them); slice 29/30, control 16/20 (`hbp_slice-run8`, survivors 12 and control 99, 102, 103, 106), and 29/30, control 17/20 with the idle scan sweep (mutants alone in CI at `11e709f`); A1 scheduler 26/30, control 18/20 (`hbp_sched_a1-run4`) | met |
 | Whole sign-off | SIGNOFF PASS | *fixed*: lane **SIGNOFF PASS** (`hbp_lane-run11`, 28 checks), scheduler **SIGNOFF PASS** (`hbp_sched-run7`, 28 checks), A1 scheduler **SIGNOFF PASS** (`hbp_sched_a1-run4`, 29 checks, with the paused fills), slice: every check passes once between `hbp_slice-run8` (23 checks, stopped in DRC) and `hbp_slice-rest1` (drop, routing, DRC, LVS, levels), goals not judged, A1 slice ended by the out-of-memory handler; *make signoff*: lane and scheduler **SIGNOFF PASS** | open for the slice and A1 |
 
-`make ci` passed at commit `cd2d023` (the code of `9447ffc`) in a clean clone
-with an empty HOME in 1,342 s, held to eight of the machine's cores so that
-two groups of steps ran side by side, beside the slice's sign-off checks and
-the A1 scheduler's whole run ([runs/ci-time.rst](runs/ci-time.rst)).
+`make ci` passed at commit `11e709f` (the code of `4ef0a49`) in a clean clone
+with an empty HOME in 994 s, held to twelve of the machine's cores so that
+three groups of steps ran side by side ([runs/ci-time.rst](runs/ci-time.rst)).
 
 ## Using the repository
 
@@ -198,12 +197,12 @@ Open:
     never reach) and control 105 (no change at the pins); the scheduler's
     11, 17 and 26 and control 93 and 98 (no change at the pins, as read in
     [runs/hbp_sched-route.rst](runs/hbp_sched-route.rst)); the slice's 12
-    and control 99, 102, 103 and 106. Control 106 (a lane's forward mark
+    and control 99, 102 and 103; control 106 (a lane's forward mark
     held in the packer) survived first with the bench's own random streams
     and is separable at the pins; the registers run now sweeps a second
-    segment against the idle scan, which fails on a copy of the RTL with
-    the mutation and passes on the RTL, but the sign-off's mutants check
-    has not run with it (record *One make signoff from a clean checkout*).
+    segment against the idle scan, and the slice's mutants check in CI at
+    `11e709f` catches it (29/30, control 17/20; record *One make signoff
+    from a clean checkout*).
   - `make signoff` builds the slice twice: its first synthesis reads no
     partition timing views, since the views are made later in the same
     step, and the A1 step synthesizes and lays it out again with them. A
