@@ -352,7 +352,7 @@ $(foreach level,$(A1_LEVELS),$(eval $(call a1_rules,$(level))))
 SIGNOFF_STEPS := signoff-finals-partitions final-$(TOP) $(foreach level,$(A1_LEVELS),eco-$(level) xor-$(level)) \
   signoff-run-partitions signoff-run-tops \
   scan-shift reset-check-routed ir-top $(foreach level,$(LEVELS),clocks-$(level) targets-check-$(level) leaf-check-$(level)) \
-  flat-timing test-scan-shift test-reset-check-routed test-ir-top test-clock-report test-flat-timing test-targets-check \
+  flat-timing test-scan-shift test-reset-check-routed test-ir-top test-clock-report test-flat-timing test-flat-timing-derate test-targets-check \
   test-leaf-check test-leaf-scan $(foreach level,$(LEVELS),spare-ties-$(level)) test-spare-ties handoff test-xor-hbp_sched \
   scan-shift-a1 reset-check-routed-a1 flat-timing-a1 handoff-a1 test-handoff-manifest
 

@@ -226,7 +226,9 @@ register whose arrival is the mean of its clock's registers at SS, named by
 
 The SRAMs have one typical timing view, derated by 10% each way, so every
 timing figure that rests on them is an estimate. For flat timing, read each
-partition's netlist and its parasitics under each of its instances.
+partition's netlist and its parasitics under each of its instances. Each
+mode's constraints end with the SRAM derate, which applies only where the
+SRAM cells are loaded, since the partitions' timing views carry it already.
 
 Scan
 ----

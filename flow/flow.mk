@@ -422,13 +422,17 @@ STA_INSTANCES_hbp_sched := u_sched
 sta_block_spefs = $(foreach block,$(FLOW_PARTITIONS),$(foreach instance,$(STA_INSTANCES_$(block)),$(instance)=$(call sta_spef,$(block),$(1))))
 sta_flat_inputs = $(foreach level,$(FLOW_PARTITIONS) $(TOP),$(call sta_netlist,$(level),$(1)) $(call sta_spef,$(level),$(1)))
 
+# The partitions' netlists bring their SRAMs, whose derate the top's constraints lack
+STA_FLAT_SDC := constraints/$(TOP)_flat.sdc
+
 # $(1) corner, $(2) stepping
 define sta_flat_rules
-$(call sta_folder,$(2))/flat/$(TOP).$(1).tsv: $(call sta_flat_inputs,$(2)) constraints/$(TOP).sdc flow/scripts/flat_timing.tcl flow/scripts/sta_settings.tcl
+$(call sta_folder,$(2))/flat/$(TOP).$(1).tsv: $(call sta_flat_inputs,$(2)) constraints/$(TOP).sdc $(STA_FLAT_SDC) flow/scripts/flat_timing.tcl flow/scripts/sta_settings.tcl
 	@mkdir -p $$(@D)
 	@echo "Timing $(TOP) of $(2) flat at $(1)"
 	@rm -f $$@
 	@$$(call sta_run,flow/scripts/flat_timing.tcl,$$(@D)/$(TOP).$(1).log,$$(call sta_settings,$(TOP),$(1)) \
+	  STA_SDC='constraints/$(TOP).sdc $(STA_FLAT_SDC)' \
 	  STA_MODES='$(STA_MODES)' STA_NETLISTS='$(foreach level,$(FLOW_PARTITIONS) $(TOP),$(call sta_netlist,$(level),$(2)))' \
 	  STA_SPEF=$(call sta_spef,$(TOP),$(2)) STA_BLOCK_SPEFS='$(call sta_block_spefs,$(2))' STA_OUT=$$(@D),flat_timing:)
 endef
@@ -458,6 +462,18 @@ test-flat-timing:
 	  STA_SPEF=$(call sta_spef,$(TOP)) STA_BLOCK_SPEFS='$(filter-out u_lane3=%,$(sta_block_spefs))' \
 	  STA_OUT=$(STA_BUILD)/test-flat,flat_timing:) )
 	@echo "The flat timing failed without that SPEF, as it must"
+
+# Show the flat timing failing when the SRAM derate is left out
+.PHONY: test-flat-timing-derate
+test-flat-timing-derate:
+	@mkdir -p $(STA_BUILD)/test-flat-derate
+	@echo "Timing $(TOP) flat without $(STA_FLAT_SDC), which must fail"
+	@! ( $(call sta_run,flow/scripts/flat_timing.tcl,$(STA_BUILD)/test-flat-derate/$(TOP).log,$(call sta_settings,$(TOP),SS) \
+	  STA_MODES=func STA_NETLISTS='$(foreach level,$(FLOW_PARTITIONS) $(TOP),$(call sta_netlist,$(level)))' \
+	  STA_SPEF=$(call sta_spef,$(TOP)) STA_BLOCK_SPEFS='$(sta_block_spefs)' \
+	  STA_OUT=$(STA_BUILD)/test-flat-derate,flat_timing:) )
+	@grep -q "the SRAM derate is missing" $(STA_BUILD)/test-flat-derate/$(TOP).log
+	@echo "The flat timing failed on the missing SRAM derate, as it must"
 
 # Hand-off views of the slice, for each stepping
 # The slice's GDS holds the partitions, and its abstract and Liberty views come
@@ -490,12 +506,12 @@ handoff_view_files_A1 = $(HANDOFF_A1_VIEWS)/$(TOP).lef $(foreach corner,$(FLOW_V
 
 # $(1) mode, $(2) stepping
 define handoff_sdc_rules
-$(call handoff_folder,$(2))/$(TOP)_$(1).sdc: $(call sta_netlist,$(TOP),$(2)) $(call sta_spef,$(TOP),$(2)) constraints/$(TOP).sdc \
+$(call handoff_folder,$(2))/$(TOP)_$(1).sdc: $(call sta_netlist,$(TOP),$(2)) $(call sta_spef,$(TOP),$(2)) constraints/$(TOP).sdc $(STA_FLAT_SDC) \
     flow/scripts/handoff_sdc.tcl flow/scripts/sta_settings.tcl $(call sta_block_libs,$(TOP),SS)
 	@mkdir -p $$(@D) $(call sta_folder,$(2))/handoff
 	@echo "Writing the $(1) constraints of the $(2) $(TOP)"
 	@$$(call sta_run,flow/scripts/handoff_sdc.tcl,$(call sta_folder,$(2))/handoff/$(TOP).$(1).log,$$(call sta_settings,$(TOP),SS) \
-	  STA_MODE=$(1) STA_NETLISTS=$(call sta_netlist,$(TOP),$(2)) STA_SPEF=$(call sta_spef,$(TOP),$(2)) STA_OUT=$$(@D),handoff_sdc:)
+	  STA_MODE=$(1) STA_FLAT_SDC=$(STA_FLAT_SDC) STA_NETLISTS=$(call sta_netlist,$(TOP),$(2)) STA_SPEF=$(call sta_spef,$(TOP),$(2)) STA_OUT=$$(@D),handoff_sdc:)
 endef
 $(foreach stepping,A0 A1,$(foreach mode,$(STA_MODES),$(eval $(call handoff_sdc_rules,$(mode),$(stepping)))))
 

@@ -4,8 +4,13 @@ Flat timing across the hierarchy
 ``make flat-timing`` times the routed slice flat: the slice's final netlist
 with the lane's and the scheduler's final netlists as its submodules, each
 lane copy's parasitics read under its own instance (``read_spef -path``),
-the slice's constraints in each mode, propagated clocks, one session a
-corner. It then times each partition alone with the same script and compares
+the slice's constraints in each mode with the partitions' SRAM derate from
+``constraints/hbp_slice_flat.sdc``, propagated clocks, one session a corner.
+Each mode first checks that the first SRAM of each partition instance is
+derated: its clock-to-output delay with the derate must be 1.10/1.05 of the
+delay with the plain on-chip variation on setup paths, and 0.90/0.95 on hold
+paths, or the run stops. ``make test-flat-timing-derate`` leaves that file
+out and fails, as it must. It then times each partition alone with the same script and compares
 the worst path that stays inside each instance with that partition's own.
 The parasitics are the flow's extraction, not sign-off's, which moved the
 lane's hold by up to 3.8 ps and its setup by up to 2.7 ps against sign-off's

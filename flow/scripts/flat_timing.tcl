@@ -112,6 +112,57 @@ proc stays_in { path_end scope } {
   return 1
 }
 
+# Check that the SRAMs' arcs carry their derate
+# The first SRAM of each scope is timed from its clock pin as constrained, and
+# again with the plain on-chip variation on the SRAM cells, so the ratio of the
+# two clock-to-output delays must be the SRAM derate's over the plain one's.
+proc check_sram_derate { mode } {
+  upvar #0 corner corner
+  set srams [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram* || ref_name =~ fakeregfile*"]
+  if { ![llength $srams] } {
+    error "flat_timing: no SRAM found, so their derate can't be checked"
+  }
+  set checked [dict create]
+  foreach sram $srams {
+    set scope [scope_of [get_full_name $sram]]
+    if { [dict exists $checked $scope] } {
+      continue
+    }
+    set lib_cell [get_lib_cells -of_objects $sram]
+    set clock_pin [get_pins [get_full_name $sram]/clk]
+    set ratios {}
+    foreach side {max min} early_late {-late -early} plain {1.05 0.95} derate {1.10 0.90} {
+      set derated [sram_arc_delay $clock_pin $side]
+      set_timing_derate $early_late -cell_delay $plain $lib_cell
+      set plain_delay [sram_arc_delay $clock_pin $side]
+      set_timing_derate $early_late -cell_delay $derate $lib_cell
+      if { $plain_delay <= 0 } {
+        error "flat_timing: no clock-to-output delay at [get_full_name $sram]"
+      }
+      set ratio [expr { $derated / $plain_delay }]
+      set expected [expr { $derate / $plain }]
+      lappend ratios [format "%s %.4f" $side $ratio]
+      if { abs($ratio - $expected) > 0.002 } {
+        error [format "flat_timing: %s %s: the %s arc of %s is %.4f of its plain value, not %.4f; the SRAM derate is missing" \
+          $mode $corner $side [get_full_name $sram] $ratio $expected]
+      }
+    }
+    dict set checked $scope 1
+    puts "flat_timing: $mode $corner SRAM derate in $scope at [get_full_name $sram] ([get_name $lib_cell]): [join $ratios {, }]"
+  }
+}
+
+# Clock-to-output delay of an SRAM on its worst path from its clock pin
+# A path's first point is the SRAM's output, so the arc is its arrival less the clock pin's.
+proc sram_arc_delay { clock_pin side } {
+  set path_end [find_timing_paths -from $clock_pin -path_delay $side -group_path_count 1]
+  if { $path_end == "" } {
+    return 0
+  }
+  set output [lindex [get_property $path_end points] 0]
+  return [expr { [get_property $output arrival] - [get_property $clock_pin arrival_${side}_rise] }]
+}
+
 set unannotated_most [setting STA_UNANNOTATED_MOST 5]
 # Write the table under a passing name, so that a run that stops leaves none
 set table_file $out/$design.$corner.tsv
@@ -152,8 +203,11 @@ foreach mode $modes {
   # Read the mode's constraints with the clocks propagated as after the tree
   set ::clock_tree_built 1
   set ::env(TIMING_MODE) $mode
-  read_sdc [readable [setting STA_SDC]]
+  foreach constraints [setting STA_SDC] {
+    read_sdc [readable $constraints]
+  }
   set_propagated_clock [all_clocks]
+  check_sram_derate $mode
 
   # Worst slack and total negative slack
   set setup [sta::worst_slack -max]

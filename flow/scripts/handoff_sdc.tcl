@@ -38,4 +38,22 @@ foreach command {create_clock set_input_delay set_output_delay} {
 if { [string first at_mean_arrival $text] >= 0 } {
   error "handoff_sdc: $file still calls at_mean_arrival"
 }
+
+# Append the partitions' SRAM derate for flat timing
+# A chip that times the slice with its timing views gets the derate from them.
+# One that loads the partitions' netlists meets the SRAM cells, and the guard
+# keeps the derate from applying to the whole design where they are absent.
+set stream [open [readable [setting STA_FLAT_SDC]]]
+set flat_text [string trimright [read $stream]]
+close $stream
+if { [string first "set_timing_derate" $flat_text] < 0 } {
+  error "handoff_sdc: [setting STA_FLAT_SDC] holds no derate"
+}
+set guard {if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram* || ref_name =~ fakeregfile*"]]}}
+set stream [open $file a]
+puts $stream "\n# SRAMs inside the partitions, where their netlists are loaded"
+puts $stream "$guard \{"
+puts $stream [regsub -all -line {^(?=.)} $flat_text "  "]
+puts $stream "\}"
+close $stream
 puts "handoff_sdc: wrote $file"
