@@ -436,15 +436,16 @@ the pseudo-channel of the lane's last write.
 
 Reads of one pseudo-channel that are not urgent are granted in turn over the
 lanes, from the lane after the one whose read was granted there last. After a
-read of lane N, the next read that the pseudo-channel grants is therefore of
-lane N again only if no read of another lane is eligible. Under the
-conditions of the read wait bound below, a read of another lane is eligible
-for a read command that reaches the pins 15 cycles or more after the start of
-its wait, if its bank has had no command for 24 cycles and fewer than 12 of
-its lane's read commands have bundles that have not wholly left
-``w_outN_``. The 15 cycles are the pipeline of 9 cycles from the request pin
-to the command pin, and up to 6 more in which the read lists, which share one
-memory, first store and fetch the request of each of the three other lanes.
+read of lane N, the next read that the pseudo-channel grants is of lane N
+again only if no read of another lane is eligible, or if lane N's read is
+urgent and claims the pseudo-channel. Under the conditions of the read wait
+bound below, a read of another lane is eligible for a read command that
+reaches the pins 15 cycles or more after the start of its wait, if its bank
+has had no command for 24 cycles and fewer than 12 of its lane's read
+commands have bundles that have not wholly left ``w_outN_``. The 15 cycles
+are the pipeline of 9 cycles from the request pin to the command pin, and up
+to 6 more in which the read lists, which share one memory, first store and
+fetch the request of each of the three other lanes.
 
 Order between requests:
 
