@@ -532,10 +532,12 @@ The AXI4-Lite slave has a 12-bit byte address and 32-bit data, and takes
 ``arvalid``, ``arready``, ``rdata``, ``rresp``, ``rvalid`` and ``rready``
 with the prefix ``s_axi_``. It handles one transaction at a time. Byte
 strobes apply to writable fields. Accesses to an address not listed below
-get ``SLVERR`` and read zero. All register state is on ``clk`` and reset by
-``rst_n``. Every writable field lies in bits 15:0, so the slave ignores
-``s_axi_wdata[31:16]``, ``s_axi_wstrb[3:2]`` and the two low bits of each
-address: an access reaches the register of its word.
+get ``SLVERR`` and read zero. A write to a read-only register gets ``OKAY``
+and changes nothing. Bits that no field names read as zero. All register
+state is on ``clk`` and reset by ``rst_n``. Every writable field lies in
+bits 15:0, so the slave ignores ``s_axi_wdata[31:16]``, ``s_axi_wstrb[3:2]``
+and the two low bits of each address: an access reaches the register of its
+word.
 
 .. list-table::
    :header-rows: 1
@@ -570,8 +572,8 @@ address: an access reaches the register of its word.
      - W1C
      - 0
      - 3:0 reserved (zero in A0), 7:4 ``forced_close`` per lane,
-       8 ``free_empty``: a closed bundle waited because the free address
-       cache held nothing it could use
+       8 ``free_empty``: set in every cycle in which a closed bundle waits
+       because the free address cache holds nothing it can use
    * - 0x020 + 4N
      - ``IN_SEGMENTS``\ N
      - RO
@@ -598,6 +600,13 @@ it for exactly one ``clk`` cycle, and an event in that cycle wins, so no
 event is lost however it falls against the ``axi_clk`` edges.
 ``lane_enable[N]`` low stops ``w_inN_`` taking segments and changes nothing
 else. ``sched_enable`` low stops new grants; bursts already granted finish.
+
+A read returns its register as it stands after the first ``clk`` edge that
+follows the read address handshake. A counter includes each of its events
+from a fixed ``clk`` edge on: ``IN_SEGMENTS``\ N from the third edge after
+the segment's transfer, ``OUT_SEGMENTS``\ N and ``WRITES`` from the second
+edge after the transfer, and ``READS`` from the edge at which the command's
+``cmd_valid`` rises at its pin.
 
 A1 stepping
 -----------
