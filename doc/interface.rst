@@ -46,10 +46,14 @@ Clocks and resets
      - Mux-D scan. ``scan_en`` must be low in functional operation.
 
 Each reset pin passes a two-flop synchronizer, and the ``clk`` reset then
-passes one more register on its way into each partition. A reset therefore
-takes hold three ``clk`` edges after its pin falls, and releases three
-``clk`` edges after its pin rises. Keep each reset low for at least eight
-cycles of its own clock.
+passes one more register on its way into each partition. Counting the first
+``clk`` edge that samples ``rst_n`` low as edge 0, every valid and ready
+output on ``clk`` is low from edge 4, and ``s_axi_awready``, ``s_axi_wready``
+and ``s_axi_arready`` are low from edge 5. Counting the first edge that
+samples it high as edge 0, every ready output on ``clk`` is high by edge 6.
+Counting the first ``axi_clk`` edge that samples ``axi_rst_n`` low as edge 0,
+every ``s_axi_`` valid and ready output is low from edge 3.
+Keep each reset low for at least eight cycles of its own clock.
 
 ``rst_n`` alone clears everything on ``clk``: open bundles, residues,
 bundles waiting for their write, queued reads, return buffers, the free
@@ -64,7 +68,9 @@ lost and a read in it may return the reset value.
 
 ``axi_rst_n`` alone clears only the AXI4-Lite protocol state. A transaction
 in progress ends without a response, so the AXI4-Lite master must be reset
-with the same pin. Register values, counters and traffic are unaffected.
+with the same pin. A write whose address and data were taken, but whose
+response the reset cuts, may take effect or not. Register values, counters
+and traffic are unaffected.
 
 While any part of the logic behind a port is in reset, the port accepts
 nothing: every ready output is low and every valid output is low. The first
