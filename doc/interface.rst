@@ -217,9 +217,10 @@ exactly one write. The queue manager must keep the cache supplied; a closed
 bundle waits while the lists hold nothing that it can use. The choice of
 pseudo-channel and bank group for a bundle, and the order in which cached
 addresses are used, are free. ``w_free_ready`` may stay low while the list of
-the offered address is full. The queue manager may give an address back on
-``w_free_`` only after the last segment of every read of it has left
-``w_outN_``; otherwise a new write can overtake the read.
+the offered address is full, and otherwise for at most two cycles. The queue
+manager may give an address back on ``w_free_`` only after the last segment
+of every read of it has left ``w_outN_``; otherwise a new write can overtake
+the read.
 
 Write completion (``w_wdone_``)
 -------------------------------
@@ -255,8 +256,9 @@ Write completion (``w_wdone_``)
 A completion leaves after the bundle's last write beat has left its east
 port, at least one cycle later. Completions of one queue can leave out of
 sequence order, because their bundles go to different pseudo-channels. While
-``w_wdone_ready`` is low, completions wait in the scheduler, and writes stop
-once eight are waiting.
+``w_wdone_ready`` is low, completions wait in the scheduler. Each write
+command holds one of eight completion entries until its completion transfers
+on ``w_wdone_``, so no write is commanded while eight are held.
 
 Read requests (``w_rdN_``, N = 0 to 3)
 ---------------------------------------
@@ -394,8 +396,10 @@ ready: the controller takes every beat.
 
 The controller returns the 8 beats of each read in command order, with the
 read's tag, and does not interleave two reads of one port. It holds
-``rvalid`` and the beat until ``rready`` is high. ``rready`` can stay low
-while another port is returning to the same lane.
+``rvalid`` and the beat until ``rready`` is high. ``rvalid`` may be low
+between the beats of one read. Outside reset, ``rready`` is low only while
+another port returns to the same lane, and for at most two cycles after that
+port's last beat.
 
 The slice keeps these times between commands of one pseudo-channel, counted
 from ``cmd_valid`` at the pins, and the controller model checks them:
