@@ -303,7 +303,10 @@ read request. Bytes beyond the count are undefined.
 
 Without contention, the first segment of a bundle is valid at the west pin
 at most 9 cycles after the edge that samples the bundle's first beat at the
-east pin; the design takes 7.
+east pin; the design takes 7. Without contention means that every segment of
+the lane's earlier read requests has been taken by the edge that samples the
+first beat, and that no other port returns a bundle to the lane from that
+edge until the first segment is valid.
 
 The lane sends one segment per cycle while ``w_outN_ready`` is high and a
 segment is available. A segment is available at an edge of ``clk`` when both
@@ -466,8 +469,8 @@ Order between requests:
   returns the written bundle. A read issued before that completion may
   return either.
 * A register write during traffic takes effect on ``clk`` within eight
-  cycles of the write response. Segments taken before it are packed as
-  before it.
+  cycles of the edge at which ``s_axi_bvalid`` rises. Segments taken before
+  it are packed as before it.
 
 Read wait bound
 ~~~~~~~~~~~~~~~
