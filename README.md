@@ -75,6 +75,11 @@ named.
 | Mutants | 70% of control mutants, 85% of all | lane 29/30, control 19/20 (`hbp_lane-run11`); scheduler 27/30, control 18/20 with the paused fills (mutants alone at `2bcf155`; 26/30 in `hbp_sched-run7` before them); slice 29/30, control 16/20 (`hbp_slice-run8`, survivors 12 and control 99, 102, 103, 106), and 29/30, control 17/20 with the idle scan sweep (mutants alone in CI at `11e709f`); A1 scheduler 26/30, control 18/20 (`hbp_sched_a1-run4`) | met |
 | Whole sign-off | SIGNOFF PASS | *fixed*: lane **SIGNOFF PASS** (`hbp_lane-run11`, 28 checks), scheduler **SIGNOFF PASS** (`hbp_sched-run7`, 28 checks), A1 scheduler **SIGNOFF PASS** (`hbp_sched_a1-run4`, 29 checks, with the paused fills), slice: every check passes once between `hbp_slice-run8` (23 checks, stopped in DRC) and `hbp_slice-rest1` (drop, routing, DRC, LVS, levels), goals not judged, A1 slice ended by the out-of-memory handler; *make signoff*: lane and scheduler **SIGNOFF PASS** | open for the slice and A1 |
 
+The ingress and egress rows are each measured alone. Both directions share
+the four ports, which move one bundle in 8 cycles each, or 0.5 bundles per
+cycle in all, while four lanes at one segment per cycle each way need about
+0.53 with 240-byte bundles.
+
 `make ci` passed at commit `11e709f` (the code of `4ef0a49`) in a clean clone
 with an empty HOME in 994 s, held to twelve of the machine's cores so that
 three groups of steps ran side by side ([runs/ci-time.rst](runs/ci-time.rst)).
