@@ -489,6 +489,9 @@ module hbp_tb;
   int simultaneous_edges = 0;
   int return_stalls = 0;
 
+  // Edge of the latest first return beat taken for each lane
+  int first_beat_edge [4] = '{-1, -1, -1, -1};
+
   // Commands by port, for the spacing figures and the alternation of reads and writes
   int last_command_edge [4] = '{-100, -100, -100, -100};
   bit last_command_write [4] = '{0, 0, 0, 0};
@@ -657,6 +660,9 @@ module hbp_tb;
           starts[lane]++;
         end
         if (rready[p] === 1'b1) begin
+          if (return_beat_pin[p] == 0) begin
+            first_beat_edge[lane] = cycle;
+          end
           return_beat_pin[p] = (return_beat_pin[p] + 1) % 8;
         end else begin
           return_stalls++;
@@ -1156,6 +1162,7 @@ module hbp_tb;
     ingress_packet_max = 128;
     ingress_packet_unit = 16;
     ingress_full_segments = 1;
+    ingress_end_percent = -1;
     read_policy = READ_STREAM_ORDER;
     read_rotation = 0;
     read_queue_xor = 0;
@@ -2393,6 +2400,213 @@ module hbp_tb;
     wait_reads_idle(20000, "read lists");
     read_any_lane = 0;
     final_drain();
+  endtask
+
+  // One-segment bundles held in the return buffers, read back to back
+  localparam int HELD_TIMEOUT = 4;
+  localparam int HELD_READS = 600;
+  localparam int HELD_GAP_PERCENT = 20;
+  localparam int HELD_AVAILABLE_LEAST = 8;
+  localparam int HELD_MEETS_LEAST = 4;
+
+  // One lane requests a number of bundles back to back. Count the edges at which it has a segment
+  // available with ready high, and those of them that come within the return path's 9 cycles after
+  // a first return beat of the lane at an east port, whose write into the return buffers may meet
+  // the unpacker's reads.
+  task automatic held_reads(int lane, inout int available_total, inout int meets_total);
+    int requests_first;
+    int idle_first;
+    int available_first;
+    int available;
+    int meets;
+    int start;
+    note($sformatf("lane %0d requests %0d of the bundles back to back", lane, HELD_READS));
+    requests_first = request_count[lane];
+    idle_first = egress_idle[lane];
+    available_first = egress_available[lane];
+    available = 0;
+    meets = 0;
+    start = cycle;
+    read_percent[lane] = 100;
+
+    // Look after the edge's samples and the offers made between edges
+    while (read_percent[lane] > 0 || !reads_idle()) begin
+      @(negedge clk);
+      #(period_ns / 4.0);
+      if (egress_available[lane] - available_first > available) begin
+        available = egress_available[lane] - available_first;
+        if (first_beat_edge[lane] >= 0 && cycle - first_beat_edge[lane] <= LATENCY_LIMIT) begin
+          meets++;
+        end
+      end
+      if (request_count[lane] - requests_first + int'(read_valid[lane]) >= HELD_READS) begin
+        read_percent[lane] = 0;
+      end
+      if (cycle - start > 20 * HELD_READS) begin
+        fail($sformatf("lane %0d requested %0d bundles and sent %0d segments in %0d cycles", lane,
+                       request_count[lane] - requests_first, out_count[lane], 20 * HELD_READS));
+      end
+    end
+    note($sformatf("lane %0d: %0d bundles in %0d cycles, %0d edges with a segment available and ready high, %0d of them within 9 cycles of a first return beat of the lane; w_out%0d idle in %0d of them",
+                   lane, request_count[lane] - requests_first, cycle - start, available, meets, lane,
+                   egress_idle[lane] - idle_first));
+    available_total += available;
+    meets_total += meets;
+  endtask
+
+  task automatic test_egress_held_short();
+    longint entries [$];
+    int base;
+    int available;
+    int meets;
+
+    // Write one 16-byte packet of each queue of each lane as a bundle of its own
+    note($sformatf("IDLE_TIMEOUT %0d: one 16-byte packet on each queue of each lane", HELD_TIMEOUT));
+    register_write(IDLE_TIMEOUT_ADDRESS, 32'(HELD_TIMEOUT));
+    base = cycle + 2;
+    for (int lane = 0; lane < 4; lane++) begin
+      entries.delete();
+      for (int q = 0; q < 64; q++) begin
+        entries.push_back(script_entry(base + q, q, 16, 1));
+      end
+      script_sorted(lane, entries);
+    end
+    wait_scripts_sent(2000, "one-segment bundles");
+    wait_all_written(2000, "one-segment bundles");
+    wait_completions(3000);
+    note($sformatf("%0d one-segment bundles written", write_count));
+    if (write_count != 256) begin
+      fail($sformatf("%0d bundles written, not 256 of one segment each; the case was not made", write_count));
+    end
+
+    // Return every read 1 to 12 cycles after its command, with gaps between some beats, and give each
+    // credit back at its command, so that the lane's reads follow each other as closely as the
+    // scheduler allows and later bundles come back whole before earlier ones
+    for (int p = 0; p < 4; p++) begin
+      latency_min[p] = 1;
+      latency_max[p] = 12;
+      gap_percent[p] = HELD_GAP_PERCENT;
+      credit_at_command[p] = 1;
+    end
+    read_any_lane = 1;
+    read_again = 1;
+    read_policy = READ_RANDOM_ORDER;
+
+    // Read them back on each lane in turn
+    available = 0;
+    meets = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      held_reads(lane, available, meets);
+    end
+    note($sformatf("held bundles: %0d edges with a segment available and ready high, %0d of them within 9 cycles of a first return beat; w_out idle in %0d/%0d/%0d/%0d of them",
+                   available, meets, egress_idle[0], egress_idle[1], egress_idle[2], egress_idle[3]));
+    if (available < HELD_AVAILABLE_LEAST || meets < HELD_MEETS_LEAST) begin
+      fail($sformatf("held bundles: fewer than %0d edges with a segment available or %0d of them near a first return beat; the case was not made",
+                     HELD_AVAILABLE_LEAST, HELD_MEETS_LEAST));
+    end
+    read_again = 0;
+    read_any_lane = 0;
+    final_drain(0);
+  endtask
+
+  // Ingress in round robin over 64 queues from an empty start, with one segment in five ending its
+  // packet in 1 to 16 bytes
+  localparam int ENDS_PERCENT = 20;
+  localparam int ENDS_SETTLE_CYCLES = 3000;
+  localparam int ENDS_WINDOW_CYCLES = 30000;
+  localparam int ENDS_SLIDE_CYCLES = 1000;
+  localparam int ENDS_PROGRESS_CYCLES = 5000;
+
+  // Offer a segment on every lane in every cycle after rst_n rises, and count each lane's segments
+  // over the window that starts 3,000 cycles after the rise. Return the fewest of any lane.
+  task automatic ends_run(int run, output int fewest, output int fewest_lane);
+    int taken [4][$];
+    int count;
+    int least;
+    logic [31:0] data;
+    string rates;
+    string windows;
+
+    note($sformatf("run %0d: every lane offers a segment in every cycle, queues 0 to 63 in turn, %0d%% of them ending their packet",
+                   run, ENDS_PERCENT));
+    generate_on_all_lanes(100, 64);
+    ingress_end_percent = ENDS_PERCENT;
+    wait_until_cycle(clk_rise_cycle + ENDS_SETTLE_CYCLES);
+    for (int i = 0; i <= ENDS_WINDOW_CYCLES; i++) begin
+      @(negedge clk);
+      for (int lane = 0; lane < 4; lane++) begin
+        taken[lane].push_back(in_count[lane]);
+      end
+      if (i > 0 && i % ENDS_PROGRESS_CYCLES == 0) begin
+        rates = "";
+        for (int lane = 0; lane < 4; lane++) begin
+          rates = {rates, $sformatf(" %0.4f", real'(taken[lane][i] - taken[lane][0]) / i)};
+        end
+        note($sformatf("run %0d: segments per cycle by lane over %0d cycles:%s", run, i, rates));
+      end
+    end
+    stop_ingress();
+
+    // Take each lane's rate over the window and its fewest segments in any 1,000 cycles
+    fewest = ENDS_WINDOW_CYCLES + 1;
+    fewest_lane = -1;
+    rates = "";
+    windows = "";
+    for (int lane = 0; lane < 4; lane++) begin
+      count = taken[lane][ENDS_WINDOW_CYCLES] - taken[lane][0];
+      rates = {rates, $sformatf(" %0.4f", real'(count) / ENDS_WINDOW_CYCLES)};
+      least = ENDS_SLIDE_CYCLES;
+      for (int i = 0; i + ENDS_SLIDE_CYCLES <= ENDS_WINDOW_CYCLES; i++) begin
+        if (taken[lane][i + ENDS_SLIDE_CYCLES] - taken[lane][i] < least) begin
+          least = taken[lane][i + ENDS_SLIDE_CYCLES] - taken[lane][i];
+        end
+      end
+      windows = {windows, $sformatf(" %0d", least)};
+      if (count < fewest) begin
+        fewest = count;
+        fewest_lane = lane;
+      end
+    end
+    note($sformatf("run %0d: segments per cycle by lane over %0d cycles from edge %0d:%s; fewest in any %0d cycles:%s",
+                   run, ENDS_WINDOW_CYCLES, clk_rise_cycle + ENDS_SETTLE_CYCLES, rates, ENDS_SLIDE_CYCLES,
+                   windows));
+
+    // Check that no closed bundle waited for a free address
+    register_read(STATUS_ADDRESS, data);
+    if (data[8]) begin
+      fail($sformatf("run %0d: STATUS.free_empty set, so a closed bundle waited for a free address; the case was not made",
+                     run));
+    end
+    register_write(FLUSH_ADDRESS, 32'hF);
+    wait_all_written(6000, $sformatf("run %0d", run));
+    wait_completions(3000);
+  endtask
+
+  task automatic test_ingress_round_robin_ends();
+    int fewest [2];
+    int fewest_lane [2];
+    string slow;
+
+    // Give each command credit back 1 to 3 cycles after its command
+    for (int p = 0; p < 4; p++) begin
+      credit_at_command[p] = 1;
+      credit_delay_max[p] = 2;
+    end
+    ends_run(1, fewest[0], fewest_lane[0]);
+    pulse_clk_reset(8, 1);
+    ends_run(2, fewest[1], fewest_lane[1]);
+    final_drain(0);
+    slow = "";
+    for (int run = 0; run < 2; run++) begin
+      if (fewest[run] * 1000 < RATE_LIMIT * ENDS_WINDOW_CYCLES) begin
+        slow = {slow, $sformatf("%s run %0d lane %0d at %0.4f", slow == "" ? "" : ",", run + 1, fewest_lane[run],
+                                real'(fewest[run]) / ENDS_WINDOW_CYCLES)};
+      end
+    end
+    if (slow != "") begin
+      fail($sformatf("ingress below %0.3f segments per cycle over %0d cycles in round robin over 64 queues:%s",
+                     RATE_LIMIT / 1000.0, ENDS_WINDOW_CYCLES, slow));
+    end
   endtask
 
   // STATUS.free_empty set at every offset from a clearing write
@@ -3822,6 +4036,8 @@ module hbp_tb;
       "one_channel": test_one_channel();
       "returns": test_returns();
       "egress_block": test_egress_block();
+      "egress_held_short": test_egress_held_short();
+      "ingress_round_robin_ends": test_ingress_round_robin_ends();
       "status_clear": test_status_clear();
       "registers": test_registers();
       "slot_reuse": test_slot_reuse();

@@ -243,15 +243,20 @@ module hbp_tb_queue_manager (
       end
       queue = (ingress_queue_base[lane] + queue) % 64;
       index = lane * 64 + queue;
-      if (packet_left[index] == 0) begin
-        length = stream_range(RANDOM_QUEUE_MANAGER, ingress_packet_min, ingress_packet_max);
-        length = (length + ingress_packet_unit - 1) / ingress_packet_unit * ingress_packet_unit;
-        packet_left[index] = length;
+      if (ingress_end_percent >= 0) begin
+        eop = stream_percent(RANDOM_QUEUE_MANAGER, ingress_end_percent);
+        count = eop ? stream_range(RANDOM_QUEUE_MANAGER, 1, 16) : 16;
+      end else begin
+        if (packet_left[index] == 0) begin
+          length = stream_range(RANDOM_QUEUE_MANAGER, ingress_packet_min, ingress_packet_max);
+          length = (length + ingress_packet_unit - 1) / ingress_packet_unit * ingress_packet_unit;
+          packet_left[index] = length;
+        end
+        limit = packet_left[index] < 16 ? packet_left[index] : 16;
+        count = ingress_full_segments ? limit : stream_range(RANDOM_QUEUE_MANAGER, 1, limit);
+        packet_left[index] -= count;
+        eop = packet_left[index] == 0;
       end
-      limit = packet_left[index] < 16 ? packet_left[index] : 16;
-      count = ingress_full_segments ? limit : stream_range(RANDOM_QUEUE_MANAGER, 1, limit);
-      packet_left[index] -= count;
-      eop = packet_left[index] == 0;
     end else if (ingress_mode[lane] == INGRESS_SCRIPTED) begin
       if (script_queue[lane].size() == 0 || script_edge[lane][0] > cycle + 1) begin
         return 0;

@@ -79,6 +79,10 @@ package hbp_tb_settings;
   int ingress_packet_unit = 16;
   bit ingress_full_segments = 1;
 
+  // Share of generated segments that end their packet in 1 to 16 bytes, every other one holding 16,
+  // or -1 to draw whole packet lengths
+  int ingress_end_percent = -1;
+
   // Scripted segments by queue, byte count, end of packet and earliest edge
   int script_queue [4][$];
   int script_count [4][$];
