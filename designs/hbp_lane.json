@@ -61,10 +61,10 @@
       "+test=reset_axi",
       "+test=one_channel",
       "+test=returns",
-      "+test=egress_block",
+      "+test=egress_block +then=egress_held_short",
       "+test=status_clear",
       "+test=registers",
-      "+test=slot_reuse",
+      "+test=slot_reuse +then=ingress_round_robin_ends",
       "+test=protocol",
       "+test=pick"
     ]

@@ -61,6 +61,7 @@ module hbp_tb;
   logic axi_rst_n = 1'b0;
   bit started = 0;
   string test_name = "";
+  string then_name = "";
   int unsigned seed = 1;
   int watchdog_cycles = 200000;
 
@@ -4028,6 +4029,27 @@ module hbp_tb;
     $display("[0] hbp_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     initial_reset();
     started = 1;
+    run_case();
+
+    // Run a second case after a reset if asked, since the sign-off takes at most twelve runs a level
+    // The second case draws the same random streams as it would alone.
+    if ($value$plusargs("then=%s", then_name)) begin
+      note($sformatf("%s done at edge %0d; resetting for %s", test_name, cycle, then_name));
+      test_name = then_name;
+      random_seed(seed);
+      configure_defaults();
+      pulse_clk_reset(8, 1);
+      wait_cycles(8);
+      run_case();
+    end
+    note($sformatf("done at edge %0d", cycle));
+    u_read_wait.report();
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // Run the case that test_name names
+  task automatic run_case();
     case (test_name)
       "workload": test_workload();
       "random": test_random();
@@ -4046,11 +4068,7 @@ module hbp_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_egress_idle();
-    note($sformatf("done at edge %0d", cycle));
-    u_read_wait.report();
-    $display("BENCH PASS");
-    $finish;
-  end
+  endtask
 
   // Watchdog
   initial begin
