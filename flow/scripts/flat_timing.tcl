@@ -113,7 +113,7 @@ proc stays_in { path_end scope } {
 }
 
 # Check that the SRAMs' arcs carry their derate
-# The first SRAM of each scope is timed from its clock pin as constrained, and
+# The first SRAM of each scope is timed from a clock pin as constrained, and
 # again with the plain on-chip variation on the SRAM cells, so the ratio of the
 # two clock-to-output delays must be the SRAM derate's over the plain one's.
 proc check_sram_derate { mode } {
@@ -122,41 +122,49 @@ proc check_sram_derate { mode } {
   if { ![llength $srams] } {
     error "flat_timing: no SRAM found, so their derate can't be checked"
   }
+  set scopes [dict create]
   set checked [dict create]
   foreach sram $srams {
     set scope [scope_of [get_full_name $sram]]
+    dict set scopes $scope 1
     if { [dict exists $checked $scope] } {
       continue
     }
     set lib_cell [get_lib_cells -of_objects $sram]
-    set clock_pin [get_pins [get_full_name $sram]/clk]
-    set ratios {}
-    foreach side {max min} early_late {-late -early} plain {1.05 0.95} derate {1.10 0.90} {
-      set derated [sram_arc_delay $clock_pin $side]
-      set_timing_derate $early_late -cell_delay $plain $lib_cell
-      set plain_delay [sram_arc_delay $clock_pin $side]
-      set_timing_derate $early_late -cell_delay $derate $lib_cell
-      if { $plain_delay <= 0 } {
-        error "flat_timing: no clock-to-output delay at [get_full_name $sram]"
+    foreach clock_pin [get_pins -of_objects $sram] {
+      if { ![get_property $clock_pin is_register_clock] || [sram_arc_delay $clock_pin max] <= 0 } {
+        continue
       }
-      set ratio [expr { $derated / $plain_delay }]
-      set expected [expr { $derate / $plain }]
-      lappend ratios [format "%s %.4f" $side $ratio]
-      if { abs($ratio - $expected) > 0.002 } {
-        error [format "flat_timing: %s %s: the %s arc of %s is %.4f of its plain value, not %.4f; the SRAM derate is missing" \
-          $mode $corner $side [get_full_name $sram] $ratio $expected]
+      set ratios {}
+      foreach side {max min} early_late {-late -early} plain {1.05 0.95} derate {1.10 0.90} {
+        set derated [sram_arc_delay $clock_pin $side]
+        set_timing_derate $early_late -cell_delay $plain $lib_cell
+        set plain_delay [sram_arc_delay $clock_pin $side]
+        set_timing_derate $early_late -cell_delay $derate $lib_cell
+        set ratio [expr { $plain_delay > 0 ? $derated / $plain_delay : 0 }]
+        set expected [expr { $derate / $plain }]
+        lappend ratios [format "%s %.4f" $side $ratio]
+        if { abs($ratio - $expected) > 0.002 } {
+          error [format "flat_timing: %s %s: the %s arc of %s is %.4f of its plain value, not %.4f; the SRAM derate is missing" \
+            $mode $corner $side [get_full_name $clock_pin] $ratio $expected]
+        }
       }
+      dict set checked $scope 1
+      puts "flat_timing: $mode $corner SRAM derate in $scope at [get_full_name $clock_pin] ([get_name $lib_cell]): [join $ratios {, }]"
+      break
     }
-    dict set checked $scope 1
-    puts "flat_timing: $mode $corner SRAM derate in $scope at [get_full_name $sram] ([get_name $lib_cell]): [join $ratios {, }]"
+  }
+  foreach scope [dict keys $scopes] {
+    if { ![dict exists $checked $scope] } {
+      error "flat_timing: $mode $corner: no SRAM in $scope launches a timed path, so its derate can't be checked"
+    }
   }
 }
 
-# Clock-to-output delay of an SRAM on its worst path from its clock pin
+# Clock-to-output delay of an SRAM on its worst path from one clock pin
 # A path's first point is the SRAM's output, so the arc is its arrival less the clock pin's.
 proc sram_arc_delay { clock_pin side } {
-  set path_end [find_timing_paths -from $clock_pin -path_delay $side -group_path_count 1]
-  if { $path_end == "" } {
+  if { [catch { find_timing_paths -from $clock_pin -path_delay $side -group_path_count 1 } path_end] || $path_end == "" } {
     return 0
   }
   set output [lindex [get_property $path_end points] 0]

@@ -46,6 +46,7 @@ if { [string first at_mean_arrival $text] >= 0 } {
 set stream [open [readable [setting STA_FLAT_SDC]]]
 set flat_text [string trimright [read $stream]]
 close $stream
+regsub {^#[^\n]*\n\n} $flat_text "" flat_text
 if { [string first "set_timing_derate" $flat_text] < 0 } {
   error "handoff_sdc: [setting STA_FLAT_SDC] holds no derate"
 }
