@@ -371,3 +371,19 @@ the pick model's faults, are each set up at the pins by a named case of
      - The bench's egress idle check in every run: fails on the old RTL,
        passes. ``+test=workload``, egress figure: 1,000 (992 before).
 
+   * - V5
+     - Lane 1 reads held one-segment bundles back to back while the first
+       beat of another return is written to the macro that holds the next
+       bundle's beat. The write takes the macro and the read waits a cycle.
+       Every segment uses a whole beat, so the window has no beat to spare,
+       and ``w_out1_valid`` is low for a cycle with ready high and the
+       bundle available, 1 to 5 times per run with short bundles.
+     - low
+     - Reads take their macro ahead of return writes. A displaced write
+       waits in a holding buffer of two entries in the return buffer and is
+       written when its macro is free. A read of a waiting beat takes it
+       from the entry, a read waits only when both entries wait for its
+       macro, and a buffer is released only once none of its beats waits.
+       The beat window holds three beats instead of four.
+     - The egress idle case of the bench. The egress idle check in the
+       bench's twelve runs: passes, no idle cycle.

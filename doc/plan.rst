@@ -432,20 +432,60 @@ length but no rotation.
 
 As the first beat of a bundle arrives, the lane notes from its header the
 bundle's last beat, and writes only the beats up to it. The first beat goes
-to the macro after the one that holds the last beat of the buffer before, so
-the unpacker's reads in buffer order alternate between the macros across
-bundles, and so do the writes of whole bundles that arrive in order. A read
-that meets a write on its macro waits a cycle.
+to the macro after the one that holds the last beat of the buffer before, and
+the beats of a bundle alternate between the macros. The unpacker's reads in
+buffer order therefore alternate too, except after a bundle that arrived ahead
+of the one before it, while that buffer's table entries still came from its
+previous use.
+
+A read of the unpacker takes its macro ahead of a return write. A write that
+finds its macro taken waits in a holding buffer of two entries, each with the
+beat, its macro and its address, and is written in the first cycle in which
+the macro is free, the older entry first. In each cycle, each macro serves as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read of the macro
+     - Entries waiting for the macro
+     - The macro
+     - A beat arriving for the macro
+   * - yes
+     - any
+     - reads
+     - waits in an entry
+   * - no
+     - one or two
+     - writes the older entry
+     - waits in an entry
+   * - no
+     - none
+     - writes the arriving beat, if any
+     - is written
+
+An arriving beat always finds an entry, because an entry for the other macro
+drains in the same cycle, unless both entries wait for the read's macro. In
+that case the read waits a cycle whenever a beat arrives, and the older entry
+drains. Both entries wait for one macro only after reads or writes of one
+macro in consecutive cycles, which happen only where bundles return out of
+order. A read of a beat that still waits in an entry takes the beat from the
+entry in the next cycle, since that entry can neither drain nor load while its
+macro is read. A buffer is released only once none of its beats waits in an
+entry, so a later bundle in the same buffer never meets an old write. Reset
+empties both entries.
 
 The unpacker reads the beats that it needs, in buffer order, into a window of
-four beats, one read a cycle. It issues a read only when the beat will find
+three beats, one read a cycle. It issues a read only when the beat will find
 room as it lands, counting the beat that the segment cutter frees in the same
 cycle, so no read is wasted. The cutter works on the first two beats of the
 window and frees one or, where a bundle ends in the low half of the next
-beat, both. The third and fourth beats cover a read that waits a cycle for a
-return write on its macro. A bundle held in the buffer then follows the one
-before it with no cycle lost, as *Fornacite-HBP interfaces* states in its
-section *Egress segments*.
+beat, both, and the third takes a read issued while the cutter still needs
+them. Since a read waits for a return write only in the case above, a bundle
+held in the buffer follows the one before it with no cycle lost, also when
+every segment takes a whole beat, as *Fornacite-HBP interfaces* states in its
+section *Egress segments*, unless that case falls on a cycle in which the
+window has no beat to spare.
 
 The read return must give the first segment at the west pin at most 9 cycles
 after the first beat at the east pin, without contention. The stages, for the
@@ -1316,9 +1356,9 @@ Clock gates use the ``clock_gate`` wrapper around ICGx1, with ``scan_en`` on
 its test enable, so every gate is open in shift. Only the RTL instantiates
 gates, and synthesis adds none. They stand on wide registers that load
 rarely: the skid entries, the staging write buffer and header entries, the
-queue table's per-queue state and end lists, and the unpacker's window,
-segment, aligned, output and skid registers. Spare flops and the
-scheduler's preference flops are never gated.
+queue table's per-queue state and end lists, the return buffer's holding
+entries, and the unpacker's window, segment, aligned, output and skid
+registers. Spare flops and the scheduler's preference flops are never gated.
 
 In shift mode the layout flow's timer sees no clock edge through a gate
 whose test enable is held high, so it leaves the gated registers untimed

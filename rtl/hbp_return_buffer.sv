@@ -3,6 +3,7 @@
 module hbp_return_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Return beats
   input  logic         return_valid,
@@ -31,10 +32,12 @@ module hbp_return_buffer (
   logic [15:0]  complete_set;
   logic [15:0]  complete_clear;
   logic [3:0]   release_buffer;
+  logic         release_held;
   logic         release_now;
-  logic         read_bank;
-  logic [1:0]   bank_write;
   logic [1:0]   bank_read;
+  logic [1:0]   bank_held;
+  logic [1:0]   bank_pick;
+  logic [1:0]   bank_drain;
   logic [5:0]   write_address;
   logic [5:0]   read_address;
   logic [255:0] bank_data [2];
@@ -50,6 +53,18 @@ module hbp_return_buffer (
   logic         write_first_bank;
   logic         write_bank;
   logic         fetch_bank;
+  logic [1:0]   hold_valid;
+  logic [1:0]   hold_bank;
+  logic [1:0][5:0] hold_address;
+  logic [1:0][255:0] hold_data;
+  logic         hold_older;
+  logic [1:0]   hold_drain;
+  logic [1:0]   hold_free;
+  logic [1:0]   hold_load;
+  logic [1:0]   hold_hit;
+  logic         park;
+  logic [1:0]   land_bank;
+  logic [1:0]   land_hold;
 
   // Count beats of the arriving bundle
   always_ff @(posedge clk) begin
@@ -69,9 +84,8 @@ module hbp_return_buffer (
   assign arrival_final = 3'((5'(arrival_row) + 5'd1) >> 1);
 
   // Put each bundle's first beat in the bank after the last beat of the bundle before
-  // Reads in buffer order then alternate banks across bundles, and so do the writes
-  // of whole bundles that arrive in order, so a read meets a write on its bank
-  // only where either sequence pauses.
+  // Reads in buffer order then alternate banks, except where a bundle arrived ahead of
+  // the one before it, whose table entries still came from its previous use.
   assign previous_buffer = return_buffer - 4'd1;
   assign arrival_bank = ~(first_bank[previous_buffer] ^ final_table[previous_buffer][0]);
 
@@ -94,8 +108,10 @@ module hbp_return_buffer (
   assign fetch_final = final_arriving ? arrival_final : final_table[fetch_buffer];
 
   // Release whole bundles in order
-  // A bundle is released only once it has fully arrived, even if the unpacker passed it earlier.
-  assign release_now = (release_buffer != head_buffer) && complete[release_buffer];
+  // A bundle is released only once it has fully arrived and none of its beats waits in
+  // the holding buffer, so a new bundle in its buffer never meets an old parked write.
+  assign release_held = (hold_valid[0] && (hold_address[0][5:2] == release_buffer)) || (hold_valid[1] && (hold_address[1][5:2] == release_buffer));
+  assign release_now = (release_buffer != head_buffer) && complete[release_buffer] && !release_held;
   assign complete_set = (return_valid && return_last) ? 16'd1 << return_buffer : 16'd0;
   assign complete_clear = release_now ? 16'd1 << release_buffer : 16'd0;
 
@@ -112,9 +128,9 @@ module hbp_return_buffer (
   end
 
   // Check the fetched beat
+  // A beat counts as stored once it has arrived, in its bank or in the holding buffer.
   assign fetch_stored = complete[fetch_buffer] || ((arrive_count != 3'd0) && (arrive_buffer == fetch_buffer) && (arrive_count > fetch_beat));
   assign fetch_arriving = return_valid && (return_buffer == fetch_buffer) && (arrive_count == fetch_beat);
-  assign fetch_blocked = write_needed && (write_bank == fetch_bank);
 
   // Alternate beats between banks from each bundle's first bank
   assign write_first_bank = (arrive_count == 3'd0) ? arrival_bank : first_bank[return_buffer];
@@ -123,30 +139,94 @@ module hbp_return_buffer (
   assign write_address = {return_buffer, arrive_count[2:1]};
   assign read_address = {fetch_buffer, fetch_beat[2:1]};
 
-  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    logic [5:0] address;
+  // Hold the read back only when a return write could find no entry
+  // With both entries waiting for the read's bank, the read waits a cycle while the older
+  // one drains. The check leaves out the arriving beat's bank to keep the read enable short.
+  assign fetch_blocked = return_valid && (&hold_valid) && (hold_bank[0] == fetch_bank) && (hold_bank[1] == fetch_bank);
 
-    assign bank_write[bank] = write_needed && (write_bank == 1'(bank));
+  // Serve each bank: the read first, then the older parked write, then the arriving write
+  // The write data selects come from the entries' registers alone.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic [1:0]   held;
+    logic         arriving;
+    logic [5:0]   address;
+    logic [255:0] write_data;
+
+    assign held[0] = hold_valid[0] && (hold_bank[0] == 1'(bank));
+    assign held[1] = hold_valid[1] && (hold_bank[1] == 1'(bank));
+    assign bank_held[bank] = |held;
+    assign bank_pick[bank] = held[1] && (!held[0] || hold_older);
+    assign arriving = write_needed && (write_bank == 1'(bank));
     assign bank_read[bank] = read_enable && (fetch_bank == 1'(bank));
-    assign address = bank_write[bank] ? write_address : read_address;
+    assign bank_drain[bank] = bank_held[bank] && !bank_read[bank];
+    assign address = bank_read[bank] ? read_address : (bank_held[bank] ? hold_address[bank_pick[bank]] : write_address);
+    assign write_data = bank_held[bank] ? hold_data[bank_pick[bank]] : return_data;
 
     sram_return u_bank (
       .clk         (clk),
-      .chip_enable (bank_write[bank] || bank_read[bank]),
-      .write_enable(bank_write[bank]),
+      .chip_enable (bank_read[bank] || bank_held[bank] || arriving),
+      .write_enable(!bank_read[bank] && (bank_held[bank] || arriving)),
       .address     (address),
-      .write_data  (return_data),
+      .write_data  (write_data),
       .read_data   (bank_data[bank])
     );
   end
 
-  // Select the bank read last cycle
-  always_ff @(posedge clk) begin
-    if (read_enable) begin
-      read_bank <= fetch_bank;
+  // Park an arriving write that finds its bank taken, in an entry that is empty or drains now
+  assign park = write_needed && (bank_read[write_bank] || bank_held[write_bank]);
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_hold
+    logic entry_clock;
+
+    assign hold_drain[entry] = hold_valid[entry] && bank_drain[hold_bank[entry]] && (bank_pick[hold_bank[entry]] == 1'(entry));
+    assign hold_free[entry] = !hold_valid[entry] || hold_drain[entry];
+    assign hold_hit[entry] = hold_valid[entry] && (hold_bank[entry] == fetch_bank) && (hold_address[entry] == read_address);
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (hold_load[entry]),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      hold_bank[entry] <= write_bank;
+      hold_address[entry] <= write_address;
+      hold_data[entry] <= return_data;
     end
   end
 
-  assign read_data = read_bank ? bank_data[1] : bank_data[0];
+  assign hold_load[0] = park && hold_free[0];
+  assign hold_load[1] = park && !hold_free[0];
+
+  // Track the two entries and which one is older
+  // Entries hold different addresses, so the older one goes first only to bound its wait.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 2'b00;
+      hold_older <= 1'b0;
+    end else begin
+      hold_valid <= (hold_valid & ~hold_drain) | hold_load;
+      if (park) begin
+        hold_older <= hold_load[0];
+      end
+    end
+  end
+
+  // Note where the read lands: its bank, or an entry that still holds the beat
+  // A read takes its bank, so an entry that it hits cannot drain or reload before the beat lands.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      land_bank <= 2'b00;
+      land_hold <= 2'b00;
+    end else if (read_enable) begin
+      land_bank[0] <= !fetch_bank && !(|hold_hit);
+      land_bank[1] <= fetch_bank && !(|hold_hit);
+      land_hold <= hold_hit;
+    end
+  end
+
+  // Select the landing beat
+  assign read_data = ({256{land_bank[0]}} & bank_data[0]) | ({256{land_bank[1]}} & bank_data[1]) | ({256{land_hold[0]}} & hold_data[0]) | ({256{land_hold[1]}} & hold_data[1]);
 
 endmodule

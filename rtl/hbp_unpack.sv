@@ -75,6 +75,7 @@ module hbp_unpack (
   hbp_return_buffer u_buffer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .return_valid  (return_valid),
     .return_data   (return_data),
     .return_last   (return_last),

@@ -28,10 +28,9 @@ module hbp_unpack_window (
   output logic         read_enable
 );
 
-  // Hold four beats
-  // The fourth covers a read that waits a cycle for a return write while the cutter works on
-  // the first two.
-  localparam int DEPTH = 4;
+  // Hold three beats
+  // The cutter works on the first two, and the third takes a read issued while they are in use.
+  localparam int DEPTH = 3;
 
   logic [DEPTH-1:0] valid;
   logic [DEPTH-1:0] kept;
@@ -47,8 +46,9 @@ module hbp_unpack_window (
 
   // Issue a read only into room that is sure to be free when it lands
   // A read lands in the next cycle, so it counts the beats held now and the one
-  // landing now, less the beat that the segment stage frees now. The last term
-  // puts the packet end compares on the SRAM enables.
+  // landing now, less the beat that the segment stage frees now. That free term
+  // puts the packet end compares on the SRAM enables. A read waits for a return
+  // write only when the return buffer has no entry left to park it.
   assign read_enable = (!valid[DEPTH-2] || (!valid[DEPTH-1] && !read_pending) || current_free) && fetch_stored && !fetch_blocked;
 
   // Take an arriving beat straight from the input when there is room
