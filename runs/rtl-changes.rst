@@ -490,3 +490,77 @@ pulses, and the RTL names of the count and preference nets). Each is
 recorded above or in *Fornacite-HBP design review*. Every level was laid out
 again on this RTL (route-lane-6, whose RTL equals this one, route-sched-6
 and route-slice-15).
+
+Return writes parked behind the unpacker's reads
+------------------------------------------------
+
+**Report.** Review item V5: with IDLE_TIMEOUT 4, one 16-byte packet on each
+queue of each lane and 600 back-to-back reads on lane 1, with port latencies
+of 1 to 12 cycles and gaps between beats, ``w_out1_valid`` stayed low for one
+cycle with ready high and a held bundle available.
+
+**Cause.** A return write took its macro ahead of the unpacker's read, so
+the read of the held bundle's beat went a cycle later. With one-segment
+bundles the cutter frees a beat in every cycle, so the window never held a
+beat to cover the late read. In a scratch copy of the bench running that
+workload (seed 3), the first beat of the return into buffer 4 was written to
+bank 1 at edge 7242, the read of buffer 2's beat on bank 1 waited for it,
+and lane 1 was idle at edge 7247 with bundle ``680021`` available.
+
+**Change.** ``hbp_return_buffer`` gives a read its macro ahead of a return
+write. A displaced write waits in one of two holding entries (beat, macro,
+address), is written in the first cycle in which its macro is free, older
+entry first, and is forwarded to a read of the same beat, whose landing
+select is registered at the read. A read waits only when both entries wait
+for its macro and a beat arrives. A buffer is released only once none of its
+beats is parked, and reset empties the entries. The window
+(``hbp_unpack_window``) holds three beats instead of four, since the fourth
+only covered a read that waited for a write. Both SRAM macros stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - The reported workload on lane 1, 16 seeds, idle edges with a segment available
+     - 3 (seeds 3, 4 and 12, one each)
+     - 0
+   * - Scratch matrix of 48 runs (one-segment and random lengths up to 256
+       bytes, one or all lanes reading, a slow port, ready at 70%), idle edges
+     - 82, in 19 runs
+     - 0
+   * - The same runs: reads held back, writes parked, reads of parked beats
+     - 16,178 held, none parked
+     - 0 held, 22,195 parked, 2 forwarded
+   * - The slice bench's twelve runs: ingress, egress, return latency, idle edges
+     - 994, 1,000, 7, 0
+     - 994, 1,000, 7, 0
+   * - Cells at synthesis (registers), cell area
+     - 36,608 (16,090), 16,029.7 um2
+     - 38,159 (16,365), 16,237.2 um2
+   * - Unpacker's worst path at synthesis, ideal clocks
+     - -8.7 ps (return buffer index into the fetch counter)
+     - +11.8 ps (fetch counter into itself)
+   * - Lane outline from the floorplan script
+     - 316.17 x 110.16 um, 34,829 um2
+     - 314.12 x 112.32 um, 35,282 um2
+
+A random test of the return buffer alone, outside the repository, sent
+bundles of random length in random order with gaps and read every stored beat
+in order: over 15 runs of 300,000 cycles it checked 1.7 million beats with no
+error, and exercised 108 forwards, 50 held reads and 3 delayed releases. It
+fails when the forward is removed. Other designs were synthesized for
+comparison: two entries with four beats came to 39,009 cells (+340.1 um2),
+one entry with four beats to 39,300 (+259.2 um2), and one entry with three
+beats to 37,363 (+72.3 um2). One entry held back 409 reads in three runs of
+the random test's hardest setting, against 32 with two.
+
+**Not checked.** The lane's outline now exceeds its locked die area of
+34,850 um2 by 432 um2, so the lane's outline goal will fail until the
+outline or the area is settled. The lane's worst path at synthesis moved to
+the slot search, at -41.1 ps with ideal clocks (+6.6 ps before), in logic
+that did not change. The lane and the slice were not laid out, and the
+mutants and coverage were not run. A read can still wait for a return write
+when both entries wait for its macro, which needs bundles that returned out
+of order; the scratch runs of the lane never reached it.

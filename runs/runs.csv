@@ -104,3 +104,4 @@ ci-cd2d023,cd2d023,all,CI,,,,,,,"make ci in a clean clone with an empty HOME, he
 route-slice-16,c4460d3,hbp_slice,sign-off (whole with --record),0,0,11.0,,,224856,"hbp_slice-run8, stopped in its DRC deck after 23 checks were judged, all passing: gatesim 24 of 24, electrical 13 of 13, slack 36 of 36 (setup +25.3 ps at SS, hold +11.0 ps at FF), mutants 29/30 and control 16/20 (survivors 12, 99, 102, 103, 106), bench 16/16; DRC at 4 jobs ran 1.6 of 460 windows a minute"
 route-slice-16,9447ffc,hbp_slice,"sign-off (ir, routing, drc, lvs, levels, goals)",,,,,0,224856,"hbp_slice-rest1 at 10 jobs, 2 h 0 min: drop 0.69% VDD and 0.75% VSS, routing, DRC (460 of 2,296 windows) and LVS pass, levels pass; goals error, since this run measured none of the bench and outline figures that they read"
 ci-11e709f,11e709f,all,CI,,,,,,,"make ci in a clean clone with an empty HOME on 12 of 15 cores (three groups side by side), machine otherwise idle: 21 of 21 steps pass in 993 s; the slice's mutants 29/30 and control 17/20 (survivors 12, 99, 102, 103), control mutant 106 caught by the idle scan sweep"
+floorplan-lane-1,7a06586,hbp_lane,floorplan,,,,,,34822,"two-entry holding buffer in the return buffer and a three-beat window (review item V5): 38,159 cells (16,365 registers), cell area 16,237.2 um2 at synthesis, unpacker +11.8 ps at ideal clocks; die 314.12 x 112.32 um (35,282 um2) against the locked 34,850"
