@@ -377,7 +377,8 @@ the pick model's faults, are each set up at the pins by a named case of
        bundle's beat. The write takes the macro and the read waits a cycle.
        Every segment uses a whole beat, so the window has no beat to spare,
        and ``w_out1_valid`` is low for a cycle with ready high and the
-       bundle available, 1 to 5 times per run with short bundles.
+       bundle available, in up to 6 cycles per lane and run with short
+       bundles.
      - low
      - Reads take their macro ahead of return writes. A displaced write
        waits in a holding buffer of two entries in the return buffer and is
