@@ -556,11 +556,17 @@ one entry with four beats to 39,300 (+259.2 um2), and one entry with three
 beats to 37,363 (+72.3 um2). One entry held back 409 reads in three runs of
 the random test's hardest setting, against 32 with two.
 
+With this RTL the synthesized lane is proved equal to the RTL, the lane's
+and the slice's benches pass, the lane's coverage is 97.6% of lines and
+95.9% of branches, its mutants catch 29 of 30 and 18 of 20 in control logic
+(survivors in the slot search and the packer), and the four-state reset
+check of the RTL passes.
+
 **Not checked.** The lane's outline now exceeds its locked die area of
 34,850 um2 by 432 um2, so the lane's outline goal will fail until the
 outline or the area is settled. The lane's worst path at synthesis moved to
 the slot search, at -41.1 ps with ideal clocks (+6.6 ps before), in logic
 that did not change. The lane and the slice were not laid out, and the
-mutants and coverage were not run. A read can still wait for a return write
-when both entries wait for its macro, which needs bundles that returned out
-of order; the scratch runs of the lane never reached it.
+slice's mutants were not run. A read can still wait for a return write when
+both entries wait for its macro, which needs bundles that returned out of
+order; the scratch runs of the lane never reached it.
