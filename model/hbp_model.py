@@ -6,6 +6,7 @@ SEGMENT_BYTES = 16
 ROW_BYTES = 16
 BUNDLE_ROWS = 16
 PAYLOAD_BYTES = 240
+CLOSE_ABOVE = PAYLOAD_BYTES - SEGMENT_BYTES
 MAX_ENDS = 12
 BEATS = 8
 ROW_BITS = 128
@@ -142,21 +143,6 @@ def staging_location(slot, row):
     return bank, address
 
 
-def rows_completed(length_before, added):
-    # Payload row r + 1 holds payload bytes 16r to 16r + 15
-    first = length_before // ROW_BYTES
-    last = (length_before + added) // ROW_BYTES
-    return [1 + j for j in range(first, last)]
-
-
-def rows_at_close(length):
-    rows = []
-    if length % ROW_BYTES:
-        rows.append(1 + length // ROW_BYTES)
-    rows.append(0)
-    return rows
-
-
 # Packing
 
 class OpenBundle:
@@ -181,14 +167,15 @@ class OpenBundle:
             self.ends.append(len(self.payload) - 1)
 
     def complete(self):
-        return len(self.payload) == PAYLOAD_BYTES or len(self.ends) == MAX_ENDS
+        # Above 224 bytes a 16-byte segment may not fit, so the bundle closes
+        return len(self.payload) > CLOSE_ABOVE or len(self.ends) == MAX_ENDS
 
     def to_bundle(self, reason):
         return Bundle(self.queue, self.sequence, bytes(self.payload), self.sop, list(self.ends), reason)
 
 
 class Packer:
-    """Close rules that do not depend on time: full, no fit, end list, flush."""
+    """Close rules that do not depend on time: full, end list, flush."""
 
     def __init__(self, queues=64):
         self.queues = queues
@@ -231,18 +218,16 @@ class Packer:
         closed = []
         self.check_framing(segment)
         bundle = self.open.get(segment.queue)
-
-        # Close the bundle the segment does not fit
-        if bundle is not None and not bundle.fits(segment):
-            closed.append(self.close(segment.queue, "no_fit"))
-            bundle = None
         if bundle is None:
-            self.start(segment.queue)
+            bundle = self.start(segment.queue)
+        if not bundle.fits(segment):
+            raise AssertionError(f"queue {segment.queue}: a segment of {len(segment.data)} bytes does not fit "
+                                 f"an open bundle of {bundle.length()}")
         self.add(segment)
 
         # Close a bundle that is full
-        if self.open[segment.queue].complete():
-            reason = "full" if self.open[segment.queue].length() == PAYLOAD_BYTES else "ends"
+        if bundle.complete():
+            reason = "full" if bundle.length() > CLOSE_ABOVE else "ends"
             closed.append(self.close(segment.queue, reason))
         return closed
 

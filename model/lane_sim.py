@@ -15,7 +15,8 @@ DRAINING = 4
 
 
 # Early close picks the fullest eligible bundle; "recent" breaks ties towards
-# the queue that took a segment last, "low" towards the lowest queue
+# the queue that took a segment last, "low" towards the lowest queue. With
+# "append" the bundle that has just taken a segment closes early instead.
 @dataclass
 class CloseRule:
     early_bytes: int = 192
@@ -24,10 +25,18 @@ class CloseRule:
     early_interval: int = 12
     early_pick: str = "recent"
     early_count: str = "free_closed"
+    full_bytes: int = hm.PAYLOAD_BYTES
+    early_after: str = "early"
 
 
-# Rule of the specification: the bundle that has just taken a segment closes early
-SPECIFIED_RULE = CloseRule(176, 9, 6, 12, "append")
+# Rule of the specification: a bundle closes above 224 bytes, so every segment
+# fits an open bundle, and it closes early, after its own segment, only when no
+# bundle of the lane has closed in the last 12 cycles
+SPECIFIED_RULE = CloseRule(168, 9, 6, 12, "append", full_bytes=hm.CLOSE_ABOVE + 1, early_after="any")
+
+# Rule before it: a segment that does not fit closes its bundle and opens the next at once,
+# and early closes count only from the last early close
+PREVIOUS_RULE = CloseRule(176, 9, 6, 12, "append")
 
 # Fullest-bundle search with ties to the most recent queue, the alternative studied
 SEARCH_RULE = CloseRule()
@@ -36,19 +45,26 @@ SEARCH_RULE = CloseRule()
 LOWEST_QUEUE_RULE = CloseRule(192, hm.MAX_ENDS + 1, 4, 16, "low")
 
 
+# The scheduler's grant follows a notice by 7 cycles and more, as the slice
+# bench measures it with four lanes writing; the jitter stands for the rest
 @dataclass
 class LaneTiming:
     slots: int = 64
-    grant_latency: int = 8
-    grant_jitter: int = 0
+    grant_latency: int = 7
+    grant_jitter: int = 7
     drain_interval: int = 8
     drain_read_offset: int = 2
-    notice_delay: int = 1
+    notice_delay: int = 2
     notice_credits: int = 4
     credit_delay: int = 2
-    write_buffer: int = 4
+    write_buffer: int = 5
+    header_depth: int = 8
     idle_timeout: int = 1024
-    free_order: str = "fifo"
+    free_order: str = "steer"
+
+
+# Staging before the change: four rows per bank, and slot classes taken in rotation
+PREVIOUS_TIMING = LaneTiming(write_buffer=4, free_order="class")
 
 
 # Segment sources
@@ -90,6 +106,35 @@ class Source:
         return hm.Segment(queue, data, sop, self.remaining[queue] == 0)
 
 
+class EndShareSource:
+    """Segments in queue order, each ending its packet with the given chance; packets of a
+    geometric number of segments."""
+
+    def __init__(self, queue_of, end_share, last_bytes, middle_bytes, queues=64, seed=1):
+        self.queue_of = queue_of
+        self.end_share = end_share
+        self.last_bytes = last_bytes
+        self.middle_bytes = middle_bytes
+        self.random = random.Random(seed)
+        self.in_packet = [False] * queues
+        self.stream = [0] * queues
+        self.count = 0
+
+    def __iter__(self):
+        return self
+
+    def __next__(self):
+        queue = self.queue_of(self.count, self.random)
+        eop = self.random.random() < self.end_share
+        size = self.last_bytes(self.random) if eop else self.middle_bytes(self.random)
+        sop = not self.in_packet[queue]
+        self.in_packet[queue] = not eop
+        data = bytes((queue * 37 + self.stream[queue] + i) & 0xFF for i in range(size))
+        self.stream[queue] += size
+        self.count += 1
+        return hm.Segment(queue, data, sop, eop)
+
+
 def round_robin(queues):
     return lambda n, rng: n % queues
 
@@ -127,9 +172,19 @@ class Lane:
         self.slot_of = {}
         self.state = [FREE] * slots
         self.free = deque(range(slots))
+        self.wanted_class = 0
         self.pending = [0] * slots
         self.closed_count = 0
+
+        # Staging rows, reserved from the commit until their write
+        self.reserved = [0] * hm.BANKS
         self.buffers = [deque() for _ in range(hm.BANKS)]
+        self.arrivals = deque()
+        self.row_serial = 0
+        self.unwritten = deque()
+        self.written_rows = set()
+        self.headers = deque()
+        self.squash_until = 0
 
         # Notices, scheduler and drain
         self.notice_ready = deque()
@@ -159,46 +214,152 @@ class Lane:
     def count(self, table, key):
         table[key] = table.get(key, 0) + 1
 
-    # Staging write buffers
+    # Staging rows
 
-    def room(self, writes, busy):
-        need = [0] * hm.BANKS
-        for slot, row in writes:
-            need[(row + slot) % hm.BANKS] += 1
-        for bank in range(hm.BANKS):
-            limit = self.timing.write_buffer + (0 if bank in busy else 1)
-            if need[bank] and len(self.buffers[bank]) + need[bank] > limit:
-                return False
-        return True
+    def residue_row(self, length):
+        # Payload row that holds a bundle's last bytes
+        return (length - 1) // hm.ROW_BYTES + 1
 
-    def enqueue(self, slot, rows):
+    def segment_rows(self, length, size, closes):
+        # A segment writes the residue row when it overflows it, and the new residue row at a close
+        rows = []
+        low = length % hm.ROW_BYTES
+        if length and (low == 0 or low + size > hm.ROW_BYTES):
+            rows.append(self.residue_row(length))
+        if closes and self.residue_row(length + size) not in rows:
+            rows.append(self.residue_row(length + size))
+        return rows
+
+    def close_rows(self, queue):
+        length = self.packer.open_bundle(queue).length()
+        return [self.residue_row(length)] if length else []
+
+    def room(self, slot, rows, header):
+        # Reservations run from the commit to the write, as the RTL counts them
         for row in rows:
-            self.buffers[(row + slot) % hm.BANKS].append((slot, row))
+            if self.reserved[hm.staging_location(slot, row)[0]] >= self.timing.write_buffer:
+                return False
+        return not header or len(self.headers) < self.timing.header_depth
+
+    def reserve(self, slot, rows):
+        for row in rows:
+            bank = hm.staging_location(slot, row)[0]
+            self.reserved[bank] += 1
+            self.row_serial += 1
+            self.arrivals.append((self.cycle + 2, bank, slot, self.row_serial))
+            self.unwritten.append(self.row_serial)
             self.pending[slot] += 1
 
-    def close_writes(self, queue):
-        bundle = self.packer.open_bundle(queue)
-        slot = self.slot_of[queue]
-        return [(slot, row) for row in hm.rows_at_close(bundle.length())]
-
-    def close(self, queue, reason):
+    def close(self, queue, reason, rows=None):
         slot = self.slot_of.pop(queue)
         length = self.packer.open_bundle(queue).length()
+        self.reserve(slot, self.close_rows(queue) if rows is None else rows)
         bundle = self.packer.close(queue, reason)
-        self.enqueue(slot, hm.rows_at_close(length))
+        self.headers.append((slot, self.row_serial, self.cycle + 2))
+        self.pending[slot] += 1
         self.state[slot] = CLOSED
         self.closed_count += 1
+        if self.rule.early_after == "any":
+            self.last_early = self.cycle
         self.count(self.closes, reason)
         self.bundle_count += 1
         self.bundle_bytes += length
         if self.keep_bundles:
             self.bundles.append((slot, bundle))
 
-    def try_close(self, queue, reason, busy):
-        if not self.room(self.close_writes(queue), busy):
+    def write_row(self, bank, slot, serial):
+        self.reserved[bank] -= 1
+        self.pending[slot] -= 1
+        self.written_rows.add(serial)
+        while self.unwritten and self.unwritten[0] in self.written_rows:
+            self.written_rows.discard(self.unwritten.popleft())
+
+    def write_banks(self, t, busy):
+        # Rows reach their bank two cycles after the commit; the model's timed close can add a
+        # second row to a bank in a cycle, and that row goes to the buffer
+        arriving = {}
+        while self.arrivals and self.arrivals[0][0] <= t:
+            _, bank, slot, serial = self.arrivals.popleft()
+            if bank in arriving:
+                self.buffers[bank].append((slot, serial))
+            else:
+                arriving[bank] = (slot, serial)
+
+        # Each free bank writes the ready header, its oldest buffered row or the new row
+        head = self.headers[0] if self.headers and self.headers[0][2] <= t else None
+        head_bank = hm.staging_location(head[0], 0)[0] if head else None
+        direct = {}
+        for bank in range(hm.BANKS):
+            if bank in busy or bank == head_bank:
+                continue
+            if self.buffers[bank]:
+                self.write_row(bank, *self.buffers[bank].popleft())
+            elif bank in arriving:
+                direct[bank] = arriving.pop(bank)
+        if head is not None and head_bank not in busy:
+            # The header waits for every row committed before it, but one that goes directly into another bank
+            ahead = []
+            for serial in self.unwritten:
+                if serial > head[1]:
+                    break
+                if serial not in self.written_rows:
+                    ahead.append(serial)
+            through = {serial for _, serial in direct.values()}
+            if all(serial in through for serial in ahead):
+                self.write_header(t)
+            elif self.buffers[head_bank]:
+                self.write_row(head_bank, *self.buffers[head_bank].popleft())
+            elif head_bank in arriving:
+                direct[head_bank] = arriving.pop(head_bank)
+        for bank, (slot, serial) in direct.items():
+            self.write_row(bank, slot, serial)
+        for bank, entry in arriving.items():
+            self.buffers[bank].append(entry)
+
+    def write_header(self, t):
+        slot, _, _ = self.headers.popleft()
+        self.pending[slot] -= 1
+        self.notice_ready.append((slot, t + 2))
+
+    def try_close(self, queue, reason):
+        if not self.room(self.slot_of[queue], self.close_rows(queue), True):
+            self.squash(self.cycle, "bank")
             return False
         self.close(queue, reason)
         return True
+
+    def squash(self, t, reason):
+        # A squashed operation is issued again two cycles later
+        self.count(self.stalls, reason)
+        self.squash_until = t + 2
+
+    # Slot choice
+
+    def next_slot(self):
+        # Take the lowest free slot of the wanted bank class, or of the classes after it
+        if self.timing.free_order == "fifo":
+            return self.free[0]
+        if self.timing.free_order == "lifo":
+            return self.free[-1]
+        for step in range(hm.BANKS):
+            wanted = (self.wanted_class + step) % hm.BANKS
+            slots = [slot for slot in self.free if slot % hm.BANKS == wanted]
+            if slots:
+                return min(slots)
+        raise AssertionError("no free slot")
+
+    def steer(self, slot, length, opened):
+        # "class" rotates the class at each new bundle. "steer" wants the class after the bank
+        # that this queue writes at its next turn, taken as the bank of the row its segment
+        # may write now, or as the new slot's class, so that queues next to each other in
+        # round robin keep writing different banks.
+        if self.timing.free_order == "class" and opened:
+            self.wanted_class = (slot + 1) % hm.BANKS
+        elif self.timing.free_order == "steer":
+            row = 0 if opened else self.residue_row(length)
+            self.wanted_class = (hm.staging_location(slot, row)[0] + 1) % hm.BANKS
+
+    # Early close
 
     def fullest(self, eligible, pick="low"):
         best = None
@@ -259,40 +420,38 @@ class Lane:
             self.frees.append((start + hm.BEATS, slot))
             self.credit_returns.append(t + timing.credit_delay)
 
-        # Mark banks read by the drain
+        # Mark banks read by the drain, two rows of one beat each cycle
         busy = set()
         while self.drains and self.drains[0][0] + hm.BEATS <= t:
             self.drains.popleft()
         for start, slot in self.drains:
             k = t - start
             if 0 <= k < hm.BEATS:
-                busy.add((slot + 2 * k) % hm.BANKS)
-                busy.add((slot + 2 * k + 1) % hm.BANKS)
+                busy.add(hm.staging_location(slot, 2 * k)[0])
+                busy.add(hm.staging_location(slot, 2 * k + 1)[0])
 
-        # Send a notice
+        # Read a written header back for its notice; the read takes its bank for the cycle
         if self.notice_ready and self.notice_ready[0][1] <= t and self.credits > 0:
-            slot, _ = self.notice_ready.popleft()
-            self.credits -= 1
-            self.state[slot] = NOTICED
-            jitter = self.random.randint(0, timing.grant_jitter) if timing.grant_jitter else 0
-            self.waiting.append((slot, t + timing.grant_latency + jitter))
+            slot, _ = self.notice_ready[0]
+            bank = hm.staging_location(slot, 0)[0]
+            if bank not in busy:
+                self.notice_ready.popleft()
+                busy.add(bank)
+                self.credits -= 1
+                self.state[slot] = NOTICED
+                jitter = self.random.randint(0, timing.grant_jitter) if timing.grant_jitter else 0
+                self.waiting.append((slot, t + timing.notice_delay + timing.grant_latency + jitter))
 
-        # Take a segment, then at most one timed close
-        closed = self.ingress(t, busy)
-        if not closed:
-            self.timed_close(t, busy)
+        # Take a segment, then at most one timed close, unless a squash holds the issue
+        if t >= self.squash_until:
+            closed = self.ingress(t)
+            if not closed and t >= self.squash_until:
+                self.timed_close(t)
 
-        # Write one row per bank that the drain leaves free
-        for bank in range(hm.BANKS):
-            if bank in busy or not self.buffers[bank]:
-                continue
-            slot, _ = self.buffers[bank].popleft()
-            self.pending[slot] -= 1
-            if self.pending[slot] == 0 and self.state[slot] == CLOSED:
-                self.notice_ready.append((slot, t + timing.notice_delay))
+        self.write_banks(t, busy)
         self.cycle += 1
 
-    def ingress(self, t, busy):
+    def ingress(self, t):
         if self.flushing:
             self.count(self.stalls, "flush")
             return False
@@ -305,23 +464,22 @@ class Lane:
         bundle = self.packer.open_bundle(queue)
         close_old = bundle is not None and not bundle.fits(segment)
         needs_slot = bundle is None or close_old
-        writes = self.close_writes(queue) if close_old else []
 
         # Wait for a slot, closing what can be closed
         if needs_slot and not self.free:
-            self.count(self.stalls, "slot")
+            self.squash(t, "slot")
             if close_old:
-                return self.try_close(queue, "no_fit", busy)
+                return self.try_close(queue, "no_fit")
             if self.closed_count == 0:
                 pick = "recent" if self.rule.early_pick == "append" else self.rule.early_pick
                 victim = self.fullest(lambda b: True, pick)
-                if victim is not None and self.try_close(victim, "forced", busy):
+                if victim is not None and self.try_close(victim, "forced"):
                     return True
             return False
 
         # Plan the staging writes
         if needs_slot:
-            slot = self.free[0] if self.timing.free_order == "fifo" else self.free[-1]
+            slot = self.next_slot()
             length = 0
             ends = 0
         else:
@@ -329,52 +487,50 @@ class Lane:
             length = bundle.length()
             ends = len(bundle.ends)
         size = len(segment.data)
-        rows = hm.rows_completed(length, size)
-        complete = length + size == hm.PAYLOAD_BYTES or ends + segment.eop == hm.MAX_ENDS
+        complete = length + size >= self.rule.full_bytes or ends + segment.eop == hm.MAX_ENDS
         early = False
         if not complete and self.rule.early_pick == "append" and self.early_allowed(t):
             early = length + size >= self.rule.early_bytes or ends + segment.eop >= self.rule.early_ends
-        if complete or early:
-            rows += hm.rows_at_close(length + size)
-        writes += [(slot, row) for row in rows]
-        if not self.room(writes, busy):
-            self.count(self.stalls, "bank")
+        rows = self.segment_rows(length, size, complete or early)
+        if close_old and not self.room(self.slot_of[queue], self.close_rows(queue), True):
+            self.squash(t, "bank")
+            return False
+        if not self.room(slot, rows, complete or early):
+            self.squash(t, "bank")
             return False
 
         # Commit the segment
         if close_old:
             self.close(queue, "no_fit")
         if needs_slot:
-            if self.timing.free_order == "fifo":
-                self.free.popleft()
-            else:
-                self.free.pop()
+            self.free.remove(slot)
             self.packer.start(queue)
             self.slot_of[queue] = slot
             self.state[slot] = OPEN
+        self.steer(slot, length, needs_slot)
         self.packer.append(segment)
-        self.enqueue(slot, hm.rows_completed(length, size))
         self.head = None
         self.accepted += 1
         self.last_segment[queue] = t
         self.activity.append((t, queue))
-        if complete:
-            full = length + size == hm.PAYLOAD_BYTES
-            self.close(queue, "full" if full else "ends")
-        if early:
-            self.close(queue, "early")
-            self.last_early = t
+        if complete or early:
+            full = length + size >= self.rule.full_bytes
+            self.close(queue, "early" if not complete else "full" if full else "ends", rows)
+            if early:
+                self.last_early = t
+        else:
+            self.reserve(slot, rows)
         if self.flush_after is not None and self.accepted == self.flush_after:
             self.flushing = True
         return close_old or complete or early
 
-    def timed_close(self, t, busy):
+    def timed_close(self, t):
         # Close one bundle per cycle while a flush runs
         if self.flushing:
             if not self.packer.open:
                 self.flushing = False
                 return
-            self.try_close(min(self.packer.open), "flush", busy)
+            self.try_close(min(self.packer.open), "flush")
             return
 
         # Close a queue that has been idle
@@ -382,7 +538,7 @@ class Lane:
         while timeout and self.activity and self.activity[0][0] + timeout <= t:
             cycle, queue = self.activity[0]
             if queue in self.packer.open and self.last_segment.get(queue) == cycle:
-                if self.try_close(queue, "idle", busy):
+                if self.try_close(queue, "idle"):
                     self.activity.popleft()
                 return
             self.activity.popleft()
@@ -391,26 +547,30 @@ class Lane:
         if self.rule.early_pick == "append" or not self.early_allowed(t):
             return
         victim = self.fullest(self.early_eligible, self.rule.early_pick)
-        if victim is not None and self.try_close(victim, "early", busy):
+        if victim is not None and self.try_close(victim, "early"):
             self.last_early = t
 
     def run(self, cycles, warmup=0, window=1000):
-        marks = []
+        # Count segments over every window of the measurement, not only aligned ones
+        counts = []
         start = None
         for n in range(warmup + cycles):
             if n == warmup:
                 start = self.accepted
-            if n >= warmup and (n - warmup) % window == 0:
-                marks.append(self.accepted)
+                closes_before = dict(self.closes)
+                stalls_before = dict(self.stalls)
+                bundles_before = (self.bundle_count, self.bundle_bytes)
+            if n >= warmup:
+                counts.append(self.accepted)
             self.step()
-        marks.append(self.accepted)
-        windows = [b - a for a, b in zip(marks, marks[1:])]
+        counts.append(self.accepted)
+        windows = [b - a for a, b in zip(counts, counts[window:])] or [counts[-1] - counts[0]]
         return {
             "rate": 1000.0 * (self.accepted - start) / cycles,
-            "worst_window": min(windows) * 1000.0 / window,
-            "closes": dict(self.closes),
-            "stalls": dict(self.stalls),
-            "mean_bundle": self.bundle_bytes / max(1, self.bundle_count),
+            "worst_window": min(windows) * 1000.0 / min(window, cycles),
+            "closes": {k: v - closes_before.get(k, 0) for k, v in self.closes.items()},
+            "stalls": {k: v - stalls_before.get(k, 0) for k, v in self.stalls.items()},
+            "mean_bundle": (self.bundle_bytes - bundles_before[1]) / max(1, self.bundle_count - bundles_before[0]),
         }
 
 
@@ -438,9 +598,12 @@ def case_source(name, seed=1):
         return Source([(None, round_robin(64), full, full)], seed=seed), None
     if name == "random_single16":
         return Source([(None, random_queue(64), full, full)], seed=seed), None
+    if name == "rr64_short_ends":
+        return EndShareSource(round_robin(64), 0.2, uniform(1, 16), full, seed=seed), None
     raise ValueError(f"unknown case {name}")
 
 
+# Warm-up and measured cycles; a case that starts every queue empty is measured from cycle 3,000
 CASES = {
     "rr64_full": (30000, 100000),
     "rr64_reverse": (30000, 100000),
@@ -451,6 +614,7 @@ CASES = {
     "rr64_byte_packets": (30000, 100000),
     "rr64_single16": (30000, 100000),
     "random_single16": (30000, 100000),
+    "rr64_short_ends": (3000, 30000),
 }
 
 
@@ -468,39 +632,72 @@ def run_case(name, rule=None, timing=None, seed=1, scale=1.0):
     return lane.run(int(cycles * scale), int(warmup * scale) if flush_after is None else warmup)
 
 
+# Mixes of 64 queues in round robin from an empty start: share of segments that end a packet,
+# and the sizes of last and other segments
+MIX_SHARES = [0.0, 0.05, 0.1, 0.2, 0.3, 0.5, 0.75, 1.0]
+MIX_SIZES = {"short": uniform(1, 16), "full": fixed(hm.SEGMENT_BYTES)}
+
+
+def mixes():
+    for share in MIX_SHARES:
+        for middle in ["full", "short"]:
+            for last in ["short", "full"]:
+                if (share == 0.0 and last == "full") or (share == 1.0 and middle == "short"):
+                    continue
+                yield share, last, middle
+
+
+def run_mix(share, last, middle, rule=None, timing=None, seed=1, warmup=3000, cycles=30000):
+    source = EndShareSource(round_robin(64), share, MIX_SIZES[last], MIX_SIZES[middle], seed=seed)
+    lane = Lane(source, rule, timing, seed=seed)
+    return lane.run(cycles, warmup)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Lane throughput in segments per 1,000 cycles")
     parser.add_argument("cases", nargs="*", default=list(CASES))
-    parser.add_argument("--rule", choices=["specified", "search", "lowest"], default="specified")
+    parser.add_argument("--rule", choices=["specified", "previous", "search", "lowest"], default="specified")
+    parser.add_argument("--staging", choices=["specified", "previous"], default="specified")
+    parser.add_argument("--mixes", action="store_true", help="run the mixes of round robin from an empty start")
+    parser.add_argument("--seeds", type=int, default=1)
     parser.add_argument("--early-bytes", type=int)
     parser.add_argument("--early-ends", type=int)
     parser.add_argument("--early-below", type=int)
     parser.add_argument("--early-interval", type=int)
     parser.add_argument("--early-pick", choices=["low", "high", "recent", "first", "append"])
     parser.add_argument("--early-count", choices=["free_closed", "free"])
+    parser.add_argument("--early-after", choices=["early", "any"])
+    parser.add_argument("--full-bytes", type=int)
     parser.add_argument("--slots", type=int, default=64)
-    parser.add_argument("--latency", type=int, default=8)
-    parser.add_argument("--jitter", type=int, default=0)
-    parser.add_argument("--write-buffer", type=int, default=4)
-    parser.add_argument("--free-order", choices=["fifo", "lifo"], default="fifo")
+    parser.add_argument("--latency", type=int, default=7)
+    parser.add_argument("--jitter", type=int, default=7)
+    parser.add_argument("--write-buffer", type=int)
+    parser.add_argument("--free-order", choices=["fifo", "lifo", "class", "steer"])
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--scale", type=float, default=1.0)
     args = parser.parse_args()
 
-    # Apply the options to the chosen rule
-    rule = {"specified": SPECIFIED_RULE, "search": SEARCH_RULE, "lowest": LOWEST_QUEUE_RULE}[args.rule]
-    for name in ["early_bytes", "early_ends", "early_below", "early_interval", "early_pick", "early_count"]:
+    # Apply the options to the chosen rule and staging
+    rule = {"specified": SPECIFIED_RULE, "previous": PREVIOUS_RULE, "search": SEARCH_RULE,
+            "lowest": LOWEST_QUEUE_RULE}[args.rule]
+    for name in ["early_bytes", "early_ends", "early_below", "early_interval", "early_pick", "early_count",
+                 "early_after", "full_bytes"]:
         if getattr(args, name) is not None:
             rule = replace(rule, **{name: getattr(args, name)})
-    timing = LaneTiming(
-        slots=args.slots,
-        grant_latency=args.latency,
-        grant_jitter=args.jitter,
-        write_buffer=args.write_buffer,
-        free_order=args.free_order,
-    )
+    timing = LaneTiming() if args.staging == "specified" else PREVIOUS_TIMING
+    timing = replace(timing, slots=args.slots, grant_latency=args.latency, grant_jitter=args.jitter)
+    for name in ["write_buffer", "free_order"]:
+        if getattr(args, name) is not None:
+            timing = replace(timing, **{name: getattr(args, name)})
     print(f"rule {rule}")
     print(f"timing {timing}")
+    if args.mixes:
+        for share, last, middle in mixes():
+            results = [run_mix(share, last, middle, rule, timing, seed) for seed in range(1, args.seeds + 1)]
+            print(f"end share {100 * share:3.0f}%, last {last:5s}, others {middle:5s}: "
+                  f"rate {min(r['rate'] for r in results):6.1f}  worst window {min(r['worst_window'] for r in results):6.1f}  "
+                  f"mean bundle {sum(r['mean_bundle'] for r in results) / len(results):5.1f} B", flush=True)
+        return
     for name in args.cases:
         result = run_case(name, rule, timing, args.seed, args.scale)
         closes = " ".join(f"{k}={v}" for k, v in sorted(result["closes"].items()))

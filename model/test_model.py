@@ -101,15 +101,29 @@ class PackingTest(unittest.TestCase):
         self.assertEqual(len(closed[0].payload), 240)
         self.assertEqual(packer.open_bundle(3), None)
 
-    def test_no_fit_opens_new_bundle(self):
+    def test_closes_above_224(self):
         packer = hm.Packer()
         closed = []
         for n in range(15):
             closed += packer.push(segment(0, 15, sop=n == 0))
-        self.assertEqual(closed, [])
-        closed += packer.push(segment(0, 16))
-        self.assertEqual([(b.reason, len(b.payload)) for b in closed], [("no_fit", 225)])
+        self.assertEqual([(b.reason, len(b.payload)) for b in closed], [("full", 225)])
+        self.assertEqual(packer.open_bundle(0), None)
+        packer.push(segment(0, 16))
         self.assertEqual(packer.open_bundle(0).length(), 16)
+
+    def test_224_bytes_take_a_full_segment(self):
+        packer = hm.Packer()
+        for n in range(14):
+            self.assertEqual(packer.push(segment(1, 16, sop=n == 0)), [])
+        self.assertEqual(packer.open_bundle(1).length(), 224)
+        closed = packer.push(segment(1, 16))
+        self.assertEqual([(b.reason, len(b.payload)) for b in closed], [("full", 240)])
+
+    def test_segment_must_fit(self):
+        packer = hm.Packer()
+        packer.push(segment(2, 16, sop=True))
+        packer.add(segment(2, 214))
+        self.assertRaises(AssertionError, packer.push, segment(2, 16))
 
     def test_end_list_full(self):
         packer = hm.Packer()
@@ -217,6 +231,40 @@ class LaneTest(unittest.TestCase):
         result = ls.run_case("rr64_single16", ls.CloseRule(192, 13, 4, 16, "recent"), scale=0.3)
         print(f"  rr64_single16 bytes-only rule, recent ties: {result['rate']:.1f} per 1000")
         self.assertLess(result["rate"], 990)
+
+    def test_previous_rule_misses_short_ends(self):
+        # One segment in five ends its packet in 1 to 16 bytes, from an empty start
+        worst = []
+        for seed in range(1, 5):
+            result = ls.run_case("rr64_short_ends", ls.PREVIOUS_RULE, ls.PREVIOUS_TIMING, seed)
+            print(f"  rr64_short_ends previous rule, seed {seed}: {result['rate']:.1f} per 1000, "
+                  f"worst window {result['worst_window']:.0f}, closes {result['closes']}, stalls {result['stalls']}")
+            worst.append(result["worst_window"])
+        self.assertLess(min(worst), 990)
+
+    def test_specified_rule_meets_short_ends(self):
+        for seed in range(1, 5):
+            result = ls.run_case("rr64_short_ends", ls.SPECIFIED_RULE, seed=seed)
+            print(f"  rr64_short_ends specified rule, seed {seed}: {result['rate']:.1f} per 1000, "
+                  f"worst window {result['worst_window']:.0f}, closes {result['closes']}, stalls {result['stalls']}")
+            self.assertGreaterEqual(result["rate"], 990)
+            self.assertGreaterEqual(result["worst_window"], 990)
+            self.assertNotIn("no_fit", result["closes"])
+
+    def test_specified_rule_meets_every_mix(self):
+        for share, last, middle in ls.mixes():
+            for seed in (1, 2):
+                result = ls.run_mix(share, last, middle, ls.SPECIFIED_RULE, seed=seed)
+                self.assertGreaterEqual(result["worst_window"], 990, (share, last, middle, seed, result))
+                self.assertNotIn("no_fit", result["closes"])
+
+    def test_previous_staging_misses_mixes(self):
+        # Four rows per bank and slot classes in rotation let queues next to each other in
+        # round robin write one bank while a drain reads it every other cycle
+        worst = min(ls.run_mix(0.1, "short", "full", ls.SPECIFIED_RULE, ls.PREVIOUS_TIMING, seed)["worst_window"]
+                    for seed in range(1, 5))
+        print(f"  10% short ends, specified rule on the previous staging: worst window {worst:.0f}")
+        self.assertLess(worst, 990)
 
     def test_fewer_slots_than_queues_fail(self):
         for case in ["rr64_byte"]:
