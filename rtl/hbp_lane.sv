@@ -125,9 +125,10 @@ module hbp_lane #(
   logic [5:0]   slot_number;
   logic         slots_exhausted;
   logic         slot_take;
+  logic         steer_valid;
+  logic [1:0]   steer_class;
   logic         close_commit;
   logic         forced_commit;
-  logic         early_commit;
   logic         early_allowed;
   logic         self_close_valid;
   logic [5:0]   self_close_queue;
@@ -295,9 +296,10 @@ module hbp_lane #(
     .slot_number         (slot_number),
     .slots_exhausted     (slots_exhausted),
     .slot_take           (slot_take),
+    .steer_valid         (steer_valid),
+    .steer_class         (steer_class),
     .close_commit        (close_commit),
     .forced_commit       (forced_commit),
-    .early_commit        (early_commit),
     .early_allowed       (early_allowed),
     .self_close_valid    (self_close_valid),
     .self_close_queue    (self_close_queue),
@@ -363,9 +365,10 @@ module hbp_lane #(
     .slot_number         (slot_number),
     .slots_exhausted     (slots_exhausted),
     .slot_take           (slot_take),
+    .steer_valid         (steer_valid),
+    .steer_class         (steer_class),
     .close_commit        (close_commit),
     .forced_commit       (forced_commit),
-    .early_commit        (early_commit),
     .early_allowed       (early_allowed),
     .self_close_valid    (self_close_valid),
     .self_close_queue    (self_close_queue),

@@ -58,9 +58,10 @@ module hbp_packer (
   input  logic [5:0]   slot_number,
   input  logic         slots_exhausted,
   output logic         slot_take,
+  output logic         steer_valid,
+  output logic [1:0]   steer_class,
   output logic         close_commit,
   output logic         forced_commit,
-  output logic         early_commit,
   input  logic         early_allowed,
   output logic         self_close_valid,
   output logic [5:0]   self_close_queue,
@@ -215,21 +216,18 @@ module hbp_packer (
   logic [127:0] merged_residue;
   logic [127:0] bypass_data;
 
-  function automatic logic fits(input logic [7:0] length, input logic [4:0] bytes);
-    return length[7:4] < 4'd14 || (length[7:4] == 4'd14 && 5'(length[3:0]) + bytes <= 5'd16);
-  endfunction
-
-  // The segment fills the bundle to 240 bytes or 12 packet ends; the length is
-  // compared with a bound that the segment alone sets, so no sum follows the table read
+  // The segment brings the bundle above 224 bytes, where a 16-byte segment may no
+  // longer fit, or to 12 packet ends; the length is compared with a bound that the
+  // segment alone sets, so no sum follows the table read
   function automatic logic completes(input logic [7:0] length, input logic [3:0] ends, input logic [4:0] bytes,
                                      input logic eop);
-    return length == 8'd240 - 8'(bytes) || ends == (eop ? 4'd11 : 4'd12);
+    return length >= 8'd225 - 8'(bytes) || ends == (eop ? 4'd11 : 4'd12);
   endfunction
 
-  // The segment brings the bundle to 176 bytes or nine packet ends, enough for an early close
+  // The segment brings the bundle to 168 bytes or nine packet ends, enough for an early close
   function automatic logic reaches(input logic [7:0] length, input logic [3:0] ends, input logic [4:0] bytes,
                                    input logic eop);
-    return length >= 8'd176 - 8'(bytes) || ends >= (eop ? 4'd8 : 4'd9);
+    return length >= 8'd168 - 8'(bytes) || ends >= (eop ? 4'd8 : 4'd9);
   endfunction
 
   // The residue overflows into a row; a count of 16 is held as a length of 16k
@@ -318,9 +316,9 @@ module hbp_packer (
   assign state_start = p1_same ? forward_start : p1_table_start;
   assign low = state_length[3:0];
 
-  // Decide whether the segment opens a new bundle, closing the old one first
-  assign opening = p1_segment && (p1_same ? forward_opening :
-      !p1_table_open || p1_table_must || !fits(p1_table_length, size));
+  // Decide whether the segment opens a new bundle; every segment fits an open
+  // bundle, so only a bundle marked for closing is closed first
+  assign opening = p1_segment && (p1_same ? forward_opening : !p1_table_open || p1_table_must);
   assign slot_match = p1_same ? forward_slot == p1_request_slot : p1_table_slot == p1_request_slot;
   assign close_now = !p1_segment && state_open && (!p1_check_flags || state_must) && (!p1_check_slot || slot_match);
 
@@ -384,7 +382,7 @@ module hbp_packer (
     forward_sequence <= new_sequence;
     forward_ends <= new_ends;
     forward_start <= new_start;
-    forward_opening <= !new_open || new_must || !fits(new_length, issue_size);
+    forward_opening <= !new_open || new_must;
     forward_complete <= completes(new_length, new_ends, issue_size, head_eop);
     forward_reach <= reaches(new_length, new_ends, issue_size, head_eop);
   end
@@ -411,11 +409,16 @@ module hbp_packer (
   assign slot_take = go && opening;
   assign close_commit = go && closing;
   assign forced_commit = go && close_now && p1_forced;
-  assign early_commit = go && close_after && !complete;
   assign reserve_row = go && row_write;
   assign reserve_bank = bank;
   assign reserve_second = go && second_write;
   assign reserve_header = go && closing;
+
+  // Steer the next new bundle to the class after the bank that this segment's
+  // queue writes at its next turn, so that queues next to each other in round
+  // robin keep to different banks; a squashed segment steers the same way again
+  assign steer_valid = p1_valid && p1_segment;
+  assign steer_class = (opening ? slot_number[1:0] : bank) + 2'd1;
 
   // Ask to close the queue's own bundle, or the fullest one when no slot can come back.
   // The own close names the bundle's slot, since the segment may find a slot and

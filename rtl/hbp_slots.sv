@@ -11,9 +11,10 @@ module hbp_slots #(
   output logic [5:0]   slot_number,
   output logic         slots_exhausted,
   input  logic         slot_take,
+  input  logic         steer_valid,
+  input  logic [1:0]   steer_class,
   input  logic         close_commit,
   input  logic         forced_commit,
-  input  logic         early_commit,
   output logic         early_allowed,
   input  logic         self_close_valid,
   input  logic [5:0]   self_close_queue,
@@ -64,6 +65,7 @@ module hbp_slots #(
   logic [63:0]  released;
   logic [63:0]  available;
   logic [1:0]   alloc_class;
+  logic [1:0]   wanted_class;
   pick_t        pick_stay;
   pick_t        pick_after_take;
   logic [6:0]   spare_count;
@@ -105,9 +107,9 @@ module hbp_slots #(
   logic         capture;
   logic [5:0]   capture_slot;
 
-  // Pick the lowest free slot of the preferred class, rotating classes so that
-  // bundles opened together start in different banks. Each class is searched
-  // on its own, so the preferred class only steers the last selection.
+  // Pick the lowest free slot of the preferred class, or of the classes after
+  // it. Each class is searched on its own, so the preferred class only steers
+  // the last selection.
   function automatic pick_t pick(input logic [63:0] map, input logic [1:0] preferred);
     pick_t result;
     logic [1:0] slot_class;
@@ -147,21 +149,24 @@ module hbp_slots #(
   end
 
   // Register the next slot, with and without a take this cycle
-  assign pick_stay = pick(available, alloc_class);
-  assign pick_after_take = pick(available & ~(64'd1 << slot_number), slot_number[1:0] + 2'd1);
+  assign wanted_class = steer_valid ? steer_class : alloc_class;
+  assign pick_stay = pick(available, wanted_class);
+  assign pick_after_take = pick(available & ~(64'd1 << slot_number), wanted_class);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_ready <= 1'b0;
       slot_number <= 6'd0;
       alloc_class <= 2'd0;
-    end else if (slot_take) begin
-      slot_ready <= pick_after_take.valid;
-      slot_number <= pick_after_take.slot;
-      alloc_class <= slot_number[1:0] + 2'd1;
     end else begin
-      slot_ready <= pick_stay.valid;
-      slot_number <= pick_stay.slot;
+      alloc_class <= wanted_class;
+      if (slot_take) begin
+        slot_ready <= pick_after_take.valid;
+        slot_number <= pick_after_take.slot;
+      end else begin
+        slot_ready <= pick_stay.valid;
+        slot_number <= pick_stay.slot;
+      end
     end
   end
 
@@ -201,11 +206,12 @@ module hbp_slots #(
     end
   end
 
-  // Allow an early close while fewer than six slots are spare, at most one in any 12 cycles
+  // Allow an early close while fewer than six slots are spare, and not within 12
+  // cycles of any close, so that early closes never add to a burst of closes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       early_timer <= 4'd0;
-    end else if (early_commit) begin
+    end else if (close_commit) begin
       early_timer <= 4'd11;
     end else if (early_timer != 4'd0) begin
       early_timer <= early_timer - 4'd1;

@@ -1,9 +1,10 @@
 // Staging banks and their write side
 
 module hbp_staging #(
-  // Sixteen queues filling in phase, and 64 queues in round robin whose bundles
-  // close with two rows at once, keep one segment per cycle through drains at these depths
-  parameter int WRITE_DEPTH = 4,
+  // Sixteen queues filling in phase, and 64 queues in round robin whose rows
+  // fall on one bank for a few turns while a drain reads it every other cycle,
+  // keep one segment per cycle at these depths
+  parameter int WRITE_DEPTH = 5,
   parameter int HEADER_DEPTH = 8
 ) (
   input  logic         clk,

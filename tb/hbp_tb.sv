@@ -3177,13 +3177,13 @@ module hbp_tb;
     configure_defaults();
   endtask
 
-  // Every slot holds an open bundle when a segment does not fit its queue's bundle. With 64
-  // queues and 64 slots no bundle is closed, so only the close of the segment's own bundle can
-  // give it a slot, and with IDLE_TIMEOUT at 0 nothing else closes a bundle.
-  localparam int NO_FIT_QUEUE = 0;
-  localparam int NO_FIT_LIMIT = 1000;
+  // Every slot holds an open bundle when a segment fills its queue's bundle to 240 bytes and
+  // the next segment of that queue needs a slot. With 64 queues and 64 slots only the closed
+  // bundle's drain can give it one, and with IDLE_TIMEOUT at 0 nothing else closes a bundle.
+  localparam int HELD_QUEUE = 0;
+  localparam int HELD_LIMIT = 1000;
 
-  task automatic no_fit_with_slots_held();
+  task automatic full_with_slots_held();
     longint entries [$];
     int base;
     int edge_cycle;
@@ -3191,23 +3191,23 @@ module hbp_tb;
     int open_queues;
     int waiting;
 
-    note("held slots: queue 0 of each lane at 225 bytes, one byte open on each other queue, IDLE_TIMEOUT 0");
+    note("held slots: queue 0 of each lane at 224 bytes, one byte open on each other queue, IDLE_TIMEOUT 0");
     stop_ingress();
     register_write(FLUSH_ADDRESS, 32'hF);
     wait_all_written(6000, "flush before the held slots");
     register_write(IDLE_TIMEOUT_ADDRESS, 32'd0);
 
-    // Fill one bundle to 225 bytes while slots are plentiful, then open a bundle on every other queue
+    // Fill one bundle to 224 bytes while slots are plentiful, then open a bundle on every other queue
     base = cycle + 20;
     for (int lane = 0; lane < 4; lane++) begin
       entries.delete();
       edge_cycle = base;
-      for (int i = 0; i < 15; i++) begin
-        entries.push_back(script_entry(edge_cycle, NO_FIT_QUEUE, 15, 0));
+      for (int i = 0; i < 14; i++) begin
+        entries.push_back(script_entry(edge_cycle, HELD_QUEUE, 16, 0));
         edge_cycle++;
       end
       for (int q = 0; q < 64; q++) begin
-        if (q != NO_FIT_QUEUE) begin
+        if (q != HELD_QUEUE) begin
           entries.push_back(script_entry(edge_cycle, q, 1, 1));
           edge_cycle++;
         end
@@ -3225,33 +3225,34 @@ module hbp_tb;
           open_queues++;
         end
       end
-      if (open_queues != 64 || stream[lane * 64 + NO_FIT_QUEUE].size() != 225) begin
+      if (open_queues != 64 || stream[lane * 64 + HELD_QUEUE].size() != 224) begin
         fail($sformatf("held slots: lane %0d holds bytes of %0d queues in no written bundle, and %0d of queue %0d; the case was not made",
-                       lane, open_queues, stream[lane * 64 + NO_FIT_QUEUE].size(), NO_FIT_QUEUE));
+                       lane, open_queues, stream[lane * 64 + HELD_QUEUE].size(), HELD_QUEUE));
       end
     end
 
-    // A 16-byte segment does not fit, so its own bundle must close and drain
-    note("held slots: a 16-byte segment of queue 0 on each lane does not fit its bundle");
+    // A 16-byte segment fills the bundle and closes it, so the next one must wait for its drain
+    note("held slots: two 16-byte segments of queue 0 on each lane, the first filling its bundle");
     base = cycle + 2;
     for (int lane = 0; lane < 4; lane++) begin
       entries.delete();
-      entries.push_back(script_entry(base, NO_FIT_QUEUE, 16, 1));
+      entries.push_back(script_entry(base, HELD_QUEUE, 16, 0));
+      entries.push_back(script_entry(base + 1, HELD_QUEUE, 16, 1));
       script_sorted(lane, entries);
     end
-    wait_scripts_sent(200, "segment that does not fit");
+    wait_scripts_sent(200, "segments after the full bundle");
     start = cycle;
     waiting = 4;
     while (waiting > 0) begin
       waiting = 0;
       for (int lane = 0; lane < 4; lane++) begin
-        if (stream[lane * 64 + NO_FIT_QUEUE].size() > 16) begin
+        if (stream[lane * 64 + HELD_QUEUE].size() > 16) begin
           waiting++;
         end
       end
-      if (cycle - start > NO_FIT_LIMIT) begin
-        fail($sformatf("held slots: %0d lanes did not write the bundle of queue %0d in %0d cycles after a segment that does not fit it was taken, with every slot held by an open bundle",
-                       waiting, NO_FIT_QUEUE, NO_FIT_LIMIT));
+      if (cycle - start > HELD_LIMIT) begin
+        fail($sformatf("held slots: %0d lanes did not write the full bundle of queue %0d in %0d cycles after the segment behind it was taken, with every other slot held by an open bundle",
+                       waiting, HELD_QUEUE, HELD_LIMIT));
       end
       @(posedge clk);
     end
@@ -3377,7 +3378,7 @@ module hbp_tb;
     wait_reads_idle(20000, "single-segment packets");
     slot_pressure(2000);
     early_close_spacing(1);
-    no_fit_with_slots_held();
+    full_with_slots_held();
     sequence_carry();
 
     // Reading back thousands of single-byte packets would take most of the run's time

@@ -5,8 +5,9 @@
 package hbp_tb_reference;
 
   localparam int PAYLOAD_LIMIT = 240;
+  localparam int CLOSE_ABOVE = 224;
   localparam int END_LIMIT = 12;
-  localparam int EARLY_CLOSE_BYTES = 176;
+  localparam int EARLY_CLOSE_BYTES = 168;
   localparam int EARLY_CLOSE_ENDS = 9;
 
   // Segment with its byte count as 1 to 16

@@ -172,7 +172,7 @@ package hbp_tb_scoreboard;
   int early_edge [4][$];
   int early_checked = 0;
 
-  // While the bench keeps a lane short of slots, segments that reach 176 bytes and did not close
+  // While the bench keeps a lane short of slots, segments that reach 168 bytes and did not close
   int early_due_from = -1;
   int early_due_until = -1;
   int early_missed [4][$];
@@ -577,11 +577,8 @@ package hbp_tb_scoreboard;
     int last_cycle;
     int close_limit;
     int packed_edge;
-    int next_size;
-    int j;
     bit full;
     bit early;
-    bit no_fit;
     bit flushed;
     bit idle;
     string text;
@@ -592,34 +589,23 @@ package hbp_tb_scoreboard;
 
     // The close came before the write, and before the next segment of the queue was packed
     close_limit = command_cycle;
-    no_fit = 0;
     if (stream[index].size() > length && stream[index][length].cycle <= command_cycle) begin
       packed_edge = packed_by(lane, stream[index][length].cycle);
       if (packed_edge >= 0 && packed_edge < close_limit) begin
         close_limit = packed_edge;
       end
-      next_size = 0;
-      j = length;
-      while (j < stream[index].size()) begin
-        next_size++;
-        if (stream[index][j].segment_end) begin
-          break;
-        end
-        j++;
-      end
-      no_fit = length + next_size > PAYLOAD_LIMIT;
     end
-    full = length == PAYLOAD_LIMIT || header.end_count == END_LIMIT;
+    full = length > CLOSE_ABOVE || header.end_count == END_LIMIT;
     early = length >= EARLY_CLOSE_BYTES || header.end_count >= EARLY_CLOSE_ENDS;
     flushed = flush_covers(lane, last_cycle, command_cycle);
     idle = timeout_covers(last_cycle, close_limit);
 
     // Keep the closes that only the early rule explains, for their spacing
-    if (early && !full && !no_fit && !flushed && !timeout_covers(last_cycle, command_cycle)) begin
+    if (early && !full && !flushed && !timeout_covers(last_cycle, command_cycle)) begin
       early_edge[lane].push_back(last_cycle);
     end
 
-    // Find a segment inside the bundle that brought it to 176 bytes while early closes were due
+    // Find a segment inside the bundle that brought it to 168 bytes while early closes were due
     for (int i = 0; i < length - 1; i++) begin
       if (stream[index][i].segment_end && i + 1 >= EARLY_CLOSE_BYTES && stream[index][i].cycle >= early_due_from &&
           stream[index][i].cycle <= early_due_until) begin
@@ -627,7 +613,7 @@ package hbp_tb_scoreboard;
         break;
       end
     end
-    if (full || early || no_fit || flushed || idle) begin
+    if (full || early || flushed || idle) begin
       return;
     end
 
@@ -709,7 +695,7 @@ package hbp_tb_scoreboard;
         end
       end
 
-      // A segment that reached 176 bytes at least 12 cycles after the last early close had to close
+      // A segment that reached 168 bytes at least 12 cycles after the last early close had to close
       for (int m = 0; m < early_missed[lane].size(); m++) begin
         bound = -1;
         foreach (edges[i]) begin
@@ -718,7 +704,7 @@ package hbp_tb_scoreboard;
           end
         end
         if (bound < 0 || early_missed[lane][m] - bound >= EARLY_CLOSE_SPACING) begin
-          fail($sformatf("lane %0d: a bundle reached 176 bytes with the segment at edge %0d, with few slots spare and the last early close packed by edge %0d, and did not close",
+          fail($sformatf("lane %0d: a bundle reached 168 bytes with the segment at edge %0d, with few slots spare and the last early close packed by edge %0d, and did not close",
                          lane, early_missed[lane][m], bound));
         end
       end
@@ -800,7 +786,7 @@ package hbp_tb_scoreboard;
       check_bundle_span(index, length, record.address);
 
       // A full bundle closes with its last segment, so its wait for the write starts there
-      if (write_wait_enable && (length == PAYLOAD_LIMIT || model.end_count == END_LIMIT)) begin
+      if (write_wait_enable && (length > CLOSE_ABOVE || model.end_count == END_LIMIT)) begin
         if (record.command_cycle - stream[index][length - 1].cycle > write_wait_max) begin
           write_wait_max = record.command_cycle - stream[index][length - 1].cycle;
         end
