@@ -349,10 +349,11 @@ class Lane:
         raise AssertionError("no free slot")
 
     def steer(self, slot, length, opened):
-        # "class" rotates the class at each new bundle. "steer" wants the class after the bank
-        # that this queue writes at its next turn, taken as the bank of the row its segment
-        # may write now, or as the new slot's class, so that queues next to each other in
-        # round robin keep writing different banks.
+        # "class" rotates the class at each new bundle. "steer" wants the class of the bank that
+        # this queue writes at its next turn, one after the bank of the row its segment may
+        # write now, or one after its new slot's class, so that the next new bundle's first
+        # row lands one bank later and queues next to each other in round robin keep writing
+        # different banks.
         if self.timing.free_order == "class" and opened:
             self.wanted_class = (slot + 1) % hm.BANKS
         elif self.timing.free_order == "steer":

@@ -414,9 +414,10 @@ module hbp_packer (
   assign reserve_second = go && second_write;
   assign reserve_header = go && closing;
 
-  // Steer the next new bundle to the class after the bank that this segment's
-  // queue writes at its next turn, so that queues next to each other in round
-  // robin keep to different banks; a squashed segment steers the same way again
+  // Steer the next new bundle to the class of the bank that this segment's
+  // queue writes at its next turn, whose own first row then lands one bank
+  // later, so that queues next to each other in round robin keep to different
+  // banks; a squashed segment steers the same way again
   assign steer_valid = p1_valid && p1_segment;
   assign steer_class = (opening ? slot_number[1:0] : bank) + 2'd1;
 
