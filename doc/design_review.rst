@@ -5,7 +5,7 @@ The plan of the slice was reviewed before design work, and again later, by
 working concrete cases through it. Each finding below is kept with its
 failing case, its severity, the fix, and the runs that check it with their
 status. The bench runs named below are the slice bench's twelve runs on the
-RTL, which all pass (ingress 995 and egress 1,000 segments per 1,000 cycles
+RTL, which all pass (ingress and egress 1,000 segments per 1,000 cycles
 in ``+test=workload``, return latency exactly 7 cycles, as the plan's stages
 give). In every run the controller
 models check command credits, tRRD, tFAW and the bank time at the east pins.
@@ -46,9 +46,8 @@ First review
        ``BUNDLE_SLOTS`` stays at or above the value at which this case runs
        at full rate.
      - Reference model: 1,000 segments per 1,000 cycles from cycle 3,000
-       with queues in phase. ``+test=workload``: passes, 995 to 1,000 by
-       lane, but after a staggered fill, so only the model starts in
-       phase.
+       with queues in phase. ``+test=workload``: passes, 1,000 on every
+       lane, but after a staggered fill, so only the model starts in phase.
    * - R3
      - Two bundles of one queue return from different pseudo-channels out
        of order, and the lane sends the later one first. ``w_outN_`` has no
@@ -154,9 +153,9 @@ Second review
        phase. When they close together, 64 drains take 512 cycles and the
        lane falls far below one segment per cycle.
      - high
-     - A bundle closes as soon as it holds 240 bytes, and the lane closes
-       its fullest bundle early while few slots are free or closed, so that
-       queues fill out of phase.
+     - A bundle closes as soon as it holds more than 224 bytes, and a bundle
+       that has just taken a segment closes early while few slots are free
+       or closed, so that queues fill out of phase (V5).
      - Reference model, with the close rule of *Fornacite-HBP plan*,
        section *Close rule*. ``+test=workload``: passes, but after a staggered fill.
    * - S2
@@ -370,8 +369,48 @@ the pick model's faults, are each set up at the pins by a named case of
        the last row are not written (``runs/rtl-changes.rst``).
      - The bench's egress idle check in every run: fails on the old RTL,
        passes. ``+test=workload``, egress figure: 1,000 (992 before).
-
    * - V5
+     - 64 queues in round robin from an empty start, one segment in five
+       ending its packet in 1 to 16 bytes and the others 16 bytes, the
+       controllers returning each credit 1 to 3 cycles after its command: the
+       slowest lane takes 982 segments per 1,000 cycles from cycle 3,000, and
+       947 in its worst 1,000-cycle window. A bundle that the next segment did
+       not fit closed and opened the next in one step, which needs a free slot
+       at once, and once queues fell into phase the early close, one in 12
+       cycles, could not keep ahead. Over the 28 mixes of end share, last and
+       other segment sizes the slowest lane was at 978 and the worst window at
+       929.
+     - high
+     - A bundle closes after the segment that takes it above 224 bytes, so
+       every segment fits its queue's bundle. An early close takes 168 bytes
+       or nine ends and comes at least 12 cycles after the lane's last close
+       of any kind (*Fornacite-HBP plan*, *Close rule*).
+     - Reference model: case ``rr64_short_ends`` fails with the rule before
+       (worst window 958 to 982 on four seeds) and passes with this rule,
+       and every mix keeps 990 or more at grant delays of 7 to 28 cycles.
+       RTL runs of the 28 mixes on four lanes and five seeds: slowest lane
+       999.5, worst window 992, one squash for a missing slot in all runs.
+       ``+test=workload``: 1,000 on every lane. A bench run of this
+       workload over 30,000 cycles against 990: planned.
+   * - V6
+     - In the same workload, and with full 16-byte segments when half or
+       three quarters of them end a packet, queues next to each other in
+       round robin write one staging bank for several turns, because each
+       new bundle took the slot class after the last one taken. A drain reads
+       that bank every other cycle, its four-place write buffer fills, and
+       segments are squashed: up to 2,196 squashes in a mix and windows down
+       to 942.
+     - high
+     - Each segment steers the next new slot's class to the bank that its
+       queue writes at its next turn, so that the queue after it starts one
+       bank later, and each bank's write buffer has five places
+       (*Fornacite-HBP plan*, *Staging and notices*).
+     - Reference model: the mixes fail with the rotated classes and four
+       places (worst window 970 at 10% short ends) and pass with the
+       steering. RTL runs of the 28 mixes: at most 67 such squashes in a
+       mix over four lanes and five seeds.
+
+   * - V7
      - Lane 1 reads held one-segment bundles back to back while the first
        beat of another return is written to the macro that holds the next
        bundle's beat. The write takes the macro and the read waits a cycle.
@@ -388,3 +427,9 @@ the pick model's faults, are each set up at the pins by a named case of
        The beat window holds three beats instead of four.
      - The egress idle case of the bench. The egress idle check in the
        bench's twelve runs: passes, no idle cycle.
+
+V5, V6 and V7 change the architecture. The changed close rule and the slot
+steering were worked through every case of the reference model's lane
+simulation and its mixes before the RTL changed, and the model's tests hold
+both the failures before and the figures after. No review by others who had
+no part in the change has been held.

@@ -284,29 +284,121 @@ Close rule
 ~~~~~~~~~~
 
 The lane closes bundles as *Fornacite-HBP interfaces* states in its section
-*Bundles*. Besides the 240-byte, no-fit, end-list, idle, flush and forced
-closes, a bundle closes early when it has just taken a segment, holds at
-least 176 bytes or nine packet ends, and the lane has fewer than six slots
-that are free or closed and waiting for their write. At most one early close
-happens in any 12 cycles. The table stage decides it at append time, for the
-bundle that has just taken the segment.
+*Bundles*. A bundle closes after the segment that takes it above 224 bytes or
+to 12 packet ends. A segment holds at most 16 bytes, so every segment fits the
+open bundle of its queue, and a segment needs a new slot only when its queue
+has no open bundle, or one that a flush or an idle expiry has marked. A
+bundle also closes early after a segment that brings it to at least 168
+bytes or nine packet ends, while the lane has fewer than six slots that are
+free or closed and waiting for their write, and no bundle of the lane has
+closed in the last 11 cycles. The table stage decides these closes at append
+time, for the bundle that has just taken the segment. Idle, flush and forced
+closes come on top.
 
-The rule comes from the reference model. With 64 queues in round robin that
-start in phase, it reaches 1,000 segments per 1,000 cycles from cycle 3,000.
-The earlier rule, an early close of the fullest bundle with ties going to
-the lowest queue, gave 460, because during a stall every bundle is equally
-full and the lowest queue is the next one in the round robin, so each early
-close stalls the lane again.
+With 64 queues in round robin, a queue's next segment comes 64 cycles after
+the one that closed its bundle, and it needs a slot only then. A closed slot
+returns about 24 cycles after its close (rows and header written, notice read
+and sent, the scheduler's grant 7 or more cycles after the notice, the drain's
+10 cycles), plus 8 cycles for every drain of the lane ahead of it. So no
+segment waits for a slot while at most four drains wait ahead of its queue's
+close, which holds unless closes bunch. A close of a bundle that the next
+segment does not fit would need a new slot in the same cycle and free none
+until the drain, and with packets that end in short segments most bundles
+would end that way; the close above 224 bytes leaves no such close.
+
+Closes above 224 bytes or at 12 ends take 12 segments or more each, so they
+come no faster than one in 12 cycles on average, and they bunch only when
+queues fill in phase, as they do from an empty start. The early close takes
+queues out of such a group one at a time while it passes from 168 bytes or
+nine ends to its full size. Its 12 cycles count from the lane's last close
+of any kind, so an early close never adds to a burst, and the condition on
+spare slots stops it once six queues have closed within a round, which keeps
+closes below one in 10 cycles, against the drain's one in 8. A stream of full
+16-byte segments reaches 168 bytes only with its 11th segment (176 bytes), so
+its bundles keep 11 segments or more. With an early close at 160 bytes, the
+slice bench's case of a stopped egress, in which each lane reads from one
+pseudo-channel with bank times between its reads, slows a lane to 837
+segments per 1,000 cycles.
+
+The bank of a row depends on its slot's class, and queues next to each other
+in round robin whose bundles each advance one row per turn keep the distance
+between their banks. Where that distance is zero they write one bank for as
+long as it lasts, and a drain reads that bank every other cycle. Each
+segment therefore steers the class of the next new slot to the bank that its
+own queue writes next, so that the queue after it in round robin, if it opens
+a bundle, writes one bank later (see *Staging and notices*).
+
+The rule and the staging come from the reference model. The mixes below are
+64 queues in round robin from an empty start, measured from cycle 3,000 over
+30,000 cycles on four seeds, with the scheduler's grant 7 to 14 cycles after
+a notice. They give the worst 1,000-cycle window and the mean payload per
+bundle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of segments that end a packet
+     - Last segment, other segments (bytes)
+     - Worst window
+     - Bytes per bundle
+   * - 0%
+     - 16
+     - 1,000
+     - 194
+   * - 0%
+     - 1 to 16
+     - 1,000
+     - 185
+   * - 5%, 10%, 20%, 30%
+     - 1 to 16, 16
+     - 994 to 1,000
+     - 216 to 230
+   * - 50%
+     - 16, 16
+     - 1,000
+     - 199
+   * - 50%
+     - 1 to 16, 1 to 16
+     - 1,000
+     - 157
+   * - 75%
+     - 16, 1 to 16
+     - 994
+     - 199
+   * - 100%
+     - 16
+     - 996
+     - 191
+   * - 100%
+     - 1 to 16
+     - 1,000
+     - 102
+
+Every mix of ``model/lane_sim.py --mixes`` keeps 994 or more at this grant
+delay and 990 or more with 7 to 28 cycles. In random order over 64 queues the
+lane takes 973 to 987 segments per 1,000 cycles, because a queue can come back
+before its last slot has drained. An early close of the fullest bundle, with
+ties going to the lowest queue, gives 460 with 64 queues in round robin,
+because during a stall every bundle is equally full and the lowest queue is
+the next one in the round robin, so each early close stalls the lane again.
 
 Staging and notices
 ~~~~~~~~~~~~~~~~~~~
 
 Row *r* of slot *s* lives in bank (*r* + *s*) mod 4 at address 4\ *s* +
-*r*/4, so a beat reads two different banks, and queues whose bundles fill in
-phase still write different banks. Each bank serves one access a cycle, in
-this order of priority: a drain read, the header read for a notice, a ready
-header, the oldest row in the write buffer, the new row. Each bank has a
-write buffer of four rows.
+*r*/4, so a beat reads two different banks. A new bundle takes the lowest
+free slot of a preferred class (*s* mod 4), or of the classes after it. Each
+segment in the table stage sets the preferred class to the bank that its
+queue writes at its next turn: one after its new slot's class when it opens
+a bundle, and otherwise one after the bank of the row that holds its bundle's
+last bytes. A queue that opens a bundle then writes one bank after the queue
+before it in round robin, and queues that fill in phase write different
+banks. Each bank
+serves one access a cycle, in this order of priority: a drain read, the
+header read for a notice, a ready header, the oldest row in the write buffer,
+the new row. A row holds a place in its bank's write buffer from the table
+stage until it is written, two cycles or more later, and each bank has five
+places.
 
 A closing bundle's header waits in a queue of four until every row ahead of
 it in every bank is written. The slot manager then reads the header row back
