@@ -141,8 +141,8 @@ has at most one open bundle.
 
 An open bundle closes, and gets the queue's next sequence number, when:
 
-* it holds 240 bytes after a segment;
-* the next segment of its queue does not fit, which then opens a new bundle;
+* it holds more than 224 bytes after a segment, so that every segment fits
+  the open bundle of its queue;
 * its header's end list holds 12 packet ends;
 * its queue has had no segment for ``IDLE_TIMEOUT`` cycles (0 turns this
   off); the idle timer ticks in quarters of the timeout and is visited by a
@@ -151,10 +151,11 @@ An open bundle closes, and gets the queue's next sequence number, when:
   segment, and a segment that the lane takes while it is stalled is packed
   within the five entries of its input;
 * software writes ``FLUSH`` for its lane;
-* it has just taken a segment and now holds at least 176 bytes or nine
+* it has just taken a segment and now holds at least 168 bytes or nine
   packet ends, while the lane has fewer than six slots that are free or
-  closed and waiting for their write (early close, at most one in any 12
-  cycles), which keeps queues that fill in phase from all closing at once;
+  closed and waiting for their write, and no bundle of the lane has closed
+  in the 11 cycles before (early close), which keeps queues that fill in
+  phase from all closing at once;
 * a segment waits for a slot while none is free and none is closed (forced
   close of the fullest open bundle, counted in ``STATUS.forced_close``);
   with 64 slots and 64 queues this cannot happen, since every open bundle

@@ -43,7 +43,7 @@ its own logic.
      - 40,000
      - 8
      - M2 to M6
-     - 52%
+     - 54%, first 52%
    * - ``hbp_sched``
      - ``u_sched``
      - free address cache, write queues, read lists, bank timers, pick
@@ -859,7 +859,9 @@ swap adds 0.073 um\ :sup:`2` to each flop (SDFHx1 for DFFHQNx1), spares take
 2.5% of the cell area, and taps stand every 25 um along each row and at both
 ends of each row and macro. The flow's outline script repeats this
 arithmetic on the synthesized netlist, so the outlines move with the measured
-area.
+area. The lane's outline was locked at 52%. The return buffer's holding
+entries and the slot steering then added 2.7% to its cell area, so its flow
+runs at 54%, which keeps the lane and the slice inside their locked areas.
 
 The lane's height is fixed by its tallest column, the two return buffers
 stacked to 93.6 um. With a row of 0.27 um and room for a row and a halo

@@ -21,7 +21,7 @@ include $(LEVEL_DIR)/../scripts/corners.mk
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/wire_rc.tcl
 
 # Floorplan
-export CORE_UTILIZATION = 52
+export CORE_UTILIZATION = 54
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/../scripts/scan_swap.tcl
