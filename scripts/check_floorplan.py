@@ -11,7 +11,7 @@ from collections import defaultdict
 # Targets of each level
 TARGETS = {
     "hbp_lane": {
-        "utilization": 52.0,
+        "utilization": 54.0,
         "layers": ("M2", "M6"),
         "sides": [("in_*", "west"), ("out_*", "west"), ("*", "east")],
         "chains": {"clk": [0, 1, 2, 3]},
@@ -308,6 +308,21 @@ def main():
                         reached.append(output)
         return reached
 
+    def feeds_one_flop(flop):
+        """Tell whether a flop's output reaches one flop's D alone, through buffers and inverters, besides ports."""
+        driver, net = flop, pins_of[flop].get("QN")
+        while net is not None:
+            loads = [(i, p) for i, p in design["nets"].get(net, []) if i not in ("PIN", driver)]
+            if len(loads) != 1:
+                return False
+            instance, pin = loads[0]
+            if pin == "D":
+                return True
+            if not re.match(r"(BUF|HB|INV)", components[instance][0]):
+                return False
+            driver, net = instance, pins_of[instance].get("Y")
+        return False
+
     scan_flops = {name for name in components if "SI" in masters[components[name][0]]["pins"]}
     clock_ports = {"clk": "clk", "axi_clk": "axi_clk"}
     stitched = set()
@@ -337,8 +352,7 @@ def main():
             d_driver = driver_of.get(pins_of[last].get("D"), (None, None))[0]
             while d_driver not in (None, "PIN") and re.match(r"(BUF|HB)", components[d_driver][0]):
                 d_driver = driver_of.get(pins_of[d_driver].get("A"), (None, None))[0]
-            qn_loads = design["nets"].get(pins_of[last].get("QN"), [])
-            if d_driver == "PIN" and sum(1 for i, p in qn_loads if p == "D") == 1:
+            if d_driver == "PIN" and feeds_one_flop(last):
                 fail(f"chain {index} ends on {last}, a synchronizer's first stage")
             stitched.update(chain)
             print(f"  chain {index} on {clock}: {len(chain)} flops")
