@@ -431,5 +431,112 @@ the pick model's faults, are each set up at the pins by a named case of
 V5, V6 and V7 change the architecture. The changed close rule and the slot
 steering were worked through every case of the reference model's lane
 simulation and its mixes before the RTL changed, and the model's tests hold
-both the failures before and the figures after. No review by others who had
-no part in the change has been held.
+both the failures before and the figures after.
+
+Review of the changed lane
+--------------------------
+
+V5 to V7 were then reviewed from the requirements, the plan and the
+interface alone, without the RTL, by working cases through them. Each
+finding below is open unless its status says otherwise. C1 was measured on
+the RTL with a scratch copy of the bench's round-robin ingress case; the
+other figures come from the review's own arithmetic and a small model of the
+plan's rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Checked by, status
+   * - C1
+     - Round robin over fewer than 59 queues. At least six slots stay spare,
+       so the early close never acts, the queues fill in phase and close in
+       one burst, and each needs a new slot at its next turn while drains
+       free one every 8 cycles. With 16-byte segments a lane takes 0.98
+       segments per cycle over 32 queues, 0.88 over 40, 0.78 over 48, 0.71
+       over 56 and 0.83 over 60, and the burst returns every round.
+     - high
+     - Let the early close act on the lane's own recent closes, or on the
+       open bundles past the early threshold against the spare slots,
+       rather than on the spare slots alone, and run the reference model
+       over 2 to 64 queues.
+     - Open. The interface states the measured rates. The bench runs 64
+       queues only.
+   * - C2
+     - Both directions at one segment per cycle on every lane need about
+       0.66 bundle commands per cycle at the 194-byte fill of 64 queues in
+       round robin, against 0.5 that tFAW allows over four pseudo-channels,
+       and A0's alternation of reads and writes allows fewer when reads
+       wait. Ingress then falls with the read load.
+     - high
+     - State a command budget in the plan and the combined rates in the
+       interface.
+     - Open. The README says that each direction is measured alone.
+   * - C3
+     - From an empty start, after a flush or after a pause longer than
+       ``IDLE_TIMEOUT``, 64 queues in phase close together once before the
+       early close has spread them. The review's model gives a worst
+       1,000-cycle window of 769 in the first 3,000 cycles, which the bench
+       does not measure.
+     - medium
+     - Measure from the first cycle, and spread the first bundles, or state
+       the start-up loss in the interface.
+     - Open.
+   * - C4
+     - The plan's figures for the close rule hold for grants 7 to 28 cycles
+       after the notice, while the interface promises one segment per cycle
+       without a condition.
+     - medium
+     - State the conditions with the figure in the interface.
+     - Open.
+   * - C5
+     - The requirements set the lane's utilization at 52%. With V5 to V7 the
+       lane's cells no longer fit its locked outline at 52%.
+     - medium
+     - The lane runs at 54% inside its locked outline (*Fornacite-HBP
+       plan*, *Outlines*). Keeping 52% would need a larger lane and slice
+       than their locked areas.
+     - Deviation from the requirements, listed in the README.
+   * - C6
+     - The early close's conditions (spare slots, the 11 cycles after any
+       close) cannot be seen at the pins, so a testbench cannot tell a legal
+       early close at 176 bytes from an illegal one.
+     - low
+     - State that the close point is free between 168 bytes or nine ends and
+       the full close, and check those bounds at the pins.
+     - Open. The bench's scoreboard judges early closes with its own count of
+       slots.
+   * - C7
+     - With 64 open bundles and none closed, an idle close or ``FLUSH`` marks
+       a queue's bundle, and that queue's next segment reaches the table
+       stage before the close. The segment needs a second slot for its
+       queue, none is free or closed, and a forced close follows, although
+       the interface says that ``STATUS.forced_close`` stays 0.
+     - low
+     - Count a marked bundle as closed in the forced-close test, or close
+       the marked bundle first.
+     - Open, not reproduced in a run.
+   * - C8
+     - Reads on one macro in four consecutive cycles (buffers that returned
+       ahead of the one before) while writes arrive for that macro: both
+       holding entries wait for it, the read waits, and with one-beat
+       bundles the window has no beat to spare, so an egress cycle can be
+       lost. The wait rule also holds the read back when the arriving beat
+       is for the other macro.
+     - low
+     - Hold the read back only when the arriving beat is for its own macro,
+       and state the remaining case in the interface or show that it cannot
+       meet an available segment.
+     - Open. No bench run or scratch run reached it.
+   * - C9
+     - The table of each buffer's first macro and last beat has no stated
+       value after reset, and a buffer that returns before buffer 0 reads
+       buffer 0's entry.
+     - low
+     - State the reset value in the plan.
+     - The RTL resets both tables to zero; the plan does not say so.
+

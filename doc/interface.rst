@@ -124,9 +124,14 @@ after reset, and the first after an ``eop``, has ``sop`` set, and no other
 has. A segment of any length may carry ``eop`` or not. Bytes beyond the
 count are ignored.
 
-A lane accepts one segment per cycle in sustained operation when its
-queues take turns in round robin, all 64 of them included, except while
-``CONTROL.lane_enable[N]`` is low. With queues in random order a lane takes
+A lane accepts one segment per cycle in sustained operation when all 64 of
+its queues take turns in round robin, except while
+``CONTROL.lane_enable[N]`` is low. Round robin over fewer queues can be
+slower, because queues that fill in phase then close together while enough
+slots are spare that the early close does not act. With 16-byte segments
+from an empty start, a lane took one segment per cycle over 16 queues, 0.98
+over 32, 0.88 over 40, 0.78 over 48, 0.71 over 56, 0.83 over 60 and 0.997
+over 62. With queues in random order a lane takes
 about 0.98 segments per cycle, because a queue that needs a new slot can
 find none free. Segments of
 one queue may arrive in consecutive cycles.
