@@ -570,3 +570,66 @@ that did not change. The lane and the slice were not laid out, and the
 slice's mutants were not run. A read can still wait for a return write when
 both entries wait for its macro, which needs bundles that returned out of
 order; the scratch runs of the lane never reached it.
+
+Close above 224 bytes, early close after any close, and slot steering
+---------------------------------------------------------------------
+
+**Report.** With 64 queues in round robin from an empty start, one segment
+in five ending its packet in 1 to 16 bytes and the others 16 bytes, and
+credits back 1 to 3 cycles after each command, one lane settled at 0.974 to
+0.987 segments per cycle while the others ran at 0.995 to 0.997. The new
+bench case ``ingress_round_robin_ends`` (run after ``slot_reuse``) fails on
+the RTL before the change, seed 1::
+
+  BENCH FAIL: ingress below 0.990 segments per cycle over 30000 cycles in
+  round robin over 64 queues: run 1 lane 0 at 0.9849, run 2 lane 1 at 0.9834
+
+**Cause.** Two. A bundle that the next segment did not fit closed and opened
+the next in one step, which needs a free slot at once; once queues fell into
+phase, the early close (one in 12 cycles, with fewer than six slots spare)
+could not keep ahead, and segments were squashed for a missing slot. And
+queues next to each other took slot classes in rotation, so runs of them
+wrote one staging bank while a drain read it every other cycle, the bank's
+four-place write buffer filled, and segments were squashed for the bank.
+
+**Change.** A bundle closes after the segment that takes it above 224 bytes,
+so every segment fits its queue's open bundle and no close needs a slot at
+once; the no-fit test is gone from the packer. The early close takes 168
+bytes or nine ends and waits 11 cycles after any close of the lane. Each
+segment steers the next new slot's class to the bank that its queue writes at
+its next turn, and each staging bank's write buffer has five places. The
+reference model took the same rule first (case ``rr64_short_ends`` and its
+mixes); the bench's reference and scoreboard follow the new close list, and
+the held-slot case fills its bundle to 240 bytes instead of past 224.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - ``ingress_round_robin_ends``, seed 1, slowest lane over 30,000 cycles, two runs
+     - 0.9849, 0.9834
+     - 0.9998, 0.9999 (fewest in any 1,000 cycles 996)
+   * - Scratch runs of 28 mixes, four lanes, five seeds: slowest lane, worst 1,000-cycle window
+     - 978.1, 929
+     - 999.5, 992
+   * - Squashes for a missing slot, for a full bank buffer, worst mix
+     - 1,245, 2,196
+     - 1, 67
+   * - ``+test=workload``, ingress of the slowest lane
+     - 994
+     - 1,000
+   * - Bytes per bundle: 64-queue round robin of 16-byte segments; half ends of 16 bytes
+     - 194; 211
+     - 194; 199
+   * - Lane cells at synthesis with the holding buffer (registers), cell area
+     - 38,159 (16,365), 16,237.2 um2
+     - 39,357 (16,917), 16,461.1 um2
+
+The lane's outline at the locked 52% then came to 35,282 um2, over its locked
+34,850, so its flow runs at 54% (34,478 um2 routed). Round robin over fewer
+than 64 queues was found slow afterwards on this RTL, since the early close
+does not act while six or more slots are spare, a condition that the rule
+before had as well (*Design review*, C1). It is not mended here, and the
+RTL before was not measured in that case.
