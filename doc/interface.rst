@@ -131,10 +131,10 @@ slower, because queues that fill in phase then close together while enough
 slots are spare that the early close does not act. With 16-byte segments
 from an empty start, a lane took one segment per cycle over 16 queues, 0.98
 over 32, 0.88 over 40, 0.78 over 48, 0.71 over 56, 0.83 over 60 and 0.997
-over 62. With queues in random order a lane takes
-about 0.98 segments per cycle, because a queue that needs a new slot can
-find none free. Segments of
-one queue may arrive in consecutive cycles.
+over 62. With queues in random order a lane takes at least 0.93 segments per
+cycle over any 10,000 cycles, because a queue that needs a new slot can find
+every slot held by an open bundle or by a closed one that waits for its
+drain. Segments of one queue may arrive in consecutive cycles.
 
 Bundles
 -------
