@@ -54,7 +54,16 @@ set index 0
 foreach bterm $unbuffered {
   set net [$bterm getNet]
   set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$index"]
-  set port_net [odb::dbNet_create $block "port_buffer_${index}_net"]
+
+  # Hand a net's name to the new net on the pin where it is the port's
+  # A net inside that kept the port's name would join the port in a netlist
+  # written from the DEF, which closes a loop through the buffer.
+  set port_net_name "port_buffer_${index}_net"
+  if { [$net getName] == [$bterm getName] } {
+    set port_net_name [$net getName]
+    $net rename "port_buffer_${index}_input"
+  }
+  set port_net [odb::dbNet_create $block $port_net_name]
   $bterm disconnect
   $bterm connect $port_net
   foreach iterm [$buffer getITerms] {
