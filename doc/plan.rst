@@ -377,7 +377,7 @@ bundle.
 Every mix of ``model/lane_sim.py --mixes`` keeps 994 or more at this grant
 delay and 990 or more with 7 to 28 cycles. In random order over 64 queues the
 model's lane takes 973 to 987 segments per 1,000 cycles, because a queue can
-come back before its last slot has drained. The RTL takes at least 946 in any
+come back before its last slot has drained. The RTL takes at least 9,456 in any
 10,000 cycles over 35 mixes, and 766 in its worst 1,000 cycles. An early close of the fullest bundle, with
 ties going to the lowest queue, gives 460 with 64 queues in round robin,
 because during a stall every bundle is equally full and the lowest queue is
