@@ -62,8 +62,13 @@ The chip's clock generator must divide ``axi_clk`` from ``clk`` and deliver
 it on its own pin. The slice times the two clocks as synchronous, with
 aligned rising edges at its pins, and balances them to each other inside. Any
 skew between the two pins at the chip level adds to the slice's paths between
-the clocks, so your chip timing must include it. Both clocks enter on the
-north edge over the crossbar column.
+the clocks, and the Liberty views carry no such path, so keep the ``clk`` and
+``axi_clk`` pins within 50 ps of each other either way. On the routed slice
+of route-slice-17 the worst path from ``axi_clk`` to ``clk`` has +52.9 ps of
+setup slack at SS and the worst path from ``clk`` to ``axi_clk`` +68.8 ps of
+hold slack at FF, with the flow's extraction (the sign-off's timing gives
++73.1 ps for the same setup path), and the other two checks have more. Both
+clocks enter on the north edge over the crossbar column.
 
 Resets
 ------
