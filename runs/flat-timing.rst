@@ -84,3 +84,71 @@ setup at SS and +9.2 ps of hold at FF, and the one before the top's new grid
 
 ``make test-flat-timing`` leaves lane 3's parasitics out and fails, as it
 must, on 50,240 loaded nets without parasitics.
+
+With the SRAM derate, on route-slice-17
+---------------------------------------
+
+Flat timing and the hand-off constraints had left out the SRAM derate: the
+slice's constraints hold the 5% on-chip variation alone, so every SRAM of the
+lanes and the scheduler was timed 10% faster, with 10% easier checks, than in
+the partitions' own runs. ``constraints/hbp_slice_flat.sdc`` now holds the
+derate, and each session checks it on the first SRAM of every instance
+before it reports:
+
+::
+
+  flat_timing: func SS SRAM derate in u_lane0 at u_lane0/u_packer.u_residue_high.u_macro/rclk (fakeregfile_64x64): max 1.0476, min 0.9474
+  flat_timing: func SS SRAM derate in u_sched at u_sched/u_free.u_cache.u_macro/clk (fakeram7_256x32): max 1.0476, min 0.9474
+
+The run read the final layouts of ``route-lane-8``, ``route-sched-8`` and
+``route-slice-17`` (layout scripts of ``706ff5f``), and its A1 twin the A1
+ECO of the slice. ``make flat-timing`` fails: hold is -0.2 ps at FF in both
+modes, inside each lane copy, on one scan path
+(``u_table.g_queue[38].length[7]`` to ``g_queue[33].length[5]/SI``), which
+the lane timed alone with the flow's extraction gives the same. The lane's
+sign-off, with its own extraction, gives +0.7 ps of hold at FF
+(``hbp_lane-run13``). A0 and A1 differ only at SS setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Worst setup across a partition edge
+   * - func
+     - SS
+     - +11.8 (A1 +5.7)
+     - +28.2
+     - +11.8, ``w_wdone_ready`` into the scheduler
+   * - func
+     - TT
+     - +217.4
+     - +16.9
+     - +217.4
+   * - func
+     - FF
+     - +302.2
+     - **-0.2**
+     - +328.6
+   * - shift
+     - SS
+     - +2,378.2
+     - +28.2
+     - +2,378.2
+   * - shift
+     - TT
+     - +2,541.3
+     - +16.9
+     - +2,541.3
+   * - shift
+     - FF
+     - +2,624.5
+     - **-0.2**
+     - +2,624.5
+
+``make test-flat-timing`` and ``make test-flat-timing-derate`` fail as they
+must. The hand-off constraints of each mode end with the derate under a guard
+that applies it only where the SRAM cells are loaded; the func set, read
+alone in a flat session, gives the same ratios.

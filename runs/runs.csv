@@ -105,3 +105,11 @@ route-slice-16,c4460d3,hbp_slice,sign-off (whole with --record),0,0,11.0,,,22485
 route-slice-16,9447ffc,hbp_slice,"sign-off (ir, routing, drc, lvs, levels, goals)",,,,,0,224856,"hbp_slice-rest1 at 10 jobs, 2 h 0 min: drop 0.69% VDD and 0.75% VSS, routing, DRC (460 of 2,296 windows) and LVS pass, levels pass; goals error, since this run measured none of the bench and outline figures that they read"
 ci-11e709f,11e709f,all,CI,,,,,,,"make ci in a clean clone with an empty HOME on 12 of 15 cores (three groups side by side), machine otherwise idle: 21 of 21 steps pass in 993 s; the slice's mutants 29/30 and control 17/20 (survivors 12, 99, 102, 103), control mutant 106 caught by the idle scan sweep"
 floorplan-lane-1,7a06586,hbp_lane,floorplan,,,,,,34822,"two-entry holding buffer in the return buffer and a three-beat window (review item V5): 38,159 cells (16,365 registers), cell area 16,237.2 um2 at synthesis, unpacker +11.8 ps at ideal clocks; die 314.12 x 112.32 um (35,282 um2) against the locked 34,850"
+route-lane-8,706ff5f,hbp_lane,GDS,0,0,-0.2,960,0,34022,"holding buffer, close above 224 bytes and slot steering, at 54% utilization (the locked 52% gave 35,282 um2 against 34,850), port nets renamed where a buffered output kept its name: 39,357 cells at synthesis, die 312.98 x 110.16 um; flow's figures setup +76.4 ps at SS, hold -0.2 ps at FF on one scan path (u_table.g_queue[38].length[7] QN to g_queue[33].length[5] SI), 960 gcell edges over their adjusted capacity at global route, 0 router violations"
+route-sched-8,706ff5f,hbp_sched,GDS,0,0,17.5,0,0,5363,"scheduler RTL and layout scripts as in route-sched-7; the DEF is unchanged by the port-net renaming, byte for byte; setup +87.0 ps at SS, hold +17.5 ps at FF"
+route-slice-17,706ff5f,hbp_slice,GDS,0,0,19.1,57,0,224245,"on the views of route-lane-8 and route-sched-8: die 402.62 x 559.44 um (225,244 um2), setup +9.2 ps at SS, hold +19.1 ps at FF, 57 gcell edges over their adjusted capacity, 0 router violations"
+route-lane-8,0cfce71,hbp_lane,sign-off (whole with --record),,,,,,34022,"hbp_lane-run12 on route-lane-8 before the port-net renaming: structure, equiv and rtl failed on four loops through port_buffer_0 to 3 (out_data[115], out_eop, out_queue[2], out_queue[5] joined to their inside nets in the netlist written from the DEF); stopped after 6 minutes"
+route-lane-8,706ff5f,hbp_lane,sign-off (whole with --record),0,0,0.7,,0,34022,"hbp_lane-run13: SIGNOFF FAIL on ir alone, 27 checks pass, 50 min at 6 jobs: drop 1.32% VDD and 1.29% VSS (at most 1.0%) at the two residue register files, which one VDD strap on M5 crosses each in this outline; setup +68.6 ps at SS, hold +0.7 ps at FF, 56.3 mW, coverage 97.6/95.9%, mutants 29/30 (survivor 2), control 17/20 (survivors 99, 104, 109), ingress 1,000, egress 1,000"
+route-sched-8,706ff5f,hbp_sched,sign-off (whole with --record),0,0,17.7,,0,5363,"hbp_sched-run8: SIGNOFF PASS, 28 checks, 33 min at 3 jobs; setup +101.1 ps at SS, hold +17.7 ps at FF, 9.83 mW, coverage 100/100%, mutants 27/30 (survivors 11, 17, 26), control 18/20 (93, 98), ingress 1,000"
+route-sched-8,706ff5f,hbp_sched,A1 sign-off (whole with --record),0,0,17.3,,0,5363,"hbp_sched_a1-run5 on the ECO of route-sched-8: SIGNOFF PASS, 29 checks, 32 min at 3 jobs; setup +98.8 ps at SS, hold +17.3 ps at FF, mutants 27/30, control 18/20, frozen 10 of 10"
+route-slice-17,706ff5f,hbp_slice,A1 sign-off (whole with --record),,,,,,224245,"hbp_slice_a1-run3 on the ECO of route-slice-17 (XOR through M1 passes): frozen failed, 9 of 10, since the ECO's detailed route put a new V1 via on port_buffer_46_input (s_axi_rdata[2]'s port buffer), a net that the ECO does not change; bench 16/16, gatesim 24/24, coverage, equiv, rtl, structure and grid passed; stopped after 22 minutes to keep memory for the A0 slice's run (swap in use)"

@@ -1,21 +1,21 @@
 name,figure,value
 hbp_lane,bench_egress_segments_per_kcycle,1000
-hbp_lane,bench_ingress_segments_per_kcycle,994
+hbp_lane,bench_ingress_segments_per_kcycle,1000
 hbp_lane,bench_return_latency_cycles,7
-hbp_lane,cell_area_um2,9832.27
-hbp_lane,core_area_um2,34370
-hbp_lane,die_area_um2,34829.3
+hbp_lane,cell_area_um2,10631.4
+hbp_lane,core_area_um2,34022.5
+hbp_lane,die_area_um2,34478.3
 hbp_lane,excepted_endpoints,0
 hbp_lane,exceptions,3
-hbp_lane,hold_slack_ns,0.004733
+hbp_lane,hold_slack_ns,0.00074
 hbp_lane,period_ns,1.176
-hbp_lane,power_mw,55.3522
-hbp_lane,setup_slack_ns,0.107907
-hbp_lane,synth_cells,36608
-hbp_lane,timed_endpoints,69647
-hbp_lane,wire_length_um,615573
+hbp_lane,power_mw,56.3113
+hbp_lane,setup_slack_ns,0.068552
+hbp_lane,synth_cells,39357
+hbp_lane,timed_endpoints,73021
+hbp_lane,wire_length_um,652712
 hbp_sched,bench_egress_segments_per_kcycle,1000
-hbp_sched,bench_ingress_segments_per_kcycle,994
+hbp_sched,bench_ingress_segments_per_kcycle,1000
 hbp_sched,bench_return_latency_cycles,7
 hbp_sched,cell_area_um2,2359.01
 hbp_sched,core_area_um2,5362.7
@@ -24,13 +24,13 @@ hbp_sched,excepted_endpoints,0
 hbp_sched,exceptions,3
 hbp_sched,hold_slack_ns,0.017708
 hbp_sched,period_ns,1.176
-hbp_sched,power_mw,9.83559
+hbp_sched,power_mw,9.8286
 hbp_sched,setup_slack_ns,0.101057
 hbp_sched,synth_cells,12100
 hbp_sched,timed_endpoints,14407
 hbp_sched,wire_length_um,78931.1
 hbp_sched_a1,bench_egress_segments_per_kcycle,1000
-hbp_sched_a1,bench_ingress_segments_per_kcycle,994
+hbp_sched_a1,bench_ingress_segments_per_kcycle,1000
 hbp_sched_a1,bench_return_latency_cycles,7
 hbp_sched_a1,cell_area_um2,2359.01
 hbp_sched_a1,core_area_um2,5362.7
@@ -39,7 +39,7 @@ hbp_sched_a1,excepted_endpoints,0
 hbp_sched_a1,exceptions,3
 hbp_sched_a1,hold_slack_ns,0.017325
 hbp_sched_a1,period_ns,1.176
-hbp_sched_a1,power_mw,9.83659
+hbp_sched_a1,power_mw,9.82958
 hbp_sched_a1,setup_slack_ns,0.098807
 hbp_sched_a1,synth_cells,12076
 hbp_sched_a1,timed_endpoints,14407
