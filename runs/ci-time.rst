@@ -185,3 +185,15 @@ stopped there for want of SciPy.
 missing. The synthesis, layout, simulation and equivalence tools, Verilator,
 Yosys, OpenROAD and the sign-off command come with the machine, and
 ``.ci/run`` stops if one is missing.
+
+Trial at 8160f97
+----------------
+
+``.ci/run`` ran on a clean clone of commit ``8160f97`` (the mended lane, the
+new bench cases and the SRAM derate in flat timing) with an empty HOME, held
+to eight of the machine's cores, beside the whole sign-off runs of the slice,
+the A1 slice and the lane (load average about 20). It passed all 21 steps in
+1,676 s. The slice's mutants step took 1,499 s of it and caught 28 of 30
+(survivors 4 and 13) and 15 of 20 control mutants (survivors 91, 96, 98, 103
+and 104), against thresholds of 85% and 70%. Later commits change documents
+and run records only.

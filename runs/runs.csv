@@ -113,3 +113,4 @@ route-lane-8,706ff5f,hbp_lane,sign-off (whole with --record),0,0,0.7,,0,34022,"h
 route-sched-8,706ff5f,hbp_sched,sign-off (whole with --record),0,0,17.7,,0,5363,"hbp_sched-run8: SIGNOFF PASS, 28 checks, 33 min at 3 jobs; setup +101.1 ps at SS, hold +17.7 ps at FF, 9.83 mW, coverage 100/100%, mutants 27/30 (survivors 11, 17, 26), control 18/20 (93, 98), ingress 1,000"
 route-sched-8,706ff5f,hbp_sched,A1 sign-off (whole with --record),0,0,17.3,,0,5363,"hbp_sched_a1-run5 on the ECO of route-sched-8: SIGNOFF PASS, 29 checks, 32 min at 3 jobs; setup +98.8 ps at SS, hold +17.3 ps at FF, mutants 27/30, control 18/20, frozen 10 of 10"
 route-slice-17,706ff5f,hbp_slice,A1 sign-off (whole with --record),,,,,,224245,"hbp_slice_a1-run3 on the ECO of route-slice-17 (XOR through M1 passes): frozen failed, 9 of 10, since the ECO's detailed route put a new V1 via on port_buffer_46_input (s_axi_rdata[2]'s port buffer), a net that the ECO does not change; bench 16/16, gatesim 24/24, coverage, equiv, rtl, structure and grid passed; stopped after 22 minutes to keep memory for the A0 slice's run (swap in use)"
+ci-8160f97,8160f97,all,CI,,,,,,,"make ci in a clean clone with an empty HOME, held to 8 of 15 cores beside three whole sign-off runs: 21 of 21 steps pass in 1,676 s; the slice's mutants 28/30 (survivors 4, 13) and control 15/20 (survivors 91, 96, 98, 103, 104)"
