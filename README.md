@@ -10,79 +10,80 @@ each way and the AXI4-Lite registers. A metal-only stepping, A1, adds read
 priority to the scheduler and four sticky status bits to the top from spare
 cells placed in A0.
 
-**The design is not yet signed off at every level.** One `make signoff` ran
-from a clean checkout of commit `dc84b58` with an empty build folder
-([runs/make-signoff.rst](runs/make-signoff.rst)). In it the lane
-(`hbp_lane-run10`) and the scheduler (`hbp_sched-run6`) ended **SIGNOFF
-PASS**. The A1 scheduler failed on mutants and record, for a bench list and a
-missing `--record` in the Makefile. The slice failed two checks:
-- its gate-level simulation, from a race in the bench;
-- its slew check, from the lane's port buffers placed far from their pins.
+**The design is not signed off at every level.** This pass mended three
+faults: the lane's unpacker left an egress cycle idle when a return write
+took the macro of its read, the lane's ingress fell below 990 per 1,000 cycles
+in 64-queue round robin with short packet ends, and flat timing and the
+hand-off constraints left out the SRAM derate. The lane and the slice were
+laid out again (route-lane-8, route-sched-8, route-slice-17, layout scripts
+of `706ff5f`, RTL and bench of `0794593`), and every level of both steppings
+ran its whole sign-off:
+- the scheduler (`hbp_sched-run8`) and the A1 scheduler (`hbp_sched_a1-run5`)
+  end **SIGNOFF PASS**;
+- the lane (`hbp_lane-run13`) fails on its static drop alone, 1.32% against
+  1.0%, at the residue register files, which only one M5 strap of each
+  supply crosses in the narrower outline;
+- the slice's whole run (`hbp_slice-run10`) passed every check that it has
+  judged so far and is still in its DRC deck;
+- the A1 slice (`hbp_slice_a1-run3`) failed its frozen-layer check, because
+  the ECO's router put a new V1 via on a net that the ECO does not change,
+  and was stopped to keep memory for the A0 slice.
 
-The A1 slice's run was ended by the kernel's out-of-memory handler. Each
-cause is fixed (commits `beccdac`, `2f4005d`, `c4460d3`, `2bcf155`), and every
-level was laid out again. On the fixed layouts the lane (`hbp_lane-run11`),
-the scheduler (`hbp_sched-run7`) and the A1 scheduler (`hbp_sched_a1-run4`)
-end **SIGNOFF PASS**. The slice's whole run (`hbp_slice-run8`) passed all 23
-checks that it judged, gatesim and electrical among them. Its DRC deck at
-four jobs would have needed about four hours more, so the run was stopped,
-and the checks left ran as a run of their own at ten jobs
-(`hbp_slice-rest1`): drop, routing, DRC, LVS and levels pass there, and the
-goals could not be judged, since that run measures none of the figures that
-they read. So every check of the slice passed once on the fixed layout, but
-in no whole run, and the slice has no SIGNOFF PASS. The A1 slice's run on
-the fixed layout was again ended by the out-of-memory handler. A second
-`make signoff` from a clean checkout with all fixes has not run.
+Flat timing with the derate misses hold by 0.2 ps at FF inside each lane copy
+with the flow's extraction (+0.7 ps in the lane's sign-off). The review of
+the changed lane found that round robin over fewer than 64 queues is slow
+(0.71 segments per cycle over 56 queues), which is open.
 
 ![hbp_slice after routing](doc/figures/hbp_slice_small.png)
 
-*The routed slice of run route-slice-16 in [runs/runs.csv](runs/runs.csv),
-laid out with the layout scripts of commit `2f4005d` (the RTL of `cb55b26`)
+*The routed slice of run route-slice-17 in [runs/runs.csv](runs/runs.csv),
+laid out with the layout scripts of commit `706ff5f` (the RTL of `0794593`)
 and drawn by `make figure-small-hbp_slice`. It shows four lanes and the
 scheduler (light blue, left), and the crossbar column with the top's
-registers (right). The placed pictures and congestion maps of route-lane-7,
-route-sched-7 and route-slice-16 are in [doc/figures](doc/figures), drawn by
+registers (right). The placed pictures and congestion maps of route-lane-8,
+route-sched-8 and route-slice-17 are in [doc/figures](doc/figures), drawn by
 `make figure-LEVEL figure-congestion-LEVEL figure-final-LEVEL` from the same
 build.*
 
 ## Targets and results
 
 Each figure names its run in [runs/runs.csv](runs/runs.csv), a record in
-[runs/](runs/), or the check that gives it. *make signoff* means the layouts
-and runs of `make signoff` at `dc84b58`; *fixed* means the layouts
-route-lane-7, route-sched-7 and route-slice-16 (layout scripts of `2f4005d`,
-RTL of `cb55b26`) and their runs at `c4460d3`, with the later bench where
-named.
+[runs/](runs/), or the check that gives it. The layouts are route-lane-8,
+route-sched-8 and route-slice-17 (layout scripts of `706ff5f`, RTL and bench
+of `0794593`); the bench figures are the RTL's in the sign-off runs of this
+pass. Every timing figure rests on typical-only SRAM views derated by 10% and
+is an estimate to that extent.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Ingress, slowest lane, 64 queues in round robin | at least 990 segments per 1,000 cycles | 994 (`+test=workload`, RTL, *fixed* runs; 995 before the bench's own random streams) | met |
-| Egress, slowest lane | at least 990 segments per 1,000 cycles | 1,000 (`+test=workload`, RTL), with no idle cycle with ready high and a segment available in any bench run | met |
-| Return latency without contention | at most 9 cycles | 7 (`+test=workload`, RTL) | met |
-| Setup and hold, SS/TT/FF, func and shift | no negative slack | sign-off, *fixed*: lane +107.9 ps setup at SS and +4.7 ps hold at FF (`hbp_lane-run11`), scheduler +101.1 / +17.7 ps (`hbp_sched-run7`), slice +25.3 / +11.0 ps (`hbp_slice-run8`); *make signoff*: lane +82.3 / +9.0, scheduler +115.4 / +18.3, slice +30.0 / +17.2 ps, and flat across the hierarchy +13.9 ps setup at SS and +10.3 ps hold at FF in both modes at every corner (`make flat-timing`) | met |
-| Placed timing at SS, func and shift | within 5% of the period (WNS no worse than -59 ps) | lane +25.4 ps (place report of the four-beat window), scheduler +103.9 ps (place-sched-3); slice +97.2 ps (place-slice-3) | met |
-| Lane cells | estimate 20,000, limit 40,000 | 36,608 at synthesis | planned size corrected to 35,000 |
+| Ingress, slowest lane, 64 queues in round robin | at least 990 segments per 1,000 cycles | 1,000 in `+test=workload`; 0.9998 and 0.9999 per cycle over 30,000 cycles from an empty start with one segment in five ending its packet in 1 to 16 bytes (`ingress_round_robin_ends`, fewest in any 1,000 cycles 996) | met for 64 queues; fewer queues are slower (*Fornacite-HBP interfaces*, Ingress segments; review item C1) |
+| Egress, slowest lane | at least 990 segments per 1,000 cycles | 1,000 in `+test=workload`; no idle cycle with ready high and a segment available in any bench run, `egress_held_short` included | met |
+| Return latency without contention | at most 9 cycles | 7 (`+test=workload`) | met |
+| Setup and hold, SS/TT/FF, func and shift | no negative slack | sign-off: lane +68.6 ps setup at SS and +0.7 ps hold at FF (`hbp_lane-run13`), scheduler +101.1 / +17.7 ps (`hbp_sched-run8`), A1 scheduler +98.8 / +17.3 ps (`hbp_sched_a1-run5`), slice passes its slack check (`hbp_slice-run10`); flat across the hierarchy with the SRAM derate: +11.8 ps setup at SS and **-0.2 ps** hold at FF inside each lane copy (`make flat-timing`, flow's extraction) | missed by 0.2 ps in flat timing |
+| Placed timing at SS, func and shift | within 5% of the period (WNS no worse than -59 ps) | not measured again on this RTL; the routed lane has +76.4 ps at SS in its flow | not rerun |
+| Lane cells | estimate 20,000, limit 40,000 | 39,357 at synthesis | within the limit, over the corrected estimate of 35,000 |
 | Scheduler cells | estimate 18,000, limit 36,000 | 12,100 at synthesis | under the estimate |
-| Top's own cells | estimate 16,000, limit 32,000 | 21,007 at synthesis | over the estimate |
-| Outline | locked die areas: lane 34,850, scheduler 5,590, slice 227,500 um2; slice 1.4 times as tall as wide | lane 34,829, scheduler 5,528, slice 226,936 um2 (405.65 x 559.44 um, 1.379), the same in every layout of this pass | met |
+| Top's own cells | estimate 16,000, limit 32,000 | 21,001 at synthesis | over the estimate |
+| Outline | locked die areas: lane 34,850, scheduler 5,590, slice 227,500 um2; slice 1.4 times as tall as wide | lane 34,478, scheduler 5,528, slice 225,244 um2 (402.62 x 559.44 um, 1.389) | met |
+| Utilization | 52% in the lanes, 54% in the scheduler | lane 54% (55.0% placed), scheduler 54% | lane deviates (review item C5) |
 | Channels between partitions | at most 12 um | 10.80 um each | met |
-| Slew | Liberty's limit, 320 ps | *make signoff*: 246 pins over at SS, 474 ps at `u_lane2/out_data[9]` (`hbp_slice-run7`); *fixed*: the electrical check passes 13 of 13 (`hbp_slice-run8`) | met on the fixed layout |
-| SLVT share | at most 32% at each level | lane and scheduler pass `make targets-check` in *make signoff*; lane 0.7%, scheduler 0.4%, top 7.6%, overall 2.1% on route-slice-13 | met |
-| Static IR drop | 1.0% for each partition and 1.0% for the top, 2% along any path | *make signoff*: top 0.69% on VDD and 0.75% on VSS (`hbp_slice-run7`); *fixed*: lane 0.94% and 0.89% (`hbp_lane-run11`), scheduler 0.22% and 0.34% (`hbp_sched-run7`), top 0.69% and 0.75% on the fixed layout (`hbp_slice-rest1`) | met |
-| Spare cells | 2% of cell area, every cell within 25 um of each kind | lane and scheduler pass `make targets-check` in *make signoff* (farthest cell 13.1 and 14.7 um); the top's farthest cell 21.2 um | met |
-| DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean (`hbp_lane-run11`, `hbp_sched-run7`); slice clean on the fixed layout (`hbp_slice-rest1`: the deck on 460 of 2,296 windows, LVS traced to the cells' and partitions' pins) | met, outside a whole run for the slice |
-| Coverage | 90% of lines and branches | scheduler 100/100% (`hbp_sched-run7`); lane 97.5/95.8% (`hbp_lane-run11`); slice passes (`hbp_slice-run8`) | met, in CI |
-| Mutants | 70% of control mutants, 85% of all | lane 29/30, control 19/20 (`hbp_lane-run11`); scheduler 27/30, control 18/20 with the paused fills (mutants alone at `2bcf155`; 26/30 in `hbp_sched-run7` before them); slice 29/30, control 16/20 (`hbp_slice-run8`, survivors 12 and control 99, 102, 103, 106), and 29/30, control 17/20 with the idle scan sweep (mutants alone in CI at `11e709f`); A1 scheduler 26/30, control 18/20 (`hbp_sched_a1-run4`) | met |
-| Whole sign-off | SIGNOFF PASS | *fixed*: lane **SIGNOFF PASS** (`hbp_lane-run11`, 28 checks), scheduler **SIGNOFF PASS** (`hbp_sched-run7`, 28 checks), A1 scheduler **SIGNOFF PASS** (`hbp_sched_a1-run4`, 29 checks, with the paused fills), slice: every check passes once between `hbp_slice-run8` (23 checks, stopped in DRC) and `hbp_slice-rest1` (drop, routing, DRC, LVS, levels), goals not judged, A1 slice ended by the out-of-memory handler; *make signoff*: lane and scheduler **SIGNOFF PASS** | open for the slice and A1 |
+| Slew | Liberty's limit, 320 ps | the electrical checks pass (`hbp_lane-run13`, `hbp_sched-run8`, `hbp_slice-run10`) | met |
+| SLVT share | at most 32% at each level | lane 2.0%, scheduler 0.4%, top 8.7%, overall 3.2% (`make targets-check`) | met |
+| Static IR drop | 1.0% for each partition and 1.0% for the top, 2% along any path | lane **1.32%** on VDD and **1.29%** on VSS (`hbp_lane-run13`), scheduler 0.22% and 0.34% (`hbp_sched-run8`); the top's drop needs the slice's run | missed in the lane |
+| Spare cells | 2% of cell area, every cell within 25 um of each kind | lane farthest cell 14.1 um, slice 290 clusters, 5.1% of the top's cell area (`make targets-check`) | met |
+| DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean (`hbp_lane-run13`, `hbp_sched-run8`); slice LVS passes, DRC running (`hbp_slice-run10`) | open for the slice |
+| Coverage | 90% of lines and branches | lane 97.6/95.9%, scheduler 100/100%, slice 98.8/97.7% (CI trial at `8160f97`) | met |
+| Mutants | 70% of control mutants, 85% of all | lane 29/30, control 17/20 (`hbp_lane-run13`); scheduler 27/30, control 18/20 (`hbp_sched-run8`), A1 the same (`hbp_sched_a1-run5`); slice 28/30, control 15/20 (CI trial at `8160f97`) | met |
+| Whole sign-off | SIGNOFF PASS | scheduler and A1 scheduler **SIGNOFF PASS**; lane FAIL on ir alone; slice running; A1 slice FAIL on frozen | open for the lane, the slice and the A1 slice |
 
 The ingress and egress rows are each measured alone. Both directions share
 the four ports, which move one bundle in 8 cycles each, or 0.5 bundles per
 cycle in all, while four lanes at one segment per cycle each way need about
 0.53 with 240-byte bundles.
 
-`make ci` passed at commit `11e709f` (the code of `4ef0a49`) in a clean clone
-with an empty HOME in 994 s, held to twelve of the machine's cores so that
-three groups of steps ran side by side ([runs/ci-time.rst](runs/ci-time.rst)).
+`make ci` passed at commit `8160f97` in a clean clone with an empty HOME in
+1,676 s, held to eight of the machine's cores beside three whole sign-off
+runs ([runs/ci-time.rst](runs/ci-time.rst)).
 
 ## Using the repository
 
@@ -113,10 +114,11 @@ The RTL was frozen at commit `fbfc805` and changed after it for reasons that
 reports and reviews gave, each recorded in
 [runs/rtl-changes.rst](runs/rtl-changes.rst): the reset synchronizer and the
 idle tick from the first full pass, then the scheduler's turn claim and the
-review's items T1 to T3, the lane's four-beat egress window, and the nets
-that A1 needs kept in A0. The RTL of this pass is frozen again at commit
-`cb55b26`; later changes need a reason from a report, a review or a failing
-test.
+review's items T1 to T3, the lane's egress window, the nets that A1 needs kept
+in A0, and in this pass the return buffer's holding entries, the close above
+224 bytes and the slot steering (review items V5 to V7). The RTL of this pass
+is frozen again at commit `0794593`; later changes need a reason from a
+report, a review or a failing test.
 
 ## Documents
 
@@ -134,87 +136,84 @@ test.
 
 Closed:
 
-- RTL of every unit, with the changes of this pass (see *RTL freeze*); the
-  slice bench with twelve runs, which set up every protocol model's broken
-  case and every pick model fault at the pins, an egress idle check and a
-  read wait check in every run, the sequence-carry case over all 64 queues
-  of each lane, the cases for the lane's control mutant 101 and the
-  scheduler's mutant 20, the cache bound case with paused fills that
-  catches the scheduler's mutant 5 on every free list, and the idle scan
-  sweep for the slice's control mutant 106; coverage of every level in CI.
-- Review items V2 (urgent reads claim in turn, with the review of the turn
-  claim and its findings T1 to T3 fixed) and V4 (no egress idle cycle with a
-  segment available), with the read wait bound stated in the interface and
-  checked at the pins ([doc/design_review.rst](doc/design_review.rst)).
-- One `make signoff` from a clean checkout, end to end in one call, at
-  `dc84b58`: the lane and the scheduler end **SIGNOFF PASS**, every own
-  check passes but the top's drop analysis (no SciPy on the machine), and
-  each miss is traced to its cause and fixed
-  ([runs/make-signoff.rst](runs/make-signoff.rst)):
-  - the A1 scheduler's bench list and record (commit `beccdac`);
-  - the slice's gate-level miss: the bench's controllers shared one random
-    stream at one clock edge, so the simulator's order of processes, not the
-    netlist, set their return latencies (commit `c4460d3`);
-  - the slice's slew miss: the lane's output port buffers sat up to 200 um
-    from their pins (commit `2f4005d`);
-  - `make ir-top` installs NumPy and SciPy where they are missing
-    (commit `0ae0de2`).
-- On the fixed layouts the lane, the scheduler and the A1 scheduler end
-  **SIGNOFF PASS**, and the slice passes gatesim, electrical, slack and every other
-  check that its whole run judged.
-- The slice's drop: 0.69% on VDD and 0.75% on VSS in `make signoff`
-  ([runs/hbp_slice-ir.rst](runs/hbp_slice-ir.rst)).
-- The A1 stepping's build: RTL and bench patches in `eco/`, the ECO scripts
-  on the routed A0 databases with every AO22 of the scheduler's ECO within
-  2 um of its preference flop, the spare-tie check, the leaf and scan check
-  of the A1 flops, the XOR through M1 with its failing case, the A1
-  configurations, and the A1 hand-off set, scan shift, reset check and flat
-  timing in `make signoff` ([runs/a1-eco.rst](runs/a1-eco.rst)).
-- CI runs its steps in groups side by side, installs the Debian packages
-  that it calls, and passes in a clean clone with an empty HOME
+- RTL of every unit with the changes of this pass (see *RTL freeze*). The
+  unpacker's reads take their macro ahead of return writes, so the held
+  one-segment bundles of the fault report leave without an idle cycle. The
+  lane closes a bundle above 224 bytes, so no close needs a slot at once, and
+  steers its slot classes so that neighbouring queues write different staging
+  banks. The reference model holds the failing workload as a case.
+- The slice bench, twelve runs on every level: `egress_block` is followed by
+  `egress_held_short` and `slot_reuse` by `ingress_round_robin_ends`, each of
+  which fails on the RTL before the mend (1/0/2/0 idle cycles; lanes at 0.9849
+  and 0.9834) and passes now; every protocol model's broken case and pick
+  model fault, the egress idle check and the read wait check in every run;
+  coverage of every level in CI.
+- Flat timing and the hand-off constraints carry the SRAM derate, and each
+  flat session checks it on the first SRAM of every instance; `make
+  test-flat-timing-derate` fails without it
+  ([runs/flat-timing.rst](runs/flat-timing.rst)).
+- Every level laid out again, the A1 ECOs and the XOR through M1 of both tops
+  pass, and every level of both steppings ran its whole sign-off: the
+  scheduler and the A1 scheduler end **SIGNOFF PASS**.
+- The project's own checks on these layouts pass: scan shift and the routed
+  reset check of both steppings, clock reports, leaf and spare-tie checks,
+  the hand-off sets of A0 and A1 and their manifest, and every self-test.
+- The specification's gaps at the pins are closed in *Fornacite-HBP
+  interfaces* (registers, resets, handshake bounds, the random-order floor of
+  0.93 segments per cycle over any 10,000 cycles) and in the integration notes
+  (the clk and axi_clk pins within 50 ps of each other).
+- CI passes in a clean clone with an empty HOME
   ([runs/ci-time.rst](runs/ci-time.rst)).
 
 Open:
 
-- A second `make signoff` from a clean checkout with all the fixes and both
-  steppings has not run. The slice has no whole run that ended, on any
-  layout of this pass, and the A1 slice's whole run was ended twice by the
-  kernel's out-of-memory handler: it grew to 22.6 GB beside the A0 slice's
-  15 to 17 GB on this 47 GB machine. `make signoff` runs the two tops side
-  by side, which this machine holds only with nothing else running, if at
-  all. The slice's DRC deck takes about four hours at four jobs (460
-  windows).
-- The slice's flow report at SS is +8.9 ps on the fixed layout (+25.3 ps in
-  the sign-off's timing): an AXI4-Lite path into a core-clock register
-  carries about 25 hold buffers that the hold repair put in on the global
-  routes. There the core clock's tree comes out about 60 ps later at FF
-  than on the extracted routed tree, while the axi_clk tree, a chain of
-  buffers, does not. The estimate's error was not removed.
+- The lane's static drop is 1.32% on VDD and 1.29% on VSS against 1.0%
+  (`hbp_lane-run13`). The worst nodes are the two residue register files,
+  each crossed by one M5 strap of each supply in the 312.98 um outline; every
+  other node drops less than 3.1 mV. A finer M5 pitch over the macros or a
+  column position that two straps cross is needed, and the lane, the slice and
+  both steppings must then be laid out and signed off again.
+- Flat timing misses hold by 0.2 ps at FF inside each lane copy on one scan
+  path with the flow's extraction; the lane's sign-off gives +0.7 ps. The
+  lane's hold margin is too thin for the 4 to 6 ps that the plan leaves for
+  flat timing; an ECO of hold buffers on the routed lane is planned.
+- The slice's whole run `hbp_slice-run10` had not ended when this was
+  written. The A1 slice fails its frozen-layer check (a V1 via added to
+  `port_buffer_46_input` by the ECO's router), and no A1 slice run has
+  ended whole.
+- One `make signoff` from a clean checkout of this pass has not run; the two
+  tops need about 17 and 23 GB side by side, which this machine held only
+  with a swap file.
+- Review of the changed lane (*Design review*, C1 to C9): round robin over
+  fewer than 64 queues is slow (C1, high); both directions at full rate
+  exceed the HBM command budget (C2, high); the start-up from an empty lane
+  is not measured (C3); the interface's conditions on the close rule's
+  figures (C4); the lane runs at 54% against the required 52% (C5); the early
+  close cannot be judged at the pins (C6); a marked bundle can lead to a
+  forced close (C7); a read can still wait when both holding entries wait for
+  its macro (C8); the reset value of the return buffer's tables is not in the
+  plan (C9).
+- The slice's flow report at SS is +9.2 ps: an AXI4-Lite path into a
+  core-clock register carries hold buffers that the repair put in on the
+  global routes, where the core clock's tree comes out about 60 ps later at
+  FF than on the extracted routed tree. The estimate's error was not removed.
 - The read wait bound of the interface is derived by hand for the RTL; the
   pick model checks it at its own scale, and the bench's read wait check at
   the pins judges only reads whose wait meets the bound's conditions.
 - Weaknesses:
-  - Case C5's drain limit is now the read wait bound for four lanes per read
-    in flight of the busiest lane, plus one: 79,560 cycles for 64 reads,
-    against the drain of about 4,100 cycles that the RTL takes. It is loose,
-    and it has not been seen to fail.
-  - Mutants that survive: the lane's 2 (forced-close logic that 64 slots
-    never reach) and control 105 (no change at the pins); the scheduler's
-    11, 17 and 26 and control 93 and 98 (no change at the pins, as read in
-    [runs/hbp_sched-route.rst](runs/hbp_sched-route.rst)); the slice's 12
-    and control 99, 102 and 103; control 106 (a lane's forward mark
-    held in the packer) survived first with the bench's own random streams
-    and is separable at the pins; the registers run now sweeps a second
-    segment against the idle scan, and the slice's mutants check in CI at
-    `11e709f` catches it (29/30, control 17/20; record *One make signoff
-    from a clean checkout*).
+  - Mutants that survive: the lane's 2 and control 99, 104 and 109
+    (`hbp_lane-run13`); the scheduler's 11, 17 and 26 and control 93 and 98;
+    the slice's 4 and 13 and control 91, 96, 98, 103 and 104 (CI trial at
+    `8160f97`), among them two in the holding entries (4, a release compare,
+    and 91, a park select). They need better tests.
+  - The egress case judges only 13 to 35 cycles a run in which a segment is
+    available, and the holding entries' wait case (C8) has not been reached.
+  - The random-order floor rests on scratch runs outside the bench, and no
+    bench run checks it. The scoreboard's early-close check counts from the
+    last early close, not from any close.
+  - Case C5's drain limit is the read wait bound for four lanes per read in
+    flight of the busiest lane, plus one: loose, and not seen to fail.
   - `make signoff` builds the slice twice: its first synthesis reads no
-    partition timing views, since the views are made later in the same
-    step, and the A1 step synthesizes and lays it out again with them. A
-    lone `make final-hbp_slice` on an empty build gives the first layout.
-  - The slice's power check counted the lane with what its Liberty view
-    states, not with its own run's power, in `hbp_slice-run8`.
+    partition timing views, since the views are made later in the same step.
   - The scan shift simulation is zero-delay, and the reset check picks
     control outputs by name.
-  - The slack of every level rests on typical-only SRAM views derated by
-    10%.
