@@ -157,7 +157,10 @@ Closed:
   scheduler and the A1 scheduler end **SIGNOFF PASS**.
 - The project's own checks on these layouts pass: scan shift and the routed
   reset check of both steppings, clock reports, leaf and spare-tie checks,
-  the hand-off sets of A0 and A1 and their manifest, and every self-test.
+  the hand-off sets of A0 and A1 and their manifest, and every self-test but
+  the top's drop test. The top's drop analysis (`make ir-top`, and the
+  slice's target check that reads it) needs the power of the slice's whole
+  run, which had not ended.
 - The specification's gaps at the pins are closed in *Fornacite-HBP
   interfaces* (registers, resets, handshake bounds, the random-order floor of
   0.93 segments per cycle over any 10,000 cycles) and in the integration notes
