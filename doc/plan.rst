@@ -1326,7 +1326,10 @@ Power grid and static drop
 
 Partitions have M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and
 their supply pins on M6, each pin a stripe across the partition's width. The
-SRAMs' M4 supply pins are reached from the M5 straps that cross them. The top
+SRAMs' M4 supply pins are reached from the M5 straps that cross them. The
+lane's M5 straps stand at 2.7 um, since a residue register file, 8.36 um
+wide, is otherwise crossed by one strap of each supply where its column
+falls, and its drop alone reached 1.3%. The top
 adds M7, M8 and M9 straps over the whole die and joins the partitions from
 M7. The top is fed at assumed bump positions on M9, not along whole straps.
 

@@ -30,6 +30,8 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(LEVEL_DIR)/../scripts/pdn_partition.tcl
+# M5 straps at half the partitions' pitch, so that two of each supply cross every register file
+export PDN_M5_PITCH = 2.7
 export POST_PDN_TCL = $(LEVEL_DIR)/../scripts/spares.tcl
 
 # Placement
