@@ -1321,6 +1321,13 @@ outputs. ``axi_clk`` reaches its registers through a chain of 31 buffers
 beside its pin, which brings them to 569 ps at SS and 324 ps at FF, within
 35 ps of the ``clk`` registers at both corners.
 
+After detailed routing each level repairs timing once more on its extracted
+wires: the lane keeps 12 ps of hold at FF, the slice 5 ps of setup and hold.
+Inside the slice, with the top's tree driving the lane's clock pin, hold on
+the lane's scan hops reads about 5 ps worse than in the lane alone, and
+sign-off's extraction reads about 4 ps worse than the router's, so the lane
+needs the larger margin.
+
 Power grid and static drop
 --------------------------
 

@@ -65,6 +65,9 @@ export MAX_ROUTING_LAYER = M6
 # Global route
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/../scripts/post_grt.tcl
 
+# Detailed route, with hold mended on the routed layout
+export POST_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/post_route.tcl
+
 # Final layout
 # The register files ship no GDS, so the merge leaves them empty.
 export GDS_ALLOW_EMPTY = fake.*
