@@ -335,6 +335,34 @@ layouts (route-sched-7). Every spare input of the three levels is tied
 through M2 or above there. The leaf checks pass: the scheduler's 64 flops
 and the slice's 291 flops sit on ungated ``clk`` leaves in scan chains.
 
+Nets that the router moves
+--------------------------
+
+The detailed router repairs its own violations by moving wires near the new
+ones, also of nets that the ECO does not change. On the slice of
+route-slice-17 that put a new V1 cut on ``port_buffer_46_input``, and on
+the slice laid out with the lane's hold repair (``34544ee``) one on
+``_21134_``, where the access to an AO331's C pin moved by 36 nm, so the
+frozen check failed on layer/M1 with one change beyond the listed ones.
+
+``eco_route`` (``eco/spares.tcl``) now reads the wiring of every net that
+the ECO does not change before it routes. After each detailed route it
+compares them; every net that moved gets its A0 wiring back as fixed wires,
+the changed nets lose theirs, and global and detailed routing run again
+around the fixed wires. Once no other net moves, the restored nets are
+marked routed again, so that only the changed nets differ from A0. A net
+still moving after four rounds stops the ECO. On that slice::
+
+    eco: 61791 nets that the ECO does not change keep their A0 wiring
+    eco: round 1: the router moved 4 nets that the ECO does not change: _21134_, net6521, net12219, net28955
+    eco: round 2: the router moved 0 nets that the ECO does not change
+    eco: 4 nets got their A0 wiring back
+    eco: 0 wiring faults after routing
+
+The second detailed route ended with 0 violations, and ``signoff run --only
+frozen,routing`` on that A1 layout passed both checks: frozen 10 of 10 with
+the 45 listed changes, routing 5 of 5.
+
 Not run or unchecked
 --------------------
 

@@ -23,7 +23,7 @@ start = "build/hbp_slice/layout/results/asap7/hbp_slice/base/6_final.def"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V0", "M1"]
 except = ["a1_*", "spare_*", "u_xbar.no_credit_return*", "u_regs.reserved_clear*", "u_regs.status_read", "u_regs.read_data_low*"]
-reason = "A1 rewires spare cells placed in A0 and routes again only the nets it changes, the new nets (a1_*), the spare clusters' tie and scan nets (spare_*) and the crossbar's drop nets and the register block's clear, read select and low read data nets, whose V1 cuts on M1 pins change while M1 itself stays as in A0"
+reason = "A1 rewires spare cells placed in A0 and routes again only the nets it changes: the new nets (a1_*), the spare clusters' tie and scan nets (spare_*) and the crossbar's drop nets and the register block's clear, read select and low read data nets, whose V1 cuts on M1 pins change while M1 itself stays as in A0; any other net that the router moves gets its A0 wiring back"
 
 # Modes
 [[mode]]
