@@ -152,3 +152,69 @@ sign-off, with its own extraction, gives +0.7 ps of hold at FF
 must. The hand-off constraints of each mode end with the derate under a guard
 that applies it only where the SRAM cells are loaded; the func set, read
 alone in a flat session, gives the same ratios.
+
+With the SRAM derate, on route-slice-18
+---------------------------------------
+
+The run read the final layouts of ``route-lane-9``, ``route-sched-9`` and
+``route-slice-18`` (layout scripts of ``6a51918``), in which the lane's hold
+is repaired to 12 ps at FF after routing, and its A1 twin the A1 ECO of
+the slice. Every session found the derate on the first SRAM of each
+instance (max 1.0476, min 0.9474), and ``make flat-timing`` and ``make
+flat-timing-a1`` pass: every mode and corner meets setup and hold. Each
+corner took 134 to 185 s beside two whole sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Worst setup across a partition edge
+     - Worst hold across a partition edge
+   * - func
+     - SS
+     - +6.1 (A1 +6.1)
+     - +40.8
+     - +7.7, ``w_wdone_ready`` into the scheduler
+     - +67.3, lane 3's drain data into the crossbar
+   * - func
+     - TT
+     - +193.3 (A1 +188.7)
+     - +28.0
+     - +194.6, ``scan_in[13]`` into lane 3
+     - +49.7, ``w_in2_bytes[2]`` into lane 2
+   * - func
+     - FF
+     - +281.2 (A1 +279.1)
+     - +6.9 (A1 +6.5)
+     - +294.5
+     - +22.6, ``w_in2_queue[4]`` into lane 2
+   * - shift
+     - SS
+     - +2,304.0
+     - +40.8
+     - +2,304.0
+     - +67.3
+   * - shift
+     - TT
+     - +2,488.6 (A1 +2,486.3)
+     - +28.0
+     - +2,488.6
+     - +49.7
+   * - shift
+     - FF
+     - +2,588.5 (A1 +2,588.1)
+     - +6.9 (A1 +6.5)
+     - +2,588.5
+     - +22.6
+
+Inside each lane copy, timed flat, hold is +16.5 ps at FF and setup +71.6 ps
+at SS, the same as the lane alone, and inside the scheduler +18.4 ps and
++87.0 ps. The worst setup of the slice, +6.1 ps at SS, is the top's own
+path from ``u_regs.u_axi.write_request`` (``axi_clk``) to
+``u_regs.free_empty`` (``clk``), the two clocks being timed together. The
+worst hold, +6.9 ps at FF (+6.5 ps in A1), runs from the crossbar register
+``u_xbar.port_wdata[529]`` to the output ``e_pc2_wdata[17]``, whose hold
+budget is 0 ps. The top's own register paths hold +18.4 ps at FF.

@@ -230,3 +230,54 @@ With the second pass, the lane's bench and coverage pass (97.5% of lines,
     all 29 of 30 caught (1 set aside by rule); control 19 of 20 caught
 
 Mutant 101 is caught by ``test=registers``, and 2 and 105 survive.
+
+Drop and hold on route-lane-9
+-----------------------------
+
+``hbp_lane-run13`` (excerpt ``hbp_lane-signoff-13.txt``) failed on its static
+drop alone::
+
+    fail drop/VDD: 1.3169 % (at most 1), 9.22 mV at u_packer.u_residue_low.u_macro (61.474, 68.928)
+    fail drop/VSS: 1.294 % (at most 1), 9.06 mV at u_packer.u_residue_high.u_macro (61.474, 40.656)
+
+In the 312.98 um outline only one M5 strap of each supply crossed each
+residue register file, so the macros' whole current ran along one strap to
+M6. The M5 straps now stand at a 2.7 um pitch, which puts two of each
+supply across every residue register file. The same run gave +0.7 ps of
+hold at FF, and flat timing with the flow's extraction -0.2 ps on one scan
+path inside each lane copy, against the 4 to 9 ps that the plan leaves
+between the extractions. The routed lane therefore gets a post-route hold
+repair to a 12 ps margin at FF (275 buffers), with a 5 ps setup margin.
+
+``hbp_lane-run14`` (excerpt ``hbp_lane-signoff-14.txt``) read
+``route-lane-9``, laid out with both changes, and ends **SIGNOFF PASS** with
+28 checks in 61 minutes at seven jobs::
+
+    PASS  ir           2 of 2 items passed, 3160 s
+    SIGNOFF PASS hbp_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``hbp_lane-run13`` (route-lane-8)
+     - ``hbp_lane-run14`` (route-lane-9)
+   * - Static drop, VDD and VSS
+     - 1.32% and 1.29%
+     - 0.60% and 0.58%
+   * - Setup at SS
+     - +68.6 ps
+     - +77.9 ps
+   * - Hold at FF
+     - +0.7 ps
+     - +15.9 ps
+   * - Power
+     - 56.3 mW
+     - 55.9 mW
+   * - Cell area
+     - 10,631 um2
+     - 10,700 um2
+
+Coverage (97.6% of lines, 95.9% of branches) and the mutants (29 of 30,
+control 17 of 20, survivors 2, 99, 104 and 109) are those of the run before,
+since the RTL and the bench did not change.

@@ -114,3 +114,9 @@ route-sched-8,706ff5f,hbp_sched,sign-off (whole with --record),0,0,17.7,,0,5363,
 route-sched-8,706ff5f,hbp_sched,A1 sign-off (whole with --record),0,0,17.3,,0,5363,"hbp_sched_a1-run5 on the ECO of route-sched-8: SIGNOFF PASS, 29 checks, 32 min at 3 jobs; setup +98.8 ps at SS, hold +17.3 ps at FF, mutants 27/30, control 18/20, frozen 10 of 10"
 route-slice-17,706ff5f,hbp_slice,A1 sign-off (whole with --record),,,,,,224245,"hbp_slice_a1-run3 on the ECO of route-slice-17 (XOR through M1 passes): frozen failed, 9 of 10, since the ECO's detailed route put a new V1 via on port_buffer_46_input (s_axi_rdata[2]'s port buffer), a net that the ECO does not change; bench 16/16, gatesim 24/24, coverage, equiv, rtl, structure and grid passed; stopped after 22 minutes to keep memory for the A0 slice's run (swap in use)"
 ci-8160f97,8160f97,all,CI,,,,,,,"make ci in a clean clone with an empty HOME, held to 8 of 15 cores beside three whole sign-off runs: 21 of 21 steps pass in 1,676 s; the slice's mutants 28/30 (survivors 4, 13) and control 15/20 (survivors 91, 96, 98, 103, 104)"
+route-lane-9,6a51918,hbp_lane,GDS,0,0,16.5,1278,0,34022,"M5 straps at 2.7 um over the residue register files and the routed hold repair to 12 ps at FF (275 hold buffers): die 312.98 x 110.16 um; flow's figures setup +71.6 ps at SS, hold +16.5 ps at FF, 1,278 gcell edges over their adjusted capacity at global route, 0 router violations"
+route-sched-9,6a51918,hbp_sched,GDS,0,0,17.5,0,0,5363,"scheduler RTL and layout scripts as in route-sched-8; setup +87.0 ps at SS, hold +17.5 ps at FF, 0 router violations"
+route-slice-18,6a51918,hbp_slice,GDS,0,0,18.4,146,0,224245,"on the views of route-lane-9 and route-sched-9, from the slice's second synthesis in make signoff (21,020 cells, 6,017 registers): setup +6.1 ps at SS, hold +18.4 ps at FF, 146 gcell edges over their adjusted capacity, 0 router violations"
+route-lane-9,6a51918,hbp_lane,sign-off (whole with --record),0,0,15.9,,0,34022,"hbp_lane-run14: SIGNOFF PASS, 28 checks, 61 min at 7 jobs; setup +77.9 ps at SS, hold +15.9 ps at FF, drop 0.60%, 55.9 mW, coverage 97.6/95.9%, mutants 29/30 (survivor 2), control 17/20 (survivors 99, 104, 109), ingress 1,000, egress 1,000"
+route-sched-9,6a51918,hbp_sched,sign-off (whole with --record),0,0,17.7,,0,5363,"hbp_sched-run9: SIGNOFF PASS, 28 checks, 47 min at 4 jobs; setup +101.1 ps at SS, hold +17.7 ps at FF, drop 0.34%, 9.83 mW, coverage 100/100%, mutants 27/30 (survivors 11, 17, 26), control 18/20 (93, 98)"
+route-sched-9,6a51918,hbp_sched,A1 sign-off (whole with --record),0,0,17.3,,0,5363,"hbp_sched_a1-run6 on the ECO of route-sched-9 (XOR through M1 passes): SIGNOFF PASS, 29 checks, 46 min at 4 jobs; setup +98.8 ps at SS, hold +17.3 ps at FF, frozen 10 of 10, mutants 27/30, control 18/20"

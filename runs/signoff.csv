@@ -2,18 +2,18 @@ name,figure,value
 hbp_lane,bench_egress_segments_per_kcycle,1000
 hbp_lane,bench_ingress_segments_per_kcycle,1000
 hbp_lane,bench_return_latency_cycles,7
-hbp_lane,cell_area_um2,10631.4
+hbp_lane,cell_area_um2,10700
 hbp_lane,core_area_um2,34022.5
 hbp_lane,die_area_um2,34478.3
 hbp_lane,excepted_endpoints,0
 hbp_lane,exceptions,3
-hbp_lane,hold_slack_ns,0.00074
+hbp_lane,hold_slack_ns,0.015915
 hbp_lane,period_ns,1.176
-hbp_lane,power_mw,56.3113
-hbp_lane,setup_slack_ns,0.068552
+hbp_lane,power_mw,55.9213
+hbp_lane,setup_slack_ns,0.077942
 hbp_lane,synth_cells,39357
 hbp_lane,timed_endpoints,73021
-hbp_lane,wire_length_um,652712
+hbp_lane,wire_length_um,647596
 hbp_sched,bench_egress_segments_per_kcycle,1000
 hbp_sched,bench_ingress_segments_per_kcycle,1000
 hbp_sched,bench_return_latency_cycles,7
