@@ -6,6 +6,31 @@ load_design ../base/6_final.odb ../base/6_final.sdc
 source [file join [file dirname [info script]] spares.tcl]
 set block [ord::get_db_block]
 
+# Repeat a long net through two spare gates near the middle of its run
+# Every spare gate has the drive of a single-strength cell, and one such gate
+# over the 100 to 130 um from a drop or clear driver to the bit left 12 input
+# pins with 330 to 364 ps of slew at SS against the 320 ps limit. An inverter
+# and a NAND2 with both inputs on its output make a buffer halfway, and the
+# net's far load takes the returned net.
+proc eco_repeat { net from to name } {
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set length [expr { abs($from_x - $to_x) + abs($from_y - $to_y) }]
+  if { $length < 60.0 } {
+    return $net
+  }
+  lassign [eco_nearest_cluster [expr { ($from_x + $to_x) / 2.0 }] [expr { ($from_y + $to_y) / 2.0 }] {inv nand}] index distance
+  puts [format "eco: %s runs %.1f um and is repeated in spare cluster %d, %.1f um from its middle" [$net getName] $length $index $distance]
+  set inv [eco_take $index inv]
+  set nand [eco_take $index nand]
+  set inverted [eco_output $inv Y "${name}_inverted"]
+  eco_connect $inv A $net
+  set repeated [eco_output $nand Y "${name}_repeated"]
+  eco_connect $nand A $inverted
+  eco_connect $nand B $inverted
+  return $repeated
+}
+
 # Find the nets that A0 keeps for this change
 # Each clear is high in reset too, so the bits need no reset net of their own.
 set select [eco_net u_regs.status_read]
@@ -50,14 +75,16 @@ for { set lane 0 } { $lane < 4 } { incr lane } {
   set state [eco_pin_net $flop QN]
 
   # Keep the bit unless it is cleared
+  set clear_here [eco_repeat $clear($lane) [list $clear_x $clear_y] [eco_location $nor] "a1_no_credit_${lane}_clear"]
   set kept [eco_output $nor Y "a1_no_credit_${lane}_kept"]
   eco_connect $nor A $state
-  eco_connect $nor B $clear($lane)
+  eco_connect $nor B $clear_here
 
   # Set it on a drop
+  set drop_here [eco_repeat $drop($lane) [list $drop_x $drop_y] [eco_location $aoi] "a1_no_credit_${lane}_drop"]
   set idle [eco_output $aoi Y "a1_no_credit_${lane}_idle"]
-  eco_connect $aoi A1 $drop($lane)
-  eco_connect $aoi A2 $drop($lane)
+  eco_connect $aoi A1 $drop_here
+  eco_connect $aoi A2 $drop_here
   eco_connect $aoi B1 $kept
   eco_connect $aoi B2 $kept
 
@@ -81,7 +108,7 @@ for { set lane 0 } { $lane < 4 } { incr lane } {
     eco_connect {*}$load $read
   }
   eco_connect $ao A1 $select
-  eco_connect $ao A2 $bit
+  eco_connect $ao A2 [eco_repeat $bit [eco_location $inv] [eco_location $ao] "a1_no_credit_${lane}_bit"]
   eco_connect $ao B1 $read_low($lane)
   eco_connect $ao B2 $read_low($lane)
 }
