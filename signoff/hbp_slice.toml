@@ -39,8 +39,8 @@ lib = { slow = "build/hbp_sched/views/hbp_sched_slow.lib", typical = "build/hbp_
 # lanes' centre line, and VDD and VSS bumps take turns 25 um apart up each
 # column. Each pad feeds its own rail's M9 straps under it at three heights.
 [power]
-sources.VDD = [["M9", 12.625, 21.0], ["M9", 12.625, 25.0], ["M9", 12.625, 29.0], ["M9", 20.825, 21.0], ["M9", 20.825, 25.0], ["M9", 20.825, 29.0], ["M9", 12.625, 71.0], ["M9", 12.625, 75.0], ["M9", 12.625, 79.0], ["M9", 20.825, 71.0], ["M9", 20.825, 75.0], ["M9", 20.825, 79.0], ["M9", 12.625, 121.0], ["M9", 12.625, 125.0], ["M9", 12.625, 129.0], ["M9", 20.825, 121.0], ["M9", 20.825, 125.0], ["M9", 20.825, 129.0], ["M9", 12.625, 171.0], ["M9", 12.625, 175.0], ["M9", 12.625, 179.0], ["M9", 20.825, 171.0], ["M9", 20.825, 175.0], ["M9", 20.825, 179.0], ["M9", 12.625, 221.0], ["M9", 12.625, 225.0], ["M9", 12.625, 229.0], ["M9", 20.825, 221.0], ["M9", 20.825, 225.0], ["M9", 20.825, 229.0], ["M9", 12.625, 271.0], ["M9", 12.625, 275.0], ["M9", 12.625, 279.0], ["M9", 20.825, 271.0], ["M9", 20.825, 275.0], ["M9", 20.825, 279.0], ["M9", 12.625, 321.0], ["M9", 12.625, 325.0], ["M9", 12.625, 329.0], ["M9", 20.825, 321.0], ["M9", 20.825, 325.0], ["M9", 20.825, 329.0], ["M9", 12.625, 371.0], ["M9", 12.625, 375.0], ["M9", 12.625, 379.0], ["M9", 20.825, 371.0], ["M9", 20.825, 375.0], ["M9", 20.825, 379.0], ["M9", 12.625, 421.0], ["M9", 12.625, 425.0], ["M9", 12.625, 429.0], ["M9", 20.825, 421.0], ["M9", 20.825, 425.0], ["M9", 20.825, 429.0], ["M9", 12.625, 471.0], ["M9", 12.625, 475.0], ["M9", 12.625, 479.0], ["M9", 20.825, 471.0], ["M9", 20.825, 475.0], ["M9", 20.825, 479.0], ["M9", 12.625, 521.0], ["M9", 12.625, 525.0], ["M9", 12.625, 529.0], ["M9", 20.825, 521.0], ["M9", 20.825, 525.0], ["M9", 20.825, 529.0], ["M9", 62.625, 21.0], ["M9", 62.625, 25.0], ["M9", 62.625, 29.0], ["M9", 70.825, 21.0], ["M9", 70.825, 25.0], ["M9", 70.825, 29.0], ["M9", 62.625, 71.0], ["M9", 62.625, 75.0], ["M9", 62.625, 79.0], ["M9", 70.825, 71.0], ["M9", 70.825, 75.0], ["M9", 70.825, 79.0], ["M9", 62.625, 121.0], ["M9", 62.625, 125.0], ["M9", 62.625, 129.0], ["M9", 70.825, 121.0], ["M9", 70.825, 125.0], ["M9", 70.825, 129.0], ["M9", 62.625, 171.0], ["M9", 62.625, 175.0], ["M9", 62.625, 179.0], ["M9", 70.825, 171.0], ["M9", 70.825, 175.0], ["M9", 70.825, 179.0], ["M9", 62.625, 221.0], ["M9", 62.625, 225.0], ["M9", 62.625, 229.0], ["M9", 70.825, 221.0], ["M9", 70.825, 225.0], ["M9", 70.825, 229.0], ["M9", 62.625, 271.0], ["M9", 62.625, 275.0], ["M9", 62.625, 279.0], ["M9", 70.825, 271.0], ["M9", 70.825, 275.0], ["M9", 70.825, 279.0], ["M9", 62.625, 321.0], ["M9", 62.625, 325.0], ["M9", 62.625, 329.0], ["M9", 70.825, 321.0], ["M9", 70.825, 325.0], ["M9", 70.825, 329.0], ["M9", 62.625, 371.0], ["M9", 62.625, 375.0], ["M9", 62.625, 379.0], ["M9", 70.825, 371.0], ["M9", 70.825, 375.0], ["M9", 70.825, 379.0], ["M9", 62.625, 421.0], ["M9", 62.625, 425.0], ["M9", 62.625, 429.0], ["M9", 70.825, 421.0], ["M9", 70.825, 425.0], ["M9", 70.825, 429.0], ["M9", 62.625, 471.0], ["M9", 62.625, 475.0], ["M9", 62.625, 479.0], ["M9", 70.825, 471.0], ["M9", 70.825, 475.0], ["M9", 70.825, 479.0], ["M9", 62.625, 521.0], ["M9", 62.625, 525.0], ["M9", 62.625, 529.0], ["M9", 70.825, 521.0], ["M9", 70.825, 525.0], ["M9", 70.825, 529.0], ["M9", 112.625, 21.0], ["M9", 112.625, 25.0], ["M9", 112.625, 29.0], ["M9", 120.825, 21.0], ["M9", 120.825, 25.0], ["M9", 120.825, 29.0], ["M9", 112.625, 71.0], ["M9", 112.625, 75.0], ["M9", 112.625, 79.0], ["M9", 120.825, 71.0], ["M9", 120.825, 75.0], ["M9", 120.825, 79.0], ["M9", 112.625, 121.0], ["M9", 112.625, 125.0], ["M9", 112.625, 129.0], ["M9", 120.825, 121.0], ["M9", 120.825, 125.0], ["M9", 120.825, 129.0], ["M9", 112.625, 171.0], ["M9", 112.625, 175.0], ["M9", 112.625, 179.0], ["M9", 120.825, 171.0], ["M9", 120.825, 175.0], ["M9", 120.825, 179.0], ["M9", 112.625, 221.0], ["M9", 112.625, 225.0], ["M9", 112.625, 229.0], ["M9", 120.825, 221.0], ["M9", 120.825, 225.0], ["M9", 120.825, 229.0], ["M9", 112.625, 271.0], ["M9", 112.625, 275.0], ["M9", 112.625, 279.0], ["M9", 120.825, 271.0], ["M9", 120.825, 275.0], ["M9", 120.825, 279.0], ["M9", 112.625, 321.0], ["M9", 112.625, 325.0], ["M9", 112.625, 329.0], ["M9", 120.825, 321.0], ["M9", 120.825, 325.0], ["M9", 120.825, 329.0], ["M9", 112.625, 371.0], ["M9", 112.625, 375.0], ["M9", 112.625, 379.0], ["M9", 120.825, 371.0], ["M9", 120.825, 375.0], ["M9", 120.825, 379.0], ["M9", 112.625, 421.0], ["M9", 112.625, 425.0], ["M9", 112.625, 429.0], ["M9", 120.825, 421.0], ["M9", 120.825, 425.0], ["M9", 120.825, 429.0], ["M9", 112.625, 471.0], ["M9", 112.625, 475.0], ["M9", 112.625, 479.0], ["M9", 120.825, 471.0], ["M9", 120.825, 475.0], ["M9", 120.825, 479.0], ["M9", 112.625, 521.0], ["M9", 112.625, 525.0], ["M9", 112.625, 529.0], ["M9", 120.825, 521.0], ["M9", 120.825, 525.0], ["M9", 120.825, 529.0], ["M9", 162.625, 21.0], ["M9", 162.625, 25.0], ["M9", 162.625, 29.0], ["M9", 170.825, 21.0], ["M9", 170.825, 25.0], ["M9", 170.825, 29.0], ["M9", 162.625, 71.0], ["M9", 162.625, 75.0], ["M9", 162.625, 79.0], ["M9", 170.825, 71.0], ["M9", 170.825, 75.0], ["M9", 170.825, 79.0], ["M9", 162.625, 121.0], ["M9", 162.625, 125.0], ["M9", 162.625, 129.0], ["M9", 170.825, 121.0], ["M9", 170.825, 125.0], ["M9", 170.825, 129.0], ["M9", 162.625, 171.0], ["M9", 162.625, 175.0], ["M9", 162.625, 179.0], ["M9", 170.825, 171.0], ["M9", 170.825, 175.0], ["M9", 170.825, 179.0], ["M9", 162.625, 221.0], ["M9", 162.625, 225.0], ["M9", 162.625, 229.0], ["M9", 170.825, 221.0], ["M9", 170.825, 225.0], ["M9", 170.825, 229.0], ["M9", 162.625, 271.0], ["M9", 162.625, 275.0], ["M9", 162.625, 279.0], ["M9", 170.825, 271.0], ["M9", 170.825, 275.0], ["M9", 170.825, 279.0], ["M9", 162.625, 321.0], ["M9", 162.625, 325.0], ["M9", 162.625, 329.0], ["M9", 170.825, 321.0], ["M9", 170.825, 325.0], ["M9", 170.825, 329.0], ["M9", 162.625, 371.0], ["M9", 162.625, 375.0], ["M9", 162.625, 379.0], ["M9", 170.825, 371.0], ["M9", 170.825, 375.0], ["M9", 170.825, 379.0], ["M9", 162.625, 421.0], ["M9", 162.625, 425.0], ["M9", 162.625, 429.0], ["M9", 170.825, 421.0], ["M9", 170.825, 425.0], ["M9", 170.825, 429.0], ["M9", 162.625, 471.0], ["M9", 162.625, 475.0], ["M9", 162.625, 479.0], ["M9", 170.825, 471.0], ["M9", 170.825, 475.0], ["M9", 170.825, 479.0], ["M9", 162.625, 521.0], ["M9", 162.625, 525.0], ["M9", 162.625, 529.0], ["M9", 170.825, 521.0], ["M9", 170.825, 525.0], ["M9", 170.825, 529.0], ["M9", 212.625, 21.0], ["M9", 212.625, 25.0], ["M9", 212.625, 29.0], ["M9", 220.825, 21.0], ["M9", 220.825, 25.0], ["M9", 220.825, 29.0], ["M9", 212.625, 71.0], ["M9", 212.625, 75.0], ["M9", 212.625, 79.0], ["M9", 220.825, 71.0], ["M9", 220.825, 75.0], ["M9", 220.825, 79.0], ["M9", 212.625, 121.0], ["M9", 212.625, 125.0], ["M9", 212.625, 129.0], ["M9", 220.825, 121.0], ["M9", 220.825, 125.0], ["M9", 220.825, 129.0], ["M9", 212.625, 171.0], ["M9", 212.625, 175.0], ["M9", 212.625, 179.0], ["M9", 220.825, 171.0], ["M9", 220.825, 175.0], ["M9", 220.825, 179.0], ["M9", 212.625, 221.0], ["M9", 212.625, 225.0], ["M9", 212.625, 229.0], ["M9", 220.825, 221.0], ["M9", 220.825, 225.0], ["M9", 220.825, 229.0], ["M9", 212.625, 271.0], ["M9", 212.625, 275.0], ["M9", 212.625, 279.0], ["M9", 220.825, 271.0], ["M9", 220.825, 275.0], ["M9", 220.825, 279.0], ["M9", 212.625, 321.0], ["M9", 212.625, 325.0], ["M9", 212.625, 329.0], ["M9", 220.825, 321.0], ["M9", 220.825, 325.0], ["M9", 220.825, 329.0], ["M9", 212.625, 371.0], ["M9", 212.625, 375.0], ["M9", 212.625, 379.0], ["M9", 220.825, 371.0], ["M9", 220.825, 375.0], ["M9", 220.825, 379.0], ["M9", 212.625, 421.0], ["M9", 212.625, 425.0], ["M9", 212.625, 429.0], ["M9", 220.825, 421.0], ["M9", 220.825, 425.0], ["M9", 220.825, 429.0], ["M9", 212.625, 471.0], ["M9", 212.625, 475.0], ["M9", 212.625, 479.0], ["M9", 220.825, 471.0], ["M9", 220.825, 475.0], ["M9", 220.825, 479.0], ["M9", 212.625, 521.0], ["M9", 212.625, 525.0], ["M9", 212.625, 529.0], ["M9", 220.825, 521.0], ["M9", 220.825, 525.0], ["M9", 220.825, 529.0], ["M9", 262.625, 21.0], ["M9", 262.625, 25.0], ["M9", 262.625, 29.0], ["M9", 270.825, 21.0], ["M9", 270.825, 25.0], ["M9", 270.825, 29.0], ["M9", 262.625, 71.0], ["M9", 262.625, 75.0], ["M9", 262.625, 79.0], ["M9", 270.825, 71.0], ["M9", 270.825, 75.0], ["M9", 270.825, 79.0], ["M9", 262.625, 121.0], ["M9", 262.625, 125.0], ["M9", 262.625, 129.0], ["M9", 270.825, 121.0], ["M9", 270.825, 125.0], ["M9", 270.825, 129.0], ["M9", 262.625, 171.0], ["M9", 262.625, 175.0], ["M9", 262.625, 179.0], ["M9", 270.825, 171.0], ["M9", 270.825, 175.0], ["M9", 270.825, 179.0], ["M9", 262.625, 221.0], ["M9", 262.625, 225.0], ["M9", 262.625, 229.0], ["M9", 270.825, 221.0], ["M9", 270.825, 225.0], ["M9", 270.825, 229.0], ["M9", 262.625, 271.0], ["M9", 262.625, 275.0], ["M9", 262.625, 279.0], ["M9", 270.825, 271.0], ["M9", 270.825, 275.0], ["M9", 270.825, 279.0], ["M9", 262.625, 321.0], ["M9", 262.625, 325.0], ["M9", 262.625, 329.0], ["M9", 270.825, 321.0], ["M9", 270.825, 325.0], ["M9", 270.825, 329.0], ["M9", 262.625, 371.0], ["M9", 262.625, 375.0], ["M9", 262.625, 379.0], ["M9", 270.825, 371.0], ["M9", 270.825, 375.0], ["M9", 270.825, 379.0], ["M9", 262.625, 421.0], ["M9", 262.625, 425.0], ["M9", 262.625, 429.0], ["M9", 270.825, 421.0], ["M9", 270.825, 425.0], ["M9", 270.825, 429.0], ["M9", 262.625, 471.0], ["M9", 262.625, 475.0], ["M9", 262.625, 479.0], ["M9", 270.825, 471.0], ["M9", 270.825, 475.0], ["M9", 270.825, 479.0], ["M9", 262.625, 521.0], ["M9", 262.625, 525.0], ["M9", 262.625, 529.0], ["M9", 270.825, 521.0], ["M9", 270.825, 525.0], ["M9", 270.825, 529.0], ["M9", 312.625, 21.0], ["M9", 312.625, 25.0], ["M9", 312.625, 29.0], ["M9", 320.825, 21.0], ["M9", 320.825, 25.0], ["M9", 320.825, 29.0], ["M9", 312.625, 71.0], ["M9", 312.625, 75.0], ["M9", 312.625, 79.0], ["M9", 320.825, 71.0], ["M9", 320.825, 75.0], ["M9", 320.825, 79.0], ["M9", 312.625, 121.0], ["M9", 312.625, 125.0], ["M9", 312.625, 129.0], ["M9", 320.825, 121.0], ["M9", 320.825, 125.0], ["M9", 320.825, 129.0], ["M9", 312.625, 171.0], ["M9", 312.625, 175.0], ["M9", 312.625, 179.0], ["M9", 320.825, 171.0], ["M9", 320.825, 175.0], ["M9", 320.825, 179.0], ["M9", 312.625, 221.0], ["M9", 312.625, 225.0], ["M9", 312.625, 229.0], ["M9", 320.825, 221.0], ["M9", 320.825, 225.0], ["M9", 320.825, 229.0], ["M9", 312.625, 271.0], ["M9", 312.625, 275.0], ["M9", 312.625, 279.0], ["M9", 320.825, 271.0], ["M9", 320.825, 275.0], ["M9", 320.825, 279.0], ["M9", 312.625, 321.0], ["M9", 312.625, 325.0], ["M9", 312.625, 329.0], ["M9", 320.825, 321.0], ["M9", 320.825, 325.0], ["M9", 320.825, 329.0], ["M9", 312.625, 371.0], ["M9", 312.625, 375.0], ["M9", 312.625, 379.0], ["M9", 320.825, 371.0], ["M9", 320.825, 375.0], ["M9", 320.825, 379.0], ["M9", 312.625, 421.0], ["M9", 312.625, 425.0], ["M9", 312.625, 429.0], ["M9", 320.825, 421.0], ["M9", 320.825, 425.0], ["M9", 320.825, 429.0], ["M9", 312.625, 471.0], ["M9", 312.625, 475.0], ["M9", 312.625, 479.0], ["M9", 320.825, 471.0], ["M9", 320.825, 475.0], ["M9", 320.825, 479.0], ["M9", 312.625, 521.0], ["M9", 312.625, 525.0], ["M9", 312.625, 529.0], ["M9", 320.825, 521.0], ["M9", 320.825, 525.0], ["M9", 320.825, 529.0], ["M9", 362.625, 21.0], ["M9", 362.625, 25.0], ["M9", 362.625, 29.0], ["M9", 370.825, 21.0], ["M9", 370.825, 25.0], ["M9", 370.825, 29.0], ["M9", 362.625, 71.0], ["M9", 362.625, 75.0], ["M9", 362.625, 79.0], ["M9", 370.825, 71.0], ["M9", 370.825, 75.0], ["M9", 370.825, 79.0], ["M9", 362.625, 121.0], ["M9", 362.625, 125.0], ["M9", 362.625, 129.0], ["M9", 370.825, 121.0], ["M9", 370.825, 125.0], ["M9", 370.825, 129.0], ["M9", 362.625, 171.0], ["M9", 362.625, 175.0], ["M9", 362.625, 179.0], ["M9", 370.825, 171.0], ["M9", 370.825, 175.0], ["M9", 370.825, 179.0], ["M9", 362.625, 221.0], ["M9", 362.625, 225.0], ["M9", 362.625, 229.0], ["M9", 370.825, 221.0], ["M9", 370.825, 225.0], ["M9", 370.825, 229.0], ["M9", 362.625, 271.0], ["M9", 362.625, 275.0], ["M9", 362.625, 279.0], ["M9", 370.825, 271.0], ["M9", 370.825, 275.0], ["M9", 370.825, 279.0], ["M9", 362.625, 321.0], ["M9", 362.625, 325.0], ["M9", 362.625, 329.0], ["M9", 370.825, 321.0], ["M9", 370.825, 325.0], ["M9", 370.825, 329.0], ["M9", 362.625, 371.0], ["M9", 362.625, 375.0], ["M9", 362.625, 379.0], ["M9", 370.825, 371.0], ["M9", 370.825, 375.0], ["M9", 370.825, 379.0], ["M9", 362.625, 421.0], ["M9", 362.625, 425.0], ["M9", 362.625, 429.0], ["M9", 370.825, 421.0], ["M9", 370.825, 425.0], ["M9", 370.825, 429.0], ["M9", 362.625, 471.0], ["M9", 362.625, 475.0], ["M9", 362.625, 479.0], ["M9", 370.825, 471.0], ["M9", 370.825, 475.0], ["M9", 370.825, 479.0], ["M9", 362.625, 521.0], ["M9", 362.625, 525.0], ["M9", 362.625, 529.0], ["M9", 370.825, 521.0], ["M9", 370.825, 525.0], ["M9", 370.825, 529.0]]
-sources.VSS = [["M9", 16.725, 46.0], ["M9", 16.725, 50.0], ["M9", 16.725, 54.0], ["M9", 16.725, 96.0], ["M9", 16.725, 100.0], ["M9", 16.725, 104.0], ["M9", 16.725, 146.0], ["M9", 16.725, 150.0], ["M9", 16.725, 154.0], ["M9", 16.725, 196.0], ["M9", 16.725, 200.0], ["M9", 16.725, 204.0], ["M9", 16.725, 246.0], ["M9", 16.725, 250.0], ["M9", 16.725, 254.0], ["M9", 16.725, 296.0], ["M9", 16.725, 300.0], ["M9", 16.725, 304.0], ["M9", 16.725, 346.0], ["M9", 16.725, 350.0], ["M9", 16.725, 354.0], ["M9", 16.725, 396.0], ["M9", 16.725, 400.0], ["M9", 16.725, 404.0], ["M9", 16.725, 446.0], ["M9", 16.725, 450.0], ["M9", 16.725, 454.0], ["M9", 16.725, 496.0], ["M9", 16.725, 500.0], ["M9", 16.725, 504.0], ["M9", 16.725, 546.0], ["M9", 16.725, 550.0], ["M9", 16.725, 554.0], ["M9", 66.725, 46.0], ["M9", 66.725, 50.0], ["M9", 66.725, 54.0], ["M9", 66.725, 96.0], ["M9", 66.725, 100.0], ["M9", 66.725, 104.0], ["M9", 66.725, 146.0], ["M9", 66.725, 150.0], ["M9", 66.725, 154.0], ["M9", 66.725, 196.0], ["M9", 66.725, 200.0], ["M9", 66.725, 204.0], ["M9", 66.725, 246.0], ["M9", 66.725, 250.0], ["M9", 66.725, 254.0], ["M9", 66.725, 296.0], ["M9", 66.725, 300.0], ["M9", 66.725, 304.0], ["M9", 66.725, 346.0], ["M9", 66.725, 350.0], ["M9", 66.725, 354.0], ["M9", 66.725, 396.0], ["M9", 66.725, 400.0], ["M9", 66.725, 404.0], ["M9", 66.725, 446.0], ["M9", 66.725, 450.0], ["M9", 66.725, 454.0], ["M9", 66.725, 496.0], ["M9", 66.725, 500.0], ["M9", 66.725, 504.0], ["M9", 66.725, 546.0], ["M9", 66.725, 550.0], ["M9", 66.725, 554.0], ["M9", 116.725, 46.0], ["M9", 116.725, 50.0], ["M9", 116.725, 54.0], ["M9", 116.725, 96.0], ["M9", 116.725, 100.0], ["M9", 116.725, 104.0], ["M9", 116.725, 146.0], ["M9", 116.725, 150.0], ["M9", 116.725, 154.0], ["M9", 116.725, 196.0], ["M9", 116.725, 200.0], ["M9", 116.725, 204.0], ["M9", 116.725, 246.0], ["M9", 116.725, 250.0], ["M9", 116.725, 254.0], ["M9", 116.725, 296.0], ["M9", 116.725, 300.0], ["M9", 116.725, 304.0], ["M9", 116.725, 346.0], ["M9", 116.725, 350.0], ["M9", 116.725, 354.0], ["M9", 116.725, 396.0], ["M9", 116.725, 400.0], ["M9", 116.725, 404.0], ["M9", 116.725, 446.0], ["M9", 116.725, 450.0], ["M9", 116.725, 454.0], ["M9", 116.725, 496.0], ["M9", 116.725, 500.0], ["M9", 116.725, 504.0], ["M9", 116.725, 546.0], ["M9", 116.725, 550.0], ["M9", 116.725, 554.0], ["M9", 166.725, 46.0], ["M9", 166.725, 50.0], ["M9", 166.725, 54.0], ["M9", 166.725, 96.0], ["M9", 166.725, 100.0], ["M9", 166.725, 104.0], ["M9", 166.725, 146.0], ["M9", 166.725, 150.0], ["M9", 166.725, 154.0], ["M9", 166.725, 196.0], ["M9", 166.725, 200.0], ["M9", 166.725, 204.0], ["M9", 166.725, 246.0], ["M9", 166.725, 250.0], ["M9", 166.725, 254.0], ["M9", 166.725, 296.0], ["M9", 166.725, 300.0], ["M9", 166.725, 304.0], ["M9", 166.725, 346.0], ["M9", 166.725, 350.0], ["M9", 166.725, 354.0], ["M9", 166.725, 396.0], ["M9", 166.725, 400.0], ["M9", 166.725, 404.0], ["M9", 166.725, 446.0], ["M9", 166.725, 450.0], ["M9", 166.725, 454.0], ["M9", 166.725, 496.0], ["M9", 166.725, 500.0], ["M9", 166.725, 504.0], ["M9", 166.725, 546.0], ["M9", 166.725, 550.0], ["M9", 166.725, 554.0], ["M9", 216.725, 46.0], ["M9", 216.725, 50.0], ["M9", 216.725, 54.0], ["M9", 216.725, 96.0], ["M9", 216.725, 100.0], ["M9", 216.725, 104.0], ["M9", 216.725, 146.0], ["M9", 216.725, 150.0], ["M9", 216.725, 154.0], ["M9", 216.725, 196.0], ["M9", 216.725, 200.0], ["M9", 216.725, 204.0], ["M9", 216.725, 246.0], ["M9", 216.725, 250.0], ["M9", 216.725, 254.0], ["M9", 216.725, 296.0], ["M9", 216.725, 300.0], ["M9", 216.725, 304.0], ["M9", 216.725, 346.0], ["M9", 216.725, 350.0], ["M9", 216.725, 354.0], ["M9", 216.725, 396.0], ["M9", 216.725, 400.0], ["M9", 216.725, 404.0], ["M9", 216.725, 446.0], ["M9", 216.725, 450.0], ["M9", 216.725, 454.0], ["M9", 216.725, 496.0], ["M9", 216.725, 500.0], ["M9", 216.725, 504.0], ["M9", 216.725, 546.0], ["M9", 216.725, 550.0], ["M9", 216.725, 554.0], ["M9", 266.725, 46.0], ["M9", 266.725, 50.0], ["M9", 266.725, 54.0], ["M9", 266.725, 96.0], ["M9", 266.725, 100.0], ["M9", 266.725, 104.0], ["M9", 266.725, 146.0], ["M9", 266.725, 150.0], ["M9", 266.725, 154.0], ["M9", 266.725, 196.0], ["M9", 266.725, 200.0], ["M9", 266.725, 204.0], ["M9", 266.725, 246.0], ["M9", 266.725, 250.0], ["M9", 266.725, 254.0], ["M9", 266.725, 296.0], ["M9", 266.725, 300.0], ["M9", 266.725, 304.0], ["M9", 266.725, 346.0], ["M9", 266.725, 350.0], ["M9", 266.725, 354.0], ["M9", 266.725, 396.0], ["M9", 266.725, 400.0], ["M9", 266.725, 404.0], ["M9", 266.725, 446.0], ["M9", 266.725, 450.0], ["M9", 266.725, 454.0], ["M9", 266.725, 496.0], ["M9", 266.725, 500.0], ["M9", 266.725, 504.0], ["M9", 266.725, 546.0], ["M9", 266.725, 550.0], ["M9", 266.725, 554.0], ["M9", 316.725, 46.0], ["M9", 316.725, 50.0], ["M9", 316.725, 54.0], ["M9", 316.725, 96.0], ["M9", 316.725, 100.0], ["M9", 316.725, 104.0], ["M9", 316.725, 146.0], ["M9", 316.725, 150.0], ["M9", 316.725, 154.0], ["M9", 316.725, 196.0], ["M9", 316.725, 200.0], ["M9", 316.725, 204.0], ["M9", 316.725, 246.0], ["M9", 316.725, 250.0], ["M9", 316.725, 254.0], ["M9", 316.725, 296.0], ["M9", 316.725, 300.0], ["M9", 316.725, 304.0], ["M9", 316.725, 346.0], ["M9", 316.725, 350.0], ["M9", 316.725, 354.0], ["M9", 316.725, 396.0], ["M9", 316.725, 400.0], ["M9", 316.725, 404.0], ["M9", 316.725, 446.0], ["M9", 316.725, 450.0], ["M9", 316.725, 454.0], ["M9", 316.725, 496.0], ["M9", 316.725, 500.0], ["M9", 316.725, 504.0], ["M9", 316.725, 546.0], ["M9", 316.725, 550.0], ["M9", 316.725, 554.0], ["M9", 366.725, 46.0], ["M9", 366.725, 50.0], ["M9", 366.725, 54.0], ["M9", 366.725, 96.0], ["M9", 366.725, 100.0], ["M9", 366.725, 104.0], ["M9", 366.725, 146.0], ["M9", 366.725, 150.0], ["M9", 366.725, 154.0], ["M9", 366.725, 196.0], ["M9", 366.725, 200.0], ["M9", 366.725, 204.0], ["M9", 366.725, 246.0], ["M9", 366.725, 250.0], ["M9", 366.725, 254.0], ["M9", 366.725, 296.0], ["M9", 366.725, 300.0], ["M9", 366.725, 304.0], ["M9", 366.725, 346.0], ["M9", 366.725, 350.0], ["M9", 366.725, 354.0], ["M9", 366.725, 396.0], ["M9", 366.725, 400.0], ["M9", 366.725, 404.0], ["M9", 366.725, 446.0], ["M9", 366.725, 450.0], ["M9", 366.725, 454.0], ["M9", 366.725, 496.0], ["M9", 366.725, 500.0], ["M9", 366.725, 504.0], ["M9", 366.725, 546.0], ["M9", 366.725, 550.0], ["M9", 366.725, 554.0]]
+sources.VDD = [["M9", 11.032, 21.0], ["M9", 11.032, 25.0], ["M9", 11.032, 29.0], ["M9", 19.232, 21.0], ["M9", 19.232, 25.0], ["M9", 19.232, 29.0], ["M9", 11.032, 71.0], ["M9", 11.032, 75.0], ["M9", 11.032, 79.0], ["M9", 19.232, 71.0], ["M9", 19.232, 75.0], ["M9", 19.232, 79.0], ["M9", 11.032, 121.0], ["M9", 11.032, 125.0], ["M9", 11.032, 129.0], ["M9", 19.232, 121.0], ["M9", 19.232, 125.0], ["M9", 19.232, 129.0], ["M9", 11.032, 171.0], ["M9", 11.032, 175.0], ["M9", 11.032, 179.0], ["M9", 19.232, 171.0], ["M9", 19.232, 175.0], ["M9", 19.232, 179.0], ["M9", 11.032, 221.0], ["M9", 11.032, 225.0], ["M9", 11.032, 229.0], ["M9", 19.232, 221.0], ["M9", 19.232, 225.0], ["M9", 19.232, 229.0], ["M9", 11.032, 271.0], ["M9", 11.032, 275.0], ["M9", 11.032, 279.0], ["M9", 19.232, 271.0], ["M9", 19.232, 275.0], ["M9", 19.232, 279.0], ["M9", 11.032, 321.0], ["M9", 11.032, 325.0], ["M9", 11.032, 329.0], ["M9", 19.232, 321.0], ["M9", 19.232, 325.0], ["M9", 19.232, 329.0], ["M9", 11.032, 371.0], ["M9", 11.032, 375.0], ["M9", 11.032, 379.0], ["M9", 19.232, 371.0], ["M9", 19.232, 375.0], ["M9", 19.232, 379.0], ["M9", 11.032, 421.0], ["M9", 11.032, 425.0], ["M9", 11.032, 429.0], ["M9", 19.232, 421.0], ["M9", 19.232, 425.0], ["M9", 19.232, 429.0], ["M9", 11.032, 471.0], ["M9", 11.032, 475.0], ["M9", 11.032, 479.0], ["M9", 19.232, 471.0], ["M9", 19.232, 475.0], ["M9", 19.232, 479.0], ["M9", 11.032, 521.0], ["M9", 11.032, 525.0], ["M9", 11.032, 529.0], ["M9", 19.232, 521.0], ["M9", 19.232, 525.0], ["M9", 19.232, 529.0], ["M9", 61.032, 21.0], ["M9", 61.032, 25.0], ["M9", 61.032, 29.0], ["M9", 69.232, 21.0], ["M9", 69.232, 25.0], ["M9", 69.232, 29.0], ["M9", 61.032, 71.0], ["M9", 61.032, 75.0], ["M9", 61.032, 79.0], ["M9", 69.232, 71.0], ["M9", 69.232, 75.0], ["M9", 69.232, 79.0], ["M9", 61.032, 121.0], ["M9", 61.032, 125.0], ["M9", 61.032, 129.0], ["M9", 69.232, 121.0], ["M9", 69.232, 125.0], ["M9", 69.232, 129.0], ["M9", 61.032, 171.0], ["M9", 61.032, 175.0], ["M9", 61.032, 179.0], ["M9", 69.232, 171.0], ["M9", 69.232, 175.0], ["M9", 69.232, 179.0], ["M9", 61.032, 221.0], ["M9", 61.032, 225.0], ["M9", 61.032, 229.0], ["M9", 69.232, 221.0], ["M9", 69.232, 225.0], ["M9", 69.232, 229.0], ["M9", 61.032, 271.0], ["M9", 61.032, 275.0], ["M9", 61.032, 279.0], ["M9", 69.232, 271.0], ["M9", 69.232, 275.0], ["M9", 69.232, 279.0], ["M9", 61.032, 321.0], ["M9", 61.032, 325.0], ["M9", 61.032, 329.0], ["M9", 69.232, 321.0], ["M9", 69.232, 325.0], ["M9", 69.232, 329.0], ["M9", 61.032, 371.0], ["M9", 61.032, 375.0], ["M9", 61.032, 379.0], ["M9", 69.232, 371.0], ["M9", 69.232, 375.0], ["M9", 69.232, 379.0], ["M9", 61.032, 421.0], ["M9", 61.032, 425.0], ["M9", 61.032, 429.0], ["M9", 69.232, 421.0], ["M9", 69.232, 425.0], ["M9", 69.232, 429.0], ["M9", 61.032, 471.0], ["M9", 61.032, 475.0], ["M9", 61.032, 479.0], ["M9", 69.232, 471.0], ["M9", 69.232, 475.0], ["M9", 69.232, 479.0], ["M9", 61.032, 521.0], ["M9", 61.032, 525.0], ["M9", 61.032, 529.0], ["M9", 69.232, 521.0], ["M9", 69.232, 525.0], ["M9", 69.232, 529.0], ["M9", 111.032, 21.0], ["M9", 111.032, 25.0], ["M9", 111.032, 29.0], ["M9", 119.232, 21.0], ["M9", 119.232, 25.0], ["M9", 119.232, 29.0], ["M9", 111.032, 71.0], ["M9", 111.032, 75.0], ["M9", 111.032, 79.0], ["M9", 119.232, 71.0], ["M9", 119.232, 75.0], ["M9", 119.232, 79.0], ["M9", 111.032, 121.0], ["M9", 111.032, 125.0], ["M9", 111.032, 129.0], ["M9", 119.232, 121.0], ["M9", 119.232, 125.0], ["M9", 119.232, 129.0], ["M9", 111.032, 171.0], ["M9", 111.032, 175.0], ["M9", 111.032, 179.0], ["M9", 119.232, 171.0], ["M9", 119.232, 175.0], ["M9", 119.232, 179.0], ["M9", 111.032, 221.0], ["M9", 111.032, 225.0], ["M9", 111.032, 229.0], ["M9", 119.232, 221.0], ["M9", 119.232, 225.0], ["M9", 119.232, 229.0], ["M9", 111.032, 271.0], ["M9", 111.032, 275.0], ["M9", 111.032, 279.0], ["M9", 119.232, 271.0], ["M9", 119.232, 275.0], ["M9", 119.232, 279.0], ["M9", 111.032, 321.0], ["M9", 111.032, 325.0], ["M9", 111.032, 329.0], ["M9", 119.232, 321.0], ["M9", 119.232, 325.0], ["M9", 119.232, 329.0], ["M9", 111.032, 371.0], ["M9", 111.032, 375.0], ["M9", 111.032, 379.0], ["M9", 119.232, 371.0], ["M9", 119.232, 375.0], ["M9", 119.232, 379.0], ["M9", 111.032, 421.0], ["M9", 111.032, 425.0], ["M9", 111.032, 429.0], ["M9", 119.232, 421.0], ["M9", 119.232, 425.0], ["M9", 119.232, 429.0], ["M9", 111.032, 471.0], ["M9", 111.032, 475.0], ["M9", 111.032, 479.0], ["M9", 119.232, 471.0], ["M9", 119.232, 475.0], ["M9", 119.232, 479.0], ["M9", 111.032, 521.0], ["M9", 111.032, 525.0], ["M9", 111.032, 529.0], ["M9", 119.232, 521.0], ["M9", 119.232, 525.0], ["M9", 119.232, 529.0], ["M9", 161.032, 21.0], ["M9", 161.032, 25.0], ["M9", 161.032, 29.0], ["M9", 169.232, 21.0], ["M9", 169.232, 25.0], ["M9", 169.232, 29.0], ["M9", 161.032, 71.0], ["M9", 161.032, 75.0], ["M9", 161.032, 79.0], ["M9", 169.232, 71.0], ["M9", 169.232, 75.0], ["M9", 169.232, 79.0], ["M9", 161.032, 121.0], ["M9", 161.032, 125.0], ["M9", 161.032, 129.0], ["M9", 169.232, 121.0], ["M9", 169.232, 125.0], ["M9", 169.232, 129.0], ["M9", 161.032, 171.0], ["M9", 161.032, 175.0], ["M9", 161.032, 179.0], ["M9", 169.232, 171.0], ["M9", 169.232, 175.0], ["M9", 169.232, 179.0], ["M9", 161.032, 221.0], ["M9", 161.032, 225.0], ["M9", 161.032, 229.0], ["M9", 169.232, 221.0], ["M9", 169.232, 225.0], ["M9", 169.232, 229.0], ["M9", 161.032, 271.0], ["M9", 161.032, 275.0], ["M9", 161.032, 279.0], ["M9", 169.232, 271.0], ["M9", 169.232, 275.0], ["M9", 169.232, 279.0], ["M9", 161.032, 321.0], ["M9", 161.032, 325.0], ["M9", 161.032, 329.0], ["M9", 169.232, 321.0], ["M9", 169.232, 325.0], ["M9", 169.232, 329.0], ["M9", 161.032, 371.0], ["M9", 161.032, 375.0], ["M9", 161.032, 379.0], ["M9", 169.232, 371.0], ["M9", 169.232, 375.0], ["M9", 169.232, 379.0], ["M9", 161.032, 421.0], ["M9", 161.032, 425.0], ["M9", 161.032, 429.0], ["M9", 169.232, 421.0], ["M9", 169.232, 425.0], ["M9", 169.232, 429.0], ["M9", 161.032, 471.0], ["M9", 161.032, 475.0], ["M9", 161.032, 479.0], ["M9", 169.232, 471.0], ["M9", 169.232, 475.0], ["M9", 169.232, 479.0], ["M9", 161.032, 521.0], ["M9", 161.032, 525.0], ["M9", 161.032, 529.0], ["M9", 169.232, 521.0], ["M9", 169.232, 525.0], ["M9", 169.232, 529.0], ["M9", 211.032, 21.0], ["M9", 211.032, 25.0], ["M9", 211.032, 29.0], ["M9", 219.232, 21.0], ["M9", 219.232, 25.0], ["M9", 219.232, 29.0], ["M9", 211.032, 71.0], ["M9", 211.032, 75.0], ["M9", 211.032, 79.0], ["M9", 219.232, 71.0], ["M9", 219.232, 75.0], ["M9", 219.232, 79.0], ["M9", 211.032, 121.0], ["M9", 211.032, 125.0], ["M9", 211.032, 129.0], ["M9", 219.232, 121.0], ["M9", 219.232, 125.0], ["M9", 219.232, 129.0], ["M9", 211.032, 171.0], ["M9", 211.032, 175.0], ["M9", 211.032, 179.0], ["M9", 219.232, 171.0], ["M9", 219.232, 175.0], ["M9", 219.232, 179.0], ["M9", 211.032, 221.0], ["M9", 211.032, 225.0], ["M9", 211.032, 229.0], ["M9", 219.232, 221.0], ["M9", 219.232, 225.0], ["M9", 219.232, 229.0], ["M9", 211.032, 271.0], ["M9", 211.032, 275.0], ["M9", 211.032, 279.0], ["M9", 219.232, 271.0], ["M9", 219.232, 275.0], ["M9", 219.232, 279.0], ["M9", 211.032, 321.0], ["M9", 211.032, 325.0], ["M9", 211.032, 329.0], ["M9", 219.232, 321.0], ["M9", 219.232, 325.0], ["M9", 219.232, 329.0], ["M9", 211.032, 371.0], ["M9", 211.032, 375.0], ["M9", 211.032, 379.0], ["M9", 219.232, 371.0], ["M9", 219.232, 375.0], ["M9", 219.232, 379.0], ["M9", 211.032, 421.0], ["M9", 211.032, 425.0], ["M9", 211.032, 429.0], ["M9", 219.232, 421.0], ["M9", 219.232, 425.0], ["M9", 219.232, 429.0], ["M9", 211.032, 471.0], ["M9", 211.032, 475.0], ["M9", 211.032, 479.0], ["M9", 219.232, 471.0], ["M9", 219.232, 475.0], ["M9", 219.232, 479.0], ["M9", 211.032, 521.0], ["M9", 211.032, 525.0], ["M9", 211.032, 529.0], ["M9", 219.232, 521.0], ["M9", 219.232, 525.0], ["M9", 219.232, 529.0], ["M9", 261.032, 21.0], ["M9", 261.032, 25.0], ["M9", 261.032, 29.0], ["M9", 269.232, 21.0], ["M9", 269.232, 25.0], ["M9", 269.232, 29.0], ["M9", 261.032, 71.0], ["M9", 261.032, 75.0], ["M9", 261.032, 79.0], ["M9", 269.232, 71.0], ["M9", 269.232, 75.0], ["M9", 269.232, 79.0], ["M9", 261.032, 121.0], ["M9", 261.032, 125.0], ["M9", 261.032, 129.0], ["M9", 269.232, 121.0], ["M9", 269.232, 125.0], ["M9", 269.232, 129.0], ["M9", 261.032, 171.0], ["M9", 261.032, 175.0], ["M9", 261.032, 179.0], ["M9", 269.232, 171.0], ["M9", 269.232, 175.0], ["M9", 269.232, 179.0], ["M9", 261.032, 221.0], ["M9", 261.032, 225.0], ["M9", 261.032, 229.0], ["M9", 269.232, 221.0], ["M9", 269.232, 225.0], ["M9", 269.232, 229.0], ["M9", 261.032, 271.0], ["M9", 261.032, 275.0], ["M9", 261.032, 279.0], ["M9", 269.232, 271.0], ["M9", 269.232, 275.0], ["M9", 269.232, 279.0], ["M9", 261.032, 321.0], ["M9", 261.032, 325.0], ["M9", 261.032, 329.0], ["M9", 269.232, 321.0], ["M9", 269.232, 325.0], ["M9", 269.232, 329.0], ["M9", 261.032, 371.0], ["M9", 261.032, 375.0], ["M9", 261.032, 379.0], ["M9", 269.232, 371.0], ["M9", 269.232, 375.0], ["M9", 269.232, 379.0], ["M9", 261.032, 421.0], ["M9", 261.032, 425.0], ["M9", 261.032, 429.0], ["M9", 269.232, 421.0], ["M9", 269.232, 425.0], ["M9", 269.232, 429.0], ["M9", 261.032, 471.0], ["M9", 261.032, 475.0], ["M9", 261.032, 479.0], ["M9", 269.232, 471.0], ["M9", 269.232, 475.0], ["M9", 269.232, 479.0], ["M9", 261.032, 521.0], ["M9", 261.032, 525.0], ["M9", 261.032, 529.0], ["M9", 269.232, 521.0], ["M9", 269.232, 525.0], ["M9", 269.232, 529.0], ["M9", 311.032, 21.0], ["M9", 311.032, 25.0], ["M9", 311.032, 29.0], ["M9", 319.232, 21.0], ["M9", 319.232, 25.0], ["M9", 319.232, 29.0], ["M9", 311.032, 71.0], ["M9", 311.032, 75.0], ["M9", 311.032, 79.0], ["M9", 319.232, 71.0], ["M9", 319.232, 75.0], ["M9", 319.232, 79.0], ["M9", 311.032, 121.0], ["M9", 311.032, 125.0], ["M9", 311.032, 129.0], ["M9", 319.232, 121.0], ["M9", 319.232, 125.0], ["M9", 319.232, 129.0], ["M9", 311.032, 171.0], ["M9", 311.032, 175.0], ["M9", 311.032, 179.0], ["M9", 319.232, 171.0], ["M9", 319.232, 175.0], ["M9", 319.232, 179.0], ["M9", 311.032, 221.0], ["M9", 311.032, 225.0], ["M9", 311.032, 229.0], ["M9", 319.232, 221.0], ["M9", 319.232, 225.0], ["M9", 319.232, 229.0], ["M9", 311.032, 271.0], ["M9", 311.032, 275.0], ["M9", 311.032, 279.0], ["M9", 319.232, 271.0], ["M9", 319.232, 275.0], ["M9", 319.232, 279.0], ["M9", 311.032, 321.0], ["M9", 311.032, 325.0], ["M9", 311.032, 329.0], ["M9", 319.232, 321.0], ["M9", 319.232, 325.0], ["M9", 319.232, 329.0], ["M9", 311.032, 371.0], ["M9", 311.032, 375.0], ["M9", 311.032, 379.0], ["M9", 319.232, 371.0], ["M9", 319.232, 375.0], ["M9", 319.232, 379.0], ["M9", 311.032, 421.0], ["M9", 311.032, 425.0], ["M9", 311.032, 429.0], ["M9", 319.232, 421.0], ["M9", 319.232, 425.0], ["M9", 319.232, 429.0], ["M9", 311.032, 471.0], ["M9", 311.032, 475.0], ["M9", 311.032, 479.0], ["M9", 319.232, 471.0], ["M9", 319.232, 475.0], ["M9", 319.232, 479.0], ["M9", 311.032, 521.0], ["M9", 311.032, 525.0], ["M9", 311.032, 529.0], ["M9", 319.232, 521.0], ["M9", 319.232, 525.0], ["M9", 319.232, 529.0], ["M9", 361.032, 21.0], ["M9", 361.032, 25.0], ["M9", 361.032, 29.0], ["M9", 369.232, 21.0], ["M9", 369.232, 25.0], ["M9", 369.232, 29.0], ["M9", 361.032, 71.0], ["M9", 361.032, 75.0], ["M9", 361.032, 79.0], ["M9", 369.232, 71.0], ["M9", 369.232, 75.0], ["M9", 369.232, 79.0], ["M9", 361.032, 121.0], ["M9", 361.032, 125.0], ["M9", 361.032, 129.0], ["M9", 369.232, 121.0], ["M9", 369.232, 125.0], ["M9", 369.232, 129.0], ["M9", 361.032, 171.0], ["M9", 361.032, 175.0], ["M9", 361.032, 179.0], ["M9", 369.232, 171.0], ["M9", 369.232, 175.0], ["M9", 369.232, 179.0], ["M9", 361.032, 221.0], ["M9", 361.032, 225.0], ["M9", 361.032, 229.0], ["M9", 369.232, 221.0], ["M9", 369.232, 225.0], ["M9", 369.232, 229.0], ["M9", 361.032, 271.0], ["M9", 361.032, 275.0], ["M9", 361.032, 279.0], ["M9", 369.232, 271.0], ["M9", 369.232, 275.0], ["M9", 369.232, 279.0], ["M9", 361.032, 321.0], ["M9", 361.032, 325.0], ["M9", 361.032, 329.0], ["M9", 369.232, 321.0], ["M9", 369.232, 325.0], ["M9", 369.232, 329.0], ["M9", 361.032, 371.0], ["M9", 361.032, 375.0], ["M9", 361.032, 379.0], ["M9", 369.232, 371.0], ["M9", 369.232, 375.0], ["M9", 369.232, 379.0], ["M9", 361.032, 421.0], ["M9", 361.032, 425.0], ["M9", 361.032, 429.0], ["M9", 369.232, 421.0], ["M9", 369.232, 425.0], ["M9", 369.232, 429.0], ["M9", 361.032, 471.0], ["M9", 361.032, 475.0], ["M9", 361.032, 479.0], ["M9", 369.232, 471.0], ["M9", 369.232, 475.0], ["M9", 369.232, 479.0], ["M9", 361.032, 521.0], ["M9", 361.032, 525.0], ["M9", 361.032, 529.0], ["M9", 369.232, 521.0], ["M9", 369.232, 525.0], ["M9", 369.232, 529.0]]
+sources.VSS = [["M9", 15.132, 46.0], ["M9", 15.132, 50.0], ["M9", 15.132, 54.0], ["M9", 15.132, 96.0], ["M9", 15.132, 100.0], ["M9", 15.132, 104.0], ["M9", 15.132, 146.0], ["M9", 15.132, 150.0], ["M9", 15.132, 154.0], ["M9", 15.132, 196.0], ["M9", 15.132, 200.0], ["M9", 15.132, 204.0], ["M9", 15.132, 246.0], ["M9", 15.132, 250.0], ["M9", 15.132, 254.0], ["M9", 15.132, 296.0], ["M9", 15.132, 300.0], ["M9", 15.132, 304.0], ["M9", 15.132, 346.0], ["M9", 15.132, 350.0], ["M9", 15.132, 354.0], ["M9", 15.132, 396.0], ["M9", 15.132, 400.0], ["M9", 15.132, 404.0], ["M9", 15.132, 446.0], ["M9", 15.132, 450.0], ["M9", 15.132, 454.0], ["M9", 15.132, 496.0], ["M9", 15.132, 500.0], ["M9", 15.132, 504.0], ["M9", 15.132, 546.0], ["M9", 15.132, 550.0], ["M9", 15.132, 554.0], ["M9", 65.132, 46.0], ["M9", 65.132, 50.0], ["M9", 65.132, 54.0], ["M9", 65.132, 96.0], ["M9", 65.132, 100.0], ["M9", 65.132, 104.0], ["M9", 65.132, 146.0], ["M9", 65.132, 150.0], ["M9", 65.132, 154.0], ["M9", 65.132, 196.0], ["M9", 65.132, 200.0], ["M9", 65.132, 204.0], ["M9", 65.132, 246.0], ["M9", 65.132, 250.0], ["M9", 65.132, 254.0], ["M9", 65.132, 296.0], ["M9", 65.132, 300.0], ["M9", 65.132, 304.0], ["M9", 65.132, 346.0], ["M9", 65.132, 350.0], ["M9", 65.132, 354.0], ["M9", 65.132, 396.0], ["M9", 65.132, 400.0], ["M9", 65.132, 404.0], ["M9", 65.132, 446.0], ["M9", 65.132, 450.0], ["M9", 65.132, 454.0], ["M9", 65.132, 496.0], ["M9", 65.132, 500.0], ["M9", 65.132, 504.0], ["M9", 65.132, 546.0], ["M9", 65.132, 550.0], ["M9", 65.132, 554.0], ["M9", 115.132, 46.0], ["M9", 115.132, 50.0], ["M9", 115.132, 54.0], ["M9", 115.132, 96.0], ["M9", 115.132, 100.0], ["M9", 115.132, 104.0], ["M9", 115.132, 146.0], ["M9", 115.132, 150.0], ["M9", 115.132, 154.0], ["M9", 115.132, 196.0], ["M9", 115.132, 200.0], ["M9", 115.132, 204.0], ["M9", 115.132, 246.0], ["M9", 115.132, 250.0], ["M9", 115.132, 254.0], ["M9", 115.132, 296.0], ["M9", 115.132, 300.0], ["M9", 115.132, 304.0], ["M9", 115.132, 346.0], ["M9", 115.132, 350.0], ["M9", 115.132, 354.0], ["M9", 115.132, 396.0], ["M9", 115.132, 400.0], ["M9", 115.132, 404.0], ["M9", 115.132, 446.0], ["M9", 115.132, 450.0], ["M9", 115.132, 454.0], ["M9", 115.132, 496.0], ["M9", 115.132, 500.0], ["M9", 115.132, 504.0], ["M9", 115.132, 546.0], ["M9", 115.132, 550.0], ["M9", 115.132, 554.0], ["M9", 165.132, 46.0], ["M9", 165.132, 50.0], ["M9", 165.132, 54.0], ["M9", 165.132, 96.0], ["M9", 165.132, 100.0], ["M9", 165.132, 104.0], ["M9", 165.132, 146.0], ["M9", 165.132, 150.0], ["M9", 165.132, 154.0], ["M9", 165.132, 196.0], ["M9", 165.132, 200.0], ["M9", 165.132, 204.0], ["M9", 165.132, 246.0], ["M9", 165.132, 250.0], ["M9", 165.132, 254.0], ["M9", 165.132, 296.0], ["M9", 165.132, 300.0], ["M9", 165.132, 304.0], ["M9", 165.132, 346.0], ["M9", 165.132, 350.0], ["M9", 165.132, 354.0], ["M9", 165.132, 396.0], ["M9", 165.132, 400.0], ["M9", 165.132, 404.0], ["M9", 165.132, 446.0], ["M9", 165.132, 450.0], ["M9", 165.132, 454.0], ["M9", 165.132, 496.0], ["M9", 165.132, 500.0], ["M9", 165.132, 504.0], ["M9", 165.132, 546.0], ["M9", 165.132, 550.0], ["M9", 165.132, 554.0], ["M9", 215.132, 46.0], ["M9", 215.132, 50.0], ["M9", 215.132, 54.0], ["M9", 215.132, 96.0], ["M9", 215.132, 100.0], ["M9", 215.132, 104.0], ["M9", 215.132, 146.0], ["M9", 215.132, 150.0], ["M9", 215.132, 154.0], ["M9", 215.132, 196.0], ["M9", 215.132, 200.0], ["M9", 215.132, 204.0], ["M9", 215.132, 246.0], ["M9", 215.132, 250.0], ["M9", 215.132, 254.0], ["M9", 215.132, 296.0], ["M9", 215.132, 300.0], ["M9", 215.132, 304.0], ["M9", 215.132, 346.0], ["M9", 215.132, 350.0], ["M9", 215.132, 354.0], ["M9", 215.132, 396.0], ["M9", 215.132, 400.0], ["M9", 215.132, 404.0], ["M9", 215.132, 446.0], ["M9", 215.132, 450.0], ["M9", 215.132, 454.0], ["M9", 215.132, 496.0], ["M9", 215.132, 500.0], ["M9", 215.132, 504.0], ["M9", 215.132, 546.0], ["M9", 215.132, 550.0], ["M9", 215.132, 554.0], ["M9", 265.132, 46.0], ["M9", 265.132, 50.0], ["M9", 265.132, 54.0], ["M9", 265.132, 96.0], ["M9", 265.132, 100.0], ["M9", 265.132, 104.0], ["M9", 265.132, 146.0], ["M9", 265.132, 150.0], ["M9", 265.132, 154.0], ["M9", 265.132, 196.0], ["M9", 265.132, 200.0], ["M9", 265.132, 204.0], ["M9", 265.132, 246.0], ["M9", 265.132, 250.0], ["M9", 265.132, 254.0], ["M9", 265.132, 296.0], ["M9", 265.132, 300.0], ["M9", 265.132, 304.0], ["M9", 265.132, 346.0], ["M9", 265.132, 350.0], ["M9", 265.132, 354.0], ["M9", 265.132, 396.0], ["M9", 265.132, 400.0], ["M9", 265.132, 404.0], ["M9", 265.132, 446.0], ["M9", 265.132, 450.0], ["M9", 265.132, 454.0], ["M9", 265.132, 496.0], ["M9", 265.132, 500.0], ["M9", 265.132, 504.0], ["M9", 265.132, 546.0], ["M9", 265.132, 550.0], ["M9", 265.132, 554.0], ["M9", 315.132, 46.0], ["M9", 315.132, 50.0], ["M9", 315.132, 54.0], ["M9", 315.132, 96.0], ["M9", 315.132, 100.0], ["M9", 315.132, 104.0], ["M9", 315.132, 146.0], ["M9", 315.132, 150.0], ["M9", 315.132, 154.0], ["M9", 315.132, 196.0], ["M9", 315.132, 200.0], ["M9", 315.132, 204.0], ["M9", 315.132, 246.0], ["M9", 315.132, 250.0], ["M9", 315.132, 254.0], ["M9", 315.132, 296.0], ["M9", 315.132, 300.0], ["M9", 315.132, 304.0], ["M9", 315.132, 346.0], ["M9", 315.132, 350.0], ["M9", 315.132, 354.0], ["M9", 315.132, 396.0], ["M9", 315.132, 400.0], ["M9", 315.132, 404.0], ["M9", 315.132, 446.0], ["M9", 315.132, 450.0], ["M9", 315.132, 454.0], ["M9", 315.132, 496.0], ["M9", 315.132, 500.0], ["M9", 315.132, 504.0], ["M9", 315.132, 546.0], ["M9", 315.132, 550.0], ["M9", 315.132, 554.0], ["M9", 365.132, 46.0], ["M9", 365.132, 50.0], ["M9", 365.132, 54.0], ["M9", 365.132, 96.0], ["M9", 365.132, 100.0], ["M9", 365.132, 104.0], ["M9", 365.132, 146.0], ["M9", 365.132, 150.0], ["M9", 365.132, 154.0], ["M9", 365.132, 196.0], ["M9", 365.132, 200.0], ["M9", 365.132, 204.0], ["M9", 365.132, 246.0], ["M9", 365.132, 250.0], ["M9", 365.132, 254.0], ["M9", 365.132, 296.0], ["M9", 365.132, 300.0], ["M9", 365.132, 304.0], ["M9", 365.132, 346.0], ["M9", 365.132, 350.0], ["M9", 365.132, 354.0], ["M9", 365.132, 396.0], ["M9", 365.132, 400.0], ["M9", 365.132, 404.0], ["M9", 365.132, 446.0], ["M9", 365.132, 450.0], ["M9", 365.132, 454.0], ["M9", 365.132, 496.0], ["M9", 365.132, 500.0], ["M9", 365.132, 504.0], ["M9", 365.132, 546.0], ["M9", 365.132, 550.0], ["M9", 365.132, 554.0]]
 
 # SRAMs inside the partitions, with the project's own models
 [[macro]]
