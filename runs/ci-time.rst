@@ -197,3 +197,14 @@ the A1 slice and the lane (load average about 20). It passed all 21 steps in
 (survivors 4 and 13) and 15 of 20 control mutants (survivors 91, 96, 98, 103
 and 104), against thresholds of 85% and 70%. Later commits change documents
 and run records only.
+
+Trial at e1f0886
+----------------
+
+``.ci/run`` ran on a clean clone of commit ``e1f0886`` (the lane's post-route
+hold repair and the slice's input buffers and A1 repeaters, none of which CI
+builds) with an empty HOME, at the lowest priority, on all 15 cores beside
+three sign-off runs. It passed all 21 steps in 1,530 s; the slice's mutants
+took 1,529 s of it, with the same survivors as at ``8160f97``. The commit
+after it changes only the sign-off configuration's feed points, which CI
+reads but does not use.

@@ -129,6 +129,66 @@ run of the slice.
 Each new case's guard, which reports the case as not made, was seen to fail
 once on stimulus that does not make the case.
 
+Runs on route-slice-18 and the fixes that followed
+--------------------------------------------------
+
+``hbp_slice-run11`` (with ``--record``, excerpt ``hbp_slice-signoff-run11.txt``)
+and ``hbp_slice_a1-run4`` read ``route-slice-18`` and its A1 ECO, laid out
+with the layout scripts of ``6a51918`` from the second synthesis of ``make
+signoff``, beside the lane's and the scheduler's runs of the same layouts,
+which end **SIGNOFF PASS**. Both slice runs failed:
+
+::
+
+    FAIL  slack        35 of 36 items passed, 8096 s
+            fail setup/func/SS: -0.000842 ns (at least 0), w_wdone_ready to u_sched/wdone_ready; 2 of 14343 endpoints miss, by 0.001343 ns in all
+    ERROR ir           0 of 2 items passed, 13106 s
+            error drop/VDD: power.sources: ['M9', 12.625, 21.0] lies on no wire of VDD
+
+and the A1 run also::
+
+    FAIL  electrical   11 of 13 items passed, 6907 s
+            fail slew/func/SS: 12 pins over; worst spare_197_aoi/A1 0.3645 ns (at most 0.32), spare_197_aoi/A2 0.3645 ns (at most 0.32)
+
+The two setup misses (-0.8 ps on ``w_wdone_ready`` into the scheduler,
+-0.5 ps on ``scan_in[13]`` into lane 3) are inputs that pass only their port
+buffer in the top before a partition pin, where the flow's extraction gave
++7.7 ps and the routed repair, holding 5 ps of margin, found nothing to do.
+Each input buffer that feeds a partition pin now takes the SLVT cell of the
+same footprint (466 buffers), and the routed repair holds 15 ps of setup
+margin. The drop check's feed points were those of the wider lane outline:
+the lane's 312.98 um outline moved the bump columns by 1.6 um, and the
+configuration now carries the points that the grid script writes. The A1
+slew came from single-strength spare gates that drove the drop, clear and
+bit nets over 116 to 168 um; the ECO now repeats each of those twelve nets
+through a spare inverter and NAND2 in the cluster nearest its middle.
+
+With these, ``route-slice-19`` (layout scripts of ``5ae40e6``) gives the
+flow's routed setup +16.8 ps at SS (from +6.1 ps) and hold +18.4 ps at FF,
+with 0 router violations. The A1 ECO on it routes with 0 wiring faults, and
+the XOR through M1 passes. Sign-off checks run alone on these layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Result
+   * - ``hbp_slice-timing1`` (A0, route-slice-19)
+     - slack, electrical
+     - pass: setup +3.9 ps at SS, hold +18.4 ps at FF, 36 of 36 slack items,
+       13 of 13 electrical items
+   * - ``hbp_slice-ir1`` (A0, route-slice-19)
+     - power, drop
+     - pass: 0.53% on VDD and 0.52% on VSS at the top's own clock buffers; in a run of these checks alone the partitions draw only what their Liberty views state, so the figure leaves out their own runs' 55.9 and 9.8 mW, and the project's own analysis with them (``make ir-top``) gives 0.77% on VDD
+   * - ``hbp_slice_a1-timing1`` (A1 ECO of route-slice-19)
+     - frozen, slack, electrical
+     - pass: frozen 10 of 10 with 81 listed changes, setup +3.9 ps at SS, hold +18.4 ps at FF, 13 of 13 electrical items
+
+No whole run of either top has been made on route-slice-19, so neither
+top is signed off. The other checks of ``hbp_slice-run11`` passed on
+route-slice-18: DRC (0 violations), LVS, routing, power (252.2 mW), electrical, coverage (98.8% of lines, 97.7% of branches), gate-level simulation and mutants (28 of 30, control 15 of 20; survivors 4, 13, 91, 96, 98, 103 and 104).
+
 Earlier runs
 ------------
 

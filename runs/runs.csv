@@ -120,3 +120,9 @@ route-slice-18,6a51918,hbp_slice,GDS,0,0,18.4,146,0,224245,"on the views of rout
 route-lane-9,6a51918,hbp_lane,sign-off (whole with --record),0,0,15.9,,0,34022,"hbp_lane-run14: SIGNOFF PASS, 28 checks, 61 min at 7 jobs; setup +77.9 ps at SS, hold +15.9 ps at FF, drop 0.60%, 55.9 mW, coverage 97.6/95.9%, mutants 29/30 (survivor 2), control 17/20 (survivors 99, 104, 109), ingress 1,000, egress 1,000"
 route-sched-9,6a51918,hbp_sched,sign-off (whole with --record),0,0,17.7,,0,5363,"hbp_sched-run9: SIGNOFF PASS, 28 checks, 47 min at 4 jobs; setup +101.1 ps at SS, hold +17.7 ps at FF, drop 0.34%, 9.83 mW, coverage 100/100%, mutants 27/30 (survivors 11, 17, 26), control 18/20 (93, 98)"
 route-sched-9,6a51918,hbp_sched,A1 sign-off (whole with --record),0,0,17.3,,0,5363,"hbp_sched_a1-run6 on the ECO of route-sched-9 (XOR through M1 passes): SIGNOFF PASS, 29 checks, 46 min at 4 jobs; setup +98.8 ps at SS, hold +17.3 ps at FF, frozen 10 of 10, mutants 27/30, control 18/20"
+route-slice-18,6a51918,hbp_slice,sign-off (whole with --record),-0.8,-1.3,18.4,,0,223170,"hbp_slice-run11: SIGNOFF FAIL on slack and ir, 27 checks pass (DRC 0, LVS, routing, power 252.2 mW, electrical, coverage 98.8/97.7%, mutants 28/30 and control 15/20), 4 h 1 min at 7 jobs: setup -0.8 ps at SS on w_wdone_ready into the scheduler and -0.5 ps on scan_in[13] into lane 3, hold +18.4 ps at FF; the drop check's feed points lay on no M9 strap, being those of the wider lane outline"
+route-slice-18,6a51918,hbp_slice,A1 sign-off (whole with --record),-1.4,-2.4,,,,223170,"hbp_slice_a1-run4 on the ECO of route-slice-18: frozen 10 of 10 and gatesim 24/24 passed; slack failed as in A0 (-1.4 ps at SS on w_wdone_ready) and electrical on 12 ECO pins with 330 to 364 ps of slew at SS (at most 320); stopped in its DRC deck after 2 h 30 min, since the A1 layout was to change"
+route-slice-19,19a33bd,hbp_slice,GDS,0,0,18.4,146,0,223170,"466 input buffers into partition pins moved to BUFx4f_ASAP7_75t_SL and routed repair to 15 ps of setup: flow's setup +16.8 ps at SS (from +6.1), hold +18.4 ps at FF, 0 router violations; A1 ECO with each long A1 net repeated halfway through a spare inverter and NAND2, 0 wiring faults, XOR through M1 passes"
+route-slice-19,19a33bd,hbp_slice,sign-off (slack and electrical alone),3.9,0,18.4,,,223170,"hbp_slice-timing1: slack 36/36 and electrical 13/13 pass, setup +3.9 ps at SS, hold +18.4 ps at FF, 37 min at 4 jobs"
+route-slice-19,19a33bd,hbp_slice,sign-off (power and drop alone),,,,,,223170,"hbp_slice-ir1: power and ir pass, drop 0.53% VDD and 0.52% VSS at the top's clock buffers, an estimate, since a run of these checks alone counts the partitions only by their Liberty power"
+route-slice-19,19a33bd,hbp_slice,A1 sign-off (frozen, slack and electrical alone),3.9,0,18.4,,,223170,"hbp_slice_a1-timing1 on the A1 ECO of route-slice-19: frozen 10/10 with 81 listed changes, slack 36/36 (setup +3.9 ps at SS, hold +18.4 ps at FF) and electrical 13/13 pass"

@@ -10,80 +10,74 @@ each way and the AXI4-Lite registers. A metal-only stepping, A1, adds read
 priority to the scheduler and four sticky status bits to the top from spare
 cells placed in A0.
 
-**The design is not signed off at every level.** This pass mended three
-faults: the lane's unpacker left an egress cycle idle when a return write
-took the macro of its read, the lane's ingress fell below 990 per 1,000 cycles
-in 64-queue round robin with short packet ends, and flat timing and the
-hand-off constraints left out the SRAM derate. The lane and the slice were
-laid out again (route-lane-8, route-sched-8, route-slice-17, layout scripts
-of `706ff5f`, RTL and bench of `0794593`), and every level of both steppings
-ran its whole sign-off:
-- the scheduler (`hbp_sched-run8`) and the A1 scheduler (`hbp_sched_a1-run5`)
-  end **SIGNOFF PASS**;
-- the lane (`hbp_lane-run13`) fails on its static drop alone, 1.32% against
-  1.0%, at the residue register files, which only one M5 strap of each
-  supply crosses in the narrower outline;
-- the slice's whole run (`hbp_slice-run10`) passed every check that it has
-  judged so far and is still in its DRC deck;
-- the A1 slice (`hbp_slice_a1-run3`) failed its frozen-layer check, because
-  the ECO's router put a new V1 via on a net that the ECO does not change,
-  and was stopped to keep memory for the A0 slice.
+**The design is not signed off at every level.** The lane, the scheduler and
+the A1 scheduler end **SIGNOFF PASS** on route-lane-9 and route-sched-9
+(`hbp_lane-run14`, `hbp_sched-run9`, `hbp_sched_a1-run6`, layout scripts of
+`6a51918`, RTL and bench of `0794593`). The lane's drop is 0.60% with its M5
+straps at 2.7 um, and its hold +15.9 ps at FF after a post-route repair.
+The two tops are not signed off. Their whole runs on route-slice-18 failed
+on setup at SS by 0.8 ps, on two inputs into partition pins, and the A0 run
+also on its drop check's feed points, which belonged to the wider lane
+outline, and the A1 run on the slew of 12 ECO pins. Those three causes are
+mended (`5ae40e6`, `e1f0886`, `19a33bd`), and on the mended layout
+route-slice-19 the checks that failed were run alone (see *Targets and
+results*). No whole run of either top has been made on route-slice-19.
 
-Flat timing with the derate misses hold by 0.2 ps at FF inside each lane copy
-with the flow's extraction (+0.7 ps in the lane's sign-off). The review of
-the changed lane found that round robin over fewer than 64 queues is slow
-(0.71 segments per cycle over 56 queues), which is open.
+Flat timing with the SRAM derate meets setup and hold in every mode and
+corner on route-slice-18: +6.1 ps of setup at SS and +6.9 ps of hold at FF
+(A1 +6.5 ps), with each lane copy timed flat as the lane alone
+([runs/flat-timing.rst](runs/flat-timing.rst)).
 
 ![hbp_slice after routing](doc/figures/hbp_slice_small.png)
 
-*The routed slice of run route-slice-17 in [runs/runs.csv](runs/runs.csv),
-laid out with the layout scripts of commit `706ff5f` (the RTL of `0794593`)
-and drawn by `make figure-small-hbp_slice`. It shows four lanes and the
-scheduler (light blue, left), and the crossbar column with the top's
-registers (right). The placed pictures and congestion maps of route-lane-8,
-route-sched-8 and route-slice-17 are in [doc/figures](doc/figures), drawn by
-`make figure-LEVEL figure-congestion-LEVEL figure-final-LEVEL` from the same
-build.*
+*The routed slice of run route-slice-18 in [runs/runs.csv](runs/runs.csv),
+laid out with the layout scripts of commit `6a51918` (the RTL of `0794593`)
+and drawn by `make figure-small-hbp_slice` at commit `05a95f2`. It shows
+four lanes and the scheduler (light blue, left), and the crossbar column with
+the top's registers (right). route-slice-19 differs from it in the masters
+of 466 input buffers and in the routed repair. The placed pictures and
+congestion maps of route-lane-9, route-sched-9 and route-slice-18 are in
+[doc/figures](doc/figures), drawn by `make figure-LEVEL
+figure-congestion-LEVEL figure-final-LEVEL` from the same build.*
 
 ## Targets and results
 
 Each figure names its run in [runs/runs.csv](runs/runs.csv), a record in
-[runs/](runs/), or the check that gives it. The layouts are route-lane-8,
-route-sched-8 and route-slice-17 (layout scripts of `706ff5f`, RTL and bench
-of `0794593`); the bench figures are the RTL's in the sign-off runs of this
-pass. Every timing figure rests on typical-only SRAM views derated by 10% and
-is an estimate to that extent.
+[runs/](runs/), or the check that gives it. The partitions' layouts are
+route-lane-9 and route-sched-9 and the slice's route-slice-18 and
+route-slice-19, and the RTL and bench are those of `0794593`. Every timing
+figure rests on typical-only SRAM views derated by 10% and is an estimate to
+that extent.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | Ingress, slowest lane, 64 queues in round robin | at least 990 segments per 1,000 cycles | 1,000 in `+test=workload`; 0.9998 and 0.9999 per cycle over 30,000 cycles from an empty start with one segment in five ending its packet in 1 to 16 bytes (`ingress_round_robin_ends`, fewest in any 1,000 cycles 996) | met for 64 queues; fewer queues are slower (*Fornacite-HBP interfaces*, Ingress segments; review item C1) |
 | Egress, slowest lane | at least 990 segments per 1,000 cycles | 1,000 in `+test=workload`; no idle cycle with ready high and a segment available in any bench run, `egress_held_short` included | met |
 | Return latency without contention | at most 9 cycles | 7 (`+test=workload`) | met |
-| Setup and hold, SS/TT/FF, func and shift | no negative slack | sign-off: lane +68.6 ps setup at SS and +0.7 ps hold at FF (`hbp_lane-run13`), scheduler +101.1 / +17.7 ps (`hbp_sched-run8`), A1 scheduler +98.8 / +17.3 ps (`hbp_sched_a1-run5`), slice passes its slack check (`hbp_slice-run10`); flat across the hierarchy with the SRAM derate: +11.8 ps setup at SS and **-0.2 ps** hold at FF inside each lane copy (`make flat-timing`, flow's extraction) | missed by 0.2 ps in flat timing |
-| Placed timing at SS, func and shift | within 5% of the period (WNS no worse than -59 ps) | not measured again on this RTL; the routed lane has +76.4 ps at SS in its flow | not rerun |
+| Setup and hold, SS/TT/FF, func and shift | no negative slack | lane +77.9 ps setup at SS and +15.9 ps hold at FF (`hbp_lane-run14`), scheduler +101.1 / +17.7 ps (`hbp_sched-run9`), A1 scheduler +98.8 / +17.3 ps (`hbp_sched_a1-run6`); slice on route-slice-18 **-0.8 ps** setup at SS (`hbp_slice-run11`), on route-slice-19 +3.9 / +18.4 ps (`hbp_slice-timing1`), A1 +3.9 / +18.4 ps (`hbp_slice_a1-timing1`); flat with the SRAM derate +6.1 ps setup at SS and +6.9 ps hold at FF (`make flat-timing`, route-slice-18) | met on the mended layout by the checks run alone |
+| Placed timing at SS, func and shift | within 5% of the period (WNS no worse than -59 ps) | not measured again on this RTL; the routed lane has +71.6 ps at SS in its flow | not rerun |
 | Lane cells | estimate 20,000, limit 40,000 | 39,357 at synthesis | within the limit, over the corrected estimate of 35,000 |
 | Scheduler cells | estimate 18,000, limit 36,000 | 12,100 at synthesis | under the estimate |
-| Top's own cells | estimate 16,000, limit 32,000 | 21,001 at synthesis | over the estimate |
+| Top's own cells | estimate 16,000, limit 32,000 | 21,020 at synthesis | over the estimate |
 | Outline | locked die areas: lane 34,850, scheduler 5,590, slice 227,500 um2; slice 1.4 times as tall as wide | lane 34,478, scheduler 5,528, slice 225,244 um2 (402.62 x 559.44 um, 1.389) | met |
 | Utilization | 52% in the lanes, 54% in the scheduler | lane 54% (55.0% placed), scheduler 54% | lane deviates (review item C5) |
 | Channels between partitions | at most 12 um | 10.80 um each | met |
-| Slew | Liberty's limit, 320 ps | the electrical checks pass (`hbp_lane-run13`, `hbp_sched-run8`, `hbp_slice-run10`) | met |
-| SLVT share | at most 32% at each level | lane 2.0%, scheduler 0.4%, top 8.7%, overall 3.2% (`make targets-check`) | met |
-| Static IR drop | 1.0% for each partition and 1.0% for the top, 2% along any path | lane **1.32%** on VDD and **1.29%** on VSS (`hbp_lane-run13`), scheduler 0.22% and 0.34% (`hbp_sched-run8`); the top's drop needs the slice's run | missed in the lane |
-| Spare cells | 2% of cell area, every cell within 25 um of each kind | lane farthest cell 14.1 um, slice 290 clusters, 5.1% of the top's cell area (`make targets-check`) | met |
-| DRC, LVS | clean (no class beyond a stock block's) | lane and scheduler clean (`hbp_lane-run13`, `hbp_sched-run8`); slice LVS passes, DRC running (`hbp_slice-run10`) | open for the slice |
-| Coverage | 90% of lines and branches | lane 97.6/95.9%, scheduler 100/100%, slice 98.8/97.7% (CI trial at `8160f97`) | met |
-| Mutants | 70% of control mutants, 85% of all | lane 29/30, control 17/20 (`hbp_lane-run13`); scheduler 27/30, control 18/20 (`hbp_sched-run8`), A1 the same (`hbp_sched_a1-run5`); slice 28/30, control 15/20 (CI trial at `8160f97`) | met |
-| Whole sign-off | SIGNOFF PASS | scheduler and A1 scheduler **SIGNOFF PASS**; lane FAIL on ir alone; slice running; A1 slice FAIL on frozen | open for the lane, the slice and the A1 slice |
+| Slew | Liberty's limit, 320 ps | the electrical checks pass (`hbp_lane-run14`, `hbp_sched-run9`, `hbp_sched_a1-run6`, `hbp_slice-run11`, `hbp_slice-timing1`); the A1 slice on route-slice-18 had 12 pins over (`hbp_slice_a1-run4`); the A1 slice on route-slice-19 passes (`hbp_slice_a1-timing1`) | met on the mended layouts |
+| SLVT share | at most 32% at each level | lane 2.0%, scheduler 0.4%, top 0.5% at synthesis (`make targets-check`, route-slice-18); route-slice-19 adds 466 SLVT buffers (about 2% of the top's cells) | met |
+| Static IR drop | 1.0% for each partition and 1.0% for the top, 2% along any path | lane 0.60% on VDD and 0.58% on VSS (`hbp_lane-run14`), scheduler 0.34% (`hbp_sched-run9`); slice on route-slice-19 0.53% and 0.52% in a run of the drop check alone that counts the partitions only by their Liberty power (`hbp_slice-ir1`, an estimate); 0.77% on VDD at the top with each partition drawing its own run\'s power by the project\'s own analysis (`make ir-top`, route-slice-18); on route-slice-18 the check stopped on stale feed points (`hbp_slice-run11`) | met by the checks run alone; no whole run |
+| Spare cells | 2% of cell area, every cell within 25 um of each kind | lane farthest cell 14.1 um, slice 290 clusters (`make targets-check`) | met |
+| DRC, LVS | clean (no class beyond a stock block's) | lane, scheduler and A1 scheduler clean (`hbp_lane-run14`, `hbp_sched-run9`, `hbp_sched_a1-run6`); slice DRC 0 violations and LVS pass on route-slice-18 (`hbp_slice-run11`); no DRC run on route-slice-19 or on either A1 slice layout | open for route-slice-19 and A1 |
+| Coverage | 90% of lines and branches | lane 97.6/95.9%, scheduler 100/100% (`hbp_lane-run14`, `hbp_sched-run9`), slice 98.8/97.7% (`hbp_slice-run11`) | met |
+| Mutants | 70% of control mutants, 85% of all | lane 29/30, control 17/20 (`hbp_lane-run14`); scheduler 27/30, control 18/20 (`hbp_sched-run9`), A1 the same (`hbp_sched_a1-run6`); slice 28/30, control 15/20 (`hbp_slice-run11`) | met |
+| Whole sign-off | SIGNOFF PASS | lane, scheduler and A1 scheduler **SIGNOFF PASS**; slice and A1 slice FAIL on route-slice-18, no whole run on route-slice-19 | open for both tops |
 
 The ingress and egress rows are each measured alone. Both directions share
 the four ports, which move one bundle in 8 cycles each, or 0.5 bundles per
 cycle in all, while four lanes at one segment per cycle each way need about
 0.53 with 240-byte bundles.
 
-`make ci` passed at commit `8160f97` in a clean clone with an empty HOME in
-1,676 s, held to eight of the machine's cores beside three whole sign-off
-runs ([runs/ci-time.rst](runs/ci-time.rst)).
+`make ci` passed at commit `e1f0886` in a clean clone with an empty HOME in
+1,530 s, beside three sign-off runs ([runs/ci-time.rst](runs/ci-time.rst)).
 
 ## Using the repository
 
@@ -136,57 +130,36 @@ report, a review or a failing test.
 
 Closed:
 
-- RTL of every unit with the changes of this pass (see *RTL freeze*). The
-  unpacker's reads take their macro ahead of return writes, so the held
-  one-segment bundles of the fault report leave without an idle cycle. The
-  lane closes a bundle above 224 bytes, so no close needs a slot at once, and
-  steers its slot classes so that neighbouring queues write different staging
-  banks. The reference model holds the failing workload as a case.
-- The slice bench, twelve runs on every level: `egress_block` is followed by
-  `egress_held_short` and `slot_reuse` by `ingress_round_robin_ends`, each of
-  which fails on the RTL before the mend (1/0/2/0 idle cycles; lanes at 0.9849
-  and 0.9834) and passes now; every protocol model's broken case and pick
-  model fault, the egress idle check and the read wait check in every run;
-  coverage of every level in CI.
-- Flat timing and the hand-off constraints carry the SRAM derate, and each
-  flat session checks it on the first SRAM of every instance; `make
-  test-flat-timing-derate` fails without it
-  ([runs/flat-timing.rst](runs/flat-timing.rst)).
-- Every level laid out again, the A1 ECOs and the XOR through M1 of both tops
-  pass, and every level of both steppings ran its whole sign-off: the
-  scheduler and the A1 scheduler end **SIGNOFF PASS**.
-- The project's own checks on these layouts pass: scan shift and the routed
-  reset check of both steppings, clock reports, leaf and spare-tie checks,
-  the hand-off sets of A0 and A1 and their manifest, and every self-test but
-  the top's drop test. The top's drop analysis (`make ir-top`, and the
-  slice's target check that reads it) needs the power of the slice's whole
-  run, which had not ended.
-- The specification's gaps at the pins are closed in *Fornacite-HBP
-  interfaces* (registers, resets, handshake bounds, the random-order floor of
-  0.93 segments per cycle over any 10,000 cycles) and in the integration notes
-  (the clk and axi_clk pins within 50 ps of each other).
-- CI passes in a clean clone with an empty HOME
-  ([runs/ci-time.rst](runs/ci-time.rst)).
+- The egress idle cycle, the ingress rate in 64-queue round robin with short
+  packet ends and the SRAM derate in flat timing and the hand-off constraints
+  are mended in the RTL of `0794593` and in the constraints, each with a
+  bench case or a flat-timing self-test that fails without the mend.
+- The lane, the scheduler and the A1 scheduler are signed off
+  (**SIGNOFF PASS**, `hbp_lane-run14`, `hbp_sched-run9`,
+  `hbp_sched_a1-run6`). Flat timing with the derate meets in every mode and
+  corner for A0 and A1.
+- The project's own checks pass on route-lane-9, route-sched-9 and
+  route-slice-18: scan shift and the routed reset check of both steppings,
+  clock reports, target, leaf and spare-tie checks of the partitions, flat
+  timing, the hand-off sets of A0 and A1 and their manifest, and every
+  self-test. The A1 ECOs and the XOR through M1 pass on route-sched-9 and
+  route-slice-19.
+- No ECO script or patch stands outside the build: the A1 ECOs and patches
+  in `eco/` are run by `make eco-LEVEL` and `make a1-sources`, and the
+  lane's hold repair is a stage of its flow.
+- CI passes in a clean clone with an empty HOME.
 
 Open:
 
-- The lane's static drop is 1.32% on VDD and 1.29% on VSS against 1.0%
-  (`hbp_lane-run13`). The worst nodes are the two residue register files,
-  each crossed by one M5 strap of each supply in the 312.98 um outline; every
-  other node drops less than 3.1 mV. A finer M5 pitch over the macros or a
-  column position that two straps cross is needed, and the lane, the slice and
-  both steppings must then be laid out and signed off again.
-- Flat timing misses hold by 0.2 ps at FF inside each lane copy on one scan
-  path with the flow's extraction; the lane's sign-off gives +0.7 ps. The
-  lane's hold margin is too thin for the 4 to 6 ps that the plan leaves for
-  flat timing; an ECO of hold buffers on the routed lane is planned.
-- The slice's whole run `hbp_slice-run10` had not ended when this was
-  written. The A1 slice fails its frozen-layer check (a V1 via added to
-  `port_buffer_46_input` by the ECO's router), and no A1 slice run has
-  ended whole.
-- One `make signoff` from a clean checkout of this pass has not run; the two
-  tops need about 17 and 23 GB side by side, which this machine held only
-  with a swap file.
+- Neither top is signed off. On route-slice-19 the checks that failed on
+  route-slice-18 pass when run alone (slack, electrical and drop for A0;
+  frozen, slack and electrical for A1), but no whole run of either top has
+  been made on it, and DRC, LVS and the rest have run only on
+  route-slice-18. The next whole runs take about four hours each, side by
+  side.
+- `make ir-top` and the slice's target check need the drop output of a
+  whole slice run, which route-slice-18's run did not write; they were not
+  run to the end. The project's analysis gives 0.77% on VDD at the top.
 - Review of the changed lane (*Design review*, C1 to C9): round robin over
   fewer than 64 queues is slow (C1, high); both directions at full rate
   exceed the HBM command budget (C2, high); the start-up from an empty lane
@@ -196,27 +169,31 @@ Open:
   forced close (C7); a read can still wait when both holding entries wait for
   its macro (C8); the reset value of the return buffer's tables is not in the
   plan (C9).
-- The slice's flow report at SS is +9.2 ps: an AXI4-Lite path into a
-  core-clock register carries hold buffers that the repair put in on the
-  global routes, where the core clock's tree comes out about 60 ps later at
-  FF than on the extracted routed tree. The estimate's error was not removed.
-- The read wait bound of the interface is derived by hand for the RTL; the
-  pick model checks it at its own scale, and the bench's read wait check at
-  the pins judges only reads whose wait meets the bound's conditions.
+- Mutants that survive, with no better test written yet: the lane's 2 and
+  control 99, 104 and 109 (`hbp_lane-run14`), the scheduler's 11, 17 and 26
+  and control 93 and 98 (`hbp_sched-run9`), and the slice's 4 and 13 and
+  control 91, 96, 98, 103 and 104 (`hbp_slice-run11`). A reading of the RTL,
+  not confirmed by simulation, finds the slot search behind the lane's 2 and
+  109 and the slice's 13 unreachable with 64 slots for 64 queues (the slot
+  count reaches zero only when every queue has a bundle open, and a queue
+  with an open bundle never asks for a forced close), the lane's 104 and the
+  slice's 98 and 96 without effect or with effect only on timing that the
+  specification leaves free, and the lane's 99 reachable by a self-close that
+  finds a fresh bundle in its slot, for which a case is still to be written.
+  The return path's 4, 91, 103 and 104 may change only timing and have not
+  been settled.
+- The bench's twelve runs take 72 s together on the slice (48 s for A1),
+  over the 40 s that the sign-off advises for gate-level simulation and
+  mutants.
 - Weaknesses:
-  - Mutants that survive: the lane's 2 and control 99, 104 and 109
-    (`hbp_lane-run13`); the scheduler's 11, 17 and 26 and control 93 and 98;
-    the slice's 4 and 13 and control 91, 96, 98, 103 and 104 (CI trial at
-    `8160f97`), among them two in the holding entries (4, a release compare,
-    and 91, a park select). They need better tests.
   - The egress case judges only 13 to 35 cycles a run in which a segment is
     available, and the holding entries' wait case (C8) has not been reached.
   - The random-order floor rests on scratch runs outside the bench, and no
     bench run checks it. The scoreboard's early-close check counts from the
     last early close, not from any close.
-  - Case C5's drain limit is the read wait bound for four lanes per read in
-    flight of the busiest lane, plus one: loose, and not seen to fail.
   - `make signoff` builds the slice twice: its first synthesis reads no
     partition timing views, since the views are made later in the same step.
+  - The slice's bump feed points are copied into the sign-off configuration
+    by hand from the grid script's output, and nothing compares the two.
   - The scan shift simulation is zero-delay, and the reset check picks
     control outputs by name.
