@@ -180,8 +180,15 @@ Open:
   slice's 98 and 96 without effect or with effect only on timing that the
   specification leaves free, and the lane's 99 reachable by a self-close that
   finds a fresh bundle in its slot, for which a case is still to be written.
-  The return path's 4, 91, 103 and 104 may change only timing and have not
-  been settled.
+  In the scheduler, the same kind of reading finds 11 (the free cache's
+  write enable held high, which rewrites only the word just popped) and 93
+  (a drain slot loaded in every cycle, read only under its valid) without
+  effect at the pins, 17 and 26 changing only a claim's cycle or one cycle
+  of `w_rd2_ready` at 62 waiting reads, which the specification leaves
+  free, and 98 (pc1's write burst spacing) catchable by writes of four
+  lanes queued on pc1 at once, a case still to be written. The return
+  path's 4, 91, 103 and 104 may change only timing and have not been
+  settled.
 - The bench's twelve runs take 72 s together on the slice (48 s for A1),
   over the 40 s that the sign-off advises for gate-level simulation and
   mutants.
