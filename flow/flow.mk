@@ -334,11 +334,26 @@ test-leaf-scan: final-hbp_sched
 	@echo "The leaf check failed on the unstitched flop, as it must"
 
 # Show the tie check failing on a spare cluster whose inverter input is tied on M1
-.PHONY: test-spare-ties
+.PHONY: test-spare-ties feed-points-check test-feed-points-check
 test-spare-ties:
 	@echo "Checking a spare cluster tied on M1, which must fail"
 	! FLOW_HOME=$(FLOW_HOME) python3 scripts/check_spare_ties.py --def case=tests/cases/spare_tie_m1.def
 	@echo "The tie check failed on the M1 tie, as it must"
+
+# Bump feed points of the slice's sign-off configurations against those that
+# its power grid script writes for the outline it builds
+feed-points-check: final-$(TOP)
+	python3 scripts/check_feed_points.py --grid $(call flow_results,$(TOP))/power_sources.toml \
+	  signoff/$(TOP).toml signoff/$(TOP)_a1.toml
+
+# Show the feed point check failing on a copy with one point moved off the die
+test-feed-points-check: final-$(TOP)
+	@echo "Comparing a configuration with one feed point moved, which must fail"
+	@mkdir -p $(FLOW_BUILD)/feed-points
+	sed '0,/\["M9", \([0-9.]*\), \([0-9.]*\)\]/s//["M9", \1, 9\2]/' signoff/$(TOP).toml > $(FLOW_BUILD)/feed-points/moved.toml
+	! cmp -s signoff/$(TOP).toml $(FLOW_BUILD)/feed-points/moved.toml
+	! python3 scripts/check_feed_points.py --grid $(call flow_results,$(TOP))/power_sources.toml $(FLOW_BUILD)/feed-points/moved.toml
+	@echo "The feed point check failed on the moved point, as it must"
 
 # Show each target check failing on a bad case of its own
 test-targets-check:

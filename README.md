@@ -89,7 +89,7 @@ this project needs it; only its SIGNOFF PASS counts as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command, run by `.ci/run`: the bench and line and branch coverage on every level, the slice's mutants, the lane's flow checks after global placement, its floorplan check, equivalence with its RTL and early sign-off checks after detailed placement, the early sign-off checks of the other levels, the four-state reset check of the RTL, and each check failing once on a bad input. Groups of steps run side by side, one group for every four cores that `.ci/run` finds (`CI_JOBS`), and `build/ci` keeps each step's log and time |
-| `make signoff` | Every level from the committed files to GDS, partitions first, then the A1 ECOs on the A0 databases and the XOR through M1, the whole sign-off of each level of both steppings into `build/signoff/LEVEL` (the partitions side by side, then the two tops side by side), then the scan shift, the routed reset check, the top's static drop, the clock reports, the target, clock-leaf and spare-tie checks and flat timing, each of their self-tests, and the hand-off views |
+| `make signoff` | Every level from the committed files to GDS, partitions first, then a comparison of the slice's sign-off feed points with those its grid script writes (and that comparison failing on a moved point), then the A1 ECOs on the A0 databases and the XOR through M1, the whole sign-off of each level of both steppings into `build/signoff/LEVEL` (the partitions side by side, then the two tops side by side), then the scan shift, the routed reset check, the top's static drop, the clock reports, the target, clock-leaf and spare-tie checks and flat timing, each of their self-tests, and the hand-off views |
 | `make eco-LEVEL`, `make xor-LEVEL`, `make a1-signoff-LEVEL` | The A1 ECO on the routed A0 database of the scheduler or the slice, the XOR of A0 and A1 through M1, and A1's sign-off ([runs/a1-eco.rst](runs/a1-eco.rst)) |
 | `make final-LEVEL`, `make views-LEVEL` | One level to GDS, and a partition's LEF and per-corner timing views |
 | `make flat-timing` | The slice timed flat with every partition's netlist and parasitics, at SS, TT and FF in both modes |
@@ -201,6 +201,8 @@ Open:
   - `make signoff` builds the slice twice: its first synthesis reads no
     partition timing views, since the views are made later in the same step.
   - The slice's bump feed points are copied into the sign-off configuration
-    by hand from the grid script's output, and nothing compares the two.
+    by hand from the grid script's output; `make feed-points-check` compares
+    the two copies with it, as a step of `make signoff`, but nothing writes
+    them.
   - The scan shift simulation is zero-delay, and the reset check picks
     control outputs by name.
