@@ -349,7 +349,7 @@ $(foreach level,$(A1_LEVELS),$(eval $(call a1_rules,$(level))))
 # build/signoff/LEVEL. The project's own checks of the routed layouts and the
 # hand-off views follow.
 # Every step runs even after one fails, and the target fails if any did.
-SIGNOFF_STEPS := signoff-finals-partitions final-$(TOP) feed-points-check test-feed-points-check $(foreach level,$(A1_LEVELS),eco-$(level) xor-$(level)) \
+SIGNOFF_STEPS := signoff-finals-partitions $(foreach level,$(PARTITIONS),views-$(level)) final-$(TOP) feed-points-check test-feed-points-check $(foreach level,$(A1_LEVELS),eco-$(level) xor-$(level)) \
   signoff-run-partitions signoff-run-tops \
   scan-shift reset-check-routed ir-top $(foreach level,$(LEVELS),clocks-$(level) targets-check-$(level) leaf-check-$(level)) \
   flat-timing test-scan-shift test-reset-check-routed test-ir-top test-clock-report test-flat-timing test-flat-timing-derate test-targets-check \

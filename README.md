@@ -198,8 +198,6 @@ Open:
   - The random-order floor rests on scratch runs outside the bench, and no
     bench run checks it. The scoreboard's early-close check counts from the
     last early close, not from any close.
-  - `make signoff` builds the slice twice: its first synthesis reads no
-    partition timing views, since the views are made later in the same step.
   - The slice's bump feed points are copied into the sign-off configuration
     by hand from the grid script's output; `make feed-points-check` compares
     the two copies with it, as a step of `make signoff`, but nothing writes
