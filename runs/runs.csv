@@ -126,6 +126,8 @@ route-slice-19,19a33bd,hbp_slice,GDS,0,0,18.4,146,0,223170,"466 input buffers in
 route-slice-19,19a33bd,hbp_slice,sign-off (slack and electrical alone),3.9,0,18.4,,,223170,"hbp_slice-timing1: slack 36/36 and electrical 13/13 pass, setup +3.9 ps at SS, hold +18.4 ps at FF, 37 min at 4 jobs"
 route-slice-19,19a33bd,hbp_slice,sign-off (power and drop alone),,,,,,223170,"hbp_slice-ir1: power and ir pass, drop 0.53% VDD and 0.52% VSS at the top's clock buffers, an estimate, since a run of these checks alone counts the partitions only by their Liberty power"
 route-slice-19,19a33bd,hbp_slice,A1 sign-off (frozen, slack and electrical alone),3.9,0,18.4,,,223170,"hbp_slice_a1-timing1 on the A1 ECO of route-slice-19: frozen 10/10 with 81 listed changes, slack 36/36 (setup +3.9 ps at SS, hold +18.4 ps at FF) and electrical 13/13 pass"
-route-lane-9,035db5a,hbp_lane,sign-off (whole with --record),0,0,15.9,,0,34022,"hbp_lane-run15 in make signoff from an empty build folder, on a rebuilt layout whose wire length, cell area and slack match route-lane-9: SIGNOFF PASS, 28 checks, 27 min at 7 jobs; setup +77.9 ps at SS, hold +15.9 ps at FF, drop 0.60%, 55.9 mW, coverage 97.6/95.9%, mutants 29/30 (survivor 2), control 17/20 (99, 104, 109); figures in runs/signoff.csv unchanged"
-route-sched-9,035db5a,hbp_sched,sign-off (whole with --record),0,0,17.7,,0,5363,"hbp_sched-run10 in make signoff from an empty build folder: SIGNOFF PASS, 28 checks, 20 min at 4 jobs; setup +101.1 ps at SS, hold +17.7 ps at FF, drop 0.34%, 9.83 mW, coverage 100/100%, mutants 27/30 (11, 17, 26), control 18/20 (93, 98)"
-route-sched-9,035db5a,hbp_sched,A1 sign-off (whole with --record),0,0,17.3,,0,5363,"hbp_sched_a1-run7 on the ECO of route-sched-9 (XOR through M1 passes): SIGNOFF PASS, 29 checks, 19 min at 4 jobs; setup +98.8 ps at SS, hold +17.3 ps at FF, frozen 10/10, mutants 27/30, control 18/20"
+route-lane-9,6a51918,hbp_lane,sign-off (whole with --record),0,0,15.9,,0,34022,"hbp_lane-run15 in make signoff from an empty build folder, on a rebuilt layout whose wire length, cell area and slack match route-lane-9: SIGNOFF PASS, 28 checks, 27 min at 7 jobs; setup +77.9 ps at SS, hold +15.9 ps at FF, drop 0.60%, 55.9 mW, coverage 97.6/95.9%, mutants 29/30 (survivor 2), control 17/20 (99, 104, 109); figures in runs/signoff.csv unchanged"
+route-sched-9,6a51918,hbp_sched,sign-off (whole with --record),0,0,17.7,,0,5363,"hbp_sched-run10 in make signoff from an empty build folder: SIGNOFF PASS, 28 checks, 20 min at 4 jobs; setup +101.1 ps at SS, hold +17.7 ps at FF, drop 0.34%, 9.83 mW, coverage 100/100%, mutants 27/30 (11, 17, 26), control 18/20 (93, 98)"
+route-sched-9,6a51918,hbp_sched,A1 sign-off (whole with --record),0,0,17.3,,0,5363,"hbp_sched_a1-run7 on the ECO of route-sched-9 (XOR through M1 passes): SIGNOFF PASS, 29 checks, 19 min at 4 jobs; setup +98.8 ps at SS, hold +17.3 ps at FF, frozen 10/10, mutants 27/30, control 18/20"
+route-slice-19,19a33bd,hbp_slice,sign-off (whole with --record),3.9,0,18.4,,0,223171,"hbp_slice-run12 in make signoff from an empty build folder at 035db5a (sign-off inputs unchanged since): SIGNOFF PASS, 29 checks, 2 h 14 min at 7 jobs beside the A1 run; setup +3.9 ps at SS, hold +18.4 ps at FF, DRC 0 on 460 windows, LVS, routing 0 violations, drop 0.76% (5.3 mV) at the 528 and 264 bump points, 252.2 mW, coverage 98.8/97.7%, mutants 28/30 (survivors 4, 13), control 15/20 (91, 96, 98, 103, 104), levels pass"
+route-slice-19,19a33bd,hbp_slice,A1 sign-off (whole with --record),3.9,0,18.4,,0,223171,"hbp_slice_a1-run5 on the A1 ECO of route-slice-19 (XOR through M1 passes): SIGNOFF PASS, 30 checks, 1 h 57 min at 7 jobs; frozen 10/10 with 81 listed changes, setup +3.9 ps at SS, hold +18.4 ps at FF, DRC 0, LVS, drop 0.76%, 252.2 mW, coverage 98.8/97.4%, mutants 27/30 (4, 10, 13), control 15/20 (91, 96, 98, 103, 104)"

@@ -47,16 +47,32 @@ hbp_sched_a1,wire_length_um,79242.5
 hbp_slice,bench_egress_segments_per_kcycle,1000
 hbp_slice,bench_ingress_segments_per_kcycle,1000
 hbp_slice,bench_return_latency_cycles,7
-hbp_slice,cell_area_um2,7013.61
+hbp_slice,cell_area_um2,7013.36
 hbp_slice,core_area_um2,223171
 hbp_slice,die_area_um2,225244
 hbp_slice,excepted_endpoints,4
 hbp_slice,exceptions,7
-hbp_slice,hold_slack_ns,0.018359
+hbp_slice,hold_slack_ns,0.018358
 hbp_slice,max_delays_ns,1.176
 hbp_slice,period_ns,1.176
-hbp_slice,power_mw,252.215
-hbp_slice,setup_slack_ns,-0.000842
+hbp_slice,power_mw,252.223
+hbp_slice,setup_slack_ns,0.003932
 hbp_slice,synth_cells,21020
 hbp_slice,timed_endpoints,32339
-hbp_slice,wire_length_um,1.10345e+06
+hbp_slice,wire_length_um,1.10347e+06
+hbp_slice_a1,bench_egress_segments_per_kcycle,1000
+hbp_slice_a1,bench_ingress_segments_per_kcycle,1000
+hbp_slice_a1,bench_return_latency_cycles,7
+hbp_slice_a1,cell_area_um2,7013.36
+hbp_slice_a1,core_area_um2,223171
+hbp_slice_a1,die_area_um2,225244
+hbp_slice_a1,excepted_endpoints,4
+hbp_slice_a1,exceptions,7
+hbp_slice_a1,hold_slack_ns,0.018358
+hbp_slice_a1,max_delays_ns,1.176
+hbp_slice_a1,period_ns,1.176
+hbp_slice_a1,power_mw,252.224
+hbp_slice_a1,setup_slack_ns,0.003906
+hbp_slice_a1,synth_cells,20827
+hbp_slice_a1,timed_endpoints,32347
+hbp_slice_a1,wire_length_um,1.10553e+06
