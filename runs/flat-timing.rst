@@ -218,3 +218,69 @@ path from ``u_regs.u_axi.write_request`` (``axi_clk``) to
 worst hold, +6.9 ps at FF (+6.5 ps in A1), runs from the crossbar register
 ``u_xbar.port_wdata[529]`` to the output ``e_pc2_wdata[17]``, whose hold
 budget is 0 ps. The top's own register paths hold +18.4 ps at FF.
+
+On route-slice-19
+-----------------
+
+``make flat-timing`` and ``make flat-timing-a1`` ran as steps of the ``make
+signoff`` of commit ``035db5a`` from an empty build folder, on the final
+layouts of ``route-lane-9``, ``route-sched-9`` and ``route-slice-19``
+(layout scripts of ``5ae40e6``) and on the A1 ECO of the slice. Both pass:
+every mode and corner meets setup and hold, with the derate found on the
+first SRAM of each instance (max 1.0476, min 0.9474). Each corner took 40 to
+44 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Worst setup across a partition edge
+     - Worst hold across a partition edge
+   * - func
+     - SS
+     - +16.8 (A1 +16.1)
+     - +40.8
+     - +17.0, ``w_wdone_ready`` into the scheduler
+     - +67.3, lane 3's drain data into the crossbar
+   * - func
+     - TT
+     - +193.3 (A1 +191.2)
+     - +28.0
+     - +212.9, ``scan_in[13]`` into lane 3
+     - +49.3, ``w_in2_data[40]`` into lane 2
+   * - func
+     - FF
+     - +282.4 (A1 +281.5)
+     - +8.0 (A1 +12.8)
+     - +310.5
+     - +24.1, ``w_in2_data[40]`` into lane 2
+   * - shift
+     - SS
+     - +2,328.7 (A1 +2,327.8)
+     - +40.8
+     - +2,328.7
+     - +67.3
+   * - shift
+     - TT
+     - +2,506.9 (A1 +2,504.8)
+     - +28.0
+     - +2,506.9
+     - +49.3
+   * - shift
+     - FF
+     - +2,604.5 (A1 +2,603.6)
+     - +8.0 (A1 +12.8)
+     - +2,604.5
+     - +24.1
+
+Inside each lane copy, timed flat, hold is +16.5 ps at FF and setup +71.6 ps
+at SS, the same as the lane alone, and inside the scheduler +18.4 ps and
++87.0 ps. The worst setup, +16.8 ps at SS, is still the top's own path from
+``u_regs.u_axi.write_request`` (``axi_clk``) to ``u_regs.free_empty``
+(``clk``); the input paths into partition pins that bound route-slice-18
+now have +17.0 ps and more. The worst hold, +8.0 ps at FF (+12.8 ps in A1),
+is still the path from ``u_xbar.port_wdata[529]`` to the output
+``e_pc2_wdata[17]``, whose hold budget is 0 ps.

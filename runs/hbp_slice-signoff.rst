@@ -1,6 +1,69 @@
 Slice sign-off
 ==============
 
+Whole runs on route-slice-19
+----------------------------
+
+``hbp_slice-run12`` and ``hbp_slice_a1-run5`` (both with ``--record``,
+excerpts ``hbp_slice-signoff-run12.txt`` and
+``hbp_slice_a1-signoff-run5.txt``) ran in one ``make signoff`` of commit
+``035db5a`` from an empty build folder, on 2026-12-22. That call built every
+level from the committed files, ran the partitions' whole runs
+(``hbp_lane-run15``, ``hbp_sched-run10`` and ``hbp_sched_a1-run7``, all
+**SIGNOFF PASS** with the figures of their runs before), then the two tops
+side by side at 7 jobs each. The slice's layout is ``route-slice-19``
+(layout scripts of ``5ae40e6``, sign-off feed points of ``19a33bd``), and
+A1 is its ECO, whose XOR with A0 through M1 passed. The runs' inputs are
+the same in the commits that follow, which change the Makefile's steps, a
+check script and the records.
+
+Both end **SIGNOFF PASS**: the A0 run with 29 checks in 2 h 14 min, the A1
+run with 30 in 1 h 57 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``hbp_slice-run12`` (A0)
+     - ``hbp_slice_a1-run5`` (A1)
+   * - slack
+     - setup +3.9 ps at SS (func), hold +18.4 ps at FF; 36 of 36
+     - setup +3.9 ps at SS, hold +18.4 ps at FF; 36 of 36
+   * - electrical
+     - 13 of 13
+     - 13 of 13, the twelve repeated A1 nets included
+   * - frozen
+     - not applicable
+     - 10 of 10, 81 listed changes
+   * - DRC
+     - 0 violations on 460 windows; the markers of stock-block rules are not
+       judged
+     - 0 violations on 460 windows
+   * - LVS, routing
+     - pass; 0 router violations
+     - pass; 0 router violations
+   * - power, drop
+     - 252.2 mW, each lane at 55.92 mW and the scheduler at 9.829 mW from
+       their own runs; drop 0.76% (5.3 mV) from the 528 VDD and 264 VSS bump
+       points
+     - 252.2 mW; drop 0.76%
+   * - bench, coverage, gate-level simulation
+     - 16 of 16; 98.8% of lines and 97.7% of branches; 24 of 24
+     - 16 of 16; 98.8% and 97.4%; 24 of 24
+   * - mutants
+     - 28 of 30, control 15 of 20 (survivors 4, 13, 91, 96, 98, 103, 104)
+     - 27 of 30, control 15 of 20 (the same and 10)
+   * - levels, goals
+     - pass
+     - pass
+
+The project's own analysis of the top's grid on the same layout and run
+(``make ir-top``), with each partition's power spread over its M6 pins,
+gives 0.772% on VDD and 0.874% on VSS at lane 3's pins, against 1.0%.
+
+Run on route-slice-13
+---------------------
+
 The slice's whole run ``hbp_slice-run6`` (with ``--record``, commit
 ``6b42bae``, excerpt ``hbp_slice-signoff-run6.txt``) read the final layout
 ``route-slice-13``: a buffer at every port, the strengthened top grid, and

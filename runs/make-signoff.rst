@@ -287,3 +287,60 @@ trial at ``11e709f`` then caught 106: 29 of 30 over all modules and 17 of 20
 control mutants, with 12, 99, 102 and 103 left. Lanes 1 and 3 were not seen
 to fail on the sweep, since the check stops at the first lane that fails. The sweep lengthens the registers run
 from about 14,000 to 27,000 cycles (2.3 s to 3.8 to 5.7 s of simulation).
+
+Second run from an empty build folder, on route-slice-19
+--------------------------------------------------------
+
+``make signoff`` ran again end to end in one call on commit ``035db5a``,
+with an empty build folder on a new machine, from 17:35 to 20:39 on
+2026-12-22, and ended with every step passed ("every level signed off and
+every own check passed"). The layouts took 12 minutes; the slice was still
+synthesized and laid out twice, as described above, and the sign-off runs
+read the second layout. The partitions' whole runs took 27 minutes (lane, 7
+jobs), 20 minutes (scheduler, 4 jobs) and 19 minutes (A1 scheduler, 4 jobs)
+side by side, and the tops' 2 h 14 min (A0) and 1 h 57 min (A1) side by
+side at 7 jobs each, with up to 14.5 GB of swap in use beside 47 GB of
+memory. The project's own checks then took 10 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Figures
+   * - ``hbp_lane-run15`` (``hbp_lane-signoff-15.txt``)
+     - **SIGNOFF PASS**, 28 checks
+     - setup +77.9 ps at SS, hold +15.9 ps at FF; drop 0.60%; 55.9 mW;
+       coverage 97.6% of lines, 95.9% of branches; mutants 29 of 30, control
+       17 of 20
+   * - ``hbp_sched-run10`` (``hbp_sched-signoff-10.txt``)
+     - **SIGNOFF PASS**, 28 checks
+     - setup +101.1 ps at SS, hold +17.7 ps at FF; drop 0.34%; 9.83 mW;
+       coverage 100%; mutants 27 of 30, control 18 of 20
+   * - ``hbp_sched_a1-run7`` (``hbp_sched_a1-signoff-7.txt``)
+     - **SIGNOFF PASS**, 29 checks
+     - setup +98.8 ps at SS, hold +17.3 ps at FF; frozen 10 of 10; mutants
+       27 of 30, control 18 of 20
+   * - ``hbp_slice-run12`` (``hbp_slice-signoff-run12.txt``)
+     - **SIGNOFF PASS**, 29 checks
+     - setup +3.9 ps at SS, hold +18.4 ps at FF; DRC 0; drop 0.76%; 252.2
+       mW; coverage 98.8% and 97.7%; mutants 28 of 30, control 15 of 20
+   * - ``hbp_slice_a1-run5`` (``hbp_slice_a1-signoff-run5.txt``)
+     - **SIGNOFF PASS**, 30 checks
+     - setup +3.9 ps at SS, hold +18.4 ps at FF; frozen 10 of 10; DRC 0;
+       drop 0.76%; mutants 27 of 30, control 15 of 20
+
+The partitions' figures written to ``runs/signoff.csv`` were the same as
+their runs' before. The steps after the runs all passed: the scan shift and
+the routed reset check of both steppings, ``make ir-top`` (0.772% on VDD,
+0.874% on VSS), the clock reports, the target, leaf and spare-tie checks of
+every level, flat timing of A0 and A1 (``runs/flat-timing.rst``), every
+self-test, and the hand-off sets of A0 and A1 with their manifest.
+
+Later commits write the partitions' views as a step ahead of the slice, so
+that the slice's first synthesis reads them, and compare the sign-off feed
+points with the grid script's output as a step after the slice's layout.
+Both ran alone on this build after the runs: the views step kept the
+partitions' views unchanged, the comparison passed, and it failed on a moved
+point as it must. No whole ``make signoff`` has run with them in order yet,
+so the single synthesis of the slice is not yet seen.

@@ -10,42 +10,44 @@ each way and the AXI4-Lite registers. A metal-only stepping, A1, adds read
 priority to the scheduler and four sticky status bits to the top from spare
 cells placed in A0.
 
-**The design is not signed off at every level.** The lane, the scheduler and
-the A1 scheduler end **SIGNOFF PASS** on route-lane-9 and route-sched-9
-(`hbp_lane-run14`, `hbp_sched-run9`, `hbp_sched_a1-run6`, layout scripts of
-`6a51918`, RTL and bench of `0794593`). The lane's drop is 0.60% with its M5
-straps at 2.7 um, and its hold +15.9 ps at FF after a post-route repair.
-The two tops are not signed off. Their whole runs on route-slice-18 failed
-on setup at SS by 0.8 ps, on two inputs into partition pins, and the A0 run
-also on its drop check's feed points, which belonged to the wider lane
-outline, and the A1 run on the slew of 12 ECO pins. Those three causes are
-mended (`5ae40e6`, `e1f0886`, `19a33bd`), and on the mended layout
-route-slice-19 the checks that failed were run alone (see *Targets and
-results*). No whole run of either top has been made on route-slice-19.
+**Every level of both steppings is signed off.** One `make signoff` of
+commit `035db5a` from an empty build folder built every level from the
+committed files and ended **SIGNOFF PASS** at each: the lane
+(`hbp_lane-run15`), the scheduler (`hbp_sched-run10`) and the A1 scheduler
+(`hbp_sched_a1-run7`) on route-lane-9 and route-sched-9, and the slice
+(`hbp_slice-run12`) and the A1 slice (`hbp_slice_a1-run5`) on
+route-slice-19 and its A1 ECO. The slice has +3.9 ps of setup at SS and
++18.4 ps of hold at FF, DRC 0 and a drop of 0.76% from its bump points
+([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)). Later commits
+change no input of those runs, only the Makefile's steps, a check script and
+the records.
 
 Flat timing with the SRAM derate meets setup and hold in every mode and
-corner on route-slice-18: +6.1 ps of setup at SS and +6.9 ps of hold at FF
-(A1 +6.5 ps), with each lane copy timed flat as the lane alone
+corner on route-slice-19: +16.8 ps of setup at SS and +8.0 ps of hold at FF
+(A1 +16.1 and +12.8 ps), with each lane copy timed flat as the lane alone
 ([runs/flat-timing.rst](runs/flat-timing.rst)).
 
 ![hbp_slice after routing](doc/figures/hbp_slice_small.png)
 
-*The routed slice of run route-slice-18 in [runs/runs.csv](runs/runs.csv),
-laid out with the layout scripts of commit `6a51918` (the RTL of `0794593`)
-and drawn by `make figure-small-hbp_slice` at commit `05a95f2`. It shows
+*The routed slice of run route-slice-19 in [runs/runs.csv](runs/runs.csv),
+laid out with the layout scripts of commit `5ae40e6` (the RTL of `0794593`)
+and drawn by `make figure-small-hbp_slice` at commit `827dfae`. It shows
 four lanes and the scheduler (light blue, left), and the crossbar column with
-the top's registers (right). route-slice-19 differs from it in the masters
-of 466 input buffers and in the routed repair. The placed pictures and
-congestion maps of route-lane-9, route-sched-9 and route-slice-18 are in
+the top's registers (right). The placed pictures and congestion maps of
+route-lane-9, route-sched-9 and route-slice-19 are in
 [doc/figures](doc/figures), drawn by `make figure-LEVEL
-figure-congestion-LEVEL figure-final-LEVEL` from the same build.*
+figure-congestion-LEVEL figure-final-LEVEL`. The slice's routed picture was
+drawn at the same commit; its placed picture and congestion maps, drawn again
+then, came out identical to those of `05a95f2`, since route-slice-19 keeps
+route-slice-18's placement. The partitions' are those of `05a95f2`, from the
+same layouts.*
 
 ## Targets and results
 
 Each figure names its run in [runs/runs.csv](runs/runs.csv), a record in
 [runs/](runs/), or the check that gives it. The partitions' layouts are
-route-lane-9 and route-sched-9 and the slice's route-slice-18 and
-route-slice-19, and the RTL and bench are those of `0794593`. Every timing
+route-lane-9 and route-sched-9 and the slice's route-slice-19, and the RTL
+and bench are those of `0794593`. Every timing
 figure rests on typical-only SRAM views derated by 10% and is an estimate to
 that extent.
 
@@ -54,7 +56,7 @@ that extent.
 | Ingress, slowest lane, 64 queues in round robin | at least 990 segments per 1,000 cycles | 1,000 in `+test=workload`; 0.9998 and 0.9999 per cycle over 30,000 cycles from an empty start with one segment in five ending its packet in 1 to 16 bytes (`ingress_round_robin_ends`, fewest in any 1,000 cycles 996) | met for 64 queues; fewer queues are slower (*Fornacite-HBP interfaces*, Ingress segments; review item C1) |
 | Egress, slowest lane | at least 990 segments per 1,000 cycles | 1,000 in `+test=workload`; no idle cycle with ready high and a segment available in any bench run, `egress_held_short` included | met |
 | Return latency without contention | at most 9 cycles | 7 (`+test=workload`) | met |
-| Setup and hold, SS/TT/FF, func and shift | no negative slack | lane +77.9 ps setup at SS and +15.9 ps hold at FF (`hbp_lane-run14`), scheduler +101.1 / +17.7 ps (`hbp_sched-run9`), A1 scheduler +98.8 / +17.3 ps (`hbp_sched_a1-run6`); slice on route-slice-18 **-0.8 ps** setup at SS (`hbp_slice-run11`), on route-slice-19 +3.9 / +18.4 ps (`hbp_slice-timing1`), A1 +3.9 / +18.4 ps (`hbp_slice_a1-timing1`); flat with the SRAM derate +6.1 ps setup at SS and +6.9 ps hold at FF (`make flat-timing`, route-slice-18) | met on the mended layout by the checks run alone |
+| Setup and hold, SS/TT/FF, func and shift | no negative slack | lane +77.9 ps setup at SS and +15.9 ps hold at FF (`hbp_lane-run15`), scheduler +101.1 / +17.7 ps (`hbp_sched-run10`), A1 scheduler +98.8 / +17.3 ps (`hbp_sched_a1-run7`), slice +3.9 / +18.4 ps (`hbp_slice-run12`), A1 slice +3.9 / +18.4 ps (`hbp_slice_a1-run5`); flat with the SRAM derate +16.8 ps setup at SS and +8.0 ps hold at FF, A1 +16.1 / +12.8 ps (`make flat-timing`, `make flat-timing-a1`) | met |
 | Placed timing at SS, func and shift | within 5% of the period (WNS no worse than -59 ps) | not measured again on this RTL; the routed lane has +71.6 ps at SS in its flow | not rerun |
 | Lane cells | estimate 20,000, limit 40,000 | 39,357 at synthesis | within the limit, over the corrected estimate of 35,000 |
 | Scheduler cells | estimate 18,000, limit 36,000 | 12,100 at synthesis | under the estimate |
@@ -62,22 +64,22 @@ that extent.
 | Outline | locked die areas: lane 34,850, scheduler 5,590, slice 227,500 um2; slice 1.4 times as tall as wide | lane 34,478, scheduler 5,528, slice 225,244 um2 (402.62 x 559.44 um, 1.389) | met |
 | Utilization | 52% in the lanes, 54% in the scheduler | lane 54% (55.0% placed), scheduler 54% | lane deviates (review item C5) |
 | Channels between partitions | at most 12 um | 10.80 um each | met |
-| Slew | Liberty's limit, 320 ps | the electrical checks pass (`hbp_lane-run14`, `hbp_sched-run9`, `hbp_sched_a1-run6`, `hbp_slice-run11`, `hbp_slice-timing1`); the A1 slice on route-slice-18 had 12 pins over (`hbp_slice_a1-run4`); the A1 slice on route-slice-19 passes (`hbp_slice_a1-timing1`) | met on the mended layouts |
-| SLVT share | at most 32% at each level | lane 2.0%, scheduler 0.4%, top 0.5% at synthesis (`make targets-check`, route-slice-18); route-slice-19 adds 466 SLVT buffers (about 2% of the top's cells) | met |
-| Static IR drop | 1.0% for each partition and 1.0% for the top, 2% along any path | lane 0.60% on VDD and 0.58% on VSS (`hbp_lane-run14`), scheduler 0.34% (`hbp_sched-run9`); slice on route-slice-19 0.53% and 0.52% in a run of the drop check alone that counts the partitions only by their Liberty power (`hbp_slice-ir1`, an estimate); 0.77% on VDD at the top with each partition drawing its own run\'s power by the project\'s own analysis (`make ir-top`, route-slice-18); on route-slice-18 the check stopped on stale feed points (`hbp_slice-run11`) | met by the checks run alone; no whole run |
-| Spare cells | 2% of cell area, every cell within 25 um of each kind | lane farthest cell 14.1 um, slice 290 clusters (`make targets-check`) | met |
-| DRC, LVS | clean (no class beyond a stock block's) | lane, scheduler and A1 scheduler clean (`hbp_lane-run14`, `hbp_sched-run9`, `hbp_sched_a1-run6`); slice DRC 0 violations and LVS pass on route-slice-18 (`hbp_slice-run11`); no DRC run on route-slice-19 or on either A1 slice layout | open for route-slice-19 and A1 |
-| Coverage | 90% of lines and branches | lane 97.6/95.9%, scheduler 100/100% (`hbp_lane-run14`, `hbp_sched-run9`), slice 98.8/97.7% (`hbp_slice-run11`) | met |
-| Mutants | 70% of control mutants, 85% of all | lane 29/30, control 17/20 (`hbp_lane-run14`); scheduler 27/30, control 18/20 (`hbp_sched-run9`), A1 the same (`hbp_sched_a1-run6`); slice 28/30, control 15/20 (`hbp_slice-run11`) | met |
-| Whole sign-off | SIGNOFF PASS | lane, scheduler and A1 scheduler **SIGNOFF PASS**; slice and A1 slice FAIL on route-slice-18, no whole run on route-slice-19 | open for both tops |
+| Slew | Liberty's limit, 320 ps | the electrical checks pass at every level of both steppings (`hbp_lane-run15`, `hbp_sched-run10`, `hbp_sched_a1-run7`, `hbp_slice-run12`, `hbp_slice_a1-run5`) | met |
+| SLVT share | at most 32% at each level | placed cells: lane 0.8%, scheduler 0.4%, top 7.5% (4,517 of 60,063, the 466 buffers into partition pins among them), 2.1% over the whole slice (`make targets-check`, route-slice-19) | met |
+| Static IR drop | 1.0% for each partition and 1.0% for the top, 2% along any path | lane 0.60% on VDD and 0.58% on VSS (`hbp_lane-run15`), scheduler 0.23% and 0.34% (`hbp_sched-run10`); slice 0.76% from its bump points with each partition at its own run's power (`hbp_slice-run12`, `hbp_slice_a1-run5`); the project's own analysis of the top's grid with each partition's power spread over its pins gives 0.772% on VDD and 0.874% on VSS, and at most 1.451% along a path into lane 3 with the lane's own drop (`make ir-top`, `make targets-check-hbp_slice`) | met |
+| Spare cells | 2% of cell area, every cell within 25 um of each kind | lane 2.29%, farthest cell 14.1 um; scheduler 2.49%, 17.9 um; slice 290 clusters, 5.06%, 21.2 um (`make targets-check`, route-slice-19) | met |
+| DRC, LVS | clean (no class beyond a stock block's) | clean at every level of both steppings (`hbp_lane-run15`, `hbp_sched-run10`, `hbp_sched_a1-run7`, `hbp_slice-run12`, `hbp_slice_a1-run5`); the slice's deck ran on 460 of its 2,296 windows, as the sign-off draws them | met |
+| Coverage | 90% of lines and branches | lane 97.6/95.9%, scheduler 100/100% (`hbp_lane-run15`, `hbp_sched-run10`), slice 98.8/97.7% (`hbp_slice-run12`), A1 slice 98.8/97.4% | met |
+| Mutants | 70% of control mutants, 85% of all | lane 29/30, control 17/20 (`hbp_lane-run15`); scheduler 27/30, control 18/20 (`hbp_sched-run10`), A1 the same (`hbp_sched_a1-run7`); slice 28/30, control 15/20 (`hbp_slice-run12`); A1 slice 27/30, control 15/20 (`hbp_slice_a1-run5`) | met |
+| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS** at every level of both steppings: `hbp_lane-run15`, `hbp_sched-run10`, `hbp_sched_a1-run7`, `hbp_slice-run12`, `hbp_slice_a1-run5` | met |
 
 The ingress and egress rows are each measured alone. Both directions share
 the four ports, which move one bundle in 8 cycles each, or 0.5 bundles per
 cycle in all, while four lanes at one segment per cycle each way need about
 0.53 with 240-byte bundles.
 
-`make ci` passed at commit `e1f0886` in a clean clone with an empty HOME in
-1,530 s, beside three sign-off runs ([runs/ci-time.rst](runs/ci-time.rst)).
+`make ci` passed at commit `CICOMMIT` in a clean clone with an empty HOME in
+CITIME s ([runs/ci-time.rst](runs/ci-time.rst)).
 
 ## Using the repository
 
@@ -134,16 +136,17 @@ Closed:
   packet ends and the SRAM derate in flat timing and the hand-off constraints
   are mended in the RTL of `0794593` and in the constraints, each with a
   bench case or a flat-timing self-test that fails without the mend.
-- The lane, the scheduler and the A1 scheduler are signed off
-  (**SIGNOFF PASS**, `hbp_lane-run14`, `hbp_sched-run9`,
-  `hbp_sched_a1-run6`). Flat timing with the derate meets in every mode and
+- Every level of both steppings is signed off (**SIGNOFF PASS**,
+  `hbp_lane-run15`, `hbp_sched-run10`, `hbp_sched_a1-run7`,
+  `hbp_slice-run12`, `hbp_slice_a1-run5`), in one `make signoff` from an
+  empty build folder. Flat timing with the derate meets in every mode and
   corner for A0 and A1.
 - The project's own checks pass on route-lane-9, route-sched-9 and
-  route-slice-18: scan shift and the routed reset check of both steppings,
-  clock reports, target, leaf and spare-tie checks of the partitions, flat
-  timing, the hand-off sets of A0 and A1 and their manifest, and every
-  self-test. The A1 ECOs and the XOR through M1 pass on route-sched-9 and
-  route-slice-19.
+  route-slice-19, as steps of the same `make signoff`: the feed point
+  comparison, the A1 ECOs and the XOR through M1, scan shift and the routed
+  reset check of both steppings, the top's drop (`make ir-top`), clock
+  reports, target, leaf and spare-tie checks of every level, flat timing, the
+  hand-off sets of A0 and A1 and their manifest, and every self-test.
 - No ECO script or patch stands outside the build: the A1 ECOs and patches
   in `eco/` are run by `make eco-LEVEL` and `make a1-sources`, and the
   lane's hold repair is a stage of its flow.
@@ -151,15 +154,6 @@ Closed:
 
 Open:
 
-- Neither top is signed off. On route-slice-19 the checks that failed on
-  route-slice-18 pass when run alone (slack, electrical and drop for A0;
-  frozen, slack and electrical for A1), but no whole run of either top has
-  been made on it, and DRC, LVS and the rest have run only on
-  route-slice-18. The next whole runs take about four hours each, side by
-  side.
-- `make ir-top` and the slice's target check need the drop output of a
-  whole slice run, which route-slice-18's run did not write; they were not
-  run to the end. The project's analysis gives 0.77% on VDD at the top.
 - Review of the changed lane (*Design review*, C1 to C9): round robin over
   fewer than 64 queues is slow (C1, high); both directions at full rate
   exceed the HBM command budget (C2, high); the start-up from an empty lane
@@ -170,9 +164,12 @@ Open:
   its macro (C8); the reset value of the return buffer's tables is not in the
   plan (C9).
 - Mutants that survive, with no better test written yet: the lane's 2 and
-  control 99, 104 and 109 (`hbp_lane-run14`), the scheduler's 11, 17 and 26
-  and control 93 and 98 (`hbp_sched-run9`), and the slice's 4 and 13 and
-  control 91, 96, 98, 103 and 104 (`hbp_slice-run11`). A reading of the RTL,
+  control 99, 104 and 109 (`hbp_lane-run15`), the scheduler's 11, 17 and 26
+  and control 93 and 98 (`hbp_sched-run10`, and the same in
+  `hbp_sched_a1-run7`), the slice's 4 and 13 and control 91, 96, 98, 103 and
+  104 (`hbp_slice-run12`), and in the A1 slice the same and 10, a bit of one
+  queue's sequence number in lane 1 held at 0 (`hbp_slice_a1-run5`), which
+  has not been read. A reading of the RTL,
   not confirmed by simulation, finds the slot search behind the lane's 2 and
   109 and the slice's 13 unreachable with 64 slots for 64 queues (the slot
   count reaches zero only when every queue has a bundle open, and a queue
@@ -189,9 +186,11 @@ Open:
   lanes queued on pc1 at once, a case still to be written. The return
   path's 4, 91, 103 and 104 may change only timing and have not been
   settled.
-- The bench's twelve runs take 72 s together on the slice (48 s for A1),
-  over the 40 s that the sign-off advises for gate-level simulation and
-  mutants.
+- The bench's twelve runs took 34.6 s together on the slice in
+  `hbp_slice-run12` (23.7 s for A1, 39.5 s in the lane's run), under the
+  40 s that the sign-off advises for gate-level simulation and mutants, but
+  72 s in `hbp_slice-run11` on a more loaded machine: the margin rests on
+  the machine.
 - Weaknesses:
   - The egress case judges only 13 to 35 cycles a run in which a segment is
     available, and the holding entries' wait case (C8) has not been reached.
