@@ -62,12 +62,32 @@ The chip's clock generator must divide ``axi_clk`` from ``clk`` and deliver
 it on its own pin. The slice times the two clocks as synchronous, with
 aligned rising edges at its pins, and balances them to each other inside. Any
 skew between the two pins at the chip level adds to the slice's paths between
-the clocks, and the Liberty views carry no such path, so keep the ``clk`` and
-``axi_clk`` pins within 50 ps of each other either way. On the routed slice
-of route-slice-17 the worst path from ``axi_clk`` to ``clk`` has +52.9 ps of
-setup slack at SS and the worst path from ``clk`` to ``axi_clk`` +68.8 ps of
-hold slack at FF, with the flow's extraction (the sign-off's timing gives
-+73.1 ps for the same setup path), and the other two checks have more. Both
+the clocks, and the Liberty views carry no such path. In the flat timing of
+route-slice-19 and its A1 ECO (``make flat-timing`` and ``make
+flat-timing-a1``, with each partition's netlist and parasitics and the SRAM
+derate) the paths between the clocks have:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launch to capture
+     - Setup, worst at SS
+     - Hold, worst at FF
+   * - ``axi_clk`` to ``clk``
+     - A0 +16.8 ps, A1 +16.9 ps, ``u_regs.u_axi.write_request`` to
+       ``u_regs.free_empty``
+     - A0 +135.8 ps; A1 +52.3 ps, ``u_regs.u_axi.write_request`` to the
+       spare flop ``spare_197_flop`` that A1 uses
+   * - ``clk`` to ``axi_clk``
+     - A0 +525.6 ps, A1 +376.5 ps
+     - A0 and A1 +98.8 ps, ``u_regs.in_segments[91]`` to
+       ``u_regs.u_axi.s_axi_rdata[27]``
+
+A ``clk`` edge that reaches its pin early against ``axi_clk`` takes from the
+first setup and the second hold figure, and one that comes late from the
+other two. Deliver ``clk`` no earlier than ``axi_clk`` at the pins and at
+most 40 ps after it, which serves both steppings: the slice leaves almost
+no setup margin for an early ``clk``. Both
 clocks enter on the north edge over the crossbar column.
 
 Resets

@@ -284,3 +284,24 @@ at SS, the same as the lane alone, and inside the scheduler +18.4 ps and
 now have +17.0 ps and more. The worst hold, +8.0 ps at FF (+12.8 ps in A1),
 is still the path from ``u_xbar.port_wdata[529]`` to the output
 ``e_pc2_wdata[17]``, whose hold budget is 0 ps.
+
+The flat timing script now also reports, in each session, the worst path between
+each ordered pair of clocks. Rerun so on the same build, it gives the same
+slack as above and, between ``axi_clk`` and ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launch to capture
+     - Setup at SS
+     - Hold at FF
+   * - ``axi_clk`` to ``clk``
+     - +16.8 ps (A1 +16.9), ``u_regs.u_axi.write_request`` to
+       ``u_regs.free_empty``
+     - +135.8 ps (A1 +52.3, into the spare flop ``spare_197_flop``)
+   * - ``clk`` to ``axi_clk``
+     - +525.6 ps (A1 +376.5)
+     - +98.8 ps (A1 the same)
+
+These bound the skew that the chip may leave between the two clock pins;
+the integration notes give the limit.

@@ -235,6 +235,24 @@ foreach mode $modes {
       > $out/$design.$mode.$corner.worst_$check.rpt
   }
 
+  # Worst path between each ordered pair of clocks, which bounds the skew
+  # that the chip may leave between their pins
+  set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+  foreach launch $clocks {
+    foreach capture $clocks {
+      if { $launch == $capture } {
+        continue
+      }
+      foreach check {setup hold} side {max min} {
+        set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+          -path_delay $side -group_path_count 1]
+        if { [llength $paths] } {
+          puts "flat_timing: $mode $corner clocks $launch -> $capture $check [path_row $table $mode $check clocks [lindex $paths 0]]"
+        }
+      }
+    }
+  }
+
   # Boundary pins of every partition instance
   set boundary {}
   foreach instance [dict keys $block_spefs] {
