@@ -87,7 +87,9 @@ A ``clk`` edge that reaches its pin early against ``axi_clk`` takes from the
 first setup and the second hold figure, and one that comes late from the
 other two. Deliver ``clk`` no earlier than ``axi_clk`` at the pins and at
 most 40 ps after it, which serves both steppings: the slice leaves almost
-no setup margin for an early ``clk``. Both
+no setup margin for an early ``clk``. The figures already hold the
+constraints' clock uncertainty (35 ps for setup, 8 ps for hold), which the
+chip's own jitter and skew budget may take from. Both
 clocks enter on the north edge over the crossbar column.
 
 Resets
