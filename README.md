@@ -53,8 +53,8 @@ that extent.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Ingress, slowest lane, 64 queues in round robin | at least 990 segments per 1,000 cycles | 1,000 in `+test=workload`; 0.9998 and 0.9999 per cycle over 30,000 cycles from an empty start with one segment in five ending its packet in 1 to 16 bytes (`ingress_round_robin_ends`, fewest in any 1,000 cycles 996) | met for 64 queues; fewer queues are slower (*Fornacite-HBP interfaces*, Ingress segments; review item C1) |
-| Egress, slowest lane | at least 990 segments per 1,000 cycles | 1,000 in `+test=workload`; no idle cycle with ready high and a segment available in any bench run, `egress_held_short` included | met |
+| Ingress, slowest lane, 64 queues in round robin | at least 990 segments per 1,000 cycles | 1,000 in `+test=workload`; 0.9998 and 0.9999 per cycle over 30,000 cycles from an empty start with one segment in five ending its packet in 1 to 16 bytes (`ingress_round_robin_ends` in the bench of `hbp_slice-run12`, fewest in any 1,000 cycles 996) | met for 64 queues; fewer queues are slower (*Fornacite-HBP interfaces*, Ingress segments; review item C1) |
+| Egress, slowest lane | at least 990 segments per 1,000 cycles | 1,000 in `+test=workload`; no idle cycle with ready high and a segment available in any bench run of `hbp_slice-run12` and `hbp_slice_a1-run5`, `egress_held_short` included | met |
 | Return latency without contention | at most 9 cycles | 7 (`+test=workload`) | met |
 | Setup and hold, SS/TT/FF, func and shift | no negative slack | lane +77.9 ps setup at SS and +15.9 ps hold at FF (`hbp_lane-run15`), scheduler +101.1 / +17.7 ps (`hbp_sched-run10`), A1 scheduler +98.8 / +17.3 ps (`hbp_sched_a1-run7`), slice +3.9 / +18.4 ps (`hbp_slice-run12`), A1 slice +3.9 / +18.4 ps (`hbp_slice_a1-run5`); flat with the SRAM derate +16.8 ps setup at SS and +8.0 ps hold at FF, A1 +16.1 / +12.8 ps (`make flat-timing`, `make flat-timing-a1`) | met |
 | Placed timing at SS, func and shift | within 5% of the period (WNS no worse than -59 ps) | not measured again on this RTL; the routed lane has +71.6 ps at SS in its flow | not rerun |
