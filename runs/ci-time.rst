@@ -208,3 +208,13 @@ three sign-off runs. It passed all 21 steps in 1,530 s; the slice's mutants
 took 1,529 s of it, with the same survivors as at ``8160f97``. The commit
 after it changes only the sign-off configuration's feed points, which CI
 reads but does not use.
+
+Trial at d6a0d46
+----------------
+
+``.ci/run`` ran on a clean clone of commit ``d6a0d46`` (the feed point
+comparison and the order of ``make signoff``'s steps, which CI does not
+run) with an empty HOME, beside nothing but a short flat timing run. It
+passed all 21 steps in 1,085 s; the slice's mutants took 1,083 s of it.
+Later commits change the flat timing script, which CI does not run, and
+documents and run records.

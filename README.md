@@ -78,8 +78,8 @@ the four ports, which move one bundle in 8 cycles each, or 0.5 bundles per
 cycle in all, while four lanes at one segment per cycle each way need about
 0.53 with 240-byte bundles.
 
-`make ci` passed at commit `035db5a` in the continuous integration run, in
-1,422 s ([runs/ci-time.rst](runs/ci-time.rst)).
+`make ci` passed at commit `d6a0d46` in a clean clone with an empty HOME in
+1,085 s ([runs/ci-time.rst](runs/ci-time.rst)).
 
 ## Using the repository
 
