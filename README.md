@@ -168,8 +168,11 @@ Open:
   and control 93 and 98 (`hbp_sched-run10`, and the same in
   `hbp_sched_a1-run7`), the slice's 4 and 13 and control 91, 96, 98, 103 and
   104 (`hbp_slice-run12`), and in the A1 slice the same and 10, a bit of one
-  queue's sequence number in lane 1 held at 0 (`hbp_slice_a1-run5`), which
-  has not been read. A reading of the RTL,
+  queue's sequence number in lane 1 held at 0 (`hbp_slice_a1-run5`). By a
+  reading of the RTL and the scoreboard, which checks each bundle's sequence
+  number, that mutant shows only from a queue's 33rd bundle in one run, so no
+  A1 bench run closes that many bundles on queue 45 of lane 1; this was not
+  simulated. A reading of the RTL,
   not confirmed by simulation, finds the slot search behind the lane's 2 and
   109 and the slice's 13 unreachable with 64 slots for 64 queues (the slot
   count reaches zero only when every queue has a bundle open, and a queue
