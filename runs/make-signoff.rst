@@ -342,5 +342,9 @@ that the slice's first synthesis reads them, and compare the sign-off feed
 points with the grid script's output as a step after the slice's layout.
 Both ran alone on this build after the runs: the views step kept the
 partitions' views unchanged, the comparison passed, and it failed on a moved
-point as it must. No whole ``make signoff`` has run with them in order yet,
-so the single synthesis of the slice is not yet seen.
+point as it must. The first steps of ``make signoff`` in the new order (the
+partitions' layouts, their views, the slice's layout and the comparison)
+then ran on a clean clone of ``244901a`` with an empty build folder: the
+slice was synthesized and laid out once, and its ``6_final.def`` and the
+lane's came out byte for byte the same as those of the signed-off build.
+No whole ``make signoff`` has run in the new order.
