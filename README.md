@@ -19,8 +19,8 @@ committed files and ended **SIGNOFF PASS** at each: the lane
 route-slice-19 and its A1 ECO. The slice has +3.9 ps of setup at SS and
 +18.4 ps of hold at FF, DRC 0 and a drop of 0.76% from its bump points
 ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)). Later commits
-change no input of those runs, only the Makefile's steps, a check script and
-the records.
+change no input of those runs, only the Makefile's steps, the project's own
+check scripts, documents and records.
 
 Flat timing with the SRAM derate meets setup and hold in every mode and
 corner on route-slice-19: +16.8 ps of setup at SS and +8.0 ps of hold at FF
@@ -31,13 +31,14 @@ corner on route-slice-19: +16.8 ps of setup at SS and +8.0 ps of hold at FF
 
 *The routed slice of run route-slice-19 in [runs/runs.csv](runs/runs.csv),
 laid out with the layout scripts of commit `5ae40e6` (the RTL of `0794593`)
-and drawn by `make figure-small-hbp_slice` at commit `827dfae`. It shows
+drawn by `make figure-small-hbp_slice` from that build and committed in
+`827dfae`. It shows
 four lanes and the scheduler (light blue, left), and the crossbar column with
 the top's registers (right). The placed pictures and congestion maps of
 route-lane-9, route-sched-9 and route-slice-19 are in
 [doc/figures](doc/figures), drawn by `make figure-LEVEL
-figure-congestion-LEVEL figure-final-LEVEL`. The slice's routed picture was
-drawn at the same commit; its placed picture and congestion maps, drawn again
+figure-congestion-LEVEL figure-final-LEVEL`. The slice's routed picture came
+from the same build; its placed picture and congestion maps, drawn again
 then, came out identical to those of `05a95f2`, since route-slice-19 keeps
 route-slice-18's placement. The partitions' are those of `05a95f2`, from the
 same layouts.*
