@@ -31,9 +31,8 @@ corner on route-slice-19: +16.8 ps of setup at SS and +8.0 ps of hold at FF
 
 *The routed slice of run route-slice-19 in [runs/runs.csv](runs/runs.csv),
 laid out with the layout scripts of commit `5ae40e6` (the RTL of `0794593`)
-drawn by `make figure-small-hbp_slice` from that build and committed in
-`827dfae`. It shows
-four lanes and the scheduler (light blue, left), and the crossbar column with
+in the `make signoff` of `035db5a`, drawn by `make figure-small-hbp_slice`
+from that build and committed in `827dfae`. It shows four lanes and the scheduler (light blue, left), and the crossbar column with
 the top's registers (right). The placed pictures and congestion maps of
 route-lane-9, route-sched-9 and route-slice-19 are in
 [doc/figures](doc/figures), drawn by `make figure-LEVEL
