@@ -51,7 +51,7 @@
       "+test=returns",
       "+test=egress_block +then=egress_held_short",
       "+test=status_clear",
-      "+test=registers",
+      "+test=registers +then=ingress_round_robin",
       "+test=slot_reuse +then=ingress_round_robin_ends",
       "+test=protocol",
       "+test=pick +pick_lanes=4"

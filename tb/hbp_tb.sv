@@ -1176,6 +1176,7 @@ module hbp_tb;
       gap_percent[p] = 0;
       credit_delay_max[p] = 0;
       return_aligned[p] = 0;
+      return_release[p] = -1;
     end
     axi_delay_max = 0;
     axi_hold_read_data = 0;
@@ -2228,7 +2229,376 @@ module hbp_tb;
     final_drain(0);
   endtask
 
-  // Returns reordered across pseudo-channels, and returns meeting at one lane
+  // Case C4: returns held at every port and let go port by port, so that consecutive return buffers
+  // fill in reverse order, then a full bundle and the next return arriving back to back while the
+  // egress restarts. The case expects the lane's read count modulo 16 to pick the return buffer of
+  // each read, and checks the tags for it.
+  localparam int REORDER_LANE = 1;
+  localparam int REORDER_PORT = 3;
+  localparam int REORDER_TIMEOUT = 4;
+  localparam int REORDER_FIRST_BUFFER = 8;
+  localparam int REORDER_READS = 15;
+  localparam int REORDER_FULL = 4;
+  localparam int REORDER_NEXT = 6;
+  localparam int REORDER_BETWEEN = 5;
+  localparam int REORDER_EARLIEST = -6;
+  localparam int REORDER_LATEST = 2;
+  localparam int REORDER_GAP_MOST = 2;
+
+  // Full bundles on pc3, and one-segment bundles by pseudo-channel
+  int reorder_full [$];
+  int reorder_single [4][$];
+
+  // Lane 1's read commands as port * 16 + buffer, its returns and its egress
+  bit reorder_log = 0;
+  int reorder_commands [$];
+  int reorder_returns [$];
+  int reorder_first_beat [16];
+  int reorder_last_beat [16];
+  int reorder_port_returns [4] = '{0, 0, 0, 0};
+  bit reorder_in_return [4] = '{0, 0, 0, 0};
+  int reorder_ready_edge = -1;
+  int reorder_sent [$];
+
+  // Failing trials
+  int reorder_failing = 0;
+  string reorder_failures = "";
+
+  // Log lane 1 at the pins
+  always @(posedge clk) begin
+    if (rst_n && reorder_log) begin
+      for (int p = 0; p < 4; p++) begin
+        if (cmd_valid[p] === 1'b1 && cmd_write[p] === 1'b0 && int'(cmd_tag[p][5:4]) == REORDER_LANE) begin
+          reorder_commands.push_back(p * 16 + int'(cmd_tag[p][3:0]));
+        end
+        if (rvalid[p] === 1'b1 && rready[p] === 1'b1 && int'(rtag[p][5:4]) == REORDER_LANE) begin
+          if (!reorder_in_return[p]) begin
+            reorder_returns.push_back(int'(rtag[p][3:0]));
+            reorder_first_beat[rtag[p][3:0]] = cycle;
+            reorder_in_return[p] = 1;
+          end
+          if (rlast[p] === 1'b1) begin
+            reorder_last_beat[rtag[p][3:0]] = cycle;
+            reorder_port_returns[p]++;
+            reorder_in_return[p] = 0;
+          end
+        end
+      end
+      if (out_ready[REORDER_LANE] === 1'b1 && reorder_ready_edge < 0) begin
+        reorder_ready_edge = cycle;
+      end
+      if (out_valid[REORDER_LANE] === 1'b1 && out_ready[REORDER_LANE] === 1'b1) begin
+        reorder_sent.push_back(cycle);
+      end
+    end
+  end
+
+  // Write one 16-byte packet on three queues in four of every lane and a 240-byte one on the fourth
+  task automatic reorder_fill();
+    longint entries [$];
+    bit earlier [int];
+    int edge_cycle;
+    int port;
+    header_t header;
+
+    foreach (written[address]) begin
+      earlier[address] = 1;
+    end
+    register_write(IDLE_TIMEOUT_ADDRESS, 32'(REORDER_TIMEOUT));
+    for (int lane = 0; lane < 4; lane++) begin
+      entries.delete();
+      edge_cycle = cycle + 2;
+      for (int q = 0; q < 64; q++) begin
+        if (q % 4 == 3) begin
+          for (int i = 0; i < 15; i++) begin
+            entries.push_back(script_entry(edge_cycle, q, 16, i == 14));
+            edge_cycle++;
+          end
+        end else begin
+          entries.push_back(script_entry(edge_cycle, q, 16, 1));
+          edge_cycle++;
+        end
+      end
+      script_sorted(lane, entries);
+    end
+    wait_scripts_sent(3000, "case C4 fill");
+    wait_all_written(3000, "case C4 fill");
+    wait_completions(3000);
+
+    // Sort the new bundles by length and pseudo-channel
+    reorder_full.delete();
+    for (int p = 0; p < 4; p++) begin
+      reorder_single[p].delete();
+    end
+    foreach (written[address]) begin
+      if (!earlier.exists(address)) begin
+        port = address >> 21;
+        header = header_decode(written[address].bundle[127:0]);
+        if (header.length == PAYLOAD_LIMIT && port == REORDER_PORT) begin
+          reorder_full.push_back(address);
+        end
+        if (header.length == 16) begin
+          reorder_single[port].push_back(address);
+        end
+      end
+    end
+    note($sformatf("case C4: %0d bundles of 240 bytes on pc%0d, one-segment bundles on pc0 to pc3 %0d/%0d/%0d/%0d",
+                   reorder_full.size(), REORDER_PORT, reorder_single[0].size(), reorder_single[1].size(),
+                   reorder_single[2].size(), reorder_single[3].size()));
+    if (reorder_full.size() < 2 || reorder_single[0].size() < 9 || reorder_single[1].size() < 2 ||
+        reorder_single[2].size() < 1 || reorder_single[3].size() < 1) begin
+      fail("case C4: bench fault: the fill left too few bundles on some pseudo-channel");
+    end
+  endtask
+
+  // Read 240-byte bundles on pc3 until every return buffer last held one and the next read takes
+  // buffer 8. Each is returned one cycle after its command, and an address is asked for again
+  // only once its earlier read has left w_out1.
+  task automatic reorder_prime();
+    int reads;
+    int start;
+    reads = RETURN_BUFFERS + (REORDER_FIRST_BUFFER - request_count[REORDER_LANE] % RETURN_BUFFERS +
+                              RETURN_BUFFERS) % RETURN_BUFFERS;
+    for (int p = 0; p < 4; p++) begin
+      return_release[p] = -1;
+      latency_min[p] = 1;
+      latency_max[p] = 1;
+      credit_at_command[p] = 1;
+    end
+    egress_ready_percent[REORDER_LANE] = 100;
+    for (int i = 0; i < reads; i++) begin
+      start = cycle;
+      while (read_script[REORDER_LANE].size() > 0 || read_valid[REORDER_LANE] !== 1'b0 ||
+             reads_outstanding[REORDER_LANE] >= reorder_full.size()) begin
+        if (cycle - start > 2000) begin
+          fail("case C4: a priming read waited 2000 cycles");
+        end
+        @(posedge clk);
+      end
+      read_script[REORDER_LANE].push_back(reorder_full[i % reorder_full.size()]);
+    end
+    wait_reads_idle(4000, "case C4 priming");
+  endtask
+
+  // Hold every return of 15 reads, let each port go in the given order of buffers 0 to 3, then let
+  // pc3 return the full bundle P (buffer 4) and, gap cycles after it, M (buffer 6). w_out1_ready
+  // rises offset cycles from the edge of P's eighth beat, and buffer 5 comes back last.
+  task automatic reorder_trial(int channel_of [4], int release_order [4], int offset, int gap);
+    int port_of [16];
+    int address_of [16];
+    int order [$];
+    int plan [$];
+    int next_single [4];
+    int held [4][$];
+    int count;
+    int start;
+    int release_edge;
+    int last_predicted;
+    int ready_target;
+    bit ready_set;
+    bit next_set;
+    int idle_first;
+    int idle;
+    int port;
+    bit made;
+    string text;
+
+    reorder_prime();
+    idle_first = egress_idle[REORDER_LANE];
+
+    // Requests in order: buffers 8 to 15 on pc0, 0 to 3 on their ports, P, one more on pc1, and M
+    next_single = '{0, 0, 0, 0};
+    for (int b = 8; b < 16; b++) begin
+      order.push_back(b);
+      port_of[b] = 0;
+    end
+    for (int b = 0; b < 4; b++) begin
+      order.push_back(b);
+      port_of[b] = channel_of[b];
+    end
+    order.push_back(REORDER_FULL);
+    port_of[REORDER_FULL] = REORDER_PORT;
+    order.push_back(REORDER_BETWEEN);
+    port_of[REORDER_BETWEEN] = 1;
+    order.push_back(REORDER_NEXT);
+    port_of[REORDER_NEXT] = REORDER_PORT;
+    foreach (order[i]) begin
+      port = port_of[order[i]];
+      if (order[i] == REORDER_FULL) begin
+        address_of[order[i]] = reorder_full[0];
+      end else if (order[i] == REORDER_NEXT) begin
+        address_of[order[i]] = reorder_full[1];
+      end else begin
+        address_of[order[i]] = reorder_single[port][next_single[port]];
+        next_single[port]++;
+        if (order[i] != REORDER_BETWEEN) begin
+          held[port].push_back(order[i]);
+        end
+      end
+    end
+
+    // Hold w_out1 and every return, and request
+    egress_ready_percent[REORDER_LANE] = 0;
+    for (int p = 0; p < 4; p++) begin
+      return_release[p] = 0;
+    end
+    wait_cycles(2);
+    reorder_commands.delete();
+    reorder_returns.delete();
+    reorder_sent.delete();
+    reorder_ready_edge = -1;
+    reorder_port_returns = '{0, 0, 0, 0};
+    reorder_in_return = '{0, 0, 0, 0};
+    reorder_log = 1;
+    foreach (order[i]) begin
+      read_script[REORDER_LANE].push_back(address_of[order[i]]);
+    end
+    start = cycle;
+    while (reorder_commands.size() < REORDER_READS) begin
+      if (cycle - start > 2000) begin
+        fail($sformatf("case C4: %0d of %0d reads commanded in 2000 cycles", reorder_commands.size(),
+                       REORDER_READS));
+      end
+      @(posedge clk);
+    end
+    foreach (order[i]) begin
+      if (reorder_commands[i] != port_of[order[i]] * 16 + order[i]) begin
+        fail($sformatf("case C4: read %0d went to pc%0d buffer %0d, not pc%0d buffer %0d; the case was not made",
+                       i, reorder_commands[i] / 16, reorder_commands[i] % 16, port_of[order[i]], order[i]));
+      end
+    end
+
+    // Let each port return what it holds before P, one port at a time
+    for (int k = 0; k < 4; k++) begin
+      port = channel_of[release_order[k]];
+      count = reorder_port_returns[port] + held[port].size();
+      return_release[port] = held[port].size();
+      foreach (held[port][i]) begin
+        plan.push_back(held[port][i]);
+      end
+      start = cycle;
+      while (reorder_port_returns[port] < count) begin
+        if (cycle - start > 200) begin
+          fail($sformatf("case C4: pc%0d did not return its %0d reads in 200 cycles", port,
+                         held[port].size()));
+        end
+        @(posedge clk);
+      end
+      wait_cycles(4);
+    end
+
+    // Let P go, raise ready and let M go, each at its edge. P's first beat is taken two edges after
+    // its release and its eighth seven edges later, since no other port returns to the lane then.
+    plan.push_back(REORDER_FULL);
+    plan.push_back(REORDER_NEXT);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    release_edge = cycle;
+    last_predicted = release_edge + 9;
+    ready_target = last_predicted + offset;
+    return_release[REORDER_PORT] = gap == 0 ? 2 : 1;
+    ready_set = 0;
+    next_set = gap == 0;
+    while (!ready_set || !next_set) begin
+      if (!ready_set && cycle >= ready_target - 1) begin
+        egress_ready_percent[REORDER_LANE] = 100;
+        ready_set = 1;
+      end
+      if (!next_set && cycle >= last_predicted + gap - 1) begin
+        return_release[REORDER_PORT] = 1;
+        next_set = 1;
+      end
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+
+    // Return buffer 5 last
+    start = cycle;
+    while (reorder_port_returns[REORDER_PORT] < 2 + held[REORDER_PORT].size()) begin
+      if (cycle - start > 200) begin
+        fail("case C4: pc3 did not return P and M in 200 cycles");
+      end
+      @(posedge clk);
+    end
+    plan.push_back(REORDER_BETWEEN);
+    return_release[port_of[REORDER_BETWEEN]] = 1;
+    wait_reads_idle(2000, "case C4");
+    reorder_log = 0;
+    for (int p = 0; p < 4; p++) begin
+      return_release[p] = -1;
+    end
+
+    // Check that the trial made the case
+    text = "";
+    made = reorder_returns.size() == plan.size();
+    foreach (reorder_returns[i]) begin
+      text = {text, $sformatf(" %0d", reorder_returns[i])};
+      made &= i < plan.size() && reorder_returns[i] == plan[i];
+    end
+    if (!made) begin
+      fail($sformatf("case C4: lane 1's return buffers came back in the order%s; the case was not made", text));
+    end
+    if (reorder_ready_edge - reorder_last_beat[REORDER_FULL] != offset ||
+        reorder_first_beat[REORDER_NEXT] - reorder_last_beat[REORDER_FULL] - 1 != gap) begin
+      fail($sformatf("case C4: w_out1_ready rose %0d cycles after P's eighth beat and M followed it after %0d cycles, not %0d and %0d; the case was not made",
+                     reorder_ready_edge - reorder_last_beat[REORDER_FULL],
+                     reorder_first_beat[REORDER_NEXT] - reorder_last_beat[REORDER_FULL] - 1, offset, gap));
+    end
+    idle = egress_idle[REORDER_LANE] - idle_first;
+    note($sformatf("case C4: buffers 0 to 3 on pc%0d/%0d/%0d/%0d, releases %0d %0d %0d %0d, returns%s, P's beats at edges %0d to %0d, M's from %0d, ready from %0d (offset %0d), P's first two segments taken at edges %0d and %0d; w_out1 idle with a segment available in %0d cycles",
+                   channel_of[0], channel_of[1], channel_of[2], channel_of[3], release_order[0],
+                   release_order[1], release_order[2], release_order[3], text,
+                   reorder_first_beat[REORDER_FULL], reorder_last_beat[REORDER_FULL],
+                   reorder_first_beat[REORDER_NEXT], reorder_ready_edge, offset, reorder_sent[12],
+                   reorder_sent[13], idle));
+    if (idle > 0) begin
+      reorder_failing++;
+      reorder_failures = {reorder_failures, reorder_failing > 1 ? string'(";") : string'(""),
+                          $sformatf(" pc%0d/%0d/%0d/%0d, releases %0d %0d %0d %0d, offset %0d, gap %0d",
+                                    channel_of[0], channel_of[1], channel_of[2], channel_of[3],
+                                    release_order[0], release_order[1], release_order[2],
+                                    release_order[3], offset, gap)};
+    end
+  endtask
+
+  task automatic reorder_case();
+    int releases [2][4] = '{'{2, 3, 1, 0}, '{3, 1, 2, 0}};
+    int channels [3][4] = '{'{3, 2, 1, 0}, '{0, 1, 2, 3}, '{2, 0, 3, 1}};
+
+    note("case C4: returns held and let go so that lane 1's return buffers fill in reverse order, then a full bundle and the next return back to back while w_out1 restarts");
+    for (int index = 0; index < 4; index++) begin
+      return_aligned[index] = 0;
+      egress_ready_percent[index] = 100;
+    end
+    reorder_fill();
+    reorder_failing = 0;
+    reorder_failures = "";
+
+    // Sweep the edge at which ready rises and the gap between P and M
+    for (int offset = REORDER_EARLIEST; offset <= REORDER_LATEST; offset++) begin
+      for (int gap = 0; gap <= REORDER_GAP_MOST; gap++) begin
+        reorder_trial('{3, 1, 2, 0}, '{3, 2, 1, 0}, offset, gap);
+      end
+    end
+
+    // Let the ports go in other orders, and move buffers 0 to 3 to other pseudo-channels
+    for (int offset = REORDER_EARLIEST + 2; offset <= REORDER_LATEST - 1; offset++) begin
+      foreach (releases[i]) begin
+        reorder_trial('{3, 1, 2, 0}, releases[i], offset, 0);
+      end
+      foreach (channels[i]) begin
+        reorder_trial(channels[i], '{3, 2, 1, 0}, offset, 0);
+      end
+    end
+    note($sformatf("case C4: w_out1 idle with a segment available in %0d trials%s%s", reorder_failing,
+                   reorder_failing > 0 ? string'(":") : string'(""), reorder_failures));
+    for (int p = 0; p < 4; p++) begin
+      credit_at_command[p] = 0;
+    end
+  endtask
+
+  // Returns reordered across pseudo-channels, returns meeting at one lane, and held returns let go in
+  // reverse buffer order
   task automatic test_returns();
     int start;
     int start_cycle;
@@ -2309,6 +2679,7 @@ module hbp_tb;
     if (simultaneous_starts - start < 5) begin
       fail("fewer than 5 simultaneous returns to one lane; the case was not made");
     end
+    reorder_case();
     final_drain();
   endtask
 
@@ -2607,6 +2978,83 @@ module hbp_tb;
     if (slow != "") begin
       fail($sformatf("ingress below %0.3f segments per cycle over %0d cycles in round robin over 64 queues:%s",
                      RATE_LIMIT / 1000.0, ENDS_WINDOW_CYCLES, slow));
+    end
+  endtask
+
+  // Ingress in round robin over fewer queues than 64, one long packet per queue, from an empty
+  // start. Each lane takes its own number of queues in a phase, and a reset starts each phase.
+  localparam int ROUND_ROBIN_SETTLE_CYCLES = 3000;
+  localparam int ROUND_ROBIN_WINDOW_CYCLES = 10000;
+  localparam int ROUND_ROBIN_PROGRESS_CYCLES = 2500;
+
+  // Offer a 16-byte segment on every lane in every cycle and count each lane's segments over the
+  // window that starts 3,000 cycles after rst_n rises
+  task automatic round_robin_phase(int phase, int queues [4], inout string slow);
+    int first [4];
+    int count;
+    logic [31:0] data;
+    string rates;
+
+    note($sformatf("phase %0d: every lane offers a 16-byte segment in every cycle without packet ends, lanes 0 to 3 over queues 0 to %0d/%0d/%0d/%0d in turn",
+                   phase, queues[0] - 1, queues[1] - 1, queues[2] - 1, queues[3] - 1));
+    generate_on_all_lanes(100, 64);
+    ingress_queues = queues;
+    ingress_end_percent = 0;
+    wait_until_cycle(clk_rise_cycle + ROUND_ROBIN_SETTLE_CYCLES);
+    @(negedge clk);
+    first = in_count;
+    for (int i = 1; i <= ROUND_ROBIN_WINDOW_CYCLES; i++) begin
+      @(negedge clk);
+      if (i % ROUND_ROBIN_PROGRESS_CYCLES == 0) begin
+        rates = "";
+        for (int lane = 0; lane < 4; lane++) begin
+          rates = {rates, $sformatf(" %0.4f", real'(in_count[lane] - first[lane]) / i)};
+        end
+        note($sformatf("phase %0d: segments per cycle by lane over %0d cycles:%s", phase, i, rates));
+      end
+    end
+
+    // Judge each lane's count over the window
+    rates = "";
+    for (int lane = 0; lane < 4; lane++) begin
+      count = in_count[lane] - first[lane];
+      rates = {rates, $sformatf(" %0d", count)};
+      if (count * 1000 < RATE_LIMIT * ROUND_ROBIN_WINDOW_CYCLES) begin
+        slow = {slow, slow == "" ? string'("") : string'(","),
+                $sformatf(" lane %0d over %0d queues took %0d", lane, queues[lane], count)};
+      end
+    end
+    note($sformatf("phase %0d: segments taken by lane over %0d cycles from edge %0d:%s", phase,
+                   ROUND_ROBIN_WINDOW_CYCLES, clk_rise_cycle + ROUND_ROBIN_SETTLE_CYCLES, rates));
+    stop_ingress();
+
+    // Check that no closed bundle waited for a free address
+    register_read(STATUS_ADDRESS, data);
+    if (data[8]) begin
+      fail($sformatf("phase %0d: STATUS.free_empty set, so a closed bundle waited for a free address; the case was not made",
+                     phase));
+    end
+    register_write(FLUSH_ADDRESS, 32'hF);
+    wait_all_written(6000, $sformatf("phase %0d", phase));
+    wait_completions(3000);
+  endtask
+
+  task automatic test_ingress_round_robin();
+    string slow;
+
+    // Give each command credit back 1 to 3 cycles after its command
+    for (int p = 0; p < 4; p++) begin
+      credit_at_command[p] = 1;
+      credit_delay_max[p] = 2;
+    end
+    slow = "";
+    round_robin_phase(1, '{32, 40, 48, 56}, slow);
+    pulse_clk_reset(8, 1);
+    round_robin_phase(2, '{60, 62, 64, 16}, slow);
+    final_drain(0);
+    if (slow != "") begin
+      fail($sformatf("ingress below %0.3f segments per cycle over %0d cycles in round robin:%s",
+                     RATE_LIMIT / 1000.0, ROUND_ROBIN_WINDOW_CYCLES, slow));
     end
   endtask
 
@@ -3062,6 +3510,7 @@ module hbp_tb;
   localparam int PARKED_QUEUES = 36;
   localparam int ACTIVE_QUEUES = 24;
   localparam int DUE_STEP_CYCLES = 20;
+  localparam int LEADING_STEP = 5;
 
   task automatic early_close_spacing(int rounds);
     longint entries [$];
@@ -3069,9 +3518,10 @@ module hbp_tb;
     int edge_cycle;
     int due_from;
     int due_until;
+    int count;
 
-    note($sformatf("early closes: %0d queues per lane parked open, %0d queues kept at 176 bytes or more",
-                   PARKED_QUEUES, ACTIVE_QUEUES));
+    note($sformatf("early closes: %0d queues per lane parked open, %0d queues filled to 160 bytes and %0d of them to 176",
+                   PARKED_QUEUES, ACTIVE_QUEUES, (ACTIVE_QUEUES + LEADING_STEP - 1) / LEADING_STEP));
     stop_ingress();
     register_write(FLUSH_ADDRESS, 32'hF);
     wait_all_written(6000, "flush before the early closes");
@@ -3085,9 +3535,15 @@ module hbp_tb;
       entries.delete();
       edge_cycle = base;
 
-      // Fill the active bundles to 176 bytes while slots are plentiful, then park the other queues
-      for (int i = 0; i < 11 * ACTIVE_QUEUES; i++) begin
+      // Fill the active bundles to 160 bytes and five of them to 176 while slots are plentiful, then
+      // park the other queues. Six open bundles of 168 bytes or more would allow early closes in the
+      // fill, so the other active bundles stay below that size until their due segment.
+      for (int i = 0; i < 10 * ACTIVE_QUEUES; i++) begin
         entries.push_back(script_entry(edge_cycle, PARKED_QUEUES + i % ACTIVE_QUEUES, 16, 0));
+        edge_cycle++;
+      end
+      for (int a = 0; a < ACTIVE_QUEUES; a += LEADING_STEP) begin
+        entries.push_back(script_entry(edge_cycle, PARKED_QUEUES + a, 16, 0));
         edge_cycle++;
       end
       for (int q = 0; q < PARKED_QUEUES; q++) begin
@@ -3095,12 +3551,15 @@ module hbp_tb;
         edge_cycle++;
       end
 
-      // Give each active queue one byte, 20 cycles apart, so that each must close its bundle
-      // early, and a second byte 2 cycles later, which then opens a new bundle at once
+      // Give each active queue one segment, 20 cycles apart, that leaves its bundle at 168 bytes or
+      // more, so that each must close its bundle early, and a second byte 2 cycles later, which then
+      // opens a new bundle at once. The bundles at 176 bytes take one byte and the others 8 or 16,
+      // so that the due closes come at 177, 168 and 176 bytes.
       edge_cycle += DUE_STEP_CYCLES;
       due_from = edge_cycle;
       for (int a = 0; a < ACTIVE_QUEUES; a++) begin
-        entries.push_back(script_entry(edge_cycle, PARKED_QUEUES + a, 1, 0));
+        count = a % LEADING_STEP == 0 ? 1 : a % 2 == 1 ? 8 : 16;
+        entries.push_back(script_entry(edge_cycle, PARKED_QUEUES + a, count, 0));
         entries.push_back(script_entry(edge_cycle + 2, PARKED_QUEUES + a, 1, 0));
         due_until = edge_cycle;
         edge_cycle += DUE_STEP_CYCLES;
@@ -4061,6 +4520,7 @@ module hbp_tb;
       "egress_block": test_egress_block();
       "egress_held_short": test_egress_held_short();
       "ingress_round_robin_ends": test_ingress_round_robin_ends();
+      "ingress_round_robin": test_ingress_round_robin();
       "status_clear": test_status_clear();
       "registers": test_registers();
       "slot_reuse": test_slot_reuse();

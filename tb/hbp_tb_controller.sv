@@ -311,7 +311,11 @@ module hbp_tb_controller (
         head_ready_cycle = cycle + 1;
       end
     end
-    if (cycle + 1 >= head_ready_cycle && (!return_aligned[port] || (cycle + 1) % 16 == 0)) begin
+    if (cycle + 1 >= head_ready_cycle && (!return_aligned[port] || (cycle + 1) % 16 == 0) &&
+        return_release[port] != 0) begin
+      if (return_release[port] > 0) begin
+        return_release[port]--;
+      end
       returning = 1;
       return_beat = 0;
       hold_until = cycle + 1;

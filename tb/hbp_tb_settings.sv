@@ -147,6 +147,9 @@ package hbp_tb_settings;
   bit credit_at_command [4] = '{0, 0, 0, 0};
   bit return_aligned [4] = '{0, 0, 0, 0};
 
+  // Reads that each controller may still start to return, or -1 for no limit
+  int return_release [4] = '{-1, -1, -1, -1};
+
   // AXI4-Lite master
   int axi_delay_max = 0;
   bit axi_hold_read_data = 0;
