@@ -460,12 +460,13 @@ plan's rules.
        segments per cycle over 32 queues, 0.88 over 40, 0.78 over 48, 0.71
        over 56 and 0.83 over 60, and the burst returns every round.
      - high
-     - Let the early close act on the lane's own recent closes, or on the
-       open bundles past the early threshold against the spare slots,
-       rather than on the spare slots alone, and run the reference model
-       over 2 to 64 queues.
-     - Open. The interface states the measured rates. The bench runs 64
-       queues only.
+     - The early close also acts while at least six open bundles hold 168
+       bytes or more, which a group of queues in phase reaches a round
+       before it closes.
+     - Fixed. The reference model's round robin over 2 to 64 queues keeps
+       996 or more segments per 1,000 cycles and fails at 40, 48 and 56
+       queues without the count. ``+test=ingress_round_robin`` measures
+       every lane over 32 to 64 queues against 9,900 in 10,000 cycles.
    * - C2
      - Both directions at one segment per cycle on every lane need about
        0.66 bundle commands per cycle at the 194-byte fill of 64 queues in
@@ -528,15 +529,112 @@ plan's rules.
        lost. The wait rule also holds the read back when the arriving beat
        is for the other macro.
      - low
-     - Hold the read back only when the arriving beat is for its own macro,
-       and state the remaining case in the interface or show that it cannot
-       meet an available segment.
-     - Open. No bench run or scratch run reached it.
+     - The read waits only for a beat arriving for its own macro. Each
+       bundle's first macro follows the neighbour buffer that has already
+       arrived, the one before it first, so no macro is read three times in
+       a row.
+     - Partly fixed. Case C4 of ``+test=returns`` returns four buffers in
+       reverse order, then two long bundles back to back, over 57 offsets,
+       releases and port assignments, and failed 12 of them on the RTL
+       before the change. Open: N7.
    * - C9
      - The table of each buffer's first macro and last beat has no stated
        value after reset, and a buffer that returns before buffer 0 reads
        buffer 0's entry.
      - low
      - State the reset value in the plan.
-     - The RTL resets both tables to zero; the plan does not say so.
+     - Fixed in the plan, which now also states the arrival marks.
 
+Review of the close rule and the return macros
+----------------------------------------------
+
+The changes for C1 and C8 were reviewed from the requirements and the plan
+alone, by working cases through them, with a small lane model and an
+exhaustive search of the holding entries. N7 comes from the return path
+model, ``model/return_sim.py``, which follows the RTL cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Checked by, status
+   * - N1
+     - A count of bundles at 168 bytes alone misses groups of short
+       packets, whose bundles close at 12 ends near 102 bytes. Round robin
+       over 48 queues of one-segment packets from an empty start takes 0.76
+       segments per cycle, as before the change.
+     - high
+     - Count the bundles that hold 168 bytes or nine ends.
+     - Fixed. The model's round robin of one-segment packets over 2 to 64
+       queues keeps 993 or more.
+   * - N2
+     - Once the closes are spread, about a quarter of a round-robin stream's
+       bundles stand past the mark, so the count keeps the early close acting
+       over more than about 24 queues and bundles fill less (211 bytes over
+       32 queues of 16-byte segments against 240).
+     - high
+     - None. A trigger on the count against the free slots, tried in the
+       model, left one-segment packets over 48 queues at 0.91. The fill over
+       any number of queues stays at or above the same mix's fill over 64
+       queues, so the HBM command rate stays within what 64 queues need.
+     - Accepted, stated in the plan.
+   * - N3
+     - With ``IDLE_TIMEOUT`` at 0, stopped queues whose bundles stand past
+       the mark keep the count up, and the other queues' bundles close
+       early (240 to 192 bytes with five streaming queues).
+     - medium
+     - Leave bundles marked by a flush or an idle expiry out of the count.
+       Stopped queues without a timeout lower the fill, not the rate.
+     - Marked bundles left out; the rest accepted and stated in the plan.
+   * - N4
+     - The plan said the 12-cycle spacing keeps all closes below one in 10
+       cycles. Only early closes are spaced; full closes of a group in
+       phase come 9 in 12 cycles.
+     - low
+     - Say that the spacing keeps early closes from adding to a burst.
+     - Fixed in the plan.
+   * - N5
+     - "A segment that brings it to 168 bytes" reads as the crossing segment
+       only, which gives 0.80 over 56 queues instead of 1.00.
+     - low
+     - Say a segment after which the bundle holds 168 bytes or more.
+     - Fixed in the plan.
+   * - N6
+     - The count is three cycles old and can include bundles closed in
+       those cycles.
+     - low
+     - None needed; the spacing of 12 cycles stands.
+     - Stated in the plan.
+   * - N7
+     - Reads can still wait. Where repeats of one macro along the read
+       order fall on the same macro again and again, that macro serves more
+       than one access per cycle while long bundles arrive back to back.
+       Two-beat bundles that arrived with neither neighbour and one-beat
+       bundles that arrived after both read macro 1 in two cycles of three,
+       both entries fill, and the egress loses a cycle with a segment
+       available. The model's search over 9,088 random return orders found
+       7 such seeds, against 84 with the rules before the change. Where the
+       repeats take the two macros in turn, an exhaustive search of the
+       entries over every arrival pattern finds no wait.
+     - medium
+     - Open. The first macro would have to keep the repeats in turn along
+       the read order, which needs the lengths of bundles not yet arrived,
+       or the lane would need more entries or a way to pause its returns.
+     - Open. ``python3 model/return_sim.py alternating`` shows the case.
+   * - N8
+     - The buffer before could already hold its next use, released and
+       returned ahead of the arriving bundle, and the rule aligned to it.
+     - low
+     - The buffer before counts only while the release has not reached the
+       arriving bundle's buffer.
+     - Fixed in the RTL and the plan.
+   * - N9
+     - The plan did not say which macro a bundle starts in when neither
+       neighbour counts, nor how the arrival marks reset.
+     - low
+     - State both.
+     - Fixed in the plan.

@@ -124,17 +124,13 @@ after reset, and the first after an ``eop``, has ``sop`` set, and no other
 has. A segment of any length may carry ``eop`` or not. Bytes beyond the
 count are ignored.
 
-A lane accepts one segment per cycle in sustained operation when all 64 of
-its queues take turns in round robin, except while
-``CONTROL.lane_enable[N]`` is low. Round robin over fewer queues can be
-slower, because queues that fill in phase then close together while enough
-slots are spare that the early close does not act. With 16-byte segments
-from an empty start, a lane took one segment per cycle over 16 queues, 0.98
-over 32, 0.88 over 40, 0.78 over 48, 0.71 over 56, 0.83 over 60 and 0.997
-over 62. With queues in random order a lane takes at least 0.93 segments per
-cycle over any 10,000 cycles, because a queue that needs a new slot can find
-every slot held by an open bundle or by a closed one that waits for its
-drain. Segments of one queue may arrive in consecutive cycles.
+A lane accepts one segment per cycle in sustained operation, at least 9,900
+in any 10,000 cycles, when its queues take turns in round robin, whatever
+their number, except while ``CONTROL.lane_enable[N]`` is low. With queues in
+random order a lane takes at least 0.93 segments per cycle over any 10,000
+cycles, because a queue that needs a new slot can find every slot held by an
+open bundle or by a closed one that waits for its drain. Segments of one
+queue may arrive in consecutive cycles.
 
 Bundles
 -------
@@ -158,9 +154,10 @@ An open bundle closes, and gets the queue's next sequence number, when:
 * software writes ``FLUSH`` for its lane;
 * it has just taken a segment and now holds at least 168 bytes or nine
   packet ends, while the lane has fewer than six slots that are free or
-  closed and waiting for their write, and no bundle of the lane has closed
-  in the 11 cycles before (early close), which keeps queues that fill in
-  phase from all closing at once;
+  closed and waiting for their write, or had at least six open bundles of
+  168 bytes or more three cycles before, and no bundle of the lane has
+  closed in the 11 cycles before (early close), which keeps queues that fill
+  in phase from all closing at once;
 * a segment waits for a slot while none is free and none is closed (forced
   close of the fullest open bundle, counted in ``STATUS.forced_close``);
   with 64 slots and 64 queues this cannot happen, since every open bundle
@@ -326,7 +323,12 @@ of these hold:
   edge of every bundle requested before it on ``w_rdN_``.
 
 At every edge at which ``w_outN_ready`` is high and a segment is available,
-``w_outN_valid`` is high as well, so a segment is taken. All segments of a
+``w_outN_valid`` is high as well, so a segment is taken. One case is open
+against this rule: where many of the lane's bundles return out of request
+order, some ahead of both their neighbours and some after both, and long
+bundles then arrive back to back while the lane sends short ones, a segment
+can wait one cycle
+(*Fornacite-HBP design review*, item N7). All segments of a
 bundle become available together, so an available bundle leaves in
 consecutive cycles of ready, and the next bundle follows without a gap once
 it is available too. A bundle that is still arriving may start to leave

@@ -288,9 +288,10 @@ The lane closes bundles as *Fornacite-HBP interfaces* states in its section
 to 12 packet ends. A segment holds at most 16 bytes, so every segment fits the
 open bundle of its queue, and a segment needs a new slot only when its queue
 has no open bundle, or one that a flush or an idle expiry has marked. A
-bundle also closes early after a segment that brings it to at least 168
+bundle also closes early after a segment that leaves it with at least 168
 bytes or nine packet ends, while the lane has fewer than six slots that are
-free or closed and waiting for their write, and no bundle of the lane has
+free or closed and waiting for their write, or at least six open, unmarked
+bundles that hold 168 bytes or nine ends, and no bundle of the lane has
 closed in the last 11 cycles. The table stage decides these closes at append
 time, for the bundle that has just taken the segment. Idle, flush and forced
 closes come on top.
@@ -308,17 +309,36 @@ would end that way; the close above 224 bytes leaves no such close.
 
 Closes above 224 bytes or at 12 ends take 12 segments or more each, so they
 come no faster than one in 12 cycles on average, and they bunch only when
-queues fill in phase, as they do from an empty start. The early close takes
-queues out of such a group one at a time while it passes from 168 bytes or
-nine ends to its full size. Its 12 cycles count from the lane's last close
-of any kind, so an early close never adds to a burst, and the condition on
-spare slots stops it once six queues have closed within a round, which keeps
-closes below one in 10 cycles, against the drain's one in 8. A stream of full
-16-byte segments reaches 168 bytes only with its 11th segment (176 bytes), so
-its bundles keep 11 segments or more. With an early close at 160 bytes, the
-slice bench's case of a stopped egress, in which each lane reads from one
-pseudo-channel with bank times between its reads, slows a lane to 837
-segments per 1,000 cycles.
+queues fill in phase, as they do from an empty start. Such a group would
+close within one round and need a new slot for each of its queues in the
+next, while the drains free one slot in 8 cycles. With fewer than 59 queues
+in round robin at least six slots stay spare, so spare slots alone never
+show the burst coming, and a lane then took 0.88 segments per cycle over 40
+queues and 0.70 over 56. The count of open bundles at 168 bytes or nine ends
+shows it rounds ahead, since a group in phase reaches either mark together.
+The early close takes queues out of such a group one at a time while it
+passes from the mark to its full size. The early close's 12 cycles count
+from the lane's last close of any kind, so an early close never adds to a
+burst. A stream of full 16-byte segments reaches 168 bytes only with its
+11th segment (176 bytes), so its bundles keep 11 segments or more. With an
+early close at 160 bytes, the slice bench's case of a stopped egress, in
+which each lane reads from one pseudo-channel with bank times between its
+reads, slows a lane to 837 segments per 1,000 cycles.
+
+Once the closes are spread, about a quarter of the queues of a round-robin
+stream stand past the mark at any time, so with more than about 24 queues
+the count keeps the early close acting and bundles fill less than the full
+240 bytes. In the reference model the fill over any number of queues stays
+at or above the fill of the same mix over 64 queues, where spare slots alone
+keep the early close acting, so the HBM command rate stays within what 64
+queues need. Stopped queues whose open bundles stand past the mark, with
+``IDLE_TIMEOUT`` at 0, keep the count up in the same way and lower the fill of
+the other queues, not their rate.
+
+The count is taken in three registered steps from the queue table's open
+and marked flags, lengths and end counts (a flag per queue, counts of eight
+queues, their sum), so the early close acts on the count as it stood three
+cycles before, which can include bundles closed in those cycles.
 
 The bank of a row depends on its slot's class, and queues next to each other
 in round robin whose bundles each advance one row per turn keep the distance
@@ -348,11 +368,11 @@ bundle.
    * - 0%
      - 1 to 16
      - 1,000
-     - 185
+     - 186
    * - 5%, 10%, 20%, 30%
      - 1 to 16, 16
-     - 994 to 1,000
-     - 216 to 230
+     - 996 to 998
+     - 213 to 231
    * - 50%
      - 16, 16
      - 1,000
@@ -371,14 +391,20 @@ bundle.
      - 191
    * - 100%
      - 1 to 16
-     - 1,000
+     - 998
      - 102
 
 Every mix of ``model/lane_sim.py --mixes`` keeps 994 or more at this grant
 delay and 990 or more with 7 to 28 cycles. In random order over 64 queues the
-model's lane takes 973 to 987 segments per 1,000 cycles, because a queue can
-come back before its last slot has drained. The RTL takes at least 9,456 in any
-10,000 cycles over 35 mixes, and 766 in its worst 1,000 cycles. An early close of the fullest bundle, with
+model's lane takes 969 to 989 segments per 1,000 cycles, because a queue can
+come back before its last slot has drained. Round robin over any number of
+queues from 2 to 64, from an empty start, keeps 993 or more over 10,000
+cycles from cycle 3,000, with full 16-byte segments of long packets
+(``rr_queues_N``) and with one-segment packets of 1 to 16 bytes
+(``rr_ends_N``). Before the count joined the close rule, the RTL took at
+least 9,456 segments in any 10,000 cycles over 35 mixes of random order, and
+766 in its worst 1,000 cycles; that measurement has not been repeated since.
+An early close of the fullest bundle, with
 ties going to the lowest queue, gives 460 with 64 queues in round robin,
 because during a stall every bundle is equally full and the lowest queue is
 the next one in the round robin, so each early close stalls the lane again.
@@ -524,12 +550,30 @@ unpacker. The first segment of a bundle is row 1, so it needs the header's
 length but no rotation.
 
 As the first beat of a bundle arrives, the lane notes from its header the
-bundle's last beat, and writes only the beats up to it. The first beat goes
-to the macro after the one that holds the last beat of the buffer before, and
-the beats of a bundle alternate between the macros. The unpacker's reads in
-buffer order therefore alternate too, except after a bundle that arrived ahead
-of the one before it, while that buffer's table entries still came from its
-previous use.
+bundle's last beat, and writes only the beats up to it. The beats of a bundle
+alternate between the macros, from a first macro chosen by the neighbours
+that have already arrived. If the buffer before has arrived, the first beat
+goes to the macro after the one that holds that buffer's last beat.
+Otherwise, if the buffer after has arrived, the bundle starts so that its
+last beat lies in the macro before that buffer's first beat. Where neither
+counts, the bundle starts in the macro after the last beat that the table
+holds for the buffer before. A buffer counts as arrived from its first beat
+until its release. The buffer before counts only while the release has not
+reached the arriving bundle's buffer, since once released it can take the
+bundle of its next use, and the buffer after counts only while the release
+does not stand at it, since until then it holds the bundle of its previous
+use. The arrival marks and both tables, of first macros and of last beats,
+are zero after reset.
+
+The unpacker's reads in buffer order therefore alternate between the macros,
+except between a bundle and the buffer after it where the bundle arrived
+after both its neighbours and they asked for different first macros. Such a
+bundle satisfies the buffer before it, so the boundary before it alternates,
+and the buffer after it arrived before it, so the boundary after that one
+alternates too. Two boundaries next to each other never both repeat a macro,
+and no macro is read in three consecutive reads. A bundle whose buffer before
+has been released is the head of the unpacker, whose first beat bypasses the
+macros, so that boundary is never read in consecutive cycles.
 
 A read of the unpacker takes its macro ahead of a return write. A write that
 finds its macro taken waits in a holding buffer of two entries, each with the
@@ -558,11 +602,17 @@ follows.
      - is written
 
 An arriving beat always finds an entry, because an entry for the other macro
-drains in the same cycle, unless both entries wait for the read's macro. In
-that case the read waits a cycle whenever a beat arrives, and the older entry
-drains. Both entries wait for one macro only after reads or writes of one
-macro in consecutive cycles, which happen only where bundles return out of
-order. A read of a beat that still waits in an entry takes the beat from the
+drains in the same cycle, unless both entries wait for the read's macro and
+the beat is for that macro too. In that case alone the read waits a cycle,
+and the older entry drains. A beat for the other macro is written at once,
+since no entry waits for that macro. Both entries wait for one macro only
+after reads or writes of one macro in consecutive cycles. Where the
+boundaries that repeat a macro take the two macros in turn along the read
+order, no read waits, whatever beats arrive. A read can still wait where
+repeats in a row along the read order fall on one macro while long bundles
+arrive back to back, which takes several bundles that each arrived after both
+their neighbours. A read of a beat
+that still waits in an entry takes the beat from the
 entry in the next cycle, since that entry can neither drain nor load while its
 macro is read. A buffer is released only once none of its beats waits in an
 entry, so a later bundle in the same buffer never meets an old write. Reset
@@ -574,11 +624,10 @@ room as it lands, counting the beat that the segment cutter frees in the same
 cycle, so no read is wasted. The cutter works on the first two beats of the
 window and frees one or, where a bundle ends in the low half of the next
 beat, both, and the third takes a read issued while the cutter still needs
-them. Since a read waits for a return write only in the case above, a bundle
-held in the buffer follows the one before it with no cycle lost, also when
-every segment takes a whole beat, as *Fornacite-HBP interfaces* states in its
-section *Egress segments*, unless that case falls on a cycle in which the
-window has no beat to spare.
+them. A bundle held in the buffer follows the one before it with no cycle
+lost, also when every segment takes a whole beat, as *Fornacite-HBP
+interfaces* states in its section *Egress segments*, except where a read
+waits in the case above while the window has no beat to spare.
 
 The read return must give the first segment at the west pin at most 9 cycles
 after the first beat at the east pin, without contention. The stages, for the

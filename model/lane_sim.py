@@ -27,12 +27,22 @@ class CloseRule:
     early_count: str = "free_closed"
     full_bytes: int = hm.PAYLOAD_BYTES
     early_after: str = "early"
+    # Open bundles at early_bytes or early_ends that also allow an early close (0: never),
+    # counted early_group_delay cycles before the segment that closes
+    early_group: int = 0
+    early_group_delay: int = 3
 
 
 # Rule of the specification: a bundle closes above 224 bytes, so every segment
-# fits an open bundle, and it closes early, after its own segment, only when no
-# bundle of the lane has closed in the last 12 cycles
-SPECIFIED_RULE = CloseRule(168, 9, 6, 12, "append", full_bytes=hm.CLOSE_ABOVE + 1, early_after="any")
+# fits an open bundle, and it closes early, after its own segment, while fewer
+# than six slots are spare or at least six open bundles hold 168 bytes or nine
+# ends, and only when no bundle of the lane has closed in the last 12 cycles
+SPECIFIED_RULE = CloseRule(168, 9, 6, 12, "append", full_bytes=hm.CLOSE_ABOVE + 1, early_after="any", early_group=6)
+
+# The same without the count of full open bundles, which fails round robin over
+# 24 to 62 queues from an empty start: the queues fill in phase and close in one
+# burst every round while too many slots are spare for the early close to act
+SPARE_ONLY_RULE = replace(SPECIFIED_RULE, early_group=0)
 
 # Rule before it: a segment that does not fit closes its bundle and opens the next at once,
 # and early closes count only from the last early close
@@ -195,8 +205,10 @@ class Lane:
         self.drains = deque()
         self.frees = deque()
 
-        # Close timers
+        # Close timers, and the count of open bundles at the early length, as it was
+        # early_group_delay cycles ago
         self.last_early = -10 ** 9
+        self.past_counts = deque([0] * max(1, self.rule.early_group_delay), maxlen=max(1, self.rule.early_group_delay))
         self.activity = deque()
         self.last_segment = {}
         self.flushing = False
@@ -388,6 +400,8 @@ class Lane:
         spare = len(self.free)
         if self.rule.early_count == "free_closed":
             spare += self.closed_count
+        if self.rule.early_group and self.past_counts[0] >= self.rule.early_group:
+            return True
         return spare < self.rule.early_below
 
     def early_eligible(self, bundle):
@@ -450,6 +464,8 @@ class Lane:
                 self.timed_close(t)
 
         self.write_banks(t, busy)
+        if self.rule.early_group:
+            self.past_counts.append(sum(1 for b in self.packer.open.values() if self.early_eligible(b)))
         self.cycle += 1
 
     def ingress(self, t):
@@ -601,6 +617,12 @@ def case_source(name, seed=1):
         return Source([(None, random_queue(64), full, full)], seed=seed), None
     if name == "rr64_short_ends":
         return EndShareSource(round_robin(64), 0.2, uniform(1, 16), full, seed=seed), None
+    if name.startswith("rr_queues_"):
+        queues = int(name[len("rr_queues_"):])
+        return Source([(None, round_robin(queues), long_packet, full)], seed=seed), None
+    if name.startswith("rr_ends_"):
+        queues = int(name[len("rr_ends_"):])
+        return EndShareSource(round_robin(queues), 1.0, uniform(1, 16), full, seed=seed), None
     raise ValueError(f"unknown case {name}")
 
 
@@ -617,6 +639,13 @@ CASES = {
     "random_single16": (30000, 100000),
     "rr64_short_ends": (3000, 30000),
 }
+
+# Round robin over 2 to 64 queues from an empty start, measured over 10,000 cycles
+# from cycle 3,000: full 16-byte segments of long packets, and packets of one
+# segment of 1 to 16 bytes, whose bundles close at 12 ends
+for _queues in range(2, 65):
+    CASES[f"rr_queues_{_queues}"] = (3000, 10000)
+    CASES[f"rr_ends_{_queues}"] = (3000, 10000)
 
 
 def run_case(name, rule=None, timing=None, seed=1, scale=1.0):
@@ -657,7 +686,7 @@ def run_mix(share, last, middle, rule=None, timing=None, seed=1, warmup=3000, cy
 def main():
     parser = argparse.ArgumentParser(description="Lane throughput in segments per 1,000 cycles")
     parser.add_argument("cases", nargs="*", default=list(CASES))
-    parser.add_argument("--rule", choices=["specified", "previous", "search", "lowest"], default="specified")
+    parser.add_argument("--rule", choices=["specified", "spare_only", "previous", "search", "lowest"], default="specified")
     parser.add_argument("--staging", choices=["specified", "previous"], default="specified")
     parser.add_argument("--mixes", action="store_true", help="run the mixes of round robin from an empty start")
     parser.add_argument("--seeds", type=int, default=1)
@@ -669,6 +698,7 @@ def main():
     parser.add_argument("--early-count", choices=["free_closed", "free"])
     parser.add_argument("--early-after", choices=["early", "any"])
     parser.add_argument("--full-bytes", type=int)
+    parser.add_argument("--early-group", type=int)
     parser.add_argument("--slots", type=int, default=64)
     parser.add_argument("--latency", type=int, default=7)
     parser.add_argument("--jitter", type=int, default=7)
@@ -679,10 +709,10 @@ def main():
     args = parser.parse_args()
 
     # Apply the options to the chosen rule and staging
-    rule = {"specified": SPECIFIED_RULE, "previous": PREVIOUS_RULE, "search": SEARCH_RULE,
-            "lowest": LOWEST_QUEUE_RULE}[args.rule]
+    rule = {"specified": SPECIFIED_RULE, "spare_only": SPARE_ONLY_RULE, "previous": PREVIOUS_RULE,
+            "search": SEARCH_RULE, "lowest": LOWEST_QUEUE_RULE}[args.rule]
     for name in ["early_bytes", "early_ends", "early_below", "early_interval", "early_pick", "early_count",
-                 "early_after", "full_bytes"]:
+                 "early_after", "full_bytes", "early_group"]:
         if getattr(args, name) is not None:
             rule = replace(rule, **{name: getattr(args, name)})
     timing = LaneTiming() if args.staging == "specified" else PREVIOUS_TIMING

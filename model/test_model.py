@@ -4,7 +4,9 @@ import random
 import unittest
 
 import hbp_model as hm
+import holding_entries as he
 import lane_sim as ls
+import return_sim as rs
 
 
 def stream(queue_count, segments, seed, max_bytes=16, max_packet=600):
@@ -266,11 +268,112 @@ class LaneTest(unittest.TestCase):
         print(f"  10% short ends, specified rule on the previous staging: worst window {worst:.0f}")
         self.assertLess(worst, 990)
 
+    def test_specified_rule_meets_round_robin_over_any_queue_count(self):
+        # Round robin over 2 to 64 queues from an empty start, 10,000 cycles from cycle 3,000
+        worst = {}
+        for kind in ("queues", "ends"):
+            for queues in range(2, 65):
+                result = ls.run_case(f"rr_{kind}_{queues}", ls.SPECIFIED_RULE)
+                worst[kind] = min(worst.get(kind, 1000.0), result["rate"])
+                self.assertGreaterEqual(result["rate"], 990, (kind, queues, result))
+        print("  round robin over 2 to 64 queues: " + ", ".join(f"{k} worst {r:.1f}" for k, r in worst.items()))
+
+    def test_spare_only_rule_misses_round_robin_over_fewer_queues(self):
+        # Without the count of open bundles that could close early, the queues close in one
+        # burst every round
+        for kind in ("queues", "ends"):
+            rates = {q: ls.run_case(f"rr_{kind}_{q}", ls.SPARE_ONLY_RULE)["rate"] for q in (40, 48, 56)}
+            print(f"  {kind}, spare slots alone: " + ", ".join(f"{q} queues {r:.1f}" for q, r in rates.items()))
+            for queues, rate in rates.items():
+                self.assertLess(rate, 990, (kind, queues))
+
     def test_fewer_slots_than_queues_fail(self):
         for case in ["rr64_byte"]:
             result = ls.run_case(case, ls.SPECIFIED_RULE, ls.LaneTiming(slots=63), scale=0.3)
             print(f"  {case} with 63 slots: {result['rate']:.1f} per 1000")
             self.assertLess(result["rate"], 990)
+
+
+class ReturnPathTest(unittest.TestCase):
+    def test_segments_match_reference(self):
+        rng = random.Random(5)
+        for _ in range(300):
+            length = rng.randint(1, hm.PAYLOAD_BYTES)
+            ends = sorted(rng.sample(range(length), rng.randint(0, min(hm.MAX_ENDS, length))))
+            bundle = hm.Bundle(0, 0, bytes(length), False, ends)
+            stops = []
+            for piece in hm.unpack(bundle, 0):
+                stops.append((stops[-1] if stops else -1) + len(piece.data))
+            self.assertEqual(rs.segment_ends(length, ends), stops)
+
+    def test_final_beat(self):
+        for length, final in [(1, 0), (16, 0), (17, 1), (48, 1), (49, 2), (224, 7), (225, 7), (240, 7)]:
+            self.assertEqual(rs.final_beat(length), final, length)
+
+    def test_one_beat_bundles_in_one_bank_idle_the_egress_under_previous_rules(self):
+        counts = rs.run_reproduction(rs.PREVIOUS_RULES).counts
+        print(f"  previous rules: {counts.held_reads} held reads, {counts.idle_available} idle cycles")
+        self.assertEqual(counts.held_reads, 1)
+        self.assertEqual(counts.costly_holds, 1)
+        self.assertEqual(counts.idle_available, 1)
+        self.assertEqual(counts.first_costly, (190, 19, 0, 195))
+        self.assertEqual(counts.overflows + counts.wrong_beats, 0)
+
+    def test_one_beat_bundles_keep_the_egress_busy_under_specified_rules(self):
+        counts = rs.run_reproduction(rs.SPECIFIED_RULES).counts
+        self.assertEqual(counts.held_reads, 0)
+        self.assertEqual(counts.idle_available, 0)
+        self.assertEqual(counts.overflows + counts.wrong_beats, 0)
+        self.assertEqual(counts.segments, 154)
+
+    def test_alternating_bundles_lose_one_egress_cycle_and_no_beat(self):
+        for rules, held in [(rs.PREVIOUS_RULES, 2), (rs.SPECIFIED_RULES, 1)]:
+            counts = rs.run_alternating(rules).counts
+            print(f"  {rules.name()}: {counts.held_reads} held reads, {counts.idle_available} idle cycles")
+            self.assertEqual(counts.held_reads, held, rules)
+            self.assertEqual(counts.idle_available, held, rules)
+            self.assertEqual(counts.overflows + counts.wrong_beats, 0, rules)
+
+    def test_neighbour_rule_never_reads_one_bank_three_times(self):
+        for closed in (False, True):
+            result = rs.check_orders("neighbour", 6, closed)
+            print(f"  neighbour, 6 buffers, closed {closed}: {result['cases']} cases")
+            self.assertEqual(result["cases"], 720 * 2 ** 6 * 2 ** 5 * (2 if closed else 1))
+            self.assertEqual(result["triples"], 0)
+            self.assertEqual(result["double_boundaries"], 0)
+
+    def test_stale_rule_reads_one_bank_three_times(self):
+        result = rs.check_orders("stale", 3)
+        self.assertEqual(result["example"]["order"], [3, 2, 1])
+        self.assertEqual(result["example"]["reads"], [0, 1, 1, 1, 0])
+        for closed in (False, True):
+            result = rs.check_orders("stale", 5, closed)
+            print(f"  stale, 5 buffers, closed {closed}: {result['triples']} of {result['cases']} cases")
+            self.assertGreater(result["triples"], 0)
+
+    def test_short_search(self):
+        # Seed 398 holds back a read under the previous rules and idles the egress
+        done, totals, worst, failing = rs.search(range(391, 401), 3000, report=lambda line: None)
+        for rules, counts in totals.items():
+            print(f"  {rules.name()}: {counts.held_reads} held reads, {counts.costly_holds} followed by an idle "
+                  f"egress, {counts.order_runs} runs of three reads in one bank")
+            self.assertEqual(counts.overflows + counts.wrong_beats, 0, rules)
+            self.assertEqual(counts.idle_unexplained, 0, rules)
+        self.assertGreater(totals[rs.PREVIOUS_RULES].costly_holds, 0)
+        self.assertGreater(totals[rs.PREVIOUS_RULES].order_runs, 0)
+        self.assertEqual(totals[rs.SPECIFIED_RULES].order_runs, 0)
+        self.assertEqual(totals[rs.SPECIFIED_RULES].cycle_runs, 0)
+
+
+class HoldingEntryTest(unittest.TestCase):
+    def test_no_wait_while_repeats_take_turns(self):
+        trace, states = he.search(1)
+        print(f"  repeats in turn: {states} states, no read waits")
+        self.assertIsNone(trace)
+
+    def test_wait_when_repeats_fall_on_one_macro(self):
+        trace, _ = he.search(2)
+        self.assertIsNotNone(trace)
 
 
 if __name__ == "__main__":

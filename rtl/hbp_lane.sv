@@ -119,6 +119,7 @@ module hbp_lane #(
   logic [63:0]  open_flags;
   logic [63:0]  must_flags;
   logic [511:0] lengths;
+  logic [255:0] end_counts;
 
   // Packer to slot manager
   logic         slot_ready;
@@ -353,7 +354,8 @@ module hbp_lane #(
     .idle_cycles     (idle_cycles),
     .open_flags      (open_flags),
     .must_flags      (must_flags),
-    .lengths         (lengths)
+    .lengths         (lengths),
+    .end_counts      (end_counts)
   );
 
   hbp_slots #(
@@ -379,6 +381,7 @@ module hbp_lane #(
     .open_flags          (open_flags),
     .must_flags          (must_flags),
     .lengths             (lengths),
+    .end_counts          (end_counts),
     .request_valid       (request_valid),
     .request_queue       (request_queue),
     .request_check_flags (request_check_flags),

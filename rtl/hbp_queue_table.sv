@@ -41,7 +41,8 @@ module hbp_queue_table (
   // Flags for the close scheduler
   output logic [63:0]  open_flags,
   output logic [63:0]  must_flags,
-  output logic [511:0] lengths
+  output logic [511:0] lengths,
+  output logic [255:0] end_counts
 );
 
   logic         write_valid;
@@ -204,6 +205,7 @@ module hbp_queue_table (
     assign lengths[8*q +: 8] = length;
     assign sequences[8*q +: 8] = sequence_number;
     assign ends[4*q +: 4] = end_count;
+    assign end_counts[4*q +: 4] = end_count;
     assign starts[q] = start;
     assign lists[q] = end_list;
   end

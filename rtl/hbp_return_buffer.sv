@@ -48,7 +48,11 @@ module hbp_return_buffer (
   logic         final_arriving;
   logic         write_needed;
   logic [15:0]  first_bank;
+  logic [15:0]  arrived;
   logic [3:0]   previous_buffer;
+  logic [3:0]   next_buffer;
+  logic         after_previous;
+  logic         before_next;
   logic         arrival_bank;
   logic         write_first_bank;
   logic         write_bank;
@@ -83,11 +87,22 @@ module hbp_return_buffer (
   assign arrival_row = {arrival_last_row[3:1], arrival_last_row[0] & ~(&arrival_last_row[3:1])};
   assign arrival_final = 3'((5'(arrival_row) + 5'd1) >> 1);
 
-  // Put each bundle's first beat in the bank after the last beat of the bundle before
-  // Reads in buffer order then alternate banks, except where a bundle arrived ahead of
-  // the one before it, whose table entries still came from its previous use.
+  // Choose each bundle's first bank from the neighbour that has already arrived
+  // A bundle whose buffer before has arrived starts in the bank after that buffer's last
+  // beat. Otherwise, if the buffer after has arrived, the bundle ends in the bank before
+  // that buffer's first beat. The read order then has the same bank twice in a row only
+  // between a bundle and the buffer after it where the bundle arrived after both its
+  // neighbours, and never at two neighbouring boundaries, so no bank is read three times
+  // in a row. A neighbour counts only while it holds the same round of reads: the buffer
+  // before has moved on to its next use once the release stands at this buffer, and the
+  // buffer after still holds its previous use while the release stands at it.
   assign previous_buffer = return_buffer - 4'd1;
-  assign arrival_bank = ~(first_bank[previous_buffer] ^ final_table[previous_buffer][0]);
+  assign next_buffer = return_buffer + 4'd1;
+  assign after_previous = arrived[previous_buffer] && (return_buffer != release_buffer);
+  assign before_next = arrived[next_buffer] && (next_buffer != release_buffer);
+  assign arrival_bank = (after_previous || !before_next) ?
+      ~(first_bank[previous_buffer] ^ final_table[previous_buffer][0]) :
+      ~first_bank[next_buffer] ^ arrival_final[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -96,6 +111,15 @@ module hbp_return_buffer (
     end else if (return_valid && (arrive_count == 3'd0)) begin
       first_bank[return_buffer] <= arrival_bank;
       final_table[return_buffer] <= arrival_final;
+    end
+  end
+
+  // Mark each buffer from its bundle's first beat until its release
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrived <= 16'd0;
+    end else begin
+      arrived <= (arrived & ~complete_clear) | ((return_valid && (arrive_count == 3'd0)) ? 16'd1 << return_buffer : 16'd0);
     end
   end
 
@@ -140,9 +164,10 @@ module hbp_return_buffer (
   assign read_address = {fetch_buffer, fetch_beat[2:1]};
 
   // Hold the read back only when a return write could find no entry
-  // With both entries waiting for the read's bank, the read waits a cycle while the older
-  // one drains. The check leaves out the arriving beat's bank to keep the read enable short.
-  assign fetch_blocked = return_valid && (&hold_valid) && (hold_bank[0] == fetch_bank) && (hold_bank[1] == fetch_bank);
+  // That is a beat arriving for the read's bank while both entries wait for that bank;
+  // the read then waits a cycle while the older entry drains.
+  assign fetch_blocked = write_needed && (write_bank == fetch_bank) && (&hold_valid) && (hold_bank[0] == fetch_bank) &&
+      (hold_bank[1] == fetch_bank);
 
   // Serve each bank: the read first, then the older parked write, then the arriving write
   // The write data selects come from the entries' registers alone.

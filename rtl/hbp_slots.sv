@@ -29,6 +29,7 @@ module hbp_slots #(
   input  logic [63:0]  open_flags,
   input  logic [63:0]  must_flags,
   input  logic [511:0] lengths,
+  input  logic [255:0] end_counts,
 
   // Close requests
   output logic         request_valid,
@@ -74,6 +75,10 @@ module hbp_slots #(
   logic         exhausted_next;
   logic         early_short;
   logic [3:0]   early_timer;
+  logic [63:0]  past_flags;
+  logic [7:0][3:0] past_groups;
+  logic [6:0]   past_total;
+  logic         early_phase;
   logic         self_pending;
   logic [5:0]   self_queue;
   logic [5:0]   self_slot;
@@ -206,8 +211,61 @@ module hbp_slots #(
     end
   end
 
-  // Allow an early close while fewer than six slots are spare, and not within 12
-  // cycles of any close, so that early closes never add to a burst of closes
+  // Count the open bundles that could close early, in three registered steps
+  // Queues that fill in phase reach 168 bytes or nine ends together, rounds before
+  // they all close at once, whether or not slots are short at that time. Bundles
+  // marked by a flush or an idle expiry close anyway and are left out.
+  localparam logic [7:0] EARLY_BYTES = 8'd168;
+  localparam logic [3:0] EARLY_ENDS = 4'd9;
+
+  for (genvar q = 0; q < 64; q++) begin : g_past
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        past_flags[q] <= 1'b0;
+      end else begin
+        past_flags[q] <= open_flags[q] && !must_flags[q] &&
+            ((lengths[8*q +: 8] >= EARLY_BYTES) || (end_counts[4*q +: 4] >= EARLY_ENDS));
+      end
+    end
+  end
+
+  function automatic logic [3:0] count_group(input logic [7:0] flags);
+    logic [3:0] total;
+    total = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      total = total + 4'(flags[i]);
+    end
+    return total;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      past_groups <= '0;
+    end else begin
+      for (int g = 0; g < 8; g++) begin
+        past_groups[g] <= count_group(past_flags[8*g +: 8]);
+      end
+    end
+  end
+
+  always_comb begin
+    past_total = 7'd0;
+    for (int g = 0; g < 8; g++) begin
+      past_total = past_total + 7'(past_groups[g]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_phase <= 1'b0;
+    end else begin
+      early_phase <= past_total >= 7'd6;
+    end
+  end
+
+  // Allow an early close while fewer than six slots are spare or at least six open
+  // bundles could close early, and not within 12 cycles of any close, so that early
+  // closes never add to a burst of closes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       early_timer <= 4'd0;
@@ -218,7 +276,7 @@ module hbp_slots #(
     end
   end
 
-  assign early_allowed = early_short && early_timer == 4'd0;
+  assign early_allowed = (early_short || early_phase) && early_timer == 4'd0;
 
   // Remember a segment that waits on its own bundle or on a forced close
   always_ff @(posedge clk) begin
