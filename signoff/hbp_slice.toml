@@ -39,8 +39,8 @@ lib = { slow = "build/hbp_sched/views/hbp_sched_slow.lib", typical = "build/hbp_
 # lanes' centre line, and VDD and VSS bumps take turns 25 um apart up each
 # column. Each pad feeds its own rail's M9 straps under it at three heights.
 [power]
-sources.VDD = [["M9", 11.032, 21.0], ["M9", 11.032, 25.0], ["M9", 11.032, 29.0], ["M9", 19.232, 21.0], ["M9", 19.232, 25.0], ["M9", 19.232, 29.0], ["M9", 11.032, 71.0], ["M9", 11.032, 75.0], ["M9", 11.032, 79.0], ["M9", 19.232, 71.0], ["M9", 19.232, 75.0], ["M9", 19.232, 79.0], ["M9", 11.032, 121.0], ["M9", 11.032, 125.0], ["M9", 11.032, 129.0], ["M9", 19.232, 121.0], ["M9", 19.232, 125.0], ["M9", 19.232, 129.0], ["M9", 11.032, 171.0], ["M9", 11.032, 175.0], ["M9", 11.032, 179.0], ["M9", 19.232, 171.0], ["M9", 19.232, 175.0], ["M9", 19.232, 179.0], ["M9", 11.032, 221.0], ["M9", 11.032, 225.0], ["M9", 11.032, 229.0], ["M9", 19.232, 221.0], ["M9", 19.232, 225.0], ["M9", 19.232, 229.0], ["M9", 11.032, 271.0], ["M9", 11.032, 275.0], ["M9", 11.032, 279.0], ["M9", 19.232, 271.0], ["M9", 19.232, 275.0], ["M9", 19.232, 279.0], ["M9", 11.032, 321.0], ["M9", 11.032, 325.0], ["M9", 11.032, 329.0], ["M9", 19.232, 321.0], ["M9", 19.232, 325.0], ["M9", 19.232, 329.0], ["M9", 11.032, 371.0], ["M9", 11.032, 375.0], ["M9", 11.032, 379.0], ["M9", 19.232, 371.0], ["M9", 19.232, 375.0], ["M9", 19.232, 379.0], ["M9", 11.032, 421.0], ["M9", 11.032, 425.0], ["M9", 11.032, 429.0], ["M9", 19.232, 421.0], ["M9", 19.232, 425.0], ["M9", 19.232, 429.0], ["M9", 11.032, 471.0], ["M9", 11.032, 475.0], ["M9", 11.032, 479.0], ["M9", 19.232, 471.0], ["M9", 19.232, 475.0], ["M9", 19.232, 479.0], ["M9", 11.032, 521.0], ["M9", 11.032, 525.0], ["M9", 11.032, 529.0], ["M9", 19.232, 521.0], ["M9", 19.232, 525.0], ["M9", 19.232, 529.0], ["M9", 61.032, 21.0], ["M9", 61.032, 25.0], ["M9", 61.032, 29.0], ["M9", 69.232, 21.0], ["M9", 69.232, 25.0], ["M9", 69.232, 29.0], ["M9", 61.032, 71.0], ["M9", 61.032, 75.0], ["M9", 61.032, 79.0], ["M9", 69.232, 71.0], ["M9", 69.232, 75.0], ["M9", 69.232, 79.0], ["M9", 61.032, 121.0], ["M9", 61.032, 125.0], ["M9", 61.032, 129.0], ["M9", 69.232, 121.0], ["M9", 69.232, 125.0], ["M9", 69.232, 129.0], ["M9", 61.032, 171.0], ["M9", 61.032, 175.0], ["M9", 61.032, 179.0], ["M9", 69.232, 171.0], ["M9", 69.232, 175.0], ["M9", 69.232, 179.0], ["M9", 61.032, 221.0], ["M9", 61.032, 225.0], ["M9", 61.032, 229.0], ["M9", 69.232, 221.0], ["M9", 69.232, 225.0], ["M9", 69.232, 229.0], ["M9", 61.032, 271.0], ["M9", 61.032, 275.0], ["M9", 61.032, 279.0], ["M9", 69.232, 271.0], ["M9", 69.232, 275.0], ["M9", 69.232, 279.0], ["M9", 61.032, 321.0], ["M9", 61.032, 325.0], ["M9", 61.032, 329.0], ["M9", 69.232, 321.0], ["M9", 69.232, 325.0], ["M9", 69.232, 329.0], ["M9", 61.032, 371.0], ["M9", 61.032, 375.0], ["M9", 61.032, 379.0], ["M9", 69.232, 371.0], ["M9", 69.232, 375.0], ["M9", 69.232, 379.0], ["M9", 61.032, 421.0], ["M9", 61.032, 425.0], ["M9", 61.032, 429.0], ["M9", 69.232, 421.0], ["M9", 69.232, 425.0], ["M9", 69.232, 429.0], ["M9", 61.032, 471.0], ["M9", 61.032, 475.0], ["M9", 61.032, 479.0], ["M9", 69.232, 471.0], ["M9", 69.232, 475.0], ["M9", 69.232, 479.0], ["M9", 61.032, 521.0], ["M9", 61.032, 525.0], ["M9", 61.032, 529.0], ["M9", 69.232, 521.0], ["M9", 69.232, 525.0], ["M9", 69.232, 529.0], ["M9", 111.032, 21.0], ["M9", 111.032, 25.0], ["M9", 111.032, 29.0], ["M9", 119.232, 21.0], ["M9", 119.232, 25.0], ["M9", 119.232, 29.0], ["M9", 111.032, 71.0], ["M9", 111.032, 75.0], ["M9", 111.032, 79.0], ["M9", 119.232, 71.0], ["M9", 119.232, 75.0], ["M9", 119.232, 79.0], ["M9", 111.032, 121.0], ["M9", 111.032, 125.0], ["M9", 111.032, 129.0], ["M9", 119.232, 121.0], ["M9", 119.232, 125.0], ["M9", 119.232, 129.0], ["M9", 111.032, 171.0], ["M9", 111.032, 175.0], ["M9", 111.032, 179.0], ["M9", 119.232, 171.0], ["M9", 119.232, 175.0], ["M9", 119.232, 179.0], ["M9", 111.032, 221.0], ["M9", 111.032, 225.0], ["M9", 111.032, 229.0], ["M9", 119.232, 221.0], ["M9", 119.232, 225.0], ["M9", 119.232, 229.0], ["M9", 111.032, 271.0], ["M9", 111.032, 275.0], ["M9", 111.032, 279.0], ["M9", 119.232, 271.0], ["M9", 119.232, 275.0], ["M9", 119.232, 279.0], ["M9", 111.032, 321.0], ["M9", 111.032, 325.0], ["M9", 111.032, 329.0], ["M9", 119.232, 321.0], ["M9", 119.232, 325.0], ["M9", 119.232, 329.0], ["M9", 111.032, 371.0], ["M9", 111.032, 375.0], ["M9", 111.032, 379.0], ["M9", 119.232, 371.0], ["M9", 119.232, 375.0], ["M9", 119.232, 379.0], ["M9", 111.032, 421.0], ["M9", 111.032, 425.0], ["M9", 111.032, 429.0], ["M9", 119.232, 421.0], ["M9", 119.232, 425.0], ["M9", 119.232, 429.0], ["M9", 111.032, 471.0], ["M9", 111.032, 475.0], ["M9", 111.032, 479.0], ["M9", 119.232, 471.0], ["M9", 119.232, 475.0], ["M9", 119.232, 479.0], ["M9", 111.032, 521.0], ["M9", 111.032, 525.0], ["M9", 111.032, 529.0], ["M9", 119.232, 521.0], ["M9", 119.232, 525.0], ["M9", 119.232, 529.0], ["M9", 161.032, 21.0], ["M9", 161.032, 25.0], ["M9", 161.032, 29.0], ["M9", 169.232, 21.0], ["M9", 169.232, 25.0], ["M9", 169.232, 29.0], ["M9", 161.032, 71.0], ["M9", 161.032, 75.0], ["M9", 161.032, 79.0], ["M9", 169.232, 71.0], ["M9", 169.232, 75.0], ["M9", 169.232, 79.0], ["M9", 161.032, 121.0], ["M9", 161.032, 125.0], ["M9", 161.032, 129.0], ["M9", 169.232, 121.0], ["M9", 169.232, 125.0], ["M9", 169.232, 129.0], ["M9", 161.032, 171.0], ["M9", 161.032, 175.0], ["M9", 161.032, 179.0], ["M9", 169.232, 171.0], ["M9", 169.232, 175.0], ["M9", 169.232, 179.0], ["M9", 161.032, 221.0], ["M9", 161.032, 225.0], ["M9", 161.032, 229.0], ["M9", 169.232, 221.0], ["M9", 169.232, 225.0], ["M9", 169.232, 229.0], ["M9", 161.032, 271.0], ["M9", 161.032, 275.0], ["M9", 161.032, 279.0], ["M9", 169.232, 271.0], ["M9", 169.232, 275.0], ["M9", 169.232, 279.0], ["M9", 161.032, 321.0], ["M9", 161.032, 325.0], ["M9", 161.032, 329.0], ["M9", 169.232, 321.0], ["M9", 169.232, 325.0], ["M9", 169.232, 329.0], ["M9", 161.032, 371.0], ["M9", 161.032, 375.0], ["M9", 161.032, 379.0], ["M9", 169.232, 371.0], ["M9", 169.232, 375.0], ["M9", 169.232, 379.0], ["M9", 161.032, 421.0], ["M9", 161.032, 425.0], ["M9", 161.032, 429.0], ["M9", 169.232, 421.0], ["M9", 169.232, 425.0], ["M9", 169.232, 429.0], ["M9", 161.032, 471.0], ["M9", 161.032, 475.0], ["M9", 161.032, 479.0], ["M9", 169.232, 471.0], ["M9", 169.232, 475.0], ["M9", 169.232, 479.0], ["M9", 161.032, 521.0], ["M9", 161.032, 525.0], ["M9", 161.032, 529.0], ["M9", 169.232, 521.0], ["M9", 169.232, 525.0], ["M9", 169.232, 529.0], ["M9", 211.032, 21.0], ["M9", 211.032, 25.0], ["M9", 211.032, 29.0], ["M9", 219.232, 21.0], ["M9", 219.232, 25.0], ["M9", 219.232, 29.0], ["M9", 211.032, 71.0], ["M9", 211.032, 75.0], ["M9", 211.032, 79.0], ["M9", 219.232, 71.0], ["M9", 219.232, 75.0], ["M9", 219.232, 79.0], ["M9", 211.032, 121.0], ["M9", 211.032, 125.0], ["M9", 211.032, 129.0], ["M9", 219.232, 121.0], ["M9", 219.232, 125.0], ["M9", 219.232, 129.0], ["M9", 211.032, 171.0], ["M9", 211.032, 175.0], ["M9", 211.032, 179.0], ["M9", 219.232, 171.0], ["M9", 219.232, 175.0], ["M9", 219.232, 179.0], ["M9", 211.032, 221.0], ["M9", 211.032, 225.0], ["M9", 211.032, 229.0], ["M9", 219.232, 221.0], ["M9", 219.232, 225.0], ["M9", 219.232, 229.0], ["M9", 211.032, 271.0], ["M9", 211.032, 275.0], ["M9", 211.032, 279.0], ["M9", 219.232, 271.0], ["M9", 219.232, 275.0], ["M9", 219.232, 279.0], ["M9", 211.032, 321.0], ["M9", 211.032, 325.0], ["M9", 211.032, 329.0], ["M9", 219.232, 321.0], ["M9", 219.232, 325.0], ["M9", 219.232, 329.0], ["M9", 211.032, 371.0], ["M9", 211.032, 375.0], ["M9", 211.032, 379.0], ["M9", 219.232, 371.0], ["M9", 219.232, 375.0], ["M9", 219.232, 379.0], ["M9", 211.032, 421.0], ["M9", 211.032, 425.0], ["M9", 211.032, 429.0], ["M9", 219.232, 421.0], ["M9", 219.232, 425.0], ["M9", 219.232, 429.0], ["M9", 211.032, 471.0], ["M9", 211.032, 475.0], ["M9", 211.032, 479.0], ["M9", 219.232, 471.0], ["M9", 219.232, 475.0], ["M9", 219.232, 479.0], ["M9", 211.032, 521.0], ["M9", 211.032, 525.0], ["M9", 211.032, 529.0], ["M9", 219.232, 521.0], ["M9", 219.232, 525.0], ["M9", 219.232, 529.0], ["M9", 261.032, 21.0], ["M9", 261.032, 25.0], ["M9", 261.032, 29.0], ["M9", 269.232, 21.0], ["M9", 269.232, 25.0], ["M9", 269.232, 29.0], ["M9", 261.032, 71.0], ["M9", 261.032, 75.0], ["M9", 261.032, 79.0], ["M9", 269.232, 71.0], ["M9", 269.232, 75.0], ["M9", 269.232, 79.0], ["M9", 261.032, 121.0], ["M9", 261.032, 125.0], ["M9", 261.032, 129.0], ["M9", 269.232, 121.0], ["M9", 269.232, 125.0], ["M9", 269.232, 129.0], ["M9", 261.032, 171.0], ["M9", 261.032, 175.0], ["M9", 261.032, 179.0], ["M9", 269.232, 171.0], ["M9", 269.232, 175.0], ["M9", 269.232, 179.0], ["M9", 261.032, 221.0], ["M9", 261.032, 225.0], ["M9", 261.032, 229.0], ["M9", 269.232, 221.0], ["M9", 269.232, 225.0], ["M9", 269.232, 229.0], ["M9", 261.032, 271.0], ["M9", 261.032, 275.0], ["M9", 261.032, 279.0], ["M9", 269.232, 271.0], ["M9", 269.232, 275.0], ["M9", 269.232, 279.0], ["M9", 261.032, 321.0], ["M9", 261.032, 325.0], ["M9", 261.032, 329.0], ["M9", 269.232, 321.0], ["M9", 269.232, 325.0], ["M9", 269.232, 329.0], ["M9", 261.032, 371.0], ["M9", 261.032, 375.0], ["M9", 261.032, 379.0], ["M9", 269.232, 371.0], ["M9", 269.232, 375.0], ["M9", 269.232, 379.0], ["M9", 261.032, 421.0], ["M9", 261.032, 425.0], ["M9", 261.032, 429.0], ["M9", 269.232, 421.0], ["M9", 269.232, 425.0], ["M9", 269.232, 429.0], ["M9", 261.032, 471.0], ["M9", 261.032, 475.0], ["M9", 261.032, 479.0], ["M9", 269.232, 471.0], ["M9", 269.232, 475.0], ["M9", 269.232, 479.0], ["M9", 261.032, 521.0], ["M9", 261.032, 525.0], ["M9", 261.032, 529.0], ["M9", 269.232, 521.0], ["M9", 269.232, 525.0], ["M9", 269.232, 529.0], ["M9", 311.032, 21.0], ["M9", 311.032, 25.0], ["M9", 311.032, 29.0], ["M9", 319.232, 21.0], ["M9", 319.232, 25.0], ["M9", 319.232, 29.0], ["M9", 311.032, 71.0], ["M9", 311.032, 75.0], ["M9", 311.032, 79.0], ["M9", 319.232, 71.0], ["M9", 319.232, 75.0], ["M9", 319.232, 79.0], ["M9", 311.032, 121.0], ["M9", 311.032, 125.0], ["M9", 311.032, 129.0], ["M9", 319.232, 121.0], ["M9", 319.232, 125.0], ["M9", 319.232, 129.0], ["M9", 311.032, 171.0], ["M9", 311.032, 175.0], ["M9", 311.032, 179.0], ["M9", 319.232, 171.0], ["M9", 319.232, 175.0], ["M9", 319.232, 179.0], ["M9", 311.032, 221.0], ["M9", 311.032, 225.0], ["M9", 311.032, 229.0], ["M9", 319.232, 221.0], ["M9", 319.232, 225.0], ["M9", 319.232, 229.0], ["M9", 311.032, 271.0], ["M9", 311.032, 275.0], ["M9", 311.032, 279.0], ["M9", 319.232, 271.0], ["M9", 319.232, 275.0], ["M9", 319.232, 279.0], ["M9", 311.032, 321.0], ["M9", 311.032, 325.0], ["M9", 311.032, 329.0], ["M9", 319.232, 321.0], ["M9", 319.232, 325.0], ["M9", 319.232, 329.0], ["M9", 311.032, 371.0], ["M9", 311.032, 375.0], ["M9", 311.032, 379.0], ["M9", 319.232, 371.0], ["M9", 319.232, 375.0], ["M9", 319.232, 379.0], ["M9", 311.032, 421.0], ["M9", 311.032, 425.0], ["M9", 311.032, 429.0], ["M9", 319.232, 421.0], ["M9", 319.232, 425.0], ["M9", 319.232, 429.0], ["M9", 311.032, 471.0], ["M9", 311.032, 475.0], ["M9", 311.032, 479.0], ["M9", 319.232, 471.0], ["M9", 319.232, 475.0], ["M9", 319.232, 479.0], ["M9", 311.032, 521.0], ["M9", 311.032, 525.0], ["M9", 311.032, 529.0], ["M9", 319.232, 521.0], ["M9", 319.232, 525.0], ["M9", 319.232, 529.0], ["M9", 361.032, 21.0], ["M9", 361.032, 25.0], ["M9", 361.032, 29.0], ["M9", 369.232, 21.0], ["M9", 369.232, 25.0], ["M9", 369.232, 29.0], ["M9", 361.032, 71.0], ["M9", 361.032, 75.0], ["M9", 361.032, 79.0], ["M9", 369.232, 71.0], ["M9", 369.232, 75.0], ["M9", 369.232, 79.0], ["M9", 361.032, 121.0], ["M9", 361.032, 125.0], ["M9", 361.032, 129.0], ["M9", 369.232, 121.0], ["M9", 369.232, 125.0], ["M9", 369.232, 129.0], ["M9", 361.032, 171.0], ["M9", 361.032, 175.0], ["M9", 361.032, 179.0], ["M9", 369.232, 171.0], ["M9", 369.232, 175.0], ["M9", 369.232, 179.0], ["M9", 361.032, 221.0], ["M9", 361.032, 225.0], ["M9", 361.032, 229.0], ["M9", 369.232, 221.0], ["M9", 369.232, 225.0], ["M9", 369.232, 229.0], ["M9", 361.032, 271.0], ["M9", 361.032, 275.0], ["M9", 361.032, 279.0], ["M9", 369.232, 271.0], ["M9", 369.232, 275.0], ["M9", 369.232, 279.0], ["M9", 361.032, 321.0], ["M9", 361.032, 325.0], ["M9", 361.032, 329.0], ["M9", 369.232, 321.0], ["M9", 369.232, 325.0], ["M9", 369.232, 329.0], ["M9", 361.032, 371.0], ["M9", 361.032, 375.0], ["M9", 361.032, 379.0], ["M9", 369.232, 371.0], ["M9", 369.232, 375.0], ["M9", 369.232, 379.0], ["M9", 361.032, 421.0], ["M9", 361.032, 425.0], ["M9", 361.032, 429.0], ["M9", 369.232, 421.0], ["M9", 369.232, 425.0], ["M9", 369.232, 429.0], ["M9", 361.032, 471.0], ["M9", 361.032, 475.0], ["M9", 361.032, 479.0], ["M9", 369.232, 471.0], ["M9", 369.232, 475.0], ["M9", 369.232, 479.0], ["M9", 361.032, 521.0], ["M9", 361.032, 525.0], ["M9", 361.032, 529.0], ["M9", 369.232, 521.0], ["M9", 369.232, 525.0], ["M9", 369.232, 529.0]]
-sources.VSS = [["M9", 15.132, 46.0], ["M9", 15.132, 50.0], ["M9", 15.132, 54.0], ["M9", 15.132, 96.0], ["M9", 15.132, 100.0], ["M9", 15.132, 104.0], ["M9", 15.132, 146.0], ["M9", 15.132, 150.0], ["M9", 15.132, 154.0], ["M9", 15.132, 196.0], ["M9", 15.132, 200.0], ["M9", 15.132, 204.0], ["M9", 15.132, 246.0], ["M9", 15.132, 250.0], ["M9", 15.132, 254.0], ["M9", 15.132, 296.0], ["M9", 15.132, 300.0], ["M9", 15.132, 304.0], ["M9", 15.132, 346.0], ["M9", 15.132, 350.0], ["M9", 15.132, 354.0], ["M9", 15.132, 396.0], ["M9", 15.132, 400.0], ["M9", 15.132, 404.0], ["M9", 15.132, 446.0], ["M9", 15.132, 450.0], ["M9", 15.132, 454.0], ["M9", 15.132, 496.0], ["M9", 15.132, 500.0], ["M9", 15.132, 504.0], ["M9", 15.132, 546.0], ["M9", 15.132, 550.0], ["M9", 15.132, 554.0], ["M9", 65.132, 46.0], ["M9", 65.132, 50.0], ["M9", 65.132, 54.0], ["M9", 65.132, 96.0], ["M9", 65.132, 100.0], ["M9", 65.132, 104.0], ["M9", 65.132, 146.0], ["M9", 65.132, 150.0], ["M9", 65.132, 154.0], ["M9", 65.132, 196.0], ["M9", 65.132, 200.0], ["M9", 65.132, 204.0], ["M9", 65.132, 246.0], ["M9", 65.132, 250.0], ["M9", 65.132, 254.0], ["M9", 65.132, 296.0], ["M9", 65.132, 300.0], ["M9", 65.132, 304.0], ["M9", 65.132, 346.0], ["M9", 65.132, 350.0], ["M9", 65.132, 354.0], ["M9", 65.132, 396.0], ["M9", 65.132, 400.0], ["M9", 65.132, 404.0], ["M9", 65.132, 446.0], ["M9", 65.132, 450.0], ["M9", 65.132, 454.0], ["M9", 65.132, 496.0], ["M9", 65.132, 500.0], ["M9", 65.132, 504.0], ["M9", 65.132, 546.0], ["M9", 65.132, 550.0], ["M9", 65.132, 554.0], ["M9", 115.132, 46.0], ["M9", 115.132, 50.0], ["M9", 115.132, 54.0], ["M9", 115.132, 96.0], ["M9", 115.132, 100.0], ["M9", 115.132, 104.0], ["M9", 115.132, 146.0], ["M9", 115.132, 150.0], ["M9", 115.132, 154.0], ["M9", 115.132, 196.0], ["M9", 115.132, 200.0], ["M9", 115.132, 204.0], ["M9", 115.132, 246.0], ["M9", 115.132, 250.0], ["M9", 115.132, 254.0], ["M9", 115.132, 296.0], ["M9", 115.132, 300.0], ["M9", 115.132, 304.0], ["M9", 115.132, 346.0], ["M9", 115.132, 350.0], ["M9", 115.132, 354.0], ["M9", 115.132, 396.0], ["M9", 115.132, 400.0], ["M9", 115.132, 404.0], ["M9", 115.132, 446.0], ["M9", 115.132, 450.0], ["M9", 115.132, 454.0], ["M9", 115.132, 496.0], ["M9", 115.132, 500.0], ["M9", 115.132, 504.0], ["M9", 115.132, 546.0], ["M9", 115.132, 550.0], ["M9", 115.132, 554.0], ["M9", 165.132, 46.0], ["M9", 165.132, 50.0], ["M9", 165.132, 54.0], ["M9", 165.132, 96.0], ["M9", 165.132, 100.0], ["M9", 165.132, 104.0], ["M9", 165.132, 146.0], ["M9", 165.132, 150.0], ["M9", 165.132, 154.0], ["M9", 165.132, 196.0], ["M9", 165.132, 200.0], ["M9", 165.132, 204.0], ["M9", 165.132, 246.0], ["M9", 165.132, 250.0], ["M9", 165.132, 254.0], ["M9", 165.132, 296.0], ["M9", 165.132, 300.0], ["M9", 165.132, 304.0], ["M9", 165.132, 346.0], ["M9", 165.132, 350.0], ["M9", 165.132, 354.0], ["M9", 165.132, 396.0], ["M9", 165.132, 400.0], ["M9", 165.132, 404.0], ["M9", 165.132, 446.0], ["M9", 165.132, 450.0], ["M9", 165.132, 454.0], ["M9", 165.132, 496.0], ["M9", 165.132, 500.0], ["M9", 165.132, 504.0], ["M9", 165.132, 546.0], ["M9", 165.132, 550.0], ["M9", 165.132, 554.0], ["M9", 215.132, 46.0], ["M9", 215.132, 50.0], ["M9", 215.132, 54.0], ["M9", 215.132, 96.0], ["M9", 215.132, 100.0], ["M9", 215.132, 104.0], ["M9", 215.132, 146.0], ["M9", 215.132, 150.0], ["M9", 215.132, 154.0], ["M9", 215.132, 196.0], ["M9", 215.132, 200.0], ["M9", 215.132, 204.0], ["M9", 215.132, 246.0], ["M9", 215.132, 250.0], ["M9", 215.132, 254.0], ["M9", 215.132, 296.0], ["M9", 215.132, 300.0], ["M9", 215.132, 304.0], ["M9", 215.132, 346.0], ["M9", 215.132, 350.0], ["M9", 215.132, 354.0], ["M9", 215.132, 396.0], ["M9", 215.132, 400.0], ["M9", 215.132, 404.0], ["M9", 215.132, 446.0], ["M9", 215.132, 450.0], ["M9", 215.132, 454.0], ["M9", 215.132, 496.0], ["M9", 215.132, 500.0], ["M9", 215.132, 504.0], ["M9", 215.132, 546.0], ["M9", 215.132, 550.0], ["M9", 215.132, 554.0], ["M9", 265.132, 46.0], ["M9", 265.132, 50.0], ["M9", 265.132, 54.0], ["M9", 265.132, 96.0], ["M9", 265.132, 100.0], ["M9", 265.132, 104.0], ["M9", 265.132, 146.0], ["M9", 265.132, 150.0], ["M9", 265.132, 154.0], ["M9", 265.132, 196.0], ["M9", 265.132, 200.0], ["M9", 265.132, 204.0], ["M9", 265.132, 246.0], ["M9", 265.132, 250.0], ["M9", 265.132, 254.0], ["M9", 265.132, 296.0], ["M9", 265.132, 300.0], ["M9", 265.132, 304.0], ["M9", 265.132, 346.0], ["M9", 265.132, 350.0], ["M9", 265.132, 354.0], ["M9", 265.132, 396.0], ["M9", 265.132, 400.0], ["M9", 265.132, 404.0], ["M9", 265.132, 446.0], ["M9", 265.132, 450.0], ["M9", 265.132, 454.0], ["M9", 265.132, 496.0], ["M9", 265.132, 500.0], ["M9", 265.132, 504.0], ["M9", 265.132, 546.0], ["M9", 265.132, 550.0], ["M9", 265.132, 554.0], ["M9", 315.132, 46.0], ["M9", 315.132, 50.0], ["M9", 315.132, 54.0], ["M9", 315.132, 96.0], ["M9", 315.132, 100.0], ["M9", 315.132, 104.0], ["M9", 315.132, 146.0], ["M9", 315.132, 150.0], ["M9", 315.132, 154.0], ["M9", 315.132, 196.0], ["M9", 315.132, 200.0], ["M9", 315.132, 204.0], ["M9", 315.132, 246.0], ["M9", 315.132, 250.0], ["M9", 315.132, 254.0], ["M9", 315.132, 296.0], ["M9", 315.132, 300.0], ["M9", 315.132, 304.0], ["M9", 315.132, 346.0], ["M9", 315.132, 350.0], ["M9", 315.132, 354.0], ["M9", 315.132, 396.0], ["M9", 315.132, 400.0], ["M9", 315.132, 404.0], ["M9", 315.132, 446.0], ["M9", 315.132, 450.0], ["M9", 315.132, 454.0], ["M9", 315.132, 496.0], ["M9", 315.132, 500.0], ["M9", 315.132, 504.0], ["M9", 315.132, 546.0], ["M9", 315.132, 550.0], ["M9", 315.132, 554.0], ["M9", 365.132, 46.0], ["M9", 365.132, 50.0], ["M9", 365.132, 54.0], ["M9", 365.132, 96.0], ["M9", 365.132, 100.0], ["M9", 365.132, 104.0], ["M9", 365.132, 146.0], ["M9", 365.132, 150.0], ["M9", 365.132, 154.0], ["M9", 365.132, 196.0], ["M9", 365.132, 200.0], ["M9", 365.132, 204.0], ["M9", 365.132, 246.0], ["M9", 365.132, 250.0], ["M9", 365.132, 254.0], ["M9", 365.132, 296.0], ["M9", 365.132, 300.0], ["M9", 365.132, 304.0], ["M9", 365.132, 346.0], ["M9", 365.132, 350.0], ["M9", 365.132, 354.0], ["M9", 365.132, 396.0], ["M9", 365.132, 400.0], ["M9", 365.132, 404.0], ["M9", 365.132, 446.0], ["M9", 365.132, 450.0], ["M9", 365.132, 454.0], ["M9", 365.132, 496.0], ["M9", 365.132, 500.0], ["M9", 365.132, 504.0], ["M9", 365.132, 546.0], ["M9", 365.132, 550.0], ["M9", 365.132, 554.0]]
+sources.VDD = [["M9", 11.896, 21.0], ["M9", 11.896, 25.0], ["M9", 11.896, 29.0], ["M9", 20.096, 21.0], ["M9", 20.096, 25.0], ["M9", 20.096, 29.0], ["M9", 11.896, 71.0], ["M9", 11.896, 75.0], ["M9", 11.896, 79.0], ["M9", 20.096, 71.0], ["M9", 20.096, 75.0], ["M9", 20.096, 79.0], ["M9", 11.896, 121.0], ["M9", 11.896, 125.0], ["M9", 11.896, 129.0], ["M9", 20.096, 121.0], ["M9", 20.096, 125.0], ["M9", 20.096, 129.0], ["M9", 11.896, 171.0], ["M9", 11.896, 175.0], ["M9", 11.896, 179.0], ["M9", 20.096, 171.0], ["M9", 20.096, 175.0], ["M9", 20.096, 179.0], ["M9", 11.896, 221.0], ["M9", 11.896, 225.0], ["M9", 11.896, 229.0], ["M9", 20.096, 221.0], ["M9", 20.096, 225.0], ["M9", 20.096, 229.0], ["M9", 11.896, 271.0], ["M9", 11.896, 275.0], ["M9", 11.896, 279.0], ["M9", 20.096, 271.0], ["M9", 20.096, 275.0], ["M9", 20.096, 279.0], ["M9", 11.896, 321.0], ["M9", 11.896, 325.0], ["M9", 11.896, 329.0], ["M9", 20.096, 321.0], ["M9", 20.096, 325.0], ["M9", 20.096, 329.0], ["M9", 11.896, 371.0], ["M9", 11.896, 375.0], ["M9", 11.896, 379.0], ["M9", 20.096, 371.0], ["M9", 20.096, 375.0], ["M9", 20.096, 379.0], ["M9", 11.896, 421.0], ["M9", 11.896, 425.0], ["M9", 11.896, 429.0], ["M9", 20.096, 421.0], ["M9", 20.096, 425.0], ["M9", 20.096, 429.0], ["M9", 11.896, 471.0], ["M9", 11.896, 475.0], ["M9", 11.896, 479.0], ["M9", 20.096, 471.0], ["M9", 20.096, 475.0], ["M9", 20.096, 479.0], ["M9", 11.896, 521.0], ["M9", 11.896, 525.0], ["M9", 11.896, 529.0], ["M9", 20.096, 521.0], ["M9", 20.096, 525.0], ["M9", 20.096, 529.0], ["M9", 61.896, 21.0], ["M9", 61.896, 25.0], ["M9", 61.896, 29.0], ["M9", 70.096, 21.0], ["M9", 70.096, 25.0], ["M9", 70.096, 29.0], ["M9", 61.896, 71.0], ["M9", 61.896, 75.0], ["M9", 61.896, 79.0], ["M9", 70.096, 71.0], ["M9", 70.096, 75.0], ["M9", 70.096, 79.0], ["M9", 61.896, 121.0], ["M9", 61.896, 125.0], ["M9", 61.896, 129.0], ["M9", 70.096, 121.0], ["M9", 70.096, 125.0], ["M9", 70.096, 129.0], ["M9", 61.896, 171.0], ["M9", 61.896, 175.0], ["M9", 61.896, 179.0], ["M9", 70.096, 171.0], ["M9", 70.096, 175.0], ["M9", 70.096, 179.0], ["M9", 61.896, 221.0], ["M9", 61.896, 225.0], ["M9", 61.896, 229.0], ["M9", 70.096, 221.0], ["M9", 70.096, 225.0], ["M9", 70.096, 229.0], ["M9", 61.896, 271.0], ["M9", 61.896, 275.0], ["M9", 61.896, 279.0], ["M9", 70.096, 271.0], ["M9", 70.096, 275.0], ["M9", 70.096, 279.0], ["M9", 61.896, 321.0], ["M9", 61.896, 325.0], ["M9", 61.896, 329.0], ["M9", 70.096, 321.0], ["M9", 70.096, 325.0], ["M9", 70.096, 329.0], ["M9", 61.896, 371.0], ["M9", 61.896, 375.0], ["M9", 61.896, 379.0], ["M9", 70.096, 371.0], ["M9", 70.096, 375.0], ["M9", 70.096, 379.0], ["M9", 61.896, 421.0], ["M9", 61.896, 425.0], ["M9", 61.896, 429.0], ["M9", 70.096, 421.0], ["M9", 70.096, 425.0], ["M9", 70.096, 429.0], ["M9", 61.896, 471.0], ["M9", 61.896, 475.0], ["M9", 61.896, 479.0], ["M9", 70.096, 471.0], ["M9", 70.096, 475.0], ["M9", 70.096, 479.0], ["M9", 61.896, 521.0], ["M9", 61.896, 525.0], ["M9", 61.896, 529.0], ["M9", 70.096, 521.0], ["M9", 70.096, 525.0], ["M9", 70.096, 529.0], ["M9", 111.896, 21.0], ["M9", 111.896, 25.0], ["M9", 111.896, 29.0], ["M9", 120.096, 21.0], ["M9", 120.096, 25.0], ["M9", 120.096, 29.0], ["M9", 111.896, 71.0], ["M9", 111.896, 75.0], ["M9", 111.896, 79.0], ["M9", 120.096, 71.0], ["M9", 120.096, 75.0], ["M9", 120.096, 79.0], ["M9", 111.896, 121.0], ["M9", 111.896, 125.0], ["M9", 111.896, 129.0], ["M9", 120.096, 121.0], ["M9", 120.096, 125.0], ["M9", 120.096, 129.0], ["M9", 111.896, 171.0], ["M9", 111.896, 175.0], ["M9", 111.896, 179.0], ["M9", 120.096, 171.0], ["M9", 120.096, 175.0], ["M9", 120.096, 179.0], ["M9", 111.896, 221.0], ["M9", 111.896, 225.0], ["M9", 111.896, 229.0], ["M9", 120.096, 221.0], ["M9", 120.096, 225.0], ["M9", 120.096, 229.0], ["M9", 111.896, 271.0], ["M9", 111.896, 275.0], ["M9", 111.896, 279.0], ["M9", 120.096, 271.0], ["M9", 120.096, 275.0], ["M9", 120.096, 279.0], ["M9", 111.896, 321.0], ["M9", 111.896, 325.0], ["M9", 111.896, 329.0], ["M9", 120.096, 321.0], ["M9", 120.096, 325.0], ["M9", 120.096, 329.0], ["M9", 111.896, 371.0], ["M9", 111.896, 375.0], ["M9", 111.896, 379.0], ["M9", 120.096, 371.0], ["M9", 120.096, 375.0], ["M9", 120.096, 379.0], ["M9", 111.896, 421.0], ["M9", 111.896, 425.0], ["M9", 111.896, 429.0], ["M9", 120.096, 421.0], ["M9", 120.096, 425.0], ["M9", 120.096, 429.0], ["M9", 111.896, 471.0], ["M9", 111.896, 475.0], ["M9", 111.896, 479.0], ["M9", 120.096, 471.0], ["M9", 120.096, 475.0], ["M9", 120.096, 479.0], ["M9", 111.896, 521.0], ["M9", 111.896, 525.0], ["M9", 111.896, 529.0], ["M9", 120.096, 521.0], ["M9", 120.096, 525.0], ["M9", 120.096, 529.0], ["M9", 161.896, 21.0], ["M9", 161.896, 25.0], ["M9", 161.896, 29.0], ["M9", 170.096, 21.0], ["M9", 170.096, 25.0], ["M9", 170.096, 29.0], ["M9", 161.896, 71.0], ["M9", 161.896, 75.0], ["M9", 161.896, 79.0], ["M9", 170.096, 71.0], ["M9", 170.096, 75.0], ["M9", 170.096, 79.0], ["M9", 161.896, 121.0], ["M9", 161.896, 125.0], ["M9", 161.896, 129.0], ["M9", 170.096, 121.0], ["M9", 170.096, 125.0], ["M9", 170.096, 129.0], ["M9", 161.896, 171.0], ["M9", 161.896, 175.0], ["M9", 161.896, 179.0], ["M9", 170.096, 171.0], ["M9", 170.096, 175.0], ["M9", 170.096, 179.0], ["M9", 161.896, 221.0], ["M9", 161.896, 225.0], ["M9", 161.896, 229.0], ["M9", 170.096, 221.0], ["M9", 170.096, 225.0], ["M9", 170.096, 229.0], ["M9", 161.896, 271.0], ["M9", 161.896, 275.0], ["M9", 161.896, 279.0], ["M9", 170.096, 271.0], ["M9", 170.096, 275.0], ["M9", 170.096, 279.0], ["M9", 161.896, 321.0], ["M9", 161.896, 325.0], ["M9", 161.896, 329.0], ["M9", 170.096, 321.0], ["M9", 170.096, 325.0], ["M9", 170.096, 329.0], ["M9", 161.896, 371.0], ["M9", 161.896, 375.0], ["M9", 161.896, 379.0], ["M9", 170.096, 371.0], ["M9", 170.096, 375.0], ["M9", 170.096, 379.0], ["M9", 161.896, 421.0], ["M9", 161.896, 425.0], ["M9", 161.896, 429.0], ["M9", 170.096, 421.0], ["M9", 170.096, 425.0], ["M9", 170.096, 429.0], ["M9", 161.896, 471.0], ["M9", 161.896, 475.0], ["M9", 161.896, 479.0], ["M9", 170.096, 471.0], ["M9", 170.096, 475.0], ["M9", 170.096, 479.0], ["M9", 161.896, 521.0], ["M9", 161.896, 525.0], ["M9", 161.896, 529.0], ["M9", 170.096, 521.0], ["M9", 170.096, 525.0], ["M9", 170.096, 529.0], ["M9", 211.896, 21.0], ["M9", 211.896, 25.0], ["M9", 211.896, 29.0], ["M9", 220.096, 21.0], ["M9", 220.096, 25.0], ["M9", 220.096, 29.0], ["M9", 211.896, 71.0], ["M9", 211.896, 75.0], ["M9", 211.896, 79.0], ["M9", 220.096, 71.0], ["M9", 220.096, 75.0], ["M9", 220.096, 79.0], ["M9", 211.896, 121.0], ["M9", 211.896, 125.0], ["M9", 211.896, 129.0], ["M9", 220.096, 121.0], ["M9", 220.096, 125.0], ["M9", 220.096, 129.0], ["M9", 211.896, 171.0], ["M9", 211.896, 175.0], ["M9", 211.896, 179.0], ["M9", 220.096, 171.0], ["M9", 220.096, 175.0], ["M9", 220.096, 179.0], ["M9", 211.896, 221.0], ["M9", 211.896, 225.0], ["M9", 211.896, 229.0], ["M9", 220.096, 221.0], ["M9", 220.096, 225.0], ["M9", 220.096, 229.0], ["M9", 211.896, 271.0], ["M9", 211.896, 275.0], ["M9", 211.896, 279.0], ["M9", 220.096, 271.0], ["M9", 220.096, 275.0], ["M9", 220.096, 279.0], ["M9", 211.896, 321.0], ["M9", 211.896, 325.0], ["M9", 211.896, 329.0], ["M9", 220.096, 321.0], ["M9", 220.096, 325.0], ["M9", 220.096, 329.0], ["M9", 211.896, 371.0], ["M9", 211.896, 375.0], ["M9", 211.896, 379.0], ["M9", 220.096, 371.0], ["M9", 220.096, 375.0], ["M9", 220.096, 379.0], ["M9", 211.896, 421.0], ["M9", 211.896, 425.0], ["M9", 211.896, 429.0], ["M9", 220.096, 421.0], ["M9", 220.096, 425.0], ["M9", 220.096, 429.0], ["M9", 211.896, 471.0], ["M9", 211.896, 475.0], ["M9", 211.896, 479.0], ["M9", 220.096, 471.0], ["M9", 220.096, 475.0], ["M9", 220.096, 479.0], ["M9", 211.896, 521.0], ["M9", 211.896, 525.0], ["M9", 211.896, 529.0], ["M9", 220.096, 521.0], ["M9", 220.096, 525.0], ["M9", 220.096, 529.0], ["M9", 261.896, 21.0], ["M9", 261.896, 25.0], ["M9", 261.896, 29.0], ["M9", 270.096, 21.0], ["M9", 270.096, 25.0], ["M9", 270.096, 29.0], ["M9", 261.896, 71.0], ["M9", 261.896, 75.0], ["M9", 261.896, 79.0], ["M9", 270.096, 71.0], ["M9", 270.096, 75.0], ["M9", 270.096, 79.0], ["M9", 261.896, 121.0], ["M9", 261.896, 125.0], ["M9", 261.896, 129.0], ["M9", 270.096, 121.0], ["M9", 270.096, 125.0], ["M9", 270.096, 129.0], ["M9", 261.896, 171.0], ["M9", 261.896, 175.0], ["M9", 261.896, 179.0], ["M9", 270.096, 171.0], ["M9", 270.096, 175.0], ["M9", 270.096, 179.0], ["M9", 261.896, 221.0], ["M9", 261.896, 225.0], ["M9", 261.896, 229.0], ["M9", 270.096, 221.0], ["M9", 270.096, 225.0], ["M9", 270.096, 229.0], ["M9", 261.896, 271.0], ["M9", 261.896, 275.0], ["M9", 261.896, 279.0], ["M9", 270.096, 271.0], ["M9", 270.096, 275.0], ["M9", 270.096, 279.0], ["M9", 261.896, 321.0], ["M9", 261.896, 325.0], ["M9", 261.896, 329.0], ["M9", 270.096, 321.0], ["M9", 270.096, 325.0], ["M9", 270.096, 329.0], ["M9", 261.896, 371.0], ["M9", 261.896, 375.0], ["M9", 261.896, 379.0], ["M9", 270.096, 371.0], ["M9", 270.096, 375.0], ["M9", 270.096, 379.0], ["M9", 261.896, 421.0], ["M9", 261.896, 425.0], ["M9", 261.896, 429.0], ["M9", 270.096, 421.0], ["M9", 270.096, 425.0], ["M9", 270.096, 429.0], ["M9", 261.896, 471.0], ["M9", 261.896, 475.0], ["M9", 261.896, 479.0], ["M9", 270.096, 471.0], ["M9", 270.096, 475.0], ["M9", 270.096, 479.0], ["M9", 261.896, 521.0], ["M9", 261.896, 525.0], ["M9", 261.896, 529.0], ["M9", 270.096, 521.0], ["M9", 270.096, 525.0], ["M9", 270.096, 529.0], ["M9", 311.896, 21.0], ["M9", 311.896, 25.0], ["M9", 311.896, 29.0], ["M9", 320.096, 21.0], ["M9", 320.096, 25.0], ["M9", 320.096, 29.0], ["M9", 311.896, 71.0], ["M9", 311.896, 75.0], ["M9", 311.896, 79.0], ["M9", 320.096, 71.0], ["M9", 320.096, 75.0], ["M9", 320.096, 79.0], ["M9", 311.896, 121.0], ["M9", 311.896, 125.0], ["M9", 311.896, 129.0], ["M9", 320.096, 121.0], ["M9", 320.096, 125.0], ["M9", 320.096, 129.0], ["M9", 311.896, 171.0], ["M9", 311.896, 175.0], ["M9", 311.896, 179.0], ["M9", 320.096, 171.0], ["M9", 320.096, 175.0], ["M9", 320.096, 179.0], ["M9", 311.896, 221.0], ["M9", 311.896, 225.0], ["M9", 311.896, 229.0], ["M9", 320.096, 221.0], ["M9", 320.096, 225.0], ["M9", 320.096, 229.0], ["M9", 311.896, 271.0], ["M9", 311.896, 275.0], ["M9", 311.896, 279.0], ["M9", 320.096, 271.0], ["M9", 320.096, 275.0], ["M9", 320.096, 279.0], ["M9", 311.896, 321.0], ["M9", 311.896, 325.0], ["M9", 311.896, 329.0], ["M9", 320.096, 321.0], ["M9", 320.096, 325.0], ["M9", 320.096, 329.0], ["M9", 311.896, 371.0], ["M9", 311.896, 375.0], ["M9", 311.896, 379.0], ["M9", 320.096, 371.0], ["M9", 320.096, 375.0], ["M9", 320.096, 379.0], ["M9", 311.896, 421.0], ["M9", 311.896, 425.0], ["M9", 311.896, 429.0], ["M9", 320.096, 421.0], ["M9", 320.096, 425.0], ["M9", 320.096, 429.0], ["M9", 311.896, 471.0], ["M9", 311.896, 475.0], ["M9", 311.896, 479.0], ["M9", 320.096, 471.0], ["M9", 320.096, 475.0], ["M9", 320.096, 479.0], ["M9", 311.896, 521.0], ["M9", 311.896, 525.0], ["M9", 311.896, 529.0], ["M9", 320.096, 521.0], ["M9", 320.096, 525.0], ["M9", 320.096, 529.0], ["M9", 361.896, 21.0], ["M9", 361.896, 25.0], ["M9", 361.896, 29.0], ["M9", 370.096, 21.0], ["M9", 370.096, 25.0], ["M9", 370.096, 29.0], ["M9", 361.896, 71.0], ["M9", 361.896, 75.0], ["M9", 361.896, 79.0], ["M9", 370.096, 71.0], ["M9", 370.096, 75.0], ["M9", 370.096, 79.0], ["M9", 361.896, 121.0], ["M9", 361.896, 125.0], ["M9", 361.896, 129.0], ["M9", 370.096, 121.0], ["M9", 370.096, 125.0], ["M9", 370.096, 129.0], ["M9", 361.896, 171.0], ["M9", 361.896, 175.0], ["M9", 361.896, 179.0], ["M9", 370.096, 171.0], ["M9", 370.096, 175.0], ["M9", 370.096, 179.0], ["M9", 361.896, 221.0], ["M9", 361.896, 225.0], ["M9", 361.896, 229.0], ["M9", 370.096, 221.0], ["M9", 370.096, 225.0], ["M9", 370.096, 229.0], ["M9", 361.896, 271.0], ["M9", 361.896, 275.0], ["M9", 361.896, 279.0], ["M9", 370.096, 271.0], ["M9", 370.096, 275.0], ["M9", 370.096, 279.0], ["M9", 361.896, 321.0], ["M9", 361.896, 325.0], ["M9", 361.896, 329.0], ["M9", 370.096, 321.0], ["M9", 370.096, 325.0], ["M9", 370.096, 329.0], ["M9", 361.896, 371.0], ["M9", 361.896, 375.0], ["M9", 361.896, 379.0], ["M9", 370.096, 371.0], ["M9", 370.096, 375.0], ["M9", 370.096, 379.0], ["M9", 361.896, 421.0], ["M9", 361.896, 425.0], ["M9", 361.896, 429.0], ["M9", 370.096, 421.0], ["M9", 370.096, 425.0], ["M9", 370.096, 429.0], ["M9", 361.896, 471.0], ["M9", 361.896, 475.0], ["M9", 361.896, 479.0], ["M9", 370.096, 471.0], ["M9", 370.096, 475.0], ["M9", 370.096, 479.0], ["M9", 361.896, 521.0], ["M9", 361.896, 525.0], ["M9", 361.896, 529.0], ["M9", 370.096, 521.0], ["M9", 370.096, 525.0], ["M9", 370.096, 529.0]]
+sources.VSS = [["M9", 15.996, 46.0], ["M9", 15.996, 50.0], ["M9", 15.996, 54.0], ["M9", 15.996, 96.0], ["M9", 15.996, 100.0], ["M9", 15.996, 104.0], ["M9", 15.996, 146.0], ["M9", 15.996, 150.0], ["M9", 15.996, 154.0], ["M9", 15.996, 196.0], ["M9", 15.996, 200.0], ["M9", 15.996, 204.0], ["M9", 15.996, 246.0], ["M9", 15.996, 250.0], ["M9", 15.996, 254.0], ["M9", 15.996, 296.0], ["M9", 15.996, 300.0], ["M9", 15.996, 304.0], ["M9", 15.996, 346.0], ["M9", 15.996, 350.0], ["M9", 15.996, 354.0], ["M9", 15.996, 396.0], ["M9", 15.996, 400.0], ["M9", 15.996, 404.0], ["M9", 15.996, 446.0], ["M9", 15.996, 450.0], ["M9", 15.996, 454.0], ["M9", 15.996, 496.0], ["M9", 15.996, 500.0], ["M9", 15.996, 504.0], ["M9", 15.996, 546.0], ["M9", 15.996, 550.0], ["M9", 15.996, 554.0], ["M9", 65.996, 46.0], ["M9", 65.996, 50.0], ["M9", 65.996, 54.0], ["M9", 65.996, 96.0], ["M9", 65.996, 100.0], ["M9", 65.996, 104.0], ["M9", 65.996, 146.0], ["M9", 65.996, 150.0], ["M9", 65.996, 154.0], ["M9", 65.996, 196.0], ["M9", 65.996, 200.0], ["M9", 65.996, 204.0], ["M9", 65.996, 246.0], ["M9", 65.996, 250.0], ["M9", 65.996, 254.0], ["M9", 65.996, 296.0], ["M9", 65.996, 300.0], ["M9", 65.996, 304.0], ["M9", 65.996, 346.0], ["M9", 65.996, 350.0], ["M9", 65.996, 354.0], ["M9", 65.996, 396.0], ["M9", 65.996, 400.0], ["M9", 65.996, 404.0], ["M9", 65.996, 446.0], ["M9", 65.996, 450.0], ["M9", 65.996, 454.0], ["M9", 65.996, 496.0], ["M9", 65.996, 500.0], ["M9", 65.996, 504.0], ["M9", 65.996, 546.0], ["M9", 65.996, 550.0], ["M9", 65.996, 554.0], ["M9", 115.996, 46.0], ["M9", 115.996, 50.0], ["M9", 115.996, 54.0], ["M9", 115.996, 96.0], ["M9", 115.996, 100.0], ["M9", 115.996, 104.0], ["M9", 115.996, 146.0], ["M9", 115.996, 150.0], ["M9", 115.996, 154.0], ["M9", 115.996, 196.0], ["M9", 115.996, 200.0], ["M9", 115.996, 204.0], ["M9", 115.996, 246.0], ["M9", 115.996, 250.0], ["M9", 115.996, 254.0], ["M9", 115.996, 296.0], ["M9", 115.996, 300.0], ["M9", 115.996, 304.0], ["M9", 115.996, 346.0], ["M9", 115.996, 350.0], ["M9", 115.996, 354.0], ["M9", 115.996, 396.0], ["M9", 115.996, 400.0], ["M9", 115.996, 404.0], ["M9", 115.996, 446.0], ["M9", 115.996, 450.0], ["M9", 115.996, 454.0], ["M9", 115.996, 496.0], ["M9", 115.996, 500.0], ["M9", 115.996, 504.0], ["M9", 115.996, 546.0], ["M9", 115.996, 550.0], ["M9", 115.996, 554.0], ["M9", 165.996, 46.0], ["M9", 165.996, 50.0], ["M9", 165.996, 54.0], ["M9", 165.996, 96.0], ["M9", 165.996, 100.0], ["M9", 165.996, 104.0], ["M9", 165.996, 146.0], ["M9", 165.996, 150.0], ["M9", 165.996, 154.0], ["M9", 165.996, 196.0], ["M9", 165.996, 200.0], ["M9", 165.996, 204.0], ["M9", 165.996, 246.0], ["M9", 165.996, 250.0], ["M9", 165.996, 254.0], ["M9", 165.996, 296.0], ["M9", 165.996, 300.0], ["M9", 165.996, 304.0], ["M9", 165.996, 346.0], ["M9", 165.996, 350.0], ["M9", 165.996, 354.0], ["M9", 165.996, 396.0], ["M9", 165.996, 400.0], ["M9", 165.996, 404.0], ["M9", 165.996, 446.0], ["M9", 165.996, 450.0], ["M9", 165.996, 454.0], ["M9", 165.996, 496.0], ["M9", 165.996, 500.0], ["M9", 165.996, 504.0], ["M9", 165.996, 546.0], ["M9", 165.996, 550.0], ["M9", 165.996, 554.0], ["M9", 215.996, 46.0], ["M9", 215.996, 50.0], ["M9", 215.996, 54.0], ["M9", 215.996, 96.0], ["M9", 215.996, 100.0], ["M9", 215.996, 104.0], ["M9", 215.996, 146.0], ["M9", 215.996, 150.0], ["M9", 215.996, 154.0], ["M9", 215.996, 196.0], ["M9", 215.996, 200.0], ["M9", 215.996, 204.0], ["M9", 215.996, 246.0], ["M9", 215.996, 250.0], ["M9", 215.996, 254.0], ["M9", 215.996, 296.0], ["M9", 215.996, 300.0], ["M9", 215.996, 304.0], ["M9", 215.996, 346.0], ["M9", 215.996, 350.0], ["M9", 215.996, 354.0], ["M9", 215.996, 396.0], ["M9", 215.996, 400.0], ["M9", 215.996, 404.0], ["M9", 215.996, 446.0], ["M9", 215.996, 450.0], ["M9", 215.996, 454.0], ["M9", 215.996, 496.0], ["M9", 215.996, 500.0], ["M9", 215.996, 504.0], ["M9", 215.996, 546.0], ["M9", 215.996, 550.0], ["M9", 215.996, 554.0], ["M9", 265.996, 46.0], ["M9", 265.996, 50.0], ["M9", 265.996, 54.0], ["M9", 265.996, 96.0], ["M9", 265.996, 100.0], ["M9", 265.996, 104.0], ["M9", 265.996, 146.0], ["M9", 265.996, 150.0], ["M9", 265.996, 154.0], ["M9", 265.996, 196.0], ["M9", 265.996, 200.0], ["M9", 265.996, 204.0], ["M9", 265.996, 246.0], ["M9", 265.996, 250.0], ["M9", 265.996, 254.0], ["M9", 265.996, 296.0], ["M9", 265.996, 300.0], ["M9", 265.996, 304.0], ["M9", 265.996, 346.0], ["M9", 265.996, 350.0], ["M9", 265.996, 354.0], ["M9", 265.996, 396.0], ["M9", 265.996, 400.0], ["M9", 265.996, 404.0], ["M9", 265.996, 446.0], ["M9", 265.996, 450.0], ["M9", 265.996, 454.0], ["M9", 265.996, 496.0], ["M9", 265.996, 500.0], ["M9", 265.996, 504.0], ["M9", 265.996, 546.0], ["M9", 265.996, 550.0], ["M9", 265.996, 554.0], ["M9", 315.996, 46.0], ["M9", 315.996, 50.0], ["M9", 315.996, 54.0], ["M9", 315.996, 96.0], ["M9", 315.996, 100.0], ["M9", 315.996, 104.0], ["M9", 315.996, 146.0], ["M9", 315.996, 150.0], ["M9", 315.996, 154.0], ["M9", 315.996, 196.0], ["M9", 315.996, 200.0], ["M9", 315.996, 204.0], ["M9", 315.996, 246.0], ["M9", 315.996, 250.0], ["M9", 315.996, 254.0], ["M9", 315.996, 296.0], ["M9", 315.996, 300.0], ["M9", 315.996, 304.0], ["M9", 315.996, 346.0], ["M9", 315.996, 350.0], ["M9", 315.996, 354.0], ["M9", 315.996, 396.0], ["M9", 315.996, 400.0], ["M9", 315.996, 404.0], ["M9", 315.996, 446.0], ["M9", 315.996, 450.0], ["M9", 315.996, 454.0], ["M9", 315.996, 496.0], ["M9", 315.996, 500.0], ["M9", 315.996, 504.0], ["M9", 315.996, 546.0], ["M9", 315.996, 550.0], ["M9", 315.996, 554.0], ["M9", 365.996, 46.0], ["M9", 365.996, 50.0], ["M9", 365.996, 54.0], ["M9", 365.996, 96.0], ["M9", 365.996, 100.0], ["M9", 365.996, 104.0], ["M9", 365.996, 146.0], ["M9", 365.996, 150.0], ["M9", 365.996, 154.0], ["M9", 365.996, 196.0], ["M9", 365.996, 200.0], ["M9", 365.996, 204.0], ["M9", 365.996, 246.0], ["M9", 365.996, 250.0], ["M9", 365.996, 254.0], ["M9", 365.996, 296.0], ["M9", 365.996, 300.0], ["M9", 365.996, 304.0], ["M9", 365.996, 346.0], ["M9", 365.996, 350.0], ["M9", 365.996, 354.0], ["M9", 365.996, 396.0], ["M9", 365.996, 400.0], ["M9", 365.996, 404.0], ["M9", 365.996, 446.0], ["M9", 365.996, 450.0], ["M9", 365.996, 454.0], ["M9", 365.996, 496.0], ["M9", 365.996, 500.0], ["M9", 365.996, 504.0], ["M9", 365.996, 546.0], ["M9", 365.996, 550.0], ["M9", 365.996, 554.0]]
 
 # SRAMs inside the partitions, with the project's own models
 [[macro]]
