@@ -284,11 +284,13 @@ A1_PATCHES := eco/status_rtl.patch eco/status_bench.patch eco/pick_rtl.patch eco
 # The A1 cases come first, then those of A0's cases that A1 must pass too,
 # all of them or the named ones. The sign-off takes 12 runs at most, so the
 # slice leaves out A0's random run and the lane's slot reuse, which A1 does
-# not touch, and the scheduler leaves out the slot reuse alone. The
-# scheduler's mutants need A0's cases: with three of them its A1 run caught
-# 20 of 30 against A0's 26.
+# not touch, and the scheduler runs the slot reuse after its priority case in
+# one run (a comma joins the two plusargs of a run). The scheduler's mutants
+# need A0's cases: with three of them its A1 run caught 20 of 30 against A0's
+# 26, and without the slot reuse it missed the notice list mutant that A0's
+# slot reuse catches.
 A1_BENCH_TESTS_hbp_slice := +test=no_credit +test=priority
-A1_BENCH_TESTS_hbp_sched := +test=priority
+A1_BENCH_TESTS_hbp_sched := +test=priority,+then=slot_reuse
 A1_A0_TESTS_hbp_slice := workload,reset_clk,reset_axi,one_channel,returns,egress_block,status_clear,registers,protocol,pick
 A1_A0_TESTS_hbp_sched := workload,random,reset_clk,reset_axi,one_channel,returns,egress_block,status_clear,registers,protocol,pick
 
@@ -312,7 +314,7 @@ $(A1_BUILD)/sources.done: $(A1_BUILD)/inputs.sha256
 	  design["files"] = [move(path) for path in design["files"]]; \
 	  design["bench"]["files"] = [move(path) for path in design["bench"]["files"]]; \
 	  kept = [run for run in design["bench"]["plusargs"] if sys.argv[4] == "all" or run.split()[0][6:] in sys.argv[4].split(",")]; \
-	  design["bench"]["plusargs"] = sys.argv[5:] + kept; \
+	  design["bench"]["plusargs"] = [run.replace(",", " ") for run in sys.argv[5:]] + kept; \
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' \
 	  designs/$(level).json $(A1_BUILD)/designs/$(level).json $(A1_BUILD) $(A1_A0_TESTS_$(level)) $(A1_BENCH_TESTS_$(level)) && ) true
 	touch $@
