@@ -633,3 +633,60 @@ than 64 queues was found slow afterwards on this RTL, since the early close
 does not act while six or more slots are spare, a condition that the rule
 before had as well (*Design review*, C1). It is not mended here, and the
 RTL before was not measured in that case.
+
+Early close on near-full bundles, and first macros from arrived neighbours
+-------------------------------------------------------------------------
+
+Two faults of the lane were found by cases at the slice's pins. Round robin
+over fewer than 59 queues from an empty start took 0.70 to 0.98 segments
+per cycle, because the queues filled in phase and closed in one burst every
+round while too many slots were spare for the early close to act (*Design
+review*, C1). And ``w_outN_`` idled for a cycle with ready high and a segment
+available where the return buffers filled in reverse order: buffers 3, 2 and
+1 took their first macro from table entries of their previous use, so four
+one-beat bundles sat on one macro, both holding entries filled with beats of
+a long bundle arriving for it, and the read waited (C8).
+
+The early close now also acts while at least six open, unmarked bundles
+hold 168 bytes or nine ends, counted in three registered steps. A bundle's
+first macro now follows the buffer before it if that buffer has arrived in
+the same round of reads, and otherwise ends opposite the buffer after it if
+that one has arrived, and a read waits only for a beat arriving for its own
+macro. The reference model took the close rule first, with round robin over
+2 to 64 queues as cases (``rr_queues_N``, ``rr_ends_N``), and the return
+path model (``model/return_sim.py``) follows the return buffer cycle by
+cycle. The plan's changes were reviewed (*Design review*, N1 to N9): the
+review's count of one-segment packets (N1) and of the buffer before in its
+next use (N8) went into the RTL before any layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - ``+test=ingress_round_robin``, segments in 10,000 cycles from cycle 3,000, lanes over 32, 40, 48, 56 queues, then 60, 62, 64, 16
+     - 9,818, 8,978, 7,984, 7,328; 8,409, 9,928, 10,000, 10,000
+     - 10,000, 10,000, 10,000, 10,000; 9,988, 10,000, 10,000, 9,996
+   * - Case C4 of ``+test=returns``: trials of 57 with ``w_out1`` idle and a segment available
+     - 12
+     - 0
+   * - Reference model, round robin over 2 to 64 queues, slowest (16-byte segments; one-segment packets)
+     - 737.6; 708.0
+     - 997.4; 993.4
+   * - Return path model, 9,088 random return orders: held reads, seeds with an idle egress cycle
+     - 931, 84
+     - 38, 7
+   * - Lane at synthesis: cells (registers), cell area
+     - 39,357 (16,917), 16,461.1 um2
+     - 40,012 (17,030), 16,552.1 um2
+
+The return path model's seven seeds and its scripted case
+(``python3 model/return_sim.py alternating``) still lose a cycle: where the
+boundaries that repeat a macro along the read order fall on the same macro
+again and again, that macro is asked for more than one access per cycle
+while long bundles arrive back to back (*Design review*, N7). This stays
+open, and the interface states it. The bench's early close spacing case
+fills its queues below the 168-byte mark before it parks the others, since
+the new count would otherwise close two bundles a lane early during the
+fill.

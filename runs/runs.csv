@@ -131,3 +131,5 @@ route-sched-9,6a51918,hbp_sched,sign-off (whole with --record),0,0,17.7,,0,5363,
 route-sched-9,6a51918,hbp_sched,A1 sign-off (whole with --record),0,0,17.3,,0,5363,"hbp_sched_a1-run7 on the ECO of route-sched-9 (XOR through M1 passes): SIGNOFF PASS, 29 checks, 19 min at 4 jobs; setup +98.8 ps at SS, hold +17.3 ps at FF, frozen 10/10, mutants 27/30, control 18/20"
 route-slice-19,19a33bd,hbp_slice,sign-off (whole with --record),3.9,0,18.4,,0,223171,"hbp_slice-run12 in make signoff from an empty build folder at 035db5a (sign-off inputs unchanged since): SIGNOFF PASS, 29 checks, 2 h 14 min at 7 jobs beside the A1 run; setup +3.9 ps at SS, hold +18.4 ps at FF, DRC 0 on 460 windows, LVS, routing 0 violations, drop 0.76% (5.3 mV) at the 528 and 264 bump points, 252.2 mW, coverage 98.8/97.7%, mutants 28/30 (survivors 4, 13), control 15/20 (91, 96, 98, 103, 104), levels pass"
 route-slice-19,19a33bd,hbp_slice,A1 sign-off (whole with --record),3.9,0,18.4,,0,223171,"hbp_slice_a1-run5 on the A1 ECO of route-slice-19 (XOR through M1 passes): SIGNOFF PASS, 30 checks, 1 h 57 min at 7 jobs; frozen 10/10 with 81 listed changes, setup +3.9 ps at SS, hold +18.4 ps at FF, DRC 0, LVS, drop 0.76%, 252.2 mW, coverage 98.8/97.4%, mutants 27/30 (4, 10, 13), control 15/20 (91, 96, 98, 103, 104)"
+route-lane-10,2b5b9ac,hbp_lane,GDS,0,0,18.8,732,0,34211,"layout scripts of route-lane-9 on the RTL with the count of near-full bundles and the arrival marks (40,012 cells, 17,030 registers at synthesis): die 314.71 x 110.16 um; flow's figures setup +66.3 ps at SS, hold +18.8 ps at FF, 732 gcell edges over their adjusted capacity at global route, 0 router violations"
+route-slice-20,2b5b9ac,hbp_slice,GDS,0,0,16.2,36,0,224134,"layout scripts of route-slice-19 on the views of route-lane-10 and route-sched-9: die 404.35 x 559.44 um (aspect 1.384), feed points moved with the wider lane; flow's figures setup +31.3 ps at SS, hold +16.2 ps at FF, 36 gcell edges over their adjusted capacity, 0 router violations; A1 ECO of route-slice-19's scripts, XOR through M1 passes"
