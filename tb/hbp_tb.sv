@@ -3039,6 +3039,100 @@ module hbp_tb;
     wait_completions(3000);
   endtask
 
+  // With at most five open bundles a lane has at least 59 slots free or closing, and fewer than six
+  // bundles can stand at 168 bytes, so no bundle may close early. With idle close off, a bundle of
+  // 16-byte segments without packet ends then closes at 240 bytes, or at the FLUSH.
+  localparam int FULL_CLOSE_CYCLES = 2000;
+  localparam int FULL_CLOSE_MINIMUM = 20;
+
+  // Offer a 16-byte segment on every lane in every cycle, flush, then sort the bundles by their close
+  task automatic round_robin_full_closes(int phase, int queues [4]);
+    int stream_end [256];
+    int full [256];
+    int closed_full [4];
+    int closed_flush [4];
+    int closed_early [4];
+    int index;
+    int lane;
+    int fewest;
+    int fewest_index;
+    string early_text;
+
+    note($sformatf("phase %0d: IDLE_TIMEOUT 0, every lane offers a 16-byte segment in every cycle without packet ends for %0d cycles, lanes 0 to 3 over queues 0 to %0d/%0d/%0d/%0d in turn",
+                   phase, FULL_CLOSE_CYCLES, queues[0] - 1, queues[1] - 1, queues[2] - 1, queues[3] - 1));
+    register_write(IDLE_TIMEOUT_ADDRESS, 32'd0);
+    close_log.delete();
+    close_log_enable = 1;
+    generate_on_all_lanes(100, 64);
+    ingress_queues = queues;
+    ingress_end_percent = 0;
+    wait_cycles(FULL_CLOSE_CYCLES);
+    stop_ingress();
+
+    // Note where each stream ends, which is in the bundle that the FLUSH closes
+    for (int s = 0; s < 256; s++) begin
+      stream_end[s] = stream_offset[s] + stream[s].size();
+      full[s] = 0;
+    end
+    register_write(FLUSH_ADDRESS, 32'hF);
+    wait_all_written(6000, $sformatf("phase %0d", phase));
+    wait_completions(3000);
+    close_log_enable = 0;
+
+    // Sort the closes. A bundle of 224 bytes or fewer that ends before its stream does closed
+    // before the FLUSH, and with idle close off only an early close explains it.
+    closed_full = '{0, 0, 0, 0};
+    closed_flush = '{0, 0, 0, 0};
+    closed_early = '{0, 0, 0, 0};
+    early_text = "";
+    foreach (close_log[i]) begin
+      index = close_log[i].index;
+      lane = index / 64;
+      if (close_log[i].length > CLOSE_ABOVE) begin
+        full[index]++;
+        closed_full[lane]++;
+      end else if (close_log[i].end_offset == stream_end[index]) begin
+        closed_flush[lane]++;
+      end else begin
+        closed_early[lane]++;
+        if (early_text == "") begin
+          early_text = $sformatf("%s closed a bundle at %0d bytes, stream bytes %0d to %0d of %0d",
+                                 stream_name(index), close_log[i].length,
+                                 close_log[i].end_offset - close_log[i].length,
+                                 close_log[i].end_offset - 1, stream_end[index]);
+        end
+      end
+    end
+    close_log.delete();
+
+    // Find the queue with the fewest full bundles
+    fewest = 1 << 30;
+    fewest_index = 0;
+    for (lane = 0; lane < 4; lane++) begin
+      for (int queue = 0; queue < queues[lane]; queue++) begin
+        index = lane * 64 + (ingress_queue_base[lane] + queue) % 64;
+        if (full[index] < fewest) begin
+          fewest = full[index];
+          fewest_index = index;
+        end
+      end
+    end
+    note($sformatf("phase %0d: bundles by lane closed full %0d/%0d/%0d/%0d (fewest in a queue %0d, %s), closed by the FLUSH %0d/%0d/%0d/%0d, closed early %0d/%0d/%0d/%0d",
+                   phase, closed_full[0], closed_full[1], closed_full[2], closed_full[3], fewest,
+                   stream_name(fewest_index), closed_flush[0], closed_flush[1], closed_flush[2],
+                   closed_flush[3], closed_early[0], closed_early[1], closed_early[2],
+                   closed_early[3]));
+    if (closed_early[0] + closed_early[1] + closed_early[2] + closed_early[3] > 0) begin
+      fail($sformatf("phase %0d: %0d/%0d/%0d/%0d bundles by lane closed early while each lane had at most five open bundles and slots to spare; first: %s",
+                     phase, closed_early[0], closed_early[1], closed_early[2], closed_early[3],
+                     early_text));
+    end
+    if (fewest < FULL_CLOSE_MINIMUM) begin
+      fail($sformatf("phase %0d: %s closed only %0d full bundles, fewer than %0d; the case was not made",
+                     phase, stream_name(fewest_index), fewest, FULL_CLOSE_MINIMUM));
+    end
+  endtask
+
   task automatic test_ingress_round_robin();
     string slow;
 
@@ -3051,6 +3145,8 @@ module hbp_tb;
     round_robin_phase(1, '{32, 40, 48, 56}, slow);
     pulse_clk_reset(8, 1);
     round_robin_phase(2, '{60, 62, 64, 16}, slow);
+    pulse_clk_reset(8, 1);
+    round_robin_full_closes(3, '{1, 2, 4, 5});
     final_drain(0);
     if (slow != "") begin
       fail($sformatf("ingress below %0.3f segments per cycle over %0d cycles in round robin:%s",

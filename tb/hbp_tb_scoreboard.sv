@@ -27,6 +27,12 @@ package hbp_tb_scoreboard;
     int            generation;
   } bundle_record_t;
 
+  typedef struct {
+    int index;
+    int end_offset;
+    int length;
+  } close_entry_t;
+
   typedef struct packed {
     segment_t    segment;
     logic [22:0] address;
@@ -182,6 +188,10 @@ package hbp_tb_scoreboard;
   // Smallest room left under the idle close bound by a gap inside a bundle
   int idle_upper_margin = 1 << 30;
 
+  // Bundles written while logged: stream, stream offset past the last byte, and length
+  bit close_log_enable = 0;
+  close_entry_t close_log [$];
+
   function automatic void fail(string message);
     $display("[%0d] BENCH FAIL: %s", cycle, message);
     $fatal(1, "%s", message);
@@ -297,6 +307,8 @@ package hbp_tb_scoreboard;
     rewritten_reads = 0;
     clear_waits();
     idle_upper_margin = 1 << 30;
+    close_log_enable = 0;
+    close_log.delete();
     for (int lane = 0; lane < 4; lane++) begin
       early_edge[lane].delete();
     end
@@ -784,6 +796,9 @@ package hbp_tb_scoreboard;
       end
       explain_close(index, header, record.command_cycle, record.address);
       check_bundle_span(index, length, record.address);
+      if (close_log_enable) begin
+        close_log.push_back('{index, stream_offset[index] + length, length});
+      end
 
       // A full bundle closes with its last segment, so its wait for the write starts there
       if (write_wait_enable && (length > CLOSE_ABOVE || model.end_count == END_LIMIT)) begin
