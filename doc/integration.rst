@@ -63,7 +63,7 @@ it on its own pin. The slice times the two clocks as synchronous, with
 aligned rising edges at its pins, and balances them to each other inside. Any
 skew between the two pins at the chip level adds to the slice's paths between
 the clocks, and the Liberty views carry no such path. In the flat timing of
-route-slice-19 and its A1 ECO (``make flat-timing`` and ``make
+route-slice-20 and its A1 ECO (``make flat-timing`` and ``make
 flat-timing-a1``, with each partition's netlist and parasitics and the SRAM
 derate) the paths between the clocks have:
 
@@ -74,20 +74,19 @@ derate) the paths between the clocks have:
      - Setup, worst at SS
      - Hold, worst at FF
    * - ``axi_clk`` to ``clk``
-     - A0 +16.8 ps, A1 +16.9 ps, ``u_regs.u_axi.write_request`` to
-       ``u_regs.free_empty``
-     - A0 +135.8 ps; A1 +52.3 ps, ``u_regs.u_axi.write_request`` to the
-       spare flop ``spare_197_flop`` that A1 uses
+     - A0 +200.0 ps, A1 +200.2 ps, ``u_regs.u_axi.write_request`` to
+       ``u_regs.idle_timeout[14]``
+     - A0 and A1 +76.6 ps, ``u_regs.u_axi.write_address[9]`` to
+       ``u_regs.lane_flush[0]``
    * - ``clk`` to ``axi_clk``
-     - A0 +525.6 ps, A1 +376.5 ps
-     - A0 and A1 +98.8 ps, ``u_regs.in_segments[91]`` to
-       ``u_regs.u_axi.s_axi_rdata[27]``
+     - A0 +571.2 ps, A1 +449.5 ps
+     - A0 +51.2 ps, A1 +51.3 ps, ``u_regs.out_segments[116]`` to
+       ``u_regs.u_axi.s_axi_rdata[20]``
 
 A ``clk`` edge that reaches its pin early against ``axi_clk`` takes from the
 first setup and the second hold figure, and one that comes late from the
-other two. Deliver ``clk`` no earlier than ``axi_clk`` at the pins and at
-most 40 ps after it, which serves both steppings: the slice leaves almost
-no setup margin for an early ``clk``. The figures already hold the
+other two. Deliver ``clk`` within 40 ps of ``axi_clk`` at the pins, early or
+late, which serves both steppings. The figures already hold the
 constraints' clock uncertainty (35 ps for setup, 8 ps for hold), which the
 chip's own jitter and skew budget may take from. Both
 clocks enter on the north edge over the crossbar column.
@@ -119,7 +118,9 @@ must reach the pin within the budget after the clock edge. For an output, the
 slice's data reaches the pin one period less the budget after the edge, which
 leaves you the budget. The slice repairs hold against an earliest arrival of
 0 ps, so your data must not change before the clock edge at the port
-registers.
+registers. Its outputs keep that rule with the constraints' 8 ps of hold
+uncertainty counted, except in A1, where ``e_pc1_wdata[95]`` misses it by
+1.6 ps at FF in flat timing; allow for that at the receiver.
 
 .. list-table::
    :header-rows: 1

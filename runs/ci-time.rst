@@ -218,3 +218,17 @@ run) with an empty HOME, beside nothing but a short flat timing run. It
 passed all 21 steps in 1,085 s; the slice's mutants took 1,083 s of it.
 Later commits change the flat timing script, which CI does not run, and
 documents and run records.
+
+Trial at 2bf4b68
+----------------
+
+``.ci/run`` ran on a clean clone of commit ``2bf4b68`` (the lane's new close
+rule and first-macro choice, the new bench cases and the model's round-robin
+cases) with an empty HOME, held to four cores by ``taskset`` beside the
+partitions' whole sign-off runs (load average 14 to 18), so it ran one group
+at a time. It passed all 21 steps in 3,193 s; the slice's mutants took
+1,465 s of it and the model's tests 106 s. On a CI machine's 15 cores
+``.ci/run`` runs four groups side by side, and the mutants group alone sets
+the time, as in the trials above. Later commits add a bench phase of about
+2,100 cycles and the A1 scheduler's bench line, which CI does not run, and
+documents and run records; no CI trial ran on them.

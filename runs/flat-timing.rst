@@ -305,3 +305,40 @@ slack as above and, between ``axi_clk`` and ``clk``:
 
 These bound the skew that the chip may leave between the two clock pins;
 the integration notes give the limit.
+
+On route-slice-20
+-----------------
+
+``make flat-timing`` and ``make flat-timing-a1`` ran on the final layouts of
+``route-lane-10``, ``route-sched-9`` and ``route-slice-20`` and on the A1
+ECO of the slice, in the build of the third ``make signoff`` (commit
+``2bf4b68``). A0 passes in every mode and corner. A1 fails: hold at FF
+misses by 1.6 ps (5.2 ps in all) on outputs of the crossbar's port data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - A0 setup, hold (ps)
+     - A1 setup, hold (ps)
+   * - func SS
+     - +16.6, +39.6
+     - +16.1, +43.2
+   * - func TT
+     - +224.1, +14.7
+     - +225.3, +23.5
+   * - func FF
+     - +299.7, +3.9
+     - +300.2, **-1.6**
+   * - shift FF
+     - +2,598.7, +3.9
+     - +2,605.1, **-1.6**
+
+The worst hold path is the same in both: ``u_xbar.port_wdata[351]`` to the
+output ``e_pc1_wdata[95]``, whose data reaches the pin at 389.8 ps against
+the clock's arrival at the port registers (394.0 to 394.5 ps) less the
+reconvergence pessimism that the report credits, 16.6 ps in A0 and 10.6 ps
+in A1, where the reference register of the credit is another one. The A1
+ECO cannot add the hold buffer that would mend it; an A0 layout with hold
+margin on the port outputs would. Every partition copy times the same flat
+as alone (flat minus alone 0.0 ps in every mode and corner).

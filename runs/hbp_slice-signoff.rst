@@ -1,6 +1,55 @@
 Slice sign-off
 ==============
 
+Whole runs on route-slice-20
+----------------------------
+
+``hbp_slice-run13`` and ``hbp_slice_a1-run6`` (both with ``--record``,
+excerpts ``hbp_slice-signoff-run13.txt`` and
+``hbp_slice_a1-signoff-run6.txt``) ran on 2026-12-23 in the build of the
+``make signoff`` of commit ``2bf4b68``, whose first runs of the two tops had
+stopped when the disk filled (*One make signoff from a clean checkout*, Third
+run). The slice's layout is ``route-slice-20`` (layout scripts of
+``5ae40e6``, the lane's RTL of ``2b5b9ac``, sign-off feed points of
+``2bf4b68``), on the views of ``route-lane-10`` and ``route-sched-9``, and A1
+is its ECO, whose XOR with A0 through M1 passed.
+
+Both end **SIGNOFF PASS** with the lock compared: the A0 run with 29 checks
+in 1 h 50 min, the A1 run with 30 in 1 h 49 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``hbp_slice-run13`` (A0)
+     - ``hbp_slice_a1-run6`` (A1)
+   * - slack
+     - setup +22.7 ps at SS, hold +14.9 ps at FF; 36 of 36
+     - setup +22.6 ps at SS, hold +14.9 ps at FF; 36 of 36
+   * - frozen
+     - not applicable
+     - 10 of 10, 81 listed changes
+   * - DRC, LVS
+     - 0 violations on 460 windows; LVS 7 of 7
+     - the same
+   * - drop, power
+     - 0.83% (5.8 mV) at the bump points; 252.9 mW
+     - the same
+   * - coverage
+     - 98.9% of lines, 97.8% of branches
+     - 98.9% and 97.5%
+   * - mutants
+     - 28 of 30 (4 and 13 survive), control 15 of 20 (91, 96, 98, 103, 104)
+     - 27 of 30 (4, 10 and 13), control 15 of 20 (the same)
+   * - bench
+     - 16 of 16 items; ingress and egress 1,000 segments per 1,000 cycles,
+       return latency 7
+     - the same
+
+The setup slack grew from +3.9 ps on route-slice-19 to +22.7 ps and the hold
+slack fell from +18.4 to +14.9 ps; the lane is 1.7 um wider and the slice's
+placement and routing were redone on its new views.
+
 Whole runs on route-slice-19
 ----------------------------
 

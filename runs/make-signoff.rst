@@ -348,3 +348,69 @@ then ran on a clean clone of ``244901a`` with an empty build folder: the
 slice was synthesized and laid out once, and its ``6_final.def`` and the
 lane's came out byte for byte the same as those of the signed-off build.
 No whole ``make signoff`` has run in the new order.
+
+Third run, on the RTL of 2b5b9ac
+--------------------------------
+
+``make signoff`` ran on a clean clone of commit ``2bf4b68`` with an empty
+build folder from 00:07 on 2026-12-23. The layouts took 8 minutes and came
+out identical to the main build of the same commit (the final DEFs of the
+lane, the scheduler and the slice byte for byte); the feed point comparison,
+the A1 ECOs and both XORs through M1 passed. The partitions' whole runs took
+34 minutes (lane, 7 jobs), 28 minutes (scheduler, 4 jobs) and 27 minutes (A1
+scheduler, 4 jobs) side by side. The clone had no locked limits beside it,
+so those three runs found the lock check not applicable.
+
+About an hour into the tops' runs the disk filled (the previous build's
+sign-off folders, 33 GB, were still on it), both tops' runs stopped with
+errors, and the ``make`` call was lost with the shell that ran it. The old
+folders were removed, the locked limits were placed beside the clone, and
+``make signoff-run-tops`` ran the two tops again in the same build from
+01:37, side by side at 7 jobs each: 1 h 50 min (A0) and 1 h 49 min (A1),
+both **SIGNOFF PASS** with the lock compared. The project's own checks of
+the routed layouts ran at low priority beside them; the top's drop and the
+slice's target check, which read the slice's run, ran after it.
+
+The A1 scheduler ran again at ``b13f0d0``, whose A1 bench goes on from the
+priority case to the slot reuse case, in a clean clone with the locked
+limits beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Figures
+   * - ``hbp_lane-run16`` (``hbp_lane-signoff-16.txt``)
+     - **SIGNOFF PASS**, 27 checks, lock not applicable
+     - setup +73.2 ps at SS, hold +17.5 ps at FF; drop 0.60%; 56.1 mW;
+       coverage 97.7% of lines, 96.0% of branches; mutants 28 of 30
+       (survivors 2 and 17), control 17 of 20
+   * - ``hbp_sched-run11`` (``hbp_sched-signoff-11.txt``)
+     - **SIGNOFF PASS**, 27 checks, lock not applicable
+     - setup +101.1 ps at SS, hold +17.7 ps at FF; drop 0.34%; 9.83 mW;
+       coverage 100%; mutants 27 of 30, control 18 of 20
+   * - ``hbp_sched_a1-run8`` (``hbp_sched_a1-signoff-8.txt``)
+     - **SIGNOFF PASS**, 28 checks, lock not applicable
+     - setup +98.8 ps at SS, hold +17.3 ps at FF; frozen 10 of 10; mutants
+       26 of 30 (25 survives), control 18 of 20
+   * - ``hbp_sched_a1-run9`` (``hbp_sched_a1-signoff-9.txt``), at ``b13f0d0``
+     - **SIGNOFF PASS**, 29 checks
+     - the same timing; mutants 27 of 30 (25 caught by the slot reuse
+       case), control 18 of 20
+   * - ``hbp_slice-run13`` (``hbp_slice-signoff-run13.txt``)
+     - **SIGNOFF PASS**, 29 checks
+     - setup +22.7 ps at SS, hold +14.9 ps at FF; DRC 0 on 460 windows;
+       drop 0.83%; 252.9 mW; coverage 98.9% and 97.8%; mutants 28 of 30,
+       control 15 of 20
+   * - ``hbp_slice_a1-run6`` (``hbp_slice_a1-signoff-run6.txt``)
+     - **SIGNOFF PASS**, 30 checks
+     - setup +22.6 ps at SS, hold +14.9 ps at FF; frozen 10 of 10; DRC 0;
+       drop 0.83%; coverage 98.9% and 97.5%; mutants 27 of 30, control 15
+       of 20
+
+Of the project's own checks every one passed but A1 flat timing, which
+misses hold by 1.6 ps at FF on ``e_pc1_wdata[95]`` (*Flat timing*, On
+route-slice-20). A0 flat timing keeps +16.6 ps of setup at SS and +3.9 ps of
+hold at FF; the top's drop is 0.775% on VDD and 0.877% on VSS, 1.420% along
+the worst path into lane 3.

@@ -133,3 +133,10 @@ route-slice-19,19a33bd,hbp_slice,sign-off (whole with --record),3.9,0,18.4,,0,22
 route-slice-19,19a33bd,hbp_slice,A1 sign-off (whole with --record),3.9,0,18.4,,0,223171,"hbp_slice_a1-run5 on the A1 ECO of route-slice-19 (XOR through M1 passes): SIGNOFF PASS, 30 checks, 1 h 57 min at 7 jobs; frozen 10/10 with 81 listed changes, setup +3.9 ps at SS, hold +18.4 ps at FF, DRC 0, LVS, drop 0.76%, 252.2 mW, coverage 98.8/97.4%, mutants 27/30 (4, 10, 13), control 15/20 (91, 96, 98, 103, 104)"
 route-lane-10,2b5b9ac,hbp_lane,GDS,0,0,18.8,732,0,34211,"layout scripts of route-lane-9 on the RTL with the count of near-full bundles and the arrival marks (40,012 cells, 17,030 registers at synthesis): die 314.71 x 110.16 um; flow's figures setup +66.3 ps at SS, hold +18.8 ps at FF, 732 gcell edges over their adjusted capacity at global route, 0 router violations"
 route-slice-20,2b5b9ac,hbp_slice,GDS,0,0,16.2,36,0,224134,"layout scripts of route-slice-19 on the views of route-lane-10 and route-sched-9: die 404.35 x 559.44 um (aspect 1.384), feed points moved with the wider lane; flow's figures setup +31.3 ps at SS, hold +16.2 ps at FF, 36 gcell edges over their adjusted capacity, 0 router violations; A1 ECO of route-slice-19's scripts, XOR through M1 passes"
+route-lane-10,2b5b9ac,hbp_lane,sign-off (whole with --record),0,0,17.5,,0,34211,"hbp_lane-run16 in make signoff of 2bf4b68 from an empty build folder, in a clean clone without the locked limits beside it (lock not applicable; --only lock passes in the main checkout): SIGNOFF PASS, 27 checks, 34 min at 7 jobs; setup +73.2 ps at SS, hold +17.5 ps at FF, drop 0.60%, 56.1 mW, coverage 97.7/96.0%, mutants 28/30 (survivors 2, 17), control 17/20 (99, 104, 109), ingress 1,000, egress 1,000"
+route-sched-9,6a51918,hbp_sched,sign-off (whole with --record),0,0,17.7,,0,5363,"hbp_sched-run11 in the same make signoff: SIGNOFF PASS, 27 checks, 28 min at 4 jobs; setup +101.1 ps at SS, hold +17.7 ps at FF, drop 0.34%, 9.83 mW, coverage 100/100%, mutants 27/30 (11, 17, 26), control 18/20 (93, 98)"
+route-sched-9,6a51918,hbp_sched,A1 sign-off (whole with --record),0,0,17.3,,0,5363,"hbp_sched_a1-run8 in the same make signoff: SIGNOFF PASS, 28 checks, 27 min at 4 jobs; setup +98.8 ps at SS, hold +17.3 ps at FF, frozen 10/10, mutants 26/30 (11, 17, 25, 26; 25 was caught by +test=protocol before the lane's close rule changed its traffic), control 18/20"
+route-sched-9,6a51918,hbp_sched,A1 sign-off (whole with --record),0,0,17.3,,0,5363,"hbp_sched_a1-run9 at b13f0d0, whose A1 bench runs the slot reuse case after the priority case, in a clean clone with the locked limits beside it: SIGNOFF PASS, 29 checks (lock included), 20 min at 4 jobs; setup +98.8 ps at SS, hold +17.3 ps at FF, frozen 10/10, mutants 27/30 (11, 17, 26), control 18/20 (93, 98)"
+route-slice-20,2b5b9ac,hbp_slice,sign-off (whole with --record),22.7,0,14.9,,0,224134,"hbp_slice-run13, the tops restarted after a disk-full stop in the make signoff of 2bf4b68, with the locked limits beside the clone: SIGNOFF PASS, 29 checks, 1 h 50 min at 7 jobs beside the A1 run; setup +22.7 ps at SS, hold +14.9 ps at FF, DRC 0 on 460 windows, LVS, drop 0.83% at the 528 and 264 bump points, 252.9 mW, coverage 98.9/97.8%, mutants 28/30 (4, 13), control 15/20 (91, 96, 98, 103, 104), levels pass"
+route-slice-20,2b5b9ac,hbp_slice,A1 sign-off (whole with --record),22.6,0,14.9,,0,224134,"hbp_slice_a1-run6 on the A1 ECO of route-slice-20 (XOR through M1 passes): SIGNOFF PASS, 30 checks, 1 h 49 min at 7 jobs; frozen 10/10 with 81 listed changes, setup +22.6 ps at SS, hold +14.9 ps at FF, DRC 0, LVS, drop 0.83%, coverage 98.9/97.5%, mutants 27/30 (4, 10, 13), control 15/20"
+route-slice-20,2b5b9ac,hbp_slice,flat timing A0 and A1,16.6,0,3.9,,,224134,"make flat-timing passes: +16.6 ps setup at SS, +3.9 ps hold at FF; make flat-timing-a1 fails: +16.1 ps setup at SS, hold -1.6 ps at FF (TNS -5.2 ps) on u_xbar.port_wdata[351] to e_pc1_wdata[95]"
