@@ -10,68 +10,71 @@ each way and the AXI4-Lite registers. A metal-only stepping, A1, adds read
 priority to the scheduler and four sticky status bits to the top from spare
 cells placed in A0.
 
-**Every level of both steppings is signed off.** One `make signoff` of
-commit `035db5a` from an empty build folder built every level from the
-committed files and ended **SIGNOFF PASS** at each: the lane
-(`hbp_lane-run15`), the scheduler (`hbp_sched-run10`) and the A1 scheduler
-(`hbp_sched_a1-run7`) on route-lane-9 and route-sched-9, and the slice
-(`hbp_slice-run12`) and the A1 slice (`hbp_slice_a1-run5`) on
-route-slice-19 and its A1 ECO. The slice has +3.9 ps of setup at SS and
-+18.4 ps of hold at FF, DRC 0 and a drop of 0.76% from its bump points
-([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)). Later commits
-change no input of those runs, only the Makefile's steps, the project's own
-check scripts, documents and records.
+**Status.** The lane's RTL changed at commit `2b5b9ac`: the early close now
+also acts on a count of near-full open bundles, so a lane takes one segment
+per cycle in round robin over any number of its queues, and each returned
+bundle's first macro now follows the neighbour buffers that have arrived, so
+reversed returns no longer idle the egress. One `make signoff` of commit
+`2bf4b68` from an empty build folder built every level again and ended
+**SIGNOFF PASS** for the lane (`hbp_lane-run16`), the scheduler
+(`hbp_sched-run11`) and the A1 scheduler (`hbp_sched_a1-run8`) on
+route-lane-10 and route-sched-9. The A1 scheduler ran again at `b13f0d0`,
+whose bench adds the slot reuse case to its priority run
+(`hbp_sched_a1-run9`, **SIGNOFF PASS**). The tops ran again in the same build after a disk-full stop and ended **SIGNOFF PASS** with the lock compared: the slice (`hbp_slice-run13`) and the A1 slice (`hbp_slice_a1-run6`) on route-slice-20 and its A1 ECO, with +22.7 ps of setup at SS and +14.9 ps of hold at FF, DRC 0 on 460 windows and a drop of 0.83% from the bump points ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)). Commit `4ebbf95` adds a
+bench phase after those runs (see Open). The partitions' runs of `2bf4b68`
+ran in a clean clone with no locked limits beside it, so their lock check was
+not applicable; the tops' runs and `hbp_sched_a1-run9` compared the lock and
+passed it, and `signoff run --only lock` in the main checkout passes for all
+five configurations.
 
 Flat timing with the SRAM derate meets setup and hold in every mode and
-corner on route-slice-19: +16.8 ps of setup at SS and +8.0 ps of hold at FF
-(A1 +16.1 and +12.8 ps), with each lane copy timed flat as the lane alone
-([runs/flat-timing.rst](runs/flat-timing.rst)).
+corner of A0 on route-slice-20: +16.6 ps of setup at SS and +3.9 ps of hold
+at FF. A1 keeps +16.1 ps of setup but misses hold at FF by 1.6 ps on the
+output `e_pc1_wdata[95]` (see Open; [runs/flat-timing.rst](runs/flat-timing.rst)).
 
 ![hbp_slice after routing](doc/figures/hbp_slice_small.png)
 
-*The routed slice of run route-slice-19 in [runs/runs.csv](runs/runs.csv),
-laid out with the layout scripts of commit `5ae40e6` (the RTL of `0794593`)
-in the `make signoff` of `035db5a`, drawn by `make figure-small-hbp_slice`
-from that build and committed in `827dfae`. It shows four lanes and the scheduler (light blue, left), and the crossbar column with
-the top's registers (right). The placed pictures and congestion maps of
-route-lane-9, route-sched-9 and route-slice-19 are in
-[doc/figures](doc/figures), drawn by `make figure-LEVEL
-figure-congestion-LEVEL figure-final-LEVEL`. The slice's routed picture came
-from the same build; its placed picture and congestion maps, drawn again
-then, came out identical to those of `05a95f2`, since route-slice-19 keeps
-route-slice-18's placement. The partitions' are those of `05a95f2`, from the
-same layouts.*
+*The routed slice of run route-slice-20 in [runs/runs.csv](runs/runs.csv),
+laid out with the layout scripts of commit `5ae40e6` on the RTL of `2b5b9ac`
+in a build of `2bf4b68` whose final DEFs match those of its `make signoff`
+byte for byte, drawn by `make figure-small-hbp_slice` and committed in
+`be5e27f`. It shows four lanes and the scheduler (light blue, left), and the
+crossbar column with the top's registers (right). The placed pictures,
+congestion maps and routed pictures of route-lane-10 and route-slice-20 in
+[doc/figures](doc/figures) come from the same build (`make figure-LEVEL
+figure-congestion-LEVEL figure-final-LEVEL`); the scheduler's are those of
+`05a95f2`, from route-sched-9, whose layout has not changed since.*
 
 ## Targets and results
 
 Each figure names its run in [runs/runs.csv](runs/runs.csv), a record in
 [runs/](runs/), or the check that gives it. The partitions' layouts are
-route-lane-9 and route-sched-9 and the slice's route-slice-19, and the RTL
-and bench are those of `0794593`. Every timing
+route-lane-10 and route-sched-9 and the slice's route-slice-20, and the RTL
+and bench are those of `2bf4b68` unless a row says otherwise. Every timing
 figure rests on typical-only SRAM views derated by 10% and is an estimate to
 that extent.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Ingress, slowest lane, 64 queues in round robin | at least 990 segments per 1,000 cycles | 1,000 in `+test=workload`; 0.9998 and 0.9999 per cycle over 30,000 cycles from an empty start with one segment in five ending its packet in 1 to 16 bytes (`ingress_round_robin_ends` in the bench of `hbp_slice-run12`, fewest in any 1,000 cycles 996) | met for 64 queues; fewer queues are slower (*Fornacite-HBP interfaces*, Ingress segments; review item C1) |
-| Egress, slowest lane | at least 990 segments per 1,000 cycles | 1,000 in `+test=workload`; no idle cycle with ready high and a segment available in any bench run of `hbp_slice-run12` and `hbp_slice_a1-run5`, `egress_held_short` included | met |
+| Ingress, slowest lane, round robin over any number of queues | at least 990 segments per 1,000 cycles | 1,000 in `+test=workload`; `+test=ingress_round_robin` over 32, 40, 48, 56, 60, 62, 64 and 16 queues from an empty start: 9,988 to 10,000 segments in 10,000 cycles (9,818 to 7,328 over 32 to 56 queues on the RTL before `2b5b9ac`); 0.9998 and 0.9999 per cycle over 64 queues with one segment in five ending its packet (`ingress_round_robin_ends`); the reference model keeps 993 or more over 2 to 64 queues | met |
+| Egress, slowest lane | at least 990 segments per 1,000 cycles, and never idle with ready high and a segment available | 1,000 in `+test=workload`; no idle cycle in any bench run, case C4 of `+test=returns` (57 trials of reversed returns, 12 of them idle on the RTL before `2b5b9ac`) and `egress_held_short` included; the return path model still finds 7 of 9,088 random return orders that idle a cycle (84 before) | rate met; the idle rule open in one case (review item N7) |
 | Return latency without contention | at most 9 cycles | 7 (`+test=workload`) | met |
-| Setup and hold, SS/TT/FF, func and shift | no negative slack | lane +77.9 ps setup at SS and +15.9 ps hold at FF (`hbp_lane-run15`), scheduler +101.1 / +17.7 ps (`hbp_sched-run10`), A1 scheduler +98.8 / +17.3 ps (`hbp_sched_a1-run7`), slice +3.9 / +18.4 ps (`hbp_slice-run12`), A1 slice +3.9 / +18.4 ps (`hbp_slice_a1-run5`); flat with the SRAM derate +16.8 ps setup at SS and +8.0 ps hold at FF, A1 +16.1 / +12.8 ps (`make flat-timing`, `make flat-timing-a1`) | met |
-| Placed timing at SS, func and shift | within 5% of the period (WNS no worse than -59 ps) | not measured again on this RTL; the routed lane has +71.6 ps at SS in its flow | not rerun |
-| Lane cells | estimate 20,000, limit 40,000 | 39,357 at synthesis | within the limit, over the corrected estimate of 35,000 |
+| Setup and hold, SS/TT/FF, func and shift | no negative slack | lane +73.2 ps setup at SS and +17.5 ps hold at FF (`hbp_lane-run16`), scheduler +101.1 / +17.7 ps (`hbp_sched-run11`), A1 scheduler +98.8 / +17.3 ps (`hbp_sched_a1-run9`), slice +22.7 / +14.9 ps (`hbp_slice-run13`), A1 slice +22.6 / +14.9 ps (`hbp_slice_a1-run6`); flat with the SRAM derate +16.6 ps setup at SS and +3.9 ps hold at FF, A1 +16.1 ps and **-1.6 ps** hold at FF on `e_pc1_wdata[95]` (`make flat-timing`, `make flat-timing-a1`) | met in every sign-off run; A1 flat timing misses hold by 1.6 ps (open) |
+| Placed timing at SS, func and shift | within 5% of the period (WNS no worse than -59 ps) | not measured again on this RTL; the routed lane has +66.3 ps at SS in its flow | not rerun |
+| Lane cells | estimate 20,000, setting 40,000 (sign-off bar 1.5 times) | 40,012 at synthesis (17,030 registers) | within the bar, 12 over the setting, over the corrected estimate of 35,000 |
 | Scheduler cells | estimate 18,000, limit 36,000 | 12,100 at synthesis | under the estimate |
-| Top's own cells | estimate 16,000, limit 32,000 | 21,020 at synthesis | over the estimate |
-| Outline | locked die areas: lane 34,850, scheduler 5,590, slice 227,500 um2; slice 1.4 times as tall as wide | lane 34,478, scheduler 5,528, slice 225,244 um2 (402.62 x 559.44 um, 1.389) | met |
-| Utilization | 52% in the lanes, 54% in the scheduler | lane 54% (55.0% placed), scheduler 54% | lane deviates (review item C5) |
+| Top's own cells | estimate 16,000, limit 32,000 | 20,769 at synthesis | over the estimate |
+| Outline | locked die areas: lane 34,850, scheduler 5,590, slice 227,500 um2; slice 1.4 times as tall as wide | lane 34,669 (314.71 x 110.16 um), scheduler 5,528, slice 226,210 um2 (404.35 x 559.44 um, 1.384) | met |
+| Utilization | 52% in the lanes, 54% in the scheduler | lane 54% (55.2% placed), scheduler 54% (55.2% placed) | lane deviates (review item C5) |
 | Channels between partitions | at most 12 um | 10.80 um each | met |
-| Slew | Liberty's limit, 320 ps | the electrical checks pass at every level of both steppings (`hbp_lane-run15`, `hbp_sched-run10`, `hbp_sched_a1-run7`, `hbp_slice-run12`, `hbp_slice_a1-run5`) | met |
-| SLVT share | at most 32% at each level | placed cells: lane 0.8%, scheduler 0.4%, top 7.5% (4,517 of 60,063, the 466 buffers into partition pins among them), 2.1% over the whole slice (`make targets-check`, route-slice-19) | met |
-| Static IR drop | 1.0% for each partition and 1.0% for the top, 2% along any path | lane 0.60% on VDD and 0.58% on VSS (`hbp_lane-run15`), scheduler 0.23% and 0.34% (`hbp_sched-run10`); slice 0.76% from its bump points with each partition at its own run's power (`hbp_slice-run12`, `hbp_slice_a1-run5`); the project's own analysis of the top's grid with each partition's power spread over its pins gives 0.772% on VDD and 0.874% on VSS, and at most 1.451% along a path into lane 3 with the lane's own drop (`make ir-top`, `make targets-check-hbp_slice`) | met |
-| Spare cells | 2% of cell area, every cell within 25 um of each kind | lane 2.29%, farthest cell 14.1 um; scheduler 2.49%, 17.9 um; slice 290 clusters, 5.06%, 21.2 um (`make targets-check`, route-slice-19) | met |
-| DRC, LVS | clean (no class beyond a stock block's) | clean at every level of both steppings (`hbp_lane-run15`, `hbp_sched-run10`, `hbp_sched_a1-run7`, `hbp_slice-run12`, `hbp_slice_a1-run5`); the slice's deck ran on 460 of its 2,296 windows, as the sign-off draws them | met |
-| Coverage | 90% of lines and branches | lane 97.6/95.9%, scheduler 100/100% (`hbp_lane-run15`, `hbp_sched-run10`), slice 98.8/97.7% (`hbp_slice-run12`), A1 slice 98.8/97.4% | met |
-| Mutants | 70% of control mutants, 85% of all | lane 29/30, control 17/20 (`hbp_lane-run15`); scheduler 27/30, control 18/20 (`hbp_sched-run10`), A1 the same (`hbp_sched_a1-run7`); slice 28/30, control 15/20 (`hbp_slice-run12`); A1 slice 27/30, control 15/20 (`hbp_slice_a1-run5`) | met |
-| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS** at every level of both steppings: `hbp_lane-run15`, `hbp_sched-run10`, `hbp_sched_a1-run7`, `hbp_slice-run12`, `hbp_slice_a1-run5` | met |
+| Slew | Liberty's limit, 320 ps | the electrical checks pass at every level of both steppings (`hbp_lane-run16`, `hbp_sched-run11`, `hbp_sched_a1-run9`, `hbp_slice-run13`, `hbp_slice_a1-run6`) | met |
+| SLVT share | at most 32% at each level | placed cells: lane 0.7%, scheduler 0.4%, top 8.2% (4,654 of 56,721), 2.1% over the whole slice (`make targets-check`, route-slice-20) | met |
+| Static IR drop | 1.0% for each partition and 1.0% for the top, 2% along any path | lane 0.60% on VDD and 0.54% on VSS (`hbp_lane-run16`), scheduler 0.23% and 0.34% (`hbp_sched-run11`); slice 0.83% from its bump points with each partition at its own run's power (`hbp_slice-run13`, `hbp_slice_a1-run6`); the project's own analysis of the top's grid with each partition's power spread over its pins gives 0.775% on VDD and 0.877% on VSS, and at most 1.420% along a path into lane 3 with the lane's own drop (`make ir-top`, `make targets-check-hbp_slice`) | met |
+| Spare cells | 2% of cell area, every cell within 25 um of each kind | lane 2.25%, farthest cell 15.7 um; scheduler 2.49%, 17.9 um; slice 291 clusters, 5.28%, 21.6 um (`make targets-check`, route-slice-20) | met |
+| DRC, LVS | clean (no class beyond a stock block's) | clean at every level of both steppings (`hbp_lane-run16`, `hbp_sched-run11`, `hbp_sched_a1-run9`, `hbp_slice-run13`, `hbp_slice_a1-run6`); the slice's deck ran on 460 of its 2,296 windows, as the sign-off draws them | met |
+| Coverage | 90% of lines and branches | lane 97.7/96.0% (`hbp_lane-run16`), scheduler 100/100% (`hbp_sched-run11`), slice 98.9/97.8% (`hbp_slice-run13`), A1 slice 98.9/97.5% | met |
+| Mutants | 70% of control mutants, 85% of all | lane 28/30, control 17/20 (`hbp_lane-run16`); scheduler 27/30, control 18/20 (`hbp_sched-run11`), A1 the same (`hbp_sched_a1-run9`; 26/30 in `hbp_sched_a1-run8`); slice 28/30, control 15/20 (`hbp_slice-run13`); A1 slice 27/30, control 15/20 (`hbp_slice_a1-run6`) | met |
+| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**: `hbp_lane-run16`, `hbp_sched-run11`, `hbp_sched_a1-run8` and `-run9`; `hbp_slice-run13`, `hbp_slice_a1-run6` | met at every level of both steppings |
 
 The ingress and egress rows are each measured alone. Both directions share
 the four ports, which move one bundle in 8 cycles each, or 0.5 bundles per
@@ -112,9 +115,11 @@ reports and reviews gave, each recorded in
 idle tick from the first full pass, then the scheduler's turn claim and the
 review's items T1 to T3, the lane's egress window, the nets that A1 needs kept
 in A0, and in this pass the return buffer's holding entries, the close above
-224 bytes and the slot steering (review items V5 to V7). The RTL of this pass
-is frozen again at commit `0794593`; later changes need a reason from a
-report, a review or a failing test.
+224 bytes and the slot steering (review items V5 to V7), and last the early
+close on a count of near-full bundles and the first macro from arrived
+neighbours (review items C1 and C8), which cases at the slice's pins showed
+necessary. The RTL is frozen again at commit `2b5b9ac`; later changes need a
+reason from a report, a review or a failing test.
 
 ## Documents
 
@@ -132,71 +137,101 @@ report, a review or a failing test.
 
 Closed:
 
-- The egress idle cycle, the ingress rate in 64-queue round robin with short
-  packet ends and the SRAM derate in flat timing and the hand-off constraints
-  are mended in the RTL of `0794593` and in the constraints, each with a
-  bench case or a flat-timing self-test that fails without the mend.
-- Every level of both steppings is signed off (**SIGNOFF PASS**,
-  `hbp_lane-run15`, `hbp_sched-run10`, `hbp_sched_a1-run7`,
-  `hbp_slice-run12`, `hbp_slice_a1-run5`), in one `make signoff` from an
-  empty build folder. Flat timing with the derate meets in every mode and
-  corner for A0 and A1.
-- The project's own checks pass on route-lane-9, route-sched-9 and
-  route-slice-19, as steps of the same `make signoff`: the feed point
-  comparison, the A1 ECOs and the XOR through M1, scan shift and the routed
-  reset check of both steppings, the top's drop (`make ir-top`), clock
-  reports, target, leaf and spare-tie checks of every level, flat timing, the
-  hand-off sets of A0 and A1 and their manifest, and every self-test.
+- Round robin over fewer than 64 queues (review item C1) is mended in the RTL
+  of `2b5b9ac`: `+test=ingress_round_robin` fails on the RTL before it and
+  passes after it, and the reference model keeps 993 or more segments per
+  1,000 cycles over 2 to 64 queues, with round robin over every queue count
+  as cases. The review of the change (N1 to N9) went into the RTL and the
+  plan where it found a fault.
+- The egress idle cycle of reversed returns (C8) is mended for that case:
+  case C4 of `+test=returns` fails on the RTL before `2b5b9ac` in 12 of 57
+  trials and passes after it. The case that stays open is below.
+- Every level of both steppings is signed off on the new RTL (**SIGNOFF
+  PASS**, `hbp_lane-run16`, `hbp_sched-run11`, `hbp_sched_a1-run9`,
+  `hbp_slice-run13`, `hbp_slice_a1-run6`), from one `make signoff` of
+  `2bf4b68` from an empty build folder, the tops restarted after a disk-full
+  stop and the A1 scheduler run again at `b13f0d0`.
+- The project's own checks pass on route-lane-10, route-sched-9 and
+  route-slice-20: the feed point comparison and its failing self-test, the
+  A1 ECOs and the XOR through M1, scan shift and the routed reset check of
+  both steppings, clock reports, target, leaf and spare-tie checks of the
+  partitions, A0 flat timing, the hand-off sets of A0 and A1 and their
+  manifest, and every self-test. The top's drop (`make ir-top`) and the slice's target check ran after the tops' runs and pass.
+- The lane's mutant 17 of `hbp_lane-run16` (the count of near-full bundles
+  reading high) now has a test: a third phase of `+test=ingress_round_robin`
+  (commit `4ebbf95`) fails on that mutant in a simulator run and passes on
+  the RTL. The A1 scheduler's mutant 25, which survived `hbp_sched_a1-run8`
+  once the lane's new close rule changed the traffic of `+test=protocol`, is
+  caught in `hbp_sched_a1-run9` by the slot reuse case that its priority run
+  now goes on to.
 - No ECO script or patch stands outside the build: the A1 ECOs and patches
-  in `eco/` are run by `make eco-LEVEL` and `make a1-sources`, and the
-  lane's hold repair is a stage of its flow.
-- CI passes in a clean clone with an empty HOME.
+  in `eco/` are run by `make eco-LEVEL` and `make a1-sources` on the new A0
+  layouts, and the lane's hold repair is a stage of its flow.
+- CI passes in a clean clone with an empty HOME (`make ci` of `2bf4b68`, 21
+  of 21 steps).
 
 Open:
 
-- Review of the changed lane (*Design review*, C1 to C9): round robin over
-  fewer than 64 queues is slow (C1, high); both directions at full rate
+- The egress can still idle for a cycle with a segment available where the
+  repeats of one macro along the lane's read order fall on the same macro
+  again and again while long bundles arrive back to back (review item N7,
+  stated in *Fornacite-HBP interfaces*, Egress segments). The return path
+  model shows it (`python3 model/return_sim.py alternating`) and finds it in
+  7 of 9,088 random return orders; no bench case reaches it. Mending it
+  needs a first-macro choice that keeps the repeats in turn, which depends
+  on the lengths of bundles not yet arrived, or more holding entries, or a
+  way for the lane to pause its returns.
+- A1 flat timing misses hold by 1.6 ps at FF on `e_pc1_wdata[95]`, an output
+  judged against the port registers' clock arrival (`make flat-timing-a1`);
+  A0 keeps +3.9 ps on the same path. Mending it needs a hold buffer in A0's
+  layout, which the A1 ECO cannot add.
+- Commit `4ebbf95` adds a bench phase after the whole runs, so the whole
+  runs have not run that bench; the slice bench passes with it, and its
+  failure on the lane's mutant 17 was seen in a simulator run, not in a
+  sign-off mutation run.
+- Review items still open (*Design review*): both directions at full rate
   exceed the HBM command budget (C2, high); the start-up from an empty lane
   is not measured (C3); the interface's conditions on the close rule's
   figures (C4); the lane runs at 54% against the required 52% (C5); the early
   close cannot be judged at the pins (C6); a marked bundle can lead to a
-  forced close (C7); a read can still wait when both holding entries wait for
-  its macro (C8); the reset value of the return buffer's tables is not in the
-  plan (C9).
+  forced close (C7); and N2, N3 and N6 of the last review, accepted with
+  their reasons.
 - Mutants that survive, with no better test written yet: the lane's 2 and
-  control 99, 104 and 109 (`hbp_lane-run15`), the scheduler's 11, 17 and 26
-  and control 93 and 98 (`hbp_sched-run10`, and the same in
-  `hbp_sched_a1-run7`), the slice's 4 and 13 and control 91, 96, 98, 103 and
-  104 (`hbp_slice-run12`), and in the A1 slice the same and 10, a bit of one
-  queue's sequence number in lane 1 held at 0 (`hbp_slice_a1-run5`). By a
-  reading of the RTL and the scoreboard, which checks each bundle's sequence
-  number, that mutant shows only from a queue's 33rd bundle in one run, so no
-  A1 bench run closes that many bundles on queue 45 of lane 1; this was not
-  simulated. A reading of the RTL,
+  control 99, 104 and 109 (`hbp_lane-run16`), the scheduler's 11, 17 and 26
+  and control 93 and 98 (`hbp_sched-run11`, and the same in
+  `hbp_sched_a1-run9`), the slice's 4 and 13 and control 91, 96, 98, 103 and 104 (`hbp_slice-run13`), and in the A1 slice the same and 10, a bit of one queue's sequence number in lane 1 held at 0 (`hbp_slice_a1-run6`; by a reading of the RTL and the scoreboard it shows only from a queue's 33rd bundle in one run, not simulated), the lane's new 17 as above. A reading of the RTL,
   not confirmed by simulation, finds the slot search behind the lane's 2 and
-  109 and the slice's 13 unreachable with 64 slots for 64 queues (the slot
-  count reaches zero only when every queue has a bundle open, and a queue
-  with an open bundle never asks for a forced close), the lane's 104 and the
-  slice's 98 and 96 without effect or with effect only on timing that the
-  specification leaves free, and the lane's 99 reachable by a self-close that
-  finds a fresh bundle in its slot, for which a case is still to be written.
-  In the scheduler, the same kind of reading finds 11 (the free cache's
-  write enable held high, which rewrites only the word just popped) and 93
-  (a drain slot loaded in every cycle, read only under its valid) without
-  effect at the pins, 17 and 26 changing only a claim's cycle or one cycle
-  of `w_rd2_ready` at 62 waiting reads, which the specification leaves
-  free, and 98 (pc1's write burst spacing) catchable by writes of four
-  lanes queued on pc1 at once, a case still to be written. The return
-  path's 4, 91, 103 and 104 may change only timing and have not been
-  settled.
-- The bench's twelve runs took 34.6 s together on the slice in
-  `hbp_slice-run12` (23.7 s for A1, 39.5 s in the lane's run), under the
-  40 s that the sign-off advises for gate-level simulation and mutants, but
-  72 s in `hbp_slice-run11` on a more loaded machine: the margin rests on
-  the machine.
+  109 unreachable with 64 slots for 64 queues (the slot count reaches zero
+  only when every queue has a bundle open, and a queue with an open bundle
+  never asks for a forced close), the lane's 104 without effect or with
+  effect only on timing that the specification leaves free, and the lane's
+  99 reachable by a self-close that finds a fresh bundle in its slot, for
+  which a case is still to be written. In the scheduler, the same kind of
+  reading finds 11 (the free cache's write enable held high, which rewrites
+  only the word just popped) and 93 (a drain slot loaded in every cycle,
+  read only under its valid) without effect at the pins, 17 and 26 changing
+  only a claim's cycle or one cycle of `w_rd2_ready` at 62 waiting reads,
+  which the specification leaves free, and 98 (pc1's write burst spacing)
+  catchable by writes of four lanes queued on pc1 at once, a case still to
+  be written.
+- The bench's twelve runs stayed under the 40 s that the sign-off advises
+  for gate-level simulation and mutants in the slice's runs, but took 43 s
+  in the lane's run and 50 s in the scheduler's (`hbp_lane-run16`,
+  `hbp_sched-run11`), which note that this makes those checks slow; the
+  margin rests on the machine's load.
 - Weaknesses:
-  - The egress case judges only 13 to 35 cycles a run in which a segment is
-    available, and the holding entries' wait case (C8) has not been reached.
+  - The egress idle check judges only the cycles in which a segment is
+    available, and no bench case reaches review item N7.
+  - The ingress round-robin case judges one 10,000-cycle window a lane, not
+    every window; lane 0 over 60 queues keeps 88 segments of margin.
+  - The scoreboard accepts every close of a bundle at 168 bytes or nine ends
+    as an early close and judges the close as a duty only while the bench
+    keeps slots short; the count of near-full bundles is judged through the
+    rates of `+test=ingress_round_robin` and its third phase, and the
+    nine-end route is not judged as a duty.
+  - Case C4 of `+test=returns` failed on the RTL before the change only at
+    one release order and three offsets; a change in return timing could
+    move the fault outside its sweep.
   - The random-order floor rests on scratch runs outside the bench, and no
     bench run checks it. The scoreboard's early-close check counts from the
     last early close, not from any close.
