@@ -231,4 +231,13 @@ at a time. It passed all 21 steps in 3,193 s; the slice's mutants took
 ``.ci/run`` runs four groups side by side, and the mutants group alone sets
 the time, as in the trials above. Later commits add a bench phase of about
 2,100 cycles and the A1 scheduler's bench line, which CI does not run, and
-documents and run records; no CI trial ran on them.
+documents and run records.
+
+Trial at 4ebbf95
+----------------
+
+``.ci/run`` ran on a clean clone of commit ``4ebbf95`` (the bench's third
+round-robin phase) with an empty HOME on all 15 cores, beside a sign-off run
+of the lane's mutants. It passed all 21 steps in 1,230 s; the slice's
+mutants took 1,227 s of it, with the survivors of ``hbp_slice-run13``.
+Later commits change documents and run records only.

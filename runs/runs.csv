@@ -140,3 +140,4 @@ route-sched-9,6a51918,hbp_sched,A1 sign-off (whole with --record),0,0,17.3,,0,53
 route-slice-20,2b5b9ac,hbp_slice,sign-off (whole with --record),22.7,0,14.9,,0,224134,"hbp_slice-run13, the tops restarted after a disk-full stop in the make signoff of 2bf4b68, with the locked limits beside the clone: SIGNOFF PASS, 29 checks, 1 h 50 min at 7 jobs beside the A1 run; setup +22.7 ps at SS, hold +14.9 ps at FF, DRC 0 on 460 windows, LVS, drop 0.83% at the 528 and 264 bump points, 252.9 mW, coverage 98.9/97.8%, mutants 28/30 (4, 13), control 15/20 (91, 96, 98, 103, 104), levels pass"
 route-slice-20,2b5b9ac,hbp_slice,A1 sign-off (whole with --record),22.6,0,14.9,,0,224134,"hbp_slice_a1-run6 on the A1 ECO of route-slice-20 (XOR through M1 passes): SIGNOFF PASS, 30 checks, 1 h 49 min at 7 jobs; frozen 10/10 with 81 listed changes, setup +22.6 ps at SS, hold +14.9 ps at FF, DRC 0, LVS, drop 0.83%, coverage 98.9/97.5%, mutants 27/30 (4, 10, 13), control 15/20"
 route-slice-20,2b5b9ac,hbp_slice,flat timing A0 and A1,16.6,0,3.9,,,224134,"make flat-timing passes: +16.6 ps setup at SS, +3.9 ps hold at FF; make flat-timing-a1 fails: +16.1 ps setup at SS, hold -1.6 ps at FF (TNS -5.2 ps) on u_xbar.port_wdata[351] to e_pc1_wdata[95]"
+route-lane-10,4ebbf95,hbp_lane,sign-off (mutants alone),,,,,,34211,"hbp_lane-mutants1: signoff run --only mutants on the bench of 4ebbf95 with its third round-robin phase, in a clean clone: mutants 29/30 (survivor 2), control 17/20 (99, 104, 109); mutant 17 caught by +test=registers +then=ingress_round_robin, 7 min at 6 jobs"

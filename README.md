@@ -159,16 +159,17 @@ Closed:
   manifest, and every self-test. The top's drop (`make ir-top`) and the slice's target check ran after the tops' runs and pass.
 - The lane's mutant 17 of `hbp_lane-run16` (the count of near-full bundles
   reading high) now has a test: a third phase of `+test=ingress_round_robin`
-  (commit `4ebbf95`) fails on that mutant in a simulator run and passes on
-  the RTL. The A1 scheduler's mutant 25, which survived `hbp_sched_a1-run8`
+  (commit `4ebbf95`) catches it, in a simulator run and in a sign-off run of
+  the lane's mutants alone at `4ebbf95` (`hbp_lane-mutants1`: 29 of 30,
+  control 17 of 20). The A1 scheduler's mutant 25, which survived `hbp_sched_a1-run8`
   once the lane's new close rule changed the traffic of `+test=protocol`, is
   caught in `hbp_sched_a1-run9` by the slot reuse case that its priority run
   now goes on to.
 - No ECO script or patch stands outside the build: the A1 ECOs and patches
   in `eco/` are run by `make eco-LEVEL` and `make a1-sources` on the new A0
   layouts, and the lane's hold repair is a stage of its flow.
-- CI passes in a clean clone with an empty HOME (`make ci` of `2bf4b68`, 21
-  of 21 steps).
+- CI passes in a clean clone with an empty HOME (`make ci` of `4ebbf95`, 21
+  of 21 steps in 1,230 s; [runs/ci-time.rst](runs/ci-time.rst)).
 
 Open:
 
@@ -185,10 +186,10 @@ Open:
   judged against the port registers' clock arrival (`make flat-timing-a1`);
   A0 keeps +3.9 ps on the same path. Mending it needs a hold buffer in A0's
   layout, which the A1 ECO cannot add.
-- Commit `4ebbf95` adds a bench phase after the whole runs, so the whole
-  runs have not run that bench; the slice bench passes with it, and its
-  failure on the lane's mutant 17 was seen in a simulator run, not in a
-  sign-off mutation run.
+- Commit `4ebbf95` adds a bench phase after the whole runs, so no whole run
+  has run that bench; the bench of every level passes with it in the CI
+  trial of `4ebbf95`, and the lane's mutation run alone catches mutant 17
+  with it.
 - Review items still open (*Design review*): both directions at full rate
   exceed the HBM command budget (C2, high); the start-up from an empty lane
   is not measured (C3); the interface's conditions on the close rule's
@@ -199,7 +200,7 @@ Open:
 - Mutants that survive, with no better test written yet: the lane's 2 and
   control 99, 104 and 109 (`hbp_lane-run16`), the scheduler's 11, 17 and 26
   and control 93 and 98 (`hbp_sched-run11`, and the same in
-  `hbp_sched_a1-run9`), the slice's 4 and 13 and control 91, 96, 98, 103 and 104 (`hbp_slice-run13`), and in the A1 slice the same and 10, a bit of one queue's sequence number in lane 1 held at 0 (`hbp_slice_a1-run6`; by a reading of the RTL and the scoreboard it shows only from a queue's 33rd bundle in one run, not simulated), the lane's new 17 as above. A reading of the RTL,
+  `hbp_sched_a1-run9`), the slice's 4 and 13 and control 91, 96, 98, 103 and 104 (`hbp_slice-run13`), and in the A1 slice the same and 10, a bit of one queue's sequence number in lane 1 held at 0 (`hbp_slice_a1-run6`; by a reading of the RTL and the scoreboard it shows only from a queue's 33rd bundle in one run, not simulated). A reading of the RTL,
   not confirmed by simulation, finds the slot search behind the lane's 2 and
   109 unreachable with 64 slots for 64 queues (the slot count reaches zero
   only when every queue has a bundle open, and a queue with an open bundle
