@@ -154,10 +154,11 @@ An open bundle closes, and gets the queue's next sequence number, when:
 * software writes ``FLUSH`` for its lane;
 * it has just taken a segment and now holds at least 168 bytes or nine
   packet ends, while the lane has fewer than six slots that are free or
-  closed and waiting for their write, or had at least six open bundles of
-  168 bytes or more three cycles before, and no bundle of the lane has
-  closed in the 11 cycles before (early close), which keeps queues that fill
-  in phase from all closing at once;
+  closed and waiting for their write, or had, three cycles before, at least
+  six open bundles that hold 168 bytes or nine packet ends, not counting
+  bundles that a flush or an idle expiry has marked, and no bundle of the
+  lane has closed in the 11 cycles before (early close), which keeps queues
+  that fill in phase from all closing at once;
 * a segment waits for a slot while none is free and none is closed (forced
   close of the fullest open bundle, counted in ``STATUS.forced_close``);
   with 64 slots and 64 queues this cannot happen, since every open bundle
