@@ -2597,8 +2597,344 @@ module hbp_tb;
     end
   endtask
 
-  // Returns reordered across pseudo-channels, returns meeting at one lane, and held returns let go in
-  // reverse buffer order
+  // Case C5: two-beat bundles on pseudo-channel B fill lane 1's odd return buffers 1 to 13 with
+  // neither neighbour there, one-beat bundles on C then fill the even buffers 2 to 12 after both,
+  // and A returns buffer 0 and the full bundles of buffers 14 and 15 while the lane sends the short
+  // ones. This is the return order of item N7 of *Fornacite-HBP design review*. The case expects
+  // the lane's read count modulo 16 to pick the return buffer of each read, and checks the tags.
+  localparam int INTERLEAVE_TIMEOUT = 4;
+  localparam int INTERLEAVE_READS = 16;
+  localparam int INTERLEAVE_FIRST_FULL = 14;
+  localparam int INTERLEAVE_GAP_MOST = 3;
+
+  // Rises of w_out1_ready, counted from buffer 0's first beat, up to five cycles after its first
+  // segment can be at the pin
+  localparam int INTERLEAVE_DELAY_MOST = RETURN_PATH_CYCLES + 5;
+  localparam int INTERLEAVE_DELAY_STEP = 2;
+
+  // Bundle lengths of the fill, by queue modulo 4, and the index of each in the lists below
+  localparam int INTERLEAVE_LENGTHS [4] = '{16, 32, 48, 240};
+  localparam int INTERLEAVE_ONE_BEAT = 0;
+  localparam int INTERLEAVE_TWO_BEATS = 1;
+  localparam int INTERLEAVE_FULL = 3;
+
+  // Reads of the case on B and C
+  localparam int INTERLEAVE_ODD_READS = 7;
+  localparam int INTERLEAVE_EVEN_READS = 6;
+
+  // A trial makes the case only with this many edges with w_out1_ready high and a segment
+  // available, one for each segment of buffers 14 and 15
+  localparam int INTERLEAVE_AVAILABLE_LEAST = 30;
+
+  // New bundles by length and pseudo-channel
+  int interleave_bundles [4][4][$];
+
+  // Trials, failing trials and the first of them
+  int interleave_trials = 0;
+  int interleave_failing = 0;
+  string interleave_first_failure = "";
+
+  // Write one packet of 16, 32, 48 or 240 bytes on every queue of every lane
+  task automatic interleave_fill();
+    longint entries [$];
+    bit earlier [int];
+    int edge_cycle;
+    int segments;
+    int port;
+    header_t header;
+
+    foreach (written[address]) begin
+      earlier[address] = 1;
+    end
+    register_write(IDLE_TIMEOUT_ADDRESS, 32'(INTERLEAVE_TIMEOUT));
+    for (int lane = 0; lane < 4; lane++) begin
+      entries.delete();
+      edge_cycle = cycle + 2;
+      for (int q = 0; q < 64; q++) begin
+        segments = INTERLEAVE_LENGTHS[q % 4] / 16;
+        for (int i = 0; i < segments; i++) begin
+          entries.push_back(script_entry(edge_cycle, q, 16, i == segments - 1));
+          edge_cycle++;
+        end
+      end
+      script_sorted(lane, entries);
+    end
+    wait_scripts_sent(3000, "case C5 fill");
+    wait_all_written(3000, "case C5 fill");
+    wait_completions(3000);
+
+    // Sort the new bundles by length and pseudo-channel
+    for (int size = 0; size < 4; size++) begin
+      for (int p = 0; p < 4; p++) begin
+        interleave_bundles[size][p].delete();
+      end
+    end
+    foreach (written[address]) begin
+      if (!earlier.exists(address)) begin
+        port = address >> 21;
+        header = header_decode(written[address].bundle[127:0]);
+        for (int size = 0; size < 4; size++) begin
+          if (header.length == INTERLEAVE_LENGTHS[size]) begin
+            interleave_bundles[size][port].push_back(address);
+          end
+        end
+      end
+    end
+    for (int size = 0; size < 4; size++) begin
+      note($sformatf("case C5: bundles of %0d bytes on pc0 to pc3 %0d/%0d/%0d/%0d", INTERLEAVE_LENGTHS[size],
+                     interleave_bundles[size][0].size(), interleave_bundles[size][1].size(),
+                     interleave_bundles[size][2].size(), interleave_bundles[size][3].size()));
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (interleave_bundles[INTERLEAVE_ONE_BEAT][p].size() < INTERLEAVE_EVEN_READS ||
+          interleave_bundles[INTERLEAVE_TWO_BEATS][p].size() < INTERLEAVE_ODD_READS ||
+          interleave_bundles[INTERLEAVE_FULL][p].size() < 2) begin
+        fail($sformatf("case C5: bench fault: the fill left too few bundles on pc%0d", p));
+      end
+    end
+  endtask
+
+  // Read full bundles of pseudo-channel A until the next read takes buffer 0, then 16 more, so that
+  // every return buffer last held one. Each is returned one cycle after its command, and an
+  // address is asked for again only once its earlier read has left w_out1.
+  task automatic interleave_prime(int channel);
+    int full [$];
+    int reads;
+    int start;
+    full = interleave_bundles[INTERLEAVE_FULL][channel];
+    reads = RETURN_BUFFERS + (RETURN_BUFFERS - request_count[REORDER_LANE] % RETURN_BUFFERS) % RETURN_BUFFERS;
+    for (int p = 0; p < 4; p++) begin
+      return_release[p] = -1;
+      latency_min[p] = 1;
+      latency_max[p] = 1;
+      credit_at_command[p] = 1;
+    end
+    egress_ready_percent[REORDER_LANE] = 100;
+    for (int i = 0; i < reads; i++) begin
+      start = cycle;
+      while (read_script[REORDER_LANE].size() > 0 || read_valid[REORDER_LANE] !== 1'b0 ||
+             reads_outstanding[REORDER_LANE] >= full.size()) begin
+        if (cycle - start > 2000) begin
+          fail("case C5: a priming read waited 2000 cycles");
+        end
+        @(posedge clk);
+      end
+      read_script[REORDER_LANE].push_back(full[i % full.size()]);
+    end
+    wait_reads_idle(4000, "case C5 priming");
+  endtask
+
+  // Let one port return this many reads, and wait for them
+  task automatic interleave_release(int port, int count);
+    int target;
+    int start;
+    target = reorder_port_returns[port] + count;
+    return_release[port] = count;
+    start = cycle;
+    while (reorder_port_returns[port] < target) begin
+      if (cycle - start > 200) begin
+        fail($sformatf("case C5: pc%0d did not return its reads in 200 cycles", port));
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Hold w_out1 and every return, request buffers 0 to 15, and let B return its seven and C its
+  // six. Then A returns buffer 0, and buffers 14 and 15 back to back gap cycles after buffer 0's
+  // eighth beat, while w_out1_ready rises delay cycles after buffer 0's first beat.
+  task automatic interleave_trial(int channel_a, int channel_b, int channel_c, int gap, int delay);
+    int port_of [16];
+    int address_of [16];
+    int plan [$];
+    int start;
+    int release_edge;
+    int first_predicted;
+    int last_predicted;
+    bit ready_set;
+    bit full_set;
+    int idle_first;
+    int available_first;
+    int idle;
+    int available;
+    bit made;
+    string text;
+    string name;
+
+    name = $sformatf("A pc%0d, B pc%0d, C pc%0d, gap %0d, ready %0d cycles after buffer 0's first beat",
+                     channel_a, channel_b, channel_c, gap, delay);
+    interleave_prime(channel_a);
+
+    // Buffer 0 and the full buffers on A, odd buffers on B and even ones on C
+    for (int b = 0; b < INTERLEAVE_READS; b++) begin
+      if (b == 0) begin
+        port_of[b] = channel_a;
+        address_of[b] = interleave_bundles[INTERLEAVE_TWO_BEATS][channel_a][0];
+      end else if (b >= INTERLEAVE_FIRST_FULL) begin
+        port_of[b] = channel_a;
+        address_of[b] = interleave_bundles[INTERLEAVE_FULL][channel_a][b - INTERLEAVE_FIRST_FULL];
+      end else if (b % 2 == 1) begin
+        port_of[b] = channel_b;
+        address_of[b] = interleave_bundles[INTERLEAVE_TWO_BEATS][channel_b][b / 2];
+      end else begin
+        port_of[b] = channel_c;
+        address_of[b] = interleave_bundles[INTERLEAVE_ONE_BEAT][channel_c][b / 2 - 1];
+      end
+    end
+
+    // Hold w_out1 and every return, and request
+    egress_ready_percent[REORDER_LANE] = 0;
+    for (int p = 0; p < 4; p++) begin
+      return_release[p] = 0;
+    end
+    wait_cycles(2);
+    reorder_commands.delete();
+    reorder_returns.delete();
+    reorder_sent.delete();
+    reorder_ready_edge = -1;
+    reorder_port_returns = '{0, 0, 0, 0};
+    reorder_in_return = '{0, 0, 0, 0};
+    reorder_log = 1;
+    for (int b = 0; b < INTERLEAVE_READS; b++) begin
+      read_script[REORDER_LANE].push_back(address_of[b]);
+    end
+    start = cycle;
+    while (reorder_commands.size() < INTERLEAVE_READS) begin
+      if (cycle - start > 2000) begin
+        fail($sformatf("case C5: %0d of %0d reads commanded in 2000 cycles", reorder_commands.size(),
+                       INTERLEAVE_READS));
+      end
+      @(posedge clk);
+    end
+    for (int b = 0; b < INTERLEAVE_READS; b++) begin
+      if (reorder_commands[b] != port_of[b] * 16 + b) begin
+        fail($sformatf("case C5: read %0d went to pc%0d buffer %0d, not pc%0d buffer %0d; the case was not made",
+                       b, reorder_commands[b] / 16, reorder_commands[b] % 16, port_of[b], b));
+      end
+    end
+
+    // Let B and then C return everything
+    idle_first = egress_idle[REORDER_LANE];
+    available_first = egress_available[REORDER_LANE];
+    interleave_release(channel_b, INTERLEAVE_ODD_READS);
+    interleave_release(channel_c, INTERLEAVE_EVEN_READS);
+    wait_cycles(4);
+
+    // Let A go, raise ready and let buffers 14 and 15 go, each at its edge. Buffer 0's first beat
+    // is taken two edges after its release and its eighth seven edges later, since no other port
+    // returns to the lane then.
+    @(posedge clk);
+    #(period_ns / 4.0);
+    release_edge = cycle;
+    first_predicted = release_edge + 2;
+    last_predicted = release_edge + 9;
+    return_release[channel_a] = gap == 0 ? 3 : 1;
+    ready_set = 0;
+    full_set = gap == 0;
+    while (!ready_set || !full_set) begin
+      if (!ready_set && cycle >= first_predicted + delay - 1) begin
+        egress_ready_percent[REORDER_LANE] = 100;
+        ready_set = 1;
+      end
+      if (!full_set && cycle >= last_predicted + gap - 1) begin
+        return_release[channel_a] = 2;
+        full_set = 1;
+      end
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+    start = cycle;
+    while (reorder_port_returns[channel_a] < 3) begin
+      if (cycle - start > 200) begin
+        fail($sformatf("case C5: pc%0d did not return buffers 0, 14 and 15 in 200 cycles", channel_a));
+      end
+      @(posedge clk);
+    end
+    wait_reads_idle(2000, "case C5");
+    reorder_log = 0;
+    for (int p = 0; p < 4; p++) begin
+      return_release[p] = -1;
+    end
+
+    // Check that the trial made the case
+    for (int b = 1; b < INTERLEAVE_FIRST_FULL; b += 2) begin
+      plan.push_back(b);
+    end
+    for (int b = 2; b < INTERLEAVE_FIRST_FULL; b += 2) begin
+      plan.push_back(b);
+    end
+    plan.push_back(0);
+    plan.push_back(INTERLEAVE_FIRST_FULL);
+    plan.push_back(INTERLEAVE_FIRST_FULL + 1);
+    text = "";
+    made = reorder_returns.size() == plan.size();
+    foreach (reorder_returns[i]) begin
+      text = {text, $sformatf(" %0d", reorder_returns[i])};
+      made &= i < plan.size() && reorder_returns[i] == plan[i];
+    end
+    if (!made) begin
+      fail($sformatf("case C5: lane 1's return buffers came back in the order%s; the case was not made", text));
+    end
+    if (reorder_ready_edge - reorder_first_beat[0] != delay ||
+        reorder_first_beat[INTERLEAVE_FIRST_FULL] - reorder_last_beat[0] - 1 != gap ||
+        reorder_first_beat[INTERLEAVE_FIRST_FULL + 1] - reorder_last_beat[INTERLEAVE_FIRST_FULL] != 1) begin
+      fail($sformatf("case C5: buffer 0's beats at edges %0d to %0d, buffer 14's from %0d to %0d, buffer 15's from %0d, ready from %0d; trial %s was not made",
+                     reorder_first_beat[0], reorder_last_beat[0], reorder_first_beat[INTERLEAVE_FIRST_FULL],
+                     reorder_last_beat[INTERLEAVE_FIRST_FULL], reorder_first_beat[INTERLEAVE_FIRST_FULL + 1],
+                     reorder_ready_edge, name));
+    end
+    idle = egress_idle[REORDER_LANE] - idle_first;
+    available = egress_available[REORDER_LANE] - available_first;
+    note($sformatf("case C5: %s: returns%s, buffer 0's beats at edges %0d to %0d, buffer 14's from %0d, ready from %0d, segments taken from %0d to %0d; w_out1 idle with a segment available in %0d of %0d cycles",
+                   name, text, reorder_first_beat[0], reorder_last_beat[0],
+                   reorder_first_beat[INTERLEAVE_FIRST_FULL], reorder_ready_edge, reorder_sent[0],
+                   reorder_sent[reorder_sent.size() - 1], idle, available));
+    if (available < INTERLEAVE_AVAILABLE_LEAST) begin
+      fail($sformatf("case C5: w_out1 had a segment available with ready high in only %0d cycles of trial %s; the case was not made",
+                     available, name));
+    end
+    interleave_trials++;
+    if (idle > 0) begin
+      if (interleave_failing == 0) begin
+        interleave_first_failure = name;
+      end
+      interleave_failing++;
+    end
+  endtask
+
+  task automatic interleave_case();
+    int channels [4][3] = '{'{1, 2, 3}, '{0, 3, 2}, '{2, 1, 0}, '{3, 0, 1}};
+
+    note("case C5: two-beat returns into lane 1's odd buffers, one-beat returns into its even ones, then buffer 0 and two full bundles back to back while w_out1 restarts");
+    for (int index = 0; index < 4; index++) begin
+      return_aligned[index] = 0;
+      egress_ready_percent[index] = 100;
+    end
+    interleave_fill();
+    interleave_trials = 0;
+    interleave_failing = 0;
+    interleave_first_failure = "";
+
+    // Sweep the pseudo-channels, the gap before buffer 14 and the edge at which ready rises
+    foreach (channels[i]) begin
+      for (int gap = 0; gap <= INTERLEAVE_GAP_MOST; gap++) begin
+        for (int delay = 0; delay <= INTERLEAVE_DELAY_MOST; delay += INTERLEAVE_DELAY_STEP) begin
+          interleave_trial(channels[i][0], channels[i][1], channels[i][2], gap, delay);
+        end
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      credit_at_command[p] = 0;
+    end
+    note($sformatf("case C5: w_out1 idle with ready high and a segment available in %0d of %0d trials",
+                   interleave_failing, interleave_trials));
+    if (interleave_failing > 0) begin
+      fail($sformatf("case C5: w_out1 idle with ready high and a segment available in %0d of %0d trials, the first with %s",
+                     interleave_failing, interleave_trials, interleave_first_failure));
+    end
+  endtask
+
+  // Returns reordered across pseudo-channels, returns meeting at one lane, held returns let go in
+  // reverse buffer order, and held returns that fill alternate buffers from two pseudo-channels
   task automatic test_returns();
     int start;
     int start_cycle;
@@ -2680,6 +3016,7 @@ module hbp_tb;
       fail("fewer than 5 simultaneous returns to one lane; the case was not made");
     end
     reorder_case();
+    interleave_case();
     final_drain();
   endtask
 
