@@ -529,14 +529,14 @@ plan's rules.
        lost. The wait rule also holds the read back when the arriving beat
        is for the other macro.
      - low
-     - The read waits only for a beat arriving for its own macro. Each
-       bundle's first macro follows the neighbour buffer that has already
-       arrived, the one before it first, so no macro is read three times in
-       a row.
-     - Partly fixed. Case C4 of ``+test=returns`` returns four buffers in
-       reverse order, then two long bundles back to back, over 57 offsets,
-       releases and port assignments, and failed 12 of them on the RTL
-       before the change. Open: N7.
+     - A longer bundle's first macro follows the neighbour buffer that has
+       already arrived, the one before it first. One- and two-beat bundles
+       sit in both macros and are read from the macro that the last read
+       did not take (N7). A read waits only where the arriving writes would
+       find none of the three entries.
+     - Fixed for the reads of one- and two-beat bundles, which an
+       exhaustive search of the entries shows never wait. Cases C4 and C5 of
+       ``+test=returns``. Open: N10.
    * - C9
      - The table of each buffer's first macro and last beat has no stated
        value after reset, and a buffer that returns before buffer 0 reads
@@ -621,10 +621,15 @@ model, ``model/return_sim.py``, which follows the RTL cycle by cycle.
        repeats take the two macros in turn, an exhaustive search of the
        entries over every arrival pattern finds no wait.
      - medium
-     - Open. The first macro would have to keep the repeats in turn along
-       the read order, which needs the lengths of bundles not yet arrived,
-       or the lane would need more entries or a way to pause its returns.
-     - Open. ``python3 model/return_sim.py alternating`` shows the case.
+     - Write each beat of a one- or two-beat bundle to both macros, at
+       rows that the two copies do not share, and read it from the macro
+       that the last read did not take, so that such reads always
+       alternate; a third holding entry takes the second write.
+     - Fixed in the RTL, the plan and the model:
+       ``python3 model/return_sim.py alternating`` no longer waits, and
+       case C5 of ``+test=returns`` (the case at the slice's pins over four
+       pseudo-channel assignments, gaps and egress restarts, 112 trials)
+       failed 48 trials on the RTL before the change and none after it.
    * - N8
      - The buffer before could already hold its next use, released and
        returned ahead of the arriving bundle, and the rule aligned to it.
@@ -638,3 +643,67 @@ model, ``model/return_sim.py``, which follows the RTL cycle by cycle.
      - low
      - State both.
      - Fixed in the plan.
+
+Review of the two-macro layout
+------------------------------
+
+The change for N7 was reviewed from the requirements and the plan alone, with
+the return path model, which follows the RTL cycle by cycle, and with a
+search of the holding entries, ``model/holding_entries.py``. The search
+abstracts the lane: any sequence of returns and writes, reads in buffer
+order at most three beats ahead of the segment cutter, beats freed no faster
+than the rows of each segment allow, and at most 16 buffers in use, and it
+covers every reachable state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Checked by, status
+   * - N10
+     - The first beat of a longer bundle can still take the macro of the
+       read before it, since its layout is fixed when it arrives. After
+       runs of longer bundles that each start that way, while long bundles
+       arrive back to back and one- and two-beat bundles arrive in both
+       macros, the search finds a state in which a read waits. In the state
+       found, the window holds three beats, so the cutter has work; whether
+       any such wait can leave the egress idle with a segment available is
+       not shown.
+     - medium
+     - None yet. Placing the longer bundles by the reads would need the
+       lengths of bundles not yet arrived; a bubble at such a start (N12)
+       costs the cycle it would save.
+     - Open. ``python3 model/holding_entries.py`` prints the state. The
+       return path model found no held read followed by an idle egress in
+       17,984 random return orders of 12,000 cycles (seeds 100,001 to
+       117,984); it found no held read at all there.
+   * - N11
+     - With two entries, the second write of a one- or two-beat bundle
+       fills them, and reads wait: the return path model found a held read
+       followed by an idle egress in 130 of the same 17,984 random return
+       orders.
+     - high
+     - Three entries.
+     - Fixed in the RTL; none of the same orders holds a read back with
+       three.
+   * - N12
+     - A rule that never reads one macro in two consecutive cycles keeps
+       three entries from ever filling, whatever arrives, but loses a read
+       cycle at each repeat, and where the window has no beat to spare the
+       egress loses it.
+     - medium
+     - Not taken.
+     - The model's rule ``bubble`` with three entries idled the egress
+       after a held read in 384 of 2,000 random return orders (seeds
+       100,001 to 102,000), in which the specified rules hold no read.
+   * - N13
+     - A one- or two-beat bundle leaves copies in both macros, and one can
+       still wait in an entry after the other has been read.
+     - low
+     - The release waits for every entry of the buffer, as before.
+     - Stated in the plan; checked by the model's beat tags.
+

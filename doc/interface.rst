@@ -324,12 +324,7 @@ of these hold:
   edge of every bundle requested before it on ``w_rdN_``.
 
 At every edge at which ``w_outN_ready`` is high and a segment is available,
-``w_outN_valid`` is high as well, so a segment is taken. One case is open
-against this rule: where many of the lane's bundles return out of request
-order, some ahead of both their neighbours and some after both, and long
-bundles then arrive back to back while the lane sends short ones, a segment
-can wait one cycle
-(*Fornacite-HBP design review*, item N7). All segments of a
+``w_outN_valid`` is high as well, so a segment is taken. All segments of a
 bundle become available together, so an available bundle leaves in
 consecutive cycles of ready, and the next bundle follows without a gap once
 it is available too. A bundle that is still arriving may start to leave

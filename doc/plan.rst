@@ -541,45 +541,51 @@ a lane without credit is dropped.
 Return path
 ~~~~~~~~~~~
 
-Return beats alternate between the lane's two 64x256 macros. The buffer
-index is the lane's read count modulo 16, assigned at the read grant and
-carried in the tag. The unpacker takes buffers strictly in that order, so a
-lane's bundles leave in request order even when pseudo-channels return them
-out of order. The first beat of the head bundle bypasses the SRAM into the
+Return beats are written to the lane's two 64x256 macros. The buffer index
+is the lane's read count modulo 16, assigned at the read grant and carried
+in the tag. The unpacker takes buffers strictly in that order, so a lane's
+bundles leave in request order even when pseudo-channels return them out of
+order. The first beat of the head bundle bypasses the SRAM into the
 unpacker. The first segment of a bundle is row 1, so it needs the header's
 length but no rotation.
 
 As the first beat of a bundle arrives, the lane notes from its header the
-bundle's last beat, and writes only the beats up to it. The beats of a bundle
-alternate between the macros, from a first macro chosen by the neighbours
-that have already arrived. If the buffer before has arrived, the first beat
-goes to the macro after the one that holds that buffer's last beat.
-Otherwise, if the buffer after has arrived, the bundle starts so that its
-last beat lies in the macro before that buffer's first beat. Where neither
-counts, the bundle starts in the macro after the last beat that the table
-holds for the buffer before. A buffer counts as arrived from its first beat
-until its release. The buffer before counts only while the release has not
-reached the arriving bundle's buffer, since once released it can take the
-bundle of its next use, and the buffer after counts only while the release
-does not stand at it, since until then it holds the bundle of its previous
-use. The arrival marks and both tables, of first macros and of last beats,
-are zero after reset.
+bundle's last beat, and writes only the beats up to it. A bundle of one or
+two beats is written to both macros: beat k lies in macro m at row m XOR k
+of its buffer's four rows, so each of its beats can be read from either
+macro. The beats of a longer bundle alternate between the macros, from a
+first macro chosen by the neighbours that have already arrived. If the
+buffer before has arrived, the first beat goes to the macro after the one
+that the table names for that buffer's last beat. Otherwise, if the buffer
+after has arrived, the bundle starts so that its last beat lies in the macro
+before the one that the table names for that buffer's first beat. Where
+neither counts, the bundle starts in the macro after the last beat that the
+table holds for the buffer before. A buffer counts as arrived from its first
+beat until its release. The buffer before counts only while the release has
+not reached the arriving bundle's buffer, since once released it can take
+the bundle of its next use, and the buffer after counts only while the
+release does not stand at it, since until then it holds the bundle of its
+previous use. The tables note a first macro for every bundle by the same
+rule, also for a bundle of one or two beats, whose reads do not follow it.
+The arrival marks and both tables, of first macros and of last beats, are
+zero after reset.
 
-The unpacker's reads in buffer order therefore alternate between the macros,
-except between a bundle and the buffer after it where the bundle arrived
-after both its neighbours and they asked for different first macros. Such a
-bundle satisfies the buffer before it, so the boundary before it alternates,
-and the buffer after it arrived before it, so the boundary after that one
-alternates too. Two boundaries next to each other never both repeat a macro,
-and no macro is read in three consecutive reads. A bundle whose buffer before
-has been released is the head of the unpacker, whose first beat bypasses the
-macros, so that boundary is never read in consecutive cycles.
+The unpacker reads each beat of a one- or two-beat bundle from the macro
+that its last read did not take, so such reads always alternate with the
+read before. Only the first beat of a longer bundle can take the macro of
+the read before it. Between two longer bundles this happens only where the
+later one arrived first and the earlier one then followed its own buffer
+before, and two such boundaries never stand next to each other: a repeat
+between buffers b and b + 1 needs b to arrive after both of its neighbours,
+and a repeat between b - 1 and b needs b to arrive before b - 1.
 
 A read of the unpacker takes its macro ahead of a return write. A write that
-finds its macro taken waits in a holding buffer of two entries, each with the
-beat, its macro and its address, and is written in the first cycle in which
-the macro is free, the older entry first. In each cycle, each macro serves as
-follows.
+finds its macro taken waits in a holding buffer of three entries, each with
+the beat, its macro and its address, and is written in the first cycle in
+which the macro is free, the oldest entry for that macro first. A beat of a
+one- or two-beat bundle makes one write for each macro, and two entries can
+load in one cycle, the write for macro 0 in the lower free entry. In each
+cycle, each macro serves as follows.
 
 .. list-table::
    :header-rows: 1
@@ -587,36 +593,36 @@ follows.
    * - Read of the macro
      - Entries waiting for the macro
      - The macro
-     - A beat arriving for the macro
+     - A write arriving for the macro
    * - yes
      - any
      - reads
      - waits in an entry
    * - no
-     - one or two
-     - writes the older entry
+     - one or more
+     - writes the oldest entry
      - waits in an entry
    * - no
      - none
      - writes the arriving beat, if any
      - is written
 
-An arriving beat always finds an entry, because an entry for the other macro
-drains in the same cycle, unless both entries wait for the read's macro and
-the beat is for that macro too. In that case alone the read waits a cycle,
-and the older entry drains. A beat for the other macro is written at once,
-since no entry waits for that macro. Both entries wait for one macro only
-after reads or writes of one macro in consecutive cycles. Where the
-boundaries that repeat a macro take the two macros in turn along the read
-order, no read waits, whatever beats arrive. A read can still wait where
-repeats in a row along the read order fall on one macro while long bundles
-arrive back to back, which takes several bundles that each arrived after both
-their neighbours. A read of a beat
-that still waits in an entry takes the beat from the
-entry in the next cycle, since that entry can neither drain nor load while its
-macro is read. A buffer is released only once none of its beats waits in an
-entry, so a later bundle in the same buffer never meets an old write. Reset
-empties both entries.
+A read waits a cycle only when the writes of the arriving beat would find
+no entry, counting the entries that drain in the same cycle. A search of
+the entries over every sequence of arrivals and every order of returns,
+with the reads limited by the window and by the rows that each segment
+frees, finds no such wait while the unpacker reads one- and two-beat
+bundles, whose reads are the ones that can run at one a cycle with no beat
+to spare (``model/holding_entries.py``). Where a longer bundle starts on the
+macro of the read before it, the search does find a wait, after runs of
+longer bundles that each start that way while long bundles arrive back to
+back; whether such a wait can leave the egress idle with a segment available
+is not shown (*Fornacite-HBP design review*, item N10). A read of a beat
+that still waits in an entry takes the beat from the entry in the next
+cycle, since that entry can neither drain nor load while its macro is read.
+A buffer is released only once none of its beats waits in an entry, so a
+later bundle in the same buffer never meets an old write. Reset empties the
+entries.
 
 The unpacker reads the beats that it needs, in buffer order, into a window of
 three beats, one read a cycle. It issues a read only when the beat will find
@@ -626,8 +632,9 @@ window and frees one or, where a bundle ends in the low half of the next
 beat, both, and the third takes a read issued while the cutter still needs
 them. A bundle held in the buffer follows the one before it with no cycle
 lost, also when every segment takes a whole beat, as *Fornacite-HBP
-interfaces* states in its section *Egress segments*, except where a read
-waits in the case above while the window has no beat to spare.
+interfaces* states in its section *Egress segments*, as long as no read
+waits; where every segment takes a whole beat the window has no beat to
+spare.
 
 The read return must give the first segment at the west pin at most 9 cycles
 after the first beat at the east pin, without contention. The stages, for the

@@ -1,95 +1,170 @@
-# Holding entries of the return buffer
+# Holding entries of the return buffer, searched over every arrival and read pattern
 
 import argparse
 from collections import deque
 
 WIRE_BEATS = 8
+BUFFERS = 16
+WINDOW_BEATS = 3
+
+# Cycles since a longer bundle's first beat left the window, counted up to a bound past
+# which every later beat of the bundle may leave at once
+SINCE_CAP = 14
 
 
-# Each cycle has at most one read of the unpacker and one arriving beat. The read
-# takes its macro, each macro that is not read writes its oldest waiting entry, and
-# an arriving beat waits in an entry when its macro is read or has an entry waiting.
-# A read must wait when both entries and the arriving beat are for its macro. The
-# reads are any sequence that the first-macro rule allows, so the search covers
-# every order of returns and every bundle length at once.
-def successors(state, max_repeats):
-    """Every next state, with the read and the arrival that lead to it"""
-    entries, reads, arrival = state
-    last_macro, run, repeat_macro, repeats = reads
-    position, next_macro, left = arrival
+# The search follows one lane's return buffer cycle by cycle, abstracted:
+# - Arrivals: any sequence of returns of eight beats on the wire, each writing its first
+#   1 to 8 beats, with pauses anywhere. A bundle of one or two written beats writes each
+#   beat to both banks; a longer one writes its beats in turn from either first bank.
+# - Reads: in buffer order, at most three beats ahead of the beats that the segment
+#   cutter has freed. A beat of a one- or two-beat bundle is read from the bank that the
+#   last read did not take. A longer bundle's beats alternate from a first bank that the
+#   search chooses, except that two boundaries between longer bundles in a row never
+#   both repeat a bank (the first-bank rule's property). Any bundle's first beat may
+#   bypass the banks instead. A new bundle is read only once it has arrived: at most 16
+#   buffers hold arrived bundles, one being read and one arriving.
+# - Frees: the cutter frees at most one beat a cycle, or the last two beats of a bundle
+#   together, and beat k of a longer bundle no earlier than 2k cycles after its first
+#   beat (2k - 1 for the last beat), since a segment holds at most 16 bytes.
+# - Entries: a write parks when its bank is read or has an entry waiting; each bank that
+#   is not read writes its oldest entry. A read is held back when the arriving writes
+#   would find no entry.
+# The kinds of a read bundle and of an arriving one are chosen independently, so the
+# search covers more than the lane can do.
 
-    # Arrivals: a bundle takes eight cycles on the wire and writes its first beats in turn
-    arrivals = []
+def arrivals_of(arrival, dual_most):
+    """Each way the return can go on: (banks written, next arrival state)."""
+    position, next_bank, left, dual = arrival
+    result = [((), arrival)]
     if position == WIRE_BEATS:
-        arrivals.append((None, (WIRE_BEATS, 0, 0)))
         for first in (0, 1):
-            for more in range(WIRE_BEATS):
-                arrivals.append((first, (1, 1 - first, more)))
-    elif left > 0:
-        after = (position + 1, 1 - next_macro, left - 1) if position + 1 < WIRE_BEATS else (WIRE_BEATS, 0, 0)
-        arrivals.append((next_macro, after))
+            for written in range(1, WIRE_BEATS + 1):
+                both = written <= dual_most
+                result.append((((0, 1) if both else (first,)), (1, 1 - first, written - 1, both)))
     else:
-        after = (position + 1, next_macro, 0) if position + 1 < WIRE_BEATS else (WIRE_BEATS, 0, 0)
-        arrivals.append((None, after))
-
-    # Reads: at most two of one macro in a row, and at most max_repeats repeats of one macro in a row
-    choices = [(None, reads)]
-    for macro in (0, 1):
-        if macro != last_macro:
-            choices.append((macro, (macro, 1, repeat_macro, repeats)))
-        elif run < 2:
-            count = repeats + 1 if repeat_macro == macro else 1
-            if count <= max_repeats:
-                choices.append((macro, (macro, 2, macro, count)))
-
-    for read, next_reads in choices:
-        for beat, next_arrival in arrivals:
-            if read is not None and beat == read and entries.count(read) == 2:
-                yield (read, beat), None
-                continue
-            kept = list(entries)
-            for macro in (0, 1):
-                if read != macro and macro in kept:
-                    kept.remove(macro)
-            if beat is not None and (beat == read or beat in entries):
-                kept.append(beat)
-            if len(kept) > 2:
-                raise AssertionError(f"entries overflow after {entries}, read {read}, beat {beat}")
-            yield (read, beat), (tuple(kept), next_reads, next_arrival)
+        after = (position + 1, 1 - next_bank, max(left - 1, 0), dual) if position + 1 < WIRE_BEATS \
+            else (WIRE_BEATS, 0, 0, False)
+        result.append(((((0, 1) if dual else (next_bank,)) if left > 0 else ()), after))
+    return result
 
 
-def search(max_repeats):
-    """Breadth-first search for a read that must wait; returns its trace or None, and the states seen"""
-    start = ((), (None, 0, None, 0), (WIRE_BEATS, 0, 0))
+def frees_of(window, since):
+    """Each way the cutter can free beats at the head of the window: (window, since)."""
+    result = [(window, min(since + 1, SINCE_CAP))]
+    previous = None
+    for count in range(2):
+        if not window:
+            break
+        head = window[0]
+        if count == 1 and not (head in ("short_last", "last") and previous in ("short", "middle")):
+            break
+        if head == "first":
+            since = 0
+        elif head == "middle":
+            if since < 2:
+                break
+            since -= 2
+        elif head == "last" and since < 1:
+            break
+        window, previous = window[1:], head
+        result.append((window, min(since + 1, SINCE_CAP)))
+    return result
+
+
+def reads_of(state, dual_most, longer_least, repeats):
+    """Each read the window allows: None or (bank or None for a bypass, beat kind, left, next bank, new bundle)."""
+    _, _, last, left, next_bank, window, _, _, longer_before, repeated, stored = state
+    result = [None]
+    if left > 0:
+        result.append((next_bank, "last" if left == 1 else "middle", left - 1, 1 - next_bank, False))
+    elif left < 0:
+        result.append((1 - last, "short_last" if left == -1 else "short", left + 1, 0, False))
+    elif stored > 0:
+        for beats in range(1, dual_most + 1):
+            kind = "short_last" if beats == 1 else "short"
+            result.append((1 - last, kind, -(beats - 1), 0, True))
+            result.append((None, kind, -(beats - 1), 0, True))
+        for first in (0, 1):
+            repeat_allowed = repeats and not (longer_before and repeated)
+            for beats in range(longer_least, WIRE_BEATS + 1):
+                if first != last or repeat_allowed:
+                    result.append((first, "first", beats - 1, 1 - first, True))
+                result.append((None, "first", beats - 1, 1 - first, True))
+    return result
+
+
+def search(entries=3, dual_most=2, longer_least=3, repeats=True):
+    """Breadth-first search for a held read; returns its trace or None, and the states seen"""
+    # entries for bank 0 and 1, last bank read, beats left of the read bundle (negative for
+    # a short one), its next bank, beat kinds in the window, cycles since, arrival, whether
+    # the last bundle read is a longer one and started on a repeated bank, arrived bundles
+    start = (0, 0, 0, 0, 0, (), 0, (WIRE_BEATS, 0, 0, False), False, False, 0)
     seen = {start: None}
     queue = deque([start])
     while queue:
         state = queue.popleft()
-        for step, after in successors(state, max_repeats):
-            if after is None:
-                trace = [step]
-                while seen[state] is not None:
-                    state, previous = seen[state]
-                    trace.append(previous)
-                return list(reversed(trace)), len(seen)
-            if after not in seen:
-                seen[after] = (state, step)
-                queue.append(after)
+        waiting0, waiting1, last, left, next_bank, window, since, arrival, longer_before, repeated, stored = state
+        for freed, since_after in frees_of(window, since):
+            reads = reads_of(state, dual_most, longer_least, repeats) if len(freed) < WINDOW_BEATS else [None]
+            for read in reads:
+                if read is None:
+                    bank, window_after, left_after, next_after, new = None, freed, left, next_bank, False
+                    kind = None
+                else:
+                    bank, kind, left_after, next_after, new = read
+                    window_after = freed + (kind,)
+                last_after = last if bank is None else bank
+                longer_after, repeated_after = longer_before, repeated
+                if new:
+                    longer_after = kind == "first"
+                    repeated_after = longer_after and longer_before and bank == last
+                stored_read = stored - (1 if new else 0)
+                for writes, arrival_after in arrivals_of(arrival, dual_most):
+                    starts = arrival[0] == WIRE_BEATS and arrival_after[0] != WIRE_BEATS
+                    if starts and stored_read + 2 > BUFFERS:
+                        continue
+                    waiting = (waiting0, waiting1)
+                    parks = sum(1 for w in writes if w == bank or waiting[w] > 0)
+                    drains = sum(1 for b in (0, 1) if b != bank and waiting[b] > 0)
+                    step = (bank, kind, writes)
+                    if parks > entries - waiting0 - waiting1 + drains:
+                        trace = [(state, step)]
+                        while seen[state] is not None:
+                            state, previous = seen[state]
+                            trace.append((state, previous))
+                        return list(reversed(trace)), len(seen)
+                    after = [waiting[b] - (1 if (b != bank and waiting[b] > 0) else 0) for b in (0, 1)]
+                    for w in writes:
+                        if w == bank or waiting[w] > 0:
+                            after[w] += 1
+                    next_state = (after[0], after[1], last_after, left_after, next_after, window_after,
+                                  since_after, arrival_after, longer_after, repeated_after,
+                                  stored_read + (1 if starts else 0))
+                    if next_state not in seen:
+                        seen[next_state] = (state, step)
+                        queue.append(next_state)
     return None, len(seen)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Search the holding entries for a read that must wait")
-    parser.add_argument("--max-repeats", type=int, default=1,
-                        help="most repeats of one macro in a row along the read order")
+    parser = argparse.ArgumentParser(description="Search the return buffer's holding entries for a held read")
+    parser.add_argument("--entries", type=int, default=3)
+    parser.add_argument("--dual-most", type=int, default=2, help="most written beats of a bundle put in both banks")
+    parser.add_argument("--longer-least", type=int, default=3,
+                        help="fewest beats of a bundle read in turn from its first bank; 9 reads none")
+    parser.add_argument("--no-repeats", action="store_true",
+                        help="no longer bundle starts on the bank of the read before it")
     args = parser.parse_args()
-    trace, states = search(args.max_repeats)
+    trace, states = search(args.entries, args.dual_most, args.longer_least, not args.no_repeats)
     print(f"{states} states")
     if trace is None:
-        print("no read waits")
+        print("no read is held")
         return
-    print("a read waits; (read macro, arriving macro) per cycle:")
-    print(" ".join(f"({'-' if r is None else r},{'-' if a is None else a})" for r, a in trace))
+    print("a read is held; per cycle: entries for bank 0 and 1, window, then the read's bank and the banks written")
+    for state, step in trace[-16:]:
+        bank, kind, writes = step
+        print(f"  {state[0]} {state[1]}  {' '.join(state[5]) or '-':32s} read {'-' if bank is None else bank} "
+              f"{kind or ''}, writes {' '.join(map(str, writes)) or '-'}")
 
 
 if __name__ == "__main__":

@@ -31,22 +31,35 @@ MINIMUM_RETURN = 2 + 14 + 3
 # First bank of a bundle: "stale" follows the last beat of the buffer before, from
 # whatever its table entry holds; "neighbour" follows the buffer before only once that
 # one has arrived in the same round of reads, and otherwise ends before the first beat
-# of the buffer after, if that one has arrived in this round. A read is held back while
-# both holding entries wait for its bank and a beat arrives: any beat ("any"), or one
-# for that bank ("own").
+# of the buffer after, if that one has arrived in this round.
+# Layout: "single" puts every bundle's beats in turn from its first bank; "dual" puts
+# each beat of a bundle of one or two beats in both banks (beat k in bank b at row
+# b ^ k), and the unpacker reads each such beat from the bank that the last read did not
+# take.
+# Hold-back rule of a read: with "any", while all entries wait for its bank and any beat
+# arrives; with "own", while all entries wait for its bank and a beat arrives for it;
+# with "need", while the writes of the arriving beat would find no entry; with
+# "bubble", also whenever it would take the bank read in the cycle before.
 @dataclass(frozen=True)
 class Rules:
     first: str = "neighbour"
     hold: str = "own"
+    layout: str = "single"
+    entries: int = HOLD_ENTRIES
 
     def name(self):
-        return f"{self.first}/{self.hold}"
+        if self.layout == "single" and self.entries == HOLD_ENTRIES:
+            return f"{self.first}/{self.hold}"
+        return f"{self.first}/{self.hold}/{self.layout}/{self.entries}"
 
 
 FIRST_RULES = ("stale", "neighbour")
-SPECIFIED_RULES = Rules("neighbour", "own")
 PREVIOUS_RULES = Rules("stale", "any")
-ALL_RULES = [PREVIOUS_RULES, Rules("stale", "own"), Rules("neighbour", "any"), SPECIFIED_RULES]
+NEIGHBOUR_RULES = Rules("neighbour", "own")
+TWO_ENTRY_RULES = Rules("neighbour", "need", "dual", 2)
+SPECIFIED_RULES = Rules("neighbour", "need", "dual", 3)
+BUBBLE_RULES = Rules("neighbour", "bubble", "dual", 3)
+ALL_RULES = [PREVIOUS_RULES, NEIGHBOUR_RULES, TWO_ENTRY_RULES, BUBBLE_RULES, SPECIFIED_RULES]
 
 
 def final_beat(length):
@@ -274,8 +287,8 @@ class ReturnPath:
         self.complete = [False] * BUFFERS
         self.release_buffer = 0
         self.banks = [[None] * BANK_WORDS, [None] * BANK_WORDS]
-        self.hold = [None] * HOLD_ENTRIES
-        self.hold_older = 0
+        # Holding entries as (bank, address, beat), oldest first
+        self.hold = []
 
         # Beat window
         self.window = []
@@ -283,6 +296,7 @@ class ReturnPath:
         self.fetch_request = 0
         self.fetch_beat = 0
         self.last_read_bank = None
+        self.last_bank = 0
         self.read_run = 0
         self.last_order_bank = None
         self.order_run = 0
@@ -347,6 +361,7 @@ class ReturnPath:
         return_valid = arrival is not None
         write_needed = False
         write_bank = write_address = arrival_bank = arrival_final = None
+        writes = []
         if return_valid:
             bundle, beat = arrival
             self.bundles[bundle.request] = bundle
@@ -369,6 +384,12 @@ class ReturnPath:
             write_needed = beat == 0 or beat <= self.final_table[buffer]
             write_bank = (beat & 1) ^ write_first
             write_address = buffer * 4 + (beat >> 1)
+            final = arrival_final if beat == 0 else self.final_table[buffer]
+            if write_needed and rules.layout == "dual" and final <= 1:
+                # A bundle of one or two beats goes to both banks: beat k in bank b at row b ^ k
+                writes = [(bank, buffer * 4 + (bank ^ (beat & 1))) for bank in (0, 1)]
+            elif write_needed:
+                writes = [(write_bank, write_address)]
             if beat == hm.BEATS - 1:
                 self.last_beat_cycle[bundle.request] = cycle
                 while self.prefix in self.last_beat_cycle:
@@ -387,14 +408,32 @@ class ReturnPath:
         fetch_stored = self.complete[fetch_buffer] or (
             self.arrive_count != 0 and self.arrive_buffer == fetch_buffer and self.arrive_count > fetch_beat)
         fetch_arriving = return_valid and bundle.buffer == fetch_buffer and self.arrive_count == fetch_beat
-        fetch_bank = (fetch_beat & 1) ^ self.first_bank[fetch_buffer]
-        read_address = fetch_buffer * 4 + (fetch_beat >> 1)
-        both_wait = (hold[0] is not None and hold[1] is not None and hold[0][0] == fetch_bank
-                     and hold[1][0] == fetch_bank)
+        short = rules.layout == "dual" and self.final_table[fetch_buffer] <= 1
+        if short:
+            # Either bank holds the beat: take the one that the last read did not
+            fetch_bank = 1 - self.last_bank
+            read_address = fetch_buffer * 4 + (fetch_bank ^ (fetch_beat & 1))
+        else:
+            fetch_bank = (fetch_beat & 1) ^ self.first_bank[fetch_buffer]
+            read_address = fetch_buffer * 4 + (fetch_beat >> 1)
+
+        # Entries that a write would need, and entries free, if the read goes ahead
+        def parks_and_free(read_bank):
+            parks = sum(1 for bank, _ in writes if bank == read_bank or any(e[0] == bank for e in hold))
+            draining = sum(1 for bank in (0, 1) if bank != read_bank and any(e[0] == bank for e in hold))
+            return parks, rules.entries - len(hold) + draining
+
+        both_wait = len(hold) == rules.entries and all(e[0] == fetch_bank for e in hold)
         if rules.hold == "any":
             fetch_blocked = return_valid and both_wait
-        else:
+        elif rules.hold == "own":
             fetch_blocked = write_needed and write_bank == fetch_bank and both_wait
+        elif rules.hold == "need":
+            parks, free_entries = parks_and_free(fetch_bank)
+            fetch_blocked = parks > free_entries
+        else:
+            parks, free_entries = parks_and_free(fetch_bank)
+            fetch_blocked = fetch_bank == self.last_read_bank or parks > free_entries
 
         # Decide the cut from the cutter's registers
         segment_ready = self.segment is None or self.aligned is None or self.skid is None
@@ -424,45 +463,42 @@ class ReturnPath:
                 counts.wrong_beats += 1
 
         # Issue a read, or take the arriving beat straight into the window
-        room = len(window) < WINDOW_BEATS - 1 or (len(window) < WINDOW_BEATS and self.landing is None) or current_free
+        depth = WINDOW_BEATS
+        room = len(window) < depth - 1 or (len(window) < depth and self.landing is None) or current_free
         want_read = room and fetch_stored
         read_enable = want_read and not fetch_blocked
-        bypass = self.landing is None and (len(window) < WINDOW_BEATS or current_free) and fetch_arriving
+        bypass = self.landing is None and (len(window) < depth or current_free) and fetch_arriving
 
         # Serve each bank: the read, then the older parked write, then the arriving write
-        drain = [False, False]
         read_tag = None
+        kept = list(hold)
+        parked = []
         for bank in (0, 1):
-            held0 = hold[0] is not None and hold[0][0] == bank
-            held1 = hold[1] is not None and hold[1][0] == bank
+            waiting = [e for e in hold if e[0] == bank]
+            arriving = [w for w in writes if w[0] == bank]
             if read_enable and fetch_bank == bank:
-                hit = [e for e in hold if e is not None and e[0] == bank and e[1] == read_address]
+                hit = [e for e in waiting if e[1] == read_address]
                 read_tag = hit[0][2] if hit else self.banks[bank][read_address]
-            elif held0 or held1:
-                pick = 1 if held1 and (not held0 or self.hold_older) else 0
-                self.banks[bank][hold[pick][1]] = hold[pick][2]
-                drain[pick] = True
-            elif write_needed and write_bank == bank:
-                self.banks[bank][write_address] = (bundle.request, beat)
+                parked += arriving
+            elif waiting:
+                self.banks[bank][waiting[0][1]] = waiting[0][2]
+                kept.remove(waiting[0])
+                parked += arriving
+            elif arriving:
+                self.banks[bank][arriving[0][1]] = (bundle.request, beat)
 
         # Park a write that finds its bank taken, in an entry that is empty or drains now
-        park = write_needed and ((read_enable and fetch_bank == write_bank)
-                                 or any(e is not None and e[0] == write_bank for e in hold))
-        free = [hold[entry] is None or drain[entry] for entry in (0, 1)]
-        for entry in (0, 1):
-            if drain[entry]:
-                hold[entry] = None
-        if park:
-            if not free[0] and not free[1]:
-                counts.overflows += 1
-            hold[0 if free[0] else 1] = (write_bank, write_address, (bundle.request, beat))
-            self.hold_older = 1 if free[0] else 0
+        kept += [(bank, address, (bundle.request, beat)) for bank, address in parked]
+        if len(kept) > rules.entries:
+            counts.overflows += 1
+        self.hold = kept
 
         # Count held reads, and reads of one bank in a row in buffer order and in consecutive cycles
         if want_read and fetch_blocked:
             counts.held_reads += 1
             self.held.append([cycle, fetch_request, fetch_beat, None])
         if read_enable:
+            self.last_bank = fetch_bank
             self.read_run = self.read_run + 1 if fetch_bank == self.last_read_bank else 1
             self.order_run = self.order_run + 1 if fetch_bank == self.last_order_bank else 1
             counts.cycle_runs += self.read_run == 3
@@ -571,7 +607,7 @@ class ReturnPath:
                 "read": (fetch_request, fetch_beat, fetch_bank) if read_enable else None,
                 "held": (fetch_request, fetch_beat, fetch_bank) if want_read and fetch_blocked else None,
                 "bypass": (fetch_request, fetch_beat) if bypass else None,
-                "entries": [(e[0], e[2]) for e in hold if e is not None],
+                "entries": [(e[0], e[2]) for e in self.hold],
                 "window": len(self.window),
                 "issue": issue,
                 "out": out,
@@ -648,14 +684,15 @@ def run_reproduction(rules, trace=False, cycles=260):
     return path
 
 
-# Case the specified rules still hold back: buffers 1 to 13 of the second use alternate
-# two-beat and one-beat bundles. The two-beat bundles return first, so each takes its
-# first bank from the table entry of the buffer before, whose previous use ended in
-# bank 0, and starts in bank 1. The one-beat bundles return after both neighbours and
-# follow the bundle before, so they sit in bank 1 as well, and bank 1 is read in two
-# cycles of every three. Buffer 0 returns last, so the window restarts from its bypass
-# with no beat to spare, and two 8-beat bundles follow it, writing bank 1 every other
-# cycle.
+# Case that the neighbour rule alone holds back: buffers 1 to 13 of the second use
+# alternate two-beat and one-beat bundles. The two-beat bundles return first, so each
+# takes its first bank from the table entry of the buffer before, whose previous use
+# ended in bank 0, and starts in bank 1. The one-beat bundles return after both
+# neighbours and follow the bundle before, so they sit in bank 1 as well, and bank 1 is
+# read in two cycles of every three. Buffer 0 returns last, so the window restarts from
+# its bypass with no beat to spare, and two 8-beat bundles follow it, writing bank 1
+# every other cycle. With the bundles of one and two beats in both banks, the reads
+# alternate and no read waits.
 
 def alternating_bundles():
     lengths = {request: 240 for request in range(32)}
@@ -679,13 +716,16 @@ def run_alternating(rules, trace=False, cycles=400):
 # Random return orders
 
 LENGTH_MIXES = {
-    "short": (0.45, 0.25, 0.25, 0.05),
-    "one_eight": (0.5, 0.0, 0.5, 0.0),
-    "two_eight": (0.0, 0.5, 0.5, 0.0),
-    "ones": (0.8, 0.1, 0.1, 0.0),
-    "uniform": (0.07, 0.13, 0.07, 0.73),
+    "short": (0.45, 0.25, 0.25, 0.05, 0.0),
+    "one_eight": (0.5, 0.0, 0.5, 0.0, 0.0),
+    "two_eight": (0.0, 0.5, 0.5, 0.0, 0.0),
+    "ones": (0.8, 0.1, 0.1, 0.0, 0.0),
+    "uniform": (0.07, 0.13, 0.07, 0.73, 0.0),
+    "threes": (0.2, 0.3, 0.2, 0.0, 0.3),
+    "threes_only": (0.0, 0.1, 0.3, 0.0, 0.6),
 }
-LENGTH_RANGES = [(1, 16), (17, 48), (225, 240), (49, 224)]
+# Kinds of length: one beat, two beats, eight beats, three to seven beats, three beats
+LENGTH_RANGES = [(1, 16), (17, 48), (225, 240), (49, 224), (49, 80)]
 
 
 # With "groups" the lane takes bundles in a planned order, group by group: a late
@@ -765,7 +805,8 @@ def draw_groups(rng, count, weights):
             chains = [[], [], []]
             for index, request in enumerate(run):
                 share = 0.8 if index >= ones_from else one_share
-                lengths.append(draw_length(rng, 0 if rng.random() < share else 1))
+                kind = 0 if rng.random() < share else 1
+                lengths.append(draw_length(rng, 4 if rng.random() < weights[4] else kind))
                 pc = rng.randrange(3)
                 chains[pc].append(request)
                 pcs.append(pc + 1)
@@ -781,7 +822,8 @@ def draw_groups(rng, count, weights):
             chains = [[], [], []]
             for index, request in enumerate(run):
                 one_beat = index % 2 == parity
-                lengths.append(draw_length(rng, 0 if one_beat == (rng.random() < 0.9) else 1))
+                kind = 0 if one_beat == (rng.random() < 0.9) else 1
+                lengths.append(draw_length(rng, 4 if not one_beat and rng.random() < weights[4] else kind))
                 pc = 2 if one_beat else rng.randrange(2)
                 chains[pc].append(request)
                 pcs.append(pc + 1)
@@ -814,7 +856,7 @@ def draw_bundles(scenario):
         if order:
             length, pc, hold = lengths[request], pcs[request], 0
         else:
-            length = draw_length(rng, rng.choices(range(4), weights)[0])
+            length = draw_length(rng, rng.choices(range(len(weights)), weights)[0])
             if scenario.placement == "rotate":
                 pc = request % 4
             elif scenario.placement == "pairs":
@@ -1007,10 +1049,12 @@ def trace_seed(seed, cycles, rules):
 def main():
     parser = argparse.ArgumentParser(
         description="Cycle model of a lane's return path (return buffer banks and holding entries, beat window, "
-                    "segment cutter, west egress) under both first-bank rules and both hold-back rules")
+                    "segment cutter, west egress) under the previous rules, the neighbour rule alone, and the "
+                    "specified rules with one- and two-beat bundles in both banks")
     parser.add_argument("check", choices=["reproduce", "alternating", "search", "orders", "seed"],
                         help="reproduce: four one-beat bundles in one bank under the previous rules; alternating: "
-                             "the case that the specified rules still hold back; search: random return orders; "
+                             "two-beat and one-beat bundles in turn, which the neighbour rule alone holds back; "
+                             "search: random return orders; "
                              "orders: every arrival order of a run of buffers; seed: trace one seed of the search")
     parser.add_argument("--minutes", type=float, default=15.0, help="time limit of the search")
     parser.add_argument("--processes", type=int, default=4)
@@ -1027,7 +1071,7 @@ def main():
             print_case("One-beat bundles in buffers 0 to 3", run_reproduction(rules, trace=True), 182, 198)
 
     elif args.check == "alternating":
-        for rules in (PREVIOUS_RULES, SPECIFIED_RULES):
+        for rules in (PREVIOUS_RULES, NEIGHBOUR_RULES, SPECIFIED_RULES):
             print_case("Two-beat and one-beat bundles in turn", run_alternating(rules, trace=True), 324, 352)
 
     elif args.check == "search":

@@ -326,8 +326,8 @@ class ReturnPathTest(unittest.TestCase):
         self.assertEqual(counts.overflows + counts.wrong_beats, 0)
         self.assertEqual(counts.segments, 154)
 
-    def test_alternating_bundles_lose_one_egress_cycle_and_no_beat(self):
-        for rules, held in [(rs.PREVIOUS_RULES, 2), (rs.SPECIFIED_RULES, 1)]:
+    def test_alternating_bundles_lose_an_egress_cycle_unless_short_bundles_sit_in_both_banks(self):
+        for rules, held in [(rs.PREVIOUS_RULES, 2), (rs.NEIGHBOUR_RULES, 1), (rs.SPECIFIED_RULES, 0)]:
             counts = rs.run_alternating(rules).counts
             print(f"  {rules.name()}: {counts.held_reads} held reads, {counts.idle_available} idle cycles")
             self.assertEqual(counts.held_reads, held, rules)
@@ -352,8 +352,10 @@ class ReturnPathTest(unittest.TestCase):
             self.assertGreater(result["triples"], 0)
 
     def test_short_search(self):
-        # Seed 398 holds back a read under the previous rules and idles the egress
-        done, totals, worst, failing = rs.search(range(391, 401), 3000, report=lambda line: None)
+        # Seed 100041 holds back a read under the previous rules and idles the egress, and
+        # seed 100007 does so with one- and two-beat bundles in both banks and two entries,
+        # or three entries and a bubble at each repeat
+        done, totals, worst, failing = rs.search([100007, 100041], 12000, report=lambda line: None)
         for rules, counts in totals.items():
             print(f"  {rules.name()}: {counts.held_reads} held reads, {counts.costly_holds} followed by an idle "
                   f"egress, {counts.order_runs} runs of three reads in one bank")
@@ -361,18 +363,20 @@ class ReturnPathTest(unittest.TestCase):
             self.assertEqual(counts.idle_unexplained, 0, rules)
         self.assertGreater(totals[rs.PREVIOUS_RULES].costly_holds, 0)
         self.assertGreater(totals[rs.PREVIOUS_RULES].order_runs, 0)
-        self.assertEqual(totals[rs.SPECIFIED_RULES].order_runs, 0)
+        self.assertGreater(totals[rs.TWO_ENTRY_RULES].costly_holds, 0)
+        self.assertGreater(totals[rs.BUBBLE_RULES].costly_holds, 0)
+        self.assertEqual(totals[rs.SPECIFIED_RULES].held_reads, 0)
         self.assertEqual(totals[rs.SPECIFIED_RULES].cycle_runs, 0)
 
 
 class HoldingEntryTest(unittest.TestCase):
-    def test_no_wait_while_repeats_take_turns(self):
-        trace, states = he.search(1)
-        print(f"  repeats in turn: {states} states, no read waits")
+    def test_no_wait_while_short_bundles_are_read(self):
+        trace, states = he.search(entries=3, dual_most=2, longer_least=9)
+        print(f"  one- and two-beat bundles read, three entries: {states} states, no read waits")
         self.assertIsNone(trace)
 
-    def test_wait_when_repeats_fall_on_one_macro(self):
-        trace, _ = he.search(2)
+    def test_wait_with_two_entries(self):
+        trace, _ = he.search(entries=2, dual_most=2, longer_least=9)
         self.assertIsNotNone(trace)
 
 

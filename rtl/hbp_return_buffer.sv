@@ -26,6 +26,9 @@ module hbp_return_buffer (
   output logic         return_release
 );
 
+  // Holding entries for return writes that find their bank taken
+  localparam int ENTRIES = 3;
+
   logic [2:0]   arrive_count;
   logic [3:0]   arrive_buffer;
   logic [15:0]  complete;
@@ -36,8 +39,11 @@ module hbp_return_buffer (
   logic         release_now;
   logic [1:0]   bank_read;
   logic [1:0]   bank_held;
-  logic [1:0]   bank_pick;
   logic [1:0]   bank_drain;
+  logic [1:0][ENTRIES-1:0] bank_pick;
+  logic [1:0][5:0] bank_write_address;
+  logic [1:0]   arriving;
+  logic [1:0]   park;
   logic [5:0]   write_address;
   logic [5:0]   read_address;
   logic [255:0] bank_data [2];
@@ -47,6 +53,10 @@ module hbp_return_buffer (
   logic [15:0][2:0] final_table;
   logic         final_arriving;
   logic         write_needed;
+  logic [2:0]   write_final;
+  logic         write_dual;
+  logic         fetch_dual;
+  logic         last_bank;
   logic [15:0]  first_bank;
   logic [15:0]  arrived;
   logic [3:0]   previous_buffer;
@@ -57,18 +67,23 @@ module hbp_return_buffer (
   logic         write_first_bank;
   logic         write_bank;
   logic         fetch_bank;
-  logic [1:0]   hold_valid;
-  logic [1:0]   hold_bank;
-  logic [1:0][5:0] hold_address;
-  logic [1:0][255:0] hold_data;
-  logic         hold_older;
-  logic [1:0]   hold_drain;
-  logic [1:0]   hold_free;
-  logic [1:0]   hold_load;
-  logic [1:0]   hold_hit;
-  logic         park;
+  logic [ENTRIES-1:0] hold_valid;
+  logic [ENTRIES-1:0] hold_bank;
+  logic [ENTRIES-1:0][5:0] hold_address;
+  logic [ENTRIES-1:0][255:0] hold_data;
+  logic [ENTRIES-1:0][ENTRIES-1:0] hold_older;
+  logic [ENTRIES-1:0] hold_drain;
+  logic [ENTRIES-1:0] hold_free;
+  logic [ENTRIES-1:0] hold_load;
+  logic [ENTRIES-1:0] hold_load_bank;
+  logic [ENTRIES-1:0] hold_load_second;
+  logic [ENTRIES-1:0] hold_hit;
+  logic [1:0]   park_if_read;
+  logic [1:0]   drain_if_read;
+  logic [1:0]   park_count;
+  logic [1:0]   free_count;
   logic [1:0]   land_bank;
-  logic [1:0]   land_hold;
+  logic [ENTRIES-1:0] land_hold;
 
   // Count beats of the arriving bundle
   always_ff @(posedge clk) begin
@@ -127,6 +142,12 @@ module hbp_return_buffer (
   // Beats past it carry nothing, and leaving them out frees their bank for reads.
   assign write_needed = return_valid && ((arrive_count == 3'd0) || (arrive_count <= final_table[return_buffer]));
 
+  // Write a bundle of one or two beats to both banks
+  // Beat k lies in bank b at row b ^ k of its buffer, so the unpacker can read each of its
+  // beats from either bank. Longer bundles alternate between the banks from their first bank.
+  assign write_final = (arrive_count == 3'd0) ? arrival_final : final_table[return_buffer];
+  assign write_dual = write_final[2:1] == 2'd0;
+
   // Look up the last beat of the fetched bundle, taking a header that arrives in this cycle
   assign final_arriving = return_valid && (arrive_count == 3'd0) && (return_buffer == fetch_buffer);
   assign fetch_final = final_arriving ? arrival_final : final_table[fetch_buffer];
@@ -134,7 +155,12 @@ module hbp_return_buffer (
   // Release whole bundles in order
   // A bundle is released only once it has fully arrived and none of its beats waits in
   // the holding buffer, so a new bundle in its buffer never meets an old parked write.
-  assign release_held = (hold_valid[0] && (hold_address[0][5:2] == release_buffer)) || (hold_valid[1] && (hold_address[1][5:2] == release_buffer));
+  always_comb begin
+    release_held = 1'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      release_held = release_held || (hold_valid[entry] && (hold_address[entry][5:2] == release_buffer));
+    end
+  end
   assign release_now = (release_buffer != head_buffer) && complete[release_buffer] && !release_held;
   assign complete_set = (return_valid && return_last) ? 16'd1 << return_buffer : 16'd0;
   assign complete_clear = release_now ? 16'd1 << release_buffer : 16'd0;
@@ -159,53 +185,108 @@ module hbp_return_buffer (
   // Alternate beats between banks from each bundle's first bank
   assign write_first_bank = (arrive_count == 3'd0) ? arrival_bank : first_bank[return_buffer];
   assign write_bank = arrive_count[0] ^ write_first_bank;
-  assign fetch_bank = fetch_beat[0] ^ first_bank[fetch_buffer];
   assign write_address = {return_buffer, arrive_count[2:1]};
-  assign read_address = {fetch_buffer, fetch_beat[2:1]};
 
-  // Hold the read back only when a return write could find no entry
-  // That is a beat arriving for the read's bank while both entries wait for that bank;
-  // the read then waits a cycle while the older entry drains.
-  assign fetch_blocked = write_needed && (write_bank == fetch_bank) && (&hold_valid) && (hold_bank[0] == fetch_bank) &&
-      (hold_bank[1] == fetch_bank);
+  // Read a beat of a one- or two-beat bundle from the bank that the last read did not take
+  // Reads of such bundles then alternate between the banks, and only the first beat of a
+  // longer bundle can take the bank of the read before it.
+  assign fetch_dual = final_table[fetch_buffer][2:1] == 2'd0;
+  assign fetch_bank = fetch_dual ? ~last_bank : (fetch_beat[0] ^ first_bank[fetch_buffer]);
+  assign read_address = fetch_dual ? {fetch_buffer, 1'b0, ~last_bank ^ fetch_beat[0]} : {fetch_buffer, fetch_beat[2:1]};
 
-  // Serve each bank: the read first, then the older parked write, then the arriving write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_bank <= 1'b0;
+    end else if (read_enable) begin
+      last_bank <= fetch_bank;
+    end
+  end
+
+  // Hold the read back only when a return write would find no entry
+  // A write parks when its bank is read or has an entry waiting, and an entry frees when
+  // its bank is not read and it is the oldest for that bank. While one- and two-beat
+  // bundles are read, no read is held back, whatever arrives.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_count
+    assign park_if_read[bank] = arriving[bank] && ((fetch_bank == 1'(bank)) || bank_held[bank]);
+    assign drain_if_read[bank] = bank_held[bank] && (fetch_bank != 1'(bank));
+  end
+
+  assign park_count = 2'(park_if_read[0]) + 2'(park_if_read[1]);
+  assign free_count = 2'($countones(~hold_valid)) + 2'(drain_if_read[0]) + 2'(drain_if_read[1]);
+  assign fetch_blocked = park_count > free_count;
+
+  // Serve each bank: the read first, then its oldest parked write, then the arriving write
   // The write data selects come from the entries' registers alone.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    logic [1:0]   held;
-    logic         arriving;
+    logic [ENTRIES-1:0] held;
+    logic [5:0]   held_address;
     logic [5:0]   address;
     logic [255:0] write_data;
 
-    assign held[0] = hold_valid[0] && (hold_bank[0] == 1'(bank));
-    assign held[1] = hold_valid[1] && (hold_bank[1] == 1'(bank));
+    assign arriving[bank] = write_needed && (write_dual || (write_bank == 1'(bank)));
+    assign bank_write_address[bank] = write_dual ? {return_buffer, 1'b0, 1'(bank) ^ arrive_count[0]} : write_address;
+
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_pick
+      logic [ENTRIES-1:0] ahead;
+
+      assign held[entry] = hold_valid[entry] && (hold_bank[entry] == 1'(bank));
+      for (genvar other = 0; other < ENTRIES; other++) begin : g_other
+        assign ahead[other] = (other != entry) && held[other] && hold_older[other][entry];
+      end
+      assign bank_pick[bank][entry] = held[entry] && !(|ahead);
+    end
+
     assign bank_held[bank] = |held;
-    assign bank_pick[bank] = held[1] && (!held[0] || hold_older);
-    assign arriving = write_needed && (write_bank == 1'(bank));
     assign bank_read[bank] = read_enable && (fetch_bank == 1'(bank));
     assign bank_drain[bank] = bank_held[bank] && !bank_read[bank];
-    assign address = bank_read[bank] ? read_address : (bank_held[bank] ? hold_address[bank_pick[bank]] : write_address);
-    assign write_data = bank_held[bank] ? hold_data[bank_pick[bank]] : return_data;
+    assign park[bank] = arriving[bank] && (bank_read[bank] || bank_held[bank]);
+
+    always_comb begin
+      held_address = bank_write_address[bank];
+      write_data = return_data;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (bank_pick[bank][entry]) begin
+          held_address = hold_address[entry];
+          write_data = hold_data[entry];
+        end
+      end
+    end
+
+    assign address = bank_read[bank] ? read_address : held_address;
 
     sram_return u_bank (
       .clk         (clk),
-      .chip_enable (bank_read[bank] || bank_held[bank] || arriving),
-      .write_enable(!bank_read[bank] && (bank_held[bank] || arriving)),
+      .chip_enable (bank_read[bank] || bank_held[bank] || arriving[bank]),
+      .write_enable(!bank_read[bank] && (bank_held[bank] || arriving[bank])),
       .address     (address),
       .write_data  (write_data),
       .read_data   (bank_data[bank])
     );
   end
 
-  // Park an arriving write that finds its bank taken, in an entry that is empty or drains now
-  assign park = write_needed && (bank_read[write_bank] || bank_held[write_bank]);
-
-  for (genvar entry = 0; entry < 2; entry++) begin : g_hold
+  // Park each write that finds its bank taken, in an entry that is empty or drains now
+  // A write to bank 0 takes the first such entry and a write to bank 1 the next one.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_hold
     logic entry_clock;
+    logic [ENTRIES-1:0] free_lower;
 
-    assign hold_drain[entry] = hold_valid[entry] && bank_drain[hold_bank[entry]] && (bank_pick[hold_bank[entry]] == 1'(entry));
+    assign hold_drain[entry] = hold_valid[entry] && bank_drain[hold_bank[entry]] && bank_pick[hold_bank[entry]][entry];
     assign hold_free[entry] = !hold_valid[entry] || hold_drain[entry];
     assign hold_hit[entry] = hold_valid[entry] && (hold_bank[entry] == fetch_bank) && (hold_address[entry] == read_address);
+
+    for (genvar other = 0; other < ENTRIES; other++) begin : g_free
+      if (other < entry) begin : g_lower
+        assign free_lower[other] = hold_free[other];
+      end else begin : g_higher
+        assign free_lower[other] = 1'b0;
+      end
+    end
+
+    // The first free entry takes bank 0's write if there is one, else bank 1's; the second takes bank 1's
+    assign hold_load_second[entry] = hold_free[entry] && ($countones(free_lower) == 1);
+    assign hold_load[entry] = hold_free[entry] && ((!(|free_lower) && (park[0] || park[1])) ||
+        (hold_load_second[entry] && park[0] && park[1]));
+    assign hold_load_bank[entry] = !(|free_lower) ? !park[0] : 1'b1;
 
     clock_gate u_gate (
       .clk        (clk),
@@ -215,25 +296,28 @@ module hbp_return_buffer (
     );
 
     always_ff @(posedge entry_clock) begin
-      hold_bank[entry] <= write_bank;
-      hold_address[entry] <= write_address;
+      hold_bank[entry] <= hold_load_bank[entry];
+      hold_address[entry] <= bank_write_address[hold_load_bank[entry]];
       hold_data[entry] <= return_data;
     end
   end
 
-  assign hold_load[0] = park && hold_free[0];
-  assign hold_load[1] = park && !hold_free[0];
-
-  // Track the two entries and which one is older
-  // Entries hold different addresses, so the older one goes first only to bound its wait.
+  // Track the entries and which of each pair is older
+  // A loaded entry is younger than every other; of two loaded together, bank 0's is older.
+  // Entries hold different addresses, so the oldest goes first only to bound its wait.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_valid <= 2'b00;
-      hold_older <= 1'b0;
+      hold_valid <= '0;
+      hold_older <= '0;
     end else begin
       hold_valid <= (hold_valid & ~hold_drain) | hold_load;
-      if (park) begin
-        hold_older <= hold_load[0];
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        for (int other = 0; other < ENTRIES; other++) begin
+          if (hold_load[entry] && (other != entry)) begin
+            hold_older[other][entry] <= !hold_load[other] || (hold_load_bank[other] < hold_load_bank[entry]);
+            hold_older[entry][other] <= hold_load[other] && (hold_load_bank[entry] < hold_load_bank[other]);
+          end
+        end
       end
     end
   end
@@ -243,7 +327,7 @@ module hbp_return_buffer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       land_bank <= 2'b00;
-      land_hold <= 2'b00;
+      land_hold <= '0;
     end else if (read_enable) begin
       land_bank[0] <= !fetch_bank && !(|hold_hit);
       land_bank[1] <= fetch_bank && !(|hold_hit);
@@ -252,6 +336,11 @@ module hbp_return_buffer (
   end
 
   // Select the landing beat
-  assign read_data = ({256{land_bank[0]}} & bank_data[0]) | ({256{land_bank[1]}} & bank_data[1]) | ({256{land_hold[0]}} & hold_data[0]) | ({256{land_hold[1]}} & hold_data[1]);
+  always_comb begin
+    read_data = ({256{land_bank[0]}} & bank_data[0]) | ({256{land_bank[1]}} & bank_data[1]);
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      read_data = read_data | ({256{land_hold[entry]}} & hold_data[entry]);
+    end
+  end
 
 endmodule
