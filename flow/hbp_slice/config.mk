@@ -54,6 +54,11 @@ export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 20
 
+# Extra hold asked of the core clock's output ports from the tree on, in ps,
+# so that the A1 stepping, which can add no buffer, keeps hold at FF on them
+# in flat timing
+export OUTPUT_HOLD_MARGIN = 15
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -110,6 +110,15 @@ hbp_reorder_chains
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 
+# Ask the core clock's output ports for more hold than the constraints do
+# A metal-only stepping built from this layout can add no buffer, and its
+# reroutes and its flat timing's reference register have cost the ports up to
+# 6 ps of hold; the margin stays in the constraints of the later stages.
+if { [info exists ::env(OUTPUT_HOLD_MARGIN)] } {
+  set_output_delay {*}[at_mean_arrival clk] -min [expr { -$::env(OUTPUT_HOLD_MARGIN) }] \
+    [get_ports -filter "direction == output" {e_* w_*}]
+}
+
 # Leave the scan enable free, so that hold is repaired on the shift paths too
 unset_case_analysis [get_ports scan_en]
 
