@@ -342,3 +342,35 @@ in A1, where the reference register of the credit is another one. The A1
 ECO cannot add the hold buffer that would mend it; an A0 layout with hold
 margin on the port outputs would. Every partition copy times the same flat
 as alone (flat minus alone 0.0 ps in every mode and corner).
+
+On route-slice-21
+-----------------
+
+``make flat-timing`` and ``make flat-timing-a1`` ran on the final layouts of
+``route-lane-11``, ``route-sched-9`` and ``route-slice-21`` and on the A1 ECO
+of the slice, at commit ``eea83f3`` in the main build. Both pass in every
+mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - A0 setup, hold (ps)
+     - A1 setup, hold (ps)
+   * - func SS
+     - +26.9, +19.4
+     - +26.9, +19.4
+   * - func TT
+     - +209.2, +20.0
+     - +209.8, +20.0
+   * - func FF
+     - +284.4, +3.5
+     - +284.3, +3.5
+   * - shift FF
+     - +2,600.3, +3.5
+     - +2,600.3, +3.5
+
+The worst hold at FF in both steppings is ``w_in0_queue[2]`` into
+``u_lane0/u_ingress.input_queue[2]``, an input that passes only its port
+buffer in the top. The crossbar's port outputs, which missed in A1 before,
+no longer appear among the five worst hold paths at FF.

@@ -217,3 +217,33 @@ parasitics and views came out byte for byte the same; only the GDS's time
 stamps differed. ``runs/hbp_lane-signoff.rst`` gives the fifth whole run on
 ``route-lane-5``.
 
+
+Route with short bundles in both return macros
+----------------------------------------------
+
+The lane's return buffer changed at commit ``5ac93fc``: bundles of one or two
+beats go to both return macros, and the holding buffer has a third entry
+(``runs/rtl-changes.rst``). Synthesis gave 41,030 cells (17,301 registers),
+and the layout scripts of ``eea83f3``, unchanged for the lane, routed the new
+netlist (``route-lane-11``) on the same die of 314.71 x 110.16 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's figures
+     - ``route-lane-11``
+   * - Setup at SS, hold at FF (final report)
+     - +60.6 ps, +13.7 ps
+   * - Hold buffers at the tree and at global route
+     - 3,703 and 2,581
+   * - Global route overflow
+     - 1,117 tracks on 1,080 edges; the tightest gcell at 113% of what
+       detailed routing can fill, 1.6% of the die above 100%
+   * - Router violations
+     - 0
+   * - Utilization in the flow's report
+     - 58%
+
+The pictures ``doc/figures/hbp_lane*.png`` are drawn from this layout
+(``make figure-hbp_lane figure-congestion-hbp_lane figure-final-hbp_lane``).
+``runs/hbp_lane-signoff.rst`` gives its whole run.

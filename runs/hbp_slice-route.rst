@@ -257,3 +257,34 @@ the scheduler, whose 470 ps input budget and the new buffer's 28 ps leave
 48.0 ps at the scheduler's pin. The layout was built twice,
 once in a scratch build folder and once in the main one, and both DEF files
 are identical.
+
+Hold margin on the output ports
+-------------------------------
+
+The A1 ECO of ``route-slice-20`` missed hold at FF by 1.6 ps in flat timing
+on ``e_pc1_wdata[95]``, where A0 kept +3.9 ps (``runs/flat-timing.rst``), and
+the ECO can add no buffer. From commit ``eea83f3`` the slice's flow tightens
+the minimum output delay of its ``e_`` and ``w_`` outputs by 15 ps once the
+tree is built (``OUTPUT_HOLD_MARGIN``), so that the repairs at the tree, at
+global route and on the routed layout keep that much more hold on them. The
+layout ``route-slice-21`` uses the views of ``route-lane-11`` and
+``route-sched-9``, the latter rebuilt from the clock tree on because a shared
+hook changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's figures
+     - ``route-slice-21``
+   * - Setup at SS, hold at FF (final report, outputs with the 15 ps)
+     - +20.5 ps, +18.0 ps
+   * - Hold buffers at the tree and at global route
+     - 1,721 and 9,144
+   * - Global route overflow
+     - 44 tracks on 44 edges
+   * - Router violations
+     - 0
+
+Flat timing then meets hold at FF in both steppings, with +3.5 ps in each on
+inputs into lane 0 (``runs/flat-timing.rst``). The pictures
+``doc/figures/hbp_slice*.png`` are drawn from this layout.

@@ -690,3 +690,49 @@ open, and the interface states it. The bench's early close spacing case
 fills its queues below the 168-byte mark before it parks the others, since
 the new count would otherwise close two bundles a lane early during the
 fill.
+
+Short returned bundles in both macros, and a third holding entry
+----------------------------------------------------------------
+
+**Report.** A case at the slice's pins (case C5 of ``+test=returns``) left
+``w_out1_`` idle for a cycle with ready high and a segment available: two-beat
+bundles returned into lane 1's odd buffers with neither neighbour and started
+on macro 1 from the table entries of their previous use, the one-beat bundles
+in the even buffers returned after both and followed the buffer before, so
+macro 1 was read in two cycles of three while two 240-byte bundles arrived
+back to back, both holding entries filled and a read waited (*Design
+review*, N7). The failing trials were 48 of 112, over four pseudo-channel
+assignments, gaps of 0 to 3 cycles before the last returns and egress
+restarts of 0 to 12 cycles after buffer 0's first beat.
+
+**Change** (commit ``5ac93fc``). A bundle of one or two beats is written to
+both macros, beat k in macro m at row m XOR k of its buffer, and the
+unpacker reads each of its beats from the macro that its last read did not
+take. The holding buffer has three entries; such a beat loads up to two in
+one cycle, and each macro writes its oldest entry. A read waits only when
+the arriving writes would find no entry. The return path model and the
+holding entry search follow the change (*Design review*, N10 to N13).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Case C5 of ``+test=returns``: trials of 112 with ``w_out1`` idle and a segment available
+     - 48
+     - 0
+   * - Return path model, 17,984 random return orders of 12,000 cycles (seeds 100,001 to 117,984): held reads, orders with a held read followed by an idle egress
+     - 72, 8
+     - 0, 0
+   * - Holding entry search, reads of one- and two-beat bundles only, any arrivals
+     - (two entries) a read waits
+     - no read waits (75,008 states)
+   * - Lane at synthesis: cells (registers), cell area of the layout estimate
+     - 40,012 (17,030), 16,552.1 um2
+     - 41,030 (17,301), 16,690.9 um2
+
+With longer bundles that start on the macro of the read before them, the
+holding entry search still finds a held read, with the window full; the
+return path model and the bench found none, and whether such a hold can idle
+the egress is not shown (*Design review*, N10).
