@@ -119,8 +119,8 @@ slice's data reaches the pin one period less the budget after the edge, which
 leaves you the budget. The slice repairs hold against an earliest arrival of
 0 ps, so your data must not change before the clock edge at the port
 registers. Its outputs keep that rule with the constraints' 8 ps of hold
-uncertainty counted, except in A1, where ``e_pc1_wdata[95]`` misses it by
-1.6 ps at FF in flat timing; allow for that at the receiver.
+uncertainty counted, in both steppings and in flat timing; the layout asks
+the core clock outputs for 15 ps more, so that the metal-only A1 keeps it.
 
 .. list-table::
    :header-rows: 1
