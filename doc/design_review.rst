@@ -669,16 +669,22 @@ covers every reachable state.
        read before it, since its layout is fixed when it arrives. After
        runs of longer bundles that each start that way, while long bundles
        arrive back to back and one- and two-beat bundles arrive in both
-       macros, the search finds a state in which a read waits. In the state
-       found, the window holds three beats, so the cutter has work; whether
-       any such wait can leave the egress idle with a segment available is
-       not shown.
+       macros, the search finds a state in which a read waits. Followed
+       with the window's timing (``--egress``), a wait on the last beat of a
+       three-beat bundle that started on the macro of an eight-beat
+       bundle's last beat delays a beat that the segment cutter could need
+       in the next cycle. The search abstracts the lane more loosely than
+       it works (the kinds of arriving and read bundles are chosen apart,
+       and segments are cut as fast as the rows allow), so whether the lane
+       can reach that state is not shown; with only one- and two-beat
+       bundles read, no wait delays any beat.
      - medium
      - None yet. Placing the longer bundles by the reads would need the
        lengths of bundles not yet arrived; a bubble at such a start (N12)
        costs the cycle it would save.
-     - Open. ``python3 model/holding_entries.py`` prints the state. The
-       return path model found no held read followed by an idle egress in
+     - Open. ``python3 model/holding_entries.py --egress`` prints the
+       path. The return path model found no held read followed by an idle
+       egress in
        17,984 random return orders of 12,000 cycles (seeds 100,001 to
        117,984); it found no held read at all there.
    * - N11

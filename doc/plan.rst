@@ -614,10 +614,13 @@ with the reads limited by the window and by the rows that each segment
 frees, finds no such wait while the unpacker reads one- and two-beat
 bundles, whose reads are the ones that can run at one a cycle with no beat
 to spare (``model/holding_entries.py``). Where a longer bundle starts on the
-macro of the read before it, the search does find a wait, after runs of
-longer bundles that each start that way while long bundles arrive back to
-back; whether such a wait can leave the egress idle with a segment available
-is not shown (*Fornacite-HBP design review*, item N10). A read of a beat
+macro of the read before it, the search does find a wait. Followed with the
+window's timing, one such wait delays a beat that the segment cutter could
+need in the next cycle: a three-beat bundle that starts on the macro of the
+last beat of an eight-beat bundle, read while one- or two-beat bundles
+arrive. Whether the lane can reach that state, and so lose an egress cycle
+with a segment available, is open (*Fornacite-HBP design review*, item
+N10). A read of a beat
 that still waits in an entry takes the beat from the entry in the next
 cycle, since that entry can neither drain nor load while its macro is read.
 A buffer is released only once none of its beats waits in an entry, so a

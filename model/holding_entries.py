@@ -146,6 +146,75 @@ def search(entries=3, dual_most=2, longer_least=3, repeats=True):
     return None, len(seen)
 
 
+def search_egress(entries=3, dual_most=2, longer_least=3, repeats=True):
+    """Search for a held read that delays a beat that the cutter could need.
+
+    Reads now follow the window's timing: a read lands in the window two cycles after
+    it is issued, a bypassed beat one cycle after, and a stored beat is read as soon as
+    the window has room. A read held in cycle t delays its beat from t + 2 to t + 3, so
+    it is found costly where, in cycle t + 2, the window holds no beat, or one beat of
+    the same bundle that a segment could span into the delayed one."""
+    start = (0, 0, 0, 0, 0, (), None, 0, (WIRE_BEATS, 0, 0, False), False, False, 0, False, 3)
+    seen = {start: None}
+    queue = deque([start])
+    while queue:
+        state = queue.popleft()
+        (waiting0, waiting1, last, left, next_bank, window, pending, since, arrival,
+         longer_before, repeated, stored, stored_next, hold_age) = state
+        starved = not window or (len(window) == 1 and window[0] in ("short", "first", "middle"))
+        if hold_age == 1 and starved:
+            trace = [(state, None)]
+            while seen[state] is not None:
+                state, previous = seen[state]
+                trace.append((state, previous))
+            return list(reversed(trace)), len(seen)
+        for freed, since_after in frees_of(window, since):
+            room = len(freed) + (1 if pending is not None else 0) <= 2
+            for ready in ([True] if stored_next else [False, True]):
+                reads = [None]
+                if ready and room:
+                    view = (waiting0, waiting1, last, left, next_bank, (), 0, arrival, longer_before, repeated, stored)
+                    reads = [read for read in reads_of(view, dual_most, longer_least, repeats) if read] or [None]
+                for read in reads:
+                    bank, kind, left_after, next_after, new = read if read else (None, None, left, next_bank, False)
+                    for writes, arrival_after in arrivals_of(arrival, dual_most):
+                        starts = arrival[0] == WIRE_BEATS and arrival_after[0] != WIRE_BEATS
+                        waiting = (waiting0, waiting1)
+                        held = False
+                        if bank is not None:
+                            parks = sum(1 for w in writes if w == bank or waiting[w] > 0)
+                            drains = sum(1 for b in (0, 1) if b != bank and waiting[b] > 0)
+                            held = parks > entries - waiting0 - waiting1 + drains
+                        if held:
+                            bank, kind, left_after, next_after, new = None, None, left, next_bank, False
+                        stored_read = stored - (1 if new else 0)
+                        if starts and stored_read + 2 > BUFFERS:
+                            continue
+                        after = [waiting[b] - (1 if (b != bank and waiting[b] > 0) else 0) for b in (0, 1)]
+                        for w in writes:
+                            if w == bank or waiting[w] > 0:
+                                after[w] += 1
+                        longer_after, repeated_after = longer_before, repeated
+                        if new:
+                            longer_after = kind == "first"
+                            repeated_after = longer_after and longer_before and bank == last
+                        window_after = freed + ((pending,) if pending is not None else ())
+                        pending_after = None
+                        if kind is not None and bank is None:
+                            window_after += (kind,)
+                        elif kind is not None:
+                            pending_after = kind
+                        next_state = (after[0], after[1], last if bank is None else bank, left_after, next_after,
+                                      window_after, pending_after, since_after, arrival_after, longer_after,
+                                      repeated_after, stored_read + (1 if starts else 0), ready and held,
+                                      0 if held else min(hold_age + 1, 3))
+                        if next_state not in seen:
+                            step = (read[0], read[1], writes, True) if held else (bank, kind, writes, False)
+                            seen[next_state] = (state, step)
+                            queue.append(next_state)
+    return None, len(seen)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Search the return buffer's holding entries for a held read")
     parser.add_argument("--entries", type=int, default=3)
@@ -154,7 +223,26 @@ def main():
                         help="fewest beats of a bundle read in turn from its first bank; 9 reads none")
     parser.add_argument("--no-repeats", action="store_true",
                         help="no longer bundle starts on the bank of the read before it")
+    parser.add_argument("--egress", action="store_true",
+                        help="follow the window's timing and look for a held read that delays a beat the cutter "
+                             "could need")
     args = parser.parse_args()
+    if args.egress:
+        trace, states = search_egress(args.entries, args.dual_most, args.longer_least, not args.no_repeats)
+        print(f"{states} states")
+        if trace is None:
+            print("no held read delays a beat that the cutter could need")
+            return
+        print("a held read delays a beat that the cutter could need; per cycle: entries for bank 0 and 1, "
+              "valid beats, landing beat, then the read's bank, its beat and the banks written")
+        for state, step in trace[-12:]:
+            line = f"  {state[0]} {state[1]}  {' '.join(state[5]) or '-':26s} {state[6] or '-':11s}"
+            if step:
+                bank, kind, writes, held = step
+                line += (f" read {'-' if bank is None else bank} {kind or ''}{' held back' if held else ''}, "
+                         f"writes {' '.join(map(str, writes)) or '-'}")
+            print(line)
+        return
     trace, states = search(args.entries, args.dual_most, args.longer_least, not args.no_repeats)
     print(f"{states} states")
     if trace is None:
