@@ -686,7 +686,11 @@ covers every reachable state.
        path. The return path model found no held read followed by an idle
        egress in
        17,984 random return orders of 12,000 cycles (seeds 100,001 to
-       117,984); it found no held read at all there.
+       117,984), nor in 2,000 orders built around runs of a short bundle and
+       two three- or four-beat bundles, one returning after both its
+       neighbours, with random holds on each return (``python3
+       model/return_sim.py triples --seeds 2000``); it found no held read
+       at all there.
    * - N11
      - With two entries, the second write of a one- or two-beat bundle
        fills them, and reads wait: the return path model found a held read

@@ -7,8 +7,8 @@ WIRE_BEATS = 8
 BUFFERS = 16
 WINDOW_BEATS = 3
 
-# Cycles since a longer bundle's first beat left the window, counted up to a bound past
-# which every later beat of the bundle may leave at once
+# Segments cut since a longer bundle's first beat left the window, counted up to a bound
+# past which every later beat of the bundle may leave at once
 SINCE_CAP = 14
 
 
@@ -23,9 +23,10 @@ SINCE_CAP = 14
 #   both repeat a bank (the first-bank rule's property). Any bundle's first beat may
 #   bypass the banks instead. A new bundle is read only once it has arrived: at most 16
 #   buffers hold arrived bundles, one being read and one arriving.
-# - Frees: the cutter frees at most one beat a cycle, or the last two beats of a bundle
-#   together, and beat k of a longer bundle no earlier than 2k cycles after its first
-#   beat (2k - 1 for the last beat), since a segment holds at most 16 bytes.
+# - Frees: the cutter cuts at most one segment a cycle, from a beat in the window, and
+#   frees at most one beat a cycle, or the last two beats of a bundle together; beat k
+#   of a longer bundle leaves no earlier than 2k segments after its first beat (2k - 1
+#   for the last beat), since a segment holds at most 16 bytes.
 # - Entries: a write parks when its bank is read or has an entry waiting; each bank that
 #   is not read writes its oldest entry. A read is held back when the arriving writes
 #   would find no entry.
@@ -49,8 +50,13 @@ def arrivals_of(arrival, dual_most):
 
 
 def frees_of(window, since):
-    """Each way the cutter can free beats at the head of the window: (window, since)."""
-    result = [(window, min(since + 1, SINCE_CAP))]
+    """Each way the cutter can free beats at the head of the window: (window, since).
+
+    since counts the segments cut since a longer bundle's first beat left, so it grows
+    only in a cycle that cuts a segment, which needs a beat in the window."""
+    result = [(window, since)]
+    if window:
+        result.append((window, min(since + 1, SINCE_CAP)))
     previous = None
     for count in range(2):
         if not window:

@@ -843,6 +843,34 @@ def draw_groups(rng, count, weights):
     return lengths[:count], pcs[:count], [request for request in order if request < count]
 
 
+def draw_triples(rng, count):
+    """Groups of a late head, runs of a short bundle and two three- or four-beat bundles,
+    the second of which returns after both its neighbours, and a tail of 8-beat bundles
+    and two-beat bundles that return while the runs are read."""
+    lengths, pcs, order = [], [], []
+    while len(lengths) < count:
+        head = len(lengths)
+        lengths.append(draw_length(rng, rng.randrange(2)))
+        pcs.append(0)
+        early = []
+        for _ in range(rng.randint(1, 4)):
+            short, first, second = len(lengths), len(lengths) + 1, len(lengths) + 2
+            lengths += [draw_length(rng, rng.randrange(2)), rng.randint(49, 112), rng.randint(49, 112)]
+            pcs += [1, 2, 3]
+            early += rng.choice([[second, short, first], [short, second, first], [second, first, short]])
+        tail = []
+        for _ in range(rng.randint(1, 2)):
+            tail.append(len(lengths))
+            lengths.append(draw_length(rng, 2))
+            pcs.append(0)
+        for _ in range(rng.randint(1, 3)):
+            tail.append(len(lengths))
+            lengths.append(draw_length(rng, 1))
+            pcs.append(0)
+        order += early + [head] + tail
+    return lengths[:count], pcs[:count], [request for request in order if request < count]
+
+
 def draw_bundles(scenario):
     rng = random.Random(scenario.seed * 7 + 1)
     weights = LENGTH_MIXES[scenario.mix]
@@ -850,6 +878,8 @@ def draw_bundles(scenario):
     order = None
     if scenario.order == "groups":
         lengths, pcs, order = draw_groups(rng, count, weights)
+    elif scenario.order == "triples":
+        lengths, pcs, order = draw_triples(rng, count)
     kind, *values = scenario.hold.split(":")
     bundles = []
     for request in range(count):
@@ -943,6 +973,25 @@ def search(seeds, cycles=12000, processes=1, minutes=None, report=print):
             pool.close()
             pool.join()
     return done, totals, worst, failing
+
+
+# Runs of short and three- or four-beat bundles, with random holds on each return
+
+def run_triples(seed, rules=None, trace=False):
+    rng = random.Random(seed)
+    scenario = Scenario(seed=seed, cycles=6000, order="triples", ends=rng.choice([0.0, 0.3, 1.0]),
+                        gaps=rng.choice([0.0, 0.0, 0.05, 0.2]), latency=rng.choice([14, 20]))
+    bundles, order = draw_bundles(scenario)
+    for bundle in bundles:
+        bundle.hold = rng.choice([0, 0, rng.randint(0, 40)])
+    path = ReturnPath(rules or SPECIFIED_RULES, Source(bundles, latency=scenario.latency, order=order),
+                      [True] * scenario.cycles, trace)
+    path.run(scenario.cycles)
+    return path
+
+
+def triples_task(seed):
+    return seed, run_triples(seed).counts
 
 
 # Read order of a run of buffers under each first-bank rule
@@ -1051,10 +1100,11 @@ def main():
         description="Cycle model of a lane's return path (return buffer banks and holding entries, beat window, "
                     "segment cutter, west egress) under the previous rules, the neighbour rule alone, and the "
                     "specified rules with one- and two-beat bundles in both banks")
-    parser.add_argument("check", choices=["reproduce", "alternating", "search", "orders", "seed"],
+    parser.add_argument("check", choices=["reproduce", "alternating", "search", "triples", "orders", "seed"],
                         help="reproduce: four one-beat bundles in one bank under the previous rules; alternating: "
                              "two-beat and one-beat bundles in turn, which the neighbour rule alone holds back; "
-                             "search: random return orders; "
+                             "search: random return orders; triples: runs of short and three- or four-beat "
+                             "bundles under the specified rules; "
                              "orders: every arrival order of a run of buffers; seed: trace one seed of the search")
     parser.add_argument("--minutes", type=float, default=15.0, help="time limit of the search")
     parser.add_argument("--processes", type=int, default=4)
@@ -1096,6 +1146,20 @@ def main():
         if result.costly_holds:
             print()
             trace_seed(seed, args.cycles, SPECIFIED_RULES)
+
+    elif args.check == "triples":
+        totals = Counts()
+        held = []
+        with multiprocessing.Pool(args.processes) as pool:
+            for seed, counts in pool.imap(triples_task, range(args.first_seed, args.first_seed + args.seeds)):
+                totals.add(counts)
+                if counts.held_reads or counts.overflows or counts.wrong_beats:
+                    held.append(seed)
+        print(f"{args.seeds} seeds from {args.first_seed}: {totals.segments} segments, {totals.held_reads} held "
+              f"reads, {totals.costly_holds} followed by an idle egress, {totals.overflows} overflows, "
+              f"{totals.wrong_beats} wrong beats, {totals.idle_unexplained} other idle cycles")
+        if held:
+            print(f"seeds with a held read: {held[:20]}")
 
     elif args.check == "orders":
         tasks = [(first, run, closed) for run in range(2, args.run + 1) for first in FIRST_RULES
