@@ -670,10 +670,11 @@ covers every reachable state.
        runs of longer bundles that each start that way, while long bundles
        arrive back to back and one- and two-beat bundles arrive in both
        macros, the search finds a state in which a read waits. Followed
-       with the window's timing (``--egress``), a wait on the last beat of a
-       three-beat bundle that started on the macro of an eight-beat
-       bundle's last beat delays a beat that the segment cutter could need
-       in the next cycle. The search abstracts the lane more loosely than
+       with the window's timing (``--egress``), a wait on the last beat of
+       the second of two three-beat bundles, each starting on the macro of
+       the read before it, after a short bundle and while a two-beat bundle
+       arrives, delays a beat that the segment cutter could need in the
+       next cycle. The search abstracts the lane more loosely than
        it works (the kinds of arriving and read bundles are chosen apart,
        and segments are cut as fast as the rows allow), so whether the lane
        can reach that state is not shown; with only one- and two-beat

@@ -616,9 +616,9 @@ bundles, whose reads are the ones that can run at one a cycle with no beat
 to spare (``model/holding_entries.py``). Where a longer bundle starts on the
 macro of the read before it, the search does find a wait. Followed with the
 window's timing, one such wait delays a beat that the segment cutter could
-need in the next cycle: a three-beat bundle that starts on the macro of the
-last beat of an eight-beat bundle, read while one- or two-beat bundles
-arrive. Whether the lane can reach that state, and so lose an egress cycle
+need in the next cycle: after a short bundle and two three-beat bundles
+that each start on the macro of the read before them, read while a two-beat
+bundle arrives. Whether the lane can reach that state, and so lose an egress cycle
 with a segment available, is open (*Fornacite-HBP design review*, item
 N10). A read of a beat
 that still waits in an entry takes the beat from the entry in the next

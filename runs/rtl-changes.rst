@@ -734,7 +734,7 @@ holding entry search follow the change (*Design review*, N10 to N13).
 
 With longer bundles that start on the macro of the read before them, the
 holding entry search still finds a held read, and with the window's timing
-(``python3 model/holding_entries.py --egress``, 1,808,735 states) one that
+(``python3 model/holding_entries.py --egress``, 3,672,297 states) one that
 delays a beat that the segment cutter could need in the next cycle. The
 return path model and the bench found no held read; whether the lane can
 reach that state is open (*Design review*, N10).
