@@ -22,6 +22,8 @@ export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/wire_rc.tcl
 
 # Floorplan
 export CORE_UTILIZATION = 54
+# The core outline of the slice's plan, in um, which the lane keeps as its cells grow
+export LANE_CORE_OUTLINE = 313.630 109.080
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/../scripts/scan_swap.tcl

@@ -28,4 +28,16 @@ for { set round 0 } { $round < 3 } { incr round } {
 set rows [expr { max(356, 8 * round(($height / $row_height - 4) / 8.0) + 4) }]
 set height [expr { $rows * $row_height }]
 set area [hbp_core_area $height]
+
+# Hold the core at a given outline, where one is set, so that the slice's floorplan
+# and its supply feed points stay as they are; the utilization then follows the cells
+if { [info exists ::env(LANE_CORE_OUTLINE)] } {
+  lassign $::env(LANE_CORE_OUTLINE) held_width held_height
+  set area [hbp_core_area $held_height]
+  set ::env(CORE_UTILIZATION) [expr { $::env(CORE_UTILIZATION) * $area / ($held_width * $held_height) }]
+  puts [format "outline: core held at %.3f x %.3f um, where the cells ask for %.1f um2 at the set utilization" \
+    $held_width $held_height $area]
+  set height $held_height
+  set area [expr { $held_width * $held_height }]
+}
 hbp_partition_outline [expr { $area / $height }] $height $margin
