@@ -682,7 +682,9 @@ covers every reachable state.
      - medium
      - None yet. Placing the longer bundles by the reads would need the
        lengths of bundles not yet arrived; a bubble at such a start (N12)
-       costs the cycle it would save.
+       costs the cycle it would save; a fourth entry does not remove the
+       path (the search finds one after more runs of a short and a
+       three-beat bundle, in 8,759,559 states).
      - Open. ``python3 model/holding_entries.py --egress`` prints the
        path. The return path model found no held read followed by an idle
        egress in

@@ -223,27 +223,45 @@ Route with short bundles in both return macros
 
 The lane's return buffer changed at commit ``5ac93fc``: bundles of one or two
 beats go to both return macros, and the holding buffer has a third entry
-(``runs/rtl-changes.rst``). Synthesis gave 41,030 cells (17,301 registers),
-and the layout scripts of ``eea83f3``, unchanged for the lane, routed the new
-netlist (``route-lane-11``) on the same die of 314.71 x 110.16 um.
+(``runs/rtl-changes.rst``). Synthesis gave 41,030 cells (17,301 registers).
+
+The unchanged layout scripts first routed the new netlist as
+``route-lane-11``. At 54% utilization the cells asked for eight more rows,
+so the floorplan's aspect rule chose a die of 311.364 x 112.320 um
+(34,972 um2), over the locked 34,850 um2, and the taller lane moved the
+slice's outline and every supply feed point: the lane's sign-off failed its
+goals and ``make feed-points-check`` failed, and that ``make signoff`` was
+stopped. From commit ``9c4981f`` the lane's core is held at the slice plan's
+outline, 313.63 x 109.08 um (``LANE_CORE_OUTLINE``), and the utilization
+follows the cells, 54.5%. The same scripts then routed ``route-lane-12`` on
+the die of 314.712 x 110.160 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Flow's figures
      - ``route-lane-11``
+     - ``route-lane-12``
+   * - Die
+     - 311.364 x 112.320 um
+     - 314.712 x 110.160 um
    * - Setup at SS, hold at FF (final report)
      - +60.6 ps, +13.7 ps
+     - +76.1 ps, +14.3 ps
    * - Hold buffers at the tree and at global route
      - 3,703 and 2,581
+     - 3,992 and 2,288
    * - Global route overflow
-     - 1,117 tracks on 1,080 edges; the tightest gcell at 113% of what
-       detailed routing can fill, 1.6% of the die above 100%
+     - 1,117 tracks on 1,080 edges
+     - 750 tracks on 720 edges; the tightest gcell at 109% of what
+       detailed routing can fill, 1.0% of the die above 100%
    * - Router violations
+     - 0
      - 0
    * - Utilization in the flow's report
      - 58%
+     - 59%
 
-The pictures ``doc/figures/hbp_lane*.png`` are drawn from this layout
+The pictures ``doc/figures/hbp_lane*.png`` are drawn from ``route-lane-12``
 (``make figure-hbp_lane figure-congestion-hbp_lane figure-final-hbp_lane``).
 ``runs/hbp_lane-signoff.rst`` gives its whole run.

@@ -266,25 +266,34 @@ on ``e_pc1_wdata[95]``, where A0 kept +3.9 ps (``runs/flat-timing.rst``), and
 the ECO can add no buffer. From commit ``eea83f3`` the slice's flow tightens
 the minimum output delay of its ``e_`` and ``w_`` outputs by 15 ps once the
 tree is built (``OUTPUT_HOLD_MARGIN``), so that the repairs at the tree, at
-global route and on the routed layout keep that much more hold on them. The
-layout ``route-slice-21`` uses the views of ``route-lane-11`` and
-``route-sched-9``, the latter rebuilt from the clock tree on because a shared
-hook changed.
+global route and on the routed layout keep that much more hold on them.
+
+``route-slice-21`` took the views of ``route-lane-11``, whose narrower and
+taller die changed the slice's outline and moved its supply feed points (the
+grid's VDD straps 1.674 um further west), so it was not signed off; its flat
+timing is in ``runs/flat-timing.rst``.
+``route-slice-22`` takes the views of ``route-lane-12`` and ``route-sched-9``
+(the latter rebuilt from the clock tree on, since a shared hook changed) on
+the die of 404.352 x 559.440 um as before, whose feed points match the
+sign-off configuration.
 
 .. list-table::
    :header-rows: 1
 
    * - Flow's figures
      - ``route-slice-21``
+     - ``route-slice-22``
    * - Setup at SS, hold at FF (final report, outputs with the 15 ps)
      - +20.5 ps, +18.0 ps
+     - +31.7 ps, +15.5 ps
    * - Hold buffers at the tree and at global route
      - 1,721 and 9,144
+     - 1,166 and 4,668
    * - Global route overflow
      - 44 tracks on 44 edges
+     - 10 tracks on 10 edges
    * - Router violations
      - 0
+     - 0
 
-Flat timing then meets hold at FF in both steppings, with +3.5 ps in each on
-inputs into lane 0 (``runs/flat-timing.rst``). The pictures
-``doc/figures/hbp_slice*.png`` are drawn from this layout.
+The pictures ``doc/figures/hbp_slice*.png`` are drawn from ``route-slice-22``.

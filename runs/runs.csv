@@ -142,6 +142,8 @@ route-slice-20,2b5b9ac,hbp_slice,A1 sign-off (whole with --record),22.6,0,14.9,,
 route-slice-20,2b5b9ac,hbp_slice,flat timing A0 and A1,16.6,0,3.9,,,224134,"make flat-timing passes: +16.6 ps setup at SS, +3.9 ps hold at FF; make flat-timing-a1 fails: +16.1 ps setup at SS, hold -1.6 ps at FF (TNS -5.2 ps) on u_xbar.port_wdata[351] to e_pc1_wdata[95]"
 route-lane-10,4ebbf95,hbp_lane,sign-off (mutants alone),,,,,,34211,"hbp_lane-mutants1: signoff run --only mutants on the bench of 4ebbf95 with its third round-robin phase, in a clean clone: mutants 29/30 (survivor 2), control 17/20 (99, 104, 109); mutant 17 caught by +test=registers +then=ingress_round_robin, 7 min at 6 jobs"
 synthesis-lane-11,5ac93fc,hbp_lane,synthesis,0,0,,,,,"short returned bundles in both macros, three holding entries: 41,030 cells (17,301 registers), cell area of the layout estimate 16,690.9 um2; SLVT 1.4%"
-route-lane-11,eea83f3,hbp_lane,GDS,0,0,13.7,1117,0,34211,"layout scripts unchanged on the RTL of 5ac93fc: die 314.71 x 110.16 um; flow's figures setup +60.6 ps at SS, hold +13.7 ps at FF, 1,117 tracks on 1,080 edges over their adjusted capacity at global route, 0 router violations, 58% utilization"
-route-slice-21,eea83f3,hbp_slice,GDS,0,0,18.0,44,0,224134,"views of route-lane-11 and route-sched-9 (rebuilt from the tree on); 15 ps more hold asked of the e_ and w_ outputs from the tree on: flow's figures setup +20.5 ps at SS, hold +18.0 ps at FF, 9,144 hold buffers at global route, 44 tracks over, 0 router violations"
-route-slice-21,eea83f3,hbp_slice,flat timing A0 and A1,26.9,0,3.5,,,224134,"make flat-timing and make flat-timing-a1 pass: A0 +26.9 ps setup at SS, +3.5 ps hold at FF; A1 +26.9 ps and +3.5 ps; worst hold on w_in0_queue[2] into lane 0 in both"
+route-lane-11,eea83f3,hbp_lane,GDS,0,0,13.7,1117,0,,"layout scripts unchanged on the RTL of 5ac93fc: at 54% the floorplan chose a die of 311.364 x 112.320 um (34,972 um2, over the locked 34,850) and moved the slice's feed points; flow's figures setup +60.6 ps at SS, hold +13.7 ps at FF, 1,117 tracks on 1,080 edges over their adjusted capacity at global route, 0 router violations; its sign-off failed goals and was stopped"
+route-slice-21,eea83f3,hbp_slice,GDS,0,0,18.0,44,0,,"views of route-lane-11 and route-sched-9 (rebuilt from the tree on); 15 ps more hold asked of the e_ and w_ outputs from the tree on: flow's figures setup +20.5 ps at SS, hold +18.0 ps at FF, 9,144 hold buffers at global route, 44 tracks over, 0 router violations; outline and feed points moved with the lane, not signed off"
+route-slice-21,eea83f3,hbp_slice,flat timing A0 and A1,26.9,0,3.5,,,,"make flat-timing and make flat-timing-a1 pass: A0 +26.9 ps setup at SS, +3.5 ps hold at FF; A1 +26.9 ps and +3.5 ps; worst hold on w_in0_queue[2] into lane 0 in both"
+route-lane-12,9c4981f,hbp_lane,GDS,0,0,14.3,750,0,34211,"core held at the slice plan's 313.63 x 109.08 um (54.5% utilization), die 314.712 x 110.160 um; flow's figures setup +76.1 ps at SS, hold +14.3 ps at FF, 750 tracks on 720 edges over, 0 router violations, 59% in the flow's report"
+route-slice-22,9c4981f,hbp_slice,GDS,0,0,15.5,10,0,224134,"views of route-lane-12 and route-sched-9, outputs with 15 ps more hold: die 404.352 x 559.440 um as before, feed points match; flow's figures setup +31.7 ps at SS, hold +15.5 ps at FF, 4,668 hold buffers at global route, 10 tracks over, 0 router violations"
