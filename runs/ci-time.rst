@@ -241,3 +241,17 @@ round-robin phase) with an empty HOME on all 15 cores, beside a sign-off run
 of the lane's mutants. It passed all 21 steps in 1,230 s; the slice's
 mutants took 1,227 s of it, with the survivors of ``hbp_slice-run13``.
 Later commits change documents and run records only.
+
+Trial at 3fc069b
+----------------
+
+``.ci/run`` ran on a clean clone of commit ``3fc069b`` (the return buffer
+with one- and two-beat bundles in both macros, case C5 of
+``+test=returns``, the held lane outline, the model's new rules and
+searches) with an empty HOME, held to four cores by ``taskset`` beside the
+fourth ``make signoff`` (load average 14 to 16), so it ran one group at a
+time. It passed all 21 steps in 2,757 s; the slice's mutants took 1,246 s
+of it, the slice's bench 143 s and the model's tests 134 s. On a CI
+machine's 15 cores ``.ci/run`` runs four groups side by side, and the
+mutants group alone sets the time, as in the trials above. Later commits
+change documents and run records only.

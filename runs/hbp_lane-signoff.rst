@@ -281,3 +281,53 @@ repair to a 12 ps margin at FF (275 buffers), with a 5 ps setup margin.
 Coverage (97.6% of lines, 95.9% of branches) and the mutants (29 of 30,
 control 17 of 20, survivors 2, 99, 104 and 109) are those of the run before,
 since the RTL and the bench did not change.
+
+On route-lane-12
+----------------
+
+``hbp_lane-run17`` ran in the fourth ``make signoff``
+(``runs/make-signoff.rst``) on ``route-lane-12``, the lane with one- and
+two-beat returned bundles in both return macros and three holding entries
+(RTL of ``5ac93fc``, bench with case C5 of ``+test=returns``), with the
+locked limits compared. It passed 28 checks in 35 minutes at seven jobs
+(excerpt ``hbp_lane-signoff-17.txt``)::
+
+    PASS  mutants      2 of 2 items passed, 2078 s
+    SIGNOFF PASS hbp_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``hbp_lane-run16`` (route-lane-10)
+     - ``hbp_lane-run17`` (route-lane-12)
+   * - Setup at SS, hold at FF
+     - +73.2 ps, +17.5 ps
+     - +75.9 ps, +14.0 ps
+   * - Static drop, VDD and VSS
+     - 0.60% and 0.54%
+     - 0.60% and 0.54%
+   * - Power
+     - 56.1 mW
+     - 56.1 mW
+   * - Cells at synthesis, cell area
+     - 40,012, 10,557 um2
+     - 41,030, 10,689 um2
+   * - Coverage, lines and branches
+     - 97.7% and 96.0%
+     - 97.8% and 96.1%
+   * - Mutants, all and control
+     - 28 of 30 (2, 17), 17 of 20 (99, 104, 109)
+     - 28 of 30 (1, 3), 18 of 20 (99, 105)
+   * - Bench time
+     - 43 s
+     - 54 s
+
+Survivor 1 inverts ``hold_load_second[2]``, which loads the third entry
+with the second of two writes parked in one cycle: the bench never parks
+two writes in one cycle while the first two entries are taken, so it is
+never exercised, and no case for it is written. Survivor 3 inverts a bit of
+the slot search's length compare, and control 105 holds the packer's
+``close_now`` high inside ``new_must``; neither was analysed further. The
+bench now takes 54 s, over the 40 s that the sign-off advises for gate-level
+simulation and mutants, since case C5 adds 112 trials.
