@@ -119,11 +119,14 @@ class Counts:
     idle_unexplained: int = 0
     order_runs: int = 0
     cycle_runs: int = 0
+    double_parks: int = 0
+    double_parks_held: int = 0
     first_costly: object = None
 
     def add(self, other):
         for name in ["cycles", "bundles", "segments", "overflows", "wrong_beats", "held_reads", "costly_holds",
-                     "idle_available", "idle_unexplained", "order_runs", "cycle_runs"]:
+                     "idle_available", "idle_unexplained", "order_runs", "cycle_runs", "double_parks",
+                     "double_parks_held"]:
             setattr(self, name, getattr(self, name) + getattr(other, name))
 
 
@@ -488,6 +491,10 @@ class ReturnPath:
                 self.banks[bank][arriving[0][1]] = (bundle.request, beat)
 
         # Park a write that finds its bank taken, in an entry that is empty or drains now
+        # Count cycles that park two writes, and those among them with an entry still held
+        if len(parked) == 2:
+            counts.double_parks += 1
+            counts.double_parks_held += len(kept) > 0
         kept += [(bank, address, (bundle.request, beat)) for bank, address in parked]
         if len(kept) > rules.entries:
             counts.overflows += 1
@@ -1135,6 +1142,9 @@ def main():
             print(f"{rules.name():14s} {t.bundles:8d}  {t.segments:9d}  {t.overflows:9d}  {t.wrong_beats:11d}  "
                   f"{t.held_reads:10d}  {t.costly_holds:16d}  {t.idle_available:14d}  {t.idle_unexplained:10d}  "
                   f"{t.order_runs:16d}  {t.cycle_runs:10d}")
+        t = totals[SPECIFIED_RULES]
+        print(f"{SPECIFIED_RULES.name()}: {t.double_parks} cycles parking two writes, {t.double_parks_held} of them "
+              f"with an entry still held")
         for rules in ALL_RULES:
             key, seed, result = worst[rules]
             print(f"{rules.name()}: {len(failing[rules])} seeds with a held read followed by an idle egress or a "
@@ -1157,7 +1167,8 @@ def main():
                     held.append(seed)
         print(f"{args.seeds} seeds from {args.first_seed}: {totals.segments} segments, {totals.held_reads} held "
               f"reads, {totals.costly_holds} followed by an idle egress, {totals.overflows} overflows, "
-              f"{totals.wrong_beats} wrong beats, {totals.idle_unexplained} other idle cycles")
+              f"{totals.wrong_beats} wrong beats, {totals.idle_unexplained} other idle cycles, "
+              f"{totals.double_parks} cycles parking two writes ({totals.double_parks_held} with an entry held)")
         if held:
             print(f"seeds with a held read: {held[:20]}")
 

@@ -324,9 +324,13 @@ locked limits compared. It passed 28 checks in 35 minutes at seven jobs
      - 54 s
 
 Survivor 1 inverts ``hold_load_second[2]``, which loads the third entry
-with the second of two writes parked in one cycle: the bench never parks
-two writes in one cycle while the first two entries are taken, so it is
-never exercised, and no case for it is written. Survivor 3 inverts a bit of
+with the second of two writes parked in one cycle; the mutant loses that
+write where exactly one of the first two entries is free, and keeps a
+second copy elsewhere. The bench never reads a beat so lost. The return
+path model parks two writes in 6,470 cycles of 400 random return orders
+(``python3 model/return_sim.py search --seeds 400 --first-seed 100001``),
+376 of them with an entry still held, so the state is reachable; a bench
+case for it is still to be written. Survivor 3 inverts a bit of
 the slot search's length compare, and control 105 holds the packer's
 ``close_now`` high inside ``new_must``; neither was analysed further. The
 bench now takes 54 s, over the 40 s that the sign-off advises for gate-level
