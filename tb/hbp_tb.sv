@@ -2933,8 +2933,346 @@ module hbp_tb;
     end
   endtask
 
+  // Case C6: pseudo-channel B returns short bundles and then a three-beat bundle L into lane 1's
+  // buffers while w_out1 is held, and C returns a full bundle X and a two-beat bundle Y back to back
+  // as w_out1 restarts. The short bundles take one read a cycle on alternating macros, and X's
+  // beats wait in the holding buffer when they meet those reads. Seven of the short bundles' beats
+  // bypass the macros, so the reads run one macro off the lane's tables, and the first read of L
+  // takes the macro of the read before it. Where X's eighth beat arrives one cycle before that
+  // read, the read keeps X's last beat waiting and parks one copy of Y's first beat for the same
+  // macro. Y's second beat then parks both its copies in one cycle, in the first and the third
+  // entry, while the second entry waits behind the first. The case expects the lane's read count
+  // modulo 16 to pick the return buffer of each read, and checks the tags.
+  localparam int DOUBLE_PARK_TIMEOUT = 4;
+  localparam int DOUBLE_PARK_LENGTHS [4] = '{16, 32, 64, 240};
+  localparam int DOUBLE_PARK_ONE_BEAT = 0;
+  localparam int DOUBLE_PARK_TWO_BEATS = 1;
+  localparam int DOUBLE_PARK_THREE_BEATS = 2;
+  localparam int DOUBLE_PARK_FULL = 3;
+
+  // Queues of each lane that the fill writes, and the fewest bundles of each length that a
+  // pseudo-channel must hold for the trials
+  localparam int DOUBLE_PARK_QUEUES = 32;
+  localparam int DOUBLE_PARK_NEEDED [4] = '{2, 5, 1, 2};
+
+  // Edges from the start of a trial to the release of X and Y, so that ready can rise before it
+  localparam int DOUBLE_PARK_LEAD = 8;
+
+  // Rises of w_out1_ready, counted from X's first beat
+  localparam int DOUBLE_PARK_DELAY_FIRST = 4;
+  localparam int DOUBLE_PARK_DELAY_LAST = 8;
+
+  // New bundles by length and pseudo-channel
+  int double_park_bundles [4][4][$];
+
+  // Trials
+  int double_park_trials = 0;
+
+  // Write one packet of 16, 32, 64 or 240 bytes on each of the first 32 queues of every lane
+  task automatic double_park_fill();
+    longint entries [$];
+    bit earlier [int];
+    int edge_cycle;
+    int segments;
+    int port;
+    header_t header;
+
+    foreach (written[address]) begin
+      earlier[address] = 1;
+    end
+    register_write(IDLE_TIMEOUT_ADDRESS, 32'(DOUBLE_PARK_TIMEOUT));
+    for (int lane = 0; lane < 4; lane++) begin
+      entries.delete();
+      edge_cycle = cycle + 2;
+      for (int q = 0; q < DOUBLE_PARK_QUEUES; q++) begin
+        segments = DOUBLE_PARK_LENGTHS[q % 4] / 16;
+        for (int i = 0; i < segments; i++) begin
+          entries.push_back(script_entry(edge_cycle, q, 16, i == segments - 1));
+          edge_cycle++;
+        end
+      end
+      script_sorted(lane, entries);
+    end
+    wait_scripts_sent(3000, "case C6 fill");
+    wait_all_written(3000, "case C6 fill");
+    wait_completions(3000);
+
+    // Sort the new bundles by length and pseudo-channel
+    for (int size = 0; size < 4; size++) begin
+      for (int p = 0; p < 4; p++) begin
+        double_park_bundles[size][p].delete();
+      end
+    end
+    foreach (written[address]) begin
+      if (!earlier.exists(address)) begin
+        port = address >> 21;
+        header = header_decode(written[address].bundle[127:0]);
+        for (int size = 0; size < 4; size++) begin
+          if (header.length == DOUBLE_PARK_LENGTHS[size]) begin
+            double_park_bundles[size][port].push_back(address);
+          end
+        end
+      end
+    end
+    for (int size = 0; size < 4; size++) begin
+      note($sformatf("case C6: bundles of %0d bytes on pc0 to pc3 %0d/%0d/%0d/%0d", DOUBLE_PARK_LENGTHS[size],
+                     double_park_bundles[size][0].size(), double_park_bundles[size][1].size(),
+                     double_park_bundles[size][2].size(), double_park_bundles[size][3].size()));
+      for (int p = 0; p < 4; p++) begin
+        if (double_park_bundles[size][p].size() < DOUBLE_PARK_NEEDED[size]) begin
+          fail($sformatf("case C6: bench fault: the fill left too few bundles of %0d bytes on pc%0d",
+                         DOUBLE_PARK_LENGTHS[size], p));
+        end
+      end
+    end
+  endtask
+
+  // Read 16 full bundles of pseudo-channel A, so that every return buffer last held one. Each is
+  // returned one cycle after its command, and an address is asked for again only once its earlier
+  // read has left w_out1.
+  task automatic double_park_prime(int channel);
+    int full [$];
+    int start;
+    full = double_park_bundles[DOUBLE_PARK_FULL][channel];
+    for (int p = 0; p < 4; p++) begin
+      return_release[p] = -1;
+      latency_min[p] = 1;
+      latency_max[p] = 1;
+      credit_at_command[p] = 1;
+    end
+    egress_ready_percent[REORDER_LANE] = 100;
+    for (int i = 0; i < RETURN_BUFFERS; i++) begin
+      start = cycle;
+      while (read_script[REORDER_LANE].size() > 0 || read_valid[REORDER_LANE] !== 1'b0 ||
+             reads_outstanding[REORDER_LANE] >= full.size()) begin
+        if (cycle - start > 2000) begin
+          fail("case C6: a priming read waited 2000 cycles");
+        end
+        @(posedge clk);
+      end
+      read_script[REORDER_LANE].push_back(full[i % full.size()]);
+    end
+    wait_reads_idle(4000, "case C6 priming");
+  endtask
+
+  // Hold w_out1 and every return, request the short bundles, L, X, with spacer a one-beat bundle,
+  // and Y, and let B return its bundles. Then C returns X and Y back to back while w_out1_ready
+  // rises delay cycles after X's first beat. The third entry takes the copy of Y's second beat for
+  // macro 1, which w_out1 shows only where that beat is read from macro 1. Which macro it is read
+  // from follows the first macros that earlier traffic left in the lane's tables, and the spacer
+  // turns the read to the other macro, so each delay runs with and without it.
+  task automatic double_park_trial(int channel_a, int channel_b, int channel_c, int shorts [$], bit spacer,
+                                   int delay);
+    int port_of [$];
+    int address_of [$];
+    int size_of [$];
+    int next [4];
+    int plan [$];
+    int size;
+    int first_buffer;
+    int full_read;
+    int last_read;
+    int segments;
+    int start;
+    int release_edge;
+    int ready_target;
+    bit ready_set;
+    bit release_set;
+    int full_buffer;
+    int last_buffer;
+    bit made;
+    string text;
+    string name;
+
+    text = "";
+    foreach (shorts[i]) begin
+      text = {text, $sformatf(" %0d", shorts[i])};
+    end
+    name = $sformatf("A pc%0d, B pc%0d, C pc%0d, short bundles of%s bytes, %s, ready %0d cycles after X's first beat",
+                     channel_a, channel_b, channel_c, text,
+                     spacer ? string'("a one-beat bundle between X and Y") : string'("Y right after X"), delay);
+    double_park_prime(channel_a);
+
+    // Short bundles, L and the spacer on B, X and Y on C
+    foreach (shorts[i]) begin
+      for (int index = 0; index < 4; index++) begin
+        if (DOUBLE_PARK_LENGTHS[index] == shorts[i]) begin
+          size_of.push_back(index);
+          port_of.push_back(channel_b);
+        end
+      end
+    end
+    size_of.push_back(DOUBLE_PARK_THREE_BEATS);
+    port_of.push_back(channel_b);
+    full_read = port_of.size();
+    size_of.push_back(DOUBLE_PARK_FULL);
+    port_of.push_back(channel_c);
+    if (spacer) begin
+      size_of.push_back(DOUBLE_PARK_ONE_BEAT);
+      port_of.push_back(channel_b);
+    end
+    last_read = port_of.size();
+    size_of.push_back(DOUBLE_PARK_TWO_BEATS);
+    port_of.push_back(channel_c);
+    if (size_of.size() != last_read + 1 || full_read != shorts.size() + 1) begin
+      fail("case C6: bench fault: a short bundle has a length that the fill does not write");
+    end
+    next = '{0, 0, 0, 0};
+    segments = 0;
+    foreach (size_of[i]) begin
+      size = size_of[i];
+      address_of.push_back(double_park_bundles[size][port_of[i]][next[size]]);
+      next[size]++;
+      segments += DOUBLE_PARK_LENGTHS[size] / 16;
+    end
+
+    // Hold w_out1 and every return, and request
+    egress_ready_percent[REORDER_LANE] = 0;
+    for (int p = 0; p < 4; p++) begin
+      return_release[p] = 0;
+    end
+    wait_cycles(2);
+    first_buffer = request_count[REORDER_LANE] % RETURN_BUFFERS;
+    full_buffer = (first_buffer + full_read) % RETURN_BUFFERS;
+    last_buffer = (first_buffer + last_read) % RETURN_BUFFERS;
+    reorder_commands.delete();
+    reorder_returns.delete();
+    reorder_sent.delete();
+    reorder_ready_edge = -1;
+    reorder_port_returns = '{0, 0, 0, 0};
+    reorder_in_return = '{0, 0, 0, 0};
+    reorder_log = 1;
+    foreach (address_of[i]) begin
+      read_script[REORDER_LANE].push_back(address_of[i]);
+    end
+    start = cycle;
+    while (reorder_commands.size() < address_of.size()) begin
+      if (cycle - start > 2000) begin
+        fail($sformatf("case C6: %0d of %0d reads commanded in 2000 cycles", reorder_commands.size(),
+                       address_of.size()));
+      end
+      @(posedge clk);
+    end
+    foreach (port_of[i]) begin
+      if (reorder_commands[i] != port_of[i] * 16 + (first_buffer + i) % RETURN_BUFFERS) begin
+        fail($sformatf("case C6: read %0d went to pc%0d buffer %0d, not pc%0d buffer %0d; the case was not made",
+                       i, reorder_commands[i] / 16, reorder_commands[i] % 16, port_of[i],
+                       (first_buffer + i) % RETURN_BUFFERS));
+      end
+    end
+
+    // Let B return everything
+    return_release[channel_b] = port_of.size() - 2;
+    start = cycle;
+    while (reorder_port_returns[channel_b] < port_of.size() - 2) begin
+      if (cycle - start > 200) begin
+        fail($sformatf("case C6: pc%0d did not return its reads in 200 cycles", channel_b));
+      end
+      @(posedge clk);
+    end
+    wait_cycles(4);
+
+    // Let C go and raise ready, each at its edge. X's first beat is taken two edges after the
+    // release, since no other port returns to the lane then.
+    @(posedge clk);
+    #(period_ns / 4.0);
+    release_edge = cycle + DOUBLE_PARK_LEAD;
+    ready_target = release_edge + 2 + delay;
+    ready_set = 0;
+    release_set = 0;
+    while (!ready_set || !release_set) begin
+      if (!ready_set && cycle >= ready_target - 1) begin
+        egress_ready_percent[REORDER_LANE] = 100;
+        ready_set = 1;
+      end
+      if (!release_set && cycle >= release_edge) begin
+        return_release[channel_c] = 2;
+        release_set = 1;
+      end
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+    start = cycle;
+    while (reorder_port_returns[channel_c] < 2) begin
+      if (cycle - start > 200) begin
+        fail($sformatf("case C6: pc%0d did not return X and Y in 200 cycles", channel_c));
+      end
+      @(posedge clk);
+    end
+    wait_reads_idle(2000, "case C6");
+    reorder_log = 0;
+    for (int p = 0; p < 4; p++) begin
+      return_release[p] = -1;
+    end
+
+    // Check that the trial made the case
+    foreach (port_of[i]) begin
+      if (port_of[i] == channel_b) begin
+        plan.push_back((first_buffer + i) % RETURN_BUFFERS);
+      end
+    end
+    plan.push_back(full_buffer);
+    plan.push_back(last_buffer);
+    text = "";
+    made = reorder_returns.size() == plan.size();
+    foreach (reorder_returns[i]) begin
+      text = {text, $sformatf(" %0d", reorder_returns[i])};
+      made &= i < plan.size() && reorder_returns[i] == plan[i];
+    end
+    if (!made) begin
+      fail($sformatf("case C6: lane 1's return buffers came back in the order%s; the case was not made", text));
+    end
+    if (reorder_ready_edge - reorder_first_beat[full_buffer] != delay ||
+        reorder_first_beat[last_buffer] - reorder_last_beat[full_buffer] != 1) begin
+      fail($sformatf("case C6: X's beats at edges %0d to %0d, Y's from %0d, ready from %0d; trial %s was not made",
+                     reorder_first_beat[full_buffer], reorder_last_beat[full_buffer],
+                     reorder_first_beat[last_buffer], reorder_ready_edge, name));
+    end
+
+    // Check that w_out1 took a segment at every edge from ready's rise, so that the short bundles
+    // were read at one a cycle
+    if (reorder_sent.size() != segments || reorder_sent[0] != reorder_ready_edge ||
+        reorder_sent[segments - 1] - reorder_sent[0] != segments - 1) begin
+      fail($sformatf("case C6: w_out1 took %0d of %0d segments, at edges %0d to %0d, with ready from %0d; trial %s was not made",
+                     reorder_sent.size(), segments, reorder_sent.size() > 0 ? reorder_sent[0] : -1,
+                     reorder_sent.size() > 0 ? reorder_sent[reorder_sent.size() - 1] : -1, reorder_ready_edge,
+                     name));
+    end
+    note($sformatf("case C6: %s: returns%s, X's beats at edges %0d to %0d, Y's from %0d, ready from %0d, %0d segments taken from %0d to %0d",
+                   name, text, reorder_first_beat[full_buffer], reorder_last_beat[full_buffer],
+                   reorder_first_beat[last_buffer], reorder_ready_edge, segments, reorder_sent[0],
+                   reorder_sent[segments - 1]));
+    double_park_trials++;
+  endtask
+
+  task automatic double_park_case();
+    int shorts [2][$] = '{'{32, 32, 16, 32, 32}, '{32, 16, 32, 32, 32, 32}};
+
+    note("case C6: short returns into lane 1's buffers while w_out1 is held, then a full bundle and a two-beat bundle back to back while w_out1 restarts");
+    for (int index = 0; index < 4; index++) begin
+      return_aligned[index] = 0;
+      egress_ready_percent[index] = 100;
+    end
+    double_park_fill();
+    double_park_trials = 0;
+
+    // Sweep the short bundles and the edge at which ready rises, each with and without the spacer
+    foreach (shorts[i]) begin
+      for (int delay = DOUBLE_PARK_DELAY_FIRST; delay <= DOUBLE_PARK_DELAY_LAST; delay++) begin
+        for (int spacer = 0; spacer < 2; spacer++) begin
+          double_park_trial(1, 2, 3, shorts[i], spacer, delay);
+        end
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      credit_at_command[p] = 0;
+    end
+    note($sformatf("case C6: %0d trials, each segment checked against its bundle", double_park_trials));
+  endtask
+
   // Returns reordered across pseudo-channels, returns meeting at one lane, held returns let go in
-  // reverse buffer order, and held returns that fill alternate buffers from two pseudo-channels
+  // reverse buffer order, held returns that fill alternate buffers from two pseudo-channels, and
+  // short returns read while a full bundle and a two-beat bundle arrive
   task automatic test_returns();
     int start;
     int start_cycle;
@@ -3017,6 +3355,7 @@ module hbp_tb;
     end
     reorder_case();
     interleave_case();
+    double_park_case();
     final_drain();
   endtask
 
