@@ -374,3 +374,38 @@ The worst hold at FF in both steppings is ``w_in0_queue[2]`` into
 ``u_lane0/u_ingress.input_queue[2]``, an input that passes only its port
 buffer in the top. The crossbar's port outputs, which missed in A1 before,
 no longer appear among the five worst hold paths at FF.
+
+On route-slice-22
+-----------------
+
+The fourth ``make signoff`` (commit ``9c4981f``) ran ``make flat-timing``
+and ``make flat-timing-a1`` on the final layouts of ``route-lane-12``,
+``route-sched-9`` and ``route-slice-22`` and on the A1 ECO of the slice.
+Both pass in every mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - A0 setup, hold (ps)
+     - A1 setup, hold (ps)
+   * - func SS
+     - +39.9, +29.5
+     - +36.0, +29.5
+   * - func TT
+     - +230.5, +22.7
+     - +231.4, +22.7
+   * - func FF
+     - +323.2, +14.3
+     - +319.0, +14.3
+   * - shift FF
+     - +2,621.9, +14.3
+     - +2,629.1, +14.3
+
+The worst hold at FF in both steppings lies inside lane 0
+(``u_table.g_queue[24].g_end[6].offset[1]`` into the next queue's scan
+input), +14.3 ps flat and alone alike. The worst hold on a path that crosses
+into a partition is +22.3 ps in A0 and +20.2 ps in A1 (``w_in2_data[46]``
+into lane 2), and no port output is among the worst hold paths at FF, where
+the A1 of ``route-slice-20`` missed by 1.6 ps on ``e_pc1_wdata[95]``. The
+worst setup at SS is ``w_wdone_ready`` into the scheduler, +39.9 ps in A0.

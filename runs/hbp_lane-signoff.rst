@@ -329,8 +329,15 @@ write where exactly one of the first two entries is free, and keeps a
 second copy elsewhere. The bench never reads a beat so lost. The return
 path model parks two writes in 6,470 cycles of 400 random return orders
 (``python3 model/return_sim.py search --seeds 400 --first-seed 100001``),
-376 of them with an entry still held, so the state is reachable; a bench
-case for it is still to be written. Survivor 3 inverts a bit of
+376 of them with an entry still held, so the state is reachable. Case C6
+of ``+test=returns`` (commit ``25871cf``, after this run) builds it at the
+slice's pins: a short run of one- and two-beat bundles, a three-beat bundle
+that starts on the macro of the read before it, and a 240-byte and a
+32-byte bundle returned back to back while the egress restarts. A sign-off
+run of the lane's mutants alone on that bench (``hbp_lane-mutants2``,
+``signoff run --only mutants``, 6 minutes at six jobs) catches mutant 1:
+29 of 30 (survivor 3), control 18 of 20 (99, 105). No whole run has run
+that bench. Survivor 3 inverts a bit of
 the slot search's length compare, and control 105 holds the packer's
 ``close_now`` high inside ``new_must``; neither was analysed further. The
 bench now takes 54 s, over the 40 s that the sign-off advises for gate-level

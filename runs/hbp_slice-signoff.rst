@@ -1,6 +1,58 @@
 Slice sign-off
 ==============
 
+Whole runs on route-slice-22
+----------------------------
+
+``hbp_slice-run14`` and ``hbp_slice_a1-run7`` (both with ``--record``,
+excerpts ``hbp_slice-signoff-run14.txt`` and
+``hbp_slice_a1-signoff-run7.txt``) ran on 2026-12-23 in the fourth ``make
+signoff``, of commit ``9c4981f`` in the main build (*One make signoff from a
+clean checkout*, Fourth run). The slice's layout is ``route-slice-22``
+(15 ps more hold asked of the core clock outputs, the lane's RTL of
+``5ac93fc`` with one- and two-beat returned bundles in both macros), on the
+views of ``route-lane-12`` and ``route-sched-9``, and A1 is its ECO, whose
+XOR with A0 through M1 passed.
+
+Both end **SIGNOFF PASS** with the lock compared: the A0 run with 29 checks
+in 1 h 48 min, the A1 run with 30 in 1 h 47 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``hbp_slice-run14`` (A0)
+     - ``hbp_slice_a1-run7`` (A1)
+   * - slack
+     - setup +42.5 ps at SS, hold +15.0 ps at FF; 36 of 36
+     - the same
+   * - frozen
+     - not applicable
+     - 10 of 10, 81 listed changes
+   * - DRC, LVS
+     - 0 violations on 460 windows; LVS 7 of 7
+     - the same
+   * - drop, power
+     - 0.70% on VDD and 0.78% on VSS (5.5 mV) at the bump points; 252.7 mW
+     - the same
+   * - coverage
+     - 98.9% of lines, 97.8% of branches
+     - 98.9% and 97.5%
+   * - mutants
+     - 28 of 30 (survivors 10 and 13), control 16 of 20 (95, 97, 101, 102)
+     - 27 of 30 (9, 10, 13), control 16 of 20 (the same four)
+   * - bench
+     - 16 of 16, ingress and egress 1,000 segments per 1,000 cycles,
+       return latency 7 cycles
+     - the same
+
+Survivor 10 holds ``land_hold[0]`` at 0 on one bit in lane 2, so a beat read
+from the first holding entry loses that bit; survivor 9 (A1 only) holds a
+bit of one queue's sequence number at 0 in lane 1; survivor 13 stops lane
+1's slot search. The control survivors change a slot's load priority, a
+packer commit, a staging row write and the window's room test in one lane
+each. None was analysed further in this pass.
+
 Whole runs on route-slice-20
 ----------------------------
 

@@ -414,3 +414,66 @@ misses hold by 1.6 ps at FF on ``e_pc1_wdata[95]`` (*Flat timing*, On
 route-slice-20). A0 flat timing keeps +16.6 ps of setup at SS and +3.9 ps of
 hold at FF; the top's drop is 0.775% on VDD and 0.877% on VSS, 1.420% along
 the worst path into lane 3.
+
+Fourth run, on the RTL of 5ac93fc
+---------------------------------
+
+A first ``make signoff`` of ``eea83f3`` in the main build, from 06:03 on
+2026-12-23, was stopped during the tops' runs: the lane's new netlist had
+made the floorplan choose a die of 34,972 um2, over the locked 34,850
+(``hbp_lane`` failed only its goals), and the slice on that lane had moved
+its supply feed points, so ``make feed-points-check`` failed. Its scheduler
+runs had passed. After ``9c4981f`` held the lane's core at the plan's
+outline, ``make signoff`` ran again in the same build from 06:51: the lane
+and the slice were laid out again (route-lane-12, route-slice-22), the
+scheduler's layout was kept, the feed point comparison passed and its
+self-test failed on the moved points as it must, and the A1 ECOs and both
+XORs through M1 passed. The partitions' whole runs took 35 minutes (lane,
+7 jobs), 29 minutes (scheduler, 4 jobs) and 28 minutes (A1 scheduler,
+4 jobs) side by side, and the tops' runs 1 h 48 min (A0) and 1 h 47 min (A1) side by side at 7
+jobs each. Every run compared the
+locked limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Figures
+   * - ``hbp_lane-run17`` (``hbp_lane-signoff-17.txt``)
+     - **SIGNOFF PASS**, 28 checks
+     - setup +75.9 ps at SS, hold +14.0 ps at FF; drop 0.60%; 56.1 mW;
+       coverage 97.8% of lines, 96.1% of branches; mutants 28 of 30
+       (survivors 1 and 3), control 18 of 20 (99, 105)
+   * - ``hbp_sched-run12`` (``hbp_sched-signoff-12.txt``)
+     - **SIGNOFF PASS**, 28 checks
+     - setup +101.1 ps at SS, hold +17.7 ps at FF; drop 0.34%; 9.83 mW;
+       coverage 100%; mutants 27 of 30, control 18 of 20
+   * - ``hbp_sched_a1-run10`` (``hbp_sched_a1-signoff-10.txt``)
+     - **SIGNOFF PASS**, 29 checks
+     - setup +98.8 ps at SS, hold +17.3 ps at FF; frozen 10 of 10; mutants
+       27 of 30, control 18 of 20
+   * - ``hbp_slice-run14`` (``hbp_slice-signoff-run14.txt``)
+     - **SIGNOFF PASS**, 29 checks
+     - setup +42.5 ps at SS, hold +15.0 ps at FF; DRC 0 on 460 windows;
+       drop 0.70% on VDD and 0.78% on VSS from the bump points; 252.7 mW;
+       coverage 98.9% and 97.8%; mutants 28 of 30 (10, 13), control 16 of
+       20 (95, 97, 101, 102)
+   * - ``hbp_slice_a1-run7`` (``hbp_slice_a1-signoff-run7.txt``)
+     - **SIGNOFF PASS**, 30 checks
+     - setup +42.5 ps at SS, hold +15.0 ps at FF; frozen 10 of 10 with 81
+       listed changes; DRC 0; drop 0.78%; coverage 98.9% and 97.5%; mutants
+       27 of 30 (9, 10, 13), control 16 of 20 (95, 97, 101, 102)
+
+Every own check of the ``make signoff`` passed and it ended ``signoff: every
+level signed off and every own check passed`` at 09:35: scan shift and the
+routed reset check of both steppings, the clock reports, the target, clock
+leaf and spare tie checks with their self-tests, the top's drop
+(``make ir-top``: 0.775% on VDD, 0.877% on VSS, 1.420% along the worst path
+into lane 3 with the lane's own drop), flat timing of both steppings
+(*Flat timing*, On route-slice-22: A0 +39.9 ps setup at SS and +14.3 ps
+hold at FF, A1 +36.0 and +14.3 ps), and the hand-off sets of A0 and A1 and
+their manifest. The targets check measured the lane at 55.7% of its core
+(target 52%, window 50 to 56%), the scheduler at 55.2%, SLVT at 0.6%, 0.4%
+and 7.7% of the lane's, the scheduler's and the top's cells (1.9% over the
+slice), and spare cells at 2.22%, 2.49% and 5.27%.

@@ -147,3 +147,10 @@ route-slice-21,eea83f3,hbp_slice,GDS,0,0,18.0,44,0,,"views of route-lane-11 and 
 route-slice-21,eea83f3,hbp_slice,flat timing A0 and A1,26.9,0,3.5,,,,"make flat-timing and make flat-timing-a1 pass: A0 +26.9 ps setup at SS, +3.5 ps hold at FF; A1 +26.9 ps and +3.5 ps; worst hold on w_in0_queue[2] into lane 0 in both"
 route-lane-12,9c4981f,hbp_lane,GDS,0,0,14.3,750,0,34211,"core held at the slice plan's 313.63 x 109.08 um (54.5% utilization), die 314.712 x 110.160 um; flow's figures setup +76.1 ps at SS, hold +14.3 ps at FF, 750 tracks on 720 edges over, 0 router violations, 59% in the flow's report"
 route-slice-22,9c4981f,hbp_slice,GDS,0,0,15.5,10,0,224134,"views of route-lane-12 and route-sched-9, outputs with 15 ps more hold: die 404.352 x 559.440 um as before, feed points match; flow's figures setup +31.7 ps at SS, hold +15.5 ps at FF, 4,668 hold buffers at global route, 10 tracks over, 0 router violations"
+route-lane-12,9c4981f,hbp_lane,sign-off (whole with --record),0,0,14.0,,0,34211,"hbp_lane-run17 in the fourth make signoff, in the main build with the locked limits beside it: SIGNOFF PASS, 28 checks, 35 min at 7 jobs; setup +75.9 ps at SS, hold +14.0 ps at FF, drop 0.60%, 56.1 mW, coverage 97.8/96.1%, mutants 28/30 (survivors 1, 3), control 18/20 (99, 105), ingress 1,000, egress 1,000"
+route-sched-9,9c4981f,hbp_sched,sign-off (whole with --record),0,0,17.7,,0,5363,"hbp_sched-run12 (layout rebuilt from the tree on after a shared hook changed): SIGNOFF PASS, 28 checks, 29 min at 4 jobs; setup +101.1 ps at SS, hold +17.7 ps at FF, drop 0.34%, 9.83 mW, coverage 100%, mutants 27/30 (11, 17, 26), control 18/20 (93, 98)"
+route-sched-9,9c4981f,hbp_sched,A1 sign-off (whole with --record),0,0,17.3,,0,5363,"hbp_sched_a1-run10: SIGNOFF PASS, 29 checks, 28 min at 4 jobs; setup +98.8 ps at SS, hold +17.3 ps at FF, frozen 10/10, mutants 27/30 (11, 17, 26), control 18/20"
+route-slice-22,9c4981f,hbp_slice,sign-off (whole with --record),42.5,0,15.0,,0,224134,"hbp_slice-run14 in the fourth make signoff: SIGNOFF PASS, 29 checks, 1 h 48 min at 7 jobs beside the A1 run; setup +42.5 ps at SS, hold +15.0 ps at FF, DRC 0 on 460 windows, LVS, drop 0.70/0.78% at the bump points, 252.7 mW, coverage 98.9/97.8%, mutants 28/30 (10, 13), control 16/20 (95, 97, 101, 102), levels pass"
+route-slice-22,9c4981f,hbp_slice,A1 sign-off (whole with --record),42.5,0,15.0,,0,224134,"hbp_slice_a1-run7 on the A1 ECO of route-slice-22 (XOR through M1 passes): SIGNOFF PASS, 30 checks, 1 h 47 min at 7 jobs; frozen 10/10 with 81 listed changes, setup +42.5 ps at SS, hold +15.0 ps at FF, DRC 0, LVS, drop 0.78%, coverage 98.9/97.5%, mutants 27/30 (9, 10, 13), control 16/20"
+route-slice-22,9c4981f,hbp_slice,flat timing A0 and A1,39.9,0,14.3,,,224134,"make flat-timing and make flat-timing-a1 pass: A0 +39.9 ps setup at SS, +14.3 ps hold at FF (inside lane 0, as alone); A1 +36.0 ps and +14.3 ps; worst crossing hold at FF +22.3 / +20.2 ps on w_in2_data into lane 2"
+route-lane-12,25871cf,hbp_lane,sign-off (mutants alone),,,,,,34211,"hbp_lane-mutants2: signoff run --only mutants on the bench of 25871cf with case C6 of +test=returns: mutants 29/30 (survivor 3), control 18/20 (99, 105); mutant 1 caught by C6, 6 min at 6 jobs"

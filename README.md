@@ -10,79 +10,84 @@ each way and the AXI4-Lite registers. A metal-only stepping, A1, adds read
 priority to the scheduler and four sticky status bits to the top from spare
 cells placed in A0.
 
-**Status.** The lane's RTL changed at commit `2b5b9ac`: the early close now
-also acts on a count of near-full open bundles, so a lane takes one segment
-per cycle in round robin over any number of its queues, and each returned
-bundle's first macro now follows the neighbour buffers that have arrived, so
-reversed returns no longer idle the egress. One `make signoff` of commit
-`2bf4b68` from an empty build folder built every level again and ended
-**SIGNOFF PASS** for the lane (`hbp_lane-run16`), the scheduler
-(`hbp_sched-run11`) and the A1 scheduler (`hbp_sched_a1-run8`) on
-route-lane-10 and route-sched-9. The A1 scheduler ran again at `b13f0d0`,
-whose bench adds the slot reuse case to its priority run
-(`hbp_sched_a1-run9`, **SIGNOFF PASS**). The tops ran again in the same build after a disk-full stop and ended **SIGNOFF PASS** with the lock compared: the slice (`hbp_slice-run13`) and the A1 slice (`hbp_slice_a1-run6`) on route-slice-20 and its A1 ECO, with +22.7 ps of setup at SS and +14.9 ps of hold at FF, DRC 0 on 460 windows and a drop of 0.83% from the bump points ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)). Commit `4ebbf95` adds a
-bench phase after those runs (see Open). The partitions' runs of `2bf4b68`
-ran in a clean clone with no locked limits beside it, so their lock check was
-not applicable; the tops' runs and `hbp_sched_a1-run9` compared the lock and
-passed it, and `signoff run --only lock` in the main checkout passes for all
-five configurations.
+**Status.** The lane's return buffer changed at commit `5ac93fc`: bundles of
+one or two beats are written to both return macros and read from the macro
+that the last read did not take, and the holding buffer has a third entry,
+so the reversed returns of case C5 of `+test=returns` no longer idle the
+egress (48 of 112 trials did before). The slice's layout asks its core
+clock outputs for 15 ps more hold from the tree on (`eea83f3`), so that the
+metal-only A1 keeps hold at FF in flat timing, and the lane keeps the slice
+plan's outline as its cells grow (`9c4981f`). One `make signoff` of commit
+`9c4981f` in the main build rebuilt the changed layouts and ended
+**SIGNOFF PASS** for the lane (`hbp_lane-run17`), the scheduler
+(`hbp_sched-run12`) and the A1 scheduler (`hbp_sched_a1-run10`) on
+route-lane-12 and route-sched-9, and for the slice (`hbp_slice-run14`) and
+the A1 slice (`hbp_slice_a1-run7`) on route-slice-22 and its A1 ECO, with
++42.5 ps of setup at SS and +15.0 ps of hold at FF, DRC 0 on 460 windows and
+a drop of 0.78% from the bump points
+([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)). Every run
+compared the lock, and every own check of that `make signoff` passed. Case
+C6 of `+test=returns` (commit `25871cf`) came after those runs; a sign-off
+run of the lane's mutants alone on it catches the lane's mutant 1 (see
+Open).
 
 Flat timing with the SRAM derate meets setup and hold in every mode and
-corner of A0 on route-slice-20: +16.6 ps of setup at SS and +3.9 ps of hold
-at FF. A1 keeps +16.1 ps of setup but misses hold at FF by 1.6 ps on the
-output `e_pc1_wdata[95]` (see Open; [runs/flat-timing.rst](runs/flat-timing.rst)).
+corner of both steppings on route-slice-22: +39.9 ps of setup at SS and
++14.3 ps of hold at FF in A0, +36.0 ps and +14.3 ps in A1, where the A1 of
+route-slice-20 missed hold by 1.6 ps on `e_pc1_wdata[95]`
+([runs/flat-timing.rst](runs/flat-timing.rst)).
 
 ![hbp_slice after routing](doc/figures/hbp_slice_small.png)
 
-*The routed slice of run route-slice-20 in [runs/runs.csv](runs/runs.csv),
-laid out with the layout scripts of commit `5ae40e6` on the RTL of `2b5b9ac`
-in a build of `2bf4b68` whose final DEFs match those of its `make signoff`
-byte for byte, drawn by `make figure-small-hbp_slice` and committed in
-`be5e27f`. It shows four lanes and the scheduler (light blue, left), and the
-crossbar column with the top's registers (right). The placed pictures,
-congestion maps and routed pictures of route-lane-10 and route-slice-20 in
-[doc/figures](doc/figures) come from the same build (`make figure-LEVEL
-figure-congestion-LEVEL figure-final-LEVEL`); the scheduler's are those of
-`05a95f2`, from route-sched-9, whose layout has not changed since.*
+*The routed slice of run route-slice-22 in [runs/runs.csv](runs/runs.csv),
+laid out with the layout scripts of commit `9c4981f` on the RTL of
+`5ac93fc` in the build of the fourth `make signoff`, drawn by `make
+figure-small-hbp_slice` and committed in `3fc069b`. It shows four lanes and
+the scheduler (light blue, left), and the crossbar column with the top's
+registers (right). The placed pictures, congestion maps and routed pictures
+of route-lane-12 and route-slice-22 in [doc/figures](doc/figures) come from
+the same build (`make figure-LEVEL figure-congestion-LEVEL
+figure-final-LEVEL`); the scheduler's are those of `05a95f2`, from
+route-sched-9, whose layout has not changed since.*
 
 ## Targets and results
 
 Each figure names its run in [runs/runs.csv](runs/runs.csv), a record in
 [runs/](runs/), or the check that gives it. The partitions' layouts are
-route-lane-10 and route-sched-9 and the slice's route-slice-20, and the RTL
-and bench are those of `2bf4b68` unless a row says otherwise. Every timing
+route-lane-12 and route-sched-9 and the slice's route-slice-22, and the RTL
+and bench are those of `9c4981f` unless a row says otherwise. Every timing
 figure rests on typical-only SRAM views derated by 10% and is an estimate to
 that extent.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | Ingress, slowest lane, round robin over any number of queues | at least 990 segments per 1,000 cycles | 1,000 in `+test=workload`; `+test=ingress_round_robin` over 32, 40, 48, 56, 60, 62, 64 and 16 queues from an empty start: 9,988 to 10,000 segments in 10,000 cycles (9,818 to 7,328 over 32 to 56 queues on the RTL before `2b5b9ac`); 0.9998 and 0.9999 per cycle over 64 queues with one segment in five ending its packet (`ingress_round_robin_ends`); the reference model keeps 993 or more over 2 to 64 queues | met |
-| Egress, slowest lane | at least 990 segments per 1,000 cycles, and never idle with ready high and a segment available | 1,000 in `+test=workload`; no idle cycle in any bench run, case C4 of `+test=returns` (57 trials of reversed returns, 12 of them idle on the RTL before `2b5b9ac`) and `egress_held_short` included; the return path model still finds 7 of 9,088 random return orders that idle a cycle (84 before) | rate met; the idle rule open in one case (review item N7) |
+| Egress, slowest lane | at least 990 segments per 1,000 cycles, and never idle with ready high and a segment available | 1,000 in `+test=workload`; no idle cycle in any bench run, cases C4 (57 trials of reversed returns, 12 idle on the RTL before `2b5b9ac`) and C5 of `+test=returns` (112 trials of short bundles returned in reverse around long ones, 48 idle on the RTL before `5ac93fc`) and `egress_held_short` included; the return path model holds no read in 17,984 random return orders and 2,000 built ones; the holding entry search shows that no read waits while one- and two-beat bundles are read, but finds a wait that could cost a cycle after runs of three-beat bundles, not reached in the lane (review item N10) | rate met; the idle rule met in every case run, not proven for every return order (N10) |
 | Return latency without contention | at most 9 cycles | 7 (`+test=workload`) | met |
-| Setup and hold, SS/TT/FF, func and shift | no negative slack | lane +73.2 ps setup at SS and +17.5 ps hold at FF (`hbp_lane-run16`), scheduler +101.1 / +17.7 ps (`hbp_sched-run11`), A1 scheduler +98.8 / +17.3 ps (`hbp_sched_a1-run9`), slice +22.7 / +14.9 ps (`hbp_slice-run13`), A1 slice +22.6 / +14.9 ps (`hbp_slice_a1-run6`); flat with the SRAM derate +16.6 ps setup at SS and +3.9 ps hold at FF, A1 +16.1 ps and **-1.6 ps** hold at FF on `e_pc1_wdata[95]` (`make flat-timing`, `make flat-timing-a1`) | met in every sign-off run; A1 flat timing misses hold by 1.6 ps (open) |
-| Placed timing at SS, func and shift | within 5% of the period (WNS no worse than -59 ps) | not measured again on this RTL; the routed lane has +66.3 ps at SS in its flow | not rerun |
-| Lane cells | estimate 20,000, setting 40,000 (sign-off bar 1.5 times) | 40,012 at synthesis (17,030 registers) | within the bar, 12 over the setting, over the corrected estimate of 35,000 |
+| Setup and hold, SS/TT/FF, func and shift | no negative slack | lane +75.9 ps setup at SS and +14.0 ps hold at FF (`hbp_lane-run17`), scheduler +101.1 / +17.7 ps (`hbp_sched-run12`), A1 scheduler +98.8 / +17.3 ps (`hbp_sched_a1-run10`), slice +42.5 / +15.0 ps (`hbp_slice-run14`), A1 slice +42.5 / +15.0 ps (`hbp_slice_a1-run7`); flat with the SRAM derate +39.9 ps setup at SS and +14.3 ps hold at FF, A1 +36.0 / +14.3 ps (`make flat-timing`, `make flat-timing-a1`) | met in every sign-off run and in flat timing of both steppings |
+| Placed timing at SS, func and shift | within 5% of the period (WNS no worse than -59 ps) | not measured again on this RTL; the routed lane has +76.1 ps at SS in its flow (route-lane-12) | not rerun |
+| Lane cells | estimate 20,000, setting 40,000 (sign-off bar 1.5 times) | 41,030 at synthesis (17,301 registers; 40,012 before the third holding entry) | within the bar, 1,030 over the setting, over the corrected estimate of 35,000 |
 | Scheduler cells | estimate 18,000, limit 36,000 | 12,100 at synthesis | under the estimate |
 | Top's own cells | estimate 16,000, limit 32,000 | 20,769 at synthesis | over the estimate |
 | Outline | locked die areas: lane 34,850, scheduler 5,590, slice 227,500 um2; slice 1.4 times as tall as wide | lane 34,669 (314.71 x 110.16 um), scheduler 5,528, slice 226,210 um2 (404.35 x 559.44 um, 1.384) | met |
-| Utilization | 52% in the lanes, 54% in the scheduler | lane 54% (55.2% placed), scheduler 54% (55.2% placed) | lane deviates (review item C5) |
+| Utilization | 52% in the lanes, 54% in the scheduler | lane 54.5% at the floorplan with its core held at the plan's outline (55.7% placed), scheduler 54% (55.2% placed) (`make targets-check`) | lane deviates (review item C5) |
 | Channels between partitions | at most 12 um | 10.80 um each | met |
-| Slew | Liberty's limit, 320 ps | the electrical checks pass at every level of both steppings (`hbp_lane-run16`, `hbp_sched-run11`, `hbp_sched_a1-run9`, `hbp_slice-run13`, `hbp_slice_a1-run6`) | met |
-| SLVT share | at most 32% at each level | placed cells: lane 0.7%, scheduler 0.4%, top 8.2% (4,654 of 56,721), 2.1% over the whole slice (`make targets-check`, route-slice-20) | met |
-| Static IR drop | 1.0% for each partition and 1.0% for the top, 2% along any path | lane 0.60% on VDD and 0.54% on VSS (`hbp_lane-run16`), scheduler 0.23% and 0.34% (`hbp_sched-run11`); slice 0.83% from its bump points with each partition at its own run's power (`hbp_slice-run13`, `hbp_slice_a1-run6`); the project's own analysis of the top's grid with each partition's power spread over its pins gives 0.775% on VDD and 0.877% on VSS, and at most 1.420% along a path into lane 3 with the lane's own drop (`make ir-top`, `make targets-check-hbp_slice`) | met |
-| Spare cells | 2% of cell area, every cell within 25 um of each kind | lane 2.25%, farthest cell 15.7 um; scheduler 2.49%, 17.9 um; slice 291 clusters, 5.28%, 21.6 um (`make targets-check`, route-slice-20) | met |
-| DRC, LVS | clean (no class beyond a stock block's) | clean at every level of both steppings (`hbp_lane-run16`, `hbp_sched-run11`, `hbp_sched_a1-run9`, `hbp_slice-run13`, `hbp_slice_a1-run6`); the slice's deck ran on 460 of its 2,296 windows, as the sign-off draws them | met |
-| Coverage | 90% of lines and branches | lane 97.7/96.0% (`hbp_lane-run16`), scheduler 100/100% (`hbp_sched-run11`), slice 98.9/97.8% (`hbp_slice-run13`), A1 slice 98.9/97.5% | met |
-| Mutants | 70% of control mutants, 85% of all | lane 28/30, control 17/20 (`hbp_lane-run16`); scheduler 27/30, control 18/20 (`hbp_sched-run11`), A1 the same (`hbp_sched_a1-run9`; 26/30 in `hbp_sched_a1-run8`); slice 28/30, control 15/20 (`hbp_slice-run13`); A1 slice 27/30, control 15/20 (`hbp_slice_a1-run6`) | met |
-| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**: `hbp_lane-run16`, `hbp_sched-run11`, `hbp_sched_a1-run8` and `-run9`; `hbp_slice-run13`, `hbp_slice_a1-run6` | met at every level of both steppings |
+| Slew | Liberty's limit, 320 ps | the electrical checks pass at every level of both steppings (`hbp_lane-run17`, `hbp_sched-run12`, `hbp_sched_a1-run10`, `hbp_slice-run14`, `hbp_slice_a1-run7`) | met |
+| SLVT share | at most 32% at each level | placed cells: lane 0.6%, scheduler 0.4%, top 7.7% (4,366 of 56,458), 1.9% over the whole slice (`make targets-check`, route-slice-22) | met |
+| Static IR drop | 1.0% for each partition and 1.0% for the top, 2% along any path | lane 0.60% on VDD and 0.54% on VSS (`hbp_lane-run17`), scheduler 0.23% and 0.34% (`hbp_sched-run12`); slice 0.70% on VDD and 0.78% on VSS from its bump points with each partition at its own run's power (`hbp_slice-run14`, `hbp_slice_a1-run7`); the project's own analysis of the top's grid with each partition's power spread over its pins gives 0.775% on VDD and 0.877% on VSS, and at most 1.420% along a path into lane 3 with the lane's own drop (`make ir-top`, `make targets-check-hbp_slice`) | met |
+| Spare cells | 2% of cell area, every cell within 25 um of each kind | lane 2.22%, farthest cell 15.7 um; scheduler 2.49%, 17.9 um; slice 291 clusters, 5.27%, 21.6 um (`make targets-check`, route-slice-22) | met |
+| DRC, LVS | clean (no class beyond a stock block's) | clean at every level of both steppings (`hbp_lane-run17`, `hbp_sched-run12`, `hbp_sched_a1-run10`, `hbp_slice-run14`, `hbp_slice_a1-run7`); the slice's deck ran on 460 of its 2,296 windows, as the sign-off draws them | met |
+| Coverage | 90% of lines and branches | lane 97.8/96.1% (`hbp_lane-run17`), scheduler 100/100% (`hbp_sched-run12`), slice 98.9/97.8% (`hbp_slice-run14`), A1 slice 98.9/97.5% | met |
+| Mutants | 70% of control mutants, 85% of all | lane 28/30, control 18/20 (`hbp_lane-run17`; 29/30 on the bench of `25871cf`, `hbp_lane-mutants2`); scheduler 27/30, control 18/20 (`hbp_sched-run12`), A1 the same (`hbp_sched_a1-run10`); slice 28/30, control 16/20 (`hbp_slice-run14`); A1 slice 27/30, control 16/20 (`hbp_slice_a1-run7`) | met |
+| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**: `hbp_lane-run17`, `hbp_sched-run12`, `hbp_sched_a1-run10`, `hbp_slice-run14`, `hbp_slice_a1-run7`, with the lock compared | met at every level of both steppings |
 
 The ingress and egress rows are each measured alone. Both directions share
 the four ports, which move one bundle in 8 cycles each, or 0.5 bundles per
 cycle in all, while four lanes at one segment per cycle each way need about
 0.53 with 240-byte bundles.
 
-`make ci` passed at commit `d6a0d46` in a clean clone with an empty HOME in
-1,085 s ([runs/ci-time.rst](runs/ci-time.rst)).
+`make ci` passed at commit `3fc069b` in a clean clone with an empty HOME
+([runs/ci-time.rst](runs/ci-time.rst)).
 
 ## Using the repository
 
@@ -117,9 +122,11 @@ review's items T1 to T3, the lane's egress window, the nets that A1 needs kept
 in A0, and in this pass the return buffer's holding entries, the close above
 224 bytes and the slot steering (review items V5 to V7), and last the early
 close on a count of near-full bundles and the first macro from arrived
-neighbours (review items C1 and C8), which cases at the slice's pins showed
-necessary. The RTL is frozen again at commit `2b5b9ac`; later changes need a
-reason from a report, a review or a failing test.
+neighbours (review items C1 and C8), and then one- and two-beat returned
+bundles in both return macros with a third holding entry (review item N7),
+which cases at the slice's pins showed necessary. The RTL is frozen again at
+commit `5ac93fc`; later changes need a reason from a report, a review or a
+failing test.
 
 ## Documents
 
@@ -137,92 +144,92 @@ reason from a report, a review or a failing test.
 
 Closed:
 
-- Round robin over fewer than 64 queues (review item C1) is mended in the RTL
-  of `2b5b9ac`: `+test=ingress_round_robin` fails on the RTL before it and
-  passes after it, and the reference model keeps 993 or more segments per
-  1,000 cycles over 2 to 64 queues, with round robin over every queue count
-  as cases. The review of the change (N1 to N9) went into the RTL and the
-  plan where it found a fault.
-- The egress idle cycle of reversed returns (C8) is mended for that case:
-  case C4 of `+test=returns` fails on the RTL before `2b5b9ac` in 12 of 57
-  trials and passes after it. The case that stays open is below.
+- The egress idle cycle of review item N7, with reads of one macro in two
+  cycles of three while long bundles arrive, is mended in the RTL of
+  `5ac93fc`: case C5 of `+test=returns` (112 trials over four
+  pseudo-channel assignments, gaps before the last returns and egress
+  restarts) fails 48 trials on the RTL before it and none after it, and the
+  return path model's scripted case (`python3 model/return_sim.py
+  alternating`) no longer waits. The interface no longer states an exception
+  to the egress rule.
+- A1 meets hold at FF in flat timing (+14.3 ps on route-slice-22, against
+  -1.6 ps on route-slice-20), since the A0 layout asks its core clock outputs
+  for 15 ps more hold.
 - Every level of both steppings is signed off on the new RTL (**SIGNOFF
-  PASS**, `hbp_lane-run16`, `hbp_sched-run11`, `hbp_sched_a1-run9`,
-  `hbp_slice-run13`, `hbp_slice_a1-run6`), from one `make signoff` of
-  `2bf4b68` from an empty build folder, the tops restarted after a disk-full
-  stop and the A1 scheduler run again at `b13f0d0`.
-- The project's own checks pass on route-lane-10, route-sched-9 and
-  route-slice-20: the feed point comparison and its failing self-test, the
+  PASS**, `hbp_lane-run17`, `hbp_sched-run12`, `hbp_sched_a1-run10`,
+  `hbp_slice-run14`, `hbp_slice_a1-run7`), from one `make signoff` of
+  `9c4981f`, with the lock compared.
+- The project's own checks pass on route-lane-12, route-sched-9 and
+  route-slice-22: the feed point comparison and its failing self-test, the
   A1 ECOs and the XOR through M1, scan shift and the routed reset check of
-  both steppings, clock reports, target, leaf and spare-tie checks of the
-  partitions, A0 flat timing, the hand-off sets of A0 and A1 and their
-  manifest, and every self-test. The top's drop (`make ir-top`) and the slice's target check ran after the tops' runs and pass.
-- The lane's mutant 17 of `hbp_lane-run16` (the count of near-full bundles
-  reading high) now has a test: a third phase of `+test=ingress_round_robin`
-  (commit `4ebbf95`) catches it, in a simulator run and in a sign-off run of
-  the lane's mutants alone at `4ebbf95` (`hbp_lane-mutants1`: 29 of 30,
-  control 17 of 20). The A1 scheduler's mutant 25, which survived `hbp_sched_a1-run8`
-  once the lane's new close rule changed the traffic of `+test=protocol`, is
-  caught in `hbp_sched_a1-run9` by the slot reuse case that its priority run
-  now goes on to.
+  both steppings, clock reports, target, leaf and spare-tie checks, the
+  top's drop (`make ir-top`), flat timing of both steppings, the hand-off
+  sets of A0 and A1 and their manifest, and every self-test
+  ([runs/make-signoff.rst](runs/make-signoff.rst), Fourth run).
+- The lane's mutant 1 of `hbp_lane-run17` (the third holding entry's load
+  for the second of two writes parked in one cycle) now has a test: case C6
+  of `+test=returns` (commit `25871cf`) catches it, in a simulator run and
+  in a sign-off run of the lane's mutants alone (`hbp_lane-mutants2`: 29 of
+  30, control 18 of 20).
+- The interface names both counts of the early close's bundles past the mark
+  (168 bytes or nine packet ends, marked bundles left out), as the plan and
+  the RTL count them.
 - No ECO script or patch stands outside the build: the A1 ECOs and patches
   in `eco/` are run by `make eco-LEVEL` and `make a1-sources` on the new A0
   layouts, and the lane's hold repair is a stage of its flow.
-- CI passes in a clean clone with an empty HOME (`make ci` of `4ebbf95`, 21
-  of 21 steps in 1,230 s; [runs/ci-time.rst](runs/ci-time.rst)).
+- CI passes in a clean clone with an empty HOME (`make ci` of `3fc069b`, 21
+  of 21 steps in 2,757 s on four cores beside the sign-off;
+  [runs/ci-time.rst](runs/ci-time.rst)).
 
 Open:
 
-- The egress can still idle for a cycle with a segment available where the
-  repeats of one macro along the lane's read order fall on the same macro
-  again and again while long bundles arrive back to back (review item N7,
-  stated in *Fornacite-HBP interfaces*, Egress segments). The return path
-  model shows it (`python3 model/return_sim.py alternating`) and finds it in
-  7 of 9,088 random return orders; no bench case reaches it. Mending it
-  needs a first-macro choice that keeps the repeats in turn, which depends
-  on the lengths of bundles not yet arrived, or more holding entries, or a
-  way for the lane to pause its returns.
-- A1 flat timing misses hold by 1.6 ps at FF on `e_pc1_wdata[95]`, an output
-  judged against the port registers' clock arrival (`make flat-timing-a1`);
-  A0 keeps +3.9 ps on the same path. Mending it needs a hold buffer in A0's
-  layout, which the A1 ECO cannot add.
-- Commit `4ebbf95` adds a bench phase after the whole runs, so no whole run
-  has run that bench; the bench of every level passes with it in the CI
-  trial of `4ebbf95`, and the lane's mutation run alone catches mutant 17
-  with it.
+- The egress idle rule is not proven for every order of returns and every
+  bundle length (review item N10). The first beat of a bundle of three or
+  more beats can still take the macro of the read before it, since its
+  layout is fixed when it arrives. The holding entry search
+  (`python3 model/holding_entries.py --egress`, an abstraction looser than
+  the lane) finds a held read that delays a beat the segment cutter could
+  need, after a short bundle and two three-beat bundles that each start on
+  the macro of the read before them, while a two-beat bundle arrives; a
+  fourth entry does not remove it. No such hold was reached in the lane:
+  the return path model holds no read in 17,984 random return orders and in
+  2,000 orders built around such runs, and the bench has none. With only
+  one- and two-beat bundles read, the search shows that no read ever waits.
 - Review items still open (*Design review*): both directions at full rate
   exceed the HBM command budget (C2, high); the start-up from an empty lane
   is not measured (C3); the interface's conditions on the close rule's
-  figures (C4); the lane runs at 54% against the required 52% (C5); the early
-  close cannot be judged at the pins (C6); a marked bundle can lead to a
-  forced close (C7); and N2, N3 and N6 of the last review, accepted with
-  their reasons.
-- Mutants that survive, with no better test written yet: the lane's 2 and
-  control 99, 104 and 109 (`hbp_lane-run16`), the scheduler's 11, 17 and 26
-  and control 93 and 98 (`hbp_sched-run11`, and the same in
-  `hbp_sched_a1-run9`), the slice's 4 and 13 and control 91, 96, 98, 103 and 104 (`hbp_slice-run13`), and in the A1 slice the same and 10, a bit of one queue's sequence number in lane 1 held at 0 (`hbp_slice_a1-run6`; by a reading of the RTL and the scoreboard it shows only from a queue's 33rd bundle in one run, not simulated). A reading of the RTL,
-  not confirmed by simulation, finds the slot search behind the lane's 2 and
-  109 unreachable with 64 slots for 64 queues (the slot count reaches zero
-  only when every queue has a bundle open, and a queue with an open bundle
-  never asks for a forced close), the lane's 104 without effect or with
-  effect only on timing that the specification leaves free, and the lane's
-  99 reachable by a self-close that finds a fresh bundle in its slot, for
-  which a case is still to be written. In the scheduler, the same kind of
-  reading finds 11 (the free cache's write enable held high, which rewrites
-  only the word just popped) and 93 (a drain slot loaded in every cycle,
-  read only under its valid) without effect at the pins, 17 and 26 changing
-  only a claim's cycle or one cycle of `w_rd2_ready` at 62 waiting reads,
-  which the specification leaves free, and 98 (pc1's write burst spacing)
-  catchable by writes of four lanes queued on pc1 at once, a case still to
-  be written.
-- The bench's twelve runs stayed under the 40 s that the sign-off advises
-  for gate-level simulation and mutants in the slice's runs, but took 43 s
-  in the lane's run and 50 s in the scheduler's (`hbp_lane-run16`,
-  `hbp_sched-run11`), which note that this makes those checks slow; the
-  margin rests on the machine's load.
+  figures (C4); the lane runs at 54.5% against the required 52% (C5); the
+  early close cannot be judged at the pins (C6); a marked bundle can lead
+  to a forced close (C7); N2, N3 and N6 of the earlier review, accepted with
+  their reasons; and N10.
+- Case C6 of `+test=returns` (commit `25871cf`) came after the whole runs,
+  so no whole run has run that bench; the lane's mutation run alone on it
+  (`hbp_lane-mutants2`) passes and catches the lane's mutant 1.
+- Mutants that survive, with no better test written yet: the lane's 3 and
+  control 99 and 105
+  (`hbp_lane-run17`); the scheduler's 11, 17 and 26 and control 93 and 98
+  (`hbp_sched-run12`, and the same in `hbp_sched_a1-run10`); the slice's 10
+  (one bit of a beat read from the first holding entry in lane 2) and 13 and
+  control 95, 97, 101 and 102 (`hbp_slice-run14`), and in the A1 slice the
+  same and 9 (`hbp_slice_a1-run7`). A
+  reading of the RTL from earlier runs, not confirmed by simulation, finds
+  the scheduler's 11 (the free cache's write enable held high, which
+  rewrites only the word just popped) and 93 (a drain slot loaded in every
+  cycle, read only under its valid) without effect at the pins, 17 and 26
+  changing only a claim's cycle or one cycle of `w_rd2_ready` at 62 waiting
+  reads, which the specification leaves free, and 98 (pc1's write burst
+  spacing) catchable by writes of four lanes queued on pc1 at once, a case
+  still to be written. The lane's 99 (a self-close that finds a fresh bundle
+  in its slot) also still needs a case.
+- The bench's runs take 54 s in the lane's run and 47 s in the scheduler's
+  (`hbp_lane-run17`, `hbp_sched-run12`), over the 40 s that the sign-off
+  advises for gate-level simulation and mutants; case C5 added about 10 s,
+  and case C6 adds about 10,000 cycles more.
 - Weaknesses:
   - The egress idle check judges only the cycles in which a segment is
-    available, and no bench case reaches review item N7.
+    available. Case C6 reaches two writes parked in one cycle with an entry
+    held at only a few of its ready delays, found with the return path
+    model; a change in return timing could move it off that state.
   - The ingress round-robin case judges one 10,000-cycle window a lane, not
     every window; lane 0 over 60 queues keeps 88 segments of margin.
   - The scoreboard accepts every close of a bundle at 168 bytes or nine ends
@@ -230,9 +237,9 @@ Open:
     keeps slots short; the count of near-full bundles is judged through the
     rates of `+test=ingress_round_robin` and its third phase, and the
     nine-end route is not judged as a duty.
-  - Case C4 of `+test=returns` failed on the RTL before the change only at
-    one release order and three offsets; a change in return timing could
-    move the fault outside its sweep.
+  - Cases C4 and C5 of `+test=returns` failed on the RTL before their
+    changes only at some offsets; a change in return timing could move a
+    fault outside their sweeps.
   - The random-order floor rests on scratch runs outside the bench, and no
     bench run checks it. The scoreboard's early-close check counts from the
     last early close, not from any close.
