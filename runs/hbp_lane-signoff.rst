@@ -325,8 +325,9 @@ locked limits compared. It passed 28 checks in 35 minutes at seven jobs
 
 Survivor 1 inverts ``hold_load_second[2]``, which loads the third entry
 with the second of two writes parked in one cycle; the mutant loses that
-write where exactly one of the first two entries is free, and keeps a
-second copy elsewhere. The bench never reads a beat so lost. The return
+write where exactly one of the first two entries is free (and, where both
+are free, loads the third entry with a needless copy). The bench of this
+run never reads a beat so lost. The return
 path model parks two writes in 6,470 cycles of 400 random return orders
 (``python3 model/return_sim.py search --seeds 400 --first-seed 100001``),
 376 of them with an entry still held, so the state is reachable. Case C6
