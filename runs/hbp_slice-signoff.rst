@@ -51,7 +51,11 @@ from the first holding entry loses that bit; survivor 9 (A1 only) holds a
 bit of one queue's sequence number at 0 in lane 1; survivor 13 stops lane
 1's slot search. The control survivors change a slot's load priority, a
 packer commit, a staging row write and the window's room test in one lane
-each. None was analysed further in this pass.
+each. None was analysed further in this pass. A sign-off run of the
+slice's mutants alone on the bench of ``25871cf``, which adds case C6 of
+``+test=returns`` (``hbp_slice-mutants1``, ``signoff run --only mutants``,
+17 minutes at six jobs), gives the same: 28 of 30 (10, 13), control 16 of
+20. Case C6 builds its state in lane 1, and survivor 10 sits in lane 2.
 
 Whole runs on route-slice-20
 ----------------------------
