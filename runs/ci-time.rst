@@ -255,3 +255,12 @@ of it, the slice's bench 143 s and the model's tests 134 s. On a CI
 machine's 15 cores ``.ci/run`` runs four groups side by side, and the
 mutants group alone sets the time, as in the trials above. Later commits
 change documents and run records only.
+
+Trial at 4c35170
+----------------
+
+``.ci/run`` ran on a clean clone of commit ``4c35170`` (case C6 of
+``+test=returns`` and the records of the fourth ``make signoff``) with an
+empty HOME, held to eight cores by ``taskset`` beside a sign-off run of the
+slice's mutants, so it ran two groups side by side. It passed all 21 steps
+in 1,343 s. Later commits change run records only.
