@@ -86,7 +86,7 @@ the four ports, which move one bundle in 8 cycles each, or 0.5 bundles per
 cycle in all, while four lanes at one segment per cycle each way need about
 0.53 with 240-byte bundles.
 
-`make ci` passed at commit `3fc069b` in a clean clone with an empty HOME
+`make ci` passed at commit `4c35170` in a clean clone with an empty HOME
 ([runs/ci-time.rst](runs/ci-time.rst)).
 
 ## Using the repository
@@ -177,8 +177,8 @@ Closed:
 - No ECO script or patch stands outside the build: the A1 ECOs and patches
   in `eco/` are run by `make eco-LEVEL` and `make a1-sources` on the new A0
   layouts, and the lane's hold repair is a stage of its flow.
-- CI passes in a clean clone with an empty HOME (`make ci` of `3fc069b`, 21
-  of 21 steps in 2,757 s on four cores beside the sign-off;
+- CI passes in a clean clone with an empty HOME (`make ci` of `4c35170`, 21
+  of 21 steps in 1,343 s on eight cores beside a sign-off run;
   [runs/ci-time.rst](runs/ci-time.rst)).
 
 Open:
@@ -203,8 +203,10 @@ Open:
   to a forced close (C7); N2, N3 and N6 of the earlier review, accepted with
   their reasons; and N10.
 - Case C6 of `+test=returns` (commit `25871cf`) came after the whole runs,
-  so no whole run has run that bench; the lane's mutation run alone on it
-  (`hbp_lane-mutants2`) passes and catches the lane's mutant 1.
+  so no whole run has run that bench; the mutation runs alone on it pass
+  (`hbp_lane-mutants2`, which catches the lane's mutant 1, and
+  `hbp_slice-mutants1`, 28 of 30 and 16 of 20 as before), and the bench of
+  every level passes in the CI trial of `4c35170`.
 - Mutants that survive, with no better test written yet: the lane's 3 and
   control 99 and 105
   (`hbp_lane-run17`); the scheduler's 11, 17 and 26 and control 93 and 98
