@@ -681,10 +681,22 @@ covers every reachable state.
        bundles read, no wait delays any beat.
      - medium
      - None yet. Placing the longer bundles by the reads would need the
-       lengths of bundles not yet arrived; a bubble at such a start (N12)
-       costs the cycle it would save; a fourth entry does not remove the
-       path (the search finds one after more runs of a short and a
-       three-beat bundle, in 8,759,559 states).
+       lengths of bundles not yet arrived, which a read request does not
+       carry; a bubble at such a start (N12) costs the cycle it would save.
+       While the window reads one beat a cycle and a full bundle arrives,
+       the two macros serve two accesses a cycle, all they have, so a read
+       order that takes one macro more often than the other moves writes
+       into the entries for as long as both rates last. Each of these
+       changes still leaves a path with ``--egress``: a fourth entry (after
+       repeated runs of a two-beat bundle and a three-beat bundle that
+       starts on the macro of the read before it, which read that macro in
+       three reads of five; 8,759,559 states), a window of four beats
+       (``--window 4``, the same path; 6,653,938 states), a short bundle's
+       read taken from the macro that parks the fewest writes in its cycle
+       (``--short-reads balance``; 3,621,326 states), and three-beat
+       bundles written to both macros (``--dual-most 3``, where three
+       cycles of two writes each meet reads at one a cycle; 773,037
+       states).
      - Open. ``python3 model/holding_entries.py --egress`` prints the
        path. The return path model found no held read followed by an idle
        egress in

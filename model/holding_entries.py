@@ -7,6 +7,11 @@ WIRE_BEATS = 8
 BUFFERS = 16
 WINDOW_BEATS = 3
 
+# Bank of a short bundle's read: the one that the last read did not take, or, with
+# --short-reads balance, chosen in each cycle to park the fewest writes
+SHORT_READS = "alternate"
+BALANCE = "balance"
+
 # Segments cut since a longer bundle's first beat left the window, counted up to a bound
 # past which every later beat of the bundle may leave at once
 SINCE_CAP = 14
@@ -84,11 +89,11 @@ def reads_of(state, dual_most, longer_least, repeats):
     if left > 0:
         result.append((next_bank, "last" if left == 1 else "middle", left - 1, 1 - next_bank, False))
     elif left < 0:
-        result.append((1 - last, "short_last" if left == -1 else "short", left + 1, 0, False))
+        result.append((short_bank(last), "short_last" if left == -1 else "short", left + 1, 0, False))
     elif stored > 0:
         for beats in range(1, dual_most + 1):
             kind = "short_last" if beats == 1 else "short"
-            result.append((1 - last, kind, -(beats - 1), 0, True))
+            result.append((short_bank(last), kind, -(beats - 1), 0, True))
             result.append((None, kind, -(beats - 1), 0, True))
         for first in (0, 1):
             repeat_allowed = repeats and not (longer_before and repeated)
@@ -97,6 +102,21 @@ def reads_of(state, dual_most, longer_least, repeats):
                     result.append((first, "first", beats - 1, 1 - first, True))
                 result.append((None, "first", beats - 1, 1 - first, True))
     return result
+
+
+def short_bank(last):
+    return 1 - last if SHORT_READS == "alternate" else BALANCE
+
+
+def balance_bank(waiting, writes, last):
+    """The bank whose read parks the fewest writes less the entries that drain, else the one not read last"""
+    best = None
+    for bank in (1 - last, last):
+        parks = sum(1 for w in writes if w == bank or waiting[w] > 0)
+        drains = sum(1 for b in (0, 1) if b != bank and waiting[b] > 0)
+        if best is None or parks - drains < best[0]:
+            best = (parks - drains, bank)
+    return best[1]
 
 
 def search(entries=3, dual_most=2, longer_least=3, repeats=True):
@@ -113,19 +133,21 @@ def search(entries=3, dual_most=2, longer_least=3, repeats=True):
         for freed, since_after in frees_of(window, since):
             reads = reads_of(state, dual_most, longer_least, repeats) if len(freed) < WINDOW_BEATS else [None]
             for read in reads:
-                if read is None:
-                    bank, window_after, left_after, next_after, new = None, freed, left, next_bank, False
-                    kind = None
-                else:
-                    bank, kind, left_after, next_after, new = read
-                    window_after = freed + (kind,)
-                last_after = last if bank is None else bank
-                longer_after, repeated_after = longer_before, repeated
-                if new:
-                    longer_after = kind == "first"
-                    repeated_after = longer_after and longer_before and bank == last
-                stored_read = stored - (1 if new else 0)
                 for writes, arrival_after in arrivals_of(arrival, dual_most):
+                    if read is None:
+                        bank, window_after, left_after, next_after, new = None, freed, left, next_bank, False
+                        kind = None
+                    else:
+                        bank, kind, left_after, next_after, new = read
+                        window_after = freed + (kind,)
+                    if bank == BALANCE:
+                        bank = balance_bank((waiting0, waiting1), writes, last)
+                    last_after = last if bank is None else bank
+                    longer_after, repeated_after = longer_before, repeated
+                    if new:
+                        longer_after = kind == "first"
+                        repeated_after = longer_after and longer_before and bank == last
+                    stored_read = stored - (1 if new else 0)
                     starts = arrival[0] == WIRE_BEATS and arrival_after[0] != WIRE_BEATS
                     if starts and stored_read + 2 > BUFFERS:
                         continue
@@ -175,15 +197,19 @@ def search_egress(entries=3, dual_most=2, longer_least=3, repeats=True):
                 trace.append((state, previous))
             return list(reversed(trace)), len(seen)
         for freed, since_after in frees_of(window, since):
-            room = len(freed) + (1 if pending is not None else 0) <= 2
+            room = len(freed) + (1 if pending is not None else 0) <= WINDOW_BEATS - 1
             for ready in ([True] if stored_next else [False, True]):
                 reads = [None]
                 if ready and room:
                     view = (waiting0, waiting1, last, left, next_bank, (), 0, arrival, longer_before, repeated, stored)
                     reads = [read for read in reads_of(view, dual_most, longer_least, repeats) if read] or [None]
                 for read in reads:
-                    bank, kind, left_after, next_after, new = read if read else (None, None, left, next_bank, False)
                     for writes, arrival_after in arrivals_of(arrival, dual_most):
+                        # Each way the return goes on starts from the read as issued
+                        bank, kind, left_after, next_after, new = read if read else (None, None, left, next_bank, False)
+                        if bank == BALANCE:
+                            bank = balance_bank((waiting0, waiting1), writes, last)
+                        read_bank = bank
                         starts = arrival[0] == WIRE_BEATS and arrival_after[0] != WIRE_BEATS
                         waiting = (waiting0, waiting1)
                         held = False
@@ -215,13 +241,14 @@ def search_egress(entries=3, dual_most=2, longer_least=3, repeats=True):
                                       repeated_after, stored_read + (1 if starts else 0), ready and held,
                                       0 if held else min(hold_age + 1, 3))
                         if next_state not in seen:
-                            step = (read[0], read[1], writes, True) if held else (bank, kind, writes, False)
+                            step = (read_bank, read[1], writes, True) if held else (bank, kind, writes, False)
                             seen[next_state] = (state, step)
                             queue.append(next_state)
     return None, len(seen)
 
 
 def main():
+    global WINDOW_BEATS, SHORT_READS
     parser = argparse.ArgumentParser(description="Search the return buffer's holding entries for a held read")
     parser.add_argument("--entries", type=int, default=3)
     parser.add_argument("--dual-most", type=int, default=2, help="most written beats of a bundle put in both banks")
@@ -232,7 +259,12 @@ def main():
     parser.add_argument("--egress", action="store_true",
                         help="follow the window's timing and look for a held read that delays a beat the cutter "
                              "could need")
+    parser.add_argument("--window", type=int, default=WINDOW_BEATS, help="beats that the window holds")
+    parser.add_argument("--short-reads", choices=["alternate", BALANCE], default="alternate",
+                        help="bank of a short bundle's read: the one not read last, or the one that parks fewest")
     args = parser.parse_args()
+    WINDOW_BEATS = args.window
+    SHORT_READS = args.short_reads
     if args.egress:
         trace, states = search_egress(args.entries, args.dual_most, args.longer_least, not args.no_repeats)
         print(f"{states} states")

@@ -379,6 +379,13 @@ class HoldingEntryTest(unittest.TestCase):
         trace, _ = he.search(entries=2, dual_most=2, longer_least=9)
         self.assertIsNotNone(trace)
 
+    def test_balanced_read_parks_fewest(self):
+        # A write arriving for bank 1 parks only if bank 1 is read; an entry for bank 0
+        # drains only while bank 1 is read; with nothing to tell apart, the read alternates
+        self.assertEqual(he.balance_bank((0, 0), (1,), last=0), 0)
+        self.assertEqual(he.balance_bank((1, 0), (), last=1), 1)
+        self.assertEqual(he.balance_bank((0, 0), (0, 1), last=1), 0)
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -190,8 +190,12 @@ Open:
   (`python3 model/holding_entries.py --egress`, an abstraction looser than
   the lane) finds a held read that delays a beat the segment cutter could
   need, after a short bundle and two three-beat bundles that each start on
-  the macro of the read before them, while a two-beat bundle arrives; a
-  fourth entry does not remove it. No such hold was reached in the lane:
+  the macro of the read before them, while a two-beat bundle arrives.
+  Neither a fourth entry, a window of four beats, short reads taken from
+  the macro that parks the fewest writes, nor three-beat bundles written to
+  both macros removes it in that search (review item N10 gives the paths),
+  and placing longer bundles by the reads needs lengths that a read request
+  does not carry. No such hold was reached in the lane:
   the return path model holds no read in 17,984 random return orders and in
   2,000 orders built around such runs, and the bench has none. With only
   one- and two-beat bundles read, the search shows that no read ever waits.
