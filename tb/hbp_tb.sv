@@ -2233,7 +2233,7 @@ module hbp_tb;
   // fill in reverse order, then a full bundle and the next return arriving back to back while the
   // egress restarts. The case expects the lane's read count modulo 16 to pick the return buffer of
   // each read, and checks the tags for it.
-  localparam int REORDER_LANE = 1;
+  int reorder_lane = 1;
   localparam int REORDER_PORT = 3;
   localparam int REORDER_TIMEOUT = 4;
   localparam int REORDER_FIRST_BUFFER = 8;
@@ -2249,7 +2249,7 @@ module hbp_tb;
   int reorder_full [$];
   int reorder_single [4][$];
 
-  // Lane 1's read commands as port * 16 + buffer, its returns and its egress
+  // The lane's read commands as port * 16 + buffer, its returns and its egress
   bit reorder_log = 0;
   int reorder_commands [$];
   int reorder_returns [$];
@@ -2264,14 +2264,14 @@ module hbp_tb;
   int reorder_failing = 0;
   string reorder_failures = "";
 
-  // Log lane 1 at the pins
+  // Log the case's lane (lane 1 but in case C7) at the pins
   always @(posedge clk) begin
     if (rst_n && reorder_log) begin
       for (int p = 0; p < 4; p++) begin
-        if (cmd_valid[p] === 1'b1 && cmd_write[p] === 1'b0 && int'(cmd_tag[p][5:4]) == REORDER_LANE) begin
+        if (cmd_valid[p] === 1'b1 && cmd_write[p] === 1'b0 && int'(cmd_tag[p][5:4]) == reorder_lane) begin
           reorder_commands.push_back(p * 16 + int'(cmd_tag[p][3:0]));
         end
-        if (rvalid[p] === 1'b1 && rready[p] === 1'b1 && int'(rtag[p][5:4]) == REORDER_LANE) begin
+        if (rvalid[p] === 1'b1 && rready[p] === 1'b1 && int'(rtag[p][5:4]) == reorder_lane) begin
           if (!reorder_in_return[p]) begin
             reorder_returns.push_back(int'(rtag[p][3:0]));
             reorder_first_beat[rtag[p][3:0]] = cycle;
@@ -2284,10 +2284,10 @@ module hbp_tb;
           end
         end
       end
-      if (out_ready[REORDER_LANE] === 1'b1 && reorder_ready_edge < 0) begin
+      if (out_ready[reorder_lane] === 1'b1 && reorder_ready_edge < 0) begin
         reorder_ready_edge = cycle;
       end
-      if (out_valid[REORDER_LANE] === 1'b1 && out_ready[REORDER_LANE] === 1'b1) begin
+      if (out_valid[reorder_lane] === 1'b1 && out_ready[reorder_lane] === 1'b1) begin
         reorder_sent.push_back(cycle);
       end
     end
@@ -2357,7 +2357,7 @@ module hbp_tb;
   task automatic reorder_prime();
     int reads;
     int start;
-    reads = RETURN_BUFFERS + (REORDER_FIRST_BUFFER - request_count[REORDER_LANE] % RETURN_BUFFERS +
+    reads = RETURN_BUFFERS + (REORDER_FIRST_BUFFER - request_count[reorder_lane] % RETURN_BUFFERS +
                               RETURN_BUFFERS) % RETURN_BUFFERS;
     for (int p = 0; p < 4; p++) begin
       return_release[p] = -1;
@@ -2365,17 +2365,17 @@ module hbp_tb;
       latency_max[p] = 1;
       credit_at_command[p] = 1;
     end
-    egress_ready_percent[REORDER_LANE] = 100;
+    egress_ready_percent[reorder_lane] = 100;
     for (int i = 0; i < reads; i++) begin
       start = cycle;
-      while (read_script[REORDER_LANE].size() > 0 || read_valid[REORDER_LANE] !== 1'b0 ||
-             reads_outstanding[REORDER_LANE] >= reorder_full.size()) begin
+      while (read_script[reorder_lane].size() > 0 || read_valid[reorder_lane] !== 1'b0 ||
+             reads_outstanding[reorder_lane] >= reorder_full.size()) begin
         if (cycle - start > 2000) begin
           fail("case C4: a priming read waited 2000 cycles");
         end
         @(posedge clk);
       end
-      read_script[REORDER_LANE].push_back(reorder_full[i % reorder_full.size()]);
+      read_script[reorder_lane].push_back(reorder_full[i % reorder_full.size()]);
     end
     wait_reads_idle(4000, "case C4 priming");
   endtask
@@ -2404,7 +2404,7 @@ module hbp_tb;
     string text;
 
     reorder_prime();
-    idle_first = egress_idle[REORDER_LANE];
+    idle_first = egress_idle[reorder_lane];
 
     // Requests in order: buffers 8 to 15 on pc0, 0 to 3 on their ports, P, one more on pc1, and M
     next_single = '{0, 0, 0, 0};
@@ -2438,7 +2438,7 @@ module hbp_tb;
     end
 
     // Hold w_out1 and every return, and request
-    egress_ready_percent[REORDER_LANE] = 0;
+    egress_ready_percent[reorder_lane] = 0;
     for (int p = 0; p < 4; p++) begin
       return_release[p] = 0;
     end
@@ -2451,7 +2451,7 @@ module hbp_tb;
     reorder_in_return = '{0, 0, 0, 0};
     reorder_log = 1;
     foreach (order[i]) begin
-      read_script[REORDER_LANE].push_back(address_of[order[i]]);
+      read_script[reorder_lane].push_back(address_of[order[i]]);
     end
     start = cycle;
     while (reorder_commands.size() < REORDER_READS) begin
@@ -2501,7 +2501,7 @@ module hbp_tb;
     next_set = gap == 0;
     while (!ready_set || !next_set) begin
       if (!ready_set && cycle >= ready_target - 1) begin
-        egress_ready_percent[REORDER_LANE] = 100;
+        egress_ready_percent[reorder_lane] = 100;
         ready_set = 1;
       end
       if (!next_set && cycle >= last_predicted + gap - 1) begin
@@ -2544,7 +2544,7 @@ module hbp_tb;
                      reorder_ready_edge - reorder_last_beat[REORDER_FULL],
                      reorder_first_beat[REORDER_NEXT] - reorder_last_beat[REORDER_FULL] - 1, offset, gap));
     end
-    idle = egress_idle[REORDER_LANE] - idle_first;
+    idle = egress_idle[reorder_lane] - idle_first;
     note($sformatf("case C4: buffers 0 to 3 on pc%0d/%0d/%0d/%0d, releases %0d %0d %0d %0d, returns%s, P's beats at edges %0d to %0d, M's from %0d, ready from %0d (offset %0d), P's first two segments taken at edges %0d and %0d; w_out1 idle with a segment available in %0d cycles",
                    channel_of[0], channel_of[1], channel_of[2], channel_of[3], release_order[0],
                    release_order[1], release_order[2], release_order[3], text,
@@ -2702,24 +2702,24 @@ module hbp_tb;
     int reads;
     int start;
     full = interleave_bundles[INTERLEAVE_FULL][channel];
-    reads = RETURN_BUFFERS + (RETURN_BUFFERS - request_count[REORDER_LANE] % RETURN_BUFFERS) % RETURN_BUFFERS;
+    reads = RETURN_BUFFERS + (RETURN_BUFFERS - request_count[reorder_lane] % RETURN_BUFFERS) % RETURN_BUFFERS;
     for (int p = 0; p < 4; p++) begin
       return_release[p] = -1;
       latency_min[p] = 1;
       latency_max[p] = 1;
       credit_at_command[p] = 1;
     end
-    egress_ready_percent[REORDER_LANE] = 100;
+    egress_ready_percent[reorder_lane] = 100;
     for (int i = 0; i < reads; i++) begin
       start = cycle;
-      while (read_script[REORDER_LANE].size() > 0 || read_valid[REORDER_LANE] !== 1'b0 ||
-             reads_outstanding[REORDER_LANE] >= full.size()) begin
+      while (read_script[reorder_lane].size() > 0 || read_valid[reorder_lane] !== 1'b0 ||
+             reads_outstanding[reorder_lane] >= full.size()) begin
         if (cycle - start > 2000) begin
           fail("case C5: a priming read waited 2000 cycles");
         end
         @(posedge clk);
       end
-      read_script[REORDER_LANE].push_back(full[i % full.size()]);
+      read_script[reorder_lane].push_back(full[i % full.size()]);
     end
     wait_reads_idle(4000, "case C5 priming");
   endtask
@@ -2782,7 +2782,7 @@ module hbp_tb;
     end
 
     // Hold w_out1 and every return, and request
-    egress_ready_percent[REORDER_LANE] = 0;
+    egress_ready_percent[reorder_lane] = 0;
     for (int p = 0; p < 4; p++) begin
       return_release[p] = 0;
     end
@@ -2795,7 +2795,7 @@ module hbp_tb;
     reorder_in_return = '{0, 0, 0, 0};
     reorder_log = 1;
     for (int b = 0; b < INTERLEAVE_READS; b++) begin
-      read_script[REORDER_LANE].push_back(address_of[b]);
+      read_script[reorder_lane].push_back(address_of[b]);
     end
     start = cycle;
     while (reorder_commands.size() < INTERLEAVE_READS) begin
@@ -2813,8 +2813,8 @@ module hbp_tb;
     end
 
     // Let B and then C return everything
-    idle_first = egress_idle[REORDER_LANE];
-    available_first = egress_available[REORDER_LANE];
+    idle_first = egress_idle[reorder_lane];
+    available_first = egress_available[reorder_lane];
     interleave_release(channel_b, INTERLEAVE_ODD_READS);
     interleave_release(channel_c, INTERLEAVE_EVEN_READS);
     wait_cycles(4);
@@ -2832,7 +2832,7 @@ module hbp_tb;
     full_set = gap == 0;
     while (!ready_set || !full_set) begin
       if (!ready_set && cycle >= first_predicted + delay - 1) begin
-        egress_ready_percent[REORDER_LANE] = 100;
+        egress_ready_percent[reorder_lane] = 100;
         ready_set = 1;
       end
       if (!full_set && cycle >= last_predicted + gap - 1) begin
@@ -2882,8 +2882,8 @@ module hbp_tb;
                      reorder_last_beat[INTERLEAVE_FIRST_FULL], reorder_first_beat[INTERLEAVE_FIRST_FULL + 1],
                      reorder_ready_edge, name));
     end
-    idle = egress_idle[REORDER_LANE] - idle_first;
-    available = egress_available[REORDER_LANE] - available_first;
+    idle = egress_idle[reorder_lane] - idle_first;
+    available = egress_available[reorder_lane] - available_first;
     note($sformatf("case C5: %s: returns%s, buffer 0's beats at edges %0d to %0d, buffer 14's from %0d, ready from %0d, segments taken from %0d to %0d; w_out1 idle with a segment available in %0d of %0d cycles",
                    name, text, reorder_first_beat[0], reorder_last_beat[0],
                    reorder_first_beat[INTERLEAVE_FIRST_FULL], reorder_ready_edge, reorder_sent[0],
@@ -3040,17 +3040,17 @@ module hbp_tb;
       latency_max[p] = 1;
       credit_at_command[p] = 1;
     end
-    egress_ready_percent[REORDER_LANE] = 100;
+    egress_ready_percent[reorder_lane] = 100;
     for (int i = 0; i < RETURN_BUFFERS; i++) begin
       start = cycle;
-      while (read_script[REORDER_LANE].size() > 0 || read_valid[REORDER_LANE] !== 1'b0 ||
-             reads_outstanding[REORDER_LANE] >= full.size()) begin
+      while (read_script[reorder_lane].size() > 0 || read_valid[reorder_lane] !== 1'b0 ||
+             reads_outstanding[reorder_lane] >= full.size()) begin
         if (cycle - start > 2000) begin
           fail("case C6: a priming read waited 2000 cycles");
         end
         @(posedge clk);
       end
-      read_script[REORDER_LANE].push_back(full[i % full.size()]);
+      read_script[reorder_lane].push_back(full[i % full.size()]);
     end
     wait_reads_idle(4000, "case C6 priming");
   endtask
@@ -3127,12 +3127,12 @@ module hbp_tb;
     end
 
     // Hold w_out1 and every return, and request
-    egress_ready_percent[REORDER_LANE] = 0;
+    egress_ready_percent[reorder_lane] = 0;
     for (int p = 0; p < 4; p++) begin
       return_release[p] = 0;
     end
     wait_cycles(2);
-    first_buffer = request_count[REORDER_LANE] % RETURN_BUFFERS;
+    first_buffer = request_count[reorder_lane] % RETURN_BUFFERS;
     full_buffer = (first_buffer + full_read) % RETURN_BUFFERS;
     last_buffer = (first_buffer + last_read) % RETURN_BUFFERS;
     reorder_commands.delete();
@@ -3143,7 +3143,7 @@ module hbp_tb;
     reorder_in_return = '{0, 0, 0, 0};
     reorder_log = 1;
     foreach (address_of[i]) begin
-      read_script[REORDER_LANE].push_back(address_of[i]);
+      read_script[reorder_lane].push_back(address_of[i]);
     end
     start = cycle;
     while (reorder_commands.size() < address_of.size()) begin
@@ -3182,7 +3182,7 @@ module hbp_tb;
     release_set = 0;
     while (!ready_set || !release_set) begin
       if (!ready_set && cycle >= ready_target - 1) begin
-        egress_ready_percent[REORDER_LANE] = 100;
+        egress_ready_percent[reorder_lane] = 100;
         ready_set = 1;
       end
       if (!release_set && cycle >= release_edge) begin
@@ -3270,9 +3270,174 @@ module hbp_tb;
     note($sformatf("case C6: %0d trials, each segment checked against its bundle", double_park_trials));
   endtask
 
+  // Case C7: a lane reads a run of one- and two-beat bundles that have all arrived and then a full
+  // bundle X that arrives as the reads reach it. X's first beat is written while the macro that its
+  // layout names is read for the run's last beat, so it waits in the first holding entry, and the
+  // read of it in the next cycle takes it from that entry; so does X's third beat. With ready low the
+  // unpacker holds about seven beats of the run, so the run has ten bundles, and X is released
+  // around the edge at which the reads reach it. Whether the run's last read and X's first beat
+  // meet on one macro follows the lane's tables, so each edge runs with the run's first bundle
+  // returned while the egress runs, which puts one beat past the macros, and without. Each trial
+  // reads one of two full bundles, since a beat's bits show a fault only where they are set. Every
+  // lane runs the case, and the egress check compares each segment with its bundle.
+  localparam int ENTRY_READ_RUN = 10;
+  localparam int ENTRY_READ_EARLIEST = 2;
+  localparam int ENTRY_READ_LATEST = 4;
+  localparam int ENTRY_READ_FULL = 2;
+
+  int entry_read_trials = 0;
+
+  task automatic entry_read_trial(int lane, int channel_b, int channel_c, int run, bit bypass_first, int full,
+                                  int offset);
+    int address_of [$];
+    int port_of [$];
+    int start;
+    int ready_edge;
+    int release_edge;
+    bit ready_set;
+    bit release_set;
+    int first_buffer;
+    int full_buffer;
+
+    for (int i = 0; i < run; i++) begin
+      address_of.push_back(double_park_bundles[i % 2 == 0 ? DOUBLE_PARK_ONE_BEAT : DOUBLE_PARK_TWO_BEATS][channel_b][i / 2]);
+      port_of.push_back(channel_b);
+    end
+    address_of.push_back(double_park_bundles[DOUBLE_PARK_FULL][channel_c][full]);
+    port_of.push_back(channel_c);
+
+    // Hold the lane's egress and every return, and request the run and X
+    reorder_lane = lane;
+    egress_ready_percent[lane] = 0;
+    for (int p = 0; p < 4; p++) begin
+      return_release[p] = 0;
+      latency_min[p] = 1;
+      latency_max[p] = 1;
+      credit_at_command[p] = 1;
+    end
+    wait_cycles(2);
+    first_buffer = request_count[lane] % RETURN_BUFFERS;
+    full_buffer = (first_buffer + run) % RETURN_BUFFERS;
+    reorder_commands.delete();
+    reorder_returns.delete();
+    reorder_sent.delete();
+    reorder_ready_edge = -1;
+    reorder_port_returns = '{0, 0, 0, 0};
+    reorder_in_return = '{0, 0, 0, 0};
+    reorder_log = 1;
+    foreach (address_of[i]) begin
+      read_script[lane].push_back(address_of[i]);
+    end
+    start = cycle;
+    while (reorder_commands.size() < address_of.size()) begin
+      if (cycle - start > 2000) begin
+        fail($sformatf("case C7: lane %0d: %0d of %0d reads commanded in 2000 cycles", lane,
+                       reorder_commands.size(), address_of.size()));
+      end
+      @(posedge clk);
+    end
+    foreach (port_of[i]) begin
+      if (reorder_commands[i] != port_of[i] * 16 + (first_buffer + i) % RETURN_BUFFERS) begin
+        fail($sformatf("case C7: lane %0d: read %0d went to pc%0d buffer %0d, not pc%0d buffer %0d; the case was not made",
+                       lane, i, reorder_commands[i] / 16, reorder_commands[i] % 16, port_of[i],
+                       (first_buffer + i) % RETURN_BUFFERS));
+      end
+    end
+
+    // Let B return the run, the first bundle with the egress running if asked, then raise ready and
+    // let C go, each at its edge
+    if (bypass_first) begin
+      egress_ready_percent[lane] = 100;
+      return_release[channel_b] = 1;
+      start = cycle;
+      while (reorder_sent.size() < 1) begin
+        if (cycle - start > 200) begin
+          fail($sformatf("case C7: lane %0d: the run's first bundle did not leave in 200 cycles", lane));
+        end
+        @(posedge clk);
+      end
+      egress_ready_percent[lane] = 0;
+      wait_cycles(2);
+      reorder_ready_edge = -1;
+      return_release[channel_b] = run - 1;
+    end else begin
+      return_release[channel_b] = run;
+    end
+    start = cycle;
+    while (reorder_port_returns[channel_b] < run) begin
+      if (cycle - start > 200) begin
+        fail($sformatf("case C7: lane %0d: pc%0d did not return the run in 200 cycles", lane, channel_b));
+      end
+      @(posedge clk);
+    end
+    wait_cycles(4);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    ready_edge = cycle + 2 - (offset < 0 ? offset : 0);
+    release_edge = ready_edge + offset;
+    ready_set = 0;
+    release_set = 0;
+    while (!ready_set || !release_set) begin
+      if (!ready_set && cycle >= ready_edge - 1) begin
+        egress_ready_percent[lane] = 100;
+        ready_set = 1;
+      end
+      if (!release_set && cycle >= release_edge) begin
+        return_release[channel_c] = 1;
+        release_set = 1;
+      end
+      @(posedge clk);
+      #(period_ns / 4.0);
+    end
+    wait_reads_idle(2000, "case C7");
+    reorder_log = 0;
+    for (int p = 0; p < 4; p++) begin
+      return_release[p] = -1;
+    end
+
+    // Check that the trial made the case: the run returned before X, and X's first beat was taken
+    // two edges after its release
+    if (reorder_returns.size() != run + 1 || reorder_returns[run] != full_buffer) begin
+      fail($sformatf("case C7: lane %0d: %0d returns, the last to buffer %0d, not %0d; the case was not made",
+                     lane, reorder_returns.size(), reorder_returns.size() > 0 ? reorder_returns[reorder_returns.size() - 1] : -1,
+                     full_buffer));
+    end
+    if (reorder_first_beat[full_buffer] - reorder_ready_edge != offset + 2) begin
+      fail($sformatf("case C7: lane %0d: X's first beat at edge %0d, ready from %0d, not %0d edges apart; the case was not made",
+                     lane, reorder_first_beat[full_buffer], reorder_ready_edge, offset + 2));
+    end
+    note($sformatf("case C7: lane %0d, B pc%0d, C pc%0d, a run of %0d%s, X released %0d edges after ready: ready from %0d, X's beats at edges %0d to %0d, %0d segments taken from %0d to %0d",
+                   lane, channel_b, channel_c, run, bypass_first ? string'(" with the first sent as it arrived") : string'(""),
+                   offset, reorder_ready_edge, reorder_first_beat[full_buffer],
+                   reorder_last_beat[full_buffer], reorder_sent.size(), reorder_sent.size() > 0 ? reorder_sent[0] : -1,
+                   reorder_sent.size() > 0 ? reorder_sent[reorder_sent.size() - 1] : -1));
+    entry_read_trials++;
+  endtask
+
+  task automatic entry_read_case();
+    note("case C7: one- and two-beat bundles read at one a cycle into a full bundle that arrives as the reads reach it, on every lane");
+    entry_read_trials = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int full = 0; full < ENTRY_READ_FULL; full++) begin
+        for (int bypass_first = 0; bypass_first < 2; bypass_first++) begin
+          for (int offset = ENTRY_READ_EARLIEST; offset <= ENTRY_READ_LATEST; offset++) begin
+            entry_read_trial(lane, (lane + 1) % 4, (lane + 2) % 4, ENTRY_READ_RUN, bit'(bypass_first), full, offset);
+          end
+        end
+      end
+      egress_ready_percent[lane] = 100;
+    end
+    reorder_lane = 1;
+    for (int p = 0; p < 4; p++) begin
+      credit_at_command[p] = 0;
+    end
+    note($sformatf("case C7: %0d trials, each segment checked against its bundle", entry_read_trials));
+  endtask
+
   // Returns reordered across pseudo-channels, returns meeting at one lane, held returns let go in
   // reverse buffer order, held returns that fill alternate buffers from two pseudo-channels, and
-  // short returns read while a full bundle and a two-beat bundle arrive
+  // short returns read while a full bundle and a two-beat bundle arrive, and on every lane short
+  // returns read into a full bundle that arrives as the reads reach it
   task automatic test_returns();
     int start;
     int start_cycle;
@@ -3356,6 +3521,7 @@ module hbp_tb;
     reorder_case();
     interleave_case();
     double_park_case();
+    entry_read_case();
     final_drain();
   endtask
 
