@@ -121,12 +121,13 @@ class Counts:
     cycle_runs: int = 0
     double_parks: int = 0
     double_parks_held: int = 0
+    entry_reads: int = 0
     first_costly: object = None
 
     def add(self, other):
         for name in ["cycles", "bundles", "segments", "overflows", "wrong_beats", "held_reads", "costly_holds",
                      "idle_available", "idle_unexplained", "order_runs", "cycle_runs", "double_parks",
-                     "double_parks_held"]:
+                     "double_parks_held", "entry_reads"]:
             setattr(self, name, getattr(self, name) + getattr(other, name))
 
 
@@ -482,6 +483,7 @@ class ReturnPath:
             if read_enable and fetch_bank == bank:
                 hit = [e for e in waiting if e[1] == read_address]
                 read_tag = hit[0][2] if hit else self.banks[bank][read_address]
+                counts.entry_reads += bool(hit)
                 parked += arriving
             elif waiting:
                 self.banks[bank][waiting[0][1]] = waiting[0][2]
@@ -1144,7 +1146,7 @@ def main():
                   f"{t.order_runs:16d}  {t.cycle_runs:10d}")
         t = totals[SPECIFIED_RULES]
         print(f"{SPECIFIED_RULES.name()}: {t.double_parks} cycles parking two writes, {t.double_parks_held} of them "
-              f"with an entry still held")
+              f"with an entry still held; {t.entry_reads} reads of a beat that still waits in an entry")
         for rules in ALL_RULES:
             key, seed, result = worst[rules]
             print(f"{rules.name()}: {len(failing[rules])} seeds with a held read followed by an idle egress or a "
