@@ -343,3 +343,32 @@ the slot search's length compare, and control 105 holds the packer's
 ``close_now`` high inside ``new_must``; neither was analysed further. The
 bench now takes 54 s, over the 40 s that the sign-off advises for gate-level
 simulation and mutants, since case C5 adds 112 trials.
+
+On the bench with cases C6 and C7
+---------------------------------
+
+``hbp_lane-run18`` ran in the fifth ``make signoff`` (``runs/make-signoff.rst``),
+of commit ``0ef90a3``, on the same layout, ``route-lane-12``, which that
+``make signoff`` kept since its inputs had not changed. The bench now has
+case C6 (two writes parked in one cycle with an entry held) and case C7 (on
+every lane, beats read from the first holding entry) of ``+test=returns``.
+It passed 28 checks in 26 minutes at seven jobs, with the locked limits
+compared (excerpt ``hbp_lane-signoff-18.txt``)::
+
+    PASS  mutants      2 of 2 items passed, 1557 s
+    SIGNOFF PASS hbp_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +75.9 ps at SS and hold +14.0 ps at FF, drop 0.60% on VDD and 0.54%
+on VSS, 56.1 mW and coverage of 97.8% of lines and 96.1% of branches are
+those of ``hbp_lane-run17``. Mutants: 29 of 30 (survivor 3), control 18 of
+20 (survivors 99 and 105); mutant 1 of ``hbp_lane-run17`` is caught now, as
+in ``hbp_lane-mutants2``. The bench's runs took 46 s.
+
+Survivor 3 inverts a bit of the forced close's search for the fullest open
+bundle. The interface states that with 64 slots and 64 queues a forced
+close cannot happen (*Fornacite-HBP interfaces*, Bundles), and the lines of
+that search are among those that the bench never reaches
+(``hbp_slots.sv`` 319 to 322), so no test at the pins can reach the
+mutant; the sign-off's proof did not decide it. Control survivors 99
+(``p1_check_slot`` held at 0) and 105 (``close_now`` held at 1 inside
+``new_must``) still need cases.

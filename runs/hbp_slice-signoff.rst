@@ -1,6 +1,37 @@
 Slice sign-off
 ==============
 
+Whole runs on the bench with cases C6 and C7
+--------------------------------------------
+
+``hbp_slice-run15`` and ``hbp_slice_a1-run8`` (both with ``--record``,
+excerpts ``hbp_slice-signoff-run15.txt`` and
+``hbp_slice_a1-signoff-run8.txt``) ran on 2026-12-23 in the fifth ``make
+signoff``, of commit ``0ef90a3`` (*One make signoff from a clean checkout*,
+Fifth run), on the same layouts as the runs below (``route-slice-22`` and
+its A1 ECO), with the locked limits compared. The bench adds case C6 (two
+writes parked in one cycle with an entry held, lane 1) and case C7 (on
+every lane, beats of a full bundle read from the first holding entry) of
+``+test=returns``. Both end **SIGNOFF PASS**, with 29 and 30 checks. Every
+figure is that of the runs below: setup +42.5 ps at SS, hold +15.0 ps at
+FF, DRC 0, drop 0.70% and 0.78%, 252.7 mW, coverage 98.9% of lines and
+97.8% (A1 97.5%) of branches. Mutants: A0 28 of 30 (survivors 10 and 13),
+control 16 of 20 (95, 97, 101, 102); A1 27 of 30 (9, 10, 13), control the
+same four. The bench's runs took 46 s.
+
+Survivor 10 drops bit 165 of a beat that lane 2 reads from its first
+holding entry. Before case C7 no run of the bench read a beat from any
+entry. In the project's own simulator C7 reads four beats a lane from the
+first entry, two of them in lane 2 with bit 165 set, and a copy of the RTL
+that drops that bit of the first entry in every lane fails the bench in
+C7; in the sign-off's own simulation the mutant still survives, so the
+beats that it reads there from lane 2's first entry had that bit clear, or
+the reads fell elsewhere. C7 therefore does not yet catch mutant 10, and
+no case reads the second or third entry. Survivor 13 stops lane 1's
+forced-close search, which the interface states cannot act with 64 slots
+and 64 queues (*Fornacite-HBP interfaces*, Bundles), as survivor 3 of the
+lane's draw; the control survivors were not analysed further.
+
 Whole runs on route-slice-22
 ----------------------------
 

@@ -477,3 +477,54 @@ their manifest. The targets check measured the lane at 55.7% of its core
 (target 52%, window 50 to 56%), the scheduler at 55.2%, SLVT at 0.6%, 0.4%
 and 7.7% of the lane's, the scheduler's and the top's cells (1.9% over the
 slice), and spare cells at 2.22%, 2.49% and 5.27%.
+
+Fifth run, on the bench of 0ef90a3
+----------------------------------
+
+A ``make signoff`` of ``4ac9254`` in the main build, from 12:40 on
+2026-12-23, was stopped during the lane's whole run: the bench file changed
+in the working tree while that run was in its gate-level simulation, so the
+run no longer tested one bench. Its scheduler runs had passed. After
+``0ef90a3`` (case C7 of ``+test=returns``), ``make signoff`` ran again in
+the same build from 13:13. No layout input had changed since the fourth
+run, so every layout, view, ECO and XOR was kept, and the feed point
+comparison passed again with its self-test failing as it must. The
+partitions' whole runs took 26 minutes (lane, 7 jobs), and the scheduler's
+and the A1 scheduler's under 25 minutes at 4 jobs, side by side; the tops'
+runs took about 1 h 50 min side by side at 7 jobs each. Every run compared
+the locked limits and ran the bench with cases C6 and C7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Figures
+   * - ``hbp_lane-run18`` (``hbp_lane-signoff-18.txt``)
+     - **SIGNOFF PASS**, 28 checks
+     - as ``hbp_lane-run17``; mutants 29 of 30 (survivor 3), control 18
+       of 20 (99, 105); bench 46 s
+   * - ``hbp_sched-run13`` (``hbp_sched-signoff-13.txt``)
+     - **SIGNOFF PASS**, 28 checks
+     - as ``hbp_sched-run12``; mutants 27 of 30 (11, 17, 26), control 18
+       of 20 (93, 98); bench 44 s
+   * - ``hbp_sched_a1-run11`` (``hbp_sched_a1-signoff-11.txt``)
+     - **SIGNOFF PASS**, 29 checks
+     - as ``hbp_sched_a1-run10``; the same survivors
+   * - ``hbp_slice-run15`` (``hbp_slice-signoff-run15.txt``)
+     - **SIGNOFF PASS**, 29 checks
+     - setup +42.5 ps at SS, hold +15.0 ps at FF; drop 0.70% and 0.78%;
+       252.7 mW; coverage 98.9% and 97.8%; mutants 28 of 30 (10, 13),
+       control 16 of 20 (95, 97, 101, 102); bench 46 s
+   * - ``hbp_slice_a1-run8`` (``hbp_slice_a1-signoff-run8.txt``)
+     - **SIGNOFF PASS**, 30 checks
+     - setup +42.5 ps, hold +15.0 ps; frozen 10 of 10; coverage 98.9% and
+       97.5%; mutants 27 of 30 (9, 10, 13), control 16 of 20 (the same
+       four)
+
+Every own check passed and the ``make signoff`` ended ``signoff: every
+level signed off and every own check passed`` at 15:36, with the figures of
+the fourth run: the top's drop 0.775% on VDD and 0.877% on VSS, flat timing
+A0 +39.9 ps setup at SS and +14.3 ps hold at FF, A1 +36.0 and +14.3 ps, the
+lane at 55.7% of its core and the scheduler at 55.2%, and scan, reset,
+clock, spare, hand-off and manifest checks as before.
