@@ -2951,9 +2951,9 @@ module hbp_tb;
   localparam int DOUBLE_PARK_FULL = 3;
 
   // Queues of each lane that the fill writes, and the fewest bundles of each length that a
-  // pseudo-channel must hold for the trials
+  // pseudo-channel must hold for the trials of cases C6 and C7
   localparam int DOUBLE_PARK_QUEUES = 32;
-  localparam int DOUBLE_PARK_NEEDED [4] = '{2, 5, 1, 2};
+  localparam int DOUBLE_PARK_NEEDED [4] = '{5, 5, 1, 6};
 
   // Edges from the start of a trial to the release of X and Y, so that ready can rise before it
   localparam int DOUBLE_PARK_LEAD = 8;
@@ -3277,13 +3277,14 @@ module hbp_tb;
   // unpacker holds about seven beats of the run, so the run has ten bundles, and X is released
   // around the edge at which the reads reach it. Whether the run's last read and X's first beat
   // meet on one macro follows the lane's tables, so each edge runs with the run's first bundle
-  // returned while the egress runs, which puts one beat past the macros, and without. Each trial
-  // reads one of two full bundles, since a beat's bits show a fault only where they are set. Every
-  // lane runs the case, and the egress check compares each segment with its bundle.
+  // returned while the egress runs, which puts one beat past the macros, and without. The trials
+  // read six full bundles in turn, since a beat's bits show a fault only where they are set: with
+  // two, one lane's beats from the entry had the same bit clear in all four reads in one simulator.
+  // Every lane runs the case, and the egress check compares each segment with its bundle.
   localparam int ENTRY_READ_RUN = 10;
   localparam int ENTRY_READ_EARLIEST = 2;
   localparam int ENTRY_READ_LATEST = 4;
-  localparam int ENTRY_READ_FULL = 2;
+  localparam int ENTRY_READ_FULL = 6;
 
   int entry_read_trials = 0;
 
