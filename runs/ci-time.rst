@@ -264,3 +264,12 @@ Trial at 4c35170
 empty HOME, held to eight cores by ``taskset`` beside a sign-off run of the
 slice's mutants, so it ran two groups side by side. It passed all 21 steps
 in 1,343 s. Later commits change run records only.
+
+Trial at 6820b64
+----------------
+
+``.ci/run`` ran on a clean clone of commit ``6820b64`` (case C7 of
+``+test=returns`` with two full bundles, the holding entry search's fix and
+options, and the return path model's count of entry reads) with an empty
+HOME on the machine's 15 cores, beside a sign-off run of the slice's
+mutants for most of its time. It passed all 21 steps in 1,322 s.

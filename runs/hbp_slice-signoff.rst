@@ -26,8 +26,15 @@ first entry, two of them in lane 2 with bit 165 set, and a copy of the RTL
 that drops that bit of the first entry in every lane fails the bench in
 C7; in the sign-off's own simulation the mutant still survives, so the
 beats that it reads there from lane 2's first entry had that bit clear, or
-the reads fell elsewhere. C7 therefore does not yet catch mutant 10, and
-no case reads the second or third entry. Survivor 13 stops lane 1's
+the reads fell elsewhere. A copy of the RTL that prints each read from an
+entry showed, in the sign-off's simulation of the bench, four reads of lane
+2's first entry, all with bit 165 clear. Commit ``7c7b2d9`` has C7 read six
+full bundles in turn (144 trials): twelve first-entry reads a lane, three of
+them in lane 2 with bit 165 set. A sign-off run of the slice's mutants alone
+on that bench (``hbp_slice-mutants2``, ``signoff run --only mutants``, 17
+minutes at six jobs beside a CI trial) catches mutant 10: 29 of 30
+(survivor 13), control 16 of 20 (95, 97, 101, 102). No whole run has run
+that bench. No case reads the second or third entry. Survivor 13 stops lane 1's
 forced-close search, which the interface states cannot act with 64 slots
 and 64 queues (*Fornacite-HBP interfaces*, Bundles), as survivor 3 of the
 lane's draw; the control survivors were not analysed further.

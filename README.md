@@ -17,19 +17,18 @@ so the reversed returns of case C5 of `+test=returns` no longer idle the
 egress (48 of 112 trials did before). The slice's layout asks its core
 clock outputs for 15 ps more hold from the tree on (`eea83f3`), so that the
 metal-only A1 keeps hold at FF in flat timing, and the lane keeps the slice
-plan's outline as its cells grow (`9c4981f`). One `make signoff` of commit
-`9c4981f` in the main build rebuilt the changed layouts and ended
-**SIGNOFF PASS** for the lane (`hbp_lane-run17`), the scheduler
-(`hbp_sched-run12`) and the A1 scheduler (`hbp_sched_a1-run10`) on
-route-lane-12 and route-sched-9, and for the slice (`hbp_slice-run14`) and
-the A1 slice (`hbp_slice_a1-run7`) on route-slice-22 and its A1 ECO, with
+plan's outline as its cells grow (`9c4981f`). A `make signoff` of commit
+`9c4981f` in the main build rebuilt the changed layouts, and one of
+`0ef90a3`, whose bench adds cases C6 and C7 of `+test=returns`, kept them
+and ended **SIGNOFF PASS** for the lane (`hbp_lane-run18`), the scheduler
+(`hbp_sched-run13`) and the A1 scheduler (`hbp_sched_a1-run11`) on
+route-lane-12 and route-sched-9, and for the slice (`hbp_slice-run15`) and
+the A1 slice (`hbp_slice_a1-run8`) on route-slice-22 and its A1 ECO, with
 +42.5 ps of setup at SS and +15.0 ps of hold at FF, DRC 0 on 460 windows and
 a drop of 0.78% from the bump points
 ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)). Every run
-compared the lock, and every own check of that `make signoff` passed. Case
-C6 of `+test=returns` (commit `25871cf`) came after those runs; a sign-off
-run of the lane's mutants alone on it catches the lane's mutant 1 (see
-Open).
+compared the lock, and every own check of that `make signoff` passed
+([runs/make-signoff.rst](runs/make-signoff.rst), Fifth run).
 
 Flat timing with the SRAM derate meets setup and hold in every mode and
 corner of both steppings on route-slice-22: +39.9 ps of setup at SS and
@@ -55,7 +54,8 @@ route-sched-9, whose layout has not changed since.*
 Each figure names its run in [runs/runs.csv](runs/runs.csv), a record in
 [runs/](runs/), or the check that gives it. The partitions' layouts are
 route-lane-12 and route-sched-9 and the slice's route-slice-22, and the RTL
-and bench are those of `9c4981f` unless a row says otherwise. Every timing
+are those of `9c4981f`, and the bench that of `0ef90a3`, unless a row says
+otherwise. Every timing
 figure rests on typical-only SRAM views derated by 10% and is an estimate to
 that extent.
 
@@ -64,7 +64,7 @@ that extent.
 | Ingress, slowest lane, round robin over any number of queues | at least 990 segments per 1,000 cycles | 1,000 in `+test=workload`; `+test=ingress_round_robin` over 32, 40, 48, 56, 60, 62, 64 and 16 queues from an empty start: 9,988 to 10,000 segments in 10,000 cycles (9,818 to 7,328 over 32 to 56 queues on the RTL before `2b5b9ac`); 0.9998 and 0.9999 per cycle over 64 queues with one segment in five ending its packet (`ingress_round_robin_ends`); the reference model keeps 993 or more over 2 to 64 queues | met |
 | Egress, slowest lane | at least 990 segments per 1,000 cycles, and never idle with ready high and a segment available | 1,000 in `+test=workload`; no idle cycle in any bench run, cases C4 (57 trials of reversed returns, 12 idle on the RTL before `2b5b9ac`) and C5 of `+test=returns` (112 trials of short bundles returned in reverse around long ones, 48 idle on the RTL before `5ac93fc`) and `egress_held_short` included; the return path model holds no read in 17,984 random return orders and 2,000 built ones; the holding entry search shows that no read waits while one- and two-beat bundles are read, but finds a wait that could cost a cycle after runs of three-beat bundles, not reached in the lane (review item N10) | rate met; the idle rule met in every case run, not proven for every return order (N10) |
 | Return latency without contention | at most 9 cycles | 7 (`+test=workload`) | met |
-| Setup and hold, SS/TT/FF, func and shift | no negative slack | lane +75.9 ps setup at SS and +14.0 ps hold at FF (`hbp_lane-run17`), scheduler +101.1 / +17.7 ps (`hbp_sched-run12`), A1 scheduler +98.8 / +17.3 ps (`hbp_sched_a1-run10`), slice +42.5 / +15.0 ps (`hbp_slice-run14`), A1 slice +42.5 / +15.0 ps (`hbp_slice_a1-run7`); flat with the SRAM derate +39.9 ps setup at SS and +14.3 ps hold at FF, A1 +36.0 / +14.3 ps (`make flat-timing`, `make flat-timing-a1`) | met in every sign-off run and in flat timing of both steppings |
+| Setup and hold, SS/TT/FF, func and shift | no negative slack | lane +75.9 ps setup at SS and +14.0 ps hold at FF (`hbp_lane-run18`), scheduler +101.1 / +17.7 ps (`hbp_sched-run13`), A1 scheduler +98.8 / +17.3 ps (`hbp_sched_a1-run11`), slice +42.5 / +15.0 ps (`hbp_slice-run15`), A1 slice +42.5 / +15.0 ps (`hbp_slice_a1-run8`); flat with the SRAM derate +39.9 ps setup at SS and +14.3 ps hold at FF, A1 +36.0 / +14.3 ps (`make flat-timing`, `make flat-timing-a1`) | met in every sign-off run and in flat timing of both steppings |
 | Placed timing at SS, func and shift | within 5% of the period (WNS no worse than -59 ps) | not measured again on this RTL; the routed lane has +76.1 ps at SS in its flow (route-lane-12) | not rerun |
 | Lane cells | estimate 20,000, setting 40,000 (sign-off bar 1.5 times) | 41,030 at synthesis (17,301 registers; 40,012 before the third holding entry) | within the bar, 1,030 over the setting, over the corrected estimate of 35,000 |
 | Scheduler cells | estimate 18,000, limit 36,000 | 12,100 at synthesis | under the estimate |
@@ -72,14 +72,14 @@ that extent.
 | Outline | locked die areas: lane 34,850, scheduler 5,590, slice 227,500 um2; slice 1.4 times as tall as wide | lane 34,669 (314.71 x 110.16 um), scheduler 5,528, slice 226,210 um2 (404.35 x 559.44 um, 1.384) | met |
 | Utilization | 52% in the lanes, 54% in the scheduler | lane 54.5% at the floorplan with its core held at the plan's outline (55.7% placed), scheduler 54% (55.2% placed) (`make targets-check`) | lane deviates (review item C5) |
 | Channels between partitions | at most 12 um | 10.80 um each | met |
-| Slew | Liberty's limit, 320 ps | the electrical checks pass at every level of both steppings (`hbp_lane-run17`, `hbp_sched-run12`, `hbp_sched_a1-run10`, `hbp_slice-run14`, `hbp_slice_a1-run7`) | met |
+| Slew | Liberty's limit, 320 ps | the electrical checks pass at every level of both steppings (`hbp_lane-run18`, `hbp_sched-run13`, `hbp_sched_a1-run11`, `hbp_slice-run15`, `hbp_slice_a1-run8`) | met |
 | SLVT share | at most 32% at each level | placed cells: lane 0.6%, scheduler 0.4%, top 7.7% (4,366 of 56,458), 1.9% over the whole slice (`make targets-check`, route-slice-22) | met |
-| Static IR drop | 1.0% for each partition and 1.0% for the top, 2% along any path | lane 0.60% on VDD and 0.54% on VSS (`hbp_lane-run17`), scheduler 0.23% and 0.34% (`hbp_sched-run12`); slice 0.70% on VDD and 0.78% on VSS from its bump points with each partition at its own run's power (`hbp_slice-run14`, `hbp_slice_a1-run7`); the project's own analysis of the top's grid with each partition's power spread over its pins gives 0.775% on VDD and 0.877% on VSS, and at most 1.420% along a path into lane 3 with the lane's own drop (`make ir-top`, `make targets-check-hbp_slice`) | met |
+| Static IR drop | 1.0% for each partition and 1.0% for the top, 2% along any path | lane 0.60% on VDD and 0.54% on VSS (`hbp_lane-run18`), scheduler 0.23% and 0.34% (`hbp_sched-run13`); slice 0.70% on VDD and 0.78% on VSS from its bump points with each partition at its own run's power (`hbp_slice-run15`, `hbp_slice_a1-run8`); the project's own analysis of the top's grid with each partition's power spread over its pins gives 0.775% on VDD and 0.877% on VSS, and at most 1.420% along a path into lane 3 with the lane's own drop (`make ir-top`, `make targets-check-hbp_slice`) | met |
 | Spare cells | 2% of cell area, every cell within 25 um of each kind | lane 2.22%, farthest cell 15.7 um; scheduler 2.49%, 17.9 um; slice 291 clusters, 5.27%, 21.6 um (`make targets-check`, route-slice-22) | met |
-| DRC, LVS | clean (no class beyond a stock block's) | clean at every level of both steppings (`hbp_lane-run17`, `hbp_sched-run12`, `hbp_sched_a1-run10`, `hbp_slice-run14`, `hbp_slice_a1-run7`); the slice's deck ran on 460 of its 2,296 windows, as the sign-off draws them | met |
-| Coverage | 90% of lines and branches | lane 97.8/96.1% (`hbp_lane-run17`), scheduler 100/100% (`hbp_sched-run12`), slice 98.9/97.8% (`hbp_slice-run14`), A1 slice 98.9/97.5% | met |
-| Mutants | 70% of control mutants, 85% of all | lane 28/30, control 18/20 (`hbp_lane-run17`; 29/30 on the bench of `25871cf`, `hbp_lane-mutants2`); scheduler 27/30, control 18/20 (`hbp_sched-run12`), A1 the same (`hbp_sched_a1-run10`); slice 28/30, control 16/20 (`hbp_slice-run14`); A1 slice 27/30, control 16/20 (`hbp_slice_a1-run7`) | met |
-| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**: `hbp_lane-run17`, `hbp_sched-run12`, `hbp_sched_a1-run10`, `hbp_slice-run14`, `hbp_slice_a1-run7`, with the lock compared | met at every level of both steppings |
+| DRC, LVS | clean (no class beyond a stock block's) | clean at every level of both steppings (`hbp_lane-run18`, `hbp_sched-run13`, `hbp_sched_a1-run11`, `hbp_slice-run15`, `hbp_slice_a1-run8`); the slice's deck ran on 460 of its 2,296 windows, as the sign-off draws them | met |
+| Coverage | 90% of lines and branches | lane 97.8/96.1% (`hbp_lane-run18`), scheduler 100/100% (`hbp_sched-run13`), slice 98.9/97.8% (`hbp_slice-run15`), A1 slice 98.9/97.5% | met |
+| Mutants | 70% of control mutants, 85% of all | lane 29/30, control 18/20 (`hbp_lane-run18`); scheduler 27/30, control 18/20 (`hbp_sched-run13`), A1 the same (`hbp_sched_a1-run11`); slice 28/30, control 16/20 (`hbp_slice-run15`); A1 slice 27/30, control 16/20 (`hbp_slice_a1-run8`) | met |
+| Whole sign-off | SIGNOFF PASS | **SIGNOFF PASS**: `hbp_lane-run18`, `hbp_sched-run13`, `hbp_sched_a1-run11`, `hbp_slice-run15`, `hbp_slice_a1-run8`, with the lock compared | met at every level of both steppings |
 
 The ingress and egress rows are each measured alone. Both directions share
 the four ports, which move one bundle in 8 cycles each, or 0.5 bundles per
@@ -156,30 +156,32 @@ Closed:
   -1.6 ps on route-slice-20), since the A0 layout asks its core clock outputs
   for 15 ps more hold.
 - Every level of both steppings is signed off on the new RTL (**SIGNOFF
-  PASS**, `hbp_lane-run17`, `hbp_sched-run12`, `hbp_sched_a1-run10`,
-  `hbp_slice-run14`, `hbp_slice_a1-run7`), from one `make signoff` of
-  `9c4981f`, with the lock compared.
+  PASS**, `hbp_lane-run18`, `hbp_sched-run13`, `hbp_sched_a1-run11`,
+  `hbp_slice-run15`, `hbp_slice_a1-run8`), from one `make signoff` of
+  `0ef90a3` on the layouts of `9c4981f`, with the lock compared; its whole
+  runs test the bench with cases C6 and C7.
 - The project's own checks pass on route-lane-12, route-sched-9 and
   route-slice-22: the feed point comparison and its failing self-test, the
   A1 ECOs and the XOR through M1, scan shift and the routed reset check of
   both steppings, clock reports, target, leaf and spare-tie checks, the
   top's drop (`make ir-top`), flat timing of both steppings, the hand-off
   sets of A0 and A1 and their manifest, and every self-test
-  ([runs/make-signoff.rst](runs/make-signoff.rst), Fourth run).
-- The lane's mutant 1 of `hbp_lane-run17` (the third holding entry's load
-  for the second of two writes parked in one cycle) now has a test: case C6
-  of `+test=returns` (commit `25871cf`) catches it, in a simulator run and
-  in a sign-off run of the lane's mutants alone (`hbp_lane-mutants2`: 29 of
-  30, control 18 of 20).
+  ([runs/make-signoff.rst](runs/make-signoff.rst), Fourth and Fifth runs).
+- The lane's former mutant 1 (the third holding entry's load for the
+  second of two writes parked in one cycle) is caught in the whole run by
+  case C6 of `+test=returns` (`hbp_lane-run18`: 29 of 30).
+- The bench reads beats from a holding entry: case C7 of `+test=returns`
+  (`0ef90a3`), on every lane, reads the first and third beats of a full
+  bundle from the first entry, which no run of the bench did before.
 - The interface names both counts of the early close's bundles past the mark
   (168 bytes or nine packet ends, marked bundles left out), as the plan and
   the RTL count them.
 - No ECO script or patch stands outside the build: the A1 ECOs and patches
   in `eco/` are run by `make eco-LEVEL` and `make a1-sources` on the new A0
   layouts, and the lane's hold repair is a stage of its flow.
-- CI passes in a clean clone with an empty HOME (`make ci` of `4c35170`, 21
-  of 21 steps in 1,343 s on eight cores beside a sign-off run;
-  [runs/ci-time.rst](runs/ci-time.rst)).
+- CI passes in a clean clone with an empty HOME (`make ci` of `6820b64`, 21
+  of 21 steps in 1,322 s on 15 cores beside a sign-off run of the slice's
+  mutants; [runs/ci-time.rst](runs/ci-time.rst)).
 
 Open:
 
@@ -206,18 +208,18 @@ Open:
   early close cannot be judged at the pins (C6); a marked bundle can lead
   to a forced close (C7); N2, N3 and N6 of the earlier review, accepted with
   their reasons; and N10.
-- Case C6 of `+test=returns` (commit `25871cf`) came after the whole runs,
-  so no whole run has run that bench; the mutation runs alone on it pass
-  (`hbp_lane-mutants2`, which catches the lane's mutant 1, and
-  `hbp_slice-mutants1`, 28 of 30 and 16 of 20 as before), and the bench of
-  every level passes in the CI trial of `4c35170`.
 - Mutants that survive, with no better test written yet: the lane's 3 and
   control 99 and 105
-  (`hbp_lane-run17`); the scheduler's 11, 17 and 26 and control 93 and 98
-  (`hbp_sched-run12`, and the same in `hbp_sched_a1-run10`); the slice's 10
+  (`hbp_lane-run18`); the scheduler's 11, 17 and 26 and control 93 and 98
+  (`hbp_sched-run13`, and the same in `hbp_sched_a1-run11`); the slice's 10
   (one bit of a beat read from the first holding entry in lane 2) and 13 and
-  control 95, 97, 101 and 102 (`hbp_slice-run14`), and in the A1 slice the
-  same and 9 (`hbp_slice_a1-run7`). A
+  control 95, 97, 101 and 102 (`hbp_slice-run15`), and in the A1 slice the
+  same and 9 (`hbp_slice_a1-run8`). Case C7 of `0ef90a3` read lane 2's
+  first entry only with that bit clear; with six full bundles read in turn
+  (`7c7b2d9`, after the whole runs) it catches the slice's 10 in a sign-off
+  run of the slice's mutants alone (`hbp_slice-mutants2`: 29 of 30, control
+  16 of 20), and the bench of every level and stepping passes through the
+  sign-off command. A
   reading of the RTL from earlier runs, not confirmed by simulation, finds
   the scheduler's 11 (the free cache's write enable held high, which
   rewrites only the word just popped) and 93 (a drain slot loaded in every
@@ -226,16 +228,20 @@ Open:
   reads, which the specification leaves free, and 98 (pc1's write burst
   spacing) catchable by writes of four lanes queued on pc1 at once, a case
   still to be written. The lane's 99 (a self-close that finds a fresh bundle
-  in its slot) also still needs a case.
-- The bench's runs take 54 s in the lane's run and 47 s in the scheduler's
-  (`hbp_lane-run17`, `hbp_sched-run12`), over the 40 s that the sign-off
-  advises for gate-level simulation and mutants; case C5 added about 10 s,
-  and case C6 adds about 10,000 cycles more.
+  in its slot) also still needs a case. The lane's 3 and the slice's 13 sit
+  in the forced close's search, which the interface states cannot act with
+  64 slots and 64 queues, and which the bench never reaches.
+- The bench's runs take 46 s in the lane's and the slice's runs and 44 s in
+  the scheduler's (`hbp_lane-run18`, `hbp_slice-run15`, `hbp_sched-run13`),
+  over the 40 s that the sign-off advises for gate-level simulation and
+  mutants.
 - Weaknesses:
   - The egress idle check judges only the cycles in which a segment is
     available. Case C6 reaches two writes parked in one cycle with an entry
     held at only a few of its ready delays, found with the return path
-    model; a change in return timing could move it off that state.
+    model; a change in return timing could move it off that state. Case
+    C7 reaches the first holding entry at one edge of its sweep; no case
+    reads a beat from the second or third entry.
   - The ingress round-robin case judges one 10,000-cycle window a lane, not
     every window; lane 0 over 60 queues keeps 88 segments of margin.
   - The scoreboard accepts every close of a bundle at 168 bytes or nine ends
