@@ -273,3 +273,11 @@ Trial at 6820b64
 options, and the return path model's count of entry reads) with an empty
 HOME on the machine's 15 cores, beside a sign-off run of the slice's
 mutants for most of its time. It passed all 21 steps in 1,322 s.
+
+Trial at 7c7b2d9
+----------------
+
+``.ci/run`` ran on a clean clone of commit ``7c7b2d9`` (case C7 with six
+full bundles) with an empty HOME on the machine's 15 cores, alone. It passed
+all 21 steps in 1,170 s. Later commits change documents and run records
+only.
