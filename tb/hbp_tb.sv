@@ -2060,6 +2060,82 @@ module hbp_tb;
     end
   endtask
 
+  // Commands that a controller took since its last reset
+  function automatic int controller_commands(int port);
+    case (port)
+      0: return u_controller0.commands_since_reset;
+      1: return u_controller1.commands_since_reset;
+      2: return u_controller2.commands_since_reset;
+      default: return u_controller3.commands_since_reset;
+    endcase
+  endfunction
+
+  // Late credits: every controller still pulses cmd_credit at the first four edges that sample rst_n
+  // low, edges 0 to 3, as long as the slice's own outputs may still be active, as a controller whose
+  // slice-side logic takes rst_n as the slice does sends the credits already on their way. The slice
+  // drops them and starts again with four command credits a port (Fornacite-HBP interfaces, sections
+  // Clocks and resets and Pseudo-channel ports), so every register of the credit path must take its
+  // reset. Lane N then reads six bundles of pseudo-channel N of the reset history while every
+  // controller keeps its credits, so each port must take exactly four commands: a fifth fails the
+  // controller's credit check, and fewer than four within the wait mean a credit lost.
+  localparam int LATE_CREDIT_EDGES = 4;
+  localparam int LATE_CREDIT_READS = 6;
+  localparam int LATE_CREDIT_FILL_CYCLES = 300;
+  localparam int LATE_CREDIT_HOLD_CYCLES = 200;
+
+  task automatic reset_with_late_credits(string label);
+    int start;
+    bit filled;
+    string counts;
+    for (int p = 0; p < 4; p++) begin
+      reset_credit_edges[p] = LATE_CREDIT_EDGES;
+    end
+    fork
+      pulse_clk_reset(8, 1);
+      begin
+        @(negedge rst_n);
+        for (int lane = 0; lane < 4; lane++) begin
+          for (int bank = 0; bank < LATE_CREDIT_READS; bank++) begin
+            read_script[lane].push_back(history_bundle[lane][bank]);
+          end
+        end
+      end
+    join
+    for (int p = 0; p < 4; p++) begin
+      reset_credit_edges[p] = 0;
+      credit_hold[p] = 1;
+    end
+    note($sformatf("%s: the controllers pulsed cmd_credit at the first %0d edges of the reset and keep their credits from the rise",
+                   label, LATE_CREDIT_EDGES));
+
+    // Wait for four commands on every port, then give a fifth time to come
+    start = cycle;
+    filled = 0;
+    while (!filled && cycle - start < LATE_CREDIT_FILL_CYCLES) begin
+      @(posedge clk);
+      filled = 1;
+      for (int p = 0; p < 4; p++) begin
+        if (controller_commands(p) < 4) begin
+          filled = 0;
+        end
+      end
+    end
+    wait_cycles(LATE_CREDIT_HOLD_CYCLES);
+    counts = "";
+    for (int p = 0; p < 4; p++) begin
+      counts = {counts, $sformatf(" e_pc%0d %0d", p, controller_commands(p))};
+      if (controller_commands(p) != 4) begin
+        fail($sformatf("%s: e_pc%0d took %0d commands with its credits kept after the reset; the slice starts with four",
+                       label, p, controller_commands(p)));
+      end
+    end
+    note($sformatf("%s: commands with the credits kept, edge %0d to %0d:%s", label, start, cycle, counts));
+    for (int p = 0; p < 4; p++) begin
+      credit_hold[p] = 0;
+    end
+    wait_reads_idle(2000, label);
+  endtask
+
   task automatic test_reset_clk();
     generate_on_all_lanes(80, 24);
     ingress_round_robin = 0;
@@ -2089,6 +2165,7 @@ module hbp_tb;
     reset_in_read_burst(0, "third rst_n, in a burst of read requests");
     reset_in_read_burst(1, "fourth rst_n, in a burst of read requests");
     reset_history();
+    reset_with_late_credits("late credits");
     final_drain();
   endtask
 

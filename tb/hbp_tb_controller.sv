@@ -79,9 +79,13 @@ module hbp_tb_controller (
   // Keep bundles by address through a reset, as a DRAM does
   logic [2047:0] memory [int];
 
+  // Credit pulses still to drive after rst_n falls
+  int late_credits;
+
   // Statistics
   int write_commands;
   int read_commands;
+  int commands_since_reset;
 
   function automatic void clear();
     commands.delete();
@@ -89,6 +93,7 @@ module hbp_tb_controller (
     head_ready_cycle = -1;
     credits = CREDITS;
     credit_due.delete();
+    commands_since_reset = 0;
     awaiting_id.delete();
     awaiting_cycle.delete();
     awaiting_address.delete();
@@ -127,6 +132,7 @@ module hbp_tb_controller (
     memory.delete();
     write_commands = 0;
     read_commands = 0;
+    late_credits = 0;
     clear();
     idle_outputs();
   end
@@ -231,6 +237,7 @@ module hbp_tb_controller (
       fail($sformatf("e_pc%0d command to %h without a command credit", port, cmd_addr));
     end
     credits--;
+    commands_since_reset++;
 
     // Check the spacing rules
     if (cycle - last_command < RRD_CYCLES) begin
@@ -339,6 +346,8 @@ module hbp_tb_controller (
       sample_write();
       sample_command();
       execute();
+    end else if (late_credits > 0) begin
+      late_credits--;
     end
   end
 
@@ -346,6 +355,7 @@ module hbp_tb_controller (
   always @(negedge clk) begin
     if (!rst_n) begin
       idle_outputs();
+      cmd_credit = late_credits > 0;
     end else begin
       rvalid = returning && cycle + 1 >= hold_until;
       if (returning) begin
@@ -354,7 +364,7 @@ module hbp_tb_controller (
         rtag = return_tag;
       end
       cmd_credit = 1'b0;
-      if (credit_due.size() > 0 && credit_due[0] <= cycle + 1) begin
+      if (credit_due.size() > 0 && credit_due[0] <= cycle + 1 && !credit_hold[port]) begin
         cmd_credit = 1'b1;
         void'(credit_due.pop_front());
       end
@@ -371,10 +381,13 @@ module hbp_tb_controller (
   endfunction
 
   // The controller's slice-side logic resets with rst_n
+  // Credit pulses may go on for reset_credit_edges edges, which the slice must drop
   always @(negedge rst_n) begin
     commit_received_writes();
     clear();
     idle_outputs();
+    late_credits = reset_credit_edges[port];
+    cmd_credit = late_credits > 0;
   end
 
 endmodule

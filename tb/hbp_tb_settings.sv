@@ -145,6 +145,14 @@ package hbp_tb_settings;
   // Give each credit back after its command instead of after the command has run, so that the
   // credit condition of the read wait bound holds
   bit credit_at_command [4] = '{0, 0, 0, 0};
+
+  // Keep each command credit that falls due while set, and give them back one a cycle once clear
+  bit credit_hold [4] = '{0, 0, 0, 0};
+
+  // Credit pulses that the controller still drives after rst_n falls, at the first edges that sample it
+  // low, as a controller whose slice-side logic takes rst_n through a synchronizer of its own does with
+  // the credits already on their way; the slice must drop them
+  int reset_credit_edges [4] = '{0, 0, 0, 0};
   bit return_aligned [4] = '{0, 0, 0, 0};
 
   // Reads that each controller may still start to return, or -1 for no limit
