@@ -85,7 +85,9 @@ First review
      - The slice-side logic of the controllers and the queue manager resets
        with ``rst_n``; the integration notes require it.
      - ``+test=reset_clk``, ``rst_n`` in mid-return and mid-burst with the
-       controller models reset too: passes. ``+test=reset_axi`` checks
+       controller models reset too, and a reset in which every controller
+       still pulses ``cmd_credit`` at edges 0 to 3, after which each port
+       must take exactly four commands with the credits held: passes. ``+test=reset_axi`` checks
        ``axi_rst_n`` alone: passes.
    * - R7
      - The A1 compare "write count at least three" built from spare gates up

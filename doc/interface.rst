@@ -393,7 +393,9 @@ Pseudo-channel ports (``e_pcN_``, N = 0 to 3)
 
 The controller holds four command slots for each port. The slice starts
 with four credits after reset, spends one for each command, and gets one
-back with each ``cmd_credit`` pulse. The controller executes the commands
+back with each ``cmd_credit`` pulse. A ``cmd_credit`` pulse sampled while
+``rst_n`` is low is dropped, so the count after reset is four whatever the
+controller sent during it. The controller executes the commands
 of one port in order.
 
 The write data of a write command is a burst of 8 beats in consecutive

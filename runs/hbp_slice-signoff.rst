@@ -39,6 +39,21 @@ forced-close search, which the interface states cannot act with 64 slots
 and 64 queues (*Fornacite-HBP interfaces*, Bundles), as survivor 3 of the
 lane's draw; the control survivors were not analysed further.
 
+Commit ``5502181`` adds a late-credit step to ``+test=reset_clk``: every
+controller model still pulses ``cmd_credit`` at edges 0 to 3 of a reset,
+then holds its credits from the rise while six reads a lane are queued, and
+each port must take exactly four commands. A copy of the RTL without the
+reset of the crossbar's column credit register (``cmd_credit``) fails it
+with a fifth command on ``e_pc0``, and so does a copy without the reset of
+the port credit register before it (``port_credit``); both passed every
+test before. The bench of ``5502181`` passes through the sign-off
+command's bench step (``--only lock,design,bench``) at the slice, lane,
+scheduler, A1 slice and A1 scheduler. A sign-off run of the slice's mutants
+alone on it (``hbp_slice-mutants3``, excerpt ``hbp_slice-mutants-3.txt``,
+16 minutes at six jobs beside two bench runs) gives 29 of 30 (survivor 13)
+and control 16 of 20 (95, 97, 101, 102), as ``hbp_slice-mutants2``. No
+whole run has run that bench.
+
 Whole runs on route-slice-22
 ----------------------------
 

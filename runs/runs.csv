@@ -155,3 +155,4 @@ route-slice-22,9c4981f,hbp_slice,A1 sign-off (whole with --record),42.5,0,15.0,,
 route-slice-22,9c4981f,hbp_slice,flat timing A0 and A1,39.9,0,14.3,,,224134,"make flat-timing and make flat-timing-a1 pass: A0 +39.9 ps setup at SS, +14.3 ps hold at FF (inside lane 0, as alone); A1 +36.0 ps and +14.3 ps; worst crossing hold at FF +22.3 / +20.2 ps on w_in2_data into lane 2"
 route-lane-12,25871cf,hbp_lane,sign-off (mutants alone),,,,,,34211,"hbp_lane-mutants2: signoff run --only mutants on the bench of 25871cf with case C6 of +test=returns: mutants 29/30 (survivor 3), control 18/20 (99, 105); mutant 1 caught by C6, 6 min at 6 jobs"
 route-slice-22,25871cf,hbp_slice,sign-off (mutants alone),,,,,,224134,"hbp_slice-mutants1: signoff run --only mutants on the bench of 25871cf with case C6: mutants 28/30 (10, 13), control 16/20 (95, 97, 101, 102), as in hbp_slice-run14; C6 runs in lane 1 and mutant 10 sits in lane 2; 17 min at 6 jobs"
+route-slice-22,5502181,hbp_slice,sign-off (mutants alone),,,,,,224134,"hbp_slice-mutants3: signoff run --only mutants on the bench of 5502181 with the late-credit step of +test=reset_clk: mutants 29/30 (survivor 13), control 16/20 (95, 97, 101, 102), as hbp_slice-mutants2; 16 min at 6 jobs beside two bench runs; excerpt hbp_slice-mutants-3.txt"

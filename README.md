@@ -173,6 +173,14 @@ Closed:
 - The bench reads beats from a holding entry: case C7 of `+test=returns`
   (`0ef90a3`), on every lane, reads the first and third beats of a full
   bundle from the first entry, which no run of the bench did before.
+- Command credits across a reset: the late-credit step of
+  `+test=reset_clk` (`5502181`, after the whole runs) has every controller
+  model still pulse `cmd_credit` at edges 0 to 3 of a reset, holds the
+  credits from the rise and requires exactly four commands a port. It fails
+  on a copy of the RTL without the reset of the crossbar's `cmd_credit` or
+  `port_credit` register, which passed every test before, and the bench
+  passes at every level and stepping through the sign-off command's bench
+  step ([runs/hbp_slice-signoff.rst](runs/hbp_slice-signoff.rst)).
 - The interface names both counts of the early close's bundles past the mark
   (168 bytes or nine packet ends, marked bundles left out), as the plan and
   the RTL count them.
@@ -218,7 +226,8 @@ Open:
   (`7c7b2d9`, after the whole runs) it catches the slice's 10 in a sign-off
   run of the slice's mutants alone (`hbp_slice-mutants2`: 29 of 30, control
   16 of 20), and the bench of every level and stepping passes through the
-  sign-off command. A
+  sign-off command. The bench of `5502181`, with the late-credit step, gives
+  the same counts (`hbp_slice-mutants3`). A
   reading of the RTL from earlier runs, not confirmed by simulation, finds
   the scheduler's 11 (the free cache's write enable held high, which
   rewrites only the word just popped) and 93 (a drain slot loaded in every
@@ -233,7 +242,12 @@ Open:
 - The bench's runs take 46 s in the lane's and the slice's runs and 44 s in
   the scheduler's (`hbp_lane-run18`, `hbp_slice-run15`, `hbp_sched-run13`),
   over the 40 s that the sign-off advises for gate-level simulation and
-  mutants.
+  mutants. The bench of `5502181` took 54 to 66 s in its bench runs, with
+  three to five sign-off runs side by side on 15 cores; it has not been
+  timed alone.
+- No whole sign-off run has run the bench of `7c7b2d9` or `5502181`; only
+  the sign-off command's bench step at every level and stepping and the
+  slice's mutants alone have.
 - Weaknesses:
   - The egress idle check judges only the cycles in which a segment is
     available. Case C6 reaches two writes parked in one cycle with an entry
