@@ -281,3 +281,13 @@ Trial at 7c7b2d9
 full bundles) with an empty HOME on the machine's 15 cores, alone. It passed
 all 21 steps in 1,170 s. Later commits change documents and run records
 only.
+
+Trial at 84bdd43
+----------------
+
+``.ci/run`` ran on a clean clone of commit ``84bdd43`` (the late-credit step
+of ``+test=reset_clk`` and its records) with an empty HOME on the machine's
+15 cores, alone. It passed all 21 steps in 1,249 s (20 min 50 s with the
+tool check). The slice's mutants step took 1,248 s of it and caught 29 of
+30 (survivor 13) and 16 of 20 control mutants (survivors 95, 97, 101 and
+102).

@@ -187,8 +187,9 @@ Closed:
 - No ECO script or patch stands outside the build: the A1 ECOs and patches
   in `eco/` are run by `make eco-LEVEL` and `make a1-sources` on the new A0
   layouts, and the lane's hold repair is a stage of its flow.
-- CI passes in a clean clone with an empty HOME (`make ci` of `7c7b2d9`, 21
-  of 21 steps in 1,170 s on 15 cores; [runs/ci-time.rst](runs/ci-time.rst)).
+- CI passes in a clean clone with an empty HOME (`make ci` of `84bdd43`,
+  21 of 21 steps in 1,249 s on 15 cores;
+  [runs/ci-time.rst](runs/ci-time.rst)).
 
 Open:
 
